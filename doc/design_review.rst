@@ -1,0 +1,93 @@
+Design review
+=============
+
+The plan was worked through case by case against the requirements: ordinary operation, limits, errors and mode changes,
+and the budgets. Each row gives a failing case that the plan had, its severity, what was done about it, and the test or run
+that covers it. Bench runs are named as in ``tb/README.rst``; sign-off checks by their ``signoff`` item.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - A unit whose clock gate opens only in its own passes sees no edge while reset is asserted, so from a random start
+       ``out_valid`` can stay high through reset and the lanes start with random control state.
+     - serious
+     - Every gate's enable includes its unit's reset. The minimum reset length (8 cycles) covers the port register, two
+       pipeline stages and the gate.
+     - bench runs ``reset`` and ``reset_idle``; sign-off ``gatesim`` from random and all-ones starts; the four-state
+       simulation of the first region after reset.
+   * - DR-2
+     - With the reset registered at the port and one pipeline stage, ``in_ready`` and ``out_valid`` clear only at the third
+       edge after ``rst_core_n`` falls, so beats are transferred while the parser is resetting.
+     - serious
+     - ``in_ready`` and ``out_valid`` are ANDed with the port's reset register. A beat transferred at the first edge that
+       samples the reset is dropped (``doc/interface.rst``, Reset).
+     - bench run ``reset`` (reset in mid-traffic on both ports, access in the first cycle after reset).
+   * - DR-3
+     - A registered ``out_ready`` sends a beat twice or skips one.
+     - serious
+     - ``out_ready`` is the one unregistered input. It loads the output register and a one-entry skid register, so the
+       read pipeline sees only registered state.
+     - bench run ``stalls`` (random backpressure on both ports); sign-off timing of the ``out_ready`` input budget.
+   * - DR-4
+     - With ``scan_en`` held at 1 in the flow, no clock edge passes the gates, and scan hops between gated branches get no
+       hold repair.
+     - serious
+     - The flow's constraints leave ``scan_en`` free. Sign-off's modes hold it by case analysis.
+     - sign-off ``slack`` hold in mode ``shift`` at FF; the scan shift simulation of the routed netlist.
+   * - DR-5
+     - The kit's model of ``fakeram_256x128`` ORs the written word into the stored one, so in-place passes merge old and new
+       data.
+     - serious
+     - The project's own model (``tb/models/fakeram_256x128.sv``) replaces the word, returns the old word during a write
+       and gives unknown data after an idle cycle. Sign-off names it as the macro's model.
+     - every in-place pass of every bench run; ``tests/unit/sram`` (fails against an OR-ing write).
+   * - DR-6
+     - Nothing writes ``p`` before the first pass E, so ``0 x X`` spreads unknowns in four-state simulation.
+     - serious
+     - Pass I clears ``p`` and ``x``. The first pass E takes p = z and does not read ``p``.
+     - the four-state simulation of the first region after reset.
+   * - DR-7
+     - At L = 2 a four-iteration region needs at least 52,224 cycles against 40,000.
+     - serious
+     - L is 4 or 8. The RTL is built at L = 4.
+     - bench run ``workload`` (``FIGURE region_cycles``, goal ``bench_region_cycles``).
+   * - DR-8
+     - The unit budgets are low at L = 4 (the transform alone would hold 8,192 flip-flops at 128 words a lane).
+     - serious
+     - The transform holds one line in flight. Cells and flip-flops are counted by unit at every synthesis.
+     - the cell count by unit in ``runs/``.
+   * - DR-9
+     - The size check allows 1.5 times the locked 100,000 cells.
+     - reviewed, no change
+     - The locked figure is a ceiling. The count against 50,000 is reported by unit at every synthesis.
+     - the runs table.
+   * - DR-10
+     - A wrapped difference of exactly half a turn biases ``r``, because both pixels of the edge see -0.5 turn.
+     - minor
+     - Each edge's difference is formed once and applied with opposite signs at 17 bits.
+     - bench run ``cases`` (case ``half_turn``); ``tests/model`` (the stencil sum of that case is zero).
+   * - DR-11
+     - With registered inputs, a header that follows an early ``in_last`` at once is accepted while ``in_ready`` should be low.
+     - minor
+     - That beat stays in the input register and is parsed after the status beat.
+     - bench run ``malformed``.
+   * - DR-12
+     - All weights 16 and rows of 0.75 cos(2 pi (j + 0.5)/64) turns: every edge weight is 0.0039, every ``r`` rounds to 0,
+       p.q is 0 and the region returns flat. Pass I stores ``r`` before the largest weight is known.
+     - serious
+     - Pass I stores the phase in ``t`` and finds the largest weight. A new pass R forms ``r`` with every weight shifted left
+       until the largest lies in [128, 255]; passes E and F use the same shift.
+     - bench run ``cases`` (case ``low_weights``); the error table in the plan.
+   * - DR-13
+     - In mode ``shift``, ``scan_en`` = 1 holds every gate's test enable high, which OpenSTA treats as passing no edge, so
+       scan hops behind gates could go untimed.
+     - serious if true
+     - Sign-off times registers behind such gates in the shift mode. To be confirmed on the routed layout.
+     - sign-off ``constrained`` and ``slack`` in mode ``shift``.
