@@ -1,0 +1,43 @@
+from arith import sat16, scale
+
+DOT_RZ = 0
+DOT_PQ = 1
+DOT_RR = 2
+
+
+def signed(value, width):
+    value &= (1 << width) - 1
+    return value - (1 << width) if value >> (width - 1) else value
+
+
+def update_p(z, p, beta, first):
+    """p = z + beta p, or z in the first iteration."""
+    if first:
+        return z
+    return sat16(z + scale(p, *beta, 0))
+
+
+def update_x(x, p, alpha):
+    """x = x + alpha p. alpha is 16 times the true step here, hence the extra shift."""
+    return sat16(x + scale(p, *alpha, 4))
+
+
+def update_r(r, q, alpha):
+    """r = r - alpha q."""
+    return sat16(r - scale(q, *alpha, 0))
+
+
+def dot_term(op, a, b):
+    """Product of one pixel. b is the 20-bit port value, of which r.z reads the low 16 bits."""
+    if op == DOT_RZ:
+        return a * signed(b, 16)
+    if op == DOT_PQ:
+        return a * signed(b, 20)
+    if op == DOT_RR:
+        return a * a
+    raise ValueError(f"unknown dot product op {op}")
+
+
+def dot(op, a_values, b_values):
+    """Sum of the products of one beat of pixels."""
+    return sum(dot_term(op, a, b) for a, b in zip(a_values, b_values))

@@ -1,0 +1,20 @@
+#!/usr/bin/env bash
+set -euo pipefail
+
+repo=$(cd "$(dirname "$0")/../../.." && pwd)
+rtl=${RTL_DIR:-$repo/rtl}
+here="$repo/tests/unit/eigen"
+work="$repo/build/unit/eigen"
+seed=${SEED:-1}
+mkdir -p "$work"
+
+python3 "$repo/model/gen_eigen_tables.py" --check
+python3 "$here/vectors.py" --seed "$seed" "$work/vectors.hex"
+
+verilator --binary -Wall -Wno-fatal --timing -j 4 --Mdir "$work/obj" -I"$rtl" \
+  --top-module tb_unwrap_eigen \
+  "$rtl/unwrap_eigen_pkg.sv" "$rtl/unwrap_eigen.sv" "$here/tb_unwrap_eigen.sv" \
+  > "$work/build.log" 2>&1 || { cat "$work/build.log"; exit 1; }
+
+"$work/obj/Vtb_unwrap_eigen" +vectors="$work/vectors.hex" | tee "$work/sim.log"
+grep -q '^PASS unwrap_eigen' "$work/sim.log"

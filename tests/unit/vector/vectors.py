@@ -1,0 +1,177 @@
+import argparse
+import pathlib
+import random
+import sys
+
+REPO = pathlib.Path(__file__).resolve().parents[3]
+sys.path.insert(0, str(REPO / "model"))
+
+import vector  # noqa: E402
+
+PIXELS = 4
+UPDATE_LATENCY = 3
+DOT_LATENCY = 3
+
+
+def pack(fields):
+    """Fields as (value, width), most significant first, into one hex word."""
+    word = 0
+    for value, width in fields:
+        word = (word << width) | (value & ((1 << width) - 1))
+    return f"{word:x}"
+
+
+def pixels(values, width):
+    # pixel 0 is the least significant element of a packed port
+    return [(value, width) for value in reversed(values)]
+
+
+def operand(rng, width):
+    low = -(1 << (width - 1))
+    high = (1 << (width - 1)) - 1
+    pick = rng.random()
+    if pick < 0.1:
+        return rng.choice((low, high, 0, 1, -1, low + 1))
+    size = rng.randint(1, width)
+    return max(low, min(high, rng.randint(-(1 << (size - 1)), (1 << (size - 1)) - 1)))
+
+
+def scalar(rng):
+    sign = rng.randint(0, 1)
+    pick = rng.random()
+    if pick < 0.03:
+        return sign, 0, rng.randint(-128, 127)
+    if pick < 0.2:
+        # mantissas with many trailing zeros give exact ties
+        m = ((1 << 23) | (rng.getrandbits(6) << 17)) if rng.random() < 0.5 else 1 << 23
+    elif pick < 0.25:
+        m = (1 << 24) - 1
+    else:
+        m = rng.randint(1 << 23, (1 << 24) - 1)
+    if rng.random() < 0.1:
+        k = rng.choice((-128, -127, -5, -4, -1, 0, 1, 2, 3, 4, 5, 60, 63, 64, 65, 100, 126, 127))
+    else:
+        k = rng.randint(-30, 80)
+    return sign, m, k
+
+
+class UpdatePath:
+    def __init__(self):
+        self.pipe = [None] * UPDATE_LATENCY
+
+    def edge(self, rst, beat):
+        self.pipe = [None] * UPDATE_LATENCY if rst else [beat] + self.pipe[:-1]
+        beat = self.pipe[-1]
+        if beat is None:
+            return [(0, 1), (0, 1), (0, 1)] + [(0, 16 * PIXELS)] * 3
+        op, first, alpha, z, p, x, r, q = beat
+        if op == 0:
+            p_new = [vector.update_p(z[i], p[i], alpha, first) for i in range(PIXELS)]
+            return [(1, 1), (1, 1), (0, 1)] + pixels(p_new, 16) + [(0, 16 * PIXELS)] * 2
+        x_new = [vector.update_x(x[i], p[i], alpha) for i in range(PIXELS)]
+        r_new = [vector.update_r(r[i], q[i], alpha) for i in range(PIXELS)]
+        return [(1, 1), (0, 1), (1, 1), (0, 16 * PIXELS)] + pixels(x_new, 16) + pixels(r_new, 16)
+
+
+class DotPath:
+    def __init__(self):
+        self.stage = None  # (valid, clear, beat sum) of the partial product stage
+        self.pipe = [0] * DOT_LATENCY
+        self.total = None
+
+    def edge(self, rst, valid, clear, total):
+        if rst:
+            self.stage = None
+            self.pipe = [0] * DOT_LATENCY
+            self.total = None
+            return [(0, 1), (0, 1), (0, 48)]
+        if self.stage is not None:
+            staged_valid, staged_clear, staged_total = self.stage
+            if staged_clear:
+                self.total = 0
+            if staged_valid and self.total is not None:
+                self.total += staged_total
+        self.stage = (valid, clear, total)
+        self.pipe = [valid] + self.pipe[:-1]
+        busy = 1 if any(self.pipe) else 0
+        settled = not busy and self.total is not None
+        return [(busy, 1), (1 if settled else 0, 1), (self.total if settled else 0, 48)]
+
+
+def update_beats(rng):
+    """Yield update inputs, pass by pass, with the scalar held for each pass."""
+    while True:
+        sign, m, k = scalar(rng)
+        op = rng.randint(0, 1)
+        first = rng.random() < 0.3
+        for _ in range(rng.randint(5, 60)):
+            z = [operand(rng, 16) for _ in range(PIXELS)]
+            p = [operand(rng, 16) for _ in range(PIXELS)]
+            x = [operand(rng, 16) for _ in range(PIXELS)]
+            r = [operand(rng, 16) for _ in range(PIXELS)]
+            q = [operand(rng, 20) for _ in range(PIXELS)]
+            yield rng.random() < 0.85, op, first, (sign, m, k), z, p, x, r, q
+
+
+def dot_beats(rng):
+    """Yield (clear, valid, op, a, b) for each cycle, pass by pass."""
+    while True:
+        op = rng.randint(0, 2)
+        together = rng.random() < 0.5
+        if not together:
+            yield 1, 0, op, [0] * PIXELS, [0] * PIXELS
+        length = rng.randint(1, 300)
+        for index in range(length):
+            a = [operand(rng, 16) for _ in range(PIXELS)]
+            b = [operand(rng, 20 if op == 1 else 16) for _ in range(PIXELS)]
+            if op != 1:
+                # r.z ignores the top of b
+                b = [value + (rng.getrandbits(4) << 16) for value in b]
+            if rng.random() < 0.05:
+                a = [-32768] * PIXELS
+                b = [-(1 << 19) if op == 1 else -32768] * PIXELS
+            clear = 1 if together and index == 0 else 0
+            yield clear, 1 if rng.random() < 0.9 or clear else 0, op, a, b
+        for _ in range(rng.choice((0, 1, 2, 3, 4, 8))):
+            yield 0, 0, op, [operand(rng, 16) for _ in range(PIXELS)], [operand(rng, 20) for _ in range(PIXELS)]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("output", type=pathlib.Path)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--cycles", type=int, default=60000)
+    args = parser.parse_args()
+    rng = random.Random(args.seed)
+
+    update = UpdatePath()
+    dot = DotPath()
+    updates = update_beats(rng)
+    dots = dot_beats(rng)
+    lines = []
+    checks = {"update": 0, "dot": 0}
+    for cycle in range(args.cycles):
+        rst = 1 if cycle < 3 or (cycle % 15000 == 7000) or (cycle % 15000 == 7001) else 0
+        valid, op, first, alpha, z, p, x, r, q = next(updates)
+        sign, m, k = alpha
+        clear, dot_valid, dot_op, a, b = next(dots)
+
+        expected_update = update.edge(rst, (op, first, alpha, z, p, x, r, q) if valid else None)
+        beat_total = vector.dot(dot_op, a, b)
+        expected_dot = dot.edge(rst, dot_valid, clear, beat_total)
+        checks["update"] += expected_update[0][0]
+        checks["dot"] += expected_dot[1][0]
+
+        update_stimulus = [(rst, 1), (valid, 1), (op, 1), (first, 1), (sign, 1), (m, 24), (k, 8)]
+        for values in (z, p, x, r):
+            update_stimulus += pixels(values, 16)
+        update_stimulus += pixels(q, 20)
+        dot_stimulus = [(clear, 1), (dot_valid, 1), (dot_op, 2)] + pixels(a, 16) + pixels(b, 20)
+        lines.append(" ".join((pack(update_stimulus), pack(expected_update), pack(dot_stimulus), pack(expected_dot))))
+
+    args.output.write_text("\n".join(lines) + "\n")
+    print(f"{len(lines)} cycles, {checks['update']} update beats and {checks['dot']} settled sums expected")
+
+
+if __name__ == "__main__":
+    main()
