@@ -1,0 +1,86 @@
+"""Weighted Laplacian stencil of one region, bit-exact to rtl/unwrap_stencil.sv."""
+
+import numpy as np
+
+SIZE = 64
+
+PHASE = 0
+PLAIN = 1
+
+OUT_BITS = 20
+
+
+def round_shift(value, shift):
+    """value / 2^shift rounded to nearest, ties away from zero, element-wise."""
+    value = np.asarray(value, dtype=np.int64)
+    if shift <= 0:
+        return value << -shift
+    magnitude = (np.abs(value) + (1 << (shift - 1))) >> shift
+    return np.where(value < 0, -magnitude, magnitude)
+
+
+def saturate16(value):
+    return np.clip(value, -32768, 32767)
+
+
+def edge_difference(here, there, mode):
+    """d = there - here at 17 bits; in phase mode the wrapped 16-bit difference."""
+    d = there - here
+    if mode == PHASE:
+        d = ((d + 32768) & 0xFFFF) - 32768
+    return d
+
+
+def _as_region(values, weights, mode):
+    v = np.asarray(values, dtype=np.int64).reshape(SIZE, SIZE)
+    w = np.asarray(weights, dtype=np.int64).reshape(SIZE, SIZE)
+    if mode == PHASE:
+        low, high = 0, 0xFFFF
+    else:
+        low, high = -32768, 32767
+    if v.min() < low or v.max() > high:
+        raise ValueError("values out of range for the mode")
+    if w.min() < 0 or w.max() > 255:
+        raise ValueError("weights must be 8-bit unsigned")
+    return v, w
+
+
+def stencil_sum(values, weights, shift, mode):
+    """Exact S for every pixel: the edge terms -e d and +e d summed per pixel.
+
+    e = min(w_a << shift, w_n << shift)^2 with no truncation, so the sum is
+    defined for any shift. Edges stop at the region border.
+    """
+    if not 0 <= shift <= 7:
+        raise ValueError("shift must be 0 to 7")
+    v, w = _as_region(values, weights, mode)
+    scaled = w << shift
+    total = np.zeros((SIZE, SIZE), dtype=np.int64)
+
+    # horizontal edges, a left of n
+    e = np.minimum(scaled[:, :-1], scaled[:, 1:]) ** 2
+    term = e * edge_difference(v[:, :-1], v[:, 1:], mode)
+    total[:, :-1] -= term
+    total[:, 1:] += term
+
+    # vertical edges, a above n
+    e = np.minimum(scaled[:-1, :], scaled[1:, :]) ** 2
+    term = e * edge_difference(v[:-1, :], v[1:, :], mode)
+    total[:-1, :] -= term
+    total[1:, :] += term
+    return total
+
+
+def stencil_out(values, weights, shift, mode):
+    """The unit's 20-bit output per pixel.
+
+    Phase mode gives sat16(rnd(S, 18)). Plain mode gives rnd(S, 16), which
+    fits 20 bits whenever every w << shift stays below 256; beyond that the
+    unit keeps the low 20 bits, and so does this model.
+    """
+    total = stencil_sum(values, weights, shift, mode)
+    if mode == PHASE:
+        return saturate16(round_shift(total, 18))
+    wrapped = round_shift(total, 16) & ((1 << OUT_BITS) - 1)
+    return np.where(wrapped >= 1 << (OUT_BITS - 1), wrapped - (1 << OUT_BITS), wrapped)
+
