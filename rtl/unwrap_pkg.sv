@@ -1,0 +1,34 @@
+// Pass codes, destinations and shared constants of the unwrapper.
+package unwrap_pkg;
+
+  localparam int LANES = 4;
+
+  // PASSES
+  localparam logic [3:0] PASS_IDLE = 4'd0;
+  localparam logic [3:0] PASS_I    = 4'd1;
+  localparam logic [3:0] PASS_R    = 4'd2;
+  localparam logic [3:0] PASS_A    = 4'd3;
+  localparam logic [3:0] PASS_B    = 4'd4;
+  localparam logic [3:0] PASS_C    = 4'd5;
+  localparam logic [3:0] PASS_D    = 4'd6;
+  localparam logic [3:0] PASS_E    = 4'd7;
+  localparam logic [3:0] PASS_F    = 4'd8;
+  localparam logic [3:0] PASS_O    = 4'd9;
+
+  // VECTOR UPDATE AND DOT OPERATIONS
+  localparam logic       UPD_P  = 1'b0;
+  localparam logic       UPD_XR = 1'b1;
+  localparam logic [1:0] DOT_RZ = 2'd0;
+  localparam logic [1:0] DOT_PQ = 2'd1;
+  localparam logic [1:0] DOT_RR = 2'd2;
+
+  // TRANSFORM SCALING
+  localparam logic [2:0] SHIFT_A = 3'd3;
+  localparam logic [2:0] SHIFT_B = 3'd3;
+  localparam logic [2:0] SHIFT_C = 3'd0;
+  localparam logic [2:0] SHIFT_D = 3'd0;
+
+  // Read pipeline: request, address register, macro, capture, crossbar, destination, consumer input.
+  localparam int READ_TO_INPUT = 6;
+
+endpackage

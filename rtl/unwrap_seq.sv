@@ -1,0 +1,449 @@
+// Pass and iteration sequencer with read address generation, step-scalar division and status.
+module unwrap_seq
+  import unwrap_pkg::*;
+  import unwrap_dct_pkg::DCT_LATENCY;
+  import unwrap_eigen_pkg::EIGEN_LATENCY;
+  import unwrap_stencil_pkg::STENCIL_LATENCY;
+  import unwrap_vector_pkg::VEC_UPDATE_LATENCY;
+  import unwrap_vector_pkg::VEC_DOT_LATENCY;
+(
+  input  logic               clk,
+  input  logic               rst,
+
+  // INGRESS
+  input  logic               region_start,
+  input  logic               region_end,
+  input  logic [7:0]         wmax,
+  input  logic [5:0]         cfg_limit,
+  input  logic [31:0]        cfg_threshold,
+  input  logic               flag_short,
+  input  logic               flag_long,
+  input  logic               flag_unknown,
+  input  logic               flag_rejected,
+  input  logic               flag_long_config,
+
+  // PASS CONTROL
+  output logic [3:0]         pass,
+  output logic               pass_start,
+  output logic               first_iteration,
+  output logic [2:0]         weight_shift,
+  output logic               scalar_sign,
+  output logic [23:0]        scalar_m,
+  output logic signed [7:0]  scalar_k,
+  output logic               dot_clear,
+  input  logic signed [47:0] dot_sum,
+
+  // READ REQUESTS
+  output logic               rd_w_req,
+  output logic [7:0]         rd_w_addr,
+  output logic               rd_r_req,
+  output logic               rd_r_bank,
+  output logic [7:0]         rd_r_addr,
+  output logic [3:0]         rd_r_tag,
+  output logic               rd_t_req,
+  output logic               rd_t_bank,
+  output logic [7:0]         rd_t_addr,
+  output logic [3:0]         rd_t_tag,
+  output logic               rd_p_req,
+  output logic               rd_p_bank,
+  output logic [7:0]         rd_p_addr,
+  output logic               rd_x_req,
+  output logic               rd_x_bank,
+  output logic [7:0]         rd_x_addr,
+
+  // EGRESS
+  input  logic               can_issue,
+  output logic               word_issue,
+  output logic               status_valid,
+  output logic [63:0]        status_word,
+  input  logic               status_sent
+);
+
+  // ---------------------------------------------------------------- TIMING
+  // Offsets of the second read stream of a pass, and pass lengths, follow from the unit latencies.
+  localparam int RZ_OFFSET = DCT_LATENCY + 9;
+  localparam int W_OFFSET_E = VEC_UPDATE_LATENCY;
+  localparam int XR_OFFSET_F = STENCIL_LATENCY;
+  localparam int DRAIN = 24;
+  localparam int END_R = 1030 + STENCIL_LATENCY + VEC_DOT_LATENCY + DRAIN;
+  localparam int END_LANE = 1040 + DCT_LATENCY + DRAIN;
+  localparam int END_B = END_LANE + EIGEN_LATENCY;
+  localparam int END_D = END_LANE + VEC_DOT_LATENCY;
+  localparam int END_EF = 1030 + STENCIL_LATENCY + VEC_UPDATE_LATENCY + VEC_DOT_LATENCY + DRAIN;
+  localparam int END_I = DRAIN;
+
+  // ---------------------------------------------------------------- STATE
+  typedef enum logic [2:0] {
+    ST_IDLE,
+    ST_INGRESS,
+    ST_PASS,
+    ST_DIVIDE,
+    ST_EGRESS,
+    ST_STATUS
+  } state_t;
+
+  state_t             state;
+  logic [11:0]        tau;
+  logic               ingress_done;
+  logic [5:0]         iterations;
+  logic [5:0]         limit;
+  logic [31:0]        threshold;
+  logic signed [47:0] rz;
+  logic signed [47:0] rz_old;
+  logic [47:0]        residual;
+  logic               converged;
+  logic               zero_divisor;
+  logic               region_short;
+  logic               region_long;
+  logic [8:0]         egress_count;
+  logic               divide_for_alpha;
+
+  // Divider
+  logic               div_start;
+  logic signed [47:0] div_num;
+  logic signed [47:0] div_den;
+  logic               div_busy;
+  logic               div_done;
+  logic               div_sign;
+  logic [23:0]        div_m;
+  logic signed [7:0]  div_k;
+  logic               div_den_zero;
+
+  unwrap_divider u_div (
+    .clk      (clk),
+    .rst      (rst),
+    .start    (div_start),
+    .num      (div_num),
+    .den      (div_den),
+    .busy     (div_busy),
+    .done     (div_done),
+    .sign     (div_sign),
+    .m        (div_m),
+    .k        (div_k),
+    .den_zero (div_den_zero)
+  );
+
+  logic [11:0] pass_end;
+
+  always_comb begin
+    case (pass)
+      PASS_R:  pass_end = 12'(END_R);
+      PASS_A:  pass_end = 12'(END_LANE);
+      PASS_B:  pass_end = 12'(END_B);
+      PASS_C:  pass_end = 12'(END_LANE);
+      PASS_D:  pass_end = 12'(END_D);
+      default: pass_end = 12'(END_EF);
+    endcase
+  end
+
+  logic pass_last_cycle;
+  assign pass_last_cycle = (state == ST_PASS) && (tau == pass_end);
+
+  logic [5:0] leading_zeros;
+
+  always_comb begin
+    leading_zeros = 6'd0;
+    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+      if (wmax[bit_index]) begin
+        leading_zeros = 6'(7 - bit_index);
+      end
+    end
+  end
+
+  logic [47:0] stop_level;
+  assign stop_level = {4'b0, threshold, 12'b0};
+
+  // ---------------------------------------------------------------- CONTROL
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= ST_IDLE;
+      pass <= PASS_IDLE;
+      pass_start <= 1'b0;
+      tau <= '0;
+      ingress_done <= 1'b0;
+      div_start <= 1'b0;
+      status_valid <= 1'b0;
+      egress_count <= '0;
+      iterations <= '0;
+      first_iteration <= 1'b0;
+      converged <= 1'b0;
+      zero_divisor <= 1'b0;
+      divide_for_alpha <= 1'b0;
+    end else begin
+      pass_start <= 1'b0;
+      div_start <= 1'b0;
+      case (state)
+        ST_IDLE: begin
+          if (region_start) begin
+            state <= ST_INGRESS;
+            pass <= PASS_I;
+            pass_start <= 1'b1;
+            tau <= '0;
+            ingress_done <= 1'b0;
+            iterations <= '0;
+            first_iteration <= 1'b1;
+            converged <= 1'b0;
+            zero_divisor <= 1'b0;
+          end
+        end
+        ST_INGRESS: begin
+          if (region_end) begin
+            ingress_done <= 1'b1;
+            tau <= '0;
+          end else if (ingress_done) begin
+            tau <= tau + 12'd1;
+          end
+          if (ingress_done && (tau == 12'(END_I))) begin
+            state <= ST_PASS;
+            pass <= PASS_R;
+            pass_start <= 1'b1;
+            tau <= '0;
+          end
+        end
+        ST_PASS: begin
+          tau <= tau + 12'd1;
+          if (pass_last_cycle) begin
+            tau <= '0;
+            case (pass)
+              PASS_R: begin
+                pass <= PASS_A;
+                pass_start <= 1'b1;
+              end
+              PASS_A: begin
+                pass <= PASS_B;
+                pass_start <= 1'b1;
+              end
+              PASS_B: begin
+                pass <= PASS_C;
+                pass_start <= 1'b1;
+              end
+              PASS_C: begin
+                pass <= PASS_D;
+                pass_start <= 1'b1;
+              end
+              PASS_D: begin
+                if (first_iteration) begin
+                  pass <= PASS_E;
+                  pass_start <= 1'b1;
+                end else if (rz_old == 48'sd0) begin
+                  zero_divisor <= 1'b1;
+                  state <= ST_EGRESS;
+                  pass <= PASS_O;
+                  pass_start <= 1'b1;
+                end else begin
+                  state <= ST_DIVIDE;
+                  div_start <= 1'b1;
+                  divide_for_alpha <= 1'b0;
+                end
+              end
+              PASS_E: begin
+                if (dot_sum == 48'sd0) begin
+                  zero_divisor <= 1'b1;
+                  state <= ST_EGRESS;
+                  pass <= PASS_O;
+                  pass_start <= 1'b1;
+                end else begin
+                  state <= ST_DIVIDE;
+                  div_start <= 1'b1;
+                  divide_for_alpha <= 1'b1;
+                end
+              end
+              default: begin
+                iterations <= iterations + 6'd1;
+                first_iteration <= 1'b0;
+                if (dot_sum[47:0] <= stop_level) begin
+                  converged <= 1'b1;
+                  state <= ST_EGRESS;
+                  pass <= PASS_O;
+                end else if ((iterations + 6'd1) == limit) begin
+                  state <= ST_EGRESS;
+                  pass <= PASS_O;
+                end else begin
+                  pass <= PASS_A;
+                end
+                pass_start <= 1'b1;
+              end
+            endcase
+          end
+        end
+        ST_DIVIDE: begin
+          if (div_done) begin
+            state <= ST_PASS;
+            pass <= divide_for_alpha ? PASS_F : PASS_E;
+            pass_start <= 1'b1;
+            tau <= '0;
+          end
+        end
+        ST_EGRESS: begin
+          status_valid <= 1'b1;
+          if (word_issue) begin
+            egress_count <= egress_count + 9'd1;
+          end
+          if (word_issue && (egress_count == 9'd511)) begin
+            state <= ST_STATUS;
+          end
+        end
+        default: begin
+          if (status_sent) begin
+            status_valid <= 1'b0;
+            egress_count <= '0;
+            state <= ST_IDLE;
+            pass <= PASS_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Region settings and results
+  always_ff @(posedge clk) begin
+    if (state == ST_IDLE && region_start) begin
+      limit <= cfg_limit;
+      threshold <= cfg_threshold;
+    end
+    if (region_end) begin
+      weight_shift <= leading_zeros[2:0];
+      region_short <= flag_short;
+      region_long <= flag_long;
+    end
+    if (pass_last_cycle && (pass == PASS_R || pass == PASS_F)) begin
+      residual <= dot_sum[47:0];
+    end
+    if (pass_last_cycle && (pass == PASS_D)) begin
+      rz <= dot_sum;
+    end
+    if (pass_last_cycle && (pass == PASS_F)) begin
+      rz_old <= rz;
+    end
+  end
+
+  assign div_num = rz;
+  assign div_den = divide_for_alpha ? dot_sum : rz_old;
+
+  // The divisor of alpha is p.q, still held by the dot product accumulator during the division.
+  always_ff @(posedge clk) begin
+    if (div_done) begin
+      scalar_sign <= div_sign;
+      scalar_m <= div_m;
+      scalar_k <= div_k;
+    end
+  end
+
+  assign dot_clear = pass_start;
+
+  assign status_word = {3'b0, flag_long_config, flag_rejected, flag_unknown, region_long, region_short,
+                        zero_divisor, converged, iterations, residual};
+
+  // ---------------------------------------------------------------- READ ADDRESS GENERATION
+  logic        in_pass;
+  logic [11:0] tau_rz;
+  logic [11:0] tau_w_e;
+  logic [11:0] tau_xr_f;
+  assign in_pass = (state == ST_PASS);
+  assign tau_rz = tau - 12'(RZ_OFFSET);
+  assign tau_w_e = tau - 12'(W_OFFSET_E);
+  assign tau_xr_f = tau - 12'(XR_OFFSET_F);
+
+  logic       early_half;
+  logic       early_quarter;
+  logic       early_full;
+  assign early_full = in_pass && (tau < 12'd1024);
+  assign early_half = early_full && !tau[0];
+  assign early_quarter = early_full && (tau[1:0] == 2'd0);
+
+  // Lane rows: stream index s gives lane s[1:0], word group s[4:2], line s[8:5].
+  function automatic logic [8:0] row_word_of_lane_stream(input logic [8:0] s);
+    row_word_of_lane_stream = {s[8:5], s[1:0], s[4:2]};
+  endfunction
+
+  logic [8:0] half_index;
+  logic [8:0] rz_index;
+  logic [8:0] xr_index;
+  logic [7:0] w_index;
+  logic [7:0] w_index_e;
+  assign half_index = tau[9:1];
+  assign rz_index = tau_rz[9:1];
+  assign xr_index = tau_xr_f[9:1];
+  assign w_index = tau[9:2];
+  assign w_index_e = tau_w_e[9:2];
+
+  logic [8:0] r_word;
+  logic [8:0] t_word;
+  logic [8:0] x_word;
+
+  always_comb begin
+    rd_w_req = 1'b0;
+    rd_w_addr = w_index;
+    rd_r_req = 1'b0;
+    rd_r_tag = '0;
+    r_word = half_index;
+    rd_t_req = 1'b0;
+    rd_t_tag = '0;
+    t_word = half_index;
+    rd_t_bank = t_word[3] ^ t_word[0];
+    rd_t_addr = {t_word[8:3], t_word[2:1]};
+    rd_p_req = 1'b0;
+    rd_x_req = 1'b0;
+    x_word = half_index;
+    word_issue = 1'b0;
+    case (pass)
+      PASS_R: begin
+        rd_t_req = early_half;
+        rd_w_req = early_quarter;
+      end
+      PASS_A: begin
+        rd_r_req = early_half;
+        r_word = row_word_of_lane_stream(half_index);
+        rd_r_tag = {1'b0, half_index[1:0], half_index[4:2] == 3'd0};
+      end
+      PASS_B: begin
+        rd_t_req = early_full;
+        rd_t_bank = tau[0] ^ tau[7];
+        rd_t_addr = {tau[5:3], tau[2:0], tau[9:8]};
+        rd_t_tag = {tau[2:0], tau[9:0] == 10'd0};
+      end
+      PASS_C: begin
+        rd_t_req = early_half;
+        rd_t_bank = half_index[0] ^ half_index[6];
+        rd_t_addr = {half_index[4:2], half_index[5], half_index[1:0], half_index[8:7]};
+        rd_t_tag = {1'b0, half_index[1:0], half_index[4:2] == 3'd0};
+      end
+      PASS_D: begin
+        rd_t_req = early_full;
+        rd_t_bank = tau[0] ^ tau[3];
+        rd_t_addr = {tau[9:7], tau[2:0], tau[5:4]};
+        rd_t_tag = {tau[2:0], tau[9:0] == 10'd0};
+        rd_r_req = in_pass && (tau >= 12'(RZ_OFFSET)) && (tau_rz < 12'd1024) && !tau_rz[0];
+        r_word = row_word_of_lane_stream(rz_index);
+      end
+      PASS_E: begin
+        rd_t_req = early_half;
+        rd_p_req = early_half && !first_iteration;
+        rd_w_req = in_pass && (tau >= 12'(W_OFFSET_E)) && (tau_w_e < 12'd1024) && (tau_w_e[1:0] == 2'd0);
+        rd_w_addr = w_index_e;
+      end
+      PASS_F: begin
+        rd_p_req = early_half;
+        rd_w_req = early_quarter;
+        rd_x_req = in_pass && (tau >= 12'(XR_OFFSET_F)) && (tau_xr_f < 12'd1024) && !tau_xr_f[0];
+        rd_r_req = rd_x_req;
+        r_word = xr_index;
+        x_word = xr_index;
+      end
+      PASS_O: begin
+        word_issue = (state == ST_EGRESS) && can_issue;
+        rd_x_req = word_issue;
+        x_word = egress_count;
+      end
+      default: begin
+      end
+    endcase
+    rd_r_bank = r_word[3] ^ r_word[0];
+    rd_r_addr = {r_word[8:3], r_word[2:1]};
+    rd_p_bank = half_index[3] ^ half_index[0];
+    rd_p_addr = {half_index[8:3], half_index[2:1]};
+    rd_x_bank = x_word[3] ^ x_word[0];
+    rd_x_addr = {x_word[8:3], x_word[2:1]};
+  end
+
+endmodule
