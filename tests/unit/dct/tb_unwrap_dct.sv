@@ -1,0 +1,94 @@
+// Checks unwrap_dct cycle by cycle against vectors from the model.
+module tb_unwrap_dct;
+
+  logic               clk;
+  logic               rst;
+  logic               mode;
+  logic [2:0]         shift;
+  logic               in_valid;
+  logic               in_first;
+  logic signed [15:0] in_data;
+  logic               out_valid;
+  logic               out_first;
+  logic signed [15:0] out_data;
+
+  unwrap_dct dut (.*);
+
+  initial begin
+    clk = 1'b0;
+    forever begin
+      #5 clk = ~clk;
+    end
+  end
+
+  // STIMULUS AND CHECK
+
+  initial begin
+    string path;
+    int file;
+    logic        next_rst;
+    logic        next_mode;
+    logic [2:0]  next_shift;
+    logic        next_valid;
+    logic        next_first;
+    logic [15:0] next_data;
+    logic        expected_valid;
+    logic        expected_first;
+    logic        checked;
+    logic [15:0] expected_data;
+    int cycles;
+    int errors;
+    int samples;
+
+    if (!$value$plusargs("vectors=%s", path)) begin
+      $fatal(1, "no +vectors= file given");
+    end
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      $fatal(1, "cannot open %s", path);
+    end
+
+    cycles = 0;
+    errors = 0;
+    samples = 0;
+    while ($fscanf(file, "%h %h %h %h %h %h %h %h %h %h", next_rst, next_mode, next_shift, next_valid, next_first,
+                   next_data, expected_valid, expected_first, checked, expected_data) == 10) begin
+      @(negedge clk);
+      rst = next_rst;
+      mode = next_mode;
+      shift = next_shift;
+      in_valid = next_valid;
+      in_first = next_first;
+      in_data = next_data;
+      @(posedge clk);
+      #1;
+      cycles++;
+      if ({out_valid, out_first} !== {expected_valid, expected_first}) begin
+        errors++;
+        if (errors <= 20) begin
+          $display("cycle %0d: out_valid %b out_first %b, expected %b %b", cycles, out_valid, out_first,
+                   expected_valid, expected_first);
+        end
+      end else if (checked) begin
+        samples++;
+        if (out_data !== expected_data) begin
+          errors++;
+          if (errors <= 20) begin
+            $display("cycle %0d: out_data %0d, expected %0d", cycles, out_data, $signed(expected_data));
+          end
+        end
+      end
+    end
+    $fclose(file);
+
+    if (cycles == 0 || samples == 0) begin
+      $display("FAIL unwrap_dct: no vectors read");
+    end else if (errors != 0) begin
+      $display("FAIL unwrap_dct: %0d errors in %0d cycles", errors, cycles);
+    end else begin
+      $display("PASS unwrap_dct: %0d samples in %0d cycles", samples, cycles);
+    end
+    $finish;
+  end
+
+endmodule

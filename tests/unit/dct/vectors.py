@@ -1,0 +1,201 @@
+"""Cycle-by-cycle vectors for unwrap_dct from model/dct.py.
+
+Each line holds the inputs of one clock edge (rst, mode, shift, in_valid,
+in_first, in_data) and the outputs expected after it (out_valid, out_first,
+whether out_data is checked, out_data).
+"""
+
+import argparse
+import math
+import pathlib
+import random
+import re
+import sys
+
+REPO = pathlib.Path(__file__).resolve().parents[3]
+sys.path.insert(0, str(REPO / "model"))
+
+import dct  # noqa: E402
+
+SIZE = dct.SIZE
+LOW = -(1 << 15)
+HIGH = (1 << 15) - 1
+
+
+def package_constants(rtl):
+    text = (pathlib.Path(rtl) / "unwrap_dct_pkg.sv").read_text()
+    natural = re.search(r"DCT_NATURAL_ORDER\s*=\s*1'b([01])", text)
+    latency = re.search(r"DCT_LATENCY\s*=\s*DCT_NATURAL_ORDER\s*\?\s*(\d+)\s*:\s*(\d+)", text)
+    if not natural or not latency:
+        sys.exit("cannot read DCT_NATURAL_ORDER and DCT_LATENCY from unwrap_dct_pkg.sv")
+    natural = natural.group(1) == "1"
+    return natural, int(latency.group(1) if natural else latency.group(2))
+
+
+# LINES
+
+def clip(value):
+    return max(LOW, min(HIGH, int(value)))
+
+
+def random_lines(rng, count, amplitude):
+    return [[rng.randint(-amplitude - 1, amplitude) for _ in range(SIZE)] for _ in range(count)]
+
+
+def full_scale_lines(mode, count, seed):
+    return [[int(v) for v in line] for line in dct.full_scale_lines(mode, count, seed)]
+
+
+def directed_lines(mode):
+    """Impulses, full scale, alternating, constant and worst-case sign patterns."""
+    lines = []
+    for position in range(SIZE):
+        line = [0] * SIZE
+        line[position] = HIGH if position % 2 == 0 else LOW
+        lines.append(line)
+    for position in (0, 1, 31, 32, 63):
+        line = [0] * SIZE
+        line[position] = 1000
+        lines.append(line)
+    lines.append([HIGH] * SIZE)
+    lines.append([LOW] * SIZE)
+    lines.append([HIGH if n % 2 == 0 else LOW for n in range(SIZE)])
+    lines.append([LOW if n % 2 == 0 else HIGH for n in range(SIZE)])
+    lines.append([HIGH if (n // 2) % 2 == 0 else LOW for n in range(SIZE)])
+    lines.append([500] * SIZE)
+    lines.append([-1] * SIZE)
+    lines.append([0] * SIZE)
+    # Signs of one cosine row: the largest value that row can reach.
+    for k in range(SIZE):
+        if mode == 0:
+            row = [math.cos(math.pi * (2 * n + 1) * k / (2 * SIZE)) for n in range(SIZE)]
+        else:
+            row = [math.cos(math.pi * (2 * k + 1) * n / (2 * SIZE)) for n in range(SIZE)]
+        lines.append([HIGH if value >= 0 else LOW for value in row])
+    # One basis function of the other transform, a single peak after this one.
+    for k in (0, 1, 5, 31, 32, 63):
+        lines.append([clip(round(20000 * math.cos(math.pi * (2 * n + 1) * k / (2 * SIZE)))) for n in range(SIZE)])
+    return lines
+
+
+def test_lines(rng, mode, seed):
+    """Lines of one mode: at least 200 random ones, plus the directed set."""
+    lines = random_lines(rng, 120, HIGH)
+    lines += random_lines(rng, 40, 512)
+    lines += full_scale_lines(mode, 120, seed + mode)
+    lines += directed_lines(mode)
+    rng.shuffle(lines)
+    return lines
+
+
+# PASSES
+
+class Schedule:
+    def __init__(self, latency, order):
+        self.latency = latency
+        self.order = order
+        self.inputs = []    # rst, mode, shift, valid, first, data
+        self.expected = {}  # cycle -> (first, data)
+        self.resets = []
+
+    def idle(self, cycles, mode, shift, reset=False):
+        for _ in range(cycles):
+            if reset:
+                self.resets.append(len(self.inputs))
+            self.inputs.append((int(reset), mode, shift, 0, 0, 0))
+
+    def run_pass(self, lines, mode, shift, reset_after=None):
+        """Lines back to back. With reset_after, rst rises after that many cycles."""
+        for index, line in enumerate(lines):
+            results = dct.engine(line, mode, shift)
+            for slot in range(SIZE):
+                if reset_after is not None and index * SIZE + slot == reset_after:
+                    return
+                cycle = len(self.inputs)
+                self.inputs.append((0, mode, shift, 1, int(slot == 0), line[slot] & 0xFFFF))
+                self.expected[cycle + self.latency] = (int(slot == 0), results[slot])
+
+    def rows(self):
+        # An output is due only if no reset edge falls between its input and it.
+        for reset in self.resets:
+            for cycle in list(self.expected):
+                if cycle - self.latency <= reset < cycle:
+                    del self.expected[cycle]
+        total = max(len(self.inputs), max(self.expected) + 1 if self.expected else 0) + 8
+        for cycle in range(total):
+            stimulus = self.inputs[cycle] if cycle < len(self.inputs) else (0, 0, 0, 0, 0, 0)
+            if cycle + 1 in self.expected:
+                first, data = self.expected[cycle + 1]
+                expected = (1, first, 1, data & 0xFFFF)
+            else:
+                expected = (0, 0, 0, 0)
+            yield stimulus + expected
+
+
+def build(seed, latency, natural):
+    rng = random.Random(seed)
+    dct.NATURAL_ORDER = natural
+    schedule = Schedule(latency, dct.coef_order())
+    schedule.idle(4, 0, 0, reset=True)
+    schedule.idle(3, 0, 0)
+
+    plan = []
+    for mode in (0, 1):
+        lines = test_lines(rng, mode, seed)
+        half = len(lines) // 2
+        plan.append((mode, 0, lines[:half]))
+        plan.append((mode, 3, lines[half:]))
+        plan.append((mode, rng.choice((1, 2, 4, 5, 6, 7)), random_lines(rng, 24, HIGH)))
+    rng.shuffle(plan)
+
+    lines_run = {0: 0, 1: 0}
+    for mode, shift, lines in plan:
+        while lines:
+            count = rng.randint(1, 16)
+            group, lines = lines[:count], lines[count:]
+            schedule.run_pass(group, mode, shift)
+            lines_run[mode] += len(group)
+            # Flush, sometimes at exactly the latency
+            gap = latency if rng.random() < 0.3 else latency + rng.randint(1, 80)
+            schedule.idle(gap, mode, shift)
+
+    # Reset in mid-traffic, then a pass in the first cycle after it
+    schedule.run_pass(random_lines(rng, 3, HIGH), 1, 0, reset_after=100)
+    schedule.idle(2, 1, 0, reset=True)
+    schedule.run_pass(random_lines(rng, 2, HIGH), 0, 3)
+    schedule.idle(latency + 5, 0, 3)
+    return schedule, lines_run
+
+
+def write(path, rows):
+    with open(path, "w") as file:
+        for row in rows:
+            rst, mode, shift, valid, first, data, out_valid, out_first, checked, out_data = row
+            file.write(f"{rst} {mode} {shift} {valid} {first} {data:04x} "
+                       f"{out_valid} {out_first} {checked} {out_data:04x}\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--rtl", default=str(REPO / "rtl"))
+    parser.add_argument("--corrupt", action="store_true",
+                        help="change one expected sample, for a run that must fail")
+    parser.add_argument("output")
+    args = parser.parse_args()
+
+    natural, latency = package_constants(args.rtl)
+    schedule, lines_run = build(args.seed, latency, natural)
+    rows = list(schedule.rows())
+    if args.corrupt:
+        for index, row in enumerate(rows):
+            if row[8] and row[7]:
+                rows[index] = row[:9] + ((row[9] + 1) & 0xFFFF,)
+                break
+    write(args.output, rows)
+    print(f"{len(rows)} cycles, {lines_run[0]} DCT-II and {lines_run[1]} DCT-III lines, "
+          f"latency {latency}, {'natural' if natural else 'even-then-odd'} order")
+
+
+if __name__ == "__main__":
+    main()
