@@ -1,0 +1,122 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import sys
+
+import numpy as np
+
+import float_solver
+import gen_cases as cases
+import unwrap_model as model
+
+SPLITS = [
+    (3, 3, 8, 0, 0),
+    (4, 4, 6, 0, 0),
+    (2, 2, 8, 1, 1),
+    (3, 3, 6, 1, 1),
+    (2, 2, 6, 2, 2),
+    (3, 3, 4, 2, 2),
+    (2, 2, 4, 3, 3),
+]
+
+
+def surfaces():
+    rng = np.random.default_rng(7)
+    full = cases.uniform_weights(255)
+    smooth = cases.bump(3, 30, 36, 10) + cases.ramp(0.04, -0.03)
+    noisy_weight = cases.realistic_weights(rng)
+    low_turns, low_weight = cases.low_quality(smooth, cases.realistic_weights(rng), rng, 20, 44, 8)
+    return [
+        ("ramp 0.05, 0.03", cases.ramp(0.05, 0.03), full),
+        ("ramp 0.2, 0.15", cases.ramp(0.2, 0.15), full),
+        ("bump 6 turns", cases.bump(6, 30, 34, 10), full),
+        ("saddle 8 turns", cases.saddle(8), full),
+        ("noisy bump", cases.noisy(smooth, rng, 0.05), noisy_weight),
+        ("low-quality disc", cases.noisy(low_turns, rng, 0.03), low_weight),
+        ("cosine rows, w 16", cases.cosine_rows(0.75), cases.uniform_weights(16)),
+    ]
+
+
+class FloatEigen(model.Preconditioner):
+    """Transform passes with another split; the eigenvalue division in floating point."""
+
+    def __init__(self, shifts):
+        self.shifts = shifts
+
+    def eigen(self, coefficient, k, l):
+        if k == 0 and l == 0:
+            return 0
+        eigenvalue = 4 - 2 * math.cos(math.pi * k / 64) - 2 * math.cos(math.pi * l / 64)
+        exact = coefficient / eigenvalue / 2.0 ** self.shifts[2]
+        return int(math.copysign(math.floor(abs(exact) + 0.5), exact))
+
+
+def error(fixed, reference, mask):
+    difference = (fixed - reference)[mask]
+    difference -= difference.mean()
+    return math.sqrt(np.mean(difference**2)), np.abs(difference).max()
+
+
+def rail_summary(rails):
+    hits = [f"{stage} {count}" for stage, count in rails.items() if count]
+    return ", ".join(hits) if hits else "none"
+
+
+def measure(limit):
+    header = (
+        f"{'surface':19} {'it.':>3} {'residual':>9} {'float res.':>10}"
+        f" {'vs PCG rms':>10} {'max':>7} {'vs LS rms':>9} {'max':>7} {'PCG-LS':>7}  saturated values"
+    )
+    print(f"Fixed point against float PCG at the same iteration and the direct least-squares solution, limit {limit}")
+    print(header)
+    print("-" * len(header))
+    for name, turns, weight in surfaces():
+        phase = cases.quantize(turns)
+        solution = model.solve(phase, weight, limit=limit)
+        problem = float_solver.Problem(phase, weight)
+        reference = float_solver.pcg(problem, solution.iterations)
+        direct, mask = float_solver.direct(problem)
+        fixed = solution.x / 1024.0
+        pcg_rms, pcg_max = error(fixed, reference.x, mask)
+        ls_rms, ls_max = error(fixed, direct, mask)
+        float_rms, _ = error(reference.x, direct, mask)
+        print(
+            f"{name:19} {solution.iterations:3d} {solution.residual * 2.0**-28:9.2e} {reference.history[-1]:10.2e}"
+            f" {pcg_rms:10.5f} {pcg_max:7.4f} {ls_rms:9.5f} {ls_max:7.4f} {float_rms:7.5f}  {rail_summary(solution.rails)}"
+        )
+
+
+def compare_splits(limit):
+    print()
+    print(f"RMS error against the direct solution by split (A, B, eigen, C, D), limit {limit}")
+    print("The eigenvalue division is rounded from floating point here, for every split.")
+    names = [name for name, _, _ in surfaces()]
+    print(f"{'split':16}" + "".join(f" {name[:10]:>10}" for name in names) + "  saturated values")
+    for split in SPLITS:
+        assert sum(split) == 14
+        preconditioner = FloatEigen(split)
+        row = []
+        rails = dict.fromkeys(model.STAGES, 0)
+        for _, turns, weight in surfaces():
+            phase = cases.quantize(turns)
+            solution = model.solve(phase, weight, limit=limit, preconditioner=preconditioner)
+            direct, mask = float_solver.direct(float_solver.Problem(phase, weight))
+            row.append(error(solution.x / 1024.0, direct, mask)[0])
+            for stage, count in solution.rails.items():
+                rails[stage] += count
+        print(f"{str(split):16}" + "".join(f" {value:10.5f}" for value in row) + f"  {rail_summary(rails)}")
+
+
+def main(arguments):
+    parser = argparse.ArgumentParser(description="Measure the fixed-point error of the model.")
+    parser.add_argument("--limit", type=int, default=8, help="iteration limit, threshold 0")
+    parser.add_argument("--splits", action="store_true", help="also compare other transform scalings")
+    options = parser.parse_args(arguments)
+    measure(options.limit)
+    if options.splits:
+        compare_splits(options.limit)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))

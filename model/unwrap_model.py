@@ -1,0 +1,403 @@
+#!/usr/bin/env python3
+import sys
+from dataclasses import dataclass, field
+
+import numpy as np
+
+from arith import INT16_MAX, INT16_MIN, rnd, sat16, scale, wrap16
+from dct import dct2, dct3
+from divider import divide
+from eigen import eigen_scale
+
+SIZE = 64
+PIXELS = SIZE * SIZE
+PIXEL_BEATS = PIXELS // 2
+
+# TRANSFORM SCALING
+# Right shifts of the passes A, B, eigenvalue scaling, C and D. They add up to
+# 14, the step from r at 2^-14 turn to z at 2^-10 turn with the 1/1024 of the
+# unnormalized 2-D transform pair. The eigenvalue shift is built into eigen_scale.
+SHIFT_A = 3
+SHIFT_B = 3
+SHIFT_EIGEN = 8
+SHIFT_C = 0
+SHIFT_D = 0
+TRANSFORM_SHIFTS = (SHIFT_A, SHIFT_B, SHIFT_EIGEN, SHIFT_C, SHIFT_D)
+
+# Stencil rounding
+SHIFT_R = 18  # S at 2^-32 turn to r at 2^-14
+SHIFT_Q = 16  # S at 2^-26 turn to q at 2^-10
+SHIFT_X = 4  # alpha is 16 times the true step
+
+# PACKETS
+TYPE_CONFIG = 1
+TYPE_REGION = 2
+LIMIT_MAX = 32
+LIMIT_RESET = 32
+THRESHOLD_RESET = 0
+THRESHOLD_SHIFT = 12  # T at 2^-16 turn^2 against r.r at 2^-28
+
+# STATUS WORD
+RESIDUAL_MASK = (1 << 48) - 1
+ITERATIONS_LSB = 48
+FLAG_CONVERGED = 1 << 54
+FLAG_ZERO_DIVISOR = 1 << 55
+FLAG_SHORT = 1 << 56
+FLAG_LONG = 1 << 57
+FLAG_UNKNOWN_TYPE = 1 << 58
+FLAG_REJECTED_CONFIG = 1 << 59
+FLAG_LONG_CONFIG = 1 << 60
+
+STAGES = ("A", "B", "eigen", "C", "D", "p", "x", "r")
+
+
+# ARITHMETIC PASSES
+
+def weight_shift(weight_max):
+    """Left shift that brings the largest weight into [128, 255]."""
+    weight_max = int(weight_max)
+    return 0 if weight_max == 0 else 8 - weight_max.bit_length()
+
+
+def edge_weights(weight):
+    """Edge weights to the right and lower neighbours, e = min(w_a, w_n)^2."""
+    normalized = weight.astype(np.int64) << weight_shift(weight.max())
+    horizontal = np.minimum(normalized[:, :-1], normalized[:, 1:]) ** 2
+    vertical = np.minimum(normalized[:-1, :], normalized[1:, :]) ** 2
+    return horizontal, vertical
+
+
+def edge_sum(term_horizontal, term_vertical):
+    """S_a: each edge adds -e d to its first pixel and +e d to the second."""
+    total = np.zeros((SIZE, SIZE), dtype=np.result_type(term_horizontal, term_vertical))
+    total[:, :-1] -= term_horizontal
+    total[:, 1:] += term_horizontal
+    total[:-1, :] -= term_vertical
+    total[1:, :] += term_vertical
+    return total
+
+
+def stencil_phase(phase, edges):
+    """Exact S of pass R from the wrapped differences of the phase."""
+    horizontal, vertical = edges
+    phase = phase.astype(np.int64)
+    difference_h = wrap16(phase[:, 1:] - phase[:, :-1])
+    difference_v = wrap16(phase[1:, :] - phase[:-1, :])
+    return edge_sum(horizontal * difference_h, vertical * difference_v)
+
+
+def stencil_vector(vector, edges):
+    """Exact S of passes E and F, the weighted Laplacian of p."""
+    horizontal, vertical = edges
+    difference_h = vector[:, 1:] - vector[:, :-1]
+    difference_v = vector[1:, :] - vector[:-1, :]
+    return edge_sum(horizontal * difference_h, vertical * difference_v)
+
+
+def at_rails(values):
+    return int(np.count_nonzero((values >= INT16_MAX) | (values <= INT16_MIN)))
+
+
+class Preconditioner:
+    """Passes A to D: z from r through the DCT pair and the eigenvalues."""
+
+    shifts = TRANSFORM_SHIFTS
+
+    def eigen(self, coefficient, k, l):
+        return eigen_scale(coefficient, k, l)
+
+    def rows(self, transform, values, shift):
+        return np.array([transform([int(v) for v in row], shift) for row in values], dtype=np.int64)
+
+    def apply(self, r, rails):
+        shift_a, shift_b, _, shift_c, shift_d = self.shifts
+
+        # A: DCT-II along rows
+        t = self.rows(dct2, r, shift_a)
+        rails["A"] += at_rails(t)
+        t = sat16(t)
+
+        # B: DCT-II along columns, then the eigenvalues
+        t = self.rows(dct2, t.T, shift_b).T
+        rails["B"] += at_rails(t)
+        t = sat16(t)
+        scaled = np.empty_like(t)
+        for k in range(SIZE):
+            for l in range(SIZE):
+                scaled[k, l] = self.eigen(int(t[k, l]), k, l)
+        rails["eigen"] += at_rails(scaled)
+        t = sat16(scaled)
+
+        # C: DCT-III along columns
+        t = self.rows(dct3, t.T, shift_c).T
+        rails["C"] += at_rails(t)
+        t = sat16(t)
+
+        # D: DCT-III along rows
+        z = self.rows(dct3, t, shift_d)
+        rails["D"] += at_rails(z)
+        return sat16(z)
+
+
+@dataclass
+class Solution:
+    x: np.ndarray
+    residual: int = 0
+    iterations: int = 0
+    converged: bool = False
+    zero_divisor: bool = False
+    history: list = field(default_factory=list)  # r.r after R and after every F
+    rails: dict = field(default_factory=lambda: dict.fromkeys(STAGES, 0))
+
+
+def solve(phase, weight, limit=LIMIT_RESET, threshold=THRESHOLD_RESET, preconditioner=None):
+    """Passes I, R and A to F on one region; phase and weight are 64x64 arrays."""
+    if preconditioner is None:
+        preconditioner = Preconditioner()
+    phase = np.asarray(phase, dtype=np.int64).reshape(SIZE, SIZE)
+    weight = np.asarray(weight, dtype=np.int64).reshape(SIZE, SIZE)
+    solution = Solution(x=np.zeros((SIZE, SIZE), dtype=np.int64))
+    rails = solution.rails
+
+    # R: right-hand side
+    edges = edge_weights(weight)
+    r = sat16(rnd(stencil_phase(phase, edges), SHIFT_R))
+    residual = int(np.sum(r * r))
+    solution.history.append(residual)
+
+    x = solution.x
+    p = np.zeros_like(x)
+    rz_previous = 0
+    stop_level = threshold << THRESHOLD_SHIFT
+    while solution.iterations < limit:
+        iteration = solution.iterations + 1
+
+        # A to D: preconditioned residual
+        z = preconditioner.apply(r, rails)
+        rz = int(np.sum(r * z))
+
+        # E: search direction and q = Q p
+        if iteration == 1:
+            p = z
+        else:
+            if rz_previous == 0:
+                solution.zero_divisor = True
+                break
+            beta = divide(rz, rz_previous)
+            p_new = z + scale(p, *beta, 0)
+            rails["p"] += at_rails(p_new)
+            p = sat16(p_new)
+        q = rnd(stencil_vector(p, edges), SHIFT_Q)
+        pq = int(np.sum(p * q))
+        if pq == 0:
+            solution.zero_divisor = True
+            break
+        alpha = divide(rz, pq)
+
+        # F: updates of x and r
+        x_new = x + scale(p, *alpha, SHIFT_X)
+        rails["x"] += at_rails(x_new)
+        x = sat16(x_new)
+        r_new = r - scale(q, *alpha, 0)
+        rails["r"] += at_rails(r_new)
+        r = sat16(r_new)
+        residual = int(np.sum(r * r))
+        solution.history.append(residual)
+        solution.iterations = iteration
+        rz_previous = rz
+        if residual <= stop_level:
+            solution.converged = True
+            break
+
+    solution.x = x
+    solution.residual = residual
+    return solution
+
+
+# PACKET LEVEL
+
+def config_beat(limit, threshold, reserved=0):
+    return TYPE_CONFIG << 44 | (reserved & 0x3F) << 38 | (limit & 0x3F) << 32 | (threshold & 0xFFFFFFFF)
+
+
+def region_header(reserved=0):
+    return TYPE_REGION << 44 | (reserved & ((1 << 44) - 1))
+
+
+def pixel_beats(phase, weight):
+    """Data of the 2,048 pixel beats of a region, raster order."""
+    phase = np.asarray(phase, dtype=np.int64).reshape(-1) & 0xFFFF
+    weight = np.asarray(weight, dtype=np.int64).reshape(-1) & 0xFF
+    low = phase[0::2] | weight[0::2] << 16
+    high = phase[1::2] | weight[1::2] << 16
+    return [int(v) for v in low | high << 24]
+
+
+def region_packet(phase, weight):
+    """A well-formed region packet as (last, data) beats."""
+    data = pixel_beats(phase, weight)
+    return [(0, region_header())] + [(0, v) for v in data[:-1]] + [(1, data[-1])]
+
+
+def unpack_pixels(data):
+    """Phase and weight arrays from a list of pixel beat data, zero filled."""
+    words = np.zeros(PIXEL_BEATS, dtype=np.int64)
+    words[: len(data)] = np.array(data, dtype=np.int64) if data else 0
+    phase = np.empty(PIXELS, dtype=np.int64)
+    weight = np.empty(PIXELS, dtype=np.int64)
+    phase[0::2] = words & 0xFFFF
+    weight[0::2] = words >> 16 & 0xFF
+    phase[1::2] = words >> 24 & 0xFFFF
+    weight[1::2] = words >> 40 & 0xFF
+    return phase.reshape(SIZE, SIZE), weight.reshape(SIZE, SIZE)
+
+
+def output_beats(x):
+    """The 1,024 pixel beats of x, four pixels a beat."""
+    pixels = (np.asarray(x, dtype=np.int64).reshape(-1) & 0xFFFF).astype(np.uint64)
+    words = pixels[0::4] | pixels[1::4] << 16 | pixels[2::4] << 32 | pixels[3::4] << 48
+    return [(0, int(v)) for v in words]
+
+
+def status_word(solution, flags):
+    word = solution.residual & RESIDUAL_MASK
+    word |= solution.iterations << ITERATIONS_LSB
+    if solution.converged:
+        word |= FLAG_CONVERGED
+    if solution.zero_divisor:
+        word |= FLAG_ZERO_DIVISOR
+    return word | flags
+
+
+@dataclass
+class Region:
+    solution: Solution
+    status: int
+    limit: int
+    threshold: int
+    first_beat: int  # index of the header in the input
+
+
+class Unwrapper:
+    """Packet parser and sequencer state, from reset."""
+
+    def __init__(self, preconditioner=None):
+        self.limit = LIMIT_RESET
+        self.threshold = THRESHOLD_RESET
+        self.pending = 0
+        self.preconditioner = preconditioner
+
+    def run(self, beats):
+        """Output beats (last, data) and Region records for a list of input beats.
+
+        A packet cut off by the end of the list produces no output.
+        """
+        outputs = []
+        regions = []
+        position = 0
+
+        def discard_to_last(start):
+            for index in range(start, len(beats)):
+                if beats[index][0]:
+                    return index + 1
+            return None
+
+        while position < len(beats):
+            last, data = beats[position]
+            packet_type = data >> 44 & 0xF
+
+            # configuration
+            if packet_type == TYPE_CONFIG:
+                limit = data >> 32 & 0x3F
+                if 1 <= limit <= LIMIT_MAX:
+                    self.limit = limit
+                    self.threshold = data & 0xFFFFFFFF
+                else:
+                    self.pending |= FLAG_REJECTED_CONFIG
+                position += 1
+                if not last:
+                    self.pending |= FLAG_LONG_CONFIG
+                    position = discard_to_last(position)
+                    if position is None:
+                        break
+                continue
+
+            # unknown type
+            if packet_type != TYPE_REGION:
+                self.pending |= FLAG_UNKNOWN_TYPE
+                position = discard_to_last(position) if not last else position + 1
+                if position is None:
+                    break
+                continue
+
+            # region
+            header = position
+            flags = 0
+            data_beats = []
+            position += 1
+            if last:
+                flags |= FLAG_SHORT
+            else:
+                while len(data_beats) < PIXEL_BEATS and position < len(beats):
+                    last, data = beats[position]
+                    data_beats.append(data)
+                    position += 1
+                    if last:
+                        break
+                if len(data_beats) < PIXEL_BEATS and not last:
+                    break
+                if len(data_beats) < PIXEL_BEATS:
+                    flags |= FLAG_SHORT
+                elif not last:
+                    flags |= FLAG_LONG
+
+            phase, weight = unpack_pixels(data_beats)
+            solution = solve(phase, weight, self.limit, self.threshold, self.preconditioner)
+            status = status_word(solution, flags | self.pending)
+            self.pending = 0
+            outputs.extend(output_beats(solution.x))
+            outputs.append((1, status))
+            regions.append(Region(solution, status, self.limit, self.threshold, header))
+
+            if flags & FLAG_LONG:
+                position = discard_to_last(position)
+                if position is None:
+                    break
+
+        return outputs, regions
+
+
+# BEAT FILES
+
+def read_beats(path):
+    beats = []
+    with open(path) as handle:
+        for line in handle:
+            line = line.strip()
+            if not line or line.startswith("#"):
+                continue
+            last, data = line.split()
+            beats.append((int(last), int(data, 16)))
+    return beats
+
+
+def format_input(beat):
+    return f"{beat[0]} {beat[1]:012x}"
+
+
+def format_output(beat):
+    return f"{beat[0]} {beat[1]:016x}"
+
+
+def main(arguments):
+    if len(arguments) != 1:
+        print("usage: unwrap_model.py IN_FILE  (prints the output beats)", file=sys.stderr)
+        return 2
+    outputs, _ = Unwrapper().run(read_beats(arguments[0]))
+    for beat in outputs:
+        print(format_output(beat))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))

@@ -1,0 +1,388 @@
+import pathlib
+import sys
+
+import numpy as np
+import pytest
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "model"))
+
+import arith  # noqa: E402
+import eigen  # noqa: E402
+import float_solver  # noqa: E402
+import gen_cases  # noqa: E402
+import unwrap_model as model  # noqa: E402
+from divider import divide  # noqa: E402
+from unwrap_model import (  # noqa: E402
+    FLAG_CONVERGED,
+    FLAG_LONG,
+    FLAG_LONG_CONFIG,
+    FLAG_REJECTED_CONFIG,
+    FLAG_SHORT,
+    FLAG_UNKNOWN_TYPE,
+    FLAG_ZERO_DIVISOR,
+    config_beat,
+    pixel_beats,
+    region_header,
+    region_packet,
+)
+
+CASES = ROOT / "tests" / "cases"
+FLAGS = (
+    FLAG_CONVERGED
+    | FLAG_ZERO_DIVISOR
+    | FLAG_SHORT
+    | FLAG_LONG
+    | FLAG_UNKNOWN_TYPE
+    | FLAG_REJECTED_CONFIG
+    | FLAG_LONG_CONFIG
+)
+
+
+# ARITHMETIC
+
+@pytest.mark.parametrize(
+    "value, shift, expected",
+    [
+        (3, 1, 2),
+        (-3, 1, -2),
+        (1, 1, 1),
+        (-1, 1, -1),
+        (5, 2, 1),
+        (6, 2, 2),
+        (-6, 2, -2),
+        (-5, 2, -1),
+        (0, 5, 0),
+        (7, 0, 7),
+        (-3, -2, -12),
+        ((1 << 47) - 1, 18, 1 << 29),
+    ],
+)
+def test_rnd(value, shift, expected):
+    assert arith.rnd(value, shift) == expected
+    assert arith.rnd(np.array([value]), shift)[0] == expected
+
+
+def test_rnd_array_matches_integers():
+    rng = np.random.default_rng(1)
+    values = rng.integers(-(1 << 46), 1 << 46, 2000)
+    for shift in (1, 4, 16, 18, 30, 45, 63, 70):
+        expected = [arith.rnd(int(v), shift) for v in values]
+        assert arith.rnd(values, shift).tolist() == expected
+
+
+def test_sat16_and_wrap16():
+    assert arith.sat16(40000) == 32767
+    assert arith.sat16(-40000) == -32768
+    assert arith.sat16(np.array([32768, -32769, 5])).tolist() == [32767, -32768, 5]
+    assert arith.wrap16(0x8000) == -32768
+    assert arith.wrap16(-0x8000) == -32768
+    assert arith.wrap16(0xFFFF) == -1
+    assert arith.wrap16(np.array([1 - 0x10000, 0x7FFF])).tolist() == [1, 32767]
+
+
+def test_scale_sign_and_rounding():
+    assert arith.scale(3, 0, 1 << 23, 24, 0) == 2  # 1.5 rounds away
+    assert arith.scale(3, 1, 1 << 23, 24, 0) == -2
+    assert arith.scale(-3, 1, 1 << 23, 24, 0) == 2
+    assert arith.scale(100, 0, 3 << 22, 20, 4) == 75
+    assert arith.scale(5, 0, 1 << 23, -2, 0) == 5 << 25
+
+
+def test_scale_array_keeps_saturated_results():
+    rng = np.random.default_rng(2)
+    values = rng.integers(-(1 << 15), 1 << 15, 500)
+    base = rng.integers(-(1 << 15), 1 << 15, 500)
+    for sign in (0, 1):
+        for k in (-30, -12, -1, 0, 7, 23, 40, 70):
+            for extra in (0, 4):
+                m = int(rng.integers(1 << 23, 1 << 24))
+                exact = [arith.sat16(int(b) + arith.scale(int(v), sign, m, k, extra)) for v, b in zip(values, base)]
+                assert arith.sat16(base + arith.scale(values, sign, m, k, extra)).tolist() == exact
+
+
+# DIVIDER
+
+def check_divider(num, den):
+    sign, m, k = divide(num, den)
+    if num == 0:
+        assert m == 0
+        return
+    assert sign == int((num < 0) != (den < 0))
+    n, d = abs(num), abs(den)
+
+    def quotient(shift):
+        return (n << shift) // d if shift >= 0 else n // (d << -shift)
+
+    if m == 1 << 23 and quotient(k) < 1 << 23:
+        k += 1  # rounding carried into the next binade
+        assert (quotient(k + 1) + 1) // 2 == 1 << 24
+    else:
+        assert (quotient(k + 1) + 1) // 2 == m
+    assert 1 << 23 <= quotient(k) < 1 << 24
+
+
+@pytest.mark.parametrize(
+    "num, den",
+    [
+        (0, 5),
+        (0, -(1 << 47)),
+        (1, 1),
+        (-1, 1),
+        (1, -1),
+        ((1 << 47) - 1, 1),
+        (-(1 << 47), 1),
+        (1, (1 << 47) - 1),
+        (1 << 20, 1 << 20),
+        ((1 << 25) - 1, 2),  # quotient rounds up to 2^24
+        ((1 << 24) - 1, 1),
+        (3, 2),
+        (-7, 3),
+        (123456789, -987),
+    ],
+)
+def test_divider_edges(num, den):
+    check_divider(num, den)
+
+
+def test_divider_random():
+    rng = np.random.default_rng(3)
+    for _ in range(3000):
+        bits = int(rng.integers(1, 48))
+        num = int(rng.integers(-(1 << bits), 1 << bits))
+        den = int(rng.integers(1, 1 << int(rng.integers(1, 48)))) * int(rng.choice([-1, 1]))
+        check_divider(num, den)
+
+
+def test_divider_zero_divisor():
+    with pytest.raises(ZeroDivisionError):
+        divide(5, 0)
+
+
+# STENCIL AND SOLVE
+
+def test_transform_shifts():
+    assert sum(model.TRANSFORM_SHIFTS) == 14
+    assert eigen.OUTPUT_SHIFT == model.SHIFT_EIGEN
+
+
+def test_weight_shift():
+    assert [model.weight_shift(w) for w in (0, 1, 2, 16, 127, 128, 255)] == [0, 7, 6, 3, 1, 0, 0]
+
+
+def test_stencil_of_constant_is_zero():
+    rng = np.random.default_rng(4)
+    edges = model.edge_weights(rng.integers(0, 256, (64, 64)))
+    assert not model.stencil_vector(np.full((64, 64), -1234, dtype=np.int64), edges).any()
+    assert not model.stencil_phase(np.full((64, 64), 0xFFF0, dtype=np.int64), edges).any()
+
+
+def test_stencil_sums_to_zero():
+    rng = np.random.default_rng(5)
+    edges = model.edge_weights(rng.integers(0, 256, (64, 64)))
+    assert model.stencil_vector(rng.integers(-32768, 32768, (64, 64)), edges).sum() == 0
+    assert model.stencil_phase(rng.integers(0, 65536, (64, 64)), edges).sum() == 0
+
+
+def test_stencil_matches_laplacian():
+    rng = np.random.default_rng(6)
+    weight = rng.integers(0, 256, (64, 64))
+    vector = rng.integers(-32768, 32768, (64, 64))
+    problem = float_solver.Problem(np.zeros((64, 64), dtype=np.int64), weight)
+    expected = problem.matrix() @ vector.ravel() * 65536
+    assert np.array_equal(model.stencil_vector(vector, model.edge_weights(weight)).ravel(), np.round(expected))
+
+
+def test_half_turn_sums_to_zero():
+    # every edge of the block is exactly 0x8000 at weight 255
+    phase = gen_cases.half_turn_block(0x1234, 20, 24, 36, 44)
+    edges = model.edge_weights(np.full((64, 64), 255))
+    total = model.stencil_phase(phase, edges)
+    assert total.sum() == 0
+    assert total[20, 24] == -2 * 65025 * 32768  # west and north edges of the corner pixel
+    assert total[20, 23] == 65025 * 32768
+    assert total[35, 43] == 2 * 65025 * 32768
+
+
+def test_zero_weights_end_at_once():
+    rng = np.random.default_rng(7)
+    solution = model.solve(rng.integers(0, 65536, (64, 64)), np.zeros((64, 64)), limit=5)
+    assert solution.zero_divisor and solution.iterations == 0 and solution.residual == 0
+    assert not solution.x.any()
+
+
+def test_converged_after_first_iteration():
+    turns = gen_cases.bump(2, 30, 30, 8)
+    solution = model.solve(gen_cases.quantize(turns), np.full((64, 64), 200), limit=5, threshold=1 << 31)
+    assert solution.converged and solution.iterations == 1
+
+
+def test_fixed_point_close_to_least_squares():
+    turns = gen_cases.bump(3, 28, 34, 10) + gen_cases.ramp(0.05, -0.03)
+    phase = gen_cases.quantize(turns)
+    weight = np.full((64, 64), 255)
+    solution = model.solve(phase, weight, limit=4)
+    reference = float_solver.pcg(float_solver.Problem(phase, weight), 4).x
+    error = solution.x / 1024 - reference
+    error -= error.mean()
+    assert np.sqrt(np.mean(error**2)) < 0.01
+    assert solution.history[-1] < solution.history[0] / 10
+
+
+def test_float_preconditioner_inverts_laplacian():
+    rng = np.random.default_rng(8)
+    vector = rng.standard_normal((64, 64))
+    vector -= vector.mean()
+    problem = float_solver.Problem(np.zeros((64, 64), dtype=np.int64), np.full((64, 64), 255))
+    laplacian = problem.apply(vector) * 65536 / 65025
+    assert np.allclose(float_solver.poisson(laplacian), vector)
+
+
+# PACKETS
+
+def small_region(seed, weight=200):
+    rng = np.random.default_rng(seed)
+    return rng.integers(0, 65536, (64, 64)) & 0x0FFF, np.full((64, 64), weight)
+
+
+def run(beats):
+    return model.Unwrapper().run(beats)
+
+
+def flags_of(region):
+    return region.status & FLAGS
+
+
+def test_reset_configuration():
+    phase, _ = small_region(10)
+    outputs, regions = run(region_packet(phase, np.zeros((64, 64))))
+    assert (regions[0].limit, regions[0].threshold) == (32, 0)
+    assert len(outputs) == 1025 and outputs[-1][0] == 1
+    assert all(last == 0 for last, _ in outputs[:-1])
+
+
+def test_output_packing():
+    x = np.arange(4096, dtype=np.int64).reshape(64, 64) - 2048
+    beats = model.output_beats(x)
+    assert beats[0] == (0, 0xF803_F802_F801_F800)
+    assert beats[-1][1] & 0xFFFF == 2044
+
+
+def test_pixel_packing_round_trip():
+    phase, weight = small_region(11)
+    weight = np.random.default_rng(12).integers(0, 256, (64, 64))
+    data = pixel_beats(phase, weight)
+    assert data[0] == int(phase[0, 0]) | int(weight[0, 0]) << 16 | int(phase[0, 1]) << 24 | int(weight[0, 1]) << 40
+    unpacked_phase, unpacked_weight = model.unpack_pixels(data)
+    assert np.array_equal(unpacked_phase, phase) and np.array_equal(unpacked_weight, weight)
+
+
+def test_unknown_type_with_and_without_last():
+    phase, weight = small_region(13)
+    beats = [(1, config_beat(1, 0)), (1, 0xF << 44), (0, 0x3 << 44), (0, region_header()), (1, 0)]
+    beats += region_packet(phase, weight)
+    _, regions = run(beats)
+    assert len(regions) == 1
+    assert flags_of(regions[0]) == FLAG_UNKNOWN_TYPE
+
+
+def test_rejected_configuration_keeps_values():
+    phase, weight = small_region(14)
+    beats = [(1, config_beat(2, 5)), (1, config_beat(0, 99)), (1, config_beat(33, 99)), (1, config_beat(63, 99))]
+    beats += region_packet(phase, weight) + region_packet(phase, weight)
+    _, regions = run(beats)
+    assert (regions[0].limit, regions[0].threshold) == (2, 5)
+    assert flags_of(regions[0]) & ~FLAG_CONVERGED == FLAG_REJECTED_CONFIG
+    assert flags_of(regions[1]) & ~FLAG_CONVERGED == 0
+
+
+def test_long_configuration_is_applied():
+    phase, weight = small_region(15)
+    beats = [(0, config_beat(1, 7)), (0, region_header()), (0, 0x5), (1, 0x6)]
+    beats += region_packet(phase, weight)
+    _, regions = run(beats)
+    assert len(regions) == 1
+    assert (regions[0].limit, regions[0].threshold) == (1, 7)
+    assert flags_of(regions[0]) & ~FLAG_CONVERGED == FLAG_LONG_CONFIG
+    assert regions[0].solution.iterations == 1
+
+
+def test_short_region_then_header_at_once():
+    phase, weight = small_region(16)
+    data = pixel_beats(phase, weight)
+    beats = [(1, config_beat(1, 0)), (0, region_header())]
+    beats += [(int(index == 100), value) for index, value in enumerate(data[:101])]
+    beats += region_packet(phase, weight)
+    _, regions = run(beats)
+    assert len(regions) == 2
+    assert flags_of(regions[0]) & FLAG_SHORT
+    assert flags_of(regions[1]) & ~FLAG_CONVERGED == 0
+
+    # pixels after beat 100 are phase 0 and weight 0
+    filled_phase, filled_weight = model.unpack_pixels(data[:101])
+    reference = model.solve(filled_phase, filled_weight, limit=1)
+    assert np.array_equal(regions[0].solution.x, reference.x)
+    assert not filled_weight.ravel()[202:].any()
+
+
+def test_last_on_region_header():
+    _, regions = run([(1, region_header())])
+    assert flags_of(regions[0]) == FLAG_SHORT | FLAG_ZERO_DIVISOR
+    assert regions[0].solution.iterations == 0
+
+
+def test_long_region_discards_to_last():
+    phase, weight = small_region(17)
+    data = pixel_beats(phase, weight)
+    beats = [(1, config_beat(1, 0)), (0, region_header())] + [(0, value) for value in data]
+    beats += [(0, config_beat(5, 0)), (0, region_header()), (1, 0x1)]
+    beats += region_packet(phase, weight)
+    _, regions = run(beats)
+    assert len(regions) == 2
+    assert flags_of(regions[0]) & ~FLAG_CONVERGED == FLAG_LONG
+    assert regions[1].limit == 1 and flags_of(regions[1]) & ~FLAG_CONVERGED == 0
+
+
+def test_unfinished_packet_gives_no_output():
+    phase, weight = small_region(18)
+    outputs, regions = run(region_packet(phase, weight)[:-1])
+    assert outputs == [] and regions == []
+
+
+def test_status_word_fields():
+    phase, weight = small_region(19)
+    _, regions = run([(1, config_beat(3, 0))] + region_packet(phase, weight))
+    solution = regions[0].solution
+    status = regions[0].status
+    assert status & ((1 << 48) - 1) == solution.residual == solution.history[-1]
+    assert status >> 48 & 0x3F == 3
+    assert status >> 61 == 0
+
+
+# CASES
+
+CASE_NAMES = [
+    "workload",
+    "limit1",
+    "limit32",
+    "early_stop",
+    "malformed",
+    "zero_weights",
+    "saturate",
+    "half_turn",
+    "low_weights",
+    "reset_a",
+    "reset_b",
+]
+
+
+@pytest.mark.parametrize("name", CASE_NAMES)
+def test_case_matches_model(name):
+    beats = model.read_beats(CASES / name / "in.txt")
+    expected = model.read_beats(CASES / name / "out.txt")
+    outputs, _ = run(beats)
+    assert outputs == expected
+
+
+def test_cases_present():
+    assert sorted(path.parent.name for path in CASES.glob("*/out.txt")) == sorted(CASE_NAMES)
