@@ -315,7 +315,8 @@ def case_low_weights():
     case.add(config(3, 0))
     case.add(region(cosine_rows(0.75), uniform_weights(16)))
     case.run()
-    expect_regions(case, [(3, [])])
+    # Uniform weights make Q a scaled Laplacian, so the preconditioner solves it in one step and the next z is zero.
+    expect_regions(case, [(1, ["zero divisor"])])
     return case
 
 

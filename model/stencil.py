@@ -7,7 +7,7 @@ SIZE = 64
 PHASE = 0
 PLAIN = 1
 
-OUT_BITS = 20
+OUT_BITS = 21
 
 
 def round_shift(value, shift):
@@ -72,15 +72,15 @@ def stencil_sum(values, weights, shift, mode):
 
 
 def stencil_out(values, weights, shift, mode):
-    """The unit's 20-bit output per pixel.
+    """The unit's 21-bit output per pixel.
 
-    Phase mode gives sat16(rnd(S, 18)). Plain mode gives rnd(S, 16), which
-    fits 20 bits whenever every w << shift stays below 256; beyond that the
-    unit keeps the low 20 bits, and so does this model.
+    Phase mode gives sat16(rnd(S, 18)). Plain mode gives rnd(S, 14), which
+    fits 21 bits whenever every w << shift stays below 256; beyond that the
+    unit keeps the low 21 bits, and so does this model.
     """
     total = stencil_sum(values, weights, shift, mode)
     if mode == PHASE:
         return saturate16(round_shift(total, 18))
-    wrapped = round_shift(total, 16) & ((1 << OUT_BITS) - 1)
+    wrapped = round_shift(total, 14) & ((1 << OUT_BITS) - 1)
     return np.where(wrapped >= 1 << (OUT_BITS - 1), wrapped - (1 << OUT_BITS), wrapped)
 

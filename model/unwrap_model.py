@@ -26,8 +26,9 @@ TRANSFORM_SHIFTS = (SHIFT_A, SHIFT_B, SHIFT_EIGEN, SHIFT_C, SHIFT_D)
 
 # Stencil rounding
 SHIFT_R = 18  # S at 2^-32 turn to r at 2^-14
-SHIFT_Q = 16  # S at 2^-26 turn to q at 2^-10
-SHIFT_X = 4  # alpha is 16 times the true step
+SHIFT_Q = 14  # S at 2^-26 turn to q at 2^-12
+Q_BITS = 21  # |S| < 2^34 keeps q inside these
+SHIFT_X = 2  # alpha is 4 times the true step
 
 # PACKETS
 TYPE_CONFIG = 1

@@ -18,8 +18,8 @@ def update_p(z, p, beta, first):
 
 
 def update_x(x, p, alpha):
-    """x = x + alpha p. alpha is 16 times the true step here, hence the extra shift."""
-    return sat16(x + scale(p, *alpha, 4))
+    """x = x + alpha p. alpha is 4 times the true step here, hence the extra shift."""
+    return sat16(x + scale(p, *alpha, 2))
 
 
 def update_r(r, q, alpha):
@@ -28,11 +28,11 @@ def update_r(r, q, alpha):
 
 
 def dot_term(op, a, b):
-    """Product of one pixel. b is the 20-bit port value, of which r.z reads the low 16 bits."""
+    """Product of one pixel. b is the 21-bit port value, of which r.z reads the low 16 bits."""
     if op == DOT_RZ:
         return a * signed(b, 16)
     if op == DOT_PQ:
-        return a * signed(b, 20)
+        return a * signed(b, 21)
     if op == DOT_RR:
         return a * a
     raise ValueError(f"unknown dot product op {op}")

@@ -36,6 +36,10 @@ module unwrap
 
   assign rst = rst_pipe[1];
 
+  // Assertions inside the units hold only once a reset has reached them.
+  logic check_enable;
+  assign check_enable = rst_core_n && !rst;
+
   // ---------------------------------------------------------------- SIGNALS
   logic [3:0]         pass;
   logic               pass_start;
@@ -102,7 +106,7 @@ module unwrap
   logic [3:0][15:0]   st_in_v;
   logic [3:0][7:0]    st_in_w;
   logic               st_out_valid;
-  logic [3:0][19:0]   st_out_s;
+  logic [3:0][20:0]   st_out_s;
   logic [3:0][15:0]   st_out_center;
 
   logic               upd_valid;
@@ -111,7 +115,7 @@ module unwrap
   logic [3:0][15:0]   upd_p;
   logic [3:0][15:0]   upd_x;
   logic [3:0][15:0]   upd_r;
-  logic [3:0][19:0]   upd_q;
+  logic [3:0][20:0]   upd_q;
   logic               upd_out_valid;
   logic [3:0][15:0]   upd_p_new;
   logic [3:0][15:0]   upd_x_new;
@@ -119,7 +123,7 @@ module unwrap
   logic               dot_valid;
   logic [1:0]         dot_op;
   logic [3:0][15:0]   dot_a;
-  logic [3:0][19:0]   dot_b;
+  logic [3:0][20:0]   dot_b;
   logic               wr_overflow;
 
   // ---------------------------------------------------------------- CLOCK GATES
@@ -254,6 +258,7 @@ module unwrap
   unwrap_xbar u_xbar (
     .clk             (clk_xbar),
     .rst             (rst),
+    .check_enable    (check_enable),
     .pass            (pass),
     .pass_start      (pass_start),
     .rd_w_req        (rd_w_req),
@@ -320,21 +325,22 @@ module unwrap
     unwrap_lane #(
       .LANE (lane)
     ) u_lane (
-      .clk         (clk_core),
-      .rst         (rst),
-      .test_enable (scan_en),
-      .enable      (pass_lanes),
-      .pass_start  (pass_start),
-      .mode        (lane_mode),
-      .shift       (lane_shift),
-      .eigen_on    (pass == PASS_B),
-      .in_valid    (lane_in_valid[lane]),
-      .in_first    (lane_in_first[lane]),
-      .in_data     (lane_in_data[lane]),
-      .word_valid  (lane_word_valid[lane]),
-      .word        (lane_word[lane]),
-      .word_line   (lane_word_line[lane]),
-      .word_index  (lane_word_index[lane])
+      .clk          (clk_core),
+      .rst          (rst),
+      .check_enable (check_enable),
+      .test_enable  (scan_en),
+      .enable       (pass_lanes),
+      .pass_start   (pass_start),
+      .mode         (lane_mode),
+      .shift        (lane_shift),
+      .eigen_on     (pass == PASS_B),
+      .in_valid     (lane_in_valid[lane]),
+      .in_first     (lane_in_first[lane]),
+      .in_data      (lane_in_data[lane]),
+      .word_valid   (lane_word_valid[lane]),
+      .word         (lane_word[lane]),
+      .word_line    (lane_word_line[lane]),
+      .word_index   (lane_word_index[lane])
     );
   end
 

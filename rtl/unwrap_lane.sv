@@ -4,6 +4,7 @@ module unwrap_lane #(
 ) (
   input  logic               clk,
   input  logic               rst,
+  input  logic               check_enable,
   input  logic               test_enable,
   input  logic               enable,
   input  logic               pass_start,
@@ -122,7 +123,7 @@ module unwrap_lane #(
     end
   end
 
-  first_aligned: assert property (@(posedge lane_clk) disable iff (rst)
+  first_aligned: assert property (@(posedge lane_clk) disable iff (rst || !check_enable)
     dct_valid |-> (dct_first == (coef_index == 6'd0)));
 
 endmodule

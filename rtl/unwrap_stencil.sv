@@ -9,7 +9,7 @@ module unwrap_stencil (
   input  logic [3:0][15:0]    in_v,
   input  logic [3:0][7:0]     in_w,
   output logic                out_valid,
-  output logic [3:0][19:0]    out_s,
+  output logic [3:0][20:0]    out_s,
   output logic [3:0][15:0]    out_center
 );
 
@@ -298,7 +298,7 @@ module unwrap_stencil (
   // ROUND AND SATURATE
 
   // S = sum << 2s, so the weight shift is applied once here.
-  logic [3:0][19:0] out_s_next;
+  logic [3:0][20:0] out_s_next;
 
   for (genvar j = 0; j < 4; j++) begin : g_round
     logic signed [48:0] scaled;
@@ -306,15 +306,15 @@ module unwrap_stencil (
     logic               up_phase;
     logic               up_plain;
     logic signed [31:0] quotient_phase;
-    logic signed [19:0] quotient_plain;
+    logic signed [20:0] quotient_plain;
     logic [15:0]        clamped;
 
     assign scaled = 49'(sum_total[j]) <<< {sum_shift, 1'b0};
     assign negative = scaled[48];
     assign up_phase = scaled[17] & (!negative | (|scaled[16:0]));
-    assign up_plain = scaled[15] & (!negative | (|scaled[14:0]));
+    assign up_plain = scaled[13] & (!negative | (|scaled[12:0]));
     assign quotient_phase = 32'(signed'(scaled[48:18])) + 32'(up_phase);
-    assign quotient_plain = scaled[35:16] + 20'(up_plain);
+    assign quotient_plain = scaled[34:14] + 21'(up_plain);
 
     always_comb begin
       if (quotient_phase > 32'sd32767) begin
@@ -326,7 +326,7 @@ module unwrap_stencil (
       end
     end
 
-    assign out_s_next[j] = sum_mode ? quotient_plain : {{4{clamped[15]}}, clamped};
+    assign out_s_next[j] = sum_mode ? quotient_plain : {{5{clamped[15]}}, clamped};
   end
 
   always_ff @(posedge clk) begin

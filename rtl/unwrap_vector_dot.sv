@@ -6,9 +6,9 @@ module unwrap_vector_dot
   input  logic                        rst,
   input  logic                        dot_clear,
   input  logic                        dot_valid,
-  input  logic [1:0]                  dot_op,  // 0: a b16, 1: a b20, 2: a a
+  input  logic [1:0]                  dot_op,  // 0: a b16, 1: a b21, 2: a a
   input  logic [VEC_PIXELS-1:0][15:0] dot_a,
-  input  logic [VEC_PIXELS-1:0][19:0] dot_b,
+  input  logic [VEC_PIXELS-1:0][20:0] dot_b,
   output logic [47:0]                 dot_sum,
   output logic                        dot_busy  // a product has not reached dot_sum yet
 );
@@ -39,16 +39,16 @@ module unwrap_vector_dot
   // The second factor is split at bit 10 into an unsigned low and a signed
   // high part, which halves each multiplier for this stage.
 
-  logic [19:0]        factor [VEC_PIXELS];
+  logic [20:0]        factor [VEC_PIXELS];
   logic signed [25:0] low_s1 [VEC_PIXELS];
-  logic signed [25:0] high_s1 [VEC_PIXELS];
+  logic signed [26:0] high_s1 [VEC_PIXELS];
 
   always_comb begin
     for (int i = 0; i < VEC_PIXELS; i++) begin
       case (dot_op)
-        2'd0: factor[i] = 20'($signed(dot_b[i][15:0]));
+        2'd0: factor[i] = 21'($signed(dot_b[i][15:0]));
         2'd1: factor[i] = dot_b[i];
-        default: factor[i] = 20'($signed(dot_a[i]));
+        default: factor[i] = 21'($signed(dot_a[i]));
       endcase
     end
   end
@@ -56,7 +56,7 @@ module unwrap_vector_dot
   always_ff @(posedge clk) begin
     for (int i = 0; i < VEC_PIXELS; i++) begin
       low_s1[i] <= $signed(dot_a[i]) * $signed({1'b0, factor[i][9:0]});
-      high_s1[i] <= $signed(dot_a[i]) * $signed(factor[i][19:10]);
+      high_s1[i] <= $signed(dot_a[i]) * $signed(factor[i][20:10]);
     end
   end
 

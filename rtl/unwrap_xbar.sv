@@ -4,6 +4,7 @@ module unwrap_xbar
 (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  check_enable,
   input  logic [3:0]            pass,
   input  logic                  pass_start,
 
@@ -47,7 +48,7 @@ module unwrap_xbar
   output logic [3:0][15:0]      st_in_v,
   output logic [3:0][7:0]       st_in_w,
   input  logic                  st_out_valid,
-  input  logic [3:0][19:0]      st_out_s,
+  input  logic [3:0][20:0]      st_out_s,
   input  logic [3:0][15:0]      st_out_center,
 
   // VECTOR UNIT
@@ -57,7 +58,7 @@ module unwrap_xbar
   output logic [3:0][15:0]      upd_p,
   output logic [3:0][15:0]      upd_x,
   output logic [3:0][15:0]      upd_r,
-  output logic [3:0][19:0]      upd_q,
+  output logic [3:0][20:0]      upd_q,
   input  logic                  upd_out_valid,
   input  logic [3:0][15:0]      upd_p_new,
   input  logic [3:0][15:0]      upd_x_new,
@@ -65,7 +66,7 @@ module unwrap_xbar
   output logic                  dot_valid,
   output logic [1:0]            dot_op,
   output logic [3:0][15:0]      dot_a,
-  output logic [3:0][19:0]      dot_b,
+  output logic [3:0][20:0]      dot_b,
 
   // EGRESS
   output logic                  eg_word_valid,
@@ -521,7 +522,7 @@ module unwrap_xbar
     dot_op = DOT_RR;
     for (int i = 0; i < 4; i++) begin
       dot_a[i] = upd_r_new[i];
-      dot_b[i] = {{4{dz_data[16 * i + 15]}}, dz_data[16 * i +: 16]};
+      dot_b[i] = {{5{dz_data[16 * i + 15]}}, dz_data[16 * i +: 16]};
     end
     if (pass_r) begin
       dot_valid = st_out_valid;
@@ -715,20 +716,20 @@ module unwrap_xbar
   // ---------------------------------------------------------------- CHECKS
   // Bank read latency: a lane input follows its read request by exactly five register stages.
   for (lane = 0; lane < 4; lane++) begin : g_latency_check
-    bank_latency: assert property (@(posedge clk) disable iff (rst || pass_start)
+    bank_latency: assert property (@(posedge clk) disable iff (rst || !check_enable || pass_start)
       $past(rd_r_req && pass_lanes_from_r && (rd_r_tag[2:1] == lane), READ_TO_INPUT) |-> lane_in_valid[lane]);
   end
 
-  one_lane_write: assert property (@(posedge clk) disable iff (rst)
+  one_lane_write: assert property (@(posedge clk) disable iff (rst || !check_enable)
     $onehot0(lane_write));
 
-  no_write_overflow: assert property (@(posedge clk) disable iff (rst)
+  no_write_overflow: assert property (@(posedge clk) disable iff (rst || !check_enable)
     !wr_overflow);
 
-  dot_alignment: assert property (@(posedge clk) disable iff (rst)
+  dot_alignment: assert property (@(posedge clk) disable iff (rst || !check_enable)
     (pass_d && dz_valid) |-> half_r_valid);
 
-  update_alignment: assert property (@(posedge clk) disable iff (rst)
+  update_alignment: assert property (@(posedge clk) disable iff (rst || !check_enable)
     (pass_f && st_out_valid) |-> (half_x_valid && half_r_valid));
 
 endmodule

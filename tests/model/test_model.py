@@ -11,7 +11,9 @@ import arith  # noqa: E402
 import eigen  # noqa: E402
 import float_solver  # noqa: E402
 import gen_cases  # noqa: E402
+import stencil  # noqa: E402
 import unwrap_model as model  # noqa: E402
+import vector  # noqa: E402
 from divider import divide  # noqa: E402
 from unwrap_model import (  # noqa: E402
     FLAG_CONVERGED,
@@ -95,7 +97,7 @@ def test_scale_array_keeps_saturated_results():
     base = rng.integers(-(1 << 15), 1 << 15, 500)
     for sign in (0, 1):
         for k in (-30, -12, -1, 0, 7, 23, 40, 70):
-            for extra in (0, 4):
+            for extra in (0, 2):
                 m = int(rng.integers(1 << 23, 1 << 24))
                 exact = [arith.sat16(int(b) + arith.scale(int(v), sign, m, k, extra)) for v, b in zip(values, base)]
                 assert arith.sat16(base + arith.scale(values, sign, m, k, extra)).tolist() == exact
@@ -202,6 +204,39 @@ def test_half_turn_sums_to_zero():
     assert total[20, 24] == -2 * 65025 * 32768  # west and north edges of the corner pixel
     assert total[20, 23] == 65025 * 32768
     assert total[35, 43] == 2 * 65025 * 32768
+
+
+def test_q_fits_its_width():
+    # full-scale checkerboard at full weight, the largest |S| of passes E and F
+    rows, columns = np.indices((64, 64))
+    p = np.where((rows + columns) % 2 == 0, 32767, -32768)
+    q = arith.rnd(model.stencil_vector(p, model.edge_weights(np.full((64, 64), 255))), model.SHIFT_Q)
+    limit = 1 << (model.Q_BITS - 1)
+    assert -limit <= q.min() and q.max() < limit
+    assert q.max() > limit // 2
+    assert abs(int(np.sum(p * q))) < 1 << 47
+
+
+def test_unit_models_match_solver():
+    rng = np.random.default_rng(9)
+    weight = rng.integers(0, 101, (64, 64))
+    shift = model.weight_shift(weight.max())
+    edges = model.edge_weights(weight)
+    assert stencil.OUT_BITS == model.Q_BITS
+
+    p = rng.integers(-32768, 32768, (64, 64))
+    q = arith.rnd(model.stencil_vector(p, edges), model.SHIFT_Q)
+    assert np.array_equal(stencil.stencil_out(p, weight, shift, stencil.PLAIN), q)
+    phase = rng.integers(0, 65536, (64, 64))
+    r = arith.sat16(arith.rnd(model.stencil_phase(phase, edges), model.SHIFT_R))
+    assert np.array_equal(stencil.stencil_out(phase, weight, shift, stencil.PHASE), r)
+
+    alpha = divide(int(rng.integers(1, 1 << 40)), int(rng.integers(1, 1 << 44)))
+    for x_value, p_value, r_value, q_value in zip(p.ravel()[:200], p.ravel()[200:400], r.ravel()[:200], q.ravel()[:200]):
+        x_new = arith.sat16(int(x_value) + arith.scale(int(p_value), *alpha, model.SHIFT_X))
+        r_new = arith.sat16(int(r_value) - arith.scale(int(q_value), *alpha, 0))
+        assert vector.update_x(int(x_value), int(p_value), alpha) == x_new
+        assert vector.update_r(int(r_value), int(q_value), alpha) == r_new
 
 
 def test_zero_weights_end_at_once():

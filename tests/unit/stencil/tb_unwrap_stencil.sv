@@ -10,7 +10,7 @@ module tb_unwrap_stencil;
   logic [3:0][15:0] in_v;
   logic [3:0][7:0]  in_w;
   logic             out_valid;
-  logic [3:0][19:0] out_s;
+  logic [3:0][20:0] out_s;
   logic [3:0][15:0] out_center;
 
   unwrap_stencil dut (.*);
@@ -28,7 +28,7 @@ module tb_unwrap_stencil;
     string        path;
     int           file;
     logic [102:0] stimulus;
-    logic [144:0] expected;
+    logic [148:0] expected;
     int           cycles;
     int           errors;
     int           checked;
@@ -49,19 +49,19 @@ module tb_unwrap_stencil;
       {rst, in_valid, in_first, mode, wshift, in_v, in_w} = stimulus;
       @(posedge clk);
       #1;
-      if (out_valid !== expected[144]) begin
+      if (out_valid !== expected[148]) begin
         errors++;
         if (errors <= 20) begin
-          $display("cycle %0d: out_valid %b, expected %b", cycles, out_valid, expected[144]);
+          $display("cycle %0d: out_valid %b, expected %b", cycles, out_valid, expected[148]);
         end
-      end else if (out_valid && {out_s, out_center} !== expected[143:0]) begin
+      end else if (out_valid && {out_s, out_center} !== expected[147:0]) begin
         errors++;
         if (errors <= 20) begin
           $display("cycle %0d: out_s %h center %h, expected %h %h", cycles, out_s, out_center,
-                   expected[143:64], expected[63:0]);
+                   expected[147:64], expected[63:0]);
         end
       end
-      if (expected[144]) begin
+      if (expected[148]) begin
         checked++;
       end
       cycles++;

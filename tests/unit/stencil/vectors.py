@@ -141,6 +141,8 @@ def check_model(passes):
             raise SystemExit("half turn case gives no terms")
         if name == "constant" and np.any(total):
             raise SystemExit("stencil of a constant is not 0")
+        if name == "plain extremes" and np.abs(stencil.stencil_out(values, weights, shift, mode)).max() < 1 << 19:
+            raise SystemExit("plain extremes leave the top bit of out_s unused")
 
 
 # TIMELINE
@@ -153,7 +155,7 @@ def write_vectors(path, passes, latency, rng):
     """One line per cycle: stimulus word, then the expected outputs after the edge.
 
     Stimulus {rst, in_valid, in_first, mode, wshift, in_v[3..0], in_w[3..0]}, 103 bits.
-    Expected {out_valid, out_s[3..0], out_center[3..0]}, 145 bits.
+    Expected {out_valid, out_s[3..0], out_center[3..0]}, 149 bits.
     """
     gaps = [FLUSH_CYCLES, FLUSH_CYCLES + 1] + list(rng.integers(FLUSH_CYCLES, 60, len(passes)))
     starts = []
@@ -210,11 +212,11 @@ def write_vectors(path, passes, latency, rng):
             for j in range(4):
                 stimulus |= int(values[n, j]) << (32 + 16 * j)
                 stimulus |= int(weights[n, j]) << (8 * j)
-            expected = int(out_valid[n]) << 144
+            expected = int(out_valid[n]) << 148
             for j in range(4):
-                expected |= (int(out_s[n, j]) & 0xFFFFF) << (64 + 20 * j)
+                expected |= (int(out_s[n, j]) & 0x1FFFFF) << (64 + 21 * j)
                 expected |= int(out_center[n, j]) << (16 * j)
-            handle.write("%s %s\n" % (to_hex(stimulus, 103), to_hex(expected, 145)))
+            handle.write("%s %s\n" % (to_hex(stimulus, 103), to_hex(expected, 149)))
     return total_cycles
 
 

@@ -4,7 +4,7 @@ set -euo pipefail
 repo=$(cd "$(dirname "$0")/../../.." && pwd)
 rtl=${RTL_DIR:-$repo/rtl}
 here="$repo/tests/unit/vector"
-work="$repo/build/unit/vector"
+work=${WORK_DIR:-$repo/build/unit/vector}
 seed=${SEED:-1}
 mkdir -p "$work"
 

@@ -109,7 +109,7 @@ def update_beats(rng):
             p = [operand(rng, 16) for _ in range(PIXELS)]
             x = [operand(rng, 16) for _ in range(PIXELS)]
             r = [operand(rng, 16) for _ in range(PIXELS)]
-            q = [operand(rng, 20) for _ in range(PIXELS)]
+            q = [operand(rng, 21) for _ in range(PIXELS)]
             yield rng.random() < 0.85, op, first, (sign, m, k), z, p, x, r, q
 
 
@@ -123,17 +123,17 @@ def dot_beats(rng):
         length = rng.randint(1, 300)
         for index in range(length):
             a = [operand(rng, 16) for _ in range(PIXELS)]
-            b = [operand(rng, 20 if op == 1 else 16) for _ in range(PIXELS)]
+            b = [operand(rng, 21 if op == 1 else 16) for _ in range(PIXELS)]
             if op != 1:
                 # r.z ignores the top of b
-                b = [value + (rng.getrandbits(4) << 16) for value in b]
+                b = [value + (rng.getrandbits(5) << 16) for value in b]
             if rng.random() < 0.05:
                 a = [-32768] * PIXELS
-                b = [-(1 << 19) if op == 1 else -32768] * PIXELS
+                b = [-(1 << 20) if op == 1 else -32768] * PIXELS
             clear = 1 if together and index == 0 else 0
             yield clear, 1 if rng.random() < 0.9 or clear else 0, op, a, b
         for _ in range(rng.choice((0, 1, 2, 3, 4, 8))):
-            yield 0, 0, op, [operand(rng, 16) for _ in range(PIXELS)], [operand(rng, 20) for _ in range(PIXELS)]
+            yield 0, 0, op, [operand(rng, 16) for _ in range(PIXELS)], [operand(rng, 21) for _ in range(PIXELS)]
 
 
 def main():
@@ -165,8 +165,8 @@ def main():
         update_stimulus = [(rst, 1), (valid, 1), (op, 1), (first, 1), (sign, 1), (m, 24), (k, 8)]
         for values in (z, p, x, r):
             update_stimulus += pixels(values, 16)
-        update_stimulus += pixels(q, 20)
-        dot_stimulus = [(clear, 1), (dot_valid, 1), (dot_op, 2)] + pixels(a, 16) + pixels(b, 20)
+        update_stimulus += pixels(q, 21)
+        dot_stimulus = [(clear, 1), (dot_valid, 1), (dot_op, 2)] + pixels(a, 16) + pixels(b, 21)
         lines.append(" ".join((pack(update_stimulus), pack(expected_update), pack(dot_stimulus), pack(expected_dot))))
 
     args.output.write_text("\n".join(lines) + "\n")
