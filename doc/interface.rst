@@ -193,10 +193,14 @@ Status word:
      - a configuration with a limit out of range was discarded since the previous status word
    * - 60
      - long configuration
-     - a configuration header came without ``in_last``; it was applied and the beats after it up to ``in_last`` were discarded
+     - a configuration header came without ``in_last``; it was applied (unless its limit was out of range, when bit 59 is
+       set too) and the beats after it up to ``in_last`` were discarded
    * - 63:61
      - reserved
      - 0
+
+A region whose residual is exactly zero after the residual pass (a region with no weight, or a flat phase) has nothing
+to solve: its first step scalar has a zero divisor, so it returns ``x`` = 0 with 0 iterations and bit 55 set.
 
 The results are bit-exact to the reference model (``model/``). The arithmetic is defined in the plan.
 
@@ -204,13 +208,16 @@ Flow control
 ------------
 
 ``in_ready`` is high while the block waits for a header, while it takes pixel beats and while it discards beats. It is low
-from the cycle after the last beat of a region until the cycle after that region's status beat is transferred. A
-configuration packet sent during a region therefore waits at the input, and takes effect at the next region.
+from the cycle after the last beat of a region until that region's status beat is transferred, and it is high again at
+the second rising edge after the edge that transfers the status beat. A configuration packet sent during a region
+therefore waits at the input, and takes effect at the next region.
 
 An early ``in_last`` (on pixel beat b below 2,047, or on the region header itself) ends the region at once. The pixels not
 sent are taken as phase 0 and weight 0, and the status word flags the region as short. Because the input is registered,
 ``in_ready`` falls one cycle late in this case: a beat offered in the cycle after the early ``in_last`` can be transferred.
-That beat is kept in the input register and parsed, as the first beat of the next packet, after the status beat.
+That beat is kept in the input register and parsed, as the first beat of the next packet, after the status beat. If
+it is a region header that carries ``in_last`` itself, that region too ends early, so ``in_ready`` again falls one cycle
+late and one more beat can be taken and kept.
 
 When pixel beat 2,047 has no ``in_last``, the region is solved as it stands and flagged long. After its status beat the block
 discards beats up to and including the next one with ``in_last``.

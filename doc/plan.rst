@@ -15,7 +15,9 @@ weights, and the wrapped phase difference is ``wrap(psi_a - psi_n)``. The unwrap
 squared differences between ``x_a - x_n`` and the wrapped differences over all edges inside the region. Its normal equations
 are ``Q x = b``, where ``(Q v)_a = sum_n e_an (v_a - v_n)`` is the weighted Laplacian with no edges beyond the region's border
 (Neumann boundary), and ``b_a = sum_n e_an wrap(psi_a - psi_n)``. ``Q`` has the constant vector in its null space, so the
-solution is fixed only up to a constant; the preconditioner removes the mean of its output.
+solution is fixed only up to a constant; the preconditioner removes the mean of its output. Each edge's wrapped
+difference is formed once (see Edge terms below), so ``b`` sums to zero over the region even where a difference is
+exactly half a turn.
 
 Region flow
 -----------
@@ -131,12 +133,12 @@ All values are two's-complement integers with a fixed binary point. Two operatio
      - 2^-10 turn (Q6.10)
      - saturating
    * - ``q`` = Q p
-     - 20, signed
-     - 2^-10 turn
+     - 21, signed
+     - 2^-12 turn
      - never stored
    * - r.z, p.q, r.r
      - 48, signed
-     - 2^-24, 2^-20, 2^-28
+     - 2^-24, 2^-22, 2^-28
      - exact sums
    * - alpha, beta
      - 24-bit mantissa, 8-bit exponent, sign
@@ -157,23 +159,24 @@ Edge terms
 
 Stencil results
   ``S_a`` is the exact sum of the edge terms of pixel ``a`` (at most four). Pass R stores ``r_a = sat16(rnd(S_a, 18))``.
-  Passes E and F use ``q_a = rnd(S_a, 16)``, which always fits 20 bits.
+  Passes E and F use ``q_a = rnd(S_a, 14)``. ``|S_a|`` stays below 2^34, so ``q_a`` always fits 21 bits. ``q`` is kept
+  two bits finer than ``p`` because rounding it at 2^-10 turn limited the accuracy of the solution.
 
 Dot products
   r.z, p.q and r.r are exact sums of the exact products over the region, in 48 bits, which never overflow.
 
 Step scalars
   The divider returns, for a numerator ``N`` and a divisor ``D`` other than 0, a sign, a mantissa ``m`` and an exponent
-  ``k``. For ``N`` = 0 it returns ``m`` = 0. Otherwise ``k`` is the integer for which ``2^23 <= floor(|N| 2^k / |D|) < 2^24``,
+  ``k``. For ``N`` = 0 it returns sign 0, ``m`` = 0 and ``k`` = 0. Otherwise ``k`` is the integer for which ``2^23 <= floor(|N| 2^k / |D|) < 2^24``,
   and ``m = floor((floor(|N| 2^(k+1) / |D|) + 1) / 2)``, the quotient rounded to nearest with ties away from zero; if that
   gives 2^24, ``m`` becomes 2^23 and ``k`` falls by one. The value is ``sign x m x 2^-k``. ``scale(v, c, j)`` is
-  ``sign x rnd(|...| ...)``, exactly ``rnd(sign x v x m, k + j)``.
+  ``rnd(sign x v x m, k + j)``.
 
 Vector updates
-  ``p = sat16(z + scale(p, beta, 0))``, ``x = sat16(x + scale(p, alpha, 4))`` and ``r = sat16(r - scale(q, alpha, 0))``.
-  The offset of 4 in the update of ``x`` follows from the formats: alpha as computed from r.z (2^-24) and p.q (2^-20) is
-  16 times the true step, and ``q`` has 16 times the LSB of ``r``, so the two cancel in the update of ``r`` and not in that
-  of ``x``.
+  ``p = sat16(z + scale(p, beta, 0))``, ``x = sat16(x + scale(p, alpha, 2))`` and ``r = sat16(r - scale(q, alpha, 0))``.
+  The offset of 2 in the update of ``x`` follows from the formats. Alpha as computed from r.z (2^-24) and p.q (2^-22) is
+  4 times the true step, and ``q`` has 4 times the LSB of ``r``. The two factors cancel in the update of ``r`` but not in
+  that of ``x``.
 
 Transform and eigenvalues
   The 1-D transforms are the unnormalized DCT-II, ``X[k] = sum_n x[n] cos(pi (2n+1) k / 128)``, and the DCT-III,
@@ -201,3 +204,143 @@ Transform and eigenvalues
    * - D
      - DCT-III of each row, giving ``z``
      - ``sat16(Y)``
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instance
+     - Function
+   * - Ingress
+     - ``u_ingress``
+     - input register, packet parser, configuration, flags, fill of a short region, largest weight
+   * - Sequencer
+     - ``u_seq``
+     - pass and iteration control, read address generation, the step-scalar divider ``u_div``, status word
+   * - Crossbar
+     - ``u_xbar``
+     - nine bank controllers ``u_bank_w``, ``u_bank_r0`` to ``u_bank_x1``, crossbar registers, the transpose tile, lane
+       and raster input registers, write assembly
+   * - Lanes
+     - ``g_lane[0..3].u_lane``
+     - DCT engine ``u_dct``, eigenvalue scaling ``u_eigen``, output word assembly
+   * - Stencil
+     - ``u_stencil``
+     - edge weights, edge differences and the stencil sum at four pixels a cycle, with a row of line storage
+   * - Vector unit
+     - ``u_vector``
+     - p, x and r updates (eight multipliers), three dot products into one 48-bit accumulator
+   * - Egress
+     - ``u_egress``
+     - four-word FIFO, output and skid registers, status beat
+
+Every unit has its own clock gate (``clock_gate``, the kit's ICG cell), enabled in the passes that use the unit and
+whenever the unit's reset is asserted. The memories sit behind ``sram_256x128``.
+
+Memories
+--------
+
+Each ``fakeram_256x128`` holds 256 words of 128 bits and takes one access a cycle. A vector word holds eight pixels of
+16 bits, pixel ``8g + u`` of a row in bits ``16u + 15`` to ``16u``. A weight word holds sixteen weights of 8 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Vector
+     - Macros
+     - Word of row ``i``, group ``g``
+   * - ``w``
+     - ``u_bank_w``
+     - address ``4i + h`` for columns 16h to 16h+15
+   * - ``r``, ``t``, ``p``, ``x``
+     - two each (bank 0 and bank 1)
+     - bank ``(i + g) mod 2``, address ``4i + floor(g / 2)``
+
+Consecutive words of a row, and the same group of consecutive rows, lie in different banks.
+
+A read takes five register stages from the bank's address register to the consumer's input register: the address
+register drives the macro, the macro reads, the capture register at the channel mouth takes the data, the crossbar
+register selects the bank, the lane word, tile or raster word register takes the word, and the lane or raster input
+register takes one sample or four pixels. An assertion in ``u_xbar`` checks this on every lane read. A read always wins its
+bank. A write that meets a read waits in the bank's one-entry buffer for the next free cycle; the schedules below never
+bring a second write to a bank while one waits, and an assertion checks that too.
+
+Pass schedules
+--------------
+
+Every pass starts with ``tau`` = 0 at its first read. Raster passes (R, E, F, O) read words in row-major order, one word
+of a vector every two cycles and one weight word every four, and feed four pixels a cycle to the stencil and the vector
+unit. Lane passes (A to D) give each lane one line of 64 samples at a time. Lane ``l`` starts each line ``2l`` cycles after
+lane 0, so the lanes' reads and writes never fall in the same cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Read streams (read ``s`` at ``tau``)
+     - Writes
+   * - R
+     - ``t`` word ``s`` at ``2s``; ``w`` word ``s`` at ``4s``
+     - ``r`` from the stencil output, in raster order
+   * - A
+     - ``r`` row ``4m + l``, group ``g`` to lane ``l`` at ``64m + 8g + 2l``
+     - ``t`` row ``4m + l``, group ``g``, from lane ``l``
+   * - B
+     - ``t`` slot (row ``8h + u``, group ``floor(c / 2)``) to tile word ``u`` at ``64c + 8h + u``
+     - ``t`` column word (column ``4c + l``, rows ``8h`` to ``8h + 7``) into slot (row ``8h + 4 (c mod 2) + l``,
+       group ``floor(c / 2)``)
+   * - C
+     - ``t`` column word (column ``4c + l``, block ``h``) to lane ``l`` at ``64c + 8h + 2l``
+     - the same slot, in place
+   * - D
+     - ``t`` slot (row ``8 floor(m / 2) + u``, group ``g``) to tile word ``u`` at ``64m + 8g + u``; ``r`` row
+       ``4m + l``, group ``g`` at ``64m + 8g + 2l + L_DCT + 9``
+     - ``t`` (``z``) row ``4m + l``, group ``g``, from lane ``l``
+   * - E
+     - ``t`` and ``p`` word ``s`` at ``2s`` (``p`` not in the first iteration); ``w`` word ``s`` at ``4s + L_UPD``
+     - ``p`` from the update output
+   * - F
+     - ``p`` word ``s`` at ``2s``; ``w`` word ``s`` at ``4s``; ``x`` and ``r`` word ``s`` at ``2s + L_ST``
+     - ``x`` and ``r`` from the update output
+   * - O
+     - ``x`` word ``s`` whenever the egress has room for it
+     - none
+
+``L_DCT`` (160), ``L_EIG`` (10), ``L_ST`` (22) and ``L_UPD`` (3) are the latencies of the transform engine, the
+eigenvalue scaling, the stencil and the update path. The transpose tile is one set of eight word registers: tile word
+``u`` is loaded one cycle before lane 0 needs it and held until lane 3, six cycles later, has read it, which is exactly
+the eight cycles before the next tile's word ``u`` arrives. In pass B lane ``l`` takes field ``4 (c mod 2) + l`` of each
+tile word, and in pass D field ``4 (m mod 2) + l``; four lanes use half of every tile, so every tile is loaded twice.
+
+In-place slot map
+  After pass B, ``t`` holds column words: the word of column ``8g + u`` and rows ``8h`` to ``8h + 7`` lies in the slot
+  that held row ``8h + u``, group ``g``. Each 8x8 tile is thus stored transposed in its own place. Pass C reads and writes
+  each column word in its own slot. Pass D reads these slots as tiles and writes the rows of ``z`` back in row-major
+  order. A slot is written in pass B or D only after the second of its two reads: the slot that lane ``l`` writes is read
+  for the last time by the next set of four lines, and the write follows that read by ``l + L_DCT - 50`` cycles, at least
+  110. Every bench run checks the in-place passes through its bit-exact output.
+
+Cycle budget
+  Pass I takes 2,048 cycles at two pixels a cycle. Passes R, E and F take about 1,085 cycles, A and C about 1,225, B and D
+  about 1,235, each division 30 cycles and pass O 1,024 cycles plus the status beat. The workload run measures a
+  four-iteration region (``FIGURE region_cycles``).
+
+Reset
+-----
+
+``rst_core_n`` is registered at the port, then passes two pipeline stages to the units' reset inputs; physical buffering
+of the reset net is left to the layout. ``in_ready`` and ``out_valid`` are ANDed with the port register, so they fall at
+the first edge that samples the reset. Every clock gate opens while its unit's reset is asserted. A unit therefore sees
+its reset from the fourth edge after ``rst_core_n`` is first sampled low, and 8 cycles of reset leave every unit at least
+four reset edges. Control registers (valid bits, counters, state) are reset; datapath registers are not. After the
+reset is released, the units leave reset three edges later and ``in_ready`` rises one edge after that.
+
+Scan and test
+-------------
+
+Full scan with 16 chains, stitched by location after the first global placement. The kit's scan flop has an inverting
+output only, so every chain inverts. ``scan_en`` also drives the test enable of every clock gate, so all flops are clocked
+during shift. The scan ports stand in the RTL with ``scan_out`` tied low until the chains are stitched.
