@@ -52,12 +52,9 @@ module unwrap_bank (
     end
   end
 
+  // Data of a cycle without a write is never stored, so the register loads every cycle.
   always_ff @(posedge clk) begin
-    if (issue_from_buffer) begin
-      pin_wdata <= buf_data;
-    end else if (issue_write) begin
-      pin_wdata <= wr_data;
-    end
+    pin_wdata <= buf_valid ? buf_data : wr_data;
   end
 
   // The buffer takes a new write whenever the write cannot go to the pins in this cycle.
@@ -101,10 +98,9 @@ module unwrap_bank (
     end
   end
 
+  // Unread cycles capture the macro's idle output; rd_valid keeps it out of every consumer.
   always_ff @(posedge clk) begin
-    if (read_done) begin
-      rd_data <= macro_rdata;
-    end
+    rd_data <= macro_rdata;
   end
 
 endmodule

@@ -336,12 +336,19 @@ module unwrap_xbar
     logic        tile_active;
     logic [9:0]  tile_count;
     logic        tile_go;
-    logic [2:0]  tile_field;
-    logic [127:0] tile_word;
+    logic [7:0][15:0] tile_column;
+    logic [15:0]      tile_sample;
 
     assign tile_go = (lane == 0) ? tile_start : tile_start_delay[2 * lane - 1];
-    assign tile_field = {tile_count[6], 2'(lane)};
-    assign tile_word = tile[tile_count[2:0]];
+
+    // Each lane reads one of two fields of every tile word: select the field first, then the word.
+    always_comb begin
+      for (int u = 0; u < 8; u++) begin
+        tile_column[u] = tile_count[6] ? tile[u][16 * (lane + 4) +: 16] : tile[u][16 * lane +: 16];
+      end
+    end
+
+    assign tile_sample = tile_column[tile_count[2:0]];
 
     always_ff @(posedge clk) begin
       if (rst || pass_start) begin
@@ -385,7 +392,7 @@ module unwrap_xbar
       end else if (tile_go) begin
         lane_in_data[lane] <= tile[0][16 * (lane) +: 16];
       end else begin
-        lane_in_data[lane] <= tile_word[16 * tile_field +: 16];
+        lane_in_data[lane] <= tile_sample;
       end
     end
   end
