@@ -1,9 +1,10 @@
 """Bit-exact model of the 64-point transform engine (unwrap_dct).
 
 The engine computes the unnormalized DCT-II and DCT-III by Lee's factorization.
-Internal values are integers with FRACTION_BITS[mode] fraction bits. Every
-product is rounded back to that format, every sum is exact, and the result
-leaves as sat16(rnd(value, FRACTION_BITS[mode] + shift)).
+Internal values are DATA_BITS-bit integers with FRACTION_BITS[mode] fraction
+bits. Every sum, difference and product is saturated to DATA_BITS, every
+product is rounded back to the internal format, and the result leaves as
+sat16(rnd(value, FRACTION_BITS[mode] + shift)).
 
 Run as a script it prints the error against the exact transform.
 """
@@ -18,62 +19,60 @@ SIZE = 64
 LEVELS = 6  # log2(SIZE)
 
 # FORMATS
-# Both modes use 29-bit internal values. The DCT-II needs 23 integer bits and
-# the DCT-III only 22, so the DCT-III keeps one more fraction bit, which it
-# needs because its largest secants act on values that are already rounded.
-FRACTION_BITS = (6, 7)  # by mode
-DATA_BITS = 29
-COEFFICIENT_BITS = 23  # unsigned width of every secant coefficient
+# The DCT-III keeps more fraction bits than the DCT-II because its largest
+# secants act on values that are already rounded and amplify their error.
+DATA_BITS = 22
+FRACTION_BITS = (1, 5)  # by mode
 SHIFT_MAX = 7
+
+DATA_MIN = -(1 << (DATA_BITS - 1))
+DATA_MAX = (1 << (DATA_BITS - 1)) - 1
 
 # Level sizes, outermost first
 LEVEL_SIZES = tuple(SIZE >> level for level in range(LEVELS))
 
-# Stream order of the coefficients: DCT-II output and DCT-III input. With
-# NATURAL_ORDER false, time slot t carries coefficient 2 (t mod 32) + t // 32.
-NATURAL_ORDER = True
+# Secant mantissa bits by level size, leading one included. The DCT-III sets
+# these widths, and its levels 64 and 32 act last, so that no later secant
+# amplifies their coefficient errors and they need fewer bits.
+MANTISSA_BITS = {64: 14, 32: 15, 16: 16, 8: 16, 4: 16, 2: 16}
 
 
 def secant(size, n):
     return 1.0 / (2.0 * math.cos(math.pi * (2 * n + 1) / (2 * size)))
 
 
-def coefficient_shift(size):
-    """Fraction bits of the coefficients of one level.
-
-    The integer part must hold the largest secant of the level and also 1.0,
-    which the multiplier applies to the even half of every block.
-    """
-    largest = max(secant(size, size // 2 - 1), 1.0)
-    integer_bits = math.floor(math.log2(largest)) + 1
-    return COEFFICIENT_BITS - integer_bits
-
-
 @lru_cache(maxsize=None)
-def coefficient_table(size):
-    """Multiplier coefficients of one level in stream order.
+def coefficient(size, n):
+    """Secant n of one level as (mantissa, shift), worth mantissa / 2^shift.
 
-    Slot i < size/2 is the pass-through 1.0, slot size/2 + n the secant of n.
+    The mantissa has MANTISSA_BITS[size] bits with the top one set, so every
+    secant of a level keeps the same relative precision whatever its size.
     """
-    shift = coefficient_shift(size)
-    half = size // 2
-    table = [1 << shift] * half
-    table += [int(round(secant(size, n) * (1 << shift))) for n in range(half)]
-    for value in table:
-        assert 0 < value < 1 << COEFFICIENT_BITS
-    return tuple(table)
+    bits = MANTISSA_BITS[size]
+    value = secant(size, n)
+    shift = bits - 1 - math.floor(math.log2(value))
+    mantissa = int(round(value * (1 << shift)))
+    if mantissa == 1 << bits:
+        mantissa >>= 1
+        shift -= 1
+    assert 1 << (bits - 1) <= mantissa < 1 << bits
+    return mantissa, shift
 
 
-def fits(value):
-    """Check that an internal value fits the datapath without saturation."""
-    assert -(1 << (DATA_BITS - 1)) <= value < 1 << (DATA_BITS - 1), value
-    return value
+def pass_through(size):
+    """The coefficient 1.0, which the multipliers apply to the even half of every block."""
+    bits = MANTISSA_BITS[size]
+    return 1 << (bits - 1), bits - 1
+
+
+def saturate(value):
+    return max(DATA_MIN, min(DATA_MAX, value))
 
 
 def multiply(value, size, n):
     """Secant product of one level, rounded back to the internal format."""
-    shift = coefficient_shift(size)
-    return fits(rnd(value * coefficient_table(size)[size // 2 + n], shift))
+    mantissa, shift = coefficient(size, n)
+    return saturate(rnd(value * mantissa, shift))
 
 
 # TRANSFORMS ON THE INTERNAL FORMAT
@@ -84,14 +83,14 @@ def dct2_internal(values):
     if size == 1:
         return [values[0]]
     half = size // 2
-    sums = [fits(values[n] + values[size - 1 - n]) for n in range(half)]
-    products = [multiply(fits(values[n] - values[size - 1 - n]), size, n) for n in range(half)]
+    sums = [saturate(values[n] + values[size - 1 - n]) for n in range(half)]
+    products = [multiply(saturate(values[n] - values[size - 1 - n]), size, n) for n in range(half)]
     even = dct2_internal(sums)
     odd = dct2_internal(products) + [0]
     result = [0] * size
     for k in range(half):
         result[2 * k] = even[k]
-        result[2 * k + 1] = fits(odd[k] + odd[k + 1])
+        result[2 * k + 1] = saturate(odd[k] + odd[k + 1])
     return result
 
 
@@ -102,14 +101,14 @@ def dct3_internal(values):
         return [values[0]]
     half = size // 2
     even = [values[2 * k] for k in range(half)]
-    odd = [fits(values[2 * k + 1] + (values[2 * k - 1] if k > 0 else 0)) for k in range(half)]
+    odd = [saturate(values[2 * k + 1] + (values[2 * k - 1] if k > 0 else 0)) for k in range(half)]
     even = dct3_internal(even)
     odd = dct3_internal(odd)
     result = [0] * size
     for n in range(half):
         product = multiply(odd[n], size, n)
-        result[n] = fits(even[n] + product)
-        result[size - 1 - n] = fits(even[n] - product)
+        result[n] = saturate(even[n] + product)
+        result[size - 1 - n] = saturate(even[n] - product)
     return result
 
 
@@ -147,10 +146,13 @@ def dct3(coefficients, shift=0):
 
 
 def coef_order():
-    """Coefficient index carried by each time slot of a line."""
-    if NATURAL_ORDER:
-        return list(range(SIZE))
-    return [2 * (slot % (SIZE // 2)) + slot // (SIZE // 2) for slot in range(SIZE)]
+    """Coefficient index carried by each time slot of a line in the engine.
+
+    The engine gives the DCT-II coefficients, and takes the DCT-III ones, with
+    the even coefficients first: slot t carries coefficient 2 (t mod 32) + t // 32.
+    """
+    half = SIZE // 2
+    return [2 * (slot % half) + slot // half for slot in range(SIZE)]
 
 
 def engine(line, mode, shift):
@@ -172,34 +174,14 @@ def engine(line, mode, shift):
 
 # ERROR AGAINST THE EXACT TRANSFORM
 
+PASS_SHIFTS = (3, 0)  # by mode, as the preconditioner uses them
+
+
 def cosine_matrix():
     import numpy as np
 
     n = np.arange(SIZE)
     return np.cos(np.pi * np.outer(n, 2 * n + 1) / (2 * SIZE))
-
-
-def full_scale_lines(mode, count, seed):
-    """Random lines whose exact transform spans the 16-bit range.
-
-    Mode 0 gets samples formed as the DCT-III of random 16-bit coefficients
-    over 32, mode 1 coefficients formed as the DCT-II of random samples over 32.
-    """
-    import numpy as np
-
-    generator = np.random.default_rng(seed)
-    matrix = cosine_matrix()
-    weight = np.ones(SIZE)
-    weight[0] = 0.5
-    lines = []
-    for _ in range(count):
-        target = generator.integers(-32767, 32768, SIZE)
-        if mode == 0:
-            line = matrix.T @ (weight * target) / 32
-        else:
-            line = matrix @ target / 32
-        lines.append(np.clip(np.round(line), -32768, 32767).astype(int))
-    return lines
 
 
 def exact(line, mode):
@@ -213,23 +195,51 @@ def exact(line, mode):
     return matrix.T @ weighted
 
 
-def measure(mode, count=400, seed=1):
-    """Largest and RMS error at shift 0 over outputs whose exact value fits 16 bits."""
+def result_lines(mode, count, seed, shift, amplitude):
+    """Random lines whose exact result at shift is uniform within +-amplitude.
+
+    Each line is the inverse transform of a random result, rounded to integers.
+    """
+    import numpy as np
+
+    generator = np.random.default_rng(seed)
+    matrix = cosine_matrix()
+    weight = np.ones(SIZE)
+    weight[0] = 0.5
+    lines = []
+    for _ in range(count):
+        target = generator.integers(-amplitude, amplitude + 1, SIZE) * float(1 << shift)
+        if mode == 0:
+            line = matrix.T @ (weight * target) / 32
+        else:
+            line = matrix @ target / 32
+        lines.append(np.clip(np.round(line), -32768, 32767).astype(int))
+    return lines
+
+
+def measure(mode, count=400, seed=1, amplitude=4096):
+    """Error at the pass shift, over outputs whose exact value fits 16 bits.
+
+    Gives the largest error, the RMS error, the number of outputs and the
+    number of outputs more than 2 LSB off.
+    """
     import numpy as np
 
     transform = dct2 if mode == 0 else dct3
+    shift = PASS_SHIFTS[mode]
     errors = []
-    for line in full_scale_lines(mode, count, seed):
-        reference = np.round(exact(line, mode))
-        result = np.array(transform(list(line), 0))
+    for line in result_lines(mode, count, seed, shift, amplitude):
+        reference = np.round(exact(line, mode) / (1 << shift))
+        result = np.array(transform(list(line), shift))
         fits = np.abs(reference) <= 32767
         errors.extend((result - reference)[fits])
-    errors = np.array(errors, dtype=float)
-    return float(np.abs(errors).max()), float(np.sqrt(np.mean(errors**2))), len(errors)
+    errors = np.abs(np.array(errors, dtype=float))
+    return float(errors.max()), float(np.sqrt(np.mean(errors**2))), len(errors), int(np.sum(errors > 2))
 
 
 if __name__ == "__main__":
     count = int(sys.argv[1]) if len(sys.argv) > 1 else 400
     for mode, name in ((0, "DCT-II"), (1, "DCT-III")):
-        largest, rms, outputs = measure(mode, count)
-        print(f"{name}: max error {largest:.0f} LSB, RMS {rms:.3f} LSB over {outputs} outputs")
+        largest, rms, outputs, above = measure(mode, count)
+        print(f"{name} at shift {PASS_SHIFTS[mode]}: max error {largest:.0f} LSB ({above} outputs above 2 LSB), "
+              f"RMS {rms:.3f} LSB over {outputs} outputs")

@@ -14,28 +14,29 @@ module unwrap_dct
   output logic signed [15:0] out_data
 );
 
-  localparam int WIDTH = 29;           // internal values, 6 fraction bits in DCT-II and 7 in DCT-III
-  localparam int UNITS = DCT_NATURAL_ORDER ? 26 : 21;
-  localparam int EQUALIZE = 7;         // sum of the odd-sum distances
-  localparam int OUTPUT_DELAY = DCT_LATENCY - 1;
-
   // UNIT CHAIN
   // DCT-II runs through the units from 0 up, DCT-III from the last unit down.
-  // 0 to 11: butterfly and multiplier of the levels 64 down to 2.
-  // 12 to 20: odd sums and swaps from bit-reversed to even-then-odd order.
-  // 21 to 25: swaps from even-then-odd to natural order.
+  // 0 to 4: order converter between natural and Gray-code sample order.
+  // 5 to 16: butterfly and multiplier of the levels 64 down to 2.
+  // 17 to 25: odd sums and swaps between bit-reversed and even-then-odd order.
   // An odd sum takes DISTANCE + 1 cycles in DCT-II and one in DCT-III, and
-  // DCT-III makes up the difference before its first unit.
+  // DCT-III makes up the difference before its first unit. DCT-III rounds its
+  // results to 16 bits before the order converter, which is 16 bits wide.
 
-  localparam int LATENCY_II [26] = '{
-    34, 2, 18, 2, 10, 2, 6, 2, 4, 2, 3, 2,
-    2, 4, 3, 2, 13, 4, 7, 3, 2,
-    17, 9, 5, 3, 2
+  localparam int UNITS = 26;
+  localparam int CONVERTERS = 5;
+  localparam int EQUALIZE = 7;         // sum of the odd-sum distances
+  localparam int ROUND = 2;            // stages of the output rounding
+
+  localparam int LATENCY_II [UNITS] = '{
+    2, 2, 5, 8, 17,
+    33, 2, 17, 2, 9, 2, 5, 2, 3, 2, 2, 2,
+    2, 3, 3, 2, 12, 4, 6, 3, 2
   };
-  localparam int LATENCY_III [26] = '{
-    34, 2, 18, 2, 10, 2, 6, 2, 4, 2, 3, 2,
-    1, 4, 1, 1, 13, 4, 7, 1, 1,
-    17, 9, 5, 3, 2
+  localparam int LATENCY_III [UNITS] = '{
+    2, 2, 5, 8, 17,
+    33, 2, 17, 2, 9, 2, 5, 2, 3, 2, 2, 2,
+    1, 3, 1, 1, 12, 4, 6, 1, 1
   };
 
   function automatic int offset_ii(input int unit);
@@ -49,17 +50,25 @@ module unwrap_dct
 
   function automatic int offset_iii(input int unit);
     int total;
-    total = EQUALIZE;
+    total = EQUALIZE + ((unit < CONVERTERS) ? ROUND : 0);
     for (int i = unit + 1; i < UNITS; i++) begin
       total += LATENCY_III[i];
     end
     return total;
   endfunction
 
+  // The sample register, the units and the two rounding stages
+  localparam int COMPUTED_LATENCY = 1 + offset_ii(UNITS) + ROUND;
+
+  if (COMPUTED_LATENCY != DCT_LATENCY) begin : g_latency_check
+    $error("DCT_LATENCY must be %0d", COMPUTED_LATENCY);
+  end
+
   // INPUT REGISTERS
 
   logic signed [15:0] sample;
-  logic [5:0] phase;  // slot of sample within its line
+  logic [5:0] phase;       // slot of sample within its line
+  logic [5:0] next_phase;
   logic mode_q;
   logic [2:0] shift_q;
 
@@ -69,45 +78,101 @@ module unwrap_dct
     shift_q <= shift;
   end
 
+  assign next_phase = (rst || in_first) ? 6'd0 : phase + 6'd1;
+
   always_ff @(posedge clk) begin
-    if (rst) begin
-      phase <= '0;
-    end else begin
-      phase <= in_first ? 6'd0 : phase + 6'd1;
+    phase <= next_phase;
+  end
+
+  // CONTROL SLOTS
+  // Slot of the sample at the input of each unit in the next cycle. Every unit
+  // registers its controls from it a cycle ahead. The slot counts on from the
+  // phase, which is wrong only in the first cycle of a pass. No unit but the
+  // first holds data of the pass then, so only the first takes the restart
+  // and the mode from the ports.
+
+  logic [5:0] unit_slot [UNITS];
+
+  for (genvar unit = 0; unit < UNITS; unit++) begin : g_slot
+    if (unit == 0) begin : g_first
+      assign unit_slot[unit] = mode ? next_phase - 6'(offset_iii(unit)) : next_phase;
+    end else begin : g_counted
+      assign unit_slot[unit] = mode_q ? phase + 6'd1 - 6'(offset_iii(unit)) : phase + 6'd1 - 6'(offset_ii(unit));
     end
   end
 
   // DCT-III ENTRY
   // The coefficients wait EQUALIZE cycles. X[0] enters at half weight.
 
-  logic signed [15:0] waiting [EQUALIZE];
   logic signed [15:0] entering;
-  logic signed [WIDTH-1:0] entry;
-  logic signed [WIDTH-1:0] head;
+  logic signed [DCT_WIDTH-1:0] entry;
 
-  always_ff @(posedge clk) begin
-    waiting[0] <= sample;
-    for (int i = 1; i < EQUALIZE; i++) begin
-      waiting[i] <= waiting[i-1];
+  unwrap_dct_delay #(
+    .DEPTH (EQUALIZE),
+    .WIDTH (16)
+  ) u_equalize (
+    .clk      (clk),
+    .in_data  (sample),
+    .out_data (entering)
+  );
+  assign entry = (phase == 6'(EQUALIZE)) ? DCT_WIDTH'(entering) <<< (DCT_FRACTION_III - 1)
+                                         : DCT_WIDTH'(entering) <<< DCT_FRACTION_III;
+
+  // ORDER CONVERTER
+  // Unit i exchanges the two halves of every block of 2^(i+1) samples whose
+  // slot bit i+1 is set, which turns slot bit i into index bit i XOR index bit
+  // i+1. Applied from bit 0 up, this is the Gray code of the index. The same
+  // units from bit 4 down undo it. Units 1 and 3 have no output register.
+
+  logic signed [15:0] converter_out [CONVERTERS];
+  logic signed [15:0] rounded_result;
+
+  for (genvar unit = 0; unit < CONVERTERS; unit++) begin : g_converter
+    logic bypass;
+    logic signed [15:0] forward;
+    logic signed [15:0] backward;
+
+    always_ff @(posedge clk) begin
+      bypass <= unit_slot[unit][unit+1] && unit_slot[unit][unit];
     end
+
+    if (unit == 0) begin : g_head
+      assign forward = sample;
+    end else begin : g_previous
+      assign forward = converter_out[unit-1];
+    end
+
+    if (unit == CONVERTERS - 1) begin : g_result
+      assign backward = rounded_result;
+    end else begin : g_next
+      assign backward = converter_out[unit+1];
+    end
+
+    unwrap_dct_swap #(
+      .DEPTH      (1 << unit),
+      .WIDTH      (16),
+      .REGISTERED (unit % 2 == 0)
+    ) u_swap (
+      .clk      (clk),
+      .mode     (mode),
+      .bypass   (bypass),
+      .forward  (forward),
+      .backward (backward),
+      .out_data (converter_out[unit])
+    );
   end
 
-  assign entering = waiting[EQUALIZE-1];
-  assign entry = (phase == 6'(EQUALIZE)) ? {{7{entering[15]}}, entering, 6'b0} : {{6{entering[15]}}, entering, 7'b0};
-  assign head = {{7{sample[15]}}, sample, 6'b0};
-
   // LINKS
-  // Every unit selects its input by its own copy of mode, registered from the
-  // port like mode_q, which keeps the select off a wide fanout.
+  // Units 5 to 25 on the internal format. Every unit selects its input by its
+  // own copy of mode, which keeps the select off a wide fanout.
 
-  logic signed [WIDTH-1:0] unit_forward [UNITS];
-  logic signed [WIDTH-1:0] unit_backward [UNITS];
-  logic signed [WIDTH-1:0] unit_out [UNITS];
-  logic [5:0] unit_phase [UNITS];
+  logic signed [DCT_WIDTH-1:0] unit_forward [UNITS];
+  logic signed [DCT_WIDTH-1:0] unit_backward [UNITS];
+  logic signed [DCT_WIDTH-1:0] unit_out [UNITS];
 
-  for (genvar unit = 0; unit < UNITS; unit++) begin : g_link
-    if (unit == 0) begin : g_head
-      assign unit_forward[unit] = head;
+  for (genvar unit = CONVERTERS; unit < UNITS; unit++) begin : g_link
+    if (unit == CONVERTERS) begin : g_head
+      assign unit_forward[unit] = DCT_WIDTH'(converter_out[CONVERTERS-1]) <<< DCT_FRACTION_II;
     end else begin : g_previous
       assign unit_forward[unit] = unit_out[unit-1];
     end
@@ -117,57 +182,39 @@ module unwrap_dct
     end else begin : g_next
       assign unit_backward[unit] = unit_out[unit+1];
     end
-
-    assign unit_phase[unit] = mode_q ? phase - 6'(offset_iii(unit)) : phase - 6'(offset_ii(unit));
   end
 
   // LEVELS 64 DOWN TO 2
 
   for (genvar level = 0; level < 6; level++) begin : g_level
     localparam int SLOT = 6 - level;
-    localparam int BUTTERFLY = 2 * level;
-    localparam int MULTIPLIER = 2 * level + 1;
+    localparam int BUTTERFLY = CONVERTERS + 2 * level;
+    localparam int MULTIPLIER = BUTTERFLY + 1;
 
     logic second_half;
-    logic odd_block;
-    logic [SLOT-1:0] next_slot;
 
-    // The butterfly registers its input, and its controls with it
     always_ff @(posedge clk) begin
-      second_half <= unit_phase[BUTTERFLY][SLOT-1];
-    end
-
-    if (level == 0) begin : g_line
-      assign odd_block = 1'b1;
-    end else begin : g_block
-      always_ff @(posedge clk) begin
-        odd_block <= unit_phase[BUTTERFLY][SLOT];
-      end
+      second_half <= unit_slot[BUTTERFLY][SLOT-1];
     end
 
     unwrap_dct_butterfly #(
-      .SIZE  (1 << SLOT),
-      .WIDTH (WIDTH)
+      .SIZE (1 << SLOT)
     ) u_butterfly (
       .clk         (clk),
       .mode        (mode),
       .second_half (second_half),
-      .odd_block   (odd_block),
       .forward     (unit_forward[BUTTERFLY]),
       .backward    (unit_backward[BUTTERFLY]),
       .out_data    (unit_out[BUTTERFLY])
     );
 
-    assign next_slot = unit_phase[MULTIPLIER][SLOT-1:0] + SLOT'(1);
-
     unwrap_dct_multiplier #(
-      .SIZE  (1 << SLOT),
-      .WIDTH (WIDTH),
-      .SLOT  (SLOT)
+      .SIZE (1 << SLOT),
+      .SLOT (SLOT)
     ) u_multiplier (
       .clk       (clk),
       .mode      (mode),
-      .next_slot (next_slot),
+      .next_slot (unit_slot[MULTIPLIER][SLOT-1:0]),
       .forward   (unit_forward[MULTIPLIER]),
       .backward  (unit_backward[MULTIPLIER]),
       .out_data  (unit_out[MULTIPLIER])
@@ -178,11 +225,8 @@ module unwrap_dct
   // Leaving the multipliers, slot bit 5-i holds bit i of the coefficient
   // index. Each odd sum needs the index bits above its own in order at the
   // bottom of the slot, so that index k + 2^(d+1) is a fixed distance away.
-  // Their controls are registered a cycle ahead, from the slot plus one. That
-  // slot is wrong only in the cycle after in_first, which reaches no unit here
-  // with data: DCT-II reaches them after level 64, DCT-III after EQUALIZE.
 
-  localparam int ODD_UNIT [5] = '{12, 14, 15, 19, 20};
+  localparam int ODD_UNIT [5] = '{17, 19, 20, 24, 25};
   localparam int ODD_DISTANCE [5] = '{1, 2, 1, 2, 1};
   localparam int ODD_SELECT [5] = '{1, 0, 3, 0, 5};        // slot bit of index bit d
   localparam logic [5:0] ODD_CARRY [5] = '{               // slot bits of index bits d+1 to 5
@@ -195,17 +239,16 @@ module unwrap_dct
     logic [5:0] position;
     logic partner;
 
-    // Slot of the sample leaving the delay line next cycle. It has a partner
-    // unless its index bit d is 0 or the partner index would pass 63.
-    assign position = unit_phase[UNIT] + 6'd1 - 6'(ODD_DISTANCE[sum]);
+    // Slot of the sample leaving the delay line. It has a partner unless its
+    // index bit d is 0 or the partner index would pass 63.
+    assign position = unit_slot[UNIT] - 6'(ODD_DISTANCE[sum]);
 
     always_ff @(posedge clk) begin
       partner <= position[ODD_SELECT[sum]] && ((position & ODD_CARRY[sum]) != ODD_CARRY[sum]);
     end
 
     unwrap_dct_odd_sum #(
-      .DISTANCE (ODD_DISTANCE[sum]),
-      .WIDTH    (WIDTH)
+      .DISTANCE (ODD_DISTANCE[sum])
     ) u_odd_sum (
       .clk      (clk),
       .mode     (mode),
@@ -216,27 +259,26 @@ module unwrap_dct
     );
   end
 
-  localparam int SWAP_COUNT = DCT_NATURAL_ORDER ? 9 : 4;
-  localparam int SWAP_UNIT [9] = '{13, 16, 17, 18, 21, 22, 23, 24, 25};
-  localparam int SWAP_HIGH [9] = '{2, 4, 2, 3, 5, 4, 3, 2, 1};
-  localparam int SWAP_LOW [9] = '{0, 2, 0, 1, 4, 3, 2, 1, 0};
+  // Two neighbouring swaps without output registers would close a loop
+  // through their direction selects, so the middle one of three keeps its own.
+  localparam int SWAP_UNIT [4] = '{18, 21, 22, 23};
+  localparam int SWAP_HIGH [4] = '{2, 4, 2, 3};
+  localparam int SWAP_LOW [4] = '{0, 2, 0, 1};
+  localparam bit SWAP_REGISTERED [4] = '{1'b0, 1'b0, 1'b1, 1'b0};
 
-  for (genvar swap = 0; swap < SWAP_COUNT; swap++) begin : g_swap
+  for (genvar swap = 0; swap < 4; swap++) begin : g_swap
     localparam int UNIT = SWAP_UNIT[swap];
 
-    logic [5:0] position;
     logic bypass;
 
-    assign position = unit_phase[UNIT] + 6'd1;
-
     always_ff @(posedge clk) begin
-      bypass <= position[SWAP_HIGH[swap]] && !position[SWAP_LOW[swap]];
+      bypass <= unit_slot[UNIT][SWAP_HIGH[swap]] && !unit_slot[UNIT][SWAP_LOW[swap]];
     end
 
     unwrap_dct_swap #(
-      .HIGH  (SWAP_HIGH[swap]),
-      .LOW   (SWAP_LOW[swap]),
-      .WIDTH (WIDTH)
+      .DEPTH      ((1 << SWAP_HIGH[swap]) - (1 << SWAP_LOW[swap])),
+      .WIDTH      (DCT_WIDTH),
+      .REGISTERED (SWAP_REGISTERED[swap])
     ) u_swap (
       .clk      (clk),
       .mode     (mode),
@@ -248,38 +290,44 @@ module unwrap_dct
   end
 
   // OUTPUT ROUNDING
-  // sat16(rnd(value, fraction + shift)), ties away from zero.
+  // sat16(rnd(value, fraction + shift)), ties away from zero. DCT-II rounds
+  // the output of the last unit, DCT-III that of level 64, ahead of the order
+  // converter.
 
-  logic signed [WIDTH-1:0] result;
+  logic signed [DCT_WIDTH-1:0] result;
   logic [3:0] dropped;  // bits that the rounding drops
-  logic signed [WIDTH:0] half_lsb;
-  logic signed [WIDTH:0] rounded;
-  logic signed [WIDTH:0] scaled;
+  logic signed [DCT_WIDTH:0] half_lsb;
+  logic signed [DCT_WIDTH:0] rounded;
+  logic signed [DCT_WIDTH:0] scaled;
 
-  assign result = mode_q ? unit_out[0] : unit_out[UNITS-1];
-  assign dropped = (mode_q ? 4'd7 : 4'd6) + 4'(shift_q);
-  assign half_lsb = (WIDTH+1)'(1) <<< (dropped - 4'd1);
+  assign result = mode_q ? unit_out[CONVERTERS] : unit_out[UNITS-1];
+  assign dropped = (mode_q ? 4'(DCT_FRACTION_III) : 4'(DCT_FRACTION_II)) + 4'(shift_q);
+  assign half_lsb = (DCT_WIDTH+1)'(1) <<< (dropped - 4'd1);
 
   always_ff @(posedge clk) begin
-    rounded <= (WIDTH+1)'(result) + half_lsb - (WIDTH+1)'(result[WIDTH-1]);
+    rounded <= (DCT_WIDTH+1)'(result) + half_lsb - (DCT_WIDTH+1)'(result[DCT_WIDTH-1]);
   end
 
   assign scaled = rounded >>> dropped;
 
   always_ff @(posedge clk) begin
     if (scaled > 32767) begin
-      out_data <= 16'sd32767;
+      rounded_result <= 16'sd32767;
     end else if (scaled < -32768) begin
-      out_data <= -16'sd32768;
+      rounded_result <= -16'sd32768;
     end else begin
-      out_data <= scaled[15:0];
+      rounded_result <= scaled[15:0];
     end
   end
+
+  assign out_data = mode_q ? converter_out[0] : rounded_result;
 
   // VALID AND FIRST
   // A pass is a run of whole lines followed by at least DCT_LATENCY idle
   // cycles, so out_valid is in_valid delayed by one timer for its rise and one
   // for its fall, and out_first marks every 64th cycle from the rise.
+
+  localparam int OUTPUT_DELAY = DCT_LATENCY - 1;
 
   logic valid_q;
   logic valid_before;

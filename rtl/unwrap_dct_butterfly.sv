@@ -1,84 +1,52 @@
-// One level of the Lee factorization: mirror butterfly around a last-in first-out store.
-module unwrap_dct_butterfly #(
-  parameter int SIZE  = 64,
-  parameter int WIDTH = 29
+// One level of the Lee factorization: butterfly of samples half a block apart.
+module unwrap_dct_butterfly
+  import unwrap_dct_pkg::*;
+#(
+  parameter int SIZE = 64
 ) (
-  input  logic                    clk,
-  input  logic                    mode,         // 0 DCT-II, 1 DCT-III
-  input  logic                    second_half,  // in_data is in the second half of its block
-  input  logic                    odd_block,    // block is the odd half of its parent, or the whole line
-  input  logic signed [WIDTH-1:0] forward,      // from the unit before, in DCT-II
-  input  logic signed [WIDTH-1:0] backward,     // from the unit after, in DCT-III
-  output logic signed [WIDTH-1:0] out_data
+  input  logic                        clk,
+  input  logic                        mode,         // 0 DCT-II, 1 DCT-III
+  input  logic                        second_half,  // in_data is in the second half of its block
+  input  logic signed [DCT_WIDTH-1:0] forward,      // from the unit before, in DCT-II
+  input  logic signed [DCT_WIDTH-1:0] backward,     // from the unit after, in DCT-III
+  output logic signed [DCT_WIDTH-1:0] out_data
 );
 
-  localparam int HALF = SIZE / 2;
-
   logic direction;
-  logic signed [WIDTH-1:0] in_data;  // registered, so that the adders start at a flop
-  logic signed [WIDTH-1:0] store [HALF];
-  logic signed [WIDTH-1:0] stored;
-  logic signed [WIDTH-1:0] total;
-  logic signed [WIDTH-1:0] difference;
-  logic signed [WIDTH-1:0] reverse_difference;
-  logic signed [WIDTH-1:0] emit;
-  logic signed [WIDTH-1:0] keep;
-
-  // INPUT
-  // The controls refer to the sample in in_data, one cycle after it arrives.
+  logic signed [DCT_WIDTH-1:0] in_data;
+  logic signed [DCT_WIDTH-1:0] stored;
+  logic signed [DCT_WIDTH-1:0] total;
+  logic signed [DCT_WIDTH-1:0] difference;
+  logic signed [DCT_WIDTH-1:0] line_in;
 
   always_ff @(posedge clk) begin
     direction <= mode;
   end
 
-  always_ff @(posedge clk) begin
-    in_data <= direction ? backward : forward;
-  end
+  assign in_data = direction ? backward : forward;
 
   // BUTTERFLY
-  // The first half of a block is stored. In the second half each sample meets
-  // its mirror partner at the left end of the store. One result leaves now and
-  // the other enters at the right end, to leave in the first half of the next block.
+  // The first half of a block waits in the line. In the second half each
+  // sample meets its partner there: the sum leaves at once and the difference
+  // takes its place, to leave in the first half of the next block. Both modes
+  // use the same arithmetic: DCT-II pairs x[n] with x[SIZE-1-n], DCT-III pairs
+  // E[n] with the secant product O[n].
 
-  assign stored = store[0];
-  assign total = stored + in_data;
-  assign difference = stored - in_data;
-  assign reverse_difference = in_data - stored;
+  assign total = dct_saturate((DCT_WIDTH+1)'(stored) + (DCT_WIDTH+1)'(in_data));
+  assign difference = dct_saturate((DCT_WIDTH+1)'(stored) - (DCT_WIDTH+1)'(in_data));
+  assign line_in = second_half ? difference : in_data;
 
-  // DCT-II sends the sums on and keeps the differences. Even blocks arrive
-  // reversed, so their difference is taken the other way round.
-  // DCT-III sends y[n] on and keeps y[SIZE-1-n], except in even blocks, whose
-  // parent wants them reversed.
-  always_comb begin
-    if (!direction) begin
-      emit = total;
-      keep = odd_block ? difference : reverse_difference;
-    end else begin
-      emit = odd_block ? total : difference;
-      keep = odd_block ? difference : total;
-    end
-  end
-
-  // STORE
-  // Shifts right while a block fills and left while it drains, so it reverses
-  // the stored half and returns the kept results in reverse order of entry.
+  unwrap_dct_delay #(
+    .DEPTH (SIZE / 2),
+    .WIDTH (DCT_WIDTH)
+  ) u_line (
+    .clk      (clk),
+    .in_data  (line_in),
+    .out_data (stored)
+  );
 
   always_ff @(posedge clk) begin
-    if (!second_half) begin
-      store[0] <= in_data;
-      for (int i = 1; i < HALF; i++) begin
-        store[i] <= store[i-1];
-      end
-    end else begin
-      for (int i = 0; i < HALF - 1; i++) begin
-        store[i] <= store[i+1];
-      end
-      store[HALF-1] <= keep;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    out_data <= second_half ? emit : store[HALF-1];
+    out_data <= second_half ? total : stored;
   end
 
 endmodule

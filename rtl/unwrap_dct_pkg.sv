@@ -1,11 +1,23 @@
-// Constants of the transform engine that other units need.
+// Constants of the transform engine.
 package unwrap_dct_pkg;
 
-  // 1: coefficients in natural order in both modes.
-  // 0: slot t carries coefficient 2 (t mod 32) + t / 32, which saves 31 words a lane.
-  localparam bit DCT_NATURAL_ORDER = 1'b1;
-
   // Cycles from a sample on in_data to its result on out_data, same in both modes
-  localparam int DCT_LATENCY = DCT_NATURAL_ORDER ? 166 : 130;
+  localparam int DCT_LATENCY = 155;
+
+  // INTERNAL FORMAT
+  // Must match DATA_BITS and FRACTION_BITS of model/dct.py.
+  localparam int DCT_WIDTH = 22;
+  localparam int DCT_FRACTION_II = 1;
+  localparam int DCT_FRACTION_III = 5;
+  localparam logic signed [DCT_WIDTH-1:0] DCT_MAX = {1'b0, {(DCT_WIDTH-1){1'b1}}};
+  localparam logic signed [DCT_WIDTH-1:0] DCT_MIN = {1'b1, {(DCT_WIDTH-1){1'b0}}};
+
+  // Sum or difference of two internal values, saturated to DCT_WIDTH bits
+  function automatic logic signed [DCT_WIDTH-1:0] dct_saturate(input logic signed [DCT_WIDTH:0] value);
+    if (value[DCT_WIDTH] == value[DCT_WIDTH-1]) begin
+      return value[DCT_WIDTH-1:0];
+    end
+    return value[DCT_WIDTH] ? DCT_MIN : DCT_MAX;
+  endfunction
 
 endpackage

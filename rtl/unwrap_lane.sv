@@ -64,6 +64,15 @@ module unwrap_lane #(
   end
 
   // EIGENVALUE SCALING
+  // The engine emits even coefficients, then odd ones: slot t holds coefficient 2 (t mod 32) + t / 32. Pass A
+  // stored its rows in that order too, so the lane's column position maps to its coefficient the same way.
+  logic [5:0] coef_k;
+  logic [5:0] column;
+  logic [5:0] coef_l;
+  assign coef_k = {coef_index[4:0], coef_index[5]};
+  assign column = {coef_line, 2'(LANE)};
+  assign coef_l = {column[4:0], column[5]};
+
   logic               eigen_valid;
   logic signed [15:0] eigen_data;
 
@@ -72,8 +81,8 @@ module unwrap_lane #(
     .rst       (rst),
     .in_valid  (dct_valid && eigen_on),
     .in_data   (dct_data),
-    .in_k      (coef_index),
-    .in_l      ({coef_line, 2'(LANE)}),
+    .in_k      (coef_k),
+    .in_l      (coef_l),
     .out_valid (eigen_valid),
     .out_data  (eigen_data)
   );

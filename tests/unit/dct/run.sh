@@ -10,7 +10,7 @@ seed=${SEED:-1}
 mkdir -p "$work"
 
 sources=()
-for name in pkg butterfly multiplier swap odd_sum; do
+for name in pkg delay butterfly multiplier swap odd_sum; do
   sources+=("$rtl/unwrap_dct_$name.sv")
 done
 sources+=("$rtl/unwrap_dct.sv")

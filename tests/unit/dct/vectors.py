@@ -23,13 +23,19 @@ HIGH = (1 << 15) - 1
 
 
 def package_constants(rtl):
+    """DCT_LATENCY from the package, after checking its formats against the model."""
     text = (pathlib.Path(rtl) / "unwrap_dct_pkg.sv").read_text()
-    natural = re.search(r"DCT_NATURAL_ORDER\s*=\s*1'b([01])", text)
-    latency = re.search(r"DCT_LATENCY\s*=\s*DCT_NATURAL_ORDER\s*\?\s*(\d+)\s*:\s*(\d+)", text)
-    if not natural or not latency:
-        sys.exit("cannot read DCT_NATURAL_ORDER and DCT_LATENCY from unwrap_dct_pkg.sv")
-    natural = natural.group(1) == "1"
-    return natural, int(latency.group(1) if natural else latency.group(2))
+    values = {}
+    for name in ("DCT_LATENCY", "DCT_WIDTH", "DCT_FRACTION_II", "DCT_FRACTION_III"):
+        match = re.search(rf"\b{name}\s*=\s*(\d+)\s*;", text)
+        if not match:
+            sys.exit(f"cannot read {name} from unwrap_dct_pkg.sv")
+        values[name] = int(match.group(1))
+    model = (dct.DATA_BITS, *dct.FRACTION_BITS)
+    package = (values["DCT_WIDTH"], values["DCT_FRACTION_II"], values["DCT_FRACTION_III"])
+    if package != model:
+        sys.exit(f"unwrap_dct_pkg.sv formats {package} differ from model/dct.py {model}")
+    return values["DCT_LATENCY"]
 
 
 # LINES
@@ -42,8 +48,10 @@ def random_lines(rng, count, amplitude):
     return [[rng.randint(-amplitude - 1, amplitude) for _ in range(SIZE)] for _ in range(count)]
 
 
-def full_scale_lines(mode, count, seed):
-    return [[int(v) for v in line] for line in dct.full_scale_lines(mode, count, seed)]
+def result_lines(mode, count, seed, amplitude):
+    """Lines whose exact result at the pass shift is random within +-amplitude."""
+    lines = dct.result_lines(mode, count, seed, dct.PASS_SHIFTS[mode], amplitude)
+    return [[int(v) for v in line] for line in lines]
 
 
 def directed_lines(mode):
@@ -82,7 +90,8 @@ def test_lines(rng, mode, seed):
     """Lines of one mode: at least 200 random ones, plus the directed set."""
     lines = random_lines(rng, 120, HIGH)
     lines += random_lines(rng, 40, 512)
-    lines += full_scale_lines(mode, 120, seed + mode)
+    lines += result_lines(mode, 60, seed + mode, HIGH)
+    lines += result_lines(mode, 60, seed + mode + 2, 4096)
     lines += directed_lines(mode)
     rng.shuffle(lines)
     return lines
@@ -132,9 +141,8 @@ class Schedule:
             yield stimulus + expected
 
 
-def build(seed, latency, natural):
+def build(seed, latency):
     rng = random.Random(seed)
-    dct.NATURAL_ORDER = natural
     schedule = Schedule(latency, dct.coef_order())
     schedule.idle(4, 0, 0, reset=True)
     schedule.idle(3, 0, 0)
@@ -184,8 +192,8 @@ def main():
     parser.add_argument("output")
     args = parser.parse_args()
 
-    natural, latency = package_constants(args.rtl)
-    schedule, lines_run = build(args.seed, latency, natural)
+    latency = package_constants(args.rtl)
+    schedule, lines_run = build(args.seed, latency)
     rows = list(schedule.rows())
     if args.corrupt:
         for index, row in enumerate(rows):
@@ -194,7 +202,7 @@ def main():
                 break
     write(args.output, rows)
     print(f"{len(rows)} cycles, {lines_run[0]} DCT-II and {lines_run[1]} DCT-III lines, "
-          f"latency {latency}, {'natural' if natural else 'even-then-odd'} order")
+          f"latency {latency}")
 
 
 if __name__ == "__main__":
