@@ -183,8 +183,9 @@ Transform and eigenvalues
   ``y[n] = X[0]/2 + sum_{k>0} X[k] cos(pi (2n+1) k / 128)``, so that the DCT-III of the DCT-II is 32 times the input. The
   eigenvalue of coefficient (k, l) is ``4 - 2 cos(pi k / 64) - 2 cos(pi l / 64)``. The preconditioned residual is
   ``z = DCT-III_2D(DCT-II_2D(r) / lambda) / 1024``, and in integer units (``r`` at 2^-14, ``z`` at 2^-10) the shifts of
-  the four transform passes and of the eigenvalue scaling add up to 14. The exact algorithm of the transform engine and
-  of the eigenvalue reciprocal, with every rounding point, is given below.
+  the four transform passes and of the eigenvalue scaling add up to 14. The transform engine is defined, with every
+  rounding and saturation point, in ``doc/transform.rst`` and bit-exactly by ``model/dct.py``. It is close to the exact
+  transform (1 LSB in DCT-II at shift 3, 3 LSB in DCT-III at shift 0) but not equal to it.
 
 .. list-table:: Scaling of the transform passes
    :header-rows: 1
@@ -204,6 +205,16 @@ Transform and eigenvalues
    * - D
      - DCT-III of each row, giving ``z``
      - ``sat16(Y)``
+
+Eigenvalue reciprocal
+  The eigenvalue comes from one table, ``T[j] = round(2^20 (2 - 2 cos(pi j / 64)))``, read twice:
+  ``lambda = T[k] + T[l]``, 24 bits. Its leading one is found (``lz`` leading zeros) and the 23 bits below it form the
+  mantissa. Bits 22 to 17 of the mantissa index a seed table ``y0`` (12 fraction bits and the leading one), each entry
+  chosen to minimise the worst error of the eigenvalues in its interval. One Newton step with a fixed bias follows:
+  ``e = floor((2^36 - mant y0 + 120 x 2^14) / 2^14)`` at 2^-22, and ``y1 = (y0 << 8) + floor(y0 e / 2^14)`` at 2^-20,
+  21 bits. The bias centres the step's error, which stays below 2^-15 for every (k, l) other than (0, 0). The output is
+  ``sat16(rnd(c y1, 32 - lz))``, and coefficient (0, 0) gives 0. No rounding tie can occur for any (k, l), which
+  ``model/gen_eigen_tables.py`` checks when it writes the tables. ``model/eigen.py`` is the bit-exact definition.
 
 Units
 -----
@@ -309,7 +320,7 @@ lane 0, so the lanes' reads and writes never fall in the same cycle.
      - ``x`` word ``s`` whenever the egress has room for it
      - none
 
-``L_DCT`` (160), ``L_EIG`` (10), ``L_ST`` (22) and ``L_UPD`` (3) are the latencies of the transform engine, the
+``L_DCT`` (155), ``L_EIG`` (10), ``L_ST`` (22) and ``L_UPD`` (3) are the latencies of the transform engine, the
 eigenvalue scaling, the stencil and the update path. The transpose tile is one set of eight word registers: tile word
 ``u`` is loaded one cycle before lane 0 needs it and held until lane 3, six cycles later, has read it, which is exactly
 the eight cycles before the next tile's word ``u`` arrives. In pass B lane ``l`` takes field ``4 (c mod 2) + l`` of each
