@@ -1,0 +1,14 @@
+set flow_dir [file dirname [info script]]
+source [file join $flow_dir setup.tcl]
+source [file join $flow_dir lib stage.tcl]
+
+foreach script $::env(FLOW_SCRIPTS) {
+    source $script
+}
+
+report_stage $::env(FLOW_STAGE)
+check_stage
+set output $::env(FLOW_OUT)
+write_db $output
+write_def [file rootname $output].def
+write_verilog -remove_cells {TAPCELL*} [file rootname $output].v

@@ -1,0 +1,51 @@
+set platform_dir $::env(PLATFORM_DIR)
+set lib_dir $platform_dir/lib/NLDM
+set flavours {L LVT R RVT SL SLVT}
+set flow_input $::env(FLOW_IN)
+
+# DATABASE
+if {[file extension $flow_input] eq ".odb"} {
+    read_db $flow_input
+}
+
+# LEF
+if {[[ord::get_db] getTech] eq "NULL"} {
+    read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+    foreach {tag vt} $flavours {
+        read_lef $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+    }
+    read_lef $platform_dir/lef/fakeram_256x128.lef
+}
+
+# LIBERTY
+# Setup is repaired at SS. FF is loaded for hold in the later stages.
+define_corners slow fast
+foreach {corner pvt} {slow SS fast FF} {
+    foreach {tag vt} $flavours {
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${pvt}_nldm_220123.lib
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${pvt}_nldm_220122.lib.gz
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${pvt}_nldm_211120.lib.gz
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${pvt}_nldm_211120.lib.gz
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${pvt}_nldm_211120.lib.gz
+    }
+    # The SRAM has one typical view, which stands in at both corners.
+    read_liberty -corner $corner $lib_dir/fakeram_256x128.lib
+}
+
+# NETLIST
+if {[file extension $flow_input] eq ".v"} {
+    read_verilog $flow_input
+    link_design unwrap
+}
+
+# CELLS
+# Plain flops without a scan twin, latches and the smallest drives stay out of every repair.
+set_dont_use {DFFHQx4* DFFLQx4* DFFLQN* DFFASRHQNx1* DHL* DLL* SDFL* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# RC
+source $platform_dir/setRC.tcl
+# The platform estimates clock wires on a mean layer, but the tree is routed on M5 and above.
+set_wire_rc -clock -layer M5
+
+# CONSTRAINTS
+read_sdc constraints/flow.sdc
