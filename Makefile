@@ -1,0 +1,39 @@
+# Build, test and check the phase unwrapper block.
+# `make ci` is the test command of continuous integration; `make signoff` rebuilds every result and signs off.
+
+include flow/flow.mk
+
+SIGNOFF_CONFIG := signoff/unwrap.toml
+UNIT_BENCHES := $(sort $(wildcard tests/unit/*/run.sh))
+
+.PHONY: ci lint model-test units bench mutants cases early signoff
+
+ci: lint model-test units bench gpl floorplan-check equiv early
+	@echo "ci: every step passed"
+
+# RTL LINT
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Irtl tests/lint/kit_cells.sv \
+	    tb/models/fakeram_256x128.sv $(RTL_FILES) --top-module unwrap
+
+# MODEL AND UNIT BENCHES
+model-test:
+	python3 -m pytest -q tests/model
+
+units:
+	@status=0; for bench in $(UNIT_BENCHES); do echo "== $$bench"; bash $$bench || status=1; done; exit $$status
+
+# Test cases are written by the reference model; run after a change of the model or of the generator.
+cases:
+	python3 model/gen_cases.py
+
+# SIGN-OFF OF THE RTL BENCH
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants
+
+# Constraints and taps of the placed design
+early: $(BUILD)/4_gpl.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/4_gpl.def

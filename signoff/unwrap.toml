@@ -1,0 +1,25 @@
+include = "signoff/unwrap.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/unwrap/1_synth.v"
+def = "build/unwrap/6_final.def"
+gds = "build/unwrap/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into 16 chains by location after the first global placement"
