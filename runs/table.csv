@@ -1,0 +1,7 @@
+run,commit,stage,cells,cell_area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overflow,router_drc,note
+R1,88b2785,placement,196862,31380,47.3,-34.2,-3120,,,,first full-size RTL; spare core width spread over the channels (38 um)
+R2,88b2785,placement,193815,31380,47.3,-27.5,-259,,,,channels 14 um; spare width east of the macro band
+R3,48119f5,placement,200136,31560,47.5,+8.7,0,,1,,q at 2^-12; global route overflow 1 track
+R4,48119f5,placement,202939,31743,47.4,-15.1,-274,,,,outline re-derived from the 186k netlist
+R5,37b74c7,placement,140197,23596,38.7,+15.4,0,,,,transform engine shrunk (131k synthesized); outline still from R4
+R6,27ea80a,placement,138759,23432,46.8,+11.9,0,-10.5,,,outline derived from the 131k netlist (core 310.9 x 247.9 um)
