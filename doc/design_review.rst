@@ -88,6 +88,10 @@ that covers it. Bench runs are named as in ``tb/README.rst``; sign-off checks by
    * - DR-13
      - In mode ``shift``, ``scan_en`` = 1 holds every gate's test enable high, which OpenSTA treats as passing no edge, so
        scan hops behind gates could go untimed.
-     - serious if true
-     - Sign-off times registers behind such gates in the shift mode. To be confirmed on the routed layout.
-     - sign-off ``constrained`` and ``slack`` in mode ``shift``.
+     - none: the case does not hold
+     - Sign-off's timer reaches registers behind a gate whose test enable is held at 1. Its early run on the placed
+       design (run R4) lists all 40,460 flip-flops as sinks of ``clk_core`` in mode ``shift`` at SS, and its
+       ``constrained`` check passes there. The flow's own constraints leave ``scan_en`` free (DR-4), so shift paths get
+       hold repair as well.
+     - sign-off ``constrained`` and ``slack`` in mode ``shift`` at SS and FF on the routed layout; the scan shift
+       simulation of the routed netlist.
