@@ -91,7 +91,7 @@ module unwrap_lane #(
   logic               sample_valid;
   logic signed [15:0] sample;
   logic [5:0]         sample_count;
-  logic [111:0]       low_samples;
+  logic [6:0][15:0]   low_samples;
 
   assign sample_valid = eigen_on ? eigen_valid : dct_valid;
   assign sample = eigen_on ? eigen_data : dct_data;
@@ -110,7 +110,7 @@ module unwrap_lane #(
 
   always_ff @(posedge lane_clk) begin
     if (sample_valid && (sample_count[2:0] != 3'd7)) begin
-      low_samples[16 * sample_count[2:0] +: 16] <= sample;
+      low_samples[sample_count[2:0]] <= sample;
     end
   end
 

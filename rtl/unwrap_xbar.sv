@@ -236,7 +236,7 @@ module unwrap_xbar
   assign pass_tile = (pass == PASS_B) || (pass == PASS_D);
 
   // Lane word registers
-  logic [3:0][127:0] lane_word_in;
+  logic [3:0][7:0][15:0] lane_word_in;
   logic [3:0]        lane_word_in_first;
   logic [3:0]        lane_word_take;
 
@@ -280,7 +280,7 @@ module unwrap_xbar
   logic         raster_x_load;
   logic         raster_r_take;
   logic         raster_t_take;
-  logic [127:0] raster_w;
+  logic [3:0][31:0] raster_w;
   logic [127:0] raster_r;
   logic [127:0] raster_t;
   logic [127:0] raster_p;
@@ -388,7 +388,7 @@ module unwrap_xbar
 
     always_ff @(posedge clk) begin
       if (word_left != 0) begin
-        lane_in_data[lane] <= lane_word_in[lane][16 * word_index +: 16];
+        lane_in_data[lane] <= lane_word_in[lane][word_index];
       end else if (tile_go) begin
         lane_in_data[lane] <= tile[0][16 * (lane) +: 16];
       end else begin
@@ -446,7 +446,7 @@ module unwrap_xbar
     half_t <= half_t_left[0] ? raster_t[127:64] : raster_t[63:0];
     half_p <= half_p_left[0] ? raster_p[127:64] : raster_p[63:0];
     half_x <= half_x_left[0] ? raster_x[127:64] : raster_x[63:0];
-    quarter_w <= raster_w[32 * (2'(3'd4 - quarter_w_left)) +: 32];
+    quarter_w <= raster_w[2'(3'd4 - quarter_w_left)];
   end
 
   // ---------------------------------------------------------------- CONSUMER ROUTING
@@ -601,8 +601,8 @@ module unwrap_xbar
 
   // Ingress words: four beats of phase, eight beats of weight.
   logic [10:0] beat_count;
-  logic [95:0] phase_low;
-  logic [111:0] weight_low;
+  logic [2:0][31:0] phase_low;
+  logic [6:0][15:0] weight_low;
   logic        ingress_pass;
   logic        beat;
   assign ingress_pass = (pass == PASS_I);
@@ -618,10 +618,10 @@ module unwrap_xbar
 
   always_ff @(posedge clk) begin
     if (beat && (beat_count[1:0] != 2'd3)) begin
-      phase_low[32 * beat_count[1:0] +: 32] <= {pix_phase1, pix_phase0};
+      phase_low[beat_count[1:0]] <= {pix_phase1, pix_phase0};
     end
     if (beat && (beat_count[2:0] != 3'd7)) begin
-      weight_low[16 * beat_count[2:0] +: 16] <= {pix_weight1, pix_weight0};
+      weight_low[beat_count[2:0]] <= {pix_weight1, pix_weight0};
     end
   end
 
