@@ -20,7 +20,7 @@ that covers it. Bench runs are named as in ``tb/README.rst``; sign-off checks by
      - serious
      - Every gate's enable includes its unit's reset. The minimum reset length (8 cycles) covers the port register, two
        pipeline stages and the gate.
-     - bench runs ``reset`` and ``reset_idle``; sign-off ``gatesim`` from random and all-ones starts; the four-state
+     - bench runs ``reset`` and ``idle``; sign-off ``gatesim`` from random and all-ones starts; the four-state
        simulation of the first region after reset.
    * - DR-2
      - With the reset registered at the port and one pipeline stage, ``in_ready`` and ``out_valid`` clear only at the third
@@ -72,7 +72,7 @@ that covers it. Bench runs are named as in ``tb/README.rst``; sign-off checks by
      - A wrapped difference of exactly half a turn biases ``r``, because both pixels of the edge see -0.5 turn.
      - minor
      - Each edge's difference is formed once and applied with opposite signs at 17 bits.
-     - bench run ``cases`` (case ``half_turn``); ``tests/model`` (the stencil sum of that case is zero).
+     - bench run ``half_turn``; ``tests/model`` (the stencil sum of that case is zero).
    * - DR-11
      - With registered inputs, a header that follows an early ``in_last`` at once is accepted while ``in_ready`` should be low.
      - minor
@@ -84,7 +84,7 @@ that covers it. Bench runs are named as in ``tb/README.rst``; sign-off checks by
      - serious
      - Pass I stores the phase in ``t`` and finds the largest weight. A new pass R forms ``r`` with every weight shifted left
        until the largest lies in [128, 255]; passes E and F use the same shift.
-     - bench run ``cases`` (case ``low_weights``); the error table in the plan.
+     - bench run ``weights`` (case ``low_weights``); the error table in the plan.
    * - DR-13
      - In mode ``shift``, ``scan_en`` = 1 holds every gate's test enable high, which OpenSTA treats as passing no edge, so
        scan hops behind gates could go untimed.

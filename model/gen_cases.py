@@ -320,6 +320,43 @@ def case_low_weights():
     return case
 
 
+def step_scalars(phase, weight, limit):
+    """Numerator and divisor of every step scalar of one solve, beta and alpha in order."""
+    steps = []
+    divide = model.divide
+
+    def record(numerator, divisor):
+        steps.append((numerator, divisor))
+        return divide(numerator, divisor)
+
+    # solve() looks the divider up in its own module, so it is swapped there for the one solve
+    model.divide = record
+    try:
+        model.solve(phase, weight, limit=limit)
+    finally:
+        model.divide = divide
+    return steps
+
+
+def case_negative_step():
+    rng = np.random.default_rng(407)
+    case = Case(
+        "negative_step",
+        "random phase on 5% of the weights, negative step scalars, then r.z = 0 and a beta with a zero divisor",
+    )
+    phase = rng.integers(0, 1 << 16, (SIZE, SIZE))
+    weight = rng.integers(0, 256, (SIZE, SIZE)) * (rng.random((SIZE, SIZE)) < 0.05)
+    case.add(config(8, 0))
+    case.add(region_packet(phase, weight))
+    steps = step_scalars(phase, weight, 8)
+    expect(any(numerator < 0 for numerator, _ in steps), "negative_step: no negative numerator")
+    expect(any(divisor < 0 for _, divisor in steps), "negative_step: no negative divisor")
+    expect(steps[-1][0] == 0 and steps[-1][1] != 0, "negative_step: r.z does not fall to zero")
+    case.run()
+    expect_regions(case, [(4, ["zero divisor"])])
+    return case
+
+
 def case_reset(name, seed):
     rng = np.random.default_rng(seed)
     case = Case(name, "ordinary region with limit 2, for the reset tests")
@@ -342,6 +379,7 @@ def all_cases():
         case_saturate(),
         case_half_turn(),
         case_low_weights(),
+        case_negative_step(),
         case_reset("reset_a", 110),
         case_reset("reset_b", 111),
     ]

@@ -10,6 +10,7 @@ module unwrap_tb;
   localparam int QUIET_CYCLES       = 64;
   localparam int MAX_CYCLES         = 4000000;
   localparam int MAX_REPORTED       = 10;
+  localparam int HELD_REGION        = -1;       // window opens after the status beat before it
 
   typedef enum int {FLOW_ALWAYS, FLOW_RANDOM, FLOW_BURST} flow_t;
   typedef enum int {DRIVE_IDLE, DRIVE_GARBAGE, DRIVE_CASE} drive_t;
@@ -128,8 +129,10 @@ module unwrap_tb;
   int          case_start_edge = 0;
   int          idle_cycles = 0;
   int          early_edge = -1000;
-  bit          offer_next = 1'b0;
+  int          held_edge = -1000;
+  int          offer_edge = -1000;
   int          dr11_hits = 0;
+  int          held_hits = 0;
   int          reset_in_drops = 0;
   int          reset_out_drops = 0;
   int          four_iteration_regions = 0;
@@ -403,9 +406,11 @@ module unwrap_tb;
         if (previous_stalled && (out_valid !== 1'b1 || {out_last, out_data} !== previous_out))
           fail($sformatf("stalled output beat changed: valid %b last %b data %h, was %h",
                          out_valid, out_last, out_data, previous_out[63:0]));
-        window_active = window_start.size() > 0 && window_start[0] <= int'(cycle);
+        window_active = window_start.size() > 0 && window_start[0] != HELD_REGION && window_start[0] <= int'(cycle);
         if (window_active && in_ready !== 1'b0)
           fail("in_ready high between the last beat of a region and the transfer of its status beat");
+        if (int'(cycle) == window_closed_edge + 1 && in_ready !== 1'b0)
+          fail("in_ready high at the first edge after a status beat");
         if (!window_active && int'(cycle) - reset_end_edge > READY_AFTER_RESET &&
             int'(cycle) - window_closed_edge > 1 && in_ready !== 1'b1)
           fail("in_ready low while the block should take beats");
@@ -428,7 +433,8 @@ module unwrap_tb;
         header_edge.delete();
         window_closed_edge = -1000;
         early_edge = -1000;
-        offer_next = 1'b0;
+        held_edge = -1000;
+        offer_edge = -1000;
       end
       low_edges++;
       armed = 1'b1;
@@ -447,11 +453,16 @@ module unwrap_tb;
           header_edge.push_back(cycle);
         if (int'(cycle) == early_edge + 1)
           dr11_hits++;
-        if (beat_end[in_index]) begin
+        if (int'(cycle) == held_edge)
+          held_hits++;
+        // A beat taken while a region is pending is held and parsed after that region's status beat
+        if (beat_end[in_index] && window_start.size() > 0) begin
+          window_start.push_back(HELD_REGION);
+        end else if (beat_end[in_index]) begin
           window_start.push_back(cycle + (beat_early[in_index] ? 2 : 1));
           if (beat_early[in_index]) begin
             early_edge = cycle;
-            offer_next = 1'b1;
+            offer_edge = cycle + 1;
           end
         end
         in_index++;
@@ -483,6 +494,13 @@ module unwrap_tb;
           if (window_start.size() > 0)
             void'(window_start.pop_front());
           window_closed_edge = cycle;
+
+          // A held header with in_last ends its region at once, and in_ready again falls one cycle late
+          if (window_start.size() > 0 && window_start[0] == HELD_REGION) begin
+            window_start[0] = cycle + 3;
+            held_edge = cycle + 2;
+            offer_edge = held_edge;
+          end
           regions_done++;
         end
         out_index++;
@@ -516,14 +534,14 @@ module unwrap_tb;
       start_now = 1'b0;
       case_active = 1'b1;
       case_start_edge = cycle;
-      offer_next = 1'b1;
+      offer_edge = cycle + 1;
     end
     ingress_next = flow_step(0);
     if (reset_left > 1 || drive_mode == DRIVE_GARBAGE) begin
       beat = garbage_beat();
       in_valid <= next_random() % 2 == 0;
       {in_last, in_data} <= beat;
-    end else if (drive_mode == DRIVE_CASE && case_active && in_index < in_beats.size() && (ingress_next || offer_next)) begin
+    end else if (drive_mode == DRIVE_CASE && case_active && in_index < in_beats.size() && (ingress_next || offer_edge == int'(cycle) + 1)) begin
       in_valid <= 1'b1;
       {in_last, in_data} <= in_beats[in_index];
     end else begin
@@ -531,8 +549,6 @@ module unwrap_tb;
       in_valid <= 1'b0;
       {in_last, in_data} <= beat;
     end
-    if (!reset_low)
-      offer_next = 1'b0;
 
     // EGRESS DRIVE
     egress_next = flow_step(1);
@@ -553,7 +569,6 @@ module unwrap_tb;
           start_after_reset = 1'b0;
           case_active = 1'b1;
           case_start_edge = cycle;
-          offer_next = 1'b0;
           in_valid <= 1'b1;
           {in_last, in_data} <= in_beats[0];
         end
@@ -718,12 +733,15 @@ module unwrap_tb;
         set_flows(FLOW_ALWAYS, 100, FLOW_RANDOM, 75);
         run_case("limit32");
         run_case("early_stop");
+        run_case("negative_step");
       end
       "malformed": begin
         set_flows(FLOW_RANDOM, 80, FLOW_RANDOM, 70);
         run_case("malformed");
         if (dr11_hits == 0)
           fail("no beat was taken in the cycle after an early in_last");
+        if (held_hits == 0)
+          fail("no beat was taken while a held header with in_last was pending");
       end
       "weights": begin
         set_flows(FLOW_RANDOM, 90, FLOW_BURST, 60);

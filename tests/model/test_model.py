@@ -408,6 +408,7 @@ CASE_NAMES = [
     "low_weights",
     "reset_a",
     "reset_b",
+    "negative_step",
 ]
 
 
