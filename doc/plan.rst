@@ -355,3 +355,43 @@ Scan and test
 Full scan with 16 chains, stitched by location after the first global placement. The kit's scan flop has an inverting
 output only, so every chain inverts. ``scan_en`` also drives the test enable of every clock gate, so all flops are clocked
 during shift. The scan ports stand in the RTL with ``scan_out`` tied low until the chains are stitched.
+
+Floorplan
+---------
+
+The outline is fixed at RTL freeze (commit ``50989b0``) from a starting utilization of 46%. Synthesis gives 131,135 cells;
+swapping every flip-flop for its scan twin brings the standard-cell area to 22,795 um2, and the nine macros add
+12,640 um2 (16.72 x 84 um each). At 46% the core holds 77,068 um2, which at 1.25:1 and the kit's row and site pitch
+(0.27 and 0.054 um) gives 918 rows of 5,758 sites.
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - Item
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - core
+     - 310.93
+     - 247.86
+     - 77,068
+   * - die (core plus 2.16 um on every side)
+     - 315.25
+     - 252.18
+     - 79,500
+
+- The macros stand in one band along the north edge of the core, west to east ``w``, ``r0``, ``r1``, ``t0``, ``t1``,
+  ``p0``, ``p1``, ``x0``, ``x1``. ``w`` and the west macro of each pair are turned R180 and the east macro of each pair
+  is mirrored (MX), so that each pair's pins face a shared channel and ``w`` faces its own. Nine macros and five
+  channels of 14 um take 220.5 um of the 310.9 um core width; the rest, east of ``x1``, is logic area. The band is
+  84 um tall, a third of the core height.
+- Rows stop 2 um short of every macro (the halo), which keeps the M4 pins free. Soft blockages cover the channels, so
+  only the bank controllers and the buffers of their nets settle there. Global routing of the first placements found
+  one track of overflow with the channels at 14 um.
+- Ingress and ``rst_core_n`` pins sit on the west edge below the band, egress pins on the lower half of the east edge,
+  scan pins in pairs along the south edge (one pair in each sixteenth, so that every chain runs up its own strip), and
+  ``clk_core`` on the south edge 1 um from the southwest corner of the core.
+- Signals route on M1 to M7 (clock on M4 to M7). The supply grid has rails on M1 and M2, straps on M5 (5.4 um pitch)
+  and M6, and 1.6 um straps at 21.6 um pitch on M8 and M9, with the block's supply pins on M9. The M5 straps cross the
+  macros and join their M4 supply bars.
+- Taps are placed every 25 um, inside the kit's 30 um limit.
