@@ -1,0 +1,99 @@
+include tools/checks.mk
+
+CHECKS_WORK := $(BUILD)/checks
+CHECK_NETLIST ?= $(BUILD)/9_final.v
+CHECK_DEF ?= $(BUILD)/9_final.def
+CHECK_CHAINS ?= $(BUILD)/scan_chains.txt
+CHECK_SPEF_ss ?=
+CHECK_SPEF_ff ?=
+CHECK_RTL ?= $(RTL_FILES)
+CHECK_RTL_INCLUDE ?= $(RTL_INCLUDE)
+CHECK_CASE ?= tests/cases/limit1
+
+.PHONY: checks check-scan check-four-state check-clock check-rules
+
+# Every check runs, and the target fails if one of them failed.
+checks:
+	@status=0; for check in check-scan check-four-state check-clock check-rules; do \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; done; exit $$status
+
+# CELL MODELS
+# Functional models of the kit's cells, written from its Liberty. The clock gates have no function there
+# and come from checks/scan_shift/clock_gate_cells.sv.
+CELL_MODEL_LIBS := $(foreach vt,LVT RVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_,SEQ_$(vt)_TT_nldm_220123.lib \
+    INVBUF_$(vt)_TT_nldm_220122.lib.gz SIMPLE_$(vt)_TT_nldm_211120.lib.gz AO_$(vt)_TT_nldm_211120.lib.gz \
+    OA_$(vt)_TT_nldm_211120.lib.gz))
+
+$(CHECKS_WORK)/cell_models.v:
+	@mkdir -p $(@D)
+	@yosys -q -l $(@D)/cell_models.log -p "$(foreach lib,$(CELL_MODEL_LIBS),read_liberty -ignore_miss_func $(lib);) \
+	    write_verilog -noattr $@.new" > /dev/null 2>&1 || { tail -5 $(@D)/cell_models.log; exit 1; }
+	@mv $@.new $@
+
+# SCAN SHIFT
+# The chains are traced in the netlist and held to the stitching record, then simulated with scan_en high.
+SCAN_WORK := $(CHECKS_WORK)/scan_shift
+SCAN_SOURCES = $(CHECK_NETLIST) $(CHECKS_WORK)/cell_models.v checks/scan_shift/clock_gate_cells.sv \
+    tb/models/fakeram_256x128.sv checks/scan_shift/scan_shift_tb.sv
+
+check-scan: $(CHECKS_WORK)/cell_models.v
+	@mkdir -p $(SCAN_WORK)
+	@rm -f $(SCAN_WORK)/chains.f $(SCAN_WORK)/simulation.log
+	@start=$$(date +%s); \
+	python3 checks/scan_shift/chains.py $(CHECK_NETLIST) $(if $(wildcard $(CHECK_CHAINS)),--record $(CHECK_CHAINS)) \
+	    --arguments $(SCAN_WORK)/chains.f; traced=$$?; \
+	simulated=1; \
+	if [ -f $(SCAN_WORK)/chains.f ]; then \
+	    $(call check_simulation,scan_shift_tb,$(SCAN_WORK)/simulation.log,$(SCAN_SOURCES) -f $(SCAN_WORK)/chains.f); \
+	    simulated=$$?; \
+	    grep -h '^chain .*failed' $(SCAN_WORK)/simulation.log; \
+	    grep -h '^CHECK' $(SCAN_WORK)/simulation.log || { grep -h -m 4 -i 'error' $(SCAN_WORK)/simulation.log; \
+	        echo "CHECK scan_shift FAIL the simulation gave no result, see $(SCAN_WORK)/simulation.log"; }; \
+	else \
+	    echo "CHECK scan_shift FAIL not simulated, since the chains could not be read"; \
+	fi; \
+	echo "scan shift: $$(( $$(date +%s) - start )) s for $(CHECK_NETLIST)"; \
+	[ $$traced -eq 0 ] && [ $$simulated -eq 0 ] && grep -q '^CHECK scan_shift PASS' $(SCAN_WORK)/simulation.log
+
+# FOUR-STATE RUN
+# One region through the RTL, from unknown registers, SRAM words and inputs.
+FOUR_STATE_WORK := $(CHECKS_WORK)/four_state
+FOUR_STATE_SOURCES = $(foreach folder,$(CHECK_RTL_INCLUDE),-I $(folder)) $(CHECK_RTL) tb/models/fakeram_256x128.sv \
+    tb/models/ICGx1_ASAP7_75t_R.sv checks/four_state/four_state_tb.sv
+
+check-four-state:
+	@mkdir -p $(FOUR_STATE_WORK)
+	@rm -f $(FOUR_STATE_WORK)/simulation.log
+	@$(call check_simulation,four_state_tb,$(FOUR_STATE_WORK)/simulation.log,$(FOUR_STATE_SOURCES) +case=$(CHECK_CASE)); \
+	simulated=$$?; \
+	grep -h -m 4 '^ERROR' $(FOUR_STATE_WORK)/simulation.log; \
+	grep -h '^CHECK' $(FOUR_STATE_WORK)/simulation.log || { grep -h -m 4 -i 'error' $(FOUR_STATE_WORK)/simulation.log; \
+	    echo "CHECK four_state FAIL the simulation gave no result, see $(FOUR_STATE_WORK)/simulation.log"; }; \
+	[ $$simulated -eq 0 ] && grep -q '^CHECK four_state PASS' $(FOUR_STATE_WORK)/simulation.log
+
+# CLOCK TREE
+# One timer session for each corner, both at once.
+CLOCK_WORK := $(CHECKS_WORK)/clock
+CLOCK_THREADS ?= 2
+
+check-clock:
+	@mkdir -p $(CLOCK_WORK)
+	@rm -f $(CLOCK_WORK)/ss.log $(CLOCK_WORK)/ff.log
+	@$(foreach corner,ss ff,CLOCK_DEF=$(CHECK_DEF) CLOCK_CORNER=$(corner) CLOCK_SPEF=$(CHECK_SPEF_$(corner)) CLOCK_WORK=$(CLOCK_WORK) \
+	    PLATFORM_DIR=$(PLATFORM_DIR) openroad -threads $(CLOCK_THREADS) -no_splash -exit checks/clock_tree.tcl > $(CLOCK_WORK)/$(corner).log 2>&1 &) \
+	wait; \
+	status=0; \
+	for corner in ss ff; do \
+	    grep -h '^clock tree\|^CHECK' $(CLOCK_WORK)/$$corner.log; \
+	    for figure in insertion skew; do \
+	        grep -q "^CHECK clock_$${figure}_$$corner PASS" $(CLOCK_WORK)/$$corner.log || status=1; \
+	    done; \
+	    if grep -q "^CHECK .* FAIL" $(CLOCK_WORK)/$$corner.log; then status=1; \
+	    elif ! grep -q "^CHECK clock_skew_$$corner" $(CLOCK_WORK)/$$corner.log; then \
+	        echo "CHECK clock_tree_$$corner FAIL the timer gave no result, see $(CLOCK_WORK)/$$corner.log"; fi; \
+	done; \
+	exit $$status
+
+# DESIGN RULES
+check-rules:
+	@PLATFORM_DIR=$(PLATFORM_DIR) python3 checks/design_rules.py $(CHECK_DEF) --netlist $(CHECK_NETLIST)
