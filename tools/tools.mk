@@ -33,6 +33,21 @@ define run_stage
 	@grep -h "^STAGE" $(dir $(3))logs/$(1).log
 endef
 
+# CLOCK TREE
+# The tree builder's own bound on skew, which OpenROAD's builder does not take. Without it the builder
+# spends skew on timing.
+CTS_ARGS := -max_skew 30
+
+# HAND-OFF SESSION
+# $(1) step, $(2) final database, $(3) hand-off folder, $(4) further variables
+define run_handoff
+	@mkdir -p $(3)/logs
+	@echo "handoff $(1): $(PNR) flow/handoff.tcl, log in $(3)/logs/$(1).log"
+	@HANDOFF_STEP=$(1) HANDOFF_DIR=$(3) FLOW_IN=$(2) CLOCK_TREE_BUILT=1 $(4) $(PNR) flow/handoff.tcl \
+	    > $(3)/logs/$(1).log 2>&1 || { tail -30 $(3)/logs/$(1).log; exit 1; }
+	@if grep -E "$(UNMATCHED_SDC)" $(3)/logs/$(1).log; then echo "handoff $(1): a constraint matches nothing"; exit 1; fi
+endef
+
 # OUTLINE
 # $(1) synthesized netlist
 define run_outline
