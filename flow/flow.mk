@@ -13,13 +13,19 @@ CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 STAGE_COMMON := flow/setup.tcl flow/run_stage.tcl flow/lib/stage.tcl $(CONSTRAINTS)
 SETTINGS := threads=$(THREADS) platform=$(PLATFORM_DIR)
 
-.PHONY: synth floorplan scan gpl place picture outline equiv floorplan-check FORCE
+.PHONY: synth floorplan scan gpl place cts grt route final gds handoff picture picture-routed outline equiv \
+    floorplan-check FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 scan: $(BUILD)/3_scan.odb
 gpl: $(BUILD)/4_gpl.odb
 place: $(BUILD)/5_place.odb
+cts: $(BUILD)/6_cts.odb
+grt: $(BUILD)/7_grt.odb
+route: $(BUILD)/8_route.odb
+final: $(BUILD)/9_final.odb
+gds: $(BUILD)/9_final.gds
 
 # CONTENT SUMS
 # A stage depends on the sum of its inputs, not on their time stamps. The sum file is rewritten only
@@ -66,8 +72,91 @@ $(BUILD)/5_place.sum: $(BUILD)/4_gpl.odb FORCE
 $(BUILD)/5_place.odb: $(BUILD)/5_place.sum
 	$(call run_stage,5_place,$(BUILD)/4_gpl.odb,$@,flow/place.tcl,PLACE_STEP=repair)
 
+# CLOCK TREE AND REPAIR
+# Hold is repaired to this margin in ps, behind the tree and again on global routes. Sign-off's own
+# extraction read the worst hold at FF 14 ps below the flow's. Margins of 15 and 20 ps left 6 and 2
+# scan hops between gated branches failing there by up to 7 and 3 ps, and each 5 ps cost about
+# 5,000 hold buffers.
+HOLD_SLACK_MARGIN ?= 23
+
+$(BUILD)/6_cts.sum: $(BUILD)/5_place.odb FORCE
+	$(call stamp,$< $(STAGE_COMMON) flow/cts.tcl,$(SETTINGS) $(PNR_VERSION) $(CTS_ARGS) hold=$(HOLD_SLACK_MARGIN))
+
+$(BUILD)/6_cts.odb: $(BUILD)/6_cts.sum
+	$(call run_stage,6_cts,$(BUILD)/5_place.odb,$@,flow/cts.tcl,CTS_ARGS="$(CTS_ARGS)" HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN))
+
+# GLOBAL ROUTE AND REPAIR
+$(BUILD)/7_grt.sum: $(BUILD)/6_cts.odb FORCE
+	$(call stamp,$< $(STAGE_COMMON) flow/route.tcl,$(SETTINGS) $(PNR_VERSION) hold=$(HOLD_SLACK_MARGIN))
+
+$(BUILD)/7_grt.odb: $(BUILD)/7_grt.sum
+	$(call run_stage,7_grt,$(BUILD)/6_cts.odb,$@,flow/route.tcl,CLOCK_TREE_BUILT=1 ROUTE_STEP=global \
+	    HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN))
+
+# DETAILED ROUTE AND FILL
+$(BUILD)/8_route.sum: $(BUILD)/7_grt.odb FORCE
+	$(call stamp,$< $(STAGE_COMMON) flow/route.tcl,$(SETTINGS) $(PNR_VERSION))
+
+$(BUILD)/8_route.odb: $(BUILD)/8_route.sum
+	$(call run_stage,8_route,$(BUILD)/7_grt.odb,$@,flow/route.tcl,CLOCK_TREE_BUILT=1 ROUTE_STEP=detail)
+
+# FINAL DATABASE, EXTRACTED TIMING
+$(BUILD)/9_final.sum: $(BUILD)/8_route.odb FORCE
+	$(call stamp,$< $(STAGE_COMMON) flow/finish.tcl,$(SETTINGS) $(PNR_VERSION))
+
+$(BUILD)/9_final.odb: $(BUILD)/9_final.sum
+	$(call run_stage,9_final,$(BUILD)/8_route.odb,$@,flow/finish.tcl,CLOCK_TREE_BUILT=1)
+
+# GDS
+# KLayout streams the final DEF with the platform's layer map, and the cells' own layouts replace
+# their LEF views. The SRAMs have no layout in the platform and stay empty cells.
+CELL_GDS := $(foreach tag,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach tag,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+
+$(BUILD)/9_final.gds: $(BUILD)/9_final.odb flow/stream_gds.py
+	@echo "9_final.gds: klayout flow/stream_gds.py, log in $(BUILD)/logs/gds.log"
+	@klayout -zz -r flow/stream_gds.py -rd design_def=$(BUILD)/9_final.def -rd stream_file=$@ -rd top=$(DESIGN) \
+	    -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(GDS_LEFS)" -rd cells="$(CELL_GDS)" \
+	    -rd empty=fakeram_256x128 > $(BUILD)/logs/gds.log 2>&1 || { rm -f $@; tail -20 $(BUILD)/logs/gds.log; exit 1; }
+	@grep -h "^gds" $(BUILD)/logs/gds.log
+
+# HAND-OFF VIEWS
+# Each view comes from a session of its own, so that no timing model mixes the corners. The models are
+# made from a copy of the constraints without the driving cells of the ports.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc \
+    $(HANDOFF)/$(DESIGN)_ss.lib $(HANDOFF)/$(DESIGN)_ff.lib
+
+handoff: $(HANDOFF_VIEWS)
+
+$(HANDOFF)/model_constraints/func.sdc: $(CONSTRAINTS)
+	@mkdir -p $(@D)
+	@for file in $(CONSTRAINTS); do sed '/set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
+
+$(HANDOFF)/$(DESIGN).lef: $(BUILD)/9_final.odb flow/handoff.tcl
+	$(call run_handoff,views,$(BUILD)/9_final.odb,$(HANDOFF),)
+
+$(HANDOFF)/$(DESIGN)_%.sdc: $(BUILD)/9_final.odb flow/handoff.tcl $(CONSTRAINTS)
+	$(call run_handoff,$*,$(BUILD)/9_final.odb,$(HANDOFF),FLOW_CORNER=slow FLOW_SDC=constraints/$*.sdc)
+
+$(HANDOFF)/$(DESIGN)_ss.lib: $(BUILD)/9_final.odb flow/handoff.tcl $(HANDOFF)/model_constraints/func.sdc
+	$(call run_handoff,slow,$(BUILD)/9_final.odb,$(HANDOFF),FLOW_CORNER=slow FLOW_SDC=$(HANDOFF)/model_constraints/func.sdc)
+
+$(HANDOFF)/$(DESIGN)_ff.lib: $(BUILD)/9_final.odb flow/handoff.tcl $(HANDOFF)/model_constraints/func.sdc
+	$(call run_handoff,fast,$(BUILD)/9_final.odb,$(HANDOFF),FLOW_CORNER=fast FLOW_SDC=$(HANDOFF)/model_constraints/func.sdc)
+
 # PICTURE
 picture: doc/layout_placed.png
+picture-routed: doc/layout_routed.png
+
+$(BUILD)/9_final.png: $(BUILD)/9_final.odb flow/picture_routed.tcl
+	ROUTED_DEF=$(BUILD)/9_final.def PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture_routed.tcl \
+	    > $(BUILD)/logs/picture_routed.log 2>&1 || { tail -20 $(BUILD)/logs/picture_routed.log; exit 1; }
+
+doc/layout_routed.png: $(BUILD)/9_final.png
+	@mkdir -p doc
+	cp $< $@
 
 $(BUILD)/5_place.png: $(BUILD)/5_place.odb flow/picture.tcl
 	PLACED_DEF=$(BUILD)/5_place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl \

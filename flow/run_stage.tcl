@@ -8,7 +8,10 @@ foreach script $::env(FLOW_SCRIPTS) {
 
 report_stage $::env(FLOW_STAGE)
 check_stage
-set output $::env(FLOW_OUT)
-write_db $output
-write_def [file rootname $output].def
-write_verilog -remove_cells {TAPCELL*} [file rootname $output].v
+# A stage that extracts parasitics writes its database itself, before the extraction.
+if {![info exists ::stage_written]} {
+    set output $::env(FLOW_OUT)
+    write_db $output
+    write_def [file rootname $output].def
+    write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} [file rootname $output].v
+}

@@ -18,9 +18,14 @@ if {[[ord::get_db] getTech] eq "NULL"} {
 }
 
 # LIBERTY
-# Setup is repaired at SS. FF is loaded for hold in the later stages.
-define_corners slow fast
-foreach {corner pvt} {slow SS fast FF} {
+# Setup is repaired at SS. FF is loaded for hold in the later stages. A session that writes the views
+# of one corner loads that corner alone.
+set corners {slow SS fast FF}
+if {[info exists ::env(FLOW_CORNER)]} {
+    set corners [dict filter $corners key $::env(FLOW_CORNER)]
+}
+define_corners {*}[dict keys $corners]
+foreach {corner pvt} $corners {
     foreach {tag vt} $flavours {
         read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${pvt}_nldm_220123.lib
         read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${pvt}_nldm_220122.lib.gz
@@ -46,6 +51,14 @@ set_dont_use {DFFHQx4* DFFLQx4* DFFLQN* DFFASRHQNx1* DHL* DLL* SDFL* *x1p*_ASAP7
 source $platform_dir/setRC.tcl
 # The platform estimates clock wires on a mean layer, but the tree is routed on M5 and above.
 set_wire_rc -clock -layer M5
+# With the extraction rules read, estimates on placed and globally routed wires foretell the
+# extraction. Without them the clock tree read about 90 ps slower at SS than it extracted, and hold
+# repair added buffers that setup then paid for.
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
 
 # CONSTRAINTS
-read_sdc constraints/flow.sdc
+# Stages behind the clock tree time the tree as built, and the port budgets follow its mean arrival.
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+    set ::clock_tree_built 1
+}
+read_sdc [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/flow.sdc"}]

@@ -22,8 +22,9 @@ proc report_stage {stage} {
     puts [format "STAGE %s cells %d area_um2 %.0f utilization_pct %.1f slvt_pct %.1f" $stage $cells $area \
         [expr {100.0 * ($area + $macro_area) / $core_area}] [expr {100.0 * $slvt / max($cells, 1)}]]
     if {[llength [$block getRows]] > 0} {
-        puts [format "STAGE %s setup_slack_ps %.1f tns_ps %.1f" $stage [sta::time_sta_ui [sta::worst_slack_cmd max]] \
-            [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+        puts [format "STAGE %s setup_slack_ps %.1f tns_ps %.1f hold_slack_ps %.1f" $stage \
+            [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+            [sta::time_sta_ui [sta::worst_slack_cmd min]]]
     }
 }
 
