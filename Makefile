@@ -2,6 +2,7 @@
 # `make ci` is the test command of continuous integration; `make signoff` rebuilds every result and signs off.
 
 include flow/flow.mk
+include checks/checks.mk
 
 SIGNOFF_CONFIG := signoff/unwrap.toml
 UNIT_BENCHES := $(sort $(wildcard tests/unit/*/run.sh))
@@ -28,8 +29,9 @@ cases:
 	python3 model/gen_cases.py
 
 # SIGN-OFF OF THE RTL BENCH
+# The bench runs, its mutants and its coverage, from the sign-off command.
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/bench -j 6
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants
@@ -37,3 +39,17 @@ mutants:
 # Constraints and taps of the placed design
 early: $(BUILD)/4_gpl.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/4_gpl.def
+
+# FULL SIGN-OFF
+# Builds the layout to GDS with its hand-off views from this checkout, runs every check of the sign-off
+# command and then the project's own checks. The sign-off runs two jobs at a time: at about 150,000
+# cells four jobs have run out of the machine's 48 GB. The sign-off's exit status is kept until the
+# project's checks have run too.
+SIGNOFF_JOBS ?= 2
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+
+signoff: gds handoff
+	@mkdir -p $(dir $(SIGNOFF_OUT))
+	@signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS); echo $$? > $(SIGNOFF_OUT).status
+	$(MAKE) checks BUILD=$(BUILD)
+	@exit $$(cat $(SIGNOFF_OUT).status)

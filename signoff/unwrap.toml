@@ -1,10 +1,13 @@
 include = "signoff/unwrap.limits.toml"
 design = "design.json"
 
+[vars]
+build = "build/unwrap"
+
 [files]
-synth = "build/unwrap/1_synth.v"
-def = "build/unwrap/6_final.def"
-gds = "build/unwrap/6_final.gds"
+synth = "$build/1_synth.v"
+def = "$build/9_final.def"
+gds = "$build/9_final.gds"
 
 [[mode]]
 name = "func"
