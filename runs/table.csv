@@ -5,3 +5,7 @@ R3,48119f5,placement,200136,31560,47.5,+8.7,0,,1,,q at 2^-12; global route overf
 R4,48119f5,placement,202939,31743,47.4,-15.1,-274,,,,outline re-derived from the 186k netlist
 R5,37b74c7,placement,140197,23596,38.7,+15.4,0,,,,transform engine shrunk (131k synthesized); outline still from R4
 R6,27ea80a,placement,138759,23432,46.8,+11.9,0,-10.5,,,outline derived from the 131k netlist (core 310.9 x 247.9 um)
+R7,before 37d0a98,routed,145503,24214,47.8,-9.0,-42.6,-23.1,,,first detailed route (build be at 14:48); flow's own report
+R8,before 37d0a98,routed,142982,23861,47.4,+4.6,0,-6.9,,0,sign-off slack: hold at FF misses on 6 scan hops (-6.9 ps)
+R9,before 37d0a98,routed,148508,24175,47.8,+4.2,0,-2.7,,0,sign-off slack: hold at FF misses on 2 scan hops (-2.7 ps)
+R10,37d0a98,routed,156233,24683,48.4,+9.5,0,+1.8,2,0,sign-off slack electrical clocks pass: SS setup +9.5 ps; FF hold +1.8 ps; latency 296 ps; skew 24 ps
