@@ -7,8 +7,8 @@ derates, 8 ps hold uncertainty). Run R8 missed on 6 endpoints by up to 6.9 ps, a
     hold/func/FF -0.006939 ns (at least 0), u_seq.residual[7]$_DFFE_PP_/QN to
         g_lane[1].u_lane.u_eigen.valid_pipe[4]$_DFF_P_/SI; 6 of 66997 endpoints miss
 
-Every miss was a scan hop (QN to SI) between flip-flops of different units, on which the flow's hold repair, run with
-the flow's estimated parasitics, had left a few picoseconds too little. The same misses showed in mode ``shift``, since
+The worst misses were scan hops (QN to SI), here from the sequencer to a lane, on which the flow's hold repair had left
+a few picoseconds too little against sign-off's extraction. The same misses showed in mode ``shift``, since
 scan hops are timed in both modes.
 
 Run R10 repairs hold with a margin of 23 ps (``HOLD_SLACK_MARGIN`` in ``flow/flow.mk``) after the clock tree and again
