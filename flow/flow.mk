@@ -74,9 +74,10 @@ $(BUILD)/5_place.odb: $(BUILD)/5_place.sum
 
 # CLOCK TREE AND REPAIR
 # Hold is repaired to this margin in ps, behind the tree and again on global routes. Sign-off's own
-# extraction read the worst hold at FF 14 ps below the flow's. Margins of 15 and 20 ps left 6 and 2
-# scan hops between gated branches failing there by up to 7 and 3 ps, and each 5 ps cost about
-# 5,000 hold buffers.
+# extraction read the worst hold at FF up to 14 ps below the flow's. Margins of 15 and 20 ps left 6
+# and 2 scan hops between gated branches failing there by up to 7 and 3 ps, and 23 ps met it with
+# 2 ps to spare. The hold buffers grow fast with the margin: the layout had 143,000 cells at 15 ps,
+# 148,500 at 20 ps and 156,200 at 23 ps.
 HOLD_SLACK_MARGIN ?= 23
 
 $(BUILD)/6_cts.sum: $(BUILD)/5_place.odb FORCE
