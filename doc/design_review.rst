@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was worked through case by case against the requirements: ordinary operation, limits, errors and mode changes,
-and the budgets. Each row gives a failing case that the plan had, its severity, what was done about it, and the test or run
+and the budgets. Rows DR-12 and DR-13 come from a second reading of the plan, and rows DR-14 to DR-16 from the first
+synthesis, layout and error study. Each row gives a failing case that the plan had, its severity, what was done about it, and the test or run
 that covers it. Bench runs are named as in ``tb/README.rst``; sign-off checks by their ``signoff`` item.
 
 .. list-table::
@@ -95,3 +96,23 @@ that covers it. Bench runs are named as in ``tb/README.rst``; sign-off checks by
        hold repair as well.
      - sign-off ``constrained`` and ``slack`` in mode ``shift`` at SS and FF on the routed layout; the scan shift
        simulation of the routed netlist.
+   * - DR-14
+     - The plan's cell budget (50,000) at four lanes: synthesis gave 182,708 cells, 96,744 of them in the four transform
+       engines, whose 29-bit datapath held every output within 1 LSB of the exact transform.
+     - serious
+     - The engine was rebuilt with 22-bit saturating words and the even-then-odd order (11,090 cells a lane). Being a
+       preconditioner, it changes only the convergence. The block is 131,135 cells; the planned size is corrected
+       (``runs/001_full_size_synthesis.rst``).
+     - the cell count by unit in ``runs/``; ``tests/unit/dct``; the error table of the plan.
+   * - DR-15
+     - A clock tree of LVT buffers from the southwest corner reached 355 to 395 ps of insertion delay at SS, over the
+       350 ps limit.
+     - serious
+     - The tree is built of SLVT buffers (about 1% of the cells, inside the 35% cap): 296 ps mean arrival at SS and
+       24 ps of skew in sign-off, 329 ps and 20 ps in the project's own check.
+     - sign-off ``clocks``; ``make check-clock`` at SS and FF.
+   * - DR-16
+     - Rounding ``q = Q p`` to the 2^-10 turn of ``p`` left 0.052 turn RMS of error on the cosine-rows surface of DR-12.
+     - minor
+     - ``q`` is kept at 2^-12 turn (21 bits); the step scalar's offset in the update of ``x`` becomes 2.
+     - ``tests/model``; the error table of the plan.
