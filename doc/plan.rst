@@ -395,3 +395,68 @@ swapping every flip-flop for its scan twin brings the standard-cell area to 22,7
   and M6, and 1.6 um straps at 21.6 um pitch on M8 and M9, with the block's supply pins on M9. The M5 straps cross the
   macros and join their M4 supply bars.
 - Taps are placed every 25 um, inside the kit's 30 um limit.
+
+Accuracy
+--------
+
+The fixed-point solver was run against a double-precision PCG with the same preconditioner (exact transforms, exact
+division) and against a direct least-squares solution, on known surfaces, with an iteration limit of 8 and a threshold
+of 0. Errors are of ``x`` in turns, after the mean is removed. Figures from ``python3 model/measure_error.py`` at commit
+``efcab9c``.
+
+.. list-table:: Fixed-point error, limit 8
+   :header-rows: 1
+
+   * - Surface
+     - Iterations
+     - r.r (turn2)
+     - RMS against float PCG
+     - RMS against least squares
+     - Largest against least squares
+   * - ramp 0.05, 0.03 turn a pixel
+     - 8
+     - 2.1e-2
+     - 0.0015
+     - 0.0015
+     - 0.0046
+   * - ramp 0.2, 0.15
+     - 8
+     - 1.8e-2
+     - 0.0027
+     - 0.0027
+     - 0.0078
+   * - bump of 6 turns
+     - 8
+     - 3.2e-2
+     - 0.0022
+     - 0.0022
+     - 0.0128
+   * - saddle of 8 turns
+     - 8
+     - 5.8e-2
+     - 0.0022
+     - 0.0022
+     - 0.0070
+   * - noisy bump
+     - 8
+     - 3.75
+     - 0.040
+     - 0.040
+     - 0.185
+   * - low-quality disc
+     - 8
+     - 3.97
+     - 0.035
+     - 0.063
+     - 0.930
+   * - cosine rows, all weights 16
+     - 1 (zero divisor)
+     - 4.0e-3
+     - 0.0019
+     - 0.0019
+     - 0.0032
+
+On clean surfaces the error stays near two output LSBs (2^-10 turn). On noisy and low-quality regions it is set by the
+16-bit transform workspace. The saddle saturates two values in pass A; no other surface saturates. The residual on clean
+regions settles near 2e-2 turn2, so a threshold below about 1,300 (in units of 2^-16 turn2) never ends such a solve
+early.
