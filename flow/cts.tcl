@@ -87,7 +87,7 @@ clock_tree_synthesis -root_buf $root_cell -buf_list $tree_cells -apply_ndr none 
 # Each SRAM gets a buffer of its own just below its clock pin, at the channel mouth. Its input hangs
 # on the net of the crossbar's gated branch that brings the SRAM's clock nearest to 20 ps ahead of
 # that branch's mean register arrival at SS. The inner nets of the branch within 80 um are tried in
-# turn. The lead covers part of the SRAM's 50 ps hold time and keeps within the skew budget.
+# turn. The early arrival covers part of the SRAM's 50 ps hold time and keeps within the skew budget.
 estimate_parasitics -placement
 proc rise_arrival {iterm} {
     get_property [sta::db_to_sta_pin $iterm] arrival_max_rise
