@@ -9,3 +9,8 @@ R7,before 37d0a98,routed,145503,24214,47.8,-9.0,-42.6,-23.1,,,first detailed rou
 R8,before 37d0a98,routed,142982,23861,47.4,+4.6,0,-6.9,,0,sign-off slack: hold at FF misses on 6 scan hops (-6.9 ps)
 R9,before 37d0a98,routed,148508,24175,47.8,+4.2,0,-2.7,,0,sign-off slack: hold at FF misses on 2 scan hops (-2.7 ps)
 R10,37d0a98,routed,156233,24683,48.4,+9.5,0,+1.8,2,0,sign-off slack electrical clocks pass: SS setup +9.5 ps; FF hold +1.8 ps; latency 296 ps; skew 24 ps
+T1,before 37d0a98,routed,145500,,,-17.9,-121,,,,clock tree trial: LVT tree; wire estimates without extraction rules; fill after routing; SS insertion 284-385 ps
+T2,before 37d0a98,routed,140900,,,+1.4,0,+8.3,,,clock tree trial: extraction rules for estimates; legal wide rule; LVT register insertion 357-395 ps at SS
+T4,before 37d0a98,routed,141000,,,+10.5,0,+9.1,,,clock tree trial: SLVT tree; register insertion 320-352 ps at SS
+T5,before 37d0a98,routed,141500,,,+6.8,0,+7.9,,,clock tree trial: 150 um trunk hops; two SRAMs on the root net about 70 ps early
+T6,before 37d0a98,routed,142600,,,+7.8,0,+7.7,,,clock tree trial: SRAM branches from inner nets; sign-off hold -5.9 ps at FF on 23 endpoints; 63 ports unbuffered

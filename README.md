@@ -20,17 +20,17 @@ outline of the plan (core 310.93 x 247.86 um).
 |---|---|---|---|---|
 | Setup, SS, modes func and shift | met at 889 ps | +9.5 ps (sign-off `slack`) | R10, `37d0a98` | met |
 | Hold, FF, both modes | met | +1.8 ps (sign-off `slack`) | R10, `37d0a98` | met |
-| Clock insertion delay | at most 350 ps | 296 ps mean arrival (sign-off); 329 ps SS, 236 ps FF, max over every flop and SRAM pin (`make check-clock`) | R10 | met |
-| Clock skew | at most 80 ps | 24 ps (sign-off); 20 ps SS, 26 ps FF (`make check-clock`) | R10 | met |
-| Slew, capacitance, fanout | Liberty and SDC | 13 of 13 pass (sign-off `electrical`) | R10 | met |
-| Static IR drop | 3% per rail at 4 mW a macro | not reached by a whole sign-off run | | open |
-| DRC, LVS | no class beyond a stock block's | LVS passed; DRC markers M7.W.2, V6.S.1-2-3 from the power grid | R10 | open, `signoff/pending` |
+| Clock insertion delay | at most 350 ps | 296 ps mean arrival (sign-off); 329 ps SS, 236 ps FF, max over every flop and SRAM pin (`make check-clock`) | R10, `37d0a98` | met |
+| Clock skew | at most 80 ps | 24 ps (sign-off); 20 ps SS, 26 ps FF (`make check-clock`) | R10, `37d0a98` | met |
+| Slew, capacitance, fanout | Liberty and SDC | 13 of 13 pass (sign-off `electrical`) | R10, `37d0a98` | met |
+| Static IR drop | 3% per rail at 4 mW a macro | not reached by the whole sign-off run of R10 | R10, `37d0a98` | open |
+| DRC, LVS | no class beyond a stock block's | LVS passed; DRC markers M7.W.2, V6.S.1-2-3 from the power grid | R10, `37d0a98` | open, `signoff/pending` |
 | Region of four iterations | at most 40,000 cycles | 32,647 cycles | bench `workload`, `5bfbb25` | met |
 | Bit-exact to the model | every beat | 10 of 10 bench runs pass; mutants and coverage pass | CI, `910d546` | met |
-| Bank read latency | at most 5 cycles | 5 register stages, asserted in `u_xbar` on every lane read | bench | met |
-| SLVT share | at most 35% of cells | 12.0% | R10 | met |
-| Starting utilization | 46% | 46.0% at floorplan, 48.4% routed | R10 | met |
-| Size | about 50,000 cells (locked ceiling 1.5 x 100,000) | 131,135 synthesized, 156,233 routed | R10 | planned size corrected, `runs/001_full_size_synthesis.rst` |
+| Bank read latency | at most 5 cycles | 5 register stages, asserted in `u_xbar` on every lane read | bench, CI at `910d546` | met |
+| SLVT share | at most 35% of cells | 12.0% | R10, `37d0a98` | met |
+| Starting utilization | 46% | 46.0% with scan flops, 48.4% routed | R10, `37d0a98` | met |
+| Size | about 50,000 cells (locked ceiling 1.5 x 100,000) | 131,135 synthesized, 156,233 routed | R10, `37d0a98` | planned size corrected, `runs/001_full_size_synthesis.rst` |
 
 Figures marked R10 come from `signoff run signoff/unwrap.toml --only slack,electrical,clocks` and the project's own
 checks on that layout. A flat block has no hierarchy, so flat timing across levels does not apply.
