@@ -10,11 +10,11 @@ CHECK_RTL ?= $(RTL_FILES)
 CHECK_RTL_INCLUDE ?= $(RTL_INCLUDE)
 CHECK_CASE ?= tests/cases/limit1
 
-.PHONY: checks check-scan check-four-state check-clock check-rules
+.PHONY: checks check-scan check-four-state check-latency check-clock check-rules
 
 # Every check runs, and the target fails if one of them failed.
 checks:
-	@status=0; for check in check-scan check-four-state check-clock check-rules; do \
+	@status=0; for check in check-scan check-four-state check-latency check-clock check-rules; do \
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; done; exit $$status
 
 # CELL MODELS
@@ -70,6 +70,22 @@ check-four-state:
 	grep -h '^CHECK' $(FOUR_STATE_WORK)/simulation.log || { grep -h -m 4 -i 'error' $(FOUR_STATE_WORK)/simulation.log; \
 	    echo "CHECK four_state FAIL the simulation gave no result, see $(FOUR_STATE_WORK)/simulation.log"; }; \
 	[ $$simulated -eq 0 ] && grep -q '^CHECK four_state PASS' $(FOUR_STATE_WORK)/simulation.log
+
+# READ LATENCY
+# Lane passes A and C of one region through the RTL, with tagged words in the banks that the lanes read.
+LATENCY_WORK := $(CHECKS_WORK)/read_latency
+LATENCY_SOURCES = $(foreach folder,$(CHECK_RTL_INCLUDE),-I $(folder)) $(CHECK_RTL) tb/models/fakeram_256x128.sv \
+    tb/models/ICGx1_ASAP7_75t_R.sv checks/read_latency/read_latency_tb.sv
+
+check-latency:
+	@mkdir -p $(LATENCY_WORK)
+	@rm -f $(LATENCY_WORK)/simulation.log
+	@$(call check_simulation,read_latency_tb,$(LATENCY_WORK)/simulation.log,$(LATENCY_SOURCES) +case=$(CHECK_CASE)); \
+	simulated=$$?; \
+	grep -h -m 4 '^ERROR' $(LATENCY_WORK)/simulation.log; \
+	grep -h '^CHECK' $(LATENCY_WORK)/simulation.log || { grep -h -m 4 -i 'error' $(LATENCY_WORK)/simulation.log; \
+	    echo "CHECK bank_read_latency FAIL the simulation gave no result, see $(LATENCY_WORK)/simulation.log"; }; \
+	[ $$simulated -eq 0 ] && grep -q '^CHECK bank_read_latency PASS' $(LATENCY_WORK)/simulation.log
 
 # CLOCK TREE
 # One timer session for each corner, both at once.
