@@ -14,10 +14,7 @@ write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} [file rootname $output].v
 set ::stage_written 1
 
 # EXTRACTION
-# The timer takes the extracted wires through SPEF.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef [file rootname $output].spef
-read_spef [file rootname $output].spef
+read_extracted_parasitics [file rootname $output].spef
 
 # REPORTS
 foreach corner {slow fast} {

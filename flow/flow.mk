@@ -13,7 +13,7 @@ CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 STAGE_COMMON := flow/setup.tcl flow/run_stage.tcl flow/lib/stage.tcl $(CONSTRAINTS)
 SETTINGS := threads=$(THREADS) platform=$(PLATFORM_DIR)
 
-.PHONY: synth floorplan scan gpl place cts grt route final gds handoff picture picture-routed outline equiv \
+.PHONY: synth floorplan scan gpl place cts grt route eco final gds handoff picture picture-routed outline equiv \
     floorplan-check FORCE
 
 synth: $(BUILD)/1_synth.v
@@ -24,6 +24,7 @@ place: $(BUILD)/5_place.odb
 cts: $(BUILD)/6_cts.odb
 grt: $(BUILD)/7_grt.odb
 route: $(BUILD)/8_route.odb
+eco: $(BUILD)/8_eco.odb
 final: $(BUILD)/9_final.odb
 gds: $(BUILD)/9_final.gds
 
@@ -73,12 +74,10 @@ $(BUILD)/5_place.odb: $(BUILD)/5_place.sum
 	$(call run_stage,5_place,$(BUILD)/4_gpl.odb,$@,flow/place.tcl,PLACE_STEP=repair)
 
 # CLOCK TREE AND REPAIR
-# Hold is repaired to this margin in ps, behind the tree and again on global routes. Sign-off's own
-# extraction read the worst hold at FF up to 14 ps below the flow's. Margins of 15 and 20 ps left 6
-# and 2 scan hops between gated branches failing there by up to 7 and 3 ps, and 23 ps met it with
-# 2 ps to spare. The hold buffers grow fast with the margin: the layout had 143,000 cells at 15 ps,
-# 148,500 at 20 ps and 156,200 at 23 ps.
-HOLD_SLACK_MARGIN ?= 23
+# Hold is repaired to this margin in ps, behind the tree and again on global routes, and the ECO stage
+# repairs the rest against extracted routing. A margin of 23 ps here alone met hold at FF in sign-off
+# with 2 ps to spare, at the cost of 13,000 hold buffers more than 15 ps and the ECO.
+HOLD_SLACK_MARGIN ?= 15
 
 $(BUILD)/6_cts.sum: $(BUILD)/5_place.odb FORCE
 	$(call stamp,$< $(STAGE_COMMON) flow/cts.tcl,$(SETTINGS) $(PNR_VERSION) $(CTS_ARGS) hold=$(HOLD_SLACK_MARGIN))
@@ -101,12 +100,23 @@ $(BUILD)/8_route.sum: $(BUILD)/7_grt.odb FORCE
 $(BUILD)/8_route.odb: $(BUILD)/8_route.sum
 	$(call run_stage,8_route,$(BUILD)/7_grt.odb,$@,flow/route.tcl,CLOCK_TREE_BUILT=1 ROUTE_STEP=detail)
 
+# HOLD ECO ON THE ROUTED DATABASE
+# The last hold repair runs against extracted routing, to this margin in ps, and routes the touched
+# nets again.
+ECO_HOLD_MARGIN ?= 10
+
+$(BUILD)/8_eco.sum: $(BUILD)/8_route.odb FORCE
+	$(call stamp,$< $(STAGE_COMMON) flow/eco.tcl,$(SETTINGS) $(PNR_VERSION) hold=$(ECO_HOLD_MARGIN))
+
+$(BUILD)/8_eco.odb: $(BUILD)/8_eco.sum
+	$(call run_stage,8_eco,$(BUILD)/8_route.odb,$@,flow/eco.tcl,CLOCK_TREE_BUILT=1 ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN))
+
 # FINAL DATABASE, EXTRACTED TIMING
-$(BUILD)/9_final.sum: $(BUILD)/8_route.odb FORCE
+$(BUILD)/9_final.sum: $(BUILD)/8_eco.odb FORCE
 	$(call stamp,$< $(STAGE_COMMON) flow/finish.tcl,$(SETTINGS) $(PNR_VERSION))
 
 $(BUILD)/9_final.odb: $(BUILD)/9_final.sum
-	$(call run_stage,9_final,$(BUILD)/8_route.odb,$@,flow/finish.tcl,CLOCK_TREE_BUILT=1)
+	$(call run_stage,9_final,$(BUILD)/8_eco.odb,$@,flow/finish.tcl,CLOCK_TREE_BUILT=1)
 
 # GDS
 # KLayout streams the final DEF with the platform's layer map, and the cells' own layouts replace

@@ -61,3 +61,21 @@ proc check_stage {} {
         error "the timing setup is not clean"
     }
 }
+
+# Extracts the routing into a SPEF and reads it back, since the timer sees extracted parasitics only
+# through a SPEF. The technology LEF gives the cuts no resistance, so they take the platform's figures
+# first. Without them the clock tree read about 12 ps faster at SS, and hold at FF up to 14 ps better,
+# than sign-off's extraction.
+proc read_extracted_parasitics {spef} {
+    set handle [open $::platform_dir/setRC.tcl]
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> cut kilohms]} {
+            [[ord::get_db_tech] findLayer $cut] setResistance [expr {$kilohms * 1000.0}]
+        }
+    }
+    close $handle
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
+}
