@@ -44,12 +44,13 @@ early: $(BUILD)/4_gpl.odb
 # Builds the layout to GDS with its hand-off views from this checkout, runs every check of the sign-off
 # command and then the project's own checks. The sign-off runs two jobs at a time: at about 150,000
 # cells four jobs have run out of the machine's 48 GB. The sign-off's exit status is kept until the
-# project's checks have run too.
+# project's checks have run too. SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_JOBS ?= 2
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+SIGNOFF_ARGS ?=
 
 signoff: gds handoff
 	@mkdir -p $(dir $(SIGNOFF_OUT))
-	@signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS); echo $$? > $(SIGNOFF_OUT).status
+	@signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); echo $$? > $(SIGNOFF_OUT).status
 	$(MAKE) checks BUILD=$(BUILD)
 	@exit $$(cat $(SIGNOFF_OUT).status)
