@@ -8,32 +8,35 @@ four unwrapped pixels a beat (Q6.10 turns), closed by a status word.
 
 ![Routed layout](doc/layout_routed.png)
 
-*Routed layout, run R10 (flow of commit `37d0a98`): SRAM band along the north edge in data-flow order, logic below.*
+*Routed layout of `make signoff` at commit `f838267` (run R13): SRAM band along the north edge in data-flow order,
+logic below.*
 
-**The block is not signed off.** No whole sign-off run has finished: the first, on run R10, was stopped after 48
-minutes with DRC markers from the power grid (see `signoff/pending`). RTL freeze is at commit `50989b0`, with the
-outline of the plan (core 310.93 x 247.86 um).
+**Sign-off: SIGNOFF PASS** from `make signoff` on a clean clone of commit `f838267`, in modes `func` and `shift` at
+SS, TT and FF (`runs/009_signoff_r13.rst`, figures in `runs/signoff.csv`). One of the project's own checks misses:
+the clock insertion delay at SS is 356.0 ps against 350 ps (`signoff/pending`). RTL freeze is at commit `50989b0`,
+with the outline of the plan (core 310.93 x 247.86 um, die 315.25 x 252.18 um).
 
 ## Targets
 
-| Target | Limit | Measured | Run, commit | State |
-|---|---|---|---|---|
-| Setup, SS, modes func and shift | met at 889 ps | +9.5 ps (sign-off `slack`) | R10, `37d0a98` | met |
-| Hold, FF, both modes | met | +1.8 ps (sign-off `slack`) | R10, `37d0a98` | met |
-| Clock insertion delay | at most 350 ps | 296 ps mean arrival (sign-off); 329 ps SS, 236 ps FF, max over every flop and SRAM pin (`make check-clock`) | R10, `37d0a98` | met |
-| Clock skew | at most 80 ps | 24 ps (sign-off); 20 ps SS, 26 ps FF (`make check-clock`) | R10, `37d0a98` | met |
-| Slew, capacitance, fanout | Liberty and SDC | 13 of 13 pass (sign-off `electrical`) | R10, `37d0a98` | met |
-| Static IR drop | 3% per rail at 4 mW a macro | not reached by the whole sign-off run of R10 | R10, `37d0a98` | open |
-| DRC, LVS | no class beyond a stock block's | LVS passed; DRC markers M7.W.2, V6.S.1-2-3 from the power grid | R10, `37d0a98` | open, `signoff/pending` |
-| Region of four iterations | at most 40,000 cycles | 32,647 cycles | bench `workload`, `5bfbb25` | met |
-| Bit-exact to the model | every beat | 10 of 10 bench runs pass; mutants and coverage pass | CI, `910d546` | met |
-| Bank read latency | at most 5 cycles | 5 register stages, asserted in `u_xbar` on every lane read | bench, CI at `910d546` | met |
-| SLVT share | at most 35% of cells | 12.0% | R10, `37d0a98` | met |
-| Starting utilization | 46% | 46.0% with scan flops, 48.4% routed | R10, `37d0a98` | met |
-| Size | about 50,000 cells (locked ceiling 1.5 x 100,000) | 131,135 synthesized, 156,233 routed | R10, `37d0a98` | planned size corrected, `runs/001_full_size_synthesis.rst` |
+All figures below come from that run unless the row says otherwise.
 
-Figures marked R10 come from `signoff run signoff/unwrap.toml --only slack,electrical,clocks` and the project's own
-checks on that layout. A flat block has no hierarchy, so flat timing across levels does not apply.
+| Target | Limit | Measured | State |
+|---|---|---|---|
+| Setup, SS, modes func and shift | met at 889 ps | +19.9 ps func, +5.11 ns shift (sign-off `slack`) | met |
+| Hold, FF, both modes | met | +8.5 ps (sign-off `slack`) | met |
+| Clock insertion delay | at most 350 ps | 300 ps mean arrival at SS (sign-off `clocks`); 356.0 ps SS, 244.1 ps FF, latest clock pin with 5% derate (`make check-clock`) | missed at SS by 6 ps, `signoff/pending` |
+| Clock skew | at most 80 ps | 42 ps (sign-off); 67.5 ps SS, 36.9 ps FF over every flop and SRAM pin (`make check-clock`) | met |
+| Slew, capacitance, fanout | Liberty and SDC | 13 of 13 pass (sign-off `electrical`) | met |
+| Static IR drop | 3% per rail at 4 mW a macro | 1.65% VDD, 1.32% VSS at 131.6 mW (sign-off `ir`, `power`) | met |
+| DRC, LVS | no class beyond a stock block's | 0 violations on 167 of 832 windows; LVS traced, 0 opens, 0 shorts | met |
+| Region of four iterations | at most 40,000 cycles | 32,647 cycles (sign-off `goals`) | met |
+| Bit-exact to the model | every beat | bench, gate-level runs, mutants (90%) and coverage (97.8% lines, 96.8% branches) pass | met |
+| Bank read latency | at most 5 cycles | 5 cycles from address register to lane input register on all 1,024 lane reads of one region (`make check-latency`) | met |
+| SLVT share | at most 35% of cells | 13.4% | met |
+| Starting utilization | 46% | 46.0% with scan flops, 47.4% routed | met |
+| Size | about 50,000 cells (locked ceiling 1.5 x 100,000) | 131,126 synthesized, 143,284 routed | planned size corrected, `runs/001_full_size_synthesis.rst` |
+
+A flat block has no hierarchy, so flat timing across levels does not apply.
 
 ## Building and testing
 
@@ -45,7 +48,9 @@ about 20 minutes.
 `make signoff` rebuilds everything from this checkout to GDS with the hand-off views (LEF, Liberty at SS and FF,
 netlist, SPEF, SDC), runs the whole sign-off and then the project's own checks (`checks/README.rst`): a scan shift
 simulation through all 16 chains, a four-state simulation of the first region after reset, clock insertion delay and
-skew at SS and FF, and the SLVT, utilization and chain rules.
+skew at SS and FF, the bank read latency, and the SLVT, utilization and chain rules. It took about 2 hours and 25
+minutes, 8,004 s of it in the sign-off at two jobs. `make signoff SIGNOFF_ARGS=--record` also rewrites
+`runs/signoff.csv`.
 
 The project needs the machine's `signoff` command, which is its sign-off, and the synthesis, layout, simulation and
 equivalence tools named in [tools/README.rst](tools/README.rst), with Verilator, OpenROAD, KLayout, Yosys and Python
