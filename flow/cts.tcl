@@ -13,8 +13,10 @@ proc pin_center {iterm} {
 # CLOCK CELLS
 # The tree is built of SLVT buffers. An LVT tree extracted at 357 to 393 ps at SS, over the 350 ps
 # limit on insertion delay, and its cells are about one percent of the block, far inside the SLVT cap.
+# BUFx4 is left out: as an inner stage of the crossbar's branch it drove 20 fF with a 61 ps slew, and
+# put the latest clock pin 6 ps over the limit.
 set flavour SL
-set tree_cells [lmap size {4 6f 8 12 16f} { format BUFx%s_ASAP7_75t_%s $size $flavour }]
+set tree_cells [lmap size {6f 8 12 16f} { format BUFx%s_ASAP7_75t_%s $size $flavour }]
 set root_cell BUFx24_ASAP7_75t_$flavour
 set trunk_cell BUFx24_ASAP7_75t_$flavour
 set macro_cell BUFx12_ASAP7_75t_$flavour
