@@ -8,34 +8,36 @@ four unwrapped pixels a beat (Q6.10 turns), closed by a status word.
 
 ![Routed layout](doc/layout_routed.png)
 
-*Routed layout of `make signoff` at commit `f838267` (run R13): SRAM band along the north edge in data-flow order,
+*Routed layout of `make signoff` at commit `0a95aa1` (run R14): SRAM band along the north edge in data-flow order,
 logic below.*
 
-**Sign-off: SIGNOFF PASS** from `make signoff` on a clean clone of commit `f838267`, in modes `func` and `shift` at
-SS, TT and FF (`runs/009_signoff_r13.rst`, figures in `runs/signoff.csv`). One of the project's own checks misses:
-the clock insertion delay at SS is 356.0 ps against 350 ps (`signoff/pending`). RTL freeze is at commit `50989b0`,
-with the outline of the plan (core 310.93 x 247.86 um, die 315.25 x 252.18 um).
+**Sign-off: SIGNOFF PASS** from `make signoff` on a clean clone of commit `0a95aa1`, in modes `func` and `shift` at
+SS, TT and FF, and every one of the project's own checks passes (`runs/010_signoff_r14.rst`, figures in
+`runs/signoff.csv`). `signoff/pending` is empty. RTL freeze is at commit `50989b0`, with the outline of the plan
+(core 310.93 x 247.86 um, die 315.25 x 252.18 um).
 
 ## Targets
 
-All figures below come from that run unless the row says otherwise.
+All figures below come from that run.
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
-| Setup, SS, modes func and shift | met at 889 ps | +19.9 ps func, +5.11 ns shift (sign-off `slack`) | met |
-| Hold, FF, both modes | met | +8.5 ps (sign-off `slack`) | met |
-| Clock insertion delay | at most 350 ps | 300 ps mean arrival at SS (sign-off `clocks`); 356.0 ps SS, 244.1 ps FF, latest clock pin with 5% derate (`make check-clock`) | missed at SS by 6 ps, `signoff/pending` |
-| Clock skew | at most 80 ps | 42 ps (sign-off); 67.5 ps SS, 36.9 ps FF over every flop and SRAM pin (`make check-clock`) | met |
+| Setup, SS, modes func and shift | met at 889 ps | +11.1 ps func, +5.11 ns shift (sign-off `slack`) | met |
+| Hold, FF, both modes | met | +7.1 ps (sign-off `slack`) | met |
+| Clock insertion delay | at most 350 ps | 294 ps mean arrival at SS (sign-off `clocks`); 333.9 ps SS, 235.6 ps FF, latest clock pin with 5% derate (`make check-clock`) | met |
+| Clock skew | at most 80 ps | 31 ps (sign-off); 48.6 ps SS, 34.7 ps FF over every flop and SRAM pin (`make check-clock`) | met |
 | Slew, capacitance, fanout | Liberty and SDC | 13 of 13 pass (sign-off `electrical`) | met |
-| Static IR drop | 3% per rail at 4 mW a macro | 1.65% VDD, 1.32% VSS at 131.6 mW (sign-off `ir`, `power`) | met |
+| Static IR drop | 3% per rail at 4 mW a macro | 1.36% VDD, 1.32% VSS at 131.1 mW (sign-off `ir`, `power`) | met |
 | DRC, LVS | no class beyond a stock block's | 0 violations on 167 of 832 windows; LVS traced, 0 opens, 0 shorts | met |
 | Region of four iterations | at most 40,000 cycles | 32,647 cycles (sign-off `goals`) | met |
 | Bit-exact to the model | every beat | bench, gate-level runs, mutants (90%) and coverage (97.8% lines, 96.8% branches) pass | met |
 | Bank read latency | at most 5 cycles | 5 cycles from address register to lane input register on all 1,024 lane reads of one region (`make check-latency`) | met |
-| SLVT share | at most 35% of cells | 13.4% | met |
-| Starting utilization | 46% | 46.0% with scan flops, 47.4% routed | met |
-| Size | about 50,000 cells (locked ceiling 1.5 x 100,000) | 131,126 synthesized, 143,284 routed | planned size corrected, `runs/001_full_size_synthesis.rst` |
+| SLVT share | at most 35% of cells | 12.9% | met |
+| Starting utilization | 46% | 46.0% with scan flops, 47.3% routed | met |
+| Size | about 50,000 cells (locked ceiling 1.5 x 100,000) | 131,126 synthesized, 142,349 routed | planned size corrected, `runs/001_full_size_synthesis.rst` |
 
+The clock tree uses SLVT buffers, where the plan named LVT: an LVT tree missed the insertion delay limit (review row
+DR-15, `runs/006_clock_tree.rst`). The DRC deck reads only the windows that sign-off draws.
 A flat block has no hierarchy, so flat timing across levels does not apply.
 
 ## Building and testing
@@ -48,8 +50,9 @@ about 20 minutes.
 `make signoff` rebuilds everything from this checkout to GDS with the hand-off views (LEF, Liberty at SS and FF,
 netlist, SPEF, SDC), runs the whole sign-off and then the project's own checks (`checks/README.rst`): a scan shift
 simulation through all 16 chains, a four-state simulation of the first region after reset, clock insertion delay and
-skew at SS and FF, the bank read latency, and the SLVT, utilization and chain rules. It took about 2 hours and 25
-minutes, 8,004 s of it in the sign-off at two jobs. `make signoff SIGNOFF_ARGS=--record` also rewrites
+skew at SS and FF, the bank read latency, and the SLVT, utilization and chain rules. At two sign-off jobs it took
+about 2 hours and 25 minutes (8,004 s in the sign-off), and at three (`SIGNOFF_JOBS=3`) 4,888 s in the
+sign-off. `make signoff SIGNOFF_ARGS=--record` also rewrites
 `runs/signoff.csv`.
 
 The project needs the machine's `signoff` command, which is its sign-off, and the synthesis, layout, simulation and
