@@ -24,6 +24,10 @@ Fix
   (``ECO_HOLD_MARGIN``), refills, and routes again every net on a new or moved cell. The other nets keep their wires.
 - ``HOLD_SLACK_MARGIN`` drops from 23 to 15 ps.
 
+Two trials on R12 came first (E1 and E2 in the table). E1 extracted but did not read the SPEF back, so the timer
+worked without the extracted wires: it inserted 99 buffers for 3 endpoints and setup fell from +4.8 to -5.0 ps, and it
+was discarded. E2 read the SPEF back with the cut resistances and inserted 508 buffers with setup unchanged.
+
 In R13 the ECO added 1,237 buffers in the gaps of the fill without moving any other cell, and routed 2,480 nets again.
 The router's 23 markers after the first round were gone after the third.
 

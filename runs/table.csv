@@ -18,3 +18,6 @@ R11,before 2d28fc7,routed,155717,24629,48.4,+8.5,0,-3.8,2,2,M7 straps 0.544 um a
 R12,2d28fc7,routed,155577,24560,48.3,+4.8,0,+16.6,1,0,M7 straps 0.096 um apart every 21.6 um; sign-off DRC fails no rule on 167 windows; timing is the flow's extraction
 R13,715bdcc,routed,143284,23902,47.4,+19.9,0,+8.5,3,0,hold margin 15 ps and hold ECO on extracted routing (1237 buffers); equal to the layout of make signoff at f838267: SIGNOFF PASS; own check: clock insertion 356.0 ps at SS (limit 350)
 R14,0a95aa1,routed,142349,23793,47.3,+11.1,0,+7.1,1,0,make signoff on a clean clone: clock tree without BUFx4 (insertion 333.9 ps at SS); SIGNOFF PASS and every own check passes
+E1,before 715bdcc,routed,155676,24566,48.3,-5.0,-9.1,+13.9,,0,first hold ECO trial on R12: extracted parasitics not read back through SPEF; 99 buffers for 3 endpoints and setup lost 10 ps; discarded
+E2,before 715bdcc,routed,156085,24589,48.3,+4.8,0,+20.9,,0,hold ECO on R12 with the SPEF read back and cut resistances: 508 buffers; led to the ECO stage of R13
+T7,trial of 0a95aa1,routed,142349,23793,47.3,+11.1,0,+7.1,1,0,clock tree without BUFx4 on R13: insertion 333.9 ps at SS; sign-off slack passes; the layout R14 rebuilt cell for cell

@@ -18,23 +18,21 @@ SS, TT and FF, and every one of the project's own checks passes (`runs/010_signo
 
 ## Targets
 
-All figures below come from that run.
-
-| Target | Limit | Measured | State |
-|---|---|---|---|
-| Setup, SS, modes func and shift | met at 889 ps | +11.1 ps func, +5.11 ns shift (sign-off `slack`) | met |
-| Hold, FF, both modes | met | +7.1 ps (sign-off `slack`) | met |
-| Clock insertion delay | at most 350 ps | 294 ps mean arrival at SS (sign-off `clocks`); 333.9 ps SS, 235.6 ps FF, latest clock pin with 5% derate (`make check-clock`) | met |
-| Clock skew | at most 80 ps | 31 ps (sign-off); 48.6 ps SS, 34.7 ps FF over every flop and SRAM pin (`make check-clock`) | met |
-| Slew, capacitance, fanout | Liberty and SDC | 13 of 13 pass (sign-off `electrical`) | met |
-| Static IR drop | 3% per rail at 4 mW a macro | 1.36% VDD, 1.32% VSS at 131.1 mW (sign-off `ir`, `power`) | met |
-| DRC, LVS | no class beyond a stock block's | 0 violations on 167 of 832 windows; LVS traced, 0 opens, 0 shorts | met |
-| Region of four iterations | at most 40,000 cycles | 32,647 cycles (sign-off `goals`) | met |
-| Bit-exact to the model | every beat | bench, gate-level runs, mutants (90%) and coverage (97.8% lines, 96.8% branches) pass | met |
-| Bank read latency | at most 5 cycles | 5 cycles from address register to lane input register on all 1,024 lane reads of one region (`make check-latency`) | met |
-| SLVT share | at most 35% of cells | 12.9% | met |
-| Starting utilization | 46% | 46.0% with scan flops, 47.3% routed | met |
-| Size | about 50,000 cells (locked ceiling 1.5 x 100,000) | 131,126 synthesized, 142,349 routed | planned size corrected, `runs/001_full_size_synthesis.rst` |
+| Target | Limit | Measured | Run, commit | State |
+|---|---|---|---|---|
+| Setup, SS, modes func and shift | met at 889 ps | +11.1 ps func, +5.11 ns shift (sign-off `slack`) | R14, `0a95aa1` | closed |
+| Hold, FF, both modes | met | +7.1 ps (sign-off `slack`) | R14, `0a95aa1` | closed |
+| Clock insertion delay | at most 350 ps | 294 ps mean arrival at SS (sign-off `clocks`); 333.9 ps SS, 235.6 ps FF, latest clock pin with 5% derate (`make check-clock`) | R14, `0a95aa1` | closed |
+| Clock skew | at most 80 ps | 31 ps (sign-off); 48.6 ps SS, 34.7 ps FF over every flop and SRAM pin (`make check-clock`) | R14, `0a95aa1` | closed |
+| Slew, capacitance, fanout | Liberty and SDC | 13 of 13 pass (sign-off `electrical`) | R14, `0a95aa1` | closed |
+| Static IR drop | 3% per rail at 4 mW a macro | 1.36% VDD, 1.32% VSS at 131.1 mW (sign-off `ir`, `power`) | R14, `0a95aa1` | closed |
+| DRC, LVS | no class beyond a stock block's | 0 violations on 167 of 832 windows; LVS traced, 0 opens, 0 shorts | R14, `0a95aa1` | closed |
+| Region of four iterations | at most 40,000 cycles | 32,647 cycles (sign-off `goals`) | R14, `0a95aa1` | closed |
+| Bit-exact to the model | every beat | bench, gate-level runs, mutants (90%) and coverage (97.8% lines, 96.8% branches) pass | R14, `0a95aa1` | closed |
+| Bank read latency | at most 5 cycles | 5 cycles from address register to lane input register on all 1,024 lane reads of one region (`make check-latency`) | R14, `0a95aa1` | closed |
+| SLVT share | at most 35% of cells | 12.9% | R14, `0a95aa1` | closed |
+| Starting utilization | 46% | 46.0% with scan flops, 47.3% routed | R14, `0a95aa1` | closed |
+| Size | about 50,000 cells (locked ceiling 1.5 x 100,000) | 131,126 synthesized, 142,349 routed | R14, `0a95aa1` | closed; planned size corrected in `runs/001_full_size_synthesis.rst`, the locked 100,000 differs from the requirements' 50,000 |
 
 The clock tree uses SLVT buffers, where the plan named LVT: an LVT tree missed the insertion delay limit (review row
 DR-15, `runs/006_clock_tree.rst`). The DRC deck reads only the windows that sign-off draws.
