@@ -43,3 +43,9 @@ macro_mw = { fakeram_256x128 = 4.0 }
 [[goal]]
 figure = "bench_region_cycles"
 max = 40000
+
+# Outline frozen at RTL freeze: die 315.252 x 252.18 um (core 310.932 x 247.86 um at 46% starting
+# utilization, 1.25:1). The outline never grows.
+[[goal]]
+figure = "die_area_um2"
+max = 79500.3
