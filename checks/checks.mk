@@ -10,7 +10,7 @@ CHECK_RTL ?= $(RTL_FILES)
 CHECK_RTL_INCLUDE ?= $(RTL_INCLUDE)
 CHECK_CASE ?= tests/cases/limit1
 
-.PHONY: checks check-scan check-four-state check-latency check-clock check-rules
+.PHONY: checks check-scan check-four-state check-latency check-clock check-rules scan-description
 
 # Every check runs, and the target fails if one of them failed.
 checks:
@@ -31,27 +31,31 @@ $(CHECKS_WORK)/cell_models.v:
 	@mv $@.new $@
 
 # SCAN SHIFT
-# The chains are traced in the netlist and held to the stitching record, then simulated with scan_en high.
+# The scan description is traced from the final netlist and handed off with the views. The check holds it to
+# the netlist and to the stitching record, then shifts through every chain as the description gives it.
 SCAN_WORK := $(CHECKS_WORK)/scan_shift
+SCAN_DESCRIPTION := $(BUILD)/handoff/$(DESIGN)_scan.txt
+CHECK_DESCRIPTION ?= $(SCAN_DESCRIPTION)
 SCAN_SOURCES = $(CHECK_NETLIST) $(CHECKS_WORK)/cell_models.v checks/scan_shift/clock_gate_cells.sv \
     tb/models/fakeram_256x128.sv checks/scan_shift/scan_shift_tb.sv
 
-check-scan: $(CHECKS_WORK)/cell_models.v
+scan-description: $(SCAN_DESCRIPTION)
+
+$(SCAN_DESCRIPTION): $(BUILD)/9_final.v checks/scan_shift/describe.py checks/scan_shift/chains.py \
+    constraints/shift.sdc design.json
+	@python3 checks/scan_shift/describe.py $(BUILD)/9_final.v --sdc constraints/shift.sdc --design design.json --out $@
+
+check-scan: $(CHECKS_WORK)/cell_models.v $(CHECK_DESCRIPTION)
 	@mkdir -p $(SCAN_WORK)
-	@rm -f $(SCAN_WORK)/chains.f $(SCAN_WORK)/simulation.log
+	@rm -f $(SCAN_WORK)/simulation.log
 	@start=$$(date +%s); \
-	python3 checks/scan_shift/chains.py $(CHECK_NETLIST) $(if $(wildcard $(CHECK_CHAINS)),--record $(CHECK_CHAINS)) \
-	    --arguments $(SCAN_WORK)/chains.f; traced=$$?; \
-	simulated=1; \
-	if [ -f $(SCAN_WORK)/chains.f ]; then \
-	    $(call check_simulation,scan_shift_tb,$(SCAN_WORK)/simulation.log,$(SCAN_SOURCES) -f $(SCAN_WORK)/chains.f); \
-	    simulated=$$?; \
-	    grep -h '^chain .*failed' $(SCAN_WORK)/simulation.log; \
-	    grep -h '^CHECK' $(SCAN_WORK)/simulation.log || { grep -h -m 4 -i 'error' $(SCAN_WORK)/simulation.log; \
-	        echo "CHECK scan_shift FAIL the simulation gave no result, see $(SCAN_WORK)/simulation.log"; }; \
-	else \
-	    echo "CHECK scan_shift FAIL not simulated, since the chains could not be read"; \
-	fi; \
+	python3 checks/scan_shift/chains.py $(CHECK_NETLIST) --description $(CHECK_DESCRIPTION) \
+	    --sdc constraints/shift.sdc --design design.json $(if $(CHECK_CHAINS),--record $(CHECK_CHAINS)); traced=$$?; \
+	$(call check_simulation,scan_shift_tb,$(SCAN_WORK)/simulation.log,$(SCAN_SOURCES) +description=$(CHECK_DESCRIPTION)); \
+	simulated=$$?; \
+	grep -h '^chain .*failed' $(SCAN_WORK)/simulation.log; \
+	grep -h '^CHECK' $(SCAN_WORK)/simulation.log || { grep -h -m 4 -i 'error' $(SCAN_WORK)/simulation.log; \
+	    echo "CHECK scan_shift FAIL the simulation gave no result, see $(SCAN_WORK)/simulation.log"; }; \
 	echo "scan shift: $$(( $$(date +%s) - start )) s for $(CHECK_NETLIST)"; \
 	[ $$traced -eq 0 ] && [ $$simulated -eq 0 ] && grep -q '^CHECK scan_shift PASS' $(SCAN_WORK)/simulation.log
 

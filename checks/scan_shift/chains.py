@@ -6,11 +6,12 @@ from pathlib import Path
 
 CHAIN_COUNT = 16
 BUFFERS = re.compile(r"^(BUF|HB)")
-INVERTERS = re.compile(r"^INV")
+INVERTERS = re.compile(r"^(INV|CKINV)")
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "assign", "reg", "supply0", "supply1"}
 INSTANCE = re.compile(r"^\s*(\S+)\s+(\\\S+|\S+)\s*\((.*?)\)\s*;", re.M | re.S)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
 ASSIGN = re.compile(r"^\s*assign\s+(\\\S+|\S+)\s*=\s*(\\\S+|\S+)\s*;", re.M)
+PORT = re.compile(r"^\s*(input|output|inout)\s*(?:\[(\d+):(\d+)\])?\s*([^;]+);", re.M)
 
 
 class ChainError(Exception):
@@ -29,6 +30,15 @@ class Netlist:
         text = Path(path).read_text()
         if "endmodule" not in text:
             raise ChainError("%s has no complete module" % path)
+        self.ports = {}
+        for direction, high, low, names in PORT.findall(text):
+            for name in names.split(","):
+                name = plain(name)
+                if high:
+                    for bit in range(int(low), int(high) + 1):
+                        self.ports["%s[%d]" % (name, bit)] = direction
+                else:
+                    self.ports[name] = direction
         self.cells = {}
         self.pins = {}
         self.loads = {}
@@ -37,7 +47,16 @@ class Netlist:
             if cell in KEYWORDS or cell.startswith("//"):
                 continue
             name = plain(name)
-            pins = {pin: plain(net) for pin, net in CONNECTION.findall(body) if net}
+            pins = {}
+            for pin, net in CONNECTION.findall(body):
+                if net.startswith("{"):
+                    # A concatenation lists the bus from its top bit down
+                    bits = [plain(bit) for bit in net.strip("{}").split(",")]
+                    for index, bit in enumerate(bits):
+                        if bit:
+                            pins["%s[%d]" % (pin, len(bits) - 1 - index)] = bit
+                elif net:
+                    pins[pin] = plain(net)
             self.cells[name] = cell
             self.pins[name] = pins
             for pin, net in pins.items():
@@ -67,32 +86,35 @@ class Netlist:
         return found
 
 
-def trace(netlist, chain):
-    """Flop names and inversion count of one chain, from scan_in to scan_out."""
+def trace_hops(netlist, chain):
+    """Flop names of one chain from scan_in to scan_out, the inverters on the hop into each flop and those on
+    the hop to scan_out."""
     net = "scan_in[%d]" % chain
-    flops = []
+    flops, hops = [], []
     seen = set()
-    inversions = 0
     while True:
         targets = list(dict.fromkeys(netlist.reach(net)))
         if len(targets) != 1:
-            raise ChainError("chain %d %s after %d flops" % (chain, "forks" if targets else "ends", len(flops)),
-                             flops, inversions)
-        kind, name, extra = targets[0]
-        inversions += extra
+            raise ChainError("chain %d %s after %d flops" % (chain, "forks" if targets else "ends", len(flops)))
+        kind, name, inverters = targets[0]
         if kind == "port":
             if name != "scan_out[%d]" % chain:
-                raise ChainError("chain %d ends at %s" % (chain, name), flops, inversions)
-            return flops, inversions
+                raise ChainError("chain %d ends at %s" % (chain, name))
+            return flops, hops, inverters
         if name in seen:
-            raise ChainError("chain %d loops at %s" % (chain, name), flops, inversions)
+            raise ChainError("chain %d loops at %s" % (chain, name))
         seen.add(name)
         flops.append(name)
-        # The scan flops have QN only, so each one inverts
-        inversions += 1
+        hops.append(inverters)
         net = netlist.pins[name].get("QN")
         if not net:
-            raise ChainError("chain %d: %s drives nothing on QN" % (chain, name), flops, inversions)
+            raise ChainError("chain %d: %s drives nothing on QN" % (chain, name))
+
+
+def trace(netlist, chain):
+    """Flop names and inversion count of one chain. The scan flops have QN only, so each one inverts."""
+    flops, hops, last = trace_hops(netlist, chain)
+    return flops, len(flops) + sum(hops) + last
 
 
 # STITCH RECORD
@@ -114,61 +136,79 @@ def read_record(path):
     return chains
 
 
-# SIMULATION ARGUMENTS
-# The recorded length is the one the simulation must see. A chain that the netlist does not follow as recorded is
-# reported here and still simulated, so that the simulation shows the fault as well.
+def first_difference(left, right):
+    return next((index for index, pair in enumerate(zip(left, right)) if pair[0] != pair[1]),
+                min(len(left), len(right)))
 
-def describe(netlist_path, record_path):
-    netlist = Netlist(netlist_path)
-    record = read_record(record_path) if record_path else None
-    lengths, inversions, problems = [], [], []
+
+def check_record(described, record):
+    """Problems where the traced order leaves the order that the stitching step recorded."""
+    problems = []
     for chain in range(CHAIN_COUNT):
-        problem = None
-        try:
-            flops, count = trace(netlist, chain)
-        except ChainError as error:
-            problem, flops, count = error.args
-        if record is not None:
-            expected = record[chain]
-            if problem is None and flops != expected:
-                position = next((index for index, pair in enumerate(zip(flops, expected)) if pair[0] != pair[1]),
-                                min(len(flops), len(expected)))
-                problem = "chain %d leaves the recorded order at flop %d" % (chain, position)
-            # Each recorded flop that the trace did not reach still inverts
-            count += len(expected) - len(flops)
-            flops = expected
-        if problem:
-            problems.append(problem)
-        lengths.append(len(flops))
-        inversions.append(count)
-    return lengths, inversions, problems
+        flops = described.get(chain, [])
+        if flops != record[chain]:
+            problems.append("chain %d leaves the recorded order at flop %d (%d flops traced, %d recorded)" % (
+                chain, first_difference(flops, record[chain]), len(flops), len(record[chain])))
+    return problems
 
+
+# CHECK
 
 def main():
-    parser = argparse.ArgumentParser(description="Traces the scan chains of a netlist for the shift simulation.")
+    sys.path.insert(0, str(Path(__file__).resolve().parent))
+    import describe
+
+    parser = argparse.ArgumentParser(
+        description="Holds the scan description to the chains and test conditions traced in the netlist.")
     parser.add_argument("netlist")
+    parser.add_argument("--description", required=True, help="scan description to check")
     parser.add_argument("--record", help="chain list written by the stitching step")
-    parser.add_argument("--arguments", required=True, help="plusargs file for the simulation")
+    parser.add_argument("--sdc", default="constraints/shift.sdc")
+    parser.add_argument("--design", default="design.json")
     arguments = parser.parse_args()
 
+    status = 0
     try:
-        lengths, inversions, problems = describe(arguments.netlist, arguments.record)
-    except (OSError, ChainError, ValueError) as error:
-        print("CHECK scan_trace FAIL %s" % error)
-        return 1
+        given = describe.read(arguments.description)
+    except (OSError, describe.FormatError) as error:
+        print("CHECK scan_description FAIL %s" % error)
+        given = None
+        status = 1
 
-    with open(arguments.arguments, "w") as out:
-        for chain in range(CHAIN_COUNT):
-            out.write("+length_%d=%d +inversions_%d=%d\n" % (chain, lengths[chain], chain, inversions[chain]))
-    for problem in problems:
-        print(problem)
-    source = "as recorded" if arguments.record else "traced"
-    if problems:
-        print("CHECK scan_trace FAIL %d of %d chains (%s)" % (len(problems), CHAIN_COUNT, problems[0]))
-        return 1
-    print("CHECK scan_trace PASS %d chains %s, %d flops, %d to %d a chain" % (
-        CHAIN_COUNT, source, sum(lengths), min(lengths), max(lengths)))
-    return 0
+    traced = None
+    try:
+        traced = describe.build(arguments.netlist, arguments.sdc, arguments.design)
+    except (OSError, ChainError, ValueError, KeyError) as error:
+        print("CHECK scan_description FAIL the netlist could not be traced: %s" % error)
+        status = 1
+
+    if given is not None and traced is not None:
+        problems = describe.compare(given, traced)
+        for problem in problems[:8]:
+            print(problem)
+        if problems:
+            print("CHECK scan_description FAIL %d %s from the netlist (%s)" % (
+                len(problems), "difference" if len(problems) == 1 else "differences", problems[0]))
+            status = 1
+        else:
+            lengths = [len(chain.flops) for chain in traced.chains]
+            print("CHECK scan_description PASS %d chains, %d flops, %d to %d a chain, equal to the netlist" % (
+                len(lengths), sum(lengths), min(lengths), max(lengths)))
+
+    if arguments.record and traced is not None:
+        try:
+            problems = check_record({chain.index: chain.flops for chain in traced.chains},
+                                    read_record(arguments.record))
+        except (OSError, ChainError, ValueError) as error:
+            problems = [str(error)]
+        for problem in problems[:8]:
+            print(problem)
+        if problems:
+            print("CHECK scan_record FAIL %d of %d chains (%s)" % (len(problems), CHAIN_COUNT, problems[0]))
+            status = 1
+        else:
+            print("CHECK scan_record PASS %d chains in the order of the stitching record" % CHAIN_COUNT)
+    return status
 
 
 if __name__ == "__main__":
