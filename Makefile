@@ -7,7 +7,7 @@ include checks/checks.mk
 SIGNOFF_CONFIG := signoff/unwrap.toml
 UNIT_BENCHES := $(sort $(wildcard tests/unit/*/run.sh))
 
-.PHONY: ci lint model-test units bench mutants cases early signoff
+.PHONY: ci lint model-test units bench mutants cases early signoff pin-table
 
 ci: lint model-test units bench gpl floorplan-check equiv early
 	@echo "ci: every step passed"
@@ -27,6 +27,12 @@ units:
 # Test cases are written by the reference model; run after a change of the model or of the generator.
 cases:
 	python3 model/gen_cases.py
+
+# PIN TABLE OF THE INTEGRATION NOTES
+# Read from the abstract of the last hand-off. The LEF is not a prerequisite, so that this target never
+# starts the layout flow; run `make handoff` first.
+pin-table:
+	python3 doc/gen_pin_table.py $(BUILD)/handoff/$(DESIGN).lef doc/pins.rst
 
 # SIGN-OFF OF THE RTL BENCH
 # The bench runs, its mutants and its coverage, from the sign-off command.
