@@ -1,0 +1,366 @@
+Integration of the phase unwrapper
+==================================
+
+The chip top places four instances of ``unwrap``. Each is a hard block of 315.252 x 252.18 um with nine SRAM
+macros inside, one clock (``clk_core``, 889 ps), one synchronous reset and two valid/ready streams. The top's clock
+spine ends at the southwest corner of each instance, the ingress stream comes from the upstream block on the west
+and the egress stream leaves for segmentation on the east. These notes give what the top needs to place, route,
+clock, supply and test the instances. The ports and packets are defined in the interface note (Interface of the
+phase unwrapper), and the arithmetic and schedules in the plan (Phase unwrapper plan).
+
+Every figure names the layout run it was measured on. Run R14 is the signed-off layout of the current flow. A few
+figures come from run R13, built by the same flow except for the clock tree's buffers (R14 uses no BUFx4), where
+R14 has no record of them yet.
+
+The hand-off views are made by ``make handoff`` under ``build/unwrap/handoff``: the abstract LEF, Liberty timing
+models at SS and FF, the routed netlist, SPEF at SS and FF, and the SDC of the modes ``func`` and ``shift``. The
+scan chains are listed in ``build/unwrap/scan_chains.txt``.
+
+Pins
+----
+
+Ingress and ``rst_core_n`` stand on the west edge on M4, egress on the east edge on M4 in the lower half, and
+``clk_core``, ``scan_en`` and the scan pairs on the south edge on M5. The pin placer was free within each edge's
+window, so the data buses are not in bit order. The table below is written from the abstract by
+``doc/gen_pin_table.py`` (``make pin-table`` after ``make handoff``).
+
+.. include:: pins.rst
+
+Placement of the instances
+--------------------------
+
+Only orientation N (R0) puts ``clk_core`` at the southwest corner with the ingress pins on the west and the egress
+pins on the east. FN moves the clock to the southeast corner and swaps the stream edges, FS moves it to the
+northwest corner, and S to the northeast. All four instances are therefore placed in N.
+
+- The outline is exactly 934 rows of 0.27 um and 5,838 sites of 0.054 um, so an instance placed on the top's site
+  and row grid keeps its own rows aligned.
+- The block's core lies 2.16 um inside the outline on every side. That margin holds no cells, but the abstract
+  obstructs it like the rest of the block.
+- We keep the same 2 um halo around each instance that the block keeps around its macros, so that the top's cells
+  leave the M4 pins free. Beyond that, the west and east channels must be wide enough for the streams. The ingress
+  pins and ``rst_core_n`` take 52 M4 pins over 21 um of the west edge and the egress pins 67 over 6.3 um of the
+  east edge, mostly at the M4 track pitch of 0.096 um.
+- The M9 supply pins must line up with the top's M9 straps (see Supply), which fixes each instance's x offset
+  modulo 21.6 um.
+
+The spacing between instances has not been checked against a top-level route.
+
+Routing over the block
+----------------------
+
+The abstract is written with ``-bloat_occupied_layers``, so every layer the block uses is obstructed over the whole
+outline. The block routes signals on M2 to M7 and its supply grid on M1, M2, M5 to M9, so the LEF obstructs M1 to
+M9 (and the threshold implants). The top can route nothing over an instance, not even on M8 or M9. Feedthroughs
+between the upstream block, the instances and segmentation go around them, and the top's M9 reaches the block only
+on its supply pins.
+
+Clock
+-----
+
+``clk_core`` enters on M5 at x = 3.18 um on the south edge, about 1 um east of the core's southwest corner. The tree
+inside is built from SLVT buffers and the units' clock gates. Insertion delays count from the port with the port's
+driving cell (BUFx2_ASAP7_75t_L), over every flop and SRAM clock pin, on extracted routing with the 5% late
+derate.
+
+.. list-table:: Clock insertion delay (run R14)
+   :header-rows: 1
+
+   * - Corner
+     - Earliest
+     - Latest
+     - Skew
+     - Mean at the port registers
+   * - SS
+     - 285.2 ps (SRAM of ``u_bank_p1``)
+     - 333.9 ps (``u_bank_w.buf_data[105]``)
+     - 48.6 ps
+     - 294 ps
+   * - FF
+     - 200.8 ps (SRAM of ``u_bank_t0``)
+     - 235.6 ps (``u_bank_w.buf_data[105]``)
+     - 34.7 ps
+     - 209.7 ps (run R13)
+
+The port budgets count from the mean clock arrival at the registers on port paths, not from the pin. The top must
+therefore balance each instance's ``clk_core`` pin as a sink with an insertion delay equal to that mean: 294 ps at
+SS (run R14) and 209.7 ps at FF (run R13, 241.0 ps at TT). The 152 port registers lie within 11.4 ps of the mean at
+SS (run R14), so the mean stands for each of them. The Liberty models carry the block's clock tree path
+(``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk_core``) for a tree builder that reads it. The hand-off
+SDC refers the port delays to one register near the mean (``-reference_pin``).
+
+Port timing
+-----------
+
+.. list-table:: Port budgets (constraints/ports.sdc, mode SDC)
+   :header-rows: 1
+
+   * - Mode
+     - Period
+     - Input delay, max and min
+     - Output delay, max and min
+   * - ``func``
+     - 889 ps
+     - 400 ps and 0
+     - 355 ps and 0
+   * - ``shift``
+     - 10 ns
+     - 4.5 ns and 0
+     - 4.0 ns and 0
+
+Every input is driven by a BUFx2_ASAP7_75t_L and every output loads 4 fF. In ``func`` the top thus has 400 ps of
+the cycle for the upstream's clock-to-output and the wire to an ingress pin, and 355 ps from an egress pin to the
+capturing register of segmentation, its setup included. Inside, the block has 489 ps after an ingress pin and
+534 ps before an egress pin. The minimum delays are 0, so hold at the ports is met for any data that changes at or
+after the clock edge at the block's registers, which a balanced tree gives.
+
+.. list-table:: Boundary registers
+   :header-rows: 1
+
+   * - Port
+     - First or last register
+     - Logic between
+   * - ``in_data``, ``in_last``
+     - input register ``u_ingress.beat_data``, ``beat_last``
+     - none, the register loads whenever it is free
+   * - ``in_valid``
+     - ``u_ingress.beat_valid``, ``u_ingress.ready``
+     - the transfer term ``in_valid & in_ready`` and the parser's next state
+   * - ``rst_core_n``
+     - port register ``rst_port_n``
+     - none
+   * - ``in_ready``
+     - ``u_ingress.ready``
+     - AND with ``rst_port_n``
+   * - ``out_valid``
+     - ``u_egress.out_valid_reg``
+     - AND with ``rst_port_n``
+   * - ``out_data``, ``out_last``
+     - ``u_egress.out_data``, ``out_last``
+     - none
+   * - ``out_ready``
+     - none
+     - drives 68 load enables combinationally (below)
+   * - ``scan_en``
+     - none
+     - scan enable of every flop and test enable of every clock gate
+   * - ``scan_in``, ``scan_out``
+     - first and last flop of each chain
+     - buffers only
+
+``out_ready`` is not registered. It is ANDed with ``out_valid`` into the transfer term, which selects the load of
+the output register ``out_data[63:0]`` and ``out_last``, of ``out_valid_reg`` and of the skid flag ``skid_valid``,
+and sets ``status_sent``. The skid register itself loads whenever it is empty and does not see ``out_ready``. No
+path runs from an input to an output, so the streams can be chained without combinational loops.
+
+The port paths have room at SS (run R13, no record in R14): 96.1 ps from ``in_valid`` to ``u_ingress.ready``,
+127.7 ps from ``out_ready`` to ``u_egress.out_last`` and 167.7 ps from ``rst_port_n`` to ``out_valid``. The least
+port hold slack is 19.1 ps at FF (``scan_in[4]`` into the first flop of its chain).
+
+Reset
+-----
+
+``rst_core_n`` is synchronous and active low. It is a data input with the budget of every other input, sampled at
+every rising edge of ``clk_core`` into the port register ``rst_port_n`` and passed through two more stages to the
+units. The top may share one reset among the four instances and needs no synchronizer in front of them, as long as
+the reset comes from ``clk_core``'s domain.
+
+The reset must be held low for at least 8 cycles. ``in_ready`` and ``out_valid`` are ANDed with ``rst_port_n``, so
+both fall right after the first edge that samples ``rst_core_n`` low and stay low during the reset. A beat
+transferred at that edge is dropped on either stream, and a region in progress is abandoned without its status beat.
+After release, ``in_ready`` is high from the third edge after the first edge that samples ``rst_core_n`` high, so
+the first beat can be taken at the fourth. The interface note allows up to 6 cycles. ``out_valid`` stays low until
+the next region's output. The block then waits for a
+header with the limit at 32 and the threshold at 0. The memories are not cleared.
+
+We checked this in an RTL simulation with an 8-cycle reset after an idle start. ``in_ready`` and ``out_valid`` read
+low after the first edge in reset, and ``in_ready`` read high after the third edge that followed the first edge
+sampling ``rst_core_n`` high. The testbench's reset run covers resets during ingress, solve and egress.
+
+Scan
+----
+
+The block has 16 scan chains of 2,056 flops each, 32,896 scan flops in all (run R14). Chain ``i`` runs from
+``scan_in[i]`` to ``scan_out[i]``, and the pairs stand in order from west to east, one in each sixteenth of the
+south edge. The kit's scan flop
+has an inverting output only, so each chain inverts the data once per flop and once per inverter along it. The chain
+list gives every flop in shift order.
+
+Shift runs at 10 ns (mode ``shift``). A full load or unload takes 2,056 cycles (20.6 us), and the shift simulation
+of all 16 chains passes in 2,203 cycles (run R14). ``scan_en`` high selects the scan input of every flop and opens
+every clock gate. It must be held low in functional operation, which the mode ``func`` assumes (case analysis 0).
+The shift setup slack is +5.11 ns at SS (run R14).
+
+Supply
+------
+
+VDD and VSS enter on M9 only. Each has 15 vertical straps of 1.6 um over the full height of the core, at 21.6 um
+pitch, VSS and VDD 3.2 um apart (table above). The top's M9 straps must lie on the block's straps, since the
+abstract obstructs the rest of M9.
+
+Inside, the grid has rails on M1 and M2, straps on M5 and M6 at 5.4 um pitch, M7 straps at 21.6 um, and a mesh of
+1.6 um straps at 21.6 um on M8 (horizontal) and M9 (vertical). M8 and M9 carry supply only. No signal is routed
+above M7.
+
+.. list-table:: Power (mode ``func``)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - total at TT on the workload, 889 ps
+     - 131.1 mW
+     - R14
+   * - SRAMs, with 4 mW added to each
+     - 64.9 mW
+     - R13
+   * - clock tree
+     - 11.2 mW
+     - R13
+   * - leakage at TT (25 C, 0.7 V)
+     - 1.475 mW
+     - R13
+   * - leakage at SS (100 C, 0.63 V) and FF (0 C, 0.77 V)
+     - 3.00 mW and 1.33 mW
+     - R13
+   * - static IR drop at 131.1 mW, VDD and VSS
+     - 1.36% (9.52 mV) and 1.32% (9.23 mV), limit 3%
+     - R14
+
+The SRAM's Liberty is the kit's placeholder, so the power analysis adds 4 mW to each of the nine macros, as the
+requirements assume. The IR drop holds only as far as that assumption does. The leakage at SS and FF was read from
+the kit's Liberty of each corner on the routed layout, and includes the SRAMs' typical leakage (0.129 mW each, 1.16
+mW in all) at every corner, which understates SS. The same reading gave 1.43 mW at TT, 3% below the sign-off figure.
+Four instances take about 524 mW at TT on this workload.
+
+SRAM timing view
+----------------
+
+``fakeram_256x128`` has a typical Liberty view only, and it stands in at SS and FF. Its own arcs therefore carry
+a derate of 10% early and late (constraints/derates.sdc), where every other cell and net carries 5%. Paths into and
+out of the macros are estimates for that reason. At run R13 they kept at least 484.7 ps of setup slack at SS, and
+10.5 ps of hold slack into the macro's write data at FF.
+
+Throughput
+----------
+
+A region's run time follows from its iteration count ``n``, which the reference model gives (``iterations`` in the
+status word). With the ingress always valid and the egress always ready, the cycles from the transfer of the
+region's header to the transfer of its status beat are, for a solve that ends by convergence or by the limit:
+
+.. math::
+
+   N(n) = 4155 + 7123\,n, \qquad n \ge 1
+
+Each iteration runs passes A to F and two divisions. The pass lengths are set by the sequencer: A and C take 1,220
+cycles, B 1,230, D 1,223, E and F 1,083 each, and a division 32, so an iteration takes 7,123 cycles. The first has no
+beta and takes 7,091. The fixed part of 4,187 cycles is the ingress of 2,049 beats, pass R (1,080), the egress of
+1,025 beats, and 33 cycles of drain and pipeline latency. The first region after a reset takes one cycle more,
+because the egress's read credit (``can_issue``) starts cleared after a reset. A solve that ends on a zero divisor
+stops early within an iteration. A division with a zero numerator takes 2 cycles.
+
+.. list-table:: Cycles per region from the testbench at full rate (RTL)
+   :header-rows: 1
+
+   * - Case
+     - Iterations
+     - Measured
+     - N(n)
+   * - limit1
+     - 1
+     - 11,278
+     - 11,278
+   * - half_turn, reset_a
+     - 2
+     - 18,401
+     - 18,401
+   * - early_stop
+     - 3
+     - 25,524
+     - 25,524
+   * - workload
+     - 4
+     - 32,648 and 32,647
+     - 32,647
+   * - saturate
+     - 8
+     - 61,139
+     - 61,139
+   * - limit32
+     - 32
+     - 232,091
+     - 232,091
+   * - zero_weights
+     - 0, zero divisor
+     - 10,163
+     - 4,187 + A to E (5,976)
+
+The cases ran back to back after one reset, each with its own configuration packet. The first workload region
+is the first after the reset. Sign-off records 32,647 cycles for the workload's four-iteration regions (run R14)
+against a limit of 40,000, so up to 5 iterations (39,770 cycles) fit the limit. At 889 ps a four-iteration region
+takes 29.0 us, and four instances solve about 138,000 such regions a second.
+
+Margins and open items
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Limit
+     - Measured
+     - Margin
+     - Run
+   * - setup, SS, ``func``
+     - 0
+     - +11.1 ps
+     - 11.1 ps
+     - R14
+   * - setup, SS, ``shift``
+     - 0
+     - +5.11 ns
+     - 5.11 ns
+     - R14
+   * - hold, FF
+     - 0
+     - +7.1 ps
+     - 7.1 ps
+     - R14
+   * - clock insertion delay, SS
+     - 350 ps
+     - 333.9 ps
+     - 16.1 ps
+     - R14
+   * - clock insertion delay, FF
+     - 350 ps
+     - 235.6 ps
+     - 114.4 ps
+     - R14
+   * - clock skew, SS
+     - 80 ps
+     - 48.6 ps
+     - 31.4 ps
+     - R14
+   * - static IR drop, VDD
+     - 3%
+     - 1.36%
+     - 1.64 points
+     - R14
+   * - cycles of a four-iteration region
+     - 40,000
+     - 32,647
+     - 7,353
+     - R14
+
+Setup, hold and the insertion delay at SS have little margin. A top-level tree that reaches ``clk_core`` with a
+slower slew than the BUFx2 drive assumed here adds to the block's insertion delay and eats into the SS figure first.
+
+Open:
+
+- The spacing between instances and the top's channels on the west and east edges are not checked against a top
+  route.
+- The SRAM timing and power are estimates from its typical view and the 4 mW assumption.
+- The figures marked run R13 have no R14 record yet, and the Liberty models of the hand-off were last made from
+  run R13's layout.
+- The IR drop was computed for one instance with ideal supplies at its M9 pins. The drop of the top's grid comes
+  on top of it.
