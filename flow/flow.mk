@@ -13,7 +13,7 @@ CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 STAGE_COMMON := flow/setup.tcl flow/run_stage.tcl flow/lib/stage.tcl $(CONSTRAINTS)
 SETTINGS := threads=$(THREADS) platform=$(PLATFORM_DIR)
 
-.PHONY: synth floorplan scan gpl place cts grt route eco final gds handoff picture picture-routed outline equiv \
+.PHONY: synth floorplan scan gpl place cts grt route eco final gds handoff outline equiv \
     floorplan-check FORCE
 
 synth: $(BUILD)/1_synth.v
@@ -157,25 +157,7 @@ $(HANDOFF)/$(DESIGN)_ss.lib: $(BUILD)/9_final.odb flow/handoff.tcl $(HANDOFF)/mo
 $(HANDOFF)/$(DESIGN)_ff.lib: $(BUILD)/9_final.odb flow/handoff.tcl $(HANDOFF)/model_constraints/func.sdc
 	$(call run_handoff,fast,$(BUILD)/9_final.odb,$(HANDOFF),FLOW_CORNER=fast FLOW_SDC=$(HANDOFF)/model_constraints/func.sdc)
 
-# PICTURE
-picture: doc/layout_placed.png
-picture-routed: doc/layout_routed.png
-
-$(BUILD)/9_final.png: $(BUILD)/9_final.odb flow/picture_routed.tcl
-	ROUTED_DEF=$(BUILD)/9_final.def PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture_routed.tcl \
-	    > $(BUILD)/logs/picture_routed.log 2>&1 || { tail -20 $(BUILD)/logs/picture_routed.log; exit 1; }
-
-doc/layout_routed.png: $(BUILD)/9_final.png
-	@mkdir -p doc
-	cp $< $@
-
-$(BUILD)/5_place.png: $(BUILD)/5_place.odb flow/picture.tcl
-	PLACED_DEF=$(BUILD)/5_place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl \
-	    > $(BUILD)/logs/picture.log 2>&1 || { tail -20 $(BUILD)/logs/picture.log; exit 1; }
-
-doc/layout_placed.png: $(BUILD)/5_place.png
-	@mkdir -p doc
-	cp $< $@
+include flow/pictures.mk
 
 # OUTLINE
 # Run once at RTL freeze: sizes the core from the synthesized area and rewrites flow/outline.tcl.

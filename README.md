@@ -6,10 +6,12 @@ is one flat ASAP7 block with nine `fakeram_256x128` macros, clocked by `clk_core
 48-bit valid/ready stream of two pixels a beat (16-bit wrapped phase, 8-bit weight) and leave as a 64-bit stream of
 four unwrapped pixels a beat (Q6.10 turns), closed by a status word.
 
-![Routed layout](doc/layout_routed.png)
+[![Routed layout](doc/layout_small.png)](doc/layout_routed.png)
 
 *Routed layout of `make signoff` at commit `0a95aa1` (run R14): SRAM band along the north edge in data-flow order,
-logic below.*
+logic below. The full-size pictures show the routing (`doc/layout_routed.png`), the cells by unit
+(`doc/layout_units.png`), the clock tree (`doc/clock_tree.png`) and the global-route congestion
+(`doc/congestion.png`).*
 
 **Sign-off: SIGNOFF PASS** from `make signoff` on a clean clone of commit `0a95aa1`, in modes `func` and `shift` at
 SS, TT and FF, and every one of the project's own checks passes (`runs/010_signoff_r14.rst`, figures in
@@ -51,7 +53,8 @@ simulation through all 16 chains, a four-state simulation of the first region af
 skew at SS and FF, the bank read latency, and the SLVT, utilization and chain rules. At two sign-off jobs it took
 about 2 hours and 25 minutes (8,004 s in the sign-off), and at three (`SIGNOFF_JOBS=3`) 4,888 s in the
 sign-off. `make signoff SIGNOFF_ARGS=--record` also rewrites
-`runs/signoff.csv`.
+`runs/signoff.csv`. `make pictures` draws the pictures in `doc/` again from the build folder in about a
+minute and a half.
 
 The project needs the machine's `signoff` command, which is its sign-off, and the synthesis, layout, simulation and
 equivalence tools named in [tools/README.rst](tools/README.rst), with Verilator, OpenROAD, KLayout, Yosys and Python
