@@ -352,8 +352,12 @@ reset is released, the units leave reset three edges later and ``in_ready`` rise
 Scan and test
 -------------
 
-Full scan with 16 chains, stitched by location after the first global placement. The kit's scan flop has an inverting
-output only, so every chain inverts. ``scan_en`` also drives the test enable of every clock gate, so all flops are clocked
+Full scan with 16 chains of 2,056 flops. The chains are stitched after the first global placement, with the flops of
+each clock gate's domain kept together: a domain's flops are walked up and down 32 strips of the core from west to east,
+the domains follow each other by their mean x, and the walk is cut into 16 runs of equal length, each on the pair of pins
+nearest to it. Once the clock tree is built, the inner flops of every chain are grouped by the leaf of the tree that
+clocks them, so that nearly every hop stays under one leaf and sees no skew. The kit's scan flop has an inverting output
+only, so every hop inverts. ``scan_en`` also drives the test enable of every clock gate, so all flops are clocked
 during shift. The scan ports stand in the RTL with ``scan_out`` tied low until the chains are stitched.
 
 Floorplan
@@ -389,7 +393,7 @@ swapping every flip-flop for its scan twin brings the standard-cell area to 22,7
   only the bank controllers and the buffers of their nets settle there. Global routing of the first placements found
   one track of overflow with the channels at 14 um.
 - Ingress and ``rst_core_n`` pins sit on the west edge below the band, egress pins on the lower half of the east edge,
-  scan pins in pairs along the south edge (one pair in each sixteenth, so that every chain runs up its own strip), and
+  scan pins in pairs along the south edge (one pair in each sixteenth, the chains taken from west to east), and
   ``clk_core`` on the south edge 1 um from the southwest corner of the core.
 - Signals route on M1 to M7 (clock on M4 to M7). The supply grid has rails on M1 and M2, straps on M5 (5.4 um pitch)
   and M6, and 1.6 um straps at 21.6 um pitch on M8 and M9, with the block's supply pins on M9. The M5 straps cross the

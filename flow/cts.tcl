@@ -188,6 +188,62 @@ foreach net [$block getNets] {
 }
 puts "clock tree: $ruled inner clock nets on the wide rule"
 
+# SCAN ORDER BEHIND THE TREE
+# A scan hop between two leaves of the tree sees their skew, and hold repair pays for it, while a hop
+# under one leaf needs no buffer. Each chain therefore keeps its flops and ends, and its inner flops
+# are grouped by leaf net, the groups in the order of their first flop on the chain and the flops of a
+# group in their chain order.
+set handle [open [file join [file dirname $::env(FLOW_OUT)] scan_stitched.txt]]
+set chains [split [string trim [read $handle]] "\n"]
+close $handle
+set hops_before 0
+set hops_after 0
+set handle [open [file join [file dirname $::env(FLOW_OUT)] scan_chains.txt] w]
+foreach line $chains {
+    lassign $line - chain length scan_in
+    set names [lrange $line 4 end-1]
+    set flops [lmap name $names { $block findInst $name }]
+    set groups [dict create]
+    foreach flop [lrange $flops 1 end-1] {
+        dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+    }
+    set order [list [lindex $flops 0] {*}[concat {*}[dict values $groups]] [lindex $flops end]]
+    set previous ""
+    foreach old $flops new $order {
+        if {$previous ne ""} {
+            if {[[$old findITerm CLK] getNet] ne [[$previous findITerm CLK] getNet]} { incr hops_before }
+            if {[[$new findITerm CLK] getNet] ne [[$last findITerm CLK] getNet]} { incr hops_after }
+            set input [$new findITerm SI]
+            $input disconnect
+            $input connect [[$last findITerm QN] getNet]
+        }
+        set previous $old
+        set last $new
+    }
+    puts $handle "chain $chain $length $scan_in [lmap flop $order { $flop getName }] [lindex $line end]"
+}
+close $handle
+
+# Buffers that fed the old hops alone now drive nothing and go.
+set removed 0
+set again 1
+while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![string match {BUF*} [$master getName]] || [$inst isDoNotTouch]} continue
+        if {[string match {input*} [$inst getName]] || [string match {output*} [$inst getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL" || [llength [$output getBTerms]]} continue
+        if {[llength [$output getITerms]] > 1} continue
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr removed
+        set again 1
+    }
+}
+puts [format "scan: hops between leaves %d before and %d after, %d buffers removed" $hops_before $hops_after $removed]
+
 # CONSTRAINTS BEHIND THE TREE
 # Port budgets now count from the mean register clock arrival of the built tree.
 set ::clock_tree_built 1

@@ -25,27 +25,81 @@ if {$::env(SCAN_STEP) eq "swap"} {
     return
 }
 
-# CHAIN STITCHING
-# Flops are dealt out by x into sixteen strips of equal count. Each chain climbs the west half of its
-# strip and comes down the east half, so it starts and ends at its own pair of pins on the south
-# edge. SDFH has QN only, so every hop inverts the shifted data.
-set chain_count 16
-set flops {}
+# CLOCK-GATE DOMAINS
+# A flop belongs to the clock gate that drives its clock pin, or to the root for the ungated clock. A
+# scan hop between domains sees the skew between their branches, which hold repair then pays for
+# with buffers, so the chains keep each domain's flops together.
+proc clock_domain {term} {
+    set net [$term getNet]
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} { return root }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} { set driver $candidate }
+        }
+        if {$driver eq ""} { return root }
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} { return [$inst getName] }
+        set net [[$inst findITerm A] getNet]
+    }
+    return root
+}
+
+set domains [dict create]
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     set box [$inst getBBox]
-    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    dict lappend domains [clock_domain [$inst findITerm CLK]] \
+        [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
-set flops [lsort -integer -index 1 $flops]
-set total [llength $flops]
 
-set chain_file [open [file join [file dirname $::env(FLOW_OUT)] scan_chains.txt] w]
+# FLOP ORDER
+# The core is cut by x into 32 strips, each as wide as half a chain's share of the flops. Within a
+# domain the strips are walked from west to east, up the even ones and down the odd ones. Domains
+# follow each other from west to east by their mean x.
+set chain_count 16
+set strip_count [expr {2 * $chain_count}]
+set core [$block getCoreArea]
+set strip_width [expr {[$core dx] / double($strip_count)}]
+set total 0
+set placed_domains {}
+dict for {domain members} $domains {
+    set sum 0
+    foreach entry $members { incr sum [lindex $entry 1] }
+    lappend placed_domains [list $domain [expr {$sum / [llength $members]}]]
+    incr total [llength $members]
+}
+set flops {}
+foreach entry [lsort -integer -index 1 $placed_domains] {
+    set strips [dict create]
+    foreach member [dict get $domains [lindex $entry 0]] {
+        set strip [expr {min($strip_count - 1, int(([lindex $member 1] - [$core xMin]) / $strip_width))}]
+        dict lappend strips $strip $member
+    }
+    foreach strip [lsort -integer [dict keys $strips]] {
+        set direction [expr {$strip % 2 ? "-decreasing" : "-increasing"}]
+        lappend flops {*}[lsort -integer $direction -index 2 [dict get $strips $strip]]
+    }
+    puts [format "scan: domain %s, %d flops in %d strips" [lindex $entry 0] \
+        [llength [dict get $domains [lindex $entry 0]]] [dict size $strips]]
+}
+
+# CHAINS
+# The order is cut into sixteen runs of equal count. Chain k takes the run whose mean x is k-th from
+# the west, which puts it nearest its own pair of pins on the south edge. SDFH has QN only, so every
+# hop inverts the shifted data.
+set runs {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set strip [lrange $flops [expr {$chain * $total / $chain_count}] [expr {($chain + 1) * $total / $chain_count - 1}]]
-    set half [expr {[llength $strip] / 2}]
-    set order [concat [lsort -integer -index 2 [lrange $strip 0 $half-1]] \
-                      [lsort -integer -decreasing -index 2 [lrange $strip $half end]]]
+    set run [lrange $flops [expr {$chain * $total / $chain_count}] [expr {($chain + 1) * $total / $chain_count - 1}]]
+    set sum 0
+    foreach entry $run { incr sum [lindex $entry 1] }
+    lappend runs [list $run [expr {$sum / [llength $run]}]]
+}
+set runs [lsort -integer -index 1 $runs]
 
+set chain_file [open [file join [file dirname $::env(FLOW_OUT)] scan_stitched.txt] w]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set order [lindex $runs $chain 0]
     set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set names {}
     foreach entry $order {
