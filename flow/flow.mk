@@ -171,4 +171,6 @@ floorplan-check: $(BUILD)/5_place.odb
 equiv: $(BUILD)/5_place.odb
 	$(call run_equiv,$(realpath $(BUILD))/equiv,$(BUILD)/5_place.v,$(BUILD)/1_synth_stages,$(RTL_FILES))
 
+include flow/report.mk
+
 FORCE:
