@@ -256,8 +256,7 @@ repair_timing -setup -setup_margin 10 -repair_tns 100
 
 # HOLD REPAIR
 # The hold buffers are barred from synthesis and from setup repair. They are freed for hold repair
-# alone, where their long delay saves cells. The margin (flow/flow.mk) covers the sign-off's
-# extraction, which read hold between leaf buffers at FF up to 14 ps worse than the flow's.
+# alone, where their long delay saves cells. The margin is set in flow/flow.mk.
 unset_dont_use {HB*_ASAP7_75t_*}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations
 set_dont_use {HB*_ASAP7_75t_*}

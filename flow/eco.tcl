@@ -5,8 +5,7 @@ set block [ord::get_db_block]
 
 # EXTRACTED TIMING
 # Hold is repaired once more against the extracted routing. The estimates of the earlier stages read
-# scan hops between gated branches a few picoseconds better than extraction does, and a wider margin
-# in those stages bought about 1,600 buffers for each picosecond.
+# some paths more than 30 ps better than extraction does.
 read_extracted_parasitics [file rootname $::env(FLOW_OUT)]_routed.spef
 report_checks -corner fast -path_delay min -group_path_count 20 -format full_clock_expanded \
     > [file join $report_dir 8_eco_hold_before.txt]

@@ -75,9 +75,9 @@ $(BUILD)/5_place.odb: $(BUILD)/5_place.sum
 
 # CLOCK TREE AND REPAIR
 # Hold is repaired to this margin in ps, behind the tree and again on global routes, and the ECO stage
-# repairs the rest against extracted routing. A margin of 23 ps here alone met hold at FF in sign-off
-# with 2 ps to spare, at the cost of 13,000 hold buffers more than 15 ps and the ECO.
-HOLD_SLACK_MARGIN ?= 15
+# repairs the rest against extracted routing. Once the chains stayed under one clock leaf, margins of
+# 5 and 8 ps here gave the same layout within 40 cells.
+HOLD_SLACK_MARGIN ?= 5
 
 $(BUILD)/6_cts.sum: $(BUILD)/5_place.odb FORCE
 	$(call stamp,$< $(STAGE_COMMON) flow/cts.tcl,$(SETTINGS) $(PNR_VERSION) $(CTS_ARGS) hold=$(HOLD_SLACK_MARGIN))
@@ -102,18 +102,19 @@ $(BUILD)/8_route.odb: $(BUILD)/8_route.sum
 
 # HOLD ECO ON THE ROUTED DATABASE
 # The last hold repair runs against extracted routing, to this margin in ps, and routes the touched
-# nets again.
-ECO_HOLD_MARGIN ?= 10
+# nets again. The extraction equals sign-off's, so the margin is kept for the chip top, whose flat
+# timing can read hold inside a block 4 to 6 ps worse than the block alone.
+ECO_HOLD_MARGIN ?= 6
 
 $(BUILD)/8_eco.sum: $(BUILD)/8_route.odb FORCE
-	$(call stamp,$< $(STAGE_COMMON) flow/eco.tcl,$(SETTINGS) $(PNR_VERSION) hold=$(ECO_HOLD_MARGIN))
+	$(call stamp,$< $(STAGE_COMMON) flow/eco.tcl flow/extract.tcl,$(SETTINGS) $(PNR_VERSION) hold=$(ECO_HOLD_MARGIN))
 
 $(BUILD)/8_eco.odb: $(BUILD)/8_eco.sum
 	$(call run_stage,8_eco,$(BUILD)/8_route.odb,$@,flow/eco.tcl,CLOCK_TREE_BUILT=1 ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN))
 
 # FINAL DATABASE, EXTRACTED TIMING
 $(BUILD)/9_final.sum: $(BUILD)/8_eco.odb FORCE
-	$(call stamp,$< $(STAGE_COMMON) flow/finish.tcl,$(SETTINGS) $(PNR_VERSION))
+	$(call stamp,$< $(STAGE_COMMON) flow/finish.tcl flow/extract.tcl,$(SETTINGS) $(PNR_VERSION))
 
 $(BUILD)/9_final.odb: $(BUILD)/9_final.sum
 	$(call run_stage,9_final,$(BUILD)/8_eco.odb,$@,flow/finish.tcl,CLOCK_TREE_BUILT=1)

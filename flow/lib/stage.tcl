@@ -63,19 +63,17 @@ proc check_stage {} {
 }
 
 # Extracts the routing into a SPEF and reads it back, since the timer sees extracted parasitics only
-# through a SPEF. The technology LEF gives the cuts no resistance, so they take the platform's figures
-# first. Without them the clock tree read about 12 ps faster at SS, and hold at FF up to 14 ps better,
-# than sign-off's extraction.
+# through a SPEF. OpenROAD's extraction runs on the written DEF in a session of its own
+# (flow/extract.tcl), as in sign-off. The layout tool's own extraction, with the same rules and cut
+# resistances, read hold at FF 5 to 7 ps better than sign-off at the worst endpoint, and up to 16 ps
+# better on scan hops between gated branches.
+set extract_script [file join [file dirname [file normalize [info script]]] .. extract.tcl]
 proc read_extracted_parasitics {spef} {
-    set handle [open $::platform_dir/setRC.tcl]
-    foreach line [split [read $handle] "\n"] {
-        if {[regexp {set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> cut kilohms]} {
-            [[ord::get_db_tech] findLayer $cut] setResistance [expr {$kilohms * 1000.0}]
-        }
-    }
-    close $handle
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-    write_spef $spef
+    set def [file rootname $spef]_extracted.def
+    write_def $def
+    set ::env(EXTRACT_DEF) $def
+    set ::env(EXTRACT_SPEF) $spef
+    exec openroad -no_splash -threads 1 -exit $::extract_script > [file rootname $spef]_extract.log 2>@1
+    file delete $def
     read_spef $spef
 }
