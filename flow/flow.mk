@@ -13,7 +13,7 @@ CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 STAGE_COMMON := flow/setup.tcl flow/run_stage.tcl flow/lib/stage.tcl $(CONSTRAINTS)
 SETTINGS := threads=$(THREADS) platform=$(PLATFORM_DIR)
 
-.PHONY: synth floorplan scan gpl place cts grt route eco final gds handoff outline equiv \
+.PHONY: synth floorplan scan gpl place cts grt route eco final gds handoff views outline equiv \
     floorplan-check FORCE
 
 synth: $(BUILD)/1_synth.v
@@ -142,21 +142,44 @@ HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOF
 
 handoff: $(HANDOFF_VIEWS)
 
+# The layout tool writes its own name and version into the first line of each view. That line is
+# replaced by the view's origin, which names the standard build folder whatever BUILD is, so that the
+# copies in views/ stay byte-equal to the built ones.
+# $(1) view, $(2) sources besides the final database
+define mark_view
+	@sed -i -e '1s|^# generated-by: .*|# generated-by: make handoff (flow/handoff.tcl) from build/$(DESIGN)/9_final.odb$(2)|' \
+	    -e '1s|^/\* generated-by: .*\*/$$|/* generated-by: make handoff (flow/handoff.tcl) from build/$(DESIGN)/9_final.odb$(2) */|' $(1)
+	@head -1 $(1) | grep -q '^\(# \|/\* \)generated-by: make handoff' || { echo "$(1): no generated-by line to rewrite"; exit 1; }
+endef
+
 $(HANDOFF)/model_constraints/func.sdc: $(CONSTRAINTS)
 	@mkdir -p $(@D)
 	@for file in $(CONSTRAINTS); do sed '/set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
 
 $(HANDOFF)/$(DESIGN).lef: $(BUILD)/9_final.odb flow/handoff.tcl
 	$(call run_handoff,views,$(BUILD)/9_final.odb,$(HANDOFF),)
+	$(call mark_view,$@)
 
 $(HANDOFF)/$(DESIGN)_%.sdc: $(BUILD)/9_final.odb flow/handoff.tcl $(CONSTRAINTS)
 	$(call run_handoff,$*,$(BUILD)/9_final.odb,$(HANDOFF),FLOW_CORNER=slow FLOW_SDC=constraints/$*.sdc)
+	$(call mark_view,$@, and constraints/$*.sdc)
 
 $(HANDOFF)/$(DESIGN)_ss.lib: $(BUILD)/9_final.odb flow/handoff.tcl $(HANDOFF)/model_constraints/func.sdc
 	$(call run_handoff,slow,$(BUILD)/9_final.odb,$(HANDOFF),FLOW_CORNER=slow FLOW_SDC=$(HANDOFF)/model_constraints/func.sdc)
+	$(call mark_view,$@, and constraints/func.sdc without set_driving_cell at SS)
 
 $(HANDOFF)/$(DESIGN)_ff.lib: $(BUILD)/9_final.odb flow/handoff.tcl $(HANDOFF)/model_constraints/func.sdc
 	$(call run_handoff,fast,$(BUILD)/9_final.odb,$(HANDOFF),FLOW_CORNER=fast FLOW_SDC=$(HANDOFF)/model_constraints/func.sdc)
+	$(call mark_view,$@, and constraints/func.sdc without set_driving_cell at FF)
+
+# COMMITTED VIEWS
+# The abstract, the models and the SDC of both modes are kept in views/. The netlist, the SPEF and the
+# GDS stay products of the build.
+COMMITTED_VIEWS := $(DESIGN).lef $(DESIGN)_ss.lib $(DESIGN)_ff.lib $(DESIGN)_func.sdc $(DESIGN)_shift.sdc
+
+views: handoff
+	@mkdir -p views
+	cp $(addprefix $(HANDOFF)/,$(COMMITTED_VIEWS)) views/
 
 include flow/pictures.mk
 

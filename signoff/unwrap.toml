@@ -26,3 +26,25 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into 16 chains by location after the first global placement"
+
+# Hand-off views, written by make handoff and copied by make views
+[[rebuilt]]
+committed = "views/unwrap.lef"
+built = "$build/handoff/unwrap.lef"
+
+[[rebuilt]]
+committed = "views/unwrap_ss.lib"
+built = "$build/handoff/unwrap_ss.lib"
+
+[[rebuilt]]
+committed = "views/unwrap_ff.lib"
+built = "$build/handoff/unwrap_ff.lib"
+
+[[rebuilt]]
+committed = "views/unwrap_func.sdc"
+built = "$build/handoff/unwrap_func.sdc"
+
+[[rebuilt]]
+committed = "views/unwrap_shift.sdc"
+built = "$build/handoff/unwrap_shift.sdc"
+
