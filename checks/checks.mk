@@ -9,12 +9,18 @@ CHECK_SPEF_ff ?=
 CHECK_RTL ?= $(RTL_FILES)
 CHECK_RTL_INCLUDE ?= $(RTL_INCLUDE)
 CHECK_CASE ?= tests/cases/limit1
+CHECK_MODEL_ss ?= $(HANDOFF)/$(DESIGN)_ss.lib
+CHECK_MODEL_ff ?= $(HANDOFF)/$(DESIGN)_ff.lib
+CHECK_MODEL_SPEF_ss ?= $(HANDOFF)/$(DESIGN)_ss.spef
+CHECK_MODEL_SPEF_ff ?= $(HANDOFF)/$(DESIGN)_ff.spef
+CHECK_MODEL_SDC ?= $(HANDOFF)/model_constraints/func.sdc
 
-.PHONY: checks check-scan check-four-state check-latency check-clock check-rules scan-description
+.PHONY: checks check-scan check-four-state check-latency check-clock check-rules check-model scan-description \
+    model-fault-driving-cell model-fault-corners
 
 # Every check runs, and the target fails if one of them failed.
 checks:
-	@status=0; for check in check-scan check-four-state check-latency check-clock check-rules; do \
+	@status=0; for check in check-scan check-four-state check-latency check-clock check-rules check-model; do \
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; done; exit $$status
 
 # CELL MODELS
@@ -113,6 +119,8 @@ check-clock:
 	        echo "CHECK clock_tree_$$corner FAIL the timer gave no result, see $(CLOCK_WORK)/$$corner.log"; fi; \
 	done; \
 	exit $$status
+
+include checks/timing_model/model.mk
 
 # DESIGN RULES
 check-rules:

@@ -48,3 +48,19 @@ built = "$build/handoff/unwrap_func.sdc"
 committed = "views/unwrap_shift.sdc"
 built = "$build/handoff/unwrap_shift.sdc"
 
+# Faults of the timing models, for the project's own check of them
+[[fault]]
+name = "model_clock_driver"
+build = "make model-fault-driving-cell MODEL_FAULT_DIR=build/unwrap/handoff"
+command = "make check-model"
+says = "CHECK timing_model_ss FAIL"
+needs = ["build/unwrap/9_final.v", "build/unwrap/handoff/unwrap_ss.spef", "build/unwrap/handoff/unwrap_ff.spef"]
+release = true
+
+[[fault]]
+name = "model_fast_with_slow_corner"
+build = "make model-fault-corners MODEL_FAULT_DIR=build/unwrap/handoff"
+command = "make check-model"
+says = "CHECK timing_model_ff FAIL"
+needs = ["build/unwrap/9_final.odb", "build/unwrap/9_final.v", "build/unwrap/handoff/unwrap_ss.spef", "build/unwrap/handoff/unwrap_ff.spef"]
+release = true
