@@ -138,7 +138,7 @@ $(BUILD)/9_final.gds: $(BUILD)/9_final.odb flow/stream_gds.py
 # made from a copy of the constraints without the driving cells of the ports.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc \
-    $(HANDOFF)/$(DESIGN)_ss.lib $(HANDOFF)/$(DESIGN)_ff.lib
+    $(HANDOFF)/$(DESIGN)_ss.lib $(HANDOFF)/$(DESIGN)_ff.lib $(HANDOFF)/$(DESIGN)_scan.txt
 
 handoff: $(HANDOFF_VIEWS)
 
@@ -173,9 +173,10 @@ $(HANDOFF)/$(DESIGN)_ff.lib: $(BUILD)/9_final.odb flow/handoff.tcl $(HANDOFF)/mo
 	$(call mark_view,$@, and constraints/func.sdc without set_driving_cell at FF)
 
 # COMMITTED VIEWS
-# The abstract, the models and the SDC of both modes are kept in views/. The netlist, the SPEF and the
-# GDS stay products of the build.
-COMMITTED_VIEWS := $(DESIGN).lef $(DESIGN)_ss.lib $(DESIGN)_ff.lib $(DESIGN)_func.sdc $(DESIGN)_shift.sdc
+# The abstract, the models, the SDC of both modes and the scan description are kept in views/. The
+# netlist, the SPEF and the GDS stay products of the build.
+COMMITTED_VIEWS := $(DESIGN).lef $(DESIGN)_ss.lib $(DESIGN)_ff.lib $(DESIGN)_func.sdc $(DESIGN)_shift.sdc \
+    $(DESIGN)_scan.txt
 
 views: handoff
 	@mkdir -p views

@@ -21,11 +21,11 @@ switch $step {
     }
     slow - fast {
         # PARASITICS AND TIMING MODEL
-        # The model comes from a session that holds this corner alone, and from the functional SDC
-        # without its driving cells, which would otherwise count into every arc of the model.
-        extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+        # The final stage's extraction, which equals sign-off's, serves both corners. The model comes
+        # from a session that holds this corner alone, and from the functional SDC without its driving
+        # cells, which would otherwise count into every arc of the model.
         set tag [dict get {slow ss fast ff} $step]
-        write_spef [file join $folder ${design}_$tag.spef]
+        file copy -force [file rootname $::env(FLOW_IN)].spef [file join $folder ${design}_$tag.spef]
         read_spef [file join $folder ${design}_$tag.spef]
         write_timing_model -corner $step -library_name ${design}_$tag [file join $folder ${design}_$tag.lib]
     }

@@ -25,7 +25,7 @@ model = ["tb/models/fakeram_256x128.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched into 16 chains by location after the first global placement"
+reason = "scan flops are swapped in after the floorplan, stitched into 16 chains within clock-gate domains after the first global placement, and grouped by clock leaf after the tree"
 
 # Hand-off views, written by make handoff and copied by make views
 [[rebuilt]]
@@ -47,6 +47,10 @@ built = "$build/handoff/unwrap_func.sdc"
 [[rebuilt]]
 committed = "views/unwrap_shift.sdc"
 built = "$build/handoff/unwrap_shift.sdc"
+
+[[rebuilt]]
+committed = "views/unwrap_scan.txt"
+built = "$build/handoff/unwrap_scan.txt"
 
 # Faults of the timing models, for the project's own check of them
 [[fault]]
