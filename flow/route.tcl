@@ -7,11 +7,11 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 if {$::env(ROUTE_STEP) eq "global"} {
     # ROUTING CAPACITY
-    # The congestion map's one hot spot is the north end of the channel of the x pair, where 256
-    # read-data pins leave the macros and the routes over the band meet. With 30% of every layer held
-    # back, its peak came to 90% of what detailed routing can fill. Sparing M4 to M7 (15%) or M6 and
-    # M7 alone (20%) left it at 104%, and no adjustment at all at 104%.
-    set_global_routing_layer_adjustment M2-M7 0.30
+    # With the x pair's controllers at their channel mouth, the tightest places are the mouths of the
+    # r and p channels, where each pair's read and write data run along the macro edges on M3, M5 and
+    # M7. Holding back 20% of every layer keeps them at 93 to 94% of what detailed routing can fill,
+    # where no adjustment left them at 95 to 98%.
+    set_global_routing_layer_adjustment M2-M7 0.20
 
     # GLOBAL ROUTE
     global_route -congestion_report_file [file join $report_dir 7_grt_congestion.rpt] -verbose
