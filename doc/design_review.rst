@@ -2,8 +2,8 @@ Design review
 =============
 
 The plan was worked through case by case against the requirements: ordinary operation, limits, errors and mode changes,
-and the budgets. Rows DR-12 and DR-13 come from a second reading of the plan, and rows DR-14 to DR-16 from the first
-synthesis, layout and error study. Each row gives a failing case that the plan had, its severity, what was done about it, and the test or run
+and the budgets. Rows DR-12 and DR-13 come from a second reading of the plan, rows DR-14 to DR-16 from the first
+synthesis, layout and error study, and rows DR-17 to DR-19 from the closure of the signed-off layout. Each row gives a failing case that the plan had, its severity, what was done about it, and the test or run
 that covers it. Bench runs are named as in ``tb/README.rst``; sign-off checks by their ``signoff`` item.
 
 .. list-table::
@@ -116,3 +116,29 @@ that covers it. Bench runs are named as in ``tb/README.rst``; sign-off checks by
      - minor
      - ``q`` is kept at 2^-12 turn (21 bits); the step scalar's offset in the update of ``x`` becomes 2.
      - ``tests/model``; the error table of the plan.
+   * - DR-17
+     - Scan chains stitched in strips across the core ran 14,431 of 32,860 hops between two leaves of the clock tree,
+       2,104 of them between two clock-gate domains, and the flow's own extraction read hold at FF 7 ps better than
+       sign-off's. Hold repair spent 4,903 buffers (4,464 on scan hops) and the flow carried margins of 15 and 10 ps
+       (R14).
+     - minor
+     - The chains are stitched within clock-gate domains and their inner flops grouped by clock leaf after the tree,
+       and the flow extracts the routed layout as sign-off does, so the margins fall to 5 ps before the ECO and 6 ps in
+       it (kept for the chip top's flat timing). The ungated root holds only the three reset flops and was left as it
+       is.
+     - ``make cell-report``; ``runs/011_hold_cost.rst``; sign-off ``slack`` of the release run.
+   * - DR-18
+     - Global routing held back 30% of every layer from M2 to M7 for one hot spot at the north end of the x pair's
+       channel, so every route in the block was planned on 70% of the tracks.
+     - minor
+     - The hot spot came from the x pair's 256 read capture registers, which settled east of ``x1`` so that every
+       read-data net crossed ``x1`` on M6. The x pair's controllers are fenced at their channel mouth, and global
+       routing holds back 20% of every layer, which the r and p channel mouths still need (93 to 94% with it, 95 to 98%
+       without). The layout grows by about 1,400 cells and setup gains 5 ps.
+     - ``runs/012_routing_capacity.rst``; the router's violation count; ``doc/congestion.png``.
+   * - DR-19
+     - The layout pictures (520 and 439 pixels wide) did not show the floorplan, the units' regions or the clock tree.
+     - minor
+     - ``make pictures`` draws the cells by unit, the routing, the clock tree and the congestion map at 2,600 pixels
+       with legends, from the final database.
+     - ``make pictures``; the pictures in ``doc/`` name the run that made them in the README.

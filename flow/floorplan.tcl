@@ -101,8 +101,8 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 
 # PINS
 # The clock enters near the southwest corner, where the chip's clock spine ends. Scan pins are set by
-# hand in pairs, one pair in each sixteenth of the south edge, so that every chain can run up its
-# own strip of the core and back.
+# hand in pairs, one pair in each sixteenth of the south edge, and the chains take them from west to
+# east.
 place_pin -pin_name clk_core -layer M5 -location [list [expr {$core_left + 1.0}] 0] -force_to_die_boundary
 
 set strip [expr {($core_right - $core_left) / 16.0}]
