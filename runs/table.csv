@@ -21,3 +21,10 @@ R14,0a95aa1,routed,142349,23793,47.3,+11.1,0,+7.1,1,0,make signoff on a clean cl
 E1,before 715bdcc,routed,155676,24566,48.3,-5.0,-9.1,+13.9,,0,first hold ECO trial on R12: extracted parasitics not read back through SPEF; 99 buffers for 3 endpoints and setup lost 10 ps; discarded
 E2,before 715bdcc,routed,156085,24589,48.3,+4.8,0,+20.9,,0,hold ECO on R12 with the SPEF read back and cut resistances: 508 buffers; led to the ECO stage of R13
 T7,trial of 0a95aa1,routed,142349,23793,47.3,+11.1,0,+7.1,1,0,clock tree without BUFx4 on R13: insertion 333.9 ps at SS; sign-off slack passes; the layout R14 rebuilt cell for cell
+T8,trial of 91b4ade,routed,141889,23841,47.3,+6.8,0,+14.0,,,scan chains stitched within clock-gate domains with each domain cut into strips of half a chain: 328 mm of scan wire against 105 mm and 826 slew buffers; discarded
+T9,trial of 91b4ade,routed,141552,23745,47.2,+8.1,0,+14.0,,,domains walked over 32 strips of the core: 107 mm of scan wire; hold buffers 4903 -> 3734
+T10,91b4ade,routed,140500,23708,47.2,+12.2,0,+14.2,,,T9 and inner flops of each chain grouped by clock leaf after the tree: hops between leaves 14431 -> 708; hold buffers 2477; sign-off slack +13.5 ps setup and +7.8 ps hold
+T11,trial of 21d4966,routed,140676,23718,47.2,+13.0,0,+13.7,,,T10 with the routed layout extracted as sign-off does; margins still 15 and 10 ps
+T12,trial of 21d4966,routed,139575,23705,47.2,+10.7,0,+8.4,,,margins 8 ps before the ECO and 6 ps in it
+T13,21d4966,routed,139537,23705,47.2,+11.1,0,+8.3,,0,margins 5 and 6 ps: hold buffers 1452; sign-off slack +11.13 ps setup and +8.28 ps hold equal to the flow's; clock insertion 343.0 ps at SS
+C35,trial of ce84d85,routed,144604,,47.8,+27.5,0,+7.1,1,0,x pair's controllers fenced at their channel mouth and 20% held back on R14's flow (runs/012); sign-off slack +27.5 ps setup and +7.1 ps hold
