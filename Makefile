@@ -29,10 +29,11 @@ cases:
 	python3 model/gen_cases.py
 
 # PIN TABLE OF THE INTEGRATION NOTES
-# Read from the abstract of the last hand-off. The LEF is not a prerequisite, so that this target never
-# starts the layout flow; run `make handoff` first.
-pin-table:
-	python3 doc/gen_pin_table.py $(BUILD)/handoff/$(DESIGN).lef doc/pins.rst
+# Read from the committed abstract in views/.
+pin-table: doc/pins.rst
+
+doc/pins.rst: views/$(DESIGN).lef doc/gen_pin_table.py
+	python3 doc/gen_pin_table.py $< $@
 
 # SIGN-OFF OF THE RTL BENCH
 # The bench runs, its mutants and its coverage, from the sign-off command.
