@@ -3,8 +3,8 @@ import sys
 
 import layout
 
-# Share of the tracks in use, bottom edge of each colour band. The lowest band is the 30% that the
-# global route stage holds back on every layer.
+# Share of the tracks in use, bottom edge of each colour band. The share held back on every layer by
+# the global route stage counts as used.
 BANDS = [
     (0.0, 0xf4f4f4),
     (0.4, 0xffeda0),
@@ -24,6 +24,7 @@ MARK_COLOUR = 0x0050ff
 def read_dump(path):
     """Each gcell's box in um and its usage and capacity by layer."""
     gcells = []
+    held_back = None
     with open(path) as lines:
         for line in lines:
             words = line.split()
@@ -31,6 +32,8 @@ def read_dump(path):
                 continue
             if words[0] == "units":
                 scale = float(words[1])
+            elif words[0] == "held_back":
+                held_back = float(words[1])
             elif words[0] == "layers":
                 names = words[1:]
             else:
@@ -42,7 +45,9 @@ def read_dump(path):
                 gcells.append((box, usage, capacity))
     if not gcells:
         layout.fail(f"{path} holds no gcells")
-    return gcells
+    if held_back is None:
+        layout.fail(f"{path} gives no share held back")
+    return gcells, held_back
 
 
 def share(usage, capacity, layers):
@@ -69,7 +74,7 @@ def read_overflow(paths):
 def main(def_path, dump_path, png_path, *reports):
     sizes, _ = layout.read_lef()
     design = layout.read_def(def_path, sizes)
-    gcells = read_dump(dump_path)
+    gcells, held_back = read_dump(dump_path)
     overflow = read_overflow(reports)
 
     # LAYERS
@@ -127,7 +132,7 @@ def main(def_path, dump_path, png_path, *reports):
         (None, "Each gcell shows its tracks used,"),
         (None, "blocked or held back over all its"),
         (None, f"tracks, {layers[0]} to {layers[-1]} summed, and over"),
-        (None, f"the SRAMs {upper[0]} to {upper[-1]} alone. 30% of"),
+        (None, f"the SRAMs {upper[0]} to {upper[-1]} alone. {held_back:.0%} of"),
         (None, "every layer is held back."),
         (None, "The placement that the global route"),
         (None, "stage left is routed again for this"),

@@ -21,6 +21,7 @@ foreach command {set_routing_layers set_global_routing_layer_adjustment} {
     puts "pictures: $line"
     eval $line
 }
+set held_back [lindex $line end]
 
 # GLOBAL ROUTE
 global_route -verbose
@@ -41,6 +42,7 @@ set y_edges [concat [$grid getGridY] [$die yMax]]
 set out [open $::env(CONGESTION_DUMP) w]
 puts $out "# written by flow/pictures/congestion.tcl"
 puts $out "units [$block getDefUnits]"
+puts $out "held_back $held_back"
 puts $out "layers [lmap layer $layers {$layer getName}]"
 for {set x 0} {$x < [llength $x_edges] - 1} {incr x} {
     for {set y 0} {$y < [llength $y_edges] - 1} {incr y} {
