@@ -13,8 +13,9 @@ figures come from run R13, built by the same flow except for the clock tree's bu
 R14 has no record of them yet.
 
 The hand-off views are made by ``make handoff`` under ``build/unwrap/handoff``: the abstract LEF, Liberty timing
-models at SS and FF, the routed netlist, SPEF at SS and FF, and the SDC of the modes ``func`` and ``shift``. The
-scan chains are listed in ``build/unwrap/scan_chains.txt``.
+models at SS and FF, the routed netlist, SPEF at SS and FF, the SDC of the modes ``func`` and ``shift``, and the scan
+description (chains, flop order, inversions and test conditions). The abstract, the models, the SDC and the scan
+description are kept in ``views/`` (``views/README.rst``), and sign-off holds them to the ones it rebuilds.
 
 Pins
 ----
