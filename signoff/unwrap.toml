@@ -66,5 +66,5 @@ name = "model_fast_with_slow_corner"
 build = "make model-fault-corners MODEL_FAULT_DIR=build/unwrap/handoff"
 command = "make check-model"
 says = "CHECK timing_model_ff FAIL"
-needs = ["build/unwrap/9_final.odb", "build/unwrap/9_final.v", "build/unwrap/handoff/unwrap_ss.spef", "build/unwrap/handoff/unwrap_ff.spef"]
+needs = ["build/unwrap/9_final.odb", "build/unwrap/9_final.v", "build/unwrap/9_final.spef", "build/unwrap/handoff/unwrap_ss.spef", "build/unwrap/handoff/unwrap_ff.spef"]
 release = true
