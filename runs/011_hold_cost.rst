@@ -183,14 +183,13 @@ the flow read 12 to 16 ps better::
 None of the layout tool's extraction settings that we tried (its older engine versions, a coupling reach of 20
 tracks, no context layers, couplings kept by pairs, a 0.1 fF coupling threshold) read within 4 ps of sign-off.
 
-Proposed fix
-------------
+Fix
+---
 
 ``read_extracted_parasitics`` in ``flow/lib/stage.tcl`` writes the DEF, runs OpenROAD's extraction on it in a
-session of its own, and reads the SPEF back. A new ``flow/extract.tcl`` takes over the body of the procedure up to
-``write_spef``: it reads the LEFs and the DEF, sets the platform's cut resistances and extracts with
-``rcx_patterns.rules``. On the final database of R13 the SPEF equals sign-off's byte for byte but for its date
-line, and on both runs the flow then reads what sign-off reads:
+session of its own (``flow/extract.tcl``: the LEFs, the DEF, the platform's cut resistances and
+``rcx_patterns.rules``), and reads the SPEF back. On the final database of R13 the SPEF equals sign-off's byte for
+byte but for its date line, and the flow then reads what sign-off reads:
 
 .. list-table:: Final timing of the flow against sign-off
    :header-rows: 1
@@ -214,9 +213,77 @@ line, and on both runs the flow then reads what sign-off reads:
 
 On R13 the same change read +8.56 ps hold at FF and +19.83 ps setup at SS, against +8.54 and +19.86 ps in sign-off.
 
+The chains are now stitched within each clock gate's domain, and once the tree is built the inner flops of every
+chain are grouped by the leaf net that clocks them (``flow/scan.tcl``, ``flow/cts.tcl``). With the extraction equal
+to sign-off's, the ECO keeps a margin of 6 ps for the chip top, whose flat timing can read hold inside a block 4 to
+6 ps worse, and the stages before it repair to 5 ps.
+
+Changes and their effect
+------------------------
+
+Each trial changes one thing on the one before it (``table.csv``). Flow figures come from the final stage. The hold
+buffers are counted by ``make cell-report``, the hops between clock leaves in the final netlist (hops through a hold
+buffer count once), the clock figures by ``make check-clock``, and the sign-off figures by ``signoff run --only
+slack,electrical`` on the trial's layout, or by the whole sign-off for R14 and R15.
+
+.. list-table:: Hold closure, R14 to R15
+   :header-rows: 1
+
+   * - Figure
+     - R14
+     - T10: chains by domain and leaf
+     - T13: sign-off's extraction, margins 5 and 6 ps
+     - R15: x pair fenced, 20% held back
+   * - cells routed
+     - 142,349
+     - 140,500
+     - 139,537
+     - 140,899
+   * - hold buffers (on scan hops)
+     - 4,903 (4,486)
+     - 2,477 (1,114)
+     - 1,452 (98)
+     - 613 (81)
+   * - scan hops between clock leaves
+     - 14,431
+     - 708
+     - 708 (the tree of T10)
+     - 810
+   * - setup slack, SS, flow / sign-off
+     - +10.1 / +11.1 ps
+     - +12.2 / +13.5 ps
+     - +11.1 / +11.13 ps
+     - +16.8 / +16.9 ps
+   * - hold slack, FF, flow / sign-off
+     - +14.3 / +7.1 ps
+     - +14.2 / +7.8 ps
+     - +8.3 / +8.28 ps
+     - +8.4 / +8.4 ps
+   * - clock insertion, SS / FF
+     - 333.9 / 235.6 ps
+     - not measured
+     - 343.0 / 252.0 ps
+     - 345.3 / 247.9 ps
+   * - clock skew, SS / FF
+     - 48.6 / 34.7 ps
+     - not measured
+     - 35.9 / 43.0 ps
+     - 52.3 / 42.5 ps
+   * - power, TT, sign-off
+     - 131.1 mW
+     - not measured
+     - not measured
+     - 131.05 mW
+
+Hold buffers fell from 4,903 to 613 and the cells by 1,450, while design repair grew by about 1,600 cells from R14 to
+R15, most of it in placement and behind the tree. The fence of R15 (``012_routing_capacity.rst``) adds about 1,400
+cells to T13 and 5.7 ps of setup. The insertion delay at SS grew from 333.9 to 345.3 ps, 4.7 ps inside the 350 ps
+limit: the latest pin is a read capture register of ``p0``, at the far end of the crossbar's gated branch along the
+macro band. It was not reduced.
+
 Not measured
 ------------
 
-The change has not yet run through the hold ECO, so its effect on the buffer count and on a smaller ECO margin is
-open. The clock arrivals by domain come from the flow's extraction, which reads the tree early. Mode ``shift`` and the
-TT corner were not timed again, and the hold slack of the hops before repair was not recorded.
+The power of the trials before R15 was not run. The clock arrivals by domain above come from the flow's own
+extraction of R14. Mode ``shift`` and the TT corner were timed only by sign-off. The hold buffers that a scan hop
+shares with functional loads are counted as on the hop.
