@@ -8,9 +8,9 @@ and the egress stream leaves for segmentation on the east. These notes give what
 clock, supply and test the instances. The ports and packets are defined in the interface note (Interface of the
 phase unwrapper), and the arithmetic and schedules in the plan (Phase unwrapper plan).
 
-Every figure names the layout run it was measured on. Run R14 is the signed-off layout of the current flow. A few
-figures come from run R13, built by the same flow except for the clock tree's buffers (R14 uses no BUFx4), where
-R14 has no record of them yet.
+Every figure names the layout run it was measured on. Run R15 is the layout of the release candidate, whose release
+run passed every check but the planted faults of the timing models (README). The leakage at SS and FF was read on
+the layout of run R13 and is marked so.
 
 The hand-off views are made by ``make handoff`` under ``build/unwrap/handoff``: the abstract LEF, Liberty timing
 models at SS and FF, the routed netlist, SPEF at SS and FF, the SDC of the modes ``func`` and ``shift``, and the scan
@@ -64,7 +64,7 @@ inside is built from SLVT buffers and the units' clock gates. Insertion delays c
 driving cell (BUFx2_ASAP7_75t_L), over every flop and SRAM clock pin, on extracted routing with the 5% late
 derate.
 
-.. list-table:: Clock insertion delay (run R14)
+.. list-table:: Clock insertion delay (run R15)
    :header-rows: 1
 
    * - Corner
@@ -73,20 +73,20 @@ derate.
      - Skew
      - Mean at the port registers
    * - SS
-     - 285.2 ps (SRAM of ``u_bank_p1``)
-     - 333.9 ps (``u_bank_w.buf_data[105]``)
-     - 48.6 ps
-     - 294 ps
+     - 293.0 ps (SRAM of ``u_bank_p0``)
+     - 345.3 ps (``u_bank_p0.rd_data[33]``)
+     - 52.3 ps
+     - 306.2 ps
    * - FF
-     - 200.8 ps (SRAM of ``u_bank_t0``)
-     - 235.6 ps (``u_bank_w.buf_data[105]``)
-     - 34.7 ps
-     - 209.7 ps (run R13)
+     - 205.4 ps (SRAM of ``u_bank_p0``)
+     - 247.9 ps (``g_lane[1].u_lane.word[0]``)
+     - 42.5 ps
+     - 215.4 ps
 
 The port budgets count from the mean clock arrival at the registers on port paths, not from the pin. The top must
-therefore balance each instance's ``clk_core`` pin as a sink with an insertion delay equal to that mean: 294 ps at
-SS (run R14) and 209.7 ps at FF (run R13, 241.0 ps at TT). The 152 port registers lie within 11.4 ps of the mean at
-SS (run R14), so the mean stands for each of them. The Liberty models carry the block's clock tree path
+therefore balance each instance's ``clk_core`` pin as a sink with an insertion delay equal to that mean: 306.2 ps
+at SS, 215.4 ps at FF and 246.6 ps at TT (run R15). The port registers lie within 15.4 ps of the mean at SS
+(run R15), so the mean stands for each of them. The Liberty models carry the block's clock tree path
 (``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk_core``) for a tree builder that reads it. The hand-off
 SDC refers the port delays to one register near the mean (``-reference_pin``).
 
@@ -154,9 +154,9 @@ the output register ``out_data[63:0]`` and ``out_last``, of ``out_valid_reg`` an
 and sets ``status_sent``. The skid register itself loads whenever it is empty and does not see ``out_ready``. No
 path runs from an input to an output, so the streams can be chained without combinational loops.
 
-The port paths have room at SS (run R13, no record in R14): 96.1 ps from ``in_valid`` to ``u_ingress.ready``,
-127.7 ps from ``out_ready`` to ``u_egress.out_last`` and 167.7 ps from ``rst_port_n`` to ``out_valid``. The least
-port hold slack is 19.1 ps at FF (``scan_in[4]`` into the first flop of its chain).
+The port paths have room at SS (run R15): 85.6 ps from ``in_valid`` to ``u_ingress.ready``, 91.3 ps from
+``out_ready`` to ``u_egress.out_data[25]`` and 156.1 ps from ``rst_port_n`` to ``out_valid``. The least port hold
+slack is 26.3 ps at FF (``in_data[19]`` into ``u_ingress.beat_data[19]``).
 
 Reset
 -----
@@ -181,16 +181,17 @@ sampling ``rst_core_n`` high. The testbench's reset run covers resets during ing
 Scan
 ----
 
-The block has 16 scan chains of 2,056 flops each, 32,896 scan flops in all (run R14). Chain ``i`` runs from
+The block has 16 scan chains of 2,056 flops each, 32,896 scan flops in all (run R15). Chain ``i`` runs from
 ``scan_in[i]`` to ``scan_out[i]``, and the pairs stand in order from west to east, one in each sixteenth of the
-south edge. The kit's scan flop
-has an inverting output only, so each chain inverts the data once per flop and once per inverter along it. The chain
-list gives every flop in shift order.
+south edge. The chains keep each clock gate's flops together and, within that, the flops of one clock leaf. The kit's
+scan flop has an inverting output only, so each chain inverts the data once per flop and once per inverter along it.
+The scan description (``views/unwrap_scan.txt``) gives every flop in shift order with its inversion parity, and the
+test conditions.
 
 Shift runs at 10 ns (mode ``shift``). A full load or unload takes 2,056 cycles (20.6 us), and the shift simulation
-of all 16 chains passes in 2,203 cycles (run R14). ``scan_en`` high selects the scan input of every flop and opens
+of all 16 chains passes in 2,203 cycles (run R15). ``scan_en`` high selects the scan input of every flop and opens
 every clock gate. It must be held low in functional operation, which the mode ``func`` assumes (case analysis 0).
-The shift setup slack is +5.11 ns at SS (run R14).
+The shift setup slack is +5.10 ns at SS (run R15).
 
 Supply
 ------
@@ -210,28 +211,29 @@ above M7.
      - Value
      - Run
    * - total at TT on the workload, 889 ps
-     - 131.1 mW
-     - R14
+     - 131.05 mW
+     - R15
    * - SRAMs, with 4 mW added to each
      - 64.9 mW
-     - R13
+     - R15
    * - clock tree
      - 11.2 mW
-     - R13
+     - R15
    * - leakage at TT (25 C, 0.7 V)
-     - 1.475 mW
-     - R13
+     - 1.49 mW
+     - R15
    * - leakage at SS (100 C, 0.63 V) and FF (0 C, 0.77 V)
      - 3.00 mW and 1.33 mW
      - R13
-   * - static IR drop at 131.1 mW, VDD and VSS
-     - 1.36% (9.52 mV) and 1.32% (9.23 mV), limit 3%
-     - R14
+   * - static IR drop at 131.05 mW, VDD and VSS
+     - 1.58% (11.0 mV) and 1.60% (11.2 mV), limit 3%
+     - R15
 
 The SRAM's Liberty is the kit's placeholder, so the power analysis adds 4 mW to each of the nine macros, as the
 requirements assume. The IR drop holds only as far as that assumption does. The leakage at SS and FF was read from
 the kit's Liberty of each corner on the routed layout, and includes the SRAMs' typical leakage (0.129 mW each, 1.16
-mW in all) at every corner, which understates SS. The same reading gave 1.43 mW at TT, 3% below the sign-off figure.
+mW in all) at every corner, which understates SS. The same reading gave 1.43 mW at TT on R13, 3% below that run's
+sign-off figure.
 Four instances take about 524 mW at TT on this workload.
 
 SRAM timing view
@@ -239,8 +241,8 @@ SRAM timing view
 
 ``fakeram_256x128`` has a typical Liberty view only, and it stands in at SS and FF. Its own arcs therefore carry
 a derate of 10% early and late (constraints/derates.sdc), where every other cell and net carries 5%. Paths into and
-out of the macros are estimates for that reason. At run R13 they kept at least 484.7 ps of setup slack at SS, and
-10.5 ps of hold slack into the macro's write data at FF.
+out of the macros are estimates for that reason. At run R15 they kept at least 487.7 ps of setup slack at SS, and
+16.6 ps of hold slack into the macro's address at FF.
 
 Throughput
 ----------
@@ -297,7 +299,7 @@ stops early within an iteration. A division with a zero numerator takes 2 cycles
      - 4,187 + A to E (5,976)
 
 The cases ran back to back after one reset, each with its own configuration packet. The first workload region
-is the first after the reset. Sign-off records 32,647 cycles for the workload's four-iteration regions (run R14)
+is the first after the reset. Sign-off records 32,647 cycles for the workload's four-iteration regions (run R15)
 against a limit of 40,000, so up to 5 iterations (39,770 cycles) fit the limit. At 889 ps a four-iteration region
 takes 29.0 us, and four instances solve about 138,000 such regions a second.
 
@@ -314,46 +316,46 @@ Margins and open items
      - Run
    * - setup, SS, ``func``
      - 0
-     - +11.1 ps
-     - 11.1 ps
-     - R14
+     - +16.9 ps
+     - 16.9 ps
+     - R15
    * - setup, SS, ``shift``
      - 0
-     - +5.11 ns
-     - 5.11 ns
-     - R14
+     - +5.10 ns
+     - 5.10 ns
+     - R15
    * - hold, FF
      - 0
-     - +7.1 ps
-     - 7.1 ps
-     - R14
+     - +8.4 ps
+     - 8.4 ps
+     - R15
    * - clock insertion delay, SS
      - 350 ps
-     - 333.9 ps
-     - 16.1 ps
-     - R14
+     - 345.3 ps
+     - 4.7 ps
+     - R15
    * - clock insertion delay, FF
      - 350 ps
-     - 235.6 ps
-     - 114.4 ps
-     - R14
+     - 247.9 ps
+     - 102.1 ps
+     - R15
    * - clock skew, SS
      - 80 ps
-     - 48.6 ps
-     - 31.4 ps
-     - R14
-   * - static IR drop, VDD
+     - 52.3 ps
+     - 27.7 ps
+     - R15
+   * - static IR drop, VSS
      - 3%
-     - 1.36%
-     - 1.64 points
-     - R14
+     - 1.60%
+     - 1.40 points
+     - R15
    * - cycles of a four-iteration region
      - 40,000
      - 32,647
      - 7,353
-     - R14
+     - R15
 
-Setup, hold and the insertion delay at SS have little margin. A top-level tree that reaches ``clk_core`` with a
+Hold and the insertion delay at SS have little margin; the insertion delay at SS keeps only 4.7 ps. A top-level tree that reaches ``clk_core`` with a
 slower slew than the BUFx2 drive assumed here adds to the block's insertion delay and eats into the SS figure first.
 
 Open:
@@ -361,7 +363,6 @@ Open:
 - The spacing between instances and the top's channels on the west and east edges are not checked against a top
   route.
 - The SRAM timing and power are estimates from its typical view and the 4 mW assumption.
-- The figures marked run R13 have no R14 record yet, and the Liberty models of the hand-off were last made from
-  run R13's layout.
+- The leakage at SS and FF was read on run R13's layout.
 - The IR drop was computed for one instance with ideal supplies at its M9 pins. The drop of the top's grid comes
   on top of it.
