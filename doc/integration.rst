@@ -8,9 +8,12 @@ and the egress stream leaves for segmentation on the east. These notes give what
 clock, supply and test the instances. The ports and packets are defined in the interface note (Interface of the
 phase unwrapper), and the arithmetic and schedules in the plan (Phase unwrapper plan).
 
-Every figure names the layout run it was measured on. Run R15 is the layout of the release candidate, whose release
-run passed every check but the planted faults of the timing models (README). The leakage at SS and FF was read on
-the layout of run R13 and is marked so.
+Every figure names the layout run it was measured on. Run R15 is the layout of release 1.0 (commit ``3671413``, tag
+``v1.0``). The release run R16 rebuilt that layout from a clean clone cell for cell, with the same gate netlist and
+views, ended SIGNOFF PASS, and gave every sign-off figure and project-check line of R15 again, unchanged
+(``runs/014_release_1_0.rst``). The figures marked R15 were read on R15's build of the layout; those that sign-off and the
+project checks give were measured again in R16 with equal results, and the others (path reports by port, the SRAM
+paths) were not read again. The leakage at SS and FF was read on the layout of run R13 and is marked so.
 
 The hand-off views are made by ``make handoff`` under ``build/unwrap/handoff``: the abstract LEF, Liberty timing
 models at SS and FF, the routed netlist, SPEF at SS and FF, the SDC of the modes ``func`` and ``shift``, and the scan

@@ -12,33 +12,33 @@ four unwrapped pixels a beat (Q6.10 turns), closed by a status word.
 below. The full-size pictures show the routing (`doc/layout_routed.png`), the cells by unit (`doc/layout_units.png`),
 the clock tree (`doc/clock_tree.png`) and the global-route congestion (`doc/congestion.png`), all of run R15.*
 
-**Sign-off: not signed off.** The release run R15 (`make signoff SIGNOFF_ARGS=--release` on a clean clone of commit
-`85aafef`) passed 30 checks in modes `func` and `shift` at SS, TT and FF, and every own check, but ended SIGNOFF FAIL on
-`faults`: one planted fault of the timing models could not be built in the command's copy of the project, because its
-`needs` list lacked the final SPEF that the hand-off now copies. The list is mended, and both faults are caught in a
-run of that check alone (`runs/013_release_1_0.rst`); the whole release run has to be repeated. The last SIGNOFF PASS
-is run R14 at commit `0a95aa1`. The figures in `runs/signoff.csv` were recorded from the layout of R15 by a run of
-their own, since the sign-off command records in no release run. `signoff/pending` is empty. RTL freeze is at commit
+**Sign-off: SIGNOFF PASS, release 1.0.** The release run R16 (`make signoff SIGNOFF_ARGS=--release` on a clean
+clone of commit `3671413`, tag `v1.0`) ended SIGNOFF PASS: 31 checks passed in modes `func` and `shift` at SS, TT and
+FF, three had nothing to judge (the configuration freezes nothing, the kit has no antenna rules, no macro is a hardened
+block), both planted faults of the timing models were caught, and every own check passed
+(`runs/014_release_1_0.rst`). R16 rebuilt the layout of run R15 cell for cell. A whole run with `--record` on the same
+clone, which the sign-off command keeps apart from a release run, ended SIGNOFF PASS as well and wrote `runs/signoff.csv`
+with the same figures. `signoff/pending` is empty. RTL freeze is at commit
 `50989b0`, with the outline of the plan (core 310.93 x 247.86 um, die 315.25 x 252.18 um).
 
 ## Targets
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Setup, SS, modes func and shift | met at 889 ps | +16.9 ps func, +5.10 ns shift (sign-off `slack`) | R15, `85aafef` | closed |
-| Hold, FF, both modes | met | +8.4 ps (sign-off `slack`); the flow keeps 6 ps for the chip top's flat timing | R15, `85aafef` | closed |
-| Clock insertion delay | at most 350 ps | 306.2 ps mean arrival at SS (sign-off `clocks`); 345.3 ps SS, 247.9 ps FF, latest clock pin with 5% derate (`make check-clock`) | R15, `85aafef` | closed, 4.7 ps to spare at SS |
-| Clock skew | at most 80 ps | 27.9 ps (sign-off); 52.3 ps SS, 42.5 ps FF over every flop and SRAM pin (`make check-clock`) | R15, `85aafef` | closed |
-| Slew, capacitance, fanout | Liberty and SDC | 13 of 13 pass (sign-off `electrical`) | R15, `85aafef` | closed |
-| Static IR drop | 3% per rail at 4 mW a macro | 1.58% VDD, 1.60% VSS at 131.05 mW (sign-off `ir`, `power`) | R15, `85aafef` | closed |
-| DRC, LVS | no class beyond a stock block's | 0 violations in 167 of 832 windows (sign-off `drc`); LVS traced, 0 opens, 0 shorts (sign-off `lvs`) | R15, `85aafef` | closed |
-| Region of four iterations | at most 40,000 cycles | 32,647 cycles (sign-off `goals`) | R15, `85aafef` | closed |
-| Bit-exact to the model | every beat | bench, gate-level runs, mutants (90%, control 90%) and coverage (97.8% lines, 96.8% branches) pass | R15, `85aafef` | closed |
-| Bank read latency | at most 5 cycles | 5 cycles from address register to lane input register on all 1,024 lane reads of one region (`make check-latency`) | R15, `85aafef` | closed |
-| SLVT share | at most 35% of cells | 14.7% | R15, `85aafef` | closed |
-| Starting utilization | 46% | 46.0% with scan flops, 47.2% routed | R15, `85aafef` | closed |
-| Outline | frozen at RTL freeze, die at most 79,500.3 um2 | 79,500.2 um2 (sign-off `goals`) | R15, `85aafef` | closed |
-| Hand-off views | equal to the views rebuilt from the layout | 6 of 6 (sign-off `rebuilt`); timing models within 3 ps of the netlist at SS and FF (`make check-model`) | R15, `85aafef` | closed |
+| Setup, SS, modes func and shift | met at 889 ps | +16.9 ps func, +5.10 ns shift (sign-off `slack`) | R16, `3671413` | closed |
+| Hold, FF, both modes | met | +8.4 ps (sign-off `slack`); the flow keeps 6 ps for the chip top's flat timing | R16, `3671413` | closed |
+| Clock insertion delay | at most 350 ps | 306.2 ps mean arrival at SS (sign-off `clocks`); 345.3 ps SS, 247.9 ps FF, latest clock pin with 5% derate (`make check-clock`) | R16, `3671413` | closed, 4.7 ps to spare at SS |
+| Clock skew | at most 80 ps | 27.9 ps (sign-off); 52.3 ps SS, 42.5 ps FF over every flop and SRAM pin (`make check-clock`) | R16, `3671413` | closed |
+| Slew, capacitance, fanout | Liberty and SDC | 13 of 13 pass (sign-off `electrical`) | R16, `3671413` | closed |
+| Static IR drop | 3% per rail at 4 mW a macro | 1.58% VDD, 1.60% VSS at 131.05 mW (sign-off `ir`, `power`) | R16, `3671413` | closed |
+| DRC, LVS | no class beyond a stock block's | 0 violations in 167 of 832 windows (sign-off `drc`); LVS traced, 0 opens, 0 shorts (sign-off `lvs`) | R16, `3671413` | closed |
+| Region of four iterations | at most 40,000 cycles | 32,647 cycles (sign-off `goals`) | R16, `3671413` | closed |
+| Bit-exact to the model | every beat | bench, gate-level runs, mutants (90%, control 95%) and coverage (97.8% lines, 96.8% branches) pass | R16, `3671413` | closed |
+| Bank read latency | at most 5 cycles | 5 cycles from address register to lane input register on all 1,024 lane reads of one region (`make check-latency`) | R16, `3671413` | closed |
+| SLVT share | at most 35% of cells | 14.7% | R16, `3671413` | closed |
+| Starting utilization | 46% | 46.0% with scan flops, 47.2% routed | R16, `3671413` | closed |
+| Outline | frozen at RTL freeze, die at most 79,500.3 um2 | 79,500.2 um2 (sign-off `goals`) | R16, `3671413` | closed |
+| Hand-off views | equal to the views rebuilt from the layout | 6 of 6 (sign-off `rebuilt`); timing models within 3 ps of the netlist at SS and FF (`make check-model`) | R16, `3671413` | closed |
 
 Size is not a target met but a correction of the plan. The plan counted about 50,000 cells for the block, and the
 locked limits hold a ceiling of 1.5 x 100,000. The first synthesis gave 182,708 cells, 96,744 of them in the four
@@ -52,11 +52,10 @@ hierarchy, so flat timing across levels does not apply.
 
 ## Release 1.0
 
-Release 1.0 is not yet signed off. Its candidate is commit `85aafef`, whose release run R15 failed only on `faults`
-(above); a repeat of the release run on the commit that mends the fault's `needs` list is the last step, and the tag
-`v1.0` waits for it. The hand-off views are in `views/` (`views/README.rst`), the integration notes in
-`doc/integration.rst`. `make handoff` writes the gate netlist, the GDS and the SPEF at SS and FF, whose sizes and
-SHA-256 sums the release record lists.
+Release 1.0 is commit `3671413`, tagged `v1.0`, signed off by its release run R16 (above, `runs/014_release_1_0.rst`).
+The hand-off views are in `views/` (`views/README.rst`), the integration notes in `doc/integration.rst`. `make
+handoff` writes the gate netlist, the GDS and the SPEF at SS and FF, whose sizes and SHA-256 sums the release record
+lists.
 
 Closed for this release:
 
@@ -64,22 +63,26 @@ Closed for this release:
   leaf behind the tree, and the flow extracts the routed layout as sign-off does (`runs/011_hold_cost.rst`, DR-17).
 - Global routing holds back 20% of the tracks instead of 30%, since the x pair's bank controllers are fenced at their
   channel mouth (`runs/012_routing_capacity.rst`, DR-18).
-- The hand-off views are kept and checked: abstract, timing models at SS and FF, SDC of both modes and a scan
-  description traced from the final netlist. `make check-model` holds the models to the netlist, and two planted
-  faults of the models are listed for every release run.
+- The hand-off views are kept and checked: abstract, timing models at SS and FF, each written in a session that holds
+  its corner alone, SDC of both modes and a scan description traced from the final netlist. `make check-model` holds
+  the models to the netlist, and both planted faults of the models are caught in the release run.
 - The pictures are drawn at 2,600 pixels with legends by `make pictures` (DR-19).
 
-Open:
+Open, and handed over with the release:
 
-- The release run must be repeated: R15 failed on `faults` (above).
 - Clock insertion delay at SS is 345.3 ps of 350, with 4.7 ps left (16.1 ps in R14). The latest pin is a read
   capture register of `p0`, at the far end of the crossbar's gated branch along the macro band.
+- Design repair adds about 1,600 cells more in R15 than in R14, while hold buffers fell by 4,290. The x pair's fence
+  accounts for about 1,400 of them against trial T13 (`runs/011_hold_cost.rst`); the rest was not traced.
 - DRC ran on the 167 of 832 windows that sign-off draws, not on the whole block.
 - The SRAM's timing and power are estimates from its typical view and the 4 mW assumption.
 - Sign-off's `rtl` check rests 2,311 of 100,007 compare points (bits of the transform engines' multipliers) on 20,000
   random cycles instead of a proof.
 - Mutant survivors are listed in `tb/README.rst`.
-- The timing model check allows up to 25 ps of pessimism on two ports whose cells see one net on several inputs.
+- The timing model check allows up to 25 ps of pessimism on two ports whose cells see one net on several inputs, and
+  its fault with the clock port's driving cell is planted by a script, since the layout tool wrote an unchanged model
+  from an SDC that keeps the driving cell.
+- The locked cell ceiling stands on 100,000 cells where the requirements give about 50,000 (review row DR-9).
 
 ## Building and testing
 
@@ -93,7 +96,7 @@ netlist, SPEF, SDC, scan description), runs the whole sign-off and then the proj
 (`checks/README.rst`): a scan shift simulation through all 16 chains as the scan description gives them, a
 four-state simulation of the first region after reset, clock insertion delay and skew at SS and FF, the bank read
 latency, the timing models against the final netlist, and the SLVT, utilization and chain rules. At three sign-off
-jobs (`SIGNOFF_JOBS=3`) the release run took 136 minutes, building included, with a CI run sharing the machine for its first half hour. `make signoff SIGNOFF_ARGS=--record` rewrites
+jobs (`SIGNOFF_JOBS=3`) the release run R16 took 107 minutes, building included, alone on the machine. `make signoff SIGNOFF_ARGS=--record` rewrites
 `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` adds the release bars and the planted faults of the timing models.
 `make views` copies the hand-off views into `views/` after a change of the layout, `make pictures` draws the pictures
 in `doc/` from the build folder in about a minute and a half, and `make cell-report` counts the cells that each
