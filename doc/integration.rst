@@ -8,8 +8,8 @@ and the egress stream leaves for segmentation on the east. These notes give what
 clock, supply and test the instances. The ports and packets are defined in the interface note (Interface of the
 phase unwrapper), and the arithmetic and schedules in the plan (Phase unwrapper plan).
 
-Every figure names the layout run it was measured on. Run R15 is the layout of release 1.0 (commit ``3671413``, tag
-``v1.0``). The release run R16 rebuilt that layout from a clean clone cell for cell, with the same gate netlist and
+Every figure names the layout run it was measured on. Run R15 is the layout of release 1.0 (commit
+``3671413``). The release run R16 rebuilt that layout from a clean clone cell for cell, with the same gate netlist and
 views, ended SIGNOFF PASS, and gave every sign-off figure and project-check line of R15 again, unchanged
 (``runs/014_release_1_0.rst``). The figures marked R15 were read on R15's build of the layout; those that sign-off and the
 project checks give were measured again in R16 with equal results, and the others (path reports by port, the SRAM
@@ -41,7 +41,7 @@ northwest corner, and S to the northeast. All four instances are therefore place
   and row grid keeps its own rows aligned.
 - The block's core lies 2.16 um inside the outline on every side. That margin holds no cells, but the abstract
   obstructs it like the rest of the block.
-- We keep the same 2 um halo around each instance that the block keeps around its macros, so that the top's cells
+- The top must keep a 2 um halo around each instance, as the block does around its macros, so that the top's cells
   leave the M4 pins free. Beyond that, the west and east channels must be wide enough for the streams. The ingress
   pins and ``rst_core_n`` take 52 M4 pins over 21 um of the west edge and the egress pins 67 over 6.3 um of the
   east edge, mostly at the M4 track pitch of 0.096 um.
@@ -177,9 +177,10 @@ the first beat can be taken at the fourth. The interface note allows up to 6 cyc
 the next region's output. The block then waits for a
 header with the limit at 32 and the threshold at 0. The memories are not cleared.
 
-We checked this in an RTL simulation with an 8-cycle reset after an idle start. ``in_ready`` and ``out_valid`` read
-low after the first edge in reset, and ``in_ready`` read high after the third edge that followed the first edge
-sampling ``rst_core_n`` high. The testbench's reset run covers resets during ingress, solve and egress.
+The testbench checks this on every reset that it drives, in its runs ``reset`` and ``idle`` on the RTL
+(``tb/README.rst``). ``in_ready`` and ``out_valid`` must be low from the edge after the first edge in reset until the
+first edge out of reset, and ``in_ready`` must have risen at the latest six cycles after the first edge out of reset.
+The reset run interrupts regions during ingress, solve and egress.
 
 Scan
 ----

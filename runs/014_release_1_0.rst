@@ -5,7 +5,7 @@ Run R16 is release 1.0: ``make signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=3`` o
 with ``build/`` empty. It built the layout from the RTL through synthesis, layout, GDS and hand-off, ran the whole
 sign-off with the release bars and both planted faults of the timing models, and then the project checks. The verdict
 is SIGNOFF PASS, and every project check passes. The run took 107 minutes (``time``), building included, with nothing
-else running on the machine. Commit ``3671413`` carries the tag ``v1.0``.
+else running on the machine. Release 1.0 is commit ``3671413``.
 
 The layout is that of run R15 (``013_release_1_0.rst``), rebuilt cell for cell: the gate netlist has the same SHA-256,
 the six views equal the committed ones byte for byte, and every sign-off figure and project-check line equals R15's.

@@ -29,4 +29,4 @@ T12,trial of 21d4966,routed,139575,23705,47.2,+10.7,0,+8.4,,,margins 8 ps before
 T13,21d4966,routed,139537,23705,47.2,+11.1,0,+8.3,,0,margins 5 and 6 ps: hold buffers 1452; sign-off slack +11.13 ps setup and +8.28 ps hold equal to the flow's; clock insertion 343.0 ps at SS
 C35,trial of ce84d85,routed,144604,,47.8,+27.5,0,+7.1,1,0,x pair's controllers fenced at their channel mouth and 20% held back on R14's flow (runs/012); sign-off slack +27.5 ps setup and +7.1 ps hold
 R15,85aafef,routed,140899,23754,47.2,+16.9,0,+8.4,,0,release candidate: make signoff --release on a clean clone: 30 checks and every own check pass; SIGNOFF FAIL on faults alone (a fault lacked the final SPEF in its needs); chains by clock-gate domain and leaf; extraction as sign-off; margins 5 and 6 ps; x pair fenced and 20% held back; 613 hold buffers
-R16,3671413,routed,140899,23754,47.2,+16.9,0,+8.4,,0,release 1.0 (tag v1.0): make signoff --release on a clean clone; SIGNOFF PASS and every own check passes; the layout of R15 rebuilt cell for cell (netlist SHA-256 equal); a whole --record run on the same clone also SIGNOFF PASS with signoff.csv unchanged
+R16,3671413,routed,140899,23754,47.2,+16.9,0,+8.4,,0,release 1.0 (commit 3671413): make signoff --release on a clean clone; SIGNOFF PASS and every own check passes; the layout of R15 rebuilt cell for cell (netlist SHA-256 equal); a whole --record run on the same clone also SIGNOFF PASS with signoff.csv unchanged

@@ -13,7 +13,7 @@ below. The full-size pictures show the routing (`doc/layout_routed.png`), the ce
 the clock tree (`doc/clock_tree.png`) and the global-route congestion (`doc/congestion.png`), all of run R15.*
 
 **Sign-off: SIGNOFF PASS, release 1.0.** The release run R16 (`make signoff SIGNOFF_ARGS=--release` on a clean
-clone of commit `3671413`, tag `v1.0`) ended SIGNOFF PASS: 31 checks passed in modes `func` and `shift` at SS, TT and
+clone of commit `3671413`) ended SIGNOFF PASS: 31 checks passed in modes `func` and `shift` at SS, TT and
 FF, three had nothing to judge (the configuration freezes nothing, the kit has no antenna rules, no macro is a hardened
 block), both planted faults of the timing models were caught, and every own check passed
 (`runs/014_release_1_0.rst`). R16 rebuilt the layout of run R15 cell for cell. A whole run with `--record` on the same
@@ -52,7 +52,7 @@ hierarchy, so flat timing across levels does not apply.
 
 ## Release 1.0
 
-Release 1.0 is commit `3671413`, tagged `v1.0`, signed off by its release run R16 (above, `runs/014_release_1_0.rst`).
+Release 1.0 is commit `3671413`, signed off by its release run R16 (above, `runs/014_release_1_0.rst`).
 The hand-off views are in `views/` (`views/README.rst`), the integration notes in `doc/integration.rst`. `make
 handoff` writes the gate netlist, the GDS and the SPEF at SS and FF, whose sizes and SHA-256 sums the release record
 lists.
