@@ -3,7 +3,7 @@ Design review
 
 The plan was worked through case by case against the requirements: ordinary operation, limits, errors and mode changes,
 and the budgets. Rows DR-12 and DR-13 come from a second reading of the plan, rows DR-14 to DR-16 from the first
-synthesis, layout and error study, and rows DR-17 to DR-19 from the closure of the signed-off layout. Each row gives a failing case that the plan had, its severity, what was done about it, and the test or run
+synthesis, layout and error study, rows DR-17 to DR-19 from the closure of the signed-off layout, and rows DR-20 to DR-26 from a review of the power changes of release 1.1 (plan, Power) by a reviewer who had only the requirements and the plan. Each row gives a failing case that the plan had, its severity, what was done about it, and the test or run
 that covers it. Bench runs are named as in ``tb/README.rst``; sign-off checks by their ``signoff`` item.
 
 .. list-table::
@@ -142,3 +142,50 @@ that covers it. Bench runs are named as in ``tb/README.rst``; sign-off checks by
      - ``make pictures`` draws the cells by unit, the routing, the clock tree and the congestion map at 2,600 pixels
        with legends, from the final database.
      - ``make pictures``; the pictures in ``doc/`` name the run that made them in the README.
+   * - DR-20
+     - Balanced with its bank's registers, a macro clock pin behind its new gate sees clock-to-output of 37 to 61 ps
+       from the scan flops at FF against the macro's flat 50 ps hold time and 8 ps of uncertainty: down to -21 ps on
+       1,242 pins, with hold buffers in channels that already run full.
+     - serious
+     - The macro's branch keeps its target of 20 ps ahead of the crossbar's mean register arrival at SS, now with the
+       registers behind the new gates in the mean.
+     - sign-off ``slack`` hold at FF in both modes; the clock tree stage's log of each macro's arrival.
+   * - DR-21
+     - The kit's ICGx1 drives the macro's 25 fF clock pin with 171 ps and a 329 ps slew at SS, beyond the 227 ps that
+       the macro's view covers, and a 128-bit group's clock pins exceed the gate's 46 fF load limit.
+     - minor
+     - Each macro's gate drives a BUFx12 at the clock pin, and the tree builder puts a buffer level behind every gate of
+       a 128-bit group. The plan names both and keeps the insertion aim of 330 ps.
+     - sign-off ``electrical``; ``make check-clock`` at SS and FF.
+   * - DR-22
+     - Samples stay in flight through about 96% of each lane pass, so stopping the delay lines while none is in flight
+       (P4) saves 0.8 mW at most, not 2 to 3 mW.
+     - minor
+     - P4 is dropped from the plan.
+     - the power record (``make power-record``) by unit.
+   * - DR-23
+     - The total target is met only through the clock-pin energy of the macro's placeholder view: without P1 the
+       block takes about 121.8 mW against 111.4 mW, and no other change closes that gap.
+     - minor
+     - The plan and the README give the figures as estimates on the placeholder view and state the share that rests on
+       it.
+     - sign-off ``power``; the power record with and without the macros' clock pins.
+   * - DR-24
+     - Read loosely, the write data enable would follow ``pin_we`` and write the previous write's data, and the
+       capture enable would follow the read at the pins and take the previous read's word.
+     - minor
+     - The plan gives both enables by cycle, and two assertions in the bank (``write_data_loaded``,
+       ``read_data_loaded``) fail on either reading, as runs of the workload on each wrong enable showed.
+     - bench runs (assertions); sign-off ``equiv`` and ``rtl``.
+   * - DR-25
+     - The fence of the x pair's bank controllers was sized for 810 cells, while the gated banks hold at least 808
+       flops with their gates and buffers.
+     - minor
+     - The cells in the fence are counted on the new layout, and the floorplan check covers the fence.
+     - ``make floorplan-check``; the release 1.1 run record.
+   * - DR-26
+     - The crossbar's gated registers save 3.4 mW by the banks' rate, not 4.5 mW, and the tile words load in 3.1% of
+       the cycles, not 4%.
+     - minor
+     - The plan lists each group's width and duty and predicts 98.7 mW in total and 56.8 mW for the standard cells.
+     - the power record by group and unit before and after.

@@ -404,6 +404,89 @@ swapping every flip-flop for its scan twin brings the standard-cell area to 22,7
   macros and join their M4 supply bars.
 - Taps are placed every 25 um, inside the kit's 30 um limit.
 
+Power
+-----
+
+Release 1.0 (run R16) takes 131.05 mW at TT on the workload, 95.05 mW from the Liberty views and 36 mW from the 4 mW
+that sign-off adds to each macro. The table gives R16's power by group, as sign-off's ``power`` check gives it per
+instance. The duties are the share of the workload's 65,375 cycles in which a signal is high, from an RTL run of the
+bench's ``workload`` test.
+
+.. list-table:: Power of R16 by group
+   :header-rows: 1
+
+   * - Group
+     - Instances
+     - mW
+   * - flip-flops
+     - 32,896
+     - 38.35 (35.02 internal)
+   * - SRAM macros
+     - 9
+     - 28.94 (27.25 internal)
+   * - combinational cells
+     - 102,920
+     - 15.50
+   * - clock tree buffers
+     - 796
+     - 10.93
+   * - other buffers
+     - 4,324
+     - 1.31
+   * - clock gates
+     - 10
+     - 0.03
+
+Most of the power is clock power: the flip-flops' internal power is that of their clock pins, and the macro's view
+charges 1.345 pJ on each edge of its clock whatever ``ce_in`` is, about 3.0 mW a macro at 889 ps. The crossbar's clock
+gate is open in 99.9% of the cycles, so every macro and every register of the crossbar and the banks sees nearly every
+edge, while a macro is enabled in 7.8% (``w``, ``x0``, ``x1``), 9.4% (``p0``, ``p1``), 13.3% (``r0``, ``r1``) and 32.9%
+(``t0``, ``t1``) of the cycles.
+
+Release 1.1 gates clocks where the registers load rarely, in the order of the gain. Cycle ``k`` below is the
+cycle in which a bank takes a request, so ``pin_ce`` and ``pin_we`` are high in cycle ``k + 1`` and the macro is
+clocked at the end of it.
+
+.. list-table:: Power changes of release 1.1
+   :header-rows: 1
+
+   * - Change
+     - Predicted gain
+     - Cost
+   * - P1. Each bank gates its macro's clock with ``pin_ce``.
+     - 23.1 mW, the macro's clock pin at 1.35 enabled macros on average instead of 9. All of it rests on the clock-pin
+       energy of the macro's placeholder view.
+     - 9 clock gates, each with a BUFx12 at the macro's clock pin, since the gate alone drives the 25 fF pin with a
+       329 ps slew at SS. The branch is aimed 20 ps ahead of the crossbar's mean register arrival, as before, for the
+       macro's 50 ps hold time.
+   * - P2. Each bank gates its write data register (128 bits, enable in cycle ``k``: no read and a buffered or new
+       write), its write buffer (136 bits, enable: a write that must wait) and its read capture register (128 bits,
+       enable ``read_done``, high in cycle ``k + 2`` after a read).
+     - 4.4 mW of the banks' 5.2 mW of flip-flop power (duties 1% to 20%), and the tree's leaves behind them.
+     - 27 clock gates. The write data enable is a few gates from the read and write requests.
+   * - P3. The crossbar gates its stage 3 registers by bank valid (5 x 128 bits, duties 7% to 39%), each of the eight
+       tile words by its own write (128 bits, 3.1%), each lane word register by its take (129 bits, 3.1%) and the
+       raster word registers by their valids (5 x 128 bits, 7% to 39%).
+     - 3.4 mW of the crossbar's 6.25 mW of flip-flop power, by the banks' 1.33 uW saved for each gated flop.
+     - 22 clock gates, enables one register and a small decode deep.
+   * - P4. The transform engines' delay lines stop while no sample is in flight inside a lane pass.
+     - 0.8 mW at most: a lane holds samples in flight in about 96% of the cycles that its gate is open.
+     - a valid count per lane. Not planned.
+
+Every new gate is the kit's ICGx1 behind ``clock_gate``, and the tree builder puts a buffer level behind each gate
+of a 128-bit group, which is over the gate's 46 fF load limit. P1 to P3 predict 131.05 - 23.1 - 4.4 - 3.4 - (about
+1.5 from the tree) = 98.7 mW in total (target 111.4 mW) and 66.1 - 9.3 = 56.8 mW for the standard cells (target
+59.5 mW). These figures are estimates on the macro's placeholder view, which has one typical corner and charges the
+same clock energy with ``ce_in`` low as high. Without P1, the total falls to about 121.8 mW only, so the total target
+is met through the placeholder's clock-pin energy alone. No other change in this list closes that gap, and with a
+macro view whose clock energy is small while ``ce_in`` is low, the total target would stay open at that figure.
+
+Every new gate's test enable is ``scan_en``, so all flops are clocked in shift. A gated register keeps its word between
+loads where it reloaded an unread word before, so the ports see the same beats in the same cycles. Two assertions in
+the bank check that the write data register holds the word of the write at the pins and that the capture register
+holds the word that the macro read. The chains are stitched by gate domain as before, and the clock tree is built again
+with the new gates near their registers, aiming at an insertion delay of 330 ps or less at SS.
+
 Accuracy
 --------
 
