@@ -178,11 +178,12 @@ that covers it. Bench runs are named as in ``tb/README.rst``; sign-off checks by
        ``read_data_loaded``) fail on either reading, as runs of the workload on each wrong enable showed.
      - bench runs (assertions); sign-off ``equiv`` and ``rtl``.
    * - DR-25
-     - The fence of the x pair's bank controllers was sized for 810 cells, while the gated banks hold at least 808
-       flops with their gates and buffers.
+     - The fence of the x pair's bank controllers was described as holding 810 cells, while the gated banks hold at
+       least 808 flops with their gates and buffers.
      - minor
-     - The cells in the fence are counted on the new layout, and the floorplan check covers the fence.
-     - ``make floorplan-check``; the release 1.1 run record.
+     - The 810 were the fence's flops. R16's fence held 835 cells at 57.3% of its 520 um2, and the gated banks put 927
+       cells (818 flops and gates) there at 59.9%, read from the final layouts.
+     - the release 1.1 run record.
    * - DR-26
      - The crossbar's gated registers save 3.4 mW by the banks' rate, not 4.5 mW, and the tile words load in 3.1% of
        the cycles, not 4%.

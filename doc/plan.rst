@@ -392,8 +392,8 @@ swapping every flip-flop for its scan twin brings the standard-cell area to 22,7
 - Rows stop 2 um short of every macro (the halo), which keeps the M4 pins free. Soft blockages cover the channels, so
   only the bank controllers and the buffers of their nets settle there. Global routing of the first placements found
   one track of overflow with the channels at 14 um.
-- The bank controllers of the x pair (810 cells, 256 of them read capture registers) are fenced into a 26 x 20 um
-  box at the mouth of their channel before global placement. Left free, they settled east of ``x1``, the last macro
+- The bank controllers of the x pair (927 cells with 818 flops and gates, 256 of them read capture registers) are
+  fenced into a 26 x 20 um box at the mouth of their channel before global placement, at 60% of its area. Left free, they settled east of ``x1``, the last macro
   of the band, and the 256 read-data nets crossed ``x1`` on M6. The other pairs have a macro to their east and settle
   at their mouths unaided. Global routing then holds back 20% of every layer (``runs/012_routing_capacity.rst``).
 - Ingress and ``rst_core_n`` pins sit on the west edge below the band, egress pins on the lower half of the east edge,

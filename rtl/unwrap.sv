@@ -155,9 +155,13 @@ module unwrap
     .gated_clk   (clk_seq)
   );
 
+  logic xbar_enable;
+
+  assign xbar_enable = (pass != PASS_IDLE) || rst;
+
   clock_gate u_cg_xbar (
     .clk         (clk_core),
-    .enable      ((pass != PASS_IDLE) || rst),
+    .enable      (xbar_enable),
     .test_enable (scan_en),
     .gated_clk   (clk_xbar)
   );
@@ -257,7 +261,10 @@ module unwrap
 
   unwrap_xbar u_xbar (
     .clk             (clk_xbar),
+    .ungated_clk     (clk_core),
+    .clock_enable    (xbar_enable),
     .rst             (rst),
+    .test_enable     (scan_en),
     .check_enable    (check_enable),
     .pass            (pass),
     .pass_start      (pass_start),

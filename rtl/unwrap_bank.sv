@@ -1,7 +1,11 @@
 // Bank controller: request registers, one-entry write buffer and read capture for one memory macro.
 module unwrap_bank (
   input  logic         clk,
+  input  logic         ungated_clk,  // clk before the crossbar's gate
+  input  logic         clock_enable, // the crossbar's gate enable
   input  logic         rst,
+  input  logic         test_enable,
+  input  logic         check_enable,
   input  logic         rd_req,
   input  logic [7:0]   rd_addr,
   input  logic         wr_req,
@@ -29,8 +33,48 @@ module unwrap_bank (
   logic [127:0] macro_rdata;
 
   // A read always wins the macro; a write waits in the buffer for the next free cycle.
+  logic buffer_load;
+
   assign issue_from_buffer = buf_valid && !rd_req;
   assign issue_write = !rd_req && (buf_valid || wr_req);
+  assign buffer_load = wr_req && (rd_req || buf_valid);
+
+  // CLOCK GATES
+  // The macro sees an edge only in a cycle with an access, and each data register only when it loads.
+  // The gates take the clock ahead of the crossbar's gate and its enable as well, which passes the same
+  // edges as a gate behind it and saves a gate's delay and a level of the tree.
+  logic macro_clk;
+  logic wdata_clk;
+  logic buffer_clk;
+  logic capture_clk;
+
+  clock_gate u_cg_macro (
+    .clk         (ungated_clk),
+    .enable      (clock_enable && pin_ce),
+    .test_enable (test_enable),
+    .gated_clk   (macro_clk)
+  );
+
+  clock_gate u_cg_wdata (
+    .clk         (ungated_clk),
+    .enable      (clock_enable && issue_write),
+    .test_enable (test_enable),
+    .gated_clk   (wdata_clk)
+  );
+
+  clock_gate u_cg_buffer (
+    .clk         (ungated_clk),
+    .enable      (clock_enable && buffer_load),
+    .test_enable (test_enable),
+    .gated_clk   (buffer_clk)
+  );
+
+  clock_gate u_cg_capture (
+    .clk         (ungated_clk),
+    .enable      (clock_enable && read_done),
+    .test_enable (test_enable),
+    .gated_clk   (capture_clk)
+  );
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -52,8 +96,7 @@ module unwrap_bank (
     end
   end
 
-  // Data of a cycle without a write is never stored, so the register loads every cycle.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge wdata_clk) begin
     pin_wdata <= buf_valid ? buf_data : wr_data;
   end
 
@@ -61,25 +104,23 @@ module unwrap_bank (
   always_ff @(posedge clk) begin
     if (rst) begin
       buf_valid <= 1'b0;
-    end else if (wr_req && (rd_req || buf_valid)) begin
+    end else if (buffer_load) begin
       buf_valid <= 1'b1;
     end else if (issue_from_buffer) begin
       buf_valid <= 1'b0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (wr_req && (rd_req || buf_valid)) begin
-      buf_addr <= wr_addr;
-      buf_data <= wr_data;
-    end
+  always_ff @(posedge buffer_clk) begin
+    buf_addr <= wr_addr;
+    buf_data <= wr_data;
   end
 
   assign wr_overflow = wr_req && buf_valid && rd_req;
 
   // MACRO
   sram_256x128 u_sram (
-    .clk   (clk),
+    .clk   (macro_clk),
     .ce    (pin_ce),
     .we    (pin_we),
     .addr  (pin_addr),
@@ -98,9 +139,17 @@ module unwrap_bank (
     end
   end
 
-  // Unread cycles capture the macro's idle output; rd_valid keeps it out of every consumer.
-  always_ff @(posedge clk) begin
+  // The capture register holds the last word read; rd_valid keeps it out of every consumer between reads.
+  always_ff @(posedge capture_clk) begin
     rd_data <= macro_rdata;
   end
+
+  // CHECKS
+  // Each gated data register must have loaded in the cycle before its word is used.
+  write_data_loaded: assert property (@(posedge clk) disable iff (rst || !check_enable)
+    pin_we |-> (pin_wdata == $past(buf_valid ? buf_data : wr_data)));
+
+  read_data_loaded: assert property (@(posedge clk) disable iff (rst || !check_enable)
+    rd_valid |-> (rd_data == $past(macro_rdata)));
 
 endmodule

@@ -3,7 +3,10 @@ module unwrap_xbar
   import unwrap_pkg::*;
 (
   input  logic                  clk,
+  input  logic                  ungated_clk,  // clk before the crossbar's gate
+  input  logic                  clock_enable, // the crossbar's gate enable
   input  logic                  rst,
+  input  logic                  test_enable,
   input  logic                  check_enable,
   input  logic [3:0]            pass,
   input  logic                  pass_start,
@@ -109,63 +112,72 @@ module unwrap_xbar
   logic [8:0]        bank_overflow;
 
   unwrap_bank u_bank_w (
-    .clk (clk), .rst (rst),
+    .clk (clk), .ungated_clk (ungated_clk), .clock_enable (clock_enable), .rst (rst),
+    .test_enable (test_enable), .check_enable (check_enable),
     .rd_req (rd_w_req), .rd_addr (rd_w_addr),
     .wr_req (wr_w_req), .wr_addr (wr_w_addr), .wr_data (wr_w_data),
     .rd_valid (bank_rd_valid[0]), .rd_data (bank_rd_data[0]), .wr_overflow (bank_overflow[0])
   );
 
   unwrap_bank u_bank_r0 (
-    .clk (clk), .rst (rst),
+    .clk (clk), .ungated_clk (ungated_clk), .clock_enable (clock_enable), .rst (rst),
+    .test_enable (test_enable), .check_enable (check_enable),
     .rd_req (rd_r_req && !rd_r_bank), .rd_addr (rd_r_addr),
     .wr_req (wr_r_req && !wr_r_bank), .wr_addr ({wr_r_word[8:3], wr_r_word[2:1]}), .wr_data (wr_r_data),
     .rd_valid (bank_rd_valid[1]), .rd_data (bank_rd_data[1]), .wr_overflow (bank_overflow[1])
   );
 
   unwrap_bank u_bank_r1 (
-    .clk (clk), .rst (rst),
+    .clk (clk), .ungated_clk (ungated_clk), .clock_enable (clock_enable), .rst (rst),
+    .test_enable (test_enable), .check_enable (check_enable),
     .rd_req (rd_r_req && rd_r_bank), .rd_addr (rd_r_addr),
     .wr_req (wr_r_req && wr_r_bank), .wr_addr ({wr_r_word[8:3], wr_r_word[2:1]}), .wr_data (wr_r_data),
     .rd_valid (bank_rd_valid[2]), .rd_data (bank_rd_data[2]), .wr_overflow (bank_overflow[2])
   );
 
   unwrap_bank u_bank_t0 (
-    .clk (clk), .rst (rst),
+    .clk (clk), .ungated_clk (ungated_clk), .clock_enable (clock_enable), .rst (rst),
+    .test_enable (test_enable), .check_enable (check_enable),
     .rd_req (rd_t_req && !rd_t_bank), .rd_addr (rd_t_addr),
     .wr_req (wr_t_req && !wr_t_bank), .wr_addr (wr_t_addr), .wr_data (wr_t_data),
     .rd_valid (bank_rd_valid[3]), .rd_data (bank_rd_data[3]), .wr_overflow (bank_overflow[3])
   );
 
   unwrap_bank u_bank_t1 (
-    .clk (clk), .rst (rst),
+    .clk (clk), .ungated_clk (ungated_clk), .clock_enable (clock_enable), .rst (rst),
+    .test_enable (test_enable), .check_enable (check_enable),
     .rd_req (rd_t_req && rd_t_bank), .rd_addr (rd_t_addr),
     .wr_req (wr_t_req && wr_t_bank), .wr_addr (wr_t_addr), .wr_data (wr_t_data),
     .rd_valid (bank_rd_valid[4]), .rd_data (bank_rd_data[4]), .wr_overflow (bank_overflow[4])
   );
 
   unwrap_bank u_bank_p0 (
-    .clk (clk), .rst (rst),
+    .clk (clk), .ungated_clk (ungated_clk), .clock_enable (clock_enable), .rst (rst),
+    .test_enable (test_enable), .check_enable (check_enable),
     .rd_req (rd_p_req && !rd_p_bank), .rd_addr (rd_p_addr),
     .wr_req (wr_p_req && !wr_p_bank), .wr_addr ({wr_p_word[8:3], wr_p_word[2:1]}), .wr_data (wr_p_data),
     .rd_valid (bank_rd_valid[5]), .rd_data (bank_rd_data[5]), .wr_overflow (bank_overflow[5])
   );
 
   unwrap_bank u_bank_p1 (
-    .clk (clk), .rst (rst),
+    .clk (clk), .ungated_clk (ungated_clk), .clock_enable (clock_enable), .rst (rst),
+    .test_enable (test_enable), .check_enable (check_enable),
     .rd_req (rd_p_req && rd_p_bank), .rd_addr (rd_p_addr),
     .wr_req (wr_p_req && wr_p_bank), .wr_addr ({wr_p_word[8:3], wr_p_word[2:1]}), .wr_data (wr_p_data),
     .rd_valid (bank_rd_valid[6]), .rd_data (bank_rd_data[6]), .wr_overflow (bank_overflow[6])
   );
 
   unwrap_bank u_bank_x0 (
-    .clk (clk), .rst (rst),
+    .clk (clk), .ungated_clk (ungated_clk), .clock_enable (clock_enable), .rst (rst),
+    .test_enable (test_enable), .check_enable (check_enable),
     .rd_req (rd_x_req && !rd_x_bank), .rd_addr (rd_x_addr),
     .wr_req (wr_x_req && !wr_x_bank), .wr_addr ({wr_x_word[8:3], wr_x_word[2:1]}), .wr_data (wr_x_data),
     .rd_valid (bank_rd_valid[7]), .rd_data (bank_rd_data[7]), .wr_overflow (bank_overflow[7])
   );
 
   unwrap_bank u_bank_x1 (
-    .clk (clk), .rst (rst),
+    .clk (clk), .ungated_clk (ungated_clk), .clock_enable (clock_enable), .rst (rst),
+    .test_enable (test_enable), .check_enable (check_enable),
     .rd_req (rd_x_req && rd_x_bank), .rd_addr (rd_x_addr),
     .wr_req (wr_x_req && wr_x_bank), .wr_addr ({wr_x_word[8:3], wr_x_word[2:1]}), .wr_data (wr_x_data),
     .rd_valid (bank_rd_valid[8]), .rd_data (bank_rd_data[8]), .wr_overflow (bank_overflow[8])
@@ -217,14 +229,45 @@ module unwrap_xbar
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Each word register takes a word only in a cycle with a read of its vector, so its clock is gated by the read.
+  logic [4:0] cross_load;
+  logic [4:0] cross_clk;
+
+  assign cross_load[0] = bank_rd_valid[0];
+  assign cross_load[1] = bank_rd_valid[1] || bank_rd_valid[2];
+  assign cross_load[2] = bank_rd_valid[3] || bank_rd_valid[4];
+  assign cross_load[3] = bank_rd_valid[5] || bank_rd_valid[6];
+  assign cross_load[4] = bank_rd_valid[7] || bank_rd_valid[8];
+
+  for (genvar vector = 0; vector < 5; vector++) begin : g_cross_gate
+    clock_gate u_cg (
+      .clk         (ungated_clk),
+      .enable      (clock_enable && cross_load[vector]),
+      .test_enable (test_enable),
+      .gated_clk   (cross_clk[vector])
+    );
+  end
+
+  always_ff @(posedge cross_clk[0]) begin
     cross_w <= bank_rd_data[0];
+  end
+
+  always_ff @(posedge cross_clk[1]) begin
     cross_r <= bank_rd_valid[2] ? bank_rd_data[2] : bank_rd_data[1];
-    cross_t <= bank_rd_valid[4] ? bank_rd_data[4] : bank_rd_data[3];
-    cross_p <= bank_rd_valid[6] ? bank_rd_data[6] : bank_rd_data[5];
-    cross_x <= bank_rd_valid[8] ? bank_rd_data[8] : bank_rd_data[7];
     cross_r_tag <= r_tag_pipe[2];
+  end
+
+  always_ff @(posedge cross_clk[2]) begin
+    cross_t <= bank_rd_valid[4] ? bank_rd_data[4] : bank_rd_data[3];
     cross_t_tag <= t_tag_pipe[2];
+  end
+
+  always_ff @(posedge cross_clk[3]) begin
+    cross_p <= bank_rd_valid[6] ? bank_rd_data[6] : bank_rd_data[5];
+  end
+
+  always_ff @(posedge cross_clk[4]) begin
+    cross_x <= bank_rd_valid[8] ? bank_rd_data[8] : bank_rd_data[7];
   end
 
   // ---------------------------------------------------------------- DESTINATIONS (stage 4)
@@ -247,25 +290,51 @@ module unwrap_xbar
     assign from_t = pass_lanes_from_t && cross_t_valid && (cross_t_tag[2:1] == lane);
     assign lane_word_take[lane] = from_r || from_t;
 
-    always_ff @(posedge clk) begin
+    logic             word_clk;
+    logic [7:0][15:0] word;
+    logic             word_first;
+
+    clock_gate u_cg (
+      .clk         (ungated_clk),
+      .enable      (clock_enable && lane_word_take[lane]),
+      .test_enable (test_enable),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
       if (from_r) begin
-        lane_word_in[lane] <= cross_r;
-        lane_word_in_first[lane] <= cross_r_tag[0];
-      end else if (from_t) begin
-        lane_word_in[lane] <= cross_t;
-        lane_word_in_first[lane] <= cross_t_tag[0];
+        word <= cross_r;
+        word_first <= cross_r_tag[0];
+      end else begin
+        word <= cross_t;
+        word_first <= cross_t_tag[0];
       end
     end
+
+    assign lane_word_in[lane] = word;
+    assign lane_word_in_first[lane] = word_first;
   end
 
   // Transpose tile
   logic [7:0][127:0] tile;
   logic              tile_start;
 
-  always_ff @(posedge clk) begin
-    if (pass_tile && cross_t_valid) begin
-      tile[cross_t_tag[3:1]] <= cross_t;
+  for (genvar word = 0; word < 8; word++) begin : g_tile_word
+    logic         word_clk;
+    logic [127:0] tile_word;
+
+    clock_gate u_cg (
+      .clk         (ungated_clk),
+      .enable      (clock_enable && pass_tile && cross_t_valid && (cross_t_tag[3:1] == word)),
+      .test_enable (test_enable),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      tile_word <= cross_t;
     end
+
+    assign tile[word] = tile_word;
   end
 
   always_ff @(posedge clk) begin
@@ -297,22 +366,38 @@ module unwrap_xbar
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (cross_w_valid) begin
-      raster_w <= cross_w;
-    end
-    if (cross_r_valid) begin
-      raster_r <= cross_r;
-    end
-    if (cross_t_valid) begin
-      raster_t <= cross_t;
-    end
-    if (cross_p_valid) begin
-      raster_p <= cross_p;
-    end
-    if (cross_x_valid) begin
-      raster_x <= cross_x;
-    end
+  logic [4:0] raster_load;
+  logic [4:0] raster_clk;
+
+  assign raster_load = {cross_x_valid, cross_p_valid, cross_t_valid, cross_r_valid, cross_w_valid};
+
+  for (genvar vector = 0; vector < 5; vector++) begin : g_raster_gate
+    clock_gate u_cg (
+      .clk         (ungated_clk),
+      .enable      (clock_enable && raster_load[vector]),
+      .test_enable (test_enable),
+      .gated_clk   (raster_clk[vector])
+    );
+  end
+
+  always_ff @(posedge raster_clk[0]) begin
+    raster_w <= cross_w;
+  end
+
+  always_ff @(posedge raster_clk[1]) begin
+    raster_r <= cross_r;
+  end
+
+  always_ff @(posedge raster_clk[2]) begin
+    raster_t <= cross_t;
+  end
+
+  always_ff @(posedge raster_clk[3]) begin
+    raster_p <= cross_p;
+  end
+
+  always_ff @(posedge raster_clk[4]) begin
+    raster_x <= cross_x;
   end
 
   assign eg_word_valid = raster_x_load && (pass == PASS_O);
