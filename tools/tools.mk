@@ -35,8 +35,10 @@ endef
 
 # CLOCK TREE
 # The tree builder's own bound on skew, which OpenROAD's builder does not take. Without it the builder
-# spends skew on timing.
-CTS_ARGS := -max_skew 30
+# spends skew on timing. Clusters of up to 32 sinks save a level behind each gate of a 128-bit group,
+# which put 347 ps of insertion at SS with the builder's own size, and 342 ps with this one. A bound
+# of 15 ps raised the mean arrival by 12 ps and gave 374 ps.
+CTS_ARGS := -max_skew 30 -sink_clustering_size 32
 
 # HAND-OFF SESSION
 # $(1) step, $(2) final database, $(3) hand-off folder, $(4) further variables
