@@ -44,15 +44,19 @@ set tap_x [expr {$sum_x / $flops}]
 set tap_y [expr {$sum_y / $flops}]
 puts [format "clock tree: %d registers, tap point at (%.1f, %.1f) um" $flops $tap_x $tap_y]
 
-# MACRO CLOCK PINS
-# The SRAM clock pins come off the net before the tree is built, so that the tree builder balances
-# registers alone. They are joined again below, by their own branches at the channel mouths.
-set macro_nets {}
+# MACRO CLOCK GATES
+# Each SRAM's clock comes from a gate of its own in the bank. The gates come off the clock before the
+# tree is built, so that the tree builder balances registers alone. They are joined again below, each
+# placed at its channel mouth below the SRAM's clock pin.
+set macro_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
-    set pin [$inst findITerm clk]
-    dict set macro_nets $inst [$pin getNet]
-    $pin disconnect
+    set gate [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+        error [format "the clock of %s does not come from a clock gate" [$inst getName]]
+    }
+    dict set macro_gates $inst $gate
+    [$gate findITerm CLK] disconnect
 }
 
 # TRUNK
@@ -86,19 +90,20 @@ set tree_options [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : {}}]
 clock_tree_synthesis -root_buf $root_cell -buf_list $tree_cells -apply_ndr none {*}$tree_options
 
 # MACRO BRANCHES
-# Each SRAM gets a buffer of its own just below its clock pin, at the channel mouth. Its input hangs
-# on the net of the crossbar's gated branch that brings the SRAM's clock nearest to 20 ps ahead of
-# that branch's mean register arrival at SS. The inner nets of the branch within 80 um are tried in
-# turn. The early arrival covers part of the SRAM's 50 ps hold time and keeps within the skew budget.
+# Each SRAM's clock gate stands just below the SRAM's clock pin, at the channel mouth, and drives a
+# buffer of its own there: the gate alone gave 171 ps and a 329 ps slew into the pin. Its clock input
+# hangs on the inner net of the tree that brings the SRAM's clock nearest to 20 ps ahead of the mean
+# arrival of the crossbar's and the banks' registers at SS. The inner nets within 80 um are tried in
+# turn, and those within 160 um where none is nearer. The early arrival covers part of the SRAM's 50 ps
+# hold time and keeps within the skew budget.
 estimate_parasitics -placement
 proc rise_arrival {iterm} {
     get_property [sta::db_to_sta_pin $iterm] arrival_max_rise
 }
 
-# Nets that reach registers are no candidates: a buffer behind them comes too late.
+# Nets that reach registers or gates are no candidates: a gate behind them comes too late.
 set branch_nets {}
-set register_times {}
-set pending [list [[[$block findInst u_cg_xbar.u_icg] findITerm GCLK] getNet]]
+set pending [list [[$block findBTerm clk_core] getNet]]
 while {[llength $pending]} {
     set pending [lassign $pending net]
     set driver ""
@@ -109,19 +114,27 @@ while {[llength $pending]} {
             if {[string match BUF* [$master getName]]} { set driver $term }
         } elseif {[string match BUF* [$master getName]]} {
             lappend pending [[[$term getInst] findITerm Y] getNet]
-        } elseif {[$master isSequential]} {
-            lappend register_times [rise_arrival $term]
+        } else {
             set leaf 1
         }
     }
     if {$driver ne "" && !$leaf} { lappend branch_nets [list $net $driver] }
 }
+
+set register_times {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
+    if {![string match u_xbar.* [$inst getName]]} continue
+    lappend register_times [rise_arrival [$inst findITerm CLK]]
+}
 set register_mean [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
 set macro_target [expr {$register_mean - 20.0}]
 
 set macro_index 0
-foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [dict keys $macro_nets]] {
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [dict keys $macro_gates]] {
     set clock_pin [$inst findITerm clk]
+    set gate [dict get $macro_gates $inst]
     lassign [pin_center $clock_pin] x y
     set y [expr {[microns [[$inst getBBox] yMin]] - 3.0}]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_cell] clock_macro_buffer_$macro_index]
@@ -130,37 +143,44 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     set macro_net [odb::dbNet_create $block clock_macro_net_$macro_index]
     $macro_net setSigType CLOCK
     [$buffer findITerm Y] connect $macro_net
+    $clock_pin disconnect
     $clock_pin connect $macro_net
+    [$buffer findITerm A] connect [[$gate findITerm GCLK] getNet]
+    $gate setLocation [expr {round(($x - 0.5) * $dbu)}] [expr {round(($y - 1.5) * $dbu)}]
+    $gate setPlacementStatus PLACED
     global_connect
 
     set candidates {}
-    foreach entry $branch_nets {
-        lassign $entry net driver
-        lassign [pin_center $driver] driver_x driver_y
-        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-        if {$distance <= 80.0} { lappend candidates [list $distance $net] }
+    foreach reach {80.0 160.0} {
+        foreach entry $branch_nets {
+            lassign $entry net driver
+            lassign [pin_center $driver] driver_x driver_y
+            set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+            if {$distance <= $reach} { lappend candidates [list $distance $net] }
+        }
+        if {[llength $candidates]} break
     }
     if {![llength $candidates]} {
-        error [format "no branch of the crossbar's clock passes within 80 um of %s" [$inst getName]]
+        error [format "no inner net of the clock tree passes within 160 um of %s" [$inst getName]]
     }
     set best ""
     set best_miss 1e9
     foreach entry $candidates {
         set net [lindex $entry 1]
-        [$buffer findITerm A] connect $net
+        [$gate findITerm CLK] connect $net
         estimate_parasitics -placement
         set miss [expr {abs([rise_arrival $clock_pin] - $macro_target)}]
         if {$miss < $best_miss} {
             set best $net
             set best_miss $miss
         }
-        [$buffer findITerm A] disconnect
+        [$gate findITerm CLK] disconnect
     }
-    [$buffer findITerm A] connect $best
-    set_dont_touch [sta::db_to_sta_inst $buffer]
+    [$gate findITerm CLK] connect $best
     estimate_parasitics -placement
     puts [format "clock tree: %s on %s, clock at %.1f ps against %.1f ps for its registers" \
         [$inst getName] [$best getName] [rise_arrival $clock_pin] $register_mean]
+    set_dont_touch [sta::db_to_sta_inst $buffer]
     incr macro_index
 }
 detailed_placement
