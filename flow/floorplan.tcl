@@ -113,8 +113,20 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 place_pin -pin_name scan_en -layer M5 -location [list [expr {$core_left + 8 * $strip}] 0] -force_to_die_boundary
 
-set west_pins [lmap port [get_ports {rst_core_n in_*}] { get_name $port }]
-set east_pins [lmap port [get_ports out_*] { get_name $port }]
-set_io_pin_constraint -pin_names $west_pins -region left:[expr {$core_bottom + 2}]-[expr {$band_bottom - $halo}]
-set_io_pin_constraint -pin_names $east_pins -region right:[expr {$core_bottom + 2}]-[expr {$die_height / 2}]
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+# The stream pins and rst_core_n stay where the abstract of release 1.0 has them, so that the chip
+# top's routes to every instance hold across releases. Release 1.0 placed them with the pin placer
+# on the west edge below the band and on the lower half of the east edge.
+set positions [open flow/pin_positions.txt]
+set fixed 0
+foreach line [split [read $positions] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    lassign $line pin layer x y width height
+    place_pin -pin_name $pin -layer $layer -location [list $x $y] -pin_size [list $width $height] \
+        -force_to_die_boundary
+    incr fixed
+}
+close $positions
+set stream_ports [llength [get_ports {rst_core_n in_* out_*}]]
+if {$fixed != $stream_ports} {
+    error "flow/pin_positions.txt places $fixed pins of the $stream_ports stream and reset ports"
+}
