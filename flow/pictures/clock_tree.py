@@ -1,3 +1,4 @@
+import re
 import sys
 
 import layout
@@ -47,6 +48,11 @@ def trace(design, outputs, root):
 
 def gate_name(cell):
     return cell.replace(".u_icg", "").replace(".u_lane.u_cg", "")
+
+
+def unit_gate(cell):
+    """The gate of a whole unit, as against the gates of word registers and banks inside one."""
+    return re.fullmatch(r"(u_cg_\w+|g_lane\[\d\]\.u_lane\.u_cg)\.u_icg", cell) is not None
 
 
 def span(depths):
@@ -115,9 +121,11 @@ def main(def_path, png_path):
             if cell == "PIN" or pin not in outputs[design.instances[cell].master]:
                 continue
             x, y = centre(design.instances[cell].box)
-            if cell in gates:
+            if cell in gates and unit_gate(cell):
                 picture.rectangle(gate_marks[gates[cell]], x - 2.5, y - 2.5, x + 2.5, y + 2.5)
                 picture.text(labels, x + 3.5, y - 1.5, gate_name(cell), background=background)
+            elif cell in gates:
+                picture.rectangle(gate_marks[gates[cell]], x - 1.2, y - 1.2, x + 1.2, y + 1.2)
             elif branches[net] == "sram":
                 picture.rectangle(sram_marks, x - 1.8, y - 1.8, x + 1.8, y + 1.8)
             else:
@@ -131,7 +139,11 @@ def main(def_path, png_path):
     rows = [(None, f"Clock tree from {root}"), (None, "")]
     rows.append((trunk, f"Trunk ({len(depths.get(None, []))} ungated flops)"))
     for cell, index in sorted(gates.items(), key=lambda item: item[1]):
-        rows.append((wires[index], f"{gate_name(cell)} ({len(depths[index]):,} flops, {span(depths[index])})"))
+        if not unit_gate(cell):
+            continue
+        inner = sum(1 for other, unit in gates.items() if unit == index and not unit_gate(other))
+        name = gate_name(cell) + (f" +{inner} gates" if inner else "")
+        rows.append((wires[index], f"{name} ({len(depths[index]):,} flops, {span(depths[index])})"))
     rows += [
         (sram, f"SRAM clocks ({len(depths['sram'])} banks, {span(depths['sram'])})"),
         (buffers, f"Clock buffers ({buffer_count:,})"),
@@ -140,6 +152,8 @@ def main(def_path, png_path):
         (None, "are. Flops are shaded by branch."),
         (None, "Depth counts the buffers and the"),
         (None, "gate from the port to a leaf."),
+        (None, "A unit's inner gates (+N) are"),
+        (None, "the small squares."),
     ]
     layout.legend(picture, die[2] + 8, die[3] - 4, rows, labels, 7.5, 4.5)
     layout.scale_bar(picture, labels, die[2] + 8, die[1] + 10, 50)
