@@ -12,3 +12,6 @@ CHECK_SIM_OPTIONS := --pedantic --timescale 1ns/1ps --threads $(CHECK_SIM_THREAD
 
 # $(1) top module, $(2) log, $(3) sources, option files and plusargs
 check_simulation = $(SIM) sim $(CHECK_SIM_OPTIONS) --top $(1) $(3) > $(2) 2>&1
+
+# $(1) top module, $(2) log, $(3) sources, option files and plusargs, $(4) activity file (SAIF), $(5) its scope
+power_simulation = $(SIM) sim $(CHECK_SIM_OPTIONS) --top $(1) --activity $(4) --activity-scope $(5) $(3) > $(2) 2>&1
