@@ -125,3 +125,55 @@ include checks/timing_model/model.mk
 # DESIGN RULES
 check-rules:
 	@PLATFORM_DIR=$(PLATFORM_DIR) python3 checks/design_rules.py $(CHECK_DEF) --netlist $(CHECK_NETLIST)
+
+# POWER RECORD
+# Workload power at TT from the gate-level activity of the bench's workload run, with leakage also at SS and
+# FF, by group and by unit. It is a record, so it holds to no limit. Without a SPEF the parasitics are
+# estimated from the placement, so that a placed layout can be recorded too. The simulation takes about half
+# an hour, and the three timer sessions then run at once.
+POWER_NETLIST ?= $(BUILD)/9_final.v
+POWER_DEF ?= $(BUILD)/9_final.def
+POWER_SPEF ?= $(BUILD)/9_final.spef
+POWER_WORK ?= $(BUILD)/power
+POWER_THREADS ?= 2
+POWER_MACRO_MW ?= 4.0
+POWER_SOURCES = $(POWER_NETLIST) $(CHECKS_WORK)/cell_models.v checks/scan_shift/clock_gate_cells.sv \
+    tb/models/fakeram_256x128.sv tb/unwrap_tb.sv
+POWER_RAW_SAIF = $(POWER_WORK)/workload.saif
+
+.PHONY: power-record
+
+power-record: $(CHECKS_WORK)/cell_models.v
+	@for file in $(POWER_NETLIST) $(POWER_DEF) $(POWER_SPEF); do \
+	    [ -f $$file ] || { echo "power record FAIL no file $$file"; exit 1; }; done
+	@mkdir -p $(POWER_WORK)
+	@rm -f $(addprefix $(POWER_WORK)/,workload.saif activity.saif simulation.log connections.tsv record.txt groups.tsv \
+	    units.tsv $(foreach corner,tt ss ff,$(corner).log masters_$(corner).tsv instances_$(corner).tsv))
+	@echo "power record: simulating the workload on $(POWER_NETLIST), log in $(POWER_WORK)/simulation.log"
+	@start=$$(date +%s); \
+	$(call power_simulation,unwrap_tb,$(POWER_WORK)/simulation.log,$(POWER_SOURCES) +test=workload,$(POWER_RAW_SAIF),unwrap_tb.dut); \
+	simulated=$$?; \
+	echo $$(( $$(date +%s) - start )) > $(POWER_WORK)/simulation.seconds; \
+	grep -h '^FIGURE\|^BENCH' $(POWER_WORK)/simulation.log; \
+	if [ $$simulated -ne 0 ] || ! grep -q '^BENCH PASS' $(POWER_WORK)/simulation.log || [ ! -s $(POWER_RAW_SAIF) ]; then \
+	    grep -h -m 4 -i 'error' $(POWER_WORK)/simulation.log; \
+	    echo "power record FAIL the workload simulation gave no activity, see $(POWER_WORK)/simulation.log"; exit 1; fi
+	@python3 checks/power/saif_names.py $(POWER_RAW_SAIF) $(POWER_WORK)/activity.saif && rm $(POWER_RAW_SAIF)
+	@echo "power record: timer sessions at TT, SS and FF, logs in $(POWER_WORK)"
+	@start=$$(date +%s); \
+	$(foreach corner,tt ss ff,POWER_CORNER=$(corner) POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) \
+	    POWER_SAIF=$(POWER_WORK)/activity.saif POWER_WORK=$(POWER_WORK) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    openroad -threads $(POWER_THREADS) -no_splash -exit checks/power/power.tcl > $(POWER_WORK)/$(corner).log 2>&1 &) \
+	wait; \
+	echo $$(( $$(date +%s) - start )) > $(POWER_WORK)/timer.seconds; \
+	status=0; \
+	for corner in tt ss ff; do \
+	    grep -q '^power at .*: done' $(POWER_WORK)/$$corner.log && continue; \
+	    grep -h -m 3 -i 'error\|^power' $(POWER_WORK)/$$corner.log; \
+	    echo "power record FAIL the $$corner timer session did not finish, see $(POWER_WORK)/$$corner.log"; status=1; \
+	done; \
+	exit $$status
+	@python3 checks/power/record.py --work $(POWER_WORK) --netlist $(POWER_NETLIST) --def $(POWER_DEF) \
+	    --spef "$(POWER_SPEF)" --simulation-log $(POWER_WORK)/simulation.log --activity $(POWER_WORK)/activity.saif \
+	    --macro-power $(POWER_MACRO_MW) --seconds simulation=$$(cat $(POWER_WORK)/simulation.seconds) \
+	    --seconds timers=$$(cat $(POWER_WORK)/timer.seconds)
