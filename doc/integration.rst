@@ -8,12 +8,13 @@ and the egress stream leaves for segmentation on the east. These notes give what
 clock, supply and test the instances. The ports and packets are defined in the interface note (Interface of the
 phase unwrapper), and the arithmetic and schedules in the plan (Phase unwrapper plan).
 
-Every figure names the layout run it was measured on. Run R15 is the layout of release 1.0 (commit
-``3671413``). The release run R16 rebuilt that layout from a clean clone cell for cell, with the same gate netlist and
-views, ended SIGNOFF PASS, and gave every sign-off figure and project-check line of R15 again, unchanged
-(``runs/014_release_1_0.rst``). The figures marked R15 were read on R15's build of the layout; those that sign-off and the
-project checks give were measured again in R16 with equal results, and the others (path reports by port, the SRAM
-paths) were not read again. The leakage at SS and FF was read on the layout of run R13 and is marked so.
+Every figure names the layout run it was measured on. These notes describe release 1.1, whose layout is trial G6 of
+``runs/015_power_release_1_1.rst``. Its release run R17 (commit ``b007fb9``) rebuilt that layout from a clean clone
+cell for cell, with the same gate netlist and views, and every sign-off check and project check passed but the
+record of figures, which the release changed (``runs/016_release_1_1.rst``). The figures marked R17 come from that
+run's sign-off and project checks. The power by group and the leakage at SS and FF come from ``make power-record`` on
+G6's build of the same netlist. Release 1.0 (commit ``3671413``, run R16) is described in its own commit's notes, and
+the changes since then are listed at the end.
 
 The hand-off views are made by ``make handoff`` under ``build/unwrap/handoff``: the abstract LEF, Liberty timing
 models at SS and FF, the routed netlist, SPEF at SS and FF, the SDC of the modes ``func`` and ``shift``, and the scan
@@ -25,7 +26,8 @@ Pins
 
 Ingress and ``rst_core_n`` stand on the west edge on M4, egress on the east edge on M4 in the lower half, and
 ``clk_core``, ``scan_en`` and the scan pairs on the south edge on M5. The pin placer was free within each edge's
-window, so the data buses are not in bit order. The table below is written from the abstract by
+window in release 1.0, so the data buses are not in bit order. Release 1.1 places every pin where release 1.0's
+abstract has it (``flow/pin_positions.txt``), so the abstract is unchanged. The table below is written from the abstract by
 ``doc/gen_pin_table.py`` (``make pin-table`` after ``make handoff``).
 
 .. include:: pins.rst
@@ -63,11 +65,12 @@ Clock
 -----
 
 ``clk_core`` enters on M5 at x = 3.18 um on the south edge, about 1 um east of the core's southwest corner. The tree
-inside is built from SLVT buffers and the units' clock gates. Insertion delays count from the port with the port's
+inside is built from SLVT buffers, the units' clock gates and 58 gates of single registers and macros in the
+crossbar and its banks. Insertion delays count from the port with the port's
 driving cell (BUFx2_ASAP7_75t_L), over every flop and SRAM clock pin, on extracted routing with the 5% late
 derate.
 
-.. list-table:: Clock insertion delay (run R15)
+.. list-table:: Clock insertion delay (run R17)
    :header-rows: 1
 
    * - Corner
@@ -76,20 +79,20 @@ derate.
      - Skew
      - Mean at the port registers
    * - SS
-     - 293.0 ps (SRAM of ``u_bank_p0``)
-     - 345.3 ps (``u_bank_p0.rd_data[33]``)
-     - 52.3 ps
-     - 306.2 ps
+     - 285.1 ps (SRAM of ``u_bank_p1``)
+     - 344.3 ps (``u_bank_t0.rd_data[2]``)
+     - 59.2 ps
+     - 293.1 ps
    * - FF
-     - 205.4 ps (SRAM of ``u_bank_p0``)
-     - 247.9 ps (``g_lane[1].u_lane.word[0]``)
-     - 42.5 ps
-     - 215.4 ps
+     - 188.9 ps (SRAM of ``u_bank_p1``)
+     - 243.8 ps (``u_bank_t1.rd_data[3]``)
+     - 54.9 ps
+     - 202.3 ps
 
 The port budgets count from the mean clock arrival at the registers on port paths, not from the pin. The top must
-therefore balance each instance's ``clk_core`` pin as a sink with an insertion delay equal to that mean: 306.2 ps
-at SS, 215.4 ps at FF and 246.6 ps at TT (run R15). The port registers lie within 15.4 ps of the mean at SS
-(run R15), so the mean stands for each of them. The Liberty models carry the block's clock tree path
+therefore balance each instance's ``clk_core`` pin as a sink with an insertion delay equal to that mean: 293.1 ps
+at SS, 202.3 ps at FF and 233.7 ps at TT (run R17), 13 ps earlier than in release 1.0. The port registers lie within
+19.3 ps of the mean at SS (run R17), so the mean stands for each of them. The Liberty models carry the block's clock tree path
 (``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk_core``) for a tree builder that reads it. The hand-off
 SDC refers the port delays to one register near the mean (``-reference_pin``).
 
@@ -157,9 +160,10 @@ the output register ``out_data[63:0]`` and ``out_last``, of ``out_valid_reg`` an
 and sets ``status_sent``. The skid register itself loads whenever it is empty and does not see ``out_ready``. No
 path runs from an input to an output, so the streams can be chained without combinational loops.
 
-The port paths have room at SS (run R15): 85.6 ps from ``in_valid`` to ``u_ingress.ready``, 91.3 ps from
-``out_ready`` to ``u_egress.out_data[25]`` and 156.1 ps from ``rst_port_n`` to ``out_valid``. The least port hold
-slack is 26.3 ps at FF (``in_data[19]`` into ``u_ingress.beat_data[19]``).
+The port paths have room at SS (run R17): 145.9 ps from ``in_valid`` to ``u_ingress.ready``, 65.3 ps from
+``out_ready`` to ``u_egress.out_valid_reg`` and 186.8 ps from ``rst_port_n`` to ``out_valid``. The least port hold
+slack is 20.5 ps at FF (``out_ready`` into ``u_egress.status_sent``). These are read from the sign-off's endpoint
+tables.
 
 Reset
 -----
@@ -185,7 +189,7 @@ The reset run interrupts regions during ingress, solve and egress.
 Scan
 ----
 
-The block has 16 scan chains of 2,056 flops each, 32,896 scan flops in all (run R15). Chain ``i`` runs from
+The block has 16 scan chains of 2,056 flops each, 32,896 scan flops in all (run R17). Chain ``i`` runs from
 ``scan_in[i]`` to ``scan_out[i]``, and the pairs stand in order from west to east, one in each sixteenth of the
 south edge. The chains keep each clock gate's flops together and, within that, the flops of one clock leaf. The kit's
 scan flop has an inverting output only, so each chain inverts the data once per flop and once per inverter along it.
@@ -193,9 +197,10 @@ The scan description (``views/unwrap_scan.txt``) gives every flop in shift order
 test conditions.
 
 Shift runs at 10 ns (mode ``shift``). A full load or unload takes 2,056 cycles (20.6 us), and the shift simulation
-of all 16 chains passes in 2,203 cycles (run R15). ``scan_en`` high selects the scan input of every flop and opens
+of all 16 chains passes in 2,203 cycles (run R17). ``scan_en`` high selects the scan input of every flop and opens
 every clock gate. It must be held low in functional operation, which the mode ``func`` assumes (case analysis 0).
-The shift setup slack is +5.10 ns at SS (run R15).
+The shift setup slack is +5.08 ns at SS (run R17). The 58 new clock gates of release 1.1 take ``scan_en`` as their
+test enable like the units' gates, and the chains keep each gate's flops together.
 
 Supply
 ------
@@ -215,38 +220,73 @@ above M7.
      - Value
      - Run
    * - total at TT on the workload, 889 ps
-     - 131.05 mW
-     - R15
+     - 96.94 mW
+     - R17
    * - SRAMs, with 4 mW added to each
-     - 64.9 mW
-     - R15
+     - 41.5 mW
+     - R17
    * - clock tree
-     - 11.2 mW
-     - R15
+     - 9.2 mW
+     - R17
    * - leakage at TT (25 C, 0.7 V)
-     - 1.49 mW
-     - R15
+     - 1.47 mW
+     - R17
    * - leakage at SS (100 C, 0.63 V) and FF (0 C, 0.77 V)
-     - 3.00 mW and 1.33 mW
-     - R13
-   * - static IR drop at 131.05 mW, VDD and VSS
-     - 1.58% (11.0 mV) and 1.60% (11.2 mV), limit 3%
-     - R15
+     - 3.27 mW and 1.35 mW
+     - G6
+   * - static IR drop at 96.94 mW, VDD and VSS
+     - 0.85% (5.9 mV) and 0.89% (6.2 mV), limit 3%
+     - R17
+
+.. list-table:: Power by group at TT on the workload (``make power-record``, G6)
+   :header-rows: 1
+
+   * - Group
+     - Instances
+     - mW
+   * - flip-flops
+     - 32,896
+     - 30.40
+   * - SRAM macros, from their view
+     - 9
+     - 5.28
+   * - combinational cells
+     - 97,520
+     - 14.86
+   * - clock tree buffers
+     - 1,340
+     - 9.07
+   * - other buffers
+     - 4,092
+     - 0.83
+   * - clock gates
+     - 68
+     - 0.11
+   * - the SRAMs' arrays, 4 mW each
+     - 9
+     - 36.00
+   * - total
+     -
+     - 96.55
 
 The SRAM's Liberty is the kit's placeholder, so the power analysis adds 4 mW to each of the nine macros, as the
-requirements assume. The IR drop holds only as far as that assumption does. The leakage at SS and FF was read from
-the kit's Liberty of each corner on the routed layout, and includes the SRAMs' typical leakage (0.129 mW each, 1.16
-mW in all) at every corner, which understates SS. The same reading gave 1.43 mW at TT on R13, 3% below that run's
-sign-off figure.
-Four instances take about 524 mW at TT on this workload.
+requirements assume. The IR drop holds only as far as that assumption does. The placeholder charges its clock-pin
+energy on every edge whatever its enable is, and release 1.1 gives each macro an edge only in a cycle with an
+access, which saves 23.4 mW of the 34.1 mW that the release gained. A real macro that draws little clock energy while
+disabled would leave the block near 120 mW. The leakage at SS and FF was read from the kit's Liberty of each corner on
+the routed layout, and includes the SRAMs' typical leakage (0.129 mW each, 1.16 mW in all) at every corner, which
+understates SS. The power record gave 96.55 mW in total, 0.4% below sign-off's figure.
+Four instances take about 388 mW at TT on this workload.
 
 SRAM timing view
 ----------------
 
 ``fakeram_256x128`` has a typical Liberty view only, and it stands in at SS and FF. Its own arcs therefore carry
 a derate of 10% early and late (constraints/derates.sdc), where every other cell and net carries 5%. Paths into and
-out of the macros are estimates for that reason. At run R15 they kept at least 487.7 ps of setup slack at SS, and
-16.6 ps of hold slack into the macro's address at FF.
+out of the macros are estimates for that reason. At run R17 they kept at least 454.4 ps of setup slack at SS, and
+19.7 ps of hold slack at FF (write data of ``u_bank_w``; 20.7 ps into an address). Each macro's clock now comes from
+its own gate at the channel mouth, through a BUFx12 at the clock pin, and is aimed about 20 ps ahead of the
+crossbar's registers for the macro's 50 ps hold time.
 
 Throughput
 ----------
@@ -303,7 +343,7 @@ stops early within an iteration. A division with a zero numerator takes 2 cycles
      - 4,187 + A to E (5,976)
 
 The cases ran back to back after one reset, each with its own configuration packet. The first workload region
-is the first after the reset. Sign-off records 32,647 cycles for the workload's four-iteration regions (run R15)
+is the first after the reset. Sign-off records 32,647 cycles for the workload's four-iteration regions (run R17)
 against a limit of 40,000, so up to 5 iterations (39,770 cycles) fit the limit. At 889 ps a four-iteration region
 takes 29.0 us, and four instances solve about 138,000 such regions a second.
 
@@ -320,53 +360,71 @@ Margins and open items
      - Run
    * - setup, SS, ``func``
      - 0
-     - +16.9 ps
-     - 16.9 ps
-     - R15
+     - +17.3 ps
+     - 17.3 ps
+     - R17
    * - setup, SS, ``shift``
      - 0
-     - +5.10 ns
-     - 5.10 ns
-     - R15
+     - +5.08 ns
+     - 5.08 ns
+     - R17
    * - hold, FF
      - 0
-     - +8.4 ps
-     - 8.4 ps
-     - R15
+     - +8.1 ps
+     - 8.1 ps
+     - R17
    * - clock insertion delay, SS
      - 350 ps
-     - 345.3 ps
-     - 4.7 ps
-     - R15
+     - 344.3 ps
+     - 5.7 ps
+     - R17
    * - clock insertion delay, FF
      - 350 ps
-     - 247.9 ps
-     - 102.1 ps
-     - R15
+     - 243.8 ps
+     - 106.2 ps
+     - R17
    * - clock skew, SS
      - 80 ps
-     - 52.3 ps
-     - 27.7 ps
-     - R15
+     - 59.2 ps
+     - 20.8 ps
+     - R17
    * - static IR drop, VSS
      - 3%
-     - 1.60%
-     - 1.40 points
-     - R15
+     - 0.89%
+     - 2.11 points
+     - R17
    * - cycles of a four-iteration region
      - 40,000
      - 32,647
      - 7,353
-     - R15
+     - R17
 
-Hold and the insertion delay at SS have little margin; the insertion delay at SS keeps only 4.7 ps. A top-level tree that reaches ``clk_core`` with a
-slower slew than the BUFx2 drive assumed here adds to the block's insertion delay and eats into the SS figure first.
+Hold and the insertion delay at SS have little margin; the insertion delay at SS keeps only 5.7 ps. A top-level tree
+that reaches ``clk_core`` with a slower slew than the BUFx2 drive assumed here adds to the block's insertion delay and
+eats into the SS figure first.
 
 Open:
 
+- Release 1.1 is not signed off until a release run passes after the sign-off record is renewed
+  (``runs/016_release_1_1.rst``).
 - The spacing between instances and the top's channels on the west and east edges are not checked against a top
   route.
-- The SRAM timing and power are estimates from its typical view and the 4 mW assumption.
-- The leakage at SS and FF was read on run R13's layout.
+- The SRAM timing and power are estimates from its typical view and the 4 mW assumption, and the power gained on the
+  macros' clock pins rests on that view.
 - The IR drop was computed for one instance with ideal supplies at its M9 pins. The drop of the top's grid comes
   on top of it.
+
+Changes since release 1.0
+-------------------------
+
+- Power at TT on the workload falls from 131.05 to 96.94 mW, and the standard cells' from 66.1 to 55.43 mW, by 58 new
+  clock gates in the crossbar and its banks. The ports see the same beats in the same cycles.
+- The mean clock arrival at the port registers, which the top balances each instance's ``clk_core`` pin to, moves from
+  306.2 to 293.1 ps at SS, from 246.6 to 233.7 ps at TT and from 215.4 to 202.3 ps at FF. The timing models carry the
+  new figures.
+- The insertion delay at SS is 344.3 ps (345.3 ps), and the skew 59.2 ps at SS and 54.9 ps at FF (52.3 and 42.5 ps).
+- The least port slacks change (Port timing): ``out_ready`` keeps 65.3 ps of setup at SS instead of 91.3 ps, and
+  the least port hold slack is 20.5 ps instead of 26.3 ps.
+- The abstract, its pins and the supply pins are unchanged. The scan chains keep 16 x 2,056 flops on the same pins,
+  in a new order, which the scan description gives.
+- The static IR drop falls from 1.60% to 0.89% on VSS.

@@ -30,3 +30,10 @@ T13,21d4966,routed,139537,23705,47.2,+11.1,0,+8.3,,0,margins 5 and 6 ps: hold bu
 C35,trial of ce84d85,routed,144604,,47.8,+27.5,0,+7.1,1,0,x pair's controllers fenced at their channel mouth and 20% held back on R14's flow (runs/012); sign-off slack +27.5 ps setup and +7.1 ps hold
 R15,85aafef,routed,140899,23754,47.2,+16.9,0,+8.4,,0,release candidate: make signoff --release on a clean clone: 30 checks and every own check pass; SIGNOFF FAIL on faults alone (a fault lacked the final SPEF in its needs); chains by clock-gate domain and leaf; extraction as sign-off; margins 5 and 6 ps; x pair fenced and 20% held back; 613 hold buffers
 R16,3671413,routed,140899,23754,47.2,+16.9,0,+8.4,,0,release 1.0 (commit 3671413): make signoff --release on a clean clone; SIGNOFF PASS and every own check passes; the layout of R15 rebuilt cell for cell (netlist SHA-256 equal); a whole --record run on the same clone also SIGNOFF PASS with signoff.csv unchanged
+G1,trial on 0665c94,routed,130990,22747,45.9,+13.5,0,+8.2,1,0,release 1.1 first form: macros gated by pin_ce and 49 gates of bank and crossbar registers behind the crossbar's gate; sign-off power 97.12 mW (55.62 mW standard cells); clock insertion 347.0 ps SS (runs/015)
+G2,trial of c42c2e5,routed,136069,23129,46.4,+12.0,0,+8.3,1,0,the 58 new gates take the ungated clock with the crossbar's enable in theirs; insertion 347.4 ps SS and 238.8 ps FF
+G3,trial of c42c2e5,routed,136382,23289,46.6,+14.8,0,+8.1,1,0,G2 with a skew bound of 15 ps in the tree builder: mean arrival 12 ps later and insertion 373.8 ps SS over the limit; dropped
+G4,trial of c42c2e5,routed,136598,23132,46.4,+12.4,0,+8.2,1,1,G2 with late gates moved one level up the tree after it is built: insertion 348.5 ps SS; dropped
+G5,trial of 0574af9,routed,136753,23192,46.5,+21.5,0,+8.2,1,0,G2 with sink clusters of up to 32: one level less behind each small gate; insertion 342.5 ps SS and 240.0 ps FF
+G6,trial of e44145b,routed,135869,23097,46.4,+17.2,0,+8.1,1,0,G5 with the stream and reset pins at release 1.0's places; insertion 344.3 ps SS and 243.8 ps FF; the layout of release 1.1
+R17,b007fb9,routed,135869,23097,46.4,+17.3,0,+8.1,,0,release 1.1 candidate: make signoff --release on a clean clone; 30 checks and every own check pass and both faults are caught; SIGNOFF FAIL on record alone (power; cell area and synthesized cells moved from release 1.0's record by design); the layout of G6 rebuilt cell for cell; 96.94 mW (runs/016)

@@ -8,51 +8,91 @@ four unwrapped pixels a beat (Q6.10 turns), closed by a status word.
 
 [![Routed layout](doc/layout_small.png)](doc/layout_routed.png)
 
-*Routed layout of run R15 (commit `85aafef`): SRAM band along the north edge in data-flow order, logic
-below. The full-size pictures show the routing (`doc/layout_routed.png`), the cells by unit (`doc/layout_units.png`),
-the clock tree (`doc/clock_tree.png`) and the global-route congestion (`doc/congestion.png`), all of run R15.*
+*Routed layout of release 1.1 (trial G6, rebuilt cell for cell by run R17 from commit `b007fb9`): SRAM band along
+the north edge in data-flow order, logic below. The full-size pictures show the routing (`doc/layout_routed.png`),
+the cells by unit (`doc/layout_units.png`), the clock tree (`doc/clock_tree.png`) and the global-route congestion
+(`doc/congestion.png`), all of G6.*
 
-**Sign-off: SIGNOFF PASS, release 1.0.** The release run R16 (`make signoff SIGNOFF_ARGS=--release` on a clean
-clone of commit `3671413`) ended SIGNOFF PASS: 31 checks passed in modes `func` and `shift` at SS, TT and
-FF, three had nothing to judge (the configuration freezes nothing, the kit has no antenna rules, no macro is a hardened
-block), both planted faults of the timing models were caught, and every own check passed
-(`runs/014_release_1_0.rst`). R16 rebuilt the layout of run R15 cell for cell. A whole run with `--record` on the same
-clone, which the sign-off command keeps apart from a release run, ended SIGNOFF PASS as well and wrote `runs/signoff.csv`
-with the same figures. `signoff/pending` is empty. RTL freeze is at commit
-`50989b0`, with the outline of the plan (core 310.93 x 247.86 um, die 315.25 x 252.18 um).
+**Sign-off: release 1.1 is not yet signed off.** Its release run R17 (`make signoff SIGNOFF_ARGS=--release` on a
+clean clone of commit `b007fb9`) passed 30 checks in modes `func` and `shift` at SS, TT and FF, three had nothing to
+judge (the configuration freezes nothing, the kit has no antenna rules, no macro is a hardened block), both planted
+faults of the timing models were caught and every own check passed, but the verdict is SIGNOFF FAIL on `record`:
+the power, the standard-cell area and the synthesized cell count moved, by design, more than 2% from
+`runs/signoff.csv`, which held release 1.0's figures (`runs/016_release_1_1.rst`). A run with `--record` on the same
+clone renews the record; a release run after it is the next step. `signoff/pending` is empty. Release 1.0 (commit
+`3671413`, run R16) is signed off, SIGNOFF PASS. RTL freeze is at commit `50989b0`, with the outline of the plan
+(core 310.93 x 247.86 um, die 315.25 x 252.18 um), which release 1.1 keeps.
 
 ## Targets
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Setup, SS, modes func and shift | met at 889 ps | +16.9 ps func, +5.10 ns shift (sign-off `slack`) | R16, `3671413` | closed |
-| Hold, FF, both modes | met | +8.4 ps (sign-off `slack`); the flow keeps 6 ps for the chip top's flat timing | R16, `3671413` | closed |
-| Clock insertion delay | at most 350 ps | 306.2 ps mean arrival at SS (sign-off `clocks`); 345.3 ps SS, 247.9 ps FF, latest clock pin with 5% derate (`make check-clock`) | R16, `3671413` | closed, 4.7 ps to spare at SS |
-| Clock skew | at most 80 ps | 27.9 ps (sign-off); 52.3 ps SS, 42.5 ps FF over every flop and SRAM pin (`make check-clock`) | R16, `3671413` | closed |
-| Slew, capacitance, fanout | Liberty and SDC | 13 of 13 pass (sign-off `electrical`) | R16, `3671413` | closed |
-| Static IR drop | 3% per rail at 4 mW a macro | 1.58% VDD, 1.60% VSS at 131.05 mW (sign-off `ir`, `power`) | R16, `3671413` | closed |
-| DRC, LVS | no class beyond a stock block's | 0 violations in 167 of 832 windows (sign-off `drc`); LVS traced, 0 opens, 0 shorts (sign-off `lvs`) | R16, `3671413` | closed |
-| Region of four iterations | at most 40,000 cycles | 32,647 cycles (sign-off `goals`) | R16, `3671413` | closed |
-| Bit-exact to the model | every beat | bench, gate-level runs, mutants (90%, control 95%) and coverage (97.8% lines, 96.8% branches) pass | R16, `3671413` | closed |
-| Bank read latency | at most 5 cycles | 5 cycles from address register to lane input register on all 1,024 lane reads of one region (`make check-latency`) | R16, `3671413` | closed |
-| SLVT share | at most 35% of cells | 14.7% | R16, `3671413` | closed |
-| Starting utilization | 46% | 46.0% with scan flops, 47.2% routed | R16, `3671413` | closed |
-| Outline | frozen at RTL freeze, die at most 79,500.3 um2 | 79,500.2 um2 (sign-off `goals`) | R16, `3671413` | closed |
-| Hand-off views | equal to the views rebuilt from the layout | 6 of 6 (sign-off `rebuilt`); timing models within 3 ps of the netlist at SS and FF (`make check-model`) | R16, `3671413` | closed |
+| Power at TT on the workload, release 1.1 | at most 111.4 mW (-15% of 131.05 mW) | 96.94 mW (sign-off `power`, 4 mW a macro included); 96.55 mW (`make power-record`) | R17, `b007fb9` | met; 23.4 mW of the gain is the clock-pin energy of the macro's placeholder view, without which the total would be about 120 mW |
+| Standard-cell power, release 1.1 | at most 59.5 mW (-10% of 66.1 mW) | 55.43 mW (sign-off); 55.27 mW (`make power-record`) | R17, `b007fb9` | met |
+| Setup, SS, modes func and shift | met at 889 ps | +17.3 ps func, +5.08 ns shift (sign-off `slack`) | R17, `b007fb9` | closed |
+| Hold, FF, both modes | met | +8.1 ps (sign-off `slack`); the flow keeps 6 ps for the chip top's flat timing | R17, `b007fb9` | closed |
+| Clock insertion delay | at most 350 ps | 293.1 ps mean arrival at SS (sign-off `clocks`); 344.3 ps SS, 243.8 ps FF, latest clock pin with 5% derate (`make check-clock`) | R17, `b007fb9` | met, 5.7 ps to spare at SS; the aim of 330 ps is missed |
+| Clock skew | at most 80 ps | 39.4 ps (sign-off); 59.2 ps SS, 54.9 ps FF over every flop and SRAM pin (`make check-clock`) | R17, `b007fb9` | closed |
+| Slew, capacitance, fanout | Liberty and SDC | 13 of 13 pass (sign-off `electrical`) | R17, `b007fb9` | closed |
+| Static IR drop | 3% per rail at 4 mW a macro | 0.85% VDD, 0.89% VSS at 96.94 mW (sign-off `ir`, `power`) | R17, `b007fb9` | closed |
+| DRC, LVS | no class beyond a stock block's | 0 violations in 167 of 832 windows (sign-off `drc`); LVS traced, 0 opens, 0 shorts (sign-off `lvs`) | R17, `b007fb9` | closed |
+| Region of four iterations | at most 40,000 cycles | 32,647 cycles (sign-off `goals`) | R17, `b007fb9` | closed |
+| Bit-exact to the model | every beat | bench, gate-level runs, mutants (93.3%, control 95%) and coverage (97.8% lines, 96.8% branches) pass | R17, `b007fb9` | closed |
+| Bank read latency | at most 5 cycles | 5 cycles from address register to lane input register on all 1,024 lane reads of one region (`make check-latency`) | R17, `b007fb9` | closed |
+| SLVT share | at most 35% of cells | 13.7% | R17, `b007fb9` | closed |
+| Starting utilization | 46% | 45.3% with scan flops, 46.4% routed; the outline was frozen at 46% for release 1.0's cells | R17, `b007fb9` | closed |
+| Outline | frozen at RTL freeze, die at most 79,500.3 um2 | 79,500.2 um2 (sign-off `goals`) | R17, `b007fb9` | closed |
+| Hand-off views | equal to the views rebuilt from the layout | 6 of 6 (sign-off `rebuilt`); timing models within 3 ps of the netlist at SS and FF (`make check-model`); abstract equal to release 1.0's | R17, `b007fb9` | closed |
+| Sign-off record | figures within 2% of `runs/signoff.csv` | power, cell area and synthesized cells moved by the release; renewed by a `--record` run | R17, `b007fb9` | open |
 
 Size is not a target met but a correction of the plan. The plan counted about 50,000 cells for the block, and the
 locked limits hold a ceiling of 1.5 x 100,000. The first synthesis gave 182,708 cells, 96,744 of them in the four
 transform engines, which were rebuilt to 11,090 cells a lane (review row DR-14, `runs/001_full_size_synthesis.rst`).
-Synthesis now gives 131,126 cells and the routed layout has 140,899. The planned size is corrected to the synthesized
-count.
+Synthesis gave 131,126 cells in release 1.0 and gives 128,198 in release 1.1 (sign-off's count), and the routed
+layout has 135,869. The planned size is corrected to the synthesized count.
 
 The clock tree uses SLVT buffers, where the plan named LVT: an LVT tree missed the insertion delay limit (review row
 DR-15, `runs/006_clock_tree.rst`). The DRC deck reads only the windows that sign-off draws. A flat block has no
 hierarchy, so flat timing across levels does not apply.
 
+## Release 1.1
+
+Release 1.1 keeps release 1.0's function, clock, outline, ports, pin places, modes and views, and cuts the power at
+889 ps by gating clocks where registers and macros load rarely (plan, Power; `runs/015_power_release_1_1.rst`). Its
+candidate is commit `b007fb9`, with the release run R17 above.
+
+Closed for this release:
+
+- `make power-record` writes the power by group, by unit and by clock gate from a layout and the workload's
+  activity, with leakage at SS and FF (`checks/README.rst`). Release 1.0's table is the baseline in
+  `runs/015_power_release_1_1.rst`.
+- Each bank gates its macro by its enable and its write data, write buffer and read capture registers by their loads,
+  and the crossbar gates its word registers and tile words: 58 gates behind `clock_gate`, each opened by `scan_en`.
+  Power falls from 131.05 to 96.94 mW and the standard cells' from 66.1 to 55.43 mW (sign-off).
+- The plan's power changes were reviewed from the requirements and the plan alone (rows DR-20 to DR-26).
+- The clock tree builds clusters of up to 32 sinks, and each macro's gate stands at its channel mouth behind a
+  buffer. Insertion at SS is 344.3 ps, 5.7 ps inside the limit (4.7 ps in release 1.0).
+- The stream and reset pins stay where release 1.0's abstract has them, and the abstract equals release 1.0's.
+- Views, pictures and integration notes are those of the new layout. Release 1.0 is named by its commit alone, and
+  the integration notes say what was run and what the top must do.
+
+Open:
+
+- Release 1.1 is not signed off until a release run passes after the renewed record (above).
+- The total power target is met only through the clock-pin energy of the macro's placeholder view (23.4 mW); with a
+  macro whose clock energy is small while it is disabled, the block would take about 120 mW (DR-23).
+- Clock insertion at SS misses the aim of 330 ps: the clock enters at the southwest corner and its trunk ends at the
+  registers' centre, so the banks at the west end of the band hang deep in the tree (`runs/015_power_release_1_1.rst`).
+- The layout has about 5,000 cells more than the first form of the change (trial G1), which put the new gates behind
+  the crossbar's gate; the cause was not traced.
+- Mutant survivors 5, 22 and 111 have no test that catches them yet (`tb/README.rst`).
+- Sign-off's `rtl` check rests 2,303 of 100,015 compare points on 20,000 random cycles, DRC runs on 167 of 832
+  windows, and the SRAM's timing and power are estimates from its typical view, as in release 1.0.
+
 ## Release 1.0
 
-Release 1.0 is commit `3671413`, signed off by its release run R16 (above, `runs/014_release_1_0.rst`).
+Release 1.0 is commit `3671413`, signed off by its release run R16 (SIGNOFF PASS, `runs/014_release_1_0.rst`). Its
+figures stand in that record and in row R16 of `runs/table.csv`; `git checkout 3671413` and `make signoff` rebuild it.
 The hand-off views are in `views/` (`views/README.rst`), the integration notes in `doc/integration.rst`. `make
 handoff` writes the gate netlist, the GDS and the SPEF at SS and FF, whose sizes and SHA-256 sums the release record
 lists.
@@ -68,7 +108,7 @@ Closed for this release:
   the models to the netlist, and both planted faults of the models are caught in the release run.
 - The pictures are drawn at 2,600 pixels with legends by `make pictures` (DR-19).
 
-Open, and handed over with the release:
+Open, and handed over with release 1.0:
 
 - Clock insertion delay at SS is 345.3 ps of 350, with 4.7 ps left (16.1 ps in R14). The latest pin is a read
   capture register of `p0`, at the far end of the crossbar's gated branch along the macro band.
@@ -96,11 +136,16 @@ netlist, SPEF, SDC, scan description), runs the whole sign-off and then the proj
 (`checks/README.rst`): a scan shift simulation through all 16 chains as the scan description gives them, a
 four-state simulation of the first region after reset, clock insertion delay and skew at SS and FF, the bank read
 latency, the timing models against the final netlist, and the SLVT, utilization and chain rules. At three sign-off
-jobs (`SIGNOFF_JOBS=3`) the release run R16 took 107 minutes, building included, alone on the machine. `make signoff SIGNOFF_ARGS=--record` rewrites
-`runs/signoff.csv`, and `SIGNOFF_ARGS=--release` adds the release bars and the planted faults of the timing models.
-`make views` copies the hand-off views into `views/` after a change of the layout, `make pictures` draws the pictures
-in `doc/` from the build folder in about a minute and a half, and `make cell-report` counts the cells that each
-stage adds and the hold buffers by path.
+jobs (`SIGNOFF_JOBS=3`) the release run R16 took 107 minutes, building included, alone on the machine, and R17 took 127
+minutes with other runs beside it. `make signoff SIGNOFF_ARGS=--record` rewrites `runs/signoff.csv`, and
+`SIGNOFF_ARGS=--release` adds the release bars and the planted faults of the timing models. After a change that moves
+the recorded figures the record run must come first, since a release run holds the figures to that file.
+
+`make power-record` writes the power by group and by unit from a layout and the workload's gate-level activity (about
+40 minutes, most of it simulation). `make views` copies the hand-off views into `views/` after a change of the layout;
+run it on the default build folder, since the scan description names the netlist it was traced from. `make pictures`
+draws the pictures in `doc/` from the build folder in about a minute and a half, and `make cell-report` counts the
+cells that each stage adds and the hold buffers by path.
 
 The project needs the machine's `signoff` command, which is its sign-off, and the synthesis, layout, simulation and
 equivalence tools named in [tools/README.rst](tools/README.rst), with Verilator, OpenROAD, KLayout, Yosys and Python
