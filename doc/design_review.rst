@@ -148,7 +148,8 @@ that covers it. Bench runs are named as in ``tb/README.rst``; sign-off checks by
        1,242 pins, with hold buffers in channels that already run full.
      - serious
      - The macro's branch keeps its target of 20 ps ahead of the crossbar's mean register arrival at SS, now with the
-       registers behind the new gates in the mean.
+       registers behind the new gates in the mean. In R17 the macro pins keep 19.7 ps of hold at FF (16.6 ps in
+       release 1.0).
      - sign-off ``slack`` hold at FF in both modes; the clock tree stage's log of each macro's arrival.
    * - DR-21
      - The kit's ICGx1 drives the macro's 25 fF clock pin with 171 ps and a 329 ps slew at SS, beyond the 227 ps that

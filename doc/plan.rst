@@ -473,13 +473,17 @@ clocked at the end of it.
      - 0.8 mW at most: a lane holds samples in flight in about 96% of the cycles that its gate is open.
      - a valid count per lane. Not planned.
 
-Every new gate is the kit's ICGx1 behind ``clock_gate``, and the tree builder puts a buffer level behind each gate
-of a 128-bit group, which is over the gate's 46 fF load limit. P1 to P3 predict 131.05 - 23.1 - 4.4 - 3.4 - (about
+Every new gate is instantiated as the kit's ICGx1 behind ``clock_gate``. The layout sizes the gates of the 128-bit
+groups up (to ICGx8DC for most) and builds a buffer level behind each, since the group's clock pins exceed the
+gate's load limit. The macros' gates stay ICGx1 and drive a BUFx12 each. P1 to P3 predict 131.05 - 23.1 - 4.4 - 3.4 - (about
 1.5 from the tree) = 98.7 mW in total (target 111.4 mW) and 66.1 - 9.3 = 56.8 mW for the standard cells (target
 59.5 mW). These figures are estimates on the macro's placeholder view, which has one typical corner and charges the
 same clock energy with ``ce_in`` low as high. Without P1, the total falls to about 121.8 mW only, so the total target
 is met through the placeholder's clock-pin energy alone. No other change in this list closes that gap, and with a
 macro view whose clock energy is small while ``ce_in`` is low, the total target would stay open at that figure.
+
+Release 1.1's release run R17 measured 96.94 mW in total and 55.43 mW for the standard cells, and the SRAM group
+fell by 23.4 mW (``runs/015_power_release_1_1.rst``).
 
 Every new gate's test enable is ``scan_en``, so all flops are clocked in shift. A gated register keeps its word between
 loads where it reloaded an unread word before, so the ports see the same beats in the same cycles. Two assertions in
