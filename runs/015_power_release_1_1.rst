@@ -18,7 +18,12 @@ name, and a combinational cell or buffer to the unit of the registers that its o
 buffer belongs to the unit of most registers behind its gate. The record holds to no limit.
 
 On the layout of release 1.0 (the R16 build, commit ``3671413``) it gives 128.86 mW, 1.7% below sign-off's figure,
-with every pin annotated from the activity. The simulation took 1,937 s and the timers 302 s.
+with every pin annotated from the activity. The simulation took 1,937 s and the timers 302 s. The gap comes mostly from
+the activity: the four-state simulation leaves a net unknown for 7.6% of the run on average (unwritten registers,
+the SRAM model's read data after a cycle without a read and the logic behind them), and unknown time counts no
+toggles. A trial session that counted it at each net's known toggle rate gave 94.98 mW from the Liberty views against
+sign-off's 95.05 mW. The record keeps the activity as simulated. On R16's placement, with estimated parasitics and
+ideal clock transitions since no tree exists yet, it gives 124.97 mW, a rough guide only.
 
 .. code-block:: none
 
