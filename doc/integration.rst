@@ -405,7 +405,7 @@ eats into the SS figure first.
 
 Open:
 
-- Release 1.1 is not signed off until a release run passes after the sign-off record is renewed
+- Release 1.1 is not signed off until a release run passes against the sign-off record that run R18 renewed
   (``runs/016_release_1_1.rst``).
 - The spacing between instances and the top's channels on the west and east edges are not checked against a top
   route.

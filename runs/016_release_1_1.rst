@@ -204,5 +204,14 @@ extraction. The GDS and the SPEF carry the date they were written.
 Not done in this run
 --------------------
 
-- The release bars were not met, since the record still held release 1.0's figures. The record run R18 on the same
-  clone follows below.
+- The release bars were not met, since the record still held release 1.0's figures.
+
+Record run R18
+--------------
+
+A whole ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=3`` on the same clone, with the layout already built, ended
+SIGNOFF PASS: 29 checks passed, and frozen, antenna, levels, faults and record had nothing to judge (the faults are
+planted only in a release run, and a record run writes the figures instead of comparing them). It took 106 minutes
+until the verdict. It wrote ``runs/signoff.csv`` with the 13 figures of release 1.1: power 96.94 mW, standard-cell area
+23,099.4 um2, 128,198 synthesized cells, setup +17.3 ps and hold +8.1 ps, 134,276 timed endpoints and 873,765 um of
+signal wire. A release run of the head against this record is the step that signs release 1.1 off.

@@ -18,8 +18,9 @@ clean clone of commit `b007fb9`) passed 30 checks in modes `func` and `shift` at
 judge (the configuration freezes nothing, the kit has no antenna rules, no macro is a hardened block), both planted
 faults of the timing models were caught and every own check passed, but the verdict is SIGNOFF FAIL on `record`:
 the power, the standard-cell area and the synthesized cell count moved, by design, more than 2% from
-`runs/signoff.csv`, which held release 1.0's figures (`runs/016_release_1_1.rst`). A run with `--record` on the same
-clone renews the record; a release run after it is the next step. `signoff/pending` is empty. Release 1.0 (commit
+`runs/signoff.csv`, which held release 1.0's figures (`runs/016_release_1_1.rst`). The record run R18 on the same clone
+(`--record`) then ended SIGNOFF PASS with 29 checks passed and wrote release 1.1's figures to `runs/signoff.csv`; a
+release run against that record is the next step. `signoff/pending` is empty. Release 1.0 (commit
 `3671413`, run R16) is signed off, SIGNOFF PASS. RTL freeze is at commit `50989b0`, with the outline of the plan
 (core 310.93 x 247.86 um, die 315.25 x 252.18 um), which release 1.1 keeps.
 
@@ -43,7 +44,7 @@ clone renews the record; a release run after it is the next step. `signoff/pendi
 | Starting utilization | 46% | 45.3% with scan flops, 46.4% routed; the outline was frozen at 46% for release 1.0's cells | R17, `b007fb9` | closed |
 | Outline | frozen at RTL freeze, die at most 79,500.3 um2 | 79,500.2 um2 (sign-off `goals`) | R17, `b007fb9` | closed |
 | Hand-off views | equal to the views rebuilt from the layout | 6 of 6 (sign-off `rebuilt`); timing models within 3 ps of the netlist at SS and FF (`make check-model`); abstract equal to release 1.0's | R17, `b007fb9` | closed |
-| Sign-off record | figures within 2% of `runs/signoff.csv` | power, cell area and synthesized cells moved by the release; renewed by a `--record` run | R17, `b007fb9` | open |
+| Sign-off record | figures within 2% of `runs/signoff.csv` | power, cell area and synthesized cells moved by the release (R17); renewed by the record run R18, SIGNOFF PASS | R18, `b007fb9` | renewed; a release run against it is open |
 
 Size is not a target met but a correction of the plan. The plan counted about 50,000 cells for the block, and the
 locked limits hold a ceiling of 1.5 x 100,000. The first synthesis gave 182,708 cells, 96,744 of them in the four
