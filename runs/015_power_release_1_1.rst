@@ -58,7 +58,9 @@ each with ``scan_en`` as its test enable:
   lane word register by its take and the five raster word registers by their valids.
 
 P4, stopping the transform engines' delay lines, is not built: its gain is 0.8 mW at most (DR-22). No gating is
-inferred by synthesis. Synthesis gives 122,572 cells instead of 131,126, as the multiplexers that held the words go.
+inferred by synthesis. In the first form (trial G1 below) synthesis gave 122,572 cells instead of 131,126, as the
+multiplexers that held the words go. The release form gives 128,207: with the same registers, synthesis kept a build
+of a lower effort, whose adders map to more cells (``tools/README.rst``, Synthesis).
 
 The first form (trial G1) put the new gates behind the crossbar's gate. Sign-off's ``power`` check on its routed
 layout gave 97.12 mW in total and 55.62 mW for the standard cells. The release form takes the clock ahead of the
@@ -188,4 +190,6 @@ Open
 - Of the power recovered, the macros' clock pins give about 23 mW, all of it on the clock-pin energy of the
   macro's placeholder view (DR-23).
 - The layout has 135,869 cells against 140,899 in release 1.0, and about 5,000 more than G1, which put the new gates
-  behind the crossbar's gate. The difference between G1 and G2 was not traced.
+  behind the crossbar's gate. The difference arises in synthesis (5,635 cells, the same registers): for G1 it kept
+  its higher-effort build, for the release RTL the lower-effort one, by its own rating (``tools/README.rst``,
+  Synthesis). A layout from the higher-effort build of the release RTL was not tried.

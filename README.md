@@ -85,7 +85,9 @@ Open:
 - Clock insertion at SS misses the aim of 330 ps: the clock enters at the southwest corner and its trunk ends at the
   registers' centre, so the banks at the west end of the band hang deep in the tree (`runs/015_power_release_1_1.rst`).
 - The layout has about 5,000 cells more than the first form of the change (trial G1), which put the new gates behind
-  the crossbar's gate; the cause was not traced.
+  the crossbar's gate. Synthesis kept its lower-effort build for the release RTL and its higher-effort one for G1,
+  by its own rating; the 5,635 cells between them point to the mapping of the adders (`tools/README.rst`). A layout of
+  the higher-effort build was not tried.
 - Mutant survivors 5, 22 and 111 have no test that catches them yet (`tb/README.rst`).
 - Sign-off's `rtl` check rests 2,303 of 100,015 compare points on 20,000 random cycles, DRC runs on 167 of 832
   windows, and the SRAM's timing and power are estimates from its typical view, as in release 1.0.
