@@ -55,7 +55,8 @@ failed=0
 total_start=$EPOCHREALTIME
 while IFS= read -r plusargs; do
   [ -n "$plusargs" ] || continue
-  name=$(echo "$plusargs" | sed -e 's/^+//' -e 's/ +/,/g')
+  # A path in a plusarg keeps its last part in the run's name, as in sign-off
+  name=$(echo "$plusargs" | sed -e 's/^+//' -e 's/ +/,/g' -e 's#=[^,]*/#=#g')
   log="$work/logs/$name.log"
   start=$EPOCHREALTIME
   "$work/obj/unwrap_tb" $plusargs ${TB_PLUSARGS:-} +period_ns=0.889 > "$log" 2>&1
