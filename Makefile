@@ -27,6 +27,7 @@ units:
 # Test cases are written by the reference model; run after a change of the model or of the generator.
 cases:
 	python3 model/gen_cases.py
+	python3 model/gen_extra_cases.py
 
 # PIN TABLE OF THE INTEGRATION NOTES
 # Read from the committed abstract in views/.

@@ -52,7 +52,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "tests/extra_cases"
     ],
     "seconds": 40,
     "plusargs": [
@@ -65,7 +66,8 @@
       "+test=half_turn",
       "+test=reset",
       "+test=idle +seed=1",
-      "+test=idle +seed=2"
+      "+test=idle +seed=2",
+      "+test=half_turn +cases=tests/extra_cases/transform_bound"
     ]
   },
   "spec": "doc/plan.rst",

@@ -11,6 +11,7 @@ import arith  # noqa: E402
 import eigen  # noqa: E402
 import float_solver  # noqa: E402
 import gen_cases  # noqa: E402
+import gen_extra_cases  # noqa: E402
 import stencil  # noqa: E402
 import unwrap_model as model  # noqa: E402
 import vector  # noqa: E402
@@ -30,6 +31,7 @@ from unwrap_model import (  # noqa: E402
 )
 
 CASES = ROOT / "tests" / "cases"
+EXTRA_CASES = ROOT / "tests" / "extra_cases"
 FLAGS = (
     FLAG_CONVERGED
     | FLAG_ZERO_DIVISOR
@@ -422,3 +424,19 @@ def test_case_matches_model(name):
 
 def test_cases_present():
     assert sorted(path.parent.name for path in CASES.glob("*/out.txt")) == sorted(CASE_NAMES)
+
+
+# EXTRA RUNS
+
+def test_extra_cases_are_generated():
+    runs = gen_extra_cases.all_runs()
+    for run_name, case in runs:
+        folder = EXTRA_CASES / run_name / case.name
+        assert model.read_beats(folder / "in.txt") == case.beats
+        assert model.read_beats(folder / "out.txt") == case.outputs
+    assert sorted(path.parent.parent.name for path in EXTRA_CASES.glob("*/*/out.txt")) == sorted(name for name, _ in runs)
+
+
+def test_transform_bound_rejects_a_row_inside_22_bits():
+    with pytest.raises(SystemExit, match="inside 22 bits"):
+        gen_extra_cases.case_transform_bound(step=0x2000)
