@@ -151,8 +151,8 @@ draws the pictures in `doc/` from the build folder in about a minute and a half,
 cells that each stage adds and the hold buffers by path.
 
 The project needs the machine's `signoff` command, which is its sign-off, and the synthesis, layout, simulation and
-equivalence tools named in [tools/README.rst](tools/README.rst), with Verilator, OpenROAD, KLayout, Yosys and Python
-3 with NumPy and pytest.
+equivalence tools named in [tools/README.rst](tools/README.rst), with Verilator, OpenROAD, KLayout, Yosys,
+SymbiYosys with Yices (one unit proof) and Python 3 with NumPy and pytest.
 
 | Folder | Contents |
 |---|---|
