@@ -9,10 +9,11 @@ clock, supply and test the instances. The ports and packets are defined in the i
 phase unwrapper), and the arithmetic and schedules in the plan (Phase unwrapper plan).
 
 Every figure names the layout run it was measured on. These notes describe release 1.1, whose layout is trial G6 of
-``runs/015_power_release_1_1.rst``. Its release run R17 (commit ``b007fb9``) rebuilt that layout from a clean clone
-cell for cell, with the same gate netlist and views, and every sign-off check and project check passed but the
-record of figures, which the release changed (``runs/016_release_1_1.rst``). The figures marked R17 come from that
-run's sign-off and project checks. The power by group and the leakage at SS and FF come from ``make power-record`` on
+``runs/015_power_release_1_1.rst``. Its first release run R17 (commit ``b007fb9``) rebuilt that layout from a clean
+clone cell for cell, with the same gate netlist and views, and every sign-off check and project check passed but the
+record of figures, which the release changed. After the record run R18, the release run R19 (commit ``18914a4``)
+rebuilt the same netlist and ended SIGNOFF PASS with the same figures (``runs/016_release_1_1.rst``). The figures
+marked R17 come from R17's sign-off and project checks, and R19 repeats each of them. The power by group and the leakage at SS and FF come from ``make power-record`` on
 G6's build of the same netlist. Release 1.0 (commit ``3671413``, run R16) is described in its own commit's notes, and
 the changes since then are listed at the end.
 
@@ -405,8 +406,6 @@ eats into the SS figure first.
 
 Open:
 
-- Release 1.1 is not signed off until a release run passes against the sign-off record that run R18 renewed
-  (``runs/016_release_1_1.rst``).
 - The spacing between instances and the top's channels on the west and east edges are not checked against a top
   route.
 - The SRAM timing and power are estimates from its typical view and the 4 mW assumption, and the power gained on the

@@ -1,5 +1,5 @@
-Release 1.1 candidate: the whole sign-off of run R17
-====================================================
+Release 1.1: release runs R17 and R19, record run R18
+=====================================================
 
 Run R17 is the release run of release 1.1: ``make signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=3`` on a clean clone of
 commit ``b007fb9``, with ``build/`` empty. It built the layout from the RTL through synthesis, layout, GDS and
@@ -215,3 +215,49 @@ planted only in a release run, and a record run writes the figures instead of co
 until the verdict. It wrote ``runs/signoff.csv`` with the 13 figures of release 1.1: power 96.94 mW, standard-cell area
 23,099.4 um2, 128,198 synthesized cells, setup +17.3 ps and hold +8.1 ps, 134,276 timed endpoints and 873,765 um of
 signal wire. A release run of the head against this record is the step that signs release 1.1 off.
+
+Release run R19
+---------------
+
+Run R19 is ``make signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=3`` on a clean clone of commit ``18914a4``, the head
+after the record run, with ``build/`` empty. Between ``b007fb9`` and ``18914a4`` only documents, the power record's
+make target and the record changed, so R19 rebuilt the same layout: the gate netlist has the same SHA-256 as R17's,
+and the six views equal the committed ones. It took 124 minutes (``time``), building included. A synthesis of 57 s and
+the model and unit tests shared the machine for part of it.
+
+The verdict is SIGNOFF PASS, and every project check passed. Release 1.1 is signed off at commit ``18914a4``::
+
+    PASS  rebuilt      6 of 6 items passed, 1 s
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  equiv        6 of 6 items passed, 1309 s
+    PASS  slack        36 of 36 items passed, 1370 s
+    PASS  power        3 of 3 items passed, 1907 s
+    PASS  mutants      2 of 2 items passed, 5722 s
+    PASS  drc          3 of 3 items passed, 5868 s
+    PASS  faults       2 of 2 items passed, 594 s
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PASS unwrap: 31 passed; not applicable: frozen, antenna, levels
+
+The other 22 checks passed as in R17. Every figure and item of the sign-off's report equals R17's but the RTL
+simulation time, the GDS's sum and the build folder in the report's paths, and every figure of the project checks
+equals R17's (above). The record check held power, cell area, synthesized cells, slacks, endpoints and wire length to
+R18's record, each within 2%. ``mutants`` left the same survivors as R17 (5, 22 and 111), and DRC ran on the same 167
+of 832 windows.
+
+The files of the build that carry a date differ from R17's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Bytes
+     - SHA-256
+   * - ``build/unwrap/9_final.gds``
+     - 178766064
+     - ``2f6bba53522022ed``
+   * - ``build/unwrap/handoff/unwrap_ss.spef``
+     - 207876358
+     - ``ad0204ce19666ef1``
+   * - ``build/unwrap/handoff/unwrap_ff.spef``
+     - 207876358
+     - ``ad0204ce19666ef1``

@@ -39,3 +39,4 @@ G6,trial of e44145b,routed,135869,23097,46.4,+17.2,0,+8.1,1,0,G5 with the stream
 R17,b007fb9,routed,135869,23097,46.4,+17.3,0,+8.1,,0,release 1.1 candidate: make signoff --release on a clean clone; 30 checks and every own check pass and both faults are caught; SIGNOFF FAIL on record alone (power; cell area and synthesized cells moved from release 1.0's record by design); the layout of G6 rebuilt cell for cell; 96.94 mW (runs/016)
 R18,b007fb9,routed,135869,23097,46.4,+17.3,0,+8.1,,0,make signoff --record on the clone of R17: SIGNOFF PASS with 29 checks passed; runs/signoff.csv renewed with release 1.1's figures (runs/016)
 R17x,ba68d89,routed,135869,23097,46.4,+17.2,0,+8.1,,0,first release run of release 1.1; stopped after rebuilt failed: the committed scan description named a trial build folder in its header line (fixed in 77fe173)
+R19,18914a4,routed,135869,23097,46.4,+17.3,0,+8.1,,0,release run of release 1.1: make signoff --release on a clean clone against the record of R18; SIGNOFF PASS with 31 checks passed and every own check passed; the layout of R17 rebuilt cell for cell; 124 minutes (runs/016)

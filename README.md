@@ -8,43 +8,43 @@ four unwrapped pixels a beat (Q6.10 turns), closed by a status word.
 
 [![Routed layout](doc/layout_small.png)](doc/layout_routed.png)
 
-*Routed layout of release 1.1 (trial G6, rebuilt cell for cell by run R17 from commit `b007fb9`): SRAM band along
-the north edge in data-flow order, logic below. The full-size pictures show the routing (`doc/layout_routed.png`),
-the cells by unit (`doc/layout_units.png`), the clock tree (`doc/clock_tree.png`) and the global-route congestion
-(`doc/congestion.png`), all of G6.*
+*Routed layout of release 1.1 (trial G6, rebuilt cell for cell by runs R17 and R19 from commits `b007fb9` and
+`18914a4`): SRAM band along the north edge in data-flow order, logic below. The full-size pictures show the routing
+(`doc/layout_routed.png`), the cells by unit (`doc/layout_units.png`), the clock tree (`doc/clock_tree.png`) and the
+global-route congestion (`doc/congestion.png`), all of G6.*
 
-**Sign-off: release 1.1 is not yet signed off.** Its release run R17 (`make signoff SIGNOFF_ARGS=--release` on a
-clean clone of commit `b007fb9`) passed 30 checks in modes `func` and `shift` at SS, TT and FF, three had nothing to
-judge (the configuration freezes nothing, the kit has no antenna rules, no macro is a hardened block), both planted
-faults of the timing models were caught and every own check passed, but the verdict is SIGNOFF FAIL on `record`:
-the power, the standard-cell area and the synthesized cell count moved, by design, more than 2% from
-`runs/signoff.csv`, which held release 1.0's figures (`runs/016_release_1_1.rst`). The record run R18 on the same clone
-(`--record`) then ended SIGNOFF PASS with 29 checks passed and wrote release 1.1's figures to `runs/signoff.csv`; a
-release run against that record is the next step. `signoff/pending` is empty. Release 1.0 (commit
-`3671413`, run R16) is signed off, SIGNOFF PASS. RTL freeze is at commit `50989b0`, with the outline of the plan
-(core 310.93 x 247.86 um, die 315.25 x 252.18 um), which release 1.1 keeps.
+**Sign-off: release 1.1 is signed off, SIGNOFF PASS.** Its release run R19 (`make signoff SIGNOFF_ARGS=--release` on a
+clean clone of commit `18914a4`) passed 31 checks in modes `func` and `shift` at SS, TT and FF, including the record
+of release 1.1's figures and both planted faults of the timing models; three had nothing to judge (the configuration
+freezes nothing, the kit has no antenna rules, no macro is a hardened block), and every own check passed
+(`runs/016_release_1_1.rst`). R19 rebuilt the layout of the first release run R17 (commit `b007fb9`) cell for cell,
+and every figure equals R17's. R17 had failed on `record` alone, because release 1.1 moved the power, the
+standard-cell area and the synthesized cell count from release 1.0's record; the record run R18 renewed
+`runs/signoff.csv` between them. `signoff/pending` is empty. Release 1.0 (commit `3671413`, run R16) is signed off,
+SIGNOFF PASS. RTL freeze is at commit `50989b0`, with the outline of the plan (core 310.93 x 247.86 um, die 315.25 x
+252.18 um), which release 1.1 keeps.
 
 ## Targets
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Power at TT on the workload, release 1.1 | at most 111.4 mW (-15% of 131.05 mW) | 96.94 mW (sign-off `power`, 4 mW a macro included); 96.55 mW (`make power-record`) | R17, `b007fb9` | met; 23.4 mW of the gain is the clock-pin energy of the macro's placeholder view, without which the total would be about 120 mW |
-| Standard-cell power, release 1.1 | at most 59.5 mW (-10% of 66.1 mW) | 55.43 mW (sign-off); 55.27 mW (`make power-record`) | R17, `b007fb9` | met |
-| Setup, SS, modes func and shift | met at 889 ps | +17.3 ps func, +5.08 ns shift (sign-off `slack`) | R17, `b007fb9` | closed |
-| Hold, FF, both modes | met | +8.1 ps (sign-off `slack`); the flow keeps 6 ps for the chip top's flat timing | R17, `b007fb9` | closed |
-| Clock insertion delay | at most 350 ps | 293.1 ps mean arrival at SS (sign-off `clocks`); 344.3 ps SS, 243.8 ps FF, latest clock pin with 5% derate (`make check-clock`) | R17, `b007fb9` | met, 5.7 ps to spare at SS; the aim of 330 ps is missed |
-| Clock skew | at most 80 ps | 39.4 ps (sign-off); 59.2 ps SS, 54.9 ps FF over every flop and SRAM pin (`make check-clock`) | R17, `b007fb9` | closed |
-| Slew, capacitance, fanout | Liberty and SDC | 13 of 13 pass (sign-off `electrical`) | R17, `b007fb9` | closed |
-| Static IR drop | 3% per rail at 4 mW a macro | 0.85% VDD, 0.89% VSS at 96.94 mW (sign-off `ir`, `power`) | R17, `b007fb9` | closed |
-| DRC, LVS | no class beyond a stock block's | 0 violations in 167 of 832 windows (sign-off `drc`); LVS traced, 0 opens, 0 shorts (sign-off `lvs`) | R17, `b007fb9` | closed |
-| Region of four iterations | at most 40,000 cycles | 32,647 cycles (sign-off `goals`) | R17, `b007fb9` | closed |
-| Bit-exact to the model | every beat | bench, gate-level runs, mutants (93.3%, control 95%) and coverage (97.8% lines, 96.8% branches) pass | R17, `b007fb9` | closed |
-| Bank read latency | at most 5 cycles | 5 cycles from address register to lane input register on all 1,024 lane reads of one region (`make check-latency`) | R17, `b007fb9` | closed |
-| SLVT share | at most 35% of cells | 13.7% | R17, `b007fb9` | closed |
-| Starting utilization | 46% | 45.3% with scan flops, 46.4% routed; the outline was frozen at 46% for release 1.0's cells | R17, `b007fb9` | closed |
-| Outline | frozen at RTL freeze, die at most 79,500.3 um2 | 79,500.2 um2 (sign-off `goals`) | R17, `b007fb9` | closed |
-| Hand-off views | equal to the views rebuilt from the layout | 6 of 6 (sign-off `rebuilt`); timing models within 3 ps of the netlist at SS and FF (`make check-model`); abstract equal to release 1.0's | R17, `b007fb9` | closed |
-| Sign-off record | figures within 2% of `runs/signoff.csv` | power, cell area and synthesized cells moved by the release (R17); renewed by the record run R18, SIGNOFF PASS | R18, `b007fb9` | renewed; a release run against it is open |
+| Power at TT on the workload, release 1.1 | at most 111.4 mW (-15% of 131.05 mW) | 96.94 mW (sign-off `power`, 4 mW a macro included); 96.55 mW (`make power-record`) | R19, `18914a4` | met; 23.4 mW of the gain is the clock-pin energy of the macro's placeholder view, without which the total would be about 120 mW |
+| Standard-cell power, release 1.1 | at most 59.5 mW (-10% of 66.1 mW) | 55.43 mW (sign-off); 55.27 mW (`make power-record`) | R19, `18914a4` | met |
+| Setup, SS, modes func and shift | met at 889 ps | +17.3 ps func, +5.08 ns shift (sign-off `slack`) | R19, `18914a4` | closed |
+| Hold, FF, both modes | met | +8.1 ps (sign-off `slack`); the flow keeps 6 ps for the chip top's flat timing | R19, `18914a4` | closed |
+| Clock insertion delay | at most 350 ps | 293.1 ps mean arrival at SS (sign-off `clocks`); 344.3 ps SS, 243.8 ps FF, latest clock pin with 5% derate (`make check-clock`) | R19, `18914a4` | met, 5.7 ps to spare at SS; the aim of 330 ps is missed |
+| Clock skew | at most 80 ps | 39.4 ps (sign-off); 59.2 ps SS, 54.9 ps FF over every flop and SRAM pin (`make check-clock`) | R19, `18914a4` | closed |
+| Slew, capacitance, fanout | Liberty and SDC | 13 of 13 pass (sign-off `electrical`) | R19, `18914a4` | closed |
+| Static IR drop | 3% per rail at 4 mW a macro | 0.85% VDD, 0.89% VSS at 96.94 mW (sign-off `ir`, `power`) | R19, `18914a4` | closed |
+| DRC, LVS | no class beyond a stock block's | 0 violations in 167 of 832 windows (sign-off `drc`); LVS traced, 0 opens, 0 shorts (sign-off `lvs`) | R19, `18914a4` | closed |
+| Region of four iterations | at most 40,000 cycles | 32,647 cycles (sign-off `goals`) | R19, `18914a4` | closed |
+| Bit-exact to the model | every beat | bench, gate-level runs, mutants (93.3%, control 95%) and coverage (97.8% lines, 96.8% branches) pass | R19, `18914a4` | closed |
+| Bank read latency | at most 5 cycles | 5 cycles from address register to lane input register on all 1,024 lane reads of one region (`make check-latency`) | R19, `18914a4` | closed |
+| SLVT share | at most 35% of cells | 13.7% | R19, `18914a4` | closed |
+| Starting utilization | 46% | 45.3% with scan flops, 46.4% routed; the outline was frozen at 46% for release 1.0's cells | R19, `18914a4` | closed |
+| Outline | frozen at RTL freeze, die at most 79,500.3 um2 | 79,500.2 um2 (sign-off `goals`) | R19, `18914a4` | closed |
+| Hand-off views | equal to the views rebuilt from the layout | 6 of 6 (sign-off `rebuilt`); timing models within 3 ps of the netlist at SS and FF (`make check-model`); abstract equal to release 1.0's | R19, `18914a4` | closed |
+| Sign-off record | figures within 2% of `runs/signoff.csv` | 15 of 15 within 2% of the record that the record run R18 wrote for release 1.1 (sign-off `record`) | R19, `18914a4` | closed |
 
 Size is not a target met but a correction of the plan. The plan counted about 50,000 cells for the block, and the
 locked limits hold a ceiling of 1.5 x 100,000. The first synthesis gave 182,708 cells, 96,744 of them in the four
@@ -59,8 +59,9 @@ hierarchy, so flat timing across levels does not apply.
 ## Release 1.1
 
 Release 1.1 keeps release 1.0's function, clock, outline, ports, pin places, modes and views, and cuts the power at
-889 ps by gating clocks where registers and macros load rarely (plan, Power; `runs/015_power_release_1_1.rst`). Its
-candidate is commit `b007fb9`, with the release run R17 above.
+889 ps by gating clocks where registers and macros load rarely (plan, Power; `runs/015_power_release_1_1.rst`). It
+is commit `18914a4`, signed off by its release run R19 above; `git checkout 18914a4` and `make signoff` rebuild it.
+Later commits add bench runs, notes and checks, and change neither the RTL nor the layout.
 
 Closed for this release:
 
@@ -79,7 +80,6 @@ Closed for this release:
 
 Open:
 
-- Release 1.1 is not signed off until a release run passes after the renewed record (above).
 - The total power target is met only through the clock-pin energy of the macro's placeholder view (23.4 mW); with a
   macro whose clock energy is small while it is disabled, the block would take about 120 mW (DR-23).
 - Clock insertion at SS misses the aim of 330 ps: the clock enters at the southwest corner and its trunk ends at the
@@ -88,7 +88,10 @@ Open:
   the crossbar's gate. Synthesis kept its lower-effort build for the release RTL and its higher-effort one for G1,
   by its own rating; the 5,635 cells between them point to the mapping of the adders (`tools/README.rst`). A layout of
   the higher-effort build was not tried.
-- Mutant survivors 5, 22 and 111 have no test that catches them yet (`tb/README.rst`).
+- The release run's mutants left survivors 5, 22 and 111. A bench run added after the release
+  (`tests/extra_cases/transform_bound`) catches 22. Mutant 5 is equivalent at the ports by an argument from the RTL,
+  and mutant 111 by a unit proof under the sequencer's contract and an argument for the rest (`tb/README.rst`).
+  Neither is proved over the whole design, and the sign-off still counts both as survivors.
 - Sign-off's `rtl` check rests 2,303 of 100,015 compare points on 20,000 random cycles, DRC runs on 167 of 832
   windows, and the SRAM's timing and power are estimates from its typical view, as in release 1.0.
 
@@ -136,11 +139,11 @@ about 20 minutes.
 
 `make signoff` rebuilds everything from this checkout to GDS with the hand-off views (LEF, Liberty at SS and FF,
 netlist, SPEF, SDC, scan description), runs the whole sign-off and then the project's own checks
-(`checks/README.rst`): a scan shift simulation through all 16 chains as the scan description gives them, a
-four-state simulation of the first region after reset, clock insertion delay and skew at SS and FF, the bank read
-latency, the timing models against the final netlist, and the SLVT, utilization and chain rules. At three sign-off
-jobs (`SIGNOFF_JOBS=3`) the release run R16 took 107 minutes, building included, alone on the machine, and R17 took 127
-minutes with other runs beside it. `make signoff SIGNOFF_ARGS=--record` rewrites `runs/signoff.csv`, and
+(`checks/README.rst`): a scan shift simulation through all 16 chains as the scan description gives them, a four-state
+simulation of the first region after reset, clock insertion delay and skew at SS and FF, the bank read latency, the
+timing models against the final netlist, and the SLVT, utilization and chain rules. At three sign-off jobs
+(`SIGNOFF_JOBS=3`) the release run R16 took 107 minutes, building included, alone on the machine, and R17 and R19 took
+127 and 124 minutes with other runs beside them. `make signoff SIGNOFF_ARGS=--record` rewrites `runs/signoff.csv`, and
 `SIGNOFF_ARGS=--release` adds the release bars and the planted faults of the timing models. After a change that moves
 the recorded figures the record run must come first, since a release run holds the figures to that file.
 
