@@ -40,3 +40,5 @@ R17,b007fb9,routed,135869,23097,46.4,+17.3,0,+8.1,,0,release 1.1 candidate: make
 R18,b007fb9,routed,135869,23097,46.4,+17.3,0,+8.1,,0,make signoff --record on the clone of R17: SIGNOFF PASS with 29 checks passed; runs/signoff.csv renewed with release 1.1's figures (runs/016)
 R17x,ba68d89,routed,135869,23097,46.4,+17.2,0,+8.1,,0,first release run of release 1.1; stopped after rebuilt failed: the committed scan description named a trial build folder in its header line (fixed in 77fe173)
 R19,18914a4,routed,135869,23097,46.4,+17.3,0,+8.1,,0,release run of release 1.1: make signoff --release on a clean clone against the record of R18; SIGNOFF PASS with 31 checks passed and every own check passed; the layout of R17 rebuilt cell for cell; 124 minutes (runs/016)
+G1s,trial RTL of G1 on 18914a4,synthesis,122572,31840.0,,,,,,,synthesis alone of G1's form of the RTL (new gates behind the crossbar's gate) for comparison: synthesis kept its effort-3 build (122572 cells) where the release RTL gets its effort-2 build (128207); same registers; the gap is the adders' mapping (tools/README.rst)
+B1,f38a481,RTL bench,,,,,,,,,sign-off bench/mutants/coverage on the RTL with the bench run transform_bound added: mutants 29 of 30 (survivor 5) and 19 of 20 in the control logic (survivor 111); lines and branches 97.8% and 96.8%; 11 minutes at 3 jobs (tb/README.rst)
