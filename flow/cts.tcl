@@ -26,6 +26,16 @@ set macro_cell BUFx12_ASAP7_75t_$flavour
 # port gets the root buffer of the tree instead.
 buffer_ports -inputs -outputs
 
+# SPARE FLOPS
+# They come off the clock while the tree is built, and hang on its nearest leaf afterwards.
+set spare_flops {}
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+        [$inst findITerm CLK] disconnect
+        lappend spare_flops $inst
+    }
+}
+
 # TAP POINT
 # The trunk ends at the centre of the register clock pins, which lies in the middle of the logic
 # region below the macro band.
@@ -35,6 +45,7 @@ set flops 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
+    if {[$inst findITerm CLK] ne "NULL" && [[$inst findITerm CLK] getNet] eq "NULL"} continue
     lassign [pin_center [$inst findITerm CLK]] x y
     set sum_x [expr {$sum_x + $x}]
     set sum_y [expr {$sum_y + $y}]
@@ -184,6 +195,41 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     incr macro_index
 }
 detailed_placement
+
+# SPARE FLOP CLOCKS
+# Each spare flop joins the leaf net whose buffer stands nearest, so its clock arrives with that
+# leaf's registers. A leaf is a net of the tree that reaches register clock pins.
+set leaves {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    foreach term [$net getITerms] {
+        set master [[$term getInst] getMaster]
+        if {[$term isInputSignal] && [$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+            lappend leaves [list $net {*}[pin_center $driver]]
+            break
+        }
+    }
+}
+set hung_distance 0.0
+foreach flop $spare_flops {
+    lassign [pin_center [$flop findITerm CLK]] x y
+    set best ""
+    set best_distance 0.0
+    foreach leaf $leaves {
+        lassign $leaf net leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    [$flop findITerm CLK] connect $best
+    set hung_distance [expr {max($hung_distance, $best_distance)}]
+}
+puts [format "clock tree: %d spare flops on %d leaves, at most %.1f um from the leaf buffer" \
+    [llength $spare_flops] [llength $leaves] $hung_distance]
 
 # NON-DEFAULT RULE
 # Trunk and inner branches run wide on the upper layers. The kit's width tables allow no double

@@ -13,12 +13,13 @@ CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 STAGE_COMMON := flow/setup.tcl flow/run_stage.tcl flow/lib/stage.tcl $(CONSTRAINTS)
 SETTINGS := threads=$(THREADS) platform=$(PLATFORM_DIR)
 
-.PHONY: synth floorplan scan gpl place cts grt route eco final gds handoff views outline equiv \
+.PHONY: synth floorplan scan spares gpl place cts grt route eco final gds handoff views outline equiv \
     floorplan-check FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 scan: $(BUILD)/3_scan.odb
+spares: $(BUILD)/4_spares.odb
 gpl: $(BUILD)/4_gpl.odb
 place: $(BUILD)/5_place.odb
 cts: $(BUILD)/6_cts.odb
@@ -66,12 +67,21 @@ $(BUILD)/4_gpl.sum: $(BUILD)/3_scan.odb FORCE
 $(BUILD)/4_gpl.odb: $(BUILD)/4_gpl.sum
 	$(call run_stage,4_gpl,$(BUILD)/3_scan.odb,$@,flow/place.tcl flow/scan.tcl,PLACE_STEP=global SCAN_STEP=stitch)
 
+# SPARE CELLS
+# Clusters of spare gates and a spare flop on a grid over the logic area (doc/plan.rst, Spare cells),
+# laid over the global placement, which legalisation then clears.
+$(BUILD)/4_spares.sum: $(BUILD)/4_gpl.odb FORCE
+	$(call stamp,$< $(STAGE_COMMON) flow/spares.tcl,$(SETTINGS) $(PNR_VERSION))
+
+$(BUILD)/4_spares.odb: $(BUILD)/4_spares.sum
+	$(call run_stage,4_spares,$(BUILD)/4_gpl.odb,$@,flow/spares.tcl)
+
 # REPAIR AND LEGAL PLACEMENT
-$(BUILD)/5_place.sum: $(BUILD)/4_gpl.odb FORCE
+$(BUILD)/5_place.sum: $(BUILD)/4_spares.odb FORCE
 	$(call stamp,$< $(STAGE_COMMON) flow/place.tcl,$(SETTINGS) $(PNR_VERSION))
 
 $(BUILD)/5_place.odb: $(BUILD)/5_place.sum
-	$(call run_stage,5_place,$(BUILD)/4_gpl.odb,$@,flow/place.tcl,PLACE_STEP=repair)
+	$(call run_stage,5_place,$(BUILD)/4_spares.odb,$@,flow/place.tcl,PLACE_STEP=repair)
 
 # CLOCK TREE AND REPAIR
 # Hold is repaired to this margin in ps, behind the tree and again on global routes, and the ECO stage
@@ -113,11 +123,14 @@ $(BUILD)/8_eco.odb: $(BUILD)/8_eco.sum
 	$(call run_stage,8_eco,$(BUILD)/8_route.odb,$@,flow/eco.tcl,CLOCK_TREE_BUILT=1 ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN))
 
 # FINAL DATABASE, EXTRACTED TIMING
-$(BUILD)/9_final.sum: $(BUILD)/8_eco.odb FORCE
+# A metal-only change of a finished layout comes in through FINAL_INPUT (flow/eco1.mk).
+FINAL_INPUT ?= $(BUILD)/8_eco.odb
+
+$(BUILD)/9_final.sum: $(FINAL_INPUT) FORCE
 	$(call stamp,$< $(STAGE_COMMON) flow/finish.tcl flow/extract.tcl,$(SETTINGS) $(PNR_VERSION))
 
 $(BUILD)/9_final.odb: $(BUILD)/9_final.sum
-	$(call run_stage,9_final,$(BUILD)/8_eco.odb,$@,flow/finish.tcl,CLOCK_TREE_BUILT=1)
+	$(call run_stage,9_final,$(FINAL_INPUT),$@,flow/finish.tcl,CLOCK_TREE_BUILT=1)
 
 # GDS
 # KLayout streams the final DEF with the platform's layer map, and the cells' own layouts replace
@@ -143,12 +156,13 @@ HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOF
 handoff: $(HANDOFF_VIEWS)
 
 # The layout tool writes its own name and version into the first line of each view. That line is
-# replaced by the view's origin, which names the standard build folder whatever BUILD is, so that the
-# copies in views/ stay byte-equal to the built ones.
+# replaced by the view's origin, which names the standard build folder of the layout whatever BUILD is,
+# so that the copies in views/ stay byte-equal to the built ones.
 # $(1) view, $(2) sources besides the final database
+VIEW_ORIGIN ?= build/$(DESIGN)
 define mark_view
-	@sed -i -e '1s|^# generated-by: .*|# generated-by: make handoff (flow/handoff.tcl) from build/$(DESIGN)/9_final.odb$(2)|' \
-	    -e '1s|^/\* generated-by: .*\*/$$|/* generated-by: make handoff (flow/handoff.tcl) from build/$(DESIGN)/9_final.odb$(2) */|' $(1)
+	@sed -i -e '1s|^# generated-by: .*|# generated-by: make handoff (flow/handoff.tcl) from $(VIEW_ORIGIN)/9_final.odb$(2)|' \
+	    -e '1s|^/\* generated-by: .*\*/$$|/* generated-by: make handoff (flow/handoff.tcl) from $(VIEW_ORIGIN)/9_final.odb$(2) */|' $(1)
 	@head -1 $(1) | grep -q '^\(# \|/\* \)generated-by: make handoff' || { echo "$(1): no generated-by line to rewrite"; exit 1; }
 endef
 
@@ -178,9 +192,11 @@ $(HANDOFF)/$(DESIGN)_ff.lib: $(BUILD)/9_final.odb flow/handoff.tcl $(HANDOFF)/mo
 COMMITTED_VIEWS := $(DESIGN).lef $(DESIGN)_ss.lib $(DESIGN)_ff.lib $(DESIGN)_func.sdc $(DESIGN)_shift.sdc \
     $(DESIGN)_scan.txt
 
+VIEWS_DIR ?= views
+
 views: handoff
-	@mkdir -p views
-	cp $(addprefix $(HANDOFF)/,$(COMMITTED_VIEWS)) views/
+	@mkdir -p $(VIEWS_DIR)
+	cp $(addprefix $(HANDOFF)/,$(COMMITTED_VIEWS)) $(VIEWS_DIR)/
 
 include flow/pictures.mk
 

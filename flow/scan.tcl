@@ -46,8 +46,9 @@ proc clock_domain {term} {
 }
 
 set domains [dict create]
+# Spare flops stay off the chains until a change takes them.
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
     set box [$inst getBBox]
     dict lappend domains [clock_domain [$inst findITerm CLK]] \
         [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
