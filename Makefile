@@ -2,6 +2,8 @@
 # `make ci` is the test command of continuous integration; `make signoff` rebuilds every result and signs off.
 
 include flow/flow.mk
+include eco/eco.mk
+include flow/eco1.mk
 include checks/checks.mk
 
 SIGNOFF_CONFIG := signoff/unwrap.toml
@@ -9,7 +11,7 @@ UNIT_BENCHES := $(sort $(wildcard tests/unit/*/run.sh))
 
 .PHONY: ci lint model-test units bench mutants cases early signoff pin-table
 
-ci: lint model-test units bench gpl floorplan-check equiv early
+ci: lint model-test units bench eco1-ci gpl floorplan-check equiv early
 	@echo "ci: every step passed"
 
 # RTL LINT

@@ -3,7 +3,9 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-work=build/tb
+design=${DESIGN_JSON:-design.json}
+work=${TB_WORK:-build/tb}
+top=${TB_TOP:-unwrap_tb}
 mkdir -p "$work/logs"
 
 # SOURCES
@@ -11,20 +13,23 @@ if [ -n "${RTL_FILES:-}" ]; then
   rtl=$RTL_FILES
   includes=$(for file in $rtl; do echo "-I$(dirname "$file")"; done | sort -u)
   runs=""
-elif [ -f design.json ]; then
-  rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') || exit 1
-  includes=$(python3 -c 'import json; print(" ".join("-I" + d for d in json.load(open("design.json")).get("inc") or []))')
+elif [ -f "$design" ]; then
+  rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design") || exit 1
+  includes=$(python3 -c '
+import json, sys
+print(" ".join("-I" + d for d in json.load(open(sys.argv[1])).get("inc") or []))' "$design")
   runs=$(python3 -c '
-import json
-bench = json.load(open("design.json")).get("bench") or {}
+import json, sys
+bench = json.load(open(sys.argv[1])).get("bench") or {}
 for entry in bench.get("plusargs") or []:
-    print(entry)')
+    print(entry)' "$design")
 else
-  echo "no design.json and no RTL_FILES, nothing to build"
+  echo "no $design and no RTL_FILES, nothing to build"
   exit 1
 fi
+[ -z "${TB_RUNS:-}" ] || runs=$TB_RUNS
 # The bench also brings behavioural models of the SRAM macro and of the kit's clock gate
-bench="$(ls tb/models/*.sv) tb/unwrap_tb.sv"
+bench="$(ls tb/models/*.sv) ${TB_FILES:-tb/unwrap_tb.sv}"
 sources=$(for file in $rtl $bench; do echo "$file"; done | awk '!seen[$0]++')
 
 if [ -z "$runs" ]; then
@@ -41,9 +46,9 @@ if [ -z "$runs" ]; then
 fi
 
 # BUILD
-echo "building $work/obj/unwrap_tb"
-if ! verilator --binary --timing --timescale 1ns/1ps --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style -j 4 \
-    --top-module unwrap_tb --Mdir "$work/obj" -o unwrap_tb $includes $sources > "$work/logs/build.log" 2>&1; then
+echo "building $work/obj/$top"
+if ! verilator --binary --timing --timescale 1ns/1ps --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style \
+    -j 4 --top-module "$top" --Mdir "$work/obj" -o "$top" $includes $sources > "$work/logs/build.log" 2>&1; then
   tail -20 "$work/logs/build.log"
   echo "0 passed, 1 failed"
   exit 1
@@ -59,7 +64,7 @@ while IFS= read -r plusargs; do
   name=$(echo "$plusargs" | sed -e 's/^+//' -e 's/ +/,/g' -e 's#=[^,]*/#=#g')
   log="$work/logs/$name.log"
   start=$EPOCHREALTIME
-  "$work/obj/unwrap_tb" $plusargs ${TB_PLUSARGS:-} +period_ns=0.889 > "$log" 2>&1
+  "$work/obj/$top" $plusargs ${TB_PLUSARGS:-} +period_ns=0.889 > "$log" 2>&1
   status=$?
   seconds=$(awk -v a="$start" -v b="$EPOCHREALTIME" 'BEGIN { print b - a }')
   # Verilator closes with lines of its own that begin with a dash

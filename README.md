@@ -134,8 +134,9 @@ Open, and handed over with release 1.0:
 
 The test command is `make ci`. It lints the RTL, runs the model's tests and the unit benches, runs the sign-off
 command's bench, mutant and coverage checks, takes the layout through placement, and checks the placed floorplan and
-scan chains, the equivalence of the placed netlist with the RTL, and the constraints (`signoff run --early`). It takes
-about 20 minutes.
+scan chains, the equivalence of the placed netlist with the RTL, and the constraints (`signoff run --early`). It also
+builds the patched copy of ECO 1 and runs its model tests and its bench, which adds about a minute and a half
+([eco/README.rst](eco/README.rst)). It takes about 20 minutes.
 
 `make signoff` rebuilds everything from this checkout to GDS with the hand-off views (LEF, Liberty at SS and FF,
 netlist, SPEF, SDC, scan description), runs the whole sign-off and then the project's own checks
