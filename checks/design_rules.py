@@ -11,6 +11,7 @@ import chains  # noqa: E402
 
 SLVT_SHARE_MAX = 0.35
 CHAIN_SPREAD_MAX = 2     # flops between the longest and the shortest chain
+SPARE_FLOP = re.compile(r"^spare_c\d+_r\d+_sdfh_\d+$")
 SITE_WIDTH = 0.054       # um
 ROW_HEIGHT = 0.27        # um
 
@@ -43,9 +44,10 @@ def read_lef_macros(paths):
 
 
 def read_def(path):
-    """Die size and the master of every component. The file is read only up to the end of its components."""
+    """Die size and the name and master of every component. The file is read only up to the end of its components."""
     scale = die = None
     masters = []
+    names = []
     inside = False
     with open(path) as handle:
         for line in handle:
@@ -62,6 +64,7 @@ def read_def(path):
             elif words[:2] == ["END", "COMPONENTS"]:
                 break
             elif inside and words[0] == "-" and len(words) >= 3:
+                names.append(words[1].replace("\\", ""))
                 masters.append(words[2])
         else:
             raise RuleError("%s has no complete COMPONENTS section" % path)
@@ -69,7 +72,7 @@ def read_def(path):
         raise RuleError("%s has no units, die area or components" % path)
     width = (die[2] - die[0]) / scale
     height = (die[3] - die[1]) / scale
-    return width, height, masters
+    return width, height, masters, names
 
 
 def frozen_outline():
@@ -111,7 +114,7 @@ def check_utilization(width, height, masters, macros):
     return "PASS", text + " in the frozen outline"
 
 
-def check_chains(netlist_path, masters):
+def check_chains(netlist_path, masters, names):
     netlist = chains.Netlist(netlist_path)
     lengths = []
     on_chains = set()
@@ -121,14 +124,20 @@ def check_chains(netlist_path, masters):
         except chains.ChainError as error:
             return "FAIL", error.args[0]
         lengths.append(len(flops))
-        on_chains.update(flops)
-    scan_flops = sum(1 for master in masters if master.startswith("SDFH"))
+        on_chains.update(chains.plain(flop) for flop in flops)
+    scan_flops = [name for name, master in zip(names, masters) if master.startswith("SDFH")]
     plain_flops = sum(1 for master in masters if re.match(r"^(DFF|SDFL)", master))
+    # Spare flops stay off the chains until a change takes them
+    off_chains = [name for name in scan_flops if chains.plain(name) not in on_chains]
+    spares = [name for name in off_chains if SPARE_FLOP.match(name)]
     spread = max(lengths) - min(lengths)
-    text = "%d chains of %d to %d flops (spread limit %d), %d of %d scan flops" % (
-        chains.CHAIN_COUNT, min(lengths), max(lengths), CHAIN_SPREAD_MAX, len(on_chains), scan_flops)
-    if spread > CHAIN_SPREAD_MAX or len(on_chains) != scan_flops or plain_flops:
-        return "FAIL", text + (", %d flops without scan" % plain_flops if plain_flops else "")
+    text = "%d chains of %d to %d flops (spread limit %d), %d of %d scan flops, %d spare flops off the chains" % (
+        chains.CHAIN_COUNT, min(lengths), max(lengths), CHAIN_SPREAD_MAX, len(on_chains), len(scan_flops), len(spares))
+    if spread > CHAIN_SPREAD_MAX or len(off_chains) != len(spares) or plain_flops:
+        return "FAIL", text + (", %d flops without scan" % plain_flops if plain_flops else "") + (
+            ", %d other flops off the chains, such as %s" % (len(off_chains) - len(spares),
+                                                         [name for name in off_chains if name not in spares][0])
+            if len(off_chains) != len(spares) else "")
     return "PASS", text
 
 
@@ -145,13 +154,13 @@ def main():
     results = []
     try:
         macros = read_lef_macros(lef_files)
-        width, height, masters = read_def(arguments.def_file)
+        width, height, masters, names = read_def(arguments.def_file)
         unknown = sorted(set(master for master in masters if master not in macros))
         if unknown:
             raise RuleError("no LEF view of %s" % ", ".join(unknown[:4]))
         results.append(("slvt_share",) + check_slvt(masters, macros))
         results.append(("utilization",) + check_utilization(width, height, masters, macros))
-        results.append(("scan_chains",) + check_chains(arguments.netlist, masters))
+        results.append(("scan_chains",) + check_chains(arguments.netlist, masters, names))
     except (OSError, ValueError, RuleError, chains.ChainError) as error:
         results.append(("design_rules", "FAIL", "cannot check: %s" % error))
 
