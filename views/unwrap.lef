@@ -1,4 +1,4 @@
-# generated-by: make handoff (flow/handoff.tcl) from build/unwrap/9_final.odb
+# generated-by: make handoff (flow/handoff.tcl) from build/unwrap_eco1/9_final.odb
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
