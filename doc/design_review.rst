@@ -3,7 +3,7 @@ Design review
 
 The plan was worked through case by case against the requirements: ordinary operation, limits, errors and mode changes,
 and the budgets. Rows DR-12 and DR-13 come from a second reading of the plan, rows DR-14 to DR-16 from the first
-synthesis, layout and error study, rows DR-17 to DR-19 from the closure of the signed-off layout, and rows DR-20 to DR-26 from a review of the power changes of release 1.1 (plan, Power) by a reviewer who had only the requirements and the plan. Each row gives a failing case that the plan had, its severity, what was done about it, and the test or run
+synthesis, layout and error study, rows DR-17 to DR-19 from the closure of the signed-off layout, rows DR-20 to DR-26 from a review of the power changes of release 1.1 (plan, Power) by a reviewer who had only the requirements and the plan, and rows DR-27 to DR-39 from a review of the spare cells and ECO 1 (plan, Spare cells and ECO 1) by another reviewer who had only the requirements and the plan. Each row gives a failing case that the plan had, its severity, what was done about it, and the test or run
 that covers it. Bench runs are named as in ``tb/README.rst``; sign-off checks by their ``signoff`` item.
 
 .. list-table::
@@ -191,3 +191,99 @@ that covers it. Bench runs are named as in ``tb/README.rst``; sign-off checks by
      - minor
      - The plan lists each group's width and duty and predicts 98.7 mW in total and 56.8 mW for the standard cells.
      - the power record by group and unit before and after.
+   * - DR-27
+     - The field was to be ORed in while ``out_last`` is high, but ``out_last`` is also high with ``out_valid`` low
+       while the egress waits for the status word, and in the first cycles of a reset while a status beat was offered.
+       Bits 63:61 would then differ from release 1.1 outside any beat.
+     - major
+     - The field is ORed in only while ``out_valid`` and ``out_last`` are both high, in the RTL patch and in ECO 1's
+       gates. ``out_valid`` comes late from the port's reset register, so it enters at the last gate of each bit.
+     - sign-off ``equiv`` and ``rtl`` of ECO 1 against the patched RTL; the ECO's bench runs ``status_hold`` and
+       ``status_reset``.
+   * - DR-28
+     - ``status_sent`` and the egress clock were not tied down: if the count's clock were closed in the cycle of
+       ``status_sent``, or ``status_sent`` held high across a closed clock, a region could be counted twice or not
+       at all.
+     - major
+     - ``status_sent`` is the egress register of ``transfer && out_last``, reset by ``rst``. The egress gate's enable is
+       ``pass == PASS_O || rst``, and the sequencer leaves pass O at the edge that sees ``status_sent``, so the gate is
+       open through that cycle and ``status_sent`` is a one-cycle pulse. The count and ``status_sent`` share the egress
+       leaf in the layout.
+     - the region-count run of ten regions with stalls, and the ECO bench's ``mid_reset`` and ``status_reset`` runs,
+       each against the patched model.
+   * - DR-29
+     - The gate list assumed the polarity of every tapped net. A register stored in its complement, or a tap on the
+       wrong side of an inverter, would invert a bit of every pixel beat.
+     - major
+     - Synthesis keeps every register in its own polarity, so a flop's QN is the complement of its RTL register. The
+       ECO stage finds each tap by register name and checks the structure it relies on (the inverter ahead of each port
+       buffer, the NOR2 of ``out_valid`` and its two registers), and stops otherwise. ``rst_n`` is taken from the reset
+       tree with its inversions counted.
+     - sign-off ``equiv``, ``rtl`` and ``gatesim`` of ECO 1.
+   * - DR-30
+     - Equivalence of the ECO's netlist with the patched RTL was not set up: spare flops carry cluster names, and idle
+       spares have no RTL counterpart.
+     - major
+     - The patch ORs the field after the output register, as the gates do. ``files.synth`` of the ECO configuration is
+       the synthesis of the patched copy, and the sign-off's equivalence matches renamed registers. Idle spares drive
+       nothing that an output or register reads.
+     - sign-off ``equiv``, ``rtl`` and ``structure`` of ECO 1.
+   * - DR-31
+     - Rerouting a touched net that has wires on M6 or M7 changes those masks, and new long nets can take them too, so
+       "M1 to M5" could not hold.
+     - major
+     - ECO 1 taps the reset tree at a buffer near the egress and moves the inputs of the port inverters rather than the
+       nets from them to the pins, so that no long base net is touched. The router still takes M6 and M7 for some of
+       the 41 nets, so the masks held are V7 to M9, with every base layer. The router has no layer range of its own for
+       a net; a global range of M2 to M5 left 54,463 violations in the first pass.
+     - sign-off ``frozen`` (layers V7 to M9, ``base_layers``) and the goal ``nets_rerouted``.
+   * - DR-32
+     - A check of layers alone would miss a moved, resized or added cell or filler.
+     - major
+     - ``[frozen]`` keeps ``base_layers`` (every cell and filler in its place) besides the layers, and the goals bound
+       cells added, removed, resized and moved at 0. The ECO stage runs no placement, repair or filler command.
+     - sign-off ``frozen`` and ``goals`` of ECO 1.
+   * - DR-33
+     - Moving three flops onto the egress leaf was unquantified, and the clock tree's sink check was to be dropped.
+     - major
+     - ``clock_tree`` stays in ``[frozen]`` with the three taken flops as its only exception. The egress leaf gains
+       three pins, and insertion and skew are measured on the ECO's layout.
+     - ``make check-clock`` on ECO 1 (run E1); sign-off ``clocks`` and ``frozen``.
+   * - DR-34
+     - The base's power, SLVT share and IR drop were not measured.
+     - major
+     - They are measured on the base by its own sign-off.
+     - sign-off ``power``, ``ir`` and ``placement`` of the base (run R20); ``make check-rules``.
+   * - DR-35
+     - No cluster stands in the macro channels. A change in a bank controller at the top of a channel takes spares up
+       to 96 um away, on at least three nets.
+     - major
+     - Not fixed. The channels are the block's tightest routing, with a track of overflow at 14 um in the first
+       placements, and a 9.2 um cluster takes most of a channel's width. At SS 96 um on M4 and M5 costs about 25 ps a
+       net. Listed as open.
+     - none; listed in the README.
+   * - DR-36
+     - The mix is asserted rather than derived from likely changes, with one flop a cluster and no clock driver.
+     - minor
+     - ECO 1 took 18 spares from five clusters, its three flops from three. The mix is kept for release 1.2 and the
+       point is listed as open.
+     - run E1's spare use.
+   * - DR-37
+     - Stitching the count flops changes the chains' lengths and parities, so the scan description and the chain
+       record would no longer hold.
+     - minor
+     - Each count flop enters a different chain, so the chains stay within 2 flops. The ECO stage writes the new chain
+       record, and the hand-off regenerates the scan description from the netlist.
+     - ``make check-scan`` and ``make check-rules`` on ECO 1.
+   * - DR-38
+     - Timing figures of the new paths were estimates.
+     - minor
+     - The ECO's paths are timed on its extracted layout. With the reset and ``out_valid`` taps first taken at their
+       registers, setup missed by 12 and 113 ps, which led to the taps of DR-29 and DR-31.
+     - sign-off ``slack`` of ECO 1; the ECO stage's reports.
+   * - DR-39
+     - Nothing shows that the spares' rule came before ECO 1 was mapped.
+     - minor
+     - The rule's stage was committed before the ECO stage, and the stage writes every cluster's place to
+       ``spares.txt``. No check recomputes the places from the rule.
+     - none; the commit order.

@@ -491,6 +491,215 @@ the bank check that the write data register holds the word of the write at the p
 holds the word that the macro read. The chains are stitched by gate domain as before, and the clock tree is built again
 with the new gates near their registers, aiming at an insertion delay of 330 ps or less at SS.
 
+Spare cells
+-----------
+
+Release 1.1 has no spare cells, so a functional change after tape-out would need new base layers. From release 1.2 the
+base layout carries clusters of spare cells, and a change that they can serve is made in the metal and via layers
+alone.
+
+Each cluster holds 19 gates, one scan flop and two tie cells, all RVT, whose leakage is the lowest of the three
+flavours. The kit has no multiplexer cell, so an AO22 with an inverter on the select stands in for one.
+
+.. list-table:: Cluster of spare cells
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``INVx2``, ``BUFx2``
+     - 2, 1
+     - inversion, buffering of a new load
+   * - ``HB1xp67``
+     - 1
+     - hold delay on a new short path
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2, 2
+     - simple gating
+   * - ``NAND3x1``, ``NOR3x1``, ``AND2x2``, ``OR2x2``
+     - 1 each
+     - wider terms, true-polarity gating
+   * - ``AOI21x1``, ``OAI21x1``, ``AO21x1``, ``AOI22x1``, ``AO22x1``
+     - 1 each
+     - and-or terms, a multiplexer with an inverter
+   * - ``XOR2x1``, ``XNOR2x1``
+     - 1 each
+     - counters, comparators, parity
+   * - ``SDFHx1``
+     - 1
+     - a register bit
+   * - ``TIEHIx1``
+     - 1
+     - a new constant 1
+   * - ``TIELOx1``
+     - 1
+     - holds every spare input low
+
+A cluster is 9.23 um wide and 2.49 um2 in area, in one row. Every spare input sits on the cluster's tie-low net, every
+output is free, and the gates are dont_touch.
+
+Rule and spread
+~~~~~~~~~~~~~~~
+
+The clusters stand on a square grid of 24 um pitch, centred on the core, 12 columns by 10 rows. A grid point is dropped
+where its cluster would fall within 3 um of a macro, in a macro channel (the soft blockages) or in the fenced mouth of
+the x pair's channel. Each cluster takes the free run of sites nearest its grid point, up to four rows away, that no
+macro, tap or end cap holds, with a site of room on each side. The grid is laid by its own flow stage
+(``flow/spares.tcl``) after global placement and before repair and legalisation, which move the placed cells off the
+FIRM clusters. The rule keeps 92 of the 120 grid points, for 2,024 cells. The spread was fixed before any change was
+mapped onto it, and no cluster is placed for a particular change.
+
+The pitch follows from the registers of release 1.1 (run R19), read from its final layout by
+``flow/spare_survey.py``. Most units hold 200 to 950 flops per 1,000 um2 of their box, so a 24 um cell of the grid
+(576 um2) covers 120 to 550 flops. Measured from the nearest cluster, 95% of the flops of every unit lie within 22 um,
+and the worst is 38 um in the lanes and 96 um in the crossbar, for bank controllers at the top of a macro channel.
+
+.. list-table:: Flops of release 1.1 by unit and their distance to the nearest cluster
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+     - Flops per 1,000 um2
+     - 95% within (um)
+     - Worst (um)
+   * - lanes
+     - 16,944
+     - 398
+     - 22.1
+     - 37.8
+   * - ``u_xbar``
+     - 8,059
+     - 954
+     - 21.7
+     - 95.6
+   * - ``u_stencil``
+     - 5,203
+     - 820
+     - 21.2
+     - 28.5
+   * - ``u_vector``
+     - 1,404
+     - 207
+     - 20.0
+     - 23.5
+   * - ``u_egress``
+     - 667
+     - 823
+     - 20.8
+     - 23.4
+   * - ``u_seq``
+     - 449
+     - 56
+     - 20.2
+     - 23.1
+   * - ``u_ingress``
+     - 167
+     - 119
+     - 17.7
+     - 22.2
+
+At 889 ps a 24 um wire costs little. On M2 to M5 a net of 30 um adds about 5 ps at SS, and the 96 um from a channel's
+top to the nearest cluster about 25 ps on M4 and M5. A change in a bank controller then takes spares at the channel
+mouth and pays that wire on one net. A change that needs more than one flop, or more of one gate than a cluster holds,
+takes the next clusters, 24 um apart.
+
+Flops
+~~~~~
+
+The spare flops stay off the scan chains and are clocked in the base. Each hangs on the leaf of the clock tree whose
+buffer stands nearest, at most 20.8 um away, and joins that leaf once the tree is built. Its D and SI inputs are tied
+low and its SE input is on ``scan_en``. Two other schemes were built first, as runs S1 and S2:
+
+- Spares laid before global placement, with their flops on ``clk_core`` ahead of every clock gate, put 95 flops on the
+  root of the tree where release 1.1 had 3. The tree builder added a level below the trunk, and insertion rose to
+  370.1 ps at SS, over the 350 ps limit.
+- The same spares with their flops hung on leaves gave 351.8 ps. Laid before global placement, the spares changed the
+  placement of the crossbar's bank branches, which then came out 4 to 8 ps late.
+
+A flop hung on a leaf arrives with that leaf's registers, so it adds no level to the tree and no skew. It is clocked
+only while that leaf's gate is open, so an ECO that takes a flop moves its clock pin to a leaf of the domain that the
+new logic needs, and stitches it into the chain at a hop near it. That touches the leaf nets and the chain hop, never a
+cell, so the flop ends up clocked within the tree's skew and on a scan chain. An ECO configuration keeps
+``clock_tree`` with the moved flops as its only exception.
+
+Cost
+~~~~
+
+The spares cost 229 um2 of cell area, 1.0% of release 1.1's 23,097 um2, and the base has 23,350 um2 (+1.1%) with
+utilization at 46.7% against 46.4%. The gates leak only. The flops are clocked behind their leaves' gates and add 92
+pins to 1,182 leaves, about 0.1 mW by the flops' clock energy. The chains are unchanged, and the scan description lists
+92 flops off the chains. Insertion at SS is 336.0 ps and skew 38.2 ps at SS and 35.7 ps at FF in the base (run S3).
+
+ECO 1
+-----
+
+ECO 1 puts the region number into bits 63:61 of the status word (``doc/interface.rst``). In the RTL
+(``eco/eco1_rtl.patch``) the count is a 3-bit register on the egress clock, reset by ``rst`` and incremented by
+``status_sent``, the egress register of ``transfer && out_last``. The field is ORed into bits 63:61 behind the output
+register while ``out_valid`` and ``out_last`` are both high, so that every other cycle of the port is as in release
+1.1. The egress gate's enable is ``pass == PASS_O || rst``, and the sequencer leaves pass O at the edge that sees
+``status_sent``, so the count sees every reset edge and every ``status_sent`` pulse.
+
+Cells and nets
+~~~~~~~~~~~~~~
+
+The scan flop has an inverting output only, so the logic works on complements: ``status_sent_n``, ``count_i_n``,
+``out_last_n`` and ``out_valid_reg_n`` from the flops' QN, ``rst_n`` from a buffer of the reset tree near the egress,
+and ``port_reset_n``, the late input of the NOR2 that makes ``out_valid``. Each port bit of 63:61 runs from its
+register's QN (``word_n``) through an inverter to the port's buffer, and ECO 1 moves that inverter's input.
+
+.. list-table:: ECO 1
+   :header-rows: 1
+
+   * - Function
+     - Spares
+   * - ``count0``, ``count1``, ``count2``
+     - three ``SDFHx1``, moved to the leaf of ``status_sent``, each stitched into a different chain
+   * - ``sum0 = count0_n ^ status_sent_n``
+     - ``XOR2x1``
+   * - ``carry1 = !(status_sent_n | count0_n)``
+     - ``NOR2x1``
+   * - ``carry2 = !(status_sent_n | count0_n | count1_n)``
+     - ``NOR3x1``
+   * - ``sum1 = !(count1_n ^ carry1)``, ``sum2 = !(count2_n ^ carry2)``
+     - two ``XNOR2x1``
+   * - ``next_i = rst_n & sum_i``
+     - three ``AND2x2``
+   * - ``not_offered = out_valid_reg_n | out_last_n``
+     - ``OR2x2``
+   * - ``held_i = not_offered | count_i_n``
+     - three ``OR2x2``
+   * - inverter input ``= word_n & (held_i | port_reset_n)``
+     - three ``AO22x1``
+
+The port bit is then ``word | (out_valid & out_last & count_i)``. Each function takes the free spare of its kind
+nearest the pins it joins, 5 to 33 um away. ECO 1 takes 18 spares from five clusters and leaves 2,006.
+
+Masks
+~~~~~
+
+No cell is added, removed, moved or resized, fill included, so every base layer is kept. The touched nets (41: the
+spares' inputs and outputs, their tie nets, four clock leaves, three chain hops, the inverters' old inputs and the
+taps) lose their wires and are routed again, and every other net keeps its wires. The taps avoid the long nets of the
+base: the reset is taken at a buffer 6 um from the egress rather than at the reset pipe, and the inverters' inputs move
+rather than the nets from them to the pins, which run on M6 and M7. The router still takes M6 and M7 for some of the
+new nets, so ECO 1 changes M1 to M7 and V1 to V6 and holds V7 to M9. A layer range of M2 to M5 for the whole router
+left 54,463 violations in its first pass. ``signoff/unwrap_eco1.toml`` holds ``base_layers``, V7 to M9, the pins and
+the outline, keeps the clock tree but for the three flops that move, and bounds the rerouted nets at 45.
+
+Timing without new cells
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``out_valid`` arrives at about 590 ps at SS from the port's reset register at the west edge, and ORing it in ahead of
+  the port inverters missed setup by 76 ps. Its late input ``port_reset_n`` therefore enters at the AO22, the last
+  gate, and the egress registers' terms go through the OR2s.
+- Taken at the reset pipe's own QN, ``rst_n`` slowed the reset tree's first wires and missed setup by 12 ps in the
+  lanes. The buffer near the egress carries it with no loss.
+- The count's paths run from egress flops through three gates to flops on the same leaf.
+- The three chain hops into the count flops cross from neighbouring leaves, which the tree keeps within 38 ps.
+- On the extracted ECO layout setup is met with 10.6 ps and hold with 6.9 ps at the flow's corners (run E1). Where hold
+  had fallen short, a cluster's ``HB1xp67`` or ``BUFx2`` would have gone into the short path.
+
 Accuracy
 --------
 
