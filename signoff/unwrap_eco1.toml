@@ -87,7 +87,7 @@ max = 45
 # Faults of the timing models, for the project's own check of them
 [[fault]]
 name = "model_clock_driver"
-build = "make model-fault-driving-cell MODEL_FAULT_DIR=build/unwrap_eco1/handoff"
+build = "make model-fault-driving-cell BUILD=build/unwrap_eco1 MODEL_FAULT_DIR=build/unwrap_eco1/handoff"
 command = "make check-model BUILD=build/unwrap_eco1"
 says = "CHECK timing_model_ss FAIL"
 needs = ["build/unwrap_eco1/9_final.v", "build/unwrap_eco1/handoff/unwrap_ss.spef", "build/unwrap_eco1/handoff/unwrap_ff.spef"]
@@ -95,7 +95,7 @@ release = true
 
 [[fault]]
 name = "model_fast_with_slow_corner"
-build = "make model-fault-corners MODEL_FAULT_DIR=build/unwrap_eco1/handoff"
+build = "make model-fault-corners BUILD=build/unwrap_eco1 MODEL_FAULT_DIR=build/unwrap_eco1/handoff"
 command = "make check-model BUILD=build/unwrap_eco1"
 says = "CHECK timing_model_ff FAIL"
 needs = ["build/unwrap_eco1/9_final.odb", "build/unwrap_eco1/9_final.v", "build/unwrap_eco1/9_final.spef", "build/unwrap_eco1/handoff/unwrap_ss.spef", "build/unwrap_eco1/handoff/unwrap_ff.spef"]
