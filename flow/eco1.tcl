@@ -1,7 +1,7 @@
 # ECO 1: REGION NUMBER IN THE STATUS WORD
 # A metal-only change of the base layout (doc/plan.rst, ECO 1). Three spare flops count the status
 # beats and fifteen spare gates form the next count and set it into bits 63:61 ahead of the ports'
-# inverters. No cell is added, removed, moved or resized: spares are rewired from their tie nets and
+# buffers. No cell is added, removed, moved or resized: spares are rewired from their tie nets and
 # leaves, and only the nets whose pins change are routed again.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -105,10 +105,10 @@ if {![info exists port_reset_n] || ![info exists out_valid_reg_n]} {
 set out_last_n [output_net [find_one {u_egress.out_last$*}]]
 
 # Each port of bits 63:61 is driven by its output buffer through an inverter on the output register's
-# QN (word_n). The inverter's input moves to word_n & (held_i | port_reset_n), an AO22, with
+# QN (word_n). The inverter's output also feeds the register's own hold path, so it stays as it is,
+# and the buffer's input moves to OAI21(held_i, port_reset_n, word_n), with
 # held_i = out_valid_reg_n | out_last_n | count_i_n from two OR2s, the first shared by the three bits.
-# The late port_reset_n enters at the last gate, and the nets from the inverters to the pins keep
-# their wires.
+# The late port_reset_n enters at the last gate.
 set port_bits {}
 foreach bit {61 62 63} {
     set port_net [[$block findBTerm "out_data\[$bit\]"] getNet]
@@ -118,7 +118,7 @@ foreach bit {61 62 63} {
     if {![string match INV* [[$inverter getMaster] getName]]} {
         error "eco1: out_data\[$bit\] is not driven through an inverter from its register"
     }
-    lappend port_bits [list $bit $inverter [[$inverter findITerm A] getNet]]
+    lappend port_bits [list $bit $buffer $word [[$inverter findITerm A] getNet]]
 }
 
 # SPARES
@@ -285,16 +285,17 @@ foreach bit {0 1 2} sum [list $sum0 $sum1 $sum2] {
 }
 
 # PORT BITS
-# out_data[61 + i] = !(word_n & (held_i | port_reset_n)) = word | (out_valid & out_last & count_i)
+# out_data[61 + i] = !((held_i | port_reset_n) & word_n) = word | (out_valid & out_last & count_i)
 set port_center [center [lmap entry $port_bits { lindex $entry 1 }]]
 set not_offered [wire_spare [take_spare or2 $port_center] [list A $out_valid_reg_n B $out_last_n] eco1_not_offered]
 foreach entry $port_bits count_net $count_n {
-    lassign $entry bit inverter word_n
-    set near [center [list $inverter]]
+    lassign $entry bit buffer word word_n
+    set near [center [list $buffer]]
     set held [wire_spare [take_spare or2 $near] [list A $not_offered B $count_net] "eco1_field_${bit}_n"]
-    set new [wire_spare [take_spare ao22 $near] [list A1 $word_n A2 $held B1 $word_n B2 $port_reset_n] "eco1_out_data_${bit}_n"]
-    [$inverter findITerm A] disconnect
-    [$inverter findITerm A] connect $new
+    set new [wire_spare [take_spare oai21 $near] [list A1 $held A2 $port_reset_n B $word_n] "eco1_out_data_$bit"]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $new
+    dict set touched [$word getName] $word
 }
 puts "eco1: spares taken: [lsort $taken]"
 

@@ -82,7 +82,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 45
+max = 50
 
 # Faults of the timing models, for the project's own check of them
 [[fault]]
