@@ -217,7 +217,9 @@ that covers it. Bench runs are named as in ``tb/README.rst``; sign-off checks by
      - major
      - Synthesis keeps every register in its own polarity, so a flop's QN is the complement of its RTL register. The
        ECO stage finds each tap by register name and checks the structure it relies on (the inverter ahead of each port
-       buffer, the NOR2 of ``out_valid`` and its two registers), and stops otherwise. ``rst_n`` is taken from the reset
+       buffer, the NOR2 of ``out_valid`` and its two registers), and stops otherwise. A first form moved the port
+       inverters' inputs, which also changed the output registers' hold paths; sign-off's ``equiv`` failed it on the
+       three registers, and the gates now drive the port buffers. ``rst_n`` is taken from the reset
        tree with its inversions counted.
      - sign-off ``equiv``, ``rtl`` and ``gatesim`` of ECO 1.
    * - DR-30
@@ -232,9 +234,9 @@ that covers it. Bench runs are named as in ``tb/README.rst``; sign-off checks by
      - Rerouting a touched net that has wires on M6 or M7 changes those masks, and new long nets can take them too, so
        "M1 to M5" could not hold.
      - major
-     - ECO 1 taps the reset tree at a buffer near the egress and moves the inputs of the port inverters rather than the
-       nets from them to the pins, so that no long base net is touched. The router still takes M6 and M7 for some of
-       the 41 nets, so the masks held are V7 to M9, with every base layer. The router has no layer range of its own for
+     - ECO 1 taps the reset tree at a buffer near the egress, so that its long first wires are not touched. The nets
+       to the port buffers run on M6 and M7 and the router takes those layers for some of the 46 nets, so the masks
+       held are V7 to M9, with every base layer. The router has no layer range of its own for
        a net; a global range of M2 to M5 left 54,463 violations in the first pass.
      - sign-off ``frozen`` (layers V7 to M9, ``base_layers``) and the goal ``nets_rerouted``.
    * - DR-32
@@ -265,7 +267,7 @@ that covers it. Bench runs are named as in ``tb/README.rst``; sign-off checks by
    * - DR-36
      - The mix is asserted rather than derived from likely changes, with one flop a cluster and no clock driver.
      - minor
-     - ECO 1 took 18 spares from five clusters, its three flops from three. The mix is kept for release 1.2 and the
+     - ECO 1 took 18 spares from seven clusters, its three flops from three. The mix is kept for release 1.2 and the
        point is listed as open.
      - run E1's spare use.
    * - DR-37
@@ -279,7 +281,7 @@ that covers it. Bench runs are named as in ``tb/README.rst``; sign-off checks by
      - Timing figures of the new paths were estimates.
      - minor
      - The ECO's paths are timed on its extracted layout. With the reset and ``out_valid`` taps first taken at their
-       registers, setup missed by 12 and 113 ps, which led to the taps of DR-29 and DR-31.
+       registers, setup missed by 12 and 113 ps, which led to the taps of DR-27 and DR-31.
      - sign-off ``slack`` of ECO 1; the ECO stage's reports.
    * - DR-39
      - Nothing shows that the spares' rule came before ECO 1 was mapped.

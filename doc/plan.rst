@@ -646,7 +646,8 @@ Cells and nets
 The scan flop has an inverting output only, so the logic works on complements: ``status_sent_n``, ``count_i_n``,
 ``out_last_n`` and ``out_valid_reg_n`` from the flops' QN, ``rst_n`` from a buffer of the reset tree near the egress,
 and ``port_reset_n``, the late input of the NOR2 that makes ``out_valid``. Each port bit of 63:61 runs from its
-register's QN (``word_n``) through an inverter to the port's buffer, and ECO 1 moves that inverter's input.
+register's QN (``word_n``) through an inverter to the port's buffer. The inverter also feeds the register's own hold
+path, so it stays, and ECO 1 drives the port buffer from a new gate.
 
 .. list-table:: ECO 1
    :header-rows: 1
@@ -669,35 +670,35 @@ register's QN (``word_n``) through an inverter to the port's buffer, and ECO 1 m
      - ``OR2x2``
    * - ``held_i = not_offered | count_i_n``
      - three ``OR2x2``
-   * - inverter input ``= word_n & (held_i | port_reset_n)``
-     - three ``AO22x1``
+   * - port buffer input ``= !((held_i | port_reset_n) & word_n)``
+     - three ``OAI21x1``
 
 The port bit is then ``word | (out_valid & out_last & count_i)``. Each function takes the free spare of its kind
-nearest the pins it joins, 5 to 33 um away. ECO 1 takes 18 spares from five clusters and leaves 2,006.
+nearest the pins it joins, 5 to 54 um away. ECO 1 takes 18 spares from seven clusters and leaves 2,006.
 
 Masks
 ~~~~~
 
-No cell is added, removed, moved or resized, fill included, so every base layer is kept. The touched nets (41: the
-spares' inputs and outputs, their tie nets, four clock leaves, three chain hops, the inverters' old inputs and the
-taps) lose their wires and are routed again, and every other net keeps its wires. The taps avoid the long nets of the
-base: the reset is taken at a buffer 6 um from the egress rather than at the reset pipe, and the inverters' inputs move
-rather than the nets from them to the pins, which run on M6 and M7. The router still takes M6 and M7 for some of the
-new nets, so ECO 1 changes M1 to M7 and V1 to V6 and holds V7 to M9. A layer range of M2 to M5 for the whole router
-left 54,463 violations in its first pass. ``signoff/unwrap_eco1.toml`` holds ``base_layers``, V7 to M9, the pins and
-the outline, keeps the clock tree but for the three flops that move, and bounds the rerouted nets at 45.
+No cell is added, removed, moved or resized, fill included, so every base layer is kept. The touched nets (46: the
+spares' inputs and outputs, their tie nets, four clock leaves, three chain hops, the nets from the three inverters to
+the port buffers and the taps) lose their wires and are routed again, and every other net keeps its wires. The reset
+is taken at a buffer 6 um from the egress rather than at the reset pipe, whose long first wires would be touched. The
+nets to the port buffers run on M6 and M7 in the base, and the router takes those layers for some new nets too, so ECO
+1 changes M1 to M7 and V1 to V6 and holds V7 to M9. A layer range of M2 to M5 for the whole router left 54,463
+violations in its first pass. ``signoff/unwrap_eco1.toml`` holds ``base_layers``, V7 to M9, the pins and the outline,
+keeps the clock tree but for the three flops that move, and bounds the rerouted nets at 50.
 
 Timing without new cells
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-- ``out_valid`` arrives at about 590 ps at SS from the port's reset register at the west edge, and ORing it in ahead of
-  the port inverters missed setup by 76 ps. Its late input ``port_reset_n`` therefore enters at the AO22, the last
+- ``out_valid`` arrives at about 590 ps at SS from the port's reset register at the west edge, and a NAND2 of it ahead
+  of the port gates missed setup by 76 ps. Its late input ``port_reset_n`` therefore enters at the OAI21, the last
   gate, and the egress registers' terms go through the OR2s.
 - Taken at the reset pipe's own QN, ``rst_n`` slowed the reset tree's first wires and missed setup by 12 ps in the
   lanes. The buffer near the egress carries it with no loss.
 - The count's paths run from egress flops through three gates to flops on the same leaf.
 - The three chain hops into the count flops cross from neighbouring leaves, which the tree keeps within 38 ps.
-- On the extracted ECO layout setup is met with 10.6 ps and hold with 6.9 ps at the flow's corners (run E1). Where hold
+- On the extracted ECO layout setup is met with 18.8 ps and hold with 7.0 ps at the flow's corners (run E1). Where hold
   had fallen short, a cluster's ``HB1xp67`` or ``BUFx2`` would have gone into the short path.
 
 Accuracy
