@@ -143,7 +143,10 @@ def main(def_path, spares_path, nets_path, png_path):
     die = design.die
     window = grow(bounds([boxes[cluster] for cluster in lenders]), WINDOW_MARGIN)
     origin = (die[2] + 8, die[1] + 30)
-    column = 8 + ZOOM * (window[2] - window[0]) + 6
+    # The inset shrinks below ZOOM where the lenders span more rows of clusters than fit under the legend.
+    legend_rows = 12 + len(WIRE_CLASSES)
+    zoom = min(ZOOM, (die[3] - 4 - 7.5 * legend_rows - 12 - origin[1]) / (window[3] - window[1]))
+    column = 8 + zoom * (window[2] - window[0]) + 6
     picture = layout.Picture((die[0] - 4, die[1] - 4, die[2] + column, die[3] + 4), 2600)
     cells = picture.layer(CELL_COLOUR)
     clusters_layer = picture.layer(SPARE_COLOUR)
@@ -159,7 +162,7 @@ def main(def_path, spares_path, nets_path, png_path):
     labels = picture.layer(0x000000)
 
     def inset(x, y):
-        return origin[0] + ZOOM * (x - window[0]), origin[1] + ZOOM * (y - window[1])
+        return origin[0] + zoom * (x - window[0]), origin[1] + zoom * (y - window[1])
 
     def inset_box(box):
         return (*inset(box[0], box[1]), *inset(box[2], box[3]))
@@ -209,13 +212,13 @@ def main(def_path, spares_path, nets_path, png_path):
             picture.wire(wires[kind], x1, y1, x2, y2, 0.6)
             segment = (min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2))
             if overlaps(segment):
-                picture.wire(wires[kind], *inset_box(clipped(segment)), 0.3 * ZOOM)
+                picture.wire(wires[kind], *inset_box(clipped(segment)), 0.3 * zoom)
 
     # WINDOW
     picture.rectangle(window_frame, *window)
     picture.rectangle(window_frame, *inset_box(window))
     top = inset(window[2], window[3])[1]
-    picture.text(labels, origin[0], top + 2, f"Clusters that lent spares, {ZOOM:g}x")
+    picture.text(labels, origin[0], top + 2, f"Clusters that lent spares, {zoom:.2g}x")
 
     # LEGEND
     rows = [(None, "Spare cells and ECO 1, release 1.2 layout"), (None, "")]
