@@ -8,19 +8,118 @@ and the egress stream leaves for segmentation on the east. These notes give what
 clock, supply and test the instances. The ports and packets are defined in the interface note (Interface of the
 phase unwrapper), and the arithmetic and schedules in the plan (Phase unwrapper plan).
 
-Every figure names the layout run it was measured on. These notes describe release 1.1, whose layout is trial G6 of
-``runs/015_power_release_1_1.rst``. Its first release run R17 (commit ``b007fb9``) rebuilt that layout from a clean
-clone cell for cell, with the same gate netlist and views, and every sign-off check and project check passed but the
-record of figures, which the release changed. After the record run R18, the release run R19 (commit ``18914a4``)
-rebuilt the same netlist and ended SIGNOFF PASS with the same figures (``runs/016_release_1_1.rst``). The figures
-marked R17 come from R17's sign-off and project checks, and R19 repeats each of them. The power by group and the leakage at SS and FF come from ``make power-record`` on
-G6's build of the same netlist. Release 1.0 (commit ``3671413``, run R16) is described in its own commit's notes, and
-the changes since then are listed at the end.
+Every figure names the layout run it was measured on. These notes describe release 1.2, the layout of ECO 1 (run E1,
+``runs/017_release_1_2.rst``): the base layout with spare cells (run S3, rebuilt by the release run R20 at commit
+``1c5f4df``) and one change made on it in metal alone, the region number in the status word. The section Release 1.2
+gives what changed since release 1.1 and the figures measured on the base and on ECO 1. The other sections give release
+1.1's figures, from its release runs R17 and R19 (``runs/016_release_1_1.rst``), where release 1.2 leaves them as they
+were or moves them by less than the section Release 1.2 states. Release 1.1 (commit ``18914a4``) and release 1.0
+(commit ``3671413``) are described in their own commits' notes.
 
-The hand-off views are made by ``make handoff`` under ``build/unwrap/handoff``: the abstract LEF, Liberty timing
+The hand-off views are made by ``make eco1`` under ``build/unwrap_eco1/handoff`` (``make handoff`` under
+``build/unwrap/handoff`` for the base): the abstract LEF, Liberty timing
 models at SS and FF, the routed netlist, SPEF at SS and FF, the SDC of the modes ``func`` and ``shift``, and the scan
 description (chains, flop order, inversions and test conditions). The abstract, the models, the SDC and the scan
 description are kept in ``views/`` (``views/README.rst``), and sign-off holds them to the ones it rebuilds.
+
+Release 1.2
+-----------
+
+Release 1.2 keeps release 1.1's RTL, function, outline, pins, modes and views, and adds two things (plan, Spare cells
+and ECO 1):
+
+- The base layout carries 92 clusters of spare cells on a 24 um grid over the logic area, each with 19 gates, one scan
+  flop and two tie cells. The spare flops hang on the nearest leaf of the clock tree and stay off the scan chains.
+- ECO 1 sets the region number into bits 63:61 of the status word: the count of status beats transferred since the
+  end of the last reset, modulo 8 (Interface of the phase unwrapper, status word). The base sends 0 there, as release
+  1.1 did. The bits change only while a status beat is offered (``out_valid`` and ``out_last`` high); every other bit
+  and cycle at both ports is as in release 1.1.
+
+ECO 1 takes 18 spares (three flops and fifteen gates) from seven clusters and routes 46 nets again. No cell is added,
+removed, moved or resized, so the base layers and the fill are those of the base. The masks that change are M1 to M7
+and V1 to V6; V7, M8, V8 and M9 are held (sign-off ``frozen``). The three count flops move from their leaves to the
+leaf of ``u_egress.status_sent`` and join chains 8, 9 and 13, which grow to 2,057 flops; the scan description gives the
+new order.
+
+.. list-table:: Spares left after ECO 1, by area of the core
+   :header-rows: 1
+
+   * - Area (x by y, um)
+     - Clusters
+     - Spares left (gates, flops and tie-high cells)
+     - Spare flops left
+   * - west, 0 to 105, below y = 85
+     - 12
+     - 252
+     - 12
+   * - centre, 105 to 210, below y = 85
+     - 12
+     - 252
+     - 12
+   * - east, 210 to 311, below y = 85
+     - 12
+     - 252
+     - 12
+   * - west, y = 85 to 165
+     - 16
+     - 336
+     - 16
+   * - centre, y = 85 to 165
+     - 15
+     - 315
+     - 15
+   * - east, y = 85 to 165
+     - 16
+     - 318
+     - 13
+   * - east of the macro band, above y = 165
+     - 9
+     - 189
+     - 9
+
+The channels between the macros hold no spares: a change in a bank controller takes spares at the channel mouth, up to
+96 um away.
+
+.. list-table:: Figures of release 1.2 against release 1.1
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (R19)
+     - Base (R20)
+     - ECO 1
+   * - power at TT, total and standard cells
+     - 96.94 and 55.43 mW
+     - 96.99 and 55.48 mW
+     - 96.99 mW (R21)
+   * - setup, SS, ``func``
+     - +17.3 ps
+     - +19.2 ps
+     - +19.2 ps (R21)
+   * - hold, FF
+     - +8.1 ps
+     - +8.1 ps
+     - +6.9 ps (R21)
+   * - clock insertion, SS and FF (``make check-clock``)
+     - 344.3 and 243.8 ps
+     - 336.0 and 232.6 ps
+     - 336.0 and 232.6 ps (E1)
+   * - skew, SS and FF (``make check-clock``)
+     - 59.2 and 54.9 ps
+     - 38.2 and 35.7 ps
+     - 38.2 and 35.7 ps (E1)
+   * - mean clock arrival at the port registers, SS, TT and FF
+     - 293.1, 233.7 and 202.3 ps
+     - 291.5, 233.2 and 202.6 ps
+     - as the base
+   * - static IR drop
+     - 0.89%
+     - 0.89%
+     - 0.89% (R21)
+
+The top balances each instance's ``clk_core`` pin to the mean arrival of the release it places, 291.5 ps at SS for
+release 1.2. The least setup slack of release 1.2 is on the new path from ``u_egress.out_valid_reg`` to
+``out_data[63]``, 18.8 ps at SS in the flow's timing of E1, where release 1.1's egress pins had more than 280 ps. The
+hold slack of 6.9 ps is on a new scan hop into a count flop. The Liberty models carry both.
 
 Pins
 ----
@@ -143,9 +242,12 @@ after the clock edge at the block's registers, which a balanced tree gives.
    * - ``out_valid``
      - ``u_egress.out_valid_reg``
      - AND with ``rst_port_n``
-   * - ``out_data``, ``out_last``
+   * - ``out_data[60:0]``, ``out_last``
      - ``u_egress.out_data``, ``out_last``
      - none
+   * - ``out_data[63:61]``
+     - ``u_egress.out_data[63:61]``, and the region count, ``out_valid_reg``, ``out_last`` and ``rst_port_n``
+     - one OAI21 that sets the region number into the status beat (release 1.2)
    * - ``out_ready``
      - none
      - drives 68 load enables combinationally (below)

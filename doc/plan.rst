@@ -674,7 +674,7 @@ path, so it stays, and ECO 1 drives the port buffer from a new gate.
      - three ``OAI21x1``
 
 The port bit is then ``word | (out_valid & out_last & count_i)``. Each function takes the free spare of its kind
-nearest the pins it joins, 5 to 54 um away. ECO 1 takes 18 spares from seven clusters and leaves 2,006.
+nearest the pins it joins, 5 to 54 um away. ECO 1 takes 18 of the 1,932 spares (the tie-low cells aside) from seven clusters.
 
 Masks
 ~~~~~

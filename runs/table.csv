@@ -42,3 +42,9 @@ R17x,ba68d89,routed,135869,23097,46.4,+17.2,0,+8.1,,0,first release run of relea
 R19,18914a4,routed,135869,23097,46.4,+17.3,0,+8.1,,0,release run of release 1.1: make signoff --release on a clean clone against the record of R18; SIGNOFF PASS with 31 checks passed and every own check passed; the layout of R17 rebuilt cell for cell; 124 minutes (runs/016)
 G1s,trial RTL of G1 on 18914a4,synthesis,122572,31840.0,,,,,,,synthesis alone of G1's form of the RTL (new gates behind the crossbar's gate) for comparison: synthesis kept its effort-3 build (122572 cells) where the release RTL gets its effort-2 build (128207); same registers; the gap is the adders' mapping (tools/README.rst)
 B1,f38a481,RTL bench,,,,,,,,,sign-off bench/mutants/coverage on the RTL with the bench run transform_bound added: mutants 29 of 30 (survivor 5) and 19 of 20 in the control logic (survivor 111); lines and branches 97.8% and 96.8%; 11 minutes at 3 jobs (tb/README.rst)
+S1,1c5f4df (trial form),routed,139551,23496,46.9,+17.0,0,+8.0,,0,spares laid before global placement with their flops on clk_core ahead of every gate: 95 flops on the tree's root; insertion 370.1 ps at SS over the 350 ps limit (runs/017)
+S2,1c5f4df (trial form),routed,138883,23455,46.8,+14.4,0,+8.0,,0,spares laid before global placement with their flops hung on the nearest leaf: insertion 351.8 ps at SS; the crossbar's bank branches came out late (runs/017)
+S3,1c5f4df,routed,137838,23350,46.7,+19.1,0,+8.1,,0,base: spares laid after global placement and their flops hung on leaves; insertion 336.0 ps and skew 38.2 ps at SS (runs/017)
+R20,1c5f4df,routed,137838,23350,46.7,+19.2,0,+8.1,,0,release run of the base: make signoff --release on a clean clone against release 1.1's record; SIGNOFF PASS with 31 checks passed; the netlist of S3 rebuilt; the chain rule of check-rules passes once it allows the spare flops (bd8e5c6) (runs/017)
+E1,706e64f,routed,137838,23350,46.7,+18.8,0,+7.0,,0,ECO 1 on S3's final database: 18 spares rewired and 46 nets routed again; earlier forms missed setup by 113 ps (taps at out_valid and the reset pipe) and failed equiv (port inverters moved) (runs/017)
+R21,706e64f,routed,137838,23350,46.7,+19.2,0,+6.9,,0,record run of ECO 1: the record checks alone with --record (bench size placement routing power slack exceptions constrained) and frozen goals equiv structure; 12 passed (runs/017)

@@ -8,53 +8,98 @@ four unwrapped pixels a beat (Q6.10 turns), closed by a status word.
 
 [![Routed layout](doc/layout_small.png)](doc/layout_routed.png)
 
-*Routed layout of release 1.1 (trial G6, rebuilt cell for cell by runs R17 and R19 from commits `b007fb9` and
-`18914a4`): SRAM band along the north edge in data-flow order, logic below. The full-size pictures show the routing
-(`doc/layout_routed.png`), the cells by unit (`doc/layout_units.png`), the clock tree (`doc/clock_tree.png`) and the
-global-route congestion (`doc/congestion.png`), all of G6.*
+*Routed layout of release 1.2 (ECO 1 on the base layout, run E1, rebuilt by the release run R22 from commit
+`7f0794f`): SRAM band along the north edge in data-flow order, logic below. The full-size pictures show the routing
+(`doc/layout_routed.png`), the cells by unit (`doc/layout_units.png`) and the clock tree (`doc/clock_tree.png`) of E1,
+the global-route congestion of the base (`doc/congestion.png`), and the spare clusters with the spares and nets that
+ECO 1 took (`doc/layout_spares.png`).*
 
-**Sign-off: release 1.1 is signed off, SIGNOFF PASS.** Its release run R19 (`make signoff SIGNOFF_ARGS=--release` on a
-clean clone of commit `18914a4`) passed 31 checks in modes `func` and `shift` at SS, TT and FF, including the record
-of release 1.1's figures and both planted faults of the timing models; three had nothing to judge (the configuration
-freezes nothing, the kit has no antenna rules, no macro is a hardened block), and every own check passed
-(`runs/016_release_1_1.rst`). R19 rebuilt the layout of the first release run R17 (commit `b007fb9`) cell for cell,
-and every figure equals R17's. R17 had failed on `record` alone, because release 1.1 moved the power, the
-standard-cell area and the synthesized cell count from release 1.0's record; the record run R18 renewed
-`runs/signoff.csv` between them. `signoff/pending` is empty. Release 1.0 (commit `3671413`, run R16) is signed off,
-SIGNOFF PASS. RTL freeze is at commit `50989b0`, with the outline of the plan (core 310.93 x 247.86 um, die 315.25 x
-252.18 um), which release 1.1 keeps.
+**Sign-off: release 1.2 is signed off, SIGNOFF PASS, in two configurations.** The base layout with spare cells
+(`signoff/unwrap.toml`) passed 31 checks in its release run R20 on commit `1c5f4df`, within 2% of release 1.1's record.
+ECO 1, the metal-only change of the base (`signoff/unwrap_eco1.toml`), passed 32 checks in its release run R22 on
+commit `7f0794f`, with the frozen layers, cells and pins of the base, against the record that the record run R21
+wrote. Both runs checked modes `func` and `shift` at SS, TT and FF, with both planted faults of the timing models
+caught, and every own check passed on both layouts (`runs/017_release_1_2.rst`). `signoff/pending` is empty.
+Release 1.1 (commit `18914a4`, run R19) and release 1.0 (commit `3671413`, run R16) are signed off, SIGNOFF PASS. RTL
+freeze is at commit `50989b0`, with the outline of the plan (core 310.93 x 247.86 um, die 315.25 x 252.18 um), which
+every release keeps.
 
 ## Targets
 
-| Target | Limit | Measured | Run, commit | State |
+Figures of the base are those of its release run R20 on commit `1c5f4df`, and those of ECO 1 of its release run R22 on
+commit `7f0794f`.
+
+| Target | Limit | Base (R20) | ECO 1 (R22) | State |
 |---|---|---|---|---|
-| Power at TT on the workload, release 1.1 | at most 111.4 mW (-15% of 131.05 mW) | 96.94 mW (sign-off `power`, 4 mW a macro included); 96.55 mW (`make power-record`) | R19, `18914a4` | met; 23.4 mW of the gain is the clock-pin energy of the macro's placeholder view, without which the total would be about 120 mW |
-| Standard-cell power, release 1.1 | at most 59.5 mW (-10% of 66.1 mW) | 55.43 mW (sign-off); 55.27 mW (`make power-record`) | R19, `18914a4` | met |
-| Setup, SS, modes func and shift | met at 889 ps | +17.3 ps func, +5.08 ns shift (sign-off `slack`) | R19, `18914a4` | closed |
-| Hold, FF, both modes | met | +8.1 ps (sign-off `slack`); the flow keeps 6 ps for the chip top's flat timing | R19, `18914a4` | closed |
-| Clock insertion delay | at most 350 ps | 293.1 ps mean arrival at SS (sign-off `clocks`); 344.3 ps SS, 243.8 ps FF, latest clock pin with 5% derate (`make check-clock`) | R19, `18914a4` | met, 5.7 ps to spare at SS; the aim of 330 ps is missed |
-| Clock skew | at most 80 ps | 39.4 ps (sign-off); 59.2 ps SS, 54.9 ps FF over every flop and SRAM pin (`make check-clock`) | R19, `18914a4` | closed |
-| Slew, capacitance, fanout | Liberty and SDC | 13 of 13 pass (sign-off `electrical`) | R19, `18914a4` | closed |
-| Static IR drop | 3% per rail at 4 mW a macro | 0.85% VDD, 0.89% VSS at 96.94 mW (sign-off `ir`, `power`) | R19, `18914a4` | closed |
-| DRC, LVS | no class beyond a stock block's | 0 violations in 167 of 832 windows (sign-off `drc`); LVS traced, 0 opens, 0 shorts (sign-off `lvs`) | R19, `18914a4` | closed |
-| Region of four iterations | at most 40,000 cycles | 32,647 cycles (sign-off `goals`) | R19, `18914a4` | closed |
-| Bit-exact to the model | every beat | bench, gate-level runs, mutants (93.3%, control 95%) and coverage (97.8% lines, 96.8% branches) pass | R19, `18914a4` | closed |
-| Bank read latency | at most 5 cycles | 5 cycles from address register to lane input register on all 1,024 lane reads of one region (`make check-latency`) | R19, `18914a4` | closed |
-| SLVT share | at most 35% of cells | 13.7% | R19, `18914a4` | closed |
-| Starting utilization | 46% | 45.3% with scan flops, 46.4% routed; the outline was frozen at 46% for release 1.0's cells | R19, `18914a4` | closed |
-| Outline | frozen at RTL freeze, die at most 79,500.3 um2 | 79,500.2 um2 (sign-off `goals`) | R19, `18914a4` | closed |
-| Hand-off views | equal to the views rebuilt from the layout | 6 of 6 (sign-off `rebuilt`); timing models within 3 ps of the netlist at SS and FF (`make check-model`); abstract equal to release 1.0's | R19, `18914a4` | closed |
-| Sign-off record | figures within 2% of `runs/signoff.csv` | 15 of 15 within 2% of the record that the record run R18 wrote for release 1.1 (sign-off `record`) | R19, `18914a4` | closed |
+| Power at TT on the workload | at most 111.4 mW | 96.99 mW (sign-off `power`, 4 mW a macro included) | 96.99 mW | met; 23.4 mW of release 1.1's gain is the clock-pin energy of the macro's placeholder view, without which the total would be about 120 mW |
+| Standard-cell power | at most 56.0 mW (55.43 mW of release 1.1 and 1% for the spares) | 55.48 mW, 0.063 mW of it in the spares | 55.48 mW | met |
+| Setup, SS, modes func and shift | met at 889 ps | +19.2 ps func, +5.04 ns shift (sign-off `slack`) | +19.2 ps func | closed |
+| Hold, FF, both modes | met | +8.1 ps (sign-off `slack`) | +6.9 ps, on a new scan hop into a count flop | closed |
+| Clock insertion delay | at most 350 ps, with no less margin than release 1.1's 5.7 ps | 336.0 ps SS, 232.6 ps FF, latest clock pin with 5% derate (`make check-clock`); 291.5 ps mean arrival at SS (sign-off `clocks`) | 336.0 ps SS, 232.6 ps FF | met, 14.0 ps to spare at SS; the aim of 330 ps is missed |
+| Clock skew | at most 80 ps at SS and FF | 38.2 ps SS, 35.7 ps FF (`make check-clock`); 31.4 ps (sign-off) | 38.2 ps SS, 35.7 ps FF | closed |
+| Slew, capacitance, fanout | Liberty and SDC | 13 of 13 pass (sign-off `electrical`) | 13 of 13 | closed |
+| Static IR drop | 3% per rail at 4 mW a macro | 0.89% (sign-off `ir`) | 0.89% | closed |
+| DRC, LVS | no class beyond a stock block's | 0 violations in 167 of 832 windows (sign-off `drc`); LVS traced, 0 opens, 0 shorts (sign-off `lvs`) | the same | closed |
+| Metal-only change | no cell added, removed, moved or resized, fill included; base layers, pins, outline and clock tree kept | not applicable | 0 cells added, removed, resized or moved; V7 to M9 held; 46 nets rerouted of at most 50 (sign-off `frozen`, `goals`) | closed |
+| Region of four iterations | at most 40,000 cycles | 32,647 cycles (sign-off `goals`) | 32,647 cycles | closed |
+| Bit-exact to the model | every beat | bench, gate-level runs, mutants (96.7%, control 95%) and coverage (97.8% lines, 96.8% branches) pass | the same on the patched copy, with four new runs of the region number | closed |
+| Bank read latency | at most 5 cycles | 5 cycles (`make check-latency`) | 5 cycles | closed |
+| SLVT share | at most 35% of cells | 13.4% | 13.4% | closed |
+| Outline | frozen at RTL freeze, die at most 79,500.3 um2 | 79,500.2 um2 (sign-off `goals`) | 79,500.2 um2 | closed |
+| Hand-off views | equal to the views rebuilt from the layout | 6 of 6 in `views/base` (sign-off `rebuilt`) | 6 of 6 in `views/` | closed |
+| Sign-off record | figures within 2% of `runs/signoff.csv` | 15 of 15 within 2% of release 1.1's record | within 2% of the record run R21 | closed |
 
 Size is not a target met but a correction of the plan. The plan counted about 50,000 cells for the block, and the
 locked limits hold a ceiling of 1.5 x 100,000. The first synthesis gave 182,708 cells, 96,744 of them in the four
 transform engines, which were rebuilt to 11,090 cells a lane (review row DR-14, `runs/001_full_size_synthesis.rst`).
-Synthesis gave 131,126 cells in release 1.0 and gives 128,198 in release 1.1 (sign-off's count), and the routed
-layout has 135,869. The planned size is corrected to the synthesized count.
+Synthesis gave 131,126 cells in release 1.0 and gives 128,198 in release 1.1 and the base (sign-off's count), and
+the routed base has 138,069 with its 2,024 spare and tie cells. The planned size is corrected to the synthesized
+count.
 
 The clock tree uses SLVT buffers, where the plan named LVT: an LVT tree missed the insertion delay limit (review row
 DR-15, `runs/006_clock_tree.rst`). The DRC deck reads only the windows that sign-off draws. A flat block has no
 hierarchy, so flat timing across levels does not apply.
+
+## Release 1.2
+
+Release 1.2 keeps release 1.1's RTL, function, outline, pins, modes and views, puts spare cells into the layout, and
+then makes one change in metal alone: ECO 1 sets the region number into bits 63:61 of the status word
+(`doc/interface.rst`). The base layout is commit `1c5f4df`, signed off by R20; ECO 1 is commit `7f0794f`, signed off
+by R22. `git checkout 7f0794f` and `make signoff` rebuild and sign off both, the base first (about 4 hours at three
+jobs). The hand-off views in `views/` are ECO 1's, and `views/base` holds the base's.
+
+Closed for this release:
+
+- The base carries 92 clusters of 19 spare gates, a spare scan flop and two tie cells on a 24 um grid over the logic
+  area, laid by their own stage after global placement (`flow/spares.tcl`). The spare flops hang on the nearest clock
+  leaf and stay off the chains. The mix, rule and cost are derived in the plan (Spare cells); the spares cost 229 um2
+  and 0.063 mW. Laid before global placement, or clocked at the root, they took insertion at SS to 352 and 370 ps
+  (runs S1 and S2).
+- ECO 1 is a scripted stage on the base's final database (`flow/eco1.tcl`): three spare flops count the status beats
+  and fifteen spare gates form the count and set it at the port buffers. It adds, removes, moves and resizes no cell,
+  routes 46 nets again and holds V7 to M9 with every base layer. Its RTL, model and bench changes are patches in
+  `eco/` that make applies to a copy under `build/eco1` (`eco/README.rst`).
+- The ECO's bench runs the locked runs on the patched copy, a run of ten regions so that the count wraps, and three runs
+  of its own bench that hold status beats on `out_ready`, reset in mid-region and drop a stalled status beat by a
+  reset. The four new runs fail on release 1.1's RTL (`make eco1-release`), and planted faults of the count fail them
+  (`make eco1-faults`). CI builds the copy and runs its bench beside the base's.
+- The plan's spare cells and ECO 1 were reviewed from the requirements and the plan alone (rows DR-27 to DR-39); the
+  fixes include gating the field by `out_valid`, the reset and port taps that keep timing, and the three chains.
+- Pictures, views, integration notes and the run record are those of the new layouts (`runs/017_release_1_2.rst`,
+  `doc/layout_spares.png`).
+
+Open:
+
+- ECO 1 changes M6 and M7 as well as M1 to M5: the nets to the port buffers run on them in the base, and the router has
+  no layer range for a single net. With one range of M2 to M5 for the whole router it left 54,463 violations.
+- No spares stand in the macro channels, so a change in a bank controller takes spares up to 96 um away (DR-35), and
+  the mix is not derived from a list of likely changes (DR-36).
+- Nothing checks the clusters' places against the rule after the fact (DR-39).
+- ECO 1's least setup slack, 18.8 ps at SS in the flow's timing, is on the new path to `out_data[63]`, where release
+  1.1's egress pins kept more than 280 ps.
+- As in release 1.1: the total power target rests on the macro's placeholder view, the insertion aim of 330 ps is
+  missed, mutants 5 and 111 survive (argued and proved equivalent only in part, `tb/README.rst`), `rtl` rests 2,310 of
+  100,015 compare points on random cycles, DRC reads 167 of 832 windows, and the SRAM is modelled at typical only.
 
 ## Release 1.1
 
@@ -139,7 +184,8 @@ builds the patched copy of ECO 1 and runs its model tests and its bench, which a
 ([eco/README.rst](eco/README.rst)). It takes about 20 minutes.
 
 `make signoff` rebuilds everything from this checkout to GDS with the hand-off views (LEF, Liberty at SS and FF,
-netlist, SPEF, SDC, scan description), runs the whole sign-off and then the project's own checks
+netlist, SPEF, SDC, scan description), runs the whole sign-off and then the project's own checks, first for the base
+(`make signoff-base`) and then for ECO 1 against the patched copy (`make signoff-eco1`)
 (`checks/README.rst`): a scan shift simulation through all 16 chains as the scan description gives them, a four-state
 simulation of the first region after reset, clock insertion delay and skew at SS and FF, the bank read latency, the
 timing models against the final netlist, and the SLVT, utilization and chain rules. At three sign-off jobs
@@ -149,8 +195,9 @@ timing models against the final netlist, and the SLVT, utilization and chain rul
 the recorded figures the record run must come first, since a release run holds the figures to that file.
 
 `make power-record` writes the power by group and by unit from a layout and the workload's gate-level activity (about
-40 minutes, most of it simulation). `make views` copies the hand-off views into `views/` after a change of the layout;
-run it on the default build folder, since the scan description names the netlist it was traced from. `make pictures`
+40 minutes, most of it simulation). `make eco1-views` copies ECO 1's hand-off views into `views/` after a change of the
+layout, and `make views VIEWS_DIR=views/base` the base's; run them on the default build folders, since the scan
+description names the netlist it was traced from. `make pictures-eco1` draws the spares and ECO 1's cells and nets. `make pictures`
 draws the pictures in `doc/` from the build folder in about a minute and a half, and `make cell-report` counts the
 cells that each stage adds and the hold buffers by path.
 
