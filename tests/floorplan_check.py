@@ -16,6 +16,7 @@ HALO_LEAST_UM = 1.0
 CLOCK_CORNER_UM = 20.0
 CHAIN_COUNT = 16
 CHAIN_SPREAD = 2  # longest less shortest chain, in flops
+SPARE_FLOP = re.compile(r"^spare_c\d+_r\d+_sdfh_\d+$")
 TOP_SIGNAL_LAYER = 7
 PASS_THROUGH = re.compile(r"^(BUF|HB|INV)")
 
@@ -330,8 +331,10 @@ def check_scan(design, settings, sizes):
     flops = set(name for name, component in design["components"].items() if component["master"].startswith("SDFH"))
     plain = [name for name, component in design["components"].items()
              if re.match(r"^(DFF|SDFL)", component["master"])]
-    if stitched != flops or plain:
-        return "%d scan flops off the chains, %d plain flops" % (len(flops - stitched), len(plain))
+    # Spare flops stay off the chains until a change takes them
+    off_chains = set(flop for flop in flops - stitched if not SPARE_FLOP.match(flop))
+    if stitched - flops or off_chains or plain:
+        return "%d scan flops off the chains, %d plain flops" % (len(off_chains), len(plain))
     return None
 
 
@@ -410,6 +413,10 @@ def mutations(text):
     def cut_chain(text):
         return re.sub(r"( \( \S+ SI \))", "", text, count=1)
 
+    def unstitch_flop(text):
+        spare = re.search(r"\bspare_c\d+_r\d+_sdfh_\d+\b", text).group(0)
+        return text.replace(spare, "lost_flop")
+
     def widen_die(text):
         return re.sub(r"^DIEAREA \( 0 0 \) \( (\d+) ", lambda match: "DIEAREA ( 0 0 ) ( %d " % (int(match.group(1)) * 11 // 10), text, flags=re.M)
 
@@ -425,6 +432,7 @@ def mutations(text):
         ("halo removed", drop_halo, "keepouts"),
         ("input pin on the east edge", move_pin, "pins"),
         ("scan hop cut", cut_chain, "scan"),
+        ("flop off the chains", unstitch_flop, "scan"),
         ("die widened", widen_die, "outline"),
         ("signal wire on M8", raise_route, "layers"),
         ("file cut short", cut_file, "parse"),
