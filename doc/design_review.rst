@@ -198,8 +198,9 @@ that covers it. Bench runs are named as in ``tb/README.rst``; sign-off checks by
      - major
      - The field is ORed in only while ``out_valid`` and ``out_last`` are both high, in the RTL patch and in ECO 1's
        gates. ``out_valid`` comes late from the port's reset register, so it enters at the last gate of each bit.
-     - sign-off ``equiv`` and ``rtl`` of ECO 1 against the patched RTL; the ECO's bench runs ``status_hold`` and
-       ``status_reset``.
+     - sign-off ``equiv`` and ``rtl`` of ECO 1 against the patched RTL, which hold the gates to the RTL's gating. No
+       bench run compares bits 63:61 while ``out_valid`` is low: the ECO bench's port digest leaves those bits out
+       in every cycle, so a patch that gated by ``out_last`` alone would pass it.
    * - DR-28
      - ``status_sent`` and the egress clock were not tied down: if the count's clock were closed in the cycle of
        ``status_sent``, or ``status_sent`` held high across a closed clock, a region could be counted twice or not

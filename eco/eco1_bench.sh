@@ -149,7 +149,7 @@ print(" ".join(sys.argv[1] + "/" + path for path in json.load(open("design.json"
     fi
 
     # field on pixel beats too
-    if rtl=$(fault_rtl pixel_beats unwrap.sv "s/({3{out_last}} & region_number)/region_number/"); then
+    if rtl=$(fault_rtl pixel_beats unwrap.sv "s/({3{out_valid && out_last}} & region_number)/region_number/"); then
       run_bench "$work/pixel_beats-region" unwrap_eco1_tb "$region_bench" "$rtl" "$(sed -n 1p <<< "$region_runs")"
       expect "$work/pixel_beats-region" "$(sed -n 1p <<< "$region_runs")" FAIL "expected last 0"
     else
