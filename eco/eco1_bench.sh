@@ -181,6 +181,21 @@ print(" ".join(sys.argv[1] + "/" + path for path in json.load(open("design.json"
       failures=$((failures + 1))
     fi
 
+    # field shown while out_last is high without a beat offered, as when a reset drops a stalled status beat: the
+    # beats stay right, the port digest moves
+    if rtl=$(fault_rtl last_only unwrap.sv "s/({3{out_valid \&\& out_last}} \& region_number)/({3{out_last}} \& region_number)/"); then
+      run_bench "$work/last_only-region" unwrap_eco1_tb "$region_bench" "$rtl" "$(sed -n 3p <<< "$region_runs")"
+      expect "$work/last_only-region" "$(sed -n 3p <<< "$region_runs")" pass
+      name=$(run_name "$(sed -n 3p <<< "$region_runs")")
+      last_only=$(digest "$work/last_only-region/logs/$name.log")
+      if [ "$last_only" = "$(digest "build/tb_eco1_region/logs/$name.log")" ]; then
+        echo "EXPECTED a port digest other than the patched copy's: last_only"
+        failures=$((failures + 1))
+      fi
+    else
+      failures=$((failures + 1))
+    fi
+
     # Faulty cases, read by the ECO's bench on the patched copy
     bad=$work/cases
     mkdir -p "$bad/no_end" "$bad/last_missing" "$bad/extra_beats" "$bad/bad_digit" "$bad/short_region"

@@ -95,8 +95,6 @@ Open:
 - No spares stand in the macro channels, so a change in a bank controller takes spares up to 96 um away (DR-35), and
   the mix is not derived from a list of likely changes (DR-36).
 - Nothing checks the clusters' places against the rule after the fact (DR-39).
-- No bench run compares bits 63:61 while `out_valid` is low, so the RTL patch's gating by `out_valid` rests on the
-  patch as written; the equivalence checks hold the layout to it (DR-27).
 - ECO 1's least setup slack, 18.8 ps at SS in the flow's timing, is on the new path to `out_data[63]`, where release
   1.1's egress pins kept more than 280 ps.
 - As in release 1.1: the total power target rests on the macro's placeholder view, the insertion aim of 330 ps is
