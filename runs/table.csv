@@ -48,3 +48,6 @@ S3,1c5f4df,routed,137838,23350,46.7,+19.1,0,+8.1,,0,base: spares laid after glob
 R20,1c5f4df,routed,137838,23350,46.7,+19.2,0,+8.1,,0,release run of the base: make signoff --release on a clean clone against release 1.1's record; SIGNOFF PASS with 31 checks passed; the netlist of S3 rebuilt; the chain rule of check-rules passes once it allows the spare flops (bd8e5c6) (runs/017)
 E1,706e64f,routed,137838,23350,46.7,+18.8,0,+7.0,,0,ECO 1 on S3's final database: 18 spares rewired and 46 nets routed again; earlier forms missed setup by 113 ps (taps at out_valid and the reset pipe) and failed equiv (port inverters moved) (runs/017)
 R21,706e64f,routed,137838,23350,46.7,+19.2,0,+6.9,,0,record run of ECO 1: the record checks alone with --record (bench size placement routing power slack exceptions constrained) and frozen goals equiv structure; 12 passed (runs/017)
+C1,7f0794f,CI,,,,,,,,,.ci/run on a fresh clone with an empty HOME: failed floorplan-check, whose chain rule counted the 92 spare flops as flops left off the chains (fixed in 8b27e3a)
+C2,8b27e3a,CI,,,,,,,,,.ci/run on a fresh clone with an empty HOME: every step passed in 21 minutes beside R22; mutants caught 29 of 30 and 19 of 20 (survivors 5 and 111)
+C3,96fd4a5,CI,,,,,,,,,.ci/run on a fresh clone with an empty HOME: every step passed in 21 minutes beside R22
