@@ -152,6 +152,43 @@ E1's own project checks passed (``make checks BUILD=build/unwrap_eco1`` with the
     CHECK clock_insertion_ss PASS 336.0 ps (limit 350) at u_xbar.u_bank_t1.rd_data[3]$_DFF_P_/CLK
     CHECK clock_skew_ss PASS 38.2 ps (limit 80) over 32988 flops and 9 SRAMs
 
+.. list-table:: ECO 1 against the base (sign-off figures of R21 and R20, flow and project checks of E1 and S3)
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - ECO 1
+   * - power at TT, total
+     - 96.99 mW
+     - 96.99 mW
+   * - setup, SS, ``func``
+     - +19.2 ps
+     - +19.2 ps (sign-off); +18.8 ps at ``out_data[63]`` in the flow's timing
+   * - hold, FF
+     - +8.1 ps
+     - +6.9 ps, on a new scan hop into a count flop
+   * - clock insertion and skew, SS (``make check-clock``)
+     - 336.0 and 38.2 ps
+     - 336.0 and 38.2 ps
+   * - cells added, removed, moved, resized (sign-off ``frozen``)
+     - 
+     - 0, 0, 0, 0
+   * - spares used
+     - 0 of 1,932
+     - 18 (3 SDFHx1, 1 XOR2, 2 XNOR2, 1 NOR2, 1 NOR3, 3 AND2, 4 OR2, 3 OAI21) from 7 clusters
+   * - nets routed again
+     - 
+     - 46 (goal at most 50)
+   * - layers changed
+     - 
+     - M1 to M7 and V1 to V6; V7, M8, V8, M9 and every base layer held
+   * - scan chains
+     - 16 of 2,056 flops, 92 spare flops off them
+     - chains 8, 9 and 13 of 2,057 flops, 89 spare flops off them
+   * - synthesized cells (``files.synth``)
+     - 128,198
+     - 128,544 (the patched copy)
+
 Record run R21
 --------------
 
