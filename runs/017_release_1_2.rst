@@ -202,3 +202,22 @@ two jobs, in the working tree on the layout of commit ``706e64f``), and wrote 13
     PASS  goals        7 of 7 items passed, 0 s
     figures: ... power_mw=96.992 ... setup_slack_ns=0.019174 hold_slack_ns=0.006945 ...
     SIGNOFF PARTIAL unwrap_eco1 (not signed off): 12 passed; not applicable: record; not run: ...
+
+ECO 1: release run R22
+----------------------
+
+R22 is ``make signoff-eco1 SIGNOFF_ARGS=--release SIGNOFF_JOBS=3`` on a clean clone of commit ``7f0794f``, with
+``build/`` empty. It built the base and ECO 1 from the RTL and the patched copy; the ECO's netlist has the SHA-256 of
+E1's (``9eb10fa3fc8a15a8``) and its six views equal the committed ones. It ended::
+
+    PASS  frozen       10 of 10 items passed, 459 s
+    PASS  gatesim      24 of 24 items passed, 5334 s
+    PASS  mutants      2 of 2 items passed, 7456 s
+    PASS  drc          3 of 3 items passed, 7539 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  faults       2 of 2 items passed, 634 s
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PASS unwrap_eco1: 32 passed; not applicable: antenna, levels
+
+The mutants of the patched copy left survivors 5 and 111, as on release 1.1's RTL. R22's own project checks were
+still running when the session ended; the same checks passed on E1's build of the same netlist (section ECO 1).

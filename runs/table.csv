@@ -51,3 +51,4 @@ R21,706e64f,routed,137838,23350,46.7,+19.2,0,+6.9,,0,record run of ECO 1: the re
 C1,7f0794f,CI,,,,,,,,,.ci/run on a fresh clone with an empty HOME: failed floorplan-check, whose chain rule counted the 92 spare flops as flops left off the chains (fixed in 8b27e3a)
 C2,8b27e3a,CI,,,,,,,,,.ci/run on a fresh clone with an empty HOME: every step passed in 21 minutes beside R22; mutants caught 29 of 30 and 19 of 20 (survivors 5 and 111)
 C3,96fd4a5,CI,,,,,,,,,.ci/run on a fresh clone with an empty HOME: every step passed in 21 minutes beside R22
+R22,7f0794f,routed,137838,23350,46.7,+19.2,0,+6.9,,0,release run of ECO 1: make signoff-eco1 --release on a clean clone against R21's record; SIGNOFF PASS with 32 checks passed; E1's netlist and views rebuilt; its own checks were cut off by the session's end and passed on E1 (runs/017)
