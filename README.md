@@ -27,7 +27,8 @@ every release keeps.
 ## Targets
 
 Figures of the base are those of its release run R20 on commit `1c5f4df`, and those of ECO 1 of its release run R22 on
-commit `7f0794f`.
+commit `7f0794f`. The project checks' figures of ECO 1 (`make check-clock`, latency, SLVT) come from build E1 of commit
+`706e64f`, whose netlist R22 rebuilt bit for bit, since R22's own checks were cut off by the session's end.
 
 | Target | Limit | Base (R20) | ECO 1 (R22) | State |
 |---|---|---|---|---|
