@@ -18,3 +18,16 @@ cell-report: $(CLOCK_ARRIVALS) flow/cell_report.py
 	@python3 flow/cell_report.py $(BUILD) --lef $(REPORT_LEFS) --arrivals $(CLOCK_ARRIVALS) > $(BUILD)/reports/cell_report.txt \
 	    || { rm -f $(BUILD)/reports/cell_report.txt; exit 1; }
 	@cat $(BUILD)/reports/cell_report.txt
+
+# AREA SURVEY
+# Standard-cell area of the synthesized and the final netlist by unit and by class. The netlists are read
+# as they stand and are not prerequisites, so that a survey of a finished build does not start synthesis again.
+.PHONY: area-survey
+
+area-survey: flow/area_survey.py
+	@mkdir -p $(BUILD)/reports
+	@for stage in 1_synth 9_final; do \
+	    python3 flow/area_survey.py $(BUILD)/$$stage.v --lef $(REPORT_LEFS) --tsv $(BUILD)/reports/area_survey_$$stage.tsv \
+	        > $(BUILD)/reports/area_survey_$$stage.txt || { rm -f $(BUILD)/reports/area_survey_$$stage.*; exit 1; }; \
+	done
+	@cat $(BUILD)/reports/area_survey_1_synth.txt $(BUILD)/reports/area_survey_9_final.txt
