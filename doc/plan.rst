@@ -701,6 +701,142 @@ Timing without new cells
 - On the extracted ECO layout setup is met with 18.8 ps and hold with 7.0 ps at the flow's corners (run E1). Where hold
   had fallen short, a cluster's ``HB1xp67`` or ``BUFx2`` would have gone into the short path.
 
+Area recovery
+-------------
+
+Release 2.0 is a derivative of release 1.2 with less standard-cell area at the same clock, the same function and the
+region number of ECO 1 in the RTL. The routed base of release 1.2 has 23,360 um2 of standard cells (run R20), and the
+goal is at most 19,856 um2, 15% less, spares included. The outline is derived again at RTL freeze from 46% starting
+utilization of the new netlist and its macros, as release 1.0's was, so every square micron saved in the cells is
+saved again in the die.
+
+Where the area is
+~~~~~~~~~~~~~~~~~
+
+The survey of R20's netlists (``runs/018_area_survey.rst``) gives the starting point. Flops are half of the area, the
+four transform engines 38.5%, and the layout adds 3,483 um2 to the synthesized netlist, 2,412 um2 of it in the scan
+swap.
+
+.. list-table:: Routed area of release 1.2 by unit (R20)
+   :header-rows: 1
+
+   * - Unit
+     - Area, um2
+     - Of it in flops
+   * - transform engines, four lanes
+     - 8,995
+     - 5,058
+   * - crossbar, banks and tile
+     - 4,020
+     - 2,939
+   * - ingress and stencil
+     - 3,322
+     - 1,962
+   * - vector unit
+     - 2,736
+     - 513
+   * - eigenvalue scaling, four lanes
+     - 2,142
+     - 749
+   * - other (lanes' word assembly, sequencer, egress, spares, unowned)
+     - 2,145
+     - 843
+
+Levers
+~~~~~~
+
+No unit loses any of its function. Savings are routed area, estimated from the survey's figures: a scan flop is
+0.3645 um2, an inverter 0.044 um2 and a two-input AND-OR gate 0.13 um2.
+
+.. list-table:: Levers
+   :header-rows: 1
+
+   * - Lever
+     - Saving, um2
+     - Timing
+     - Cycles
+     - Power
+     - Verification
+   * - Samples in Gray-code order through the crossbar, so each engine loses its order converter (31 words of 16
+       bits a lane)
+     - about 790
+     - the lane's sample select gets a Gray index, one level of logic
+     - 34 fewer a lane pass, about 540 fewer a region
+     - less, 2,000 fewer flops clocked in lane passes
+     - new read and write order of passes A to D, new in-place margin with an assertion, engine bench in the new
+       sample order
+   * - Write buffer only in the two ``t`` banks. In every other bank a write never meets a read (below), so its
+       128-bit buffer, its select and its gate go
+     - about 460
+     - the write path loses a select
+     - none
+     - less
+     - an assertion in each bank without a buffer that a write never meets a read, in every bench run
+   * - Complemented storage in shift lines: the stencil's line buffer and row of partial sums, the lanes' word
+       assembly, the eigenvalue coefficient pipe and the crossbar's word registers hold alternate stages or their
+       single stage inverted, so the flop's inverting output needs no inverter
+     - about 300 of the 674 in inverters on a flop's output
+     - one inverter less on each path from these registers
+     - none
+     - about neutral
+     - unit benches, equivalence with the register names kept
+   * - Small-drive cells (``*xp*``), which the platform bars to ease congestion
+     - up to 1,940 in synthesis (9.8%)
+     - synthesis estimates a miss of 170 to 220 ps with them, which layout repair must close
+     - none
+     - less
+     - none beyond the flow's
+   * - A smaller outline: shorter wires, fewer repair buffers and a smaller ``scan_en`` tree
+     - about 150 of the 857 in repair, hold and ``scan_en`` buffers
+     - shorter wires
+     - none
+     - less
+     - none beyond the flow's
+
+Without the small-drive cells the RTL levers and the outline give about 1,700 um2 (7%). The 15% therefore rests on
+the cells, which are judged at placement and global route of the current outline before the RTL freeze: timing after
+repair, overflow and the repair cells added. The spare clusters follow their rule and scale with the logic area.
+
+Weighed and not taken
+~~~~~~~~~~~~~~~~~~~~~
+
+- **One transform engine for the four lanes.** The requirements describe the transform engine as shared, at one sample
+  per lane per cycle, of about 12,000 cells. A 4-parallel engine on one line at a time, built from delay-switch-delay
+  exchanges with a spatial butterfly at every level, needs about 68 words of butterfly lines and 12 multipliers
+  against 252 words and 24 today, and would save about 4,500 um2 (18 to 21%, by count and by synthesis of the present
+  engine's parts). It needs four samples of one column in every cycle of passes B and D. An 8x8 tile loaded at one
+  word a cycle gives four lines one sample a cycle, as today, but not one line four, so the tile would give way to a
+  3,072-bit transposer of exchange stages with 48 cycles of latency. The requirements keep double-buffered 8x8
+  register tiles for the transpose, and the new engine, transposer, read and write order and in-place margins are a
+  redesign of the whole lane datapath. We keep one engine a lane.
+- **Two engines, each shared by two lanes.** About 3,800 um2 (14 to 18%), with the same conflict with the tiles and a
+  2,048-bit transposer.
+- **Coefficients in bit-reversed order between DCT-II and DCT-III.** The swaps place each odd-sum partner one or two
+  slots away. Without them the partners lie up to 29 slots apart, which needs at least 50 words of taps against 31.
+- **One multiplier for two levels of an engine.** The secant halves of neighbouring levels overlap in time.
+- **Narrower engine words.** They move the saturation points, so the outputs are no longer bit-exact.
+- **Synthesis for area** (0.2% less) and **free register policy** (0.9% less, and registers that the rtl check can no
+  longer pair). Both measured by synthesis of release 1.2's RTL and not taken.
+
+Write buffers
+~~~~~~~~~~~~~
+
+A write meets a read in the same bank only where a bank is read and written in one pass. The ``w`` banks are written
+only in pass I, where nothing is read, and pass O only reads. In passes R to F the cycle of every read and write is
+fixed by the pass and the pipeline latencies and depends on no input data, so a run that goes through every pass type
+meets every pattern of reads and writes that the schedules can make. A probe of each bank counted, over the eleven
+bench runs of release 1.2, the writes that met a read: 28,896 and 30,739 in ``t0`` and ``t1``, where the lane passes
+read and write in place, and none in the seven other banks. The banks without a buffer check on every cycle that no
+write meets a read, so a schedule change that breaks this fails the bench.
+
+Order of the work
+~~~~~~~~~~~~~~~~~
+
+The Gray-code order comes first, since it changes the crossbar, the sequencer's addresses, the lanes and the engine.
+The write buffers and the complemented storage follow, each committed alone with its unit bench and the synthesized
+area it gained. The small-drive cells are then judged at placement on the new netlist. If the three together miss the
+goal, the best figure and its limit are written down, and the release goes on.
+
 Accuracy
 --------
 
