@@ -17,8 +17,10 @@ read_lef $::env(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
 # CELLS
 # Every register must have a scan twin (SDFH), so the flops with Q, a falling edge or an asynchronous
-# reset are barred. Scan flops and clock gates come only from the layout and the RTL.
-set_dont_use {DFFHQx4* DFFLQx4* DFFLQN* DFFASRHQNx1* DHL* DLL* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
+# reset are barred. Scan flops and clock gates come only from the layout and the RTL. The small-drive
+# cells (xp) are allowed: they took 7% off the cell area at global route with no loss of timing or
+# routability (doc/plan.rst, Area recovery).
+set_dont_use {DFFHQx4* DFFLQx4* DFFLQN* DFFASRHQNx1* DHL* DLL* SDF* ICG* *x1p*_ASAP7*}
 
 # REGISTERS
 # Registers stay as the RTL names them, with the polarity it gives, so that the sign-off's register
