@@ -781,8 +781,9 @@ No unit loses any of its function. Savings are routed area, estimated from the s
      - about neutral
      - unit benches, equivalence with the register names kept
    * - Small-drive cells (``*xp*``), which the platform bars to ease congestion
-     - up to 1,940 in synthesis (9.8%)
-     - synthesis estimates a miss of 170 to 220 ps with them, which layout repair must close
+     - 1,650 at global route (7.1%, trial A1)
+     - synthesis estimates a miss of 172 ps with them, and repair closes it: +9.8 ps setup at global route against
+       +14.8 ps
      - none
      - less
      - none beyond the flow's
@@ -793,9 +794,11 @@ No unit loses any of its function. Savings are routed area, estimated from the s
      - less
      - none beyond the flow's
 
-Without the small-drive cells the RTL levers and the outline give about 1,700 um2 (7%). The 15% therefore rests on
-the cells, which are judged at placement and global route of the current outline before the RTL freeze: timing after
-repair, overflow and the repair cells added. The spare clusters follow their rule and scale with the logic area.
+The small-drive cells were judged first, at global route of release 1.2's RTL and outline (trial A1): 21,659 um2
+against the base's 23,310 um2 at the same stage, setup +9.8 ps and hold +7.0 ps, and 2 tracks of overflow against 3.
+With the RTL levers and the outline the estimate comes to about 3,350 um2 (14.3%), just short of the goal, so more is
+sought in the crossbar's write path and in the repair that the smaller outline saves. The spare clusters follow their
+rule and scale with the logic area.
 
 Weighed and not taken
 ~~~~~~~~~~~~~~~~~~~~~

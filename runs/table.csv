@@ -52,3 +52,4 @@ C1,7f0794f,CI,,,,,,,,,.ci/run on a fresh clone with an empty HOME: failed floorp
 C2,8b27e3a,CI,,,,,,,,,.ci/run on a fresh clone with an empty HOME: every step passed in 21 minutes beside R22; mutants caught 29 of 30 and 19 of 20 (survivors 5 and 111)
 C3,96fd4a5,CI,,,,,,,,,.ci/run on a fresh clone with an empty HOME: every step passed in 21 minutes beside R22
 R22,7f0794f,routed,137838,23350,46.7,+19.2,0,+6.9,,0,release run of ECO 1: make signoff-eco1 --release on a clean clone against R21's record; SIGNOFF PASS with 32 checks passed; E1's netlist and views rebuilt; its own checks were cut off by the session's end and passed on E1 (runs/017)
+A1,3d35265,global route,135748,21659,44.5,+9.8,0,+7.0,2,,trial of the small-drive cells in synthesis on release 1.2 RTL and outline: cell area at global route 21659 against 23310 (base R20 at 7_grt); synthesis estimate missed the clock by 172 ps; final global-route overflow 2 tracks against 3
