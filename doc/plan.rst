@@ -276,8 +276,10 @@ A read takes five register stages from the bank's address register to the consum
 register drives the macro, the macro reads, the capture register at the channel mouth takes the data, the crossbar
 register selects the bank, the lane word, tile or raster word register takes the word, and the lane or raster input
 register takes one sample or four pixels. An assertion in ``u_xbar`` checks this on every lane read. A read always wins its
-bank. A write that meets a read waits in the bank's one-entry buffer for the next free cycle; the schedules below never
-bring a second write to a bank while one waits, and an assertion checks that too.
+bank. Only the two ``t`` banks, which the lane passes read and write in place, have a one-entry write buffer, where a
+write that meets a read waits for the next free cycle. The schedules below never bring a second write to these banks
+while one waits, and an assertion checks that too. The seven other banks have no buffer, since no schedule brings a
+write and a read to them in the same cycle, and each of them asserts this on every cycle.
 
 Pass schedules
 --------------

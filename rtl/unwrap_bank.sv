@@ -1,5 +1,7 @@
-// Bank controller: request registers, one-entry write buffer and read capture for one memory macro.
-module unwrap_bank (
+// Bank controller: request registers, optional one-entry write buffer and read capture for one memory macro.
+module unwrap_bank #(
+  parameter bit WRITE_BUFFER = 1'b0  // only where a write can meet a read
+) (
   input  logic         clk,
   input  logic         ungated_clk,  // clk before the crossbar's gate
   input  logic         clock_enable, // the crossbar's gate enable
@@ -23,6 +25,7 @@ module unwrap_bank (
   logic [127:0] pin_wdata;
 
   // WRITE BUFFER
+  // Declared here rather than in g_buffer, so that the registers of a bank with the buffer keep their names.
   logic         buf_valid;
   logic [7:0]   buf_addr;
   logic [127:0] buf_data;
@@ -33,11 +36,8 @@ module unwrap_bank (
   logic [127:0] macro_rdata;
 
   // A read always wins the macro; a write waits in the buffer for the next free cycle.
-  logic buffer_load;
-
   assign issue_from_buffer = buf_valid && !rd_req;
   assign issue_write = !rd_req && (buf_valid || wr_req);
-  assign buffer_load = wr_req && (rd_req || buf_valid);
 
   // CLOCK GATES
   // The macro sees an edge only in a cycle with an access, and each data register only when it loads.
@@ -45,7 +45,6 @@ module unwrap_bank (
   // edges as a gate behind it and saves a gate's delay and a level of the tree.
   logic macro_clk;
   logic wdata_clk;
-  logic buffer_clk;
   logic capture_clk;
 
   clock_gate u_cg_macro (
@@ -60,13 +59,6 @@ module unwrap_bank (
     .enable      (clock_enable && issue_write),
     .test_enable (test_enable),
     .gated_clk   (wdata_clk)
-  );
-
-  clock_gate u_cg_buffer (
-    .clk         (ungated_clk),
-    .enable      (clock_enable && buffer_load),
-    .test_enable (test_enable),
-    .gated_clk   (buffer_clk)
   );
 
   clock_gate u_cg_capture (
@@ -100,23 +92,44 @@ module unwrap_bank (
     pin_wdata <= buf_valid ? buf_data : wr_data;
   end
 
-  // The buffer takes a new write whenever the write cannot go to the pins in this cycle.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      buf_valid <= 1'b0;
-    end else if (buffer_load) begin
-      buf_valid <= 1'b1;
-    end else if (issue_from_buffer) begin
-      buf_valid <= 1'b0;
+  if (WRITE_BUFFER) begin : g_buffer
+    logic buffer_load;
+    logic buffer_clk;
+
+    // The buffer takes a new write whenever the write cannot go to the pins in this cycle.
+    assign buffer_load = wr_req && (rd_req || buf_valid);
+
+    clock_gate u_cg_buffer (
+      .clk         (ungated_clk),
+      .enable      (clock_enable && buffer_load),
+      .test_enable (test_enable),
+      .gated_clk   (buffer_clk)
+    );
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        buf_valid <= 1'b0;
+      end else if (buffer_load) begin
+        buf_valid <= 1'b1;
+      end else if (issue_from_buffer) begin
+        buf_valid <= 1'b0;
+      end
     end
-  end
 
-  always_ff @(posedge buffer_clk) begin
-    buf_addr <= wr_addr;
-    buf_data <= wr_data;
-  end
+    always_ff @(posedge buffer_clk) begin
+      buf_addr <= wr_addr;
+      buf_data <= wr_data;
+    end
 
-  assign wr_overflow = wr_req && buf_valid && rd_req;
+    assign wr_overflow = wr_req && buf_valid && rd_req;
+  end else begin : g_direct
+    // Without the buffer a write that meets a read is lost, so the schedules must never bring the two
+    // together in this bank. The selects below fall away with buf_valid held low.
+    assign buf_valid = 1'b0;
+    assign buf_addr = '0;
+    assign buf_data = '0;
+    assign wr_overflow = wr_req && rd_req;
+  end
 
   // MACRO
   sram_256x128 u_sram (
@@ -151,5 +164,10 @@ module unwrap_bank (
 
   read_data_loaded: assert property (@(posedge clk) disable iff (rst || !check_enable)
     rd_valid |-> (rd_data == $past(macro_rdata)));
+
+  if (!WRITE_BUFFER) begin : g_direct_check
+    write_meets_no_read: assert property (@(posedge clk) disable iff (rst || !check_enable)
+      !(wr_req && rd_req));
+  end
 
 endmodule

@@ -135,7 +135,7 @@ module unwrap_xbar
     .rd_valid (bank_rd_valid[2]), .rd_data (bank_rd_data[2]), .wr_overflow (bank_overflow[2])
   );
 
-  unwrap_bank u_bank_t0 (
+  unwrap_bank #(.WRITE_BUFFER(1'b1)) u_bank_t0 (
     .clk (clk), .ungated_clk (ungated_clk), .clock_enable (clock_enable), .rst (rst),
     .test_enable (test_enable), .check_enable (check_enable),
     .rd_req (rd_t_req && !rd_t_bank), .rd_addr (rd_t_addr),
@@ -143,7 +143,7 @@ module unwrap_xbar
     .rd_valid (bank_rd_valid[3]), .rd_data (bank_rd_data[3]), .wr_overflow (bank_overflow[3])
   );
 
-  unwrap_bank u_bank_t1 (
+  unwrap_bank #(.WRITE_BUFFER(1'b1)) u_bank_t1 (
     .clk (clk), .ungated_clk (ungated_clk), .clock_enable (clock_enable), .rst (rst),
     .test_enable (test_enable), .check_enable (check_enable),
     .rd_req (rd_t_req && rd_t_bank), .rd_addr (rd_t_addr),

@@ -111,7 +111,9 @@ if cmp -s rtl/unwrap_seq.sv "$work/short_r/unwrap_seq.sv"; then
   echo "short pass R: edit did not apply, the text of unwrap_seq.sv has changed"
   failures=$((failures + 1))
 elif build short_r_bench $(echo "$rtl" | sed "s#rtl/unwrap_seq.sv#$work/short_r/unwrap_seq.sv#"); then
-  "$work/short_r_bench/unwrap_tb" +test=half_turn +period_ns=0.889 > "$work/short_r.log" 2>&1
+  # The early end also brings a write to bank r0 in the cycle of a read, and that bank's assertion would stop
+  # the run before the monitor prints its count, so assertions are off in this run.
+  "$work/short_r_bench/unwrap_tb" +test=half_turn +period_ns=0.889 +verilator+noassert > "$work/short_r.log" 2>&1
   count=$(breaches "$work/short_r.log")
   if [ -n "$count" ] && [ "$count" != 0 ]; then
     echo "short pass R: $count breaches, as expected"
