@@ -10,6 +10,7 @@
     "rtl/sram_256x128.sv",
     "rtl/unwrap_bank.sv",
     "rtl/unwrap_xbar.sv",
+    "rtl/unwrap_delay_line.sv",
     "rtl/unwrap_dct_delay.sv",
     "rtl/unwrap_dct_swap.sv",
     "rtl/unwrap_dct_butterfly.sv",

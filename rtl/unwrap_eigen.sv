@@ -32,15 +32,20 @@ module unwrap_eigen
 
   // COEFFICIENT AND ORIGIN DELAY
 
-  logic signed [15:0] coeff_pipe [7];  // waits for the reciprocal at stage 8
+  logic signed [15:0] coeff_delayed;  // waits for the reciprocal at stage 8
   logic               origin_pipe [9];  // (k, l) = (0, 0)
 
+  unwrap_delay_line #(
+    .DEPTH (7),
+    .WIDTH (16)
+  ) u_coeff_pipe (
+    .clk      (clk),
+    .in_data  (in_data),
+    .out_data (coeff_delayed)
+  );
+
   always_ff @(posedge clk) begin
-    coeff_pipe[0] <= in_data;
     origin_pipe[0] <= (in_k == 6'd0) && (in_l == 6'd0);
-    for (int i = 1; i < 7; i++) begin
-      coeff_pipe[i] <= coeff_pipe[i-1];
-    end
     for (int i = 1; i < 9; i++) begin
       origin_pipe[i] <= origin_pipe[i-1];
     end
@@ -157,8 +162,8 @@ module unwrap_eigen
   logic [3:0]  shift_s9;
 
   always_ff @(posedge clk) begin
-    scale_low_s8 <= coeff_pipe[6] * $signed({1'b0, recip_s7[10:0]});
-    scale_high_s8 <= coeff_pipe[6] * $signed({1'b0, recip_s7[20:11]});
+    scale_low_s8 <= coeff_delayed * $signed({1'b0, recip_s7[10:0]});
+    scale_high_s8 <= coeff_delayed * $signed({1'b0, recip_s7[20:11]});
     zeros_s8 <= zeros_s7;
   end
 

@@ -91,20 +91,30 @@ module unwrap_stencil (
 
   // LINE BUFFER
 
-  // Index 15 holds the same column group of the row above. The buffer shifts
-  // in every cycle, which keeps it aligned because a pass is never interrupted
-  // and row 0 does not read it, and it saves a load enable on 1,536 bits.
-  logic [3:0][15:0]   line_v [GROUPS];
-  logic [3:0][7:0]    line_w [GROUPS];
+  // One row of groups deep, so its output is the same column group of the
+  // row above. The buffer shifts in every cycle, which keeps it aligned
+  // because a pass is never interrupted and row 0 does not read it, and it
+  // saves a load enable on 1,536 bits.
+  logic [3:0][15:0]   above_v;
+  logic [3:0][7:0]    above_w;
 
-  always_ff @(posedge clk) begin
-    line_v[0] <= group_v;
-    line_w[0] <= group_w;
-    for (int k = 1; k < GROUPS; k++) begin
-      line_v[k] <= line_v[k - 1];
-      line_w[k] <= line_w[k - 1];
-    end
-  end
+  unwrap_delay_line #(
+    .DEPTH (GROUPS),
+    .WIDTH (64)
+  ) u_line_v (
+    .clk      (clk),
+    .in_data  (group_v),
+    .out_data (above_v)
+  );
+
+  unwrap_delay_line #(
+    .DEPTH (GROUPS),
+    .WIDTH (32)
+  ) u_line_w (
+    .clk      (clk),
+    .in_data  (group_w),
+    .out_data (above_w)
+  );
 
   // EDGE STAGE
 
@@ -126,8 +136,8 @@ module unwrap_stencil (
       edge_there_v[j] = (j == 3) ? input_v[0] : group_v[(j + 1) % 4];
       edge_there_w[j] = (j == 3) ? input_w[0] : group_w[(j + 1) % 4];
       edge_enable[j] = !row_flush && !(j == 3 && column_last);
-      edge_here_v[4 + j] = line_v[GROUPS - 1][j];
-      edge_here_w[4 + j] = line_w[GROUPS - 1][j];
+      edge_here_v[4 + j] = above_v[j];
+      edge_here_w[4 + j] = above_w[j];
       edge_there_v[4 + j] = group_v[j];
       edge_there_w[4 + j] = group_w[j];
       edge_enable[4 + j] = !row_first && !row_flush;
@@ -180,7 +190,7 @@ module unwrap_stencil (
   always_ff @(posedge clk) begin
     edge_d <= edge_d_next;
     edge_e <= edge_e_next;
-    edge_center <= line_v[GROUPS - 1];
+    edge_center <= above_v;
     edge_mode <= group_mode;
     edge_shift <= group_shift;
   end
@@ -235,8 +245,8 @@ module unwrap_stencil (
   // The right edge of pixel 3 is carried into pixel 0 of the next group.
   logic signed [HALF_BITS-1:0] carry_high;
   logic signed [HALF_BITS-1:0] carry_low;
-  logic signed [SUM_BITS-1:0]  partial [GROUPS][4];
-  logic signed [SUM_BITS-1:0]  partial_next [4];
+  logic [3:0][SUM_BITS-1:0]    partial_next;
+  logic [3:0][SUM_BITS-1:0]    partial_above;
   logic signed [SUM_BITS-1:0]  total_next [4];
 
   function automatic logic signed [SUM_BITS-1:0] product(input logic signed [HALF_BITS-1:0] high,
@@ -261,18 +271,23 @@ module unwrap_stencil (
                            + product(half_high[4 + j], half_low[4 + j]);
 
     // row above: its stored sum less e d of the edge to this row
-    assign total_next[j] = partial[GROUPS - 1][j] - product(half_high[4 + j], half_low[4 + j]);
+    assign total_next[j] = signed'(partial_above[j]) - product(half_high[4 + j], half_low[4 + j]);
   end
 
-  // Like the line buffer, the row of partial sums shifts in every cycle.
   always_ff @(posedge clk) begin
     carry_high <= half_high[3];
     carry_low <= half_low[3];
-    partial[0] <= partial_next;
-    for (int k = 1; k < GROUPS; k++) begin
-      partial[k] <= partial[k - 1];
-    end
   end
+
+  // Like the line buffer, the row of partial sums shifts in every cycle.
+  unwrap_delay_line #(
+    .DEPTH (GROUPS),
+    .WIDTH (4 * SUM_BITS)
+  ) u_partial (
+    .clk      (clk),
+    .in_data  (partial_next),
+    .out_data (partial_above)
+  );
 
   logic                        sum_valid;
   logic signed [SUM_BITS-1:0]  sum_total [4];

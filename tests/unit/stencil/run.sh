@@ -13,7 +13,7 @@ python3 "$here/vectors.py" --seed "$seed" --rtl "$rtl" "$work/vectors.hex"
 
 verilator --binary -Wall -Wno-fatal --timing -j 4 --Mdir "$work/obj" \
   --top-module tb_unwrap_stencil \
-  "$rtl/unwrap_stencil_pkg.sv" "$rtl/unwrap_stencil.sv" "$here/tb_unwrap_stencil.sv" \
+  "$rtl/unwrap_stencil_pkg.sv" "$rtl/unwrap_delay_line.sv" "$rtl/unwrap_stencil.sv" "$here/tb_unwrap_stencil.sv" \
   > "$work/build.log" 2>&1 || { cat "$work/build.log"; exit 1; }
 
 "$work/obj/Vtb_unwrap_stencil" +vectors="$work/vectors.hex" | tee "$work/sim.log"

@@ -20,7 +20,7 @@ failures=0
 # PROOF ON TWO COPIES OF THE STENCIL
 
 python3 "$here/copies.py" rtl/unwrap_stencil.sv "$work" || { echo "stencil_mode: FAIL"; exit 1; }
-cp "$here/miter.sv" "$work/"
+cp "$here/miter.sv" rtl/unwrap_delay_line.sv "$work/"
 
 # Run one job and print the verdict that its log ends with
 solve() {
@@ -34,10 +34,11 @@ depth $depth
 smtbmc yices
 
 [script]
-read_slang $defines stencil_as_built.sv stencil_every_input.sv miter.sv --top stencil_mode_miter
+read_slang $defines unwrap_delay_line.sv stencil_as_built.sv stencil_every_input.sv miter.sv --top stencil_mode_miter
 prep -top stencil_mode_miter
 
 [files]
+$work/unwrap_delay_line.sv
 $work/stencil_as_built.sv
 $work/stencil_every_input.sv
 $work/miter.sv
