@@ -20,7 +20,7 @@ failures=0
 # PROOF ON TWO COPIES OF THE STENCIL
 
 python3 "$here/copies.py" rtl/unwrap_stencil.sv "$work" || { echo "stencil_mode: FAIL"; exit 1; }
-cp "$here/miter.sv" "$work/"
+cp "$here/miter.sv" rtl/unwrap_delay_line.sv "$work/"
 
 # Run one job and print the verdict that its log ends with
 solve() {
@@ -34,10 +34,11 @@ depth $depth
 smtbmc yices
 
 [script]
-read_slang $defines stencil_as_built.sv stencil_every_input.sv miter.sv --top stencil_mode_miter
+read_slang $defines unwrap_delay_line.sv stencil_as_built.sv stencil_every_input.sv miter.sv --top stencil_mode_miter
 prep -top stencil_mode_miter
 
 [files]
+$work/unwrap_delay_line.sv
 $work/stencil_as_built.sv
 $work/stencil_every_input.sv
 $work/miter.sv
@@ -111,7 +112,9 @@ if cmp -s rtl/unwrap_seq.sv "$work/short_r/unwrap_seq.sv"; then
   echo "short pass R: edit did not apply, the text of unwrap_seq.sv has changed"
   failures=$((failures + 1))
 elif build short_r_bench $(echo "$rtl" | sed "s#rtl/unwrap_seq.sv#$work/short_r/unwrap_seq.sv#"); then
-  "$work/short_r_bench/unwrap_tb" +test=half_turn +period_ns=0.889 > "$work/short_r.log" 2>&1
+  # The early end also brings a write to bank r0 in the cycle of a read, and that bank's assertion would stop
+  # the run before the monitor prints its count, so assertions are off in this run.
+  "$work/short_r_bench/unwrap_tb" +test=half_turn +period_ns=0.889 +verilator+noassert > "$work/short_r.log" 2>&1
   count=$(breaches "$work/short_r.log")
   if [ -n "$count" ] && [ "$count" != 0 ]; then
     echo "short pass R: $count breaches, as expected"
