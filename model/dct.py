@@ -145,6 +145,19 @@ def dct3(coefficients, shift=0):
     return output(dct3_internal(internal), fraction + shift)
 
 
+def sample_order():
+    """Sample index carried by each time slot of a line in the engine.
+
+    The engine takes the DCT-II samples, and gives the DCT-III ones, in
+    Gray-code order: sample n is in slot n XOR (n // 2). Samples n and
+    M-1-n are then M/2 slots apart in every block of every level M.
+    """
+    order = [0] * SIZE
+    for sample in range(SIZE):
+        order[sample ^ (sample >> 1)] = sample
+    return order
+
+
 def coef_order():
     """Coefficient index carried by each time slot of a line in the engine.
 
@@ -158,18 +171,22 @@ def coef_order():
 def engine(line, mode, shift):
     """One line through unwrap_dct, in stream order on both sides.
 
-    Mode 0 takes samples in natural order and gives coefficients in
+    Mode 0 takes samples in sample_order() and gives coefficients in
     coef_order(). Mode 1 takes coefficients in coef_order() and gives samples
-    in natural order.
+    in sample_order().
     """
-    order = coef_order()
-    if mode == 0:
-        natural = dct2(line, shift)
-        return [natural[k] for k in order]
+    samples = sample_order()
+    coefficients = coef_order()
     natural = [0] * SIZE
-    for slot, k in enumerate(order):
+    if mode == 0:
+        for slot, n in enumerate(samples):
+            natural[n] = line[slot]
+        result = dct2(natural, shift)
+        return [result[k] for k in coefficients]
+    for slot, k in enumerate(coefficients):
         natural[k] = line[slot]
-    return dct3(natural, shift)
+    result = dct3(natural, shift)
+    return [result[n] for n in samples]
 
 
 # ERROR AGAINST THE EXACT TRANSFORM

@@ -8,6 +8,7 @@ ROOT = pathlib.Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "model"))
 
 import arith  # noqa: E402
+import dct  # noqa: E402
 import eigen  # noqa: E402
 import float_solver  # noqa: E402
 import gen_cases  # noqa: E402
@@ -161,6 +162,43 @@ def test_divider_random():
 def test_divider_zero_divisor():
     with pytest.raises(ZeroDivisionError):
         divide(5, 0)
+
+
+# TRANSFORM ENGINE STREAM ORDER
+
+def test_sample_order_is_gray_code():
+    order = dct.sample_order()
+    assert sorted(order) == list(range(64))
+    assert order[:8] == [0, 1, 3, 2, 7, 6, 4, 5]
+    slots = [order.index(n) for n in range(64)]
+    for n in range(63):
+        assert bin(slots[n] ^ slots[n + 1]).count("1") == 1
+    # Partners n and M-1-n of every level lie half a block apart
+    for size in dct.LEVEL_SIZES:
+        for block in range(0, 64, size):
+            for slot in range(size // 2):
+                assert order[block + slot] % size + order[block + slot + size // 2] % size == size - 1
+
+
+def test_engine_takes_samples_in_gray_order():
+    rng = np.random.default_rng(11)
+    for shift in (0, 3):
+        line = [int(v) for v in rng.integers(-32768, 32768, 64)]
+        stream = [0] * 64
+        for n in range(64):
+            stream[n ^ (n >> 1)] = line[n]
+        natural = dct.dct2(line, shift)
+        assert dct.engine(stream, 0, shift) == [natural[2 * (t % 32) + t // 32] for t in range(64)]
+
+
+def test_engine_gives_samples_in_gray_order():
+    rng = np.random.default_rng(12)
+    for shift in (0, 3):
+        line = [int(v) for v in rng.integers(-2048, 2048, 64)]
+        stream = [line[2 * (t % 32) + t // 32] for t in range(64)]
+        natural = dct.dct3(line, shift)
+        result = dct.engine(stream, 1, shift)
+        assert [result[n ^ (n >> 1)] for n in range(64)] == natural
 
 
 # STENCIL AND SOLVE
