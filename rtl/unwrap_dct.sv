@@ -16,25 +16,22 @@ module unwrap_dct
 
   // UNIT CHAIN
   // DCT-II runs through the units from 0 up, DCT-III from the last unit down.
-  // 0 to 4: order converter between natural and Gray-code sample order.
-  // 5 to 16: butterfly and multiplier of the levels 64 down to 2.
-  // 17 to 25: odd sums and swaps between bit-reversed and even-then-odd order.
-  // An odd sum takes DISTANCE + 1 cycles in DCT-II and one in DCT-III, and
-  // DCT-III makes up the difference before its first unit. DCT-III rounds its
-  // results to 16 bits before the order converter, which is 16 bits wide.
+  // 0 to 11: butterfly and multiplier of the levels 64 down to 2.
+  // 12 to 20: odd sums and swaps between bit-reversed and even-then-odd order.
+  // Samples enter and leave in Gray-code order, in which the partners of
+  // every level are half a block apart. An odd sum takes DISTANCE + 1 cycles
+  // in DCT-II and one in DCT-III, and DCT-III makes up the difference before
+  // its first unit.
 
-  localparam int UNITS = 26;
-  localparam int CONVERTERS = 5;
+  localparam int UNITS = 21;
   localparam int EQUALIZE = 7;         // sum of the odd-sum distances
   localparam int ROUND = 2;            // stages of the output rounding
 
   localparam int LATENCY_II [UNITS] = '{
-    2, 2, 5, 8, 17,
     33, 2, 17, 2, 9, 2, 5, 2, 3, 2, 2, 2,
     2, 3, 3, 2, 12, 4, 6, 3, 2
   };
   localparam int LATENCY_III [UNITS] = '{
-    2, 2, 5, 8, 17,
     33, 2, 17, 2, 9, 2, 5, 2, 3, 2, 2, 2,
     1, 3, 1, 1, 12, 4, 6, 1, 1
   };
@@ -50,7 +47,7 @@ module unwrap_dct
 
   function automatic int offset_iii(input int unit);
     int total;
-    total = EQUALIZE + ((unit < CONVERTERS) ? ROUND : 0);
+    total = EQUALIZE;
     for (int i = unit + 1; i < UNITS; i++) begin
       total += LATENCY_III[i];
     end
@@ -118,61 +115,17 @@ module unwrap_dct
   assign entry = (phase == 6'(EQUALIZE)) ? DCT_WIDTH'(entering) <<< (DCT_FRACTION_III - 1)
                                          : DCT_WIDTH'(entering) <<< DCT_FRACTION_III;
 
-  // ORDER CONVERTER
-  // Unit i exchanges the two halves of every block of 2^(i+1) samples whose
-  // slot bit i+1 is set, which turns slot bit i into index bit i XOR index bit
-  // i+1. Applied from bit 0 up, this is the Gray code of the index. The same
-  // units from bit 4 down undo it. Units 1 and 3 have no output register.
-
-  logic signed [15:0] converter_out [CONVERTERS];
-  logic signed [15:0] rounded_result;
-
-  for (genvar unit = 0; unit < CONVERTERS; unit++) begin : g_converter
-    logic bypass;
-    logic signed [15:0] forward;
-    logic signed [15:0] backward;
-
-    always_ff @(posedge clk) begin
-      bypass <= unit_slot[unit][unit+1] && unit_slot[unit][unit];
-    end
-
-    if (unit == 0) begin : g_head
-      assign forward = sample;
-    end else begin : g_previous
-      assign forward = converter_out[unit-1];
-    end
-
-    if (unit == CONVERTERS - 1) begin : g_result
-      assign backward = rounded_result;
-    end else begin : g_next
-      assign backward = converter_out[unit+1];
-    end
-
-    unwrap_dct_swap #(
-      .DEPTH      (1 << unit),
-      .WIDTH      (16),
-      .REGISTERED (unit % 2 == 0)
-    ) u_swap (
-      .clk      (clk),
-      .mode     (mode),
-      .bypass   (bypass),
-      .forward  (forward),
-      .backward (backward),
-      .out_data (converter_out[unit])
-    );
-  end
-
   // LINKS
-  // Units 5 to 25 on the internal format. Every unit selects its input by its
-  // own copy of mode, which keeps the select off a wide fanout.
+  // Every unit selects its input by its own copy of mode, which keeps the
+  // select off a wide fanout.
 
   logic signed [DCT_WIDTH-1:0] unit_forward [UNITS];
   logic signed [DCT_WIDTH-1:0] unit_backward [UNITS];
   logic signed [DCT_WIDTH-1:0] unit_out [UNITS];
 
-  for (genvar unit = CONVERTERS; unit < UNITS; unit++) begin : g_link
-    if (unit == CONVERTERS) begin : g_head
-      assign unit_forward[unit] = DCT_WIDTH'(converter_out[CONVERTERS-1]) <<< DCT_FRACTION_II;
+  for (genvar unit = 0; unit < UNITS; unit++) begin : g_link
+    if (unit == 0) begin : g_head
+      assign unit_forward[unit] = DCT_WIDTH'(sample) <<< DCT_FRACTION_II;
     end else begin : g_previous
       assign unit_forward[unit] = unit_out[unit-1];
     end
@@ -188,7 +141,7 @@ module unwrap_dct
 
   for (genvar level = 0; level < 6; level++) begin : g_level
     localparam int SLOT = 6 - level;
-    localparam int BUTTERFLY = CONVERTERS + 2 * level;
+    localparam int BUTTERFLY = 2 * level;
     localparam int MULTIPLIER = BUTTERFLY + 1;
 
     logic second_half;
@@ -226,7 +179,7 @@ module unwrap_dct
   // index. Each odd sum needs the index bits above its own in order at the
   // bottom of the slot, so that index k + 2^(d+1) is a fixed distance away.
 
-  localparam int ODD_UNIT [5] = '{17, 19, 20, 24, 25};
+  localparam int ODD_UNIT [5] = '{12, 14, 15, 19, 20};
   localparam int ODD_DISTANCE [5] = '{1, 2, 1, 2, 1};
   localparam int ODD_SELECT [5] = '{1, 0, 3, 0, 5};        // slot bit of index bit d
   localparam logic [5:0] ODD_CARRY [5] = '{               // slot bits of index bits d+1 to 5
@@ -261,7 +214,7 @@ module unwrap_dct
 
   // Two neighbouring swaps without output registers would close a loop
   // through their direction selects, so the middle one of three keeps its own.
-  localparam int SWAP_UNIT [4] = '{18, 21, 22, 23};
+  localparam int SWAP_UNIT [4] = '{13, 16, 17, 18};
   localparam int SWAP_HIGH [4] = '{2, 4, 2, 3};
   localparam int SWAP_LOW [4] = '{0, 2, 0, 1};
   localparam bit SWAP_REGISTERED [4] = '{1'b0, 1'b0, 1'b1, 1'b0};
@@ -291,16 +244,16 @@ module unwrap_dct
 
   // OUTPUT ROUNDING
   // sat16(rnd(value, fraction + shift)), ties away from zero. DCT-II rounds
-  // the output of the last unit, DCT-III that of level 64, ahead of the order
-  // converter.
+  // the output of the last unit, DCT-III that of level 64.
 
   logic signed [DCT_WIDTH-1:0] result;
+  logic signed [15:0] rounded_result;
   logic [3:0] dropped;  // bits that the rounding drops
   logic signed [DCT_WIDTH:0] half_lsb;
   logic signed [DCT_WIDTH:0] rounded;
   logic signed [DCT_WIDTH:0] scaled;
 
-  assign result = mode_q ? unit_out[CONVERTERS] : unit_out[UNITS-1];
+  assign result = mode_q ? unit_out[0] : unit_out[UNITS-1];
   assign dropped = (mode_q ? 4'(DCT_FRACTION_III) : 4'(DCT_FRACTION_II)) + 4'(shift_q);
   assign half_lsb = (DCT_WIDTH+1)'(1) <<< (dropped - 4'd1);
 
@@ -320,7 +273,7 @@ module unwrap_dct
     end
   end
 
-  assign out_data = mode_q ? converter_out[0] : rounded_result;
+  assign out_data = rounded_result;
 
   // VALID AND FIRST
   // A pass is a run of whole lines followed by at least DCT_LATENCY idle

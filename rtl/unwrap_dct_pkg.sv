@@ -2,7 +2,7 @@
 package unwrap_dct_pkg;
 
   // Cycles from a sample on in_data to its result on out_data, same in both modes
-  localparam int DCT_LATENCY = 155;
+  localparam int DCT_LATENCY = 121;
 
   // INTERNAL FORMAT
   // Must match DATA_BITS and FRACTION_BITS of model/dct.py.

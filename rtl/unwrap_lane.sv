@@ -1,5 +1,7 @@
 // One transform lane: clock gate, DCT engine, eigenvalue scaling and output word assembly.
-module unwrap_lane #(
+module unwrap_lane
+  import unwrap_pkg::*;
+#(
   parameter int LANE = 0
 ) (
   input  logic               clk,
@@ -88,13 +90,22 @@ module unwrap_lane #(
   );
 
   // WORD ASSEMBLY
+  // Coefficients are stored in the order they leave the engine. Samples leave it in Gray-code order, so slot 8j + i
+  // of a line goes to word gray_position(j), field gray_position(i), with the field inverted where j has odd parity.
+  // Every run of eight slots still fills one word, but its last sample belongs in field 5 or 2 rather than 7.
   logic               sample_valid;
   logic signed [15:0] sample;
   logic [5:0]         sample_count;
-  logic [6:0][15:0]   low_samples;
+  logic [7:0][15:0]   held_samples;
+  logic [2:0]         word_position;  // word of the line that sample belongs to
+  logic [2:0]         field;          // place of sample in its word
+  logic [2:0]         last_field;     // field of the eighth sample of a word
 
   assign sample_valid = eigen_on ? eigen_valid : dct_valid;
   assign sample = eigen_on ? eigen_data : dct_data;
+  assign word_position = mode ? gray_position(sample_count[5:3]) : sample_count[5:3];
+  assign field = mode ? gray_position(sample_count[2:0]) ^ {3{word_position[0]}} : sample_count[2:0];
+  assign last_field = mode ? {!word_position[0], word_position[0], !word_position[0]} : 3'd7;
 
   always_ff @(posedge lane_clk) begin
     if (rst || pass_start) begin
@@ -110,7 +121,7 @@ module unwrap_lane #(
 
   always_ff @(posedge lane_clk) begin
     if (sample_valid && (sample_count[2:0] != 3'd7)) begin
-      low_samples[sample_count[2:0]] <= sample;
+      held_samples[field] <= sample;
     end
   end
 
@@ -126,9 +137,11 @@ module unwrap_lane #(
 
   always_ff @(posedge lane_clk) begin
     if (sample_valid && (sample_count[2:0] == 3'd7)) begin
-      word <= {sample, low_samples};
+      for (int position = 0; position < 8; position++) begin
+        word[16 * position +: 16] <= (3'(position) == last_field) ? sample : held_samples[position];
+      end
       word_line <= line_count;
-      word_index <= sample_count[5:3];
+      word_index <= word_position;
     end
   end
 

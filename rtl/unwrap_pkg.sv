@@ -31,4 +31,14 @@ package unwrap_pkg;
   // Read pipeline: request, address register, macro, capture, crossbar, destination, consumer input.
   localparam int READ_TO_INPUT = 6;
 
+  // GRAY-CODE SLOT ORDER
+  // The transform engines take and give samples in Gray-code order: position n of a line is in slot n XOR (n >> 1).
+  function automatic logic [2:0] gray_slot(input logic [2:0] position);
+    return position ^ (position >> 1);
+  endfunction
+
+  function automatic logic [2:0] gray_position(input logic [2:0] slot);
+    return {slot[2], slot[2] ^ slot[1], slot[2] ^ slot[1] ^ slot[0]};
+  endfunction
+
 endpackage

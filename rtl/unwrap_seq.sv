@@ -351,10 +351,16 @@ module unwrap_seq
   assign early_half = early_full && !tau[0];
   assign early_quarter = early_full && (tau[1:0] == 2'd0);
 
-  // Lane rows: stream index s gives lane s[1:0], word group s[4:2], line s[8:5].
+  // Lane rows: stream index s gives lane s[1:0], line s[8:5] and the group of the word at slot s[4:2] of the line.
   function automatic logic [8:0] row_word_of_lane_stream(input logic [8:0] s);
-    row_word_of_lane_stream = {s[8:5], s[1:0], s[4:2]};
+    row_word_of_lane_stream = {s[8:5], s[1:0], gray_position(s[4:2])};
   endfunction
+
+  // Tiles of pass B: word tau[2:0] of the tile at slot tau[5:3] of the column holds row {tile_block, tile_row}.
+  logic [2:0] tile_block;
+  logic [2:0] tile_row;
+  assign tile_block = gray_position(tau[5:3]);
+  assign tile_row = gray_position(tau[2:0]) ^ {3{tile_block[0]}};
 
   logic [8:0] half_index;
   logic [8:0] rz_index;
@@ -394,12 +400,12 @@ module unwrap_seq
       PASS_A: begin
         rd_r_req = early_half;
         r_word = row_word_of_lane_stream(half_index);
-        rd_r_tag = {1'b0, half_index[1:0], half_index[4:2] == 3'd0};
+        rd_r_tag = {r_word[0], half_index[1:0], half_index[4:2] == 3'd0};
       end
       PASS_B: begin
         rd_t_req = early_full;
-        rd_t_bank = tau[0] ^ tau[7];
-        rd_t_addr = {tau[5:3], tau[2:0], tau[9:8]};
+        rd_t_bank = tile_row[0] ^ tau[7];
+        rd_t_addr = {tile_block, tile_row, tau[9:8]};
         rd_t_tag = {tau[2:0], tau[9:0] == 10'd0};
       end
       PASS_C: begin

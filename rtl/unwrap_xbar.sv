@@ -281,6 +281,7 @@ module unwrap_xbar
   // Lane word registers
   logic [3:0][7:0][15:0] lane_word_in;
   logic [3:0]        lane_word_in_first;
+  logic [3:0]        lane_word_in_odd;
   logic [3:0]        lane_word_take;
 
   for (lane = 0; lane < 4; lane++) begin : g_lane_word
@@ -293,6 +294,7 @@ module unwrap_xbar
     logic             word_clk;
     logic [7:0][15:0] word;
     logic             word_first;
+    logic             word_odd;
 
     clock_gate u_cg (
       .clk         (ungated_clk),
@@ -305,14 +307,17 @@ module unwrap_xbar
       if (from_r) begin
         word <= cross_r;
         word_first <= cross_r_tag[0];
+        word_odd <= cross_r_tag[3];
       end else begin
         word <= cross_t;
         word_first <= cross_t_tag[0];
+        word_odd <= cross_t_tag[3];
       end
     end
 
     assign lane_word_in[lane] = word;
     assign lane_word_in_first[lane] = word_first;
+    assign lane_word_in_odd[lane] = word_odd;
   end
 
   // Transpose tile
@@ -418,6 +423,7 @@ module unwrap_xbar
   for (lane = 0; lane < 4; lane++) begin : g_lane_input
     logic [3:0]  word_left;
     logic [2:0]  word_index;
+    logic [2:0]  word_field;
     logic        tile_active;
     logic [9:0]  tile_count;
     logic        tile_go;
@@ -434,6 +440,10 @@ module unwrap_xbar
     end
 
     assign tile_sample = tile_column[tile_count[2:0]];
+
+    // Pass A feeds each line in Gray-code order. The fields of a word go out in Gray order, inverted in a word of
+    // an odd group (tag bit 3). The sequencer loads the tile in the order that the lanes read it.
+    assign word_field = pass_lanes_from_r ? gray_position(word_index) ^ {3{lane_word_in_odd[lane]}} : word_index;
 
     always_ff @(posedge clk) begin
       if (rst || pass_start) begin
@@ -473,7 +483,7 @@ module unwrap_xbar
 
     always_ff @(posedge clk) begin
       if (word_left != 0) begin
-        lane_in_data[lane] <= lane_word_in[lane][word_index];
+        lane_in_data[lane] <= lane_word_in[lane][word_field];
       end else if (tile_go) begin
         lane_in_data[lane] <= tile[0][16 * (lane) +: 16];
       end else begin
@@ -811,6 +821,32 @@ module unwrap_xbar
     bank_latency: assert property (@(posedge clk) disable iff (rst || !check_enable || pass_start)
       $past(rd_r_req && pass_lanes_from_r && (rd_r_tag[2:1] == lane), READ_TO_INPUT) |-> lane_in_valid[lane]);
   end
+
+  // In-place passes B and D: a slot of t is written only after its second read. Both passes read one word a
+  // cycle from the start of the pass, so the count of reads so far dates the second read of the written slot.
+  logic [10:0] tile_reads;
+  logic [5:0]  write_row;
+  logic [2:0]  write_group;
+  logic [9:0]  second_read;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tile_reads <= '0;
+    end else if (pass_start) begin
+      tile_reads <= 11'(pass_tile && rd_t_req);
+    end else if (pass_tile && rd_t_req) begin
+      tile_reads <= tile_reads + 11'd1;
+    end
+  end
+
+  assign write_row = wr_t_addr[7:2];
+  assign write_group = {wr_t_addr[1:0], wr_t_bank ^ wr_t_addr[2]};
+  assign second_read = (pass == PASS_B)
+                     ? {write_group, 1'b1, gray_slot(write_row[5:3]), gray_slot(write_row[2:0] ^ {3{write_row[3]}})}
+                     : {write_row[5:3], 1'b1, write_group, write_row[2:0]};
+
+  in_place_order: assert property (@(posedge clk) disable iff (rst || !check_enable)
+    (pass_tile && wr_t_req) |-> (tile_reads > 11'(second_read)));
 
   one_lane_write: assert property (@(posedge clk) disable iff (rst || !check_enable)
     $onehot0(lane_write));

@@ -2,7 +2,9 @@
 
 Each line holds the inputs of one clock edge (rst, mode, shift, in_valid,
 in_first, in_data) and the outputs expected after it (out_valid, out_first,
-whether out_data is checked, out_data).
+whether out_data is checked, out_data). Test lines are drawn in natural order
+and enter the engine in its slot order: samples in Gray-code order, and
+coefficients even ones first.
 """
 
 import argparse
@@ -100,9 +102,9 @@ def test_lines(rng, mode, seed):
 # PASSES
 
 class Schedule:
-    def __init__(self, latency, order):
+    def __init__(self, latency):
         self.latency = latency
-        self.order = order
+        self.order = (dct.sample_order(), dct.coef_order())  # by mode
         self.inputs = []    # rst, mode, shift, valid, first, data
         self.expected = {}  # cycle -> (first, data)
         self.resets = []
@@ -116,12 +118,13 @@ class Schedule:
     def run_pass(self, lines, mode, shift, reset_after=None):
         """Lines back to back. With reset_after, rst rises after that many cycles."""
         for index, line in enumerate(lines):
-            results = dct.engine(line, mode, shift)
+            stream = [line[position] for position in self.order[mode]]
+            results = dct.engine(stream, mode, shift)
             for slot in range(SIZE):
                 if reset_after is not None and index * SIZE + slot == reset_after:
                     return
                 cycle = len(self.inputs)
-                self.inputs.append((0, mode, shift, 1, int(slot == 0), line[slot] & 0xFFFF))
+                self.inputs.append((0, mode, shift, 1, int(slot == 0), stream[slot] & 0xFFFF))
                 self.expected[cycle + self.latency] = (int(slot == 0), results[slot])
 
     def rows(self):
@@ -143,7 +146,7 @@ class Schedule:
 
 def build(seed, latency):
     rng = random.Random(seed)
-    schedule = Schedule(latency, dct.coef_order())
+    schedule = Schedule(latency)
     schedule.idle(4, 0, 0, reset=True)
     schedule.idle(3, 0, 0)
 
