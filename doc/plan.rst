@@ -287,6 +287,13 @@ of a vector every two cycles and one weight word every four, and feed four pixel
 unit. Lane passes (A to D) give each lane one line of 64 samples at a time. Lane ``l`` starts each line ``2l`` cycles after
 lane 0, so the lanes' reads and writes never fall in the same cycle.
 
+The transform engines take samples in passes A and B, and give them in passes C and D, in Gray-code order (see the
+transform engine note, Sample and coefficient order). Slots ``8j`` to ``8j + 7`` of a sample line carry word ``P(j)``
+of the line, where ``P`` undoes the three-bit Gray code (0, 1, 3, 2, 7, 6, 4, 5 for ``j`` = 0 to 7), and slot
+``8j + i`` carries field ``P(i)`` of that word, inverted (XOR 7) where ``P(j)`` is odd. ``G(j) = j XOR (j >> 1)`` is
+the inverse, the slot of word ``j``. Coefficient lines keep the engine's even-then-odd order, in which ``t`` holds
+them.
+
 .. list-table::
    :header-rows: 1
 
@@ -297,10 +304,11 @@ lane 0, so the lanes' reads and writes never fall in the same cycle.
      - ``t`` word ``s`` at ``2s``; ``w`` word ``s`` at ``4s``
      - ``r`` from the stencil output, in raster order
    * - A
-     - ``r`` row ``4m + l``, group ``g`` to lane ``l`` at ``64m + 8g + 2l``
+     - ``r`` row ``4m + l``, group ``P(j)`` to lane ``l`` at ``64m + 8j + 2l``
      - ``t`` row ``4m + l``, group ``g``, from lane ``l``
    * - B
-     - ``t`` slot (row ``8h + u``, group ``floor(c / 2)``) to tile word ``u`` at ``64c + 8h + u``
+     - ``t`` slot (row ``8 P(j) + u``, group ``floor(c / 2)``) to tile word ``i`` at ``64c + 8j + i``, where ``u`` is
+       field ``P(i)`` of word ``P(j)`` as above
      - ``t`` column word (column ``4c + l``, rows ``8h`` to ``8h + 7``) into slot (row ``8h + 4 (c mod 2) + l``,
        group ``floor(c / 2)``)
    * - C
@@ -308,7 +316,7 @@ lane 0, so the lanes' reads and writes never fall in the same cycle.
      - the same slot, in place
    * - D
      - ``t`` slot (row ``8 floor(m / 2) + u``, group ``g``) to tile word ``u`` at ``64m + 8g + u``; ``r`` row
-       ``4m + l``, group ``g`` at ``64m + 8g + 2l + L_DCT + 9``
+       ``4m + l``, group ``P(j)`` at ``64m + 8j + 2l + L_DCT + 9``
      - ``t`` (``z``) row ``4m + l``, group ``g``, from lane ``l``
    * - E
      - ``t`` and ``p`` word ``s`` at ``2s`` (``p`` not in the first iteration); ``w`` word ``s`` at ``4s + L_UPD``
@@ -320,24 +328,37 @@ lane 0, so the lanes' reads and writes never fall in the same cycle.
      - ``x`` word ``s`` whenever the egress has room for it
      - none
 
-``L_DCT`` (155), ``L_EIG`` (10), ``L_ST`` (22) and ``L_UPD`` (3) are the latencies of the transform engine, the
-eigenvalue scaling, the stencil and the update path. The transpose tile is one set of eight word registers: tile word
-``u`` is loaded one cycle before lane 0 needs it and held until lane 3, six cycles later, has read it, which is exactly
-the eight cycles before the next tile's word ``u`` arrives. In pass B lane ``l`` takes field ``4 (c mod 2) + l`` of each
-tile word, and in pass D field ``4 (m mod 2) + l``; four lanes use half of every tile, so every tile is loaded twice.
+``L_DCT`` (121), ``L_EIG`` (10), ``L_ST`` (22) and ``L_UPD`` (3) are the latencies of the transform engine, the
+eigenvalue scaling, the stencil and the update path. The transpose tile is one set of eight word registers, loaded in
+the order in which the lanes read them: tile word ``i`` is loaded one cycle before lane 0 needs it and held until lane
+3, six cycles later, has read it, which is exactly the eight cycles before the next tile's word ``i`` arrives. In pass B
+lane ``l`` takes field ``4 (c mod 2) + l`` of each tile word, and in pass D field ``4 (m mod 2) + l``; four lanes use
+half of every tile, so every tile is loaded twice.
+
+In pass B the bank of a tile read is the parity of the bits of its slot ``8j + i``, inverted in odd groups, so the
+reads do not alternate between the two ``t`` banks. A bank is read at most two cycles in a row, so a lane write that meets a read waits at
+most two cycles in the bank's buffer and leaves it before the next write to that bank arrives.
 
 In-place slot map
   After pass B, ``t`` holds column words: the word of column ``8g + u`` and rows ``8h`` to ``8h + 7`` lies in the slot
   that held row ``8h + u``, group ``g``. Each 8x8 tile is thus stored transposed in its own place. Pass C reads and writes
   each column word in its own slot. Pass D reads these slots as tiles and writes the rows of ``z`` back in row-major
-  order. A slot is written in pass B or D only after the second of its two reads: the slot that lane ``l`` writes is read
-  for the last time by the next set of four lines, and the write follows that read by ``l + L_DCT - 50`` cycles, at least
-  110. Every bench run checks the in-place passes through its bit-exact output.
+  order. A slot is written in pass B or D only after the second of its two reads: the slot that lane ``l`` writes for an
+  even line ``c`` or ``m`` is read for the last time by the next set of four lines. Counted between the bank's read and
+  write requests, the write follows that read by
+
+  - ``L_DCT + L_EIG - 49 + 2l + 8 (h - G(h)) - G(l XOR 7 h0)`` cycles in pass B, for coefficient word ``h`` with low
+    bit ``h0``, at least 62 (``h`` = 5, lane 0);
+  - ``L_DCT - 49 + l + 8 (G(g) - g)`` cycles in pass D, for group ``g``, at least 48 (``g`` = 7, lane 0).
+
+  The in-place margin is therefore 48 cycles. The assertion ``in_place_order`` in ``u_xbar`` checks at every write of
+  pass B and D that the slot's second read has been issued, dated by the count of tile reads of the pass, and every
+  bench run also checks the in-place passes through its bit-exact output.
 
 Cycle budget
-  Pass I takes 2,048 cycles at two pixels a cycle. Passes R, E and F take about 1,085 cycles, A and C about 1,225, B and D
-  about 1,235, each division 30 cycles and pass O 1,024 cycles plus the status beat. The workload run measures a
-  four-iteration region (``FIGURE region_cycles``).
+  Pass I takes 2,048 cycles at two pixels a cycle. Passes R, E and F take about 1,085 cycles, A and C about 1,190, B and D
+  about 1,200, each division 30 cycles and pass O 1,024 cycles plus the status beat. The workload run measures a
+  four-iteration region (``FIGURE region_cycles``) at 32,103 cycles.
 
 Reset
 -----

@@ -3,9 +3,9 @@ Transform engine
 
 Each lane holds one ``unwrap_dct`` (``g_lane[*].u_lane.u_dct``). It takes one 16-bit sample a cycle and gives the unnormalized
 64-point DCT-II (``mode`` 0) or DCT-III (``mode`` 1) of every line, scaled down by ``shift`` and saturated to 16 bits.
-The coefficients leave the DCT-II, and enter the DCT-III, with the even ones first. The bit-exact model is
-``model/dct.py``, and the secant tables in ``rtl/unwrap_dct_coefficients.svh`` are written from it by
-``model/gen_dct_tables.py``.
+The samples enter the DCT-II, and leave the DCT-III, in Gray-code order. The coefficients leave the DCT-II, and enter
+the DCT-III, with the even ones first. The bit-exact model is ``model/dct.py``, and the secant tables in
+``rtl/unwrap_dct_coefficients.svh`` are written from it by ``model/gen_dct_tables.py``.
 
 Algorithm
 ---------
@@ -31,9 +31,9 @@ The units form one delay-feedback pipeline. DCT-II runs through them in the orde
 the same units in the opposite order, so both modes share every register. Every unit takes its input from one
 neighbour or the other by the mode.
 
-* The order converter puts the samples in Gray-code order, so that slot ``n XOR (n >> 1)`` of a line holds ``x[n]``.
-  Unit i exchanges the halves of every block of 2^(i+1) slots whose slot bit i+1 is set. In this order ``x[n]`` and
-  ``x[M-1-n]`` are exactly M/2 slots apart at every level, and each half of a block is again in Gray-code order.
+* The samples arrive in Gray-code order, so that slot ``n XOR (n >> 1)`` of a line holds ``x[n]``. In this order
+  ``x[n]`` and ``x[M-1-n]`` are exactly M/2 slots apart at every level, and each half of a block is again in
+  Gray-code order. The crossbar reads the samples in this order, so the engine needs no order converter.
 * A butterfly of size M delays the first half of each block by M/2 cycles in a plain delay line. In the second half
   each sample meets its partner at the end of the line. The sum leaves at once, and the difference takes the free place
   and leaves M/2 cycles later. The DCT-III pairs ``E[n]`` with ``O[n]`` in the same way, so the butterfly does not
@@ -44,8 +44,8 @@ neighbour or the other by the mode.
   ``X[2k+1] = H[k] + H[k+1]`` of all levels on this stream, and four swaps of two slot bits between them keep every
   partner one or two slots later. The DCT-III forms the transposed sums, which add each value to its partner one or two
   slots later.
-* The DCT-III rounds its results to 16 bits as they leave level 64, before the order converter, which is therefore 16
-  bits wide in both modes.
+* The DCT-III rounds its results to 16 bits as they leave level 64. They leave in the Gray-code order of the samples,
+  and the lane puts each one in its natural place in the word it writes.
 
 .. list-table:: Units in DCT-II order
    :header-rows: 1
@@ -55,49 +55,52 @@ neighbour or the other by the mode.
      - Words
      - Latency, DCT-II
      - Latency, DCT-III
-   * - 0 to 4
-     - order converter, bits 0 to 4, 16 bits wide
-     - 1, 2, 4, 8, 16
-     - 2, 2, 5, 8, 17
-     - 2, 2, 5, 8, 17
-   * - 5, 7, 9, 11, 13, 15
+   * - 0, 2, 4, 6, 8, 10
      - butterflies of 64, 32, 16, 8, 4, 2
      - 32, 16, 8, 4, 2, 1
      - M/2 + 1
      - M/2 + 1
-   * - 6, 8, 10, 12, 14, 16
+   * - 1, 3, 5, 7, 9, 11
      - secant multipliers of the same levels
      - none
      - 2
      - 2
-   * - 17, 19, 20, 24, 25
+   * - 12, 14, 15, 19, 20
      - odd sums of index bits 4, 3, 2, 1, 0, partners 1, 2, 1, 2, 1 slots away
      - 1, 2, 1, 2, 1
      - distance + 1
      - 1
-   * - 18, 21, 22, 23
+   * - 13, 16, 17, 18
      - swaps of slot bits (2, 0), (4, 2), (2, 0), (3, 1)
      - 3, 12, 3, 6
      - 3, 12, 4, 6
      - 3, 12, 4, 6
 
-Butterflies, multipliers, odd sums and converter units 0, 2 and 4 register their outputs. The other swaps and converter
-units do not, and no two of them are neighbours, because that would close a loop through their input selects. An odd
-sum takes fewer cycles in DCT-III than in DCT-II, so DCT-III coefficients wait 7 cycles (16 bits wide) before their first
-unit and both modes have the same latency.
+Butterflies, multipliers, odd sums and swap 17 register their outputs. The other three swaps do not, and no two of them
+are neighbours, because that would close a loop through their input selects. An odd sum takes fewer cycles in DCT-III
+than in DCT-II, so DCT-III coefficients wait 7 cycles (16 bits wide) before their first unit and both modes have the
+same latency.
 
 The flip-flops of the library have only an inverted output. Every delay line therefore stores alternate stages
 inverted, its last stage included, so that a line needs no inverters.
 
-Coefficient order
------------------
+Sample and coefficient order
+----------------------------
 
-Samples are in natural order in both modes. Coefficients are in even-then-odd order: slot t of a line carries
-coefficient ``2 (t mod 32) + t / 32``, which is ``X[0], X[2], ..., X[62]`` in slots 0 to 31 and
-``X[1], X[3], ..., X[63]`` in slots 32 to 63. Coefficient k is in slot ``k / 2 + 32 (k mod 2)``. This holds for the
-DCT-II output, counted from ``out_first``, and for the DCT-III input, counted from ``in_first``. The model gives the
-order as ``coef_order()``. Its ``dct2`` and ``dct3`` take and return natural order, and ``engine`` applies the stream
-order.
+Samples are in Gray-code order in both modes: sample n is in slot ``n XOR (n >> 1)``, so slots 0 to 7 carry samples
+0, 1, 3, 2, 7, 6, 4, 5. This holds for the DCT-II input, counted from ``in_first``, and for the DCT-III output, counted
+from ``out_first``. Coefficients are in even-then-odd order: slot t of a line carries coefficient
+``2 (t mod 32) + t / 32``, which is ``X[0], X[2], ..., X[62]`` in slots 0 to 31 and ``X[1], X[3], ..., X[63]`` in
+slots 32 to 63. Coefficient k is in slot ``k / 2 + 32 (k mod 2)``. This holds for the DCT-II output and the DCT-III
+input. The model gives the orders as ``sample_order()`` and ``coef_order()``. Its ``dct2`` and ``dct3`` take and return
+natural order, and ``engine`` applies the stream orders.
+
+Memory words keep their samples in natural order. Each run of eight slots is one word of the line: slots 8j to 8j + 7
+carry word ``P(j)``, where ``P`` undoes the three-bit Gray code (0, 1, 3, 2, 7, 6, 4, 5 for j = 0 to 7), and slot
+8j + i carries field ``P(i)`` of that word, inverted (XOR 7) where ``P(j)`` is odd. The crossbar reads the words of
+pass A in this order and takes their fields from the lane's word register in it, and the transpose tile of pass B is
+loaded in it. The lane writes each DCT-III result into its natural field. The last result of a word belongs in field
+5 or 2, so the lane holds all eight fields in registers, where seven served for natural order.
 
 Arithmetic
 ----------
@@ -198,16 +201,15 @@ Control
      - 1, 1, 16
      - the same pattern, ``DCT_LATENCY`` cycles later
 
-* ``DCT_LATENCY`` (``unwrap_dct_pkg``) is 155 cycles, from a sample on ``in_data`` to its result on ``out_data``, in
+* ``DCT_LATENCY`` (``unwrap_dct_pkg``) is 121 cycles, from a sample on ``in_data`` to its result on ``out_data``, in
   both modes. The engine checks at elaboration that it matches the unit latencies.
 * A pass is 64 n consecutive valid cycles (n = 1 to 16). The next pass, and any change of ``mode`` or ``shift``, must
   wait for at least ``DCT_LATENCY`` cycles with ``in_valid`` low. ``mode`` and ``shift`` may change in the first cycle
   of the new pass.
 * A slot counter restarts at every ``in_first``. Each unit decodes its controls a cycle ahead from the counter plus one,
-  with a fixed offset per mode. That slot is wrong only in the first cycle of a pass, when no unit but converter unit 0
-  holds data of the pass, so that unit alone decodes from the restarted slot and the ``mode`` port.
-* ``out_data`` is the output rounding register in DCT-II and the register of converter unit 0 in DCT-III, selected by
-  the registered mode.
+  with a fixed offset per mode. That slot is wrong only in the first cycle of a pass, when no unit but the butterfly of
+  level 64 (unit 0) holds data of the pass, so that unit alone decodes from the restarted slot and the ``mode`` port.
+* ``out_data`` is the output rounding register in both modes.
 * ``out_valid`` is ``in_valid`` delayed by ``DCT_LATENCY``, kept by one timer for its rise and one for its fall.
   ``out_first`` marks every 64th valid cycle from the rise.
 * ``rst`` clears the slot counter, the timers and ``out_valid`` and ``out_first``. Lines in flight are dropped. A pass may
@@ -228,30 +230,35 @@ Cost
    * - odd-sum and swap lines
      - 31
      - 22
-   * - order converter lines
-     - 31
-     - 16
    * - DCT-III entry delay
      - 7
      - 16
 
 The engine has six multipliers of 22 bits by 14 to 16 bits. Each spends half of every block on secants, which makes
-three secant products a sample. The figures below come from synthesis of ``unwrap_dct`` alone at the slow corner,
-against an 889 ps clock with 400 ps input and 355 ps output delays, before scan insertion. The clock was also met at
-720 ps, with 12,272 cells.
+three secant products a sample. The figures below come from synthesis of ``unwrap_dct`` alone at the slow corner, with
+the block's cell restrictions and register policy at high effort, against an 889 ps clock with 27 ps of setup
+uncertainty, 400 ps input and 355 ps output delays and 5% derates, before scan insertion. Both engines meet the clock
+by the synthesis estimate, with 4 ps and 1 ps to spare.
 
-.. list-table:: Synthesis of one lane
+.. list-table:: Synthesis of one lane's engine
    :header-rows: 1
 
-   * - Cells
+   * - Engine
+     - Cells
      - Flip-flops
      - Cell area (um2)
-   * - 11,090
+   * - with the order converter (release 1.2)
+     - 11,516
      - 3,463
-     - 1,904
+     - 1,943.0
+   * - samples in Gray-code order
+     - 10,653
+     - 2,910
+     - 1,750.6
 
-The multipliers take about 4,800 of the cells (930 to 950 each for levels 64 to 16, 840, 700 and 460 for levels 8, 4
-and 2, synthesized alone) and the butterflies about 2,900 with their lines. Four lanes come to about 7,600 um2.
+The converter's 31 words of 16 bits, its three output registers and its controls take 553 flip-flops and 192 um2 a
+lane. The multipliers take about 4,800 of the cells (930 to 950 each for levels 64 to 16, 840, 700 and 460 for levels
+8, 4 and 2, synthesized alone) and the butterflies about 2,900 with their lines. Four lanes come to about 7,000 um2.
 
 Accuracy
 --------
@@ -283,7 +290,8 @@ Verification
 ------------
 
 ``tests/unit/dct/run.sh`` lints the engine, builds its testbench and replays vectors from ``tests/unit/dct/vectors.py``.
-The vectors script first checks the width and fraction bits of ``unwrap_dct_pkg`` against the model. The bench checks
+The vectors script first checks the width and fraction bits of ``unwrap_dct_pkg`` against the model. Its lines are
+drawn in natural order and enter the engine in the stream orders above. The bench checks
 ``out_valid`` and ``out_first`` on every cycle and ``out_data`` on every valid one, against ``model/dct.py``. The
 vectors hold, in each mode, 160 random lines (120 over the full range and 40 within ±512), 60 lines whose result spans
 the 16-bit range at the pass shift, 60 at one eighth of it and 147 directed ones: impulses at every position, full scale
