@@ -113,14 +113,18 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 place_pin -pin_name scan_en -layer M5 -location [list [expr {$core_left + 8 * $strip}] 0] -force_to_die_boundary
 
-# The stream pins and rst_core_n stay where the abstract of release 1.0 has them, so that the chip
-# top's routes to every instance hold across releases. Release 1.0 placed them with the pin placer
-# on the west edge below the band and on the lower half of the east edge.
+# The stream pins and rst_core_n keep the order, heights and spacing that release 1.0's pin placer
+# gave them on the west edge below the band and on the lower half of the east edge. An east pin goes
+# to the east edge of this die, wherever the abstract of release 1.0 had that edge.
+set die_right [expr {[[$block getDieArea] xMax] / double($dbu)}]
 set positions [open flow/pin_positions.txt]
 set fixed 0
 foreach line [split [read $positions] "\n"] {
     if {$line eq "" || [string index $line 0] eq "#"} continue
     lassign $line pin layer x y width height
+    if {$x > $die_right / 2} {
+        set x [format %.3f [expr {$die_right - $width / 2}]]
+    }
     place_pin -pin_name $pin -layer $layer -location [list $x $y] -pin_size [list $width $height] \
         -force_to_die_boundary
     incr fixed
