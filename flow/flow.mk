@@ -206,8 +206,12 @@ outline: $(BUILD)/1_synth.v
 	$(call run_outline,$<)
 
 # CHECKS
+# The spare check reads the cluster list and the dont_touch list that the stages write beside the DEF.
 floorplan-check: $(BUILD)/5_place.odb
-	python3 tests/floorplan_check.py --self-test $(BUILD)/5_place.def
+	@status=0; \
+	python3 tests/floorplan_check.py --self-test $(BUILD)/5_place.def || status=1; \
+	python3 tests/spare_check.py --self-test $(BUILD)/5_place.def || status=1; \
+	exit $$status
 
 equiv: $(BUILD)/5_place.odb
 	$(call run_equiv,$(realpath $(BUILD))/equiv,$(BUILD)/5_place.v,$(BUILD)/1_synth_stages,$(RTL_FILES))

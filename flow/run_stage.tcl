@@ -14,4 +14,11 @@ if {![info exists ::stage_written]} {
     write_db $output
     write_def [file rootname $output].def
     write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} [file rootname $output].v
+
+    # DEF has no dont_touch, so the spare check reads it from this list.
+    set handle [open [file rootname $output]_dont_touch.txt w]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst isDoNotTouch]} { puts $handle [$inst getName] }
+    }
+    close $handle
 }

@@ -179,8 +179,8 @@ Open, and handed over with release 1.0:
 ## Building and testing
 
 The test command is `make ci`. It lints the RTL, runs the model's tests and the unit benches, runs the sign-off
-command's bench, mutant and coverage checks, takes the layout through placement, and checks the placed floorplan and
-scan chains, the equivalence of the placed netlist with the RTL, and the constraints (`signoff run --early`). It also
+command's bench, mutant and coverage checks, takes the layout through placement, and checks the placed floorplan,
+scan chains and spare clusters (`tests/spare_check.py`, against the rule of the plan's Spare cells), the equivalence of the placed netlist with the RTL, and the constraints (`signoff run --early`). It also
 builds the patched copy of ECO 1 and runs its model tests and its bench, which adds about a minute and a half
 ([eco/README.rst](eco/README.rst)). It took 21 minutes on a fresh clone of commit `96fd4a5` with an empty HOME, beside
 a sign-off run.
