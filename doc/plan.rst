@@ -498,8 +498,9 @@ Release 1.1 has no spare cells, so a functional change after tape-out would need
 base layout carries clusters of spare cells, and a change that they can serve is made in the metal and via layers
 alone.
 
-Each cluster holds 19 gates, one scan flop and two tie cells, all RVT, whose leakage is the lowest of the three
-flavours. The kit has no multiplexer cell, so an AO22 with an inverter on the select stands in for one.
+A cluster on the grid holds 20 gates, one scan flop and two tie cells, all RVT, whose leakage is the lowest of the three
+flavours. A cluster in a macro channel holds the same gates and ties without the flop (see Rule and spread). The kit has
+no multiplexer cell, so an AO22 with an inverter on the select stands in for one.
 
 .. list-table:: Cluster of spare cells
    :header-rows: 1
@@ -516,9 +517,12 @@ flavours. The kit has no multiplexer cell, so an AO22 with an inverter on the se
    * - ``NAND2x1``, ``NOR2x1``
      - 2, 2
      - simple gating
-   * - ``NAND3x1``, ``NOR3x1``, ``AND2x2``, ``OR2x2``
+   * - ``NAND3x1``, ``NOR3x1``, ``AND2x2``
      - 1 each
      - wider terms, true-polarity gating
+   * - ``OR2x2``
+     - 2
+     - true-polarity gating, the hold term of a field bit
    * - ``AOI21x1``, ``OAI21x1``, ``AO21x1``, ``AOI22x1``, ``AO22x1``
      - 1 each
      - and-or terms, a multiplexer with an inverter
@@ -526,7 +530,7 @@ flavours. The kit has no multiplexer cell, so an AO22 with an inverter on the se
      - 1 each
      - counters, comparators, parity
    * - ``SDFHx1``
-     - 1
+     - 1 (none in a channel)
      - a register bit
    * - ``TIEHIx1``
      - 1
@@ -535,19 +539,92 @@ flavours. The kit has no multiplexer cell, so an AO22 with an inverter on the se
      - 1
      - holds every spare input low
 
-A cluster is 9.23 um wide and 2.49 um2 in area, in one row. Every spare input sits on the cluster's tie-low net, every
-output is free, and the gates are dont_touch.
+A grid cluster is 9.56 um wide and 2.58 um2 in area, a channel cluster 8.21 um and 2.22 um2, each in one row. Every
+spare input sits on the cluster's tie-low net, every output is free, and the gates are dont_touch.
+
+Mix from likely changes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The mix is derived from the changes that this block is most likely to need after tape-out. The table gives each on one
+bit, in the kit's cells. The scan flop has an inverting output only, so a new register's value arrives complemented and
+the gates are chosen for that.
+
+.. list-table:: Likely changes and the cells each takes on one bit
+   :header-rows: 1
+
+   * - Change
+     - Cells
+   * - status or configuration field bit, set by an event and shown on a status beat (ECO 1's form)
+     - ``SDFHx1``; ``AND2x2`` for the reset; two ``OR2x2`` for the qualifier and the hold term; ``OAI21x1`` into the
+       port
+   * - configuration bit loaded on a write strobe
+     - ``SDFHx1``; ``AO22x1`` to load or hold; two ``INVx2`` for the strobe and the flop's output
+   * - counter bit, incremented on an event, with synchronous reset
+     - ``SDFHx1``; ``XNOR2x1`` for the sum; ``NOR2x1`` (``NOR3x1`` from the second bit) for the carry; ``AND2x2`` for
+       the reset
+   * - comparator of a 2-bit field with another
+     - ``XOR2x1``, ``XNOR2x1``, ``INVx2``, ``NOR2x1``
+   * - comparator of a 4-bit field with a constant
+     - two ``INVx2`` for the zero bits, two ``NAND2x1``, ``NOR2x1``
+   * - decode of a 3-bit state
+     - ``NAND3x1`` or ``NOR3x1``, ``INVx2``
+   * - gating term on an enable or valid
+     - ``AND2x2``, or ``NAND2x1`` and ``INVx2``, or one of ``AOI21x1``, ``OAI21x1``, ``AO21x1`` into an existing term
+   * - pipeline register on a late path
+     - ``SDFHx1``; ``INVx2`` to restore the polarity; ``BUFx2`` for the old loads; ``HB1xp67`` where the new short path
+       misses hold
+   * - inversion of a signal
+     - ``INVx2``
+   * - multiplexer on a data bit
+     - ``AO22x1`` and ``INVx2`` on the select, or ``AOI22x1`` and ``INVx2`` on the output
+   * - new constant 1
+     - ``TIEHIx1``
+
+A cluster must make any one change of the list on one bit from its own cells, so each kind is held at least as often
+as one change takes it. The list asks for two ``OR2x2``, two ``INVx2`` and two ``NAND2x1``, and one of every other
+kind. Release 1.2's mix held one ``OR2x2`` and fitted everywhere else, so the mix gains a second ``OR2x2`` (0.32 um,
+0.09 um2) and is otherwise kept, including the second ``NOR2x1``, which the list takes only once. A change of more
+than one bit takes the next clusters, 24 um apart: ECO 1's three bits took 18 spares from seven clusters. One flop a
+cluster is kept, because every change with state takes one flop a bit and the grid puts one within 24 um of most
+registers. No spare clock driver is needed: a spare flop is clocked by moving its clock pin to a leaf of the domain
+that it joins (see Flops).
 
 Rule and spread
 ~~~~~~~~~~~~~~~
 
-The clusters stand on a square grid of 24 um pitch, centred on the core, 12 columns by 10 rows. A grid point is dropped
-where its cluster would fall within 3 um of a macro, in a macro channel (the soft blockages) or in the fenced mouth of
-the x pair's channel. Each cluster takes the free run of sites nearest its grid point, up to four rows away, that no
-macro, tap or end cap holds, with a site of room on each side. The grid is laid by its own flow stage
-(``flow/spares.tcl``) after global placement and before repair and legalisation, which move the placed cells off the
-FIRM clusters. The rule keeps 92 of the 120 grid points, for 2,024 cells. The spread was fixed before any change was
-mapped onto it, and no cluster is placed for a particular change.
+The clusters stand on a square grid of 24 um pitch, centred on the core, 12 columns by 10 rows in release 1.2's
+outline. The keep-out is read from the database: every macro grown by its halo and 1 um, every placement blockage (the
+macro channels) and every placement region grown by 1 um (the fenced mouth of the x pair's channel). A grid point is
+kept where the row under it holds a run of the cluster's width, with a site of room on each side, clear of the keep-out
+and no more than half a cluster and 0.5 um from the point. Taps and end caps do not count for this. The cluster of a
+kept point then takes the free run of sites nearest the point, up to four rows away and within the same distance in x,
+that no tap, end cap or other cluster holds.
+
+Every grid row that crosses a macro channel gives a cluster on the channel's centre line, where the keep-out is lifted
+but for the macros' halos. The 84 um band is crossed by three or four grid rows, depending on where the grid falls, so
+each channel holds three or four clusters, 24 um apart along it, the lowest at most 24 um above the mouth. A channel
+cluster takes the name of the nearest grid column, whose own point lies on the channel or on a macro and is dropped.
+The channel clusters hold no flop, because the channels hold few registers and no leaf of the clock tree. With a flop
+in each (run T1), the tree stage hung the farthest spare flop 71.1 um from its leaf's buffer, and the flop at the top
+of the ``t`` channel became the block's latest clock pin, at 313.0 ps at SS against 300.5 ps in the base, in the flow's
+estimate after the tree. A change in a bank controller that needs a register takes the flop of a grid cluster at the
+channel mouth.
+
+The clusters are laid by their own flow stage (``flow/spares.tcl``) after global placement and before repair and
+legalisation, which move the placed cells off the FIRM clusters. The spread is fixed before any change is mapped onto
+it, and no cluster is placed for a particular change. Release 2.0's outline is derived again at RTL freeze, and the
+stage derives the grid and the channel clusters from it by the same rule. Runs T1 and T2 take a copy of the global
+placement of release 1.2's base build through the spare stage to global routing. In T2 the rule keeps 92 of the 120 grid
+points and adds 15 channel clusters, for 107 clusters and 2,446 cells, where release 1.2 has 92 clusters and 2,024
+cells. In T2 legalisation kept every cluster in its place, and the channels hold 236 placed cells besides the spares
+against 227 in the base, with the same largest displacement (17.8 um).
+
+``tests/spare_check.py`` holds a placed DEF to the rule after the fact. It derives the grid and channel points again
+from the DEF and the stage's settings, and fails when a kept point or a channel lacks its cluster, a cluster stands
+where no point is kept, off its point by more than the rule allows or in the keep-out, or when a member is missing,
+moved, resized or not dont_touch, a spare input is off the cluster's tie net or an output drives a net. It also
+reports the distance from the registers of each unit to the nearest cluster. ``make floorplan-check``, which CI runs
+on the placed design, runs it with a self-test of ten broken copies.
 
 The pitch follows from the registers of release 1.1 (run R19), read from its final layout by
 ``flow/spare_survey.py``. Most units hold 200 to 950 flops per 1,000 um2 of their box, so a 24 um cell of the grid
@@ -598,17 +675,96 @@ and the worst is 38 um in the lanes and 96 um in the crossbar, for bank controll
      - 17.7
      - 22.2
 
+The channel clusters close the crossbar's long tail. The table compares the two rules on the same global placement,
+each after legalisation, as ``tests/spare_check.py`` measures it (from a register's origin to the nearest cluster's
+centre, so its figures differ slightly from the survey's above).
+
+.. list-table:: Registers' distance to the nearest cluster, release 1.2's rule against the channel rule (T2)
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - 95% within, 1.2 (um)
+     - Worst, 1.2 (um)
+     - 95% within, T2 (um)
+     - Worst, T2 (um)
+   * - lanes
+     - 16,944
+     - 21.5
+     - 34.0
+     - 21.5
+     - 34.0
+   * - ``u_xbar``
+     - 8,059
+     - 22.5
+     - 95.0
+     - 22.2
+     - 32.7
+   * - ``u_stencil``
+     - 5,203
+     - 23.8
+     - 33.5
+     - 23.7
+     - 33.4
+   * - ``u_vector``
+     - 1,404
+     - 20.8
+     - 23.5
+     - 20.8
+     - 23.5
+   * - ``u_egress``
+     - 667
+     - 20.9
+     - 23.8
+     - 20.9
+     - 23.8
+   * - ``u_seq``
+     - 449
+     - 19.7
+     - 22.0
+     - 19.7
+     - 21.9
+   * - ``u_ingress``
+     - 167
+     - 19.7
+     - 21.7
+     - 19.7
+     - 21.7
+
 At 889 ps a 24 um wire costs little. On M2 to M5 a net of 30 um adds about 5 ps at SS, and the 96 um from a channel's
-top to the nearest cluster about 25 ps on M4 and M5. A change in a bank controller then takes spares at the channel
-mouth and pays that wire on one net. A change that needs more than one flop, or more of one gate than a cluster holds,
-takes the next clusters, 24 um apart.
+top to the mouth about 25 ps on M4 and M5. A gate for a bank controller is now found in its channel, and only a new
+register for it pays that wire, to a flop at the mouth up to 95 um away, on one net. A change that needs more than one
+flop, or more of one gate than a cluster holds, takes the next clusters, 24 um apart.
+
+Layers of a change
+~~~~~~~~~~~~~~~~~~
+
+A spare's pins are on M1. The router reaches them through V1 and routes short new nets on M2 to M5, so a typical change
+touches M1 to M5 and V1 to V4. It also touches M6, M7, V5 and V6 when a net that it changes runs on M6 or M7 in the
+base, since the router takes up the net's wires and routes it again, and when it routes a long new net there. ECO 1
+did both: the nets to the port buffers run on M6 and M7 in the base, and it changed 13 masks (M1 to M7, V1 to V6),
+although its stage closes M6 and M7 to global routing. The detailed router took them all the same (run E1).
+
+A later ECO can keep to fewer masks in these ways, none of which has been tried on this block:
+
+- Tap a net where its wires stay on M2 to M5, as ECO 1 took the reset from a buffer near the egress rather than from
+  the reset pipe.
+- Route the changed nets alone in a scratch session, with every other net turned into a special net that the router
+  treats as fixed, a layer range of M2 to M5 for the session, and the new wires copied back into the base. A range of
+  M2 to M5 for the router on the whole base left 54,463 violations in the first pass (ECO 1, Masks).
+- Give the changed nets a layer range of their own, once the router can take one. Today it takes only one range for
+  every net.
+
+The masks that an ECO keeps are listed in its sign-off configuration and held by sign-off's ``frozen`` check, so a
+change that strays onto another layer fails there.
 
 Flops
 ~~~~~
 
 The spare flops stay off the scan chains and are clocked in the base. Each hangs on the leaf of the clock tree whose
-buffer stands nearest, at most 20.8 um away, and joins that leaf once the tree is built. Its D and SI inputs are tied
-low and its SE input is on ``scan_en``. Two other schemes were built first, as runs S1 and S2:
+buffer stands nearest, at most 20.8 um away in release 1.2 and 19.4 um in run T2, and joins that leaf once the tree is
+built. Its D and SI inputs are tied low and its SE input is on ``scan_en``. Two other schemes were built first, as runs
+S1 and S2:
 
 - Spares laid before global placement, with their flops on ``clk_core`` ahead of every clock gate, put 95 flops on the
   root of the tree where release 1.1 had 3. The tree builder added a level below the trunk, and insertion rose to
@@ -629,6 +785,10 @@ The spares cost 229 um2 of cell area, 1.0% of release 1.1's 23,097 um2, and the 
 utilization at 46.7% against 46.4%. The gates leak only. The flops are clocked behind their leaves' gates and add 92
 pins to 1,182 leaves, about 0.1 mW by the flops' clock energy. The chains are unchanged, and the scan description lists
 92 flops off the chains. Insertion at SS is 336.0 ps and skew 38.2 ps at SS and 35.7 ps at FF in the base (run S3).
+
+The channel rule and the second ``OR2x2`` bring the spares to 271 um2 on release 1.2's outline (run T2), 41 um2 more,
+with the same 92 flops. On that outline it is 1.4% of release 2.0's goal of 19,856 um2 (see Area recovery), and the
+grid shrinks with the new outline.
 
 ECO 1
 -----
