@@ -262,16 +262,18 @@ that covers it. Bench runs are named as in ``tb/README.rst``; sign-off checks by
      - No cluster stands in the macro channels. A change in a bank controller at the top of a channel takes spares up
        to 96 um away, on at least three nets.
      - major
-     - Not fixed. The channels are the block's tightest routing, with a track of overflow at 14 um in the first
-       placements, and a 9.2 um cluster takes most of a channel's width. At SS 96 um on M4 and M5 costs about 25 ps a
-       net. Listed as open.
-     - none; listed in the README.
+     - Not fixed in release 1.2. For release 2.0 every grid row that crosses a channel gives a cluster of gates on the
+       channel's centre line, without a flop (plan, Spare cells). On release 1.2's global placement (run T2) the
+       channels' own cells stayed in place beside the 15 channel clusters, and global routing found no overflow in a
+       channel. Detailed routing of T2 was not run.
+     - run T2; ``tests/spare_check.py`` (``channels``) in ``make floorplan-check``.
    * - DR-36
      - The mix is asserted rather than derived from likely changes, with one flop a cluster and no clock driver.
      - minor
-     - ECO 1 took 18 spares from seven clusters, its three flops from three. The mix is kept for release 1.2 and the
-       point is listed as open.
-     - run E1's spare use.
+     - Kept for release 1.2. For release 2.0 the mix is derived from a list of likely changes (plan, Spare cells, Mix
+       from likely changes), which adds a second ``OR2x2``. One flop a cluster stays, and no clock driver is needed,
+       since a taken flop moves to a leaf of its domain.
+     - run E1's spare use; ``tests/spare_check.py`` (``members``) on run T2.
    * - DR-37
      - Stitching the count flops changes the chains' lengths and parities, so the scan description and the chain
        record would no longer hold.
@@ -289,5 +291,6 @@ that covers it. Bench runs are named as in ``tb/README.rst``; sign-off checks by
      - Nothing shows that the spares' rule came before ECO 1 was mapped.
      - minor
      - The rule's stage was committed before the ECO stage, and the stage writes every cluster's place to
-       ``spares.txt``. No check recomputes the places from the rule.
-     - none; the commit order.
+       ``spares.txt``. From release 2.0 ``tests/spare_check.py`` derives the points again from a placed DEF and fails
+       on a missing, misplaced or altered cluster, and CI runs it on the placed design.
+     - the commit order; ``make floorplan-check`` and its self-test.

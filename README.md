@@ -93,9 +93,10 @@ Open:
 
 - ECO 1 changes M6 and M7 as well as M1 to M5: the nets to the port buffers run on them in the base, and the router has
   no layer range for a single net. With one range of M2 to M5 for the whole router it left 54,463 violations.
-- No spares stand in the macro channels, so a change in a bank controller takes spares up to 96 um away (DR-35), and
-  the mix is not derived from a list of likely changes (DR-36).
-- Nothing checks the clusters' places against the rule after the fact (DR-39).
+- No spares stand in the macro channels of release 1.2, so a change in a bank controller takes spares up to 96 um away
+  (DR-35). The spare stage for release 2.0 adds gate clusters in the channels, derives the mix from a list of likely
+  changes (DR-36), and a check holds the placed clusters to the rule in CI (DR-39). Trials T1 and T2 on release 1.2's
+  placement have a run record of their own (Spare clusters in the macro channels).
 - ECO 1's least setup slack, 18.8 ps at SS in the flow's timing, is on the new path to `out_data[63]`, where release
   1.1's egress pins kept more than 280 ps.
 - As in release 1.1: the total power target rests on the macro's placeholder view, the insertion aim of 330 ps is
