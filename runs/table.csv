@@ -54,3 +54,4 @@ C3,96fd4a5,CI,,,,,,,,,.ci/run on a fresh clone with an empty HOME: every step pa
 R22,7f0794f,routed,137838,23350,46.7,+19.2,0,+6.9,,0,release run of ECO 1: make signoff-eco1 --release on a clean clone against R21's record; SIGNOFF PASS with 32 checks passed; E1's netlist and views rebuilt; its own checks were cut off by the session's end and passed on E1 (runs/017)
 T1,b2a6135 (trial form),global route,137853,23327,46.7,+10.0,0,+7.5,2,,copy of the base's global placement; a cluster with a flop in every macro channel at each grid row: spare flops up to 71.1 um from their leaves and spare_c03_r09_sdfh_0 the latest clock pin at 313.0 ps at SS against 300.5 ps (runs/019)
 T2,b2a6135,global route,137590,23344,46.7,+13.9,0,+6.5,1,,copy of the base's global placement; 92 grid and 15 channel clusters (no flop in a channel) and a second OR2; 2446 spare cells; spare check passes 16 of 16; crossbar's worst distance to a cluster 32.7 um against 95.0 um (runs/019)
+A1,3d35265,global route,135748,21659,44.5,+9.8,0,+7.0,2,,trial of the small-drive cells in synthesis on release 1.2 RTL and outline: cell area at global route 21659 against 23310 (base R20 at 7_grt); synthesis estimate missed the clock by 172 ps; final global-route overflow 2 tracks against 3
