@@ -279,7 +279,10 @@ register takes one sample or four pixels. An assertion in ``u_xbar`` checks this
 bank. Only the two ``t`` banks, which the lane passes read and write in place, have a one-entry write buffer, where a
 write that meets a read waits for the next free cycle. The schedules below never bring a second write to these banks
 while one waits, and an assertion checks that too. The seven other banks have no buffer, since no schedule brings a
-write and a read to them in the same cycle, and each of them asserts this on every cycle.
+write and a read to them in the same cycle, and each of them asserts this on every cycle. These banks have no write data
+register either. The crossbar's data register of the vector drives their macro's data pins, because the writes of
+``w``, ``r``, ``p`` and ``x`` come at least two cycles apart and the register holds its word through the access cycle.
+Each of them asserts that the word at the pins in the access cycle is the word that came with the request.
 
 Pass schedules
 --------------
@@ -774,6 +777,14 @@ No unit loses any of its function. Savings are routed area, estimated from the s
      - none
      - less
      - an assertion in each bank without a buffer that a write never meets a read, in every bench run
+   * - No write data register in the seven banks without a buffer. The crossbar's data register drives the macro's
+       pins, and the bank's 128 flops and their gate go
+     - 398 in synthesis (7 x 128 flops)
+     - the path from the crossbar's register to the macro's pins crosses the channel, longer than from the pin
+       register at the channel mouth
+     - none
+     - less
+     - an assertion in each such bank that the word at the pins is the word of the request, in every bench run
    * - Complemented storage in shift lines: the stencil's line buffer and row of partial sums, the lanes' word
        assembly, the eigenvalue coefficient pipe and the crossbar's word registers hold alternate stages or their
        single stage inverted, so the flop's inverting output needs no inverter

@@ -1,6 +1,6 @@
 // Bank controller: request registers, optional one-entry write buffer and read capture for one memory macro.
 module unwrap_bank #(
-  parameter bit WRITE_BUFFER = 1'b0  // only where a write can meet a read
+  parameter bit WRITE_BUFFER = 1'b0  // only where a write can meet a read, which also keeps pin_wdata
 ) (
   input  logic         clk,
   input  logic         ungated_clk,  // clk before the crossbar's gate
@@ -22,7 +22,7 @@ module unwrap_bank #(
   logic         pin_ce;
   logic         pin_we;
   logic [7:0]   pin_addr;
-  logic [127:0] pin_wdata;
+  logic [127:0] pin_wdata;    // a register only in a bank with the buffer
 
   // WRITE BUFFER
   // Declared here rather than in g_buffer, so that the registers of a bank with the buffer keep their names.
@@ -44,7 +44,6 @@ module unwrap_bank #(
   // The gates take the clock ahead of the crossbar's gate and its enable as well, which passes the same
   // edges as a gate behind it and saves a gate's delay and a level of the tree.
   logic macro_clk;
-  logic wdata_clk;
   logic capture_clk;
 
   clock_gate u_cg_macro (
@@ -52,13 +51,6 @@ module unwrap_bank #(
     .enable      (clock_enable && pin_ce),
     .test_enable (test_enable),
     .gated_clk   (macro_clk)
-  );
-
-  clock_gate u_cg_wdata (
-    .clk         (ungated_clk),
-    .enable      (clock_enable && issue_write),
-    .test_enable (test_enable),
-    .gated_clk   (wdata_clk)
   );
 
   clock_gate u_cg_capture (
@@ -88,13 +80,21 @@ module unwrap_bank #(
     end
   end
 
-  always_ff @(posedge wdata_clk) begin
-    pin_wdata <= buf_valid ? buf_data : wr_data;
-  end
-
   if (WRITE_BUFFER) begin : g_buffer
     logic buffer_load;
     logic buffer_clk;
+    logic wdata_clk;
+
+    clock_gate u_cg_wdata (
+      .clk         (ungated_clk),
+      .enable      (clock_enable && issue_write),
+      .test_enable (test_enable),
+      .gated_clk   (wdata_clk)
+    );
+
+    always_ff @(posedge wdata_clk) begin
+      pin_wdata <= buf_valid ? buf_data : wr_data;
+    end
 
     // The buffer takes a new write whenever the write cannot go to the pins in this cycle.
     assign buffer_load = wr_req && (rd_req || buf_valid);
@@ -129,6 +129,11 @@ module unwrap_bank #(
     assign buf_addr = '0;
     assign buf_data = '0;
     assign wr_overflow = wr_req && rd_req;
+
+    // The crossbar's data register drives the macro's pins with no register of the bank between them.
+    // It must hold the word until the macro's edge at the end of the access cycle, which the writes of
+    // every vector without a buffer allow, since they come at least two cycles apart.
+    assign pin_wdata = wr_data;
   end
 
   // MACRO
@@ -159,15 +164,19 @@ module unwrap_bank #(
 
   // CHECKS
   // Each gated data register must have loaded in the cycle before its word is used.
-  write_data_loaded: assert property (@(posedge clk) disable iff (rst || !check_enable)
-    pin_we |-> (pin_wdata == $past(buf_valid ? buf_data : wr_data)));
-
   read_data_loaded: assert property (@(posedge clk) disable iff (rst || !check_enable)
     rd_valid |-> (rd_data == $past(macro_rdata)));
 
-  if (!WRITE_BUFFER) begin : g_direct_check
+  if (WRITE_BUFFER) begin : g_buffer_check
+    write_data_loaded: assert property (@(posedge clk) disable iff (rst || !check_enable)
+      pin_we |-> (pin_wdata == $past(buf_valid ? buf_data : wr_data)));
+  end else begin : g_direct_check
     write_meets_no_read: assert property (@(posedge clk) disable iff (rst || !check_enable)
       !(wr_req && rd_req));
+
+    // The word at the pins in the access cycle is the word that came with the request.
+    write_data_held: assert property (@(posedge clk) disable iff (rst || !check_enable)
+      pin_we |-> (pin_wdata == $past(wr_data)));
   end
 
 endmodule
