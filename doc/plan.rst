@@ -785,6 +785,15 @@ No unit loses any of its function. Savings are routed area, estimated from the s
      - none
      - less
      - an assertion in each such bank that the word at the pins is the word of the request, in every bench run
+   * - Clock gates in front of wide enabled registers, which lose their hold selects: the crossbar's write data
+       registers with their addresses (5 x 128 bits), assembly registers (3 x 64) and ingress word parts (3 x 32 and
+       7 x 16, one gate each), and the egress FIFO entries (4 x 128), output and skid registers (2 x 64)
+     - 151 in synthesis, with 24 new gates. The ten gates of the ingress word parts give 27 of it
+     - each enable must reach its gate, which sits higher in the tree than the flops, a setup time before the edge.
+       The egress output register's enable comes from ``out_ready`` through one gate
+     - none
+     - less in the flops, 24 more gates in the tree
+     - unit benches and every bench run, the egress bench with its unit behind a gate as in the block
    * - Complemented storage in shift lines: the stencil's line buffer and row of partial sums, the lanes' word
        assembly, the eigenvalue coefficient pipe and the crossbar's word registers hold alternate stages or their
        single stage inverted, so the flop's inverting output needs no inverter

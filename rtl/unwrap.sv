@@ -180,9 +180,13 @@ module unwrap
     .gated_clk   (clk_vector)
   );
 
+  logic egress_enable;
+
+  assign egress_enable = (pass == PASS_O) || rst;
+
   clock_gate u_cg_egress (
     .clk         (clk_core),
-    .enable      ((pass == PASS_O) || rst),
+    .enable      (egress_enable),
     .test_enable (scan_en),
     .gated_clk   (clk_egress)
   );
@@ -394,7 +398,10 @@ module unwrap
 
   unwrap_egress u_egress (
     .clk           (clk_egress),
+    .ungated_clk   (clk_core),
+    .clock_enable  (egress_enable),
     .rst           (rst),
+    .test_enable   (scan_en),
     .rst_port_n    (rst_port_n),
     .word_valid    (eg_word_valid),
     .word_data     (eg_word),

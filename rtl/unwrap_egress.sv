@@ -1,7 +1,10 @@
 // Output stream: four-pixel beats of x, then the status beat of the region.
 module unwrap_egress (
   input  logic         clk,
+  input  logic         ungated_clk,  // clk before the unit's gate
+  input  logic         clock_enable, // the unit's gate enable
   input  logic         rst,
+  input  logic         test_enable,
   input  logic         rst_port_n,
   input  logic         word_valid,
   input  logic [127:0] word_data,
@@ -22,7 +25,10 @@ module unwrap_egress (
   // WORD FIFO
 
   // Reads are issued only against free entries, so an arriving word always finds room.
+  // Each entry loads on a gated clock of its own, which the linter takes for several drivers.
+  /* verilator lint_off MULTIDRIVEN */
   logic [127:0] entry [DEPTH];
+  /* verilator lint_on MULTIDRIVEN */
   logic [2:0]   write_pointer;
   logic [2:0]   read_pointer;
   logic         second_half;
@@ -32,9 +38,18 @@ module unwrap_egress (
   assign fifo_empty = write_pointer == read_pointer;
   assign head = entry[read_pointer[1:0]];
 
-  always_ff @(posedge clk) begin
-    if (word_valid) begin
-      entry[write_pointer[1:0]] <= word_data;
+  for (genvar slot = 0; slot < DEPTH; slot++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_cg_entry (
+      .clk         (ungated_clk),
+      .enable      (clock_enable && word_valid && (write_pointer[1:0] == slot)),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry[slot] <= word_data;
     end
   end
 
@@ -130,19 +145,34 @@ module unwrap_egress (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_free) begin
-      out_data <= skid_valid ? skid_data : push_data;
-    end
+  // The output register's gate takes out_free, and with it out_ready, as its enable. The port's input
+  // delay must leave the gate's setup time before the edge.
+  logic out_clk;
+  logic skid_clk;
+
+  clock_gate u_cg_out (
+    .clk         (ungated_clk),
+    .enable      (clock_enable && out_free),
+    .test_enable (test_enable),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_data <= skid_valid ? skid_data : push_data;
   end
 
   // The skid register follows the source while it is empty, so its load
   // enable does not depend on out_ready at all.
-  always_ff @(posedge clk) begin
-    if (!skid_valid) begin
-      skid_data <= push_data;
-      skid_last <= status_turn;
-    end
+  clock_gate u_cg_skid (
+    .clk         (ungated_clk),
+    .enable      (clock_enable && !skid_valid),
+    .test_enable (test_enable),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= push_data;
+    skid_last <= status_turn;
   end
 
   always_ff @(posedge clk) begin

@@ -672,22 +672,39 @@ module unwrap_xbar
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (asm_r_valid && !asm_r_half) begin
-      asm_r_low <= asm_r_in;
-    end
-    if (upd_out_valid && !asm_p_half) begin
-      asm_p_low <= upd_p_new;
-    end
-    if (upd_out_valid && !asm_x_half) begin
-      asm_x_low <= upd_x_new;
-    end
+  logic [2:0] asm_low_load;  // r, p, x
+  logic [2:0] asm_low_clk;
+
+  assign asm_low_load = {upd_out_valid && !asm_x_half, upd_out_valid && !asm_p_half, asm_r_valid && !asm_r_half};
+
+  for (genvar vector = 0; vector < 3; vector++) begin : g_asm_gate
+    clock_gate u_cg (
+      .clk         (ungated_clk),
+      .enable      (clock_enable && asm_low_load[vector]),
+      .test_enable (test_enable),
+      .gated_clk   (asm_low_clk[vector])
+    );
+  end
+
+  always_ff @(posedge asm_low_clk[0]) begin
+    asm_r_low <= asm_r_in;
+  end
+
+  always_ff @(posedge asm_low_clk[1]) begin
+    asm_p_low <= upd_p_new;
+  end
+
+  always_ff @(posedge asm_low_clk[2]) begin
+    asm_x_low <= upd_x_new;
   end
 
   // Ingress words: four beats of phase, eight beats of weight.
   logic [10:0] beat_count;
+  // Each part loads on a gated clock of its own, which the linter takes for several drivers.
+  /* verilator lint_off MULTIDRIVEN */
   logic [2:0][31:0] phase_low;
   logic [6:0][15:0] weight_low;
+  /* verilator lint_on MULTIDRIVEN */
   logic        ingress_pass;
   logic        beat;
   assign ingress_pass = (pass == PASS_I);
@@ -701,12 +718,34 @@ module unwrap_xbar
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (beat && (beat_count[1:0] != 2'd3)) begin
-      phase_low[beat_count[1:0]] <= {pix_phase1, pix_phase0};
+  // Each beat's part of a word has a gate of its own.
+  for (genvar part = 0; part < 3; part++) begin : g_phase_gate
+    logic part_clk;
+
+    clock_gate u_cg (
+      .clk         (ungated_clk),
+      .enable      (clock_enable && beat && (beat_count[1:0] == part)),
+      .test_enable (test_enable),
+      .gated_clk   (part_clk)
+    );
+
+    always_ff @(posedge part_clk) begin
+      phase_low[part] <= {pix_phase1, pix_phase0};
     end
-    if (beat && (beat_count[2:0] != 3'd7)) begin
-      weight_low[beat_count[2:0]] <= {pix_weight1, pix_weight0};
+  end
+
+  for (genvar part = 0; part < 7; part++) begin : g_weight_gate
+    logic part_clk;
+
+    clock_gate u_cg (
+      .clk         (ungated_clk),
+      .enable      (clock_enable && beat && (beat_count[2:0] == part)),
+      .test_enable (test_enable),
+      .gated_clk   (part_clk)
+    );
+
+    always_ff @(posedge part_clk) begin
+      weight_low[part] <= {pix_weight1, pix_weight0};
     end
   end
 
@@ -775,34 +814,52 @@ module unwrap_xbar
   assign wr_p_word = count_p;
   assign wr_x_word = count_x;
 
-  always_ff @(posedge clk) begin
-    if (ingress_w_word) begin
-      wr_w_addr <= beat_count[10:3];
-      wr_w_data <= {pix_weight1, pix_weight0, weight_low};
-    end
-    if (asm_r_valid && asm_r_half) begin
-      wr_r_data <= {asm_r_in, asm_r_low};
-    end
+  logic [4:0] wr_load;  // w, r, t, p, x
+  logic [4:0] wr_clk;
+
+  assign wr_load[0] = ingress_w_word;
+  assign wr_load[1] = asm_r_valid && asm_r_half;
+  assign wr_load[2] = ingress_t_word || (lane_write != 4'b0);
+  assign wr_load[3] = ingress_t_word || (upd_out_valid && asm_p_half);
+  assign wr_load[4] = ingress_t_word || (upd_out_valid && asm_x_half);
+
+  for (genvar vector = 0; vector < 5; vector++) begin : g_write_gate
+    clock_gate u_cg (
+      .clk         (ungated_clk),
+      .enable      (clock_enable && wr_load[vector]),
+      .test_enable (test_enable),
+      .gated_clk   (wr_clk[vector])
+    );
+  end
+
+  always_ff @(posedge wr_clk[0]) begin
+    wr_w_addr <= beat_count[10:3];
+    wr_w_data <= {pix_weight1, pix_weight0, weight_low};
+  end
+
+  always_ff @(posedge wr_clk[1]) begin
+    wr_r_data <= {asm_r_in, asm_r_low};
+  end
+
+  always_ff @(posedge wr_clk[2]) begin
     if (ingress_t_word) begin
       wr_t_bank <= beat_count[5] ^ beat_count[2];
       wr_t_addr <= {beat_count[10:5], beat_count[4:3]};
       wr_t_data <= {pix_phase1, pix_phase0, phase_low};
-    end else if (lane_write != 4'b0) begin
+    end else begin
       wr_t_bank <= lane_row[0] ^ lane_group[0];
       wr_t_addr <= {lane_row, lane_group[2:1]};
       wr_t_data <= lane_word[lane_write_index];
     end
-    if (ingress_t_word) begin
-      wr_p_data <= '0;
-      wr_x_data <= '0;
-    end else begin
-      if (upd_out_valid && asm_p_half) begin
-        wr_p_data <= {upd_p_new, asm_p_low};
-      end
-      if (upd_out_valid && asm_x_half) begin
-        wr_x_data <= {upd_x_new, asm_x_low};
-      end
-    end
+  end
+
+  // Ingress clears p and x with zero words.
+  always_ff @(posedge wr_clk[3]) begin
+    wr_p_data <= ingress_t_word ? '0 : {upd_p_new, asm_p_low};
+  end
+
+  always_ff @(posedge wr_clk[4]) begin
+    wr_x_data <= ingress_t_word ? '0 : {upd_x_new, asm_x_low};
   end
 
   // ---------------------------------------------------------------- CHECKS

@@ -12,7 +12,7 @@ mkdir -p "$work"
 
 verilator --binary -Wall -Wno-fatal --timing -j 4 --Mdir "$work/obj" \
   --top-module tb_unwrap_egress \
-  "$rtl/unwrap_egress.sv" "$here/tb_unwrap_egress.sv" \
+  "$rtl/clock_gate.sv" "$repo/tb/models/ICGx1_ASAP7_75t_R.sv" "$rtl/unwrap_egress.sv" "$here/tb_unwrap_egress.sv" \
   > "$work/build.log" 2>&1 || { cat "$work/build.log"; exit 1; }
 
 # receiver ready percentage, read issue percentage, read latency range, resets

@@ -4,6 +4,9 @@ module tb_unwrap_egress;
   localparam int WORDS = 512;
 
   logic         clk;
+  logic         ungated_clk;
+  logic         clock_enable;
+  logic         test_enable;
   logic         rst_core_n;
   logic         rst_port_n;
   logic         rst_tree;
@@ -22,10 +25,22 @@ module tb_unwrap_egress;
 
   unwrap_egress dut (.*);
 
+  // The unit's clock comes through a gate, as in the block, so that it and the unit's own gated clocks
+  // rise in the same step of the simulation.
+  assign clock_enable = 1'b1;
+  assign test_enable = 1'b0;
+
+  clock_gate u_cg_unit (
+    .clk         (ungated_clk),
+    .enable      (clock_enable),
+    .test_enable (test_enable),
+    .gated_clk   (clk)
+  );
+
   initial begin
-    clk = 1'b0;
+    ungated_clk = 1'b0;
     forever begin
-      #5 clk = ~clk;
+      #5 ungated_clk = ~ungated_clk;
     end
   end
 
@@ -146,8 +161,10 @@ module tb_unwrap_egress;
     previous_data = '0;
     errors = 0;
 
+    // Inputs change just after the rising edge, since the gate model takes its enable at the falling one.
     while (region < regions) begin
-      @(negedge clk);
+      @(posedge ungated_clk);
+      #1;
 
       // reset at a given beat of a region, with out_ready high so that its first edge takes a beat
       cut_now = 1'b0;
