@@ -309,16 +309,17 @@ them.
      - ``r`` row ``4m + l``, group ``P(j)`` to lane ``l`` at ``64m + 8j + 2l``
      - ``t`` row ``4m + l``, group ``g``, from lane ``l``
    * - B
-     - ``t`` slot (row ``8 P(j) + u``, group ``floor(c / 2)``) to tile word ``i`` at ``64c + 8j + i``, where ``u`` is
-       field ``P(i)`` of word ``P(j)`` as above
+     - ``t`` slot (row ``8 P(j) + u``, group ``floor(c / 2)``) to tile word ``i`` at ``64c + 8j + p``, where ``u`` is
+       field ``P(i)`` of word ``P(j)`` as above, and ``p`` is ``i`` with its low bit inverted where
+       ``i2 + i1 + floor(c / 2) + P(j)`` is odd
      - ``t`` column word (column ``4c + l``, rows ``8h`` to ``8h + 7``) into slot (row ``8h + 4 (c mod 2) + l``,
        group ``floor(c / 2)``)
    * - C
      - ``t`` column word (column ``4c + l``, block ``h``) to lane ``l`` at ``64c + 8h + 2l``
      - the same slot, in place
    * - D
-     - ``t`` slot (row ``8 floor(m / 2) + u``, group ``g``) to tile word ``u`` at ``64m + 8g + u``; ``r`` row
-       ``4m + l``, group ``P(j)`` at ``64m + 8j + 2l + L_DCT + 9``
+     - ``t`` slot (row ``8 floor(m / 2) + u``, group ``g``) to tile word ``u`` at ``64m + 8g + (u XOR (g mod 2))``;
+       ``r`` row ``4m + l``, group ``P(j)`` at ``64m + 8j + 2l + L_DCT + 16``
      - ``t`` (``z``) row ``4m + l``, group ``g``, from lane ``l``
    * - E
      - ``t`` and ``p`` word ``s`` at ``2s`` (``p`` not in the first iteration); ``w`` word ``s`` at ``4s + L_UPD``
@@ -331,15 +332,30 @@ them.
      - none
 
 ``L_DCT`` (121), ``L_EIG`` (10), ``L_ST`` (22) and ``L_UPD`` (3) are the latencies of the transform engine, the
-eigenvalue scaling, the stencil and the update path. The transpose tile is one set of eight word registers, loaded in
-the order in which the lanes read them: tile word ``i`` is loaded one cycle before lane 0 needs it and held until lane
-3, six cycles later, has read it, which is exactly the eight cycles before the next tile's word ``i`` arrives. In pass B
-lane ``l`` takes field ``4 (c mod 2) + l`` of each tile word, and in pass D field ``4 (m mod 2) + l``; four lanes use
-half of every tile, so every tile is loaded twice.
+eigenvalue scaling, the stencil and the update path.
 
-In pass B the bank of a tile read is the parity of the bits of its slot ``8j + i``, inverted in odd groups, so the
-reads do not alternate between the two ``t`` banks. A bank is read at most two cycles in a row, so a lane write that meets a read waits at
-most two cycles in the bank's buffer and leaves it before the next write to that bank arrives.
+The transpose tile has two sets of eight word registers, and each word's clock is gated by its own load. Tile ``n`` of
+a pass, the reads at ``8n`` to ``8n + 7``, goes into set ``n mod 2``, and tile word ``i`` holds the lanes' step ``i``
+(slot ``8j + i`` of the line in pass B, row ``u = i`` in pass D). Lane 0 takes step 0 of the first tile in the cycle
+after the tile's last load, so the lanes read one set while the other is loaded. This puts the lanes of passes B and D
+7 cycles (``TILE_WAIT``) later than a single set did, and the ``r`` reads of pass D and the ends of both passes move
+with them. In pass B lane ``l`` takes field ``4 (c mod 2) + l`` of each tile word, and in pass D field
+``4 (m mod 2) + l``. Four lanes use half of every tile, so every tile is loaded twice.
+
+The load order of a tile is chosen for the banks and for the second set's timing:
+
+- The bank of row ``8h + u``, group ``g`` is ``(u + g) mod 2``. Every tile starts in ``t0`` and alternates, so the tile
+  reads at even ``tau`` go to ``t0`` and those at odd ``tau`` to ``t1``. In pass B, whose step order does not alternate,
+  a tile swaps steps ``i`` and ``i XOR 1`` where needed (``p`` in the table). In pass D, tiles of odd groups load their
+  rows in pairs swapped. A lane write that meets a read therefore waits one cycle in the bank's buffer.
+- Counted from the load of position 0 of tile ``n``, lane 0 reads step ``i`` at ``8 + i`` cycles and lane 3 at
+  ``14 + i``, and tile ``n + 2`` loads the same word of the same set at ``16 + p``. Both orders keep ``p >= i - 1``, so
+  lane 3 reads every word at least one cycle before it is loaded again. Row order, which also alternates the banks,
+  fails in the odd blocks of pass B: step 7 is then loaded at position 2, three cycles before lane 3 reads the word it
+  replaces.
+
+The assertion ``tile_overwrite`` in ``u_xbar`` checks at every tile load that all four lanes have read the word that
+it replaces, and ``tile_read_loaded`` checks that every lane read finds a word loaded since that lane last read it.
 
 In-place slot map
   After pass B, ``t`` holds column words: the word of column ``8g + u`` and rows ``8h`` to ``8h + 7`` lies in the slot
@@ -349,18 +365,19 @@ In-place slot map
   even line ``c`` or ``m`` is read for the last time by the next set of four lines. Counted between the bank's read and
   write requests, the write follows that read by
 
-  - ``L_DCT + L_EIG - 49 + 2l + 8 (h - G(h)) - G(l XOR 7 h0)`` cycles in pass B, for coefficient word ``h`` with low
-    bit ``h0``, at least 62 (``h`` = 5, lane 0);
-  - ``L_DCT - 49 + l + 8 (G(g) - g)`` cycles in pass D, for group ``g``, at least 48 (``g`` = 7, lane 0).
+  - ``L_DCT + L_EIG - 42 + 2l + 8 (h - G(h)) - p`` cycles in pass B, for coefficient word ``h`` with low bit ``h0``,
+    where ``p`` is the load position of step ``G(l XOR 7 h0)``, at least 68 (``h`` = 5, lane 0, odd group);
+  - ``L_DCT - 42 + 2l - (l XOR (g mod 2)) + 8 (G(g) - g)`` cycles in pass D, for group ``g``, at least 54 (``g`` = 7,
+    lane 0).
 
-  The in-place margin is therefore 48 cycles. The assertion ``in_place_order`` in ``u_xbar`` checks at every write of
+  The in-place margin is therefore 54 cycles. The assertion ``in_place_order`` in ``u_xbar`` checks at every write of
   pass B and D that the slot's second read has been issued, dated by the count of tile reads of the pass, and every
   bench run also checks the in-place passes through its bit-exact output.
 
 Cycle budget
   Pass I takes 2,048 cycles at two pixels a cycle. Passes R, E and F take about 1,085 cycles, A and C about 1,190, B and D
   about 1,200, each division 30 cycles and pass O 1,024 cycles plus the status beat. The workload run measures a
-  four-iteration region (``FIGURE region_cycles``) at 32,103 cycles.
+  four-iteration region (``FIGURE region_cycles``) at 32,159 cycles.
 
 Reset
 -----

@@ -31,6 +31,9 @@ package unwrap_pkg;
   // Read pipeline: request, address register, macro, capture, crossbar, destination, consumer input.
   localparam int READ_TO_INPUT = 6;
 
+  // Lane 0 takes a transpose tile's first sample once all eight words are loaded, seven cycles after its first word.
+  localparam int TILE_WAIT = 7;
+
   // GRAY-CODE SLOT ORDER
   // The transform engines take and give samples in Gray-code order: position n of a line is in slot n XOR (n >> 1).
   function automatic logic [2:0] gray_slot(input logic [2:0] position);

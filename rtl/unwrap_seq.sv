@@ -61,14 +61,14 @@ module unwrap_seq
 
   // ---------------------------------------------------------------- TIMING
   // Offsets of the second read stream of a pass, and pass lengths, follow from the unit latencies.
-  localparam int RZ_OFFSET = DCT_LATENCY + 9;
+  localparam int RZ_OFFSET = DCT_LATENCY + TILE_WAIT + 9;
   localparam int W_OFFSET_E = VEC_UPDATE_LATENCY;
   localparam int XR_OFFSET_F = STENCIL_LATENCY;
   localparam int DRAIN = 24;
   localparam int END_R = 1030 + STENCIL_LATENCY + VEC_DOT_LATENCY + DRAIN;
   localparam int END_LANE = 1040 + DCT_LATENCY + DRAIN;
-  localparam int END_B = END_LANE + EIGEN_LATENCY;
-  localparam int END_D = END_LANE + VEC_DOT_LATENCY;
+  localparam int END_B = END_LANE + TILE_WAIT + EIGEN_LATENCY;
+  localparam int END_D = END_LANE + TILE_WAIT + VEC_DOT_LATENCY;
   localparam int END_EF = 1030 + STENCIL_LATENCY + VEC_UPDATE_LATENCY + VEC_DOT_LATENCY + DRAIN;
   localparam int END_I = DRAIN;
 
@@ -356,11 +356,20 @@ module unwrap_seq
     row_word_of_lane_stream = {s[8:5], s[1:0], gray_position(s[4:2])};
   endfunction
 
-  // Tiles of pass B: word tau[2:0] of the tile at slot tau[5:3] of the column holds row {tile_block, tile_row}.
+  // Tiles of pass B: tile word tile_step, the lanes' step, of the tile at slot tau[5:3] of the column holds row
+  // {tile_block, tile_row}. Loads swap a step pair where needed so that every tile starts in bank 0 and the reads
+  // alternate banks. A step is loaded at most one place early, which keeps the next load of its word behind lane 3.
+  // The tag marks the last load of the first tile in passes B and D.
   logic [2:0] tile_block;
+  logic [2:0] tile_step;
   logic [2:0] tile_row;
   assign tile_block = gray_position(tau[5:3]);
-  assign tile_row = gray_position(tau[2:0]) ^ {3{tile_block[0]}};
+  assign tile_step = tau[2:0] ^ {2'b0, tau[2] ^ tau[1] ^ tau[7] ^ tile_block[0]};
+  assign tile_row = gray_position(tile_step) ^ {3{tile_block[0]}};
+
+  // Tiles of pass D: odd groups load their rows in pairs swapped, for the same bank order.
+  logic [2:0] tile_d_row;
+  assign tile_d_row = tau[2:0] ^ {2'b0, tau[3]};
 
   logic [8:0] half_index;
   logic [8:0] rz_index;
@@ -404,9 +413,9 @@ module unwrap_seq
       end
       PASS_B: begin
         rd_t_req = early_full;
-        rd_t_bank = tile_row[0] ^ tau[7];
+        rd_t_bank = tau[0];
         rd_t_addr = {tile_block, tile_row, tau[9:8]};
-        rd_t_tag = {tau[2:0], tau[9:0] == 10'd0};
+        rd_t_tag = {tile_step, tau[9:0] == 10'd7};
       end
       PASS_C: begin
         rd_t_req = early_half;
@@ -416,9 +425,9 @@ module unwrap_seq
       end
       PASS_D: begin
         rd_t_req = early_full;
-        rd_t_bank = tau[0] ^ tau[3];
-        rd_t_addr = {tau[9:7], tau[2:0], tau[5:4]};
-        rd_t_tag = {tau[2:0], tau[9:0] == 10'd0};
+        rd_t_bank = tau[0];
+        rd_t_addr = {tau[9:7], tile_d_row, tau[5:4]};
+        rd_t_tag = {tile_d_row, tau[9:0] == 10'd7};
         rd_r_req = in_pass && (tau >= 12'(RZ_OFFSET)) && (tau_rz < 12'd1024) && !tau_rz[0];
         r_word = row_word_of_lane_stream(rz_index);
       end

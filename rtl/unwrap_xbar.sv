@@ -321,32 +321,50 @@ module unwrap_xbar
   end
 
   // Transpose tile
-  logic [7:0][127:0] tile;
-  logic              tile_start;
+  // Two sets of eight words. Tile n of a pass goes to set n mod 2, so the lanes read one tile while the next one
+  // loads. The sequencer marks the last load of the first tile, and lane 0 starts the pass on the next cycle.
+  logic [1:0][7:0][127:0] tile;
+  logic                   tile_start;
+  logic                   tile_load;
+  logic [3:0]             tile_loads;   // loads so far in the pass
+  logic                   tile_load_set;
 
-  for (genvar word = 0; word < 8; word++) begin : g_tile_word
-    logic         word_clk;
-    logic [127:0] tile_word;
+  assign tile_load = pass_tile && cross_t_valid;
+  assign tile_load_set = tile_loads[3];
 
-    clock_gate u_cg (
-      .clk         (ungated_clk),
-      .enable      (clock_enable && pass_tile && cross_t_valid && (cross_t_tag[3:1] == word)),
-      .test_enable (test_enable),
-      .gated_clk   (word_clk)
-    );
-
-    always_ff @(posedge word_clk) begin
-      tile_word <= cross_t;
+  always_ff @(posedge clk) begin
+    if (rst || pass_start) begin
+      tile_loads <= '0;
+    end else if (tile_load) begin
+      tile_loads <= tile_loads + 4'd1;
     end
+  end
 
-    assign tile[word] = tile_word;
+  for (genvar set = 0; set < 2; set++) begin : g_tile_set
+    for (genvar word = 0; word < 8; word++) begin : g_tile_word
+      logic         word_clk;
+      logic [127:0] tile_word;
+
+      clock_gate u_cg (
+        .clk         (ungated_clk),
+        .enable      (clock_enable && tile_load && (tile_load_set == set) && (cross_t_tag[3:1] == word)),
+        .test_enable (test_enable),
+        .gated_clk   (word_clk)
+      );
+
+      always_ff @(posedge word_clk) begin
+        tile_word <= cross_t;
+      end
+
+      assign tile[set][word] = tile_word;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       tile_start <= 1'b0;
     end else begin
-      tile_start <= pass_tile && cross_t_valid && cross_t_tag[0];
+      tile_start <= tile_load && cross_t_tag[0];
     end
   end
 
@@ -409,7 +427,7 @@ module unwrap_xbar
   assign eg_word = raster_x;
 
   // ---------------------------------------------------------------- LANE INPUTS (stage 5)
-  // Tile lanes start two cycles apart, so one tile of eight words serves all four lanes.
+  // Tile lanes start two cycles apart
   logic [6:0] tile_start_delay;
 
   always_ff @(posedge clk) begin
@@ -432,17 +450,19 @@ module unwrap_xbar
 
     assign tile_go = (lane == 0) ? tile_start : tile_start_delay[2 * lane - 1];
 
-    // Each lane reads one of two fields of every tile word: select the field first, then the word.
+    // Each lane reads one of two fields of every tile word: select the field first, then the set, then the word.
     always_comb begin
       for (int u = 0; u < 8; u++) begin
-        tile_column[u] = tile_count[6] ? tile[u][16 * (lane + 4) +: 16] : tile[u][16 * lane +: 16];
+        tile_column[u] = tile_count[3]
+                       ? (tile_count[6] ? tile[1][u][16 * (lane + 4) +: 16] : tile[1][u][16 * lane +: 16])
+                       : (tile_count[6] ? tile[0][u][16 * (lane + 4) +: 16] : tile[0][u][16 * lane +: 16]);
       end
     end
 
     assign tile_sample = tile_column[tile_count[2:0]];
 
     // Pass A feeds each line in Gray-code order. The fields of a word go out in Gray order, inverted in a word of
-    // an odd group (tag bit 3). The sequencer loads the tile in the order that the lanes read it.
+    // an odd group (tag bit 3). Tile word i holds every lane's step i of the tile.
     assign word_field = pass_lanes_from_r ? gray_position(word_index) ^ {3{lane_word_in_odd[lane]}} : word_index;
 
     always_ff @(posedge clk) begin
@@ -485,7 +505,7 @@ module unwrap_xbar
       if (word_left != 0) begin
         lane_in_data[lane] <= lane_word_in[lane][word_field];
       end else if (tile_go) begin
-        lane_in_data[lane] <= tile[0][16 * (lane) +: 16];
+        lane_in_data[lane] <= tile[0][0][16 * lane +: 16];
       end else begin
         lane_in_data[lane] <= tile_sample;
       end
@@ -839,14 +859,60 @@ module unwrap_xbar
     end
   end
 
+  // The slot's tile step, and its load position within the tile, where a step pair is swapped.
+  logic [2:0]  write_step;
+  logic [2:0]  write_position;
+
   assign write_row = wr_t_addr[7:2];
   assign write_group = {wr_t_addr[1:0], wr_t_bank ^ wr_t_addr[2]};
+  assign write_step = gray_slot(write_row[2:0] ^ {3{write_row[3]}});
+  assign write_position = write_step ^ {2'b0, write_step[2] ^ write_step[1] ^ write_group[0] ^ write_row[3]};
   assign second_read = (pass == PASS_B)
-                     ? {write_group, 1'b1, gray_slot(write_row[5:3]), gray_slot(write_row[2:0] ^ {3{write_row[3]}})}
-                     : {write_row[5:3], 1'b1, write_group, write_row[2:0]};
+                     ? {write_group, 1'b1, gray_slot(write_row[5:3]), write_position}
+                     : {write_row[5:3], 1'b1, write_group, write_row[2:1], write_row[0] ^ write_group[0]};
 
   in_place_order: assert property (@(posedge clk) disable iff (rst || !check_enable)
     (pass_tile && wr_t_req) |-> (tile_reads > 11'(second_read)));
+
+  // Transpose tile: a word is loaded again only after every lane has read it, and every lane read finds a word
+  // that it has not read yet. A read in the cycle of the load takes the old word.
+  logic [1:0][7:0][3:0] tile_unread;
+  logic [3:0]           lane_tile_read;
+  logic [3:0][3:0]      lane_tile_slot;
+  logic [3:0]           lane_reads_load_word;
+  logic [3:0]           lane_read_fresh;
+
+  for (lane = 0; lane < 4; lane++) begin : g_tile_check
+    assign lane_tile_read[lane] = g_lane_input[lane].tile_go || g_lane_input[lane].tile_active;
+    assign lane_tile_slot[lane] = g_lane_input[lane].tile_go ? 4'd0 : g_lane_input[lane].tile_count[3:0];
+    assign lane_reads_load_word[lane] = lane_tile_read[lane]
+                                     && (lane_tile_slot[lane] == {tile_load_set, cross_t_tag[3:1]});
+    assign lane_read_fresh[lane] = tile_unread[lane_tile_slot[lane][3]][lane_tile_slot[lane][2:0]][lane];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || pass_start) begin
+      tile_unread <= '0;
+    end else begin
+      for (int set = 0; set < 2; set++) begin
+        for (int word = 0; word < 8; word++) begin
+          for (int i = 0; i < 4; i++) begin
+            if (tile_load && (tile_load_set == set[0]) && (cross_t_tag[3:1] == word[2:0])) begin
+              tile_unread[set][word][i] <= 1'b1;
+            end else if (lane_tile_read[i] && (lane_tile_slot[i] == {set[0], word[2:0]})) begin
+              tile_unread[set][word][i] <= 1'b0;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  tile_overwrite: assert property (@(posedge clk) disable iff (rst || !check_enable)
+    tile_load |-> ((tile_unread[tile_load_set][cross_t_tag[3:1]] & ~lane_reads_load_word) == 4'b0));
+
+  tile_read_loaded: assert property (@(posedge clk) disable iff (rst || !check_enable)
+    ((lane_tile_read & ~lane_read_fresh) == 4'b0));
 
   one_lane_write: assert property (@(posedge clk) disable iff (rst || !check_enable)
     $onehot0(lane_write));
