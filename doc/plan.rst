@@ -824,8 +824,8 @@ cell, so the flop ends up clocked within the tree's skew and on a scan chain. An
 Cost
 ~~~~
 
-The spares cost 229 um2 of cell area, 1.0% of release 1.1's 23,097 um2, and the base has 23,350 um2 (+1.1%) with
-utilization at 46.7% against 46.4%. The gates leak only. The flops are clocked behind their leaves' gates and add 92
+The spares cost 229 um2 of cell area, 1.0% of release 1.1's 23,097 um2. The base had 23,350 um2 (+1.1%) in its trial
+S3 and has 23,360 um2 in its release run R20, with utilization at 46.7% against 46.4%. The gates leak only. The flops are clocked behind their leaves' gates and add 92
 pins to 1,182 leaves, about 0.1 mW by the flops' clock energy. The chains are unchanged, and the scan description lists
 92 flops off the chains. Insertion at SS is 336.0 ps and skew 38.2 ps at SS and 35.7 ps at FF in the base (run S3).
 
