@@ -52,22 +52,24 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases",
-      "tests/extra_cases"
+      "build/cases/cases",
+      "build/cases/extra_cases",
+      "build/cases/region_cases"
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=stalls +seed=1",
-      "+test=stalls +seed=2",
-      "+test=limits",
-      "+test=malformed",
-      "+test=weights",
-      "+test=half_turn",
-      "+test=reset",
-      "+test=idle +seed=1",
-      "+test=idle +seed=2",
-      "+test=half_turn +cases=tests/extra_cases/transform_bound"
+      "+test=workload +cases=build/cases/cases",
+      "+test=stalls +seed=1 +cases=build/cases/cases",
+      "+test=stalls +seed=2 +cases=build/cases/cases",
+      "+test=limits +cases=build/cases/cases",
+      "+test=malformed +cases=build/cases/cases",
+      "+test=weights +cases=build/cases/cases",
+      "+test=half_turn +cases=build/cases/cases",
+      "+test=reset +cases=build/cases/cases",
+      "+test=idle +seed=1 +cases=build/cases/cases",
+      "+test=idle +seed=2 +cases=build/cases/cases",
+      "+test=half_turn +cases=build/cases/extra_cases/transform_bound",
+      "+test=stalls +seed=1 +cases=build/cases/region_cases/region_count"
     ]
   },
   "spec": "doc/plan.rst",

@@ -48,6 +48,8 @@ FLAG_LONG = 1 << 57
 FLAG_UNKNOWN_TYPE = 1 << 58
 FLAG_REJECTED_CONFIG = 1 << 59
 FLAG_LONG_CONFIG = 1 << 60
+REGION_LSB = 61
+REGION_NUMBERS = 8  # the field counts status beats since reset, modulo 8
 
 STAGES = ("A", "B", "eigen", "C", "D", "p", "x", "r")
 
@@ -260,8 +262,9 @@ def output_beats(x):
     return [(0, int(v)) for v in words]
 
 
-def status_word(solution, flags):
-    word = solution.residual & RESIDUAL_MASK
+def status_word(solution, flags, region_number=0):
+    word = (region_number % REGION_NUMBERS) << REGION_LSB
+    word |= solution.residual & RESIDUAL_MASK
     word |= solution.iterations << ITERATIONS_LSB
     if solution.converged:
         word |= FLAG_CONVERGED
@@ -277,21 +280,29 @@ class Region:
     limit: int
     threshold: int
     first_beat: int  # index of the header in the input
+    number: int = 0  # region number of the status word
 
 
 class Unwrapper:
     """Packet parser and sequencer state, from reset."""
 
     def __init__(self, preconditioner=None):
+        self.preconditioner = preconditioner
+        self.reset()
+
+    def reset(self):
+        """State at the end of a reset: configuration, pending flags and region count."""
         self.limit = LIMIT_RESET
         self.threshold = THRESHOLD_RESET
         self.pending = 0
-        self.preconditioner = preconditioner
+        self.status_beats = 0
 
     def run(self, beats):
         """Output beats (last, data) and Region records for a list of input beats.
 
-        A packet cut off by the end of the list produces no output.
+        A packet cut off by the end of the list produces no output. The configuration, the pending
+        flags and the count of status beats carry over to the next call. reset() sets them as a reset
+        does, so a region that a reset cuts off is not counted.
         """
         outputs = []
         regions = []
@@ -354,11 +365,13 @@ class Unwrapper:
 
             phase, weight = unpack_pixels(data_beats)
             solution = solve(phase, weight, self.limit, self.threshold, self.preconditioner)
-            status = status_word(solution, flags | self.pending)
+            number = self.status_beats % REGION_NUMBERS
+            status = status_word(solution, flags | self.pending, number)
             self.pending = 0
+            self.status_beats += 1
             outputs.extend(output_beats(solution.x))
             outputs.append((1, status))
-            regions.append(Region(solution, status, self.limit, self.threshold, header))
+            regions.append(Region(solution, status, self.limit, self.threshold, header, number))
 
             if flags & FLAG_LONG:
                 position = discard_to_last(position)

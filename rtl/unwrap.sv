@@ -392,6 +392,22 @@ module unwrap
     .dot_busy      (dot_busy)
   );
 
+  // ---------------------------------------------------------------- REGION NUMBER
+  // Status beats transferred since reset, modulo 8. The egress clock runs in the cycle of status_sent,
+  // since the sequencer leaves pass O only on it. The field shows only while a status beat is offered.
+  logic [2:0]  region_number;
+  logic [63:0] egress_data;
+
+  always_ff @(posedge clk_egress) begin
+    if (rst) begin
+      region_number <= '0;
+    end else if (status_sent) begin
+      region_number <= region_number + 3'd1;
+    end
+  end
+
+  assign out_data = {egress_data[63:61] | ({3{out_valid && out_last}} & region_number), egress_data[60:0]};
+
   unwrap_egress u_egress (
     .clk           (clk_egress),
     .rst           (rst),
@@ -404,7 +420,7 @@ module unwrap
     .status_word   (status_word),
     .out_valid     (out_valid),
     .out_ready     (out_ready),
-    .out_data      (out_data),
+    .out_data      (egress_data),
     .out_last      (out_last),
     .status_sent   (status_sent)
   );

@@ -30,8 +30,9 @@ from unwrap_model import (  # noqa: E402
     region_packet,
 )
 
-CASES = ROOT / "tests" / "cases"
-EXTRA_CASES = ROOT / "tests" / "extra_cases"
+LOCKED_CASES = ROOT / "tests" / "cases"
+CASES = gen_cases.BUILT / "cases"
+EXTRA_CASES = gen_cases.BUILT / "extra_cases"
 FLAGS = (
     FLAG_CONVERGED
     | FLAG_ZERO_DIVISOR
@@ -396,6 +397,39 @@ def test_status_word_fields():
     assert status >> 61 == 0
 
 
+# REGION NUMBER
+
+def header_only_regions(count):
+    return [(1, region_header())] * count
+
+
+def region_numbers(regions):
+    return [region.status >> model.REGION_LSB for region in regions]
+
+
+def test_region_number_counts_status_beats_modulo_8():
+    _, regions = run(header_only_regions(10))
+    assert region_numbers(regions) == [0, 1, 2, 3, 4, 5, 6, 7, 0, 1]
+    assert [region.number for region in regions] == region_numbers(regions)
+
+
+def test_region_number_leaves_the_other_bits():
+    phase, weight = small_region(20)
+    outputs, regions = run([(1, config_beat(1, 0))] + region_packet(phase, weight) + region_packet(phase, weight))
+    assert regions[1].status == regions[0].status | 1 << model.REGION_LSB
+    assert outputs[:1024] == outputs[1025:2049]
+
+
+def test_reset_returns_the_region_number_to_zero():
+    unwrapper = model.Unwrapper()
+    _, first = unwrapper.run([(1, config_beat(4, 9))] + header_only_regions(3))
+    _, back_to_back = unwrapper.run(header_only_regions(1))
+    unwrapper.reset()
+    _, after_reset = unwrapper.run(header_only_regions(2))
+    assert region_numbers(first + back_to_back + after_reset) == [0, 1, 2, 3, 0, 1]
+    assert (after_reset[0].limit, after_reset[0].threshold) == (32, 0)
+
+
 # CASES
 
 CASE_NAMES = [
@@ -423,7 +457,54 @@ def test_case_matches_model(name):
 
 
 def test_cases_present():
-    assert sorted(path.parent.name for path in CASES.glob("*/out.txt")) == sorted(CASE_NAMES)
+    for folder in (CASES, LOCKED_CASES):
+        assert sorted(path.parent.name for path in folder.glob("*/out.txt")) == sorted(CASE_NAMES)
+
+
+def departures_from_locked(locked, written):
+    """Where a written case differs from its locked copy, other than by the region number."""
+    found = []
+    if (written / "in.txt").read_bytes() != (locked / "in.txt").read_bytes():
+        found.append("in.txt differs")
+    locked_beats = model.read_beats(locked / "out.txt")
+    written_beats = model.read_beats(written / "out.txt")
+    if len(written_beats) != len(locked_beats):
+        found.append(f"{len(written_beats)} output beats, {len(locked_beats)} locked")
+    status_beats = 0
+    for index, ((locked_last, locked_data), (last, data)) in enumerate(zip(locked_beats, written_beats)):
+        if last != locked_last:
+            found.append(f"beat {index}: out_last {last}, {locked_last} locked")
+        elif not last and data != locked_data:
+            found.append(f"beat {index}: pixel beat {data:016x}, {locked_data:016x} locked")
+        elif last:
+            wanted = locked_data | (status_beats % model.REGION_NUMBERS) << model.REGION_LSB
+            if locked_data >> model.REGION_LSB or data != wanted:
+                found.append(f"status beat {status_beats}: {data:016x}, wanted {wanted:016x}")
+            status_beats += 1
+    return found
+
+
+@pytest.mark.parametrize("name", CASE_NAMES)
+def test_case_keeps_locked_beats(name):
+    assert departures_from_locked(LOCKED_CASES / name, CASES / name) == []
+
+
+def test_locked_comparison_finds_each_departure(tmp_path):
+    locked = LOCKED_CASES / "workload"
+    beats = model.read_beats(CASES / "workload" / "out.txt")
+    status = [index for index, (last, _) in enumerate(beats) if last]
+    assert len(status) == 2
+
+    # status beat 1 without its region number, and one bit of a pixel beat
+    beats[status[1]] = (1, beats[status[1]][1] & ~(7 << model.REGION_LSB))
+    beats[5] = (0, beats[5][1] ^ 1 << 20)
+    (tmp_path / "out.txt").write_text("".join(model.format_output(beat) + "\n" for beat in beats))
+    (tmp_path / "in.txt").write_text((locked / "in.txt").read_text() + "0 000000000000\n")
+    assert departures_from_locked(locked, tmp_path) == [
+        "in.txt differs",
+        f"beat 5: pixel beat {beats[5][1]:016x}, {beats[5][1] ^ 1 << 20:016x} locked",
+        f"status beat 1: {beats[status[1]][1]:016x}, wanted {beats[status[1]][1] | 1 << model.REGION_LSB:016x}",
+    ]
 
 
 # EXTRA RUNS

@@ -3,28 +3,29 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-copy=build/eco1/src
-cases=$copy/tests/eco1_cases
-region_bench=$copy/tb/unwrap_eco1_tb.sv
-[ -f "$copy/design.json" ] || { echo "no $copy/design.json, run make eco1-src first"; exit 1; }
+cases=build/cases/region_cases
+region_bench=tb/unwrap_region_tb.sv
+release_commit=18914a4
+[ -f "$cases/ten_regions/out.txt" ] || { echo "no $cases/ten_regions/out.txt, run make cases first"; exit 1; }
 
 # RUNS
-# The new runs of the locked bench follow the locked runs in the copy's design JSON
+# The runs of the locked bench in design.json that read the region cases
 locked_runs=$(python3 -c '
-import json, sys
-locked = json.load(open("design.json"))["bench"]["plusargs"]
-for entry in json.load(open(sys.argv[1]))["bench"]["plusargs"][len(locked):]:
-    print(entry)' "$copy/design.json")
+import json
+for entry in json.load(open("design.json"))["bench"]["plusargs"]:
+    if "/region_cases/" in entry:
+        print(entry)')
+[ -n "$locked_runs" ] || { echo "design.json has no run of the locked bench on $cases"; exit 1; }
 region_runs="+test=status_hold +case=$cases/ten_regions
 +test=mid_reset +case=$cases/ten_regions
 +test=status_reset +case=$cases/ten_regions"
 
-# Runs a bench as tb/run.sh does and keeps its report in WORK/report.txt
-# $1 work folder, $2 top, $3 bench file, $4 RTL files (empty for the copy's), $5 runs
+# Runs a bench with tb/run.sh and keeps its report in WORK/report.txt
+# $1 work folder, $2 top, $3 bench file, $4 RTL files (empty for those of design.json), $5 runs
 run_bench() {
   local work=$1 top=$2 file=$3 rtl=$4 runs=$5
   mkdir -p "$work"
-  RTL_FILES="$rtl" DESIGN_JSON="$copy/design.json" TB_WORK="$work" TB_TOP="$top" TB_FILES="$file" TB_RUNS="$runs" \
+  RTL_FILES="$rtl" TB_WORK="$work" TB_TOP="$top" TB_FILES="$file" TB_RUNS="$runs" \
     bash tb/run.sh > "$work/report.txt" 2>&1
   local status=$?
   cat "$work/report.txt"
@@ -59,51 +60,63 @@ digest() {
 
 case "${1:-}" in
 
-  # PATCHED COPY
+  # THE DESIGN
   # Every run must pass.
-  patched)
-    run_bench build/tb_eco1 unwrap_tb tb/unwrap_tb.sv "" "" || failures=$((failures + 1))
-    run_bench build/tb_eco1_region unwrap_eco1_tb "$region_bench" "" "$region_runs" || failures=$((failures + 1))
+  run)
+    run_bench build/tb_region unwrap_region_tb "$region_bench" "" "$region_runs" || failures=$((failures + 1))
     ;;
 
   # RELEASE 1.1
-  # Each new run must fail on the frozen RTL. With bits 63:61 of the status beats ignored, each run of
-  # the ECO's bench must pass there, with the same port digest as on the patched copy.
+  # Each run of the region number must fail on release 1.1's RTL, which leaves bits 63:61 of status words 0.
+  # With those bits ignored, each run of the region bench must pass there, with the same port digest as on
+  # the design.
   release)
-    rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-    run_bench build/tb_eco1_release unwrap_tb tb/unwrap_tb.sv "$rtl" "$locked_runs"
+    release_dir=build/release_1_1
+    rm -rf "$release_dir"
+    mkdir -p "$release_dir/rtl"
+    for file in $(git ls-tree --name-only "$release_commit" rtl/); do
+      git show "$release_commit:$file" > "$release_dir/$file" || { echo "cannot take $file from $release_commit"; exit 1; }
+    done
+    if cmp -s rtl/unwrap.sv "$release_dir/rtl/unwrap.sv"; then
+      echo "rtl/unwrap.sv equals release 1.1's, so these runs would show nothing"
+      exit 1
+    fi
+    rtl=$(git show "$release_commit:design.json" | python3 -c '
+import json, sys
+print(" ".join(sys.argv[1] + "/" + path for path in json.load(sys.stdin)["files"]))' "$release_dir") || exit 1
+    run_bench build/tb_release unwrap_tb tb/unwrap_tb.sv "$rtl" "$locked_runs"
     while IFS= read -r plusargs; do
-      expect build/tb_eco1_release "$plusargs" FAIL "status"
+      expect build/tb_release "$plusargs" FAIL "status"
     done <<< "$locked_runs"
-    run_bench build/tb_eco1_release_region unwrap_eco1_tb "$region_bench" "$rtl" \
+    run_bench build/tb_release_region unwrap_region_tb "$region_bench" "$rtl" \
       "$region_runs"$'\n'"$(sed 's/$/ +ignore_region/' <<< "$region_runs")"
     while IFS= read -r plusargs; do
-      expect build/tb_eco1_release_region "$plusargs" FAIL "expected last 1"
-      expect build/tb_eco1_release_region "$plusargs +ignore_region" pass
+      expect build/tb_release_region "$plusargs" FAIL "expected last 1"
+      expect build/tb_release_region "$plusargs +ignore_region" pass
       name=$(run_name "$plusargs")
-      patched=$(digest "build/tb_eco1_region/logs/$name.log")
-      release=$(digest "build/tb_eco1_release_region/logs/$name,ignore_region.log")
-      if [ -z "$patched" ] || [ "$patched" != "$release" ]; then
-        echo "EXPECTED equal port digests: $name gives ${patched:-none} patched, ${release:-none} on release 1.1"
+      design_digest=$(digest "build/tb_region/logs/$name.log")
+      release_digest=$(digest "build/tb_release_region/logs/$name,ignore_region.log")
+      if [ -z "$design_digest" ] || [ "$design_digest" != "$release_digest" ]; then
+        echo "EXPECTED equal port digests: $name gives ${design_digest:-none} on the design, ${release_digest:-none} on release 1.1"
         failures=$((failures + 1))
       fi
     done <<< "$region_runs"
     ;;
 
   # FAULTS
-  # Each fault of the patched RTL and each faulty case must be caught by the check named beside it.
+  # Each fault of the RTL and each faulty case must be caught by the check named beside it.
   faults)
-    work=build/tb_eco1_faults
+    work=build/tb_region_faults
     rm -rf "$work"
     mkdir -p "$work"
 
-    # Copies the patched RTL with one edit, which must take, and prints the copy's RTL files
+    # Copies the RTL with one edit, which must take, and prints the copy's RTL files
     # $1 fault, $2 file in rtl/, $3 sed script
     fault_rtl() {
       mkdir -p "$work/$1"
-      cp -r "$copy/rtl" "$work/$1/"
+      cp -r rtl "$work/$1/"
       sed -i -e "$3" "$work/$1/rtl/$2"
-      if cmp -s "$copy/rtl/$2" "$work/$1/rtl/$2"; then
+      if cmp -s "rtl/$2" "$work/$1/rtl/$2"; then
         echo "$1: edit did not apply, the text of $2 has changed" >&2
         return 1
       fi
@@ -115,7 +128,7 @@ print(" ".join(sys.argv[1] + "/" + path for path in json.load(open("design.json"
     # count not cleared by a reset
     if rtl=$(fault_rtl no_reset unwrap.sv "s/region_number <= '0;/region_number <= region_number;/"); then
       run_bench "$work/no_reset-locked" unwrap_tb tb/unwrap_tb.sv "$rtl" "$locked_runs"
-      run_bench "$work/no_reset-region" unwrap_eco1_tb "$region_bench" "$rtl" "$region_runs"
+      run_bench "$work/no_reset-region" unwrap_region_tb "$region_bench" "$rtl" "$region_runs"
       expect "$work/no_reset-locked" "$(head -1 <<< "$locked_runs")" FAIL "status"
       expect "$work/no_reset-region" "$(sed -n 1p <<< "$region_runs")" pass
       expect "$work/no_reset-region" "$(sed -n 2p <<< "$region_runs")" FAIL "expected last 1"
@@ -128,7 +141,7 @@ print(" ".join(sys.argv[1] + "/" + path for path in json.load(open("design.json"
     if rtl=$(fault_rtl saturate unwrap.sv \
       "s/region_number <= region_number + 3'd1;/region_number <= region_number + 3'(region_number != 3'd7);/"); then
       run_bench "$work/saturate-locked" unwrap_tb tb/unwrap_tb.sv "$rtl" "$locked_runs"
-      run_bench "$work/saturate-region" unwrap_eco1_tb "$region_bench" "$rtl" "$region_runs"
+      run_bench "$work/saturate-region" unwrap_region_tb "$region_bench" "$rtl" "$region_runs"
       expect "$work/saturate-locked" "$(head -1 <<< "$locked_runs")" FAIL "status"
       while IFS= read -r plusargs; do
         expect "$work/saturate-region" "$plusargs" FAIL "expected last 1"
@@ -141,7 +154,7 @@ print(" ".join(sys.argv[1] + "/" + path for path in json.load(open("design.json"
     if rtl=$(fault_rtl offers unwrap.sv \
       "s/end else if (status_sent) begin/end else if (out_valid \&\& out_last) begin/"); then
       run_bench "$work/offers-locked" unwrap_tb tb/unwrap_tb.sv "$rtl" "$locked_runs"
-      run_bench "$work/offers-region" unwrap_eco1_tb "$region_bench" "$rtl" "$(sed -n 1p <<< "$region_runs")"
+      run_bench "$work/offers-region" unwrap_region_tb "$region_bench" "$rtl" "$(sed -n 1p <<< "$region_runs")"
       expect "$work/offers-locked" "$(head -1 <<< "$locked_runs")" FAIL "stalled output beat changed"
       expect "$work/offers-region" "$(sed -n 1p <<< "$region_runs")" FAIL "stalled output beat changed"
     else
@@ -150,7 +163,7 @@ print(" ".join(sys.argv[1] + "/" + path for path in json.load(open("design.json"
 
     # field on pixel beats too
     if rtl=$(fault_rtl pixel_beats unwrap.sv "s/({3{out_valid && out_last}} & region_number)/region_number/"); then
-      run_bench "$work/pixel_beats-region" unwrap_eco1_tb "$region_bench" "$rtl" "$(sed -n 1p <<< "$region_runs")"
+      run_bench "$work/pixel_beats-region" unwrap_region_tb "$region_bench" "$rtl" "$(sed -n 1p <<< "$region_runs")"
       expect "$work/pixel_beats-region" "$(sed -n 1p <<< "$region_runs")" FAIL "expected last 0"
     else
       failures=$((failures + 1))
@@ -159,7 +172,7 @@ print(" ".join(sys.argv[1] + "/" + path for path in json.load(open("design.json"
     # out_valid still high after the first edge in reset
     if rtl=$(fault_rtl valid_in_reset unwrap_egress.sv \
       "s/assign out_valid = out_valid_reg & rst_port_n;/assign out_valid = out_valid_reg;/"); then
-      run_bench "$work/valid_in_reset-region" unwrap_eco1_tb "$region_bench" "$rtl" "$(sed -n 3p <<< "$region_runs")"
+      run_bench "$work/valid_in_reset-region" unwrap_region_tb "$region_bench" "$rtl" "$(sed -n 3p <<< "$region_runs")"
       expect "$work/valid_in_reset-region" "$(sed -n 3p <<< "$region_runs")" FAIL "during reset"
     else
       failures=$((failures + 1))
@@ -169,12 +182,12 @@ print(" ".join(sys.argv[1] + "/" + path for path in json.load(open("design.json"
     late="  logic        status_sent_late;\n\n  always_ff @(posedge clk_core) begin\n    status_sent_late <= status_sent;\n  end"
     if rtl=$(fault_rtl late_ready unwrap.sv \
       "0,/(status_sent)\$/s//(status_sent_late)/; s/^  logic \[2:0\]  region_number;\$/&\n$late/"); then
-      run_bench "$work/late_ready-region" unwrap_eco1_tb "$region_bench" "$rtl" "$(sed -n 1p <<< "$region_runs")"
+      run_bench "$work/late_ready-region" unwrap_region_tb "$region_bench" "$rtl" "$(sed -n 1p <<< "$region_runs")"
       expect "$work/late_ready-region" "$(sed -n 1p <<< "$region_runs")" pass
       name=$(run_name "$(sed -n 1p <<< "$region_runs")")
       late=$(digest "$work/late_ready-region/logs/$name.log")
-      if [ "$late" = "$(digest "build/tb_eco1_region/logs/$name.log")" ]; then
-        echo "EXPECTED a port digest other than the patched copy's: late_ready"
+      if [ "$late" = "$(digest "build/tb_region/logs/$name.log")" ]; then
+        echo "EXPECTED a port digest other than the design's: late_ready"
         failures=$((failures + 1))
       fi
     else
@@ -184,19 +197,19 @@ print(" ".join(sys.argv[1] + "/" + path for path in json.load(open("design.json"
     # field shown while out_last is high without a beat offered, as when a reset drops a stalled status beat: the
     # beats stay right, the port digest moves
     if rtl=$(fault_rtl last_only unwrap.sv "s/({3{out_valid \&\& out_last}} \& region_number)/({3{out_last}} \& region_number)/"); then
-      run_bench "$work/last_only-region" unwrap_eco1_tb "$region_bench" "$rtl" "$(sed -n 3p <<< "$region_runs")"
+      run_bench "$work/last_only-region" unwrap_region_tb "$region_bench" "$rtl" "$(sed -n 3p <<< "$region_runs")"
       expect "$work/last_only-region" "$(sed -n 3p <<< "$region_runs")" pass
       name=$(run_name "$(sed -n 3p <<< "$region_runs")")
       last_only=$(digest "$work/last_only-region/logs/$name.log")
-      if [ "$last_only" = "$(digest "build/tb_eco1_region/logs/$name.log")" ]; then
-        echo "EXPECTED a port digest other than the patched copy's: last_only"
+      if [ "$last_only" = "$(digest "build/tb_region/logs/$name.log")" ]; then
+        echo "EXPECTED a port digest other than the design's: last_only"
         failures=$((failures + 1))
       fi
     else
       failures=$((failures + 1))
     fi
 
-    # Faulty cases, read by the ECO's bench on the patched copy
+    # Faulty cases, read by the region bench on the design
     bad=$work/cases
     mkdir -p "$bad/no_end" "$bad/last_missing" "$bad/extra_beats" "$bad/bad_digit" "$bad/short_region"
     ten=$cases/ten_regions
@@ -217,24 +230,24 @@ print(" ".join(sys.argv[1] + "/" + path for path in json.load(open("design.json"
 +test=status_hold +case=$bad/extra_beats
 +test=status_hold +case=$bad/bad_digit
 +test=status_hold +case=$bad/short_region"
-    run_bench build/tb_eco1_region unwrap_eco1_tb "$region_bench" "" "$runs"
-    expect build/tb_eco1_region "$(sed -n 1p <<< "$runs")" FAIL "no reset in ingress of region 3"
-    expect build/tb_eco1_region "$(sed -n 2p <<< "$runs")" FAIL "no reset on the status beat of region 2"
-    expect build/tb_eco1_region "$(sed -n 3p <<< "$runs")" FAIL "watchdog"
-    expect build/tb_eco1_region "$(sed -n 4p <<< "$runs")" FAIL "in_ready low after the case"
-    expect build/tb_eco1_region "$(sed -n 5p <<< "$runs")" FAIL "offered with none expected"
-    expect build/tb_eco1_region "$(sed -n 6p <<< "$runs")" FAIL "not hexadecimal"
-    expect build/tb_eco1_region "$(sed -n 7p <<< "$runs")" FAIL "follows 1023 pixel beats"
+    run_bench "$work/bad_cases" unwrap_region_tb "$region_bench" "" "$runs"
+    expect "$work/bad_cases" "$(sed -n 1p <<< "$runs")" FAIL "no reset in ingress of region 3"
+    expect "$work/bad_cases" "$(sed -n 2p <<< "$runs")" FAIL "no reset on the status beat of region 2"
+    expect "$work/bad_cases" "$(sed -n 3p <<< "$runs")" FAIL "watchdog"
+    expect "$work/bad_cases" "$(sed -n 4p <<< "$runs")" FAIL "in_ready low after the case"
+    expect "$work/bad_cases" "$(sed -n 5p <<< "$runs")" FAIL "offered with none expected"
+    expect "$work/bad_cases" "$(sed -n 6p <<< "$runs")" FAIL "not hexadecimal"
+    expect "$work/bad_cases" "$(sed -n 7p <<< "$runs")" FAIL "follows 1023 pixel beats"
     ;;
 
   *)
-    echo "usage: eco/eco1_bench.sh patched|release|faults"
+    echo "usage: tb/region_bench.sh run|release|faults"
     exit 2
     ;;
 esac
 
 if [ $failures -ne 0 ]; then
-  echo "eco1 $1: $failures checks failed"
+  echo "region $1: $failures checks failed"
   exit 1
 fi
-echo "eco1 $1: every check passed"
+echo "region $1: every check passed"
