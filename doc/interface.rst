@@ -82,12 +82,12 @@ Ports
      - south
      - scan chain outputs (inverted data, see the plan)
 
-A beat is transferred at a rising edge of ``clk_core`` at which both valid and ready are high. Once ``out_valid`` is high, the
-block holds ``out_data`` and ``out_last`` stable until the beat is transferred. ``in_ready``, ``out_valid``, ``out_data`` and
-``out_last`` come straight from registers, except bits 63:61 of ``out_data`` in release 1.2, which pass one gate that adds
-the region number (see the status word) to them while a status beat is offered (``out_valid`` and ``out_last`` high). ``in_valid``, ``in_data`` and ``in_last`` are
-captured into an input register at the edge. ``out_ready`` is the one input that is used without a register of its own,
-because it loads the output register.
+A beat is transferred at a rising edge of ``clk_core`` at which both valid and ready are high. Once ``out_valid`` is
+high, the block holds ``out_data`` and ``out_last`` stable until the beat is transferred. ``in_ready``, ``out_valid``,
+``out_data`` and ``out_last`` come straight from registers, except bits 63:61 of ``out_data``, which pass one gate that
+adds the region number (see the status word) to them while a status beat is offered (``out_valid`` and ``out_last``
+high). ``in_valid``, ``in_data`` and ``in_last`` are captured into an input register at the edge. ``out_ready`` is the
+one input that is used without a register of its own, because it loads the output register.
 ``scan_en`` must be low in functional operation.
 
 Packets
@@ -199,18 +199,16 @@ Status word:
        set too) and the beats after it up to ``in_last`` were discarded
    * - 63:61
      - region number
-     - count of status beats transferred since the end of the last reset, modulo 8, in release 1.2. 0 in the base
-       layout and in release 1.1
+     - count of status beats transferred since the end of the last reset, modulo 8
 
 A region whose residual is exactly zero after the residual pass (a region with no weight, or a flat phase) has nothing
 to solve: its first step scalar has a zero divisor, so it returns ``x`` = 0 with 0 iterations and bit 55 set.
 
-The region number is carried by the release 1.2 layout, which ECO 1 makes from the base layout. The base layout and
-release 1.1 send 0 in bits 63:61. In release 1.2 the status beat of the first region after a reset carries 0, the next
-one 1, and the ninth 0 again. A reset returns the count to 0, also in the middle of a region or while a status beat
-waits on ``out_ready``. A region that a reset abandons sends no status beat and is not counted, and neither is a status
-beat transferred at the first edge in reset, which is dropped. Every other bit of every beat, and every cycle at both
-ports, is as in release 1.1.
+The status beat of the first region after a reset carries region number 0, the next one 1, and the ninth 0 again. A
+reset returns the count to 0, also in the middle of a region or while a status beat waits on ``out_ready``. A region
+that a reset abandons sends no status beat and is not counted, and neither is a status beat transferred at the first
+edge in reset, which is dropped. Release 1.1 sends 0 in bits 63:61 and is otherwise the same at the ports, bit for bit
+and cycle for cycle.
 
 The results are bit-exact to the reference model (``model/``). The arithmetic is defined in the plan.
 
@@ -241,9 +239,9 @@ Reset
 
 ``rst_core_n`` is sampled at every rising edge. From the first edge that samples it low until the reset has left every
 stage, ``in_ready`` and ``out_valid`` are low. A beat transferred on either stream at that first edge is dropped, and a
-region in progress is abandoned without a status beat. The reset must be held low for at least 8 cycles. ``in_ready`` rises
-at the latest 6 cycles after the first edge that samples ``rst_core_n`` high. After reset the block waits for a header with
-the limit at 32, the threshold at 0, no flag pending and, in release 1.2, the region number at 0. The contents of the
+region in progress is abandoned without a status beat. The reset must be held low for at least 8 cycles. ``in_ready``
+rises at the latest 6 cycles after the first edge that samples ``rst_core_n`` high. After reset the block waits for a
+header with the limit at 32, the threshold at 0, no flag pending and the region number at 0. The contents of the
 memories are undefined after reset and are never read before a region writes them.
 
 Throughput

@@ -181,9 +181,10 @@ Open, and handed over with release 1.0:
 The test command is `make ci`. It lints the RTL, runs the model's tests and the unit benches, runs the sign-off
 command's bench, mutant and coverage checks, takes the layout through placement, and checks the placed floorplan and
 scan chains, the equivalence of the placed netlist with the RTL, and the constraints (`signoff run --early`). It also
-builds the patched copy of ECO 1 and runs its model tests and its bench, which adds about a minute and a half
-([eco/README.rst](eco/README.rst)). It took 21 minutes on a fresh clone of commit `96fd4a5` with an empty HOME, beside
-a sign-off run.
+runs the region number bench, which resets the block in mid-region and while a status beat waits (`make region-bench`,
+about 20 s). The model writes the cases that every bench run reads into `build/cases` (`make cases`, about 15 s), since
+the locked cases in `tests/cases` leave the region number out ([tb/README.rst](tb/README.rst)). CI took 21 minutes on
+a fresh clone of commit `96fd4a5` with an empty HOME, beside a sign-off run.
 
 `make signoff` rebuilds everything from this checkout to GDS with the hand-off views (LEF, Liberty at SS and FF,
 netlist, SPEF, SDC, scan description), runs the whole sign-off and then the project's own checks, first for the base
