@@ -42,7 +42,7 @@ $(CASES)/written.txt: $(CASES).sum
 	    jobs="$$jobs $$!"; \
 	done; \
 	status=0; for job in $$jobs; do wait $$job || status=1; done; \
-	[ $$status -eq 0 ] || { tail -3 $(CASES).new/*.log; exit 1; }; \
+	[ $$status -eq 0 ] || { tail -n 3 $(CASES).new/*.log; exit 1; }; \
 	cat $(addprefix $(CASES).new/,$(addsuffix .log,$(CASE_GENERATORS))) > $(CASES).new/written.txt; \
 	rm $(CASES).new/gen_*.log; \
 	awk -v a=$$start -v b=$$(date +%s.%N) 'BEGIN { printf "cases: written in %.1f s\n", b - a }'
