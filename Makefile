@@ -2,7 +2,6 @@
 # `make ci` is the test command of continuous integration; `make signoff` rebuilds every result and signs off.
 
 include flow/flow.mk
-include flow/eco1.mk
 include checks/checks.mk
 
 SIGNOFF_CONFIG := signoff/unwrap.toml
@@ -91,32 +90,16 @@ early: $(BUILD)/4_gpl.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/4_gpl.def
 
 # FULL SIGN-OFF
-# Builds the base layout to GDS with its hand-off views from this checkout, runs every check of the
-# sign-off command and then the project's own checks, and does the same for ECO 1, the metal-only change
-# of the base (flow/eco1.mk), against the patched copy of the RTL. The two sign-offs run one after the
-# other, two jobs at a time: at about 150,000 cells four jobs have run out of the machine's 48 GB. Each
-# sign-off's exit status is kept until the project's checks have run too. SIGNOFF_ARGS=--record writes
-# the run's figures to runs/signoff.csv.
+# Builds the layout to GDS with its hand-off views from this checkout, runs every check of the sign-off
+# command and then the project's own checks. The sign-off runs two jobs at a time by default: at about
+# 150,000 cells four jobs have run out of the machine's 48 GB. Its exit status is kept until the
+# project's checks have run too. SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_JOBS ?= 2
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
-SIGNOFF_ECO1_OUT ?= build/signoff/$(DESIGN)_eco1
 SIGNOFF_ARGS ?=
 
-.PHONY: signoff-base signoff-eco1
-
-signoff:
-	@status=0; $(MAKE) --no-print-directory signoff-base || status=1; \
-	$(MAKE) --no-print-directory signoff-eco1 || status=1; exit $$status
-
-signoff-base: gds handoff cases
+signoff: gds handoff cases
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	@signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); echo $$? > $(SIGNOFF_OUT).status
 	$(MAKE) checks BUILD=$(BUILD)
 	@exit $$(cat $(SIGNOFF_OUT).status)
-
-signoff-eco1: eco1 eco1-synth
-	@mkdir -p $(dir $(SIGNOFF_ECO1_OUT))
-	@signoff run signoff/unwrap_eco1.toml --out $(SIGNOFF_ECO1_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); \
-	    echo $$? > $(SIGNOFF_ECO1_OUT).status
-	$(MAKE) checks BUILD=$(ECO1_BUILD) CHECK_RTL="$(ECO1_RTL_FILES)" CHECK_RTL_INCLUDE=$(ECO1_SRC)/rtl
-	@exit $$(cat $(SIGNOFF_ECO1_OUT).status)

@@ -123,7 +123,7 @@ $(BUILD)/8_eco.odb: $(BUILD)/8_eco.sum
 	$(call run_stage,8_eco,$(BUILD)/8_route.odb,$@,flow/eco.tcl,CLOCK_TREE_BUILT=1 ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN))
 
 # FINAL DATABASE, EXTRACTED TIMING
-# A metal-only change of a finished layout comes in through FINAL_INPUT (flow/eco1.mk).
+# A metal-only change of a finished layout can come in through FINAL_INPUT.
 FINAL_INPUT ?= $(BUILD)/8_eco.odb
 
 $(BUILD)/9_final.sum: $(FINAL_INPUT) FORCE

@@ -27,29 +27,29 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan, stitched into 16 chains within clock-gate domains after the first global placement, and grouped by clock leaf after the tree"
 
-# Hand-off views of the base layout, written by make handoff and copied by make views VIEWS_DIR=views/base
+# Hand-off views, written by make handoff and copied by make views
 [[rebuilt]]
-committed = "views/base/unwrap.lef"
+committed = "views/unwrap.lef"
 built = "$build/handoff/unwrap.lef"
 
 [[rebuilt]]
-committed = "views/base/unwrap_ss.lib"
+committed = "views/unwrap_ss.lib"
 built = "$build/handoff/unwrap_ss.lib"
 
 [[rebuilt]]
-committed = "views/base/unwrap_ff.lib"
+committed = "views/unwrap_ff.lib"
 built = "$build/handoff/unwrap_ff.lib"
 
 [[rebuilt]]
-committed = "views/base/unwrap_func.sdc"
+committed = "views/unwrap_func.sdc"
 built = "$build/handoff/unwrap_func.sdc"
 
 [[rebuilt]]
-committed = "views/base/unwrap_shift.sdc"
+committed = "views/unwrap_shift.sdc"
 built = "$build/handoff/unwrap_shift.sdc"
 
 [[rebuilt]]
-committed = "views/base/unwrap_scan.txt"
+committed = "views/unwrap_scan.txt"
 built = "$build/handoff/unwrap_scan.txt"
 
 # Faults of the timing models, for the project's own check of them
