@@ -3,7 +3,7 @@ Design review
 
 The plan was worked through case by case against the requirements: ordinary operation, limits, errors and mode changes,
 and the budgets. Rows DR-12 and DR-13 come from a second reading of the plan, rows DR-14 to DR-16 from the first
-synthesis, layout and error study, rows DR-17 to DR-19 from the closure of the signed-off layout, rows DR-20 to DR-26 from a review of the power changes of release 1.1 (plan, Power) by a reviewer who had only the requirements and the plan, and rows DR-27 to DR-39 from a review of the spare cells and ECO 1 (plan, Spare cells and ECO 1) by another reviewer who had only the requirements and the plan. Each row gives a failing case that the plan had, its severity, what was done about it, and the test or run
+synthesis, layout and error study, rows DR-17 to DR-19 from the closure of the signed-off layout, rows DR-20 to DR-26 from a review of the power changes of release 1.1 (plan, Power) by a reviewer who had only the requirements and the plan, rows DR-27 to DR-39 from a review of the spare cells and ECO 1 (plan, Spare cells and ECO 1) by another reviewer who had only the requirements and the plan, and rows DR-40 to DR-47 from a review of the area recovery of release 2.0 (plan, Area recovery) by a third reviewer with the same two documents. Each row gives a failing case that the plan had, its severity, what was done about it, and the test or run
 that covers it. Bench runs are named as in ``tb/README.rst``; sign-off checks by their ``signoff`` item.
 
 .. list-table::
@@ -294,3 +294,61 @@ that covers it. Bench runs are named as in ``tb/README.rst``; sign-off checks by
        ``spares.txt``. From release 2.0 ``tests/spare_check.py`` derives the points again from a placed DEF and fails
        on a missing, misplaced or altered cluster, and CI runs it on the placed design.
      - the commit order; ``make floorplan-check`` and its self-test.
+   * - DR-40
+     - The levers of area recovery reach 15% only at the top of a synthesis figure for the small-drive cells, with
+       136 um2 of margin and no line for the repair that those cells need.
+     - major
+     - Each lever is measured by synthesis of its own commit, and the small-drive cells at global route in the
+       outline derived from the netlist (trials A2 and A4). Four more levers were found in the crossbar's write path,
+       the egress, the lanes' word registers and the eigenvalue scaling. The budget of the plan gives the measured
+       figures, and the release run's goal holds the routed area to 19,856 um2.
+     - trials A1, A2 and A4; sign-off ``goals`` (``cell_area_um2``) of the release run.
+   * - DR-41
+     - The transpose tile is one set of eight word registers, each overwritten as the last lane reads it, so it is not
+       double-buffered as the requirements ask, while the plan rejects the shared engine on that requirement.
+     - major
+     - The tile has two sets of eight words from release 2.0: one is loaded while the lanes read the other, at a cost
+       of 445 um2 in synthesis and 7 cycles in passes B and D.
+     - assertions ``tile_overwrite`` and ``tile_read_loaded`` in ``u_xbar``, each seen to fail on a wrong load order
+       or start; every bench run.
+   * - DR-42
+     - With samples in Gray-code order, a tile word is needed again before the last lane has read it, and the ``t``
+       banks' tile reads no longer alternate, so a buffered write can wait two cycles and meet a second write.
+     - major
+     - The order is defined in the plan (Pass schedules). Tile words are held by the lanes' step, in two sets, and
+       each tile is loaded in an order that alternates the two ``t`` banks on every cycle, so a buffered write waits
+       one cycle at most.
+     - assertions ``tile_overwrite`` and ``no_write_overflow``; every bench run.
+   * - DR-43
+     - The reasons for not taking a shared engine hold only in part: the base's own tile was single-buffered, the
+       engine that the requirements' words describe (one sample from each lane a cycle) is not weighed, the saving of
+       the one-line engine is not shown net of its transposer, and two lanes are not weighed.
+     - minor
+     - The plan's paragraph is rewritten. The one-line engine is out because four samples of one column a cycle need a
+       64-row transposer, and its named parts save about 2,300 um2 net against the 4,500 um2 of the first count. An
+       engine that takes one sample of each lane a cycle holds every line in flight and needs four multipliers a
+       level, so it saves only the control. Two lanes take about 49,100 cycles a region, over the 40,000 allowed.
+     - none; a design decision.
+   * - DR-44
+     - The small-drive cells were judged in release 1.2's outline, about 14% roomier than the one release 2.0 gets.
+     - minor
+     - Trials A2 and A4 placed and routed globally in the outline derived from their own netlists at 46%: 7 tracks of
+       overflow at the end of global routing in A4 against 3 in the base, and setup +20.5 ps.
+     - trials A2 and A4; the release layout's detailed routing.
+   * - DR-45
+     - The plan gave the in-place margin as at least 110 cycles, where its own formula gave 105, and the changes
+       shorten it.
+     - minor
+     - The margin is derived again for the new order and the double tile: 54 cycles, in pass D for group 7 at lane 0.
+     - assertion ``in_place_order``, seen to fail on a copy that writes into the next tile pair; every bench run.
+   * - DR-46
+     - The chains hold 2,056 flops each in the plan, and the new flop count changes that.
+     - minor
+     - The plan's Scan and test section gives the chains of the frozen netlist.
+     - ``make check-scan`` and ``make floorplan-check`` on the release layout.
+   * - DR-47
+     - Two figures stand for the base's cell area, 23,360 um2 and 23,350 um2.
+     - minor
+     - The plan names the run of each: 23,350 um2 in trial S3 and 23,360 um2 in the release run R20, which the goal
+       is taken from.
+     - R20's sign-off ``size``.
