@@ -55,3 +55,5 @@ R22,7f0794f,routed,137838,23350,46.7,+19.2,0,+6.9,,0,release run of ECO 1: make 
 T1,b2a6135 (trial form),global route,137853,23327,46.7,+10.0,0,+7.5,2,,copy of the base's global placement; a cluster with a flop in every macro channel at each grid row: spare flops up to 71.1 um from their leaves and spare_c03_r09_sdfh_0 the latest clock pin at 313.0 ps at SS against 300.5 ps (runs/019)
 T2,b2a6135,global route,137590,23344,46.7,+13.9,0,+6.5,1,,copy of the base's global placement; 92 grid and 15 channel clusters (no flop in a channel) and a second OR2; 2446 spare cells; spare check passes 16 of 16; crossbar's worst distance to a cluster 32.7 um against 95.0 um (runs/019)
 A1,3d35265,global route,135748,21659,44.5,+9.8,0,+7.0,2,,trial of the small-drive cells in synthesis on release 1.2 RTL and outline: cell area at global route 21659 against 23310 (base R20 at 7_grt); synthesis estimate missed the clock by 172 ps; final global-route overflow 2 tracks against 3
+A2,3bb98dc,global route,124238,19916,47.7,+16.1,0,+7.4,2,,Gray order and the write-buffer and shift-line levers with small-drive cells; outline derived from the netlist at 46% (864 rows of 5420 sites); synthesis 16601 um2
+A4,95ff339,global route,121747,19936,47.7,+20.5,0,+6.2,7,,A2 with the pin data registers and wide-enable gates and the double-buffered tile; same derived outline; synthesis 16562 um2; CTS estimate of the latest clock pin 294.5 ps
