@@ -292,6 +292,12 @@ of a vector every two cycles and one weight word every four, and feed four pixel
 unit. Lane passes (A to D) give each lane one line of 64 samples at a time. Lane ``l`` starts each line ``2l`` cycles after
 lane 0, so the lanes' reads and writes never fall in the same cycle.
 
+A lane has no output word register. It gives each word to the crossbar in the cycle of the word's last sample, from the
+registers that hold the other seven samples, and the crossbar takes it into the write data register of ``t``. In pass D
+the dot product reads each ``z`` word from that register, one half in each of the two following cycles, and the ``r``
+reads are timed to meet it. The next lane word comes two cycles later at the earliest, and the assertion
+``dz_word_held`` in ``u_xbar`` checks that no lane writes in the first of the two cycles.
+
 The transform engines take samples in passes A and B, and give them in passes C and D, in Gray-code order (see the
 transform engine note, Sample and coefficient order). Slots ``8j`` to ``8j + 7`` of a sample line carry word ``P(j)``
 of the line, where ``P`` undoes the three-bit Gray code (0, 1, 3, 2, 7, 6, 4, 5 for ``j`` = 0 to 7), and slot
@@ -322,7 +328,7 @@ them.
      - the same slot, in place
    * - D
      - ``t`` slot (row ``8 floor(m / 2) + u``, group ``g``) to tile word ``u`` at ``64m + 8g + (u XOR (g mod 2))``;
-       ``r`` row ``4m + l``, group ``P(j)`` at ``64m + 8j + 2l + L_DCT + 16``
+       ``r`` row ``4m + l``, group ``P(j)`` at ``64m + 8j + 2l + L_DCT + 15``
      - ``t`` (``z``) row ``4m + l``, group ``g``, from lane ``l``
    * - E
      - ``t`` and ``p`` word ``s`` at ``2s`` (``p`` not in the first iteration); ``w`` word ``s`` at ``4s + L_UPD``
@@ -368,12 +374,12 @@ In-place slot map
   even line ``c`` or ``m`` is read for the last time by the next set of four lines. Counted between the bank's read and
   write requests, the write follows that read by
 
-  - ``L_DCT + L_EIG - 42 + 2l + 8 (h - G(h)) - p`` cycles in pass B, for coefficient word ``h`` with low bit ``h0``,
-    where ``p`` is the load position of step ``G(l XOR 7 h0)``, at least 68 (``h`` = 5, lane 0, odd group);
-  - ``L_DCT - 42 + 2l - (l XOR (g mod 2)) + 8 (G(g) - g)`` cycles in pass D, for group ``g``, at least 54 (``g`` = 7,
+  - ``L_DCT + L_EIG - 43 + 2l + 8 (h - G(h)) - p`` cycles in pass B, for coefficient word ``h`` with low bit ``h0``,
+    where ``p`` is the load position of step ``G(l XOR 7 h0)``, at least 67 (``h`` = 5, lane 0, odd group);
+  - ``L_DCT - 43 + 2l - (l XOR (g mod 2)) + 8 (G(g) - g)`` cycles in pass D, for group ``g``, at least 53 (``g`` = 7,
     lane 0).
 
-  The in-place margin is therefore 54 cycles. The assertion ``in_place_order`` in ``u_xbar`` checks at every write of
+  The in-place margin is therefore 53 cycles. The assertion ``in_place_order`` in ``u_xbar`` checks at every write of
   pass B and D that the slot's second read has been issued, dated by the count of tile reads of the pass, and every
   bench run also checks the in-place passes through its bit-exact output.
 
@@ -992,6 +998,17 @@ No unit loses any of its function. Savings are routed area, estimated from the s
      - none
      - less in the flops, 24 more gates in the tree
      - unit benches and every bench run, the egress bench with its unit behind a gate as in the block
+   * - No output word register in the lanes. The crossbar takes each word from the lane's held samples in the cycle
+       of its last sample, and pass D reads its ``z`` words from the write data register of ``t`` (4 x 136 flops
+       and the lane select of the dot product)
+     - 388 in synthesis, 546 flops fewer. The lanes and the crossbar give 222 of it, and the rest is the variation
+       of synthesis in units that did not change
+     - the word runs from the output register of the engine or of the eigenvalue scaling through the lane's field
+       select and the crossbar's lane select to the write data register
+     - none, the lane writes and the ``r`` reads of pass D come one cycle earlier
+     - less, 544 fewer flops clocked in lane passes
+     - in-place margin 53 cycles, an assertion that no lane word replaces a ``z`` word before the dot product has
+       read both halves, every bench run
    * - Complemented storage in shift lines: the stencil's line buffer and row of partial sums, the lanes' word
        assembly, the eigenvalue coefficient pipe and the crossbar's word registers hold alternate stages or their
        single stage inverted, so the flop's inverting output needs no inverter

@@ -110,17 +110,13 @@ module unwrap_lane
   always_ff @(posedge lane_clk) begin
     if (rst || pass_start) begin
       sample_count <= '0;
-      word_valid <= 1'b0;
-    end else begin
-      word_valid <= sample_valid && (sample_count[2:0] == 3'd7);
-      if (sample_valid) begin
-        sample_count <= sample_count + 6'd1;
-      end
+    end else if (sample_valid) begin
+      sample_count <= sample_count + 6'd1;
     end
   end
 
   always_ff @(posedge lane_clk) begin
-    if (sample_valid && (sample_count[2:0] != 3'd7)) begin
+    if (sample_valid && !word_valid) begin
       held_samples[field] <= sample;
     end
   end
@@ -135,13 +131,15 @@ module unwrap_lane
     end
   end
 
-  always_ff @(posedge lane_clk) begin
-    if (sample_valid && (sample_count[2:0] == 3'd7)) begin
-      for (int position = 0; position < 8; position++) begin
-        word[16 * position +: 16] <= (3'(position) == last_field) ? sample : held_samples[position];
-      end
-      word_line <= line_count;
-      word_index <= word_position;
+  // The crossbar takes each word in the cycle of its last sample, straight from the held fields, which start
+  // to take the next word's samples in the following cycle.
+  assign word_valid = sample_valid && (sample_count[2:0] == 3'd7);
+  assign word_line = line_count;
+  assign word_index = word_position;
+
+  always_comb begin
+    for (int position = 0; position < 8; position++) begin
+      word[16 * position +: 16] = (3'(position) == last_field) ? sample : held_samples[position];
     end
   end
 

@@ -61,7 +61,7 @@ module unwrap_seq
 
   // ---------------------------------------------------------------- TIMING
   // Offsets of the second read stream of a pass, and pass lengths, follow from the unit latencies.
-  localparam int RZ_OFFSET = DCT_LATENCY + TILE_WAIT + 9;
+  localparam int RZ_OFFSET = DCT_LATENCY + TILE_WAIT + 8;
   localparam int W_OFFSET_E = VEC_UPDATE_LATENCY;
   localparam int XR_OFFSET_F = STENCIL_LATENCY;
   localparam int DRAIN = 24;

@@ -614,20 +614,19 @@ module unwrap_xbar
     upd_q = st_out_s;
   end
 
-  // z words of pass D meet their r words: each lane's word is used for two cycles, one half a cycle.
-  logic       dz_valid;
-  logic       dz_half;
-  logic [1:0] dz_lane;
+  // z words of pass D meet their r words. Each z word is read from the write data register of t, one half a
+  // cycle, in the two cycles after the lane gave it. The next lane word comes two cycles after this one at the
+  // earliest, so the register still holds it.
+  logic dz_valid;
+  logic dz_half;
 
   always_ff @(posedge clk) begin
     if (rst || pass_start) begin
       dz_valid <= 1'b0;
       dz_half <= 1'b0;
-      dz_lane <= '0;
     end else if (pass_d && (lane_word_valid != 4'b0)) begin
       dz_valid <= 1'b1;
       dz_half <= 1'b0;
-      dz_lane <= lane_word_valid[1] ? 2'd1 : lane_word_valid[2] ? 2'd2 : lane_word_valid[3] ? 2'd3 : 2'd0;
     end else if (dz_valid && !dz_half) begin
       dz_half <= 1'b1;
     end else begin
@@ -637,7 +636,7 @@ module unwrap_xbar
   end
 
   logic [63:0] dz_data;
-  assign dz_data = dz_half ? lane_word[dz_lane][127:64] : lane_word[dz_lane][63:0];
+  assign dz_data = dz_half ? wr_t_data[127:64] : wr_t_data[63:0];
 
   always_comb begin
     dot_valid = 1'b0;
@@ -979,6 +978,9 @@ module unwrap_xbar
 
   dot_alignment: assert property (@(posedge clk) disable iff (rst || !check_enable)
     (pass_d && dz_valid) |-> half_r_valid);
+
+  dz_word_held: assert property (@(posedge clk) disable iff (rst || !check_enable)
+    (pass_d && dz_valid && !dz_half) |-> (lane_write == 4'b0));
 
   update_alignment: assert property (@(posedge clk) disable iff (rst || !check_enable)
     (pass_f && st_out_valid) |-> (half_x_valid && half_r_valid));
