@@ -340,8 +340,11 @@ them.
      - ``x`` word ``s`` whenever the egress has room for it
      - none
 
-``L_DCT`` (121), ``L_EIG`` (10), ``L_ST`` (22) and ``L_UPD`` (3) are the latencies of the transform engine, the
-eigenvalue scaling, the stencil and the update path.
+``L_DCT`` (121), ``L_EIG`` (3), ``L_ST`` (22) and ``L_UPD`` (3) are the latencies of the transform engine, the
+eigenvalue scaling, the stencil and the update path. ``L_EIG`` counts from the coefficient. The eigenvalue scaling
+forms the reciprocal from the indices ``(k, l)`` alone, and the lane gives them 7 cycles ahead of the coefficient,
+because its coefficient counter runs on the engine's ``early_valid``, which the engine's timers raise and drop 7 cycles
+before ``out_valid``. The assertions ``index_lead`` and ``early_fall`` in each lane check the lead.
 
 The transpose tile has two sets of eight word registers, and each word's clock is gated by its own load. Tile ``n`` of
 a pass, the reads at ``8n`` to ``8n + 7``, goes into set ``n mod 2``, and tile word ``i`` holds the lanes' step ``i``
@@ -375,7 +378,7 @@ In-place slot map
   write requests, the write follows that read by
 
   - ``L_DCT + L_EIG - 43 + 2l + 8 (h - G(h)) - p`` cycles in pass B, for coefficient word ``h`` with low bit ``h0``,
-    where ``p`` is the load position of step ``G(l XOR 7 h0)``, at least 67 (``h`` = 5, lane 0, odd group);
+    where ``p`` is the load position of step ``G(l XOR 7 h0)``, at least 60 (``h`` = 5, lane 0, odd group);
   - ``L_DCT - 43 + 2l - (l XOR (g mod 2)) + 8 (G(g) - g)`` cycles in pass D, for group ``g``, at least 53 (``g`` = 7,
     lane 0).
 
@@ -386,7 +389,7 @@ In-place slot map
 Cycle budget
   Pass I takes 2,048 cycles at two pixels a cycle. Passes R, E and F take about 1,085 cycles, A and C about 1,190, B and D
   about 1,200, each division 30 cycles and pass O 1,024 cycles plus the status beat. The workload run measures a
-  four-iteration region (``FIGURE region_cycles``) at 32,159 cycles.
+  four-iteration region (``FIGURE region_cycles``) at 32,131 cycles.
 
 Reset
 -----
@@ -1009,6 +1012,17 @@ No unit loses any of its function. Savings are routed area, estimated from the s
      - less, 544 fewer flops clocked in lane passes
      - in-place margin 53 cycles, an assertion that no lane word replaces a ``z`` word before the dot product has
        read both halves, every bench run
+   * - Eigenvalue reciprocal formed ahead of its coefficient. The lane counts coefficients on the engine's
+       ``early_valid``, 7 cycles ahead of ``out_valid``, so the reciprocal of ``(k, l)`` is ready when the coefficient
+       comes and its 7 x 16-bit delay line goes (4 x 118 flops)
+     - 139 for the four lanes by synthesis of the lane alone. Synthesis of the block gives 472 flops and 103 um2 fewer
+       in the eigenvalue scaling, but 121 um2 more in total, by variation in units that did not change
+     - the coefficient enters the scaling multipliers from the engine's output register, as it did from the delay
+       line
+     - 7 fewer a pass B, 28 fewer in the workload's four-iteration region
+     - less, 472 fewer flops clocked in pass B
+     - unit benches of the engine and of the scaling with the early indices, two assertions on the lead in each lane,
+       in-place margin of pass B 60 cycles, every bench run
    * - Complemented storage in shift lines: the stencil's line buffer and row of partial sums, the lanes' word
        assembly, the eigenvalue coefficient pipe and the crossbar's word registers hold alternate stages or their
        single stage inverted, so the flop's inverting output needs no inverter

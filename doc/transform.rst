@@ -200,6 +200,9 @@ Control
    * - ``out_valid``, ``out_first``, ``out_data``
      - 1, 1, 16
      - the same pattern, ``DCT_LATENCY`` cycles later
+   * - ``early_valid``
+     - 1
+     - ``out_valid``, ``EARLY_CYCLES`` cycles earlier
 
 * ``DCT_LATENCY`` (``unwrap_dct_pkg``) is 121 cycles, from a sample on ``in_data`` to its result on ``out_data``, in
   both modes. The engine checks at elaboration that it matches the unit latencies.
@@ -212,8 +215,11 @@ Control
 * ``out_data`` is the output rounding register in both modes.
 * ``out_valid`` is ``in_valid`` delayed by ``DCT_LATENCY``, kept by one timer for its rise and one for its fall.
   ``out_first`` marks every 64th valid cycle from the rise.
-* ``rst`` clears the slot counter, the timers and ``out_valid`` and ``out_first``. Lines in flight are dropped. A pass may
-  start in the first cycle after the reset ends, because the datapath holds no state across lines.
+* ``early_valid`` rises and falls when the same timers reach ``EARLY_CYCLES + 1``, so it leads ``out_valid`` by the
+  parameter ``EARLY_CYCLES`` (0 to ``DCT_LATENCY - 3``). The lane sets it to 7 and counts the coefficients on it, so
+  that the eigenvalue scaling has the indices of each coefficient 7 cycles before the coefficient itself.
+* ``rst`` clears the slot counter, the timers, ``early_valid``, ``out_valid`` and ``out_first``. Lines in flight are
+  dropped. A pass may start in the first cycle after the reset ends, because the datapath holds no state across lines.
 
 Cost
 ----
@@ -292,8 +298,8 @@ Verification
 ``tests/unit/dct/run.sh`` lints the engine, builds its testbench and replays vectors from ``tests/unit/dct/vectors.py``.
 The vectors script first checks the width and fraction bits of ``unwrap_dct_pkg`` against the model. Its lines are
 drawn in natural order and enter the engine in the stream orders above. The bench checks
-``out_valid`` and ``out_first`` on every cycle and ``out_data`` on every valid one, against ``model/dct.py``. The
-vectors hold, in each mode, 160 random lines (120 over the full range and 40 within ±512), 60 lines whose result spans
+``out_valid`` and ``out_first`` on every cycle and ``out_data`` on every valid one, against ``model/dct.py``, and
+``out_valid`` against ``early_valid`` 7 cycles before, with ``EARLY_CYCLES`` at 7 as in the lanes. The vectors hold, in each mode, 160 random lines (120 over the full range and 40 within ±512), 60 lines whose result spans
 the 16-bit range at the pass shift, 60 at one eighth of it and 147 directed ones: impulses at every position, full scale
 of both signs, alternating and constant lines, the sign pattern of every cosine row and six cosine lines. They run at
 shifts 0 and 3, with 24 more lines a mode at another shift, in passes of 1 to 16 lines with flushes of exactly

@@ -1,7 +1,9 @@
 // 64-point DCT-II and DCT-III engine of one lane, one sample a cycle.
 module unwrap_dct
   import unwrap_dct_pkg::*;
-(
+#(
+  parameter int EARLY_CYCLES = 0  // lead of early_valid over out_valid
+) (
   input  logic               clk,
   input  logic               rst,
   input  logic               mode,
@@ -9,6 +11,7 @@ module unwrap_dct
   input  logic               in_valid,
   input  logic               in_first,
   input  logic signed [15:0] in_data,
+  output logic               early_valid,
   output logic               out_valid,
   output logic               out_first,
   output logic signed [15:0] out_data
@@ -278,9 +281,14 @@ module unwrap_dct
   // VALID AND FIRST
   // A pass is a run of whole lines followed by at least DCT_LATENCY idle
   // cycles, so out_valid is in_valid delayed by one timer for its rise and one
-  // for its fall, and out_first marks every 64th cycle from the rise.
+  // for its fall, and out_first marks every 64th cycle from the rise. The same
+  // timers give early_valid, EARLY_CYCLES ahead of out_valid.
 
   localparam int OUTPUT_DELAY = DCT_LATENCY - 1;
+
+  if (EARLY_CYCLES < 0 || EARLY_CYCLES > OUTPUT_DELAY - 2) begin : g_early_check
+    $error("EARLY_CYCLES must lie between 0 and %0d", OUTPUT_DELAY - 2);
+  end
 
   logic valid_q;
   logic valid_before;
@@ -289,9 +297,13 @@ module unwrap_dct
   logic [5:0] out_slot;
   logic start;
   logic stop;
+  logic early_start;
+  logic early_stop;
 
   assign start = (rise_timer == 8'd1);
   assign stop = (fall_timer == 8'd1);
+  assign early_start = (rise_timer == 8'(EARLY_CYCLES + 1));
+  assign early_stop = (fall_timer == 8'(EARLY_CYCLES + 1));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -299,6 +311,7 @@ module unwrap_dct
       valid_before <= 1'b0;
       rise_timer <= '0;
       fall_timer <= '0;
+      early_valid <= 1'b0;
       out_valid <= 1'b0;
       out_first <= 1'b0;
       out_slot <= '0;
@@ -315,6 +328,7 @@ module unwrap_dct
       end else if (fall_timer != 8'd0) begin
         fall_timer <= fall_timer - 8'd1;
       end
+      early_valid <= early_start || (early_valid && !early_stop);
       out_valid <= start || (out_valid && !stop);
       out_first <= start || (out_valid && !stop && out_slot == 6'd63);
       out_slot <= start ? 6'd0 : out_slot + 6'd1;

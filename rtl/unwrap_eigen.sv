@@ -30,19 +30,15 @@ module unwrap_eigen
 
   assign out_valid = valid_pipe[EIGEN_LATENCY-1];
 
-  // COEFFICIENT AND ORIGIN DELAY
+  // ORIGIN DELAY
+  // The indices of a coefficient arrive EIGEN_INDEX_LEAD cycles before it, so the reciprocal of stage 7 meets the
+  // coefficient on in_data and the origin flag is carried from the indices to the output register.
 
-  logic signed [15:0] coeff_delayed;  // waits for the reciprocal at stage 8
-  logic               origin_pipe [9];  // (k, l) = (0, 0)
+  logic origin_pipe [9];  // (k, l) = (0, 0)
 
-  unwrap_delay_line #(
-    .DEPTH (7),
-    .WIDTH (16)
-  ) u_coeff_pipe (
-    .clk      (clk),
-    .in_data  (in_data),
-    .out_data (coeff_delayed)
-  );
+  if (EIGEN_INDEX_LEAD != 7) begin : g_lead_check
+    $error("EIGEN_INDEX_LEAD must be 7, the stages from the indices to the reciprocal");
+  end
 
   always_ff @(posedge clk) begin
     origin_pipe[0] <= (in_k == 6'd0) && (in_l == 6'd0);
@@ -162,8 +158,8 @@ module unwrap_eigen
   logic [3:0]  shift_s9;
 
   always_ff @(posedge clk) begin
-    scale_low_s8 <= coeff_delayed * $signed({1'b0, recip_s7[10:0]});
-    scale_high_s8 <= coeff_delayed * $signed({1'b0, recip_s7[20:11]});
+    scale_low_s8 <= in_data * $signed({1'b0, recip_s7[10:0]});
+    scale_high_s8 <= in_data * $signed({1'b0, recip_s7[20:11]});
     zeros_s8 <= zeros_s7;
   end
 

@@ -1,6 +1,7 @@
 // One transform lane: clock gate, DCT engine, eigenvalue scaling and output word assembly.
 module unwrap_lane
   import unwrap_pkg::*;
+  import unwrap_eigen_pkg::EIGEN_INDEX_LEAD;
 #(
   parameter int LANE = 0
 ) (
@@ -32,24 +33,29 @@ module unwrap_lane
   );
 
   // TRANSFORM
+  logic               dct_early_valid;  // dct_valid, EIGEN_INDEX_LEAD cycles ahead
   logic               dct_valid;
   logic               dct_first;
   logic signed [15:0] dct_data;
 
-  unwrap_dct u_dct (
-    .clk       (lane_clk),
-    .rst       (rst),
-    .mode      (mode),
-    .shift     (shift),
-    .in_valid  (in_valid),
-    .in_first  (in_first),
-    .in_data   (in_data),
-    .out_valid (dct_valid),
-    .out_first (dct_first),
-    .out_data  (dct_data)
+  unwrap_dct #(
+    .EARLY_CYCLES (EIGEN_INDEX_LEAD)
+  ) u_dct (
+    .clk         (lane_clk),
+    .rst         (rst),
+    .mode        (mode),
+    .shift       (shift),
+    .in_valid    (in_valid),
+    .in_first    (in_first),
+    .in_data     (in_data),
+    .early_valid (dct_early_valid),
+    .out_valid   (dct_valid),
+    .out_first   (dct_first),
+    .out_data    (dct_data)
   );
 
-  // Coefficient index of the transform output, and the lane's column for the eigenvalue
+  // Coefficient index and line of the transform output, counted on the early valid so that the eigenvalue
+  // scaling has the indices of each coefficient EIGEN_INDEX_LEAD cycles before the coefficient itself
   logic [5:0] coef_index;
   logic [3:0] coef_line;
 
@@ -57,7 +63,7 @@ module unwrap_lane
     if (rst || pass_start) begin
       coef_index <= '0;
       coef_line <= '0;
-    end else if (dct_valid) begin
+    end else if (dct_early_valid) begin
       coef_index <= coef_index + 6'd1;
       if (coef_index == 6'd63) begin
         coef_line <= coef_line + 4'd1;
@@ -143,7 +149,14 @@ module unwrap_lane
     end
   end
 
-  first_aligned: assert property (@(posedge lane_clk) disable iff (rst || !check_enable)
-    dct_valid |-> (dct_first == (coef_index == 6'd0)));
+  // Early valid and index lead
+  // A reset clears both valids, and dct_valid rises again only a whole engine latency later, so the seven cycles
+  // before a high dct_valid or a fall without reset hold no reset.
+  index_lead: assert property (@(posedge lane_clk) disable iff (rst || !check_enable)
+    dct_valid |-> ($past(dct_early_valid, EIGEN_INDEX_LEAD) && (dct_first == $past(coef_index == 6'd0, EIGEN_INDEX_LEAD))));
+
+  early_fall: assert property (@(posedge lane_clk) disable iff (rst || !check_enable)
+    ($fell(dct_valid) && !$past(rst))
+    |-> ($past(dct_early_valid, EIGEN_INDEX_LEAD + 1) && !$past(dct_early_valid, EIGEN_INDEX_LEAD)));
 
 endmodule

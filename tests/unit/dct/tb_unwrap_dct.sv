@@ -8,11 +8,14 @@ module tb_unwrap_dct;
   logic               in_valid;
   logic               in_first;
   logic signed [15:0] in_data;
+  logic               early_valid;
   logic               out_valid;
   logic               out_first;
   logic signed [15:0] out_data;
 
-  unwrap_dct dut (.*);
+  localparam int EARLY_CYCLES = 7;
+
+  unwrap_dct #(.EARLY_CYCLES(EARLY_CYCLES)) dut (.*);
 
   initial begin
     clk = 1'b0;
@@ -36,6 +39,7 @@ module tb_unwrap_dct;
     logic        expected_first;
     logic        checked;
     logic [15:0] expected_data;
+    logic [EARLY_CYCLES-1:0] early_history;  // early_valid of the last cycles, newest in bit 0
     int cycles;
     int errors;
     int samples;
@@ -51,6 +55,7 @@ module tb_unwrap_dct;
     cycles = 0;
     errors = 0;
     samples = 0;
+    early_history = '0;
     while ($fscanf(file, "%h %h %h %h %h %h %h %h %h %h", next_rst, next_mode, next_shift, next_valid, next_first,
                    next_data, expected_valid, expected_first, checked, expected_data) == 10) begin
       @(negedge clk);
@@ -63,6 +68,15 @@ module tb_unwrap_dct;
       @(posedge clk);
       #1;
       cycles++;
+      // A reset clears both valids, so the history starts again after it
+      if (!rst && out_valid !== early_history[EARLY_CYCLES-1]) begin
+        errors++;
+        if (errors <= 20) begin
+          $display("cycle %0d: out_valid %b, early_valid %0d cycles before %b", cycles, out_valid, EARLY_CYCLES,
+                   early_history[EARLY_CYCLES-1]);
+        end
+      end
+      early_history = rst ? '0 : {early_history[EARLY_CYCLES-2:0], early_valid};
       if ({out_valid, out_first} !== {expected_valid, expected_first}) begin
         errors++;
         if (errors <= 20) begin

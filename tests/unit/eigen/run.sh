@@ -13,7 +13,7 @@ python3 "$here/vectors.py" --seed "$seed" "$work/vectors.hex"
 
 verilator --binary -Wall -Wno-fatal --timing -j 4 --Mdir "$work/obj" -I"$rtl" \
   --top-module tb_unwrap_eigen \
-  "$rtl/unwrap_eigen_pkg.sv" "$rtl/unwrap_delay_line.sv" "$rtl/unwrap_eigen.sv" "$here/tb_unwrap_eigen.sv" \
+  "$rtl/unwrap_eigen_pkg.sv" "$rtl/unwrap_eigen.sv" "$here/tb_unwrap_eigen.sv" \
   > "$work/build.log" 2>&1 || { cat "$work/build.log"; exit 1; }
 
 "$work/obj/Vtb_unwrap_eigen" +vectors="$work/vectors.hex" | tee "$work/sim.log"

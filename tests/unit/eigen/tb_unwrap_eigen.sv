@@ -24,7 +24,8 @@ module tb_unwrap_eigen;
   // STIMULUS AND CHECK
 
   // Each line holds {rst, in_valid, in_data, in_k, in_l} as the first word, then
-  // the expected out_valid and out_data after that clock edge.
+  // the expected out_valid and out_data after that clock edge. in_k and in_l are
+  // the indices of the coefficient EIGEN_INDEX_LEAD lines further on.
   initial begin
     string path;
     int file;
@@ -38,8 +39,9 @@ module tb_unwrap_eigen;
     if (!$value$plusargs("vectors=%s", path)) begin
       $fatal(1, "no +vectors= file given");
     end
-    if (EIGEN_LATENCY != 10) begin
-      $fatal(1, "EIGEN_LATENCY is %0d, the vectors assume 10", EIGEN_LATENCY);
+    if (EIGEN_LATENCY != 3 || EIGEN_INDEX_LEAD != 7) begin
+      $fatal(1, "EIGEN_LATENCY is %0d and EIGEN_INDEX_LEAD %0d, the vectors assume 3 and 7", EIGEN_LATENCY,
+             EIGEN_INDEX_LEAD);
     end
     file = $fopen(path, "r");
     if (file == 0) begin

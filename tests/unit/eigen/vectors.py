@@ -8,7 +8,8 @@ sys.path.insert(0, str(REPO / "model"))
 
 import eigen  # noqa: E402
 
-LATENCY = 10
+LATENCY = 3
+LEAD = 7  # in_k and in_l come this many cycles ahead of their in_data
 EXTREMES = (-32768, -32767, -1, 0, 1, 32767)
 
 
@@ -27,8 +28,8 @@ def samples(rng):
 
 
 def cycles(rng):
-    """Yield (rst, valid, c, k, l) for each clock edge."""
-    for _ in range(4):
+    """Yield (rst, valid, c, k, l) for each clock edge, with the indices of that edge's coefficient."""
+    for _ in range(LEAD + 4):
         yield 1, 0, 0, 0, 0
     count = 0
     for c, k, l in samples(rng):
@@ -51,16 +52,21 @@ def main():
     args = parser.parse_args()
     rng = random.Random(args.seed)
 
+    edges = list(cycles(rng))
+    # the indices on the ports at each edge belong to the coefficient LEAD edges later
+    indices = [(k, l) for _, _, _, k, l in edges[LEAD:]]
+    indices += [(rng.randint(0, 63), rng.randint(0, 63)) for _ in range(LEAD)]
+
     pipe = [None] * LATENCY
     lines = []
     checked = 0
-    for rst, valid, c, k, l in cycles(rng):
+    for (rst, valid, c, k, l), (lead_k, lead_l) in zip(edges, indices):
         pipe = [None] * LATENCY if rst else [(c, k, l) if valid else None] + pipe[:-1]
         expected = pipe[-1]
         out_valid = 1 if expected is not None else 0
         out_data = eigen.eigen_scale(*expected) & 0xFFFF if expected else 0
         checked += out_valid
-        stimulus = (rst << 29) | (valid << 28) | ((c & 0xFFFF) << 12) | (k << 6) | l
+        stimulus = (rst << 29) | (valid << 28) | ((c & 0xFFFF) << 12) | (lead_k << 6) | lead_l
         lines.append(f"{stimulus:08x} {out_valid:x} {out_data:04x}")
     args.output.write_text("\n".join(lines) + "\n")
     print(f"{len(lines)} cycles, {checked} results expected")
