@@ -165,6 +165,9 @@ def unit_of(name):
         return head
     if re.match(r"rst_(port_n|pipe)", head):
         return "reset pipe"
+    # The status word's region number is counted at the top, on the egress clock
+    if head.startswith("region_number"):
+        return "u_egress"
     return None
 
 

@@ -68,3 +68,14 @@ command = "make check-model"
 says = "CHECK timing_model_ff FAIL"
 needs = ["build/unwrap/9_final.odb", "build/unwrap/9_final.v", "build/unwrap/9_final.spef", "build/unwrap/handoff/unwrap_ss.spef", "build/unwrap/handoff/unwrap_ff.spef"]
 release = true
+
+# Goals of release 2.0: 15% less standard-cell area than release 1.2's base (23,360 um2 in run R20), spares
+# included, and the outline frozen at RTL freeze from 46% starting utilization of the derivative's netlist
+# (die 295.974 x 236.79 um, core 291.654 x 232.47 um, 1.25:1).
+[[goal]]
+figure = "cell_area_um2"
+max = 19856
+
+[[goal]]
+figure = "die_area_um2"
+max = 70083.7
