@@ -415,12 +415,13 @@ during shift. The scan ports stand in the RTL with ``scan_out`` tied low until t
 Floorplan
 ---------
 
-The outline is fixed at RTL freeze (commit ``50989b0``) from a starting utilization of 46%. Synthesis gives 131,135 cells;
-swapping every flip-flop for its scan twin brings the standard-cell area to 22,795 um2, and the nine macros add
-12,640 um2 (16.72 x 84 um each). At 46% the core holds 77,068 um2, which at 1.25:1 and the kit's row and site pitch
-(0.27 and 0.054 um) gives 918 rows of 5,758 sites.
+The outline is fixed at RTL freeze (commit ``86112ef`` for release 2.0) from a starting utilization of 46%. Synthesis
+gives 114,351 cells and 16,443 um2; swapping every flip-flop for its scan twin brings the standard-cell area to
+18,551 um2, and the nine macros add 12,640 um2 (16.72 x 84 um each). At 46% the core holds 67,801 um2, which at 1.25:1
+and the kit's row and site pitch (0.27 and 0.054 um) gives 861 rows of 5,401 sites. Releases 1.0 to 1.2 had 918 rows
+of 5,758 sites (core 310.93 x 247.86 um, die 79,500 um2), from release 1.0's netlist.
 
-.. list-table:: Outline
+.. list-table:: Outline of release 2.0
    :header-rows: 1
 
    * - Item
@@ -428,19 +429,19 @@ swapping every flip-flop for its scan twin brings the standard-cell area to 22,7
      - Height (um)
      - Area (um2)
    * - core
-     - 310.93
-     - 247.86
-     - 77,068
+     - 291.654
+     - 232.47
+     - 67,801
    * - die (core plus 2.16 um on every side)
-     - 315.25
-     - 252.18
-     - 79,500
+     - 295.974
+     - 236.79
+     - 70,084
 
 - The macros stand in one band along the north edge of the core, west to east ``w``, ``r0``, ``r1``, ``t0``, ``t1``,
   ``p0``, ``p1``, ``x0``, ``x1``. ``w`` and the west macro of each pair are turned R180 and the east macro of each pair
   is mirrored (MX), so that each pair's pins face a shared channel and ``w`` faces its own. Nine macros and five
-  channels of 14 um take 220.5 um of the 310.9 um core width; the rest, east of ``x1``, is logic area. The band is
-  84 um tall, a third of the core height.
+  channels of 14 um take 220.5 um of the 291.7 um core width; the rest, east of ``x1``, is logic area. The band is
+  84 um tall, 36% of the core height.
 - Rows stop 2 um short of every macro (the halo), which keeps the M4 pins free. Soft blockages cover the channels, so
   only the bank controllers and the buffers of their nets settle there. Global routing of the first placements found
   one track of overflow with the channels at 14 um.
@@ -957,8 +958,11 @@ swap.
 Levers
 ~~~~~~
 
-No unit loses any of its function. Savings are routed area, estimated from the survey's figures: a scan flop is
-0.3645 um2, an inverter 0.044 um2 and a two-input AND-OR gate 0.13 um2.
+No unit loses any of its function. Each RTL lever was committed alone, and its saving is the synthesized area of
+its commit against the commit before, from ``flow/area_survey.py`` (standard cells, LEF area, before scan). Synthesis
+varies by up to about 100 um2 in units that a change does not touch, since it aims at a clock that it estimates to
+miss, so the small savings are also given for the changed units alone. A flop costs 0.2916 um2 in synthesis and
+0.3645 um2 once swapped for its scan twin.
 
 .. list-table:: Levers
    :header-rows: 1
@@ -971,7 +975,7 @@ No unit loses any of its function. Savings are routed area, estimated from the s
      - Verification
    * - Samples in Gray-code order through the crossbar, so each engine loses its order converter (31 words of 16
        bits a lane)
-     - about 790
+     - 891 in synthesis, 2,144 flops fewer
      - the lane's sample select gets a Gray index, one level of logic
      - 34 fewer a lane pass, about 540 fewer a region
      - less, 2,000 fewer flops clocked in lane passes
@@ -979,7 +983,7 @@ No unit loses any of its function. Savings are routed area, estimated from the s
        sample order
    * - Write buffer only in the two ``t`` banks. In every other bank a write never meets a read (below), so its
        128-bit buffer, its select and its gate go
-     - about 460
+     - 414 in synthesis, 959 flops fewer
      - the write path loses a select
      - none
      - less
@@ -1023,14 +1027,20 @@ No unit loses any of its function. Savings are routed area, estimated from the s
      - less, 472 fewer flops clocked in pass B
      - unit benches of the engine and of the scaling with the early indices, two assertions on the lead in each lane,
        in-place margin of pass B 60 cycles, every bench run
-   * - Complemented storage in shift lines: the stencil's line buffer and row of partial sums, the lanes' word
-       assembly, the eigenvalue coefficient pipe and the crossbar's word registers hold alternate stages or their
-       single stage inverted, so the flop's inverting output needs no inverter
-     - about 300 of the 674 in inverters on a flop's output
+   * - Complemented storage in shift lines: the stencil's line buffer and row of partial sums and the eigenvalue
+       coefficient pipe (which the lever above then removed) hold alternate stages inverted, so the flop's inverting
+       output needs no inverter
+     - 185 in synthesis, 4,247 inverters fewer
      - one inverter less on each path from these registers
      - none
      - about neutral
-     - unit benches, equivalence with the register names kept
+     - unit benches; the registers take new names in a common delay line module
+   * - Double-buffered transpose tile, which the requirements ask for (review row DR-41): two sets of eight words
+     - a cost of 445 in synthesis, 1,028 flops more
+     - the lanes' sample select gets a set select
+     - 7 more a pass B and D
+     - more, 1,028 flops more clocked in passes B and D
+     - two assertions on the tile's loads and reads, every bench run
    * - Small-drive cells (``*xp*``), which the platform bars to ease congestion
      - 1,650 at global route (7.1%, trial A1)
      - synthesis estimates a miss of 172 ps with them, and repair closes it: +9.8 ps setup at global route against
@@ -1039,32 +1049,66 @@ No unit loses any of its function. Savings are routed area, estimated from the s
      - less
      - none beyond the flow's
    * - A smaller outline: shorter wires, fewer repair buffers and a smaller ``scan_en`` tree
-     - about 150 of the 857 in repair, hold and ``scan_en`` buffers
+     - measured in the release layout
      - shorter wires
      - none
      - less
      - none beyond the flow's
 
+Budget
+~~~~~~
+
 The small-drive cells were judged first, at global route of release 1.2's RTL and outline (trial A1): 21,659 um2
 against the base's 23,310 um2 at the same stage, setup +9.8 ps and hold +7.0 ps, and 2 tracks of overflow against 3.
-With the RTL levers and the outline the estimate comes to about 3,350 um2 (14.3%), just short of the goal, so more is
-sought in the crossbar's write path and in the repair that the smaller outline saves. The spare clusters follow their
-rule and scale with the logic area.
+Trials A2 and A4 then took the RTL levers as they landed, with the small cells, through global routing in an outline
+derived from their own netlists at 46% (``runs/table.csv``). A4, with every lever but the last two of the lanes, had
+19,936 um2 at global route, 7 tracks of overflow at the end of global routing, setup +20.5 ps and hold +6.2 ps.
+
+.. list-table:: Area from release 1.2 to release 2.0's RTL freeze
+   :header-rows: 1
+
+   * - Netlist
+     - Cells
+     - Flops
+     - Area, um2
+   * - release 1.2, synthesized (R20)
+     - 128,198
+     - 32,896
+     - 19,877
+   * - release 1.2, routed (R20)
+     - 138,069
+     - 32,988
+     - 23,360
+   * - release 2.0 at RTL freeze, synthesized
+     - 114,351
+     - 28,910
+     - 16,443
+   * - the same with scan flops, which sizes the outline
+     - 
+     - 
+     - 18,551
+
+Layout added 1,192 um2 from the scan netlist to global route in A4 (repair 563, clock tree 196, spares 239, hold 71,
+and sizing), and routing about 50 more in release 1.2. On that count the release layout comes to about 19,800 um2,
+within 1% of the goal of 19,856 um2. The release run's ``goals`` check holds the figure.
 
 Weighed and not taken
 ~~~~~~~~~~~~~~~~~~~~~
 
-- **One transform engine for the four lanes.** The requirements describe the transform engine as shared, at one sample
-  per lane per cycle, of about 12,000 cells. A 4-parallel engine on one line at a time, built from delay-switch-delay
-  exchanges with a spatial butterfly at every level, needs about 68 words of butterfly lines and 12 multipliers
-  against 252 words and 24 today, and would save about 4,500 um2 (18 to 21%, by count and by synthesis of the present
-  engine's parts). It needs four samples of one column in every cycle of passes B and D. An 8x8 tile loaded at one
-  word a cycle gives four lines one sample a cycle, as today, but not one line four, so the tile would give way to a
-  3,072-bit transposer of exchange stages with 48 cycles of latency. The requirements keep double-buffered 8x8
-  register tiles for the transpose, and the new engine, transposer, read and write order and in-place margins are a
-  redesign of the whole lane datapath. We keep one engine a lane.
-- **Two engines, each shared by two lanes.** About 3,800 um2 (14 to 18%), with the same conflict with the tiles and a
-  2,048-bit transposer.
+- **One transform engine on one line at a time.** A 4-parallel engine built from delay-switch-delay exchanges with a
+  spatial butterfly at every level needs about 68 words of butterfly lines and 12 multipliers against 252 words and
+  24 in four engines. It needs four samples of one column in every cycle of passes B and D. A column is 64 samples
+  across eight tiles, and the ``t`` banks give one row word a cycle, so the engine needs a transposer of exchange
+  stages of 3,072 bits and 48 cycles of latency in place of the tiles, and new read, write and in-place orders. The
+  named parts save about 1,073 um2 in lines and at most about 1,970 um2 in multipliers, less the transposer's
+  1,120 um2 in flops, about 2,300 um2 net. A first count that added the butterfly adders and selects gave up to
+  4,500 um2. For a saving of the size of the cheaper levers above, it would redesign the whole lane datapath.
+- **One engine that takes one sample from each lane a cycle.** Fed by the tiles as today, it holds every line in
+  flight and needs four multipliers a level to keep up, so its storage and arithmetic are those of four engines, and
+  it saves only their slot counters and decoders.
+- **Two engines, each shared by two lanes.** About 3,800 um2 by the first count, with a 2,048-bit transposer and the
+  same new orders.
+- **Two lanes.** A four-iteration region takes about 49,100 cycles, over the 40,000 allowed.
 - **Coefficients in bit-reversed order between DCT-II and DCT-III.** The swaps place each odd-sum partner one or two
   slots away. Without them the partners lie up to 29 slots apart, which needs at least 50 words of taps against 31.
 - **One multiplier for two levels of an engine.** The secant halves of neighbouring levels overlap in time.
@@ -1086,10 +1130,10 @@ write meets a read, so a schedule change that breaks this fails the bench.
 Order of the work
 ~~~~~~~~~~~~~~~~~
 
-The Gray-code order comes first, since it changes the crossbar, the sequencer's addresses, the lanes and the engine.
-The write buffers and the complemented storage follow, each committed alone with its unit bench and the synthesized
-area it gained. The small-drive cells are then judged at placement on the new netlist. If the three together miss the
-goal, the best figure and its limit are written down, and the release goes on.
+The Gray-code order came first, since it changes the crossbar, the sequencer's addresses, the lanes and the engine.
+The write buffers, the complemented storage, the pin data registers, the wide-enable gates, the double tile, the lane
+word registers and the early eigenvalue indices followed, each committed alone with its unit bench and the synthesized
+area it gained. The small-drive cells were judged at global route before the freeze, in the derived outline.
 
 Accuracy
 --------
