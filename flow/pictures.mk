@@ -5,7 +5,8 @@ PYTHON_EXE ?= python3
 PICTURE_THREADS ?= 2
 PICTURE_LOGS := $(BUILD)/logs/pictures
 PICTURE_COMMON := flow/pictures/layout.py
-PICTURES := doc/layout_units.png doc/layout_routed.png doc/layout_small.png doc/clock_tree.png doc/congestion.png
+PICTURES := doc/layout_units.png doc/layout_routed.png doc/layout_small.png doc/clock_tree.png doc/congestion.png \
+    doc/layout_spares.png
 
 .PHONY: pictures
 
@@ -42,16 +43,8 @@ GRT_REPORTS := $(BUILD)/reports/7_grt_congestion.rpt $(BUILD)/reports/7_grt_cong
 doc/congestion.png: $(BUILD)/pictures/congestion.txt flow/pictures/congestion.py $(PICTURE_COMMON) $(GRT_REPORTS) FORCE
 	$(call draw,congestion,congestion.py $(BUILD)/7_grt.def $< $@ $(GRT_REPORTS))
 
-# SPARE CELLS AND ECO 1
-# flow/eco1.mk is read after this file, so the base and build folders of ECO 1 are named here again. The
-# picture is not part of `pictures`, since only `make eco1` builds ECO 1's final database and the
-# top-level make has no rule for it.
-SPARES_BASE := build/$(DESIGN)
-SPARES_BUILD := build/$(DESIGN)_eco1
-
-.PHONY: pictures-eco1
-
-pictures-eco1: doc/layout_spares.png
-
-doc/layout_spares.png: $(SPARES_BUILD)/9_final.odb flow/pictures/spares.py $(PICTURE_COMMON) FORCE
-	$(call draw,spares,spares.py $(SPARES_BUILD)/9_final.def $(SPARES_BASE)/spares.txt $(SPARES_BUILD)/eco1_nets.txt $@)
+# SPARE CELLS
+# The clusters in spares.txt are those the spare stage laid, and the picture fails when the final DEF
+# does not hold exactly their cells.
+doc/layout_spares.png: $(BUILD)/9_final.odb flow/pictures/spares.py $(PICTURE_COMMON) FORCE
+	$(call draw,spares,spares.py $(BUILD)/9_final.def $(BUILD)/spares.txt $@)

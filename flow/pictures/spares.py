@@ -1,54 +1,44 @@
+import os
 import re
 import sys
 
 import layout
 
-SPARE = re.compile(r"(spare_c\d+_r\d+)_[a-z0-9]+_\d+")
-# A flop's clock, scan enable and scan input do not count, as in the ECO's own test of a free spare.
-UNTIED_PINS = ("CLK", "SE", "SI")
+SPARE = re.compile(r"(spare_c\d+_r\d+)_(?:tielo|[a-z0-9]+_\d+)")
+CONTROLLER = re.compile(r"u_xbar\.u_bank_\w+\.")
 
 CELL_COLOUR = 0xe6e6e6
-SPARE_COLOUR = 0x707070
-TAKEN_COLOUR = 0xd62728
-WIRE_CLASSES = [
-    ("new", "New nets of ECO 1", 0x1f77b4),
-    ("base", "Base nets rewired", 0xff9900),
-    ("clock", "Clock leaf nets", 0x2ca02c),
-    ("tie", "Tie nets that lost pins", 0xa040e0),
-]
-WINDOW_MARGIN = 5.0
-ZOOM = 2.5
+CONTROLLER_COLOUR = 0xff9900
+GRID_COLOUR = 0x505050
+CHANNEL_COLOUR = 0x1f77b4
+
+# The inset shows the channel west of this bank, with the mouth below it where the bank controllers sit.
+INSET_BANK = "x1"
+INSET_SIDE = 10.0
+INSET_MOUTH = 25.0
+ZOOM = 3.0
 
 
-def read_pins():
-    """Input pins of every cell and the size of every site, from the same LEF files as the DEF reader."""
-    inputs, sites = {}, {}
+def read_sites():
+    sites = {}
     for path in layout.LEF_FILES:
-        macro = site = pin = None
+        site = None
         for line in open(path):
             words = line.split()
-            if not words:
-                continue
-            if words[0] == "MACRO":
-                macro = words[1]
-                inputs[macro] = []
-            elif words[0] == "SITE" and len(words) == 2 and macro is None:
+            if words[:1] == ["SITE"] and len(words) == 2:
                 site = words[1]
-            elif words[0] == "SIZE" and site:
+            elif words[:1] == ["SIZE"] and site:
                 sites[site] = (float(words[1]), float(words[3]))
-            elif words[0] == "PIN" and macro:
-                pin = words[1]
-            elif words[:2] == ["DIRECTION", "INPUT"] and pin:
-                inputs[macro].append(pin)
-            elif words[0] == "END" and len(words) > 1 and words[1] in (macro, site):
-                macro = site = pin = None
-    return inputs, sites
+            elif words[:1] == ["END"] and site and words[1:] == [site]:
+                site = None
+    return sites
 
 
-def read_core(path, sites):
-    """The box around every placement row."""
+def read_floorplan(path, sites):
+    """The box around the rows, the soft placement blockages (the macro channels) and the regions."""
     scale = 1000.0
-    boxes = []
+    rows, channels, regions = [], [], {}
+    section = None
     with open(path) as lines:
         for line in lines:
             words = line.split()
@@ -60,53 +50,37 @@ def read_core(path, sites):
                 width, height = sites[words[2]]
                 x, y = float(words[3]) / scale, float(words[4]) / scale
                 count, step = int(words[7]), float(words[11]) / scale
-                boxes.append((x, y, x + (count - 1) * step + width, y + height))
-            elif words[0] == "COMPONENTS":
-                break
-    if not boxes:
+                rows.append((x, y, x + (count - 1) * step + width, y + height))
+            elif words[0] in ("BLOCKAGES", "REGIONS"):
+                section = words[0]
+            elif words[0] == "END" and words[1:2] == [section]:
+                section = None
+            elif section and words[0] == "-":
+                numbers = [float(word) / scale for word in words if re.fullmatch(r"-?\d+", word)]
+                if section == "REGIONS":
+                    regions[words[1]] = tuple(numbers[:4])
+                elif words[1:4] == ["PLACEMENT", "+", "SOFT"]:
+                    channels.append(tuple(numbers[:4]))
+    if not rows:
         layout.fail(f"{path} has no rows")
-    return tuple(function(box[at] for box in boxes) for at, function in enumerate((min, min, max, max)))
+    core = (min(box[0] for box in rows), min(box[1] for box in rows),
+            max(box[2] for box in rows), max(box[3] for box in rows))
+    return core, channels, regions
 
 
 def read_clusters(path):
-    clusters = []
+    """Name, origin, cell count and kind of each cluster that the spare stage laid."""
+    clusters = {}
     for line in open(path):
         words = line.split()
-        if words and not words[0].startswith("#"):
-            clusters.append(words[0])
+        if not words or words[0].startswith("#"):
+            continue
+        if len(words) != 7 or words[6] not in ("grid", "channel") or not SPARE.fullmatch(words[0] + "_tielo"):
+            layout.fail(f"{path}: unreadable line {line.strip()}")
+        clusters[words[0]] = ((float(words[3]), float(words[4])), int(words[5]), words[6])
+    if not clusters:
+        layout.fail(f"{path} lists no clusters")
     return clusters
-
-
-def taken_spares(design, inputs, outputs):
-    """A spare is taken once one of its inputs has left the cluster's tie net or its output drives a net."""
-    pins = {name: {} for name in design.instances if SPARE.fullmatch(name)}
-    for net, connections in design.nets.items():
-        for cell, pin in connections:
-            if cell in pins:
-                pins[cell][pin] = net
-    taken = set()
-    for name, nets in pins.items():
-        tie = SPARE.fullmatch(name).group(1) + "_tie"
-        master = design.instances[name].master
-        held = [pin for pin in inputs[master] if pin not in UNTIED_PINS]
-        if any(nets.get(pin) != tie for pin in held) or any(pin in nets for pin in outputs[master]):
-            taken.add(name)
-    return set(pins), taken
-
-
-def wire_class(net):
-    if net.startswith("eco1_"):
-        return "new"
-    if net.startswith("clknet_"):
-        return "clock"
-    if net.startswith("spare_") and net.endswith("_tie"):
-        return "tie"
-    return "base"
-
-
-def grow(box, x, y=None):
-    y = x if y is None else y
-    return (box[0] - x, box[1] - y, box[2] + x, box[3] + y)
 
 
 def bounds(boxes):
@@ -114,134 +88,175 @@ def bounds(boxes):
             max(box[2] for box in boxes), max(box[3] for box in boxes))
 
 
-def main(def_path, spares_path, nets_path, png_path):
-    sizes, outputs = layout.read_lef()
-    inputs, sites = read_pins()
-    routed = set(open(nets_path).read().split())
-    design = layout.read_def(def_path, sizes, routed=routed)
-    core = read_core(def_path, sites)
-    spares, taken = taken_spares(design, inputs, outputs)
-    missing = sorted(routed - set(design.routes))
-    if missing:
-        layout.fail(f"{def_path} has no wires for {', '.join(missing)}")
+def grow(box, x, y=None):
+    y = x if y is None else y
+    return (box[0] - x, box[1] - y, box[2] + x, box[3] + y)
 
-    # CLUSTERS
-    members = {}
-    for name in spares:
-        members.setdefault(SPARE.fullmatch(name).group(1), []).append(name)
+
+def inside(box, outer):
+    return outer[0] <= box[0] and box[2] <= outer[2] and outer[1] <= box[1] and box[3] <= outer[3]
+
+
+def overlaps(box, other):
+    return box[0] < other[2] and other[0] < box[2] and box[1] < other[3] and other[1] < box[3]
+
+
+def few(names):
+    names = sorted(names)
+    return ", ".join(names[:4]) + (f" and {len(names) - 4} more" if len(names) > 4 else "")
+
+
+def main(def_path, spares_path, png_path):
+    for path in (def_path, spares_path):
+        if not os.path.isfile(path):
+            layout.fail(f"no file {path}")
+    sizes, _ = layout.read_lef()
+    design = layout.read_def(def_path, sizes)
+    core, channels, regions = read_floorplan(def_path, read_sites())
     clusters = read_clusters(spares_path)
-    if sorted(clusters) != sorted(members):
-        layout.fail(f"the clusters of {spares_path} are not those of {def_path}")
+
+    # CLUSTERS AGAINST THE DEF
+    members = {}
+    for name in design.instances:
+        match = SPARE.fullmatch(name)
+        if match:
+            members.setdefault(match.group(1), []).append(name)
+    if set(clusters) != set(members):
+        layout.fail(f"{spares_path} and {def_path} disagree on the clusters: only in the list "
+                    f"{few(set(clusters) - set(members)) or 'none'}, only in the DEF "
+                    f"{few(set(members) - set(clusters)) or 'none'}")
     boxes = {cluster: bounds([design.instances[name].box for name in members[cluster]]) for cluster in clusters}
-    lenders = sorted({SPARE.fullmatch(name).group(1) for name in taken})
-    if not lenders:
-        layout.fail(f"{def_path} has no taken spare")
+    for cluster, (origin, count, kind) in sorted(clusters.items()):
+        if len(members[cluster]) != count:
+            layout.fail(f"{cluster} has {len(members[cluster])} cells in {def_path} and {count} in {spares_path}")
+        if max(abs(boxes[cluster][0] - origin[0]), abs(boxes[cluster][1] - origin[1])) > 0.001:
+            layout.fail(f"{cluster} starts at ({boxes[cluster][0]:.3f}, {boxes[cluster][1]:.3f}) um in "
+                        f"{def_path} and at ({origin[0]:.3f}, {origin[1]:.3f}) um in {spares_path}")
+        if kind == "channel" and not any(inside(boxes[cluster], channel) for channel in channels):
+            layout.fail(f"{cluster} is a channel cluster outside every soft blockage of {def_path}")
+    spares = {name for names in members.values() for name in names}
+
+    # INSET WINDOW
+    banks = {name.split(".")[1].replace("u_bank_", ""): instance.box
+             for name, instance in design.instances.items() if instance.master == layout.SRAM}
+    if INSET_BANK not in banks:
+        layout.fail(f"{def_path} has no bank {INSET_BANK}")
+    west = [channel for channel in channels if abs(channel[2] - banks[INSET_BANK][0]) < 0.01]
+    if not west:
+        layout.fail(f"{def_path} has no channel west of bank {INSET_BANK}")
+    channel = west[0]
+    western = [bank for bank in banks if banks[bank][2] <= channel[0]]
+    if not western:
+        layout.fail(f"{def_path} has no bank west of the channel of {INSET_BANK}")
+    neighbour = max(western, key=lambda bank: banks[bank][2])
+    window = (channel[0] - INSET_SIDE, channel[1] - INSET_MOUTH, channel[2] + INSET_SIDE,
+              min(channel[3] + 2, design.die[3]))
+    inset_clusters = [cluster for cluster in clusters if overlaps(boxes[cluster], window)]
 
     # LAYERS
-    # The clusters that lent spares are drawn again, enlarged, below the legend, which widens the
-    # picture's right column.
+    # The legend goes under the die and the inset to its right, as tall as the zoom makes it.
     die = design.die
-    window = grow(bounds([boxes[cluster] for cluster in lenders]), WINDOW_MARGIN)
-    origin = (die[2] + 8, die[1] + 30)
-    # The inset shrinks below ZOOM where the lenders span more rows of clusters than fit under the legend.
-    legend_rows = 12 + len(WIRE_CLASSES)
-    zoom = min(ZOOM, (die[3] - 4 - 7.5 * legend_rows - 12 - origin[1]) / (window[3] - window[1]))
-    column = 8 + zoom * (window[2] - window[0]) + 6
-    picture = layout.Picture((die[0] - 4, die[1] - 4, die[2] + column, die[3] + 4), 2600)
+    origin = (die[2] + 10, die[3] - 12 - ZOOM * (window[3] - window[1]))
+    legend_top = die[1] - 10
+    legend_rows = 14
+    picture = layout.Picture((die[0] - 4, min(origin[1], legend_top - 7.5 * legend_rows) - 4,
+                              origin[0] + ZOOM * (window[2] - window[0]) + 4, die[3] + 4), 2600)
     cells = picture.layer(CELL_COLOUR)
-    clusters_layer = picture.layer(SPARE_COLOUR)
-    cluster_frame = picture.layer(0xffffff, frame=0x000000, pattern=1, line=1)
+    controllers = picture.layer(CONTROLLER_COLOUR)
+    grid_layer = picture.layer(GRID_COLOUR)
+    channel_layer = picture.layer(CHANNEL_COLOUR)
+    grid_spares = picture.layer(GRID_COLOUR, frame=0xffffff, line=1)
+    channel_spares = picture.layer(CHANNEL_COLOUR, frame=0xffffff, line=1)
+    channel_frame = picture.layer(0xffffff, frame=CHANNEL_COLOUR, pattern=1, line=2)
+    fence_frame = picture.layer(0xffffff, frame=CONTROLLER_COLOUR, pattern=1, line=2)
     core_layer = picture.layer(0xffffff, frame=0x808080, pattern=1, line=2)
     outline = picture.layer(0xffffff, frame=0x000000, pattern=1, line=3)
-    wires = {kind: picture.layer(colour) for kind, _, colour in WIRE_CLASSES}
-    taken_layer = picture.layer(TAKEN_COLOUR)
-    inset_spares = picture.layer(SPARE_COLOUR, frame=0xffffff, line=1)
-    inset_taken = picture.layer(TAKEN_COLOUR, frame=0xffffff, line=1)
     window_frame = picture.layer(0xffffff, frame=0x000000, pattern=1, line=2)
     background = picture.layer(0xffffff)
     labels = picture.layer(0x000000)
 
     def inset(x, y):
-        return origin[0] + zoom * (x - window[0]), origin[1] + zoom * (y - window[1])
+        return origin[0] + ZOOM * (x - window[0]), origin[1] + ZOOM * (y - window[1])
 
     def inset_box(box):
-        return (*inset(box[0], box[1]), *inset(box[2], box[3]))
-
-    def overlaps(box):
-        return box[0] < window[2] and box[2] > window[0] and box[1] < window[3] and box[3] > window[1]
-
-    def clipped(box):
-        return (max(box[0], window[0]), max(box[1], window[1]), min(box[2], window[2]), min(box[3], window[3]))
+        clipped = (max(box[0], window[0]), max(box[1], window[1]), min(box[2], window[2]), min(box[3], window[3]))
+        return (*inset(clipped[0], clipped[1]), *inset(clipped[2], clipped[3]))
 
     # CELLS AND MACROS
+    counts = {"controllers": 0}
     for name, instance in design.instances.items():
+        if name in spares:
+            continue
         if instance.master == layout.SRAM:
-            picture.rectangle(outline, *instance.box)
-            picture.text(labels, (instance.box[0] + instance.box[2]) / 2, instance.box[3] - 8,
-                         name.split(".")[1].replace("u_bank_", ""), centre=True, background=background)
-        elif name not in spares:
-            picture.rectangle(cells, *instance.box)
-        if overlaps(instance.box) and name not in spares:
-            picture.rectangle(outline if instance.master == layout.SRAM else cells, *inset_box(clipped(instance.box)))
+            layer = outline
+            bank = name.split(".")[1].replace("u_bank_", "")
+            picture.text(labels, (instance.box[0] + instance.box[2]) / 2, instance.box[3] - 8, bank, centre=True,
+                         background=background)
+        elif CONTROLLER.match(name):
+            layer = controllers
+            counts["controllers"] += 1
+        else:
+            layer = cells
+        picture.rectangle(layer, *instance.box)
+        if overlaps(instance.box, window):
+            picture.rectangle(layer, *inset_box(instance.box))
+    for bank in (neighbour, INSET_BANK):
+        x, y = inset((max(banks[bank][0], window[0]) + min(banks[bank][2], window[2])) / 2, window[3])
+        picture.text(labels, x, y - 10, bank, centre=True, background=background)
+    for box in channels:
+        picture.rectangle(channel_frame, *box)
+        if overlaps(box, window):
+            picture.rectangle(channel_frame, *inset_box(box))
+    for box in regions.values():
+        picture.rectangle(fence_frame, *box)
+        if overlaps(box, window):
+            picture.rectangle(fence_frame, *inset_box(box))
     picture.rectangle(core_layer, *core)
     picture.rectangle(outline, *die)
 
     # SPARES
-    for cluster in clusters:
-        picture.rectangle(clusters_layer, *grow(boxes[cluster], 1.2))
-    for name in spares:
-        box = design.instances[name].box
-        if name in taken:
-            picture.rectangle(taken_layer, *grow(box, 0.2, 1.2))
-        # The inset draws each spare a few rows tall, so that it can be told from its neighbours.
-        if overlaps(box):
-            picture.rectangle(inset_taken if name in taken else inset_spares, *inset_box(grow(box, 0, 0.6)))
-    for cluster in clusters:
-        if overlaps(boxes[cluster]):
-            picture.rectangle(cluster_frame, *inset_box(grow(boxes[cluster], 0.2, 0.8)))
-    for cluster in lenders:
-        x, y = inset((boxes[cluster][0] + boxes[cluster][2]) / 2, boxes[cluster][3])
-        picture.text(labels, x, y + 1.5, cluster.replace("spare_", ""), centre=True, background=background)
-
-    # WIRES
-    counts = {kind: 0 for kind, _, _ in WIRE_CLASSES}
-    for net, segments in design.routes.items():
-        kind = wire_class(net)
-        counts[kind] += 1
-        for _, x1, y1, x2, y2 in segments:
-            picture.wire(wires[kind], x1, y1, x2, y2, 0.6)
-            segment = (min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2))
-            if overlaps(segment):
-                picture.wire(wires[kind], *inset_box(clipped(segment)), 0.3 * zoom)
+    # A cluster is one row tall, so it is drawn a few rows taller to show at this scale, and the inset
+    # draws each spare taller so that it can be told from its neighbours.
+    kinds = {"grid": [], "channel": []}
+    for cluster, (_, _, kind) in clusters.items():
+        kinds[kind].append(cluster)
+        picture.rectangle(grid_layer if kind == "grid" else channel_layer, *grow(boxes[cluster], 0.6, 1.2))
+    for cluster in inset_clusters:
+        layer = grid_spares if clusters[cluster][2] == "grid" else channel_spares
+        for name in members[cluster]:
+            picture.rectangle(layer, *inset_box(grow(design.instances[name].box, 0, 0.6)))
+        x, y = inset(boxes[cluster][0], boxes[cluster][3])
+        picture.text(labels, x, y + 3, cluster.replace("spare_", ""), background=background)
 
     # WINDOW
     picture.rectangle(window_frame, *window)
     picture.rectangle(window_frame, *inset_box(window))
     top = inset(window[2], window[3])[1]
-    picture.text(labels, origin[0], top + 2, f"Clusters that lent spares, {zoom:.2g}x")
+    picture.text(labels, origin[0], top + 2, f"Channel between {neighbour} and {INSET_BANK}, {ZOOM:g}x")
 
     # LEGEND
-    rows = [(None, "Spare cells and ECO 1, release 1.2 layout"), (None, "")]
+    def cells_of(names):
+        return sum(clusters[name][1] for name in names)
+
+    rows = [(None, f"Spare cells of {os.path.basename(def_path)}"), (None, "")]
     rows += [
-        (clusters_layer, f"Spare clusters ({len(clusters)}, {len(spares):,} spares)"),
-        (taken_layer, f"Spares taken by ECO 1 ({len(taken)} from {len(lenders)} clusters)"),
-    ]
-    for kind, label, _ in WIRE_CLASSES:
-        rows.append((wires[kind], f"{label} ({counts[kind]})"))
-    rows += [
+        (grid_layer, f"Grid clusters ({len(kinds['grid'])}, {cells_of(kinds['grid']):,} cells)"),
+        (channel_layer, f"Channel clusters ({len(kinds['channel'])}, {cells_of(kinds['channel']):,} cells)"),
+        (None, f"{len(spares):,} spare cells in {len(clusters)} clusters"),
+        (controllers, f"Bank controllers, u_xbar.u_bank_* ({counts['controllers']:,})"),
+        (cells, "Other cells"),
+        (channel_frame, f"Macro channels, soft blockages ({len(channels)})"),
+        (fence_frame, f"Placement regions ({', '.join(sorted(regions)) or 'none'})"),
         (outline, "Die and SRAM banks"),
         (core_layer, "Core, the box of the rows"),
         (None, ""),
-        (None, "Only the wires of the nets that ECO 1"),
-        (None, "routed again are drawn, wider than"),
-        (None, "they are. A spare is taken once an"),
-        (None, "input has left its cluster's tie net."),
-        (None, "The inset draws spares taller."),
+        (None, "Clusters are drawn taller than their row,"),
+        (None, "and the inset draws each spare taller."),
     ]
-    if die[3] - 4 - 7.5 * len(rows) < top + 10:
-        layout.fail("the inset runs into the legend")
-    layout.legend(picture, die[2] + 8, die[3] - 4, rows, labels, 7.5, 4.5)
-    layout.scale_bar(picture, labels, die[2] + 8, die[1] + 10, 50)
+    if len(rows) > legend_rows:
+        layout.fail("the legend runs off the picture")
+    layout.legend(picture, die[0], legend_top, rows, labels, 7.5, 4.5)
+    layout.scale_bar(picture, labels, die[2] - 60, legend_top - 20, 50)
     picture.save(png_path)
 
 

@@ -202,8 +202,8 @@ the recorded figures the record run must come first, since a release run holds t
 `make power-record` writes the power by group and by unit from a layout and the workload's gate-level activity (about
 40 minutes, most of it simulation). `make eco1-views` copies ECO 1's hand-off views into `views/` after a change of the
 layout, and `make views VIEWS_DIR=views/base` the base's; run them on the default build folders, since the scan
-description names the netlist it was traced from. `make pictures-eco1` draws the spares and ECO 1's cells and nets. `make pictures`
-draws the pictures in `doc/` from the build folder in about a minute and a half, and `make cell-report` counts the
+description names the netlist it was traced from. `make pictures` draws the pictures in `doc/`, the spare clusters
+among them, from the build folder in about a minute and a half, and `make cell-report` counts the
 cells that each stage adds and the hold buffers by path.
 
 The project needs the machine's `signoff` command, which is its sign-off, and the synthesis, layout, simulation and
