@@ -1,4 +1,4 @@
-# generated-by: make handoff (flow/handoff.tcl) from build/unwrap_eco1/9_final.odb
+# generated-by: make handoff (flow/handoff.tcl) from build/unwrap/9_final.odb
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
@@ -9,7 +9,7 @@ END UNITS
 MACRO unwrap
   FOREIGN unwrap 0 0 ;
   CLASS BLOCK ;
-  SIZE 315.252 BY 252.18 ;
+  SIZE 295.974 BY 236.79 ;
   PIN clk_core
     DIRECTION INPUT ;
     USE SIGNAL ;
@@ -431,7 +431,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  315.168 125.712 315.252 125.736 ;
+        RECT  295.89 125.712 295.974 125.736 ;
     END
   END out_data[0]
   PIN out_data[10]
@@ -439,7 +439,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  315.168 121.872 315.252 121.896 ;
+        RECT  295.89 121.872 295.974 121.896 ;
     END
   END out_data[10]
   PIN out_data[11]
@@ -447,7 +447,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  315.168 121.776 315.252 121.8 ;
+        RECT  295.89 121.776 295.974 121.8 ;
     END
   END out_data[11]
   PIN out_data[12]
@@ -455,7 +455,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  315.168 121.68 315.252 121.704 ;
+        RECT  295.89 121.68 295.974 121.704 ;
     END
   END out_data[12]
   PIN out_data[13]
@@ -463,7 +463,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  315.168 121.968 315.252 121.992 ;
+        RECT  295.89 121.968 295.974 121.992 ;
     END
   END out_data[13]
   PIN out_data[14]
@@ -471,7 +471,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  315.168 124.848 315.252 124.872 ;
+        RECT  295.89 124.848 295.974 124.872 ;
     END
   END out_data[14]
   PIN out_data[15]
@@ -479,7 +479,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  315.168 125.616 315.252 125.64 ;
+        RECT  295.89 125.616 295.974 125.64 ;
     END
   END out_data[15]
   PIN out_data[16]
@@ -487,7 +487,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  315.168 124.464 315.252 124.488 ;
+        RECT  295.89 124.464 295.974 124.488 ;
     END
   END out_data[16]
   PIN out_data[17]
@@ -495,7 +495,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  315.168 126 315.252 126.024 ;
+        RECT  295.89 126 295.974 126.024 ;
     END
   END out_data[17]
   PIN out_data[18]
@@ -503,7 +503,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  315.168 125.904 315.252 125.928 ;
+        RECT  295.89 125.904 295.974 125.928 ;
     END
   END out_data[18]
   PIN out_data[19]
@@ -511,7 +511,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  315.168 123.312 315.252 123.336 ;
+        RECT  295.89 123.312 295.974 123.336 ;
     END
   END out_data[19]
   PIN out_data[1]
@@ -519,7 +519,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  315.168 122.736 315.252 122.76 ;
+        RECT  295.89 122.736 295.974 122.76 ;
     END
   END out_data[1]
   PIN out_data[20]
@@ -527,7 +527,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  315.168 123.12 315.252 123.144 ;
+        RECT  295.89 123.12 295.974 123.144 ;
     END
   END out_data[20]
   PIN out_data[21]
@@ -535,7 +535,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  315.168 125.808 315.252 125.832 ;
+        RECT  295.89 125.808 295.974 125.832 ;
     END
   END out_data[21]
   PIN out_data[22]
@@ -543,7 +543,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  315.168 124.08 315.252 124.104 ;
+        RECT  295.89 124.08 295.974 124.104 ;
     END
   END out_data[22]
   PIN out_data[23]
@@ -551,7 +551,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  315.168 125.52 315.252 125.544 ;
+        RECT  295.89 125.52 295.974 125.544 ;
     END
   END out_data[23]
   PIN out_data[24]
@@ -559,7 +559,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  315.168 125.424 315.252 125.448 ;
+        RECT  295.89 125.424 295.974 125.448 ;
     END
   END out_data[24]
   PIN out_data[25]
@@ -567,7 +567,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  315.168 122.64 315.252 122.664 ;
+        RECT  295.89 122.64 295.974 122.664 ;
     END
   END out_data[25]
   PIN out_data[26]
@@ -575,7 +575,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  315.168 124.752 315.252 124.776 ;
+        RECT  295.89 124.752 295.974 124.776 ;
     END
   END out_data[26]
   PIN out_data[27]
@@ -583,7 +583,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  315.168 125.328 315.252 125.352 ;
+        RECT  295.89 125.328 295.974 125.352 ;
     END
   END out_data[27]
   PIN out_data[28]
@@ -591,7 +591,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  315.168 125.232 315.252 125.256 ;
+        RECT  295.89 125.232 295.974 125.256 ;
     END
   END out_data[28]
   PIN out_data[29]
@@ -599,7 +599,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  315.168 121.584 315.252 121.608 ;
+        RECT  295.89 121.584 295.974 121.608 ;
     END
   END out_data[29]
   PIN out_data[2]
@@ -607,7 +607,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  315.168 121.488 315.252 121.512 ;
+        RECT  295.89 121.488 295.974 121.512 ;
     END
   END out_data[2]
   PIN out_data[30]
@@ -615,7 +615,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  315.168 122.256 315.252 122.28 ;
+        RECT  295.89 122.256 295.974 122.28 ;
     END
   END out_data[30]
   PIN out_data[31]
@@ -623,7 +623,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  315.168 125.136 315.252 125.16 ;
+        RECT  295.89 125.136 295.974 125.16 ;
     END
   END out_data[31]
   PIN out_data[32]
@@ -631,7 +631,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  315.168 125.04 315.252 125.064 ;
+        RECT  295.89 125.04 295.974 125.064 ;
     END
   END out_data[32]
   PIN out_data[33]
@@ -639,7 +639,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  315.168 124.944 315.252 124.968 ;
+        RECT  295.89 124.944 295.974 124.968 ;
     END
   END out_data[33]
   PIN out_data[34]
@@ -647,7 +647,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  315.168 123.984 315.252 124.008 ;
+        RECT  295.89 123.984 295.974 124.008 ;
     END
   END out_data[34]
   PIN out_data[35]
@@ -655,7 +655,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  315.168 121.392 315.252 121.416 ;
+        RECT  295.89 121.392 295.974 121.416 ;
     END
   END out_data[35]
   PIN out_data[36]
@@ -663,7 +663,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  315.168 124.656 315.252 124.68 ;
+        RECT  295.89 124.656 295.974 124.68 ;
     END
   END out_data[36]
   PIN out_data[37]
@@ -671,7 +671,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  315.168 124.368 315.252 124.392 ;
+        RECT  295.89 124.368 295.974 124.392 ;
     END
   END out_data[37]
   PIN out_data[38]
@@ -679,7 +679,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  315.168 123.888 315.252 123.912 ;
+        RECT  295.89 123.888 295.974 123.912 ;
     END
   END out_data[38]
   PIN out_data[39]
@@ -687,7 +687,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  315.168 124.56 315.252 124.584 ;
+        RECT  295.89 124.56 295.974 124.584 ;
     END
   END out_data[39]
   PIN out_data[3]
@@ -695,7 +695,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  315.168 122.832 315.252 122.856 ;
+        RECT  295.89 122.832 295.974 122.856 ;
     END
   END out_data[3]
   PIN out_data[40]
@@ -703,7 +703,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  315.168 124.272 315.252 124.296 ;
+        RECT  295.89 124.272 295.974 124.296 ;
     END
   END out_data[40]
   PIN out_data[41]
@@ -711,7 +711,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  315.168 124.176 315.252 124.2 ;
+        RECT  295.89 124.176 295.974 124.2 ;
     END
   END out_data[41]
   PIN out_data[42]
@@ -719,7 +719,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  315.168 123.792 315.252 123.816 ;
+        RECT  295.89 123.792 295.974 123.816 ;
     END
   END out_data[42]
   PIN out_data[43]
@@ -727,7 +727,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  315.168 123.696 315.252 123.72 ;
+        RECT  295.89 123.696 295.974 123.72 ;
     END
   END out_data[43]
   PIN out_data[44]
@@ -735,7 +735,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  315.168 123.6 315.252 123.624 ;
+        RECT  295.89 123.6 295.974 123.624 ;
     END
   END out_data[44]
   PIN out_data[45]
@@ -743,7 +743,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  315.168 123.504 315.252 123.528 ;
+        RECT  295.89 123.504 295.974 123.528 ;
     END
   END out_data[45]
   PIN out_data[46]
@@ -751,7 +751,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  315.168 123.408 315.252 123.432 ;
+        RECT  295.89 123.408 295.974 123.432 ;
     END
   END out_data[46]
   PIN out_data[47]
@@ -759,7 +759,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  315.168 122.064 315.252 122.088 ;
+        RECT  295.89 122.064 295.974 122.088 ;
     END
   END out_data[47]
   PIN out_data[48]
@@ -767,7 +767,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  315.168 121.296 315.252 121.32 ;
+        RECT  295.89 121.296 295.974 121.32 ;
     END
   END out_data[48]
   PIN out_data[49]
@@ -775,7 +775,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  315.168 123.216 315.252 123.24 ;
+        RECT  295.89 123.216 295.974 123.24 ;
     END
   END out_data[49]
   PIN out_data[4]
@@ -783,7 +783,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  315.168 123.024 315.252 123.048 ;
+        RECT  295.89 123.024 295.974 123.048 ;
     END
   END out_data[4]
   PIN out_data[50]
@@ -791,7 +791,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  315.168 122.928 315.252 122.952 ;
+        RECT  295.89 122.928 295.974 122.952 ;
     END
   END out_data[50]
   PIN out_data[51]
@@ -799,7 +799,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  315.168 122.544 315.252 122.568 ;
+        RECT  295.89 122.544 295.974 122.568 ;
     END
   END out_data[51]
   PIN out_data[52]
@@ -807,7 +807,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  315.168 122.448 315.252 122.472 ;
+        RECT  295.89 122.448 295.974 122.472 ;
     END
   END out_data[52]
   PIN out_data[53]
@@ -815,7 +815,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  315.168 122.352 315.252 122.376 ;
+        RECT  295.89 122.352 295.974 122.376 ;
     END
   END out_data[53]
   PIN out_data[54]
@@ -823,7 +823,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  315.168 122.16 315.252 122.184 ;
+        RECT  295.89 122.16 295.974 122.184 ;
     END
   END out_data[54]
   PIN out_data[55]
@@ -831,7 +831,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  315.168 121.2 315.252 121.224 ;
+        RECT  295.89 121.2 295.974 121.224 ;
     END
   END out_data[55]
   PIN out_data[56]
@@ -839,7 +839,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  315.168 121.104 315.252 121.128 ;
+        RECT  295.89 121.104 295.974 121.128 ;
     END
   END out_data[56]
   PIN out_data[57]
@@ -847,7 +847,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  315.168 121.008 315.252 121.032 ;
+        RECT  295.89 121.008 295.974 121.032 ;
     END
   END out_data[57]
   PIN out_data[58]
@@ -855,7 +855,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  315.168 120.912 315.252 120.936 ;
+        RECT  295.89 120.912 295.974 120.936 ;
     END
   END out_data[58]
   PIN out_data[59]
@@ -863,7 +863,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  315.168 120.816 315.252 120.84 ;
+        RECT  295.89 120.816 295.974 120.84 ;
     END
   END out_data[59]
   PIN out_data[5]
@@ -871,7 +871,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  315.168 120.72 315.252 120.744 ;
+        RECT  295.89 120.72 295.974 120.744 ;
     END
   END out_data[5]
   PIN out_data[60]
@@ -879,7 +879,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  315.168 120.624 315.252 120.648 ;
+        RECT  295.89 120.624 295.974 120.648 ;
     END
   END out_data[60]
   PIN out_data[61]
@@ -887,7 +887,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  315.168 120.528 315.252 120.552 ;
+        RECT  295.89 120.528 295.974 120.552 ;
     END
   END out_data[61]
   PIN out_data[62]
@@ -895,7 +895,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  315.168 120.432 315.252 120.456 ;
+        RECT  295.89 120.432 295.974 120.456 ;
     END
   END out_data[62]
   PIN out_data[63]
@@ -903,7 +903,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  315.168 120.336 315.252 120.36 ;
+        RECT  295.89 120.336 295.974 120.36 ;
     END
   END out_data[63]
   PIN out_data[6]
@@ -911,7 +911,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  315.168 120.24 315.252 120.264 ;
+        RECT  295.89 120.24 295.974 120.264 ;
     END
   END out_data[6]
   PIN out_data[7]
@@ -919,7 +919,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  315.168 120.144 315.252 120.168 ;
+        RECT  295.89 120.144 295.974 120.168 ;
     END
   END out_data[7]
   PIN out_data[8]
@@ -927,7 +927,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  315.168 120.048 315.252 120.072 ;
+        RECT  295.89 120.048 295.974 120.072 ;
     END
   END out_data[8]
   PIN out_data[9]
@@ -935,7 +935,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  315.168 119.952 315.252 119.976 ;
+        RECT  295.89 119.952 295.974 119.976 ;
     END
   END out_data[9]
   PIN out_last
@@ -943,7 +943,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  315.168 119.856 315.252 119.88 ;
+        RECT  295.89 119.856 295.974 119.88 ;
     END
   END out_last
   PIN out_ready
@@ -951,7 +951,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  315.168 119.76 315.252 119.784 ;
+        RECT  295.89 119.76 295.974 119.784 ;
     END
   END out_ready
   PIN out_valid
@@ -959,7 +959,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  315.168 119.664 315.252 119.688 ;
+        RECT  295.89 119.664 295.974 119.688 ;
     END
   END out_valid
   PIN rst_core_n
@@ -975,7 +975,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  157.632 0 157.656 0.084 ;
+        RECT  147.984 0 148.008 0.084 ;
     END
   END scan_en
   PIN scan_in[0]
@@ -983,7 +983,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  10.848 0 10.872 0.084 ;
+        RECT  10.272 0 10.296 0.084 ;
     END
   END scan_in[0]
   PIN scan_in[10]
@@ -991,7 +991,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  205.2 0 205.224 0.084 ;
+        RECT  192.528 0 192.552 0.084 ;
     END
   END scan_in[10]
   PIN scan_in[11]
@@ -999,7 +999,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  224.64 0 224.664 0.084 ;
+        RECT  210.768 0 210.792 0.084 ;
     END
   END scan_in[11]
   PIN scan_in[12]
@@ -1007,7 +1007,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  244.08 0 244.104 0.084 ;
+        RECT  229.008 0 229.032 0.084 ;
     END
   END scan_in[12]
   PIN scan_in[13]
@@ -1015,7 +1015,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  263.52 0 263.544 0.084 ;
+        RECT  247.248 0 247.272 0.084 ;
     END
   END scan_in[13]
   PIN scan_in[14]
@@ -1023,7 +1023,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  282.912 0 282.936 0.084 ;
+        RECT  265.44 0 265.464 0.084 ;
     END
   END scan_in[14]
   PIN scan_in[15]
@@ -1031,7 +1031,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  302.352 0 302.376 0.084 ;
+        RECT  283.68 0 283.704 0.084 ;
     END
   END scan_in[15]
   PIN scan_in[1]
@@ -1039,7 +1039,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  30.288 0 30.312 0.084 ;
+        RECT  28.512 0 28.536 0.084 ;
     END
   END scan_in[1]
   PIN scan_in[2]
@@ -1047,7 +1047,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  49.728 0 49.752 0.084 ;
+        RECT  46.704 0 46.728 0.084 ;
     END
   END scan_in[2]
   PIN scan_in[3]
@@ -1055,7 +1055,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  69.168 0 69.192 0.084 ;
+        RECT  64.944 0 64.968 0.084 ;
     END
   END scan_in[3]
   PIN scan_in[4]
@@ -1063,7 +1063,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  88.608 0 88.632 0.084 ;
+        RECT  83.184 0 83.208 0.084 ;
     END
   END scan_in[4]
   PIN scan_in[5]
@@ -1071,7 +1071,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  108.048 0 108.072 0.084 ;
+        RECT  101.424 0 101.448 0.084 ;
     END
   END scan_in[5]
   PIN scan_in[6]
@@ -1079,7 +1079,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  127.488 0 127.512 0.084 ;
+        RECT  119.616 0 119.64 0.084 ;
     END
   END scan_in[6]
   PIN scan_in[7]
@@ -1087,7 +1087,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  146.88 0 146.904 0.084 ;
+        RECT  137.856 0 137.88 0.084 ;
     END
   END scan_in[7]
   PIN scan_in[8]
@@ -1095,7 +1095,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  166.32 0 166.344 0.084 ;
+        RECT  156.096 0 156.12 0.084 ;
     END
   END scan_in[8]
   PIN scan_in[9]
@@ -1103,7 +1103,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  185.76 0 185.784 0.084 ;
+        RECT  174.336 0 174.36 0.084 ;
     END
   END scan_in[9]
   PIN scan_out[0]
@@ -1111,7 +1111,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  12.864 0 12.888 0.084 ;
+        RECT  12.24 0 12.264 0.084 ;
     END
   END scan_out[0]
   PIN scan_out[10]
@@ -1119,7 +1119,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  207.216 0 207.24 0.084 ;
+        RECT  194.544 0 194.568 0.084 ;
     END
   END scan_out[10]
   PIN scan_out[11]
@@ -1127,7 +1127,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  226.608 0 226.632 0.084 ;
+        RECT  212.784 0 212.808 0.084 ;
     END
   END scan_out[11]
   PIN scan_out[12]
@@ -1135,7 +1135,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  246.048 0 246.072 0.084 ;
+        RECT  231.024 0 231.048 0.084 ;
     END
   END scan_out[12]
   PIN scan_out[13]
@@ -1143,7 +1143,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  265.488 0 265.512 0.084 ;
+        RECT  249.216 0 249.24 0.084 ;
     END
   END scan_out[13]
   PIN scan_out[14]
@@ -1151,7 +1151,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  284.928 0 284.952 0.084 ;
+        RECT  267.456 0 267.48 0.084 ;
     END
   END scan_out[14]
   PIN scan_out[15]
@@ -1159,7 +1159,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  304.368 0 304.392 0.084 ;
+        RECT  285.696 0 285.72 0.084 ;
     END
   END scan_out[15]
   PIN scan_out[1]
@@ -1167,7 +1167,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  32.304 0 32.328 0.084 ;
+        RECT  30.48 0 30.504 0.084 ;
     END
   END scan_out[1]
   PIN scan_out[2]
@@ -1175,7 +1175,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  51.744 0 51.768 0.084 ;
+        RECT  48.72 0 48.744 0.084 ;
     END
   END scan_out[2]
   PIN scan_out[3]
@@ -1183,7 +1183,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  71.184 0 71.208 0.084 ;
+        RECT  66.96 0 66.984 0.084 ;
     END
   END scan_out[3]
   PIN scan_out[4]
@@ -1191,7 +1191,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  90.576 0 90.6 0.084 ;
+        RECT  85.2 0 85.224 0.084 ;
     END
   END scan_out[4]
   PIN scan_out[5]
@@ -1199,7 +1199,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  110.016 0 110.04 0.084 ;
+        RECT  103.392 0 103.416 0.084 ;
     END
   END scan_out[5]
   PIN scan_out[6]
@@ -1207,7 +1207,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  129.456 0 129.48 0.084 ;
+        RECT  121.632 0 121.656 0.084 ;
     END
   END scan_out[6]
   PIN scan_out[7]
@@ -1215,7 +1215,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  148.896 0 148.92 0.084 ;
+        RECT  139.872 0 139.896 0.084 ;
     END
   END scan_out[7]
   PIN scan_out[8]
@@ -1223,7 +1223,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  168.336 0 168.36 0.084 ;
+        RECT  158.112 0 158.136 0.084 ;
     END
   END scan_out[8]
   PIN scan_out[9]
@@ -1231,7 +1231,7 @@ MACRO unwrap
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  187.776 0 187.8 0.084 ;
+        RECT  176.304 0 176.328 0.084 ;
     END
   END scan_out[9]
   PIN VDD
@@ -1239,21 +1239,20 @@ MACRO unwrap
     USE POWER ;
     PORT
       LAYER M9 ;
-        RECT  308.96 2.151 310.56 250.029 ;
-        RECT  287.36 2.151 288.96 250.029 ;
-        RECT  265.76 2.151 267.36 250.029 ;
-        RECT  244.16 2.151 245.76 250.029 ;
-        RECT  222.56 2.151 224.16 250.029 ;
-        RECT  200.96 2.151 202.56 250.029 ;
-        RECT  179.36 2.151 180.96 250.029 ;
-        RECT  157.76 2.151 159.36 250.029 ;
-        RECT  136.16 2.151 137.76 250.029 ;
-        RECT  114.56 2.151 116.16 250.029 ;
-        RECT  92.96 2.151 94.56 250.029 ;
-        RECT  71.36 2.151 72.96 250.029 ;
-        RECT  49.76 2.151 51.36 250.029 ;
-        RECT  28.16 2.151 29.76 250.029 ;
-        RECT  6.56 2.151 8.16 250.029 ;
+        RECT  287.36 2.151 288.96 234.639 ;
+        RECT  265.76 2.151 267.36 234.639 ;
+        RECT  244.16 2.151 245.76 234.639 ;
+        RECT  222.56 2.151 224.16 234.639 ;
+        RECT  200.96 2.151 202.56 234.639 ;
+        RECT  179.36 2.151 180.96 234.639 ;
+        RECT  157.76 2.151 159.36 234.639 ;
+        RECT  136.16 2.151 137.76 234.639 ;
+        RECT  114.56 2.151 116.16 234.639 ;
+        RECT  92.96 2.151 94.56 234.639 ;
+        RECT  71.36 2.151 72.96 234.639 ;
+        RECT  49.76 2.151 51.36 234.639 ;
+        RECT  28.16 2.151 29.76 234.639 ;
+        RECT  6.56 2.151 8.16 234.639 ;
     END
   END VDD
   PIN VSS
@@ -1261,54 +1260,53 @@ MACRO unwrap
     USE GROUND ;
     PORT
       LAYER M9 ;
-        RECT  305.76 2.151 307.36 250.029 ;
-        RECT  284.16 2.151 285.76 250.029 ;
-        RECT  262.56 2.151 264.16 250.029 ;
-        RECT  240.96 2.151 242.56 250.029 ;
-        RECT  219.36 2.151 220.96 250.029 ;
-        RECT  197.76 2.151 199.36 250.029 ;
-        RECT  176.16 2.151 177.76 250.029 ;
-        RECT  154.56 2.151 156.16 250.029 ;
-        RECT  132.96 2.151 134.56 250.029 ;
-        RECT  111.36 2.151 112.96 250.029 ;
-        RECT  89.76 2.151 91.36 250.029 ;
-        RECT  68.16 2.151 69.76 250.029 ;
-        RECT  46.56 2.151 48.16 250.029 ;
-        RECT  24.96 2.151 26.56 250.029 ;
-        RECT  3.36 2.151 4.96 250.029 ;
+        RECT  284.16 2.151 285.76 234.639 ;
+        RECT  262.56 2.151 264.16 234.639 ;
+        RECT  240.96 2.151 242.56 234.639 ;
+        RECT  219.36 2.151 220.96 234.639 ;
+        RECT  197.76 2.151 199.36 234.639 ;
+        RECT  176.16 2.151 177.76 234.639 ;
+        RECT  154.56 2.151 156.16 234.639 ;
+        RECT  132.96 2.151 134.56 234.639 ;
+        RECT  111.36 2.151 112.96 234.639 ;
+        RECT  89.76 2.151 91.36 234.639 ;
+        RECT  68.16 2.151 69.76 234.639 ;
+        RECT  46.56 2.151 48.16 234.639 ;
+        RECT  24.96 2.151 26.56 234.639 ;
+        RECT  3.36 2.151 4.96 234.639 ;
     END
   END VSS
   OBS
     LAYER LVTN ;
-     RECT  0 0 315.252 252.18 ;
+     RECT  0 0 295.974 236.79 ;
     LAYER LVTP ;
-     RECT  0 0 315.252 252.18 ;
+     RECT  0 0 295.974 236.79 ;
     LAYER RVTN ;
-     RECT  0 0 315.252 252.18 ;
+     RECT  0 0 295.974 236.79 ;
     LAYER RVTP ;
-     RECT  0 0 315.252 252.18 ;
+     RECT  0 0 295.974 236.79 ;
     LAYER SLVTN ;
-     RECT  0 0 315.252 252.18 ;
+     RECT  0 0 295.974 236.79 ;
     LAYER SLVTP ;
-     RECT  0 0 315.252 252.18 ;
+     RECT  0 0 295.974 236.79 ;
     LAYER M1 ;
-     RECT  0 0 315.252 252.18 ;
+     RECT  0 0 295.974 236.79 ;
     LAYER M2 ;
-     RECT  0 0 315.252 252.18 ;
+     RECT  0 0 295.974 236.79 ;
     LAYER M3 ;
-     RECT  0 0 315.252 252.18 ;
+     RECT  0 0 295.974 236.79 ;
     LAYER M4 ;
-     RECT  0 0 315.252 252.18 ;
+     RECT  0 0 295.974 236.79 ;
     LAYER M5 ;
-     RECT  0 0 315.252 252.18 ;
+     RECT  0 0 295.974 236.79 ;
     LAYER M6 ;
-     RECT  0 0 315.252 252.18 ;
+     RECT  0 0 295.974 236.79 ;
     LAYER M7 ;
-     RECT  0 0 315.252 252.18 ;
+     RECT  0 0 295.974 236.79 ;
     LAYER M8 ;
-     RECT  0 0 315.252 252.18 ;
+     RECT  0 0 295.974 236.79 ;
     LAYER M9 ;
-     RECT  0 0 315.252 252.18 ;
+     RECT  0 0 295.974 236.79 ;
   END
 END unwrap
 END LIBRARY
