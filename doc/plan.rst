@@ -404,7 +404,7 @@ reset is released, the units leave reset three edges later and ``in_ready`` rise
 Scan and test
 -------------
 
-Full scan with 16 chains of 2,056 flops. The chains are stitched after the first global placement, with the flops of
+Full scan with 16 chains of 1,806 or 1,807 flops in release 2.0 (28,910 flops; 2,056 in releases 1.0 to 1.2). The chains are stitched after the first global placement, with the flops of
 each clock gate's domain kept together: a domain's flops are walked up and down 32 strips of the core from west to east,
 the domains follow each other by their mean x, and the walk is cut into 16 runs of equal length, each on the pair of pins
 nearest to it. Once the clock tree is built, the inner flops of every chain are grouped by the leaf of the tree that
