@@ -840,8 +840,8 @@ pins to 1,182 leaves, about 0.1 mW by the flops' clock energy. The chains are un
 92 flops off the chains. Insertion at SS is 336.0 ps and skew 38.2 ps at SS and 35.7 ps at FF in the base (run S3).
 
 The channel rule and the second ``OR2x2`` bring the spares to 271 um2 on release 1.2's outline (run T2), 41 um2 more,
-with the same 92 flops. On that outline it is 1.4% of release 2.0's goal of 19,856 um2 (see Area recovery), and the
-grid shrinks with the new outline.
+with the same 92 flops. In release 2.0's outline the rule keeps 79 grid clusters and 15 channel clusters, 2,147 spare
+cells with 79 flops, and 237 um2 of cell area, 1.2% of the routed layout of RTL freeze ``86112ef``.
 
 ECO 1
 -----
