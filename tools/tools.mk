@@ -41,11 +41,14 @@ endef
 CTS_ARGS := -max_skew 30 -sink_clustering_size 32
 
 # HAND-OFF SESSION
-# $(1) step, $(2) final database, $(3) hand-off folder, $(4) further variables
+# $(1) step, $(2) final database, $(3) hand-off folder, $(4) further variables. MODEL_HOOK holds this
+# tool's settings of the timing model writer.
+MODEL_HOOK := tools/model_hook.tcl
+
 define run_handoff
 	@mkdir -p $(3)/logs
 	@echo "handoff $(1): $(PNR) flow/handoff.tcl, log in $(3)/logs/$(1).log"
-	@HANDOFF_STEP=$(1) HANDOFF_DIR=$(3) FLOW_IN=$(2) CLOCK_TREE_BUILT=1 $(4) $(PNR) flow/handoff.tcl \
+	@HANDOFF_STEP=$(1) HANDOFF_DIR=$(3) FLOW_IN=$(2) CLOCK_TREE_BUILT=1 MODEL_HOOK=$(MODEL_HOOK) $(4) $(PNR) flow/handoff.tcl \
 	    > $(3)/logs/$(1).log 2>&1 || { tail -30 $(3)/logs/$(1).log; exit 1; }
 	@if grep -E "$(UNMATCHED_SDC)" $(3)/logs/$(1).log; then echo "handoff $(1): a constraint matches nothing"; exit 1; fi
 endef
