@@ -178,11 +178,11 @@ $(HANDOFF)/$(DESIGN)_%.sdc: $(BUILD)/9_final.odb flow/handoff.tcl $(CONSTRAINTS)
 	$(call run_handoff,$*,$(BUILD)/9_final.odb,$(HANDOFF),FLOW_CORNER=slow FLOW_SDC=constraints/$*.sdc)
 	$(call mark_view,$@, and constraints/$*.sdc)
 
-$(HANDOFF)/$(DESIGN)_ss.lib: $(BUILD)/9_final.odb flow/handoff.tcl $(HANDOFF)/model_constraints/func.sdc
+$(HANDOFF)/$(DESIGN)_ss.lib: $(BUILD)/9_final.odb flow/handoff.tcl $(HANDOFF)/model_constraints/func.sdc $(MODEL_HOOK)
 	$(call run_handoff,slow,$(BUILD)/9_final.odb,$(HANDOFF),FLOW_CORNER=slow FLOW_SDC=$(HANDOFF)/model_constraints/func.sdc)
 	$(call mark_view,$@, and constraints/func.sdc without set_driving_cell at SS)
 
-$(HANDOFF)/$(DESIGN)_ff.lib: $(BUILD)/9_final.odb flow/handoff.tcl $(HANDOFF)/model_constraints/func.sdc
+$(HANDOFF)/$(DESIGN)_ff.lib: $(BUILD)/9_final.odb flow/handoff.tcl $(HANDOFF)/model_constraints/func.sdc $(MODEL_HOOK)
 	$(call run_handoff,fast,$(BUILD)/9_final.odb,$(HANDOFF),FLOW_CORNER=fast FLOW_SDC=$(HANDOFF)/model_constraints/func.sdc)
 	$(call mark_view,$@, and constraints/func.sdc without set_driving_cell at FF)
 

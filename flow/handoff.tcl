@@ -27,6 +27,9 @@ switch $step {
         set tag [dict get {slow ss fast ff} $step]
         file copy -force [file rootname $::env(FLOW_IN)].spef [file join $folder ${design}_$tag.spef]
         read_spef [file join $folder ${design}_$tag.spef]
+        if {[info exists ::env(MODEL_HOOK)]} {
+            source $::env(MODEL_HOOK)
+        }
         write_timing_model -corner $step -library_name ${design}_$tag [file join $folder ${design}_$tag.lib]
     }
 }
