@@ -49,22 +49,22 @@ Ports
    * - ``out_valid``
      - out
      - 1
-     - east (lower half)
+     - east (below the macro band)
      - a beat is offered on ``out_data`` and ``out_last``
    * - ``out_ready``
      - in
      - 1
-     - east (lower half)
+     - east (below the macro band)
      - the receiver takes the beat at this edge
    * - ``out_data``
      - out
      - 64
-     - east (lower half)
+     - east (below the macro band)
      - four unwrapped pixels, or the status word
    * - ``out_last``
      - out
      - 1
-     - east (lower half)
+     - east (below the macro band)
      - marks the status beat that closes a region
    * - ``scan_en``
      - in

@@ -449,7 +449,7 @@ of 5,758 sites (core 310.93 x 247.86 um, die 79,500 um2), from release 1.0's net
   fenced into a 26 x 20 um box at the mouth of their channel before global placement, at 60% of its area. Left free, they settled east of ``x1``, the last macro
   of the band, and the 256 read-data nets crossed ``x1`` on M6. The other pairs have a macro to their east and settle
   at their mouths unaided. Global routing then holds back 20% of every layer (``runs/012_routing_capacity.rst``).
-- Ingress and ``rst_core_n`` pins sit on the west edge below the band, egress pins on the lower half of the east edge,
+- Ingress and ``rst_core_n`` pins sit on the west edge below the band, egress pins on the east edge below the band,
   scan pins in pairs along the south edge (one pair in each sixteenth, the chains taken from west to east), and
   ``clk_core`` on the south edge 1 um from the southwest corner of the core.
 - Signals route on M1 to M7 (clock on M4 to M7). The supply grid has rails on M1 and M2, straps on M5 (5.4 um pitch)

@@ -244,6 +244,8 @@ def check_keepouts(design, settings, sizes):
 
 def check_pins(design, settings, sizes):
     left, bottom, right, top = design["die"]
+    # The egress pins keep release 1.0's heights, which lie below the macro band on every outline so far
+    band_bottom = min(macro["box"][1] - (macro["halo"] or [0, 0, 0, 0])[1] for macro in macro_boxes(design, sizes).values())
     problems = []
     for name, (x, y, layer) in design["pins"].items():
         if not name.startswith(("in_", "out_", "scan_", "clk_core", "rst_core_n")):
@@ -252,8 +254,8 @@ def check_pins(design, settings, sizes):
             problems.append("%s on %s" % (name, layer))
         if name.startswith(("in_", "rst_core_n")) and x > left + 1.0:
             problems.append("%s is not on the west edge" % name)
-        if name.startswith("out_") and (x < right - 1.0 or y > (bottom + top) / 2):
-            problems.append("%s is not on the lower half of the east edge" % name)
+        if name.startswith("out_") and (x < right - 1.0 or y > band_bottom):
+            problems.append("%s is not on the east edge below the macro band" % name)
         if name.startswith("scan_") and y > bottom + 1.0:
             problems.append("%s is not on the south edge" % name)
         if name == "clk_core" and (y > bottom + 1.0 or x > left + CLOCK_CORNER_UM):
@@ -410,6 +412,11 @@ def mutations(text):
         right = int(re.search(r"^DIEAREA \( \S+ \S+ \) \( (\d+) ", text, re.M).group(1))
         return re.sub(r"(^    - in_valid \+ NET .*?\+ (?:PLACED|FIXED) \( )-?\d+", r"\g<1>%d" % right, text, flags=re.M | re.S, count=1)
 
+    def raise_output_pin(text):
+        top = int(re.search(r"^DIEAREA \( \S+ \S+ \) \( \d+ (\d+) ", text, re.M).group(1))
+        return re.sub(r"(^    - out_valid \+ NET .*?\+ (?:PLACED|FIXED) \( -?\d+ )-?\d+", r"\g<1>%d" % (top - 1000), text,
+                      flags=re.M | re.S, count=1)
+
     def cut_chain(text):
         return re.sub(r"( \( \S+ SI \))", "", text, count=1)
 
@@ -431,6 +438,7 @@ def mutations(text):
         ("east macro unmirrored", turn_macro, "orientation"),
         ("halo removed", drop_halo, "keepouts"),
         ("input pin on the east edge", move_pin, "pins"),
+        ("output pin beside the macro band", raise_output_pin, "pins"),
         ("scan hop cut", cut_chain, "scan"),
         ("flop off the chains", unstitch_flop, "scan"),
         ("die widened", widen_die, "outline"),
