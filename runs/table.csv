@@ -57,3 +57,4 @@ T2,b2a6135,global route,137590,23344,46.7,+13.9,0,+6.5,1,,copy of the base's glo
 A1,3d35265,global route,135748,21659,44.5,+9.8,0,+7.0,2,,trial of the small-drive cells in synthesis on release 1.2 RTL and outline: cell area at global route 21659 against 23310 (base R20 at 7_grt); synthesis estimate missed the clock by 172 ps; final global-route overflow 2 tracks against 3
 A2,3bb98dc,global route,124238,19916,47.7,+16.1,0,+7.4,2,,Gray order and the write-buffer and shift-line levers with small-drive cells; outline derived from the netlist at 46% (864 rows of 5420 sites); synthesis 16601 um2
 A4,95ff339,global route,121747,19936,47.7,+20.5,0,+6.2,7,,A2 with the pin data registers and wide-enable gates and the double-buffered tile; same derived outline; synthesis 16562 um2; CTS estimate of the latest clock pin 294.5 ps
+L1,86112ef,routed,124761,19751,47.8,+15.8,0,+8.3,1,0,layout of release 2.0 at RTL freeze in the working tree; outline 861 rows of 5401 sites (die 70084 um2); 609 hold buffers in the final hold repair; make checks: insertion 333.0 ps SS and 228.5 ps FF, skew 47.8 and 36.5 ps, scan 16 chains of 1806 to 1807; timing models 14 ps pessimistic until the writer timed shared-source inputs apart
