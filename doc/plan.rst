@@ -804,7 +804,7 @@ A later ECO can keep to fewer masks in these ways, none of which has been tried 
   the reset pipe.
 - Route the changed nets alone in a scratch session, with every other net turned into a special net that the router
   treats as fixed, a layer range of M2 to M5 for the session, and the new wires copied back into the base. A range of
-  M2 to M5 for the router on the whole base left 54,463 violations in the first pass (ECO 1, Masks).
+  M2 to M5 for the router on the whole base left 54,463 violations in the first pass (Region number, Masks).
 - Give the changed nets a layer range of their own, once the router can take one. Today it takes only one range for
   every net.
 
@@ -843,15 +843,19 @@ The channel rule and the second ``OR2x2`` bring the spares to 271 um2 on release
 with the same 92 flops. In release 2.0's outline the rule keeps 79 grid clusters and 15 channel clusters, 2,147 spare
 cells with 79 flops, and 237 um2 of cell area, 1.2% of the routed layout of RTL freeze ``86112ef``.
 
-ECO 1
------
+Region number
+-------------
 
-ECO 1 puts the region number into bits 63:61 of the status word (``doc/interface.rst``). In the RTL
-(``eco/eco1_rtl.patch``) the count is a 3-bit register on the egress clock, reset by ``rst`` and incremented by
-``status_sent``, the egress register of ``transfer && out_last``. The field is ORed into bits 63:61 behind the output
-register while ``out_valid`` and ``out_last`` are both high, so that every other cycle of the port is as in release
-1.1. The egress gate's enable is ``pass == PASS_O || rst``, and the sequencer leaves pass O at the edge that sees
-``status_sent``, so the count sees every reset edge and every ``status_sent`` pulse.
+Bits 63:61 of the status word carry the region number (``doc/interface.rst``). The count is a 3-bit register at the
+top (``region_number`` in ``rtl/unwrap.sv``) on the egress clock, reset by ``rst`` and incremented by ``status_sent``,
+the egress register of ``transfer && out_last``. The field is ORed into bits 63:61 behind the output register while
+``out_valid`` and ``out_last`` are both high, so that every other cycle of the port is as in release 1.1. The egress
+gate's enable is ``pass == PASS_O || rst``, and the sequencer leaves pass O at the edge that sees ``status_sent``, so
+the count sees every reset edge and every ``status_sent`` pulse.
+
+Release 1.2 made this change as ECO 1, in metal alone on the routed base with 18 spare cells (commit ``7f0794f``,
+``runs/017_release_1_2.rst``). From release 2.0 it is part of the RTL. The rest of this section records how ECO 1 was
+mapped, as a worked case for later metal-only changes.
 
 Cells and nets
 ~~~~~~~~~~~~~~
@@ -898,8 +902,8 @@ the port buffers and the taps) lose their wires and are routed again, and every 
 is taken at a buffer 6 um from the egress rather than at the reset pipe, whose long first wires would be touched. The
 nets to the port buffers run on M6 and M7 in the base, and the router takes those layers for some new nets too, so ECO
 1 changes M1 to M7 and V1 to V6 and holds V7 to M9. A layer range of M2 to M5 for the whole router left 54,463
-violations in its first pass. ``signoff/unwrap_eco1.toml`` holds ``base_layers``, V7 to M9, the pins and the outline,
-keeps the clock tree but for the three flops that move, and bounds the rerouted nets at 50.
+violations in its first pass. Its sign-off configuration held ``base_layers``, V7 to M9, the pins and the outline,
+kept the clock tree but for the three flops that moved, and bounded the rerouted nets at 50.
 
 Timing without new cells
 ~~~~~~~~~~~~~~~~~~~~~~~~
