@@ -200,8 +200,8 @@ that covers it. Bench runs are named as in ``tb/README.rst``; sign-off checks by
        gates. ``out_valid`` comes late from the port's reset register, so it enters at the last gate of each bit.
      - sign-off ``equiv`` and ``rtl`` of ECO 1 against the patched RTL, which hold the gates to the RTL's gating;
        the ECO bench's port digest, which folds bits 63:61 while ``out_last`` is high and no beat is offered and
-       equals release 1.1's (``make eco1-release``). Gated by ``out_last`` alone, the field moves the digest of
-       ``status_reset`` (``make eco1-faults``).
+       equals release 1.1's (``make region-release``). Gated by ``out_last`` alone, the field moves the digest of
+       ``status_reset`` (``make region-faults``).
    * - DR-28
      - ``status_sent`` and the egress clock were not tied down: if the count's clock were closed in the cycle of
        ``status_sent``, or ``status_sent`` held high across a closed clock, a region could be counted twice or not
