@@ -968,7 +968,7 @@ module unwrap_xbar
     tile_load |-> ((tile_unread[tile_load_set][cross_t_tag[3:1]] & ~lane_reads_load_word) == 4'b0));
 
   tile_read_loaded: assert property (@(posedge clk) disable iff (rst || !check_enable)
-    ((lane_tile_read & ~lane_read_fresh) == 4'b0));
+    (lane_tile_read != 4'b0) |-> ((lane_tile_read & ~lane_read_fresh) == 4'b0));
 
   one_lane_write: assert property (@(posedge clk) disable iff (rst || !check_enable)
     $onehot0(lane_write));
