@@ -60,3 +60,4 @@ A4,95ff339,global route,121747,19936,47.7,+20.5,0,+6.2,7,,A2 with the pin data r
 L1,86112ef,routed,124761,19751,47.8,+15.8,0,+8.3,1,0,layout of release 2.0 at RTL freeze in the working tree; outline 861 rows of 5401 sites (die 70084 um2); 609 hold buffers in the final hold repair; make checks: insertion 333.0 ps SS and 228.5 ps FF, skew 47.8 and 36.5 ps, scan 16 chains of 1806 to 1807; timing models 14 ps pessimistic until the writer timed shared-source inputs apart
 R23,86112ef,routed,124761,19751,48.1,+20.5,0,+8.3,,0,record run of release 2.0: signoff --only bench size placement routing power slack exceptions constrained --record on layout L1 in the working tree; 8 passed; power 86.89 mW (45.32 mW standard cells, 41.57 mW macros); wire 793717 um
 C4,f945489,CI,,,,,,,,,.ci/run on a fresh clone with an empty HOME: failed floorplan-check, whose rule put the egress pins on the lower half of the east edge, above which the smaller die left release 1.0 heights (fixed in a378d3b)
+R24,f2d39dd,stopped,,,,,,,,,release run of release 2.0 stopped after 27 minutes: make checks on L1 had shown the four-state run failing on the tile read assertion in the cycles before reset, which the next commit mends
