@@ -61,3 +61,4 @@ L1,86112ef,routed,124761,19751,47.8,+15.8,0,+8.3,1,0,layout of release 2.0 at RT
 R23,86112ef,routed,124761,19751,48.1,+20.5,0,+8.3,,0,record run of release 2.0: signoff --only bench size placement routing power slack exceptions constrained --record on layout L1 in the working tree; 8 passed; power 86.89 mW (45.32 mW standard cells, 41.57 mW macros); wire 793717 um
 C4,f945489,CI,,,,,,,,,.ci/run on a fresh clone with an empty HOME: failed floorplan-check, whose rule put the egress pins on the lower half of the east edge, above which the smaller die left release 1.0 heights (fixed in a378d3b)
 R24,f2d39dd,stopped,,,,,,,,,release run of release 2.0 stopped after 27 minutes: make checks on L1 had shown the four-state run failing on the tile read assertion in the cycles before reset, which the next commit mends
+C5,8e20c2c,CI,,,,,,,,,.ci/run on a fresh clone with an empty HOME: every step passed in 13.5 minutes beside the record and early sign-off runs
