@@ -274,16 +274,16 @@ exceptions,constrained``, two jobs), and wrote ``runs/signoff.csv``::
    * - standard cells
      - 55.48
      - 45.32
-   * - of these, sequential
+   * - of these, registers and clock gates (sequential)
      - 30.65
      - 25.45
    * - combinational
      - 15.73
      - 11.91
-   * - clock network
+   * - clock tree
      - 9.11
      - 7.95
-   * - leakage
+   * - leakage, within the three groups above
      - 1.47
      - 1.44
 
