@@ -25,9 +25,10 @@ module unwrap_egress (
   // WORD FIFO
 
   // Reads are issued only against free entries, so an arriving word always finds room.
-  // Each entry loads on a gated clock of its own, which the linter takes for several drivers.
+  // Each entry loads on a gated clock of its own, which the linter takes for several drivers. The entries are
+  // a packed array, since an unpacked one written on four clocks reads as a memory that the RTL check cannot map.
   /* verilator lint_off MULTIDRIVEN */
-  logic [127:0] entry [DEPTH];
+  logic [DEPTH-1:0][127:0] entry;
   /* verilator lint_on MULTIDRIVEN */
   logic [2:0]   write_pointer;
   logic [2:0]   read_pointer;
