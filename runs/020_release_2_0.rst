@@ -289,3 +289,87 @@ exceptions,constrained``, two jobs), and wrote ``runs/signoff.csv``::
 
 The standard cells take 18% less power, about in step with the area. The macros' figure rests on the placeholder view
 of the SRAM, as in release 1.2 (DR-23).
+
+Release run R24 was stopped
+---------------------------
+
+R24 started on a clean clone of ``f2d39dd``. While it ran, ``make checks`` on L1 showed the four-state run failing on
+the new assertion ``tile_read_loaded`` in its first four cycles, before the reset arrives, where its plain boolean reads
+unknown inputs. The assertion became an implication on a lane's tile read (``2273d28``). Synthesis of the changed RTL
+gave a netlist with the same SHA-256 (``277479fc518ba8fb``), and a copy of the RTL that leaves a tile word marked as
+read fails the changed assertion in the workload run. R24 was stopped after 27 minutes.
+
+Release run R25
+---------------
+
+R25 is ``make signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=3`` on a clean clone of commit ``80fb428``, with ``build/``
+empty. It rebuilt L1 bit for bit (final netlist ``9e2080929897a3c4``) with its six views equal to the committed ones,
+and ended::
+
+    PASS  mutants      2 of 2 items passed, 5183 s
+    PASS  drc          3 of 3 items passed, 5883 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       2 of 2 items passed, 506 s
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF FAIL unwrap (not signed off): 30 passed; failed: rtl; not applicable: frozen, antenna, levels
+
+Every project check that ``make signoff`` runs after the sign-off passed inside R25: scan description, record and
+shift (16 of 16 chains), the four-state run, bank read latency, clock insertion and skew, SLVT share, utilization,
+chains and both timing models.
+
+``rtl`` ended in an error, not a finding::
+
+    error run: read_slang: these cells are in no Liberty file and no [[macro]]: $mem_v2; ...
+
+The egress's four FIFO entries had become an unpacked array written on four gated clocks (the wide-enable lever), and
+the check's RTL reader takes such an array for a memory that it cannot map. Release 1.2 wrote the array on one clock.
+Commit ``6d8b40f`` makes the entries a packed array, with which the reader finds no memory. Its synthesized netlist
+differs from L1's only in the names of the 512 entry flops (``entry[2][46]`` becomes ``entry[302]``), so release 2.0
+needs a new layout, record run and release run, which were not made in this round.
+
+R25's mutants left four survivors (1, 2, 18 and 108), with 90% of all mutants and 95% of the control mutants caught
+against 96.7% and 95% in release 1.2; no better test for them was written in this round. Coverage gave 97.9% of lines
+and 96.9% of branches.
+
+.. list-table:: Sign-off figures of R25
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (R20)
+     - Release 2.0 (R25)
+   * - standard-cell area, um2
+     - 23,360.1
+     - 19,751.3
+   * - die, um2
+     - 79,500.2
+     - 70,083.7
+   * - power at TT, mW (of it the macros')
+     - 96.99 (41.51)
+     - 86.89 (41.57)
+   * - setup at SS, func and shift
+     - +19.2 ps, +5.04 ns
+     - +20.5 ps, +5.10 ns
+   * - hold at FF
+     - +8.1 ps
+     - +8.3 ps
+   * - mean clock arrival at SS, skew
+     - 291.5 ps, 31.4 ps
+     - 277.4 ps, 34.1 ps
+   * - IR drop
+     - 0.89%
+     - 0.93%
+   * - DRC, stock markers not judged
+     - 0, 78,402 in 167 windows
+     - 0, 70,552 in 144 windows
+   * - wire length, um
+     - 876,217
+     - 793,717
+   * - region of four iterations, cycles
+     - 32,647
+     - 32,131
+
+What was not run
+----------------
+
+The layout, record run and release run of commit ``6d8b40f`` were not made. ``make power-record`` was not run on L1,
+so leakage at SS and FF is not given. The survivors of R25's mutants were not given better tests.

@@ -62,3 +62,4 @@ R23,86112ef,routed,124761,19751,48.1,+20.5,0,+8.3,,0,record run of release 2.0: 
 C4,f945489,CI,,,,,,,,,.ci/run on a fresh clone with an empty HOME: failed floorplan-check, whose rule put the egress pins on the lower half of the east edge, above which the smaller die left release 1.0 heights (fixed in a378d3b)
 R24,f2d39dd,stopped,,,,,,,,,release run of release 2.0 stopped after 27 minutes: make checks on L1 had shown the four-state run failing on the tile read assertion in the cycles before reset, which the next commit mends
 C5,8e20c2c,CI,,,,,,,,,.ci/run on a fresh clone with an empty HOME: every step passed in 13.5 minutes beside the record and early sign-off runs
+R25,80fb428,routed,124761,19751,48.1,+20.5,0,+8.3,,0,release run of release 2.0: make signoff --release on a clean clone; rebuilt L1 bit for bit; SIGNOFF FAIL with 30 passed and rtl in error (egress FIFO read as an unmappable memory; 6d8b40f mends it); every own check passed
