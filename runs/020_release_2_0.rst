@@ -323,9 +323,14 @@ chains and both timing models.
 
 The egress's four FIFO entries had become an unpacked array written on four gated clocks (the wide-enable lever), and
 the check's RTL reader takes such an array for a memory that it cannot map. Release 1.2 wrote the array on one clock.
-Commit ``6d8b40f`` makes the entries a packed array, with which the reader finds no memory. Its synthesized netlist
-differs from L1's only in the names of the 512 entry flops (``entry[2][46]`` becomes ``entry[302]``), so release 2.0
-needs a new layout, record run and release run, which were not made in this round.
+Commit ``6d8b40f`` makes the entries a packed array, with which the reader finds no memory. Run R26, sign-off's
+``rtl`` alone (``--only rtl``) on the synthesis of that commit in the working tree, then passed::
+
+    PASS  rtl          7 of 7 items passed, 1754 s
+        note: not a full proof: 2307 of 88057 compare points rest on 20000 random cycles (...)
+
+Its synthesized netlist differs from L1's only in the names of the 512 entry flops (``entry[2][46]`` becomes
+``entry[302]``), so release 2.0 needs a new layout, record run and release run, which were not made in this round.
 
 R25's mutants left four survivors (1, 2, 18 and 108), with 90% of all mutants and 95% of the control mutants caught
 against 96.7% and 95% in release 1.2; no better test for them was written in this round. Coverage gave 97.9% of lines

@@ -64,4 +64,4 @@ R24,f2d39dd,stopped,,,,,,,,,release run of release 2.0 stopped after 27 minutes:
 C5,8e20c2c,CI,,,,,,,,,.ci/run on a fresh clone with an empty HOME: every step passed in 13.5 minutes beside the record and early sign-off runs
 R25,80fb428,routed,124761,19751,48.1,+20.5,0,+8.3,,0,release run of release 2.0: make signoff --release on a clean clone; rebuilt L1 bit for bit; SIGNOFF FAIL with 30 passed and rtl in error (egress FIFO read as an unmappable memory; 6d8b40f mends it); every own check passed
 C6,6d8b40f,CI,,,,,,,,,.ci/run on a fresh clone with an empty HOME: every step passed in 18.5 minutes beside the rtl check of the mended egress
-R26,6d8b40f,synthesized,114351,,,,,,,,sign-off rtl alone (--only rtl) on the synthesis of the mended egress in the working tree: the RTL reader found no memory and the comparison ran
+R26,6d8b40f,synthesized,114351,,,,,,,,sign-off rtl alone (--only rtl) on the synthesis of the mended egress in the working tree: PASS 7 of 7 items; 2307 of 88057 compare points rest on random cycles

@@ -17,9 +17,9 @@ the macro channels (`doc/layout_spares.png`).*
 **Sign-off: release 2.0 is not signed off yet.** Its release run R25 on a clean clone of commit `80fb428` rebuilt
 layout L1 bit for bit and passed 30 checks, with every project check, but ended SIGNOFF FAIL: sign-off's `rtl` check
 stopped with an error, since its RTL reader takes the egress's FIFO entries, written on four gated clocks, for a memory
-that it cannot map. Commit `6d8b40f` makes them a packed array, with which the reader finds no memory (run R26, `--only rtl` on the
-mended synthesis, read the RTL and went on to compare it). That changes the names of 512 flops in the
-netlist, so the layout, its record run and a release run are the next work, and `signoff/pending` holds the row. The
+that it cannot map. Commit `6d8b40f` makes them a packed array, with which the check passes, 7 of 7 items, on the mended synthesis (run
+R26, `--only rtl`). That changes the names of 512 flops in the
+netlist, so the layout, its record run and a release run are the next work, and `signoff/pending` holds that row. The
 record run R23 on L1 and the figures below stand for release 2.0 until then (`runs/020_release_2_0.rst`). Release 1.2
 (commits `1c5f4df` and `7f0794f`, runs R20 and R22), release 1.1 (`18914a4`, R19) and release 1.0 (`3671413`, R16)
 are signed off, SIGNOFF PASS.
