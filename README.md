@@ -26,8 +26,9 @@ are signed off, SIGNOFF PASS.
 
 ## Targets
 
-Figures of release 2.0 are those of its record run R23 and its release run R25 on layout L1, and the project checks'
-figures those of `make checks` on L1, which R25 repeated (`runs/020_release_2_0.rst`). Release 1.2's are those of its base's release run
+Figures of release 2.0 are those of its record run R23 on layout L1 of commit `86112ef` and of its release run R25 on a
+clean clone of commit `80fb428`, which rebuilt L1 bit for bit; the project checks' figures are those of `make checks`
+on L1, which R25 repeated (`runs/020_release_2_0.rst`). Release 1.2's are those of its base's release run
 R20 on commit `1c5f4df`.
 
 | Target | Limit | Release 2.0 | Release 1.2 base (R20) | State |
