@@ -67,3 +67,4 @@ C6,6d8b40f,CI,,,,,,,,,.ci/run on a fresh clone with an empty HOME: every step pa
 R26,6d8b40f,synthesized,114351,,,,,,,,sign-off rtl alone (--only rtl) on the synthesis of the mended egress in the working tree: PASS 7 of 7 items; 2307 of 88057 compare points rest on random cycles
 A3,3bb98dc,global route,,,,,,,,,trial of a power recovery pass after placement (repair_timing -recover_power 100 with the small-drive cells freed) on A2's placement: it changed no cell (5_place identical to A2 at 19685 um2 and +11.1 ps) and was stopped at global route
 P1,86112ef,partial,,,,,,,,,sign-off --only electrical clocks crossings ir antenna lvs drc goals on layout L1 beside the record run: electrical 13 of 13, clocks 10 of 10, crossings 2 of 2, ir 2 of 2 (0.87% VDD, 0.93% VSS), lvs 7 of 7; stopped during drc once release run R25 repeated every check
+C7,8d04763,CI,,,,,,,,,.ci/run on a fresh clone with an empty HOME: every step passed in 17.5 minutes
