@@ -338,7 +338,8 @@ Reset
 ``rst_core_n`` is synchronous and active low. It is a data input with the budget of every other input, sampled at
 every rising edge of ``clk_core`` into the port register ``rst_port_n`` and passed through two more stages to the
 units. The top may share one reset among the four instances and needs no synchronizer in front of them, as long as
-the reset comes from ``clk_core``'s domain.
+the reset comes from ``clk_core``'s domain. A top that resets an instance without its upstream block and segmentation
+must restart the upstream at a packet header and make segmentation drop the region in progress.
 
 The reset must be held low for at least 8 cycles. ``in_ready`` and ``out_valid`` are ANDed with ``rst_port_n``, so
 both fall right after the first edge that samples ``rst_core_n`` low and stay low during the reset. A beat transferred

@@ -244,6 +244,9 @@ rises at the latest 6 cycles after the first edge that samples ``rst_core_n`` hi
 header with the limit at 32, the threshold at 0, no flag pending and the region number at 0. The contents of the
 memories are undefined after reset and are never read before a region writes them.
 
+After a reset the sender starts again with a packet header. The rest of a packet that the reset cut is not allowed.
+The receiver drops the pixel beats of a region that no status beat closed.
+
 Throughput
 ----------
 
