@@ -238,11 +238,13 @@ Reset
 -----
 
 ``rst_core_n`` is sampled at every rising edge. From the first edge that samples it low until the reset has left every
-stage, ``in_ready`` and ``out_valid`` are low. A beat transferred on either stream at that first edge is dropped, and a
-region in progress is abandoned without a status beat. The reset must be held low for at least 8 cycles. ``in_ready``
-rises at the latest 6 cycles after the first edge that samples ``rst_core_n`` high. After reset the block waits for a
-header with the limit at 32, the threshold at 0, no flag pending and the region number at 0. The contents of the
-memories are undefined after reset and are never read before a region writes them.
+stage, ``in_ready`` and ``out_valid`` are low. A beat transferred on the input at that first edge is dropped. On the
+output, the beat taken at that edge is the next one owed. A status beat taken there closes its region for the
+receiver, but it is not counted in the region number. A region in progress is abandoned without a status beat. The
+reset must be held low for at least 8 cycles. ``in_ready`` rises at the latest 6 cycles after the first edge that
+samples ``rst_core_n`` high. After reset the block waits for a header with the limit at 32, the threshold at 0, no
+flag pending and the region number at 0. The contents of the memories are undefined after reset and are never read
+before a region writes them.
 
 After a reset the sender starts again with a packet header. The rest of a packet that the reset cut is not allowed.
 The receiver drops the pixel beats of a region that no status beat closed.
