@@ -83,11 +83,12 @@ Ports
      - scan chain outputs (inverted data, see the plan)
 
 A beat is transferred at a rising edge of ``clk_core`` at which both valid and ready are high. Once ``out_valid`` is
-high, the block holds ``out_data`` and ``out_last`` stable until the beat is transferred. ``in_ready``, ``out_valid``,
-``out_data`` and ``out_last`` come straight from registers, except bits 63:61 of ``out_data``, which pass one gate that
-adds the region number (see the status word) to them while a status beat is offered (``out_valid`` and ``out_last``
-high). ``in_valid``, ``in_data`` and ``in_last`` are captured into an input register at the edge. ``out_ready`` is the
-one input that is used without a register of its own, because it loads the output register.
+high, the block holds ``out_data`` and ``out_last`` stable until the beat is transferred. The sender may change or
+withdraw an input beat until it is transferred. ``in_ready``, ``out_valid``, ``out_data`` and ``out_last`` come
+straight from registers, except bits 63:61 of ``out_data``, which pass one gate that adds the region number (see the
+status word) to them while a status beat is offered (``out_valid`` and ``out_last`` high). ``in_valid``, ``in_data``
+and ``in_last`` are captured into an input register at the edge. ``out_ready`` is the one input that is used without
+a register of its own, because it loads the output register.
 ``scan_en`` must be low in functional operation.
 
 Packets
