@@ -232,8 +232,9 @@ When pixel beat 2,047 has no ``in_last``, the region is solved as it stands and 
 discards beats up to and including the next one with ``in_last``.
 
 Both streams may stall at any cycle. Stalls on the input only delay the region. Stalls on the output only delay the output
-beats; the solve of the next region does not start before the status beat is transferred. The order of output beats
-never depends on timing.
+beats; the solve of the next region does not start before the status beat is transferred. Each cycle without an input
+beat between a region's header and its last beat, and each cycle in which ``out_valid`` is high and ``out_ready`` low,
+delays that region's status beat by one cycle. The order of output beats never depends on timing.
 
 Reset
 -----
