@@ -171,10 +171,11 @@ smallest shift of its level. The second stage shifts by the rest and saturates. 
 cycle early, and the smaller levels decode it from a registered slot, so that synthesis folds their few constants into
 the product.
 
-Inputs to the passes are 16-bit, but nothing saturates for a DCT-II line within ±9,077 or a DCT-III line within
-±1,609. These bounds come from the sum of the absolute coefficients of each intermediate value, which reaches 2^6.85
-times the input amplitude in the DCT-II and 2^5.35 in the DCT-III. Random lines go much further. White DCT-II lines
-start to saturate above half of full scale and white DCT-III lines at about one eighth of full scale.
+Inputs to the passes are 16-bit, but nothing saturates for a DCT-II line within ±9,076 or a DCT-III line within
+±1,608. These bounds divide the 22-bit limit of 2^21 - 1 by the largest sum of the absolute coefficients of an
+intermediate value, which is 231.05 internal LSB for each input LSB in the DCT-II and 1,303.77 in the DCT-III.
+Random lines go much further. White DCT-II lines start to saturate above half of full scale and white DCT-III lines
+at about one eighth of full scale.
 
 Control
 -------
