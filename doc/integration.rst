@@ -342,9 +342,9 @@ the reset comes from ``clk_core``'s domain. A top that resets an instance withou
 must restart the upstream at a packet header and make segmentation drop the region in progress.
 
 The reset must be held low for at least 8 cycles. ``in_ready`` and ``out_valid`` are ANDed with ``rst_port_n``, so
-both fall right after the first edge that samples ``rst_core_n`` low and stay low during the reset. A beat transferred
-at that edge is dropped on either stream, and a region in progress is abandoned without its status beat. The region
-number returns to 0. After release, ``in_ready`` is high from the third edge after the first edge that samples
+both fall right after the first edge that samples ``rst_core_n`` low and stay low during the reset. The beats
+transferred at that edge are handled as the interface note (Reset) says, and a region in progress is abandoned without
+its status beat. The region number returns to 0. After release, ``in_ready`` is high from the third edge after the first edge that samples
 ``rst_core_n`` high, so the first beat can be taken at the fourth. The interface note allows up to 6 cycles.
 ``out_valid`` stays low until the next region's output. The block then waits for a header with the limit at 32 and
 the threshold at 0. The memories are not cleared.

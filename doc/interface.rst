@@ -207,8 +207,7 @@ to solve: its first step scalar has a zero divisor, so it returns ``x`` = 0 with
 
 The status beat of the first region after a reset carries region number 0, the next one 1, and the ninth 0 again. A
 reset returns the count to 0, also in the middle of a region or while a status beat waits on ``out_ready``. A region
-that a reset abandons sends no status beat and is not counted, and neither is a status beat transferred at the first
-edge in reset, which is dropped. Release 1.1 sends 0 in bits 63:61 and is otherwise the same at the ports, bit for bit
+that a reset abandons sends no status beat and is not counted. Release 1.1 sends 0 in bits 63:61 and is otherwise the same at the ports, bit for bit
 and cycle for cycle.
 
 The results are bit-exact to the reference model (``model/``). The arithmetic is defined in the plan.
