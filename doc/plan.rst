@@ -133,13 +133,13 @@ All values are two's-complement integers with a fixed binary point. Two operatio
      - 2^-10 turn (Q6.10)
      - saturating
    * - ``q`` = Q p
-     - 21, signed
-     - 2^-12 turn
+     - 23, signed
+     - 2^-14 turn
      - never stored
    * - r.z, p.q, r.r
      - 48, signed
      - 2^-24, 2^-22, 2^-28
-     - exact sums
+     - sums of the products (p.q of floored products)
    * - alpha, beta
      - 24-bit mantissa, 8-bit exponent, sign
      - m x 2^-k
@@ -147,23 +147,31 @@ All values are two's-complement integers with a fixed binary point. Two operatio
 
 Weight normalization
   Pass I finds the largest weight ``wmax`` of the region. The shift ``s`` is 0 when ``wmax`` is 0, and otherwise the number of
-  leading zeros of ``wmax`` in 8 bits, so that ``wmax << s`` lies in [128, 255]. Every use of a weight takes ``w << s``. The
-  solution of ``Q x = b`` does not change when all edge weights scale by one factor, so the normalization only keeps
-  ``r`` and ``q`` away from the bottom of their formats.
+  leading zeros of ``wmax`` in 8 bits, so that ``wmax << s`` lies in [128, 255]. The gain
+  ``g = floor(32640 / max(wmax << s, 128))``, at 2^-7, comes from a table of 128 entries indexed by bits 6 to 0 of
+  ``wmax << s``. Every use of a weight takes the normalized weight ``v = rnd((w << s) g, 7)``, which never exceeds 255, and
+  the largest normalized weight of a region is 253, 254 or 255.
+
+  The solution of ``Q x = b`` does not change when all edge weights scale by one factor, but the fixed-point solve does:
+  ``r``, ``z``, ``p`` and ``q`` all scale with the edge weights, and their rounding errors grow relative to them as the
+  weights fall. The normalization therefore brings the largest weight of every region to full scale. Two regions whose
+  weights differ by one factor get the same normalized weights, apart from the rounding of ``v``.
 
 Edge terms
-  For an edge between pixel ``a`` and its right or lower neighbour ``n``, ``e = min(w_a << s, w_n << s)^2``. In pass R the
+  For an edge between pixel ``a`` and its right or lower neighbour ``n``, ``e = min(v_a, v_n)^2``. In pass R the
   edge difference is ``d = wrap16(psi_n - psi_a)``, the 16-bit two's-complement difference, held at 17 bits. In passes E
   and F it is ``d = p_n - p_a`` at 17 bits. The edge adds ``-e d`` to pixel ``a`` and ``+e d`` to pixel ``n``. Each edge's
   difference is formed once, so a difference of exactly half a turn (``d`` = -32768) adds opposite amounts to its two pixels.
 
 Stencil results
   ``S_a`` is the exact sum of the edge terms of pixel ``a`` (at most four). Pass R stores ``r_a = sat16(rnd(S_a, 18))``.
-  Passes E and F use ``q_a = rnd(S_a, 14)``. ``|S_a|`` stays below 2^34, so ``q_a`` always fits 21 bits. ``q`` is kept
-  two bits finer than ``p`` because rounding it at 2^-10 turn limited the accuracy of the solution.
+  Passes E and F use ``q_a = rnd(S_a, 12)``. ``|S_a|`` stays below 2^34, so ``q_a`` always fits 23 bits. ``q`` is kept
+  four bits finer than ``p``. On a smooth search direction most second differences of ``p`` are 0 or ±1 LSB, and a coarser
+  ``q`` rounds them with an error that follows ``p``, so that ``alpha`` and the update of ``r`` share one wrong ``Q p``.
 
 Dot products
-  r.z, p.q and r.r are exact sums of the exact products over the region, in 48 bits, which never overflow.
+  r.z and r.r are exact sums of the exact products over the region. p.q sums ``floor(p_a q_a / 4)``, at 2^-22, because
+  the exact products at 2^-24 could overflow 48 bits. Each sum fits 48 bits and never overflows.
 
 Step scalars
   The divider returns, for a numerator ``N`` and a divisor ``D`` other than 0, a sign, a mantissa ``m`` and an exponent
@@ -173,10 +181,9 @@ Step scalars
   ``rnd(sign x v x m, k + j)``.
 
 Vector updates
-  ``p = sat16(z + scale(p, beta, 0))``, ``x = sat16(x + scale(p, alpha, 2))`` and ``r = sat16(r - scale(q, alpha, 0))``.
-  The offset of 2 in the update of ``x`` follows from the formats. Alpha as computed from r.z (2^-24) and p.q (2^-22) is
-  4 times the true step, and ``q`` has 4 times the LSB of ``r``. The two factors cancel in the update of ``r`` but not in
-  that of ``x``.
+  ``p = sat16(z + scale(p, beta, 0))``, ``x = sat16(x + scale(p, alpha, 2))`` and ``r = sat16(r - scale(q, alpha, 2))``.
+  Alpha as computed from r.z (2^-24) and p.q (2^-22) is 4 times the true step, and ``q`` has the LSB of ``r``, so both
+  updates take the offset of 2.
 
 Transform and eigenvalues
   The 1-D transforms are the unnormalized DCT-II, ``X[k] = sum_n x[n] cos(pi (2n+1) k / 128)``, and the DCT-III,

@@ -7,7 +7,8 @@ SIZE = 64
 PHASE = 0
 PLAIN = 1
 
-OUT_BITS = 21
+OUT_BITS = 23
+GAIN_SHIFT = 7
 
 
 def round_shift(value, shift):
@@ -45,16 +46,28 @@ def _as_region(values, weights, mode):
     return v, w
 
 
-def stencil_sum(values, weights, shift, mode):
+def normalize(weights, shift, gain):
+    """v = rnd((w << shift) gain, 7), with the unit's 8-bit shifted weight, 16-bit product and 8-bit result.
+
+    Inside a region every w << shift stays below 256 and v below 256, where this is the plan's
+    normalization. Beyond that the unit keeps the low bits of each step, and so does this model.
+    """
+    shifted = (np.asarray(weights, dtype=np.int64) << shift) & 0xFF
+    scaled = (shifted * gain + (1 << (GAIN_SHIFT - 1))) & 0xFFFF
+    return (scaled >> GAIN_SHIFT) & 0xFF
+
+
+def stencil_sum(values, weights, shift, gain, mode):
     """Exact S for every pixel: the edge terms -e d and +e d summed per pixel.
 
-    e = min(w_a << shift, w_n << shift)^2 with no truncation, so the sum is
-    defined for any shift. Edges stop at the region border.
+    e = min(v_a, v_n)^2 of the normalized weights. Edges stop at the region border.
     """
     if not 0 <= shift <= 7:
         raise ValueError("shift must be 0 to 7")
+    if not 0 <= gain <= 255:
+        raise ValueError("gain must be 8-bit unsigned")
     v, w = _as_region(values, weights, mode)
-    scaled = w << shift
+    scaled = normalize(w, shift, gain)
     total = np.zeros((SIZE, SIZE), dtype=np.int64)
 
     # horizontal edges, a left of n
@@ -71,16 +84,13 @@ def stencil_sum(values, weights, shift, mode):
     return total
 
 
-def stencil_out(values, weights, shift, mode):
-    """The unit's 21-bit output per pixel.
+def stencil_out(values, weights, shift, gain, mode):
+    """The unit's 23-bit output per pixel.
 
-    Phase mode gives sat16(rnd(S, 18)). Plain mode gives rnd(S, 14), which
-    fits 21 bits whenever every w << shift stays below 256; beyond that the
-    unit keeps the low 21 bits, and so does this model.
+    Phase mode gives sat16(rnd(S, 18)). Plain mode gives rnd(S, 12), which fits 23 bits for
+    every input, because the normalized weights stay below 256.
     """
-    total = stencil_sum(values, weights, shift, mode)
+    total = stencil_sum(values, weights, shift, gain, mode)
     if mode == PHASE:
         return saturate16(round_shift(total, 18))
-    wrapped = round_shift(total, 14) & ((1 << OUT_BITS) - 1)
-    return np.where(wrapped >= 1 << (OUT_BITS - 1), wrapped - (1 << OUT_BITS), wrapped)
-
+    return round_shift(total, 12)

@@ -26,9 +26,15 @@ TRANSFORM_SHIFTS = (SHIFT_A, SHIFT_B, SHIFT_EIGEN, SHIFT_C, SHIFT_D)
 
 # Stencil rounding
 SHIFT_R = 18  # S at 2^-32 turn to r at 2^-14
-SHIFT_Q = 14  # S at 2^-26 turn to q at 2^-12
-Q_BITS = 21  # |S| < 2^34 keeps q inside these
+SHIFT_Q = 12  # S at 2^-26 turn to q at 2^-14
+Q_BITS = 23  # |S| < 2^34 keeps q inside these
+SHIFT_PQ = 2  # each product p q at 2^-24 is floored to 2^-22 before the sum
 SHIFT_X = 2  # alpha is 4 times the true step
+SHIFT_QR = 2  # alpha q is at 2^-16 turn, r at 2^-14
+
+# Weight normalization
+GAIN_SHIFT = 7  # the gain has 7 fraction bits
+GAIN_NUMERATOR = 255 << GAIN_SHIFT  # the largest normalized weight is at most 255
 
 # PACKETS
 TYPE_CONFIG = 1
@@ -62,9 +68,25 @@ def weight_shift(weight_max):
     return 0 if weight_max == 0 else 8 - weight_max.bit_length()
 
 
+def weight_gain(weight_max):
+    """Gain at 2^-7 that takes the shifted largest weight to 253..255: floor(32640 / (wmax << s)).
+
+    A region of zero weights takes the gain of 128, 255.
+    """
+    weight_max = int(weight_max)
+    return GAIN_NUMERATOR // max(weight_max << weight_shift(weight_max), 128)
+
+
+def normalized_weights(weight):
+    """rnd((w << s) g, 7) for every weight of the region."""
+    weight = np.asarray(weight, dtype=np.int64)
+    shift = weight_shift(weight.max())
+    return ((weight << shift) * weight_gain(weight.max()) + (1 << (GAIN_SHIFT - 1))) >> GAIN_SHIFT
+
+
 def edge_weights(weight):
-    """Edge weights to the right and lower neighbours, e = min(w_a, w_n)^2."""
-    normalized = weight.astype(np.int64) << weight_shift(weight.max())
+    """Edge weights to the right and lower neighbours, e = min(v_a, v_n)^2 of the normalized weights."""
+    normalized = normalized_weights(weight)
     horizontal = np.minimum(normalized[:, :-1], normalized[:, 1:]) ** 2
     vertical = np.minimum(normalized[:-1, :], normalized[1:, :]) ** 2
     return horizontal, vertical
@@ -191,7 +213,7 @@ def solve(phase, weight, limit=LIMIT_RESET, threshold=THRESHOLD_RESET, precondit
             rails["p"] += at_rails(p_new)
             p = sat16(p_new)
         q = rnd(stencil_vector(p, edges), SHIFT_Q)
-        pq = int(np.sum(p * q))
+        pq = int(np.sum((p * q) >> SHIFT_PQ))
         if pq == 0:
             solution.zero_divisor = True
             break
@@ -201,7 +223,7 @@ def solve(phase, weight, limit=LIMIT_RESET, threshold=THRESHOLD_RESET, precondit
         x_new = x + scale(p, *alpha, SHIFT_X)
         rails["x"] += at_rails(x_new)
         x = sat16(x_new)
-        r_new = r - scale(q, *alpha, 0)
+        r_new = r - scale(q, *alpha, SHIFT_QR)
         rails["r"] += at_rails(r_new)
         r = sat16(r_new)
         residual = int(np.sum(r * r))

@@ -23,16 +23,16 @@ def update_x(x, p, alpha):
 
 
 def update_r(r, q, alpha):
-    """r = r - alpha q."""
-    return sat16(r - scale(q, *alpha, 0))
+    """r = r - alpha q. alpha is 4 times the true step, and q has the LSB of r."""
+    return sat16(r - scale(q, *alpha, 2))
 
 
 def dot_term(op, a, b):
-    """Product of one pixel. b is the 21-bit port value, of which r.z reads the low 16 bits."""
+    """Product of one pixel. b is the 23-bit port value, of which r.z reads the low 16 bits."""
     if op == DOT_RZ:
         return a * signed(b, 16)
     if op == DOT_PQ:
-        return a * signed(b, 21)
+        return (a * signed(b, 23)) >> 2
     if op == DOT_RR:
         return a * a
     raise ValueError(f"unknown dot product op {op}")

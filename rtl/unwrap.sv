@@ -45,6 +45,7 @@ module unwrap
   logic               pass_start;
   logic               first_iteration;
   logic [2:0]         weight_shift;
+  logic [7:0]         weight_gain;
   logic               scalar_sign;
   logic [23:0]        scalar_m;
   logic signed [7:0]  scalar_k;
@@ -106,7 +107,7 @@ module unwrap
   logic [3:0][15:0]   st_in_v;
   logic [3:0][7:0]    st_in_w;
   logic               st_out_valid;
-  logic [3:0][20:0]   st_out_s;
+  logic [3:0][22:0]   st_out_s;
   logic [3:0][15:0]   st_out_center;
 
   logic               upd_valid;
@@ -115,7 +116,7 @@ module unwrap
   logic [3:0][15:0]   upd_p;
   logic [3:0][15:0]   upd_x;
   logic [3:0][15:0]   upd_r;
-  logic [3:0][20:0]   upd_q;
+  logic [3:0][22:0]   upd_q;
   logic               upd_out_valid;
   logic [3:0][15:0]   upd_p_new;
   logic [3:0][15:0]   upd_x_new;
@@ -123,7 +124,7 @@ module unwrap
   logic               dot_valid;
   logic [1:0]         dot_op;
   logic [3:0][15:0]   dot_a;
-  logic [3:0][20:0]   dot_b;
+  logic [3:0][22:0]   dot_b;
   logic               wr_overflow;
 
   // ---------------------------------------------------------------- CLOCK GATES
@@ -235,6 +236,7 @@ module unwrap
     .pass_start       (pass_start),
     .first_iteration  (first_iteration),
     .weight_shift     (weight_shift),
+    .weight_gain      (weight_gain),
     .scalar_sign      (scalar_sign),
     .scalar_m         (scalar_m),
     .scalar_k         (scalar_k),
@@ -360,6 +362,7 @@ module unwrap
     .rst        (rst),
     .mode       (pass != PASS_R),
     .wshift     (weight_shift),
+    .wgain      (weight_gain),
     .in_valid   (st_in_valid),
     .in_first   (st_in_first),
     .in_v       (st_in_v),

@@ -27,6 +27,7 @@ module unwrap_seq
   output logic               pass_start,
   output logic               first_iteration,
   output logic [2:0]         weight_shift,
+  output logic [7:0]         weight_gain,
   output logic               scalar_sign,
   output logic [23:0]        scalar_m,
   output logic signed [7:0]  scalar_k,
@@ -58,6 +59,8 @@ module unwrap_seq
   output logic [63:0]        status_word,
   input  logic               status_sent
 );
+
+  `include "unwrap_weight_gain.svh"
 
   // ---------------------------------------------------------------- TIMING
   // Offsets of the second read stream of a pass, and pass lengths, follow from the unit latencies.
@@ -149,6 +152,9 @@ module unwrap_seq
       end
     end
   end
+
+  logic [7:0] shifted_wmax;
+  assign shifted_wmax = wmax << leading_zeros[2:0];
 
   logic [47:0] stop_level;
   assign stop_level = {4'b0, threshold, 12'b0};
@@ -303,6 +309,7 @@ module unwrap_seq
     end
     if (region_end) begin
       weight_shift <= leading_zeros[2:0];
+      weight_gain <= gain_entry(shifted_wmax[6:0]);
       region_short <= flag_short;
       region_long <= flag_long;
     end

@@ -4,12 +4,13 @@ module unwrap_stencil (
   input  logic                rst,
   input  logic                mode,        // 0 wrapped phase, 1 plain signed
   input  logic [2:0]          wshift,
+  input  logic [7:0]          wgain,
   input  logic                in_valid,
   input  logic                in_first,
   input  logic [3:0][15:0]    in_v,
   input  logic [3:0][7:0]     in_w,
   output logic                out_valid,
-  output logic [3:0][20:0]    out_s,
+  output logic [3:0][22:0]    out_s,
   output logic [3:0][15:0]    out_center
 );
 
@@ -18,13 +19,25 @@ module unwrap_stencil (
   localparam int SUM_BITS = 35;
   localparam int HALF_BITS = 25;
 
+  // WEIGHT NORMALIZATION
+
+  logic [3:0][7:0]    normalized_w;
+
+  for (genvar j = 0; j < 4; j++) begin : g_normalize
+    logic [7:0]  shifted;
+    logic [15:0] scaled;
+
+    assign shifted = in_w[j] << wshift;
+    assign scaled = 16'(shifted) * 16'(wgain) + 16'd64;
+    assign normalized_w[j] = scaled[14:7];
+  end
+
   // INPUT REGISTER
 
   logic               input_first;
   logic [3:0][15:0]   input_v;
   logic [3:0][7:0]    input_w;
   logic               input_mode;
-  logic [2:0]         input_shift;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -36,9 +49,8 @@ module unwrap_stencil (
 
   always_ff @(posedge clk) begin
     input_v <= in_v;
-    input_w <= in_w;
+    input_w <= normalized_w;
     input_mode <= mode;
-    input_shift <= wshift;
   end
 
   // GROUP STAGE
@@ -49,7 +61,6 @@ module unwrap_stencil (
   logic [3:0][15:0]   group_v;
   logic [3:0][7:0]    group_w;
   logic               group_mode;
-  logic [2:0]         group_shift;
 
   // The counter runs on for the flush row, while in_valid is already low.
   always_ff @(posedge clk) begin
@@ -75,7 +86,6 @@ module unwrap_stencil (
     group_w <= input_w;
     if (input_first) begin
       group_mode <= input_mode;
-      group_shift <= input_shift;
     end
   end
 
@@ -173,7 +183,6 @@ module unwrap_stencil (
   logic [7:0][15:0]   edge_e;
   logic [3:0][15:0]   edge_center;
   logic               edge_mode;
-  logic [2:0]         edge_shift;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -192,7 +201,6 @@ module unwrap_stencil (
     edge_e <= edge_e_next;
     edge_center <= above_v;
     edge_mode <= group_mode;
-    edge_shift <= group_shift;
   end
 
   // HALF PRODUCTS
@@ -218,7 +226,6 @@ module unwrap_stencil (
   logic signed [HALF_BITS-1:0] half_low [8];
   logic [3:0][15:0]            half_center;
   logic                        half_mode;
-  logic [2:0]                  half_shift;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -237,7 +244,6 @@ module unwrap_stencil (
     half_low <= half_low_next;
     half_center <= edge_center;
     half_mode <= edge_mode;
-    half_shift <= edge_shift;
   end
 
   // SUM STAGE
@@ -293,7 +299,6 @@ module unwrap_stencil (
   logic signed [SUM_BITS-1:0]  sum_total [4];
   logic [3:0][15:0]            sum_center;
   logic                        sum_mode;
-  logic [2:0]                  sum_shift;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -307,41 +312,39 @@ module unwrap_stencil (
     sum_total <= total_next;
     sum_center <= half_center;
     sum_mode <= half_mode;
-    sum_shift <= half_shift;
   end
 
   // ROUND AND SATURATE
 
-  // S = sum << 2s, so the weight shift is applied once here.
-  logic [3:0][20:0] out_s_next;
+  logic [3:0][22:0] out_s_next;
 
   for (genvar j = 0; j < 4; j++) begin : g_round
-    logic signed [48:0] scaled;
-    logic               negative;
-    logic               up_phase;
-    logic               up_plain;
-    logic signed [31:0] quotient_phase;
-    logic signed [20:0] quotient_plain;
-    logic [15:0]        clamped;
+    logic signed [SUM_BITS-1:0] scaled;
+    logic                       negative;
+    logic                       up_phase;
+    logic                       up_plain;
+    logic signed [17:0]         quotient_phase;
+    logic signed [22:0]         quotient_plain;
+    logic [15:0]                clamped;
 
-    assign scaled = 49'(sum_total[j]) <<< {sum_shift, 1'b0};
-    assign negative = scaled[48];
+    assign scaled = sum_total[j];
+    assign negative = scaled[SUM_BITS-1];
     assign up_phase = scaled[17] & (!negative | (|scaled[16:0]));
-    assign up_plain = scaled[13] & (!negative | (|scaled[12:0]));
-    assign quotient_phase = 32'(signed'(scaled[48:18])) + 32'(up_phase);
-    assign quotient_plain = scaled[34:14] + 21'(up_plain);
+    assign up_plain = scaled[11] & (!negative | (|scaled[10:0]));
+    assign quotient_phase = 18'(signed'(scaled[SUM_BITS-1:18])) + 18'(up_phase);
+    assign quotient_plain = scaled[SUM_BITS-1:12] + 23'(up_plain);
 
     always_comb begin
-      if (quotient_phase > 32'sd32767) begin
+      if (quotient_phase > 18'sd32767) begin
         clamped = 16'h7fff;
-      end else if (quotient_phase < -32'sd32768) begin
+      end else if (quotient_phase < -18'sd32768) begin
         clamped = 16'h8000;
       end else begin
         clamped = quotient_phase[15:0];
       end
     end
 
-    assign out_s_next[j] = sum_mode ? quotient_plain : {{5{clamped[15]}}, clamped};
+    assign out_s_next[j] = sum_mode ? quotient_plain : {{7{clamped[15]}}, clamped};
   end
 
   always_ff @(posedge clk) begin

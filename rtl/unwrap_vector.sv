@@ -12,7 +12,7 @@ module unwrap_vector
   input  logic [VEC_PIXELS-1:0][15:0] upd_p,
   input  logic [VEC_PIXELS-1:0][15:0] upd_x,
   input  logic [VEC_PIXELS-1:0][15:0] upd_r,
-  input  logic [VEC_PIXELS-1:0][20:0] upd_q,
+  input  logic [VEC_PIXELS-1:0][22:0] upd_q,
   input  logic                        upd_sign,
   input  logic [23:0]                 upd_m,
   input  logic signed [7:0]           upd_k,
@@ -25,7 +25,7 @@ module unwrap_vector
   input  logic                        dot_valid,
   input  logic [1:0]                  dot_op,
   input  logic [VEC_PIXELS-1:0][15:0] dot_a,
-  input  logic [VEC_PIXELS-1:0][20:0] dot_b,
+  input  logic [VEC_PIXELS-1:0][22:0] dot_b,
   output logic [47:0]                 dot_sum,
   output logic                        dot_busy
 );

@@ -6,9 +6,9 @@ module unwrap_vector_dot
   input  logic                        rst,
   input  logic                        dot_clear,
   input  logic                        dot_valid,
-  input  logic [1:0]                  dot_op,  // 0: a b16, 1: a b21, 2: a a
+  input  logic [1:0]                  dot_op,  // 0: a b16, 1: floor(a b23 / 4), 2: a a
   input  logic [VEC_PIXELS-1:0][15:0] dot_a,
-  input  logic [VEC_PIXELS-1:0][20:0] dot_b,
+  input  logic [VEC_PIXELS-1:0][22:0] dot_b,
   output logic [47:0]                 dot_sum,
   output logic                        dot_busy  // a product has not reached dot_sum yet
 );
@@ -20,6 +20,7 @@ module unwrap_vector_dot
   logic [VEC_DOT_LATENCY-1:0] valid_pipe;
   logic                       valid_s1;
   logic                       clear_s1;
+  logic                       floor_s1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -31,32 +32,36 @@ module unwrap_vector_dot
     end
   end
 
+  always_ff @(posedge clk) begin
+    floor_s1 <= (dot_op == 2'd1);
+  end
+
   assign valid_s1 = valid_pipe[0];
   assign dot_busy = |valid_pipe;
 
   // S1 PARTIAL PRODUCTS
   //
-  // The second factor is split at bit 10 into an unsigned low and a signed
+  // The second factor is split at bit 12 into an unsigned low and a signed
   // high part, which halves each multiplier for this stage.
 
-  logic [20:0]        factor [VEC_PIXELS];
-  logic signed [25:0] low_s1 [VEC_PIXELS];
+  logic [22:0]        factor [VEC_PIXELS];
+  logic signed [28:0] low_s1 [VEC_PIXELS];
   logic signed [26:0] high_s1 [VEC_PIXELS];
 
   always_comb begin
     for (int i = 0; i < VEC_PIXELS; i++) begin
       case (dot_op)
-        2'd0: factor[i] = 21'($signed(dot_b[i][15:0]));
+        2'd0: factor[i] = 23'($signed(dot_b[i][15:0]));
         2'd1: factor[i] = dot_b[i];
-        default: factor[i] = 21'($signed(dot_a[i]));
+        default: factor[i] = 23'($signed(dot_a[i]));
       endcase
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < VEC_PIXELS; i++) begin
-      low_s1[i] <= $signed(dot_a[i]) * $signed({1'b0, factor[i][9:0]});
-      high_s1[i] <= $signed(dot_a[i]) * $signed(factor[i][20:10]);
+      low_s1[i] <= $signed(dot_a[i]) * $signed({1'b0, factor[i][11:0]});
+      high_s1[i] <= $signed(dot_a[i]) * $signed(factor[i][22:12]);
     end
   end
 
@@ -73,10 +78,20 @@ module unwrap_vector_dot
   logic [23:0] sum_high;
   logic [3:0]  carry;
 
+  // p.q floors each product by two bits: floor((low + high 2^12) / 4) is
+  // floor(low / 4) + high 2^10, because the high part carries no low bits.
   always_comb begin
     for (int i = 0; i < VEC_PIXELS; i++) begin
-      terms[2 * i] = valid_s1 ? 48'(low_s1[i]) : '0;
-      terms[2 * i + 1] = valid_s1 ? 48'(high_s1[i]) << 10 : '0;
+      if (!valid_s1) begin
+        terms[2 * i] = '0;
+        terms[2 * i + 1] = '0;
+      end else if (floor_s1) begin
+        terms[2 * i] = 48'(low_s1[i] >>> 2);
+        terms[2 * i + 1] = 48'(high_s1[i]) << 10;
+      end else begin
+        terms[2 * i] = 48'(low_s1[i]);
+        terms[2 * i + 1] = 48'(high_s1[i]) << 12;
+      end
     end
     low_total = clear_s1 ? 28'd0 : {4'd0, sum_low};
     high_total = clear_s1 ? 24'd0 : sum_high + 24'(carry);

@@ -11,7 +11,7 @@ module unwrap_vector_update
   input  logic [VEC_PIXELS-1:0][15:0]      upd_p,
   input  logic [VEC_PIXELS-1:0][15:0]      upd_x,
   input  logic [VEC_PIXELS-1:0][15:0]      upd_r,
-  input  logic [VEC_PIXELS-1:0][20:0]      upd_q,
+  input  logic [VEC_PIXELS-1:0][22:0]      upd_q,
   input  logic                             upd_sign,
   input  logic [23:0]                      upd_m,
   input  logic signed [7:0]                upd_k,
@@ -22,7 +22,7 @@ module unwrap_vector_update
 );
 
   localparam int P_PRODUCT = 40;
-  localparam int Q_PRODUCT = 45;
+  localparam int Q_PRODUCT = 47;
 
   // VALID PIPELINE
 
@@ -41,7 +41,7 @@ module unwrap_vector_update
   // SHIFT DECODE
   //
   // The p term is shifted by k in the p update and by k + 2 in the x update,
-  // the q term always by k. Shifts beyond the product width clamp to 63.
+  // the q term always by k + 2. Shifts beyond the product width clamp to 63.
 
   logic signed [8:0] p_shift;
   logic signed [8:0] q_shift;
@@ -51,7 +51,7 @@ module unwrap_vector_update
   logic [Q_PRODUCT-1:0] q_mask;
 
   assign p_shift = 9'(upd_k) + (upd_op ? 9'sd2 : 9'sd0);
-  assign q_shift = 9'(upd_k);
+  assign q_shift = 9'(upd_k) + 9'sd2;
   assign p_amount = (p_shift > 9'sd64) ? 6'd63 : 6'(p_shift - 9'sd1);
   assign q_amount = (q_shift > 9'sd64) ? 6'd63 : 6'(q_shift - 9'sd1);
 
@@ -114,7 +114,7 @@ module unwrap_vector_update
       .round_s2       (p_round_s2[i])
     );
 
-    unwrap_vector_scale #(.WIDTH(21)) u_q_scale (
+    unwrap_vector_scale #(.WIDTH(23)) u_q_scale (
       .clk            (clk),
       .value          ($signed(upd_q[i])),
       .m              (upd_m),

@@ -51,7 +51,7 @@ module unwrap_xbar
   output logic [3:0][15:0]      st_in_v,
   output logic [3:0][7:0]       st_in_w,
   input  logic                  st_out_valid,
-  input  logic [3:0][20:0]      st_out_s,
+  input  logic [3:0][22:0]      st_out_s,
   input  logic [3:0][15:0]      st_out_center,
 
   // VECTOR UNIT
@@ -61,7 +61,7 @@ module unwrap_xbar
   output logic [3:0][15:0]      upd_p,
   output logic [3:0][15:0]      upd_x,
   output logic [3:0][15:0]      upd_r,
-  output logic [3:0][20:0]      upd_q,
+  output logic [3:0][22:0]      upd_q,
   input  logic                  upd_out_valid,
   input  logic [3:0][15:0]      upd_p_new,
   input  logic [3:0][15:0]      upd_x_new,
@@ -69,7 +69,7 @@ module unwrap_xbar
   output logic                  dot_valid,
   output logic [1:0]            dot_op,
   output logic [3:0][15:0]      dot_a,
-  output logic [3:0][20:0]      dot_b,
+  output logic [3:0][22:0]      dot_b,
 
   // EGRESS
   output logic                  eg_word_valid,
@@ -643,7 +643,7 @@ module unwrap_xbar
     dot_op = DOT_RR;
     for (int i = 0; i < 4; i++) begin
       dot_a[i] = upd_r_new[i];
-      dot_b[i] = {{5{dz_data[16 * i + 15]}}, dz_data[16 * i +: 16]};
+      dot_b[i] = {{7{dz_data[16 * i + 15]}}, dz_data[16 * i +: 16]};
     end
     if (pass_r) begin
       dot_valid = st_out_valid;
