@@ -5,12 +5,13 @@ module tb_unwrap_stencil;
   logic             rst;
   logic             mode;
   logic [2:0]       wshift;
+  logic [7:0]       wgain;
   logic             in_valid;
   logic             in_first;
   logic [3:0][15:0] in_v;
   logic [3:0][7:0]  in_w;
   logic             out_valid;
-  logic [3:0][20:0] out_s;
+  logic [3:0][22:0] out_s;
   logic [3:0][15:0] out_center;
 
   unwrap_stencil dut (.*);
@@ -27,8 +28,8 @@ module tb_unwrap_stencil;
   initial begin
     string        path;
     int           file;
-    logic [102:0] stimulus;
-    logic [148:0] expected;
+    logic [110:0] stimulus;
+    logic [156:0] expected;
     int           cycles;
     int           errors;
     int           checked;
@@ -46,22 +47,22 @@ module tb_unwrap_stencil;
     checked = 0;
     while ($fscanf(file, "%h %h", stimulus, expected) == 2) begin
       @(negedge clk);
-      {rst, in_valid, in_first, mode, wshift, in_v, in_w} = stimulus;
+      {rst, in_valid, in_first, mode, wshift, wgain, in_v, in_w} = stimulus;
       @(posedge clk);
       #1;
-      if (out_valid !== expected[148]) begin
+      if (out_valid !== expected[156]) begin
         errors++;
         if (errors <= 20) begin
-          $display("cycle %0d: out_valid %b, expected %b", cycles, out_valid, expected[148]);
+          $display("cycle %0d: out_valid %b, expected %b", cycles, out_valid, expected[156]);
         end
-      end else if (out_valid && {out_s, out_center} !== expected[147:0]) begin
+      end else if (out_valid && {out_s, out_center} !== expected[155:0]) begin
         errors++;
         if (errors <= 20) begin
           $display("cycle %0d: out_s %h center %h, expected %h %h", cycles, out_s, out_center,
-                   expected[147:64], expected[63:0]);
+                   expected[155:64], expected[63:0]);
         end
       end
-      if (expected[148]) begin
+      if (expected[156]) begin
         checked++;
       end
       cycles++;

@@ -26,7 +26,16 @@ def read_latency(rtl_dir):
     return int(match.group(1))
 
 
-def scalar_sum(values, weights, shift, mode):
+def table_gain(largest):
+    return 32640 // max(largest, 128)
+
+
+def scalar_normalize(weight, shift, gain):
+    shifted = (int(weight) << shift) & 0xFF
+    return (((shifted * gain) + 64) & 0xFFFF) >> 7 & 0xFF
+
+
+def scalar_sum(values, weights, shift, gain, mode):
     """Pixel by pixel form of the plan's stencil, to cross-check the vector model."""
     total = [[0] * SIZE for _ in range(SIZE)]
     for i in range(SIZE):
@@ -40,7 +49,8 @@ def scalar_sum(values, weights, shift, mode):
                 d = there - here
                 if mode == stencil.PHASE:
                     d = ((d + 32768) % 65536) - 32768
-                e = min(int(weights[i][j]) << shift, int(weights[ni][nj]) << shift) ** 2
+                e = min(scalar_normalize(weights[i][j], shift, gain),
+                        scalar_normalize(weights[ni][nj], shift, gain)) ** 2
                 total[i][j] -= e * d
                 total[ni][nj] += e * d
     return np.array(total, dtype=np.int64)
@@ -56,8 +66,13 @@ def random_plain(rng):
     return rng.integers(-32768, 32768, (SIZE, SIZE))
 
 
-def normalized_weights(rng, shift):
-    return rng.integers(0, 256 >> shift, (SIZE, SIZE))
+def region_weights(rng, shift, largest=None):
+    """Weights of a region whose largest weight has shift leading zeros, with the gain of the table."""
+    if largest is None:
+        largest = int(rng.integers(128 >> shift, 256 >> shift))
+    weights = rng.integers(0, largest + 1, (SIZE, SIZE))
+    weights[rng.integers(0, SIZE), rng.integers(0, SIZE)] = largest
+    return weights, table_gain(largest << shift)
 
 
 def half_turn():
@@ -99,50 +114,75 @@ def extreme_plain():
 
 def build_passes(rng):
     passes = []
+
+    # regions as the sequencer sets them up
     for shift in range(8):
-        passes.append(("phase normalized s=%d" % shift, random_phase(rng), normalized_weights(rng, shift),
-                       shift, stencil.PHASE))
-        passes.append(("plain normalized s=%d" % shift, random_plain(rng), normalized_weights(rng, shift),
-                       shift, stencil.PLAIN))
-    for shift in (0, 3, 7):
-        weights = rng.integers(0, 256, (SIZE, SIZE))
-        passes.append(("phase full weights s=%d" % shift, random_phase(rng), weights, shift, stencil.PHASE))
-        weights = rng.integers(0, 256, (SIZE, SIZE))
-        passes.append(("plain full weights s=%d" % shift, random_plain(rng), weights, shift, stencil.PLAIN))
+        weights, gain = region_weights(rng, shift)
+        passes.append(("phase region s=%d" % shift, random_phase(rng), weights, shift, gain, stencil.PHASE))
+        weights, gain = region_weights(rng, shift)
+        passes.append(("plain region s=%d" % shift, random_plain(rng), weights, shift, gain, stencil.PLAIN))
+    for shift, largest, mode in ((0, 128, stencil.PHASE), (7, 1, stencil.PLAIN), (0, 255, stencil.PLAIN)):
+        weights, gain = region_weights(rng, shift, largest)
+        values = random_phase(rng) if mode == stencil.PHASE else random_plain(rng)
+        passes.append(("region wmax=%d s=%d" % (largest, shift), values, weights, shift, gain, mode))
+
+    # any weight, shift and gain, so that w << s and the scaled weight wrap
+    for shift, gain in ((0, 0), (3, 255), (7, None), (1, None), (5, None), (2, None)):
+        gain = int(rng.integers(1, 256)) if gain is None else gain
+        passes.append(("phase full weights s=%d g=%d" % (shift, gain), random_phase(rng),
+                       rng.integers(0, 256, (SIZE, SIZE)), shift, gain, stencil.PHASE))
+        gain = int(rng.integers(1, 256))
+        passes.append(("plain full weights s=%d g=%d" % (shift, gain), random_plain(rng),
+                       rng.integers(0, 256, (SIZE, SIZE)), shift, gain, stencil.PLAIN))
+
+    # chosen patterns at full normalized weight
     values, weights = half_turn()
-    passes.append(("half turn", values, weights, 0, stencil.PHASE))
+    passes.append(("half turn", values, weights, 0, 128, stencil.PHASE))
     values, weights = border_spikes(stencil.PHASE)
-    passes.append(("phase border spikes", values, weights, 0, stencil.PHASE))
+    passes.append(("phase border spikes", values, weights, 0, 128, stencil.PHASE))
     values, weights = border_spikes(stencil.PLAIN)
-    passes.append(("plain border spikes", values, weights, 0, stencil.PLAIN))
+    passes.append(("plain border spikes", values, weights, 0, 128, stencil.PLAIN))
     for mode in (stencil.PHASE, stencil.PLAIN):
         values, weights = column_ramp(mode)
-        passes.append(("column ramp mode %d" % mode, values, weights, 0, mode))
+        passes.append(("column ramp mode %d" % mode, values, weights, 0, table_gain(weights.max()), mode))
     values, weights = extreme_plain()
-    passes.append(("plain extremes", values, weights, 0, stencil.PLAIN))
+    passes.append(("plain extremes", values, weights, 0, 128, stencil.PLAIN))
+    # a region of wmax 3 reaches v = 255 too
+    passes.append(("plain extremes s=6", values, np.full((SIZE, SIZE), 3), 6, table_gain(3 << 6), stencil.PLAIN))
     constant = np.full((SIZE, SIZE), 12345)
-    passes.append(("constant", constant, rng.integers(0, 256, (SIZE, SIZE)), 0, stencil.PHASE))
-    passes.append(("zero weights", random_phase(rng), np.zeros((SIZE, SIZE), dtype=np.int64), 5, stencil.PHASE))
+    passes.append(("constant", constant, rng.integers(0, 256, (SIZE, SIZE)), 0, int(rng.integers(0, 256)),
+                   stencil.PHASE))
+    passes.append(("zero weights", random_phase(rng), np.zeros((SIZE, SIZE), dtype=np.int64), 5, 255,
+                   stencil.PHASE))
     return passes
 
 
 def check_model(passes):
     """Properties of the model itself before it judges the RTL."""
-    for name, values, weights, shift, mode in passes:
-        if name in ("half turn", "column ramp mode 0", "plain border spikes"):
-            fast = stencil.stencil_sum(values, weights, shift, mode)
-            slow = scalar_sum(values, weights, shift, mode)
+    cross_checked = ("half turn", "column ramp mode 0", "plain border spikes", "phase region s=2",
+                     "plain full weights s=3", "plain extremes s=6")
+    for name, values, weights, shift, gain, mode in passes:
+        if name.split(" g=")[0] in cross_checked:
+            fast = stencil.stencil_sum(values, weights, shift, gain, mode)
+            slow = scalar_sum(values, weights, shift, gain, mode)
             if not np.array_equal(fast, slow):
                 raise SystemExit("model and scalar reference differ on %s" % name)
-        total = stencil.stencil_sum(values, weights, shift, mode)
+        total = stencil.stencil_sum(values, weights, shift, gain, mode)
         if total.sum() != 0:
             raise SystemExit("stencil sum of %s is %d, not 0" % (name, total.sum()))
         if name == "half turn" and not np.any(total):
             raise SystemExit("half turn case gives no terms")
         if name == "constant" and np.any(total):
             raise SystemExit("stencil of a constant is not 0")
-        if name == "plain extremes" and np.abs(stencil.stencil_out(values, weights, shift, mode)).max() < 1 << 19:
-            raise SystemExit("plain extremes leave the top bit of out_s unused")
+        if name.startswith(("phase region", "plain region", "region")):
+            largest = stencil.normalize(weights, shift, gain).max()
+            if not 253 <= largest <= 255:
+                raise SystemExit("largest normalized weight of %s is %d, not 253 to 255" % (name, largest))
+        result = stencil.stencil_out(values, weights, shift, gain, mode)
+        if np.abs(result).max() >= 1 << (stencil.OUT_BITS - 1):
+            raise SystemExit("out_s of %s does not fit %d bits" % (name, stencil.OUT_BITS))
+        if name.startswith("plain extremes") and np.abs(result).max() < 1 << 21:
+            raise SystemExit("%s leaves the top bits of out_s unused" % name)
 
 
 # TIMELINE
@@ -154,8 +194,8 @@ def to_hex(value, bits):
 def write_vectors(path, passes, latency, rng):
     """One line per cycle: stimulus word, then the expected outputs after the edge.
 
-    Stimulus {rst, in_valid, in_first, mode, wshift, in_v[3..0], in_w[3..0]}, 103 bits.
-    Expected {out_valid, out_s[3..0], out_center[3..0]}, 149 bits.
+    Stimulus {rst, in_valid, in_first, mode, wshift, wgain, in_v[3..0], in_w[3..0]}, 111 bits.
+    Expected {out_valid, out_s[3..0], out_center[3..0]}, 157 bits.
     """
     gaps = [FLUSH_CYCLES, FLUSH_CYCLES + 1] + list(rng.integers(FLUSH_CYCLES, 60, len(passes)))
     starts = []
@@ -177,6 +217,7 @@ def write_vectors(path, passes, latency, rng):
     first = np.zeros(total_cycles, dtype=np.int64)
     mode = rng.integers(0, 2, total_cycles)
     shift = rng.integers(0, 8, total_cycles)
+    gain = rng.integers(0, 256, total_cycles)
     values = rng.integers(0, 1 << 16, (total_cycles, 4))
     weights = rng.integers(0, 256, (total_cycles, 4))
     out_valid = np.zeros(total_cycles, dtype=np.int64)
@@ -184,7 +225,7 @@ def write_vectors(path, passes, latency, rng):
     out_center = np.zeros((total_cycles, 4), dtype=np.int64)
 
     schedule = list(zip(starts[:-1], passes)) + [(cut_start, passes[0]), (starts[-1], passes[1])]
-    for start, (name, region_v, region_w, region_shift, region_mode) in schedule:
+    for start, (name, region_v, region_w, region_shift, region_gain, region_mode) in schedule:
         flat_v = np.asarray(region_v).reshape(PASS_CYCLES, 4)
         flat_w = np.asarray(region_w).reshape(PASS_CYCLES, 4)
         span = slice(start, start + PASS_CYCLES)
@@ -193,8 +234,11 @@ def write_vectors(path, passes, latency, rng):
         weights[span] = flat_w
         first[start] = 1
         mode[start] = region_mode
-        shift[start] = region_shift
-        result = stencil.stencil_out(region_v, region_w, region_shift, region_mode).reshape(PASS_CYCLES, 4)
+        # the unit normalizes every beat, so the shift and the gain hold for the whole pass
+        shift[span] = region_shift
+        gain[span] = region_gain
+        result = stencil.stencil_out(region_v, region_w, region_shift, region_gain, region_mode)
+        result = result.reshape(PASS_CYCLES, 4)
         # line n holds the outputs of cycle n + 1
         begin = start + latency - 1
         out_valid[begin:begin + PASS_CYCLES] = 1
@@ -207,16 +251,16 @@ def write_vectors(path, passes, latency, rng):
 
     with open(path, "w") as handle:
         for n in range(total_cycles):
-            stimulus = (int(rst[n]) << 102) | (int(valid[n]) << 101) | (int(first[n]) << 100)
-            stimulus |= (int(mode[n]) << 99) | (int(shift[n]) << 96)
+            stimulus = (int(rst[n]) << 110) | (int(valid[n]) << 109) | (int(first[n]) << 108)
+            stimulus |= (int(mode[n]) << 107) | (int(shift[n]) << 104) | (int(gain[n]) << 96)
             for j in range(4):
                 stimulus |= int(values[n, j]) << (32 + 16 * j)
                 stimulus |= int(weights[n, j]) << (8 * j)
-            expected = int(out_valid[n]) << 148
+            expected = int(out_valid[n]) << 156
             for j in range(4):
-                expected |= (int(out_s[n, j]) & 0x1FFFFF) << (64 + 21 * j)
+                expected |= (int(out_s[n, j]) & 0x7FFFFF) << (64 + 23 * j)
                 expected |= int(out_center[n, j]) << (16 * j)
-            handle.write("%s %s\n" % (to_hex(stimulus, 103), to_hex(expected, 149)))
+            handle.write("%s %s\n" % (to_hex(stimulus, 111), to_hex(expected, 157)))
     return total_cycles
 
 

@@ -22,14 +22,10 @@ OBSERVE = """  assign observe_input_first = input_first;
 
 LOAD = """    if (input_first) begin
       group_mode <= input_mode;
-      group_shift <= input_shift;
     end"""
 
 LOAD_EVERY = """    if (!input_first) begin
       group_mode <= input_mode;
-    end
-    if (input_first) begin
-      group_shift <= input_shift;
     end"""
 
 

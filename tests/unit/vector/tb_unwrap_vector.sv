@@ -15,7 +15,7 @@ module tb_unwrap_vector;
     logic [VEC_PIXELS-1:0][15:0] p;
     logic [VEC_PIXELS-1:0][15:0] x;
     logic [VEC_PIXELS-1:0][15:0] r;
-    logic [VEC_PIXELS-1:0][20:0] q;
+    logic [VEC_PIXELS-1:0][22:0] q;
   } update_stimulus_t;
 
   typedef struct packed {
@@ -32,7 +32,7 @@ module tb_unwrap_vector;
     logic                        valid;
     logic [1:0]                  op;
     logic [VEC_PIXELS-1:0][15:0] a;
-    logic [VEC_PIXELS-1:0][20:0] b;
+    logic [VEC_PIXELS-1:0][22:0] b;
   } dot_stimulus_t;
 
   typedef struct packed {
@@ -50,7 +50,7 @@ module tb_unwrap_vector;
   logic [VEC_PIXELS-1:0][15:0] upd_p;
   logic [VEC_PIXELS-1:0][15:0] upd_x;
   logic [VEC_PIXELS-1:0][15:0] upd_r;
-  logic [VEC_PIXELS-1:0][20:0] upd_q;
+  logic [VEC_PIXELS-1:0][22:0] upd_q;
   logic upd_sign;
   logic [23:0] upd_m;
   logic signed [7:0] upd_k;
@@ -62,7 +62,7 @@ module tb_unwrap_vector;
   logic dot_valid;
   logic [1:0] dot_op;
   logic [VEC_PIXELS-1:0][15:0] dot_a;
-  logic [VEC_PIXELS-1:0][20:0] dot_b;
+  logic [VEC_PIXELS-1:0][22:0] dot_b;
   logic [47:0] dot_sum;
   logic dot_busy;
 

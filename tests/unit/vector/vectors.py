@@ -7,8 +7,10 @@ REPO = pathlib.Path(__file__).resolve().parents[3]
 sys.path.insert(0, str(REPO / "model"))
 
 import vector  # noqa: E402
+from arith import scale  # noqa: E402
 
 PIXELS = 4
+Q_BITS = 23
 UPDATE_LATENCY = 3
 DOT_LATENCY = 3
 
@@ -49,7 +51,8 @@ def scalar(rng):
     else:
         m = rng.randint(1 << 23, (1 << 24) - 1)
     if rng.random() < 0.1:
-        k = rng.choice((-128, -127, -5, -4, -1, 0, 1, 2, 3, 4, 5, 60, 63, 64, 65, 100, 126, 127))
+        k = rng.choice((-128, -127, -5, -4, -3, -2, -1, 0, 1, 2, 3, 4, 5, 60, 61, 62, 63, 64, 65, 100, 126,
+                        127))
     else:
         k = rng.randint(-30, 80)
     return sign, m, k
@@ -109,7 +112,7 @@ def update_beats(rng):
             p = [operand(rng, 16) for _ in range(PIXELS)]
             x = [operand(rng, 16) for _ in range(PIXELS)]
             r = [operand(rng, 16) for _ in range(PIXELS)]
-            q = [operand(rng, 21) for _ in range(PIXELS)]
+            q = [operand(rng, Q_BITS) for _ in range(PIXELS)]
             yield rng.random() < 0.85, op, first, (sign, m, k), z, p, x, r, q
 
 
@@ -123,17 +126,18 @@ def dot_beats(rng):
         length = rng.randint(1, 300)
         for index in range(length):
             a = [operand(rng, 16) for _ in range(PIXELS)]
-            b = [operand(rng, 21 if op == 1 else 16) for _ in range(PIXELS)]
+            b = [operand(rng, Q_BITS if op == 1 else 16) for _ in range(PIXELS)]
             if op != 1:
                 # r.z ignores the top of b
-                b = [value + (rng.getrandbits(5) << 16) for value in b]
+                b = [value + (rng.getrandbits(Q_BITS - 16) << 16) for value in b]
             if rng.random() < 0.05:
                 a = [-32768] * PIXELS
-                b = [-(1 << 20) if op == 1 else -32768] * PIXELS
+                b = [-(1 << (Q_BITS - 1)) if op == 1 else -32768] * PIXELS
             clear = 1 if together and index == 0 else 0
             yield clear, 1 if rng.random() < 0.9 or clear else 0, op, a, b
         for _ in range(rng.choice((0, 1, 2, 3, 4, 8))):
-            yield 0, 0, op, [operand(rng, 16) for _ in range(PIXELS)], [operand(rng, 21) for _ in range(PIXELS)]
+            a = [operand(rng, 16) for _ in range(PIXELS)]
+            yield 0, 0, op, a, [operand(rng, Q_BITS) for _ in range(PIXELS)]
 
 
 def main():
@@ -150,6 +154,8 @@ def main():
     dots = dot_beats(rng)
     lines = []
     checks = {"update": 0, "dot": 0}
+    reached = {"floored negative p.q": 0, "large q into r": 0, "q shift 0": 0, "q shift 1": 0,
+               "q shift below 0": 0}
     for cycle in range(args.cycles):
         rst = 1 if cycle < 3 or (cycle % 15000 == 7000) or (cycle % 15000 == 7001) else 0
         valid, op, first, alpha, z, p, x, r, q = next(updates)
@@ -162,15 +168,30 @@ def main():
         checks["update"] += expected_update[0][0]
         checks["dot"] += expected_dot[1][0]
 
+        # stimulus coverage
+        if valid and op == 1:
+            q_shift = k + 2
+            if q_shift <= 1:
+                reached["q shift below 0" if q_shift < 0 else "q shift %d" % q_shift] += 1
+            reached["large q into r"] += sum(abs(value) >= 3 << 20 and 0 < abs(scale(value, sign, m, k, 2)) < 1 << 15
+                                             for value in q)
+        if dot_valid and dot_op == 1:
+            reached["floored negative p.q"] += sum(a[i] * b[i] < 0 and a[i] * b[i] % 4 != 0 for i in range(PIXELS))
+
         update_stimulus = [(rst, 1), (valid, 1), (op, 1), (first, 1), (sign, 1), (m, 24), (k, 8)]
         for values in (z, p, x, r):
             update_stimulus += pixels(values, 16)
-        update_stimulus += pixels(q, 21)
-        dot_stimulus = [(clear, 1), (dot_valid, 1), (dot_op, 2)] + pixels(a, 16) + pixels(b, 21)
+        update_stimulus += pixels(q, Q_BITS)
+        dot_stimulus = [(clear, 1), (dot_valid, 1), (dot_op, 2)] + pixels(a, 16) + pixels(b, Q_BITS)
         lines.append(" ".join((pack(update_stimulus), pack(expected_update), pack(dot_stimulus), pack(expected_dot))))
+
+    missing = [name for name, count in reached.items() if count == 0]
+    if missing:
+        raise SystemExit("stimulus never reaches " + ", ".join(missing))
 
     args.output.write_text("\n".join(lines) + "\n")
     print(f"{len(lines)} cycles, {checks['update']} update beats and {checks['dot']} settled sums expected")
+    print(", ".join(f"{name} {count}" for name, count in reached.items()))
 
 
 if __name__ == "__main__":
