@@ -26,6 +26,7 @@ def surfaces():
     smooth = cases.bump(3, 30, 36, 10) + cases.ramp(0.04, -0.03)
     noisy_weight = cases.realistic_weights(rng)
     low_turns, low_weight = cases.low_quality(smooth, cases.realistic_weights(rng), rng, 20, 44, 8)
+    random_weight = np.random.default_rng(180).integers(180, 256, (model.SIZE, model.SIZE))
     return [
         ("ramp 0.05, 0.03", cases.ramp(0.05, 0.03), full),
         ("ramp 0.2, 0.15", cases.ramp(0.2, 0.15), full),
@@ -34,6 +35,10 @@ def surfaces():
         ("noisy bump", cases.noisy(smooth, rng, 0.05), noisy_weight),
         ("low-quality disc", cases.noisy(low_turns, rng, 0.03), low_weight),
         ("cosine rows, w 16", cases.cosine_rows(0.75), cases.uniform_weights(16)),
+        ("ramp 0.2 along rows, weight 144", cases.ramp(0, 0.2), cases.uniform_weights(144)),
+        ("ramp 0.2, 0.15, weight 160", cases.ramp(0.2, 0.15), cases.uniform_weights(160)),
+        ("bump of 6 turns, weight 200", cases.bump(6, 30, 34, 10), cases.uniform_weights(200)),
+        ("ramp 0.2, 0.15, random weights 180 to 255", cases.ramp(0.2, 0.15), random_weight),
     ]
 
 
@@ -63,14 +68,16 @@ def rail_summary(rails):
 
 
 def measure(limit):
+    rows = surfaces()
+    width = max(len(name) for name, _, _ in rows)
     header = (
-        f"{'surface':19} {'it.':>3} {'residual':>9} {'float res.':>10}"
+        f"{'surface':{width}} {'it.':>3} {'residual':>9} {'float res.':>10}"
         f" {'vs PCG rms':>10} {'max':>7} {'vs LS rms':>9} {'max':>7} {'PCG-LS':>7}  saturated values"
     )
     print(f"Fixed point against float PCG at the same iteration and the direct least-squares solution, limit {limit}")
     print(header)
     print("-" * len(header))
-    for name, turns, weight in surfaces():
+    for name, turns, weight in rows:
         phase = cases.quantize(turns)
         solution = model.solve(phase, weight, limit=limit)
         problem = float_solver.Problem(phase, weight)
@@ -81,7 +88,7 @@ def measure(limit):
         ls_rms, ls_max = error(fixed, direct, mask)
         float_rms, _ = error(reference.x, direct, mask)
         print(
-            f"{name:19} {solution.iterations:3d} {solution.residual * 2.0**-28:9.2e} {reference.history[-1]:10.2e}"
+            f"{name:{width}} {solution.iterations:3d} {solution.residual * 2.0**-28:9.2e} {reference.history[-1]:10.2e}"
             f" {pcg_rms:10.5f} {pcg_max:7.4f} {ls_rms:9.5f} {ls_max:7.4f} {float_rms:7.5f}  {rail_summary(solution.rails)}"
         )
 
