@@ -19,8 +19,8 @@ lint:
 
 # BENCH CASES
 # The model writes every case that the bench runs read into build/cases, and again only when the content
-# of the model or of a generator changes. The model tests hold them to the locked cases in tests/cases,
-# which leave the region number out of their status words.
+# of the model or of a generator changes. The model tests hold them to the committed copy in tests/cases,
+# bit for bit.
 CASES := build/cases
 CASE_GENERATORS := gen_cases gen_extra_cases gen_region_cases
 CASE_SETTINGS = $(shell python3 -c 'import sys, numpy; print("python", sys.version.split()[0], "numpy", numpy.__version__)')

@@ -114,7 +114,7 @@ that covers it. Bench runs are named as in ``tb/README.rst``; sign-off checks by
    * - DR-16
      - Rounding ``q = Q p`` to the 2^-10 turn of ``p`` left 0.052 turn RMS of error on the cosine-rows surface of DR-12.
      - minor
-     - ``q`` is kept at 2^-12 turn (21 bits); the step scalar's offset in the update of ``x`` becomes 2.
+     - ``q`` is kept finer than ``p`` (plan, Stencil results), and the step scalar's offset in the update of ``x`` is 2.
      - ``tests/model``; the error table of the plan.
    * - DR-17
      - Scan chains stitched in strips across the core ran 14,431 of 32,860 hops between two leaves of the clock tree,

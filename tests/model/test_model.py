@@ -1,4 +1,5 @@
 import pathlib
+import subprocess
 import sys
 
 import numpy as np
@@ -31,7 +32,7 @@ from unwrap_model import (  # noqa: E402
     region_packet,
 )
 
-LOCKED_CASES = ROOT / "tests" / "cases"
+COMMITTED_CASES = ROOT / "tests" / "cases"
 CASES = gen_cases.BUILT / "cases"
 EXTRA_CASES = gen_cases.BUILT / "extra_cases"
 FLAGS = (
@@ -255,27 +256,32 @@ def test_q_fits_its_width():
     limit = 1 << (model.Q_BITS - 1)
     assert -limit <= q.min() and q.max() < limit
     assert q.max() > limit // 2
-    assert abs(int(np.sum(p * q))) < 1 << 47
+    assert abs(int(np.sum((p * q) >> model.SHIFT_PQ))) < 1 << 47
+
+
+def test_weight_gain_table_is_current():
+    assert subprocess.run([sys.executable, str(ROOT / "model" / "gen_weight_gain.py"), "--check"]).returncode == 0
 
 
 def test_unit_models_match_solver():
     rng = np.random.default_rng(9)
     weight = rng.integers(0, 101, (64, 64))
     shift = model.weight_shift(weight.max())
+    gain = model.weight_gain(weight.max())
     edges = model.edge_weights(weight)
     assert stencil.OUT_BITS == model.Q_BITS
 
     p = rng.integers(-32768, 32768, (64, 64))
     q = arith.rnd(model.stencil_vector(p, edges), model.SHIFT_Q)
-    assert np.array_equal(stencil.stencil_out(p, weight, shift, stencil.PLAIN), q)
+    assert np.array_equal(stencil.stencil_out(p, weight, shift, gain, stencil.PLAIN), q)
     phase = rng.integers(0, 65536, (64, 64))
     r = arith.sat16(arith.rnd(model.stencil_phase(phase, edges), model.SHIFT_R))
-    assert np.array_equal(stencil.stencil_out(phase, weight, shift, stencil.PHASE), r)
+    assert np.array_equal(stencil.stencil_out(phase, weight, shift, gain, stencil.PHASE), r)
 
     alpha = divide(int(rng.integers(1, 1 << 40)), int(rng.integers(1, 1 << 44)))
     for x_value, p_value, r_value, q_value in zip(p.ravel()[:200], p.ravel()[200:400], r.ravel()[:200], q.ravel()[:200]):
         x_new = arith.sat16(int(x_value) + arith.scale(int(p_value), *alpha, model.SHIFT_X))
-        r_new = arith.sat16(int(r_value) - arith.scale(int(q_value), *alpha, 0))
+        r_new = arith.sat16(int(r_value) - arith.scale(int(q_value), *alpha, model.SHIFT_QR))
         assert vector.update_x(int(x_value), int(p_value), alpha) == x_new
         assert vector.update_r(int(r_value), int(q_value), alpha) == r_new
 
@@ -495,53 +501,53 @@ def test_case_matches_model(name):
 
 
 def test_cases_present():
-    for folder in (CASES, LOCKED_CASES):
+    for folder in (CASES, COMMITTED_CASES):
         assert sorted(path.parent.name for path in folder.glob("*/out.txt")) == sorted(CASE_NAMES)
 
 
-def departures_from_locked(locked, written):
-    """Where a written case differs from its locked copy, other than by the region number."""
+def departures_from_committed(committed, written):
+    """Where a written case differs from its committed copy."""
     found = []
-    if (written / "in.txt").read_bytes() != (locked / "in.txt").read_bytes():
+    if (written / "in.txt").read_bytes() != (committed / "in.txt").read_bytes():
         found.append("in.txt differs")
-    locked_beats = model.read_beats(locked / "out.txt")
+    committed_beats = model.read_beats(committed / "out.txt")
     written_beats = model.read_beats(written / "out.txt")
-    if len(written_beats) != len(locked_beats):
-        found.append(f"{len(written_beats)} output beats, {len(locked_beats)} locked")
+    if len(written_beats) != len(committed_beats):
+        found.append(f"{len(written_beats)} output beats, {len(committed_beats)} committed")
     status_beats = 0
-    for index, ((locked_last, locked_data), (last, data)) in enumerate(zip(locked_beats, written_beats)):
-        if last != locked_last:
-            found.append(f"beat {index}: out_last {last}, {locked_last} locked")
-        elif not last and data != locked_data:
-            found.append(f"beat {index}: pixel beat {data:016x}, {locked_data:016x} locked")
-        elif last:
-            wanted = locked_data | (status_beats % model.REGION_NUMBERS) << model.REGION_LSB
-            if locked_data >> model.REGION_LSB or data != wanted:
-                found.append(f"status beat {status_beats}: {data:016x}, wanted {wanted:016x}")
-            status_beats += 1
+    for index, ((committed_last, committed_data), (last, data)) in enumerate(zip(committed_beats, written_beats)):
+        if last != committed_last:
+            found.append(f"beat {index}: out_last {last}, {committed_last} committed")
+        elif data != committed_data:
+            beat = f"status beat {status_beats}:" if last else f"beat {index}: pixel beat"
+            found.append(f"{beat} {data:016x}, {committed_data:016x} committed")
+        status_beats += last
     return found
 
 
 @pytest.mark.parametrize("name", CASE_NAMES)
-def test_case_keeps_locked_beats(name):
-    assert departures_from_locked(LOCKED_CASES / name, CASES / name) == []
+def test_case_keeps_committed_beats(name):
+    assert departures_from_committed(COMMITTED_CASES / name, CASES / name) == []
 
 
-def test_locked_comparison_finds_each_departure(tmp_path):
-    locked = LOCKED_CASES / "workload"
-    beats = model.read_beats(CASES / "workload" / "out.txt")
+def test_committed_comparison_finds_each_departure(tmp_path):
+    committed = COMMITTED_CASES / "workload"
+    beats = model.read_beats(committed / "out.txt")
     status = [index for index, (last, _) in enumerate(beats) if last]
     assert len(status) == 2
 
-    # status beat 1 without its region number, and one bit of a pixel beat
-    beats[status[1]] = (1, beats[status[1]][1] & ~(7 << model.REGION_LSB))
-    beats[5] = (0, beats[5][1] ^ 1 << 20)
-    (tmp_path / "out.txt").write_text("".join(model.format_output(beat) + "\n" for beat in beats))
-    (tmp_path / "in.txt").write_text((locked / "in.txt").read_text() + "0 000000000000\n")
-    assert departures_from_locked(locked, tmp_path) == [
+    # one bit of a pixel beat, of the first residual and of the second region number
+    changes = {5: 1 << 20, status[0]: 1 << 3, status[1]: 1 << model.REGION_LSB}
+    written = list(beats)
+    for index, bit in changes.items():
+        written[index] = (written[index][0], written[index][1] ^ bit)
+    (tmp_path / "out.txt").write_text("".join(model.format_output(beat) + "\n" for beat in written))
+    (tmp_path / "in.txt").write_text((committed / "in.txt").read_text() + "0 000000000000\n")
+    assert departures_from_committed(committed, tmp_path) == [
         "in.txt differs",
-        f"beat 5: pixel beat {beats[5][1]:016x}, {beats[5][1] ^ 1 << 20:016x} locked",
-        f"status beat 1: {beats[status[1]][1]:016x}, wanted {beats[status[1]][1] | 1 << model.REGION_LSB:016x}",
+        f"beat 5: pixel beat {written[5][1]:016x}, {beats[5][1]:016x} committed",
+        f"status beat 0: {written[status[0]][1]:016x}, {beats[status[0]][1]:016x} committed",
+        f"status beat 1: {written[status[1]][1]:016x}, {beats[status[1]][1]:016x} committed",
     ]
 
 
