@@ -1152,7 +1152,7 @@ Accuracy
 The fixed-point solver was run against a double-precision PCG with the same preconditioner (exact transforms, exact
 division) and against a direct least-squares solution, on known surfaces, with an iteration limit of 8 and a threshold
 of 0. Errors are of ``x`` in turns, after the mean is removed. Figures from ``python3 model/measure_error.py`` at commit
-``efcab9c``.
+``321d0fe``.
 
 .. list-table:: Fixed-point error, limit 8
    :header-rows: 1
@@ -1165,48 +1165,76 @@ of 0. Errors are of ``x`` in turns, after the mean is removed. Figures from ``py
      - Largest against least squares
    * - ramp 0.05, 0.03 turn a pixel
      - 8
-     - 2.1e-2
-     - 0.0015
-     - 0.0015
-     - 0.0046
+     - 1.8e-2
+     - 0.0011
+     - 0.0011
+     - 0.0035
    * - ramp 0.2, 0.15
      - 8
-     - 1.8e-2
-     - 0.0027
-     - 0.0027
-     - 0.0078
+     - 1.9e-2
+     - 0.0010
+     - 0.0010
+     - 0.0035
    * - bump of 6 turns
      - 8
-     - 3.2e-2
-     - 0.0022
-     - 0.0022
-     - 0.0128
+     - 3.1e-2
+     - 0.0019
+     - 0.0019
+     - 0.0133
    * - saddle of 8 turns
      - 8
-     - 5.8e-2
-     - 0.0022
-     - 0.0022
-     - 0.0070
+     - 6.5e-2
+     - 0.0026
+     - 0.0026
+     - 0.0078
    * - noisy bump
      - 8
-     - 3.75
-     - 0.040
-     - 0.040
-     - 0.185
+     - 3.72
+     - 0.035
+     - 0.035
+     - 0.169
    * - low-quality disc
      - 8
-     - 3.97
-     - 0.035
-     - 0.063
-     - 0.930
+     - 3.96
+     - 0.038
+     - 0.064
+     - 0.945
    * - cosine rows, all weights 16
-     - 1 (zero divisor)
-     - 4.0e-3
+     - 4 (zero divisor)
+     - 3.5e-3
+     - 0.0004
+     - 0.0004
+     - 0.0007
+   * - ramp 0.2 along rows, all weights 144
+     - 3 (zero divisor)
+     - 6.8e-3
+     - 0.0012
+     - 0.0012
+     - 0.0025
+   * - ramp 0.2, 0.15, all weights 160
+     - 8
+     - 1.9e-2
+     - 0.0010
+     - 0.0010
+     - 0.0035
+   * - bump of 6 turns, all weights 200
+     - 8
+     - 3.1e-2
      - 0.0019
      - 0.0019
-     - 0.0032
+     - 0.0133
+   * - ramp 0.2, 0.15, random weights 180 to 255
+     - 8
+     - 0.15
+     - 0.0065
+     - 0.0065
+     - 0.021
 
-On clean surfaces the error stays near two output LSBs (2^-10 turn). On noisy and low-quality regions it is set by the
-16-bit transform workspace. The saddle saturates two values in pass A; no other surface saturates. The residual on clean
-regions settles near 2e-2 turn2, so a threshold below about 1,300 (in units of 2^-16 turn2) never ends such a solve
-early.
+On clean surfaces of one weight the error stays near two output LSBs (2^-10 turn) at every weight level, because the
+normalized weights of such a region are 253 to 255 whatever its level. ``tests/model/test_accuracy.py`` holds ramps and
+a bump at weights 128 to 255 and limits 8 and 32 to three output LSBs. Where the weights vary over a clean region, the
+error is 3 to 7 output LSBs. It is set by the fixed-point transform of the preconditioner: with the exact transform in
+its place (``model/measure_error.py --exact-transform``) the random-weight ramp comes back at 0.0011 turn. On noisy and low-quality regions the
+error is set by the 16-bit transform workspace. The saddle saturates two values in pass A; no other surface
+saturates. The residual on clean regions settles near 2e-2 turn2, so a threshold below about 1,300 (in units of
+2^-16 turn2) never ends such a solve early.

@@ -56,6 +56,13 @@ class FloatEigen(model.Preconditioner):
         return int(math.copysign(math.floor(abs(exact) + 0.5), exact))
 
 
+class ExactTransform(model.Preconditioner):
+    """The exact Poisson solve of the float PCG in place of the fixed-point passes, rounded to z's format."""
+
+    def apply(self, r, rails):
+        return np.floor(float_solver.poisson(r * 2.0**-14) * 1024 + 0.5).astype(np.int64)
+
+
 def error(fixed, reference, mask):
     difference = (fixed - reference)[mask]
     difference -= difference.mean()
@@ -67,7 +74,7 @@ def rail_summary(rails):
     return ", ".join(hits) if hits else "none"
 
 
-def measure(limit):
+def measure(limit, preconditioner=None):
     rows = surfaces()
     width = max(len(name) for name, _, _ in rows)
     header = (
@@ -79,7 +86,7 @@ def measure(limit):
     print("-" * len(header))
     for name, turns, weight in rows:
         phase = cases.quantize(turns)
-        solution = model.solve(phase, weight, limit=limit)
+        solution = model.solve(phase, weight, limit=limit, preconditioner=preconditioner)
         problem = float_solver.Problem(phase, weight)
         reference = float_solver.pcg(problem, solution.iterations)
         direct, mask = float_solver.direct(problem)
@@ -118,8 +125,9 @@ def main(arguments):
     parser = argparse.ArgumentParser(description="Measure the fixed-point error of the model.")
     parser.add_argument("--limit", type=int, default=8, help="iteration limit, threshold 0")
     parser.add_argument("--splits", action="store_true", help="also compare other transform scalings")
+    parser.add_argument("--exact-transform", action="store_true", help="the exact Poisson solve as the preconditioner")
     options = parser.parse_args(arguments)
-    measure(options.limit)
+    measure(options.limit, ExactTransform() if options.exact_transform else None)
     if options.splits:
         compare_splits(options.limit)
     return 0
