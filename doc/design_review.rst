@@ -83,8 +83,8 @@ that covers it. Bench runs are named as in ``tb/README.rst``; sign-off checks by
      - All weights 16 and rows of 0.75 cos(2 pi (j + 0.5)/64) turns: every edge weight is 0.0039, every ``r`` rounds to 0,
        p.q is 0 and the region returns flat. Pass I stores ``r`` before the largest weight is known.
      - serious
-     - Pass I stores the phase in ``t`` and finds the largest weight. A new pass R forms ``r`` with every weight shifted left
-       until the largest lies in [128, 255]; passes E and F use the same shift.
+     - Pass I stores the phase in ``t`` and finds the largest weight. A new pass R forms ``r`` with every weight normalized
+       to the region's largest (plan, Weight normalization); passes E and F use the same normalized weights.
      - bench run ``weights`` (case ``low_weights``); the error table in the plan.
    * - DR-13
      - In mode ``shift``, ``scan_en`` = 1 holds every gate's test enable high, which OpenSTA treats as passing no edge, so
