@@ -40,32 +40,107 @@ global_connect
 
 # TOUCHED NETS
 # Every net on a new or moved cell loses its wires and is routed again. The rest keep theirs.
-set touched [dict create]
-set moved 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} continue
-    if {[[$inst getMaster] getType] ne "CORE"} continue
-    incr moved
-    foreach term [$inst getITerms] {
-        set net [$term getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        dict set touched [$net getName] $net
+proc placement_of {block} {
+    set places [dict create]
+    foreach inst [$block getInsts] {
+        dict set places [$inst getName] [$inst getLocation]
     }
+    return $places
 }
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        dict set touched [$net getName] $net
+
+proc unroute_touched {block before} {
+    set touched [dict create]
+    set moved 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} continue
+        if {[[$inst getMaster] getType] ne "CORE"} continue
+        incr moved
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            dict set touched [$net getName] $net
+        }
     }
-}
-foreach {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            dict set touched [$net getName] $net
+        }
     }
+    foreach {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts [format "eco: %d cells new or moved, %d nets routed again" $moved [dict size $touched]]
 }
-puts [format "eco: %d cells new or moved, %d nets routed again" $moved [dict size $touched]]
+
+unroute_touched $block $before
 
 # DETAILED ROUTE
 detailed_route -output_drc [file join $report_dir 8_eco_drc.rpt] -droute_end_iter 64 -verbose 1
+
+# LEFT VIOLATIONS
+# A violation that the router leaves beside a cell's pin is mostly one that it cannot avoid there, such as a
+# clock pin whose via to M4 lands next to a power stripe. Each core cell with a pin on a net of such a violation,
+# within 1 um of it, moves 8 sites east, the legalizer finds it a free place, and its nets are routed again.
+proc left_violations {report} {
+    set found {}
+    set handle [open $report]
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {srcs:(.*)} $line -> sources]} {
+            set nets {}
+            foreach source $sources {
+                if {[string match net:* $source]} {
+                    lappend nets [string range $source 4 end]
+                }
+            }
+        } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+            lappend found [list $nets [list $x1 $y1 $x2 $y2]]
+        }
+    }
+    close $handle
+    return $found
+}
+
+set drc_report [file join $report_dir 8_eco_drc.rpt]
+set micron [$block getDbUnitsPerMicron]
+set step [expr {8 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
+set shifted [dict create]
+foreach violation [left_violations $drc_report] {
+    lassign $violation nets box
+    lassign [lmap value $box {expr {round($value * $micron)}}] x1 y1 x2 y2
+    set reach $micron
+    foreach name $nets {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        foreach term [$net getITerms] {
+            set inst [$term getInst]
+            if {[[$inst getMaster] getType] ne "CORE"} continue
+            set cell [$inst getBBox]
+            if {[$cell xMax] < $x1 - $reach || [$cell xMin] > $x2 + $reach} continue
+            if {[$cell yMax] < $y1 - $reach || [$cell yMin] > $y2 + $reach} continue
+            dict set shifted [$inst getName] $inst
+        }
+    }
+}
+
+if {[dict size $shifted] > 0} {
+    set before [placement_of $block]
+    global_route -start_incremental
+    remove_fillers
+    foreach {name inst} $shifted {
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {$x + $step}] $y
+        puts "eco: $name moves east from a violation the router left"
+    }
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental
+    filler_placement $fillers
+    global_connect
+    unroute_touched $block $before
+    detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+}
