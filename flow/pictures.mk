@@ -38,9 +38,11 @@ $(BUILD)/pictures/congestion.txt: $(BUILD)/7_grt.odb flow/pictures/congestion.tc
 	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/pictures/congestion.tcl \
 	    > $(PICTURE_LOGS)/congestion_route.log 2>&1 || { rm -f $@; tail -20 $(PICTURE_LOGS)/congestion_route.log; exit 1; }
 
-GRT_REPORTS := $(BUILD)/reports/7_grt_congestion.rpt $(BUILD)/reports/7_grt_congestion_repaired.rpt
+# A global route that ends without overflow can leave no congestion report, and the stage's log then gives the
+# final congestion table. Draw the pictures after the layout run, since the list is read when make starts.
+GRT_REPORTS = $(wildcard $(BUILD)/reports/7_grt_congestion.rpt $(BUILD)/reports/7_grt_congestion_repaired.rpt)
 
-doc/congestion.png: $(BUILD)/pictures/congestion.txt flow/pictures/congestion.py $(PICTURE_COMMON) $(GRT_REPORTS) FORCE
+doc/congestion.png: $(BUILD)/pictures/congestion.txt flow/pictures/congestion.py $(PICTURE_COMMON) $(BUILD)/7_grt.odb FORCE
 	$(call draw,congestion,congestion.py $(BUILD)/7_grt.def $< $@ $(GRT_REPORTS))
 
 # SPARE CELLS
