@@ -32,8 +32,8 @@ sign-off holds them to the ones it rebuilds.
 Release 2.0
 -----------
 
-Release 2.0 is a derivative of release 1.2 with the same function at the ports, the same clock, modes and port budgets,
-and 15% less standard-cell area. It is built from new RTL, which carries samples in Gray-code order through the
+Release 2.0 is a derivative of release 1.2 with the same ports, clock, modes and port budgets, and 15% less
+standard-cell area. It is built from new RTL, which carries samples in Gray-code order through the
 crossbar, keeps write buffers only in the two ``t`` banks, drops the pin data register of the seven other banks and
 the lanes' word register, gates the clock of wide enabled registers, double-buffers the transpose tile and forms the
 eigenvalue indices ahead of their coefficient (plan, Area recovery). Synthesis now takes the small-drive cells. The
@@ -49,8 +49,13 @@ Release 2.0 is not a drop-in for release 1.x. A top that placed release 1.2 must
 - **Supply.** VDD and VSS have 14 M9 straps each instead of 15, at the same x offsets and pitch, over the new height.
 - **Status word.** The region number in bits 63:61 (Interface of the phase unwrapper, status word) is now part of the
   RTL and of every netlist. Release 1.2 carried it as a change in metal on its base layout.
+- **Arithmetic.** Every weight is normalized to full scale by a gain, and ``q`` is kept at 2^-14 turn (plan, Weight
+  normalization, Stencil results). Clean regions whose weights lie below 255 now come back near two output LSBs, where
+  release 1.2 was off by up to 90 (``runs/021_weight_levels.rst``). The output pixels and the residual of the status
+  word differ from release 1.2's on nearly every region. The packets, flags and the iteration count's meaning do not
+  change.
 - **Cycles.** A region of four iterations takes 32,131 cycles at full rate against 32,647 in release 1.2 (Throughput).
-  The beats at both ports are the same, bit for bit, and arrive earlier.
+  Its beats arrive earlier.
 - **Views.** Every view is new: abstract, timing models, SDC, scan description (16 chains of 1,806 or 1,807 flops
   instead of 2,056), SPEF and netlist. Scan patterns must be generated again from the new description.
 

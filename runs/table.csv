@@ -68,3 +68,6 @@ R26,6d8b40f,synthesized,114351,,,,,,,,sign-off rtl alone (--only rtl) on the syn
 A3,3bb98dc,global route,,,,,,,,,trial of a power recovery pass after placement (repair_timing -recover_power 100 with the small-drive cells freed) on A2's placement: it changed no cell (5_place identical to A2 at 19685 um2 and +11.1 ps) and was stopped at global route
 P1,86112ef,partial,,,,,,,,,sign-off --only electrical clocks crossings ir antenna lvs drc goals on layout L1 beside the record run: electrical 13 of 13, clocks 10 of 10, crossings 2 of 2, ir 2 of 2 (0.87% VDD, 0.93% VSS), lvs 7 of 7; stopped during drc once release run R25 repeated every check
 C7,8d04763,CI,,,,,,,,,.ci/run on a fresh clone with an empty HOME: every step passed in 17.5 minutes
+L2,66e0fe4,routed,122547,19707,47.7,+20.3,0,+8.2,0,0,layout of the mended weight normalization and q in the frozen outline; one router violation at the input pin of a clock leaf buffer beside a VDD stripe was cleared by the closure ECO's new step (3782fc3); make checks all pass (runs/021)
+R27,65f9a20,routed,122547,19718,47.7,+20.4,0,+8.2,,0,record run of L2: the record checks alone with --record (bench size placement routing power slack exceptions constrained); 8 passed; power 86.92 mW of which 41.57 mW the SRAM placeholder's (runs/021)
+R27a,65f9a20,synthesized,108863,,,,,,,,sign-off rtl alone (--only rtl) on L2's synthesis beside R27: 1 passed; 2347 of 88153 compare points rest on random cycles
