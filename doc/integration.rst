@@ -8,31 +8,32 @@ stream leaves for segmentation on the east. These notes give what the top needs 
 test the instances. The ports and packets are defined in the interface note (Interface of the phase unwrapper), and the
 arithmetic, schedules and floorplan in the plan (Phase unwrapper plan).
 
-These notes describe release 2.0. Every figure was measured on layout L1, the layout that the flow builds from the
-RTL freeze of release 2.0 (commit ``86112ef``), and names its source. The sources are:
+These notes describe release 2.0 as laid out in L2, the layout of commit ``66e0fe4`` (every weight normalized to
+full scale) with the closure ECO of ``3782fc3``. L2 stands in the outline frozen at RTL freeze and keeps the abstract
+and pin places of L1, the layout of the RTL freeze itself (commit ``86112ef``). Every figure names its source:
 
-- the flow's stage logs and reports of L1
-- ``make checks`` (scan chains, clock tree, design rules and timing models on L1, four-state simulation and bank read
-  latency on its RTL)
-- sign-off's record checks on L1 (bench, size, placement, routing, power, slack, constrained, exceptions), called the
-  record run below, all of which passed
-- sign-off's early checks on L1 (electrical, clocks, crossings, IR drop, LVS, DRC, goals), called the early run below
+- the flow's stage logs and reports of L2
+- ``make checks`` on L2 (scan chains, clock tree, design rules and timing models on its netlist, four-state simulation
+  and bank read latency on its RTL)
+- sign-off's record checks on L2 (bench, size, placement, routing, power, slack, constrained, exceptions), run R27,
+  called the record run below, all of which passed
 - the hand-off views themselves
 
-The release run R25 rebuilt L1 bit for bit from a clean clone of commit ``80fb428``. It passed 30 checks and failed
-``rtl`` with an error of its RTL reader on the egress FIFO, which commit ``6d8b40f`` mends by renaming 512 flops, so
-the layout that release 2.0 hands over is built again from that commit (README, Sign-off).
+Sign-off's ``rtl`` check passed on L2's synthesis beside the record run (R27a). The release run R28, which rebuilds L2
+from a clean clone and signs it off, is to come. Until it has ended, a few figures are still those of L1 and say so
+where they stand: the static IR drop from sign-off's early checks on L1 (run P1, called the early run below), and the
+mean clock arrival and skew from the ``clocks`` check of L1's release run R25.
 
 ``make handoff`` writes the hand-off views under ``build/unwrap/handoff``: the abstract LEF, Liberty timing models at
 SS and FF, the routed netlist, SPEF at SS and FF, the SDC of the modes ``func`` and ``shift``, and the scan description
 (chains, flop order, inversions and test conditions). The abstract, the models, the SDC and the scan description are
-kept in ``views/`` (Hand-off views), where the copies of L1 are byte for byte those that ``make handoff`` wrote, and
+kept in ``views/`` (Hand-off views), where the copies of L2 are byte for byte those that ``make handoff`` wrote, and
 sign-off holds them to the ones it rebuilds.
 
 Release 2.0
 -----------
 
-Release 2.0 is a derivative of release 1.2 with the same ports, clock, modes and port budgets, and 15% less
+Release 2.0 is a derivative of release 1.2 with the same ports, clock, modes and port budgets, and 16% less
 standard-cell area. It is built from new RTL, which carries samples in Gray-code order through the
 crossbar, keeps write buffers only in the two ``t`` banks, drops the pin data register of the seven other banks and
 the lanes' word register, gates the clock of wide enabled registers, double-buffers the transpose tile and forms the
@@ -56,7 +57,7 @@ Release 2.0 is not a drop-in for release 1.x. A top that placed release 1.2 must
   change.
 - **Cycles.** A region of four iterations takes 32,131 cycles at full rate against 32,647 in release 1.2 (Throughput).
   Its beats arrive earlier.
-- **Views.** Every view is new: abstract, timing models, SDC, scan description (16 chains of 1,806 or 1,807 flops
+- **Views.** Every view is new: abstract, timing models, SDC, scan description (16 chains of 1,808 or 1,809 flops
   instead of 2,056), SPEF and netlist. Scan patterns must be generated again from the new description.
 
 .. list-table:: Release 2.0 against release 1.2
@@ -64,47 +65,47 @@ Release 2.0 is not a drop-in for release 1.x. A top that placed release 1.2 must
 
    * - Figure
      - Release 1.2 (runs R20, E1 and R21)
-     - Release 2.0 (L1)
-     - Source for L1
+     - Release 2.0 (L2)
+     - Source for L2
    * - die, um2
      - 79,500
      - 70,084
      - abstract
    * - standard cells, um2
      - 23,360
-     - 19,751
+     - 19,718
      - record run, ``placement``
    * - utilization of the core
      - 46.7%
-     - 47.8%
+     - 47.7%
      - ``make check-rules``
    * - scan flops
      - 32,896 in 16 chains, 92 spare flops
-     - 28,910 in 16 chains, 79 spare flops
+     - 28,942 in 16 chains, 79 spare flops
      - ``make check-scan``
    * - setup at SS, ``func``
      - +19.2 ps
-     - +20.5 ps
+     - +20.4 ps
      - record run, ``slack``
    * - hold at FF
      - +6.9 ps
-     - +8.3 ps
+     - +8.2 ps
      - record run, ``slack``
    * - clock insertion, SS and FF
      - 336.0 and 232.6 ps
-     - 333.0 and 228.5 ps
+     - 332.5 and 225.5 ps
      - ``make check-clock``
    * - clock skew, SS and FF
      - 38.2 and 35.7 ps
-     - 47.8 and 36.5 ps
+     - 58.2 and 44.2 ps
      - ``make check-clock``
    * - power at TT on the workload
      - 96.99 mW
-     - 86.89 mW
+     - 86.92 mW
      - record run, ``power``
    * - static IR drop
      - 0.89% on VSS
-     - 0.93% on VSS
+     - 0.93% on VSS (L1)
      - early run, IR analysis
    * - cycles of a four-iteration region
      - 32,647
@@ -112,12 +113,12 @@ Release 2.0 is not a drop-in for release 1.x. A top that placed release 1.2 must
      - record run, ``bench``
 
 Spare cells are laid by the same rule as in release 1.2, with gate clusters added in the macro channels (plan, Spare
-cells). L1 holds 79 grid clusters on a 24 um grid, each with 20 gates, one scan flop and two tie cells, and 15
+cells). L2 holds 79 grid clusters on a 24 um grid, each with 20 gates, one scan flop and two tie cells, and 15
 clusters in the five macro channels with the same gates and ties but no flop. That is 2,147 spare cells with 79 flops
-and 237.1 um2 of cell area (the flow's spare stage and the area survey of L1's final netlist). No spare is in use.
+and 237.1 um2 of cell area (the flow's spare stage and the area survey of L2's final netlist). No spare is in use.
 The spare flops hang on the nearest leaf of the clock tree and stay off the scan chains.
 
-.. list-table:: Spare clusters of L1 by area of the die (spare stage)
+.. list-table:: Spare clusters of L2 by area of the die (spare stage)
    :header-rows: 1
 
    * - Area (x by y, um)
@@ -160,7 +161,7 @@ Ingress and ``rst_core_n`` stand on the west edge on M4, egress on the east edge
 ``clk_core``, ``scan_en`` and the scan pairs on the south edge on M5. The pin placer was free within each edge's window
 in release 1.0, so the data buses are not in bit order. Release 2.0 places the west pins where release 1.0's abstract
 has them and the east pins at the same heights on its own east edge (``flow/pin_positions.txt``). The table below is
-written from L1's abstract by ``doc/gen_pin_table.py`` (``make pin-table`` after ``make handoff``).
+written from L2's abstract by ``doc/gen_pin_table.py`` (``make pin-table`` after ``make handoff``).
 
 .. include:: pins.rst
 
@@ -193,20 +194,20 @@ M9 and the threshold implants. The top can route nothing over an instance, not e
 the upstream block, the instances and segmentation go around them, and the top's M9 reaches the block only on its
 supply pins.
 
-Inside, the record run finds all 133,763 signal nets routed on M2 to M7 with no open, short or rule violation, in
-793.7 mm of wire and 1,189,263 vias.
+Inside, the record run finds all 132,950 signal nets routed on M2 to M7 with no open, short or rule violation, in
+785.7 mm of wire and 1,180,808 vias.
 
 Clock
 -----
 
 ``clk_core`` enters on M5 at x = 3.18 um on the south edge, about 1 um east of the core's southwest corner. The tree
-inside is built from SLVT buffers, 1,251 of them from the tree builder (L1's clock tree stage), 86 clock gates and a
+inside is built from SLVT buffers, 1,218 of them from the tree builder (L2's clock tree stage), 86 clock gates and a
 BUFx12 at the clock pin of each macro. The gates are the units' own and those of single registers, wide enabled
 registers, tile words and macros in the crossbar, its banks and the egress. Insertion delays count from the port with
 the port's driving cell (BUFx2_ASAP7_75t_L), over every flop and SRAM clock pin, on extracted routing with the 5% late
 derate.
 
-.. list-table:: Clock insertion delay (``make check-clock`` on L1)
+.. list-table:: Clock insertion delay (``make check-clock`` on L2)
    :header-rows: 1
 
    * - Corner
@@ -214,24 +215,24 @@ derate.
      - Latest
      - Skew
    * - SS
-     - 285.2 ps (``g_lane[1].u_lane.u_dct.g_level[1].u_multiplier.kept[21]``)
-     - 333.0 ps (SRAM of ``u_bank_t1``)
-     - 47.8 ps
+     - 274.3 ps (SRAM of ``u_bank_x1``)
+     - 332.5 ps (``u_bank_r1.rd_data[2]``)
+     - 58.2 ps
    * - FF
-     - 192.0 ps (the same flop)
-     - 228.5 ps (``u_bank_r0.rd_data[0]``)
-     - 36.5 ps
+     - 181.4 ps (the same SRAM)
+     - 225.5 ps (the same flop)
+     - 44.2 ps
 
-The largest clock transition in the tree is 92.0 ps at SS and 85.4 ps at FF (the same check), where the constraints
+The largest clock transition in the tree is 77.8 ps at SS and 71.9 ps at FF (the same check), where the constraints
 set no limit.
 
 The port budgets count from the mean clock arrival at the registers on port paths, not from the pin. The top must
 therefore balance each instance's ``clk_core`` pin as a sink with an insertion delay equal to that mean. Sign-off's
-timer refers the budgets to the register nearest the mean, which the clock reaches at 277.4 ps at SS, 221.7 ps at
-TT and 192.4 ps at FF (record run). Sign-off's ``clocks`` check in R25 gave the mean arrival at SS as 277.4 ps,
-against 291.5 ps in release 1.2, with 34.1 ps of skew. The Liberty models carry the block's clock tree path (``min_clock_tree_path`` and
-``max_clock_tree_path`` on ``clk_core``) for a tree builder that reads it. The hand-off SDC refers the port delays to
-one register near the mean (``-reference_pin``).
+timer refers the budgets to the register nearest the mean, which the clock reaches at 284.8 ps at SS, 227.1 ps at
+TT and 196.8 ps at FF (record run). Sign-off's ``clocks`` check has not run on L2. On L1 it gave the mean arrival at
+SS as 277.4 ps in R25, against 291.5 ps in release 1.2, with 34.1 ps of skew. The Liberty models carry the block's
+clock tree path (``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk_core``) for a tree builder that reads it.
+The hand-off SDC refers the port delays to one register near the mean (``-reference_pin``).
 
 Port timing
 -----------
@@ -310,32 +311,34 @@ chained without combinational loops.
      - Setup at SS
      - Hold at FF
    * - ``in_data``
-     - 87.0 ps (into ``u_ingress.beat_data[1]``)
-     - 24.6 ps (into ``u_ingress.beat_data[30]``)
+     - 189.0 ps (into ``u_ingress.beat_data[9]``)
+     - 22.1 ps (into ``u_ingress.beat_data[0]``)
    * - ``in_valid``
-     - 216.2 ps (into ``u_ingress.ready``)
-     - 26.3 ps
+     - 117.9 ps (into ``u_ingress.ready``)
+     - 55.5 ps
    * - ``in_last``
-     - 208.7 ps
-     - 34.7 ps
+     - 215.4 ps
+     - 28.4 ps
    * - ``rst_core_n``
-     - 197.1 ps (into ``rst_port_n``)
-     - 38.5 ps
+     - 231.4 ps (into ``rst_port_n``)
+     - 34.0 ps
    * - ``out_ready``
-     - 94.3 ps (into the enable of ``u_egress.u_cg_out``)
-     - 25.2 ps (into ``u_egress.status_sent``)
+     - 84.3 ps (into the enable of ``u_egress.u_cg_out``)
+     - 32.1 ps (into ``u_egress.skid_valid``)
    * - ``out_data``
-     - 120.0 ps (``out_data[63]`` from ``rst_port_n``)
+     - 167.7 ps (``out_data[63]`` from ``rst_port_n``)
      - 65.9 ps
    * - ``out_valid``
-     - 166.9 ps (from ``rst_port_n``)
-     - 97.9 ps
+     - 147.2 ps (from ``rst_port_n``)
+     - 112.1 ps
    * - ``in_ready``, ``out_last``
-     - 300.9 and 283.9 ps
-     - 74.9 and 81.6 ps
+     - 112.9 and 186.5 ps
+     - 134.6 and 111.9 ps
 
-The least port slack at SS is on ``in_data`` (87.0 ps). The path from ``rst_port_n`` to ``out_data[63]``, which
-release 1.2 held with 18.8 ps in the flow's timing of E1, keeps 120.0 ps.
+The least port slack at SS is on ``out_ready`` (84.3 ps). The path from ``rst_port_n`` to ``out_data[63]``, which
+release 1.2 held with 18.8 ps in the flow's timing of E1, keeps 167.7 ps. The endpoint tables keep only the worst path
+of each endpoint. At SS that path starts at ``u_ingress.state[0]`` for 26 of the 48 bits of ``u_ingress.beat_data``
+(117.5 ps at least), so the ``in_data`` paths into those bits are not in the tables.
 
 Reset
 -----
@@ -355,21 +358,21 @@ its status beat. The region number returns to 0. After release, ``in_ready`` is 
 the threshold at 0. The memories are not cleared.
 
 The testbench checks this on every reset that it drives. Its runs ``reset`` and ``idle`` passed on the RTL of
-``86112ef`` in the record run, with resets during ingress, solve and egress.
+``66e0fe4`` in the record run, with resets during ingress, solve and egress.
 
 Scan
 ----
 
-The block has 16 scan chains of 1,806 or 1,807 flops, 28,910 scan flops in all (``make check-scan`` and the scan
-description of L1). The 79 spare flops are scan flops off the chains. Chain ``i`` runs from ``scan_in[i]`` to
+The block has 16 scan chains of 1,808 or 1,809 flops, 28,942 scan flops in all (``make check-scan`` and the scan
+description of L2). The 79 spare flops are scan flops off the chains. Chain ``i`` runs from ``scan_in[i]`` to
 ``scan_out[i]``, and the pairs stand in order from west to east, one in each sixteenth of the south edge. The chains
 keep each clock gate's flops together and, within that, the flops of one clock leaf. The kit's scan flop has an
 inverting output only, so each chain inverts the data once per flop and once per inverter along it. The scan
 description (``views/unwrap_scan.txt``) gives every flop in shift order with its inversion parity, and the test
 conditions.
 
-Shift runs at 10 ns (mode ``shift``). A full load or unload takes 1,807 cycles (18.1 us), and the shift simulation of
-all 16 chains on L1's final netlist passes in 1,954 cycles (``make check-scan``). ``scan_en`` high selects the scan
+Shift runs at 10 ns (mode ``shift``). A full load or unload takes 1,809 cycles (18.1 us), and the shift simulation of
+all 16 chains on L2's final netlist passes in 1,956 cycles (``make check-scan``). ``scan_en`` high selects the scan
 input of every flop and opens every clock gate, all 86 of them taking it as their test enable. It must be held low in
 functional operation, which the mode ``func`` assumes (case analysis 0). The shift setup slack is +5.10 ns at SS
 (record run).
@@ -392,34 +395,34 @@ above M7.
      - Value
      - Source
    * - total at TT on the workload, 889 ps
-     - 86.89 mW
+     - 86.92 mW
      - record run
    * - SRAMs, with 4 mW added to each
      - 41.57 mW
      - record run
    * - clock tree and gates
-     - 7.95 mW
+     - 7.86 mW
      - record run
    * - flip-flops
-     - 25.45 mW
+     - 25.64 mW
      - record run
    * - combinational cells and buffers
-     - 11.91 mW
+     - 11.85 mW
      - record run
    * - leakage at TT (25 C, 0.7 V), the SRAMs' 1.16 mW included
-     - 1.44 mW
+     - 1.46 mW
      - record run
    * - leakage at SS and FF
-     - not measured on L1
+     - not measured on L2
      -
-   * - static IR drop at 86.9 mW, VDD and VSS
+   * - static IR drop of L1 at 86.9 mW, VDD and VSS
      - 0.87% (6.07 mV) and 0.93% (6.50 mV), limit 3%
      - early run, IR analysis
 
 The SRAM's Liberty is the kit's placeholder, so the power analysis adds 4 mW to each of the nine macros, as the
 requirements assume, and 5.57 mW of the SRAMs' figure comes from their view. The IR drop holds only as far as that
 assumption does. The activity comes from the workload run without cell delays, so glitch power is left out. The
-leakage at SS and FF was read by ``make power-record`` in earlier releases, and that has not been run on L1. Four
+leakage at SS and FF was read by ``make power-record`` in earlier releases, and that has not been run on L2. Four
 instances take about 348 mW at TT on this workload, against 388 mW for release 1.2.
 
 SRAM timing view
@@ -427,9 +430,9 @@ SRAM timing view
 
 ``fakeram_256x128`` has a typical Liberty view only, and it stands in at SS and FF. Its own arcs therefore carry a
 derate of 10% early and late (constraints/derates.sdc), where every other cell and net carries 5%. Paths into and out
-of the macros are estimates for that reason. In the record run they keep at least 428.6 ps of setup slack at SS and
-15.4 ps of hold slack at FF, both on write data (``u_bank_w`` at SS, ``u_bank_x0`` at FF). The least hold slack into
-an address is 21.8 ps (``u_bank_r0``). In the seven banks without a write buffer the crossbar's write data register
+of the macros are estimates for that reason. In the record run they keep at least 468.1 ps of setup slack at SS and
+12.0 ps of hold slack at FF, both on write data (``u_bank_x0`` at SS, ``u_bank_r0`` at FF). The least hold slack into
+an address is 21.7 ps (``u_bank_t1``). In the seven banks without a write buffer the crossbar's write data register
 drives the macro's pins across the channel, which is where both figures lie. Each macro's clock comes from its own gate
 at the channel mouth, through a BUFx12 at the clock pin.
 
@@ -452,7 +455,7 @@ order. Passes B and D wait 7 cycles more for the second tile set, which pass B g
 indices, so an iteration is 129 cycles shorter. The first region after a reset takes one cycle more, because the
 egress's read credit (``can_issue``) starts cleared after a reset.
 
-.. list-table:: Cycles at full rate in the record run's bench (RTL of ``86112ef``)
+.. list-table:: Cycles at full rate in the record run's bench (RTL of ``66e0fe4``)
    :header-rows: 1
 
    * - Run and case
@@ -472,12 +475,11 @@ egress's read credit (``can_issue``) starts cleared after a reset.
      - 11,156
      - 11,149
 
-Only the workload run prints the region's own count. The two case totals of the full-rate ``half_turn`` runs are 7
-cycles above N(n) each, since a case total counts from the start of the case, whose configuration packet comes
-before the region's header. The other
-cases (limit32, early_stop, saturate, zero_weights and limit1) run with random stalls at one port or both in the
-bench, so their release 2.0 cycles at full rate were not measured. A solve that ends on a zero divisor stops early
-within an iteration, and a division with a zero numerator takes 2 cycles.
+Only the workload run prints the region's own count. The two case totals in the table are 7 cycles above N(n) each,
+since a case total counts from the start of the case, whose configuration packet comes before the region's header.
+The other cases (limit32, early_stop, saturate, zero_weights and limit1) run with random stalls at one port or both
+in the bench, so their release 2.0 cycles at full rate were not measured. A solve that ends on a zero divisor stops
+early within an iteration, and a division with a zero numerator takes 2 cycles.
 
 The bench's limit is 40,000 cycles for a four-iteration region, so up to 5 iterations (39,125 cycles) fit it. At
 889 ps a four-iteration region takes 28.6 us, and four instances solve about 140,000 such regions a second.
@@ -495,8 +497,8 @@ Margins and open items
      - Source
    * - setup, SS, ``func``
      - 0
-     - +20.5 ps
-     - 20.5 ps
+     - +20.4 ps
+     - 20.4 ps
      - record run
    * - setup, SS, ``shift``
      - 0
@@ -505,27 +507,27 @@ Margins and open items
      - record run
    * - hold, FF
      - 0
-     - +8.3 ps
-     - 8.3 ps
+     - +8.2 ps
+     - 8.2 ps
      - record run
    * - clock insertion delay, SS
      - 350 ps
-     - 333.0 ps
-     - 17.0 ps
+     - 332.5 ps
+     - 17.5 ps
      - ``make check-clock``
    * - clock insertion delay, FF
      - 350 ps
-     - 228.5 ps
-     - 121.5 ps
+     - 225.5 ps
+     - 124.5 ps
      - ``make check-clock``
    * - clock skew, SS
      - 80 ps
-     - 47.8 ps
-     - 32.2 ps
+     - 58.2 ps
+     - 21.8 ps
      - ``make check-clock``
    * - static IR drop, VSS
      - 3%
-     - 0.93%
+     - 0.93% (L1)
      - 2.07 points
      - early run, IR analysis
    * - cycles of a four-iteration region
@@ -535,13 +537,13 @@ Margins and open items
      - record run
    * - timing models against the netlist
      - 3 ps
-     - 0.99 ps at SS, 0.38 ps at FF
-     - 2.01 ps
+     - 0.94 ps at SS, 0.44 ps at FF
+     - 2.06 ps
      - ``make check-model``
    * - standard-cell area, spares included (goal)
      - 19,856 um2
-     - 19,751 um2
-     - 105 um2
+     - 19,718 um2
+     - 138 um2
      - record run, ``placement``
    * - die area (goal)
      - 70,083.7 um2
@@ -549,8 +551,8 @@ Margins and open items
      - met
      - record run, ``placement``
 
-Hold at FF keeps the least margin, 8.3 ps on a scan hop in the stencil (into ``u_stencil.out_center[11]``), and the
-insertion delay at SS keeps 17.0 ps. A top-level tree that reaches ``clk_core`` with a slower slew than the BUFx2
+Hold at FF keeps the least margin, 8.2 ps on a scan hop in the stencil (into ``u_stencil.edge_e[36]``), and the
+insertion delay at SS keeps 17.5 ps. A top-level tree that reaches ``clk_core`` with a slower slew than the BUFx2
 drive assumed here adds to the block's insertion delay and eats into the SS figure first.
 
 Open:
@@ -558,7 +560,8 @@ Open:
 - The spacing between instances and the top's channels on the west and east edges are not checked against a top
   route.
 - The SRAM timing and power are estimates from its typical view and the 4 mW assumption.
-- The IR drop was computed for the block alone, fed at its M9 pins. The drop of the top's grid comes on top of it.
+- The IR drop was computed on L1, for the block alone, fed at its M9 pins. The drop of the top's grid comes on top
+  of it.
 - The cycles at full rate of the cases other than the workload and half_turn were not measured on release 2.0's RTL.
-- The release run R25 failed sign-off's ``rtl`` check on the egress FIFO. The mended layout of commit ``6d8b40f`` has
-  not been built or signed off.
+- L2 has passed sign-off's record checks (R27) and ``rtl`` (R27a) only. Its release run R28 is to come, with every
+  other check, among them gate-level simulation, equivalence, IR drop, LVS, DRC and the rebuilt views.
