@@ -69,8 +69,7 @@
       "+test=reset +cases=build/cases/cases",
       "+test=idle +seed=1 +cases=build/cases/cases",
       "+test=idle +seed=2 +cases=build/cases/cases",
-      "+test=half_turn +cases=build/cases/extra_cases/transform_bound",
-      "+test=half_turn +cases=build/cases/extra_cases/weight_levels",
+      "+test=half_turn +cases=build/cases/extra_cases/arithmetic",
       "+test=stalls +seed=1 +cases=build/cases/region_cases/region_count"
     ]
   },
