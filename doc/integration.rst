@@ -470,12 +470,8 @@ egress's read credit (``can_issue``) starts cleared after a reset.
      - 2
      - 18,150
      - 18,143
-   * - ``half_turn`` on ``transform_bound``, case total
-     - 1
-     - 11,156
-     - 11,149
 
-Only the workload run prints the region's own count. The two case totals in the table are 7 cycles above N(n) each,
+Only the workload run prints the region's own count. The case total in the table is 7 cycles above N(n),
 since a case total counts from the start of the case, whose configuration packet comes before the region's header.
 The other cases (limit32, early_stop, saturate, zero_weights and limit1) run with random stalls at one port or both
 in the bench, so their release 2.0 cycles at full rate were not measured. A solve that ends on a zero divisor stops

@@ -96,9 +96,14 @@ Cases
 The cases of ``tests/cases`` are written again from the fixed model and held to ``build/cases`` in every bit. All keep
 their inputs and status beats but two: ``low_weights`` takes 0.74 turn instead of 0.75, which now runs three
 iterations, so that it ends again after one with a zero divisor, and ``negative_step`` takes seed 524 instead of 407,
-which no longer gives a negative divisor. The bench run ``weight_levels`` holds the row ramp at weights 144, 160, 200
-and 255 and at random weights (status beats 3, 7, 7 and 7 iterations with a zero divisor, then 8). The whole bench,
-13 runs, passes on the fixed RTL.
+which no longer gives a negative divisor. The bench's extra run ``arithmetic`` holds, after the transform-bound region, the
+row ramp at weights 144, 160, 200 and 255 and at random weights (status beats 3, 7, 7 and 7 iterations with a zero
+divisor, then 8), and 128 regions of limit 1 whose largest weights are 128 to 255, so that every entry of the gain
+table is read. A first form had the weight levels as a thirteenth run: CI run C8 failed sign-off's ``design`` check,
+which allows 12 runs, and its branch coverage, 86.2% against 90%, since the bench then read 1 of the 128 gain
+entries. With one run, sign-off's bench checks on the fixed RTL give 98.1% of lines and 97.3% of branches, and catch
+29 of 30 mutants (3 proved equivalent; survivor 21, ``read_pointer[0]`` of the egress FIFO stuck at 0 in
+``fifo_empty``) and 20 of 20 in the control logic.
 
 Layout L2
 ---------

@@ -71,3 +71,5 @@ C7,8d04763,CI,,,,,,,,,.ci/run on a fresh clone with an empty HOME: every step pa
 L2,66e0fe4,routed,122547,19707,47.7,+20.3,0,+8.2,0,0,layout of the mended weight normalization and q in the frozen outline; one router violation at the input pin of a clock leaf buffer beside a VDD stripe was cleared by the closure ECO's new step (3782fc3); make checks all pass (runs/021)
 R27,65f9a20,routed,122547,19718,47.7,+20.4,0,+8.2,,0,record run of L2: the record checks alone with --record (bench size placement routing power slack exceptions constrained); 8 passed; power 86.92 mW of which 41.57 mW the SRAM placeholder's (runs/021)
 R27a,65f9a20,synthesized,108863,,,,,,,,sign-off rtl alone (--only rtl) on L2's synthesis beside R27: 1 passed; 2347 of 88153 compare points rest on random cycles
+C8,3336ba2,CI,,,,,,,,,.ci/run on a fresh clone with an empty HOME: failed at make bench: sign-off design (13 bench runs, at most 12) and branch coverage 86.2% (the weight gain table read at 1 of 128 entries); mended by da89bcf
+R28,3336ba2,routed,,,,,,,,,release run (make signoff --release) on a clean clone: rebuilt L2 bit for bit (final netlist SHA-256 5671e1ea7691fb56); stopped after 17 minutes once C8 showed that its design and coverage checks must fail
