@@ -17,12 +17,9 @@ and pin places of L1, the layout of the RTL freeze itself (commit ``86112ef``). 
   and bank read latency on its RTL)
 - sign-off's record checks on L2 (bench, size, placement, routing, power, slack, constrained, exceptions), run R27,
   called the record run below, all of which passed
+- sign-off's release run R29, which rebuilt L2 bit for bit from a clean clone of commit ``da89bcf`` and passed every
+  check (SIGNOFF PASS), called the release run below
 - the hand-off views themselves
-
-Sign-off's ``rtl`` check passed on L2's synthesis beside the record run (R27a). The release run R28, which rebuilds L2
-from a clean clone and signs it off, is to come. Until it has ended, a few figures are still those of L1 and say so
-where they stand: the static IR drop from sign-off's early checks on L1 (run P1, called the early run below), and the
-mean clock arrival and skew from the ``clocks`` check of L1's release run R25.
 
 ``make handoff`` writes the hand-off views under ``build/unwrap/handoff``: the abstract LEF, Liberty timing models at
 SS and FF, the routed netlist, SPEF at SS and FF, the SDC of the modes ``func`` and ``shift``, and the scan description
@@ -105,8 +102,8 @@ Release 2.0 is not a drop-in for release 1.x. A top that placed release 1.2 must
      - record run, ``power``
    * - static IR drop
      - 0.89% on VSS
-     - 0.93% on VSS (L1)
-     - early run, IR analysis
+     - 0.93% on VSS
+     - release run, ``ir``
    * - cycles of a four-iteration region
      - 32,647
      - 32,131
@@ -229,8 +226,8 @@ set no limit.
 The port budgets count from the mean clock arrival at the registers on port paths, not from the pin. The top must
 therefore balance each instance's ``clk_core`` pin as a sink with an insertion delay equal to that mean. Sign-off's
 timer refers the budgets to the register nearest the mean, which the clock reaches at 284.8 ps at SS, 227.1 ps at
-TT and 196.8 ps at FF (record run). Sign-off's ``clocks`` check has not run on L2. On L1 it gave the mean arrival at
-SS as 277.4 ps in R25, against 291.5 ps in release 1.2, with 34.1 ps of skew. The Liberty models carry the block's
+TT and 196.8 ps at FF (record run). Sign-off's ``clocks`` check gives the mean arrival at the 155 port registers at
+SS as 284.8 ps, against 291.5 ps in release 1.2, with 18.0 ps of skew among them (release run). The Liberty models carry the block's
 clock tree path (``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk_core``) for a tree builder that reads it.
 The hand-off SDC refers the port delays to one register near the mean (``-reference_pin``).
 
@@ -415,9 +412,9 @@ above M7.
    * - leakage at SS and FF
      - not measured on L2
      -
-   * - static IR drop of L1 at 86.9 mW, VDD and VSS
+   * - static IR drop at 86.9 mW, VDD and VSS
      - 0.87% (6.07 mV) and 0.93% (6.50 mV), limit 3%
-     - early run, IR analysis
+     - release run, ``ir``
 
 The SRAM's Liberty is the kit's placeholder, so the power analysis adds 4 mW to each of the nine macros, as the
 requirements assume, and 5.57 mW of the SRAMs' figure comes from their view. The IR drop holds only as far as that
@@ -523,9 +520,9 @@ Margins and open items
      - ``make check-clock``
    * - static IR drop, VSS
      - 3%
-     - 0.93% (L1)
+     - 0.93%
      - 2.07 points
-     - early run, IR analysis
+     - release run, ``ir``
    * - cycles of a four-iteration region
      - 40,000
      - 32,131
@@ -556,8 +553,6 @@ Open:
 - The spacing between instances and the top's channels on the west and east edges are not checked against a top
   route.
 - The SRAM timing and power are estimates from its typical view and the 4 mW assumption.
-- The IR drop was computed on L1, for the block alone, fed at its M9 pins. The drop of the top's grid comes on top
+- The IR drop was computed for the block alone, fed at its M9 pins. The drop of the top's grid comes on top
   of it.
 - The cycles at full rate of the cases other than the workload and half_turn were not measured on release 2.0's RTL.
-- L2 has passed sign-off's record checks (R27) and ``rtl`` (R27a) only. Its release run R28 is to come, with every
-  other check, among them gate-level simulation, equivalence, IR drop, LVS, DRC and the rebuilt views.

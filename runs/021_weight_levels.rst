@@ -225,3 +225,27 @@ on L2: 8 checks passed and ``runs/signoff.csv`` was written again::
 
 Sign-off's ``rtl`` check alone on L2's synthesis passed beside R27 (R27a); 2,347 of 88,153 compare points rest on
 random cycles, as in R26.
+
+Release run R29
+---------------
+
+R28, ``make signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=3`` on a clean clone of ``3336ba2``, rebuilt L2 bit for bit
+and was stopped after 17 minutes, once CI run C8 had shown that its ``design`` and ``coverage`` checks must fail on
+the thirteenth bench run. R29, the same command on a clean clone of ``da89bcf``, rebuilt L2 bit for bit again (final
+netlist SHA-256 5671e1ea7691fb56, views equal) and ended::
+
+    PASS  drc          3 of 3 items passed, 5107 s
+    PASS  mutants      2 of 2 items passed, 5220 s
+            note: survivor 21 (all): rtl/unwrap_egress.sv:39: u_egress.read_pointer[0] stuck at 0 in 'write_pointer == read_pointer', ...
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       2 of 2 items passed, 336 s
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PASS unwrap: 31 passed; not applicable: frozen, antenna, levels
+
+Every project check then finished and passed inside R29, with the figures of ``make checks`` above. Among the
+sign-off figures: IR drop 0.87% on VDD and 0.93% on VSS, DRC 0 violations in 144 of 720 windows, LVS 7 of 7, gate-level
+runs 24 of 24, lines 98.1% and branches 97.3%, mutants 29 of 30 (control 20 of 20), shift setup +5.10 ns. R29 took 107
+minutes, beside CI run C9, which passed in 14.5 minutes on ``5ee4d17``.
+
+Mutant 21 sets bit 0 of the egress FIFO's read pointer to 0 in the compare that forms ``fifo_empty``. It is left
+without a better test.

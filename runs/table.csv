@@ -73,3 +73,5 @@ R27,65f9a20,routed,122547,19718,47.7,+20.4,0,+8.2,,0,record run of L2: the recor
 R27a,65f9a20,synthesized,108863,,,,,,,,sign-off rtl alone (--only rtl) on L2's synthesis beside R27: 1 passed; 2347 of 88153 compare points rest on random cycles
 C8,3336ba2,CI,,,,,,,,,.ci/run on a fresh clone with an empty HOME: failed at make bench: sign-off design (13 bench runs, at most 12) and branch coverage 86.2% (the weight gain table read at 1 of 128 entries); mended by da89bcf
 R28,3336ba2,routed,,,,,,,,,release run (make signoff --release) on a clean clone: rebuilt L2 bit for bit (final netlist SHA-256 5671e1ea7691fb56); stopped after 17 minutes once C8 showed that its design and coverage checks must fail
+C9,5ee4d17,CI,,,,,,,,,.ci/run on a fresh clone with an empty HOME: every step passed in 14.5 minutes beside the release run R29
+R29,da89bcf,routed,122547,19718,47.7,+20.4,0,+8.2,0,0,release run (make signoff --release) on a clean clone: rebuilt L2 bit for bit (final netlist SHA-256 5671e1ea7691fb56); SIGNOFF PASS with 31 checks passed; every project check passed inside it; 107 minutes (runs/021)
