@@ -75,3 +75,4 @@ C8,3336ba2,CI,,,,,,,,,.ci/run on a fresh clone with an empty HOME: failed at mak
 R28,3336ba2,routed,,,,,,,,,release run (make signoff --release) on a clean clone: rebuilt L2 bit for bit (final netlist SHA-256 5671e1ea7691fb56); stopped after 17 minutes once C8 showed that its design and coverage checks must fail
 C9,5ee4d17,CI,,,,,,,,,.ci/run on a fresh clone with an empty HOME: every step passed in 14.5 minutes beside the release run R29
 R29,da89bcf,routed,122547,19718,47.7,+20.4,0,+8.2,0,0,release run (make signoff --release) on a clean clone: rebuilt L2 bit for bit (final netlist SHA-256 5671e1ea7691fb56); SIGNOFF PASS with 31 checks passed; every project check passed inside it; 107 minutes (runs/021)
+C10,ff2f1ca,CI,,,,,,,,,.ci/run on a fresh clone with an empty HOME: every step passed in 15.6 minutes
