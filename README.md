@@ -41,9 +41,9 @@ R29 repeated (`runs/021_weight_levels.rst`). Release 1.2's are those of its base
 | DRC, LVS | no class beyond a stock block's | 0 violations in 144 of 720 windows (sign-off `drc`); LVS traced, 7 of 7 (sign-off `lvs`) | 0 violations in 167 of 832 windows; LVS traced | closed |
 | Region of four iterations | at most 40,000 cycles | 32,131 cycles (sign-off `goals`) | 32,647 cycles | closed |
 | Bit-exact to the model | every beat | bench 15 of 15, gate-level runs 24 of 24, mutants 96.7% (control 100%), coverage 98.1% lines and 97.3% branches (R29); four region runs of their own bench | the same on release 1.2's RTL | met; one mutant survivor has no better test yet |
-| Accuracy on clean surfaces | near two output LSBs (plan, Accuracy) | one weight, any level 128 to 255: 1.0 to 2.6 output LSBs RMS; weights that vary: 4 to 7 (`tests/model/test_accuracy.py`) | up to 90 LSBs below weight 255 | met at every weight level; open where the weights vary |
+| Accuracy on clean surfaces | near two output LSBs (plan, Accuracy) | one weight, any level 128 to 255: 1.0 to 2.6 output LSBs RMS; weights that vary: 4 to 7 (`tests/model/test_accuracy.py` and `model/measure_error.py` on the model of `66e0fe4`; plan, Accuracy) | up to 90 LSBs below weight 255 (the same test on the model of `66e0fe4^`) | met at every weight level; open where the weights vary |
 | Bank read latency | at most 5 cycles | 5 cycles (`make check-latency`) | 5 cycles | closed |
-| SLVT share | at most 35% of cells | 19.3% | 13.4% | closed |
+| SLVT share | at most 35% of cells | 19.3% (`make check-rules`) | 13.4% | closed |
 | Hand-off views | equal to the views rebuilt from the layout | 6 of 6 equal (sign-off `rebuilt`, R29) | 6 of 6 | closed |
 | Sign-off record | figures within 2% of `runs/signoff.csv` | 15 of 15 within 2% of the record run R27 (R29) | 15 of 15 | closed |
 
