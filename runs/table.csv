@@ -77,3 +77,4 @@ C9,5ee4d17,CI,,,,,,,,,.ci/run on a fresh clone with an empty HOME: every step pa
 R29,da89bcf,routed,122547,19718,47.7,+20.4,0,+8.2,0,0,release run (make signoff --release) on a clean clone: rebuilt L2 bit for bit (final netlist SHA-256 5671e1ea7691fb56); SIGNOFF PASS with 31 checks passed; every project check passed inside it; 107 minutes (runs/021)
 C10,ff2f1ca,CI,,,,,,,,,.ci/run on a fresh clone with an empty HOME: every step passed in 15.6 minutes
 S1,da89bcf,bench,,,,,,,,,sign-off lock design bench mutants coverage (make bench) on the working tree with the merged extra run arithmetic: 5 passed; lines 98.1% branches 97.3%; mutants 29 of 30 (survivor 21) and control 20 of 20; 6.5 minutes at -j 6
+C11,d0eac79,CI,,,,,,,,,.ci/run on a fresh clone with an empty HOME: every step passed in 16.2 minutes
