@@ -14,6 +14,7 @@ import sys
 from functools import lru_cache
 
 from arith import rnd, sat16
+from eigen import FINE_BY_INDEX
 
 SIZE = 64
 LEVELS = 6  # log2(SIZE)
@@ -24,6 +25,7 @@ LEVELS = 6  # log2(SIZE)
 DATA_BITS = 22
 FRACTION_BITS = (1, 5)  # by mode
 SHIFT_MAX = 7
+FINE_MAX = 4  # fraction bits a DCT-III coefficient may carry in
 
 DATA_MIN = -(1 << (DATA_BITS - 1))
 DATA_MAX = (1 << (DATA_BITS - 1)) - 1
@@ -136,11 +138,19 @@ def dct2(samples, shift=0):
     return output(internal, fraction + shift)
 
 
-def dct3(coefficients, shift=0):
-    """DCT-III of one line of coefficients in natural order."""
+def dct3(coefficients, shift=0, fine=None):
+    """DCT-III of one line of coefficients in natural order.
+
+    fine gives, for each coefficient, the fraction bits it carries in. It enters
+    shifted by that many bits less, which is exact for up to 4.
+    """
     check_line(coefficients, shift)
+    if fine is None:
+        fine = [0] * SIZE
+    if not all(0 <= bits <= FINE_MAX for bits in fine):
+        raise ValueError("fine bits outside 0..4")
     fraction = FRACTION_BITS[1]
-    internal = [int(value) << fraction for value in coefficients]
+    internal = [int(value) << (fraction - bits) for value, bits in zip(coefficients, fine)]
     internal[0] >>= 1  # X[0]/2 is exact with at least one fraction bit
     return output(dct3_internal(internal), fraction + shift)
 
@@ -168,12 +178,13 @@ def coef_order():
     return [2 * (slot % half) + slot // half for slot in range(SIZE)]
 
 
-def engine(line, mode, shift):
+def engine(line, mode, shift, fine=None):
     """One line through unwrap_dct, in stream order on both sides.
 
     Mode 0 takes samples in sample_order() and gives coefficients in
     coef_order(). Mode 1 takes coefficients in coef_order() and gives samples
-    in sample_order().
+    in sample_order(). A DCT-III of pass C gives fine, the fine bits of its
+    line's index l, and coefficient k then carries max(fine, FINE_BY_INDEX[k]).
     """
     samples = sample_order()
     coefficients = coef_order()
@@ -185,7 +196,9 @@ def engine(line, mode, shift):
         return [result[k] for k in coefficients]
     for slot, k in enumerate(coefficients):
         natural[k] = line[slot]
-    result = dct3(natural, shift)
+    if fine is not None:
+        fine = [max(fine, FINE_BY_INDEX[k]) for k in range(SIZE)]
+    result = dct3(natural, shift, fine)
     return [result[n] for n in samples]
 
 

@@ -20,7 +20,15 @@ NEWTON_BIAS = 120
 
 PRODUCT_SHIFT = LAMBDA_WIDTH + SEED_FRACTION - ERROR_FRACTION    # 14
 CORRECTION_SHIFT = SEED_FRACTION + ERROR_FRACTION - RECIP_FRACTION  # 14
-RESULT_SHIFT = LAMBDA_WIDTH + RECIP_FRACTION - COS_FRACTION + OUTPUT_SHIFT  # 32, less the leading zeros
+RESULT_SHIFT = LAMBDA_WIDTH + RECIP_FRACTION - COS_FRACTION + OUTPUT_SHIFT  # 32, less the leading zeros and the fine bits
+
+# FINE BITS
+# A coefficient whose eigenvalue is large comes out small, so it keeps up to four
+# more fraction bits, and pass C takes them off again as its DCT-III entry shift.
+# The count depends on m = max(k, l) alone. lambda(k, l) >= 2 - 2 cos(pi m / 64) >=
+# 2^(fine - 8), so c / lambda at 2^-(8 - fine) fits 16 bits wherever c / lambda at
+# 2^-8 does.
+FINE_BY_INDEX = (0, 0, 1, 2, 3, 3) + (4,) * (SIZE - 6)
 
 
 def cosine_table():
@@ -104,8 +112,13 @@ def reciprocal(lam):
     return newton(mantissa, seed_table()[seed_index(mantissa)]), zeros
 
 
+def fine_bits(k, l):
+    """Extra fraction bits of coefficient (k, l) after the eigenvalue scaling."""
+    return FINE_BY_INDEX[max(k, l)]
+
+
 def eigen_scale(c, k, l):
-    """sat16(rnd(c / lambda(k, l), 8)) with the reciprocal above; (0, 0) gives 0."""
+    """sat16(rnd(c / lambda(k, l), 8 - fine)) with the reciprocal above; (0, 0) gives 0."""
     if not -32768 <= c <= 32767:
         raise ValueError("coefficient outside 16 bits")
     if not (0 <= k < SIZE and 0 <= l < SIZE):
@@ -113,25 +126,7 @@ def eigen_scale(c, k, l):
     if k == 0 and l == 0:
         return 0
     recip, zeros = reciprocal(eigenvalue(k, l))
-    return sat16(rnd(c * recip, RESULT_SHIFT - zeros))
-
-
-def exact_ties():
-    """Positions (k, l) at which some coefficient gives c y1 exactly halfway.
-
-    That needs at least s - 1 trailing zeros in c y1, where s is the result
-    shift, and c contributes at most 15 of them.
-    """
-    positions = []
-    for k in range(SIZE):
-        for l in range(SIZE):
-            if k == 0 and l == 0:
-                continue
-            recip, zeros = reciprocal(eigenvalue(k, l))
-            trailing = (recip & -recip).bit_length() - 1
-            if trailing + 15 >= RESULT_SHIFT - zeros - 1:
-                positions.append((k, l))
-    return positions
+    return sat16(rnd(c * recip, RESULT_SHIFT - zeros - fine_bits(k, l)))
 
 
 def worst_reciprocal_error():

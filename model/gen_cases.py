@@ -216,10 +216,12 @@ def case_early_stop():
     trial = Case("early_stop", "")
     trial.add(config(8, 0))
     trial.add(packet)
-    history = trial.run()[0].solution.history
+    solution = trial.run()[0].solution
+    history = solution.history
     expect(history[1] > history[2] > history[3], f"early_stop: residuals {history[:4]} do not fall")
-    threshold = (history[3] + (1 << model.THRESHOLD_SHIFT) - 1) >> model.THRESHOLD_SHIFT
-    expect(history[2] > threshold << model.THRESHOLD_SHIFT >= history[3], "early_stop: no threshold between 2 and 3")
+    shift = model.THRESHOLD_SHIFT + 2 * solution.scale
+    threshold = (history[3] + (1 << shift) - 1) >> shift
+    expect(history[2] > threshold << shift >= history[3], "early_stop: no threshold between 2 and 3")
 
     case = Case("early_stop", f"threshold {threshold} stops a region at iteration 3 of limit 8")
     case.add(config(8, threshold))
@@ -347,7 +349,7 @@ def step_scalars(phase, weight, limit):
 
 
 def case_negative_step():
-    rng = np.random.default_rng(524)
+    rng = np.random.default_rng(695)
     case = Case(
         "negative_step",
         "random phase on 5% of the weights, negative step scalars, then r.z = 0 and a beta with a zero divisor",
@@ -361,7 +363,7 @@ def case_negative_step():
     expect(any(divisor < 0 for _, divisor in steps), "negative_step: no negative divisor")
     expect(steps[-1][0] == 0 and steps[-1][1] != 0, "negative_step: r.z does not fall to zero")
     case.run()
-    expect_regions(case, [(4, ["zero divisor"])])
+    expect_regions(case, [(7, ["zero divisor"])])
     return case
 
 

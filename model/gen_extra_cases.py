@@ -8,7 +8,8 @@ import numpy as np
 import dct
 import unwrap_model as model
 from gen_cases import (
-    BUILT, Case, bump, config, expect_regions, ramp, region, status_list, status_summary, uniform_weights,
+    BUILT, Case, bump, config, expect_regions, ramp, realistic_weights, region, status_list, status_summary,
+    uniform_weights,
 )
 from unwrap_model import SIZE, format_input, format_output, region_packet
 
@@ -66,7 +67,7 @@ def odd_sum_signs():
 def r_of(phase, weight):
     """r of pass R, as model.solve computes it."""
     edges = model.edge_weights(weight)
-    return model.sat16(model.rnd(model.stencil_phase(phase, edges), model.SHIFT_R))
+    return model.sat16(model.rnd(model.stencil_phase(phase, edges), model.SHIFT_R - model.region_scale(weight)))
 
 
 def signed_row(signs, row, step):
@@ -128,7 +129,7 @@ def case_weight_levels(seed=180):
     rng = np.random.default_rng(seed)
     case.add(region(turns, rng.integers(180, 256, (SIZE, SIZE))))
     case.run()
-    expect_regions(case, [(3, ["zero divisor"])] + [(7, ["zero divisor"])] * 3 + [(8, [])])
+    expect_regions(case, [(3, ["zero divisor"])] + [(8, [])] * 4)
 
     # 160, 200 and 255 all normalize to 255, and 144 to 254
     solutions = [solved.solution.x for solved in case.regions]
@@ -158,6 +159,40 @@ def case_gain_table(seed=190):
     return "gain_table", case
 
 
+def case_weight_spread(seed=64):
+    case = Case(
+        "half_turn",
+        "clean regions whose weights lie mostly below the largest: a ramp at weight 50 with one pixel of 255 and a"
+        " realistic weight map, limit 8; a ramp at random weights 64 to 255, limit 16; and, limit 1, a full-weight"
+        " disc in weight 40 and the same disc with zero weight around it",
+    )
+    turns = ramp(0.2, 0.15)
+    single = uniform_weights(50)
+    single[30, 30] = 255
+    rng = np.random.default_rng(seed)
+    spread = rng.integers(64, 256, (SIZE, SIZE))
+    row, column = np.mgrid[0:SIZE, 0:SIZE]
+    disc = (row - 32) ** 2 + (column - 32) ** 2 <= 20 * 20
+
+    case.add(config(8, 0))
+    case.add(region(turns, single))
+    case.add(region(bump(6, 30, 34, 10), realistic_weights(np.random.default_rng(1))))
+    case.add(config(16, 0))
+    case.add(region(turns, spread))
+    case.add(config(1, 0))
+    case.add(region(turns, np.where(disc, 255, 40)))
+    case.add(region(turns, np.where(disc, 255, 0)))
+    case.run()
+    expect_regions(case, [(8, [])] * 2 + [(16, [])] + [(1, [])] * 2)
+
+    # every region scale, and the guard that holds the disc in weight 40 at 2
+    scales = [solved.solution.scale for solved in case.regions]
+    expect(scales == [3, 1, 2, 2, 0], f"weight_spread: region scales {scales}")
+    total, count, largest = model.pair_minimums(np.where(disc, 255, 40))
+    expect((255 * count) << 7 > model.SCALE_LIMITS[-1] * total, "weight_spread: the disc in weight 40 is not held by the guard")
+    return "weight_spread", case
+
+
 def merged(run, purpose, parts):
     """One case of the extra run from the packets of several cases, each with its own configuration."""
     case = Case("half_turn", purpose)
@@ -171,7 +206,7 @@ def merged(run, purpose, parts):
 
 
 def all_runs():
-    parts = [case_transform_bound(), case_weight_levels(), case_gain_table()]
+    parts = [case_transform_bound(), case_weight_levels(), case_gain_table(), case_weight_spread()]
     purpose = "; ".join(f"{name}: {part.purpose}" for name, part in parts)
     return [merged("arithmetic", purpose, parts)]
 

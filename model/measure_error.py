@@ -48,6 +48,9 @@ class FloatEigen(model.Preconditioner):
     def __init__(self, shifts):
         self.shifts = shifts
 
+    def fine(self, l):
+        return [0] * model.SIZE
+
     def eigen(self, coefficient, k, l):
         if k == 0 and l == 0:
             return 0

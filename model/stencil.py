@@ -84,13 +84,14 @@ def stencil_sum(values, weights, shift, gain, mode):
     return total
 
 
-def stencil_out(values, weights, shift, gain, mode):
-    """The unit's 23-bit output per pixel.
+def stencil_out(values, weights, shift, gain, mode, scale=0):
+    """The unit's 23-bit output per pixel, h = scale bits finer.
 
-    Phase mode gives sat16(rnd(S, 18)). Plain mode gives rnd(S, 12), which fits 23 bits for
-    every input, because the normalized weights stay below 256.
+    Phase mode gives sat16(rnd(S, 18 - h)). Plain mode gives rnd(S, 12 - h) saturated to 23 bits.
     """
+    if not 0 <= scale <= 3:
+        raise ValueError("scale must be 0 to 3")
     total = stencil_sum(values, weights, shift, gain, mode)
     if mode == PHASE:
-        return saturate16(round_shift(total, 18))
-    return round_shift(total, 12)
+        return saturate16(round_shift(total, 18 - scale))
+    return np.clip(round_shift(total, 12 - scale), -(1 << (OUT_BITS - 1)), (1 << (OUT_BITS - 1)) - 1)

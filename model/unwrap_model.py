@@ -7,7 +7,7 @@ import numpy as np
 from arith import INT16_MAX, INT16_MIN, rnd, sat16, scale, wrap16
 from dct import dct2, dct3
 from divider import divide
-from eigen import eigen_scale
+from eigen import eigen_scale, fine_bits
 
 SIZE = 64
 PIXELS = SIZE * SIZE
@@ -24,17 +24,26 @@ SHIFT_C = 0
 SHIFT_D = 0
 TRANSFORM_SHIFTS = (SHIFT_A, SHIFT_B, SHIFT_EIGEN, SHIFT_C, SHIFT_D)
 
-# Stencil rounding
-SHIFT_R = 18  # S at 2^-32 turn to r at 2^-14
-SHIFT_Q = 12  # S at 2^-26 turn to q at 2^-14
-Q_BITS = 23  # |S| < 2^34 keeps q inside these
-SHIFT_PQ = 2  # each product p q at 2^-24 is floored to 2^-22 before the sum
+# Stencil rounding, less the region scale h
+SHIFT_R = 18  # S at 2^-32 turn to r at 2^-(14 + h)
+SHIFT_Q = 12  # S at 2^-26 turn to q at 2^-(14 + h)
+Q_BITS = 23
+Q_MIN = -(1 << (Q_BITS - 1))
+Q_MAX = (1 << (Q_BITS - 1)) - 1
+SHIFT_PQ = 2  # each product p q at 2^-24 is rounded to 2^-22 before the sum
 SHIFT_X = 2  # alpha is 4 times the true step
 SHIFT_QR = 2  # alpha q is at 2^-16 turn, r at 2^-14
 
 # Weight normalization
 GAIN_SHIFT = 7  # the gain has 7 fraction bits
 GAIN_NUMERATOR = 255 << GAIN_SHIFT  # the largest normalized weight is at most 255
+
+# Region scale
+# h counts the limits 2^(j/2 - 1/4) x 2^7 (j = 1 to 3) that wmax exceeds as a multiple of the mean nonzero
+# smaller weight of the input pairs. r and q of the region are kept h bits finer.
+SCALE_LIMITS = (152, 215, 304)
+SCALE_MAX = len(SCALE_LIMITS)
+GUARD_LIMIT = 362  # 2^1.5 x 2^7
 
 # PACKETS
 TYPE_CONFIG = 1
@@ -82,6 +91,28 @@ def normalized_weights(weight):
     weight = np.asarray(weight, dtype=np.int64)
     shift = weight_shift(weight.max())
     return ((weight << shift) * weight_gain(weight.max()) + (1 << (GAIN_SHIFT - 1))) >> GAIN_SHIFT
+
+
+def pair_minimums(weight):
+    """Sum, count of nonzero values and largest value of the smaller weight of each input pair (pixels 2b, 2b + 1)."""
+    flat = np.asarray(weight, dtype=np.int64).reshape(-1)
+    smaller = np.minimum(flat[0::2], flat[1::2])
+    return int(smaller.sum()), int(np.count_nonzero(smaller)), int(smaller.max())
+
+
+def region_scale(weight):
+    """h: the number of limits c for which wmax x count x 2^7 exceeds c x (sum of the pair minimums).
+
+    h is 3 only where wmax x 2^7 also exceeds GUARD_LIMIT x (largest pair minimum).
+    """
+    weight = np.asarray(weight, dtype=np.int64)
+    weight_max = int(weight.max())
+    total, count, largest = pair_minimums(weight)
+    level = (weight_max * count) << 7
+    scale = sum(1 for limit in SCALE_LIMITS if level > limit * total)
+    if (weight_max << 7) <= GUARD_LIMIT * largest:
+        scale = min(scale, SCALE_MAX - 1)
+    return scale
 
 
 def edge_weights(weight):
@@ -134,6 +165,10 @@ class Preconditioner:
     def rows(self, transform, values, shift):
         return np.array([transform([int(v) for v in row], shift) for row in values], dtype=np.int64)
 
+    def fine(self, l):
+        """Fine bits of the DCT-III entry in pass C, for the column of index l."""
+        return [fine_bits(k, l) for k in range(SIZE)]
+
     def apply(self, r, rails):
         shift_a, shift_b, _, shift_c, shift_d = self.shifts
 
@@ -153,8 +188,8 @@ class Preconditioner:
         rails["eigen"] += at_rails(scaled)
         t = sat16(scaled)
 
-        # C: DCT-III along columns
-        t = self.rows(dct3, t.T, shift_c).T
+        # C: DCT-III along columns, each coefficient entering with its fine bits
+        t = np.array([dct3([int(v) for v in t[:, l]], shift_c, self.fine(l)) for l in range(SIZE)], dtype=np.int64).T
         rails["C"] += at_rails(t)
         t = sat16(t)
 
@@ -167,7 +202,8 @@ class Preconditioner:
 @dataclass
 class Solution:
     x: np.ndarray
-    residual: int = 0
+    residual: int = 0  # r.r of the last pass at 2^-28, rnd(r.r, 2 h)
+    scale: int = 0  # region scale h
     iterations: int = 0
     converged: bool = False
     zero_divisor: bool = False
@@ -186,14 +222,16 @@ def solve(phase, weight, limit=LIMIT_RESET, threshold=THRESHOLD_RESET, precondit
 
     # R: right-hand side
     edges = edge_weights(weight)
-    r = sat16(rnd(stencil_phase(phase, edges), SHIFT_R))
+    scale_bits = region_scale(weight)
+    solution.scale = scale_bits
+    r = sat16(rnd(stencil_phase(phase, edges), SHIFT_R - scale_bits))
     residual = int(np.sum(r * r))
     solution.history.append(residual)
 
     x = solution.x
     p = np.zeros_like(x)
     rz_previous = 0
-    stop_level = threshold << THRESHOLD_SHIFT
+    stop_level = threshold << (THRESHOLD_SHIFT + 2 * scale_bits)
     while solution.iterations < limit:
         iteration = solution.iterations + 1
 
@@ -212,8 +250,8 @@ def solve(phase, weight, limit=LIMIT_RESET, threshold=THRESHOLD_RESET, precondit
             p_new = z + scale(p, *beta, 0)
             rails["p"] += at_rails(p_new)
             p = sat16(p_new)
-        q = rnd(stencil_vector(p, edges), SHIFT_Q)
-        pq = int(np.sum((p * q) >> SHIFT_PQ))
+        q = np.clip(rnd(stencil_vector(p, edges), SHIFT_Q - scale_bits), Q_MIN, Q_MAX)
+        pq = int(np.sum(rnd(p * q, SHIFT_PQ)))
         if pq == 0:
             solution.zero_divisor = True
             break
@@ -235,7 +273,7 @@ def solve(phase, weight, limit=LIMIT_RESET, threshold=THRESHOLD_RESET, precondit
             break
 
     solution.x = x
-    solution.residual = residual
+    solution.residual = rnd(residual, 2 * scale_bits)
     return solution
 
 

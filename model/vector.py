@@ -1,4 +1,4 @@
-from arith import sat16, scale
+from arith import rnd, sat16, scale
 
 DOT_RZ = 0
 DOT_PQ = 1
@@ -32,7 +32,7 @@ def dot_term(op, a, b):
     if op == DOT_RZ:
         return a * signed(b, 16)
     if op == DOT_PQ:
-        return (a * signed(b, 23)) >> 2
+        return rnd(a * signed(b, 23), 2)
     if op == DOT_RR:
         return a * a
     raise ValueError(f"unknown dot product op {op}")

@@ -46,6 +46,7 @@ module unwrap
   logic               first_iteration;
   logic [2:0]         weight_shift;
   logic [7:0]         weight_gain;
+  logic [1:0]         region_scale;
   logic               scalar_sign;
   logic [23:0]        scalar_m;
   logic signed [7:0]  scalar_k;
@@ -56,6 +57,9 @@ module unwrap
   logic               region_start;
   logic               region_end;
   logic [7:0]         wmax;
+  logic [18:0]        pair_sum;
+  logic [11:0]        pair_count;
+  logic [7:0]         pair_largest;
   logic [5:0]         cfg_limit;
   logic [31:0]        cfg_threshold;
   logic               flag_short;
@@ -211,6 +215,9 @@ module unwrap
     .pix_weight1      (pix_weight1),
     .region_end       (region_end),
     .wmax             (wmax),
+    .pair_sum         (pair_sum),
+    .pair_count       (pair_count),
+    .pair_largest     (pair_largest),
     .flag_short       (flag_short),
     .flag_long        (flag_long),
     .flag_unknown     (flag_unknown),
@@ -225,6 +232,9 @@ module unwrap
     .region_start     (region_start),
     .region_end       (region_end),
     .wmax             (wmax),
+    .pair_sum         (pair_sum),
+    .pair_count       (pair_count),
+    .pair_largest     (pair_largest),
     .cfg_limit        (cfg_limit),
     .cfg_threshold    (cfg_threshold),
     .flag_short       (flag_short),
@@ -237,6 +247,7 @@ module unwrap
     .first_iteration  (first_iteration),
     .weight_shift     (weight_shift),
     .weight_gain      (weight_gain),
+    .region_scale     (region_scale),
     .scalar_sign      (scalar_sign),
     .scalar_m         (scalar_m),
     .scalar_k         (scalar_k),
@@ -347,6 +358,7 @@ module unwrap
       .mode         (lane_mode),
       .shift        (lane_shift),
       .eigen_on     (pass == PASS_B),
+      .fine_on      (pass == PASS_C),
       .in_valid     (lane_in_valid[lane]),
       .in_first     (lane_in_first[lane]),
       .in_data      (lane_in_data[lane]),
@@ -363,6 +375,7 @@ module unwrap
     .mode       (pass != PASS_R),
     .wshift     (weight_shift),
     .wgain      (weight_gain),
+    .scale      (region_scale),
     .in_valid   (st_in_valid),
     .in_first   (st_in_first),
     .in_v       (st_in_v),

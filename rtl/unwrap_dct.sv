@@ -8,6 +8,8 @@ module unwrap_dct
   input  logic               rst,
   input  logic               mode,
   input  logic [2:0]         shift,
+  input  logic               fine_on,    // DCT-III coefficients carry fine bits
+  input  logic [2:0]         fine_line,  // fine bits of the input line's index
   input  logic               in_valid,
   input  logic               in_first,
   input  logic signed [15:0] in_data,
@@ -102,10 +104,20 @@ module unwrap_dct
   end
 
   // DCT-III ENTRY
-  // The coefficients wait EQUALIZE cycles. X[0] enters at half weight.
+  // The coefficients wait EQUALIZE cycles. X[0] enters at half weight. A
+  // coefficient with fine bits enters shifted by as many bits less. Its count
+  // is the larger of its line's and its own index's, and the line's is held
+  // from the line's first coefficient at the entry, because the port moves on
+  // to the next line EQUALIZE cycles earlier.
 
   logic signed [15:0] entering;
   logic signed [DCT_WIDTH-1:0] entry;
+  logic [5:0] entry_slot;      // slot of the coefficient at the entry in the next cycle
+  logic [2:0] line_fine;
+  logic [2:0] next_line_fine;
+  logic [2:0] slot_fine;
+  logic [2:0] next_fine;
+  logic [2:0] entry_shift;
 
   unwrap_dct_delay #(
     .DEPTH (EQUALIZE),
@@ -115,8 +127,29 @@ module unwrap_dct
     .in_data  (sample),
     .out_data (entering)
   );
-  assign entry = (phase == 6'(EQUALIZE)) ? DCT_WIDTH'(entering) <<< (DCT_FRACTION_III - 1)
-                                         : DCT_WIDTH'(entering) <<< DCT_FRACTION_III;
+
+  assign entry_slot = next_phase - 6'(EQUALIZE);
+  assign next_line_fine = (entry_slot == 6'd0) ? fine_line : line_fine;
+
+  // coefficients 0 to 5 sit in slots 0, 32, 1, 33, 2 and 34
+  always_comb begin
+    case (entry_slot)
+      6'd0, 6'd32: slot_fine = 3'd0;
+      6'd1:        slot_fine = 3'd1;
+      6'd33:       slot_fine = 3'd2;
+      6'd2, 6'd34: slot_fine = 3'd3;
+      default:     slot_fine = 3'd4;
+    endcase
+  end
+
+  assign next_fine = !fine_on ? 3'd0 : (slot_fine > next_line_fine) ? slot_fine : next_line_fine;
+
+  always_ff @(posedge clk) begin
+    line_fine <= next_line_fine;
+    entry_shift <= ((entry_slot == 6'd0) ? 3'(DCT_FRACTION_III - 1) : 3'(DCT_FRACTION_III)) - next_fine;
+  end
+
+  assign entry = DCT_WIDTH'(entering) <<< entry_shift;
 
   // LINKS
   // Every unit selects its input by its own copy of mode, which keeps the

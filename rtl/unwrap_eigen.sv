@@ -47,12 +47,17 @@ module unwrap_eigen
     end
   end
 
-  // S1 EIGENVALUE
+  // S1 EIGENVALUE AND FINE BITS
 
   logic [23:0] lambda_s1;
+  logic [5:0]  index_max;
+  logic [2:0]  fine_s1;
+
+  assign index_max = (in_k > in_l) ? in_k : in_l;
 
   always_ff @(posedge clk) begin
     lambda_s1 <= {1'b0, cosine_entry(in_k)} + {1'b0, cosine_entry(in_l)};
+    fine_s1 <= fine_entry(index_max);
   end
 
   // S2 NORMALIZE AND SEED
@@ -61,7 +66,7 @@ module unwrap_eigen
   logic [23:0] mantissa;
   logic [23:0] mantissa_s2;
   logic [12:0] seed_s2;   // y0 at 2^-12, leading one included
-  logic [3:0]  zeros_s2;  // never above 12 for a nonzero eigenvalue
+  logic [3:0]  drop_s2;  // 12 - zeros - fine, the right shift of stage 10, never below 0
 
   always_comb begin
     zeros = 5'd0;
@@ -77,7 +82,7 @@ module unwrap_eigen
   always_ff @(posedge clk) begin
     mantissa_s2 <= mantissa;
     seed_s2 <= {1'b1, seed_entry(mantissa[22:17])};
-    zeros_s2 <= zeros[3:0];
+    drop_s2 <= 4'd12 - zeros[3:0] - 4'(fine_s1);
   end
 
   // S3 S4 NEWTON CORRECTION
@@ -89,19 +94,19 @@ module unwrap_eigen
   logic [29:0] error_low_s3;
   logic [31:0] error_high_s3;
   logic [12:0] seed_s3;
-  logic [3:0]  zeros_s3;
+  logic [3:0]  drop_s3;
   logic signed [16:0] correction;
   logic        correction_sign_unused;
   logic [13:0] correction_fraction_unused;
   logic signed [16:0] correction_s4;  // 1 - m y0 + bias, at 2^-22
   logic [12:0] seed_s4;
-  logic [3:0]  zeros_s4;
+  logic [3:0]  drop_s4;
 
   always_ff @(posedge clk) begin
     error_low_s3 <= mantissa_s2 * seed_s2[5:0];
     error_high_s3 <= 32'(mantissa_s2 * seed_s2[12:6]) << 6;
     seed_s3 <= seed_s2;
-    zeros_s3 <= zeros_s2;
+    drop_s3 <= drop_s2;
   end
 
   assign {correction_sign_unused, correction, correction_fraction_unused} = NEWTON_BIAS - {2'b00, error_low_s3} - error_high_s3;
@@ -109,7 +114,7 @@ module unwrap_eigen
   always_ff @(posedge clk) begin
     correction_s4 <= correction;
     seed_s4 <= seed_s3;
-    zeros_s4 <= zeros_s3;
+    drop_s4 <= drop_s3;
   end
 
   // S5 S6 S7 NEWTON STEP
@@ -117,66 +122,70 @@ module unwrap_eigen
   logic signed [23:0] step_low_s5;
   logic signed [24:0] step_high_s5;
   logic [12:0] seed_s5;
-  logic [3:0]  zeros_s5;
+  logic [3:0]  drop_s5;
   logic signed [30:0] step_s6;
   logic [12:0] seed_s6;
-  logic [3:0]  zeros_s6;
+  logic [3:0]  drop_s6;
   logic [20:0] recip_s7;  // y1 at 2^-20
-  logic [3:0]  zeros_s7;
+  logic [3:0]  drop_s7;
 
   always_ff @(posedge clk) begin
     step_low_s5 <= $signed({1'b0, seed_s4[5:0]}) * correction_s4;
     step_high_s5 <= $signed({1'b0, seed_s4[12:6]}) * correction_s4;
     seed_s5 <= seed_s4;
-    zeros_s5 <= zeros_s4;
+    drop_s5 <= drop_s4;
   end
 
   always_ff @(posedge clk) begin
     step_s6 <= 31'(step_low_s5) + (31'(step_high_s5) <<< 6);
     seed_s6 <= seed_s5;
-    zeros_s6 <= zeros_s5;
+    drop_s6 <= drop_s5;
   end
 
   always_ff @(posedge clk) begin
     recip_s7 <= {seed_s6, 8'd0} + 21'(step_s6 >>> 14);
-    zeros_s7 <= zeros_s6;
+    drop_s7 <= drop_s6;
   end
 
   // S8 S9 SCALE
-  //
-  // The rounding stage adds a half and floors for both signs. That matches
-  // ties away from zero because no coefficient can land exactly on a half for
-  // any reciprocal of the table (the table generator checks this).
 
   logic signed [26:0] scale_low_s8;
   logic signed [25:0] scale_high_s8;
-  logic [3:0]  zeros_s8;
+  logic [3:0]  drop_s8;
   logic signed [17:0] scaled;
   logic        scaled_sign_unused;
-  logic [7:0]  scaled_fraction_unused;
+  logic [7:0]  scaled_fraction;
   logic signed [17:0] scaled_s9;  // c y1 over 2^19, at 2^-20
   logic [3:0]  shift_s9;
 
   always_ff @(posedge clk) begin
     scale_low_s8 <= in_data * $signed({1'b0, recip_s7[10:0]});
     scale_high_s8 <= in_data * $signed({1'b0, recip_s7[20:11]});
-    zeros_s8 <= zeros_s7;
+    drop_s8 <= drop_s7;
   end
 
-  assign {scaled_sign_unused, scaled, scaled_fraction_unused} = (scale_low_s8 >>> 11) + 27'(scale_high_s8);
+  assign {scaled_sign_unused, scaled, scaled_fraction} = (scale_low_s8 >>> 11) + 27'(scale_high_s8);
+
+  logic        exact_s9;  // c y1 has no set bit below 2^19
 
   always_ff @(posedge clk) begin
     scaled_s9 <= scaled;
-    shift_s9 <= 4'd12 - zeros_s8;
+    shift_s9 <= drop_s8;
+    exact_s9 <= (scale_low_s8[10:0] == 11'd0) && (scaled_fraction == 8'd0);
   end
 
   // S10 ROUND AND SATURATE
+  // Half up, less one on a negative exact tie, which rounds ties away from zero.
 
   logic signed [17:0] shifted;
+  logic [17:0]        below_mask;
+  logic               negative_tie;
   logic signed [18:0] rounded;
 
   assign shifted = scaled_s9 >>> shift_s9;
-  assign rounded = (19'(shifted) + 19'sd1) >>> 1;
+  assign below_mask = (18'd1 << shift_s9) - 18'd1;
+  assign negative_tie = scaled_s9[17] && shifted[0] && exact_s9 && ((scaled_s9 & below_mask) == 18'd0);
+  assign rounded = ((19'(shifted) + 19'sd1) >>> 1) - (negative_tie ? 19'sd1 : 19'sd0);
 
   always_ff @(posedge clk) begin
     if (origin_pipe[8]) begin

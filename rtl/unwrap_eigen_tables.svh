@@ -145,3 +145,76 @@ function automatic logic [11:0] seed_entry(input logic [5:0] index);
   endcase
   return value;
 endfunction
+
+// fine bits by max(k, l)
+function automatic logic [2:0] fine_entry(input logic [5:0] index);
+  logic [2:0] value;
+  case (index)
+    6'd0: value = 3'd0;
+    6'd1: value = 3'd0;
+    6'd2: value = 3'd1;
+    6'd3: value = 3'd2;
+    6'd4: value = 3'd3;
+    6'd5: value = 3'd3;
+    6'd6: value = 3'd4;
+    6'd7: value = 3'd4;
+    6'd8: value = 3'd4;
+    6'd9: value = 3'd4;
+    6'd10: value = 3'd4;
+    6'd11: value = 3'd4;
+    6'd12: value = 3'd4;
+    6'd13: value = 3'd4;
+    6'd14: value = 3'd4;
+    6'd15: value = 3'd4;
+    6'd16: value = 3'd4;
+    6'd17: value = 3'd4;
+    6'd18: value = 3'd4;
+    6'd19: value = 3'd4;
+    6'd20: value = 3'd4;
+    6'd21: value = 3'd4;
+    6'd22: value = 3'd4;
+    6'd23: value = 3'd4;
+    6'd24: value = 3'd4;
+    6'd25: value = 3'd4;
+    6'd26: value = 3'd4;
+    6'd27: value = 3'd4;
+    6'd28: value = 3'd4;
+    6'd29: value = 3'd4;
+    6'd30: value = 3'd4;
+    6'd31: value = 3'd4;
+    6'd32: value = 3'd4;
+    6'd33: value = 3'd4;
+    6'd34: value = 3'd4;
+    6'd35: value = 3'd4;
+    6'd36: value = 3'd4;
+    6'd37: value = 3'd4;
+    6'd38: value = 3'd4;
+    6'd39: value = 3'd4;
+    6'd40: value = 3'd4;
+    6'd41: value = 3'd4;
+    6'd42: value = 3'd4;
+    6'd43: value = 3'd4;
+    6'd44: value = 3'd4;
+    6'd45: value = 3'd4;
+    6'd46: value = 3'd4;
+    6'd47: value = 3'd4;
+    6'd48: value = 3'd4;
+    6'd49: value = 3'd4;
+    6'd50: value = 3'd4;
+    6'd51: value = 3'd4;
+    6'd52: value = 3'd4;
+    6'd53: value = 3'd4;
+    6'd54: value = 3'd4;
+    6'd55: value = 3'd4;
+    6'd56: value = 3'd4;
+    6'd57: value = 3'd4;
+    6'd58: value = 3'd4;
+    6'd59: value = 3'd4;
+    6'd60: value = 3'd4;
+    6'd61: value = 3'd4;
+    6'd62: value = 3'd4;
+    6'd63: value = 3'd4;
+    default: value = 3'd0;
+  endcase
+  return value;
+endfunction

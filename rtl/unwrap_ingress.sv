@@ -17,6 +17,9 @@ module unwrap_ingress (
   output logic [7:0]  pix_weight1,
   output logic        region_end,
   output logic [7:0]  wmax,
+  output logic [18:0] pair_sum,      // sum of the smaller weight of each pair
+  output logic [11:0] pair_count,    // pairs whose smaller weight is not 0
+  output logic [7:0]  pair_largest,  // largest smaller weight of a pair
   output logic        flag_short,
   output logic        flag_long,
   output logic        flag_unknown,
@@ -249,17 +252,33 @@ module unwrap_ingress (
     end
   end
 
-  // LARGEST WEIGHT
+  // WEIGHT STATISTICS
 
+  logic       second_larger;
   logic [7:0] pair_max;
+  logic [7:0] pair_min;
 
-  assign pair_max = (beat_data[47:40] > beat_data[23:16]) ? beat_data[47:40] : beat_data[23:16];
+  assign second_larger = beat_data[47:40] > beat_data[23:16];
+  assign pair_max = second_larger ? beat_data[47:40] : beat_data[23:16];
+  assign pair_min = second_larger ? beat_data[23:16] : beat_data[47:40];
 
   always_ff @(posedge clk) begin
     if (region_header) begin
       wmax <= '0;
-    end else if (pixel_beat && (pair_max > wmax)) begin
-      wmax <= pair_max;
+      pair_sum <= '0;
+      pair_count <= '0;
+      pair_largest <= '0;
+    end else if (pixel_beat) begin
+      if (pair_max > wmax) begin
+        wmax <= pair_max;
+      end
+      pair_sum <= pair_sum + 19'(pair_min);
+      if (pair_min != 8'd0) begin
+        pair_count <= pair_count + 12'd1;
+      end
+      if (pair_min > pair_largest) begin
+        pair_largest <= pair_min;
+      end
     end
   end
 

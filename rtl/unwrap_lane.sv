@@ -14,6 +14,7 @@ module unwrap_lane
   input  logic               mode,
   input  logic [2:0]         shift,
   input  logic               eigen_on,
+  input  logic               fine_on,
   input  logic               in_valid,
   input  logic               in_first,
   input  logic signed [15:0] in_data,
@@ -32,6 +33,29 @@ module unwrap_lane
     .gated_clk   (lane_clk)
   );
 
+  `include "unwrap_eigen_tables.svh"
+
+  // INPUT LINE
+  // Pass C gives lane LANE the coefficient columns 4 c + LANE. Like the rows of pass B, they are in even-then-odd
+  // order, so column position j holds coefficient index l = 2 (j mod 32) + j / 32.
+  logic [3:0] in_line;
+  logic       in_started;
+  logic [5:0] in_column;
+  logic [2:0] fine_line;
+
+  always_ff @(posedge lane_clk) begin
+    if (rst || pass_start) begin
+      in_line <= '0;
+      in_started <= 1'b0;
+    end else if (in_valid && in_first) begin
+      in_line <= in_started ? in_line + 4'd1 : in_line;
+      in_started <= 1'b1;
+    end
+  end
+
+  assign in_column = {in_line, 2'(LANE)};
+  assign fine_line = fine_entry({in_column[4:0], in_column[5]});
+
   // TRANSFORM
   logic               dct_early_valid;  // dct_valid, EIGEN_INDEX_LEAD cycles ahead
   logic               dct_valid;
@@ -45,6 +69,8 @@ module unwrap_lane
     .rst         (rst),
     .mode        (mode),
     .shift       (shift),
+    .fine_on     (fine_on),
+    .fine_line   (fine_line),
     .in_valid    (in_valid),
     .in_first    (in_first),
     .in_data     (in_data),

@@ -14,6 +14,9 @@ module unwrap_seq
   input  logic               region_start,
   input  logic               region_end,
   input  logic [7:0]         wmax,
+  input  logic [18:0]        pair_sum,
+  input  logic [11:0]        pair_count,
+  input  logic [7:0]         pair_largest,
   input  logic [5:0]         cfg_limit,
   input  logic [31:0]        cfg_threshold,
   input  logic               flag_short,
@@ -28,6 +31,7 @@ module unwrap_seq
   output logic               first_iteration,
   output logic [2:0]         weight_shift,
   output logic [7:0]         weight_gain,
+  output logic [1:0]         region_scale,
   output logic               scalar_sign,
   output logic [23:0]        scalar_m,
   output logic signed [7:0]  scalar_k,
@@ -156,8 +160,37 @@ module unwrap_seq
   logic [7:0] shifted_wmax;
   assign shifted_wmax = wmax << leading_zeros[2:0];
 
-  logic [47:0] stop_level;
-  assign stop_level = {4'b0, threshold, 12'b0};
+  // REGION SCALE
+  // h counts the limits 2^(j/2 - 1/4) (j = 1 to 3) that wmax exceeds as a multiple of the mean nonzero pair
+  // minimum, all at 2^-7. h = 3 also needs wmax above 2^1.5 times the largest pair minimum.
+
+  logic [26:0] scale_level;
+  logic [27:0] scale_limit [3];
+  logic [1:0]  scale_count;
+  logic        scale_guard;
+
+  assign scale_level = 27'(wmax * pair_count) << 7;
+  assign scale_limit[0] = 28'd152 * pair_sum;
+  assign scale_limit[1] = 28'd215 * pair_sum;
+  assign scale_limit[2] = 28'd304 * pair_sum;
+  assign scale_count = 2'({27'b0, 28'(scale_level) > scale_limit[0]} + {27'b0, 28'(scale_level) > scale_limit[1]}
+                          + {27'b0, 28'(scale_level) > scale_limit[2]});
+  assign scale_guard = (17'(wmax) << 7) > 17'd362 * 17'(pair_largest);
+
+  // The solve stops when r.r at 2^-(28 + 2h) reaches T at 2^-16, and reports r.r rounded to 2^-28.
+  logic [49:0] stop_level;
+  logic [47:0] residual_rounded;
+
+  assign stop_level = 50'(threshold) << (6'd12 + {3'b0, region_scale, 1'b0});
+
+  always_comb begin
+    case (region_scale)
+      2'd0:    residual_rounded = dot_sum[47:0];
+      2'd1:    residual_rounded = (dot_sum[47:0] + 48'd2) >> 2;
+      2'd2:    residual_rounded = (dot_sum[47:0] + 48'd8) >> 4;
+      default: residual_rounded = (dot_sum[47:0] + 48'd32) >> 6;
+    endcase
+  end
 
   // ---------------------------------------------------------------- CONTROL
   always_ff @(posedge clk) begin
@@ -257,7 +290,7 @@ module unwrap_seq
               default: begin
                 iterations <= iterations + 6'd1;
                 first_iteration <= 1'b0;
-                if (dot_sum[47:0] <= stop_level) begin
+                if (50'(dot_sum[47:0]) <= stop_level) begin
                   converged <= 1'b1;
                   state <= ST_EGRESS;
                   pass <= PASS_O;
@@ -310,11 +343,12 @@ module unwrap_seq
     if (region_end) begin
       weight_shift <= leading_zeros[2:0];
       weight_gain <= gain_entry(shifted_wmax[6:0]);
+      region_scale <= (scale_count == 2'd3 && !scale_guard) ? 2'd2 : scale_count;
       region_short <= flag_short;
       region_long <= flag_long;
     end
     if (pass_last_cycle && (pass == PASS_R || pass == PASS_F)) begin
-      residual <= dot_sum[47:0];
+      residual <= residual_rounded;
     end
     if (pass_last_cycle && (pass == PASS_D)) begin
       rz <= dot_sum;

@@ -6,7 +6,7 @@ module unwrap_vector_dot
   input  logic                        rst,
   input  logic                        dot_clear,
   input  logic                        dot_valid,
-  input  logic [1:0]                  dot_op,  // 0: a b16, 1: floor(a b23 / 4), 2: a a
+  input  logic [1:0]                  dot_op,  // 0: a b16, 1: rnd(a b23, 2), 2: a a
   input  logic [VEC_PIXELS-1:0][15:0] dot_a,
   input  logic [VEC_PIXELS-1:0][22:0] dot_b,
   output logic [47:0]                 dot_sum,
@@ -20,7 +20,7 @@ module unwrap_vector_dot
   logic [VEC_DOT_LATENCY-1:0] valid_pipe;
   logic                       valid_s1;
   logic                       clear_s1;
-  logic                       floor_s1;
+  logic                       quarter_s1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -33,7 +33,7 @@ module unwrap_vector_dot
   end
 
   always_ff @(posedge clk) begin
-    floor_s1 <= (dot_op == 2'd1);
+    quarter_s1 <= (dot_op == 2'd1);
   end
 
   assign valid_s1 = valid_pipe[0];
@@ -43,8 +43,14 @@ module unwrap_vector_dot
   //
   // The second factor is split at bit 12 into an unsigned low and a signed
   // high part, which halves each multiplier for this stage.
+  //
+  // For p.q the low part also takes the rounding bias of rnd(p q, 2): 2, less
+  // 1 where the factors differ in sign. A negative product takes 1 instead of
+  // 2 and so rounds a tie away from zero, and with any other remainder it
+  // rounds the same either way. A zero product rounds to 0 with either bias.
 
   logic [22:0]        factor [VEC_PIXELS];
+  logic [1:0]         bias [VEC_PIXELS];
   logic signed [28:0] low_s1 [VEC_PIXELS];
   logic signed [26:0] high_s1 [VEC_PIXELS];
 
@@ -58,9 +64,19 @@ module unwrap_vector_dot
     end
   end
 
+  always_comb begin
+    for (int i = 0; i < VEC_PIXELS; i++) begin
+      if (dot_op != 2'd1) begin
+        bias[i] = 2'd0;
+      end else begin
+        bias[i] = (dot_a[i][15] ^ factor[i][22]) ? 2'd1 : 2'd2;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < VEC_PIXELS; i++) begin
-      low_s1[i] <= $signed(dot_a[i]) * $signed({1'b0, factor[i][11:0]});
+      low_s1[i] <= $signed(dot_a[i]) * $signed({1'b0, factor[i][11:0]}) + 29'($signed({1'b0, bias[i]}));
       high_s1[i] <= $signed(dot_a[i]) * $signed(factor[i][22:12]);
     end
   end
@@ -78,14 +94,14 @@ module unwrap_vector_dot
   logic [23:0] sum_high;
   logic [3:0]  carry;
 
-  // p.q floors each product by two bits: floor((low + high 2^12) / 4) is
-  // floor(low / 4) + high 2^10, because the high part carries no low bits.
+  // p.q drops two bits of each biased product: floor((low + high 2^12) / 4)
+  // is floor(low / 4) + high 2^10, because the high part carries no low bits.
   always_comb begin
     for (int i = 0; i < VEC_PIXELS; i++) begin
       if (!valid_s1) begin
         terms[2 * i] = '0;
         terms[2 * i + 1] = '0;
-      end else if (floor_s1) begin
+      end else if (quarter_s1) begin
         terms[2 * i] = 48'(low_s1[i] >>> 2);
         terms[2 * i + 1] = 48'(high_s1[i]) << 10;
       end else begin

@@ -14,7 +14,10 @@ import gen_cases  # noqa: E402
 import unwrap_model as model  # noqa: E402
 from unwrap_model import SIZE  # noqa: E402
 
-BOUND = 3 * 2.0**-10  # three output LSBs, "near two output LSBs" in Phase unwrapper plan, Accuracy
+# Bounds in turns, from Phase unwrapper plan, Accuracy: "near two output LSBs" on clean surfaces of one weight,
+# "3 to 7 output LSBs" where the weights vary over a clean region
+UNIFORM_BOUND = 3 * 2.0**-10
+VARYING_BOUND = 7 * 2.0**-10
 LIMITS = (8, 32)
 LEVELS = (128, 144, 160, 200, 230, 255)
 WORKERS = 4
@@ -25,47 +28,71 @@ CLEAN = {
     "ramp 0.2, 0.15": gen_cases.ramp(0.2, 0.15),
     "bump of 6 turns": gen_cases.bump(6, 30, 34, 10),
 }
-
-# Seeds 2 and 6 give ramps of about 2.9 output LSBs, inside the bound, so they are left out of the expected failures.
-RAMP_SEEDS = (1, 3, 4, 5)
-BUMP_SEED = 1
-
-NON_UNIFORM = pytest.mark.xfail(
-    strict=True,
-    reason="with non-uniform weights the fixed-point preconditioner sets the error, at about 3 to 6 output LSBs",
-)
+SINGLE_SEED = 2024
+SINGLE_COUNT = 12
+NARROW_SEEDS = (1, 3, 4, 5)
+RANDOM_SEEDS = (1, 2, 3, 4, 5, 6)
+REALISTIC_SEEDS = (1, 2, 3)
 
 
 def uniform_surfaces():
     for name, turns in CLEAN.items():
         for level in LEVELS:
-            yield name, f"weight {level}", gen_cases.quantize(turns), gen_cases.uniform_weights(level)
+            for limit in LIMITS:
+                yield name, f"weight {level}", limit, gen_cases.quantize(turns), gen_cases.uniform_weights(level)
 
 
-def random_surfaces():
-    for seed in RAMP_SEEDS:
+def varying_surfaces():
+    # one weight with a single pixel of 255
+    weight = gen_cases.uniform_weights(50)
+    weight[30, 30] = 255
+    for limit in LIMITS:
+        yield "ramp 0.2, 0.15", "weight 50, pixel (30, 30) at 255", limit, gen_cases.quantize(CLEAN["ramp 0.2, 0.15"]), weight
+
+    rng = np.random.default_rng(SINGLE_SEED)
+    for index in range(SINGLE_COUNT):
+        for kind in ("ramp", "bump"):
+            level = int(rng.integers(64, 111))
+            row, column = (int(value) for value in rng.integers(0, SIZE, 2))
+            weight = gen_cases.uniform_weights(level)
+            weight[row, column] = 255
+            if kind == "ramp":
+                slopes = rng.uniform(0.05, 0.3, 2) * rng.choice([-1, 1], 2)
+                name = f"ramp {slopes[0]:.3f}, {slopes[1]:.3f}"
+                turns = gen_cases.ramp(*slopes)
+            else:
+                height, width = rng.uniform(2, 8), rng.uniform(6, 14)
+                centre = (int(value) for value in rng.integers(16, 48, 2))
+                name = f"bump of {height:.2f} turns, width {width:.1f}"
+                turns = gen_cases.bump(height, *centre, width)
+            yield name, f"weight {level}, pixel ({row}, {column}) at 255", 8, gen_cases.quantize(turns), weight
+
+    # independent random weights
+    for seed in NARROW_SEEDS:
         rng = np.random.default_rng(seed)
-        row_slope, column_slope = rng.uniform(-0.2, 0.2, 2)
+        slopes = rng.uniform(-0.2, 0.2, 2)
         weight = rng.integers(180, 256, (SIZE, SIZE))
-        phase = gen_cases.quantize(gen_cases.ramp(row_slope, column_slope))
-        yield f"ramp {row_slope:.3f}, {column_slope:.3f}", f"weights 180 to 255, seed {seed}", phase, weight
-
-    rng = np.random.default_rng(BUMP_SEED)
-    weight = rng.integers(128, 256, (SIZE, SIZE))
-    phase = gen_cases.quantize(CLEAN["bump of 6 turns"])
-    yield "bump of 6 turns", f"weights 128 to 255, seed {BUMP_SEED}", phase, weight
-
-
-SURFACES = {(name, weights): (phase, weight) for name, weights, phase, weight in uniform_surfaces()}
-RANDOM = {(name, weights): (phase, weight) for name, weights, phase, weight in random_surfaces()}
-SURFACES.update(RANDOM)
-
-
-def parameters():
-    for key in SURFACES:
-        marks = [NON_UNIFORM] if key in RANDOM else []
         for limit in LIMITS:
-            yield pytest.param(*key, limit, marks=marks, id=f"{key[0]}, {key[1]}, limit {limit}")
+            yield f"ramp {slopes[0]:.3f}, {slopes[1]:.3f}", f"weights 180 to 255, seed {seed}", limit, gen_cases.quantize(gen_cases.ramp(*slopes)), weight
+    weight = np.random.default_rng(1).integers(128, 256, (SIZE, SIZE))
+    for limit in LIMITS:
+        yield "bump of 6 turns", "weights 128 to 255, seed 1", limit, gen_cases.quantize(CLEAN["bump of 6 turns"]), weight
+    for seed in RANDOM_SEEDS:
+        rng = np.random.default_rng(seed)
+        slopes = rng.uniform(-0.2, 0.2, 2)
+        weight = rng.integers(64, 256, (SIZE, SIZE))
+        yield f"ramp {slopes[0]:.3f}, {slopes[1]:.3f}", f"weights 64 to 255, seed {seed}", 16, gen_cases.quantize(gen_cases.ramp(*slopes)), weight
+
+    # the plan's realistic weight maps
+    for seed in REALISTIC_SEEDS:
+        weight = gen_cases.realistic_weights(np.random.default_rng(seed))
+        yield "bump of 6 turns", f"realistic weights, seed {seed}", 8, gen_cases.quantize(CLEAN["bump of 6 turns"]), weight
+
+
+SURFACES = {}
+for bound, surfaces in ((UNIFORM_BOUND, uniform_surfaces()), (VARYING_BOUND, varying_surfaces())):
+    for name, weights, limit, phase, weight in surfaces:
+        SURFACES[name, weights, limit] = (phase, weight, bound)
 
 
 # ERROR AGAINST THE DIRECT SOLUTION
@@ -78,28 +105,29 @@ def rms_error(x, direct, mask):
 
 @pytest.fixture(scope="module")
 def errors():
-    """RMS error in turns of every surface at every limit."""
+    """RMS error in turns of every surface at its limit."""
     found = {}
     with concurrent.futures.ProcessPoolExecutor(max_workers=WORKERS) as pool:
         solves = {
-            (key, limit): pool.submit(model.solve, phase, weight, limit=limit, threshold=0)
-            for key, (phase, weight) in SURFACES.items()
-            for limit in LIMITS
+            key: pool.submit(model.solve, phase, weight, limit=key[2], threshold=0)
+            for key, (phase, weight, _) in SURFACES.items()
         }
 
         # The direct solutions are dense solves. They run here while the workers run the model, because
         # every worker's own threaded solve would contend for the same cores.
-        for key, (phase, weight) in SURFACES.items():
-            direct, mask = float_solver.direct(float_solver.Problem(phase, weight))
-            for limit in LIMITS:
-                found[key + (limit,)] = rms_error(solves[key, limit].result().x, direct, mask)
+        directs = {}
+        for key, (phase, weight, _) in SURFACES.items():
+            if key[:2] not in directs:
+                directs[key[:2]] = float_solver.direct(float_solver.Problem(phase, weight))
+            found[key] = rms_error(solves[key].result().x, *directs[key[:2]])
     return found
 
 
-@pytest.mark.parametrize("surface, weights, limit", list(parameters()))
+@pytest.mark.parametrize("surface, weights, limit", list(SURFACES), ids=[f"{s}, {w}, limit {l}" for s, w, l in SURFACES])
 def test_clean_surface_error(errors, surface, weights, limit):
     rms = errors[surface, weights, limit]
-    assert rms <= BOUND, (
+    bound = SURFACES[surface, weights, limit][2]
+    assert rms <= bound, (
         f"{surface}, {weights}, limit {limit}: RMS {rms:.5f} turn ({rms * 1024:.2f} output LSBs),"
-        f" bound {BOUND:.5f}"
+        f" bound {bound:.5f}"
     )

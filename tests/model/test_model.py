@@ -256,7 +256,130 @@ def test_q_fits_its_width():
     limit = 1 << (model.Q_BITS - 1)
     assert -limit <= q.min() and q.max() < limit
     assert q.max() > limit // 2
-    assert abs(int(np.sum((p * q) >> model.SHIFT_PQ))) < 1 << 47
+    assert abs(int(np.sum(arith.rnd(p * q, model.SHIFT_PQ)))) < 1 << 47
+
+    # at region scale 3 the same q saturates, and p.q of the saturated q still fits
+    weight = np.full((64, 64), 255)
+    q = stencil.stencil_out(p, weight, 0, model.weight_gain(255), stencil.PLAIN, 3)
+    assert q.max() == limit - 1 and q.min() == -limit
+    assert abs(int(np.sum(arith.rnd(p * q, model.SHIFT_PQ)))) < 1 << 47
+
+
+@pytest.mark.parametrize(
+    "p_value, q_value, expected",
+    [(1, 2, 1), (-1, 2, -1), (1, -2, -1), (-1, -2, 1), (1, 6, 2), (-1, 6, -2), (3, 1, 1), (-3, 1, -1),
+     (1, 1, 0), (-1, 1, 0), (0, -2, 0), (5, -3, -4), (32767, -4194304, -34358689792)],
+)
+def test_pq_rounds_each_product(p_value, q_value, expected):
+    assert vector.dot_term(vector.DOT_PQ, p_value, q_value & ((1 << 23) - 1)) == expected
+
+
+def test_pq_of_the_solver_sums_rounded_products():
+    # every product of this p and q has remainder 2 and is negative, where the floor would lose 2,048
+    p = np.full((64, 64), -1)
+    q = np.full((64, 64), 2)
+    assert int(np.sum(arith.rnd(p * q, model.SHIFT_PQ))) == -4096
+    assert int(np.sum((p * q) >> model.SHIFT_PQ)) == -4096
+    assert int(np.sum(arith.rnd(-p * q, model.SHIFT_PQ))) == 4096
+    assert int(np.sum((-p * q) >> model.SHIFT_PQ)) == 0
+
+    # the solver's divisor of alpha is that sum
+    phase, weight = small_region(23)
+    divisors = gen_cases.step_scalars(phase, weight, 1)
+    edges = model.edge_weights(weight)
+    r = arith.sat16(arith.rnd(model.stencil_phase(phase, edges), model.SHIFT_R - model.region_scale(weight)))
+    z = model.Preconditioner().apply(r, dict.fromkeys(model.STAGES, 0))
+    q = np.clip(arith.rnd(model.stencil_vector(z, edges), model.SHIFT_Q - model.region_scale(weight)), model.Q_MIN, model.Q_MAX)
+    assert divisors[0][1] == sum(vector.dot_term(vector.DOT_PQ, int(a), int(b) & ((1 << 23) - 1)) for a, b in zip(z.ravel(), q.ravel()))
+
+
+def with_pixel(level, value, row=30, column=30):
+    weight = np.full((64, 64), level)
+    weight[row, column] = value
+    return weight
+
+
+def disc(radius):
+    rows, columns = np.indices((64, 64))
+    return (rows - 32) ** 2 + (columns - 32) ** 2 <= radius * radius
+
+
+@pytest.mark.parametrize(
+    "name, weight, expected",
+    [
+        ("uniform", np.full((64, 64), 200), 0),
+        ("zero", np.zeros((64, 64), dtype=np.int64), 0),
+        ("weight 50, one pixel 255", with_pixel(50, 255), 3),
+        ("weight 72, one pixel 255", with_pixel(72, 255), 3),
+        ("weight 110, one pixel 255", with_pixel(110, 255), 2),
+        ("weight 200, one pixel 255", with_pixel(200, 255), 1),
+        ("weight 230, one pixel 255", with_pixel(230, 255), 0),
+        ("disc of 255 in 0", np.where(disc(20), 255, 0), 0),
+        ("disc of 255 in 40", np.where(disc(20), 255, 40), 2),
+        ("disc of 255 in 40, radius 28", np.where(disc(28), 255, 40), 1),
+    ],
+)
+def test_region_scale(name, weight, expected):
+    assert model.region_scale(weight) == expected
+
+
+def test_region_scale_limits():
+    # wmax x count x 2^7 against c x sum at each limit, and the guard on the largest pair minimum
+    for limit, scale in zip(model.SCALE_LIMITS, range(1, 4)):
+        assert round(128 * 2 ** ((2 * scale - 1) / 4)) == limit
+    assert round(128 * 2**1.5) == model.GUARD_LIMIT
+
+    # pairs (255, 40) give a pair minimum of 40 beside 255, which the guard lets through to 3
+    weight = np.full((64, 64), 40)
+    weight[:, 0::2] = 255
+    assert model.pair_minimums(weight) == (2048 * 40, 2048, 40)
+    assert model.region_scale(weight) == 3
+    weight[0, 1] = 255
+    assert model.pair_minimums(weight)[2] == 255
+    assert model.region_scale(weight) == 2
+
+
+def test_residual_is_reported_at_2_to_the_minus_28():
+    weight = with_pixel(50, 255)
+    phase = gen_cases.quantize(gen_cases.ramp(0.2, 0.15))
+    solution = model.solve(phase, weight, limit=2)
+    assert solution.scale == 3
+    assert solution.residual == arith.rnd(solution.history[-1], 6)
+
+    # the stop test compares the unrounded sum with T << (12 + 2 k)
+    threshold = (solution.history[1] >> (model.THRESHOLD_SHIFT + 6)) + 1
+    assert model.solve(phase, weight, limit=4, threshold=threshold).iterations == 1
+    assert model.solve(phase, weight, limit=4, threshold=threshold - 2).iterations > 1
+
+
+def test_eigen_fine_bits_never_add_saturation():
+    for k in range(64):
+        for l in range(64):
+            fine = eigen.fine_bits(k, l)
+            assert fine == eigen.FINE_BY_INDEX[max(k, l)] <= dct.FINE_MAX
+            if fine and (k or l):
+                assert eigen.eigenvalue(k, l) >= 1 << (eigen.COS_FRACTION + fine - 8)
+                assert abs(eigen.eigen_scale(-32768, k, l)) < 32768
+
+
+@pytest.mark.parametrize("c, k, l", [(-8192, 3, 14), (8192, 3, 14), (-16384, 8, 9), (16384, 9, 8), (-32768, 0, 21)])
+def test_eigen_rounds_exact_ties_away_from_zero(c, k, l):
+    recip, zeros = eigen.reciprocal(eigen.eigenvalue(k, l))
+    shift = eigen.RESULT_SHIFT - zeros - eigen.fine_bits(k, l)
+    product = c * recip
+    assert abs(product) % (1 << shift) == 1 << (shift - 1)  # an exact tie
+    expected = (abs(product) >> shift) + 1
+    assert eigen.eigen_scale(c, k, l) == (expected if c > 0 else -expected)
+
+
+def test_dct3_fine_bits_are_exact():
+    # a coefficient c << f that carries f fine bits enters as c does
+    rng = np.random.default_rng(31)
+    line = [int(v) for v in rng.integers(-2048, 2048, 64)]
+    for fine in range(dct.FINE_MAX + 1):
+        assert dct.dct3([v << fine for v in line], 0, [fine] * 64) == dct.dct3(line, 0)
+    mixed = [int(v) for v in rng.integers(0, dct.FINE_MAX + 1, 64)]
+    assert dct.dct3([v << f for v, f in zip(line, mixed)], 0, mixed) == dct.dct3(line, 0)
 
 
 def test_weight_gain_table_is_current():

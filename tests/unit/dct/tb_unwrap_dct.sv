@@ -5,6 +5,8 @@ module tb_unwrap_dct;
   logic               rst;
   logic               mode;
   logic [2:0]         shift;
+  logic               fine_on;
+  logic [2:0]         fine_line;
   logic               in_valid;
   logic               in_first;
   logic signed [15:0] in_data;
@@ -32,6 +34,8 @@ module tb_unwrap_dct;
     logic        next_rst;
     logic        next_mode;
     logic [2:0]  next_shift;
+    logic        next_fine_on;
+    logic [2:0]  next_fine_line;
     logic        next_valid;
     logic        next_first;
     logic [15:0] next_data;
@@ -56,12 +60,15 @@ module tb_unwrap_dct;
     errors = 0;
     samples = 0;
     early_history = '0;
-    while ($fscanf(file, "%h %h %h %h %h %h %h %h %h %h", next_rst, next_mode, next_shift, next_valid, next_first,
-                   next_data, expected_valid, expected_first, checked, expected_data) == 10) begin
+    while ($fscanf(file, "%h %h %h %h %h %h %h %h %h %h %h %h", next_rst, next_mode, next_shift, next_fine_on,
+                   next_fine_line, next_valid, next_first, next_data, expected_valid, expected_first, checked,
+                   expected_data) == 12) begin
       @(negedge clk);
       rst = next_rst;
       mode = next_mode;
       shift = next_shift;
+      fine_on = next_fine_on;
+      fine_line = next_fine_line;
       in_valid = next_valid;
       in_first = next_first;
       in_data = next_data;

@@ -1,10 +1,10 @@
 """Cycle-by-cycle vectors for unwrap_dct from model/dct.py.
 
-Each line holds the inputs of one clock edge (rst, mode, shift, in_valid,
-in_first, in_data) and the outputs expected after it (out_valid, out_first,
-whether out_data is checked, out_data). Test lines are drawn in natural order
-and enter the engine in its slot order: samples in Gray-code order, and
-coefficients even ones first.
+Each line holds the inputs of one clock edge (rst, mode, shift, fine_on,
+fine_line, in_valid, in_first, in_data) and the outputs expected after it
+(out_valid, out_first, whether out_data is checked, out_data). Test lines are
+drawn in natural order and enter the engine in its slot order: samples in
+Gray-code order, and coefficients even ones first.
 """
 
 import argparse
@@ -22,6 +22,8 @@ import dct  # noqa: E402
 SIZE = dct.SIZE
 LOW = -(1 << 15)
 HIGH = (1 << 15) - 1
+EQUALIZE = 7  # in_first to the cycle that fine_line is read in
+FINE_VALUES = range(dct.FINE_MAX + 1)
 
 
 def package_constants(rtl):
@@ -101,31 +103,97 @@ def test_lines(rng, mode, seed):
 
 # PASSES
 
-class Schedule:
-    def __init__(self, latency):
-        self.latency = latency
-        self.order = (dct.sample_order(), dct.coef_order())  # by mode
-        self.inputs = []    # rst, mode, shift, valid, first, data
-        self.expected = {}  # cycle -> (first, data)
-        self.resets = []
+def fine_sequence(length, rng):
+    """Fine bits of consecutive lines, which hold every ordered pair of values 0 to 4 once in a cycle."""
+    count = len(FINE_VALUES)
+    cycle = []
 
-    def idle(self, cycles, mode, shift, reset=False):
+    # de Bruijn order of the pairs
+    def extend(prefix, used):
+        if len(cycle) == count * count:
+            return True
+        for value in FINE_VALUES:
+            pair = (prefix, value)
+            if pair not in used:
+                used.add(pair)
+                cycle.append(value)
+                if extend(value, used):
+                    return True
+                used.discard(pair)
+                cycle.pop()
+        return False
+
+    extend(0, set())
+    start = rng.randrange(len(cycle))
+    rotated = cycle[start:] + cycle[:start]
+    return [rotated[index % len(rotated)] for index in range(length)]
+
+
+def lane_fines(lane):
+    """Fine bits of the 16 column lines that pass C gives one lane."""
+    fines = []
+    for line in range(16):
+        column = 4 * line + lane
+        index = 2 * (column % 32) + column // 32
+        fines.append(dct.FINE_BY_INDEX[index])
+    return fines
+
+
+class Schedule:
+    def __init__(self, latency, rng):
+        self.latency = latency
+        self.rng = rng
+        self.order = (dct.sample_order(), dct.coef_order())  # by mode
+        self.inputs = []      # rst, mode, shift, fine_on, valid, first, data
+        self.fine_drive = {}  # cycle -> fine_line, random where absent
+        self.expected = {}    # cycle -> (first, data)
+        self.resets = []
+        self.fine_lines = {}  # fine bits -> DCT-III lines run with fine_on
+        self.plain_lines = 0  # DCT-III lines run with fine_on low
+
+    def idle(self, cycles, mode, shift, fine_on=0, reset=False):
         for _ in range(cycles):
             if reset:
                 self.resets.append(len(self.inputs))
-            self.inputs.append((int(reset), mode, shift, 0, 0, 0))
+            self.inputs.append((int(reset), mode, shift, fine_on, 0, 0, 0))
 
-    def run_pass(self, lines, mode, shift, reset_after=None):
+    def drive_fine(self, starts, fines, strict):
+        """fine_line of each line, as the lane gives it, or in strict form only in the cycle it is read.
+
+        The lane moves to the next line the cycle after its in_first, and holds the first line's value
+        from before the pass. The strict form drives a different value in the cycles either side.
+        """
+        for index, (start, fine) in enumerate(zip(starts, fines)):
+            if strict:
+                read = start + EQUALIZE
+                self.fine_drive[read] = fine
+                for near in (read - 1, read + 1):
+                    self.fine_drive[near] = (fine + self.rng.randint(1, 7)) % 8
+            else:
+                first = start - 4 if index == 0 else start + 1
+                for cycle in range(first, start + SIZE + 1):
+                    self.fine_drive[cycle] = fine
+
+    def run_pass(self, lines, mode, shift, fine_on=0, fines=None, strict=False, reset_after=None):
         """Lines back to back. With reset_after, rst rises after that many cycles."""
+        if fines is None:
+            fines = [self.rng.choice(FINE_VALUES) for _ in lines]
+        starts = [len(self.inputs) + SIZE * index for index in range(len(lines))]
+        self.drive_fine(starts, fines, strict)
         for index, line in enumerate(lines):
             stream = [line[position] for position in self.order[mode]]
-            results = dct.engine(stream, mode, shift)
+            fine = fines[index] if fine_on else None
+            results = dct.engine(stream, mode, shift, fine)
             for slot in range(SIZE):
                 if reset_after is not None and index * SIZE + slot == reset_after:
                     return
                 cycle = len(self.inputs)
-                self.inputs.append((0, mode, shift, 1, int(slot == 0), stream[slot] & 0xFFFF))
+                self.inputs.append((0, mode, shift, fine_on, 1, int(slot == 0), stream[slot] & 0xFFFF))
                 self.expected[cycle + self.latency] = (int(slot == 0), results[slot])
+            if mode == 1 and fine_on:
+                self.fine_lines[fines[index]] = self.fine_lines.get(fines[index], 0) + 1
+            elif mode == 1:
+                self.plain_lines += 1
 
     def rows(self):
         # An output is due only if no reset edge falls between its input and it.
@@ -135,7 +203,9 @@ class Schedule:
                     del self.expected[cycle]
         total = max(len(self.inputs), max(self.expected) + 1 if self.expected else 0) + 8
         for cycle in range(total):
-            stimulus = self.inputs[cycle] if cycle < len(self.inputs) else (0, 0, 0, 0, 0, 0)
+            stimulus = self.inputs[cycle] if cycle < len(self.inputs) else (0, 0, 0, 0, 0, 0, 0)
+            fine_line = self.fine_drive.get(cycle, self.rng.randint(0, 7))
+            stimulus = stimulus[:4] + (fine_line,) + stimulus[4:]
             if cycle + 1 in self.expected:
                 first, data = self.expected[cycle + 1]
                 expected = (1, first, 1, data & 0xFFFF)
@@ -146,7 +216,7 @@ class Schedule:
 
 def build(seed, latency):
     rng = random.Random(seed)
-    schedule = Schedule(latency)
+    schedule = Schedule(latency, rng)
     schedule.idle(4, 0, 0, reset=True)
     schedule.idle(3, 0, 0)
 
@@ -159,30 +229,53 @@ def build(seed, latency):
         plan.append((mode, rng.choice((1, 2, 4, 5, 6, 7)), random_lines(rng, 24, HIGH)))
     rng.shuffle(plan)
 
+    # DCT-III groups mostly with fine bits, DCT-II groups with fine_on at random, which they ignore
+    fines = fine_sequence(4000, rng)
     lines_run = {0: 0, 1: 0}
     for mode, shift, lines in plan:
         while lines:
             count = rng.randint(1, 16)
             group, lines = lines[:count], lines[count:]
-            schedule.run_pass(group, mode, shift)
+            fine_on = int(rng.random() < (0.7 if mode == 1 else 0.5))
+            group_fines, fines = fines[:count], fines[count:]
+            schedule.run_pass(group, mode, shift, fine_on, group_fines, strict=rng.random() < 0.4)
             lines_run[mode] += len(group)
             # Flush, sometimes at exactly the latency
             gap = latency if rng.random() < 0.3 else latency + rng.randint(1, 80)
-            schedule.idle(gap, mode, shift)
+            schedule.idle(gap, mode, shift, fine_on)
+
+    # Every pair of fine values on back-to-back lines, with the value read in one cycle only
+    for shift in (0, 3):
+        schedule.run_pass(random_lines(rng, 26, HIGH), 1, shift, 1, fine_sequence(26, rng), strict=True)
+        schedule.idle(latency, 1, shift, 1)
+        lines_run[1] += 26
+
+    # The lines of pass C of each lane
+    for lane in range(4):
+        schedule.run_pass(result_lines(1, 16, seed + 10 + lane, 8192), 1, 0, 1, lane_fines(lane))
+        schedule.idle(latency + rng.randint(0, 20), 1, 0, 1)
+        lines_run[1] += 16
 
     # Reset in mid-traffic, then a pass in the first cycle after it
-    schedule.run_pass(random_lines(rng, 3, HIGH), 1, 0, reset_after=100)
-    schedule.idle(2, 1, 0, reset=True)
+    schedule.run_pass(random_lines(rng, 3, HIGH), 1, 0, 1, reset_after=100)
+    schedule.idle(2, 1, 0, 1, reset=True)
     schedule.run_pass(random_lines(rng, 2, HIGH), 0, 3)
     schedule.idle(latency + 5, 0, 3)
+
+    # every fine value, and fine_on low, on full DCT-III lines
+    for fine in FINE_VALUES:
+        if schedule.fine_lines.get(fine, 0) < 20:
+            sys.exit(f"only {schedule.fine_lines.get(fine, 0)} DCT-III lines with {fine} fine bits")
+    if schedule.plain_lines < 20:
+        sys.exit(f"only {schedule.plain_lines} DCT-III lines with fine_on low")
     return schedule, lines_run
 
 
 def write(path, rows):
     with open(path, "w") as file:
         for row in rows:
-            rst, mode, shift, valid, first, data, out_valid, out_first, checked, out_data = row
-            file.write(f"{rst} {mode} {shift} {valid} {first} {data:04x} "
+            rst, mode, shift, fine_on, fine_line, valid, first, data, out_valid, out_first, checked, out_data = row
+            file.write(f"{rst} {mode} {shift} {fine_on} {fine_line} {valid} {first} {data:04x} "
                        f"{out_valid} {out_first} {checked} {out_data:04x}\n")
 
 
@@ -200,12 +293,13 @@ def main():
     rows = list(schedule.rows())
     if args.corrupt:
         for index, row in enumerate(rows):
-            if row[8] and row[7]:
-                rows[index] = row[:9] + ((row[9] + 1) & 0xFFFF,)
+            if row[10] and row[9]:
+                rows[index] = row[:11] + ((row[11] + 1) & 0xFFFF,)
                 break
     write(args.output, rows)
-    print(f"{len(rows)} cycles, {lines_run[0]} DCT-II and {lines_run[1]} DCT-III lines, "
-          f"latency {latency}")
+    fine = ", ".join(f"{schedule.fine_lines[value]} at fine {value}" for value in FINE_VALUES)
+    print(f"{len(rows)} cycles, {lines_run[0]} DCT-II and {lines_run[1]} DCT-III lines ({fine}, "
+          f"{schedule.plain_lines} without), latency {latency}")
 
 
 if __name__ == "__main__":

@@ -4,7 +4,7 @@ set -euo pipefail
 repo=$(cd "$(dirname "$0")/../../.." && pwd)
 rtl=${RTL_DIR:-$repo/rtl}
 here="$repo/tests/unit/eigen"
-work="$repo/build/unit/eigen"
+work=${WORK_DIR:-$repo/build/unit/eigen}
 seed=${SEED:-1}
 mkdir -p "$work"
 

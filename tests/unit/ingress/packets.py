@@ -6,6 +6,11 @@ import sys
 
 import numpy as np
 
+REPO = pathlib.Path(__file__).resolve().parents[3]
+sys.path.insert(0, str(REPO / "model"))
+
+from unwrap_model import pair_minimums  # noqa: E402
+
 PAIRS = 2048
 TYPE_CONFIG = 1
 TYPE_REGION = 2
@@ -86,6 +91,19 @@ def build_segments(rng):
     beats += [header(3, last=True)]
     beats += region(rng)
 
+    # weight statistics at their limits: every weight 255, pairs of 0 and 255, and equal weights in a pair
+    beats += [header(TYPE_REGION)] + [((255 << 40) | (255 << 16) | int(phase), False) for phase in range(PAIRS)]
+    beats[-1] = (beats[-1][0], True)
+    beats += [header(TYPE_REGION)]
+    for b in range(PAIRS):
+        weight = int(rng.integers(1, 256))
+        pair = (0, weight) if b % 3 == 0 else (weight, 0) if b % 3 == 1 else (weight, weight)
+        beats.append(((pair[1] << 40) | (pair[0] << 16), b == PAIRS - 1))
+    # short regions after a large one, so that a missed clear shows
+    beats += [header(TYPE_REGION)] + pixel_beats(rng, 700, last_at=699)
+    beats += [header(TYPE_REGION, last=True)]
+    beats += [header(TYPE_REGION)] + pixel_beats(rng, 3, weight_top=4, last_at=2)
+
     # then a reset whose first edge takes a pixel beat
     beats = plain(beats + [config(9, 0x99)] + region(rng))
     beats[-2048 + 500] = (KIND_CUT, 0, 9) + beats[-2048 + 500][3:]
@@ -132,8 +150,10 @@ def write_beats(path, segments):
 def parse(beats):
     """Events of a list of accepted beats, and the index of each region's last beat.
 
-    Events: ('S', limit, threshold), ('P', phase0, weight0, phase1, weight1),
-    ('E', wmax, short, long), ('F', unknown, rejected, long_config, wmax, short, long).
+    Events: ('S', limit, threshold, statistics), ('P', phase0, weight0, phase1, weight1),
+    ('E', statistics, short, long), ('F', unknown, rejected, long_config, statistics, short, long).
+    The statistics are wmax and the pair minimums of the model, (sum, count, largest), of the region
+    with its fill pixels, and are all 0 at the start.
     """
     events = []
     regions = []
@@ -168,8 +188,8 @@ def parse(beats):
             i = i + 1 if last else discard(i + 1)
             continue
 
-        events.append(("S", limit, threshold))
-        wmax = 0
+        events.append(("S", limit, threshold, (0, 0, 0, 0)))
+        weights = []
         short = long = False
         end = i
         j = i + 1
@@ -182,7 +202,7 @@ def parse(beats):
                 w0 = (pixel >> 16) & 0xFF
                 w1 = (pixel >> 40) & 0xFF
                 events.append(("P", pixel & 0xFFFF, w0, (pixel >> 24) & 0xFFFF, w1))
-                wmax = max(wmax, w0, w1)
+                weights += [w0, w1]
                 end = j
                 j += 1
                 pairs += 1
@@ -197,9 +217,12 @@ def parse(beats):
                 return events, regions
         while pairs < PAIRS:
             events.append(("P", 0, 0, 0, 0))
+            weights += [0, 0]
             pairs += 1
-        events.append(("E", wmax, int(short), int(long)))
-        events.append(("F", int(unknown), int(rejected), int(long_config), wmax, int(short), int(long)))
+        weights = np.array(weights, dtype=np.int64)
+        statistics = (int(weights.max()),) + pair_minimums(weights)
+        events.append(("E", statistics, int(short), int(long)))
+        events.append(("F", int(unknown), int(rejected), int(long_config), statistics, int(short), int(long)))
         regions.append((end, short))
         unknown = rejected = long_config = False
         i = j
@@ -211,8 +234,10 @@ def parse(beats):
 # LOG CHECK
 
 FIELDS = ("cycle", "ready", "rstn", "taken", "status", "start", "pix", "end", "phase0", "weight0", "phase1",
-          "weight1", "wmax", "short", "long", "unknown", "rejected", "long_config", "limit", "threshold")
-HEX_FIELDS = {"phase0", "weight0", "phase1", "weight1", "wmax", "threshold"}
+          "weight1", "wmax", "short", "long", "unknown", "rejected", "long_config", "limit", "threshold",
+          "pair_sum", "pair_count", "pair_largest")
+HEX_FIELDS = {"phase0", "weight0", "phase1", "weight1", "wmax", "threshold", "pair_sum", "pair_count",
+              "pair_largest"}
 
 
 def read_log(path):
@@ -233,14 +258,15 @@ def read_log(path):
 def observed_events(rows):
     events = []
     for row in rows:
+        statistics = (row["wmax"], row["pair_sum"], row["pair_count"], row["pair_largest"])
         if row["start"]:
-            events.append(("S", row["limit"], row["threshold"]))
+            events.append(("S", row["limit"], row["threshold"], statistics))
         if row["pix"]:
             events.append(("P", row["phase0"], row["weight0"], row["phase1"], row["weight1"]))
         if row["end"]:
-            events.append(("E", row["wmax"], row["short"], row["long"]))
+            events.append(("E", statistics, row["short"], row["long"]))
         if row["status"]:
-            events.append(("F", row["unknown"], row["rejected"], row["long_config"], row["wmax"], row["short"],
+            events.append(("F", row["unknown"], row["rejected"], row["long_config"], statistics, row["short"],
                            row["long"]))
     return events
 
@@ -284,6 +310,7 @@ def check(beats_path, log_path):
         return errors, 0
 
     regions_checked = 0
+    region_ends = []
     for s in range(segment_count):
         begin = releases[s]
         cut = resets[s] if s < len(resets) else len(rows) - 1
@@ -301,6 +328,7 @@ def check(beats_path, log_path):
         complete = s == segment_count - 1
         compare_events(name, observed_events(window), expected, complete, errors)
         regions_checked += sum(1 for event in expected if event[0] == "F")
+        region_ends += [event for event in expected if event[0] == "E"]
 
         # in_ready after the release
         rise = next((k for k in range(begin, end) if rows[k]["ready"]), None)
@@ -335,6 +363,17 @@ def check(beats_path, log_path):
                 break
     if regions_checked == 0:
         errors.append("no region was checked")
+
+    # weight statistics the regions must reach
+    wanted = {
+        "every pair at 255": lambda wmax, total, count, largest, short: total == PAIRS * 255,
+        "zero minimums beside nonzero weights": lambda wmax, total, count, largest, short: 0 < count < PAIRS,
+        "a short region with weights": lambda wmax, total, count, largest, short: short and count > 0,
+        "a region of fill pixels only": lambda wmax, total, count, largest, short: short and wmax == 0,
+    }
+    for name, test in wanted.items():
+        if not any(test(*event[1], event[2]) for event in region_ends):
+            errors.append("no region has %s" % name)
     return errors, regions_checked
 
 

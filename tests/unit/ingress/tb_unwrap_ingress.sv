@@ -24,6 +24,9 @@ module tb_unwrap_ingress;
   logic [7:0]  pix_weight1;
   logic        region_end;
   logic [7:0]  wmax;
+  logic [18:0] pair_sum;
+  logic [11:0] pair_count;
+  logic [7:0]  pair_largest;
   logic        flag_short;
   logic        flag_long;
   logic        flag_unknown;
@@ -187,10 +190,11 @@ module tb_unwrap_ingress;
 
       #1;
       transferred = (in_valid && in_ready) ? index : -1;
-      $fdisplay(log, "%0d %0d %0d %0d %0d %0d %0d %0d %h %h %h %h %h %0d %0d %0d %0d %0d %0d %h",
+      $fdisplay(log, "%0d %0d %0d %0d %0d %0d %0d %0d %h %h %h %h %h %0d %0d %0d %0d %0d %0d %h %h %h %h",
                 cycle, in_ready, rst_core_n, transferred, status_sent, region_start, pix_valid, region_end,
                 pix_phase0, pix_weight0, pix_phase1, pix_weight1, wmax, flag_short, flag_long,
-                flag_unknown, flag_rejected, flag_long_config, cfg_limit, cfg_threshold);
+                flag_unknown, flag_rejected, flag_long_config, cfg_limit, cfg_threshold, pair_sum, pair_count,
+                pair_largest);
 
       if (region_end && rst_core_n) begin
         status_left = status_low + ($urandom % (status_high - status_low + 1));

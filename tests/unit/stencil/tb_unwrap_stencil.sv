@@ -6,6 +6,7 @@ module tb_unwrap_stencil;
   logic             mode;
   logic [2:0]       wshift;
   logic [7:0]       wgain;
+  logic [1:0]       scale;
   logic             in_valid;
   logic             in_first;
   logic [3:0][15:0] in_v;
@@ -28,7 +29,7 @@ module tb_unwrap_stencil;
   initial begin
     string        path;
     int           file;
-    logic [110:0] stimulus;
+    logic [112:0] stimulus;
     logic [156:0] expected;
     int           cycles;
     int           errors;
@@ -47,7 +48,7 @@ module tb_unwrap_stencil;
     checked = 0;
     while ($fscanf(file, "%h %h", stimulus, expected) == 2) begin
       @(negedge clk);
-      {rst, in_valid, in_first, mode, wshift, wgain, in_v, in_w} = stimulus;
+      {rst, in_valid, in_first, mode, scale, wshift, wgain, in_v, in_w} = stimulus;
       @(posedge clk);
       #1;
       if (out_valid !== expected[156]) begin

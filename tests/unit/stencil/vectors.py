@@ -112,6 +112,16 @@ def extreme_plain():
     return values, np.full((SIZE, SIZE), 255)
 
 
+def tie_grid(rng, mode):
+    """Random values at one normalized weight, 128 in phase mode and 8 in plain mode.
+
+    e is then 2^14 or 2^6, so many sums sit exactly halfway between two results at every scale.
+    """
+    weight = 128 if mode == stencil.PHASE else 8
+    values = random_phase(rng) if mode == stencil.PHASE else random_plain(rng)
+    return values, np.full((SIZE, SIZE), weight)
+
+
 def build_passes(rng):
     passes = []
 
@@ -154,6 +164,19 @@ def build_passes(rng):
                    stencil.PHASE))
     passes.append(("zero weights", random_phase(rng), np.zeros((SIZE, SIZE), dtype=np.int64), 5, 255,
                    stencil.PHASE))
+
+    # scale k runs through 0 to 3 over the passes above
+    passes = [entry + (index % 4,) for index, entry in enumerate(passes)]
+
+    # saturation of r and q, and exact ties, at every scale
+    for scale in range(4):
+        values, weights = half_turn()
+        passes.append(("half turn k=%d" % scale, values, weights, 0, 128, stencil.PHASE, scale))
+        values, weights = extreme_plain()
+        passes.append(("plain extremes k=%d" % scale, values, weights, 0, 128, stencil.PLAIN, scale))
+        for mode in (stencil.PHASE, stencil.PLAIN):
+            values, weights = tie_grid(rng, mode)
+            passes.append(("ties mode %d k=%d" % (mode, scale), values, weights, 0, 128, mode, scale))
     return passes
 
 
@@ -161,7 +184,10 @@ def check_model(passes):
     """Properties of the model itself before it judges the RTL."""
     cross_checked = ("half turn", "column ramp mode 0", "plain border spikes", "phase region s=2",
                      "plain full weights s=3", "plain extremes s=6")
-    for name, values, weights, shift, gain, mode in passes:
+    limits = {stencil.PHASE: (-32768, 32767), stencil.PLAIN: (-(1 << 22), (1 << 22) - 1)}
+    saturated = set()
+    ties = set()
+    for name, values, weights, shift, gain, mode, scale in passes:
         if name.split(" g=")[0] in cross_checked:
             fast = stencil.stencil_sum(values, weights, shift, gain, mode)
             slow = scalar_sum(values, weights, shift, gain, mode)
@@ -170,7 +196,7 @@ def check_model(passes):
         total = stencil.stencil_sum(values, weights, shift, gain, mode)
         if total.sum() != 0:
             raise SystemExit("stencil sum of %s is %d, not 0" % (name, total.sum()))
-        if name == "half turn" and not np.any(total):
+        if name.startswith("half turn") and not np.any(total):
             raise SystemExit("half turn case gives no terms")
         if name == "constant" and np.any(total):
             raise SystemExit("stencil of a constant is not 0")
@@ -178,11 +204,40 @@ def check_model(passes):
             largest = stencil.normalize(weights, shift, gain).max()
             if not 253 <= largest <= 255:
                 raise SystemExit("largest normalized weight of %s is %d, not 253 to 255" % (name, largest))
-        result = stencil.stencil_out(values, weights, shift, gain, mode)
-        if np.abs(result).max() >= 1 << (stencil.OUT_BITS - 1):
-            raise SystemExit("out_s of %s does not fit %d bits" % (name, stencil.OUT_BITS))
-        if name.startswith("plain extremes") and np.abs(result).max() < 1 << 21:
+
+        # the output is the rounded sum, clipped at the limits of the mode
+        rounding = (18 if mode == stencil.PHASE else 12) - scale
+        low, high = limits[mode]
+        result = stencil.stencil_out(values, weights, shift, gain, mode, scale)
+        exact = np.where(total < 0, -((-total + (1 << (rounding - 1))) >> rounding),
+                         (total + (1 << (rounding - 1))) >> rounding)
+        if not np.array_equal(result, np.clip(exact, low, high)):
+            raise SystemExit("stencil_out of %s is not the sum rounded at 2^%d" % (name, rounding))
+        if np.any(exact > high):
+            saturated.add((mode, scale, 1))
+        if np.any(exact < low):
+            saturated.add((mode, scale, -1))
+        remainder = total & ((1 << rounding) - 1)
+        halfway = remainder == 1 << (rounding - 1)
+        if np.any(halfway & (total > 0)):
+            ties.add((mode, scale, 1))
+        if np.any(halfway & (total < 0)):
+            ties.add((mode, scale, -1))
+        if scale and np.array_equal(result, stencil.stencil_out(values, weights, shift, gain, mode)) and np.any(total):
+            raise SystemExit("scale %d makes no difference to %s" % (scale, name))
+        if name.startswith("plain extremes") and scale == 0 and np.abs(result).max() < 1 << 21:
             raise SystemExit("%s leaves the top bits of out_s unused" % name)
+
+    # coverage the passes must reach
+    for mode in (stencil.PHASE, stencil.PLAIN):
+        for sign in (1, -1):
+            for scale in range(4):
+                if (mode, scale, sign) not in ties:
+                    raise SystemExit("no exact tie of sign %d in mode %d at scale %d" % (sign, mode, scale))
+            needed = range(2, 4) if mode == stencil.PHASE else range(1, 4)
+            for scale in needed:
+                if (mode, scale, sign) not in saturated:
+                    raise SystemExit("no saturation of sign %d in mode %d at scale %d" % (sign, mode, scale))
 
 
 # TIMELINE
@@ -194,7 +249,7 @@ def to_hex(value, bits):
 def write_vectors(path, passes, latency, rng):
     """One line per cycle: stimulus word, then the expected outputs after the edge.
 
-    Stimulus {rst, in_valid, in_first, mode, wshift, wgain, in_v[3..0], in_w[3..0]}, 111 bits.
+    Stimulus {rst, in_valid, in_first, mode, scale, wshift, wgain, in_v[3..0], in_w[3..0]}, 113 bits.
     Expected {out_valid, out_s[3..0], out_center[3..0]}, 157 bits.
     """
     gaps = [FLUSH_CYCLES, FLUSH_CYCLES + 1] + list(rng.integers(FLUSH_CYCLES, 60, len(passes)))
@@ -218,6 +273,7 @@ def write_vectors(path, passes, latency, rng):
     mode = rng.integers(0, 2, total_cycles)
     shift = rng.integers(0, 8, total_cycles)
     gain = rng.integers(0, 256, total_cycles)
+    scale = rng.integers(0, 4, total_cycles)
     values = rng.integers(0, 1 << 16, (total_cycles, 4))
     weights = rng.integers(0, 256, (total_cycles, 4))
     out_valid = np.zeros(total_cycles, dtype=np.int64)
@@ -225,7 +281,14 @@ def write_vectors(path, passes, latency, rng):
     out_center = np.zeros((total_cycles, 4), dtype=np.int64)
 
     schedule = list(zip(starts[:-1], passes)) + [(cut_start, passes[0]), (starts[-1], passes[1])]
-    for start, (name, region_v, region_w, region_shift, region_gain, region_mode) in schedule:
+
+    # Scale is read at the rounding stage, so it holds from in_first to the last output. Where a pass
+    # starts before the one ahead has drained, the earlier pass keeps its scale until then.
+    for start, entry in reversed(schedule):
+        end = cut_reset if start == cut_start else start + PASS_CYCLES + latency
+        scale[start:end] = entry[6]
+
+    for start, (name, region_v, region_w, region_shift, region_gain, region_mode, region_scale) in schedule:
         flat_v = np.asarray(region_v).reshape(PASS_CYCLES, 4)
         flat_w = np.asarray(region_w).reshape(PASS_CYCLES, 4)
         span = slice(start, start + PASS_CYCLES)
@@ -237,7 +300,7 @@ def write_vectors(path, passes, latency, rng):
         # the unit normalizes every beat, so the shift and the gain hold for the whole pass
         shift[span] = region_shift
         gain[span] = region_gain
-        result = stencil.stencil_out(region_v, region_w, region_shift, region_gain, region_mode)
+        result = stencil.stencil_out(region_v, region_w, region_shift, region_gain, region_mode, region_scale)
         result = result.reshape(PASS_CYCLES, 4)
         # line n holds the outputs of cycle n + 1
         begin = start + latency - 1
@@ -251,8 +314,8 @@ def write_vectors(path, passes, latency, rng):
 
     with open(path, "w") as handle:
         for n in range(total_cycles):
-            stimulus = (int(rst[n]) << 110) | (int(valid[n]) << 109) | (int(first[n]) << 108)
-            stimulus |= (int(mode[n]) << 107) | (int(shift[n]) << 104) | (int(gain[n]) << 96)
+            stimulus = (int(rst[n]) << 112) | (int(valid[n]) << 111) | (int(first[n]) << 110)
+            stimulus |= (int(mode[n]) << 109) | (int(scale[n]) << 107) | (int(shift[n]) << 104) | (int(gain[n]) << 96)
             for j in range(4):
                 stimulus |= int(values[n, j]) << (32 + 16 * j)
                 stimulus |= int(weights[n, j]) << (8 * j)
@@ -260,7 +323,7 @@ def write_vectors(path, passes, latency, rng):
             for j in range(4):
                 expected |= (int(out_s[n, j]) & 0x7FFFFF) << (64 + 23 * j)
                 expected |= int(out_center[n, j]) << (16 * j)
-            handle.write("%s %s\n" % (to_hex(stimulus, 111), to_hex(expected, 157)))
+            handle.write("%s %s\n" % (to_hex(stimulus, 113), to_hex(expected, 157)))
     return total_cycles
 
 

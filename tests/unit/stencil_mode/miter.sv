@@ -4,6 +4,7 @@ module stencil_mode_miter (
   input logic             mode,
   input logic [2:0]       wshift,
   input logic [7:0]       wgain,
+  input logic [1:0]       scale,
   input logic             in_valid,
   input logic             in_first,
   input logic [3:0][15:0] in_v,
@@ -15,7 +16,7 @@ module stencil_mode_miter (
   logic [10:0] built_count, every_count;
 
   stencil_as_built u_built (
-    .clk, .rst, .mode, .wshift, .wgain, .in_valid, .in_first, .in_v, .in_w,
+    .clk, .rst, .mode, .wshift, .wgain, .scale, .in_valid, .in_first, .in_v, .in_w,
     .out_valid (), .out_s (), .out_center (),
     .observe_input_first (built_first),
     .observe_input_mode  (built_input_mode),
@@ -25,7 +26,7 @@ module stencil_mode_miter (
   );
 
   stencil_every_input u_every (
-    .clk, .rst, .mode, .wshift, .wgain, .in_valid, .in_first, .in_v, .in_w,
+    .clk, .rst, .mode, .wshift, .wgain, .scale, .in_valid, .in_first, .in_v, .in_w,
     .out_valid (), .out_s (), .out_center (),
     .observe_input_first (every_first),
     .observe_input_mode  (every_input_mode),

@@ -87,11 +87,44 @@ breaches() {
   grep '^CONTRACT edges' "$log" | awk -F', ' '$2 != "in_first 0" { split($3, word, " "); print word[2] }'
 }
 
-if build bench $rtl; then
+log_name() {
+  echo "$work/$(echo "$1" | sed -e 's/^+//' -e 's/ +/,/g' -e 's#=[^,]*/#=#g').log"
+}
+
+# The two builds run side by side, and so do the runs, whose verdicts are read after the last has ended.
+mkdir -p "$work/short_r"
+sed -e 's/localparam int END_R = 1030 + /localparam int END_R = 990 + /' rtl/unwrap_seq.sv > "$work/short_r/unwrap_seq.sv"
+build bench $rtl &
+bench_build=$!
+short_r_build=
+if ! cmp -s rtl/unwrap_seq.sv "$work/short_r/unwrap_seq.sv"; then
+  build short_r_bench $(echo "$rtl" | sed "s#rtl/unwrap_seq.sv#$work/short_r/unwrap_seq.sv#") &
+  short_r_build=$!
+fi
+
+bench_built=0
+if wait $bench_build; then
+  bench_built=1
   while IFS= read -r plusargs; do
     [ -n "$plusargs" ] || continue
-    log="$work/$(echo "$plusargs" | sed -e 's/^+//' -e 's/ +/,/g' -e 's#=[^,]*/#=#g').log"
-    "$work/bench/unwrap_tb" $plusargs +period_ns=0.889 > "$log" 2>&1
+    "$work/bench/unwrap_tb" $plusargs +period_ns=0.889 > "$(log_name "$plusargs")" 2>&1 &
+  done <<< "$runs"
+fi
+
+# A pass R that ends 40 clocks early leaves the group stage busy, which the monitor must report.
+# The early end also brings a write to bank r0 in the cycle of a read, and that bank's assertion would stop
+# the run before the monitor prints its count, so assertions are off in this run.
+short_r_built=0
+if [ -n "$short_r_build" ] && wait $short_r_build; then
+  short_r_built=1
+  "$work/short_r_bench/unwrap_tb" +test=half_turn +period_ns=0.889 +verilator+noassert > "$work/short_r.log" 2>&1 &
+fi
+wait
+
+if [ $bench_built -eq 1 ]; then
+  while IFS= read -r plusargs; do
+    [ -n "$plusargs" ] || continue
+    log=$(log_name "$plusargs")
     verdict=$(grep -v '^- ' "$log" | grep -v '^CONTRACT' | tail -1)
     count=$(breaches "$log")
     if [ "$verdict" = "BENCH PASS" ] && [ "$count" = 0 ]; then
@@ -105,16 +138,10 @@ else
   failures=$((failures + 1))
 fi
 
-# A pass R that ends 40 clocks early leaves the group stage busy, which the monitor must report
-mkdir -p "$work/short_r"
-sed -e 's/localparam int END_R = 1030 + /localparam int END_R = 990 + /' rtl/unwrap_seq.sv > "$work/short_r/unwrap_seq.sv"
-if cmp -s rtl/unwrap_seq.sv "$work/short_r/unwrap_seq.sv"; then
+if [ -z "$short_r_build" ]; then
   echo "short pass R: edit did not apply, the text of unwrap_seq.sv has changed"
   failures=$((failures + 1))
-elif build short_r_bench $(echo "$rtl" | sed "s#rtl/unwrap_seq.sv#$work/short_r/unwrap_seq.sv#"); then
-  # The early end also brings a write to bank r0 in the cycle of a read, and that bank's assertion would stop
-  # the run before the monitor prints its count, so assertions are off in this run.
-  "$work/short_r_bench/unwrap_tb" +test=half_turn +period_ns=0.889 +verilator+noassert > "$work/short_r.log" 2>&1
+elif [ $short_r_built -eq 1 ]; then
   count=$(breaches "$work/short_r.log")
   if [ -n "$count" ] && [ "$count" != 0 ]; then
     echo "short pass R: $count breaches, as expected"

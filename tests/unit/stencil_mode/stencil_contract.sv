@@ -5,7 +5,9 @@ module stencil_contract (
   input logic in_first,
   input logic input_first,
   input logic input_mode,
-  input logic group_valid
+  input logic group_valid,
+  input logic sum_valid,
+  input logic [1:0] scale
 );
 
   localparam int NEVER = 1 << 30;
@@ -17,6 +19,7 @@ module stencil_contract (
   int since_busy = NEVER;
   int fewest_before_first = NEVER;
   int fewest_after_busy = NEVER;
+  logic [1:0] scale_previous = '0;
 
   always @(posedge clk) begin
     edges++;
@@ -43,6 +46,13 @@ module stencil_contract (
     end else if (since_busy < NEVER) begin
       since_busy++;
     end
+
+    // The rounding stage reads scale, so it must hold while a pass is in the unit.
+    if ((group_valid || sum_valid) && scale != scale_previous) begin
+      breaches++;
+      $display("CONTRACT BREACH at %t: scale changes while a pass is in the unit", $time);
+    end
+    scale_previous = scale;
   end
 
   final begin
@@ -59,5 +69,7 @@ bind unwrap_stencil stencil_contract u_contract (
   .in_first    (in_first),
   .input_first (input_first),
   .input_mode  (input_mode),
-  .group_valid (group_valid)
+  .group_valid (group_valid),
+  .sum_valid   (sum_valid),
+  .scale       (scale)
 );

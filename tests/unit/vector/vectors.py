@@ -116,6 +116,31 @@ def update_beats(rng):
             yield rng.random() < 0.85, op, first, (sign, m, k), z, p, x, r, q
 
 
+def rounding_pair(rng):
+    """Factors of p.q whose product has a chosen remainder by 4, or is zero with one negative factor."""
+    pick = rng.randint(0, 4)
+    a = operand(rng, 14) | 1
+    b = operand(rng, Q_BITS - 1) | 1
+    if pick == 0:
+        # remainder 2, an exact tie, with the even factor on either side
+        if rng.random() < 0.5:
+            a *= 2
+        else:
+            b *= 2
+    elif pick == 1:
+        a *= 4
+    elif pick == 2:
+        a, b = (0, b) if rng.random() < 0.5 else (a, 0)
+        if rng.random() < 0.2:
+            a, b = 0, 0
+    # picks 3 and 4 leave both factors odd, for remainders 1 and 3
+    if rng.random() < 0.5:
+        a = -a
+    if rng.random() < 0.5:
+        b = -b
+    return a, b
+
+
 def dot_beats(rng):
     """Yield (clear, valid, op, a, b) for each cycle, pass by pass."""
     while True:
@@ -124,9 +149,12 @@ def dot_beats(rng):
         if not together:
             yield 1, 0, op, [0] * PIXELS, [0] * PIXELS
         length = rng.randint(1, 300)
+        rounding = op == 1 and rng.random() < 0.5
         for index in range(length):
             a = [operand(rng, 16) for _ in range(PIXELS)]
             b = [operand(rng, Q_BITS if op == 1 else 16) for _ in range(PIXELS)]
+            if rounding:
+                a, b = (list(values) for values in zip(*(rounding_pair(rng) for _ in range(PIXELS))))
             if op != 1:
                 # r.z ignores the top of b
                 b = [value + (rng.getrandbits(Q_BITS - 16) << 16) for value in b]
@@ -154,13 +182,20 @@ def main():
     dots = dot_beats(rng)
     lines = []
     checks = {"update": 0, "dot": 0}
-    reached = {"floored negative p.q": 0, "large q into r": 0, "q shift 0": 0, "q shift 1": 0,
-               "q shift below 0": 0}
+    reached = {"large q into r": 0, "q shift 0": 0, "q shift 1": 0, "q shift below 0": 0,
+               "zero p.q, p negative": 0, "zero p.q, q negative": 0, "zero p.q, both zero": 0}
+    for sign in ("positive", "negative"):
+        for remainder in range(4):
+            reached[f"{sign} p.q remainder {remainder}"] = 0
     for cycle in range(args.cycles):
         rst = 1 if cycle < 3 or (cycle % 15000 == 7000) or (cycle % 15000 == 7001) else 0
         valid, op, first, alpha, z, p, x, r, q = next(updates)
         sign, m, k = alpha
         clear, dot_valid, dot_op, a, b = next(dots)
+        if not all(-(1 << 15) <= value < 1 << 15 for value in a + z + p + x + r):
+            raise SystemExit(f"cycle {cycle}: a 16-bit operand out of range")
+        if not all(-(1 << (Q_BITS - 1)) <= value < 1 << (Q_BITS - 1) for value in (b if dot_op == 1 else []) + q):
+            raise SystemExit(f"cycle {cycle}: a {Q_BITS}-bit operand out of range")
 
         expected_update = update.edge(rst, (op, first, alpha, z, p, x, r, q) if valid else None)
         beat_total = vector.dot(dot_op, a, b)
@@ -176,7 +211,16 @@ def main():
             reached["large q into r"] += sum(abs(value) >= 3 << 20 and 0 < abs(scale(value, sign, m, k, 2)) < 1 << 15
                                              for value in q)
         if dot_valid and dot_op == 1:
-            reached["floored negative p.q"] += sum(a[i] * b[i] < 0 and a[i] * b[i] % 4 != 0 for i in range(PIXELS))
+            for value_a, value_b in zip(a, b):
+                product = value_a * value_b
+                if product:
+                    reached[f"{'positive' if product > 0 else 'negative'} p.q remainder {product % 4}"] += 1
+                elif value_a < 0:
+                    reached["zero p.q, p negative"] += 1
+                elif value_b < 0:
+                    reached["zero p.q, q negative"] += 1
+                elif value_a == value_b == 0:
+                    reached["zero p.q, both zero"] += 1
 
         update_stimulus = [(rst, 1), (valid, 1), (op, 1), (first, 1), (sign, 1), (m, 24), (k, 8)]
         for values in (z, p, x, r):
