@@ -175,7 +175,7 @@ module unwrap_eigen
   end
 
   // S10 ROUND AND SATURATE
-  // Half up, less one on a negative exact tie, which rounds ties away from zero.
+  // Half up, but floor on a negative exact tie, which rounds ties away from zero.
 
   logic signed [17:0] shifted;
   logic [17:0]        below_mask;
@@ -185,7 +185,7 @@ module unwrap_eigen
   assign shifted = scaled_s9 >>> shift_s9;
   assign below_mask = (18'd1 << shift_s9) - 18'd1;
   assign negative_tie = scaled_s9[17] && shifted[0] && exact_s9 && ((scaled_s9 & below_mask) == 18'd0);
-  assign rounded = ((19'(shifted) + 19'sd1) >>> 1) - (negative_tie ? 19'sd1 : 19'sd0);
+  assign rounded = (19'(shifted) + (negative_tie ? 19'sd0 : 19'sd1)) >>> 1;
 
   always_ff @(posedge clk) begin
     if (origin_pipe[8]) begin

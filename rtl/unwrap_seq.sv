@@ -165,32 +165,32 @@ module unwrap_seq
   // minimum, all at 2^-7. h = 3 also needs wmax above 2^1.5 times the largest pair minimum.
 
   logic [26:0] scale_level;
-  logic [27:0] scale_limit [3];
+  logic [27:0] scale_low;     // 152 x sum, and 304 x sum is twice it
+  logic [27:0] scale_middle;  // 215 x sum
   logic [1:0]  scale_count;
   logic        scale_guard;
 
   assign scale_level = 27'(wmax * pair_count) << 7;
-  assign scale_limit[0] = 28'd152 * pair_sum;
-  assign scale_limit[1] = 28'd215 * pair_sum;
-  assign scale_limit[2] = 28'd304 * pair_sum;
-  assign scale_count = 2'({27'b0, 28'(scale_level) > scale_limit[0]} + {27'b0, 28'(scale_level) > scale_limit[1]}
-                          + {27'b0, 28'(scale_level) > scale_limit[2]});
+  assign scale_low = 28'd152 * pair_sum;
+  assign scale_middle = 28'd215 * pair_sum;
+  assign scale_count = 2'({1'b0, 28'(scale_level) > scale_low} + {1'b0, 28'(scale_level) > scale_middle}
+                          + {1'b0, 28'(scale_level) > (scale_low << 1)});
   assign scale_guard = (17'(wmax) << 7) > 17'd362 * 17'(pair_largest);
 
-  // The solve stops when r.r at 2^-(28 + 2h) reaches T at 2^-16, and reports r.r rounded to 2^-28.
+  // The solve stops when r.r at 2^-(28 + 2h) reaches T at 2^-16, and reports r.r rounded to 2^-28. r.r stays below
+  // 2^43, so a stop level at or above it always stops.
   logic [49:0] stop_level;
-  logic [47:0] residual_rounded;
+  logic [43:0] stop_capped;
+  logic [42:0] residual_half;
+  logic [42:0] residual_sum;
+  logic [42:0] residual_rounded;
 
   assign stop_level = 50'(threshold) << (6'd12 + {3'b0, region_scale, 1'b0});
+  assign stop_capped = (|stop_level[49:43]) ? 44'h800_0000_0000 : {1'b0, stop_level[42:0]};
 
-  always_comb begin
-    case (region_scale)
-      2'd0:    residual_rounded = dot_sum[47:0];
-      2'd1:    residual_rounded = (dot_sum[47:0] + 48'd2) >> 2;
-      2'd2:    residual_rounded = (dot_sum[47:0] + 48'd8) >> 4;
-      default: residual_rounded = (dot_sum[47:0] + 48'd32) >> 6;
-    endcase
-  end
+  assign residual_half = (region_scale == 2'd0) ? 43'd0 : 43'd1 << {region_scale, 1'b0} >> 1;
+  assign residual_sum = dot_sum[42:0] + residual_half;
+  assign residual_rounded = residual_sum >> {region_scale, 1'b0};
 
   // ---------------------------------------------------------------- CONTROL
   always_ff @(posedge clk) begin
@@ -290,7 +290,7 @@ module unwrap_seq
               default: begin
                 iterations <= iterations + 6'd1;
                 first_iteration <= 1'b0;
-                if (50'(dot_sum[47:0]) <= stop_level) begin
+                if ({1'b0, dot_sum[42:0]} <= stop_capped) begin
                   converged <= 1'b1;
                   state <= ST_EGRESS;
                   pass <= PASS_O;
@@ -348,7 +348,7 @@ module unwrap_seq
       region_long <= flag_long;
     end
     if (pass_last_cycle && (pass == PASS_R || pass == PASS_F)) begin
-      residual <= residual_rounded;
+      residual <= 48'(residual_rounded);
     end
     if (pass_last_cycle && (pass == PASS_D)) begin
       rz <= dot_sum;
