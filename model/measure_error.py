@@ -21,24 +21,44 @@ SPLITS = [
 
 
 def surfaces():
+    """(name, turns, weight, limit); a limit of None takes the one of the command line."""
     rng = np.random.default_rng(7)
     full = cases.uniform_weights(255)
     smooth = cases.bump(3, 30, 36, 10) + cases.ramp(0.04, -0.03)
     noisy_weight = cases.realistic_weights(rng)
     low_turns, low_weight = cases.low_quality(smooth, cases.realistic_weights(rng), rng, 20, 44, 8)
     random_weight = np.random.default_rng(180).integers(180, 256, (model.SIZE, model.SIZE))
+    spread_weight = np.random.default_rng(1).integers(64, 256, (model.SIZE, model.SIZE))
+    single_50 = cases.uniform_weights(50)
+    single_50[30, 30] = 255
+    single_100 = cases.uniform_weights(100)
+    single_100[30, 30] = 255
+    rows, columns = np.indices((model.SIZE, model.SIZE))
+    disc = (rows - 32) ** 2 + (columns - 32) ** 2 <= 20 * 20
+    ramp = cases.ramp(0.2, 0.15)
+    bump = cases.bump(6, 30, 34, 10)
     return [
-        ("ramp 0.05, 0.03", cases.ramp(0.05, 0.03), full),
-        ("ramp 0.2, 0.15", cases.ramp(0.2, 0.15), full),
-        ("bump 6 turns", cases.bump(6, 30, 34, 10), full),
-        ("saddle 8 turns", cases.saddle(8), full),
-        ("noisy bump", cases.noisy(smooth, rng, 0.05), noisy_weight),
-        ("low-quality disc", cases.noisy(low_turns, rng, 0.03), low_weight),
-        ("cosine rows, w 16", cases.cosine_rows(0.75), cases.uniform_weights(16)),
-        ("ramp 0.2 along rows, weight 144", cases.ramp(0, 0.2), cases.uniform_weights(144)),
-        ("ramp 0.2, 0.15, weight 160", cases.ramp(0.2, 0.15), cases.uniform_weights(160)),
-        ("bump of 6 turns, weight 200", cases.bump(6, 30, 34, 10), cases.uniform_weights(200)),
-        ("ramp 0.2, 0.15, random weights 180 to 255", cases.ramp(0.2, 0.15), random_weight),
+        ("ramp 0.05, 0.03", cases.ramp(0.05, 0.03), full, None),
+        ("ramp 0.2, 0.15", ramp, full, None),
+        ("bump 6 turns", bump, full, None),
+        ("saddle 8 turns", cases.saddle(8), full, None),
+        ("noisy bump", cases.noisy(smooth, rng, 0.05), noisy_weight, None),
+        ("low-quality disc", cases.noisy(low_turns, rng, 0.03), low_weight, None),
+        ("cosine rows, w 16", cases.cosine_rows(0.75), cases.uniform_weights(16), None),
+        ("ramp 0.2 along rows, weight 144", cases.ramp(0, 0.2), cases.uniform_weights(144), None),
+        ("ramp 0.2, 0.15, weight 160", ramp, cases.uniform_weights(160), None),
+        ("bump of 6 turns, weight 200", bump, cases.uniform_weights(200), None),
+        ("ramp 0.2, 0.15, random weights 180 to 255", ramp, random_weight, None),
+        ("ramp 0.2, 0.15, weight 50, one pixel 255", ramp, single_50, None),
+        ("ramp 0.2, 0.15, weight 50, one pixel 255, limit 32", ramp, single_50, 32),
+        ("bump of 6 turns, weight 100, one pixel 255", bump, single_100, None),
+        ("ramp 0.2, 0.15, random weights 64 to 255, limit 16", ramp, spread_weight, 16),
+        ("bump of 6 turns, realistic weights, seed 1", bump, cases.realistic_weights(np.random.default_rng(1)), None),
+        ("bump of 6 turns, realistic weights, seed 2", bump, cases.realistic_weights(np.random.default_rng(2)), None),
+        ("bump of 6 turns, realistic weights, seed 3", bump, cases.realistic_weights(np.random.default_rng(3)), None),
+        ("ramp 0.2, 0.15, disc of 255 in weight 0", ramp, np.where(disc, 255, 0), None),
+        ("ramp 0.2, 0.15, disc of 255 in weight 100", ramp, np.where(disc, 255, 100), None),
+        ("ramp 0.2, 0.15, disc of 255 in weight 40", ramp, np.where(disc, 255, 40), None),
     ]
 
 
@@ -79,7 +99,7 @@ def rail_summary(rails):
 
 def measure(limit, preconditioner=None):
     rows = surfaces()
-    width = max(len(name) for name, _, _ in rows)
+    width = max(len(row[0]) for row in rows)
     header = (
         f"{'surface':{width}} {'it.':>3} {'residual':>9} {'float res.':>10}"
         f" {'vs PCG rms':>10} {'max':>7} {'vs LS rms':>9} {'max':>7} {'PCG-LS':>7}  saturated values"
@@ -87,9 +107,9 @@ def measure(limit, preconditioner=None):
     print(f"Fixed point against float PCG at the same iteration and the direct least-squares solution, limit {limit}")
     print(header)
     print("-" * len(header))
-    for name, turns, weight in rows:
+    for name, turns, weight, own_limit in rows:
         phase = cases.quantize(turns)
-        solution = model.solve(phase, weight, limit=limit, preconditioner=preconditioner)
+        solution = model.solve(phase, weight, limit=own_limit or limit, preconditioner=preconditioner)
         problem = float_solver.Problem(phase, weight)
         reference = float_solver.pcg(problem, solution.iterations)
         direct, mask = float_solver.direct(problem)
@@ -107,16 +127,16 @@ def compare_splits(limit):
     print()
     print(f"RMS error against the direct solution by split (A, B, eigen, C, D), limit {limit}")
     print("The eigenvalue division is rounded from floating point here, for every split.")
-    names = [name for name, _, _ in surfaces()]
+    names = [row[0] for row in surfaces()]
     print(f"{'split':16}" + "".join(f" {name[:10]:>10}" for name in names) + "  saturated values")
     for split in SPLITS:
         assert sum(split) == 14
         preconditioner = FloatEigen(split)
         row = []
         rails = dict.fromkeys(model.STAGES, 0)
-        for _, turns, weight in surfaces():
+        for _, turns, weight, own_limit in surfaces():
             phase = cases.quantize(turns)
-            solution = model.solve(phase, weight, limit=limit, preconditioner=preconditioner)
+            solution = model.solve(phase, weight, limit=own_limit or limit, preconditioner=preconditioner)
             direct, mask = float_solver.direct(float_solver.Problem(phase, weight))
             row.append(error(solution.x / 1024.0, direct, mask)[0])
             for stage, count in solution.rails.items():

@@ -33,6 +33,8 @@ SINGLE_COUNT = 12
 NARROW_SEEDS = (1, 3, 4, 5)
 RANDOM_SEEDS = (1, 2, 3, 4, 5, 6)
 REALISTIC_SEEDS = (1, 2, 3)
+_ROWS, _COLUMNS = np.indices((SIZE, SIZE))
+DISC = (_ROWS - 32) ** 2 + (_COLUMNS - 32) ** 2 <= 20 * 20
 
 
 def uniform_surfaces():
@@ -88,11 +90,38 @@ def varying_surfaces():
         weight = gen_cases.realistic_weights(np.random.default_rng(seed))
         yield "bump of 6 turns", f"realistic weights, seed {seed}", 8, gen_cases.quantize(CLEAN["bump of 6 turns"]), weight
 
+    # a full-weight disc of radius 20 in weight 100, and masked by zero weights
+    for name in ("ramp 0.2, 0.15", "bump of 6 turns"):
+        phase = gen_cases.quantize(CLEAN[name])
+        yield name, "disc of 255 in weight 100", 8, phase, np.where(DISC, 255, 100)
+        yield name, "disc of 255 in weight 0", 8, phase, np.where(DISC, 255, 0)
+
+
+def wide_ratio_surfaces():
+    for name in ("ramp 0.2, 0.15", "bump of 6 turns"):
+        yield name, "disc of 255 in weight 40", 8, gen_cases.quantize(CLEAN[name]), np.where(DISC, 255, 40)
+
 
 SURFACES = {}
 for bound, surfaces in ((UNIFORM_BOUND, uniform_surfaces()), (VARYING_BOUND, varying_surfaces())):
     for name, weights, limit, phase, weight in surfaces:
         SURFACES[name, weights, limit] = (phase, weight, bound)
+WIDE_RATIO = set()
+for name, weights, limit, phase, weight in wide_ratio_surfaces():
+    SURFACES[name, weights, limit] = (phase, weight, VARYING_BOUND)
+    WIDE_RATIO.add((name, weights, limit))
+
+# Edge weights 40 times apart over large areas: the 16-bit formats of r, z and p cannot hold both the range of the
+# full-weight area and the precision of the rest (Phase unwrapper plan, Accuracy).
+WIDE_RATIO_MISS = pytest.mark.xfail(
+    strict=True, reason="a full-weight area inside weight 40 comes back 10 to 16 output LSBs RMS off, a listed miss"
+)
+
+
+def parameters():
+    for key in SURFACES:
+        marks = [WIDE_RATIO_MISS] if key in WIDE_RATIO else []
+        yield pytest.param(*key, marks=marks, id=f"{key[0]}, {key[1]}, limit {key[2]}")
 
 
 # ERROR AGAINST THE DIRECT SOLUTION
@@ -123,7 +152,7 @@ def errors():
     return found
 
 
-@pytest.mark.parametrize("surface, weights, limit", list(SURFACES), ids=[f"{s}, {w}, limit {l}" for s, w, l in SURFACES])
+@pytest.mark.parametrize("surface, weights, limit", list(parameters()))
 def test_clean_surface_error(errors, surface, weights, limit):
     rms = errors[surface, weights, limit]
     bound = SURFACES[surface, weights, limit][2]
