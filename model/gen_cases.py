@@ -219,9 +219,9 @@ def case_early_stop():
     solution = trial.run()[0].solution
     history = solution.history
     expect(history[1] > history[2] > history[3], f"early_stop: residuals {history[:4]} do not fall")
-    shift = model.THRESHOLD_SHIFT + 2 * solution.scale
-    threshold = (history[3] + (1 << shift) - 1) >> shift
-    expect(history[2] > threshold << shift >= history[3], "early_stop: no threshold between 2 and 3")
+    reported = [model.rnd(value, 2 * solution.scale) for value in history]
+    threshold = (reported[3] + (1 << model.THRESHOLD_SHIFT) - 1) >> model.THRESHOLD_SHIFT
+    expect(reported[2] > threshold << model.THRESHOLD_SHIFT >= reported[3], "early_stop: no threshold between 2 and 3")
 
     case = Case("early_stop", f"threshold {threshold} stops a region at iteration 3 of limit 8")
     case.add(config(8, threshold))

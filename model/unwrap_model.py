@@ -39,11 +39,12 @@ GAIN_SHIFT = 7  # the gain has 7 fraction bits
 GAIN_NUMERATOR = 255 << GAIN_SHIFT  # the largest normalized weight is at most 255
 
 # Region scale
-# h counts the limits 2^(j/2 - 1/4) x 2^7 (j = 1 to 3) that wmax exceeds as a multiple of the mean nonzero
-# smaller weight of the input pairs. r and q of the region are kept h bits finer.
-SCALE_LIMITS = (152, 215, 304)
+# h counts the limits 2^(j/2 - 1/4) (j = 1 to 3) that wmax exceeds as a multiple of the mean nonzero smaller weight
+# of the input pairs, with each log2 taken from the leading one and the three bits after it. r and q of the region
+# are kept h bits finer.
+SCALE_LIMITS = (2, 6, 10)  # 8 (j / 2 - 1 / 4) for j = 1 to 3, in eighths of a bit
 SCALE_MAX = len(SCALE_LIMITS)
-GUARD_LIMIT = 362  # 2^1.5 x 2^7
+GUARD_EIGHTHS = 12  # 1.5 bits
 
 # PACKETS
 TYPE_CONFIG = 1
@@ -100,17 +101,26 @@ def pair_minimums(weight):
     return int(smaller.sum()), int(np.count_nonzero(smaller)), int(smaller.max())
 
 
-def region_scale(weight):
-    """h: the number of limits c for which wmax x count x 2^7 exceeds c x (sum of the pair minimums).
+def log_eighths(value):
+    """log2 of a positive integer in eighths: 8 times the position of its leading one, plus the next three bits."""
+    position = value.bit_length() - 1
+    return 8 * position + (((value << 3) >> position) & 7)
 
-    h is 3 only where wmax x 2^7 also exceeds GUARD_LIMIT x (largest pair minimum).
+
+def region_scale(weight):
+    """h: the number of limits 2, 6 and 10 that Q = L(wmax) + L(count) - L(sum) exceeds, L = log_eighths.
+
+    sum and count are those of the nonzero pair minimums. h is 3 only where L(wmax) - L(largest pair minimum) also
+    exceeds GUARD_EIGHTHS, and 0 where the count is 0.
     """
     weight = np.asarray(weight, dtype=np.int64)
     weight_max = int(weight.max())
     total, count, largest = pair_minimums(weight)
-    level = (weight_max * count) << 7
-    scale = sum(1 for limit in SCALE_LIMITS if level > limit * total)
-    if (weight_max << 7) <= GUARD_LIMIT * largest:
+    if count == 0:
+        return 0
+    level = log_eighths(weight_max) + log_eighths(count) - log_eighths(total)
+    scale = sum(1 for limit in SCALE_LIMITS if level > limit)
+    if log_eighths(weight_max) - log_eighths(largest) <= GUARD_EIGHTHS:
         scale = min(scale, SCALE_MAX - 1)
     return scale
 
@@ -231,7 +241,7 @@ def solve(phase, weight, limit=LIMIT_RESET, threshold=THRESHOLD_RESET, precondit
     x = solution.x
     p = np.zeros_like(x)
     rz_previous = 0
-    stop_level = threshold << (THRESHOLD_SHIFT + 2 * scale_bits)
+    stop_level = threshold << THRESHOLD_SHIFT
     while solution.iterations < limit:
         iteration = solution.iterations + 1
 
@@ -268,7 +278,7 @@ def solve(phase, weight, limit=LIMIT_RESET, threshold=THRESHOLD_RESET, precondit
         solution.history.append(residual)
         solution.iterations = iteration
         rz_previous = rz
-        if residual <= stop_level:
+        if rnd(residual, 2 * scale_bits) <= stop_level:
             solution.converged = True
             break
 

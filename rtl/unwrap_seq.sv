@@ -161,32 +161,39 @@ module unwrap_seq
   assign shifted_wmax = wmax << leading_zeros[2:0];
 
   // REGION SCALE
-  // h counts the limits 2^(j/2 - 1/4) (j = 1 to 3) that wmax exceeds as a multiple of the mean nonzero pair
-  // minimum, all at 2^-7. h = 3 also needs wmax above 2^1.5 times the largest pair minimum.
+  // h counts the limits 2, 6 and 10 (eighths of a bit) that log2 of wmax x count / sum exceeds, for the nonzero pair
+  // minimums. Each log2 is in eighths: the place of the leading one and the three bits after it. h = 3 also needs
+  // wmax 12 eighths above the largest pair minimum.
 
-  logic [26:0] scale_level;
-  logic [27:0] scale_low;     // 152 x sum, and 304 x sum is twice it
-  logic [27:0] scale_middle;  // 215 x sum
-  logic [1:0]  scale_count;
-  logic        scale_guard;
+  function automatic logic [7:0] log_eighths(input logic [18:0] value);
+    logic [4:0]  position;
+    logic [21:0] aligned;
+    position = 5'd0;
+    for (int i = 0; i < 19; i++) begin
+      if (value[i]) begin
+        position = 5'(i);
+      end
+    end
+    aligned = {value, 3'b0} >> position;
+    return {position, aligned[2:0]};
+  endfunction
 
-  assign scale_level = 27'(wmax * pair_count) << 7;
-  assign scale_low = 28'd152 * pair_sum;
-  assign scale_middle = 28'd215 * pair_sum;
-  assign scale_count = 2'({1'b0, 28'(scale_level) > scale_low} + {1'b0, 28'(scale_level) > scale_middle}
-                          + {1'b0, 28'(scale_level) > (scale_low << 1)});
-  assign scale_guard = (17'(wmax) << 7) > 17'd362 * 17'(pair_largest);
+  logic [7:0]        log_wmax;
+  logic signed [9:0] scale_level;
+  logic signed [9:0] guard_level;
+  logic [1:0]        scale_count;
 
-  // The solve stops when r.r at 2^-(28 + 2h) reaches T at 2^-16, and reports r.r rounded to 2^-28. r.r stays below
-  // 2^43, so a stop level at or above it always stops.
-  logic [49:0] stop_level;
-  logic [43:0] stop_capped;
+  assign log_wmax = log_eighths(19'(wmax));
+  assign scale_level = signed'(10'(log_wmax)) + signed'(10'(log_eighths(19'(pair_count))))
+                     - signed'(10'(log_eighths(pair_sum)));
+  assign guard_level = signed'(10'(log_wmax)) - signed'(10'(log_eighths(19'(pair_largest))));
+  assign scale_count = (pair_count == 12'd0) ? 2'd0
+                     : 2'({1'b0, scale_level > 10'sd2} + {1'b0, scale_level > 10'sd6} + {1'b0, scale_level > 10'sd10});
+
+  // The solve stops when r.r, rounded to 2^-28, reaches T at 2^-16. r.r stays below 2^43.
   logic [42:0] residual_half;
   logic [42:0] residual_sum;
   logic [42:0] residual_rounded;
-
-  assign stop_level = 50'(threshold) << (6'd12 + {3'b0, region_scale, 1'b0});
-  assign stop_capped = (|stop_level[49:43]) ? 44'h800_0000_0000 : {1'b0, stop_level[42:0]};
 
   assign residual_half = (region_scale == 2'd0) ? 43'd0 : 43'd1 << {region_scale, 1'b0} >> 1;
   assign residual_sum = dot_sum[42:0] + residual_half;
@@ -290,7 +297,7 @@ module unwrap_seq
               default: begin
                 iterations <= iterations + 6'd1;
                 first_iteration <= 1'b0;
-                if ({1'b0, dot_sum[42:0]} <= stop_capped) begin
+                if ({1'b0, residual_rounded} <= {threshold, 12'b0}) begin
                   converged <= 1'b1;
                   state <= ST_EGRESS;
                   pass <= PASS_O;
@@ -343,7 +350,7 @@ module unwrap_seq
     if (region_end) begin
       weight_shift <= leading_zeros[2:0];
       weight_gain <= gain_entry(shifted_wmax[6:0]);
-      region_scale <= (scale_count == 2'd3 && !scale_guard) ? 2'd2 : scale_count;
+      region_scale <= (scale_count == 2'd3 && guard_level <= 10'sd12) ? 2'd2 : scale_count;
       region_short <= flag_short;
       region_long <= flag_long;
     end

@@ -324,10 +324,11 @@ def test_region_scale(name, weight, expected):
 
 
 def test_region_scale_limits():
-    # wmax x count x 2^7 against c x sum at each limit, and the guard on the largest pair minimum
+    # log2 in eighths from the leading one and three more bits
+    assert [model.log_eighths(value) for value in (1, 2, 3, 255, 256, 2047, 2048)] == [0, 8, 12, 63, 64, 87, 88]
     for limit, scale in zip(model.SCALE_LIMITS, range(1, 4)):
-        assert round(128 * 2 ** ((2 * scale - 1) / 4)) == limit
-    assert round(128 * 2**1.5) == model.GUARD_LIMIT
+        assert limit == 8 * (scale / 2 - 1 / 4)
+    assert model.GUARD_EIGHTHS == 8 * 1.5
 
     # pairs (255, 40) give a pair minimum of 40 beside 255, which the guard lets through to 3
     weight = np.full((64, 64), 40)
@@ -346,10 +347,11 @@ def test_residual_is_reported_at_2_to_the_minus_28():
     assert solution.scale == 3
     assert solution.residual == arith.rnd(solution.history[-1], 6)
 
-    # the stop test compares the unrounded sum with T << (12 + 2 k)
-    threshold = (solution.history[1] >> (model.THRESHOLD_SHIFT + 6)) + 1
+    # the stop test compares the reported residual with T << 12
+    reported = arith.rnd(solution.history[1], 6)
+    threshold = (reported + (1 << model.THRESHOLD_SHIFT) - 1) >> model.THRESHOLD_SHIFT
     assert model.solve(phase, weight, limit=4, threshold=threshold).iterations == 1
-    assert model.solve(phase, weight, limit=4, threshold=threshold - 2).iterations > 1
+    assert model.solve(phase, weight, limit=4, threshold=threshold - 1).iterations > 1
 
 
 def test_eigen_fine_bits_never_add_saturation():
