@@ -172,7 +172,8 @@ Status word:
      - Meaning
    * - 47:0
      - residual
-     - r.r after the last residual update, unsigned, in units of 2^-28 turns squared
+     - r.r after the last residual update, unsigned, in units of 2^-28 turns squared, rounded from the internal sum
+       at 2^-(28 + 2h) as ``rnd(r.r, 2h)``
    * - 53:48
      - iterations
      - PCG iterations completed, 0 to 32
@@ -201,6 +202,9 @@ Status word:
    * - 63:61
      - region number
      - count of status beats transferred since the end of the last reset, modulo 8
+
+Here ``h`` (0 to 3) is the region scale, which the block derives from the weights of the region (Phase unwrapper plan,
+Arithmetic, Region scale), and ``rnd`` rounds to nearest with ties away from zero.
 
 A region whose residual is exactly zero after the residual pass (a region with no weight, or a flat phase) has nothing
 to solve: its first step scalar has a zero divisor, so it returns ``x`` = 0 with 0 iterations and bit 55 set.

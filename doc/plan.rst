@@ -34,10 +34,10 @@ its pipeline fill.
      - Writes
      - Accumulates
    * - I
-     - ingress at two pixels a cycle, track the largest weight
+     - ingress at two pixels a cycle, track the largest weight and the pair minimums
      - none
      - ``w``, ``t`` (phase), ``x`` = 0, ``p`` = 0
-     - largest weight
+     - largest weight, and the sum, nonzero count and largest of the pair minimums
    * - R
      - wrapped differences, edge weights, weighted sum: the right-hand side ``b``
      - ``t``, ``w``
@@ -87,8 +87,10 @@ beat.
 - alpha = (r.z) / (p.q) is formed after pass E.
 - A zero divisor (r.z of the previous iteration, or p.q) ends the solve at once with ``x`` as it stands. The iteration in
   which it happens is not counted.
-- After pass F the solve ends as converged when r.r is at or below T x 2^12, or when the iteration count reaches the limit.
-- The status word's residual is the r.r of the last pass R or F.
+- The residual is ``rnd(r.r, 2h)`` of the last pass R or F, at 2^-28 turn squared for every region scale ``h`` (see
+  Arithmetic, Region scale). It goes into the status word.
+- After pass F the solve ends as converged when the residual is at or below T x 2^12, or when the iteration count
+  reaches the limit.
 
 Pass R is not in the first plan of this block. It was added because pass I cannot know the region's largest weight before
 the last pixel arrives (see the design review), and the residual is formed with weights normalized to it.
@@ -122,7 +124,7 @@ All values are two's-complement integers with a fixed binary point. Two operatio
      - formed on use, never stored
    * - ``r``
      - 16, signed
-     - 2^-14 turn
+     - 2^-(14 + h) turn
      - saturating
    * - ``t`` after A and B
      - 16, signed
@@ -134,12 +136,12 @@ All values are two's-complement integers with a fixed binary point. Two operatio
      - saturating
    * - ``q`` = Q p
      - 23, signed
-     - 2^-14 turn
-     - never stored
+     - 2^-(14 + h) turn
+     - saturating, never stored
    * - r.z, p.q, r.r
      - 48, signed
-     - 2^-24, 2^-22, 2^-28
-     - sums of the products (p.q of floored products)
+     - 2^-(24 + h), 2^-(22 + h), 2^-(28 + 2h)
+     - sums of the products (p.q of products rounded by two bits)
    * - alpha, beta
      - 24-bit mantissa, 8-bit exponent, sign
      - m x 2^-k
@@ -157,6 +159,26 @@ Weight normalization
   weights fall. The normalization therefore brings the largest weight of every region to full scale. Two regions whose
   weights differ by one factor get the same normalized weights, apart from the rounding of ``v``.
 
+Region scale
+  Where most weights of a region lie well below its largest, ``r``, ``z``, ``p`` and ``q``, which follow the edge
+  weights of the region's bulk, still lose bits. The region scale ``h`` (0 to 3) gives them back. In pass I the ingress
+  takes the smaller raw weight of each input pair (pixels 2b and 2b + 1, horizontal neighbours) and accumulates over
+  the 2,048 pairs their sum ``M``, the count ``C`` of pairs whose smaller weight is not 0, and the largest of them,
+  ``mmax``. At the end of the region the sequencer takes ``L(v)``, log2 of ``v`` in eighths of a bit: 8 times the
+  place of the leading one of ``v``, plus the three bits below it. ``h`` is the number of the limits 2, 6 and 10 that
+  ``L(wmax) + L(C) - L(M)`` exceeds, and 0 where ``C`` is 0. Where ``L(wmax) - L(mmax)`` is 12 or less, ``h`` is at
+  most 2.
+
+  The limits stand for 2^(j/2 - 1/4), j = 1 to 3, so ``h`` is ``log2((wmax C / M)^2)`` rounded to an integer and held
+  to 3: the number of bits by which the square of the largest weight lies above a typical edge weight. Pairs with a
+  zero minimum are left out, so that a region masked by zero weights outside its valid area keeps ``h`` = 0. The guard
+  allows ``h`` = 3 only where every pair minimum lies 1.5 bits below ``wmax``, because in a region with an area of full
+  weight ``r``, the transform and ``z`` would run out of range at ``h`` = 3.
+
+  ``r`` and ``q`` are held ``h`` bits finer (see Stencil results). ``z``, ``p`` and ``x`` keep their formats, so ``z``
+  and ``p`` carry 2^h times their values at ``h`` = 0, and the rounding in the transform is 2^h times smaller against
+  them. Alpha comes out 2^-h times as large, so the updates of ``x`` and ``r`` keep their form.
+
 Edge terms
   For an edge between pixel ``a`` and its right or lower neighbour ``n``, ``e = min(v_a, v_n)^2``. In pass R the
   edge difference is ``d = wrap16(psi_n - psi_a)``, the 16-bit two's-complement difference, held at 17 bits. In passes E
@@ -164,14 +186,17 @@ Edge terms
   difference is formed once, so a difference of exactly half a turn (``d`` = -32768) adds opposite amounts to its two pixels.
 
 Stencil results
-  ``S_a`` is the exact sum of the edge terms of pixel ``a`` (at most four). Pass R stores ``r_a = sat16(rnd(S_a, 18))``.
-  Passes E and F use ``q_a = rnd(S_a, 12)``. ``|S_a|`` stays below 2^34, so ``q_a`` always fits 23 bits. ``q`` is kept
-  four bits finer than ``p``. On a smooth search direction most second differences of ``p`` are 0 or ±1 LSB, and a coarser
-  ``q`` rounds them with an error that follows ``p``, so that ``alpha`` and the update of ``r`` share one wrong ``Q p``.
+  ``S_a`` is the exact sum of the edge terms of pixel ``a`` (at most four). Pass R stores
+  ``r_a = sat16(rnd(S_a, 18 - h))``. Passes E and F use ``q_a = rnd(S_a, 12 - h)``, saturated to 23 bits. ``|S_a|``
+  stays below 2^34, so ``q_a`` saturates only where ``h`` > 0. ``q`` is kept 4 + h bits finer than ``p``. On a smooth
+  search direction most second differences of ``p`` are 0 or ±1 LSB, and a coarser ``q`` rounds them with an error that
+  follows ``p``, so that ``alpha`` and the update of ``r`` share one wrong ``Q p``.
 
 Dot products
-  r.z and r.r are exact sums of the exact products over the region. p.q sums ``floor(p_a q_a / 4)``, at 2^-22, because
-  the exact products at 2^-24 could overflow 48 bits. Each sum fits 48 bits and never overflows.
+  r.z and r.r are exact sums of the exact products over the region. p.q sums ``rnd(p_a q_a, 2)``, at 2^-(22 + h),
+  because the exact products could overflow 48 bits. The products are rounded rather than truncated, because a bias of
+  up to 3/4 LSB on each of 4,096 pixels would make alpha too large where p.q is small. Each sum fits 48 bits and never
+  overflows.
 
 Step scalars
   The divider returns, for a numerator ``N`` and a divisor ``D`` other than 0, a sign, a mantissa ``m`` and an exponent
@@ -182,17 +207,24 @@ Step scalars
 
 Vector updates
   ``p = sat16(z + scale(p, beta, 0))``, ``x = sat16(x + scale(p, alpha, 2))`` and ``r = sat16(r - scale(q, alpha, 2))``.
-  Alpha as computed from r.z (2^-24) and p.q (2^-22) is 4 times the true step, and ``q`` has the LSB of ``r``, so both
-  updates take the offset of 2.
+  Alpha as computed from r.z (2^-(24 + h)) and p.q (2^-(22 + h)) is 4 times the step along ``p``, and ``q`` has the
+  LSB of ``r``, so both updates take the offset of 2.
 
 Transform and eigenvalues
   The 1-D transforms are the unnormalized DCT-II, ``X[k] = sum_n x[n] cos(pi (2n+1) k / 128)``, and the DCT-III,
   ``y[n] = X[0]/2 + sum_{k>0} X[k] cos(pi (2n+1) k / 128)``, so that the DCT-III of the DCT-II is 32 times the input. The
   eigenvalue of coefficient (k, l) is ``4 - 2 cos(pi k / 64) - 2 cos(pi l / 64)``. The preconditioned residual is
-  ``z = DCT-III_2D(DCT-II_2D(r) / lambda) / 1024``, and in integer units (``r`` at 2^-14, ``z`` at 2^-10) the shifts of
-  the four transform passes and of the eigenvalue scaling add up to 14. The transform engine is defined, with every
-  rounding and saturation point, in ``doc/transform.rst`` and bit-exactly by ``model/dct.py``. It is close to the exact
-  transform (1 LSB in DCT-II at shift 3, 3 LSB in DCT-III at shift 0) but not equal to it.
+  ``z = DCT-III_2D(DCT-II_2D(r) / lambda) / 1024``, and in integer units (``r`` at 2^-14 for ``h`` = 0, ``z`` at 2^-10)
+  the shifts of the four transform passes and of the eigenvalue scaling add up to 14. The transform engine is defined,
+  with every rounding and saturation point, in ``doc/transform.rst`` and bit-exactly by ``model/dct.py``. It is close
+  to the exact transform (1 LSB in DCT-II at shift 3, 3 LSB in DCT-III at shift 0) but not equal to it.
+
+  Coefficient (k, l) leaves the eigenvalue scaling with ``f`` more fraction bits, which depend on ``m = max(k, l)``:
+  0 for m of 0 or 1, 1 for m = 2, 2 for m = 3, 3 for m of 4 or 5 and 4 for m of 6 or more. Pass C's DCT-III takes them
+  off again at its entry, which is exact (see the transform engine note, Arithmetic). The high-frequency coefficients
+  are small after the division, and at 2^-8 they would keep one LSB or less, whose rounding would set the error
+  wherever the weights vary. Wherever ``f`` > 0, ``lambda(k, l) >= 2 - 2 cos(pi m / 64) >= 2^(f - 8)``, so the result
+  is smaller than its input and never saturates.
 
 .. list-table:: Scaling of the transform passes
    :header-rows: 1
@@ -205,9 +237,9 @@ Transform and eigenvalues
      - ``sat16(rnd(X, 3))``
    * - B
      - DCT-II of each column, then the eigenvalue scaling
-     - ``sat16(rnd(X, 3))``, then ``sat16(rnd(X / lambda, 8))``; coefficient (0, 0) is 0
+     - ``sat16(rnd(X, 3))``, then ``sat16(rnd(X / lambda, 8 - f))``; coefficient (0, 0) is 0
    * - C
-     - DCT-III of each column
+     - DCT-III of each column, coefficient (k, l) entering as ``X / 2^f``
      - ``sat16(Y)``
    * - D
      - DCT-III of each row, giving ``z``
@@ -220,8 +252,8 @@ Eigenvalue reciprocal
   chosen to minimise the worst error of the eigenvalues in its interval. One Newton step with a fixed bias follows:
   ``e = floor((2^36 - mant y0 + 120 x 2^14) / 2^14)`` at 2^-22, and ``y1 = (y0 << 8) + floor(y0 e / 2^14)`` at 2^-20,
   21 bits. The bias centres the step's error, which stays below 2^-15 for every (k, l) other than (0, 0). The output is
-  ``sat16(rnd(c y1, 32 - lz))``, and coefficient (0, 0) gives 0. No rounding tie can occur for any (k, l), which
-  ``model/gen_eigen_tables.py`` checks when it writes the tables. ``model/eigen.py`` is the bit-exact definition.
+  ``sat16(rnd(c y1, 32 - lz - f))``, and coefficient (0, 0) gives 0. Exact ties occur (c = -8192 at (3, 14) is one),
+  so the unit detects them and rounds them away from zero. ``model/eigen.py`` is the bit-exact definition.
 
 Units
 -----
@@ -234,10 +266,11 @@ Units
      - Function
    * - Ingress
      - ``u_ingress``
-     - input register, packet parser, configuration, flags, fill of a short region, largest weight
+     - input register, packet parser, configuration, flags, fill of a short region, largest weight and pair minimums
    * - Sequencer
      - ``u_seq``
-     - pass and iteration control, read address generation, the step-scalar divider ``u_div``, status word
+     - pass and iteration control, read address generation, region scale, the step-scalar divider ``u_div``, status
+       word
    * - Crossbar
      - ``u_xbar``
      - nine bank controllers ``u_bank_w``, ``u_bank_r0`` to ``u_bank_x1``, crossbar registers, the transpose tile, lane
@@ -1150,11 +1183,11 @@ Accuracy
 --------
 
 The fixed-point solver was run against a double-precision PCG with the same preconditioner (exact transforms, exact
-division) and against a direct least-squares solution, on known surfaces, with an iteration limit of 8 and a threshold
-of 0. Errors are of ``x`` in turns, after the mean is removed. Figures from ``python3 model/measure_error.py`` at commit
-``321d0fe``.
+division) and against a direct least-squares solution, on known surfaces, with an iteration limit of 8 where the row
+gives no other and a threshold of 0. Errors are of ``x`` in turns, after the mean is removed. Figures from
+``python3 model/measure_error.py`` at commit ``ef85a15``.
 
-.. list-table:: Fixed-point error, limit 8
+.. list-table:: Fixed-point error
    :header-rows: 1
 
    * - Surface
@@ -1165,40 +1198,40 @@ of 0. Errors are of ``x`` in turns, after the mean is removed. Figures from ``py
      - Largest against least squares
    * - ramp 0.05, 0.03 turn a pixel
      - 8
-     - 1.8e-2
-     - 0.0011
-     - 0.0011
-     - 0.0035
+     - 2.3e-2
+     - 0.0013
+     - 0.0013
+     - 0.0039
    * - ramp 0.2, 0.15
      - 8
-     - 1.9e-2
-     - 0.0010
-     - 0.0010
-     - 0.0035
+     - 2.4e-2
+     - 0.0011
+     - 0.0011
+     - 0.0041
    * - bump of 6 turns
      - 8
-     - 3.1e-2
-     - 0.0019
-     - 0.0019
-     - 0.0133
+     - 2.4e-2
+     - 0.0010
+     - 0.0010
+     - 0.0063
    * - saddle of 8 turns
      - 8
-     - 6.5e-2
-     - 0.0026
-     - 0.0026
-     - 0.0078
+     - 5.6e-2
+     - 0.0033
+     - 0.0033
+     - 0.0097
    * - noisy bump
      - 8
-     - 3.72
-     - 0.035
-     - 0.035
-     - 0.169
+     - 1.7e-2
+     - 0.0064
+     - 0.0060
+     - 0.0592
    * - low-quality disc
      - 8
-     - 3.96
-     - 0.038
-     - 0.064
-     - 0.945
+     - 1.8e-2
+     - 0.0103
+     - 0.0520
+     - 0.8445
    * - cosine rows, all weights 16
      - 4 (zero divisor)
      - 3.5e-3
@@ -1207,34 +1240,106 @@ of 0. Errors are of ``x`` in turns, after the mean is removed. Figures from ``py
      - 0.0007
    * - ramp 0.2 along rows, all weights 144
      - 3 (zero divisor)
-     - 6.8e-3
-     - 0.0012
-     - 0.0012
-     - 0.0025
+     - 2.0e-2
+     - 0.0017
+     - 0.0017
+     - 0.0033
    * - ramp 0.2, 0.15, all weights 160
      - 8
-     - 1.9e-2
-     - 0.0010
-     - 0.0010
-     - 0.0035
+     - 2.4e-2
+     - 0.0011
+     - 0.0011
+     - 0.0041
    * - bump of 6 turns, all weights 200
      - 8
-     - 3.1e-2
-     - 0.0019
-     - 0.0019
-     - 0.0133
+     - 2.4e-2
+     - 0.0010
+     - 0.0010
+     - 0.0063
    * - ramp 0.2, 0.15, random weights 180 to 255
      - 8
-     - 0.15
-     - 0.0065
-     - 0.0065
-     - 0.021
+     - 2.6e-2
+     - 0.0011
+     - 0.0011
+     - 0.0052
+   * - ramp 0.2, 0.15, weight 50, one pixel 255
+     - 8
+     - 5.1e-4
+     - 0.0039
+     - 0.0039
+     - 0.0135
+   * - ramp 0.2, 0.15, weight 50, one pixel 255
+     - 32, limit 32
+     - 5.2e-4
+     - 0.0040
+     - 0.0040
+     - 0.0135
+   * - bump of 6 turns, weight 100, one pixel 255
+     - 8
+     - 1.2e-3
+     - 0.0017
+     - 0.0017
+     - 0.0083
+   * - ramp 0.2, 0.15, random weights 64 to 255
+     - 16, limit 16
+     - 6.9e-3
+     - 0.0026
+     - 0.0026
+     - 0.0096
+   * - bump of 6 turns, realistic weights, seed 1
+     - 8
+     - 2.7e-2
+     - 0.0066
+     - 0.0067
+     - 0.0518
+   * - bump of 6 turns, realistic weights, seed 2
+     - 8
+     - 2.7e-2
+     - 0.0045
+     - 0.0054
+     - 0.0614
+   * - bump of 6 turns, realistic weights, seed 3
+     - 8
+     - 3.1e-2
+     - 0.0053
+     - 0.0062
+     - 0.0876
+   * - ramp 0.2, 0.15, disc of 255 in weight 0
+     - 8
+     - 6.4e-2
+     - 0.0028
+     - 0.0028
+     - 0.0291
+   * - ramp 0.2, 0.15, disc of 255 in weight 100
+     - 8
+     - 8.6e-3
+     - 0.0017
+     - 0.0017
+     - 0.0080
+   * - ramp 0.2, 0.15, disc of 255 in weight 40
+     - 8
+     - 1.2e-2
+     - 0.0100
+     - 0.0099
+     - 0.0409
 
 On clean surfaces of one weight the error stays near two output LSBs (2^-10 turn) at every weight level, because the
-normalized weights of such a region are 253 to 255 whatever its level. ``tests/model/test_accuracy.py`` holds ramps and
-a bump at weights 128 to 255 and limits 8 and 32 to three output LSBs. Where the weights vary over a clean region, the
-error is 3 to 7 output LSBs. It is set by the fixed-point transform of the preconditioner: with the exact transform in
-its place (``model/measure_error.py --exact-transform``) the random-weight ramp comes back at 0.0011 turn. On noisy and low-quality regions the
-error is set by the 16-bit transform workspace. The saddle saturates two values in pass A; no other surface
-saturates. The residual on clean regions settles near 2e-2 turn2, so a threshold below about 1,300 (in units of
-2^-16 turn2) never ends such a solve early.
+normalized weights of such a region are 253 to 255 whatever its level. Where the weights vary over a clean region it
+is 1 to 7 output LSBs: a region of one low weight with a single pixel of 255, a ramp at random weights 64 to 255 and
+the bump on the realistic weight maps come back at 1.7 to 6.9. ``tests/model/test_accuracy.py`` holds ramps and a bump
+at uniform weights 128 to 255 and limits 8 and 32 to three output LSBs, and to seven output LSBs the regions of one
+weight from 50 to 110 with a pixel of 255, ramps at random weights 180 to 255 and 64 to 255, a bump at random weights
+128 to 255, the realistic weight maps of seeds 1 to 3, and a full-weight disc of radius 20 masked by zero weights or
+in weight 100.
+
+A full-weight area inside a large area of much lower weight is the exception. The disc of 255 in weight 40, whose edge
+weights differ 40 times, comes back at 10 output LSBs on the ramp and 16 on the bump, while the double-precision PCG is
+within 0.06 LSB. The bulk would need region scale 3, at which the disc's values run out of their 16 bits (forced
+to 3, the same regions come back hundreds of LSBs off), and the guard holds it at 2. The model test keeps the two
+cases as strict expected failures. At weight 100 (edge weights 6.5 times apart) the disc comes back at 1.7 and 2.0
+LSBs.
+
+On noisy and low-quality regions the error is set by the 16-bit transform workspace and, against least squares, by the
+eight iterations. The saddle saturates two values in pass A and the ramp at random weights 180 to 255 one. The
+residual on clean full-weight regions settles near 2e-2 turn2, so a threshold below about 1,300 (in units of 2^-16
+turn2) never ends such a solve early.

@@ -116,7 +116,7 @@ result saturates to 22 bits, and the model saturates at the same points.
    * - DCT-II entry
      - ``x << 1`` (exact)
    * - DCT-III entry
-     - ``X << 5``, and ``X[0] << 4`` (exact)
+     - ``X << (5 - f)``, and ``X[0] << (4 - f)`` (exact), with f = 0 unless ``fine_on``
    * - butterfly sum and difference
      - ``sat22(a + b)``, ``sat22(a - b)``
    * - multiplier output
@@ -128,6 +128,14 @@ result saturates to 22 bits, and the model saturates at the same points.
 
 Here ``rnd(v, s)`` divides by 2^s and rounds to nearest with ties away from zero. It is formed as
 ``(v + 2^(s-1) - [v < 0]) >> s``.
+
+In pass C the coefficients come from the eigenvalue scaling with up to four more fraction bits (Phase unwrapper plan,
+Arithmetic, Transform and eigenvalues), and the DCT-III entry takes them off. With ``fine_on`` high, coefficient k of
+the line of index l enters with f = max(F(k), F(l)), where F is 0, 0, 1, 2, 3 and 3 for indices 0 to 5 and 4 above.
+The shift is exact because f is at most 4 and the DCT-III keeps 5 fraction bits. The engine decodes F(k) from the slot
+at the entry (coefficients 0 to 5 sit in slots 0, 32, 1, 33, 2 and 34), and the lane gives F(l) on ``fine_line``. The
+lane moves ``fine_line`` on at the next line's ``in_first``, while the last 7 coefficients of the line still wait in
+the entry delay, so the engine takes it when the line's first coefficient reaches the entry and holds it for the line.
 
 Each secant is a mantissa m with its top bit set and a shift s, worth ``m / 2^s``, so that every secant of a level has
 the same relative precision. The even half of every block is multiplied by ``2^(b-1)`` at shift ``b-1``, which is exact.
@@ -195,6 +203,12 @@ Control
    * - ``mode``, ``shift``
      - 1, 3
      - transform and output shift, held for a pass
+   * - ``fine_on``
+     - 1
+     - DCT-III coefficients carry fine bits (pass C), held for a pass
+   * - ``fine_line``
+     - 3
+     - fine bits of the index of the line on ``in_data``, read 7 cycles after its ``in_first``
    * - ``in_valid``, ``in_first``, ``in_data``
      - 1, 1, 16
      - one sample a cycle, ``in_first`` on slot 0 of each line
@@ -207,9 +221,9 @@ Control
 
 * ``DCT_LATENCY`` (``unwrap_dct_pkg``) is 121 cycles, from a sample on ``in_data`` to its result on ``out_data``, in
   both modes. The engine checks at elaboration that it matches the unit latencies.
-* A pass is 64 n consecutive valid cycles (n = 1 to 16). The next pass, and any change of ``mode`` or ``shift``, must
-  wait for at least ``DCT_LATENCY`` cycles with ``in_valid`` low. ``mode`` and ``shift`` may change in the first cycle
-  of the new pass.
+* A pass is 64 n consecutive valid cycles (n = 1 to 16). The next pass, and any change of ``mode``, ``shift`` or
+  ``fine_on``, must wait for at least ``DCT_LATENCY`` cycles with ``in_valid`` low. These three may change in the first
+  cycle of the new pass.
 * A slot counter restarts at every ``in_first``. Each unit decodes its controls a cycle ahead from the counter plus one,
   with a fixed offset per mode. That slot is wrong only in the first cycle of a pass, when no unit but the butterfly of
   level 64 (unit 0) holds data of the pass, so that unit alone decodes from the restarted slot and the ``mode`` port.
