@@ -1185,7 +1185,7 @@ Accuracy
 The fixed-point solver was run against a double-precision PCG with the same preconditioner (exact transforms, exact
 division) and against a direct least-squares solution, on known surfaces, with an iteration limit of 8 where the row
 gives no other and a threshold of 0. Errors are of ``x`` in turns, after the mean is removed. Figures from
-``python3 model/measure_error.py`` at commit ``ef85a15``.
+``python3 model/measure_error.py`` at commit ``a7574a8``.
 
 .. list-table:: Fixed-point error
    :header-rows: 1
@@ -1228,10 +1228,10 @@ gives no other and a threshold of 0. Errors are of ``x`` in turns, after the mea
      - 0.0592
    * - low-quality disc
      - 8
-     - 1.8e-2
-     - 0.0103
-     - 0.0520
-     - 0.8445
+     - 4.6e-2
+     - 0.0146
+     - 0.0530
+     - 0.8455
    * - cosine rows, all weights 16
      - 4 (zero divisor)
      - 3.5e-3
@@ -1312,10 +1312,10 @@ gives no other and a threshold of 0. Errors are of ``x`` in turns, after the mea
      - 0.0291
    * - ramp 0.2, 0.15, disc of 255 in weight 100
      - 8
-     - 8.6e-3
-     - 0.0017
-     - 0.0017
-     - 0.0080
+     - 3.3e-2
+     - 0.0051
+     - 0.0051
+     - 0.0217
    * - ramp 0.2, 0.15, disc of 255 in weight 40
      - 8
      - 1.2e-2
@@ -1336,8 +1336,8 @@ A full-weight area inside a large area of much lower weight is the exception. Th
 weights differ 40 times, comes back at 10 output LSBs on the ramp and 16 on the bump, while the double-precision PCG is
 within 0.06 LSB. The bulk would need region scale 3, at which the disc's values run out of their 16 bits (forced
 to 3, the same regions come back hundreds of LSBs off), and the guard holds it at 2. The model test keeps the two
-cases as strict expected failures. At weight 100 (edge weights 6.5 times apart) the disc comes back at 1.7 and 2.0
-LSBs.
+cases as strict expected failures. At weight 100 (edge weights 6.5 times apart) the disc comes back at 5.1 LSBs on
+the ramp and, in the model test, 4.0 on the bump.
 
 On noisy and low-quality regions the error is set by the 16-bit transform workspace and, against least squares, by the
 eight iterations. The saddle saturates two values in pass A and the ramp at random weights 180 to 255 one. The
