@@ -37,9 +37,7 @@ read_sdc -read_dir /opt/signoff constraints/flow.sdc
 # The clock gates stay as instantiated, also one whose enable is always on.
 set_dont_touch [get_cells -hierarchical *u_icg]
 
-# Four draws at the area goal, of which the best-rated stands. One draw at the balanced goal varied by 1.6% of
-# the cell area with small changes of the RTL, and the layout keeps most of that.
-synthesize -effort high -goal area -tries 4 -stages $stages
+synthesize -effort high -stages $stages
 report_results
 report_cell_usage > [file rootname $netlist].cells.txt
 write_netlist $netlist
