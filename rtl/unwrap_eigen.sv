@@ -13,6 +13,7 @@ module unwrap_eigen
 );
 
   `include "unwrap_eigen_tables.svh"
+  `include "unwrap_eigen_fine.svh"
 
   localparam logic [31:0] NEWTON_BIAS = 32'd120 << 14;  // 120 x 2^-22
 

@@ -33,7 +33,7 @@ module unwrap_lane
     .gated_clk   (lane_clk)
   );
 
-  `include "unwrap_eigen_tables.svh"
+  `include "unwrap_eigen_fine.svh"
 
   // INPUT LINE
   // Pass C gives lane LANE the coefficient columns 4 c + LANE. Like the rows of pass B, they are in even-then-odd
