@@ -78,3 +78,12 @@ R29,da89bcf,routed,122547,19718,47.7,+20.4,0,+8.2,0,0,release run (make signoff 
 C10,ff2f1ca,CI,,,,,,,,,.ci/run on a fresh clone with an empty HOME: every step passed in 15.6 minutes
 S1,da89bcf,bench,,,,,,,,,sign-off lock design bench mutants coverage (make bench) on the working tree with the merged extra run arithmetic: 5 passed; lines 98.1% branches 97.3%; mutants 29 of 30 (survivor 21) and control 20 of 20; 6.5 minutes at -j 6
 C11,d0eac79,CI,,,,,,,,,.ci/run on a fresh clone with an empty HOME: every step passed in 16.2 minutes
+G1,a27b8ae,global route,125905,19899,48.0,+14.9,0,+6.1,0,,first layout of the mended arithmetic (region scale by exact compares); synthesis one build at the balanced goal (16,602 um2); stopped at global route (runs/022)
+G2,e182c01,routed,131459,20296,48.6,+6.2,0,+8.3,0,,fewer adders in the sequencer and eigenvalue scaling; synthesis drew a larger build (16,866 um2): 20,267 um2 at global route; stopped after the hold ECO (runs/022)
+G3,e182c01,global route,126023,19930,48.0,+10.6,0,+6.7,0,,G2's RTL with synthesis at the area goal in the working tree (16,676 um2) (runs/022)
+G4,e182c01,global route,122321,19889,48.0,+10.6,0,+5.6,0,,G2's RTL with synthesis at the area goal and four draws in the working tree (16,453 um2) (runs/022)
+G5,0220847,routed,125659,20007,48.2,+16.6,0,+7.2,0,1,region scale from logs in eighths; synthesis at the area goal with four draws (16,319 um2); one router violation left on M6 between two clock nets away from any cell pin; superseded by L3 (runs/022)
+G6,0220847,global route,121901,19759,47.8,+12.2,0,+6.5,0,,working tree with the lane including every eigenvalue table and synthesis at the balanced goal with four draws (16,289 um2) (runs/022)
+G7,439651f,global route,127917,20023,48.2,+10.2,0,+5.8,0,,the RTL of L3 with synthesis at the balanced goal with four draws in the working tree; the area goal with four draws chose the same build (runs/022)
+L3,439651f,routed,128335,20048,48.2,+11.9,0,+8.0,0,0,layout of the mended arithmetic (region scale fine bits and rounded p.q) in the frozen outline; the closure ECO's route ended clean; make checks all pass; standard-cell area above the target of 19,856 um2 (runs/022)
+R30,439651f,routed,128335,20058,48.2,+12.4,0,+8.1,,0,record run of L3: the record checks alone with --record (bench size placement routing power slack exceptions constrained); 8 passed; power 87.86 mW; routing 42 minutes (runs/022)
