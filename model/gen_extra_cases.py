@@ -189,7 +189,8 @@ def case_weight_spread(seed=64):
     scales = [solved.solution.scale for solved in case.regions]
     expect(scales == [3, 1, 2, 2, 0], f"weight_spread: region scales {scales}")
     total, count, largest = model.pair_minimums(np.where(disc, 255, 40))
-    expect((255 * count) << 7 > model.SCALE_LIMITS[-1] * total, "weight_spread: the disc in weight 40 is not held by the guard")
+    level = model.log_eighths(255) + model.log_eighths(count) - model.log_eighths(total)
+    expect(level > model.SCALE_LIMITS[-1], "weight_spread: the disc in weight 40 is not held by the guard")
     return "weight_spread", case
 
 
