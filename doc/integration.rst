@@ -8,24 +8,92 @@ stream leaves for segmentation on the east. These notes give what the top needs 
 test the instances. The ports and packets are defined in the interface note (Interface of the phase unwrapper), and the
 arithmetic, schedules and floorplan in the plan (Phase unwrapper plan).
 
-These notes describe release 2.0 as laid out in L2, the layout of commit ``66e0fe4`` (every weight normalized to
-full scale) with the closure ECO of ``3782fc3``. L2 stands in the outline frozen at RTL freeze and keeps the abstract
-and pin places of L1, the layout of the RTL freeze itself (commit ``86112ef``). Every figure names its source:
+These notes describe release 2.1 as laid out in L3, the layout of commit ``439651f`` (region scale, fine eigenvalue
+bits and rounded p.q). L3 stands in the outline frozen at RTL freeze and keeps the abstract and pin places of L1, the
+layout of the RTL freeze itself (commit ``86112ef``), and of L2, the layout of release 2.0. Every figure names its
+source:
 
-- the flow's stage logs and reports of L2
-- ``make checks`` on L2 (scan chains, clock tree, design rules and timing models on its netlist, four-state simulation
+- the flow's stage logs and reports of L3
+- ``make checks`` on L3 (scan chains, clock tree, design rules and timing models on its netlist, four-state simulation
   and bank read latency on its RTL)
-- sign-off's record checks on L2 (bench, size, placement, routing, power, slack, constrained, exceptions), run R27,
+- sign-off's record checks on L3 (bench, size, placement, routing, power, slack, constrained, exceptions), run R30,
   called the record run below, all of which passed
-- sign-off's release run R29, which rebuilt L2 bit for bit from a clean clone of commit ``da89bcf`` and passed every
-  check (SIGNOFF PASS), called the release run below
+- the release run R31, which rebuilt L3 bit for bit from a clean clone of commit ``2f76e30`` and ran every check
+  (SIGNOFF FAIL on the goal of standard-cell area alone, every other check passed), called the release run below
 - the hand-off views themselves
 
 ``make handoff`` writes the hand-off views under ``build/unwrap/handoff``: the abstract LEF, Liberty timing models at
 SS and FF, the routed netlist, SPEF at SS and FF, the SDC of the modes ``func`` and ``shift``, and the scan description
 (chains, flop order, inversions and test conditions). The abstract, the models, the SDC and the scan description are
-kept in ``views/`` (Hand-off views), where the copies of L2 are byte for byte those that ``make handoff`` wrote, and
+kept in ``views/`` (Hand-off views), where the copies of L3 are byte for byte those that ``make handoff`` wrote, and
 sign-off holds them to the ones it rebuilds.
+
+Release 2.1
+-----------
+
+Release 2.1 mends the arithmetic of release 2.0 for clean regions whose weights vary and is laid out again in the same
+outline. The ports, packets, pin places, abstract (``views/unwrap.lef`` is byte for byte that of release 2.0), supply
+grid and cycle counts do not change. A top that placed release 2.0 changes nothing in placement, pins, supply or
+clocking, and must change the following:
+
+- **Views.** The timing models, the SDC of both modes, the scan description, the netlist and the SPEF are new. The
+  scan description now has 16 chains of 1,817 or 1,818 flops instead of 1,808 or 1,809, so scan patterns must be
+  generated again.
+- **Output values.** Regions whose weights mostly lie below the largest get a region scale ``h`` of 1 to 3, which
+  holds ``r`` and ``q`` ``h`` bits finer. p.q sums rounded products, and the eigenvalue scaling keeps up to four more
+  fraction bits for the high frequencies (plan, Arithmetic, Region scale). A ramp at weight 50 with one pixel of 255,
+  which release 2.0 returned 1.5 turns RMS off, now comes back at 4 output LSBs, and clean regions whose weights
+  vary come back at 1 to 7 (``runs/022_weight_spread.rst``, plan, Accuracy). The output pixels and the residual of the
+  status word differ from release 2.0's on nearly every region, including regions of one weight, and a solve that
+  ends by convergence can end at another iteration.
+- **Residual.** The residual field (bits 47:0) is ``rnd(r.r, 2h)``, rounded from the internal sum at 2^-(28 + 2h), so
+  it keeps its unit of 2^-28 turns squared. The converged bit compares that field with T x 2^12, so the bit and the
+  field agree for every ``h`` (Interface of the phase unwrapper, status word). At ``h`` = 0, which every region of one
+  weight takes, also where zero weights mask it, the definition is that of release 2.0. T keeps its unit.
+
+Sign-off counts 20,058 um2 of standard cells in L3 with its 238 tie cells, which the flow's figure of 20,048 um2
+leaves out. The spare stage lays the clusters of L2 at the same places, 2,147 cells with 79 flops and
+237.1 um2 of cell area (area survey of L3's final netlist), and no spare is in use.
+
+.. list-table:: Release 2.1 against release 2.0
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0 (L2)
+     - Release 2.1 (L3)
+     - Source for L3
+   * - standard cells, um2
+     - 19,718
+     - 20,058
+     - record run, ``placement``
+   * - utilization of the core
+     - 47.7%
+     - 48.2%
+     - ``make check-rules``
+   * - scan flops
+     - 28,942 in 16 chains, 79 spare flops
+     - 29,080 in 16 chains, 79 spare flops
+     - ``make check-scan``
+   * - setup at SS, ``func``
+     - +20.4 ps
+     - +12.4 ps
+     - record run, ``slack``
+   * - hold at FF
+     - +8.2 ps
+     - +8.05 ps
+     - record run, ``slack``
+   * - clock insertion, SS and FF
+     - 332.5 and 225.5 ps
+     - 324.0 and 230.5 ps
+     - ``make check-clock``
+   * - clock skew, SS and FF
+     - 58.2 and 44.2 ps
+     - 29.7 and 35.9 ps
+     - ``make check-clock``
+   * - power at TT on the workload
+     - 86.92 mW
+     - 87.86 mW
+     - record run, ``power``
 
 Release 2.0
 -----------
@@ -71,7 +139,7 @@ Release 2.0 is not a drop-in for release 1.x. A top that placed release 1.2 must
    * - standard cells, um2
      - 23,360
      - 19,718
-     - record run, ``placement``
+     - run R27, ``placement``
    * - utilization of the core
      - 46.7%
      - 47.7%
@@ -83,11 +151,11 @@ Release 2.0 is not a drop-in for release 1.x. A top that placed release 1.2 must
    * - setup at SS, ``func``
      - +19.2 ps
      - +20.4 ps
-     - record run, ``slack``
+     - run R27, ``slack``
    * - hold at FF
      - +6.9 ps
      - +8.2 ps
-     - record run, ``slack``
+     - run R27, ``slack``
    * - clock insertion, SS and FF
      - 336.0 and 232.6 ps
      - 332.5 and 225.5 ps
@@ -99,15 +167,15 @@ Release 2.0 is not a drop-in for release 1.x. A top that placed release 1.2 must
    * - power at TT on the workload
      - 96.99 mW
      - 86.92 mW
-     - record run, ``power``
+     - run R27, ``power``
    * - static IR drop
      - 0.89% on VSS
      - 0.93% on VSS
-     - release run, ``ir``
+     - run R29, ``ir``
    * - cycles of a four-iteration region
      - 32,647
      - 32,131
-     - record run, ``bench``
+     - run R27, ``bench``
 
 Spare cells are laid by the same rule as in release 1.2, with gate clusters added in the macro channels (plan, Spare
 cells). L2 holds 79 grid clusters on a 24 um grid, each with 20 gates, one scan flop and two tie cells, and 15
@@ -158,7 +226,7 @@ Ingress and ``rst_core_n`` stand on the west edge on M4, egress on the east edge
 ``clk_core``, ``scan_en`` and the scan pairs on the south edge on M5. The pin placer was free within each edge's window
 in release 1.0, so the data buses are not in bit order. Release 2.0 places the west pins where release 1.0's abstract
 has them and the east pins at the same heights on its own east edge (``flow/pin_positions.txt``). The table below is
-written from L2's abstract by ``doc/gen_pin_table.py`` (``make pin-table`` after ``make handoff``).
+written from L3's abstract by ``doc/gen_pin_table.py`` (``make pin-table`` after ``make handoff``).
 
 .. include:: pins.rst
 
@@ -191,20 +259,22 @@ M9 and the threshold implants. The top can route nothing over an instance, not e
 the upstream block, the instances and segmentation go around them, and the top's M9 reaches the block only on its
 supply pins.
 
-Inside, the record run finds all 132,950 signal nets routed on M2 to M7 with no open, short or rule violation, in
-785.7 mm of wire and 1,180,808 vias.
+Inside, the record run finds all 137,863 signal nets routed on M2 to M7 with no open, short or rule violation, in
+814.1 mm of wire and 1,216,452 vias. On the GDS the release run's design-rule check finds 0 violations in 144 of 720 windows over
+144 of the die's 720 windows, and its layout-versus-schematic check passes 7 of 7 items, tracing the metal and vias to the cells' pins (the kit has
+no LVS deck).
 
 Clock
 -----
 
 ``clk_core`` enters on M5 at x = 3.18 um on the south edge, about 1 um east of the core's southwest corner. The tree
-inside is built from SLVT buffers, 1,218 of them from the tree builder (L2's clock tree stage), 86 clock gates and a
+inside is built from SLVT buffers, 1,169 of them from the tree builder (L3's clock tree stage), 86 clock gates and a
 BUFx12 at the clock pin of each macro. The gates are the units' own and those of single registers, wide enabled
 registers, tile words and macros in the crossbar, its banks and the egress. Insertion delays count from the port with
 the port's driving cell (BUFx2_ASAP7_75t_L), over every flop and SRAM clock pin, on extracted routing with the 5% late
 derate.
 
-.. list-table:: Clock insertion delay (``make check-clock`` on L2)
+.. list-table:: Clock insertion delay (``make check-clock`` on L3)
    :header-rows: 1
 
    * - Corner
@@ -212,24 +282,25 @@ derate.
      - Latest
      - Skew
    * - SS
-     - 274.3 ps (SRAM of ``u_bank_x1``)
-     - 332.5 ps (``u_bank_r1.rd_data[2]``)
-     - 58.2 ps
+     - 294.3 ps (SRAM of ``u_bank_p1``)
+     - 324.0 ps (``u_bank_w.rd_data[106]``)
+     - 29.7 ps
    * - FF
-     - 181.4 ps (the same SRAM)
-     - 225.5 ps (the same flop)
-     - 44.2 ps
+     - 194.5 ps (the same SRAM)
+     - 230.5 ps (``g_lane[1].u_lane.u_dct.sample[15]``)
+     - 35.9 ps
 
-The largest clock transition in the tree is 77.8 ps at SS and 71.9 ps at FF (the same check), where the constraints
+The largest clock transition in the tree is 71.2 ps at SS and 66.0 ps at FF (the same check), where the constraints
 set no limit.
 
 The port budgets count from the mean clock arrival at the registers on port paths, not from the pin. The top must
 therefore balance each instance's ``clk_core`` pin as a sink with an insertion delay equal to that mean. Sign-off's
-timer refers the budgets to the register nearest the mean, which the clock reaches at 284.8 ps at SS, 227.1 ps at
-TT and 196.8 ps at FF (record run). Sign-off's ``clocks`` check gives the mean arrival at the 155 port registers at
-SS as 284.8 ps, against 291.5 ps in release 1.2, with 18.0 ps of skew among them (release run). The Liberty models carry the block's
-clock tree path (``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk_core``) for a tree builder that reads it.
-The hand-off SDC refers the port delays to one register near the mean (``-reference_pin``).
+timer refers the budgets to the register nearest the mean, which the clock reaches at 282.6 ps at SS, 226.3 ps at
+TT and 196.9 ps at FF (record run). Sign-off's ``clocks`` check gives the mean arrival at the 153 port registers at SS as
+282.6 ps, against 284.8 ps in release 2.0, with 17.0 ps of skew among them (release
+run). The Liberty models carry the block's clock tree path (``min_clock_tree_path`` and ``max_clock_tree_path`` on
+``clk_core``) for a tree builder that reads it. The hand-off SDC refers the port delays to one register near the mean
+(``-reference_pin``).
 
 Port timing
 -----------
@@ -308,34 +379,36 @@ chained without combinational loops.
      - Setup at SS
      - Hold at FF
    * - ``in_data``
-     - 189.0 ps (into ``u_ingress.beat_data[9]``)
-     - 22.1 ps (into ``u_ingress.beat_data[0]``)
+     - 111.0 ps (into ``u_ingress.beat_data[4]``)
+     - 18.8 ps (into ``u_ingress.beat_data[17]``)
    * - ``in_valid``
-     - 117.9 ps (into ``u_ingress.ready``)
-     - 55.5 ps
+     - 123.9 ps (into ``u_ingress.ready``)
+     - not in the tables
    * - ``in_last``
-     - 215.4 ps
-     - 28.4 ps
+     - 182.0 ps
+     - 50.4 ps
    * - ``rst_core_n``
-     - 231.4 ps (into ``rst_port_n``)
-     - 34.0 ps
+     - 249.2 ps (into ``rst_port_n``)
+     - 26.1 ps
    * - ``out_ready``
-     - 84.3 ps (into the enable of ``u_egress.u_cg_out``)
-     - 32.1 ps (into ``u_egress.skid_valid``)
+     - 100.6 ps (into the enable of ``u_egress.u_cg_out``)
+     - 22.9 ps (into ``u_egress.out_last``)
    * - ``out_data``
-     - 167.7 ps (``out_data[63]`` from ``rst_port_n``)
-     - 65.9 ps
+     - 176.5 ps (``out_data[62]`` from ``u_egress.out_valid_reg``)
+     - 68.6 ps
    * - ``out_valid``
-     - 147.2 ps (from ``rst_port_n``)
-     - 112.1 ps
+     - 166.4 ps (from ``rst_port_n``)
+     - 114.1 ps
    * - ``in_ready``, ``out_last``
-     - 112.9 and 186.5 ps
-     - 134.6 and 111.9 ps
+     - 122.9 and 206.2 ps
+     - 160.5 and 104.4 ps
 
-The least port slack at SS is on ``out_ready`` (84.3 ps). The path from ``rst_port_n`` to ``out_data[63]``, which
-release 1.2 held with 18.8 ps in the flow's timing of E1, keeps 167.7 ps. The endpoint tables keep only the worst path
-of each endpoint. At SS that path starts at ``u_ingress.state[0]`` for 26 of the 48 bits of ``u_ingress.beat_data``
-(117.5 ps at least), so the ``in_data`` paths into those bits are not in the tables.
+The least port slack at SS is on ``out_ready`` (100.6 ps). The endpoint tables keep only the worst path of each
+endpoint. At SS that path starts at ``u_ingress.state[0]`` for 15 of the 48 bits of ``u_ingress.beat_data`` (95.5 ps
+at least), so the ``in_data`` paths into those bits are not in the tables. The worst path into ``out_data[63]`` starts
+at ``u_egress.out_valid_reg`` with 192.1 ps, so the path from ``rst_port_n``, which release 1.2 held with 18.8 ps in
+the flow's timing of E1, keeps at least that. At FF no endpoint's worst hold path starts at ``in_valid``, whose hold
+slack the tables therefore do not give.
 
 Reset
 -----
@@ -355,23 +428,24 @@ its status beat. The region number returns to 0. After release, ``in_ready`` is 
 the threshold at 0. The memories are not cleared.
 
 The testbench checks this on every reset that it drives. Its runs ``reset`` and ``idle`` passed on the RTL of
-``66e0fe4`` in the record run, with resets during ingress, solve and egress.
+``439651f`` in the record run, with resets during ingress, solve and egress. On the synthesized and the final netlist
+the release run's gate-level runs give 24 of 24.
 
 Scan
 ----
 
-The block has 16 scan chains of 1,808 or 1,809 flops, 28,942 scan flops in all (``make check-scan`` and the scan
-description of L2). The 79 spare flops are scan flops off the chains. Chain ``i`` runs from ``scan_in[i]`` to
+The block has 16 scan chains of 1,817 or 1,818 flops, 29,080 scan flops in all (``make check-scan`` and the scan
+description of L3). The 79 spare flops are scan flops off the chains. Chain ``i`` runs from ``scan_in[i]`` to
 ``scan_out[i]``, and the pairs stand in order from west to east, one in each sixteenth of the south edge. The chains
 keep each clock gate's flops together and, within that, the flops of one clock leaf. The kit's scan flop has an
 inverting output only, so each chain inverts the data once per flop and once per inverter along it. The scan
 description (``views/unwrap_scan.txt``) gives every flop in shift order with its inversion parity, and the test
 conditions.
 
-Shift runs at 10 ns (mode ``shift``). A full load or unload takes 1,809 cycles (18.1 us), and the shift simulation of
-all 16 chains on L2's final netlist passes in 1,956 cycles (``make check-scan``). ``scan_en`` high selects the scan
+Shift runs at 10 ns (mode ``shift``). A full load or unload takes 1,818 cycles (18.2 us), and the shift simulation of
+all 16 chains on L3's final netlist passes in 1,965 cycles (``make check-scan``). ``scan_en`` high selects the scan
 input of every flop and opens every clock gate, all 86 of them taking it as their test enable. It must be held low in
-functional operation, which the mode ``func`` assumes (case analysis 0). The shift setup slack is +5.10 ns at SS
+functional operation, which the mode ``func`` assumes (case analysis 0). The shift setup slack is +5.11 ns at SS
 (record run).
 
 Supply
@@ -392,44 +466,44 @@ above M7.
      - Value
      - Source
    * - total at TT on the workload, 889 ps
-     - 86.92 mW
+     - 87.86 mW
      - record run
    * - SRAMs, with 4 mW added to each
      - 41.57 mW
      - record run
    * - clock tree and gates
-     - 7.86 mW
+     - 7.83 mW
      - record run
    * - flip-flops
-     - 25.64 mW
+     - 26.08 mW
      - record run
    * - combinational cells and buffers
-     - 11.85 mW
+     - 12.38 mW
      - record run
    * - leakage at TT (25 C, 0.7 V), the SRAMs' 1.16 mW included
-     - 1.46 mW
+     - 1.43 mW
      - record run
    * - leakage at SS and FF
-     - not measured on L2
+     - not measured on L3
      -
-   * - static IR drop at 86.9 mW, VDD and VSS
-     - 0.87% (6.07 mV) and 0.93% (6.50 mV), limit 3%
+   * - static IR drop on the workload, VDD and VSS
+     - 0.92% (6.46 mV) and 0.96% (6.71 mV), limit 3%
      - release run, ``ir``
 
 The SRAM's Liberty is the kit's placeholder, so the power analysis adds 4 mW to each of the nine macros, as the
 requirements assume, and 5.57 mW of the SRAMs' figure comes from their view. The IR drop holds only as far as that
 assumption does. The activity comes from the workload run without cell delays, so glitch power is left out. The
-leakage at SS and FF was read by ``make power-record`` in earlier releases, and that has not been run on L2. Four
-instances take about 348 mW at TT on this workload, against 388 mW for release 1.2.
+leakage at SS and FF was read by ``make power-record`` in earlier releases, and that has not been run on L3. Four
+instances take about 351 mW at TT on this workload, against 348 mW for release 2.0.
 
 SRAM timing view
 ----------------
 
 ``fakeram_256x128`` has a typical Liberty view only, and it stands in at SS and FF. Its own arcs therefore carry a
 derate of 10% early and late (constraints/derates.sdc), where every other cell and net carries 5%. Paths into and out
-of the macros are estimates for that reason. In the record run they keep at least 468.1 ps of setup slack at SS and
-12.0 ps of hold slack at FF, both on write data (``u_bank_x0`` at SS, ``u_bank_r0`` at FF). The least hold slack into
-an address is 21.7 ps (``u_bank_t1``). In the seven banks without a write buffer the crossbar's write data register
+of the macros are estimates for that reason. In the record run they keep at least 467.5 ps of setup slack at SS and
+12.0 ps of hold slack at FF, both on write data (``u_bank_r1`` at SS, ``u_bank_r0`` at FF). The least hold slack into
+an address is 23.6 ps (``u_bank_x1``). In the seven banks without a write buffer the crossbar's write data register
 drives the macro's pins across the channel, which is where both figures lie. Each macro's clock comes from its own gate
 at the channel mouth, through a BUFx12 at the clock pin.
 
@@ -452,7 +526,7 @@ order. Passes B and D wait 7 cycles more for the second tile set, which pass B g
 indices, so an iteration is 129 cycles shorter. The first region after a reset takes one cycle more, because the
 egress's read credit (``can_issue``) starts cleared after a reset.
 
-.. list-table:: Cycles at full rate in the record run's bench (RTL of ``66e0fe4``)
+.. list-table:: Cycles at full rate in the record run's bench (RTL of ``439651f``)
    :header-rows: 1
 
    * - Run and case
@@ -471,7 +545,7 @@ egress's read credit (``can_issue``) starts cleared after a reset.
 Only the workload run prints the region's own count. The case total in the table is 7 cycles above N(n),
 since a case total counts from the start of the case, whose configuration packet comes before the region's header.
 The other cases (limit32, early_stop, saturate, zero_weights and limit1) run with random stalls at one port or both
-in the bench, so their release 2.0 cycles at full rate were not measured. A solve that ends on a zero divisor stops
+in the bench, so their release 2.1 cycles at full rate were not measured. A solve that ends on a zero divisor stops
 early within an iteration, and a division with a zero numerator takes 2 cycles.
 
 The bench's limit is 40,000 cycles for a four-iteration region, so up to 5 iterations (39,125 cycles) fit it. At
@@ -490,38 +564,38 @@ Margins and open items
      - Source
    * - setup, SS, ``func``
      - 0
-     - +20.4 ps
-     - 20.4 ps
+     - +12.4 ps
+     - 12.4 ps
      - record run
    * - setup, SS, ``shift``
      - 0
-     - +5.10 ns
-     - 5.10 ns
+     - +5.11 ns
+     - 5.11 ns
      - record run
    * - hold, FF
      - 0
-     - +8.2 ps
-     - 8.2 ps
+     - +8.05 ps
+     - 8.05 ps
      - record run
    * - clock insertion delay, SS
      - 350 ps
-     - 332.5 ps
-     - 17.5 ps
+     - 324.0 ps
+     - 26.0 ps
      - ``make check-clock``
    * - clock insertion delay, FF
      - 350 ps
-     - 225.5 ps
-     - 124.5 ps
+     - 230.5 ps
+     - 119.5 ps
      - ``make check-clock``
    * - clock skew, SS
      - 80 ps
-     - 58.2 ps
-     - 21.8 ps
+     - 29.7 ps
+     - 50.3 ps
      - ``make check-clock``
-   * - static IR drop, VSS
+   * - static IR drop, worse rail
      - 3%
-     - 0.93%
-     - 2.07 points
+     - 0.96% on VSS
+     - 2.04 points
      - release run, ``ir``
    * - cycles of a four-iteration region
      - 40,000
@@ -530,13 +604,13 @@ Margins and open items
      - record run
    * - timing models against the netlist
      - 3 ps
-     - 0.94 ps at SS, 0.44 ps at FF
-     - 2.06 ps
+     - 0.79 ps at SS, 0.43 ps at FF
+     - 2.21 ps
      - ``make check-model``
    * - standard-cell area, spares included (goal)
      - 19,856 um2
-     - 19,718 um2
-     - 138 um2
+     - 20,058 um2
+     - missed by 202 um2
      - record run, ``placement``
    * - die area (goal)
      - 70,083.7 um2
@@ -544,15 +618,20 @@ Margins and open items
      - met
      - record run, ``placement``
 
-Hold at FF keeps the least margin, 8.2 ps on a scan hop in the stencil (into ``u_stencil.edge_e[36]``), and the
-insertion delay at SS keeps 17.5 ps. A top-level tree that reaches ``clk_core`` with a slower slew than the BUFx2
-drive assumed here adds to the block's insertion delay and eats into the SS figure first.
+Hold at FF keeps the least margin, 8.05 ps on a scan hop in the dot product (into ``u_vector.u_dot.carry[0]``), and
+setup at SS keeps 12.4 ps in the stencil (``u_stencil.edge_e[114]`` to ``u_stencil.half_low[7][23]``). The
+insertion delay at SS keeps 26.0 ps. A top-level tree that reaches ``clk_core`` with a slower slew than the BUFx2
+drive assumed here adds to the block's insertion delay and eats into the SS figure first. The release run's
+electrical check gives 13 of 13 pass against the kit's slew and capacitance limits.
 
 Open:
 
+- The standard-cell area misses its goal of 19,856 um2, 15% below release 1.2's base, by 202 um2.
+- A full-weight area inside a large area of much lower weight (a disc of 255 in weight 40) comes back at 10 to 16
+  output LSBs, above the bound of 7 for varying weights (plan, Accuracy).
 - The spacing between instances and the top's channels on the west and east edges are not checked against a top
   route.
 - The SRAM timing and power are estimates from its typical view and the 4 mW assumption.
 - The IR drop was computed for the block alone, fed at its M9 pins. The drop of the top's grid comes on top
   of it.
-- The cycles at full rate of the cases other than the workload and half_turn were not measured on release 2.0's RTL.
+- The cycles at full rate of the cases other than the workload and half_turn were not measured on release 2.1's RTL.

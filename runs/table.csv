@@ -87,3 +87,6 @@ G6,0220847,global route,121901,19759,47.8,+12.2,0,+6.5,0,,working tree with the 
 G7,439651f,global route,127917,20023,48.2,+10.2,0,+5.8,0,,the RTL of L3 with synthesis at the balanced goal with four draws in the working tree; the area goal with four draws chose the same build (runs/022)
 L3,439651f,routed,128335,20048,48.2,+11.9,0,+8.0,0,0,layout of the mended arithmetic (region scale fine bits and rounded p.q) in the frozen outline; the closure ECO's route ended clean; make checks all pass; standard-cell area above the target of 19,856 um2 (runs/022)
 R30,439651f,routed,128335,20058,48.2,+12.4,0,+8.1,,0,record run of L3: the record checks alone with --record (bench size placement routing power slack exceptions constrained); 8 passed; power 87.86 mW; routing 42 minutes (runs/022)
+C12,2f76e30,CI,,,,,,,,,.ci/run on a fresh clone with an empty HOME: every step passed in 23.3 minutes beside the release run R31
+C13,980a7d9,CI,,,,,,,,,.ci/run on a fresh clone with an empty HOME: every step passed in 21.8 minutes beside the release run R31
+R31,2f76e30,routed,128335,20058,48.2,+12.4,0,+8.1,0,0,release run (make signoff --release) on a clean clone: rebuilt L3 bit for bit (final netlist SHA-256 da30848275d7d866); SIGNOFF FAIL on the goal of cell area alone (20058 against 19856); 30 passed; every project check passed inside it; 155 minutes (runs/022)
