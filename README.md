@@ -95,6 +95,7 @@ Open:
   201.9 um2 (1.0%) over, so release 2.1 is not signed off. The mended arithmetic adds about 150 um2 of synthesized
   logic, and the layout's timing repair adds to it. Synthesis draws moved the routed area by up to 500 um2 between RTL
   texts that differ by a few dozen cells (runs G1 to G7); no lever of the area recovery was tried again.
+  `signoff/pending` lists the miss (`unwrap:goals:cell_area_um2`), which keeps any run from SIGNOFF PASS.
 - A full-weight area inside a large area of weight 40 (edge weights 40 times apart) comes back 10 to 16 output LSBs
   RMS off, against 3 to 7 where weights vary, with the double-precision PCG within 0.06. The 16-bit `r`, `z` and `p`
   cannot hold both the range of the full-weight area and the precision of the rest: region scale 3 would give the
