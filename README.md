@@ -42,7 +42,7 @@ commit `2f76e30`; the project checks' figures are those of `make checks` on L3, 
 | DRC, LVS | no class beyond a stock block's | 0 violations in 144 of 720 windows (sign-off `drc`); LVS traced, 7 of 7 (sign-off `lvs`) | 0 violations in 144 of 720 windows; LVS traced, 7 of 7 | closed |
 | Region of four iterations | at most 40,000 cycles | 32,131 cycles (sign-off `goals`) | 32,131 cycles | closed |
 | Bit-exact to the model | every beat | bench 15 of 15, gate-level runs 24 of 24, mutants 96.7% (control 100%), coverage 98.1% lines and 97.4% branches (R31); four region runs of their own bench | the same on release 2.0's RTL, 97.3% branches | met; one mutant survivor has no better test yet |
-| Accuracy on clean surfaces | near two output LSBs for one weight, 3 to 7 where weights vary (plan, Accuracy) | one weight, any level 128 to 255: within 1.8 output LSBs RMS; weights that vary: 1.2 to 6.9, but a full-weight area inside weight 40 10 to 16 (`tests/model/test_accuracy.py` and `model/measure_error.py`; plan, Accuracy) | one weight within 2.6; weights that vary: up to 1,521 (the same test on the model of release 2.0) | met at every weight level and for most spreads; open for a wide weight ratio |
+| Accuracy on clean surfaces | near two output LSBs for one weight, 3 to 7 where weights vary (plan, Accuracy) | one weight, any level 128 to 255: within 1.8 output LSBs RMS; weights that vary: 1.2 to 6.9, but a full-weight area inside weight 40 10 to 16 (`tests/model/test_accuracy.py` and `model/measure_error.py` on the model of `a7574a8`; plan, Accuracy) | one weight within 2.6; weights that vary: up to 1,521 (the same test on the model of `9252f57`) | met at every weight level and for most spreads; open for a wide weight ratio |
 | Bank read latency | at most 5 cycles | 5 cycles (`make check-latency`) | 5 cycles | closed |
 | SLVT share | at most 35% of cells | 20.2% (`make check-rules`) | 19.3% | closed |
 | Hand-off views | equal to the views rebuilt from the layout | 6 of 6 equal (sign-off `rebuilt`, R31) | 6 of 6 | closed |
