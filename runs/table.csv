@@ -93,3 +93,4 @@ R31,2f76e30,routed,128335,20058,48.2,+12.4,0,+8.1,0,0,release run (make signoff 
 S2,e182c01,bench,,,,,,,,,sign-off lock design bench mutants coverage (make bench) on the working tree with the lane including every eigenvalue table: failed coverage at 88.7% of branches (130 points of two unused table functions in the lane); bench 15 of 15 and mutants 29 of 30 passed; mended by 439651f (runs/022)
 Q1,a7574a8,placement,,,,,,,,,make equiv on G5's placed netlist from synthesis with four draws at the area goal: EQUIVALENT (exit 0)
 S3,439651f,bench,,,,,,,,,make bench on the working tree of 439651f: 5 passed; lines 98.1% branches 97.4%; mutants 29 of 30 (survivor 21) and control 20 of 20
+C14,ff917b4,CI,,,,,,,,,.ci/run on a fresh clone with an empty HOME: every step passed in 19.7 minutes

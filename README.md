@@ -129,8 +129,7 @@ The test command is `make ci`. It lints the RTL, writes the bench cases from the
 runs the model's tests and the unit benches, runs the sign-off command's bench, mutant and coverage checks and the
 region number bench (`make region-bench`), takes the layout through placement, and checks the placed floorplan, scan
 chains and spare clusters, the equivalence of the placed netlist with the RTL, and the constraints (`signoff run
---early`). CI run C13 took 21.8 minutes on a fresh clone of commit `980a7d9` with an empty HOME, beside the release run
-R31.
+--early`). CI run C14 took 19.7 minutes on a fresh clone of commit `ff917b4` with an empty HOME.
 
 `make signoff` rebuilds everything from this checkout to GDS with the hand-off views (LEF, Liberty at SS and FF,
 netlist, SPEF, SDC, scan description), runs the whole sign-off and then the project's own checks (`checks/README.rst`):
