@@ -42,7 +42,7 @@ its pipeline fill.
      - wrapped differences, edge weights, weighted sum: the right-hand side ``b``
      - ``t``, ``w``
      - ``r``
-     - r.r
+     - r.r, magnitude bits of ``r``
    * - A
      - DCT-II along rows
      - ``r``
@@ -72,7 +72,7 @@ its pipeline fill.
      - x = x + alpha p, r = r - alpha Q p (``Q p`` formed again)
      - ``x``, ``p``, ``r``, ``w``
      - ``x``, ``r``
-     - r.r
+     - r.r, magnitude bits of ``r``
    * - O
      - egress at four pixels a beat
      - ``x``
@@ -87,8 +87,10 @@ beat.
 - alpha = (r.z) / (p.q) is formed after pass E.
 - A zero divisor (r.z of the previous iteration, or p.q) ends the solve at once with ``x`` as it stands. The iteration in
   which it happens is not counted.
-- The residual is ``rnd(r.r, 2h)`` of the last pass R or F, at 2^-28 turn squared for every region scale ``h`` (see
-  Arithmetic, Region scale). It goes into the status word.
+- The residual is ``rnd(r.r, 2h)`` of the last pass R or F, at 2^-28 turn squared for every scale ``h`` (see
+  Arithmetic, Scale). It goes into the status word.
+- Before each iteration the scale ``h`` takes its step (see Arithmetic, Scale), which passes A, D and F apply to
+  every ``r`` they read and pass E applies to ``p`` through beta.
 - After pass F the solve ends as converged when the residual is at or below T x 2^12, or when the iteration count
   reaches the limit.
 
@@ -159,25 +161,48 @@ Weight normalization
   weights fall. The normalization therefore brings the largest weight of every region to full scale. Two regions whose
   weights differ by one factor get the same normalized weights, apart from the rounding of ``v``.
 
-Region scale
-  Where most weights of a region lie well below its largest, ``r``, ``z``, ``p`` and ``q``, which follow the edge
-  weights of the region's bulk, still lose bits. The region scale ``h`` (0 to 3) gives them back. In pass I the ingress
-  takes the smaller raw weight of each input pair (pixels 2b and 2b + 1, horizontal neighbours) and accumulates over
-  the 2,048 pairs their sum ``M``, the count ``C`` of pairs whose smaller weight is not 0, and the largest of them,
-  ``mmax``. At the end of the region the sequencer takes ``L(v)``, log2 of ``v`` in eighths of a bit: 8 times the
-  place of the leading one of ``v``, plus the three bits below it. ``h`` is the number of the limits 2, 6 and 10 that
-  ``L(wmax) + L(C) - L(M)`` exceeds, and 0 where ``C`` is 0. Where ``L(wmax) - L(mmax)`` is 12 or less, ``h`` is at
-  most 2.
+Scale
+  ``r`` and ``q`` are held ``h`` bits finer than at ``h`` = 0 (see Stencil results), with ``h`` from 0 to 6. ``z``,
+  ``p`` and ``x`` keep their formats, so ``z`` and ``p`` carry 2^h times their values at ``h`` = 0, and the rounding
+  in the transform is 2^h times smaller against them. Alpha comes out 2^-h times as large, so the updates of ``x``
+  and ``r`` keep their form. ``r`` and ``q`` follow the edge weights, so where most weights of a region lie well
+  below its largest they lose bits at ``h`` = 0. Where a full-weight line or a steep ramp meets the weights, ``r``
+  also needs range, and where ``r`` reaches its rails it is no longer ``b - Q x``. The scale is therefore chosen
+  twice: once from the weights for pass R, then before every iteration from the ``r`` that is stored.
 
-  The limits stand for 2^(j/2 - 1/4), j = 1 to 3, so ``h`` is ``log2((wmax C / M)^2)`` rounded to an integer and held
-  to 3: the number of bits by which the square of the largest weight lies above a typical edge weight. Pairs with a
-  zero minimum are left out, so that a region masked by zero weights outside its valid area keeps ``h`` = 0. The guard
-  allows ``h`` = 3 only where every pair minimum lies 1.5 bits below ``wmax``, because in a region with an area of full
-  weight ``r``, the transform and ``z`` would run out of range at ``h`` = 3.
+  In pass I the ingress takes the smaller raw weight of each input pair (pixels 2b and 2b + 1, horizontal
+  neighbours) and accumulates over the 2,048 pairs their sum ``M``, the count ``C`` of pairs whose smaller weight is
+  not 0, and the largest of them, ``mmax``. At the end of the region the sequencer takes ``L(v)``, log2 of ``v`` in
+  eighths of a bit: ``8 p + floor(v 2^(3 - p)) - 8``, where ``p`` is the place of the leading one of ``v``, so the
+  three bits below the leading one, with zeros below ``v``'s last bit. The scale of pass R, ``h0``, is the number of
+  the limits 2 and 6 that ``L(wmax) + L(C) - L(M)`` exceeds, and 0 where ``C`` is 0, held to
+  ``floor((L(wmax) - L(mmax)) / 4)``. The limits stand for 2^(j/2 - 1/4), j = 1 and 2, so the count is
+  ``log2((wmax C / M)^2)`` rounded to an integer and held to 2: the number of bits by which the square of the largest
+  weight lies above a typical edge weight. The hold allows one bit of ``h0`` for each half bit by which every pair
+  minimum lies below ``wmax``, so a region with full-weight edges inside its input pairs forms ``r`` at ``h0`` = 0.
+  The pairs see no vertical edge and no edge between two pairs, so a full-weight line can run through a region at
+  ``h0`` = 2. One edge of full weight then adds at most 65,025 x 32,768 / 2^16, which is 32,513, to a stored ``r``,
+  whatever its difference, and ``r`` reaches its rails in pass R only where the weighted differences at one pixel
+  add up to more than half a turn at full weight. At ``h0`` = 3 a quarter turn would do: a band of 255 in columns 11
+  and 12 in weight 40 under the ramp of 0.2 and 0.15 turn a pixel would reach 45,040. Pairs with a zero minimum are
+  left out, so that a region masked by zero weights outside its valid area keeps ``h0`` = 0.
 
-  ``r`` and ``q`` are held ``h`` bits finer (see Stencil results). ``z``, ``p`` and ``x`` keep their formats, so ``z``
-  and ``p`` carry 2^h times their values at ``h`` = 0, and the rounding in the transform is 2^h times smaller against
-  them. Alpha comes out 2^-h times as large, so the updates of ``x`` and ``r`` keep their form.
+  Passes R and F also OR together, over every ``r`` they write, ``v`` or ``~v`` for negative ``v``. The bit length
+  ``n`` of that OR is the magnitude bits of the largest ``r``. Before the next iteration the sequencer sets the step
+  ``j = 13 - n``, held so that ``h + j`` stays within 0 to 6, and ``h`` becomes ``h + j``. Passes A, D and F of the
+  iteration read every ``r`` as ``r << j``, or as ``rnd(r, -j)`` for a step below 0, which is at least -2 because
+  ``n`` is at most 15. A left shift leaves at most 13 magnitude bits and never saturates. Two bits then stay free for
+  the updates of pass F, in which ``r`` can grow to about four times its largest value where a full-weight line ends
+  at the border. Where the step is held at ``-h``, fewer bits stay free. ``p`` of the last iteration is at the old
+  scale, and r.z of the new one is 2^(2j) times as large against the old r.z, so the update of ``p`` takes the shift
+  ``k + j`` (see Vector updates). The residual of a pass R or F is rounded with the ``h`` at which that pass wrote
+  ``r``.
+
+  The step looks at ``r`` alone. Where ``r`` is smooth, ``z`` is many times larger than ``r``, and a step to 6 can
+  drive the lowest frequencies of the transform into their rails. Cosine surfaces of 2 and 6 turns at weight 255
+  step from 0 to 6 in their first iteration, saturate two values in pass B and two in the eigenvalue scaling, and
+  still come back within 0.6 output LSB, because alpha and the update of ``r`` use ``Q p`` of the ``p`` that the
+  transform gave (``tests/model/test_accuracy.py``).
 
 Edge terms
   For an edge between pixel ``a`` and its right or lower neighbour ``n``, ``e = min(v_a, v_n)^2``. In pass R the
@@ -206,7 +231,8 @@ Step scalars
   ``rnd(sign x v x m, k + j)``.
 
 Vector updates
-  ``p = sat16(z + scale(p, beta, 0))``, ``x = sat16(x + scale(p, alpha, 2))`` and ``r = sat16(r - scale(q, alpha, 2))``.
+  ``p = sat16(z + scale(p, beta, j))`` with the step ``j`` of the iteration, ``x = sat16(x + scale(p, alpha, 2))`` and
+  ``r = sat16(r - scale(q, alpha, 2))``.
   Alpha as computed from r.z (2^-(24 + h)) and p.q (2^-(22 + h)) is 4 times the step along ``p``, and ``q`` has the
   LSB of ``r``, so both updates take the offset of 2.
 
@@ -269,12 +295,12 @@ Units
      - input register, packet parser, configuration, flags, fill of a short region, largest weight and pair minimums
    * - Sequencer
      - ``u_seq``
-     - pass and iteration control, read address generation, region scale, the step-scalar divider ``u_div``, status
-       word
+     - pass and iteration control, read address generation, the scale and its steps, the step-scalar divider ``u_div``,
+       status word
    * - Crossbar
      - ``u_xbar``
-     - nine bank controllers ``u_bank_w``, ``u_bank_r0`` to ``u_bank_x1``, crossbar registers, the transpose tile, lane
-       and raster input registers, write assembly
+     - nine bank controllers ``u_bank_w``, ``u_bank_r0`` to ``u_bank_x1``, crossbar registers, the scale step of ``r``
+       reads, the transpose tile, lane and raster input registers, write assembly with the magnitude bits of ``r``
    * - Lanes
      - ``g_lane[0..3].u_lane``
      - DCT engine ``u_dct``, eigenvalue scaling ``u_eigen``, output word assembly

@@ -219,7 +219,7 @@ def case_early_stop():
     solution = trial.run()[0].solution
     history = solution.history
     expect(history[1] > history[2] > history[3], f"early_stop: residuals {history[:4]} do not fall")
-    reported = [model.rnd(value, 2 * solution.scale) for value in history]
+    reported = history
     threshold = (reported[3] + (1 << model.THRESHOLD_SHIFT) - 1) >> model.THRESHOLD_SHIFT
     expect(reported[2] > threshold << model.THRESHOLD_SHIFT >= reported[3], "early_stop: no threshold between 2 and 3")
 
@@ -317,16 +317,16 @@ def case_half_turn():
 def case_low_weights():
     case = Case(
         "low_weights",
-        "every weight 16 (normalization shift 3, gain 255), rows of 0.74 cos(2 pi (j + 0.5) / 64) turns",
+        "every weight 16 (normalization shift 3, gain 255), rows of 0.54 cos(2 pi (j + 0.5) / 64) turns",
     )
     shift, gain = model.weight_shift(16), model.weight_gain(16)
     expect((shift, gain) == (3, 255), f"low_weights: weight 16 takes shift {shift} and gain {gain}")
     case.add(config(3, 0))
-    case.add(region(cosine_rows(0.74), uniform_weights(16)))
+    case.add(region(cosine_rows(0.54), uniform_weights(16)))
     case.run()
-    # Uniform weights make Q a scaled Laplacian, so one step leaves only rounding in r, and at 0.74 turn the next z is
-    # zero. At 0.75 turn a few values of that z stay at 1 or 2 LSBs and the solve runs to its limit.
-    expect_regions(case, [(1, ["zero divisor"])])
+    # Uniform weights make Q a scaled Laplacian, so each step leaves little but rounding in r. At 0.54 turn the z of
+    # the third iteration is zero, so r.z and p.q are zero and the solve stops after two iterations.
+    expect_regions(case, [(2, ["zero divisor"])])
     return case
 
 
@@ -349,12 +349,13 @@ def step_scalars(phase, weight, limit):
 
 
 def case_negative_step():
-    rng = np.random.default_rng(695)
+    rng = np.random.default_rng(13)
     case = Case(
         "negative_step",
-        "random phase on 5% of the weights, negative step scalars, then r.z = 0 and a beta with a zero divisor",
+        "random phase of up to 256 LSBs on 5% of the weights, negative step scalars, then r.z = 0 and a beta with a"
+        " zero divisor",
     )
-    phase = rng.integers(0, 1 << 16, (SIZE, SIZE))
+    phase = rng.integers(0, 256, (SIZE, SIZE))
     weight = rng.integers(0, 256, (SIZE, SIZE)) * (rng.random((SIZE, SIZE)) < 0.05)
     case.add(config(8, 0))
     case.add(region_packet(phase, weight))
@@ -363,7 +364,7 @@ def case_negative_step():
     expect(any(divisor < 0 for _, divisor in steps), "negative_step: no negative divisor")
     expect(steps[-1][0] == 0 and steps[-1][1] != 0, "negative_step: r.z does not fall to zero")
     case.run()
-    expect_regions(case, [(7, ["zero divisor"])])
+    expect_regions(case, [(6, ["zero divisor"])])
     return case
 
 

@@ -129,7 +129,7 @@ def case_weight_levels(seed=180):
     rng = np.random.default_rng(seed)
     case.add(region(turns, rng.integers(180, 256, (SIZE, SIZE))))
     case.run()
-    expect_regions(case, [(3, ["zero divisor"])] + [(8, [])] * 4)
+    expect_regions(case, [(4, ["zero divisor"])] + [(5, ["zero divisor"])] * 3 + [(8, [])])
 
     # 160, 200 and 255 all normalize to 255, and 144 to 254
     solutions = [solved.solution.x for solved in case.regions]
@@ -185,13 +185,48 @@ def case_weight_spread(seed=64):
     case.run()
     expect_regions(case, [(8, [])] * 2 + [(16, [])] + [(1, [])] * 2)
 
-    # every region scale, and the guard that holds the disc in weight 40 at 2
+    # Every region scale. Only the single pixel of 255 leaves every pair minimum more than a bit below wmax, so the
+    # guard lets its 2 through and holds the other regions at 0.
     scales = [solved.solution.scale for solved in case.regions]
-    expect(scales == [3, 1, 2, 2, 0], f"weight_spread: region scales {scales}")
+    expect(scales == [2, 0, 0, 0, 0], f"weight_spread: region scales {scales}")
+    guard = (model.log_eighths(255) - model.log_eighths(50)) // model.GUARD_STEP_EIGHTHS
+    expect(guard >= model.REGION_SCALE_MAX, f"weight_spread: the guard of weight 50 is {guard}")
+
+    # the disc in weight 40 exceeds every limit, and its pairs inside the disc hold it at 0
     total, count, largest = model.pair_minimums(np.where(disc, 255, 40))
     level = model.log_eighths(255) + model.log_eighths(count) - model.log_eighths(total)
-    expect(level > model.SCALE_LIMITS[-1], "weight_spread: the disc in weight 40 is not held by the guard")
+    expect(level > model.SCALE_LIMITS[-1], "weight_spread: the disc in weight 40 is below the last limit")
+    expect(largest == 255, f"weight_spread: the largest pair minimum of the disc in weight 40 is {largest}")
     return "weight_spread", case
+
+
+def case_scale_steps(seed=101):
+    case = Case(
+        "half_turn",
+        "a ramp of 0.2, 0.15 turn a pixel across a band of 255 in columns 11 and 12 in weight 40, limit 8, whose scale"
+        " starts at 2 and steps down by 2, and a ramp of 0.45 turn a row at random weights 64 to 255, limit 16, whose"
+        " scale climbs from 0 to 6",
+    )
+    band = uniform_weights(40)
+    band[:, 11:13] = 255
+    spread = np.random.default_rng(seed).integers(64, 256, (SIZE, SIZE))
+
+    case.add(config(8, 0))
+    case.add(region(ramp(0.2, 0.15), band))
+    case.add(config(16, 0))
+    case.add(region(ramp(0.45, 0), spread))
+    case.run()
+    expect_regions(case, [(8, []), (16, [])])
+
+    # r never at its rails, steps of -2 and -1 on the band and up to SCALE_MAX on the steep ramp
+    down, up = (solved.solution for solved in case.regions)
+    for name, solution in (("band", down), ("steep ramp", up)):
+        expect(solution.rails["r"] == 0, f"scale_steps: {solution.rails['r']} values of r at the rails on the {name}")
+    expect(down.scale == 2, f"scale_steps: the band region starts at scale {down.scale}")
+    steps = [after - before for before, after in zip([down.scale] + down.scales, down.scales)]
+    expect({-2, -1} <= set(steps), f"scale_steps: the band region steps {steps}")
+    expect(up.scale == 0 and up.scales[-1] == model.SCALE_MAX, f"scale_steps: steep ramp scales {up.scale}, {up.scales}")
+    return "scale_steps", case
 
 
 def merged(run, purpose, parts):
@@ -207,7 +242,7 @@ def merged(run, purpose, parts):
 
 
 def all_runs():
-    parts = [case_transform_bound(), case_weight_levels(), case_gain_table(), case_weight_spread()]
+    parts = [case_transform_bound(), case_weight_levels(), case_gain_table(), case_weight_spread(), case_scale_steps()]
     purpose = "; ".join(f"{name}: {part.purpose}" for name, part in parts)
     return [merged("arithmetic", purpose, parts)]
 

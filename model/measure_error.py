@@ -33,6 +33,9 @@ def surfaces():
     single_50[30, 30] = 255
     single_100 = cases.uniform_weights(100)
     single_100[30, 30] = 255
+    column_68 = cases.uniform_weights(68)
+    column_68[:, 23] = 255
+    steep_weight = np.random.default_rng(101).integers(64, 256, (model.SIZE, model.SIZE))
     rows, columns = np.indices((model.SIZE, model.SIZE))
     disc = (rows - 32) ** 2 + (columns - 32) ** 2 <= 20 * 20
     ramp = cases.ramp(0.2, 0.15)
@@ -53,6 +56,9 @@ def surfaces():
         ("ramp 0.2, 0.15, weight 50, one pixel 255, limit 32", ramp, single_50, 32),
         ("bump of 6 turns, weight 100, one pixel 255", bump, single_100, None),
         ("ramp 0.2, 0.15, random weights 64 to 255, limit 16", ramp, spread_weight, 16),
+        ("ramp 0.45, 0, random weights 64 to 255, seed 101, limit 16", cases.ramp(0.45, 0), steep_weight, 16),
+        ("ramp 0.2, 0.15, column 23 of 255 in weight 68", ramp, column_68, None),
+        ("ramp 0.2, 0.15, column 23 of 255 in weight 68, limit 32", ramp, column_68, 32),
         ("bump of 6 turns, realistic weights, seed 1", bump, cases.realistic_weights(np.random.default_rng(1)), None),
         ("bump of 6 turns, realistic weights, seed 2", bump, cases.realistic_weights(np.random.default_rng(2)), None),
         ("bump of 6 turns, realistic weights, seed 3", bump, cases.realistic_weights(np.random.default_rng(3)), None),

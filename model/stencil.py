@@ -89,8 +89,8 @@ def stencil_out(values, weights, shift, gain, mode, scale=0):
 
     Phase mode gives sat16(rnd(S, 18 - h)). Plain mode gives rnd(S, 12 - h) saturated to 23 bits.
     """
-    if not 0 <= scale <= 3:
-        raise ValueError("scale must be 0 to 3")
+    if not 0 <= scale <= 6:
+        raise ValueError("scale must be 0 to 6")
     total = stencil_sum(values, weights, shift, gain, mode)
     if mode == PHASE:
         return saturate16(round_shift(total, 18 - scale))

@@ -39,12 +39,20 @@ GAIN_SHIFT = 7  # the gain has 7 fraction bits
 GAIN_NUMERATOR = 255 << GAIN_SHIFT  # the largest normalized weight is at most 255
 
 # Region scale
-# h counts the limits 2^(j/2 - 1/4) (j = 1 to 3) that wmax exceeds as a multiple of the mean nonzero smaller weight
-# of the input pairs, with each log2 taken from the leading one and the three bits after it. r and q of the region
-# are kept h bits finer.
-SCALE_LIMITS = (2, 6, 10)  # 8 (j / 2 - 1 / 4) for j = 1 to 3, in eighths of a bit
-SCALE_MAX = len(SCALE_LIMITS)
-GUARD_EIGHTHS = 12  # 1.5 bits
+# h0 counts the limits 2^(j/2 - 1/4) (j = 1, 2) that wmax exceeds as a multiple of the mean nonzero smaller weight
+# of the input pairs, with each log2 taken from the leading one and the three bits after it. It is held to a quarter
+# of the distance in eighths from wmax down to the largest pair minimum, so that a region with edges of full weight
+# between its input pairs forms r at h0 = 0. At h0 = 2 one edge of full weight adds at most 32,513 to r, whatever
+# its difference, so r keeps to 16 bits where a full-weight line runs between the pairs (vertically) too.
+SCALE_LIMITS = (2, 6)  # 8 (j / 2 - 1 / 4) for j = 1, 2, in eighths of a bit
+REGION_SCALE_MAX = len(SCALE_LIMITS)
+GUARD_STEP_EIGHTHS = 4  # one bit of h0 for each half bit of weight between wmax and the largest pair minimum
+
+# Scale steps
+# Before each iteration the scale h moves so that the largest r of the last pass R or F has SCALE_TARGET magnitude
+# bits, within 0 to SCALE_MAX. Two bits stay free for the growth of r in the updates of pass F.
+SCALE_TARGET = 13
+SCALE_MAX = 6
 
 # PACKETS
 TYPE_CONFIG = 1
@@ -108,10 +116,10 @@ def log_eighths(value):
 
 
 def region_scale(weight):
-    """h: the number of limits 2, 6 and 10 that Q = L(wmax) + L(count) - L(sum) exceeds, L = log_eighths.
+    """h0: the number of limits 2 and 6 that L(wmax) + L(count) - L(sum) exceeds, L = log_eighths.
 
-    sum and count are those of the nonzero pair minimums. h is 3 only where L(wmax) - L(largest pair minimum) also
-    exceeds GUARD_EIGHTHS, and 0 where the count is 0.
+    sum and count are those of the nonzero pair minimums, and h0 is 0 where the count is 0. h0 is at most
+    (L(wmax) - L(largest pair minimum)) // GUARD_STEP_EIGHTHS.
     """
     weight = np.asarray(weight, dtype=np.int64)
     weight_max = int(weight.max())
@@ -120,9 +128,28 @@ def region_scale(weight):
         return 0
     level = log_eighths(weight_max) + log_eighths(count) - log_eighths(total)
     scale = sum(1 for limit in SCALE_LIMITS if level > limit)
-    if log_eighths(weight_max) - log_eighths(largest) <= GUARD_EIGHTHS:
-        scale = min(scale, SCALE_MAX - 1)
-    return scale
+    guard = (log_eighths(weight_max) - log_eighths(largest)) // GUARD_STEP_EIGHTHS
+    return min(scale, guard)
+
+
+def magnitude_bits(values):
+    """Bit length of the OR of v, or of ~v for negative v, over all values: the magnitude bits of the largest."""
+    values = np.asarray(values, dtype=np.int64).reshape(-1)
+    return int(np.bitwise_or.reduce(np.where(values < 0, ~values, values))).bit_length()
+
+
+def scale_step(scale, bits):
+    """Step of h before an iteration, from the magnitude bits of the stored r."""
+    return max(-scale, min(SCALE_MAX - scale, SCALE_TARGET - bits))
+
+
+def shift_read(values, step):
+    """r read at the new scale: shifted left by a step of 0 or more, rounded right otherwise.
+
+    The step leaves at most SCALE_TARGET magnitude bits, so a left shift never leaves 16 bits.
+    """
+    values = np.asarray(values, dtype=np.int64)
+    return values << step if step >= 0 else rnd(values, -step)
 
 
 def edge_weights(weight):
@@ -213,11 +240,12 @@ class Preconditioner:
 class Solution:
     x: np.ndarray
     residual: int = 0  # r.r of the last pass at 2^-28, rnd(r.r, 2 h)
-    scale: int = 0  # region scale h
+    scale: int = 0  # region scale h0 of pass R
+    scales: list = field(default_factory=list)  # h of every iteration
     iterations: int = 0
     converged: bool = False
     zero_divisor: bool = False
-    history: list = field(default_factory=list)  # r.r after R and after every F
+    history: list = field(default_factory=list)  # rnd(r.r, 2 h) after R and after every F
     rails: dict = field(default_factory=lambda: dict.fromkeys(STAGES, 0))
 
 
@@ -235,7 +263,7 @@ def solve(phase, weight, limit=LIMIT_RESET, threshold=THRESHOLD_RESET, precondit
     scale_bits = region_scale(weight)
     solution.scale = scale_bits
     r = sat16(rnd(stencil_phase(phase, edges), SHIFT_R - scale_bits))
-    residual = int(np.sum(r * r))
+    residual = rnd(int(np.sum(r * r)), 2 * scale_bits)
     solution.history.append(residual)
 
     x = solution.x
@@ -244,6 +272,12 @@ def solve(phase, weight, limit=LIMIT_RESET, threshold=THRESHOLD_RESET, precondit
     stop_level = threshold << THRESHOLD_SHIFT
     while solution.iterations < limit:
         iteration = solution.iterations + 1
+
+        # scale step: r, and p through beta, move to the new h
+        step = scale_step(scale_bits, magnitude_bits(r))
+        r = shift_read(r, step)
+        scale_bits += step
+        solution.scales.append(scale_bits)
 
         # A to D: preconditioned residual
         z = preconditioner.apply(r, rails)
@@ -257,7 +291,7 @@ def solve(phase, weight, limit=LIMIT_RESET, threshold=THRESHOLD_RESET, precondit
                 solution.zero_divisor = True
                 break
             beta = divide(rz, rz_previous)
-            p_new = z + scale(p, *beta, 0)
+            p_new = z + scale(p, *beta, step)
             rails["p"] += at_rails(p_new)
             p = sat16(p_new)
         q = np.clip(rnd(stencil_vector(p, edges), SHIFT_Q - scale_bits), Q_MIN, Q_MAX)
@@ -274,16 +308,16 @@ def solve(phase, weight, limit=LIMIT_RESET, threshold=THRESHOLD_RESET, precondit
         r_new = r - scale(q, *alpha, SHIFT_QR)
         rails["r"] += at_rails(r_new)
         r = sat16(r_new)
-        residual = int(np.sum(r * r))
+        residual = rnd(int(np.sum(r * r)), 2 * scale_bits)
         solution.history.append(residual)
         solution.iterations = iteration
         rz_previous = rz
-        if rnd(residual, 2 * scale_bits) <= stop_level:
+        if residual <= stop_level:
             solution.converged = True
             break
 
     solution.x = x
-    solution.residual = rnd(residual, 2 * scale_bits)
+    solution.residual = residual
     return solution
 
 

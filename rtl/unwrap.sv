@@ -46,7 +46,9 @@ module unwrap
   logic               first_iteration;
   logic [2:0]         weight_shift;
   logic [7:0]         weight_gain;
-  logic [1:0]         region_scale;
+  logic [2:0]         scale;
+  logic signed [3:0]  read_step;
+  logic [14:0]        r_magnitude;
   logic               scalar_sign;
   logic [23:0]        scalar_m;
   logic signed [7:0]  scalar_k;
@@ -247,7 +249,9 @@ module unwrap
     .first_iteration  (first_iteration),
     .weight_shift     (weight_shift),
     .weight_gain      (weight_gain),
-    .region_scale     (region_scale),
+    .scale            (scale),
+    .read_step        (read_step),
+    .r_magnitude      (r_magnitude),
     .scalar_sign      (scalar_sign),
     .scalar_m         (scalar_m),
     .scalar_k         (scalar_k),
@@ -285,6 +289,8 @@ module unwrap
     .check_enable    (check_enable),
     .pass            (pass),
     .pass_start      (pass_start),
+    .read_step       (read_step),
+    .r_magnitude     (r_magnitude),
     .rd_w_req        (rd_w_req),
     .rd_w_addr       (rd_w_addr),
     .rd_r_req        (rd_r_req),
@@ -375,7 +381,7 @@ module unwrap
     .mode       (pass != PASS_R),
     .wshift     (weight_shift),
     .wgain      (weight_gain),
-    .scale      (region_scale),
+    .scale      (scale),
     .in_valid   (st_in_valid),
     .in_first   (st_in_first),
     .in_v       (st_in_v),

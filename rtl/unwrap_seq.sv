@@ -31,7 +31,9 @@ module unwrap_seq
   output logic               first_iteration,
   output logic [2:0]         weight_shift,
   output logic [7:0]         weight_gain,
-  output logic [1:0]         region_scale,
+  output logic [2:0]         scale,
+  output logic signed [3:0]  read_step,
+  input  logic [14:0]        r_magnitude,
   output logic               scalar_sign,
   output logic [23:0]        scalar_m,
   output logic signed [7:0]  scalar_k,
@@ -161,9 +163,9 @@ module unwrap_seq
   assign shifted_wmax = wmax << leading_zeros[2:0];
 
   // REGION SCALE
-  // h counts the limits 2, 6 and 10 (eighths of a bit) that log2 of wmax x count / sum exceeds, for the nonzero pair
-  // minimums. Each log2 is in eighths: the place of the leading one and the three bits after it. h = 3 also needs
-  // wmax 12 eighths above the largest pair minimum.
+  // h0 counts the limits 2 and 6 (eighths of a bit) that log2 of wmax x count / sum exceeds, for the nonzero pair
+  // minimums. Each log2 is in eighths: the place of the leading one and the three bits after it. h0 is held to a
+  // quarter of the eighths between wmax and the largest pair minimum.
 
   function automatic logic [7:0] log_eighths(input logic [18:0] value);
     logic [4:0]  position;
@@ -182,22 +184,53 @@ module unwrap_seq
   logic signed [9:0] scale_level;
   logic signed [9:0] guard_level;
   logic [1:0]        scale_count;
+  logic [1:0]        scale_guard;
+  logic [1:0]        region_scale;
 
   assign log_wmax = log_eighths(19'(wmax));
   assign scale_level = signed'(10'(log_wmax)) + signed'(10'(log_eighths(19'(pair_count))))
                      - signed'(10'(log_eighths(pair_sum)));
   assign guard_level = signed'(10'(log_wmax)) - signed'(10'(log_eighths(19'(pair_largest))));
-  assign scale_count = (pair_count == 12'd0) ? 2'd0
-                     : 2'({1'b0, scale_level > 10'sd2} + {1'b0, scale_level > 10'sd6} + {1'b0, scale_level > 10'sd10});
+  assign scale_count = (pair_count == 12'd0) ? 2'd0 : 2'({1'b0, scale_level > 10'sd2} + {1'b0, scale_level > 10'sd6});
+  assign scale_guard = (guard_level >= 10'sd8) ? 2'd2 : guard_level[3:2];
+  assign region_scale = (scale_guard < scale_count) ? scale_guard : scale_count;
+
+  // SCALE STEP
+  // Before each iteration h moves so that the largest r of the last pass R or F has 13 magnitude bits, within 0 to 6.
+  // r_magnitude is the OR of the magnitude bits of every r that pass wrote.
+  logic [3:0]        magnitude_bits;
+  logic signed [4:0] step_wanted;
+  logic signed [3:0] step_next;
+
+  always_comb begin
+    magnitude_bits = 4'd0;
+    for (int i = 0; i < 15; i++) begin
+      if (r_magnitude[i]) begin
+        magnitude_bits = 4'(i + 1);
+      end
+    end
+  end
+
+  assign step_wanted = 5'sd13 - signed'({1'b0, magnitude_bits});
+
+  always_comb begin
+    if (step_wanted < -signed'({2'b0, scale})) begin
+      step_next = -signed'({1'b0, scale});
+    end else if (step_wanted > 5'sd6 - signed'({2'b0, scale})) begin
+      step_next = 4'sd6 - signed'({1'b0, scale});
+    end else begin
+      step_next = 4'(step_wanted);
+    end
+  end
 
   // The solve stops when r.r, rounded to 2^-28, reaches T at 2^-16. r.r stays below 2^43.
   logic [42:0] residual_half;
   logic [42:0] residual_sum;
   logic [42:0] residual_rounded;
 
-  assign residual_half = (region_scale == 2'd0) ? 43'd0 : 43'd1 << {region_scale, 1'b0} >> 1;
+  assign residual_half = (scale == 3'd0) ? 43'd0 : 43'd1 << {scale, 1'b0} >> 1;
   assign residual_sum = dot_sum[42:0] + residual_half;
-  assign residual_rounded = residual_sum >> {region_scale, 1'b0};
+  assign residual_rounded = residual_sum >> {scale, 1'b0};
 
   // ---------------------------------------------------------------- CONTROL
   always_ff @(posedge clk) begin
@@ -350,12 +383,14 @@ module unwrap_seq
     if (region_end) begin
       weight_shift <= leading_zeros[2:0];
       weight_gain <= gain_entry(shifted_wmax[6:0]);
-      region_scale <= (scale_count == 2'd3 && guard_level <= 10'sd12) ? 2'd2 : scale_count;
+      scale <= {1'b0, region_scale};
       region_short <= flag_short;
       region_long <= flag_long;
     end
     if (pass_last_cycle && (pass == PASS_R || pass == PASS_F)) begin
       residual <= 48'(residual_rounded);
+      scale <= 3'(signed'({1'b0, scale}) + step_next);
+      read_step <= step_next;
     end
     if (pass_last_cycle && (pass == PASS_D)) begin
       rz <= dot_sum;
@@ -373,7 +408,7 @@ module unwrap_seq
     if (div_done) begin
       scalar_sign <= div_sign;
       scalar_m <= div_m;
-      scalar_k <= div_k;
+      scalar_k <= divide_for_alpha ? div_k : div_k + 8'(read_step);
     end
   end
 

@@ -5,7 +5,7 @@ module unwrap_stencil (
   input  logic                mode,        // 0 wrapped phase, 1 plain signed
   input  logic [2:0]          wshift,
   input  logic [7:0]          wgain,
-  input  logic [1:0]          scale,       // region scale h, both results h bits finer
+  input  logic [2:0]          scale,       // scale h, both results h bits finer
   input  logic                in_valid,
   input  logic                in_first,
   input  logic [3:0][15:0]    in_v,
@@ -317,7 +317,7 @@ module unwrap_stencil (
 
   // ROUND AND SATURATE
 
-  localparam int SCALED_BITS = SUM_BITS + 3;
+  localparam int SCALED_BITS = SUM_BITS + 6;
 
   logic [3:0][22:0] out_s_next;
 
@@ -326,8 +326,8 @@ module unwrap_stencil (
     logic                          negative;
     logic                          up_phase;
     logic                          up_plain;
-    logic signed [19:0]            quotient_phase;
-    logic signed [25:0]            quotient_plain;
+    logic signed [SCALED_BITS-19:0] quotient_phase;
+    logic signed [SCALED_BITS-13:0] quotient_plain;
     logic [15:0]                   clamped;
     logic [22:0]                   clamped_plain;
 
@@ -335,13 +335,13 @@ module unwrap_stencil (
     assign negative = scaled[SCALED_BITS-1];
     assign up_phase = scaled[17] & (!negative | (|scaled[16:0]));
     assign up_plain = scaled[11] & (!negative | (|scaled[10:0]));
-    assign quotient_phase = scaled[SCALED_BITS-1:18] + 20'(up_phase);
-    assign quotient_plain = scaled[SCALED_BITS-1:12] + 26'(up_plain);
+    assign quotient_phase = scaled[SCALED_BITS-1:18] + (SCALED_BITS - 18)'(up_phase);
+    assign quotient_plain = scaled[SCALED_BITS-1:12] + (SCALED_BITS - 12)'(up_plain);
 
     always_comb begin
-      if (quotient_phase > 20'sd32767) begin
+      if (quotient_phase > 32767) begin
         clamped = 16'h7fff;
-      end else if (quotient_phase < -20'sd32768) begin
+      end else if (quotient_phase < -32768) begin
         clamped = 16'h8000;
       end else begin
         clamped = quotient_phase[15:0];
@@ -349,9 +349,9 @@ module unwrap_stencil (
     end
 
     always_comb begin
-      if (quotient_plain > 26'sd4194303) begin
+      if (quotient_plain > 4194303) begin
         clamped_plain = 23'h3fffff;
-      end else if (quotient_plain < -26'sd4194304) begin
+      end else if (quotient_plain < -4194304) begin
         clamped_plain = 23'h400000;
       end else begin
         clamped_plain = quotient_plain[22:0];

@@ -10,6 +10,8 @@ module unwrap_xbar
   input  logic                  check_enable,
   input  logic [3:0]            pass,
   input  logic                  pass_start,
+  input  logic signed [3:0]     read_step,    // scale step of r reads, -2 to 6
+  output logic [14:0]           r_magnitude,  // OR of the magnitude bits of the r written in this pass
 
   // READ REQUESTS
   input  logic                  rd_w_req,
@@ -270,6 +272,25 @@ module unwrap_xbar
     cross_x <= bank_rd_valid[8] ? bank_rd_data[8] : bank_rd_data[7];
   end
 
+  // r at the scale of the iteration: a left shift, or a right shift rounded with ties away from zero. The step
+  // leaves at most 13 magnitude bits, so the left shift never overflows.
+  function automatic logic [15:0] step_pixel(input logic [15:0] value, input logic signed [3:0] step);
+    logic signed [16:0] biased;
+    if (step >= 4'sd0) begin
+      return value << step[2:0];
+    end
+    biased = signed'({value[15], value}) + ((step == -4'sd1) ? 17'sd1 : 17'sd2) - 17'(value[15]);
+    return (step == -4'sd1) ? 16'(biased >>> 1) : 16'(biased >>> 2);
+  endfunction
+
+  logic [127:0] cross_r_step;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      cross_r_step[16 * i +: 16] = step_pixel(cross_r[16 * i +: 16], read_step);
+    end
+  end
+
   // ---------------------------------------------------------------- DESTINATIONS (stage 4)
   logic pass_lanes_from_r;
   logic pass_lanes_from_t;
@@ -305,7 +326,7 @@ module unwrap_xbar
 
     always_ff @(posedge word_clk) begin
       if (from_r) begin
-        word <= cross_r;
+        word <= cross_r_step;
         word_first <= cross_r_tag[0];
         word_odd <= cross_r_tag[3];
       end else begin
@@ -408,7 +429,7 @@ module unwrap_xbar
   end
 
   always_ff @(posedge raster_clk[1]) begin
-    raster_r <= cross_r;
+    raster_r <= cross_r_step;
   end
 
   always_ff @(posedge raster_clk[2]) begin
@@ -717,6 +738,24 @@ module unwrap_xbar
 
   always_ff @(posedge asm_low_clk[0]) begin
     asm_r_low <= asm_r_in;
+  end
+
+  // Magnitude bits of the written r, for the scale step of the next iteration
+  logic [14:0] r_magnitude_next;
+
+  always_comb begin
+    r_magnitude_next = r_magnitude;
+    for (int i = 0; i < 4; i++) begin
+      r_magnitude_next = r_magnitude_next | (asm_r_in[i][14:0] ^ {15{asm_r_in[i][15]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || pass_start) begin
+      r_magnitude <= '0;
+    end else if (asm_r_valid) begin
+      r_magnitude <= r_magnitude_next;
+    end
   end
 
   always_ff @(posedge asm_low_clk[1]) begin

@@ -33,7 +33,12 @@ SINGLE_COUNT = 12
 NARROW_SEEDS = (1, 3, 4, 5)
 RANDOM_SEEDS = (1, 2, 3, 4, 5, 6)
 REALISTIC_SEEDS = (1, 2, 3)
+LINE_LEVELS = (50, 68, 80, 100)
+LINE_SLOPES = ((0.1, 0.05), (0.2, 0.05), (0.2, 0.15))
+STEEP_RAMPS = ((100, (0.35, 0.35)), (101, (0.45, 0)), (101, (0, 0.45)))
+STEEP_SEEDS = (102, 103, 104, 105, 106, 107)
 _ROWS, _COLUMNS = np.indices((SIZE, SIZE))
+_INDEX = np.arange(SIZE)
 DISC = (_ROWS - 32) ** 2 + (_COLUMNS - 32) ** 2 <= 20 * 20
 
 
@@ -42,6 +47,11 @@ def uniform_surfaces():
         for level in LEVELS:
             for limit in LIMITS:
                 yield name, f"weight {level}", limit, gen_cases.quantize(turns), gen_cases.uniform_weights(level)
+
+    # smooth surfaces whose small r takes the scale to 6 in the first iteration
+    for height in (1, 3):
+        turns = height * (np.cos(np.pi * _INDEX / 63)[:, None] + np.cos(np.pi * _INDEX / 63)[None, :]) / 2
+        yield f"cosine of {2 * height} turns", "weight 255", 8, gen_cases.quantize(turns), gen_cases.uniform_weights(255)
 
 
 def varying_surfaces():
@@ -96,10 +106,63 @@ def varying_surfaces():
         yield name, "disc of 255 in weight 100", 8, phase, np.where(DISC, 255, 100)
         yield name, "disc of 255 in weight 0", 8, phase, np.where(DISC, 255, 0)
 
+    # a full-weight column or row across one lower weight, and steep ramps at random weights
+    yield from line_surfaces()
+    yield from steep_surfaces()
+
+
+def line_weights(level, line, index):
+    weight = gen_cases.uniform_weights(level)
+    if line == "column":
+        weight[:, index] = 255
+    else:
+        weight[index, :] = 255
+    return weight
+
+
+def line_surfaces():
+    for line, slopes in (("column", (0.2, 0.15)), ("row", (0.15, 0.2))):
+        phase = gen_cases.quantize(gen_cases.ramp(*slopes))
+        for limit in LIMITS:
+            yield f"ramp {slopes[0]}, {slopes[1]}", f"{line} 23 of 255 in weight 68", limit, phase, line_weights(68, line, 23)
+
+    # ramps that rise 0.1 or 0.2 turn a pixel along the line
+    for level in LINE_LEVELS:
+        for line in ("column", "row"):
+            weight = line_weights(level, line, 31)
+            for along, across in LINE_SLOPES:
+                slopes = (along, across) if line == "column" else (across, along)
+                phase = gen_cases.quantize(gen_cases.ramp(*slopes))
+                for limit in LIMITS:
+                    yield f"ramp {slopes[0]}, {slopes[1]}", f"{line} 31 of 255 in weight {level}", limit, phase, weight
+
+
+def steep_surfaces():
+    for seed, slopes in STEEP_RAMPS:
+        weight = np.random.default_rng(seed).integers(64, 256, (SIZE, SIZE))
+        phase = gen_cases.quantize(gen_cases.ramp(*slopes))
+        yield f"ramp {slopes[0]}, {slopes[1]}", f"weights 64 to 255, seed {seed}", 16, phase, weight
+    for seed in STEEP_SEEDS:
+        rng = np.random.default_rng(seed)
+        weight = rng.integers(64, 256, (SIZE, SIZE))
+        slopes = rng.uniform(0.3, 0.45, 2) * rng.choice([-1, 1], 2)
+        if seed % 3 == 0:
+            slopes[1] = 0
+        phase = gen_cases.quantize(gen_cases.ramp(*slopes))
+        yield f"ramp {slopes[0]:.3f}, {slopes[1]:.3f}", f"weights 64 to 255, seed {seed}", 16, phase, weight
+
 
 def wide_ratio_surfaces():
     for name in ("ramp 0.2, 0.15", "bump of 6 turns"):
         yield name, "disc of 255 in weight 40", 8, gen_cases.quantize(CLEAN[name]), np.where(DISC, 255, 40)
+
+    # full-weight lines between the input pairs, which the pair minimums do not see
+    band = gen_cases.uniform_weights(40)
+    band[:, 11:13] = 255
+    yield "ramp 0.2, 0.15", "columns 11 and 12 of 255 in weight 40", 8, gen_cases.quantize(CLEAN["ramp 0.2, 0.15"]), band
+    column = gen_cases.uniform_weights(40)
+    column[:, 10] = 255
+    yield "ramp 0.3, 0", "column 10 of 255 in weight 40", 8, gen_cases.quantize(gen_cases.ramp(0.3, 0)), column
 
 
 SURFACES = {}
@@ -114,13 +177,56 @@ for name, weights, limit, phase, weight in wide_ratio_surfaces():
 # Edge weights 40 times apart over large areas: the 16-bit formats of r, z and p cannot hold both the range of the
 # full-weight area and the precision of the rest (Phase unwrapper plan, Accuracy).
 WIDE_RATIO_MISS = pytest.mark.xfail(
-    strict=True, reason="a full-weight area inside weight 40 comes back 10 to 16 output LSBs RMS off, a listed miss"
+    strict=True,
+    reason="a full-weight disc, band or column inside weight 40 comes back 8.7 to 164 output LSBs RMS off, a listed miss",
 )
+
+# A line of 255 across a lower weight, by line and weight: the ramps and limits that miss the bound
+LINE_MISSES = {
+    "column 23 of 255 in weight 68": [("ramp 0.2, 0.15", 8), ("ramp 0.2, 0.15", 32)],
+    "row 23 of 255 in weight 68": [("ramp 0.15, 0.2", 8), ("ramp 0.15, 0.2", 32)],
+    "column 31 of 255 in weight 50": [("ramp 0.1, 0.05", 32), ("ramp 0.2, 0.05", 32), ("ramp 0.2, 0.15", 32)],
+    "row 31 of 255 in weight 50": [("ramp 0.05, 0.1", 32), ("ramp 0.05, 0.2", 32), ("ramp 0.15, 0.2", 32)],
+    "column 31 of 255 in weight 68": [
+        ("ramp 0.1, 0.05", 8), ("ramp 0.1, 0.05", 32), ("ramp 0.2, 0.05", 8), ("ramp 0.2, 0.05", 32), ("ramp 0.2, 0.15", 8), ("ramp 0.2, 0.15", 32),
+    ],
+    "row 31 of 255 in weight 68": [
+        ("ramp 0.05, 0.1", 8), ("ramp 0.05, 0.1", 32), ("ramp 0.05, 0.2", 8), ("ramp 0.05, 0.2", 32),
+        ("ramp 0.15, 0.2", 8), ("ramp 0.15, 0.2", 32),
+    ],
+    "column 31 of 255 in weight 80": [
+        ("ramp 0.1, 0.05", 8), ("ramp 0.2, 0.05", 8), ("ramp 0.2, 0.15", 8), ("ramp 0.2, 0.15", 32),
+    ],
+    "row 31 of 255 in weight 80": [("ramp 0.05, 0.1", 8), ("ramp 0.05, 0.2", 8), ("ramp 0.05, 0.2", 32), ("ramp 0.15, 0.2", 8)],
+    "column 31 of 255 in weight 100": [("ramp 0.2, 0.05", 8), ("ramp 0.2, 0.05", 32), ("ramp 0.2, 0.15", 8)],
+}
+LINE_MISS = pytest.mark.xfail(
+    strict=True,
+    reason="a full-weight column or row across weight 68 to 100, or across 50 at limit 32, comes back 7.2 to 52 output"
+    " LSBs RMS off, while the double-precision PCG is within 2.8, a listed miss",
+)
+
+# At weight 50 and limit 8 the double-precision PCG is itself 10 to 21 output LSBs off.
+SHORT_LIMIT_MISSES = {
+    "column 31 of 255 in weight 50": [("ramp 0.1, 0.05", 8), ("ramp 0.2, 0.05", 8), ("ramp 0.2, 0.15", 8)],
+    "row 31 of 255 in weight 50": [("ramp 0.05, 0.1", 8), ("ramp 0.05, 0.2", 8), ("ramp 0.15, 0.2", 8)],
+}
+SHORT_LIMIT_MISS = pytest.mark.xfail(
+    strict=True,
+    reason="a full-weight column or row across weight 50 comes back 31 to 52 output LSBs RMS off at limit 8, where"
+    " the double-precision PCG is 10 to 21 off, a listed miss",
+)
+
+MISSES = {key: WIDE_RATIO_MISS for key in WIDE_RATIO}
+for misses, mark in ((LINE_MISSES, LINE_MISS), (SHORT_LIMIT_MISSES, SHORT_LIMIT_MISS)):
+    for weights, regions in misses.items():
+        for name, limit in regions:
+            MISSES[name, weights, limit] = mark
 
 
 def parameters():
     for key in SURFACES:
-        marks = [WIDE_RATIO_MISS] if key in WIDE_RATIO else []
+        marks = [MISSES[key]] if key in MISSES else []
         yield pytest.param(*key, marks=marks, id=f"{key[0]}, {key[1]}, limit {key[2]}")
 
 

@@ -287,9 +287,13 @@ def test_pq_of_the_solver_sums_rounded_products():
     phase, weight = small_region(23)
     divisors = gen_cases.step_scalars(phase, weight, 1)
     edges = model.edge_weights(weight)
-    r = arith.sat16(arith.rnd(model.stencil_phase(phase, edges), model.SHIFT_R - model.region_scale(weight)))
+    scale = model.region_scale(weight)
+    r = arith.sat16(arith.rnd(model.stencil_phase(phase, edges), model.SHIFT_R - scale))
+    step = model.scale_step(scale, model.magnitude_bits(r))
+    assert step != 0
+    r = model.shift_read(r, step)
     z = model.Preconditioner().apply(r, dict.fromkeys(model.STAGES, 0))
-    q = np.clip(arith.rnd(model.stencil_vector(z, edges), model.SHIFT_Q - model.region_scale(weight)), model.Q_MIN, model.Q_MAX)
+    q = np.clip(arith.rnd(model.stencil_vector(z, edges), model.SHIFT_Q - scale - step), model.Q_MIN, model.Q_MAX)
     assert divisors[0][1] == sum(vector.dot_term(vector.DOT_PQ, int(a), int(b) & ((1 << 23) - 1)) for a, b in zip(z.ravel(), q.ravel()))
 
 
@@ -304,19 +308,30 @@ def disc(radius):
     return (rows - 32) ** 2 + (columns - 32) ** 2 <= radius * radius
 
 
+def with_pair(level, value, row=10, column=40):
+    weight = with_pixel(level, 255)
+    weight[row, column : column + 2] = value
+    return weight
+
+
+# h0 = min(limits 2 and 6 exceeded by L(wmax) + L(C) - L(M), (L(wmax) - L(mmax)) // 4), with L(255) = 63,
+# L(2048) = 88 and L(w << 11) = L(w) + 88 for a region whose pair minimums are all w
 @pytest.mark.parametrize(
     "name, weight, expected",
     [
         ("uniform", np.full((64, 64), 200), 0),
         ("zero", np.zeros((64, 64), dtype=np.int64), 0),
-        ("weight 50, one pixel 255", with_pixel(50, 255), 3),
-        ("weight 72, one pixel 255", with_pixel(72, 255), 3),
-        ("weight 110, one pixel 255", with_pixel(110, 255), 2),
-        ("weight 200, one pixel 255", with_pixel(200, 255), 1),
-        ("weight 230, one pixel 255", with_pixel(230, 255), 0),
+        ("weight 50, one pixel 255", with_pixel(50, 255), 2),  # L(50) = 44: level 19, guard 4
+        ("weight 72, one pixel 255", with_pixel(72, 255), 2),  # L(72) = 49: level 14, guard 3
+        ("weight 110, one pixel 255", with_pixel(110, 255), 2),  # L(110) = 53: level 10, guard 2
+        ("weight 200, one pixel 255", with_pixel(200, 255), 0),  # L(200) = 60: level 3, guard 0
+        ("weight 230, one pixel 255", with_pixel(230, 255), 0),  # L(230) = 62: level 1
+        ("weight 50, one pair of 110", with_pair(50, 110), 2),  # level 19, guard (63 - 53) // 4
+        ("weight 50, one pair of 150", with_pair(50, 150), 1),  # level 19, guard (63 - 57) // 4
+        ("weight 50, one pair of 255", with_pair(50, 255), 0),  # level 19, guard 0
         ("disc of 255 in 0", np.where(disc(20), 255, 0), 0),
-        ("disc of 255 in 40", np.where(disc(20), 255, 40), 2),
-        ("disc of 255 in 40, radius 28", np.where(disc(28), 255, 40), 1),
+        ("disc of 255 in 40", np.where(disc(20), 255, 40), 0),
+        ("disc of 255 in 40, radius 28", np.where(disc(28), 255, 40), 0),
     ],
 )
 def test_region_scale(name, weight, expected):
@@ -326,32 +341,167 @@ def test_region_scale(name, weight, expected):
 def test_region_scale_limits():
     # log2 in eighths from the leading one and three more bits
     assert [model.log_eighths(value) for value in (1, 2, 3, 255, 256, 2047, 2048)] == [0, 8, 12, 63, 64, 87, 88]
-    for limit, scale in zip(model.SCALE_LIMITS, range(1, 4)):
+    assert [model.log_eighths(value) for value in (50, 72, 110, 150, 200)] == [44, 49, 53, 57, 60]
+    for limit, scale in zip(model.SCALE_LIMITS, range(1, 3)):
         assert limit == 8 * (scale / 2 - 1 / 4)
-    assert model.GUARD_EIGHTHS == 8 * 1.5
+    assert model.REGION_SCALE_MAX == 2
+    assert model.GUARD_STEP_EIGHTHS == 4
 
-    # pairs (255, 40) give a pair minimum of 40 beside 255, which the guard lets through to 3
+    # pairs (255, 40): level 63 + 88 - 130 = 21 and guard (63 - 42) // 4 = 5, so the limits give 2
     weight = np.full((64, 64), 40)
     weight[:, 0::2] = 255
     assert model.pair_minimums(weight) == (2048 * 40, 2048, 40)
-    assert model.region_scale(weight) == 3
+    assert model.region_scale(weight) == 2
+
+    # one pair of 255 brings the guard to 0
     weight[0, 1] = 255
     assert model.pair_minimums(weight)[2] == 255
+    assert model.region_scale(weight) == 0
+
+
+# SCALE STEPS
+
+@pytest.mark.parametrize(
+    "values, expected",
+    [
+        ([0], 0),
+        ([1], 1),
+        ([-1], 0),
+        ([-2], 1),
+        ([-3, 2], 2),
+        ([4095], 12),
+        ([-4096], 12),
+        ([-4097], 13),
+        ([3, -9], 4),
+        ([32767], 15),
+        ([-32768], 15),
+        ([[5, 0], [0, -4097]], 13),
+    ],
+)
+def test_magnitude_bits(values, expected):
+    assert model.magnitude_bits(np.array(values)) == expected
+
+
+@pytest.mark.parametrize(
+    "scale, bits, expected",
+    [
+        (0, 13, 0),
+        (0, 10, 3),
+        (0, 2, 6),  # held to SCALE_MAX
+        (0, 0, 6),
+        (4, 2, 2),
+        (6, 5, 0),
+        (6, 13, 0),
+        (5, 14, -1),
+        (3, 15, -2),
+        (1, 15, -1),  # held to 0
+        (0, 15, 0),
+        (6, 15, -2),
+    ],
+)
+def test_scale_step(scale, bits, expected):
+    assert model.SCALE_TARGET == 13 and model.SCALE_MAX == 6
+    assert model.scale_step(scale, bits) == expected
+
+
+@pytest.mark.parametrize(
+    "values, step, expected",
+    [
+        ([3, -3, 0, 4095, -4096], 0, [3, -3, 0, 4095, -4096]),
+        ([3, -3, 0, 8191, -8192], 2, [12, -12, 0, 32764, -32768]),
+        ([3, -3, 1, -1, 2, -2, 5, -5], -1, [2, -2, 1, -1, 1, -1, 3, -3]),  # ties away from zero
+        ([6, -6, 5, -5, 7, -7, 2, -2, 1, -1], -2, [2, -2, 1, -1, 2, -2, 1, -1, 0, 0]),
+        ([32767, -32768, 31, -32], -6, [512, -512, 0, -1]),
+    ],
+)
+def test_shift_read(values, step, expected):
+    assert model.shift_read(np.array(values), step).tolist() == expected
+
+
+COLUMN_23 = np.full((64, 64), 68)
+COLUMN_23[:, 23] = 255
+RAMP = gen_cases.quantize(gen_cases.ramp(0.2, 0.15))
+
+
+@pytest.mark.parametrize(
+    "name, phase, weight, limit",
+    [
+        ("column of 255 in weight 68", RAMP, COLUMN_23, 32),
+        ("weight 50, one pixel 255", RAMP, with_pixel(50, 255), 8),
+        ("disc of 255 in weight 40", RAMP, np.where(disc(20), 255, 40), 8),
+        ("steep ramp, random weights", gen_cases.quantize(gen_cases.ramp(0.45, 0)),
+         np.random.default_rng(101).integers(64, 256, (64, 64)), 16),
+    ],
+)
+def test_solve_scales_stay_in_range(name, phase, weight, limit):
+    solution = model.solve(phase, weight, limit=limit)
+    assert len(solution.scales) == solution.iterations == limit
+    assert all(0 <= scale <= model.SCALE_MAX for scale in solution.scales)
+
+
+def test_column_of_full_weight_keeps_r_off_its_rails():
+    solution = model.solve(RAMP, COLUMN_23, limit=32)
+    assert solution.scale == 2
+    assert solution.rails["r"] == 0
+
+    # r of pass R at h0 = 2 and after the first step down
+    r = arith.sat16(arith.rnd(model.stencil_phase(RAMP, model.edge_weights(COLUMN_23)), model.SHIFT_R - 2))
+    assert model.at_rails(r) == 0
+    assert solution.scales[0] < solution.scale
+
+
+def test_full_weight_band_between_the_pairs_stays_off_the_rails_in_pass_r():
+    # columns 11 and 12 lie in different input pairs, so every pair minimum is 40 and h0 is 2. At h0 = 3 the ends
+    # of the band would reach 45,040.
+    weight = np.full((64, 64), 40)
+    weight[:, 11:13] = 255
+    assert model.pair_minimums(weight)[2] == 40
     assert model.region_scale(weight) == 2
+    total = model.stencil_phase(RAMP, model.edge_weights(weight))
+    assert model.at_rails(arith.sat16(arith.rnd(total, model.SHIFT_R - 2))) == 0
+    assert np.abs(arith.rnd(total, model.SHIFT_R - 3)).max() > 32767
+
+
+def first_iteration(phase, weight):
+    """r and h after pass R and after the first pass F."""
+    edges = model.edge_weights(weight)
+    scale = model.region_scale(weight)
+    r = arith.sat16(arith.rnd(model.stencil_phase(phase, edges), model.SHIFT_R - scale))
+    first = (r, scale)
+    step = model.scale_step(scale, model.magnitude_bits(r))
+    r = model.shift_read(r, step)
+    scale += step
+    z = model.Preconditioner().apply(r, dict.fromkeys(model.STAGES, 0))
+    q = np.clip(arith.rnd(model.stencil_vector(z, edges), model.SHIFT_Q - scale), model.Q_MIN, model.Q_MAX)
+    alpha = divide(int(np.sum(r * z)), int(np.sum(arith.rnd(z * q, model.SHIFT_PQ))))
+    r = arith.sat16(r - arith.scale(q, *alpha, model.SHIFT_QR))
+    return first, (r, scale)
 
 
 def test_residual_is_reported_at_2_to_the_minus_28():
     weight = with_pixel(50, 255)
-    phase = gen_cases.quantize(gen_cases.ramp(0.2, 0.15))
-    solution = model.solve(phase, weight, limit=2)
-    assert solution.scale == 3
-    assert solution.residual == arith.rnd(solution.history[-1], 6)
+    solution = model.solve(RAMP, weight, limit=2)
+    (r0, h0), (r1, h1) = first_iteration(RAMP, weight)
+    assert solution.scale == h0 == 2
+    assert solution.scales[0] == h1 == 5
+
+    # r.r rounded by 2 h, so that every scale reports at 2^-28
+    assert solution.history[0] == arith.rnd(int(np.sum(r0 * r0)), 2 * h0)
+    assert solution.history[1] == arith.rnd(int(np.sum(r1 * r1)), 2 * h1)
+    assert solution.history[1] != arith.rnd(int(np.sum(r1 * r1)), 2 * h0)
+    assert solution.residual == solution.history[-1]
+
+
+def test_stop_test_at_a_fine_scale():
+    weight = with_pixel(50, 255)
+    solution = model.solve(RAMP, weight, limit=1)
+    assert solution.scales == [5]
 
     # the stop test compares the reported residual with T << 12
-    reported = arith.rnd(solution.history[1], 6)
-    threshold = (reported + (1 << model.THRESHOLD_SHIFT) - 1) >> model.THRESHOLD_SHIFT
-    assert model.solve(phase, weight, limit=4, threshold=threshold).iterations == 1
-    assert model.solve(phase, weight, limit=4, threshold=threshold - 1).iterations > 1
+    threshold = (solution.history[1] + (1 << model.THRESHOLD_SHIFT) - 1) >> model.THRESHOLD_SHIFT
+    stopped = model.solve(RAMP, weight, limit=4, threshold=threshold)
+    assert stopped.converged and stopped.iterations == 1
+    assert model.solve(RAMP, weight, limit=4, threshold=threshold - 1).iterations > 1
 
 
 def test_eigen_fine_bits_never_add_saturation():

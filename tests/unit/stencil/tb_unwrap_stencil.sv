@@ -6,7 +6,7 @@ module tb_unwrap_stencil;
   logic             mode;
   logic [2:0]       wshift;
   logic [7:0]       wgain;
-  logic [1:0]       scale;
+  logic [2:0]       scale;
   logic             in_valid;
   logic             in_first;
   logic [3:0][15:0] in_v;
@@ -29,7 +29,7 @@ module tb_unwrap_stencil;
   initial begin
     string        path;
     int           file;
-    logic [112:0] stimulus;
+    logic [113:0] stimulus;
     logic [156:0] expected;
     int           cycles;
     int           errors;

@@ -112,12 +112,13 @@ def extreme_plain():
     return values, np.full((SIZE, SIZE), 255)
 
 
-def tie_grid(rng, mode):
-    """Random values at one normalized weight, 128 in phase mode and 8 in plain mode.
+def tie_grid(rng, mode, scale):
+    """Random values at one normalized weight, 128 in phase mode and 8 in plain mode, halved for each two scales
+    beyond 3 and 5.
 
-    e is then 2^14 or 2^6, so many sums sit exactly halfway between two results at every scale.
+    e is then a power of two just above the rounding's half LSB, so many sums sit exactly halfway between two results.
     """
-    weight = 128 if mode == stencil.PHASE else 8
+    weight = 128 >> max(0, (scale - 2) // 2) if mode == stencil.PHASE else 8 >> max(0, (scale - 4) // 2)
     values = random_phase(rng) if mode == stencil.PHASE else random_plain(rng)
     return values, np.full((SIZE, SIZE), weight)
 
@@ -165,17 +166,17 @@ def build_passes(rng):
     passes.append(("zero weights", random_phase(rng), np.zeros((SIZE, SIZE), dtype=np.int64), 5, 255,
                    stencil.PHASE))
 
-    # scale k runs through 0 to 3 over the passes above
-    passes = [entry + (index % 4,) for index, entry in enumerate(passes)]
+    # scale k runs through 0 to 6 over the passes above
+    passes = [entry + (index % 7,) for index, entry in enumerate(passes)]
 
     # saturation of r and q, and exact ties, at every scale
-    for scale in range(4):
+    for scale in range(7):
         values, weights = half_turn()
         passes.append(("half turn k=%d" % scale, values, weights, 0, 128, stencil.PHASE, scale))
         values, weights = extreme_plain()
         passes.append(("plain extremes k=%d" % scale, values, weights, 0, 128, stencil.PLAIN, scale))
         for mode in (stencil.PHASE, stencil.PLAIN):
-            values, weights = tie_grid(rng, mode)
+            values, weights = tie_grid(rng, mode, scale)
             passes.append(("ties mode %d k=%d" % (mode, scale), values, weights, 0, 128, mode, scale))
     return passes
 
@@ -231,10 +232,10 @@ def check_model(passes):
     # coverage the passes must reach
     for mode in (stencil.PHASE, stencil.PLAIN):
         for sign in (1, -1):
-            for scale in range(4):
+            for scale in range(7):
                 if (mode, scale, sign) not in ties:
                     raise SystemExit("no exact tie of sign %d in mode %d at scale %d" % (sign, mode, scale))
-            needed = range(2, 4) if mode == stencil.PHASE else range(1, 4)
+            needed = range(2, 7) if mode == stencil.PHASE else range(1, 7)
             for scale in needed:
                 if (mode, scale, sign) not in saturated:
                     raise SystemExit("no saturation of sign %d in mode %d at scale %d" % (sign, mode, scale))
@@ -249,7 +250,7 @@ def to_hex(value, bits):
 def write_vectors(path, passes, latency, rng):
     """One line per cycle: stimulus word, then the expected outputs after the edge.
 
-    Stimulus {rst, in_valid, in_first, mode, scale, wshift, wgain, in_v[3..0], in_w[3..0]}, 113 bits.
+    Stimulus {rst, in_valid, in_first, mode, scale, wshift, wgain, in_v[3..0], in_w[3..0]}, 114 bits.
     Expected {out_valid, out_s[3..0], out_center[3..0]}, 157 bits.
     """
     gaps = [FLUSH_CYCLES, FLUSH_CYCLES + 1] + list(rng.integers(FLUSH_CYCLES, 60, len(passes)))
@@ -273,7 +274,7 @@ def write_vectors(path, passes, latency, rng):
     mode = rng.integers(0, 2, total_cycles)
     shift = rng.integers(0, 8, total_cycles)
     gain = rng.integers(0, 256, total_cycles)
-    scale = rng.integers(0, 4, total_cycles)
+    scale = rng.integers(0, 7, total_cycles)
     values = rng.integers(0, 1 << 16, (total_cycles, 4))
     weights = rng.integers(0, 256, (total_cycles, 4))
     out_valid = np.zeros(total_cycles, dtype=np.int64)
@@ -314,8 +315,8 @@ def write_vectors(path, passes, latency, rng):
 
     with open(path, "w") as handle:
         for n in range(total_cycles):
-            stimulus = (int(rst[n]) << 112) | (int(valid[n]) << 111) | (int(first[n]) << 110)
-            stimulus |= (int(mode[n]) << 109) | (int(scale[n]) << 107) | (int(shift[n]) << 104) | (int(gain[n]) << 96)
+            stimulus = (int(rst[n]) << 113) | (int(valid[n]) << 112) | (int(first[n]) << 111)
+            stimulus |= (int(mode[n]) << 110) | (int(scale[n]) << 107) | (int(shift[n]) << 104) | (int(gain[n]) << 96)
             for j in range(4):
                 stimulus |= int(values[n, j]) << (32 + 16 * j)
                 stimulus |= int(weights[n, j]) << (8 * j)
@@ -323,7 +324,7 @@ def write_vectors(path, passes, latency, rng):
             for j in range(4):
                 expected |= (int(out_s[n, j]) & 0x7FFFFF) << (64 + 23 * j)
                 expected |= int(out_center[n, j]) << (16 * j)
-            handle.write("%s %s\n" % (to_hex(stimulus, 113), to_hex(expected, 157)))
+            handle.write("%s %s\n" % (to_hex(stimulus, 114), to_hex(expected, 157)))
     return total_cycles
 
 

@@ -4,7 +4,7 @@ module stencil_mode_miter (
   input logic             mode,
   input logic [2:0]       wshift,
   input logic [7:0]       wgain,
-  input logic [1:0]       scale,
+  input logic [2:0]       scale,
   input logic             in_valid,
   input logic             in_first,
   input logic [3:0][15:0] in_v,

@@ -7,7 +7,7 @@ module stencil_contract (
   input logic input_mode,
   input logic group_valid,
   input logic sum_valid,
-  input logic [1:0] scale
+  input logic [2:0] scale
 );
 
   localparam int NEVER = 1 << 30;
@@ -19,7 +19,7 @@ module stencil_contract (
   int since_busy = NEVER;
   int fewest_before_first = NEVER;
   int fewest_after_busy = NEVER;
-  logic [1:0] scale_previous = '0;
+  logic [2:0] scale_previous = '0;
 
   always @(posedge clk) begin
     edges++;
