@@ -31,7 +31,9 @@ if {$::env(PLACE_STEP) eq "global"} {
     # GLOBAL PLACEMENT
     # A target density of 0.6 leaves room in every bin for the clock tree, hold buffers and later
     # repairs, and the padding keeps pin access open between neighbours.
-    global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
+    # The placer's own repairs are not kept. They buffer and size on a spread that is not yet final, and
+    # the repair below does the same work on the legal placement.
+    global_placement -timing_driven -keep_resize_below_overflow 0 -density 0.6 -pad_left 1 -pad_right 1
     return
 }
 
