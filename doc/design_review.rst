@@ -3,7 +3,7 @@ Design review
 
 The plan was worked through case by case against the requirements: ordinary operation, limits, errors and mode changes,
 and the budgets. Rows DR-12 and DR-13 come from a second reading of the plan, rows DR-14 to DR-16 from the first
-synthesis, layout and error study, rows DR-17 to DR-19 from the closure of the signed-off layout, rows DR-20 to DR-26 from a review of the power changes of release 1.1 (plan, Power) by a reviewer who had only the requirements and the plan, rows DR-27 to DR-39 from a review of the spare cells and ECO 1 (plan, Spare cells and ECO 1) by another reviewer who had only the requirements and the plan, and rows DR-40 to DR-47 from a review of the area recovery of release 2.0 (plan, Area recovery) by a third reviewer with the same two documents. Each row gives a failing case that the plan had, its severity, what was done about it, and the test or run
+synthesis, layout and error study, rows DR-17 to DR-19 from the closure of the signed-off layout, rows DR-20 to DR-26 from a review of the power changes of release 1.1 (plan, Power) by a reviewer who had only the requirements and the plan, rows DR-27 to DR-39 from a review of the spare cells and ECO 1 (plan, Spare cells and ECO 1) by another reviewer who had only the requirements and the plan, rows DR-40 to DR-47 from a review of the area recovery of release 2.0 (plan, Area recovery) by a third reviewer with the same two documents, and rows DR-48 to DR-53 from a review of the scale steps (plan, Arithmetic, Scale) by a fourth reviewer with the same two documents. Each row gives a failing case that the plan had, its severity, what was done about it, and the test or run
 that covers it. Bench runs are named as in ``tb/README.rst``; sign-off checks by their ``signoff`` item.
 
 .. list-table::
@@ -352,3 +352,44 @@ that covers it. Bench runs are named as in ``tb/README.rst``; sign-off checks by
      - The plan names the run of each: 23,350 um2 in trial S3 and 23,360 um2 in the release run R20, which the goal
        is taken from.
      - R20's sign-off ``size``.
+   * - DR-48
+     - The step looks at ``r`` alone. On a smooth surface ``z`` is many times ``r``, so a step to 6 asks more than 16
+       bits of ``z``: a cosine surface of 2 turns at weight 255 steps from 0 to 6 and would need 64,994.
+     - major
+     - The bit-exact model saturates two values in pass B and two in the eigenvalue scaling, and the cosine
+       surfaces of 2 and 6 turns come back at 0.44 and 0.57 output LSB, because alpha and the update of ``r`` use
+       ``Q p`` of the ``p`` that the transform gave. A step also held by the magnitude bits of ``z`` was tried, and
+       it made lines of 255 two to three times worse (row 31 in weight 50, limit 32: 21.7 to 43.4 LSBs), so it was
+       not taken. The plan's Scale paragraph states the saturation.
+     - ``tests/model/test_accuracy.py``, cosine surfaces of 2 and 6 turns (bound 3 output LSBs).
+   * - DR-49
+     - The pair minimums see no vertical edge and no edge between two pairs. A band of 255 in columns 11 and 12 in
+       weight 40 takes ``h0`` = 3, and pass R's ``r`` then reaches 45,040 at the band's ends.
+     - major
+     - ``h0`` is held to 2, where one full-weight edge adds at most 32,513 whatever its difference.
+     - ``test_full_weight_band_between_the_pairs_stays_off_the_rails_in_pass_r``; bench run ``half_turn`` on
+       ``extra_cases/arithmetic`` (case ``scale_steps``, the band at ``h0`` = 2); the accuracy test's band and
+       column in weight 40 (listed misses).
+   * - DR-50
+     - Where a zero divisor ends the solve after a step, the plan left open which ``h`` rounds the residual.
+     - minor
+     - The residual is rounded with the ``h`` at which its pass R or F wrote ``r``.
+     - ``test_residual_is_reported_at_2_to_the_minus_28``; bench run ``weights`` (case ``low_weights``, a zero
+       divisor after two steps).
+   * - DR-51
+     - ``L(v)`` was not defined for ``v`` below 8, where fewer than three bits follow the leading one.
+     - minor
+     - The plan defines ``L(v) = 8 p + floor(v 2^(3 - p)) - 8``.
+     - ``test_region_scale_limits`` (``L`` of 1, 2 and 3).
+   * - DR-52
+     - Where the step is held at ``-h`` (``r`` of 15 magnitude bits at ``h`` = 0), fewer than two bits stay free for
+       the growth of ``r`` in pass F.
+     - minor
+     - The plan says so. A scale below 0 would need a signed scale in the stencil and in the residual's rounding,
+       and it was not taken.
+     - none; a listed weakness.
+   * - DR-53
+     - The Accuracy section still described the fixed region scale.
+     - minor
+     - The Accuracy section is measured again on the model with the scale steps.
+     - ``python3 model/measure_error.py``.
