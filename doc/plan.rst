@@ -1211,7 +1211,7 @@ Accuracy
 The fixed-point solver was run against a double-precision PCG with the same preconditioner (exact transforms, exact
 division) and against a direct least-squares solution, on known surfaces, with an iteration limit of 8 where the row
 gives no other and a threshold of 0. Errors are of ``x`` in turns, after the mean is removed. Figures from
-``python3 model/measure_error.py`` at commit ``a7574a8``.
+``python3 model/measure_error.py`` at commit ``1bf2403``.
 
 .. list-table:: Fixed-point error
    :header-rows: 1
@@ -1224,148 +1224,171 @@ gives no other and a threshold of 0. Errors are of ``x`` in turns, after the mea
      - Largest against least squares
    * - ramp 0.05, 0.03 turn a pixel
      - 8
-     - 2.3e-2
-     - 0.0013
-     - 0.0013
-     - 0.0039
+     - 1.9e-05
+     - 0.00042
+     - 0.00042
+     - 0.0012
    * - ramp 0.2, 0.15
      - 8
-     - 2.4e-2
-     - 0.0011
-     - 0.0011
-     - 0.0041
+     - 2.7e-05
+     - 0.00044
+     - 0.00044
+     - 0.0016
    * - bump of 6 turns
      - 8
-     - 2.4e-2
-     - 0.0010
-     - 0.0010
-     - 0.0063
+     - 2.9e-05
+     - 0.00040
+     - 0.00040
+     - 0.0015
    * - saddle of 8 turns
      - 8
-     - 5.6e-2
-     - 0.0033
-     - 0.0033
-     - 0.0097
+     - 2.2e-05
+     - 0.00095
+     - 0.00095
+     - 0.0030
    * - noisy bump
      - 8
-     - 1.7e-2
-     - 0.0064
-     - 0.0060
-     - 0.0592
+     - 4.0e-03
+     - 0.00454
+     - 0.00495
+     - 0.0630
    * - low-quality disc
      - 8
-     - 4.6e-2
-     - 0.0146
-     - 0.0530
-     - 0.8455
+     - 6.0e-03
+     - 0.00584
+     - 0.05121
+     - 0.8447
    * - cosine rows, all weights 16
-     - 4 (zero divisor)
-     - 3.5e-3
-     - 0.0004
-     - 0.0004
-     - 0.0007
+     - 8
+     - 3.0e-06
+     - 0.00029
+     - 0.00029
+     - 0.0006
    * - ramp 0.2 along rows, all weights 144
-     - 3 (zero divisor)
-     - 2.0e-2
-     - 0.0017
-     - 0.0017
-     - 0.0033
+     - 4 (zero divisor)
+     - 6.6e-06
+     - 0.00042
+     - 0.00042
+     - 0.0010
    * - ramp 0.2, 0.15, all weights 160
      - 8
-     - 2.4e-2
-     - 0.0011
-     - 0.0011
-     - 0.0041
+     - 2.7e-05
+     - 0.00044
+     - 0.00044
+     - 0.0016
    * - bump of 6 turns, all weights 200
      - 8
-     - 2.4e-2
-     - 0.0010
-     - 0.0010
-     - 0.0063
+     - 2.9e-05
+     - 0.00040
+     - 0.00040
+     - 0.0015
    * - ramp 0.2, 0.15, random weights 180 to 255
      - 8
-     - 2.6e-2
-     - 0.0011
-     - 0.0011
-     - 0.0052
+     - 3.4e-05
+     - 0.00088
+     - 0.00088
+     - 0.0029
    * - ramp 0.2, 0.15, weight 50, one pixel 255
      - 8
-     - 5.1e-4
-     - 0.0039
-     - 0.0039
-     - 0.0135
+     - 1.1e-05
+     - 0.00061
+     - 0.00061
+     - 0.0020
    * - ramp 0.2, 0.15, weight 50, one pixel 255
      - 32, limit 32
-     - 5.2e-4
-     - 0.0040
-     - 0.0040
-     - 0.0135
+     - 1.1e-05
+     - 0.00061
+     - 0.00061
+     - 0.0020
    * - bump of 6 turns, weight 100, one pixel 255
      - 8
-     - 1.2e-3
-     - 0.0017
-     - 0.0017
-     - 0.0083
+     - 2.7e-05
+     - 0.00055
+     - 0.00055
+     - 0.0020
    * - ramp 0.2, 0.15, random weights 64 to 255
      - 16, limit 16
-     - 6.9e-3
-     - 0.0026
-     - 0.0026
-     - 0.0096
+     - 4.7e-05
+     - 0.00466
+     - 0.00466
+     - 0.0174
+   * - ramp 0.45, 0, random weights 64 to 255, seed 101
+     - 16, limit 16
+     - 6.3e-05
+     - 0.00388
+     - 0.00388
+     - 0.0099
+   * - ramp 0.2, 0.15, column 23 of 255 in weight 68
+     - 8
+     - 5.6e-03
+     - 0.05164
+     - 0.05050
+     - 0.1479
+   * - ramp 0.2, 0.15, column 23 of 255 in weight 68
+     - 32, limit 32
+     - 2.3e-05
+     - 0.01378
+     - 0.01378
+     - 0.0459
    * - bump of 6 turns, realistic weights, seed 1
      - 8
-     - 2.7e-2
-     - 0.0066
-     - 0.0067
-     - 0.0518
+     - 2.8e-04
+     - 0.00138
+     - 0.00262
+     - 0.0249
    * - bump of 6 turns, realistic weights, seed 2
      - 8
-     - 2.7e-2
-     - 0.0045
-     - 0.0054
-     - 0.0614
+     - 3.1e-04
+     - 0.00111
+     - 0.00232
+     - 0.0303
    * - bump of 6 turns, realistic weights, seed 3
      - 8
-     - 3.1e-2
-     - 0.0053
-     - 0.0062
-     - 0.0876
+     - 1.3e-03
+     - 0.00323
+     - 0.00400
+     - 0.0475
    * - ramp 0.2, 0.15, disc of 255 in weight 0
      - 8
-     - 6.4e-2
-     - 0.0028
-     - 0.0028
-     - 0.0291
+     - 4.8e-05
+     - 0.00077
+     - 0.00077
+     - 0.0030
    * - ramp 0.2, 0.15, disc of 255 in weight 100
      - 8
-     - 3.3e-2
-     - 0.0051
-     - 0.0051
-     - 0.0217
+     - 2.8e-03
+     - 0.00621
+     - 0.00621
+     - 0.0253
    * - ramp 0.2, 0.15, disc of 255 in weight 40
      - 8
-     - 1.2e-2
-     - 0.0100
-     - 0.0099
-     - 0.0409
+     - 2.8e-02
+     - 0.01643
+     - 0.01641
+     - 0.0807
 
-On clean surfaces of one weight the error stays near two output LSBs (2^-10 turn) at every weight level, because the
-normalized weights of such a region are 253 to 255 whatever its level. Where the weights vary over a clean region it
-is 1 to 7 output LSBs: a region of one low weight with a single pixel of 255, a ramp at random weights 64 to 255 and
-the bump on the realistic weight maps come back at 1.7 to 6.9. ``tests/model/test_accuracy.py`` holds ramps and a bump
-at uniform weights 128 to 255 and limits 8 and 32 to three output LSBs, and to seven output LSBs the regions of one
-weight from 50 to 110 with a pixel of 255, ramps at random weights 180 to 255 and 64 to 255, a bump at random weights
-128 to 255, the realistic weight maps of seeds 1 to 3, and a full-weight disc of radius 20 masked by zero weights or
-in weight 100.
+On clean surfaces of one weight the error stays within one output LSB (2^-10 turn) at every weight level, because the
+normalized weights of such a region are 253 to 255 whatever its level, and the scale steps keep ``r`` near 13
+magnitude bits as it falls. Where the weights vary over a clean region without a full-weight line, the error is 1 to
+7 output LSBs: a region of one low weight with a single pixel of 255 comes back at 0.6, ramps at random weights 64
+to 255 at 4.0 to 4.8, the bump on the realistic weight maps at 2.4 to 4.1 and the disc of 255 in weight 100 at 6.4.
+``tests/model/test_accuracy.py`` holds ramps and a bump at uniform weights 128 to 255 at limits 8 and 32, and two
+cosine surfaces at weight 255, to three output LSBs, and to seven output LSBs the regions of one weight from 50 to 110
+with a pixel of 255, ramps at random weights 180 to 255 and 64 to 255, ramps of 0.3 to 0.45 turn a pixel at random
+weights 64 to 255, a bump at random weights 128 to 255, the realistic weight maps of seeds 1 to 3, and a full-weight
+disc of radius 20 masked by zero weights or in weight 100.
 
-A full-weight area inside a large area of much lower weight is the exception. The disc of 255 in weight 40, whose edge
-weights differ 40 times, comes back at 10 output LSBs on the ramp and 16 on the bump, while the double-precision PCG is
-within 0.06 LSB. The bulk would need region scale 3, at which the disc's values run out of their 16 bits (forced
-to 3, the same regions come back hundreds of LSBs off), and the guard holds it at 2. The model test keeps the two
-cases as strict expected failures. At weight 100 (edge weights 6.5 times apart) the disc comes back at 5.1 LSBs on
-the ramp and, in the model test, 4.0 on the bump.
+A full-weight line across a region of lower weight is the exception. Column 23 of 255 in weight 68 under the ramp of
+0.2 and 0.15 turn a pixel comes back at 52 output LSBs at limit 8, where the double-precision PCG is at 2.8, and at 14
+at limit 32, where it has converged. ``r`` reaches its rails nowhere, but its largest values sit where the line meets
+the border, and the step keeps those within 13 bits. The rest of ``r``, and of ``q``, follows edge weights 14 times
+smaller and keeps about 4 bits fewer, which the 16-bit ``r`` cannot give back at one scale
+(``runs/023_scale_steps.rst``). The model test keeps every such region that misses as a strict expected failure: 33
+columns and rows of 255 in weights 50 to 100 at 7.2 to 52 output LSBs, with the double-precision PCG within 2.8;
+six in weight 50 at limit 8 at 31 to 52, where the double-precision PCG is itself 10 to 21 off; and four regions
+whose edge weights lie 40 times apart, the disc of 255 in weight 40 at 8.7 (bump) and 16.8 (ramp), a band of two
+columns at 164 and a single column at 122.
 
 On noisy and low-quality regions the error is set by the 16-bit transform workspace and, against least squares, by the
-eight iterations. The saddle saturates two values in pass A and the ramp at random weights 180 to 255 one. The
-residual on clean full-weight regions settles near 2e-2 turn2, so a threshold below about 1,300 (in units of 2^-16
-turn2) never ends such a solve early.
+eight iterations. The saddle saturates four values in pass A. The residual on clean full-weight regions settles near
+2e-5 to 3e-5 turn2, so a threshold of 1 (in units of 2^-16 turn2) never ends such a solve early.
