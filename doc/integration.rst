@@ -8,24 +8,24 @@ stream leaves for segmentation on the east. These notes give what the top needs 
 test the instances. The ports and packets are defined in the interface note (Interface of the phase unwrapper), and the
 arithmetic, schedules and floorplan in the plan (Phase unwrapper plan).
 
-These notes describe release 2.1 as laid out in L3, the layout of commit ``439651f`` (region scale, fine eigenvalue
-bits and rounded p.q). L3 stands in the outline frozen at RTL freeze and keeps the abstract and pin places of L1, the
+These notes describe release 2.1 as laid out in L4, the layout of commit ``c154dbc`` (scale steps, fine eigenvalue
+bits and rounded p.q). L4 stands in the outline frozen at RTL freeze and keeps the abstract and pin places of L1, the
 layout of the RTL freeze itself (commit ``86112ef``), and of L2, the layout of release 2.0. Every figure names its
 source:
 
-- the flow's stage logs and reports of L3
-- ``make checks`` on L3 (scan chains, clock tree, design rules and timing models on its netlist, four-state simulation
+- the flow's stage logs and reports of L4
+- ``make checks`` on L4 (scan chains, clock tree, design rules and timing models on its netlist, four-state simulation
   and bank read latency on its RTL)
-- sign-off's record checks on L3 (bench, size, placement, routing, power, slack, constrained, exceptions), run R30,
+- sign-off's record checks on L4 (bench, size, placement, routing, power, slack, constrained, exceptions), run R32,
   called the record run below, all of which passed
-- the release run R31, which rebuilt L3 bit for bit from a clean clone of commit ``2f76e30`` and ran every check
-  (SIGNOFF FAIL on the goal of standard-cell area alone, every other check passed), called the release run below
+- the release run R33, which rebuilt L4 from a clean clone of commit ``da3f968`` and ran every check, called the
+  release run below
 - the hand-off views themselves
 
 ``make handoff`` writes the hand-off views under ``build/unwrap/handoff``: the abstract LEF, Liberty timing models at
 SS and FF, the routed netlist, SPEF at SS and FF, the SDC of the modes ``func`` and ``shift``, and the scan description
 (chains, flop order, inversions and test conditions). The abstract, the models, the SDC and the scan description are
-kept in ``views/`` (Hand-off views), where the copies of L3 are byte for byte those that ``make handoff`` wrote, and
+kept in ``views/`` (Hand-off views), where the copies of L4 are byte for byte those that ``make handoff`` wrote, and
 sign-off holds them to the ones it rebuilds.
 
 Release 2.1
@@ -37,62 +37,65 @@ grid and cycle counts do not change. A top that placed release 2.0 changes nothi
 clocking, and must change the following:
 
 - **Views.** The timing models, the SDC of both modes, the scan description, the netlist and the SPEF are new. The
-  scan description now has 16 chains of 1,817 or 1,818 flops instead of 1,808 or 1,809, so scan patterns must be
+  scan description now has 16 chains of 1,818 or 1,819 flops instead of 1,808 or 1,809, so scan patterns must be
   generated again.
-- **Output values.** Regions whose weights mostly lie below the largest get a region scale ``h`` of 1 to 3, which
-  holds ``r`` and ``q`` ``h`` bits finer. p.q sums rounded products, and the eigenvalue scaling keeps up to four more
-  fraction bits for the high frequencies (plan, Arithmetic, Region scale). A ramp at weight 50 with one pixel of 255,
-  which release 2.0 returned 1.5 turns RMS off, now comes back at 4 output LSBs, and clean regions whose weights
-  vary come back at 1 to 7 (``runs/022_weight_spread.rst``, plan, Accuracy). The output pixels and the residual of the
-  status word differ from release 2.0's on nearly every region, including regions of one weight, and a solve that
-  ends by convergence can end at another iteration.
-- **Residual.** The residual field (bits 47:0) is ``rnd(r.r, 2h)``, rounded from the internal sum at 2^-(28 + 2h), so
-  it keeps its unit of 2^-28 turns squared. The converged bit compares that field with T x 2^12, so the bit and the
-  field agree for every ``h`` (Interface of the phase unwrapper, status word). At ``h`` = 0, which every region of one
-  weight takes, also where zero weights mask it, the definition is that of release 2.0. T keeps its unit.
+- **Output values.** ``r`` and ``q`` are held up to six bits finer, at a scale ``h`` that the block takes from the
+  weights for the residual pass and then before every iteration from the magnitude bits of the stored ``r``. p.q sums
+  rounded products, and the eigenvalue scaling keeps up to four more fraction bits for the high frequencies (plan,
+  Arithmetic, Scale). A ramp at weight 50 with one pixel of 255, which release 2.0 returned 1.5 turns RMS off, now
+  comes back at 0.6 output LSB, regions of one weight within 1, and clean regions whose weights vary at 1 to 7 where
+  no full-weight line crosses lower weights. Such lines come back 7 to 52 output LSBs off (plan, Accuracy;
+  ``runs/023_scale_steps.rst``). The output pixels and the residual of the status word differ from release 2.0's on
+  nearly every region, including regions of one weight, and a solve that ends by convergence can end at another
+  iteration.
+- **Residual.** The residual field (bits 47:0) is ``rnd(r.r, 2h)``, rounded from the internal sum at 2^-(28 + 2h) with
+  the scale of the pass that wrote ``r``, so it keeps its unit of 2^-28 turns squared. The converged bit compares that
+  field with T x 2^12, so the bit and the field agree for every ``h`` (Interface of the phase unwrapper, status word).
+  T keeps its unit. A clean full-weight region now settles near 2e-5 turn2 (release 2.0: 2e-2), so a threshold that
+  ended such solves early in release 2.0 may not end them now.
 
-Sign-off counts 20,058 um2 of standard cells in L3 with its 238 tie cells, which the flow's figure of 20,048 um2
+Sign-off counts 19,835.1 um2 of standard cells in L4 with its tie cells, which the flow's figure of 19,825 um2
 leaves out. The spare stage lays the clusters of L2 at the same places, 2,147 cells with 79 flops and
-237.1 um2 of cell area (area survey of L3's final netlist), and no spare is in use.
+237.1 um2 of cell area (area survey of L4's final netlist), and no spare is in use.
 
 .. list-table:: Release 2.1 against release 2.0
    :header-rows: 1
 
    * - Figure
      - Release 2.0 (L2)
-     - Release 2.1 (L3)
-     - Source for L3
+     - Release 2.1 (L4)
+     - Source for L4
    * - standard cells, um2
      - 19,718
-     - 20,058
-     - record run, ``placement``
+     - 19,835
+     - record run, ``size``
    * - utilization of the core
      - 47.7%
-     - 48.2%
+     - 47.9%
      - ``make check-rules``
    * - scan flops
      - 28,942 in 16 chains, 79 spare flops
-     - 29,080 in 16 chains, 79 spare flops
+     - 29,100 in 16 chains, 79 spare flops
      - ``make check-scan``
    * - setup at SS, ``func``
      - +20.4 ps
-     - +12.4 ps
+     - +10.8 ps
      - record run, ``slack``
    * - hold at FF
      - +8.2 ps
-     - +8.05 ps
+     - +8.0 ps
      - record run, ``slack``
    * - clock insertion, SS and FF
      - 332.5 and 225.5 ps
-     - 324.0 and 230.5 ps
+     - 326.9 and 229.8 ps
      - ``make check-clock``
    * - clock skew, SS and FF
      - 58.2 and 44.2 ps
-     - 29.7 and 35.9 ps
+     - 58.4 and 49.7 ps
      - ``make check-clock``
    * - power at TT on the workload
      - 86.92 mW
-     - 87.86 mW
+     - 87.94 mW
      - record run, ``power``
 
 Release 2.0
@@ -226,7 +229,7 @@ Ingress and ``rst_core_n`` stand on the west edge on M4, egress on the east edge
 ``clk_core``, ``scan_en`` and the scan pairs on the south edge on M5. The pin placer was free within each edge's window
 in release 1.0, so the data buses are not in bit order. Release 2.0 places the west pins where release 1.0's abstract
 has them and the east pins at the same heights on its own east edge (``flow/pin_positions.txt``). The table below is
-written from L3's abstract by ``doc/gen_pin_table.py`` (``make pin-table`` after ``make handoff``).
+written from L4's abstract by ``doc/gen_pin_table.py`` (``make pin-table`` after ``make handoff``).
 
 .. include:: pins.rst
 
@@ -259,8 +262,8 @@ M9 and the threshold implants. The top can route nothing over an instance, not e
 the upstream block, the instances and segmentation go around them, and the top's M9 reaches the block only on its
 supply pins.
 
-Inside, the record run finds all 137,863 signal nets routed on M2 to M7 with no open, short or rule violation, in
-814.1 mm of wire and 1,216,452 vias. On the GDS the release run's design-rule check finds 0 violations in 144 of 720 windows over
+Inside, the record run finds all 131,724 signal nets routed on M2 to M7 with no open, short or rule violation, in
+772.7 mm of wire. On the GDS the release run's design-rule check finds 0 violations in 144 of 720 windows over
 144 of the die's 720 windows, and its layout-versus-schematic check passes 7 of 7 items, tracing the metal and vias to the cells' pins (the kit has
 no LVS deck).
 
@@ -268,13 +271,13 @@ Clock
 -----
 
 ``clk_core`` enters on M5 at x = 3.18 um on the south edge, about 1 um east of the core's southwest corner. The tree
-inside is built from SLVT buffers, 1,169 of them from the tree builder (L3's clock tree stage), 86 clock gates and a
+inside is built from SLVT buffers, 1,150 of them from the tree builder (L4's clock tree stage), 86 clock gates and a
 BUFx12 at the clock pin of each macro. The gates are the units' own and those of single registers, wide enabled
 registers, tile words and macros in the crossbar, its banks and the egress. Insertion delays count from the port with
 the port's driving cell (BUFx2_ASAP7_75t_L), over every flop and SRAM clock pin, on extracted routing with the 5% late
 derate.
 
-.. list-table:: Clock insertion delay (``make check-clock`` on L3)
+.. list-table:: Clock insertion delay (``make check-clock`` on L4)
    :header-rows: 1
 
    * - Corner
@@ -282,15 +285,15 @@ derate.
      - Latest
      - Skew
    * - SS
-     - 294.3 ps (SRAM of ``u_bank_p1``)
-     - 324.0 ps (``u_bank_w.rd_data[106]``)
-     - 29.7 ps
+     - 268.6 ps (SRAM of ``u_bank_t0``)
+     - 326.9 ps (``u_bank_x0.rd_data[91]``)
+     - 58.4 ps
    * - FF
-     - 194.5 ps (the same SRAM)
-     - 230.5 ps (``g_lane[1].u_lane.u_dct.sample[15]``)
-     - 35.9 ps
+     - 180.1 ps (the same SRAM)
+     - 229.8 ps (``u_bank_p0.rd_data[13]``)
+     - 49.7 ps
 
-The largest clock transition in the tree is 71.2 ps at SS and 66.0 ps at FF (the same check), where the constraints
+The largest clock transition in the tree is 79.4 ps at SS and 74.0 ps at FF (the same check), where the constraints
 set no limit.
 
 The port budgets count from the mean clock arrival at the registers on port paths, not from the pin. The top must
@@ -428,24 +431,24 @@ its status beat. The region number returns to 0. After release, ``in_ready`` is 
 the threshold at 0. The memories are not cleared.
 
 The testbench checks this on every reset that it drives. Its runs ``reset`` and ``idle`` passed on the RTL of
-``439651f`` in the record run, with resets during ingress, solve and egress. On the synthesized and the final netlist
+``1bf2403`` in the record run, with resets during ingress, solve and egress. On the synthesized and the final netlist
 the release run's gate-level runs give 24 of 24.
 
 Scan
 ----
 
-The block has 16 scan chains of 1,817 or 1,818 flops, 29,080 scan flops in all (``make check-scan`` and the scan
-description of L3). The 79 spare flops are scan flops off the chains. Chain ``i`` runs from ``scan_in[i]`` to
+The block has 16 scan chains of 1,818 or 1,819 flops, 29,100 scan flops in all (``make check-scan`` and the scan
+description of L4). The 79 spare flops are scan flops off the chains. Chain ``i`` runs from ``scan_in[i]`` to
 ``scan_out[i]``, and the pairs stand in order from west to east, one in each sixteenth of the south edge. The chains
 keep each clock gate's flops together and, within that, the flops of one clock leaf. The kit's scan flop has an
 inverting output only, so each chain inverts the data once per flop and once per inverter along it. The scan
 description (``views/unwrap_scan.txt``) gives every flop in shift order with its inversion parity, and the test
 conditions.
 
-Shift runs at 10 ns (mode ``shift``). A full load or unload takes 1,818 cycles (18.2 us), and the shift simulation of
-all 16 chains on L3's final netlist passes in 1,965 cycles (``make check-scan``). ``scan_en`` high selects the scan
+Shift runs at 10 ns (mode ``shift``). A full load or unload takes 1,819 cycles (18.2 us), and the shift simulation of
+all 16 chains on L4's final netlist passes in 1,966 cycles (``make check-scan``). ``scan_en`` high selects the scan
 input of every flop and opens every clock gate, all 86 of them taking it as their test enable. It must be held low in
-functional operation, which the mode ``func`` assumes (case analysis 0). The shift setup slack is +5.11 ns at SS
+functional operation, which the mode ``func`` assumes (case analysis 0). The shift setup slack is +5.06 ns at SS
 (record run).
 
 Supply
@@ -466,25 +469,25 @@ above M7.
      - Value
      - Source
    * - total at TT on the workload, 889 ps
-     - 87.86 mW
+     - 87.94 mW
      - record run
    * - SRAMs, with 4 mW added to each
-     - 41.57 mW
+     - 41.58 mW
      - record run
    * - clock tree and gates
-     - 7.83 mW
+     - 7.69 mW
      - record run
    * - flip-flops
-     - 26.08 mW
+     - 26.49 mW
      - record run
    * - combinational cells and buffers
-     - 12.38 mW
+     - 12.19 mW
      - record run
-   * - leakage at TT (25 C, 0.7 V), the SRAMs' 1.16 mW included
-     - 1.43 mW
+   * - leakage at TT (25 C, 0.7 V), the SRAMs' included
+     - 1.46 mW
      - record run
    * - leakage at SS and FF
-     - not measured on L3
+     - not measured on L4
      -
    * - static IR drop on the workload, VDD and VSS
      - 0.92% (6.46 mV) and 0.96% (6.71 mV), limit 3%
@@ -493,17 +496,17 @@ above M7.
 The SRAM's Liberty is the kit's placeholder, so the power analysis adds 4 mW to each of the nine macros, as the
 requirements assume, and 5.57 mW of the SRAMs' figure comes from their view. The IR drop holds only as far as that
 assumption does. The activity comes from the workload run without cell delays, so glitch power is left out. The
-leakage at SS and FF was read by ``make power-record`` in earlier releases, and that has not been run on L3. Four
-instances take about 351 mW at TT on this workload, against 348 mW for release 2.0.
+leakage at SS and FF was read by ``make power-record`` in earlier releases, and that has not been run on L4. Four
+instances take about 352 mW at TT on this workload, against 348 mW for release 2.0.
 
 SRAM timing view
 ----------------
 
 ``fakeram_256x128`` has a typical Liberty view only, and it stands in at SS and FF. Its own arcs therefore carry a
 derate of 10% early and late (constraints/derates.sdc), where every other cell and net carries 5%. Paths into and out
-of the macros are estimates for that reason. In the record run they keep at least 467.5 ps of setup slack at SS and
-12.0 ps of hold slack at FF, both on write data (``u_bank_r1`` at SS, ``u_bank_r0`` at FF). The least hold slack into
-an address is 23.6 ps (``u_bank_x1``). In the seven banks without a write buffer the crossbar's write data register
+of the macros are estimates for that reason. In the record run they keep at least 421.5 ps of setup slack at SS and
+20.1 ps of hold slack at FF, both on write data (``u_bank_p1`` at SS, ``u_bank_w`` at FF). The least hold slack into
+an address is 20.8 ps (``u_bank_r0``). In the seven banks without a write buffer the crossbar's write data register
 drives the macro's pins across the channel, which is where both figures lie. Each macro's clock comes from its own gate
 at the channel mouth, through a BUFx12 at the clock pin.
 
@@ -526,7 +529,7 @@ order. Passes B and D wait 7 cycles more for the second tile set, which pass B g
 indices, so an iteration is 129 cycles shorter. The first region after a reset takes one cycle more, because the
 egress's read credit (``can_issue``) starts cleared after a reset.
 
-.. list-table:: Cycles at full rate in the record run's bench (RTL of ``439651f``)
+.. list-table:: Cycles at full rate in the record run's bench (RTL of ``1bf2403``)
    :header-rows: 1
 
    * - Run and case
@@ -564,33 +567,33 @@ Margins and open items
      - Source
    * - setup, SS, ``func``
      - 0
-     - +12.4 ps
-     - 12.4 ps
+     - +10.8 ps
+     - 10.8 ps
      - record run
    * - setup, SS, ``shift``
      - 0
-     - +5.11 ns
-     - 5.11 ns
+     - +5.06 ns
+     - 5.06 ns
      - record run
    * - hold, FF
      - 0
-     - +8.05 ps
-     - 8.05 ps
+     - +8.0 ps
+     - 8.0 ps
      - record run
    * - clock insertion delay, SS
      - 350 ps
-     - 324.0 ps
-     - 26.0 ps
+     - 326.9 ps
+     - 23.1 ps
      - ``make check-clock``
    * - clock insertion delay, FF
      - 350 ps
-     - 230.5 ps
-     - 119.5 ps
+     - 229.8 ps
+     - 120.2 ps
      - ``make check-clock``
    * - clock skew, SS
      - 80 ps
-     - 29.7 ps
-     - 50.3 ps
+     - 58.4 ps
+     - 21.6 ps
      - ``make check-clock``
    * - static IR drop, worse rail
      - 3%
@@ -604,31 +607,31 @@ Margins and open items
      - record run
    * - timing models against the netlist
      - 3 ps
-     - 0.79 ps at SS, 0.43 ps at FF
-     - 2.21 ps
+     - 0.87 ps at SS, 0.46 ps at FF
+     - 2.13 ps
      - ``make check-model``
    * - standard-cell area, spares included (goal)
      - 19,856 um2
-     - 20,058 um2
-     - missed by 202 um2
-     - record run, ``placement``
+     - 19,835.1 um2
+     - 20.9 um2
+     - record run, ``size``
    * - die area (goal)
      - 70,083.7 um2
      - 70,083.7 um2
      - met
      - record run, ``placement``
 
-Hold at FF keeps the least margin, 8.05 ps on a scan hop in the dot product (into ``u_vector.u_dot.carry[0]``), and
-setup at SS keeps 12.4 ps in the stencil (``u_stencil.edge_e[114]`` to ``u_stencil.half_low[7][23]``). The
-insertion delay at SS keeps 26.0 ps. A top-level tree that reaches ``clk_core`` with a slower slew than the BUFx2
+Hold at FF keeps the least margin, 8.0 ps on a scan hop in a transform multiplier's table
+(``g_lane[2].u_lane.u_dct.g_level[4].u_multiplier``), and setup at SS keeps 10.8 ps in another of them
+(``g_lane[1]``, level 5, ``direction`` to ``kept[8]``). The insertion delay at SS keeps 23.1 ps. A top-level tree that reaches ``clk_core`` with a slower slew than the BUFx2
 drive assumed here adds to the block's insertion delay and eats into the SS figure first. The release run's
 electrical check gives 13 of 13 pass against the kit's slew and capacitance limits.
 
 Open:
 
-- The standard-cell area misses its goal of 19,856 um2, 15% below release 1.2's base, by 202 um2.
-- A full-weight area inside a large area of much lower weight (a disc of 255 in weight 40) comes back at 10 to 16
-  output LSBs, above the bound of 7 for varying weights (plan, Accuracy).
+- A column or row of 255 across weights of 50 to 100 comes back at 7 to 52 output LSBs, above the bound of 7 for
+  varying weights, and a full-weight disc, band or column inside weight 40 at 8.7 to 164 (plan, Accuracy).
+- The standard-cell area keeps 20.9 um2 under its goal, so a change that adds logic will miss it.
 - The spacing between instances and the top's channels on the west and east edges are not checked against a top
   route.
 - The SRAM timing and power are estimates from its typical view and the 4 mW assumption.

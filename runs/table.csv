@@ -94,3 +94,10 @@ S2,e182c01,bench,,,,,,,,,sign-off lock design bench mutants coverage (make bench
 Q1,a7574a8,placement,,,,,,,,,make equiv on G5's placed netlist from synthesis with four draws at the area goal: EQUIVALENT (exit 0)
 S3,439651f,bench,,,,,,,,,make bench on the working tree of 439651f: 5 passed; lines 98.1% branches 97.4%; mutants 29 of 30 (survivor 21) and control 20 of 20
 C14,ff917b4,CI,,,,,,,,,.ci/run on a fresh clone with an empty HOME: every step passed in 19.7 minutes
+G8,e37cacb,global route,124841,20047,48.2,+15.3,0,+6.4,0,,working tree with the scale steps and the pass-R scale held to 3; synthesis kept the effort-2 build (16,624 um2) (runs/023)
+S4,1bf2403,bench,,,,,,,,,make bench BENCH_JOBS=5 on the working tree of 1bf2403: 5 passed; lines 98.1% branches 97.5%; mutants 29 of 30 (survivor 21) and control 20 of 20; 7 minutes
+G9,1bf2403,global route,127951,20124,48.3,+11.6,0,+6.6,0,,working tree with the pass decode registered in the sequencer and no repairs kept in global placement; synthesis kept the effort-2 build (16,992 um2); the registered decode was dropped (runs/023)
+G10,c154dbc,global route,120915,19805,47.9,+8.5,0,+7.5,0,,no repairs kept in global placement; synthesis kept the effort-3 build (16,470 um2) (runs/023)
+L4,c154dbc,routed,121250,19825,47.9,+10.4,0,+8.0,0,0,layout of the scale steps in the frozen outline; the closure ECO's route ended clean; make checks all pass (runs/023)
+C15,acf3153,CI,,,,,,,,,.ci/run on a fresh clone with an empty HOME: every step passed in 20.6 minutes beside the record run R32
+R32,c154dbc,routed,121250,19835,47.9,+10.8,0,+8.0,,0,record run of L4: the record checks alone with --record (bench size placement routing power slack exceptions constrained); 8 passed; power 87.94 mW; routing 37 minutes (runs/023)
