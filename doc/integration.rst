@@ -18,8 +18,8 @@ source:
   and bank read latency on its RTL)
 - sign-off's record checks on L4 (bench, size, placement, routing, power, slack, constrained, exceptions), run R32,
   called the record run below, all of which passed
-- the release run R33, which rebuilt L4 from a clean clone of commit ``da3f968`` and ran every check, called the
-  release run below
+- the release run R33, which rebuilt L4 bit for bit from a clean clone of commit ``da3f968`` and ran every check
+  (SIGNOFF PASS), called the release run below
 - the hand-off views themselves
 
 ``make handoff`` writes the hand-off views under ``build/unwrap/handoff``: the abstract LEF, Liberty timing models at
@@ -263,8 +263,8 @@ the upstream block, the instances and segmentation go around them, and the top's
 supply pins.
 
 Inside, the record run finds all 131,724 signal nets routed on M2 to M7 with no open, short or rule violation, in
-772.7 mm of wire. On the GDS the release run's design-rule check finds 0 violations in 144 of 720 windows over
-144 of the die's 720 windows, and its layout-versus-schematic check passes 7 of 7 items, tracing the metal and vias to the cells' pins (the kit has
+772.7 mm of wire. On the GDS the release run's design-rule check passes over 144 of the die's 720 windows, with no
+class beyond a stock block's, and its layout-versus-schematic check passes 7 of 7 items, tracing the metal and vias to the cells' pins (the kit has
 no LVS deck).
 
 Clock
@@ -298,10 +298,9 @@ set no limit.
 
 The port budgets count from the mean clock arrival at the registers on port paths, not from the pin. The top must
 therefore balance each instance's ``clk_core`` pin as a sink with an insertion delay equal to that mean. Sign-off's
-timer refers the budgets to the register nearest the mean, which the clock reaches at 282.6 ps at SS, 226.3 ps at
-TT and 196.9 ps at FF (record run). Sign-off's ``clocks`` check gives the mean arrival at the 153 port registers at SS as
-282.6 ps, against 284.8 ps in release 2.0, with 17.0 ps of skew among them (release
-run). The Liberty models carry the block's clock tree path (``min_clock_tree_path`` and ``max_clock_tree_path`` on
+timer refers the budgets to a register near the mean. Sign-off's ``clocks`` check gives the mean arrival at the 155
+port registers as 286.6 ps at SS, 228.5 ps at TT and 197.9 ps at FF, against 284.8 ps at SS in release 2.0, with
+12.0 ps of skew among them at SS (release run). The Liberty models carry the block's clock tree path (``min_clock_tree_path`` and ``max_clock_tree_path`` on
 ``clk_core``) for a tree builder that reads it. The hand-off SDC refers the port delays to one register near the mean
 (``-reference_pin``).
 
@@ -490,7 +489,7 @@ above M7.
      - not measured on L4
      -
    * - static IR drop on the workload, VDD and VSS
-     - 0.92% (6.46 mV) and 0.96% (6.71 mV), limit 3%
+     - 1.01% (7.10 mV) and 1.07% (7.46 mV), limit 3%
      - release run, ``ir``
 
 The SRAM's Liberty is the kit's placeholder, so the power analysis adds 4 mW to each of the nine macros, as the
@@ -597,8 +596,8 @@ Margins and open items
      - ``make check-clock``
    * - static IR drop, worse rail
      - 3%
-     - 0.96% on VSS
-     - 2.04 points
+     - 1.07% on VSS
+     - 1.93 points
      - release run, ``ir``
    * - cycles of a four-iteration region
      - 40,000

@@ -160,3 +160,20 @@ on L4: 8 checks passed and ``runs/signoff.csv`` was written again::
 
 The worst setup path at SS runs inside a transform multiplier (``g_lane[1]``, level 5, ``direction`` to ``kept[8]``),
 and the worst hold at FF is a scan hop between two table registers of another.
+
+Release run R33
+---------------
+
+``make signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=3`` on a clean clone of ``da3f968`` rebuilt L4 bit for bit (final
+netlist SHA-256 c5f4f8c340752d83, the working tree's) and ran every check and then the project checks, in 146
+minutes::
+
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PASS unwrap: 31 passed; not applicable: frozen, antenna, levels
+
+- goals: ``cell_area_um2`` 19835 (at most 19856), ``bench_region_cycles`` 32131 (at most 40000)
+- ir: 1.01% on VDD and 1.07% on VSS; clocks: 12.0 ps of skew over the 155 port registers at SS, mean 286.6 ps
+- mutants 29 of 30 (survivor 21) and control 20 of 20; lines 98.1%, branches 97.5%; gate-level runs 24 of 24
+- rtl: 2,397 of 88,627 compare points rest on random cycles, as in R31
+- the project checks gave the figures of ``make checks`` on L4 above

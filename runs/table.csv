@@ -101,3 +101,4 @@ G10,c154dbc,global route,120915,19805,47.9,+8.5,0,+7.5,0,,no repairs kept in glo
 L4,c154dbc,routed,121250,19825,47.9,+10.4,0,+8.0,0,0,layout of the scale steps in the frozen outline; the closure ECO's route ended clean; make checks all pass (runs/023)
 C15,acf3153,CI,,,,,,,,,.ci/run on a fresh clone with an empty HOME: every step passed in 20.6 minutes beside the record run R32
 R32,c154dbc,routed,121250,19835,47.9,+10.8,0,+8.0,,0,record run of L4: the record checks alone with --record (bench size placement routing power slack exceptions constrained); 8 passed; power 87.94 mW; routing 37 minutes (runs/023)
+R33,da3f968,routed,121250,19835,47.9,+10.8,0,+8.0,0,0,release run (make signoff --release) on a clean clone: rebuilt L4 bit for bit (final netlist SHA-256 c5f4f8c340752d83); SIGNOFF PASS with 31 checks passed; every project check passed inside it; 146 minutes (runs/023)
