@@ -94,7 +94,7 @@ Layout
      - 19,805
      - +8.5, +7.5 ps
 
-The area study behind ``c154dbc`` measured four levers on L3's RTL at global route: no repairs kept in global
+The area study behind ``c154dbc`` (runs H1 to H11 of the table) measured four levers on L3's RTL at global route: no repairs kept in global
 placement (-93 um2), ``scan_en`` timed with the shift budget in the layout's constraints and small-drive cells in
 the layout's repairs (-139 um2 together), and the pass decode registered in the sequencer (-178 um2, from the
 synthesis build it let stand). On the new RTL the registered decode moved synthesis's worst path to the update's

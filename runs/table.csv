@@ -102,3 +102,15 @@ L4,c154dbc,routed,121250,19825,47.9,+10.4,0,+8.0,0,0,layout of the scale steps i
 C15,acf3153,CI,,,,,,,,,.ci/run on a fresh clone with an empty HOME: every step passed in 20.6 minutes beside the record run R32
 R32,c154dbc,routed,121250,19835,47.9,+10.8,0,+8.0,,0,record run of L4: the record checks alone with --record (bench size placement routing power slack exceptions constrained); 8 passed; power 87.94 mW; routing 37 minutes (runs/023)
 R33,da3f968,routed,121250,19835,47.9,+10.8,0,+8.0,0,0,release run (make signoff --release) on a clean clone: rebuilt L4 bit for bit (final netlist SHA-256 c5f4f8c340752d83); SIGNOFF PASS with 31 checks passed; every project check passed inside it; 146 minutes (runs/023)
+H1,e37cacb,global route,127917,20023,48.2,+10.2,0,+5.8,0,,area study on L3's RTL at 4 threads: the base; repeats G7 (runs/023)
+H2,e37cacb,global route,,19930,,+9.6,0,+7.1,,,area study: no repairs kept in global placement (runs/023)
+H3,e37cacb,global route,,19906,,+20.7,0,+6.7,,,area study: H2 with scan_en timed at the shift budget in the layout's constraints (runs/023)
+H4,e37cacb,global route,,19889,,+19.2,0,+6.3,,,area study: H2 with small-drive cells free in the layout's repairs (runs/023)
+H5,e37cacb,global route,,19791,,+21.4,0,+6.0,0,,area study: H2 with both (runs/023)
+H6,e37cacb,global route,,19845,,+10.9,0,+5.8,,,area study: the pass decode registered in the sequencer; synthesis kept the effort-3 build (16,357 um2) (runs/023)
+H7,e37cacb,global route,,19535,,+13.5,0,+6.2,3,,area study: H5 with the registered decode; 3 tracks of overflow (runs/023)
+H8,e37cacb,global route,,20032,,+14.7,0,+6.8,,,area study: H1 at placer seed 2 (runs/023)
+H9,e37cacb,global route,,19822,,+12.6,0,+5.1,,,area study: H5 at placer seed 2 (runs/023)
+H10,e37cacb,global route,,19450,,+10.7,0,+6.3,3,,area study: H7 at placer seed 2 (runs/023)
+H11,da89bcf,global route,,19201,,+9.4,0,+5.8,,,area study: H5's levers on release 2.0's RTL (19,688 um2 without) (runs/023)
+C16,e9301d7,CI,,,,,,,,,.ci/run on a fresh clone with an empty HOME: every step passed in 17.5 minutes
