@@ -629,7 +629,9 @@ electrical check gives 13 of 13 pass against the kit's slew and capacitance limi
 Open:
 
 - A column or row of 255 across weights of 50 to 100 comes back at 7 to 52 output LSBs, above the bound of 7 for
-  varying weights, and a full-weight disc, band or column inside weight 40 at 8.7 to 164 (plan, Accuracy).
+  varying weights, and a full-weight disc, band or column inside weight 40 at 8.7 to 164 (plan, Accuracy). The
+  arithmetic that would meet the bound on nearly all of them costs more area than the goal leaves
+  (``runs/024_line_accuracy.rst``), so the block is not signed off against the plan's accuracy figure.
 - The standard-cell area keeps 20.9 um2 under its goal, so a change that adds logic will miss it.
 - The spacing between instances and the top's channels on the west and east edges are not checked against a top
   route.

@@ -14,12 +14,17 @@ The full-size pictures show the routing (`doc/layout_routed.png`), the cells by 
 clock tree (`doc/clock_tree.png`), the global-route congestion (`doc/congestion.png`) and the spare clusters, with
 those in the macro channels (`doc/layout_spares.png`).*
 
-**Sign-off: release 2.1 is signed off.** Its release run R33, `make signoff SIGNOFF_ARGS=--release` on a clean clone
-of commit `da3f968`, rebuilt layout L4 (final netlist SHA-256 c5f4f8c340752d83, the same as the working tree's, views
-equal) and ended SIGNOFF PASS with 31 checks passed and frozen, antenna and levels not applicable, every project check
-finished and passed inside it, in 146 minutes (`runs/023_scale_steps.rst`). Releases 2.0 (commit `da89bcf`, R29), 1.2
-(commits `1c5f4df` and `7f0794f`, runs R20 and R22), 1.1 (`18914a4`, R19) and 1.0 (`3671413`, R16) are signed off too.
-Two accuracy items of the plan stay open (Release 2.1, Open).
+**Sign-off: release 2.1 ended SIGNOFF PASS, but the block is not signed off against the plan's accuracy figure.** Its
+release run R33, `make signoff SIGNOFF_ARGS=--release` on a clean clone of commit `da3f968`, rebuilt layout L4 (final
+netlist SHA-256 c5f4f8c340752d83, the same as the working tree's, views equal) and ended SIGNOFF PASS with 31 checks
+passed and frozen, antenna and levels not applicable, every project check finished and passed inside it, in 146
+minutes (`runs/023_scale_steps.rst`). Clean regions with a full-weight line or area across lower weights still miss
+the plan's 1 to 7 output LSBs. Three arithmetic changes were tried for them: the scale steps that L4 is built with,
+and two on copies of the model, the better of which leaves ten regions over the bound, eight of them regions that the
+double-precision PCG misses too. Neither of the two fits under the area goal, so the misses stay listed in
+`signoff/pending` (`runs/024_line_accuracy.rst`).
+Releases 2.0 (commit `da89bcf`, R29), 1.2 (commits `1c5f4df` and `7f0794f`, runs R20 and R22), 1.1 (`18914a4`, R19)
+and 1.0 (`3671413`, R16) are signed off.
 
 ## Targets
 
@@ -41,7 +46,7 @@ commit `da3f968`; the project checks' figures are those of `make checks` on L4, 
 | DRC, LVS | no class beyond a stock block's | passes in 144 of 720 windows, no class beyond a stock block's (sign-off `drc`); LVS traced, 7 of 7 (sign-off `lvs`) | 0 violations in 144 of 720 windows; LVS traced, 7 of 7 | closed |
 | Region of four iterations | at most 40,000 cycles | 32,131 cycles (sign-off `goals`) | 32,131 cycles | closed |
 | Bit-exact to the model | every beat | bench 15 of 15, gate-level runs 24 of 24, mutants 96.7% (control 100%), coverage 98.1% lines and 97.5% branches (R33); four region runs of their own bench | the same on release 2.0's RTL, 97.3% branches | met; one mutant survivor has no better test yet |
-| Accuracy on clean surfaces | near two output LSBs for one weight, 1 to 7 where weights vary (plan, Accuracy) | one weight, any level 128 to 255: within 1 output LSB RMS; weights that vary: 0.6 to 6.4 where no full-weight line crosses lower weights; columns and rows of 255 across weights 50 to 100 7.2 to 52, full-weight areas inside weight 40 8.7 to 164 (`tests/model/test_accuracy.py` and `model/measure_error.py` on the model of `1bf2403`; plan, Accuracy) | one weight within 2.6; weights that vary: up to 1,521 (the same test on the model of `9252f57`) | met at every weight level and for most spreads; open for full-weight lines and a wide weight ratio |
+| Accuracy on clean surfaces | near two output LSBs for one weight, 1 to 7 where weights vary (plan, Accuracy) | one weight, any level 128 to 255: within 1 output LSB RMS; weights that vary: 0.6 to 6.4 where no full-weight line crosses lower weights; columns and rows of 255 across weights 50 to 100 7.2 to 52, full-weight areas inside weight 40 8.7 to 164 (`tests/model/test_accuracy.py` and `model/measure_error.py` on the model of `1bf2403`; plan, Accuracy) | one weight within 2.6; weights that vary: up to 1,521 (the same test on the model of `9252f57`) | met at every weight level and for most spreads; missed for full-weight lines and a wide weight ratio after three trials (`runs/024_line_accuracy.rst`) |
 | Bank read latency | at most 5 cycles | 5 cycles (`make check-latency`) | 5 cycles | closed |
 | SLVT share | at most 35% of cells | 19.3% (`make check-rules`) | 19.3% | closed |
 | Hand-off views | equal to the views rebuilt from the layout | 6 of 6 equal (sign-off `rebuilt`, R33) | 6 of 6 | closed |
@@ -101,8 +106,14 @@ Open:
   at that scale. The model test keeps them as strict expected failures, and `signoff/pending` lists the row
   `accuracy_full_weight_lines`.
 - Full-weight areas inside weight 40 (edge weights 40 times apart): the disc of radius 20 comes back 8.7 and 16.8
-  output LSBs RMS off, a band of two columns 164 and a single column 122. The model test keeps them as strict expected
-  failures, and `signoff/pending` lists the row `accuracy_wide_weight_ratio`.
+  output LSBs RMS off, a band of two columns 164 and a single column 122, where the double-precision PCG is itself 75
+  and 80 off at limit 8. The model test keeps them as strict expected failures, and `signoff/pending` lists the row
+  `accuracy_wide_weight_ratio`.
+- Two trials on copies of the model mend most of both (`runs/024_line_accuracy.rst`). Storing `r` 7 bits finer with a
+  per-pixel shift code and holding `q` 4 bits finer leaves 22 of the 152 regions over their bound. Adding a 24-bit
+  DCT-III with 7 fraction bits and fraction bits on pass C's output leaves 10: the eight that the double-precision
+  PCG misses at limit 8, and two at 7.7 and 7.9. The wider transform engines alone synthesized 745 um2 larger (run
+  W1), against 20.9 um2 left under the area goal, so neither was built.
 - The channel clusters hold no flop, so a new register for a bank controller at the top of a channel comes from a
   cluster at the channel's mouth, up to 95 um away.
 - A metal-only change still changes M6 and M7 where it reroutes a net that runs there; the router has no layer range
