@@ -159,10 +159,12 @@ def wide_ratio_surfaces():
     # full-weight lines between the input pairs, which the pair minimums do not see
     band = gen_cases.uniform_weights(40)
     band[:, 11:13] = 255
-    yield "ramp 0.2, 0.15", "columns 11 and 12 of 255 in weight 40", 8, gen_cases.quantize(CLEAN["ramp 0.2, 0.15"]), band
     column = gen_cases.uniform_weights(40)
     column[:, 10] = 255
-    yield "ramp 0.3, 0", "column 10 of 255 in weight 40", 8, gen_cases.quantize(gen_cases.ramp(0.3, 0)), column
+    # at limit 8 the double-precision PCG is itself 75 and 80 off, at 16 it has converged
+    for limit in (8, 16):
+        yield "ramp 0.2, 0.15", "columns 11 and 12 of 255 in weight 40", limit, gen_cases.quantize(CLEAN["ramp 0.2, 0.15"]), band
+        yield "ramp 0.3, 0", "column 10 of 255 in weight 40", limit, gen_cases.quantize(gen_cases.ramp(0.3, 0)), column
 
 
 SURFACES = {}
