@@ -1386,9 +1386,10 @@ smaller and keeps about 4 bits fewer, which the 16-bit ``r`` cannot give back at
 finer, pass C's 16-bit output and the DCT-III's 5 fraction bits round away the rest of ``z`` in the same way. The model
 test keeps every such region that misses as a strict expected failure: 33 columns and rows of 255 in weights 50 to
 100 at 7.2 to 52 output LSBs, with the double-precision PCG within 2.8; six in weight 50 at limit 8 at 31 to 52, where
-the double-precision PCG is itself 10 to 21 off; and four regions whose edge weights lie 40 times apart, the disc of
-255 in weight 40 at 8.7 (bump) and 16.8 (ramp), a band of two columns at 164 and a single column at 122, where the
-double-precision PCG is itself 75 and 80 off at limit 8. A copy of the model with ``r`` stored 7 bits finer under a
+the double-precision PCG is itself 10 to 21 off; and six regions whose edge weights lie 40 times apart, the disc of
+255 in weight 40 at 8.7 (bump) and 16.8 (ramp), a band of two columns at 164 and a single column at 122 at limit 8,
+where the double-precision PCG is itself 75 and 80 off, and the band and the column at 115 and 65 at limit 16, where
+it has converged. A copy of the model with ``r`` stored 7 bits finer under a
 per-pixel shift code, ``q`` 4 bits finer and a 24-bit DCT-III meets the figure on all of them but those eight and two
 lines at 7.7 and 7.9. Its transform engines alone synthesized 745 um2 larger, more than the area goal leaves, so the
 block keeps the arithmetic above (``runs/024_line_accuracy.rst``).

@@ -146,6 +146,11 @@ multipliers and the update's multiplier. Those are more hundreds of um2, and the
 Result
 ------
 
+The band and the column in weight 40 also miss at limit 16 on the built arithmetic (115 and 65), where the
+double-precision PCG has converged, so the accuracy test now holds them at limit 16 as well. It has 154 regions, 45
+of them strict expected failures: ``python3 -m pytest tests/model/test_accuracy.py`` gives 109 passed and 45
+expected failures in 146 s.
+
 With the three trials the full-weight lines stay a listed miss in ``signoff/pending``, at T1's figures, because T1 is
 the one that the block is built with. The plan, Accuracy, states the miss, the eight regions that no arithmetic meets
 at limit 8, and what T3 reaches. The block is therefore not signed off against the plan's accuracy figure, though

@@ -115,3 +115,4 @@ H10,e37cacb,global route,,19450,,+10.7,0,+6.3,3,,area study: H7 at placer seed 2
 H11,da89bcf,global route,,19201,,+9.4,0,+5.8,,,area study: H5's levers on release 2.0's RTL (19,688 um2 without) (runs/023)
 C16,e9301d7,CI,,,,,,,,,.ci/run on a fresh clone with an empty HOME: every step passed in 17.5 minutes
 W1,97fdb23 with a width change,synthesis,122661,17456,,,,,,,"transform engines widened to a 24-bit datapath with 7 DCT-III fraction bits (DCT_WIDTH and DCT_FRACTION_III only, not a working transform): engines 7,121.9 um2 against 6,376.6, block 17,456.0 against 16,469.6, effort-2 build; the cost of trial T3 (runs/024)"
+C18,8137ac0,CI,,,,,,,,,.ci/run on a fresh clone with an empty HOME: every step passed in 18.9 minutes

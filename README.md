@@ -84,7 +84,7 @@ Closed for this release:
   rails where a full-weight line or a steep ramp met lower weights (up to 2 turns RMS); the scale steps keep `r` off
   its rails there (`runs/023_scale_steps.rst`). The RTL is bit-exact to the model, and the region of four iterations
   still takes 32,131 cycles.
-- `tests/model/test_accuracy.py` holds 152 regions against the direct least-squares solution: uniform weights and
+- `tests/model/test_accuracy.py` holds 154 regions against the direct least-squares solution: uniform weights and
   cosine surfaces to three output LSBs; regions of one weight from 50 to 110 with a pixel of 255, random weights 64 to
   255 and 180 to 255, steep ramps of 0.3 to 0.45 turn a pixel at random weights, the realistic weight maps, a
   full-weight disc masked by zero or in weight 100, and columns and rows of 255 in weights 50 to 100 to seven. Model
@@ -106,11 +106,12 @@ Open:
   at that scale. The model test keeps them as strict expected failures, and `signoff/pending` lists the row
   `accuracy_full_weight_lines`.
 - Full-weight areas inside weight 40 (edge weights 40 times apart): the disc of radius 20 comes back 8.7 and 16.8
-  output LSBs RMS off, a band of two columns 164 and a single column 122, where the double-precision PCG is itself 75
-  and 80 off at limit 8. The model test keeps them as strict expected failures, and `signoff/pending` lists the row
-  `accuracy_wide_weight_ratio`.
+  output LSBs RMS off, a band of two columns 164 and a single column 122 at limit 8, where the double-precision PCG is
+  itself 75 and 80 off, and the band and the column 115 and 65 at limit 16, where it has converged. The model test
+  keeps the six as strict expected failures, and `signoff/pending` lists the row `accuracy_wide_weight_ratio`.
 - Two trials on copies of the model mend most of both (`runs/024_line_accuracy.rst`). Storing `r` 7 bits finer with a
-  per-pixel shift code and holding `q` 4 bits finer leaves 22 of the 152 regions over their bound. Adding a 24-bit
+  per-pixel shift code and holding `q` 4 bits finer leaves 22 of the test's 152 regions of `97fdb23` over
+  their bound. Adding a 24-bit
   DCT-III with 7 fraction bits and fraction bits on pass C's output leaves 10: the eight that the double-precision
   PCG misses at limit 8, and two at 7.7 and 7.9. The wider transform engines alone synthesized 745 um2 larger (run
   W1), against 20.9 um2 left under the area goal, so neither was built.
