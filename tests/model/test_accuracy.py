@@ -14,11 +14,14 @@ import gen_cases  # noqa: E402
 import unwrap_model as model  # noqa: E402
 from unwrap_model import SIZE  # noqa: E402
 
-# Bounds in turns, from Phase unwrapper plan, Accuracy: "near two output LSBs" on clean surfaces of one weight,
-# "3 to 7 output LSBs" where the weights vary over a clean region
-UNIFORM_BOUND = 3 * 2.0**-10
+# Bounds in turns, from Phase unwrapper plan, Accuracy: within two output LSBs on clean surfaces of one weight, and
+# 1 to 7 output LSBs where the weights vary over a clean region. They hold where the double-precision PCG with the
+# same preconditioner comes within one output LSB of the least-squares solution at the region's limit.
+UNIFORM_BOUND = 2 * 2.0**-10
 VARYING_BOUND = 7 * 2.0**-10
+CONVERGED = 2.0**-10
 LIMITS = (8, 32)
+LIMITS_ALL = (8, 16, 32)
 LEVELS = (128, 144, 160, 200, 230, 255)
 WORKERS = 4
 
@@ -37,6 +40,13 @@ LINE_LEVELS = (50, 68, 80, 100)
 LINE_SLOPES = ((0.1, 0.05), (0.2, 0.05), (0.2, 0.15))
 STEEP_RAMPS = ((100, (0.35, 0.35)), (101, (0.45, 0)), (101, (0, 0.45)))
 STEEP_SEEDS = (102, 103, 104, 105, 106, 107)
+STEEP_ROW_SEEDS = (110, 111, 112, 113, 114, 115)
+ONE_WEIGHT_RAMPS = (
+    (0.4, -0.01, 255, 8), (0.4, -0.01, 255, 16), (0.4, -0.01, 255, 32), (0.35, 0.003, 255, 8),
+    (0.3635, -0.0089, 88, 16), (-0.4058, 0.006, 193, 32), (0.35, 0, 203, 32), (0.3, 0.02, 1, 8), (-0.45, -0.02, 1, 32),
+)
+ONE_WEIGHT_SEED = 38
+ONE_WEIGHT_COUNT = 24
 _ROWS, _COLUMNS = np.indices((SIZE, SIZE))
 _INDEX = np.arange(SIZE)
 DISC = (_ROWS - 32) ** 2 + (_COLUMNS - 32) ** 2 <= 20 * 20
@@ -48,10 +58,29 @@ def uniform_surfaces():
             for limit in LIMITS:
                 yield name, f"weight {level}", limit, gen_cases.quantize(turns), gen_cases.uniform_weights(level)
 
-    # smooth surfaces whose small r takes the scale to 6 in the first iteration
+    # smooth surfaces whose small r would take the scale to 6 in the first iteration
     for height in (1, 3):
         turns = height * (np.cos(np.pi * _INDEX / 63)[:, None] + np.cos(np.pi * _INDEX / 63)[None, :]) / 2
         yield f"cosine of {2 * height} turns", "weight 255", 8, gen_cases.quantize(turns), gen_cases.uniform_weights(255)
+    cosine = np.cos(np.pi * _COLUMNS / 63)
+    turns = 0.025 * (cosine + np.cos(np.pi * _ROWS / 63))
+    yield "0.025 (cos(pi column / 63) + cos(pi row / 63))", "weight 255", 8, gen_cases.quantize(turns), gen_cases.uniform_weights(255)
+    turns = 0.0881 * _COLUMNS + 0.0884 * _ROWS + 0.0227 * cosine
+    yield "0.0881 column + 0.0884 row + 0.0227 cos(pi column / 63)", "weight 255", 8, gen_cases.quantize(turns), gen_cases.uniform_weights(255)
+
+    # steep ramps down the rows, whose rows of r have a large mean
+    for row_slope, column_slope, level, limit in ONE_WEIGHT_RAMPS:
+        turns = gen_cases.ramp(row_slope, column_slope)
+        yield f"ramp {row_slope}, {column_slope}", f"weight {level}", limit, gen_cases.quantize(turns), gen_cases.uniform_weights(level)
+    rng = np.random.default_rng(ONE_WEIGHT_SEED)
+    for _ in range(ONE_WEIGHT_COUNT):
+        row_slope = rng.uniform(0.3, 0.45) * rng.choice([-1, 1])
+        column_slope = rng.uniform(-0.02, 0.02)
+        level = int(rng.integers(1, 256))
+        limit = int(rng.choice(LIMITS_ALL))
+        turns = gen_cases.ramp(row_slope, column_slope)
+        yield (f"ramp {row_slope:.4f}, {column_slope:.4f}", f"weight {level}", limit, gen_cases.quantize(turns),
+               gen_cases.uniform_weights(level))
 
 
 def varying_surfaces():
@@ -126,6 +155,12 @@ def line_surfaces():
         for limit in LIMITS:
             yield f"ramp {slopes[0]}, {slopes[1]}", f"{line} 23 of 255 in weight 68", limit, phase, line_weights(68, line, 23)
 
+    # lines near the border and at other weights
+    for line, index, level in (("row", 5, 60), ("column", 5, 60), ("row", 46, 83)):
+        slopes = (0.2, 0.15) if line == "column" else (0.15, 0.2)
+        phase = gen_cases.quantize(gen_cases.ramp(*slopes))
+        yield f"ramp {slopes[0]}, {slopes[1]}", f"{line} {index} of 255 in weight {level}", 32, phase, line_weights(level, line, index)
+
     # ramps that rise 0.1 or 0.2 turn a pixel along the line
     for level in LINE_LEVELS:
         for line in ("column", "row"):
@@ -150,6 +185,10 @@ def steep_surfaces():
             slopes[1] = 0
         phase = gen_cases.quantize(gen_cases.ramp(*slopes))
         yield f"ramp {slopes[0]:.3f}, {slopes[1]:.3f}", f"weights 64 to 255, seed {seed}", 16, phase, weight
+    phase = gen_cases.quantize(gen_cases.ramp(0.45, 0))
+    for seed in STEEP_ROW_SEEDS:
+        weight = np.random.default_rng(seed).integers(64, 256, (SIZE, SIZE))
+        yield "ramp 0.45, 0", f"weights 64 to 255, seed {seed}", 16, phase, weight
 
 
 def wide_ratio_surfaces():
@@ -161,88 +200,59 @@ def wide_ratio_surfaces():
     band[:, 11:13] = 255
     column = gen_cases.uniform_weights(40)
     column[:, 10] = 255
-    # at limit 8 the double-precision PCG is itself 75 and 80 off, at 16 it has converged
     for limit in (8, 16):
         yield "ramp 0.2, 0.15", "columns 11 and 12 of 255 in weight 40", limit, gen_cases.quantize(CLEAN["ramp 0.2, 0.15"]), band
         yield "ramp 0.3, 0", "column 10 of 255 in weight 40", limit, gen_cases.quantize(gen_cases.ramp(0.3, 0)), column
 
 
 SURFACES = {}
-for bound, surfaces in ((UNIFORM_BOUND, uniform_surfaces()), (VARYING_BOUND, varying_surfaces())):
+for bound, surfaces in ((UNIFORM_BOUND, uniform_surfaces()), (VARYING_BOUND, varying_surfaces()),
+                        (VARYING_BOUND, wide_ratio_surfaces())):
     for name, weights, limit, phase, weight in surfaces:
         SURFACES[name, weights, limit] = (phase, weight, bound)
-WIDE_RATIO = set()
-for name, weights, limit, phase, weight in wide_ratio_surfaces():
-    SURFACES[name, weights, limit] = (phase, weight, VARYING_BOUND)
-    WIDE_RATIO.add((name, weights, limit))
 
-# Edge weights 40 times apart over large areas: the 16-bit formats of r, z and p cannot hold both the range of the
-# full-weight area and the precision of the rest (Phase unwrapper plan, Accuracy).
-WIDE_RATIO_MISS = pytest.mark.xfail(
-    strict=True,
-    reason="a full-weight disc, band or column inside weight 40 comes back 8.7 to 164 output LSBs RMS off, a listed miss",
-)
-
-# A line of 255 across a lower weight, by line and weight: the ramps and limits that miss the bound
-LINE_MISSES = {
-    "column 23 of 255 in weight 68": [("ramp 0.2, 0.15", 8), ("ramp 0.2, 0.15", 32)],
-    "row 23 of 255 in weight 68": [("ramp 0.15, 0.2", 8), ("ramp 0.15, 0.2", 32)],
-    "column 31 of 255 in weight 50": [("ramp 0.1, 0.05", 32), ("ramp 0.2, 0.05", 32), ("ramp 0.2, 0.15", 32)],
-    "row 31 of 255 in weight 50": [("ramp 0.05, 0.1", 32), ("ramp 0.05, 0.2", 32), ("ramp 0.15, 0.2", 32)],
-    "column 31 of 255 in weight 68": [
-        ("ramp 0.1, 0.05", 8), ("ramp 0.1, 0.05", 32), ("ramp 0.2, 0.05", 8), ("ramp 0.2, 0.05", 32), ("ramp 0.2, 0.15", 8), ("ramp 0.2, 0.15", 32),
-    ],
-    "row 31 of 255 in weight 68": [
-        ("ramp 0.05, 0.1", 8), ("ramp 0.05, 0.1", 32), ("ramp 0.05, 0.2", 8), ("ramp 0.05, 0.2", 32),
-        ("ramp 0.15, 0.2", 8), ("ramp 0.15, 0.2", 32),
-    ],
-    "column 31 of 255 in weight 80": [
-        ("ramp 0.1, 0.05", 8), ("ramp 0.2, 0.05", 8), ("ramp 0.2, 0.15", 8), ("ramp 0.2, 0.15", 32),
-    ],
-    "row 31 of 255 in weight 80": [("ramp 0.05, 0.1", 8), ("ramp 0.05, 0.2", 8), ("ramp 0.05, 0.2", 32), ("ramp 0.15, 0.2", 8)],
-    "column 31 of 255 in weight 100": [("ramp 0.2, 0.05", 8), ("ramp 0.2, 0.05", 32), ("ramp 0.2, 0.15", 8)],
+# Regions at limit 8 where the double-precision PCG itself is more than one output LSB off. The plan gives both
+# figures for them, and the test holds only that the PCG has not converged there. Each comes back within its bound
+# at limit 16 or 32.
+UNCONVERGED = {
+    ("ramp 0.2, 0.15", "column 23 of 255 in weight 68", 8),
+    ("ramp 0.1, 0.05", "column 31 of 255 in weight 50", 8),
+    ("ramp 0.2, 0.05", "column 31 of 255 in weight 50", 8),
+    ("ramp 0.2, 0.15", "column 31 of 255 in weight 50", 8),
+    ("ramp 0.05, 0.1", "row 31 of 255 in weight 50", 8),
+    ("ramp 0.05, 0.2", "row 31 of 255 in weight 50", 8),
+    ("ramp 0.15, 0.2", "row 31 of 255 in weight 50", 8),
+    ("ramp 0.2, 0.15", "column 31 of 255 in weight 68", 8),
+    ("ramp 0.05, 0.1", "row 31 of 255 in weight 68", 8),
+    ("ramp 0.05, 0.2", "row 31 of 255 in weight 68", 8),
+    ("ramp 0.2, 0.15", "columns 11 and 12 of 255 in weight 40", 8),
+    ("ramp 0.3, 0", "column 10 of 255 in weight 40", 8),
 }
-LINE_MISS = pytest.mark.xfail(
-    strict=True,
-    reason="a full-weight column or row across weight 68 to 100, or across 50 at limit 32, comes back 7.2 to 52 output"
-    " LSBs RMS off, while the double-precision PCG is within 2.8, a listed miss",
-)
-
-# At weight 50 and limit 8 the double-precision PCG is itself 10 to 21 output LSBs off.
-SHORT_LIMIT_MISSES = {
-    "column 31 of 255 in weight 50": [("ramp 0.1, 0.05", 8), ("ramp 0.2, 0.05", 8), ("ramp 0.2, 0.15", 8)],
-    "row 31 of 255 in weight 50": [("ramp 0.05, 0.1", 8), ("ramp 0.05, 0.2", 8), ("ramp 0.15, 0.2", 8)],
-}
-SHORT_LIMIT_MISS = pytest.mark.xfail(
-    strict=True,
-    reason="a full-weight column or row across weight 50 comes back 31 to 52 output LSBs RMS off at limit 8, where"
-    " the double-precision PCG is 10 to 21 off, a listed miss",
-)
-
-MISSES = {key: WIDE_RATIO_MISS for key in WIDE_RATIO}
-for misses, mark in ((LINE_MISSES, LINE_MISS), (SHORT_LIMIT_MISSES, SHORT_LIMIT_MISS)):
-    for weights, regions in misses.items():
-        for name, limit in regions:
-            MISSES[name, weights, limit] = mark
 
 
 def parameters():
     for key in SURFACES:
-        marks = [MISSES[key]] if key in MISSES else []
-        yield pytest.param(*key, marks=marks, id=f"{key[0]}, {key[1]}, limit {key[2]}")
+        yield pytest.param(*key, id=f"{key[0]}, {key[1]}, limit {key[2]}")
 
 
 # ERROR AGAINST THE DIRECT SOLUTION
 
 def rms_error(x, direct, mask):
-    difference = (x / 1024.0 - direct)[mask]
+    difference = (x - direct)[mask]
     difference -= difference.mean()
     return math.sqrt(np.mean(difference**2))
 
 
+def reference_errors(phase, weight, limits):
+    """RMS error in turns of the double-precision PCG at each limit, and the direct solution."""
+    problem = float_solver.Problem(phase, weight)
+    direct, mask = float_solver.direct(problem)
+    return {limit: rms_error(float_solver.pcg(problem, limit).x, direct, mask) for limit in limits}, direct, mask
+
+
 @pytest.fixture(scope="module")
 def errors():
-    """RMS error in turns of every surface at its limit."""
+    """RMS error in turns of the model and of the double-precision PCG for every surface at its limit."""
     found = {}
     with concurrent.futures.ProcessPoolExecutor(max_workers=WORKERS) as pool:
         solves = {
@@ -252,19 +262,29 @@ def errors():
 
         # The direct solutions are dense solves. They run here while the workers run the model, because
         # every worker's own threaded solve would contend for the same cores.
-        directs = {}
+        references = {}
         for key, (phase, weight, _) in SURFACES.items():
-            if key[:2] not in directs:
-                directs[key[:2]] = float_solver.direct(float_solver.Problem(phase, weight))
-            found[key] = rms_error(solves[key].result().x, *directs[key[:2]])
+            if key[:2] not in references:
+                limits = sorted(other[2] for other in SURFACES if other[:2] == key[:2])
+                references[key[:2]] = reference_errors(phase, weight, limits)
+            pcg, direct, mask = references[key[:2]]
+            found[key] = (rms_error(solves[key].result().x / 1024.0, direct, mask), pcg[key[2]])
     return found
+
+
+def test_unconverged_regions_are_present():
+    assert UNCONVERGED <= set(SURFACES)
 
 
 @pytest.mark.parametrize("surface, weights, limit", list(parameters()))
 def test_clean_surface_error(errors, surface, weights, limit):
-    rms = errors[surface, weights, limit]
-    bound = SURFACES[surface, weights, limit][2]
+    key = surface, weights, limit
+    rms, pcg = errors[key]
+    if key in UNCONVERGED:
+        assert pcg > CONVERGED, f"{surface}, {weights}, limit {limit}: the PCG is {pcg * 1024:.2f} output LSBs off"
+        return
+    bound = SURFACES[key][2]
     assert rms <= bound, (
         f"{surface}, {weights}, limit {limit}: RMS {rms:.5f} turn ({rms * 1024:.2f} output LSBs),"
-        f" bound {bound:.5f}"
+        f" bound {bound:.5f}, double-precision PCG {pcg * 1024:.2f} output LSBs"
     )
