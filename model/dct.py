@@ -14,7 +14,7 @@ import sys
 from functools import lru_cache
 
 from arith import rnd, sat16
-from eigen import FINE_BY_INDEX
+from eigen import COLUMN_FINE_BY_INDEX, fine_bits
 
 SIZE = 64
 LEVELS = 6  # log2(SIZE)
@@ -22,10 +22,11 @@ LEVELS = 6  # log2(SIZE)
 # FORMATS
 # The DCT-III keeps more fraction bits than the DCT-II because its largest
 # secants act on values that are already rounded and amplify their error.
-DATA_BITS = 22
-FRACTION_BITS = (1, 5)  # by mode
+DATA_BITS = 24
+FRACTION_BITS = (1, 7)  # by mode
 SHIFT_MAX = 7
-FINE_MAX = 4  # fraction bits a DCT-III coefficient may carry in
+FINE_MAX = 5  # fraction bits a DCT-III coefficient may carry in
+OUT_FINE_MAX = 4  # fraction bits a DCT-III result may keep
 
 DATA_MIN = -(1 << (DATA_BITS - 1))
 DATA_MAX = (1 << (DATA_BITS - 1)) - 1
@@ -138,21 +139,24 @@ def dct2(samples, shift=0):
     return output(internal, fraction + shift)
 
 
-def dct3(coefficients, shift=0, fine=None):
+def dct3(coefficients, shift=0, fine=None, out_fine=0):
     """DCT-III of one line of coefficients in natural order.
 
     fine gives, for each coefficient, the fraction bits it carries in. It enters
-    shifted by that many bits less, which is exact for up to 4.
+    shifted by that many bits less, which is exact for up to 5. The result keeps
+    out_fine fraction bits.
     """
     check_line(coefficients, shift)
     if fine is None:
         fine = [0] * SIZE
     if not all(0 <= bits <= FINE_MAX for bits in fine):
-        raise ValueError("fine bits outside 0..4")
+        raise ValueError("fine bits outside 0..5")
+    if not 0 <= out_fine <= OUT_FINE_MAX:
+        raise ValueError("result fine bits outside 0..4")
     fraction = FRACTION_BITS[1]
     internal = [int(value) << (fraction - bits) for value, bits in zip(coefficients, fine)]
     internal[0] >>= 1  # X[0]/2 is exact with at least one fraction bit
-    return output(dct3_internal(internal), fraction + shift)
+    return output(dct3_internal(internal), fraction + shift - out_fine)
 
 
 def sample_order():
@@ -178,13 +182,15 @@ def coef_order():
     return [2 * (slot % half) + slot // half for slot in range(SIZE)]
 
 
-def engine(line, mode, shift, fine=None):
+def engine(line, mode, shift, column=None):
     """One line through unwrap_dct, in stream order on both sides.
 
     Mode 0 takes samples in sample_order() and gives coefficients in
     coef_order(). Mode 1 takes coefficients in coef_order() and gives samples
-    in sample_order(). A DCT-III of pass C gives fine, the fine bits of its
-    line's index l, and coefficient k then carries max(fine, FINE_BY_INDEX[k]).
+    in sample_order(). A DCT-III of pass C gives column, its line's index l:
+    coefficient k then carries fine_bits(k, l) fine bits and the result
+    keeps COLUMN_FINE_BY_INDEX[l]. Without it (pass D) coefficient k carries
+    COLUMN_FINE_BY_INDEX[k].
     """
     samples = sample_order()
     coefficients = coef_order()
@@ -196,15 +202,17 @@ def engine(line, mode, shift, fine=None):
         return [result[k] for k in coefficients]
     for slot, k in enumerate(coefficients):
         natural[k] = line[slot]
-    if fine is not None:
-        fine = [max(fine, FINE_BY_INDEX[k]) for k in range(SIZE)]
-    result = dct3(natural, shift, fine)
+    if column is None:
+        result = dct3(natural, shift, list(COLUMN_FINE_BY_INDEX))
+    else:
+        fine = [fine_bits(k, column) for k in range(SIZE)]
+        result = dct3(natural, shift, fine, COLUMN_FINE_BY_INDEX[column])
     return [result[n] for n in samples]
 
 
 # ERROR AGAINST THE EXACT TRANSFORM
 
-PASS_SHIFTS = (3, 0)  # by mode, as the preconditioner uses them
+PASS_SHIFTS = (4, 0)  # by mode, as the preconditioner uses them
 
 
 def cosine_matrix():

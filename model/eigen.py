@@ -23,12 +23,19 @@ CORRECTION_SHIFT = SEED_FRACTION + ERROR_FRACTION - RECIP_FRACTION  # 14
 RESULT_SHIFT = LAMBDA_WIDTH + RECIP_FRACTION - COS_FRACTION + OUTPUT_SHIFT  # 32, less the leading zeros and the fine bits
 
 # FINE BITS
-# A coefficient whose eigenvalue is large comes out small, so it keeps up to four
+# A coefficient whose eigenvalue is large comes out small, so it keeps up to five
 # more fraction bits, and pass C takes them off again as its DCT-III entry shift.
-# The count depends on m = max(k, l) alone. lambda(k, l) >= 2 - 2 cos(pi m / 64) >=
-# 2^(fine - 8), so c / lambda at 2^-(8 - fine) fits 16 bits wherever c / lambda at
-# 2^-8 does.
-FINE_BY_INDEX = (0, 0, 1, 2, 3, 3) + (4,) * (SIZE - 6)
+# The count depends on m = max(k, l) alone, but for (0, 1) and (1, 0), which keep
+# none. It is the most that keeps the right shift 12 - zeros - fine of the scaling
+# at 0 or more: lambda(0, m) has at most 12 - fine leading zeros in 24 bits, and
+# lambda(k, l) >= lambda(0, m). lambda(0, 1) has 12, so a fine bit there would also
+# halve the range of the smoothest coefficients of a steep ramp.
+FINE_BY_INDEX = (1, 1, 2, 3, 4, 4) + (5,) * (SIZE - 6)
+
+# Fraction bits that pass C leaves on its output for column l, and that pass D
+# takes off again as its DCT-III entry shift for coefficient l. They are one fewer
+# than the eigenvalue scaling keeps from l = 2 on.
+COLUMN_FINE_BY_INDEX = (0, 0, 1, 2, 3, 3) + (4,) * (SIZE - 6)
 
 
 def cosine_table():
@@ -114,7 +121,14 @@ def reciprocal(lam):
 
 def fine_bits(k, l):
     """Extra fraction bits of coefficient (k, l) after the eigenvalue scaling."""
+    if min(k, l) == 0 and max(k, l) == 1:
+        return 0
     return FINE_BY_INDEX[max(k, l)]
+
+
+def column_fine_bits(l):
+    """Extra fraction bits of pass C's output for column l."""
+    return COLUMN_FINE_BY_INDEX[l]
 
 
 def eigen_scale(c, k, l):

@@ -321,12 +321,12 @@ def case_low_weights():
     )
     shift, gain = model.weight_shift(16), model.weight_gain(16)
     expect((shift, gain) == (3, 255), f"low_weights: weight 16 takes shift {shift} and gain {gain}")
-    case.add(config(3, 0))
+    case.add(config(6, 0))
     case.add(region(cosine_rows(0.54), uniform_weights(16)))
     case.run()
-    # Uniform weights make Q a scaled Laplacian, so each step leaves little but rounding in r. At 0.54 turn the z of
-    # the third iteration is zero, so r.z and p.q are zero and the solve stops after two iterations.
-    expect_regions(case, [(2, ["zero divisor"])])
+    # Uniform weights make Q a scaled Laplacian, so each step leaves little but rounding in r. At 0.54 turn the
+    # fifth iteration meets a zero divisor, and the solve stops after four iterations.
+    expect_regions(case, [(4, ["zero divisor"])])
     return case
 
 
@@ -349,22 +349,25 @@ def step_scalars(phase, weight, limit):
 
 
 def case_negative_step():
-    rng = np.random.default_rng(13)
     case = Case(
         "negative_step",
-        "random phase of up to 256 LSBs on 5% of the weights, negative step scalars, then r.z = 0 and a beta with a"
-        " zero divisor",
+        "random phase of up to 256 LSBs on 10% of the weights: negative step scalars, then in a second region r.z = 0"
+        " and a beta with a zero divisor",
     )
-    phase = rng.integers(0, 256, (SIZE, SIZE))
-    weight = rng.integers(0, 256, (SIZE, SIZE)) * (rng.random((SIZE, SIZE)) < 0.05)
     case.add(config(8, 0))
-    case.add(region_packet(phase, weight))
-    steps = step_scalars(phase, weight, 8)
-    expect(any(numerator < 0 for numerator, _ in steps), "negative_step: no negative numerator")
-    expect(any(divisor < 0 for _, divisor in steps), "negative_step: no negative divisor")
-    expect(steps[-1][0] == 0 and steps[-1][1] != 0, "negative_step: r.z does not fall to zero")
+    for seed in (13, 32):
+        rng = np.random.default_rng(seed)
+        phase = rng.integers(0, 256, (SIZE, SIZE))
+        weight = rng.integers(0, 256, (SIZE, SIZE)) * (rng.random((SIZE, SIZE)) < 0.1)
+        case.add(region_packet(phase, weight))
+        steps = step_scalars(phase, weight, 8)
+        if seed == 13:
+            expect(any(numerator < 0 for numerator, _ in steps), "negative_step: no negative numerator")
+            expect(any(divisor < 0 for _, divisor in steps), "negative_step: no negative divisor")
+        else:
+            expect(steps[-1][0] == 0 and steps[-1][1] != 0, "negative_step: r.z does not fall to zero")
     case.run()
-    expect_regions(case, [(6, ["zero divisor"])])
+    expect_regions(case, [(8, []), (1, ["zero divisor"])])
     return case
 
 

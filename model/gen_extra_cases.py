@@ -6,10 +6,11 @@ import sys
 import numpy as np
 
 import dct
+import float_solver
 import unwrap_model as model
 from gen_cases import (
-    BUILT, Case, bump, config, expect_regions, ramp, realistic_weights, region, status_list, status_summary,
-    uniform_weights,
+    BUILT, COLUMN, ROW, Case, bump, config, expect_regions, quantize, ramp, realistic_weights, region, status_list,
+    status_summary, uniform_weights,
 )
 from unwrap_model import SIZE, format_input, format_output, region_packet
 
@@ -65,9 +66,12 @@ def odd_sum_signs():
 
 
 def r_of(phase, weight):
-    """r of pass R, as model.solve computes it."""
+    """r as pass A of the first iteration reads it, as model.solve computes it."""
     edges = model.edge_weights(weight)
-    return model.sat16(model.rnd(model.stencil_phase(phase, edges), model.SHIFT_R - model.region_scale(weight)))
+    scale = model.region_scale(weight)
+    written = np.clip(model.rnd(model.stencil_phase(phase, edges), model.SHIFT_R - scale), model.R_MIN, model.R_MAX)
+    step = model.scale_step(scale, model.magnitude_bits(written))
+    return model.transform_read(model.store_r(written), step)
 
 
 def signed_row(signs, row, step):
@@ -96,8 +100,8 @@ def signed_row(signs, row, step):
 def case_transform_bound(row=30, step=0x7FFF):
     case = Case(
         "half_turn",
-        f"row {row} of r at up to 32,512 in the signs of one size-8 odd sum of the row transform, "
-        f"which leaves 22 bits in lane {row % LANES} in pass A",
+        f"row {row} of r near full scale in the signs of one size-8 odd sum of the row transform, "
+        f"which takes that sum above half the engine's range in lane {row % LANES} in pass A",
     )
     expect(row % LANES == 2, f"transform_bound: row {row} is not in lane 2")
     best = None
@@ -107,7 +111,10 @@ def case_transform_bound(row=30, step=0x7FFF):
         if best is None or peak > best[0]:
             best = (peak, phase, weight)
     peak, phase, weight = best
-    expect(peak > dct.DATA_MAX, f"transform_bound: the largest size-8 odd sum of row {row} is {peak}, inside 22 bits")
+    expect(
+        dct.DATA_MAX // 2 < peak <= dct.DATA_MAX,
+        f"transform_bound: the largest size-8 odd sum of row {row} is {peak}, not above half of 24 bits or not inside",
+    )
     case.add(config(1, 0))
     case.add(region_packet(phase, weight))
     case.run()
@@ -129,7 +136,7 @@ def case_weight_levels(seed=180):
     rng = np.random.default_rng(seed)
     case.add(region(turns, rng.integers(180, 256, (SIZE, SIZE))))
     case.run()
-    expect_regions(case, [(4, ["zero divisor"])] + [(5, ["zero divisor"])] * 3 + [(8, [])])
+    expect_regions(case, [(8, [])] * 5)
 
     # 160, 200 and 255 all normalize to 255, and 144 to 254
     solutions = [solved.solution.x for solved in case.regions]
@@ -229,6 +236,41 @@ def case_scale_steps(seed=101):
     return "scale_steps", case
 
 
+def case_clean_regions(seed=110):
+    case = Case(
+        "half_turn",
+        "clean regions whose transform and r formats once lost them: ramps of 0.4, -0.01 turn at weight 255 and of"
+        " 0.3635, -0.0089 at weight 88, limit 16, a ramp of 0.15, 0.2 across row 5 of 255 in weight 60, limit 32, the"
+        " ramp of 0.2, 0.15 over a disc of 255 in weight 40, limit 8, and a ramp of 0.45 turn a row at random weights"
+        " 64 to 255, limit 16",
+    )
+    row_line = uniform_weights(60)
+    row_line[5, :] = 255
+    disc = (ROW - 32) ** 2 + (COLUMN - 32) ** 2 <= 20 * 20
+    regions = [
+        (16, ramp(0.4, -0.01), uniform_weights(255), 2),
+        (16, ramp(0.3635, -0.0089), uniform_weights(88), 2),
+        (32, ramp(0.15, 0.2), row_line, 7),
+        (8, ramp(0.2, 0.15), np.where(disc, 255, 40), 7),
+        (16, ramp(0.45, 0), np.random.default_rng(seed).integers(64, 256, (SIZE, SIZE)), 7),
+    ]
+    for limit, turns, weight, _ in regions:
+        case.add(config(limit, 0))
+        case.add(region(turns, weight))
+    case.run()
+    expect_regions(case, [(limit, []) for limit, _, _, _ in regions])
+
+    # every pass off its rails, and x within its bound of the least-squares solution
+    for index, ((_, turns, weight, bound), solved) in enumerate(zip(regions, case.regions)):
+        solution = solved.solution
+        expect(sum(solution.rails.values()) == 0, f"clean_regions: region {index} at the rails {solution.rails}")
+        direct, mask = float_solver.direct(float_solver.Problem(quantize(turns), weight))
+        difference = (solution.x / 1024.0 - direct)[mask]
+        rms = np.sqrt(np.mean((difference - difference.mean()) ** 2)) * 1024
+        expect(rms <= bound, f"clean_regions: region {index} is {rms:.2f} output LSBs RMS off, bound {bound}")
+    return "clean_regions", case
+
+
 def merged(run, purpose, parts):
     """One case of the extra run from the packets of several cases, each with its own configuration."""
     case = Case("half_turn", purpose)
@@ -242,7 +284,8 @@ def merged(run, purpose, parts):
 
 
 def all_runs():
-    parts = [case_transform_bound(), case_weight_levels(), case_gain_table(), case_weight_spread(), case_scale_steps()]
+    parts = [case_transform_bound(), case_weight_levels(), case_gain_table(), case_weight_spread(), case_scale_steps(),
+             case_clean_regions()]
     purpose = "; ".join(f"{name}: {part.purpose}" for name, part in parts)
     return [merged("arithmetic", purpose, parts)]
 

@@ -40,6 +40,15 @@ def surfaces():
     disc = (rows - 32) ** 2 + (columns - 32) ** 2 <= 20 * 20
     ramp = cases.ramp(0.2, 0.15)
     bump = cases.bump(6, 30, 34, 10)
+    cosine_c = np.cos(np.pi * columns / 63)
+    cosine_r = np.cos(np.pi * rows / 63)
+    row_60 = cases.uniform_weights(60)
+    row_60[5, :] = 255
+    steep_110 = np.random.default_rng(110).integers(64, 256, (model.SIZE, model.SIZE))
+    column_40 = cases.uniform_weights(40)
+    column_40[:, 10] = 255
+    band_40 = cases.uniform_weights(40)
+    band_40[:, 11:13] = 255
     return [
         ("ramp 0.05, 0.03", cases.ramp(0.05, 0.03), full, None),
         ("ramp 0.2, 0.15", ramp, full, None),
@@ -65,6 +74,19 @@ def surfaces():
         ("ramp 0.2, 0.15, disc of 255 in weight 0", ramp, np.where(disc, 255, 0), None),
         ("ramp 0.2, 0.15, disc of 255 in weight 100", ramp, np.where(disc, 255, 100), None),
         ("ramp 0.2, 0.15, disc of 255 in weight 40", ramp, np.where(disc, 255, 40), None),
+        ("bump of 6 turns, disc of 255 in weight 40", bump, np.where(disc, 255, 40), None),
+        ("ramp 0.4, -0.01, weight 255", cases.ramp(0.4, -0.01), full, None),
+        ("ramp 0.4, -0.01, weight 255, limit 16", cases.ramp(0.4, -0.01), full, 16),
+        ("ramp 0.4, -0.01, weight 255, limit 32", cases.ramp(0.4, -0.01), full, 32),
+        ("ramp 0.3635, -0.0089, weight 88, limit 16", cases.ramp(0.3635, -0.0089), cases.uniform_weights(88), 16),
+        ("0.025 (cos(pi c / 63) + cos(pi r / 63)), weight 255", 0.025 * (cosine_c + cosine_r), full, None),
+        ("0.0881 c + 0.0884 r + 0.0227 cos(pi c / 63), weight 255", 0.0881 * columns + 0.0884 * rows + 0.0227 * cosine_c,
+         full, None),
+        ("ramp 0.15, 0.2, row 5 of 255 in weight 60, limit 32", cases.ramp(0.15, 0.2), row_60, 32),
+        ("ramp 0.45, 0, random weights 64 to 255, seed 110, limit 16", cases.ramp(0.45, 0), steep_110, 16),
+        ("ramp 0.3, 0, column 10 of 255 in weight 40", cases.ramp(0.3, 0), column_40, None),
+        ("ramp 0.3, 0, column 10 of 255 in weight 40, limit 16", cases.ramp(0.3, 0), column_40, 16),
+        ("ramp 0.2, 0.15, columns 11 and 12 of 255 in weight 40, limit 16", ramp, band_40, 16),
     ]
 
 

@@ -7,7 +7,8 @@ SIZE = 64
 PHASE = 0
 PLAIN = 1
 
-OUT_BITS = 23
+R_BITS = 23
+OUT_BITS = 27
 GAIN_SHIFT = 7
 
 
@@ -85,13 +86,13 @@ def stencil_sum(values, weights, shift, gain, mode):
 
 
 def stencil_out(values, weights, shift, gain, mode, scale=0):
-    """The unit's 23-bit output per pixel, h = scale bits finer.
+    """The unit's output per pixel, h = scale bits finer.
 
-    Phase mode gives sat16(rnd(S, 18 - h)). Plain mode gives rnd(S, 12 - h) saturated to 23 bits.
+    Phase mode gives r = rnd(S, 11 - h) saturated to 23 bits. Plain mode gives q = rnd(S, 8 - h) saturated to 27 bits.
     """
     if not 0 <= scale <= 6:
         raise ValueError("scale must be 0 to 6")
     total = stencil_sum(values, weights, shift, gain, mode)
     if mode == PHASE:
-        return saturate16(round_shift(total, 18 - scale))
-    return np.clip(round_shift(total, 12 - scale), -(1 << (OUT_BITS - 1)), (1 << (OUT_BITS - 1)) - 1)
+        return np.clip(round_shift(total, 11 - scale), -(1 << (R_BITS - 1)), (1 << (R_BITS - 1)) - 1)
+    return np.clip(round_shift(total, 8 - scale), -(1 << (OUT_BITS - 1)), (1 << (OUT_BITS - 1)) - 1)

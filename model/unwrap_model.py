@@ -7,7 +7,7 @@ import numpy as np
 from arith import INT16_MAX, INT16_MIN, rnd, sat16, scale, wrap16
 from dct import dct2, dct3
 from divider import divide
-from eigen import eigen_scale, fine_bits
+from eigen import column_fine_bits, eigen_scale, fine_bits
 
 SIZE = 64
 PIXELS = SIZE * SIZE
@@ -17,22 +17,36 @@ PIXEL_BEATS = PIXELS // 2
 # Right shifts of the passes A, B, eigenvalue scaling, C and D. They add up to
 # 14, the step from r at 2^-14 turn to z at 2^-10 turn with the 1/1024 of the
 # unnormalized 2-D transform pair. The eigenvalue shift is built into eigen_scale.
-SHIFT_A = 3
-SHIFT_B = 3
+SHIFT_A = 4
+SHIFT_B = 2
 SHIFT_EIGEN = 8
 SHIFT_C = 0
 SHIFT_D = 0
 TRANSFORM_SHIFTS = (SHIFT_A, SHIFT_B, SHIFT_EIGEN, SHIFT_C, SHIFT_D)
 
-# Stencil rounding, less the region scale h
-SHIFT_R = 18  # S at 2^-32 turn to r at 2^-(14 + h)
-SHIFT_Q = 12  # S at 2^-26 turn to q at 2^-(14 + h)
-Q_BITS = 23
+# Formats of r and q
+# r is held at 2^-(21 + h) turn in 23 bits, 7 bits finer than the transform reads it, and stored in 16 bits as a
+# 14-bit mantissa m and a 2-bit code c worth m << 3c. q is held at 2^-(18 + h) turn in 27 bits.
+R_FINE = 7
+R_BITS = 23
+R_MIN = -(1 << (R_BITS - 1))
+R_MAX = (1 << (R_BITS - 1)) - 1
+MANTISSA_BITS = 14
+MANTISSA_MIN = -(1 << (MANTISSA_BITS - 1))
+MANTISSA_MAX = (1 << (MANTISSA_BITS - 1)) - 1
+CODE_STEP = 3  # bits of shift per code
+CODE_MAX = 3
+Q_FINE = 4
+Q_BITS = 27
 Q_MIN = -(1 << (Q_BITS - 1))
 Q_MAX = (1 << (Q_BITS - 1)) - 1
-SHIFT_PQ = 2  # each product p q at 2^-24 is rounded to 2^-22 before the sum
+
+# Stencil rounding, less the region scale h
+SHIFT_R = 18 - R_FINE  # S at 2^-32 turn to r at 2^-(21 + h)
+SHIFT_Q = 12 - Q_FINE  # S at 2^-26 turn to q at 2^-(18 + h)
+SHIFT_PQ = 2 + Q_FINE  # each product p q at 2^-28 is rounded to 2^-22 before the sum
 SHIFT_X = 2  # alpha is 4 times the true step
-SHIFT_QR = 2  # alpha q is at 2^-16 turn, r at 2^-14
+SHIFT_QR = 2 + Q_FINE - R_FINE  # alpha q is at 2^-20 turn, r at 2^-21
 
 # Weight normalization
 GAIN_SHIFT = 7  # the gain has 7 fraction bits
@@ -50,8 +64,12 @@ GUARD_STEP_EIGHTHS = 4  # one bit of h0 for each half bit of weight between wmax
 
 # Scale steps
 # Before each iteration the scale h moves so that the largest r of the last pass R or F has SCALE_TARGET magnitude
-# bits, within 0 to SCALE_MAX. Two bits stay free for the growth of r in the updates of pass F.
-SCALE_TARGET = 13
+# bits, within 0 to SCALE_MAX. Two bits stay free for the growth of r in the updates of pass F. The step up is also
+# held to what leaves the largest p of the last pass E P_TARGET magnitude bits, because z and p follow the solution's
+# correction and not r: a smooth residual is small while its correction is large. The first iteration has no p yet and
+# takes no step up.
+SCALE_TARGET = 13 + R_FINE
+P_TARGET = 14
 SCALE_MAX = 6
 
 # PACKETS
@@ -138,18 +156,60 @@ def magnitude_bits(values):
     return int(np.bitwise_or.reduce(np.where(values < 0, ~values, values))).bit_length()
 
 
-def scale_step(scale, bits):
-    """Step of h before an iteration, from the magnitude bits of the stored r."""
-    return max(-scale, min(SCALE_MAX - scale, SCALE_TARGET - bits))
+def scale_step(scale, bits, p_bits=P_TARGET):
+    """Step of h before an iteration, from the magnitude bits of r and of p before it.
+
+    p_bits is P_TARGET in the first iteration, which holds the step to 0 or less.
+    """
+    return max(-scale, min(SCALE_MAX - scale, SCALE_TARGET - bits, P_TARGET - p_bits))
 
 
 def shift_read(values, step):
     """r read at the new scale: shifted left by a step of 0 or more, rounded right otherwise.
 
-    The step leaves at most SCALE_TARGET magnitude bits, so a left shift never leaves 16 bits.
+    The step leaves at most SCALE_TARGET magnitude bits, so a left shift never leaves R_BITS.
     """
     values = np.asarray(values, dtype=np.int64)
     return values << step if step >= 0 else rnd(values, -step)
+
+
+def transform_read(values, step):
+    """r as the transform and r.z read it, at 2^-(14 + h): one rounding of the stored r by R_FINE - step.
+
+    The stored r is within 2^22 and a left step needs at most SCALE_TARGET magnitude bits, so it fits 16 bits.
+    """
+    return rnd(np.asarray(values, dtype=np.int64), R_FINE - step)
+
+
+def residual_read(values):
+    """r as r.r reads it, at 2^-(14 + h), from r before its code."""
+    return sat16(rnd(np.asarray(values, dtype=np.int64), R_FINE))
+
+
+def encode_r(values):
+    """Code and mantissa of each r: the smallest code whose mantissa holds its magnitude bits, then rounded.
+
+    A value rounded up out of its mantissa is held at the mantissa's largest value.
+    """
+    values = np.asarray(values, dtype=np.int64)
+    bits = np.where(values < 0, ~values, values)
+    code = np.zeros_like(values)
+    for level in range(1, CODE_MAX + 1):
+        code += bits >= 1 << (MANTISSA_BITS - 1 + CODE_STEP * (level - 1))
+    mantissa = np.empty_like(values)
+    for level in range(CODE_MAX + 1):
+        chosen = code == level
+        mantissa[chosen] = np.clip(rnd(values[chosen], CODE_STEP * level), MANTISSA_MIN, MANTISSA_MAX)
+    return code, mantissa
+
+
+def decode_r(code, mantissa):
+    return np.asarray(mantissa, dtype=np.int64) << (CODE_STEP * np.asarray(code, dtype=np.int64))
+
+
+def store_r(values):
+    """r as the memory holds it: the value of its code and mantissa."""
+    return decode_r(*encode_r(values))
 
 
 def edge_weights(weight):
@@ -187,8 +247,8 @@ def stencil_vector(vector, edges):
     return edge_sum(horizontal * difference_h, vertical * difference_v)
 
 
-def at_rails(values):
-    return int(np.count_nonzero((values >= INT16_MAX) | (values <= INT16_MIN)))
+def at_rails(values, low=INT16_MIN, high=INT16_MAX):
+    return int(np.count_nonzero((values >= high) | (values <= low)))
 
 
 class Preconditioner:
@@ -205,6 +265,10 @@ class Preconditioner:
     def fine(self, l):
         """Fine bits of the DCT-III entry in pass C, for the column of index l."""
         return [fine_bits(k, l) for k in range(SIZE)]
+
+    def column_fine(self):
+        """Fine bits of the DCT-III entry in pass D, which pass C's output keeps."""
+        return [column_fine_bits(l) for l in range(SIZE)]
 
     def apply(self, r, rails):
         shift_a, shift_b, _, shift_c, shift_d = self.shifts
@@ -225,13 +289,15 @@ class Preconditioner:
         rails["eigen"] += at_rails(scaled)
         t = sat16(scaled)
 
-        # C: DCT-III along columns, each coefficient entering with its fine bits
-        t = np.array([dct3([int(v) for v in t[:, l]], shift_c, self.fine(l)) for l in range(SIZE)], dtype=np.int64).T
+        # C: DCT-III along columns, each coefficient entering with its fine bits and each column keeping its own
+        t = np.array([dct3([int(v) for v in t[:, l]], shift_c, self.fine(l), column_fine_bits(l)) for l in range(SIZE)],
+                     dtype=np.int64).T
         rails["C"] += at_rails(t)
         t = sat16(t)
 
-        # D: DCT-III along rows
-        z = self.rows(dct3, t, shift_d)
+        # D: DCT-III along rows, each coefficient entering with the fine bits of its column
+        fine = self.column_fine()
+        z = np.array([dct3([int(v) for v in row], shift_d, fine) for row in t], dtype=np.int64)
         rails["D"] += at_rails(z)
         return sat16(z)
 
@@ -262,9 +328,13 @@ def solve(phase, weight, limit=LIMIT_RESET, threshold=THRESHOLD_RESET, precondit
     edges = edge_weights(weight)
     scale_bits = region_scale(weight)
     solution.scale = scale_bits
-    r = sat16(rnd(stencil_phase(phase, edges), SHIFT_R - scale_bits))
-    residual = rnd(int(np.sum(r * r)), 2 * scale_bits)
+    r_written = rnd(stencil_phase(phase, edges), SHIFT_R - scale_bits)
+    rails["r"] += at_rails(r_written, R_MIN, R_MAX)
+    r_written = np.clip(r_written, R_MIN, R_MAX)
+    t = residual_read(r_written)
+    residual = rnd(int(np.sum(t * t)), 2 * scale_bits)
     solution.history.append(residual)
+    r = store_r(r_written)
 
     x = solution.x
     p = np.zeros_like(x)
@@ -274,14 +344,15 @@ def solve(phase, weight, limit=LIMIT_RESET, threshold=THRESHOLD_RESET, precondit
         iteration = solution.iterations + 1
 
         # scale step: r, and p through beta, move to the new h
-        step = scale_step(scale_bits, magnitude_bits(r))
+        step = scale_step(scale_bits, magnitude_bits(r_written), P_TARGET if iteration == 1 else magnitude_bits(p))
+        r_transform = transform_read(r, step)
         r = shift_read(r, step)
         scale_bits += step
         solution.scales.append(scale_bits)
 
         # A to D: preconditioned residual
-        z = preconditioner.apply(r, rails)
-        rz = int(np.sum(r * z))
+        z = preconditioner.apply(r_transform, rails)
+        rz = int(np.sum(r_transform * z))
 
         # E: search direction and q = Q p
         if iteration == 1:
@@ -305,10 +376,12 @@ def solve(phase, weight, limit=LIMIT_RESET, threshold=THRESHOLD_RESET, precondit
         x_new = x + scale(p, *alpha, SHIFT_X)
         rails["x"] += at_rails(x_new)
         x = sat16(x_new)
-        r_new = r - scale(q, *alpha, SHIFT_QR)
-        rails["r"] += at_rails(r_new)
-        r = sat16(r_new)
-        residual = rnd(int(np.sum(r * r)), 2 * scale_bits)
+        r_written = r - scale(q, *alpha, SHIFT_QR)
+        rails["r"] += at_rails(r_written, R_MIN, R_MAX)
+        r_written = np.clip(r_written, R_MIN, R_MAX)
+        t = residual_read(r_written)
+        residual = rnd(int(np.sum(t * t)), 2 * scale_bits)
+        r = store_r(r_written)
         solution.history.append(residual)
         solution.iterations = iteration
         rz_previous = rz

@@ -1,8 +1,12 @@
 from arith import rnd, sat16, scale
+from unwrap_model import Q_BITS, R_MAX, R_MIN, SHIFT_QR, decode_r, shift_read
 
 DOT_RZ = 0
 DOT_PQ = 1
 DOT_RR = 2
+
+MANTISSA_MASK = (1 << 14) - 1
+CODE_LSB = 14
 
 
 def signed(value, width):
@@ -22,22 +26,26 @@ def update_x(x, p, alpha):
     return sat16(x + scale(p, *alpha, 2))
 
 
-def update_r(r, q, alpha):
-    """r = r - alpha q. alpha is 4 times the true step, and q has the LSB of r."""
-    return sat16(r - scale(q, *alpha, 2))
+def update_r(word, step, q, alpha):
+    """r = r - alpha q in 23 bits, from the stored word of r and the scale step of the iteration."""
+    r = int(shift_read(decode_r(word >> CODE_LSB, signed(word & MANTISSA_MASK, 14)), step))
+    return max(R_MIN, min(R_MAX, r - scale(q, *alpha, SHIFT_QR)))
 
 
-def dot_term(op, a, b):
-    """Product of one pixel. b is the 23-bit port value, of which r.z reads the low 16 bits."""
+def dot_term(op, a, b, round_bit=0):
+    """Product of one pixel. b is the 27-bit port value, of which r.z reads the low 16 bits.
+
+    r.r squares a + round_bit, the rounded r that the crossbar gives as its floor and the round bit.
+    """
     if op == DOT_RZ:
         return a * signed(b, 16)
     if op == DOT_PQ:
-        return rnd(a * signed(b, 23), 2)
+        return rnd(a * signed(b, Q_BITS), 6)
     if op == DOT_RR:
-        return a * a
+        return (a + round_bit) * (a + round_bit)
     raise ValueError(f"unknown dot product op {op}")
 
 
-def dot(op, a_values, b_values):
+def dot(op, a_values, b_values, rounds):
     """Sum of the products of one beat of pixels."""
-    return sum(dot_term(op, a, b) for a, b in zip(a_values, b_values))
+    return sum(dot_term(op, a, b, c) for a, b, c in zip(a_values, b_values, rounds))

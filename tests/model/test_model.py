@@ -198,7 +198,7 @@ def test_engine_gives_samples_in_gray_order():
     for shift in (0, 3):
         line = [int(v) for v in rng.integers(-2048, 2048, 64)]
         stream = [line[2 * (t % 32) + t // 32] for t in range(64)]
-        natural = dct.dct3(line, shift)
+        natural = dct.dct3(line, shift, list(eigen.COLUMN_FINE_BY_INDEX))
         result = dct.engine(stream, 1, shift)
         assert [result[n ^ (n >> 1)] for n in range(64)] == natural
 
@@ -271,13 +271,14 @@ def test_q_fits_its_width():
      (1, 1, 0), (-1, 1, 0), (0, -2, 0), (5, -3, -4), (32767, -4194304, -34358689792)],
 )
 def test_pq_rounds_each_product(p_value, q_value, expected):
-    assert vector.dot_term(vector.DOT_PQ, p_value, q_value & ((1 << 23) - 1)) == expected
+    q_value <<= model.SHIFT_PQ - 2
+    assert vector.dot_term(vector.DOT_PQ, p_value, q_value & ((1 << model.Q_BITS) - 1)) == expected
 
 
 def test_pq_of_the_solver_sums_rounded_products():
-    # every product of this p and q has remainder 2 and is negative, where the floor would lose 2,048
+    # every product of this p and q is a negative tie, where the floor would lose 2,048
     p = np.full((64, 64), -1)
-    q = np.full((64, 64), 2)
+    q = np.full((64, 64), 1 << (model.SHIFT_PQ - 1))
     assert int(np.sum(arith.rnd(p * q, model.SHIFT_PQ))) == -4096
     assert int(np.sum((p * q) >> model.SHIFT_PQ)) == -4096
     assert int(np.sum(arith.rnd(-p * q, model.SHIFT_PQ))) == 4096
@@ -288,13 +289,13 @@ def test_pq_of_the_solver_sums_rounded_products():
     divisors = gen_cases.step_scalars(phase, weight, 1)
     edges = model.edge_weights(weight)
     scale = model.region_scale(weight)
-    r = arith.sat16(arith.rnd(model.stencil_phase(phase, edges), model.SHIFT_R - scale))
-    step = model.scale_step(scale, model.magnitude_bits(r))
-    assert step != 0
-    r = model.shift_read(r, step)
+    written = np.clip(arith.rnd(model.stencil_phase(phase, edges), model.SHIFT_R - scale), model.R_MIN, model.R_MAX)
+    step = model.scale_step(scale, model.magnitude_bits(written))
+    r = model.transform_read(model.store_r(written), step)
     z = model.Preconditioner().apply(r, dict.fromkeys(model.STAGES, 0))
     q = np.clip(arith.rnd(model.stencil_vector(z, edges), model.SHIFT_Q - scale - step), model.Q_MIN, model.Q_MAX)
-    assert divisors[0][1] == sum(vector.dot_term(vector.DOT_PQ, int(a), int(b) & ((1 << 23) - 1)) for a, b in zip(z.ravel(), q.ravel()))
+    mask = (1 << model.Q_BITS) - 1
+    assert divisors[0][1] == sum(vector.dot_term(vector.DOT_PQ, int(a), int(b) & mask) for a, b in zip(z.ravel(), q.ravel()))
 
 
 def with_pixel(level, value, row=30, column=30):
@@ -385,23 +386,42 @@ def test_magnitude_bits(values, expected):
 @pytest.mark.parametrize(
     "scale, bits, expected",
     [
-        (0, 13, 0),
-        (0, 10, 3),
-        (0, 2, 6),  # held to SCALE_MAX
+        (0, 20, 0),
+        (0, 17, 3),
+        (0, 9, 6),  # held to SCALE_MAX
         (0, 0, 6),
-        (4, 2, 2),
-        (6, 5, 0),
-        (6, 13, 0),
-        (5, 14, -1),
-        (3, 15, -2),
-        (1, 15, -1),  # held to 0
-        (0, 15, 0),
-        (6, 15, -2),
+        (4, 9, 2),
+        (6, 12, 0),
+        (6, 20, 0),
+        (5, 21, -1),
+        (3, 22, -2),
+        (1, 22, -1),  # held to 0
+        (0, 22, 0),
+        (6, 22, -2),
     ],
 )
 def test_scale_step(scale, bits, expected):
-    assert model.SCALE_TARGET == 13 and model.SCALE_MAX == 6
-    assert model.scale_step(scale, bits) == expected
+    assert model.SCALE_TARGET == 20 and model.SCALE_MAX == 6
+    assert model.scale_step(scale, bits, 0) == expected
+    assert model.scale_step(scale, bits) == min(expected, 0)
+
+
+@pytest.mark.parametrize(
+    "scale, bits, p_bits, expected",
+    [(0, 10, 10, 4), (0, 10, 14, 0), (2, 10, 15, -1), (2, 10, 16, -2), (4, 17, 12, 2), (6, 22, 0, -2)],
+)
+def test_scale_step_keeps_p_in_range(scale, bits, p_bits, expected):
+    assert model.P_TARGET == 14
+    assert model.scale_step(scale, bits, p_bits) == expected
+
+
+def test_smooth_surface_steps_with_p():
+    # a smooth residual is small while z carries the whole correction, so r alone would take h to 6 at once
+    turns = 3 * (np.cos(np.pi * np.arange(64) / 63)[:, None] + np.cos(np.pi * np.arange(64) / 63)[None, :]) / 2
+    solution = model.solve(gen_cases.quantize(turns), np.full((64, 64), 255), limit=8)
+    assert solution.scales[0] == solution.scale == 0
+    assert solution.scales[-1] == model.SCALE_MAX
+    assert sum(solution.rails.values()) == 0
 
 
 @pytest.mark.parametrize(
@@ -445,45 +465,46 @@ def test_column_of_full_weight_keeps_r_off_its_rails():
     assert solution.rails["r"] == 0
 
     # r of pass R at h0 = 2 and after the first step down
-    r = arith.sat16(arith.rnd(model.stencil_phase(RAMP, model.edge_weights(COLUMN_23)), model.SHIFT_R - 2))
-    assert model.at_rails(r) == 0
+    r = arith.rnd(model.stencil_phase(RAMP, model.edge_weights(COLUMN_23)), model.SHIFT_R - 2)
+    assert model.at_rails(r, model.R_MIN, model.R_MAX) == 0
     assert solution.scales[0] < solution.scale
 
 
 def test_full_weight_band_between_the_pairs_stays_off_the_rails_in_pass_r():
     # columns 11 and 12 lie in different input pairs, so every pair minimum is 40 and h0 is 2. At h0 = 3 the ends
-    # of the band would reach 45,040.
+    # of the band would leave r's 23 bits.
     weight = np.full((64, 64), 40)
     weight[:, 11:13] = 255
     assert model.pair_minimums(weight)[2] == 40
     assert model.region_scale(weight) == 2
     total = model.stencil_phase(RAMP, model.edge_weights(weight))
-    assert model.at_rails(arith.sat16(arith.rnd(total, model.SHIFT_R - 2))) == 0
-    assert np.abs(arith.rnd(total, model.SHIFT_R - 3)).max() > 32767
+    assert model.at_rails(arith.rnd(total, model.SHIFT_R - 2), model.R_MIN, model.R_MAX) == 0
+    assert np.abs(arith.rnd(total, model.SHIFT_R - 3)).max() > model.R_MAX
 
 
 def first_iteration(phase, weight):
-    """r and h after pass R and after the first pass F."""
+    """r as r.r reads it, and h, after pass R and after the first pass F."""
     edges = model.edge_weights(weight)
     scale = model.region_scale(weight)
-    r = arith.sat16(arith.rnd(model.stencil_phase(phase, edges), model.SHIFT_R - scale))
-    first = (r, scale)
-    step = model.scale_step(scale, model.magnitude_bits(r))
-    r = model.shift_read(r, step)
+    written = np.clip(arith.rnd(model.stencil_phase(phase, edges), model.SHIFT_R - scale), model.R_MIN, model.R_MAX)
+    first = (model.residual_read(written), scale)
+    step = model.scale_step(scale, model.magnitude_bits(written))
+    stored = model.store_r(written)
+    r = model.shift_read(stored, step)
+    r_transform = model.transform_read(stored, step)
     scale += step
-    z = model.Preconditioner().apply(r, dict.fromkeys(model.STAGES, 0))
+    z = model.Preconditioner().apply(r_transform, dict.fromkeys(model.STAGES, 0))
     q = np.clip(arith.rnd(model.stencil_vector(z, edges), model.SHIFT_Q - scale), model.Q_MIN, model.Q_MAX)
-    alpha = divide(int(np.sum(r * z)), int(np.sum(arith.rnd(z * q, model.SHIFT_PQ))))
-    r = arith.sat16(r - arith.scale(q, *alpha, model.SHIFT_QR))
-    return first, (r, scale)
+    alpha = divide(int(np.sum(r_transform * z)), int(np.sum(arith.rnd(z * q, model.SHIFT_PQ))))
+    written = np.clip(r - arith.scale(q, *alpha, model.SHIFT_QR), model.R_MIN, model.R_MAX)
+    return first, (model.residual_read(written), scale)
 
 
 def test_residual_is_reported_at_2_to_the_minus_28():
-    weight = with_pixel(50, 255)
-    solution = model.solve(RAMP, weight, limit=2)
-    (r0, h0), (r1, h1) = first_iteration(RAMP, weight)
+    solution = model.solve(RAMP, COLUMN_23, limit=2)
+    (r0, h0), (r1, h1) = first_iteration(RAMP, COLUMN_23)
     assert solution.scale == h0 == 2
-    assert solution.scales[0] == h1 == 5
+    assert solution.scales[0] == h1 < h0
 
     # r.r rounded by 2 h, so that every scale reports at 2^-28
     assert solution.history[0] == arith.rnd(int(np.sum(r0 * r0)), 2 * h0)
@@ -494,27 +515,32 @@ def test_residual_is_reported_at_2_to_the_minus_28():
 
 def test_stop_test_at_a_fine_scale():
     weight = with_pixel(50, 255)
-    solution = model.solve(RAMP, weight, limit=1)
-    assert solution.scales == [5]
+    solution = model.solve(RAMP, weight, limit=2)
+    assert solution.scales[0] == solution.scale == 2
+    assert solution.scales[1] == 5
 
     # the stop test compares the reported residual with T << 12
-    threshold = (solution.history[1] + (1 << model.THRESHOLD_SHIFT) - 1) >> model.THRESHOLD_SHIFT
+    threshold = (solution.history[2] + (1 << model.THRESHOLD_SHIFT) - 1) >> model.THRESHOLD_SHIFT
     stopped = model.solve(RAMP, weight, limit=4, threshold=threshold)
-    assert stopped.converged and stopped.iterations == 1
-    assert model.solve(RAMP, weight, limit=4, threshold=threshold - 1).iterations > 1
+    assert stopped.converged and stopped.iterations == 2
+    assert model.solve(RAMP, weight, limit=4, threshold=threshold - 1).iterations > 2
 
 
-def test_eigen_fine_bits_never_add_saturation():
+def test_eigen_fine_bits_keep_the_scaling_shift():
+    # the right shift 32 - zeros - fine less the reciprocal's 20 fraction bits is 0 or more but at (0, 1) and (1, 0)
     for k in range(64):
         for l in range(64):
+            if k == 0 and l == 0:
+                continue
             fine = eigen.fine_bits(k, l)
-            assert fine == eigen.FINE_BY_INDEX[max(k, l)] <= dct.FINE_MAX
-            if fine and (k or l):
-                assert eigen.eigenvalue(k, l) >= 1 << (eigen.COS_FRACTION + fine - 8)
-                assert abs(eigen.eigen_scale(-32768, k, l)) < 32768
+            assert fine <= eigen.FINE_BY_INDEX[max(k, l)] <= dct.FINE_MAX
+            assert eigen.COLUMN_FINE_BY_INDEX[max(k, l)] <= min(fine, dct.OUT_FINE_MAX)
+            _, zeros = eigen.reciprocal(eigen.eigenvalue(k, l))
+            assert 12 - zeros - fine >= 0
+    assert eigen.fine_bits(0, 1) == eigen.fine_bits(1, 0) == 0 < eigen.fine_bits(1, 1)
 
 
-@pytest.mark.parametrize("c, k, l", [(-8192, 3, 14), (8192, 3, 14), (-16384, 8, 9), (16384, 9, 8), (-32768, 0, 21)])
+@pytest.mark.parametrize("c, k, l", [(-4096, 3, 14), (4096, 3, 14), (-8192, 8, 9), (8192, 9, 8), (-16384, 0, 21)])
 def test_eigen_rounds_exact_ties_away_from_zero(c, k, l):
     recip, zeros = eigen.reciprocal(eigen.eigenvalue(k, l))
     shift = eigen.RESULT_SHIFT - zeros - eigen.fine_bits(k, l)
@@ -527,7 +553,7 @@ def test_eigen_rounds_exact_ties_away_from_zero(c, k, l):
 def test_dct3_fine_bits_are_exact():
     # a coefficient c << f that carries f fine bits enters as c does
     rng = np.random.default_rng(31)
-    line = [int(v) for v in rng.integers(-2048, 2048, 64)]
+    line = [int(v) for v in rng.integers(-1024, 1024, 64)]
     for fine in range(dct.FINE_MAX + 1):
         assert dct.dct3([v << fine for v in line], 0, [fine] * 64) == dct.dct3(line, 0)
     mixed = [int(v) for v in rng.integers(0, dct.FINE_MAX + 1, 64)]
@@ -550,15 +576,20 @@ def test_unit_models_match_solver():
     q = arith.rnd(model.stencil_vector(p, edges), model.SHIFT_Q)
     assert np.array_equal(stencil.stencil_out(p, weight, shift, gain, stencil.PLAIN), q)
     phase = rng.integers(0, 65536, (64, 64))
-    r = arith.sat16(arith.rnd(model.stencil_phase(phase, edges), model.SHIFT_R))
+    r = np.clip(arith.rnd(model.stencil_phase(phase, edges), model.SHIFT_R), model.R_MIN, model.R_MAX)
     assert np.array_equal(stencil.stencil_out(phase, weight, shift, gain, stencil.PHASE), r)
 
     alpha = divide(int(rng.integers(1, 1 << 40)), int(rng.integers(1, 1 << 44)))
-    for x_value, p_value, r_value, q_value in zip(p.ravel()[:200], p.ravel()[200:400], r.ravel()[:200], q.ravel()[:200]):
+    code, mantissa = model.encode_r(r)
+    words = (code << 14 | (mantissa & 0x3FFF)).ravel()
+    stored = model.decode_r(code, mantissa).ravel()
+    for index, (x_value, p_value, q_value) in enumerate(zip(p.ravel()[:200], p.ravel()[200:400], q.ravel()[:200])):
+        step = index % 9 - 2
+        r_value = int(model.shift_read(stored[index], step))
         x_new = arith.sat16(int(x_value) + arith.scale(int(p_value), *alpha, model.SHIFT_X))
-        r_new = arith.sat16(int(r_value) - arith.scale(int(q_value), *alpha, model.SHIFT_QR))
+        r_new = min(model.R_MAX, max(model.R_MIN, r_value - arith.scale(int(q_value), *alpha, model.SHIFT_QR)))
         assert vector.update_x(int(x_value), int(p_value), alpha) == x_new
-        assert vector.update_r(int(r_value), int(q_value), alpha) == r_new
+        assert vector.update_r(int(words[index]), step, int(q_value), alpha) == r_new
 
 
 def test_zero_weights_end_at_once():
@@ -837,6 +868,6 @@ def test_extra_cases_are_generated():
     assert sorted(path.parent.parent.name for path in EXTRA_CASES.glob("*/*/out.txt")) == sorted(name for name, _ in runs)
 
 
-def test_transform_bound_rejects_a_row_inside_22_bits():
-    with pytest.raises(SystemExit, match="inside 22 bits"):
+def test_transform_bound_rejects_a_row_below_half_the_range():
+    with pytest.raises(SystemExit, match="not above half of 24 bits"):
         gen_extra_cases.case_transform_bound(step=0x2000)
