@@ -48,7 +48,8 @@ module unwrap
   logic [7:0]         weight_gain;
   logic [2:0]         scale;
   logic signed [3:0]  read_step;
-  logic [14:0]        r_magnitude;
+  logic [21:0]        r_magnitude;
+  logic [14:0]        p_magnitude;
   logic               scalar_sign;
   logic [23:0]        scalar_m;
   logic signed [7:0]  scalar_k;
@@ -113,7 +114,7 @@ module unwrap
   logic [3:0][15:0]   st_in_v;
   logic [3:0][7:0]    st_in_w;
   logic               st_out_valid;
-  logic [3:0][22:0]   st_out_s;
+  logic [3:0][26:0]   st_out_s;
   logic [3:0][15:0]   st_out_center;
 
   logic               upd_valid;
@@ -122,15 +123,16 @@ module unwrap
   logic [3:0][15:0]   upd_p;
   logic [3:0][15:0]   upd_x;
   logic [3:0][15:0]   upd_r;
-  logic [3:0][22:0]   upd_q;
+  logic [3:0][26:0]   upd_q;
   logic               upd_out_valid;
   logic [3:0][15:0]   upd_p_new;
   logic [3:0][15:0]   upd_x_new;
-  logic [3:0][15:0]   upd_r_new;
+  logic [3:0][22:0]   upd_r_new;
   logic               dot_valid;
   logic [1:0]         dot_op;
   logic [3:0][15:0]   dot_a;
-  logic [3:0][22:0]   dot_b;
+  logic [3:0]         dot_round;
+  logic [3:0][26:0]   dot_b;
   logic               wr_overflow;
 
   // ---------------------------------------------------------------- CLOCK GATES
@@ -252,6 +254,7 @@ module unwrap
     .scale            (scale),
     .read_step        (read_step),
     .r_magnitude      (r_magnitude),
+    .p_magnitude      (p_magnitude),
     .scalar_sign      (scalar_sign),
     .scalar_m         (scalar_m),
     .scalar_k         (scalar_k),
@@ -291,6 +294,7 @@ module unwrap
     .pass_start      (pass_start),
     .read_step       (read_step),
     .r_magnitude     (r_magnitude),
+    .p_magnitude     (p_magnitude),
     .rd_w_req        (rd_w_req),
     .rd_w_addr       (rd_w_addr),
     .rd_r_req        (rd_r_req),
@@ -340,6 +344,7 @@ module unwrap
     .dot_valid       (dot_valid),
     .dot_op          (dot_op),
     .dot_a           (dot_a),
+    .dot_round       (dot_round),
     .dot_b           (dot_b),
     .eg_word_valid   (eg_word_valid),
     .eg_word         (eg_word),
@@ -401,6 +406,7 @@ module unwrap
     .upd_p         (upd_p),
     .upd_x         (upd_x),
     .upd_r         (upd_r),
+    .upd_step      (read_step),
     .upd_q         (upd_q),
     .upd_sign      (scalar_sign),
     .upd_m         (scalar_m),
@@ -413,6 +419,7 @@ module unwrap
     .dot_valid     (dot_valid),
     .dot_op        (dot_op),
     .dot_a         (dot_a),
+    .dot_round     (dot_round),
     .dot_b         (dot_b),
     .dot_sum       (dot_sum),
     .dot_busy      (dot_busy)

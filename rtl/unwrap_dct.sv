@@ -8,8 +8,9 @@ module unwrap_dct
   input  logic               rst,
   input  logic               mode,
   input  logic [2:0]         shift,
-  input  logic               fine_on,    // DCT-III coefficients carry fine bits
-  input  logic [2:0]         fine_line,  // fine bits of the input line's index
+  input  logic               fine_on,    // DCT-III line of pass C
+  input  logic [2:0]         fine_line,  // fine bits that pass C leaves on the input line's column
+  input  logic               fine_odd,   // the input line's column is odd
   input  logic               in_valid,
   input  logic               in_first,
   input  logic signed [15:0] in_data,
@@ -105,17 +106,68 @@ module unwrap_dct
 
   // DCT-III ENTRY
   // The coefficients wait EQUALIZE cycles. X[0] enters at half weight. A
-  // coefficient with fine bits enters shifted by as many bits less. Its count
-  // is the larger of its line's and its own index's, and the line's is held
-  // from the line's first coefficient at the entry, because the port moves on
-  // to the next line EQUALIZE cycles earlier.
+  // coefficient with fine bits enters shifted by as many bits less. In pass C,
+  // coefficient k of column l carries fine_bits(k, l), which is
+  // fine_entry(max(k, l)) but for coefficient 1 - l of columns 0 and 1. The
+  // column part is held from the line's first coefficient at the entry,
+  // because the port moves on to the next line EQUALIZE cycles earlier. In
+  // pass D, coefficient k carries the bits that pass C left on column k.
+
+  `include "unwrap_eigen_fine.svh"
+
+  // Count of a column's coefficients by the bits it keeps on its result
+  function automatic logic [7:0][2:0] entry_by_column();
+    logic [7:0][2:0] counts;
+    counts = '0;
+    for (int index = 63; index >= 0; index--) begin
+      counts[column_fine_entry(6'(index))] = fine_entry(6'(index));
+    end
+    return counts;
+  endfunction
+
+  localparam logic [7:0][2:0] ENTRY_BY_COLUMN = entry_by_column();
+
+  // Entry count of coefficient k in pass C as the logic below forms it
+  function automatic logic [2:0] pass_c_fine(input logic [5:0] k, input logic [5:0] l);
+    logic [2:0] column;
+    column = column_fine_entry(l);
+    if (column == 3'd0 && k == {5'd0, !l[0]}) begin
+      return 3'd0;
+    end
+    if (k == 6'd0 || fine_entry(k) < ENTRY_BY_COLUMN[column]) begin
+      return ENTRY_BY_COLUMN[column];
+    end
+    return fine_entry(k);
+  endfunction
+
+  // Every (k, l) of pass C, and pass D's X[0], which carries none
+  function automatic bit fine_tables_match();
+    for (int l = 0; l < 64; l++) begin
+      for (int k = 0; k < 64; k++) begin
+        if (pass_c_fine(6'(k), 6'(l)) != fine_bits(6'(k), 6'(l))) begin
+          return 1'b0;
+        end
+      end
+    end
+    return column_fine_entry(6'd0) == 3'd0;
+  endfunction
+
+  if (!fine_tables_match()) begin : g_fine_check
+    $error("fine_bits must follow from fine_entry and column_fine_entry, which must be 0 at index 0");
+  end
 
   logic signed [15:0] entering;
   logic signed [DCT_WIDTH-1:0] entry;
   logic [5:0] entry_slot;      // slot of the coefficient at the entry in the next cycle
-  logic [2:0] line_fine;
+  logic [5:0] entry_index;     // its coefficient index
+  logic [2:0] line_fine;       // fine bits that the entering line keeps on its result
   logic [2:0] next_line_fine;
-  logic [2:0] slot_fine;
+  logic       line_odd;        // the entering line's column is odd
+  logic       next_line_odd;
+  logic       pair_skip;       // coefficient 1 - l of column l below 2, which carries none
+  logic [2:0] first_fine;      // count of X[0], from the port
+  logic [2:0] line_entry_fine; // column count of the other coefficients
+  logic [2:0] index_fine;
   logic [2:0] next_fine;
   logic [2:0] entry_shift;
 
@@ -129,23 +181,29 @@ module unwrap_dct
   );
 
   assign entry_slot = next_phase - 6'(EQUALIZE);
-  assign next_line_fine = (entry_slot == 6'd0) ? fine_line : line_fine;
+  assign entry_index = {entry_slot[4:0], entry_slot[5]};
+  assign next_line_fine = (entry_slot == 6'd0) ? (fine_on ? fine_line : 3'd0) : line_fine;
+  assign next_line_odd = (entry_slot == 6'd0) ? fine_odd : line_odd;
+  assign pair_skip = fine_on && (next_line_fine == 3'd0) && (entry_index == {5'd0, !next_line_odd});
+  assign first_fine = fine_on ? ENTRY_BY_COLUMN[fine_line] : 3'd0;
+  assign line_entry_fine = fine_on ? ENTRY_BY_COLUMN[line_fine] : 3'd0;
+  assign index_fine = fine_on ? fine_entry(entry_index) : column_fine_entry(entry_index);
 
-  // coefficients 0 to 5 sit in slots 0, 32, 1, 33, 2 and 34
   always_comb begin
-    case (entry_slot)
-      6'd0, 6'd32: slot_fine = 3'd0;
-      6'd1:        slot_fine = 3'd1;
-      6'd33:       slot_fine = 3'd2;
-      6'd2, 6'd34: slot_fine = 3'd3;
-      default:     slot_fine = 3'd4;
-    endcase
+    if (pair_skip) begin
+      next_fine = 3'd0;
+    end else if (entry_slot == 6'd0) begin
+      next_fine = first_fine;
+    end else if (index_fine > line_entry_fine) begin
+      next_fine = index_fine;
+    end else begin
+      next_fine = line_entry_fine;
+    end
   end
-
-  assign next_fine = !fine_on ? 3'd0 : (slot_fine > next_line_fine) ? slot_fine : next_line_fine;
 
   always_ff @(posedge clk) begin
     line_fine <= next_line_fine;
+    line_odd <= next_line_odd;
     entry_shift <= ((entry_slot == 6'd0) ? 3'(DCT_FRACTION_III - 1) : 3'(DCT_FRACTION_III)) - next_fine;
   end
 
@@ -279,25 +337,42 @@ module unwrap_dct
   end
 
   // OUTPUT ROUNDING
-  // sat16(rnd(value, fraction + shift)), ties away from zero. DCT-II rounds
-  // the output of the last unit, DCT-III that of level 64.
+  // sat16(rnd(value, fraction + shift - fine)), ties away from zero, where a
+  // line of pass C keeps the fine bits of its column. DCT-II rounds the output
+  // of the last unit, DCT-III that of level 64.
+  //
+  // More than one line is in flight, so the shift of each line is set aside
+  // when the next one enters and taken up by the first stage at the line's
+  // first result. The second stage keeps its own copy for the last result of
+  // the line before.
 
+  localparam logic [5:0] ROUND_PHASE = 6'(offset_ii(UNITS));  // phase at slot 0 of the first stage
+
+  logic [3:0] waiting_drop;  // right shift of the line between entry and rounding
+  logic [3:0] round_drop;
+  logic [3:0] scale_drop;
   logic signed [DCT_WIDTH-1:0] result;
   logic signed [15:0] rounded_result;
-  logic [3:0] dropped;  // bits that the rounding drops
   logic signed [DCT_WIDTH:0] half_lsb;
   logic signed [DCT_WIDTH:0] rounded;
   logic signed [DCT_WIDTH:0] scaled;
 
+  always_ff @(posedge clk) begin
+    if (entry_slot == 6'd0) begin
+      waiting_drop <= mode_q ? 4'(DCT_FRACTION_III) + 4'(shift_q) - 4'(line_fine) : 4'(DCT_FRACTION_II) + 4'(shift_q);
+    end
+  end
+
+  assign round_drop = (phase == ROUND_PHASE) ? waiting_drop : scale_drop;
   assign result = mode_q ? unit_out[0] : unit_out[UNITS-1];
-  assign dropped = (mode_q ? 4'(DCT_FRACTION_III) : 4'(DCT_FRACTION_II)) + 4'(shift_q);
-  assign half_lsb = (DCT_WIDTH+1)'(1) <<< (dropped - 4'd1);
+  assign half_lsb = (DCT_WIDTH+1)'(1) <<< (round_drop - 4'd1);
 
   always_ff @(posedge clk) begin
+    scale_drop <= round_drop;
     rounded <= (DCT_WIDTH+1)'(result) + half_lsb - (DCT_WIDTH+1)'(result[DCT_WIDTH-1]);
   end
 
-  assign scaled = rounded >>> dropped;
+  assign scaled = rounded >>> scale_drop;
 
   always_ff @(posedge clk) begin
     if (scaled > 32767) begin

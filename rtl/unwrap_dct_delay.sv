@@ -1,7 +1,7 @@
 // Fixed delay line of the transform engine, with every other stage stored inverted.
 module unwrap_dct_delay #(
   parameter int DEPTH = 1,
-  parameter int WIDTH = 22
+  parameter int WIDTH = 24
 ) (
   input  logic                    clk,
   input  logic signed [WIDTH-1:0] in_data,

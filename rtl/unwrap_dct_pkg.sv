@@ -6,9 +6,9 @@ package unwrap_dct_pkg;
 
   // INTERNAL FORMAT
   // Must match DATA_BITS and FRACTION_BITS of model/dct.py.
-  localparam int DCT_WIDTH = 22;
+  localparam int DCT_WIDTH = 24;
   localparam int DCT_FRACTION_II = 1;
-  localparam int DCT_FRACTION_III = 5;
+  localparam int DCT_FRACTION_III = 7;
   localparam logic signed [DCT_WIDTH-1:0] DCT_MAX = {1'b0, {(DCT_WIDTH-1){1'b1}}};
   localparam logic signed [DCT_WIDTH-1:0] DCT_MIN = {1'b1, {(DCT_WIDTH-1){1'b0}}};
 

@@ -1,7 +1,7 @@
 // Moves selected samples of a stream DEPTH slots ahead through one delay line.
 module unwrap_dct_swap #(
   parameter int DEPTH = 1,
-  parameter int WIDTH = 22,
+  parameter int WIDTH = 24,
   parameter bit REGISTERED = 1'b1   // out_data from a register, a cycle later
 ) (
   input  logic                    clk,

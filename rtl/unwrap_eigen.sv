@@ -51,14 +51,11 @@ module unwrap_eigen
   // S1 EIGENVALUE AND FINE BITS
 
   logic [23:0] lambda_s1;
-  logic [5:0]  index_max;
   logic [2:0]  fine_s1;
-
-  assign index_max = (in_k > in_l) ? in_k : in_l;
 
   always_ff @(posedge clk) begin
     lambda_s1 <= {1'b0, cosine_entry(in_k)} + {1'b0, cosine_entry(in_l)};
-    fine_s1 <= fine_entry(index_max);
+    fine_s1 <= fine_bits(in_k, in_l);
   end
 
   // S2 NORMALIZE AND SEED

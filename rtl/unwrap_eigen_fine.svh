@@ -2,6 +2,22 @@
 
 // fine bits by max(k, l)
 function automatic logic [2:0] fine_entry(input logic [5:0] index);
+  if (index < 6'd2) return 3'd1;
+  else if (index < 6'd3) return 3'd2;
+  else if (index < 6'd4) return 3'd3;
+  else if (index < 6'd6) return 3'd4;
+  else return 3'd5;
+endfunction
+
+// fine bits of coefficient (k, l)
+function automatic logic [2:0] fine_bits(input logic [5:0] k, input logic [5:0] l);
+  if (k == 6'd0 && l == 6'd1) return 3'd0;
+  if (k == 6'd1 && l == 6'd0) return 3'd0;
+  return fine_entry((k > l) ? k : l);
+endfunction
+
+// fine bits that pass C leaves on column l
+function automatic logic [2:0] column_fine_entry(input logic [5:0] index);
   if (index < 6'd2) return 3'd0;
   else if (index < 6'd3) return 3'd1;
   else if (index < 6'd4) return 3'd2;

@@ -41,6 +41,7 @@ module unwrap_lane
   logic [3:0] in_line;
   logic       in_started;
   logic [5:0] in_column;
+  logic [5:0] in_index;   // coefficient index l of the input line
   logic [2:0] fine_line;
 
   always_ff @(posedge lane_clk) begin
@@ -54,7 +55,8 @@ module unwrap_lane
   end
 
   assign in_column = {in_line, 2'(LANE)};
-  assign fine_line = fine_entry({in_column[4:0], in_column[5]});
+  assign in_index = {in_column[4:0], in_column[5]};
+  assign fine_line = column_fine_entry(in_index);
 
   // TRANSFORM
   logic               dct_early_valid;  // dct_valid, EIGEN_INDEX_LEAD cycles ahead
@@ -71,6 +73,7 @@ module unwrap_lane
     .shift       (shift),
     .fine_on     (fine_on),
     .fine_line   (fine_line),
+    .fine_odd    (in_index[0]),
     .in_valid    (in_valid),
     .in_first    (in_first),
     .in_data     (in_data),

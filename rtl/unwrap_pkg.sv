@@ -23,8 +23,8 @@ package unwrap_pkg;
   localparam logic [1:0] DOT_RR = 2'd2;
 
   // TRANSFORM SCALING
-  localparam logic [2:0] SHIFT_A = 3'd3;
-  localparam logic [2:0] SHIFT_B = 3'd3;
+  localparam logic [2:0] SHIFT_A = 3'd4;
+  localparam logic [2:0] SHIFT_B = 3'd2;
   localparam logic [2:0] SHIFT_C = 3'd0;
   localparam logic [2:0] SHIFT_D = 3'd0;
 

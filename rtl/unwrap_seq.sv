@@ -33,7 +33,8 @@ module unwrap_seq
   output logic [7:0]         weight_gain,
   output logic [2:0]         scale,
   output logic signed [3:0]  read_step,
-  input  logic [14:0]        r_magnitude,
+  input  logic [21:0]        r_magnitude,
+  input  logic [14:0]        p_magnitude,
   output logic               scalar_sign,
   output logic [23:0]        scalar_m,
   output logic signed [7:0]  scalar_k,
@@ -196,28 +197,60 @@ module unwrap_seq
   assign region_scale = (scale_guard < scale_count) ? scale_guard : scale_count;
 
   // SCALE STEP
-  // Before each iteration h moves so that the largest r of the last pass R or F has 13 magnitude bits, within 0 to 6.
-  // r_magnitude is the OR of the magnitude bits of every r that pass wrote.
-  logic [3:0]        magnitude_bits;
-  logic signed [4:0] step_wanted;
+  // Before each iteration h moves so that the largest r of the last pass R or F has 20 magnitude bits, within 0 to 6,
+  // and a step up is held to what leaves the largest p of the last pass E 14 magnitude bits. r_magnitude and
+  // p_magnitude are the OR of the magnitude bits of every value those passes wrote.
+  logic [4:0]        magnitude_bits;
+  logic signed [5:0] step_wanted;
   logic signed [3:0] step_next;
+  logic [3:0]        p_bits;
+  logic signed [4:0] p_room;
+  logic signed [4:0] scale_room;
+  logic signed [3:0] step_high;  // max(-h, min(6 - h, 14 - p_bits))
 
   always_comb begin
-    magnitude_bits = 4'd0;
-    for (int i = 0; i < 15; i++) begin
+    magnitude_bits = 5'd0;
+    for (int i = 0; i < 22; i++) begin
       if (r_magnitude[i]) begin
-        magnitude_bits = 4'(i + 1);
+        magnitude_bits = 5'(i + 1);
       end
     end
   end
 
-  assign step_wanted = 5'sd13 - signed'({1'b0, magnitude_bits});
+  always_comb begin
+    p_bits = 4'd0;
+    for (int i = 0; i < 15; i++) begin
+      if (p_magnitude[i]) begin
+        p_bits = 4'(i + 1);
+      end
+    end
+  end
+
+  assign p_room = 5'sd14 - signed'({1'b0, p_bits});
+  assign scale_room = 5'sd6 - signed'({2'b0, scale});
+
+  // The bound from p and h is registered, since both hold still through passes R and F. The step after pass R opens
+  // the first iteration, which has no p yet and never steps up. first_iteration cannot mark it, because it stays
+  // asserted until the end of the first pass F.
+  always_ff @(posedge clk) begin
+    if (pass == PASS_R) begin
+      step_high <= 4'sd0;
+    end else if (p_room >= scale_room) begin
+      step_high <= 4'(scale_room);
+    end else if (p_room < -signed'({2'b0, scale})) begin
+      step_high <= -signed'({1'b0, scale});
+    end else begin
+      step_high <= 4'(p_room);
+    end
+  end
+
+  assign step_wanted = 6'sd20 - signed'({1'b0, magnitude_bits});
 
   always_comb begin
-    if (step_wanted < -signed'({2'b0, scale})) begin
+    if (step_wanted < -signed'({3'b0, scale})) begin
       step_next = -signed'({1'b0, scale});
-    end else if (step_wanted > 5'sd6 - signed'({2'b0, scale})) begin
-      step_next = 4'sd6 - signed'({1'b0, scale});
+    end else if (step_wanted > 6'(step_high)) begin
+      step_next = step_high;
     end else begin
       step_next = 4'(step_wanted);
     end

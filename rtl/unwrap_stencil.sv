@@ -11,7 +11,7 @@ module unwrap_stencil (
   input  logic [3:0][15:0]    in_v,
   input  logic [3:0][7:0]     in_w,
   output logic                out_valid,
-  output logic [3:0][22:0]    out_s,
+  output logic [3:0][26:0]    out_s,
   output logic [3:0][15:0]    out_center
 );
 
@@ -319,46 +319,46 @@ module unwrap_stencil (
 
   localparam int SCALED_BITS = SUM_BITS + 6;
 
-  logic [3:0][22:0] out_s_next;
+  logic [3:0][26:0] out_s_next;
 
   for (genvar j = 0; j < 4; j++) begin : g_round
-    logic signed [SCALED_BITS-1:0] scaled;
-    logic                          negative;
-    logic                          up_phase;
-    logic                          up_plain;
-    logic signed [SCALED_BITS-19:0] quotient_phase;
-    logic signed [SCALED_BITS-13:0] quotient_plain;
-    logic [15:0]                   clamped;
-    logic [22:0]                   clamped_plain;
+    logic signed [SCALED_BITS-1:0]  scaled;
+    logic                           negative;
+    logic                           up_phase;
+    logic                           up_plain;
+    logic signed [SCALED_BITS-12:0] quotient_phase;
+    logic signed [SCALED_BITS-9:0]  quotient_plain;
+    logic [22:0]                    clamped_phase;
+    logic [26:0]                    clamped_plain;
 
     assign scaled = SCALED_BITS'(sum_total[j]) <<< scale;
     assign negative = scaled[SCALED_BITS-1];
-    assign up_phase = scaled[17] & (!negative | (|scaled[16:0]));
-    assign up_plain = scaled[11] & (!negative | (|scaled[10:0]));
-    assign quotient_phase = scaled[SCALED_BITS-1:18] + (SCALED_BITS - 18)'(up_phase);
-    assign quotient_plain = scaled[SCALED_BITS-1:12] + (SCALED_BITS - 12)'(up_plain);
+    assign up_phase = scaled[10] & (!negative | (|scaled[9:0]));
+    assign up_plain = scaled[7] & (!negative | (|scaled[6:0]));
+    assign quotient_phase = scaled[SCALED_BITS-1:11] + (SCALED_BITS - 11)'(up_phase);
+    assign quotient_plain = scaled[SCALED_BITS-1:8] + (SCALED_BITS - 8)'(up_plain);
 
     always_comb begin
-      if (quotient_phase > 32767) begin
-        clamped = 16'h7fff;
-      end else if (quotient_phase < -32768) begin
-        clamped = 16'h8000;
+      if (quotient_phase > 4194303) begin
+        clamped_phase = 23'h3fffff;
+      end else if (quotient_phase < -4194304) begin
+        clamped_phase = 23'h400000;
       end else begin
-        clamped = quotient_phase[15:0];
+        clamped_phase = quotient_phase[22:0];
       end
     end
 
     always_comb begin
-      if (quotient_plain > 4194303) begin
-        clamped_plain = 23'h3fffff;
-      end else if (quotient_plain < -4194304) begin
-        clamped_plain = 23'h400000;
+      if (quotient_plain > 67108863) begin
+        clamped_plain = 27'h3ffffff;
+      end else if (quotient_plain < -67108864) begin
+        clamped_plain = 27'h4000000;
       end else begin
-        clamped_plain = quotient_plain[22:0];
+        clamped_plain = quotient_plain[26:0];
       end
     end
 
-    assign out_s_next[j] = sum_mode ? clamped_plain : {{7{clamped[15]}}, clamped};
+    assign out_s_next[j] = sum_mode ? clamped_plain : {{4{clamped_phase[22]}}, clamped_phase};
   end
 
   always_ff @(posedge clk) begin

@@ -1,19 +1,22 @@
 // Scales one pixel by a step scalar and rounds it for the update adders.
 module unwrap_vector_scale #(
-  parameter int WIDTH = 16
+  parameter int WIDTH = 16,
+  parameter int TERM = 18            // term bits before the round bit
 ) (
   input  logic                    clk,
   input  logic signed [WIDTH-1:0] value,
   input  logic        [23:0]      m,
   input  logic        [5:0]       amount_s1,   // shift s - 1, at most 63
-  input  logic [WIDTH+23:0]       mask_s1,     // product bits at or above amount + 18
+  input  logic [WIDTH+23:0]       mask_s1,     // product bits at or above amount + TERM
   input  logic                    left_s1,     // shift s of 0 or less
   input  logic                    scalar_zero_s1,
-  output logic signed [17:0]      term_s2,
+  output logic signed [TERM-1:0]  term_s2,
   output logic                    round_s2
 );
 
   localparam int PRODUCT = WIDTH + 24;
+  localparam logic signed [TERM-1:0] TERM_MIN = {1'b1, {(TERM - 1){1'b0}}};
+  localparam logic signed [TERM-1:0] TERM_MAX = {1'b0, {(TERM - 1){1'b1}}};
 
   // S1 PARTIAL PRODUCTS
   //
@@ -38,32 +41,32 @@ module unwrap_vector_scale #(
   logic signed [PRODUCT-1:0] shifted;
   logic                      overflow;
   logic                      negative;
-  logic [PRODUCT-20:0]       shifted_high_unused;
+  logic [PRODUCT-TERM-2:0]   shifted_high_unused;
 
   assign product_high = high_s1 + (low_s1 >>> 12);
   assign product = {product_high, low_s1[11:0]};
   assign shifted = product >>> amount_s1;
-  assign shifted_high_unused = shifted[PRODUCT-1:19];
+  assign shifted_high_unused = shifted[PRODUCT-1:TERM+1];
   assign negative = product[PRODUCT-1];
   assign overflow = |((product ^ {PRODUCT{negative}}) & mask_s1);
 
-  // A shift of 0 or less moves a nonzero product (at least 2^23 with the
-  // divider's mantissa) far beyond the 16-bit result, so it only saturates.
+  // A shift of 0 or less leaves a nonzero product at 2^23 or more with the
+  // divider's mantissa, beyond the result of either update, so it only saturates.
   always_ff @(posedge clk) begin
     if (left_s1) begin
       if (!nonzero_s1 || scalar_zero_s1) begin
         term_s2 <= '0;
       end else if (negative) begin
-        term_s2 <= 18'sh20000;
+        term_s2 <= TERM_MIN;
       end else begin
-        term_s2 <= 18'sh1ffff;
+        term_s2 <= TERM_MAX;
       end
       round_s2 <= 1'b0;
     end else if (overflow) begin
-      term_s2 <= negative ? 18'sh20000 : 18'sh1ffff;
+      term_s2 <= negative ? TERM_MIN : TERM_MAX;
       round_s2 <= 1'b0;
     end else begin
-      term_s2 <= shifted[18:1];
+      term_s2 <= shifted[TERM:1];
       round_s2 <= shifted[0];
     end
   end

@@ -10,19 +10,22 @@ module unwrap_vector_update
   input  logic [VEC_PIXELS-1:0][15:0]      upd_z,
   input  logic [VEC_PIXELS-1:0][15:0]      upd_p,
   input  logic [VEC_PIXELS-1:0][15:0]      upd_x,
-  input  logic [VEC_PIXELS-1:0][15:0]      upd_r,
-  input  logic [VEC_PIXELS-1:0][22:0]      upd_q,
+  input  logic [VEC_PIXELS-1:0][15:0]      upd_r,      // stored words of r
+  input  logic signed [3:0]                upd_step,   // scale step of r reads
+  input  logic [VEC_PIXELS-1:0][26:0]      upd_q,
   input  logic                             upd_sign,
   input  logic [23:0]                      upd_m,
   input  logic signed [7:0]                upd_k,
   output logic                             upd_out_valid,
   output logic [VEC_PIXELS-1:0][15:0]      upd_p_new,
   output logic [VEC_PIXELS-1:0][15:0]      upd_x_new,
-  output logic [VEC_PIXELS-1:0][15:0]      upd_r_new
+  output logic [VEC_PIXELS-1:0][22:0]      upd_r_new
 );
 
   localparam int P_PRODUCT = 40;
-  localparam int Q_PRODUCT = 47;
+  localparam int Q_PRODUCT = 51;
+  localparam int P_TERM = 18;
+  localparam int Q_TERM = 24;
 
   // VALID PIPELINE
 
@@ -41,7 +44,7 @@ module unwrap_vector_update
   // SHIFT DECODE
   //
   // The p term is shifted by k in the p update and by k + 2 in the x update,
-  // the q term always by k + 2. Shifts beyond the product width clamp to 63.
+  // the q term always by k - 1. Shifts beyond the product width clamp to 63.
 
   logic signed [8:0] p_shift;
   logic signed [8:0] q_shift;
@@ -51,16 +54,16 @@ module unwrap_vector_update
   logic [Q_PRODUCT-1:0] q_mask;
 
   assign p_shift = 9'(upd_k) + (upd_op ? 9'sd2 : 9'sd0);
-  assign q_shift = 9'(upd_k) + 9'sd2;
+  assign q_shift = 9'(upd_k) - 9'sd1;
   assign p_amount = (p_shift > 9'sd64) ? 6'd63 : 6'(p_shift - 9'sd1);
   assign q_amount = (q_shift > 9'sd64) ? 6'd63 : 6'(q_shift - 9'sd1);
 
   always_comb begin
     for (int i = 0; i < P_PRODUCT; i++) begin
-      p_mask[i] = (p_shift + 9'sd17 <= 9'(i));
+      p_mask[i] = (p_shift + 9'(P_TERM - 1) <= 9'(i));
     end
     for (int i = 0; i < Q_PRODUCT; i++) begin
-      q_mask[i] = (q_shift + 9'sd17 <= 9'(i));
+      q_mask[i] = (q_shift + 9'(Q_TERM - 1) <= 9'(i));
     end
   end
 
@@ -77,7 +80,8 @@ module unwrap_vector_update
   logic                  p_left_s1;
   logic                  q_left_s1;
   logic [VEC_PIXELS-1:0][15:0] p_base_s1;  // z, or x
-  logic [VEC_PIXELS-1:0][15:0] r_base_s1;
+  logic [VEC_PIXELS-1:0][15:0] r_word_s1;
+  logic signed [3:0]           step_s1;
 
   always_ff @(posedge clk) begin
     op_s1 <= upd_op;
@@ -91,18 +95,19 @@ module unwrap_vector_update
     p_left_s1 <= (p_shift <= 9'sd0);
     q_left_s1 <= (q_shift <= 9'sd0);
     p_base_s1 <= upd_op ? upd_x : upd_z;
-    r_base_s1 <= upd_r;
+    r_word_s1 <= upd_r;
+    step_s1 <= upd_step;
   end
 
   // S1 S2 SCALED TERMS
 
-  logic signed [17:0] p_term_s2 [VEC_PIXELS];
-  logic signed [17:0] q_term_s2 [VEC_PIXELS];
+  logic signed [P_TERM-1:0] p_term_s2 [VEC_PIXELS];
+  logic signed [Q_TERM-1:0] q_term_s2 [VEC_PIXELS];
   logic               p_round_s2 [VEC_PIXELS];
   logic               q_round_s2 [VEC_PIXELS];
 
   for (genvar i = 0; i < VEC_PIXELS; i++) begin : g_pixel
-    unwrap_vector_scale #(.WIDTH(16)) u_p_scale (
+    unwrap_vector_scale #(.WIDTH(16), .TERM(P_TERM)) u_p_scale (
       .clk            (clk),
       .value          ($signed(upd_p[i])),
       .m              (upd_m),
@@ -114,7 +119,7 @@ module unwrap_vector_update
       .round_s2       (p_round_s2[i])
     );
 
-    unwrap_vector_scale #(.WIDTH(23)) u_q_scale (
+    unwrap_vector_scale #(.WIDTH(27), .TERM(Q_TERM)) u_q_scale (
       .clk            (clk),
       .value          ($signed(upd_q[i])),
       .m              (upd_m),
@@ -127,16 +132,36 @@ module unwrap_vector_update
     );
   end
 
+  // r OF THE ITERATION
+  //
+  // The stored word {c, m} is worth m << 3c, moved by the scale step. Only
+  // code 0 with a negative step shifts right and rounds, by 1 or 2 bits.
+
+  function automatic logic [22:0] read_r(input logic [15:0] word, input logic signed [3:0] step);
+    logic signed [13:0] mantissa;
+    logic signed [5:0]  amount;
+    logic signed [14:0] biased;
+    mantissa = word[13:0];
+    amount = 6'({word[15:14], 1'b0}) + 6'(word[15:14]) + 6'(step);
+    if (amount >= 6'sd0) begin
+      return 23'(mantissa) <<< amount[3:0];
+    end
+    biased = 15'(mantissa) + ((amount == -6'sd1) ? 15'sd1 : 15'sd2) - 15'(word[13]);
+    return (amount == -6'sd1) ? 23'(biased >>> 1) : 23'(biased >>> 2);
+  endfunction
+
   logic                  first_s2;
   logic                  sign_s2;
   logic [VEC_PIXELS-1:0][15:0] p_base_s2;
-  logic [VEC_PIXELS-1:0][15:0] r_base_s2;
+  logic [VEC_PIXELS-1:0][22:0] r_base_s2;
 
   always_ff @(posedge clk) begin
     first_s2 <= first_s1 && !op_s1;
     sign_s2 <= sign_s1;
     p_base_s2 <= p_base_s1;
-    r_base_s2 <= r_base_s1;
+    for (int i = 0; i < VEC_PIXELS; i++) begin
+      r_base_s2[i] <= read_r(r_word_s1[i], step_s1);
+    end
   end
 
   // S3 ADD AND SATURATE
@@ -144,7 +169,7 @@ module unwrap_vector_update
   // The rounding half enters as the carry. Subtracting uses the inverted term
   // with the inverted round bit as carry, since -(t + c) = ~t + (1 - c).
 
-  function automatic logic [15:0] add_saturate(input logic [15:0] base, input logic signed [17:0] term,
+  function automatic logic [15:0] add_saturate(input logic [15:0] base, input logic signed [P_TERM-1:0] term,
                                                input logic round, input logic subtract);
     logic signed [18:0] sum;
     if (subtract) begin
@@ -161,6 +186,25 @@ module unwrap_vector_update
     return sum[15:0];
   endfunction
 
+  // The q term is clamped to 24 bits, twice the range of r, so a clamped
+  // term saturates the result just as the exact term would.
+  function automatic logic [22:0] add_saturate_r(input logic [22:0] base, input logic signed [Q_TERM-1:0] term,
+                                                 input logic round, input logic subtract);
+    logic signed [25:0] sum;
+    if (subtract) begin
+      sum = 26'($signed(base)) + 26'(~term) + 26'(!round);
+    end else begin
+      sum = 26'($signed(base)) + 26'(term) + 26'(round);
+    end
+    if (sum > 26'sd4194303) begin
+      return 23'h3fffff;
+    end
+    if (sum < -26'sd4194304) begin
+      return 23'h400000;
+    end
+    return sum[22:0];
+  endfunction
+
   logic [VEC_PIXELS-1:0][15:0] p_result;
 
   always_ff @(posedge clk) begin
@@ -170,7 +214,7 @@ module unwrap_vector_update
       end else begin
         p_result[i] <= add_saturate(p_base_s2[i], p_term_s2[i], p_round_s2[i], sign_s2);
       end
-      upd_r_new[i] <= add_saturate(r_base_s2[i], q_term_s2[i], q_round_s2[i], !sign_s2);
+      upd_r_new[i] <= add_saturate_r(r_base_s2[i], q_term_s2[i], q_round_s2[i], !sign_s2);
     end
   end
 

@@ -11,7 +11,8 @@ module unwrap_xbar
   input  logic [3:0]            pass,
   input  logic                  pass_start,
   input  logic signed [3:0]     read_step,    // scale step of r reads, -2 to 6
-  output logic [14:0]           r_magnitude,  // OR of the magnitude bits of the r written in this pass
+  output logic [21:0]           r_magnitude,  // OR of the magnitude bits of the r written in this pass
+  output logic [14:0]           p_magnitude,  // OR of the magnitude bits of the p written in the last pass E
 
   // READ REQUESTS
   input  logic                  rd_w_req,
@@ -53,7 +54,7 @@ module unwrap_xbar
   output logic [3:0][15:0]      st_in_v,
   output logic [3:0][7:0]       st_in_w,
   input  logic                  st_out_valid,
-  input  logic [3:0][22:0]      st_out_s,
+  input  logic [3:0][26:0]      st_out_s,
   input  logic [3:0][15:0]      st_out_center,
 
   // VECTOR UNIT
@@ -62,16 +63,17 @@ module unwrap_xbar
   output logic [3:0][15:0]      upd_zp,
   output logic [3:0][15:0]      upd_p,
   output logic [3:0][15:0]      upd_x,
-  output logic [3:0][15:0]      upd_r,
-  output logic [3:0][22:0]      upd_q,
+  output logic [3:0][15:0]      upd_r,        // stored words
+  output logic [3:0][26:0]      upd_q,
   input  logic                  upd_out_valid,
   input  logic [3:0][15:0]      upd_p_new,
   input  logic [3:0][15:0]      upd_x_new,
-  input  logic [3:0][15:0]      upd_r_new,
+  input  logic [3:0][22:0]      upd_r_new,
   output logic                  dot_valid,
   output logic [1:0]            dot_op,
   output logic [3:0][15:0]      dot_a,
-  output logic [3:0][22:0]      dot_b,
+  output logic [3:0]            dot_round,
+  output logic [3:0][26:0]      dot_b,
 
   // EGRESS
   output logic                  eg_word_valid,
@@ -272,22 +274,27 @@ module unwrap_xbar
     cross_x <= bank_rd_valid[8] ? bank_rd_data[8] : bank_rd_data[7];
   end
 
-  // r at the scale of the iteration: a left shift, or a right shift rounded with ties away from zero. The step
-  // leaves at most 13 magnitude bits, so the left shift never overflows.
-  function automatic logic [15:0] step_pixel(input logic [15:0] value, input logic signed [3:0] step);
-    logic signed [16:0] biased;
-    if (step >= 4'sd0) begin
-      return value << step[2:0];
-    end
-    biased = signed'({value[15], value}) + ((step == -4'sd1) ? 17'sd1 : 17'sd2) - 17'(value[15]);
-    return (step == -4'sd1) ? 16'(biased >>> 1) : 16'(biased >>> 2);
+  // r as the transform and r.z read it: the stored word {c, m} is worth m << 3c, taken to 2^-(14 + h) with one
+  // rounding by 7 - step - 3c, which is -8 to 9. The step leaves at most 20 magnitude bits, so the result fits.
+  function automatic logic [15:0] transform_pixel(input logic [15:0] word, input logic signed [3:0] step);
+    logic [4:0]         amount;     // 8 more than the right shift
+    logic signed [23:0] placed;     // m << 8, over a round bit
+    logic signed [23:0] shifted;
+    logic [23:0]        below;
+    logic               up;
+    amount = 5'd15 - 5'(step) - 5'({word[15:14], 1'b0}) - 5'(word[15:14]);
+    placed = 24'($signed(word[13:0])) <<< 9;
+    shifted = placed >>> amount;
+    below = placed & ~(24'hffffff << amount);
+    up = shifted[0] & (!word[13] | (below != 0));
+    return shifted[16:1] + 16'(up);
   endfunction
 
-  logic [127:0] cross_r_step;
+  logic [127:0] cross_r_transform;
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      cross_r_step[16 * i +: 16] = step_pixel(cross_r[16 * i +: 16], read_step);
+      cross_r_transform[16 * i +: 16] = transform_pixel(cross_r[16 * i +: 16], read_step);
     end
   end
 
@@ -298,6 +305,15 @@ module unwrap_xbar
   assign pass_lanes_from_r = (pass == PASS_A);
   assign pass_lanes_from_t = (pass == PASS_C);
   assign pass_tile = (pass == PASS_B) || (pass == PASS_D);
+
+  logic pass_r;
+  logic pass_d;
+  logic pass_e;
+  logic pass_f;
+  assign pass_r = (pass == PASS_R);
+  assign pass_d = (pass == PASS_D);
+  assign pass_e = (pass == PASS_E);
+  assign pass_f = (pass == PASS_F);
 
   // Lane word registers
   logic [3:0][7:0][15:0] lane_word_in;
@@ -326,7 +342,7 @@ module unwrap_xbar
 
     always_ff @(posedge word_clk) begin
       if (from_r) begin
-        word <= cross_r_step;
+        word <= cross_r_transform;
         word_first <= cross_r_tag[0];
         word_odd <= cross_r_tag[3];
       end else begin
@@ -428,8 +444,9 @@ module unwrap_xbar
     raster_w <= cross_w;
   end
 
+  // Pass D takes r as the transform reads it, pass F the stored words.
   always_ff @(posedge raster_clk[1]) begin
-    raster_r <= cross_r_step;
+    raster_r <= pass_d ? cross_r_transform : cross_r;
   end
 
   always_ff @(posedge raster_clk[2]) begin
@@ -586,15 +603,6 @@ module unwrap_xbar
   end
 
   // ---------------------------------------------------------------- CONSUMER ROUTING
-  logic pass_r;
-  logic pass_d;
-  logic pass_e;
-  logic pass_f;
-  assign pass_r = (pass == PASS_R);
-  assign pass_d = (pass == PASS_D);
-  assign pass_e = (pass == PASS_E);
-  assign pass_f = (pass == PASS_F);
-
   logic stencil_started;
 
   always_ff @(posedge clk) begin
@@ -659,17 +667,32 @@ module unwrap_xbar
   logic [63:0] dz_data;
   assign dz_data = dz_half ? wr_t_data[127:64] : wr_t_data[63:0];
 
+  // r written in passes R and F, before its code. r.r squares sat16(rnd(v, 7)), which the dot unit takes as the
+  // floor of v / 2^7 and a round bit, so that no adder stands ahead of its multipliers. The round bit is dropped
+  // where the sum would leave 16 bits.
+  logic [3:0][22:0] r_written;
+  logic [3:0]       r_square_round;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      r_written[i] = pass_f ? upd_r_new[i] : st_out_s[i][22:0];
+      r_square_round[i] = r_written[i][6] & (!r_written[i][22] | (r_written[i][5:0] != 6'd0))
+                        & (r_written[i][22:7] != 16'h7fff);
+    end
+  end
+
   always_comb begin
     dot_valid = 1'b0;
     dot_op = DOT_RR;
+    dot_round = r_square_round;
     for (int i = 0; i < 4; i++) begin
-      dot_a[i] = upd_r_new[i];
-      dot_b[i] = {{7{dz_data[16 * i + 15]}}, dz_data[16 * i +: 16]};
+      dot_a[i] = upd_r_new[i][22:7];
+      dot_b[i] = {{11{dz_data[16 * i + 15]}}, dz_data[16 * i +: 16]};
     end
     if (pass_r) begin
       dot_valid = st_out_valid;
       for (int i = 0; i < 4; i++) begin
-        dot_a[i] = st_out_s[i][15:0];
+        dot_a[i] = st_out_s[i][22:7];
       end
     end else if (pass_d) begin
       dot_valid = dz_valid;
@@ -698,9 +721,54 @@ module unwrap_xbar
 
   assign asm_r_valid = pass_f ? upd_out_valid : (pass_r && st_out_valid);
 
+  // Stored word {c, m} of r: the smallest code c whose 14-bit mantissa holds the magnitude bits, m = rnd(v, 3c),
+  // held at 8191 where it rounds up out of the mantissa.
+  function automatic logic [15:0] encode_r(input logic [22:0] value);
+    logic [21:0] magnitude;
+    logic [1:0]  code;
+    logic [13:0] kept;
+    logic        round;
+    logic        sticky;
+    logic        up;
+    magnitude = value[21:0] ^ {22{value[22]}};
+    if (magnitude[21:19] != 3'd0) begin
+      code = 2'd3;
+    end else if (magnitude[18:16] != 3'd0) begin
+      code = 2'd2;
+    end else if (magnitude[15:13] != 3'd0) begin
+      code = 2'd1;
+    end else begin
+      code = 2'd0;
+    end
+    case (code)
+      2'd0: begin
+        kept = value[13:0];
+        round = 1'b0;
+        sticky = 1'b0;
+      end
+      2'd1: begin
+        kept = value[16:3];
+        round = value[2];
+        sticky = value[1:0] != 2'd0;
+      end
+      2'd2: begin
+        kept = value[19:6];
+        round = value[5];
+        sticky = value[4:0] != 5'd0;
+      end
+      default: begin
+        kept = value[22:9];
+        round = value[8];
+        sticky = value[7:0] != 8'd0;
+      end
+    endcase
+    up = round & (!value[22] | sticky) & (kept != 14'h1fff);
+    return {code, kept + 14'(up)};
+  endfunction
+
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      asm_r_in[i] = pass_f ? upd_r_new[i] : st_out_s[i][15:0];
+      asm_r_in[i] = encode_r(r_written[i]);
     end
   end
 
@@ -740,13 +808,13 @@ module unwrap_xbar
     asm_r_low <= asm_r_in;
   end
 
-  // Magnitude bits of the written r, for the scale step of the next iteration
-  logic [14:0] r_magnitude_next;
+  // Magnitude bits of the written r before its code, for the scale step of the next iteration
+  logic [21:0] r_magnitude_next;
 
   always_comb begin
     r_magnitude_next = r_magnitude;
     for (int i = 0; i < 4; i++) begin
-      r_magnitude_next = r_magnitude_next | (asm_r_in[i][14:0] ^ {15{asm_r_in[i][15]}});
+      r_magnitude_next = r_magnitude_next | (r_written[i][21:0] ^ {22{r_written[i][22]}});
     end
   end
 
@@ -755,6 +823,24 @@ module unwrap_xbar
       r_magnitude <= '0;
     end else if (asm_r_valid) begin
       r_magnitude <= r_magnitude_next;
+    end
+  end
+
+  // Magnitude bits of the p written in pass E, held through pass F for the scale step of the next iteration
+  logic [14:0] p_magnitude_next;
+
+  always_comb begin
+    p_magnitude_next = p_magnitude;
+    for (int i = 0; i < 4; i++) begin
+      p_magnitude_next = p_magnitude_next | (upd_p_new[i][14:0] ^ {15{upd_p_new[i][15]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || (pass_start && pass_e)) begin
+      p_magnitude <= '0;
+    end else if (pass_e && upd_out_valid) begin
+      p_magnitude <= p_magnitude_next;
     end
   end
 

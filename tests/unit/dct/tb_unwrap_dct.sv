@@ -7,6 +7,7 @@ module tb_unwrap_dct;
   logic [2:0]         shift;
   logic               fine_on;
   logic [2:0]         fine_line;
+  logic               fine_odd;
   logic               in_valid;
   logic               in_first;
   logic signed [15:0] in_data;
@@ -36,6 +37,7 @@ module tb_unwrap_dct;
     logic [2:0]  next_shift;
     logic        next_fine_on;
     logic [2:0]  next_fine_line;
+    logic        next_fine_odd;
     logic        next_valid;
     logic        next_first;
     logic [15:0] next_data;
@@ -60,15 +62,16 @@ module tb_unwrap_dct;
     errors = 0;
     samples = 0;
     early_history = '0;
-    while ($fscanf(file, "%h %h %h %h %h %h %h %h %h %h %h %h", next_rst, next_mode, next_shift, next_fine_on,
-                   next_fine_line, next_valid, next_first, next_data, expected_valid, expected_first, checked,
-                   expected_data) == 12) begin
+    while ($fscanf(file, "%h %h %h %h %h %h %h %h %h %h %h %h %h", next_rst, next_mode, next_shift, next_fine_on,
+                   next_fine_line, next_fine_odd, next_valid, next_first, next_data, expected_valid, expected_first,
+                   checked, expected_data) == 13) begin
       @(negedge clk);
       rst = next_rst;
       mode = next_mode;
       shift = next_shift;
       fine_on = next_fine_on;
       fine_line = next_fine_line;
+      fine_odd = next_fine_odd;
       in_valid = next_valid;
       in_first = next_first;
       in_data = next_data;

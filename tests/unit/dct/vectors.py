@@ -1,10 +1,13 @@
 """Cycle-by-cycle vectors for unwrap_dct from model/dct.py.
 
 Each line holds the inputs of one clock edge (rst, mode, shift, fine_on,
-fine_line, in_valid, in_first, in_data) and the outputs expected after it
-(out_valid, out_first, whether out_data is checked, out_data). Test lines are
-drawn in natural order and enter the engine in its slot order: samples in
-Gray-code order, and coefficients even ones first.
+fine_line, fine_odd, in_valid, in_first, in_data) and the outputs expected
+after it (out_valid, out_first, whether out_data is checked, out_data). Test
+lines are drawn in natural order and enter the engine in its slot order:
+samples in Gray-code order, and coefficients even ones first. A DCT-III line
+with fine_on is a column l of pass C, and fine_line then carries the fine bits
+that its result keeps and fine_odd the low bit of l. One with fine_on low is a
+line of pass D.
 """
 
 import argparse
@@ -18,12 +21,16 @@ REPO = pathlib.Path(__file__).resolve().parents[3]
 sys.path.insert(0, str(REPO / "model"))
 
 import dct  # noqa: E402
+import eigen  # noqa: E402
 
 SIZE = dct.SIZE
 LOW = -(1 << 15)
 HIGH = (1 << 15) - 1
-EQUALIZE = 7  # in_first to the cycle that fine_line is read in
-FINE_VALUES = range(dct.FINE_MAX + 1)
+EQUALIZE = 7  # in_first to the cycle that fine_line and fine_odd are read in
+PAIR_COLUMNS = (0, 1)  # columns in which coefficient 1 - l carries no fine bits
+PAIR_LINES = 10  # lines of each that the exception must change
+FINE_VALUES = range(dct.OUT_FINE_MAX + 1)  # fine bits a column's result keeps
+COLUMNS = {fine: [l for l in range(SIZE) if eigen.column_fine_bits(l) == fine] for fine in FINE_VALUES}
 
 
 def package_constants(rtl):
@@ -104,7 +111,7 @@ def test_lines(rng, mode, seed):
 # PASSES
 
 def fine_sequence(length, rng):
-    """Fine bits of consecutive lines, which hold every ordered pair of values 0 to 4 once in a cycle."""
+    """Result fine bits of consecutive lines, which hold every ordered pair of values 0 to 4 once in a cycle."""
     count = len(FINE_VALUES)
     cycle = []
 
@@ -129,14 +136,66 @@ def fine_sequence(length, rng):
     return [rotated[index % len(rotated)] for index in range(length)]
 
 
-def lane_fines(lane):
-    """Fine bits of the 16 column lines that pass C gives one lane."""
-    fines = []
+def columns_of(fines, rng):
+    """A column index for each line, drawn from those whose result keeps its fine bits."""
+    return [rng.choice(COLUMNS[fine]) for fine in fines]
+
+
+def lane_columns(lane):
+    """Coefficient index l of the 16 column lines that pass C gives one lane."""
+    columns = []
     for line in range(16):
-        column = 4 * line + lane
-        index = 2 * (column % 32) + column // 32
-        fines.append(dct.FINE_BY_INDEX[index])
-    return fines
+        position = 4 * line + lane
+        columns.append(2 * (position % 32) + position // 32)
+    return columns
+
+
+def by_index(stream, shift, column):
+    """A pass C line as it would leave with fine_entry(max(k, l)) for every coefficient, exception or not."""
+    natural = [0] * SIZE
+    for slot, k in enumerate(dct.coef_order()):
+        natural[k] = stream[slot]
+    fine = [eigen.FINE_BY_INDEX[max(k, column)] for k in range(SIZE)]
+    result = dct.dct3(natural, shift, fine, eigen.column_fine_bits(column))
+    return [result[n] for n in dct.sample_order()]
+
+
+class Coverage:
+    """Saturations that the model makes on the lines of each kind."""
+
+    KINDS = ("DCT-II", "pass C", "pass D")
+
+    def __init__(self):
+        self.internal = dict.fromkeys(self.KINDS, 0)
+        self.output = dict.fromkeys(self.KINDS, 0)
+        self.kind = None
+        self.saturate = dct.saturate
+        self.sat16 = dct.sat16
+        dct.saturate = self.count_internal
+        dct.sat16 = self.count_output
+
+    def count_internal(self, value):
+        if self.kind and not dct.DATA_MIN <= value <= dct.DATA_MAX:
+            self.internal[self.kind] += 1
+        return self.saturate(value)
+
+    def count_output(self, value):
+        if self.kind and not LOW <= value <= HIGH:
+            self.output[self.kind] += 1
+        return self.sat16(value)
+
+    def engine(self, line, mode, shift, column):
+        self.kind = "DCT-II" if mode == 0 else "pass D" if column is None else "pass C"
+        return dct.engine(line, mode, shift, column)
+
+    def check(self):
+        # No DCT-II line can saturate an internal value. Its largest node gain, 115.5, keeps every node below
+        # 0.91 of the range.
+        for kind in self.KINDS:
+            if kind != "DCT-II" and self.internal[kind] == 0:
+                sys.exit(f"no {kind} line saturates a {dct.DATA_BITS}-bit internal value")
+            if self.output[kind] == 0:
+                sys.exit(f"no {kind} line saturates its 16-bit output")
 
 
 class Schedule:
@@ -145,11 +204,13 @@ class Schedule:
         self.rng = rng
         self.order = (dct.sample_order(), dct.coef_order())  # by mode
         self.inputs = []      # rst, mode, shift, fine_on, valid, first, data
-        self.fine_drive = {}  # cycle -> fine_line, random where absent
+        self.fine_drive = {}  # cycle -> (fine_line, fine_odd), random where absent
         self.expected = {}    # cycle -> (first, data)
         self.resets = []
-        self.fine_lines = {}  # fine bits -> DCT-III lines run with fine_on
+        self.fine_lines = {}  # result fine bits -> DCT-III lines run with fine_on
         self.plain_lines = 0  # DCT-III lines run with fine_on low
+        self.pair_lines = dict.fromkeys(PAIR_COLUMNS, 0)  # lines of columns 0 and 1 that the exception changes
+        self.coverage = Coverage()
 
     def idle(self, cycles, mode, shift, fine_on=0, reset=False):
         for _ in range(cycles):
@@ -157,33 +218,38 @@ class Schedule:
                 self.resets.append(len(self.inputs))
             self.inputs.append((int(reset), mode, shift, fine_on, 0, 0, 0))
 
-    def drive_fine(self, starts, fines, strict):
-        """fine_line of each line, as the lane gives it, or in strict form only in the cycle it is read.
+    def drive_fine(self, starts, columns, strict):
+        """fine_line and fine_odd of each line, as the lane gives them, or in strict form only in the cycle
+        they are read.
 
-        The lane moves to the next line the cycle after its in_first, and holds the first line's value
-        from before the pass. The strict form drives a different value in the cycles either side.
+        The lane moves to the next line the cycle after its in_first, and holds the first line's values
+        from before the pass. The strict form drives different values in the cycles either side.
         """
-        for index, (start, fine) in enumerate(zip(starts, fines)):
+        for index, (start, column) in enumerate(zip(starts, columns)):
+            fine, odd = eigen.column_fine_bits(column), column % 2
             if strict:
                 read = start + EQUALIZE
-                self.fine_drive[read] = fine
+                self.fine_drive[read] = (fine, odd)
                 for near in (read - 1, read + 1):
-                    self.fine_drive[near] = (fine + self.rng.randint(1, 7)) % 8
+                    self.fine_drive[near] = ((fine + self.rng.randint(1, 7)) % 8, 1 - odd)
             else:
                 first = start - 4 if index == 0 else start + 1
                 for cycle in range(first, start + SIZE + 1):
-                    self.fine_drive[cycle] = fine
+                    self.fine_drive[cycle] = (fine, odd)
 
-    def run_pass(self, lines, mode, shift, fine_on=0, fines=None, strict=False, reset_after=None):
-        """Lines back to back. With reset_after, rst rises after that many cycles."""
-        if fines is None:
-            fines = [self.rng.choice(FINE_VALUES) for _ in lines]
+    def run_pass(self, lines, mode, shift, fine_on=0, columns=None, strict=False, reset_after=None):
+        """Lines back to back, with the column index of each. With reset_after, rst rises after that many cycles."""
+        if columns is None:
+            columns = [self.rng.randrange(SIZE) for _ in lines]
+        fines = [eigen.column_fine_bits(column) for column in columns]
         starts = [len(self.inputs) + SIZE * index for index in range(len(lines))]
-        self.drive_fine(starts, fines, strict)
+        self.drive_fine(starts, columns, strict)
         for index, line in enumerate(lines):
             stream = [line[position] for position in self.order[mode]]
-            fine = fines[index] if fine_on else None
-            results = dct.engine(stream, mode, shift, fine)
+            column = columns[index] if fine_on else None
+            # a reset pass leaves no result to check, so it does not count
+            engine = dct.engine if reset_after is not None else self.coverage.engine
+            results = engine(stream, mode, shift, column)
             for slot in range(SIZE):
                 if reset_after is not None and index * SIZE + slot == reset_after:
                     return
@@ -192,6 +258,9 @@ class Schedule:
                 self.expected[cycle + self.latency] = (int(slot == 0), results[slot])
             if mode == 1 and fine_on:
                 self.fine_lines[fines[index]] = self.fine_lines.get(fines[index], 0) + 1
+                self.coverage.kind = None
+                if column in PAIR_COLUMNS and line[0] and line[1] and results != by_index(stream, shift, column):
+                    self.pair_lines[column] += 1
             elif mode == 1:
                 self.plain_lines += 1
 
@@ -204,8 +273,8 @@ class Schedule:
         total = max(len(self.inputs), max(self.expected) + 1 if self.expected else 0) + 8
         for cycle in range(total):
             stimulus = self.inputs[cycle] if cycle < len(self.inputs) else (0, 0, 0, 0, 0, 0, 0)
-            fine_line = self.fine_drive.get(cycle, self.rng.randint(0, 7))
-            stimulus = stimulus[:4] + (fine_line,) + stimulus[4:]
+            fine = self.fine_drive.get(cycle, (self.rng.randint(0, 7), self.rng.randint(0, 1)))
+            stimulus = stimulus[:4] + fine + stimulus[4:]
             if cycle + 1 in self.expected:
                 first, data = self.expected[cycle + 1]
                 expected = (1, first, 1, data & 0xFFFF)
@@ -220,13 +289,14 @@ def build(seed, latency):
     schedule.idle(4, 0, 0, reset=True)
     schedule.idle(3, 0, 0)
 
+    # DCT-II at the shifts of passes A and B and at 0, DCT-III mostly at the shift of passes C and D
     plan = []
-    for mode in (0, 1):
+    for mode, shifts in ((0, (4, 2, 0)), (1, (0, 0, 3))):
         lines = test_lines(rng, mode, seed)
-        half = len(lines) // 2
-        plan.append((mode, 0, lines[:half]))
-        plan.append((mode, 3, lines[half:]))
-        plan.append((mode, rng.choice((1, 2, 4, 5, 6, 7)), random_lines(rng, 24, HIGH)))
+        third = len(lines) // 3
+        for part, shift in enumerate(shifts):
+            plan.append((mode, shift, lines[part * third:(part + 1) * third if part < 2 else len(lines)]))
+        plan.append((mode, rng.choice((1, 5, 6, 7)), random_lines(rng, 24, HIGH)))
     rng.shuffle(plan)
 
     # DCT-III groups mostly with fine bits, DCT-II groups with fine_on at random, which they ignore
@@ -238,7 +308,7 @@ def build(seed, latency):
             group, lines = lines[:count], lines[count:]
             fine_on = int(rng.random() < (0.7 if mode == 1 else 0.5))
             group_fines, fines = fines[:count], fines[count:]
-            schedule.run_pass(group, mode, shift, fine_on, group_fines, strict=rng.random() < 0.4)
+            schedule.run_pass(group, mode, shift, fine_on, columns_of(group_fines, rng), strict=rng.random() < 0.4)
             lines_run[mode] += len(group)
             # Flush, sometimes at exactly the latency
             gap = latency if rng.random() < 0.3 else latency + rng.randint(1, 80)
@@ -246,13 +316,14 @@ def build(seed, latency):
 
     # Every pair of fine values on back-to-back lines, with the value read in one cycle only
     for shift in (0, 3):
-        schedule.run_pass(random_lines(rng, 26, HIGH), 1, shift, 1, fine_sequence(26, rng), strict=True)
+        schedule.run_pass(random_lines(rng, 26, HIGH), 1, shift, 1, columns_of(fine_sequence(26, rng), rng),
+                          strict=True)
         schedule.idle(latency, 1, shift, 1)
         lines_run[1] += 26
 
     # The lines of pass C of each lane
     for lane in range(4):
-        schedule.run_pass(result_lines(1, 16, seed + 10 + lane, 8192), 1, 0, 1, lane_fines(lane))
+        schedule.run_pass(result_lines(1, 16, seed + 10 + lane, 8192), 1, 0, 1, lane_columns(lane))
         schedule.idle(latency + rng.randint(0, 20), 1, 0, 1)
         lines_run[1] += 16
 
@@ -268,14 +339,19 @@ def build(seed, latency):
             sys.exit(f"only {schedule.fine_lines.get(fine, 0)} DCT-III lines with {fine} fine bits")
     if schedule.plain_lines < 20:
         sys.exit(f"only {schedule.plain_lines} DCT-III lines with fine_on low")
+    for column, count in schedule.pair_lines.items():
+        if count < PAIR_LINES:
+            sys.exit(f"only {count} lines of column {column} that its fine bits exception changes")
+    schedule.coverage.check()
     return schedule, lines_run
 
 
 def write(path, rows):
     with open(path, "w") as file:
         for row in rows:
-            rst, mode, shift, fine_on, fine_line, valid, first, data, out_valid, out_first, checked, out_data = row
-            file.write(f"{rst} {mode} {shift} {fine_on} {fine_line} {valid} {first} {data:04x} "
+            (rst, mode, shift, fine_on, fine_line, fine_odd, valid, first, data,
+             out_valid, out_first, checked, out_data) = row
+            file.write(f"{rst} {mode} {shift} {fine_on} {fine_line} {fine_odd} {valid} {first} {data:04x} "
                        f"{out_valid} {out_first} {checked} {out_data:04x}\n")
 
 
@@ -293,13 +369,18 @@ def main():
     rows = list(schedule.rows())
     if args.corrupt:
         for index, row in enumerate(rows):
-            if row[10] and row[9]:
-                rows[index] = row[:11] + ((row[11] + 1) & 0xFFFF,)
+            if row[11] and row[10]:
+                rows[index] = row[:12] + ((row[12] + 1) & 0xFFFF,)
                 break
     write(args.output, rows)
     fine = ", ".join(f"{schedule.fine_lines[value]} at fine {value}" for value in FINE_VALUES)
+    coverage = schedule.coverage
+    saturated = ", ".join(f"{kind} {coverage.internal[kind]} and {coverage.output[kind]}" for kind in coverage.KINDS)
     print(f"{len(rows)} cycles, {lines_run[0]} DCT-II and {lines_run[1]} DCT-III lines ({fine}, "
           f"{schedule.plain_lines} without), latency {latency}")
+    print(f"internal and output saturations: {saturated}")
+    pairs = ", ".join(f"{count} in column {column}" for column, count in schedule.pair_lines.items())
+    print(f"lines that the fine bits exception changes: {pairs}")
 
 
 if __name__ == "__main__":

@@ -18,3 +18,11 @@ verilator --binary -Wall -Wno-fatal --timing -j 4 --Mdir "$work/obj" -I"$rtl" \
 
 "$work/obj/Vtb_unwrap_eigen" +vectors="$work/vectors.hex" | tee "$work/sim.log"
 grep -q '^PASS unwrap_eigen' "$work/sim.log"
+
+# The bench must reject a vector file with one wrong result.
+python3 "$here/vectors.py" --seed "$seed" --corrupt "$work/corrupt.hex" > /dev/null
+if "$work/obj/Vtb_unwrap_eigen" +vectors="$work/corrupt.hex" > "$work/corrupt.log" 2>&1 \
+    || ! grep -q 'FAIL unwrap_eigen' "$work/corrupt.log"; then
+  echo "FAIL unwrap_eigen: the bench accepted a wrong result"
+  exit 1
+fi

@@ -11,7 +11,8 @@ import eigen  # noqa: E402
 LATENCY = 3
 LEAD = 7  # in_k and in_l come this many cycles ahead of their in_data
 EXTREMES = (-32768, -32767, -1, 0, 1, 32767)
-KNOWN_TIES = ((-8192, 3, 14), (-16384, 8, 9), (-32768, 0, 21))
+KNOWN_TIES = ((-4096, 3, 14), (-8192, 8, 9), (-16384, 0, 21))
+PAIR_POSITIONS = ((0, 1), (1, 0), (1, 1))  # the two without fine bits and their neighbour with one
 
 
 def exact_ties():
@@ -50,6 +51,10 @@ def samples(rng):
             if -32768 <= near <= 32767:
                 yield near, k, l
                 yield near, l, k
+    # the positions of the fine bits exception, unsaturated
+    for k, l in PAIR_POSITIONS:
+        for _ in range(200):
+            yield rng.randint(-12000, 12000), k, l
     # small coefficients, whose results are not saturated, in every fine class
     for _ in range(4000):
         k, l = rng.randint(0, 63), rng.randint(0, 63)
@@ -82,8 +87,13 @@ def cycles(rng):
         yield 0, 0, 0, 0, 0
 
 
+def result_shift(k, l):
+    _, zeros = eigen.reciprocal(eigen.eigenvalue(k, l))
+    return eigen.RESULT_SHIFT - zeros - eigen.fine_bits(k, l)
+
+
 def check_coverage(results):
-    """Results the vectors must reach: exact ties of both signs, and every fine class unsaturated."""
+    """Results the vectors must reach: exact ties of both signs, and every fine class and shift unsaturated."""
     ties = set(exact_ties())
     for tie in KNOWN_TIES:
         if tie not in ties:
@@ -97,19 +107,36 @@ def check_coverage(results):
         raise SystemExit(f"exact ties not driven: {sorted(missing)[:4]}")
 
     classes = set()
+    shifts = set()
     for c, k, l, out in results:
         if -32768 < out < 32767 and out != 0:
             classes.add((eigen.fine_bits(k, l), 1 if out > 0 else -1))
-    for fine in sorted(set(eigen.FINE_BY_INDEX)):
+            shifts.add((result_shift(k, l), 1 if out > 0 else -1))
+    for fine in sorted({eigen.fine_bits(k, l) for k in range(64) for l in range(64)}):
         for sign in (1, -1):
             if (fine, sign) not in classes:
                 raise SystemExit(f"no unsaturated result of sign {sign} with {fine} fine bits")
+    # the exception positions, where fine_entry(max(k, l)) alone would give twice the result
+    for k, l in PAIR_POSITIONS:
+        values = [out for c, pk, pl, out in results if (pk, pl) == (k, l) and -32768 < out < 32767]
+        for sign in (1, -1):
+            if sum(1 for out in values if out * sign >= 2) < 20:
+                raise SystemExit(f"too few unsaturated results of sign {sign} at {(k, l)}")
+        if eigen.fine_bits(k, l) != (0 if k != l else 1):
+            raise SystemExit(f"fine bits at {(k, l)} are no longer {0 if k != l else 1}")
+    # every result shift
+    for shift in sorted({result_shift(k, l) for k in range(64) for l in range(64) if k or l}):
+        for sign in (1, -1):
+            if (shift, sign) not in shifts:
+                raise SystemExit(f"no unsaturated result of sign {sign} at result shift {shift}")
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("output", type=pathlib.Path)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--corrupt", action="store_true",
+                        help="change one expected result, for a run that must fail")
     args = parser.parse_args()
     rng = random.Random(args.seed)
 
@@ -133,6 +160,12 @@ def main():
         stimulus = (rst << 29) | (valid << 28) | ((c & 0xFFFF) << 12) | (lead_k << 6) | lead_l
         lines.append(f"{stimulus:08x} {out_valid:x} {out_data:04x}")
     check_coverage(results)
+    if args.corrupt:
+        for index, line in enumerate(lines):
+            stimulus, out_valid, out_data = line.split()
+            if out_valid == "1":
+                lines[index] = f"{stimulus} {out_valid} {(int(out_data, 16) + 1) & 0xFFFF:04x}"
+                break
     args.output.write_text("\n".join(lines) + "\n")
     print(f"{len(lines)} cycles, {checked} results expected")
 

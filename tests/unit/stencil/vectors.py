@@ -82,6 +82,14 @@ def half_turn():
     return values, np.full((SIZE, SIZE), 255)
 
 
+def steep_checkerboard():
+    """Checkerboard of 0 and just under half a turn at full weight: every inner pixel has four edge terms of one sign,
+    the largest |S| of phase mode."""
+    rows, columns = np.indices((SIZE, SIZE))
+    values = np.where((rows + columns) % 2 == 0, 0, 0x7FFF)
+    return values, np.full((SIZE, SIZE), 255)
+
+
 def border_spikes(mode):
     """Large values on the four corners and the middle of each border, zero elsewhere."""
     values = np.zeros((SIZE, SIZE), dtype=np.int64)
@@ -113,12 +121,13 @@ def extreme_plain():
 
 
 def tie_grid(rng, mode, scale):
-    """Random values at one normalized weight, 128 in phase mode and 8 in plain mode, halved for each two scales
-    beyond 3 and 5.
+    """Random values at one normalized weight, 32 in phase mode and 8 in plain mode, halved for each two scales
+    from 1 and from 2.
 
-    e is then a power of two just above the rounding's half LSB, so many sums sit exactly halfway between two results.
+    e is then the largest power of two at or below the rounding's half LSB, so many sums sit exactly halfway between
+    two results.
     """
-    weight = 128 >> max(0, (scale - 2) // 2) if mode == stencil.PHASE else 8 >> max(0, (scale - 4) // 2)
+    weight = 32 >> ((scale + 1) // 2) if mode == stencil.PHASE else 8 >> (scale // 2)
     values = random_phase(rng) if mode == stencil.PHASE else random_plain(rng)
     return values, np.full((SIZE, SIZE), weight)
 
@@ -173,6 +182,8 @@ def build_passes(rng):
     for scale in range(7):
         values, weights = half_turn()
         passes.append(("half turn k=%d" % scale, values, weights, 0, 128, stencil.PHASE, scale))
+        values, weights = steep_checkerboard()
+        passes.append(("steep checkerboard k=%d" % scale, values, weights, 0, 128, stencil.PHASE, scale))
         values, weights = extreme_plain()
         passes.append(("plain extremes k=%d" % scale, values, weights, 0, 128, stencil.PLAIN, scale))
         for mode in (stencil.PHASE, stencil.PLAIN):
@@ -185,7 +196,7 @@ def check_model(passes):
     """Properties of the model itself before it judges the RTL."""
     cross_checked = ("half turn", "column ramp mode 0", "plain border spikes", "phase region s=2",
                      "plain full weights s=3", "plain extremes s=6")
-    limits = {stencil.PHASE: (-32768, 32767), stencil.PLAIN: (-(1 << 22), (1 << 22) - 1)}
+    limits = {stencil.PHASE: (-(1 << 22), (1 << 22) - 1), stencil.PLAIN: (-(1 << 26), (1 << 26) - 1)}
     saturated = set()
     ties = set()
     for name, values, weights, shift, gain, mode, scale in passes:
@@ -207,7 +218,7 @@ def check_model(passes):
                 raise SystemExit("largest normalized weight of %s is %d, not 253 to 255" % (name, largest))
 
         # the output is the rounded sum, clipped at the limits of the mode
-        rounding = (18 if mode == stencil.PHASE else 12) - scale
+        rounding = (11 if mode == stencil.PHASE else 8) - scale
         low, high = limits[mode]
         result = stencil.stencil_out(values, weights, shift, gain, mode, scale)
         exact = np.where(total < 0, -((-total + (1 << (rounding - 1))) >> rounding),
@@ -226,7 +237,7 @@ def check_model(passes):
             ties.add((mode, scale, -1))
         if scale and np.array_equal(result, stencil.stencil_out(values, weights, shift, gain, mode)) and np.any(total):
             raise SystemExit("scale %d makes no difference to %s" % (scale, name))
-        if name.startswith("plain extremes") and scale == 0 and np.abs(result).max() < 1 << 21:
+        if name.startswith("plain extremes") and scale == 0 and np.abs(result).max() < 1 << 25:
             raise SystemExit("%s leaves the top bits of out_s unused" % name)
 
     # coverage the passes must reach
@@ -235,8 +246,7 @@ def check_model(passes):
             for scale in range(7):
                 if (mode, scale, sign) not in ties:
                     raise SystemExit("no exact tie of sign %d in mode %d at scale %d" % (sign, mode, scale))
-            needed = range(2, 7) if mode == stencil.PHASE else range(1, 7)
-            for scale in needed:
+            for scale in range(1, 7):
                 if (mode, scale, sign) not in saturated:
                     raise SystemExit("no saturation of sign %d in mode %d at scale %d" % (sign, mode, scale))
 
@@ -251,7 +261,7 @@ def write_vectors(path, passes, latency, rng):
     """One line per cycle: stimulus word, then the expected outputs after the edge.
 
     Stimulus {rst, in_valid, in_first, mode, scale, wshift, wgain, in_v[3..0], in_w[3..0]}, 114 bits.
-    Expected {out_valid, out_s[3..0], out_center[3..0]}, 157 bits.
+    Expected {out_valid, out_s[3..0], out_center[3..0]}, 173 bits.
     """
     gaps = [FLUSH_CYCLES, FLUSH_CYCLES + 1] + list(rng.integers(FLUSH_CYCLES, 60, len(passes)))
     starts = []
@@ -320,11 +330,11 @@ def write_vectors(path, passes, latency, rng):
             for j in range(4):
                 stimulus |= int(values[n, j]) << (32 + 16 * j)
                 stimulus |= int(weights[n, j]) << (8 * j)
-            expected = int(out_valid[n]) << 156
+            expected = int(out_valid[n]) << 172
             for j in range(4):
-                expected |= (int(out_s[n, j]) & 0x7FFFFF) << (64 + 23 * j)
+                expected |= (int(out_s[n, j]) & 0x7FFFFFF) << (64 + 27 * j)
                 expected |= int(out_center[n, j]) << (16 * j)
-            handle.write("%s %s\n" % (to_hex(stimulus, 114), to_hex(expected, 157)))
+            handle.write("%s %s\n" % (to_hex(stimulus, 114), to_hex(expected, 173)))
     return total_cycles
 
 

@@ -3,7 +3,8 @@ set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-work="$root/build/unit/stencil_mode"
+work=${WORK_DIR:-$root/build/unit/stencil_mode}
+cases=${CASES:-build/cases}
 rm -rf "$work"
 mkdir -p "$work"
 cd "$root"
@@ -67,9 +68,9 @@ fi
 
 rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') || exit 1
 runs=$(python3 -c '
-import json
+import json, sys
 for entry in json.load(open("design.json"))["bench"]["plusargs"]:
-    print(entry)') || exit 1
+    print(entry.replace("build/cases", sys.argv[1]))' "$cases") || exit 1
 
 # Build the bench with the contract's monitor bound into the stencil
 build() {

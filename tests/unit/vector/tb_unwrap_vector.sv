@@ -11,11 +11,12 @@ module tb_unwrap_vector;
     logic                        sign;
     logic [23:0]                 m;
     logic [7:0]                  k;
+    logic [3:0]                  step;
     logic [VEC_PIXELS-1:0][15:0] z;
     logic [VEC_PIXELS-1:0][15:0] p;
     logic [VEC_PIXELS-1:0][15:0] x;
     logic [VEC_PIXELS-1:0][15:0] r;
-    logic [VEC_PIXELS-1:0][22:0] q;
+    logic [VEC_PIXELS-1:0][26:0] q;
   } update_stimulus_t;
 
   typedef struct packed {
@@ -24,7 +25,7 @@ module tb_unwrap_vector;
     logic                        check_xr;
     logic [VEC_PIXELS-1:0][15:0] p_new;
     logic [VEC_PIXELS-1:0][15:0] x_new;
-    logic [VEC_PIXELS-1:0][15:0] r_new;
+    logic [VEC_PIXELS-1:0][22:0] r_new;
   } update_expected_t;
 
   typedef struct packed {
@@ -32,7 +33,8 @@ module tb_unwrap_vector;
     logic                        valid;
     logic [1:0]                  op;
     logic [VEC_PIXELS-1:0][15:0] a;
-    logic [VEC_PIXELS-1:0][22:0] b;
+    logic [VEC_PIXELS-1:0]       round;
+    logic [VEC_PIXELS-1:0][26:0] b;
   } dot_stimulus_t;
 
   typedef struct packed {
@@ -50,19 +52,21 @@ module tb_unwrap_vector;
   logic [VEC_PIXELS-1:0][15:0] upd_p;
   logic [VEC_PIXELS-1:0][15:0] upd_x;
   logic [VEC_PIXELS-1:0][15:0] upd_r;
-  logic [VEC_PIXELS-1:0][22:0] upd_q;
+  logic signed [3:0] upd_step;
+  logic [VEC_PIXELS-1:0][26:0] upd_q;
   logic upd_sign;
   logic [23:0] upd_m;
   logic signed [7:0] upd_k;
   logic upd_out_valid;
   logic [VEC_PIXELS-1:0][15:0] upd_p_new;
   logic [VEC_PIXELS-1:0][15:0] upd_x_new;
-  logic [VEC_PIXELS-1:0][15:0] upd_r_new;
+  logic [VEC_PIXELS-1:0][22:0] upd_r_new;
   logic dot_clear;
   logic dot_valid;
   logic [1:0] dot_op;
   logic [VEC_PIXELS-1:0][15:0] dot_a;
-  logic [VEC_PIXELS-1:0][22:0] dot_b;
+  logic [VEC_PIXELS-1:0]       dot_round;
+  logic [VEC_PIXELS-1:0][26:0] dot_b;
   logic [47:0] dot_sum;
   logic dot_busy;
 
@@ -117,12 +121,14 @@ module tb_unwrap_vector;
       upd_p = update_stimulus.p;
       upd_x = update_stimulus.x;
       upd_r = update_stimulus.r;
+      upd_step = update_stimulus.step;
       upd_q = update_stimulus.q;
       dot_clear = dot_stimulus.clear;
       dot_valid = dot_stimulus.valid;
       dot_op = dot_stimulus.op;
       dot_a = dot_stimulus.a;
       dot_b = dot_stimulus.b;
+      dot_round = dot_stimulus.round;
       @(posedge clk);
       #1;
 

@@ -7,10 +7,12 @@ REPO = pathlib.Path(__file__).resolve().parents[3]
 sys.path.insert(0, str(REPO / "model"))
 
 import vector  # noqa: E402
+import numpy as np  # noqa: E402
+import unwrap_model as um  # noqa: E402
 from arith import scale  # noqa: E402
 
 PIXELS = 4
-Q_BITS = 23
+Q_BITS = 27
 UPDATE_LATENCY = 3
 DOT_LATENCY = 3
 
@@ -66,14 +68,14 @@ class UpdatePath:
         self.pipe = [None] * UPDATE_LATENCY if rst else [beat] + self.pipe[:-1]
         beat = self.pipe[-1]
         if beat is None:
-            return [(0, 1), (0, 1), (0, 1)] + [(0, 16 * PIXELS)] * 3
-        op, first, alpha, z, p, x, r, q = beat
+            return [(0, 1), (0, 1), (0, 1)] + [(0, 16 * PIXELS)] * 2 + [(0, 23 * PIXELS)]
+        op, first, alpha, z, p, x, r, q, step = beat
         if op == 0:
             p_new = [vector.update_p(z[i], p[i], alpha, first) for i in range(PIXELS)]
-            return [(1, 1), (1, 1), (0, 1)] + pixels(p_new, 16) + [(0, 16 * PIXELS)] * 2
+            return [(1, 1), (1, 1), (0, 1)] + pixels(p_new, 16) + [(0, 16 * PIXELS)] + [(0, 23 * PIXELS)]
         x_new = [vector.update_x(x[i], p[i], alpha) for i in range(PIXELS)]
-        r_new = [vector.update_r(r[i], q[i], alpha) for i in range(PIXELS)]
-        return [(1, 1), (0, 1), (1, 1), (0, 16 * PIXELS)] + pixels(x_new, 16) + pixels(r_new, 16)
+        r_new = [vector.update_r(r[i], step, q[i], alpha) for i in range(PIXELS)]
+        return [(1, 1), (0, 1), (1, 1), (0, 16 * PIXELS)] + pixels(x_new, 16) + pixels(r_new, 23)
 
 
 class DotPath:
@@ -107,28 +109,37 @@ def update_beats(rng):
         sign, m, k = scalar(rng)
         op = rng.randint(0, 1)
         first = rng.random() < 0.3
+        step = rng.randint(-2, 6)
         for _ in range(rng.randint(5, 60)):
             z = [operand(rng, 16) for _ in range(PIXELS)]
             p = [operand(rng, 16) for _ in range(PIXELS)]
             x = [operand(rng, 16) for _ in range(PIXELS)]
-            r = [operand(rng, 16) for _ in range(PIXELS)]
+            r = [stored_word(rng, step) for _ in range(PIXELS)]
             q = [operand(rng, Q_BITS) for _ in range(PIXELS)]
-            yield rng.random() < 0.85, op, first, (sign, m, k), z, p, x, r, q
+            yield rng.random() < 0.85, op, first, (sign, m, k), z, p, x, r, q, step
+
+
+def stored_word(rng, step):
+    """Word of an r whose magnitude bits allow the step."""
+    bits = 22 if step <= 0 else 20 - step
+    value = operand(rng, bits + 1)
+    code, mantissa = um.encode_r(np.array([value]))
+    return int(code[0]) << 14 | (int(mantissa[0]) & 0x3FFF)
 
 
 def rounding_pair(rng):
     """Factors of p.q whose product has a chosen remainder by 4, or is zero with one negative factor."""
     pick = rng.randint(0, 4)
-    a = operand(rng, 14) | 1
-    b = operand(rng, Q_BITS - 1) | 1
+    a = operand(rng, 10) | 1
+    b = operand(rng, Q_BITS - 6) | 1
     if pick == 0:
-        # remainder 2, an exact tie, with the even factor on either side
+        # remainder 32, an exact tie, with the even factor on either side
         if rng.random() < 0.5:
-            a *= 2
+            a *= 32
         else:
-            b *= 2
+            b *= 32
     elif pick == 1:
-        a *= 4
+        a *= 64
     elif pick == 2:
         a, b = (0, b) if rng.random() < 0.5 else (a, 0)
         if rng.random() < 0.2:
@@ -147,7 +158,7 @@ def dot_beats(rng):
         op = rng.randint(0, 2)
         together = rng.random() < 0.5
         if not together:
-            yield 1, 0, op, [0] * PIXELS, [0] * PIXELS
+            yield 1, 0, op, [0] * PIXELS, [0] * PIXELS, [0] * PIXELS
         length = rng.randint(1, 300)
         rounding = op == 1 and rng.random() < 0.5
         for index in range(length):
@@ -158,14 +169,16 @@ def dot_beats(rng):
             if op != 1:
                 # r.z ignores the top of b
                 b = [value + (rng.getrandbits(Q_BITS - 16) << 16) for value in b]
+            rounds = [rng.randint(0, 1) if op == 2 and value != 32767 else 0 for value in a]
             if rng.random() < 0.05:
                 a = [-32768] * PIXELS
+                rounds = [0] * PIXELS
                 b = [-(1 << (Q_BITS - 1)) if op == 1 else -32768] * PIXELS
             clear = 1 if together and index == 0 else 0
-            yield clear, 1 if rng.random() < 0.9 or clear else 0, op, a, b
+            yield clear, 1 if rng.random() < 0.9 or clear else 0, op, a, b, rounds
         for _ in range(rng.choice((0, 1, 2, 3, 4, 8))):
             a = [operand(rng, 16) for _ in range(PIXELS)]
-            yield 0, 0, op, a, [operand(rng, Q_BITS) for _ in range(PIXELS)]
+            yield 0, 0, op, a, [operand(rng, Q_BITS) for _ in range(PIXELS)], [0] * PIXELS
 
 
 def main():
@@ -185,36 +198,38 @@ def main():
     reached = {"large q into r": 0, "q shift 0": 0, "q shift 1": 0, "q shift below 0": 0,
                "zero p.q, p negative": 0, "zero p.q, q negative": 0, "zero p.q, both zero": 0}
     for sign in ("positive", "negative"):
-        for remainder in range(4):
+        for remainder in ("0", "below half", "half", "above half"):
             reached[f"{sign} p.q remainder {remainder}"] = 0
     for cycle in range(args.cycles):
         rst = 1 if cycle < 3 or (cycle % 15000 == 7000) or (cycle % 15000 == 7001) else 0
-        valid, op, first, alpha, z, p, x, r, q = next(updates)
+        valid, op, first, alpha, z, p, x, r, q, step = next(updates)
         sign, m, k = alpha
-        clear, dot_valid, dot_op, a, b = next(dots)
-        if not all(-(1 << 15) <= value < 1 << 15 for value in a + z + p + x + r):
+        clear, dot_valid, dot_op, a, b, rounds = next(dots)
+        if not all(-(1 << 15) <= value < 1 << 15 for value in a + z + p + x):
             raise SystemExit(f"cycle {cycle}: a 16-bit operand out of range")
         if not all(-(1 << (Q_BITS - 1)) <= value < 1 << (Q_BITS - 1) for value in (b if dot_op == 1 else []) + q):
             raise SystemExit(f"cycle {cycle}: a {Q_BITS}-bit operand out of range")
 
-        expected_update = update.edge(rst, (op, first, alpha, z, p, x, r, q) if valid else None)
-        beat_total = vector.dot(dot_op, a, b)
+        expected_update = update.edge(rst, (op, first, alpha, z, p, x, r, q, step) if valid else None)
+        beat_total = vector.dot(dot_op, a, b, rounds)
         expected_dot = dot.edge(rst, dot_valid, clear, beat_total)
         checks["update"] += expected_update[0][0]
         checks["dot"] += expected_dot[1][0]
 
         # stimulus coverage
         if valid and op == 1:
-            q_shift = k + 2
+            q_shift = k - 1
             if q_shift <= 1:
                 reached["q shift below 0" if q_shift < 0 else "q shift %d" % q_shift] += 1
-            reached["large q into r"] += sum(abs(value) >= 3 << 20 and 0 < abs(scale(value, sign, m, k, 2)) < 1 << 15
+            reached["large q into r"] += sum(abs(value) >= 3 << 24 and 0 < abs(scale(value, sign, m, k, -1)) < 1 << 22
                                              for value in q)
         if dot_valid and dot_op == 1:
             for value_a, value_b in zip(a, b):
                 product = value_a * value_b
                 if product:
-                    reached[f"{'positive' if product > 0 else 'negative'} p.q remainder {product % 4}"] += 1
+                    remainder = abs(product) % 64
+                    name = "0" if remainder == 0 else "half" if remainder == 32 else "below half" if remainder < 32 else "above half"
+                    reached[f"{'positive' if product > 0 else 'negative'} p.q remainder {name}"] += 1
                 elif value_a < 0:
                     reached["zero p.q, p negative"] += 1
                 elif value_b < 0:
@@ -222,11 +237,11 @@ def main():
                 elif value_a == value_b == 0:
                     reached["zero p.q, both zero"] += 1
 
-        update_stimulus = [(rst, 1), (valid, 1), (op, 1), (first, 1), (sign, 1), (m, 24), (k, 8)]
+        update_stimulus = [(rst, 1), (valid, 1), (op, 1), (first, 1), (sign, 1), (m, 24), (k, 8), (step, 4)]
         for values in (z, p, x, r):
             update_stimulus += pixels(values, 16)
         update_stimulus += pixels(q, Q_BITS)
-        dot_stimulus = [(clear, 1), (dot_valid, 1), (dot_op, 2)] + pixels(a, 16) + pixels(b, Q_BITS)
+        dot_stimulus = [(clear, 1), (dot_valid, 1), (dot_op, 2)] + pixels(a, 16) + pixels(rounds, 1) + pixels(b, Q_BITS)
         lines.append(" ".join((pack(update_stimulus), pack(expected_update), pack(dot_stimulus), pack(expected_dot))))
 
     missing = [name for name, count in reached.items() if count == 0]
