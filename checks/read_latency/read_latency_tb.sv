@@ -13,8 +13,11 @@ module read_latency_tb;
   localparam int  BANKS        = 4;       // r0, r1, t0, t1
   localparam int  WORDS        = 256;
 
-  // Every field of a deposited word reads {MARK, bank, address, field}.
+  // Every field of a deposited word of t reads {MARK, bank, address, field}. The lanes read r through its code, as
+  // rnd(m << 3c, 7 - step), so a field of r holds code 3 and the mantissa {R_MARK, bank, address, field}, which
+  // reaches the lane as m << (2 + step) for the steps of 0 or less of a first iteration.
   localparam logic [2:0] MARK = 3'b101;
+  localparam logic [1:0] R_MARK = 2'b10;
 
   // PORTS
   logic        clk_core = 1'b0;
@@ -74,6 +77,9 @@ module read_latency_tb;
   assign lane_valid = dut.u_xbar.lane_in_valid;
   assign lane_data = dut.u_xbar.lane_in_data;
 
+  logic signed [3:0] read_step;
+  assign read_step = dut.read_step;
+
   // CASE FILE
   string       case_dir;
   logic [48:0] in_beats[$];     // {last, data}
@@ -119,7 +125,10 @@ module read_latency_tb;
   function automatic logic [127:0] tagged_word(int bank, int address);
     logic [127:0] word;
     for (int field = 0; field < 8; field++)
-      word[16 * field +: 16] = {MARK, 2'(bank), 8'(address), 3'(field)};
+      if (bank < 2)
+        word[16 * field +: 16] = {2'd3, R_MARK, 1'(bank), 8'(address), 3'(field)};
+      else
+        word[16 * field +: 16] = {MARK, 2'(bank), 8'(address), 3'(field)};
     return word;
   endfunction
 
@@ -188,13 +197,32 @@ module read_latency_tb;
     int bank;
     int address;
     int latency;
+    logic signed [15:0] mantissa;
     samples++;
-    if ($isunknown(value) || value[15:13] != MARK) begin
+    if ($isunknown(value)) begin
       fail($sformatf("lane %0d sample %h is no deposited field", lane, value));
       return;
     end
-    bank = value[12:11];
-    address = value[10:3];
+    if (!watch_t) begin
+      if ($isunknown(read_step) || read_step > 0 || read_step < -2) begin
+        fail($sformatf("lane %0d sample %h at a step of %0d, which the check does not decode", lane, value, read_step));
+        return;
+      end
+      mantissa = $signed(value) >>> (2 + read_step);
+      if ((mantissa <<< (2 + read_step)) != $signed(value) || mantissa[13:12] != R_MARK || mantissa[15:14] != 2'b11) begin
+        fail($sformatf("lane %0d sample %h is no deposited field of r", lane, value));
+        return;
+      end
+      bank = mantissa[11];
+      address = mantissa[10:3];
+    end else begin
+      if (value[15:13] != MARK) begin
+        fail($sformatf("lane %0d sample %h is no deposited field", lane, value));
+        return;
+      end
+      bank = value[12:11];
+      address = value[10:3];
+    end
     if (read_cycle[bank][address] < 0) begin
       fail($sformatf("lane %0d sample %h holds %s address %0d, which this pass did not read", lane, value,
                      bank_name(bank), address));
