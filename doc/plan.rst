@@ -67,7 +67,7 @@ its pipeline fill.
      - p = z + beta p, then q = Q p
      - ``t``, ``p``, ``w``
      - ``p``
-     - p.q
+     - p.q, magnitude bits of ``p``
    * - F
      - x = x + alpha p, r = r - alpha Q p (``Q p`` formed again)
      - ``x``, ``p``, ``r``, ``w``
@@ -125,9 +125,9 @@ All values are two's-complement integers with a fixed binary point. Two operatio
      - 2^-16
      - formed on use, never stored
    * - ``r``
-     - 16, signed
-     - 2^-(14 + h) turn
-     - saturating
+     - 23, signed, stored in 16 as a 14-bit mantissa and a 2-bit code
+     - 2^-(21 + h) turn
+     - saturating, see Scale
    * - ``t`` after A and B
      - 16, signed
      - scaled DCT coefficients
@@ -137,13 +137,13 @@ All values are two's-complement integers with a fixed binary point. Two operatio
      - 2^-10 turn (Q6.10)
      - saturating
    * - ``q`` = Q p
-     - 23, signed
-     - 2^-(14 + h) turn
+     - 27, signed
+     - 2^-(18 + h) turn
      - saturating, never stored
    * - r.z, p.q, r.r
      - 48, signed
      - 2^-(24 + h), 2^-(22 + h), 2^-(28 + 2h)
-     - sums of the products (p.q of products rounded by two bits)
+     - sums of the products (p.q of products rounded by six bits), ``r`` read at 2^-(14 + h)
    * - alpha, beta
      - 24-bit mantissa, 8-bit exponent, sign
      - m x 2^-k
@@ -168,7 +168,14 @@ Scale
   and ``r`` keep their form. ``r`` and ``q`` follow the edge weights, so where most weights of a region lie well
   below its largest they lose bits at ``h`` = 0. Where a full-weight line or a steep ramp meets the weights, ``r``
   also needs range, and where ``r`` reaches its rails it is no longer ``b - Q x``. The scale is therefore chosen
-  twice: once from the weights for pass R, then before every iteration from the ``r`` that is stored.
+  twice: once from the weights for pass R, then before every iteration from the ``r`` and ``p`` that are stored.
+
+  ``r`` itself is held 7 bits finer than the transform reads it, at 2^-(21 + h), in 23 bits. The ends of a
+  full-weight line set the largest ``r``, and the bulk of the region follows edge weights many times smaller, so a
+  16-bit ``r`` at one scale cannot keep both. Each ``r`` is stored in 16 bits as a 14-bit mantissa ``m`` (bits 13
+  to 0) and a code ``c`` (bits 15 and 14), worth ``m << 3c``. The code is the smallest whose mantissa holds the
+  magnitude bits of ``v``, so values of 13 magnitude bits or fewer are stored exactly and larger ones keep 13, and
+  ``m = rnd(v, 3c)``, held to [-8192, 8191] where the rounding carries out of the mantissa.
 
   In pass I the ingress takes the smaller raw weight of each input pair (pixels 2b and 2b + 1, horizontal
   neighbours) and accumulates over the 2,048 pairs their sum ``M``, the count ``C`` of pairs whose smaller weight is
@@ -181,28 +188,32 @@ Scale
   weight lies above a typical edge weight. The hold allows one bit of ``h0`` for each half bit by which every pair
   minimum lies below ``wmax``, so a region with full-weight edges inside its input pairs forms ``r`` at ``h0`` = 0.
   The pairs see no vertical edge and no edge between two pairs, so a full-weight line can run through a region at
-  ``h0`` = 2. One edge of full weight then adds at most 65,025 x 32,768 / 2^16, which is 32,513, to a stored ``r``,
-  whatever its difference, and ``r`` reaches its rails in pass R only where the weighted differences at one pixel
-  add up to more than half a turn at full weight. At ``h0`` = 3 a quarter turn would do: a band of 255 in columns 11
-  and 12 in weight 40 under the ramp of 0.2 and 0.15 turn a pixel would reach 45,040. Pairs with a zero minimum are
-  left out, so that a region masked by zero weights outside its valid area keeps ``h0`` = 0.
+  ``h0`` = 2. One edge of full weight then adds at most 65,025 x 32,768 / 2^9, about 2^22, to ``r``, whatever its
+  difference, and ``r`` reaches its rails in pass R only where the weighted differences at one pixel add up to more
+  than half a turn at full weight. Pairs with a zero minimum are left out, so that a region masked by zero weights
+  outside its valid area keeps ``h0`` = 0.
 
-  Passes R and F also OR together, over every ``r`` they write, ``v`` or ``~v`` for negative ``v``. The bit length
-  ``n`` of that OR is the magnitude bits of the largest ``r``. Before the next iteration the sequencer sets the step
-  ``j = 13 - n``, held so that ``h + j`` stays within 0 to 6, and ``h`` becomes ``h + j``. Passes A, D and F of the
-  iteration read every ``r`` as ``r << j``, or as ``rnd(r, -j)`` for a step below 0, which is at least -2 because
-  ``n`` is at most 15. A left shift leaves at most 13 magnitude bits and never saturates. Two bits then stay free for
-  the updates of pass F, in which ``r`` can grow to about four times its largest value where a full-weight line ends
-  at the border. Where the step is held at ``-h``, fewer bits stay free. ``p`` of the last iteration is at the old
-  scale, and r.z of the new one is 2^(2j) times as large against the old r.z, so the update of ``p`` takes the shift
-  ``k + j`` (see Vector updates). The residual of a pass R or F is rounded with the ``h`` at which that pass wrote
-  ``r``.
+  Passes R and F also OR together, over every ``r`` they write, ``v`` or ``~v`` for negative ``v``, before its code.
+  The bit length ``n`` of that OR is the magnitude bits of the largest ``r``, at most 22. Pass E does the same over
+  every ``p`` it writes, giving ``n_p``, at most 15. Before the next iteration the sequencer sets the step
+  ``j = min(20 - n, 14 - n_p)``, held so that ``h + j`` stays within 0 to 6, and ``h`` becomes ``h + j``. The first
+  iteration has no ``p`` and takes ``n_p`` = 14, so it never steps up. Pass F of the iteration reads every stored
+  ``r`` as ``r << j``, or as ``rnd(r, -j)`` for a step below 0, which is at least -2 because ``n`` is at most 22.
+  Passes A and D read it once rounded at the transform's scale, ``rnd(r, 7 - j)``, which leaves at most 13
+  magnitude bits after a step up and at most 15 otherwise, and fits 16 bits. Two bits of ``r`` then stay free for the
+  updates of pass F, in which ``r`` can grow to about four times its largest value where a full-weight line ends at
+  the border. Where the step is held at ``-h``, fewer bits stay free.
 
-  The step looks at ``r`` alone. Where ``r`` is smooth, ``z`` is many times larger than ``r``, and a step to 6 can
-  drive the lowest frequencies of the transform into their rails. Cosine surfaces of 2 and 6 turns at weight 255
-  step from 0 to 6 in their first iteration, saturate two values in pass B and two in the eigenvalue scaling, and
-  still come back within 0.6 output LSB, because alpha and the update of ``r`` use ``Q p`` of the ``p`` that the
-  transform gave (``tests/model/test_accuracy.py``).
+  The bound on ``p`` keeps the transform off its rails. Where ``r`` is smooth, ``z`` is many times larger than
+  ``r``, because it carries the correction of ``x`` and not the residual. A step from ``r`` alone takes a smooth
+  surface to ``h`` = 6 in its first iteration, where ``z`` holds half a turn, and a ramp down the rows lifts each
+  row's mean of ``r`` past what coefficient 0 of pass A holds. ``p`` of the last iteration is the best measure of
+  the next ``z`` that the block has, and 14 magnitude bits leave it one bit of headroom. No pass of the transform
+  saturates on any clean region of ``tests/model/test_accuracy.py``.
+
+  ``p`` of the last iteration is at the old scale, and r.z of the new one is 2^(2j) times as large against the old
+  r.z, so the update of ``p`` takes the shift ``k + j`` (see Vector updates). The residual of a pass R or F is
+  rounded with the ``h`` at which that pass wrote ``r``.
 
 Edge terms
   For an edge between pixel ``a`` and its right or lower neighbour ``n``, ``e = min(v_a, v_n)^2``. In pass R the
@@ -212,14 +223,17 @@ Edge terms
 
 Stencil results
   ``S_a`` is the exact sum of the edge terms of pixel ``a`` (at most four). Pass R stores
-  ``r_a = sat16(rnd(S_a, 18 - h))``. Passes E and F use ``q_a = rnd(S_a, 12 - h)``, saturated to 23 bits. ``|S_a|``
-  stays below 2^34, so ``q_a`` saturates only where ``h`` > 0. ``q`` is kept 4 + h bits finer than ``p``. On a smooth
+  ``r_a = rnd(S_a, 11 - h)``, saturated to 23 bits, under its code. Passes E and F use ``q_a = rnd(S_a, 8 - h)``,
+  saturated to 27 bits. ``|S_a|`` stays below 2^34, so ``q_a`` saturates only where ``h`` > 0. ``q`` is kept 8 + h
+  bits finer than ``p``, 3 bits coarser than ``r``. On a smooth
   search direction most second differences of ``p`` are 0 or ±1 LSB, and a coarser ``q`` rounds them with an error that
   follows ``p``, so that ``alpha`` and the update of ``r`` share one wrong ``Q p``.
 
 Dot products
-  r.z and r.r are exact sums of the exact products over the region. p.q sums ``rnd(p_a q_a, 2)``, at 2^-(22 + h),
-  because the exact products could overflow 48 bits. The products are rounded rather than truncated, because a bias of
+  r.z and r.r are exact sums of the exact products over the region, of ``r`` at 2^-(14 + h). r.z takes ``r`` as the
+  transform reads it, ``rnd(r, 7 - j)`` of the stored value. r.r takes the ``r`` that pass R or F writes, before its
+  code, as ``sat16(rnd(v, 7))``. p.q sums ``rnd(p_a q_a, 6)``, at 2^-(22 + h), because the exact products could
+  overflow 48 bits. The products are rounded rather than truncated, because a bias of
   up to 3/4 LSB on each of 4,096 pixels would make alpha too large where p.q is small. Each sum fits 48 bits and never
   overflows.
 
@@ -232,9 +246,9 @@ Step scalars
 
 Vector updates
   ``p = sat16(z + scale(p, beta, j))`` with the step ``j`` of the iteration, ``x = sat16(x + scale(p, alpha, 2))`` and
-  ``r = sat16(r - scale(q, alpha, 2))``.
-  Alpha as computed from r.z (2^-(24 + h)) and p.q (2^-(22 + h)) is 4 times the step along ``p``, and ``q`` has the
-  LSB of ``r``, so both updates take the offset of 2.
+  ``r = r - scale(q, alpha, -1)``, saturated to 23 bits and then stored under its code.
+  Alpha as computed from r.z (2^-(24 + h)) and p.q (2^-(22 + h)) is 4 times the step along ``p``, so the update of
+  ``x`` takes the offset of 2. ``q`` is 3 bits coarser than ``r``, so the update of ``r`` takes 2 - 3 = -1.
 
 Transform and eigenvalues
   The 1-D transforms are the unnormalized DCT-II, ``X[k] = sum_n x[n] cos(pi (2n+1) k / 128)``, and the DCT-III,
@@ -243,14 +257,21 @@ Transform and eigenvalues
   ``z = DCT-III_2D(DCT-II_2D(r) / lambda) / 1024``, and in integer units (``r`` at 2^-14 for ``h`` = 0, ``z`` at 2^-10)
   the shifts of the four transform passes and of the eigenvalue scaling add up to 14. The transform engine is defined,
   with every rounding and saturation point, in ``doc/transform.rst`` and bit-exactly by ``model/dct.py``. It is close
-  to the exact transform (1 LSB in DCT-II at shift 3, 3 LSB in DCT-III at shift 0) but not equal to it.
+  to the exact transform (1 LSB in DCT-II at shift 4, 2 LSB in DCT-III at shift 0) but not equal to it.
 
   Coefficient (k, l) leaves the eigenvalue scaling with ``f`` more fraction bits, which depend on ``m = max(k, l)``:
-  0 for m of 0 or 1, 1 for m = 2, 2 for m = 3, 3 for m of 4 or 5 and 4 for m of 6 or more. Pass C's DCT-III takes them
-  off again at its entry, which is exact (see the transform engine note, Arithmetic). The high-frequency coefficients
-  are small after the division, and at 2^-8 they would keep one LSB or less, whose rounding would set the error
-  wherever the weights vary. Wherever ``f`` > 0, ``lambda(k, l) >= 2 - 2 cos(pi m / 64) >= 2^(f - 8)``, so the result
-  is smaller than its input and never saturates.
+  1 for m of 0 or 1, 2 for m = 2, 3 for m = 3, 4 for m of 4 or 5 and 5 for m of 6 or more, but 0 for (0, 1) and
+  (1, 0). Pass C's DCT-III takes them off again at its entry, which is exact (see the transform engine note,
+  Arithmetic). The high-frequency coefficients are small after the division, and at 2^-8 they would keep one LSB or
+  less, whose rounding would set the error wherever the weights vary. ``f`` is the most that keeps the scaling's
+  right shift ``12 - lz - f`` at 0 or more, since ``lambda(0, m)`` has at most ``12 - f`` leading zeros in 24 bits.
+  (0, 1) and (1, 0) have 12, and a fine bit there would also halve the range of the smoothest coefficients of a steep
+  ramp.
+
+  Pass C's output of column ``l`` keeps ``g`` fraction bits, one fewer than ``f`` from ``l`` = 2 on: 0 for ``l`` of 0
+  or 1, 1 for 2, 2 for 3, 3 for 4 or 5 and 4 for 6 or more. Pass D's DCT-III takes them off at its entry for
+  coefficient ``l``. Pass C's output is the DCT-III of a column of small, fine coefficients, and as integers it would
+  round away what the bulk of ``z`` carries below a full-weight line.
 
 .. list-table:: Scaling of the transform passes
    :header-rows: 1
@@ -259,16 +280,16 @@ Transform and eigenvalues
      - Operation
      - Output
    * - A
-     - DCT-II of each row of ``r``
-     - ``sat16(rnd(X, 3))``
+     - DCT-II of each row of ``rnd(r, 7 - j)``
+     - ``sat16(rnd(X, 4))``
    * - B
      - DCT-II of each column, then the eigenvalue scaling
-     - ``sat16(rnd(X, 3))``, then ``sat16(rnd(X / lambda, 8 - f))``; coefficient (0, 0) is 0
+     - ``sat16(rnd(X, 2))``, then ``sat16(rnd(X / lambda, 8 - f))``; coefficient (0, 0) is 0
    * - C
-     - DCT-III of each column, coefficient (k, l) entering as ``X / 2^f``
-     - ``sat16(Y)``
+     - DCT-III of each column ``l``, coefficient (k, l) entering as ``X / 2^f``
+     - ``sat16(Y 2^g)``
    * - D
-     - DCT-III of each row, giving ``z``
+     - DCT-III of each row, coefficient ``l`` entering as ``X / 2^g``, giving ``z``
      - ``sat16(Y)``
 
 Eigenvalue reciprocal
@@ -278,7 +299,7 @@ Eigenvalue reciprocal
   chosen to minimise the worst error of the eigenvalues in its interval. One Newton step with a fixed bias follows:
   ``e = floor((2^36 - mant y0 + 120 x 2^14) / 2^14)`` at 2^-22, and ``y1 = (y0 << 8) + floor(y0 e / 2^14)`` at 2^-20,
   21 bits. The bias centres the step's error, which stays below 2^-15 for every (k, l) other than (0, 0). The output is
-  ``sat16(rnd(c y1, 32 - lz - f))``, and coefficient (0, 0) gives 0. Exact ties occur (c = -8192 at (3, 14) is one),
+  ``sat16(rnd(c y1, 32 - lz - f))``, and coefficient (0, 0) gives 0. Exact ties occur (c = -4096 at (3, 14) is one),
   so the unit detects them and rounds them away from zero. ``model/eigen.py`` is the bit-exact definition.
 
 Units
@@ -299,8 +320,9 @@ Units
        status word
    * - Crossbar
      - ``u_xbar``
-     - nine bank controllers ``u_bank_w``, ``u_bank_r0`` to ``u_bank_x1``, crossbar registers, the scale step of ``r``
-       reads, the transpose tile, lane and raster input registers, write assembly with the magnitude bits of ``r``
+     - nine bank controllers ``u_bank_w``, ``u_bank_r0`` to ``u_bank_x1``, crossbar registers, the code and scale step
+       of ``r`` reads, the transpose tile, lane and raster input registers, write assembly with the code of ``r`` and
+       the magnitude bits of ``r`` and ``p``
    * - Lanes
      - ``g_lane[0..3].u_lane``
      - DCT engine ``u_dct``, eigenvalue scaling ``u_eigen``, output word assembly
@@ -1211,7 +1233,7 @@ Accuracy
 The fixed-point solver was run against a double-precision PCG with the same preconditioner (exact transforms, exact
 division) and against a direct least-squares solution, on known surfaces, with an iteration limit of 8 where the row
 gives no other and a threshold of 0. Errors are of ``x`` in turns, after the mean is removed. Figures from
-``python3 model/measure_error.py`` at commit ``1bf2403``.
+``python3 model/measure_error.py`` at commit ``defaeb8``. No value saturates in any pass on any of these surfaces.
 
 .. list-table:: Fixed-point error
    :header-rows: 1
@@ -1224,176 +1246,279 @@ gives no other and a threshold of 0. Errors are of ``x`` in turns, after the mea
      - Largest against least squares
    * - ramp 0.05, 0.03 turn a pixel
      - 8
-     - 1.9e-05
-     - 0.00042
-     - 0.00042
-     - 0.0012
+     - 2.6e-06
+     - 0.00047
+     - 0.00047
+     - 0.0014
    * - ramp 0.2, 0.15
      - 8
-     - 2.7e-05
-     - 0.00044
-     - 0.00044
-     - 0.0016
+     - 5.8e-06
+     - 0.00060
+     - 0.00060
+     - 0.0020
    * - bump of 6 turns
      - 8
-     - 2.9e-05
-     - 0.00040
-     - 0.00040
+     - 7.3e-06
+     - 0.00051
+     - 0.00051
      - 0.0015
    * - saddle of 8 turns
      - 8
-     - 2.2e-05
-     - 0.00095
-     - 0.00095
-     - 0.0030
-   * - noisy bump
-     - 8
-     - 4.0e-03
-     - 0.00454
-     - 0.00495
-     - 0.0630
-   * - low-quality disc
-     - 8
-     - 6.0e-03
-     - 0.00584
-     - 0.05121
-     - 0.8447
-   * - cosine rows, all weights 16
-     - 8
-     - 3.0e-06
-     - 0.00029
-     - 0.00029
-     - 0.0006
-   * - ramp 0.2 along rows, all weights 144
-     - 4 (zero divisor)
-     - 6.6e-06
+     - 1.4e-06
      - 0.00042
      - 0.00042
      - 0.0010
+   * - noisy bump
+     - 8
+     - 2.1e-03
+     - 0.00093
+     - 0.00380
+     - 0.0591
+   * - low-quality disc
+     - 8
+     - 3.2e-03
+     - 0.00147
+     - 0.05067
+     - 0.8378
+   * - cosine rows, all weights 16
+     - 5 (zero divisor)
+     - 2.2e-07
+     - 0.00042
+     - 0.00042
+     - 0.0009
+   * - ramp 0.2 along rows, all weights 144
+     - 8
+     - 2.9e-07
+     - 0.00055
+     - 0.00055
+     - 0.0012
    * - ramp 0.2, 0.15, all weights 160
      - 8
-     - 2.7e-05
-     - 0.00044
-     - 0.00044
-     - 0.0016
+     - 5.8e-06
+     - 0.00060
+     - 0.00060
+     - 0.0020
    * - bump of 6 turns, all weights 200
      - 8
-     - 2.9e-05
-     - 0.00040
-     - 0.00040
+     - 7.3e-06
+     - 0.00051
+     - 0.00051
      - 0.0015
    * - ramp 0.2, 0.15, random weights 180 to 255
      - 8
-     - 3.4e-05
-     - 0.00088
-     - 0.00088
-     - 0.0029
+     - 2.2e-06
+     - 0.00060
+     - 0.00060
+     - 0.0020
    * - ramp 0.2, 0.15, weight 50, one pixel 255
      - 8
-     - 1.1e-05
-     - 0.00061
-     - 0.00061
-     - 0.0020
+     - 1.7e-06
+     - 0.00063
+     - 0.00063
+     - 0.0021
    * - ramp 0.2, 0.15, weight 50, one pixel 255
      - 32, limit 32
-     - 1.1e-05
-     - 0.00061
-     - 0.00061
-     - 0.0020
+     - 1.7e-06
+     - 0.00063
+     - 0.00063
+     - 0.0021
    * - bump of 6 turns, weight 100, one pixel 255
      - 8
-     - 2.7e-05
-     - 0.00055
-     - 0.00055
-     - 0.0020
+     - 2.0e-06
+     - 0.00047
+     - 0.00047
+     - 0.0015
    * - ramp 0.2, 0.15, random weights 64 to 255
      - 16, limit 16
-     - 4.7e-05
-     - 0.00466
-     - 0.00466
-     - 0.0174
+     - 3.6e-06
+     - 0.00101
+     - 0.00101
+     - 0.0034
    * - ramp 0.45, 0, random weights 64 to 255, seed 101
      - 16, limit 16
-     - 6.3e-05
-     - 0.00388
-     - 0.00388
-     - 0.0099
+     - 3.9e-06
+     - 0.00136
+     - 0.00135
+     - 0.0047
    * - ramp 0.2, 0.15, column 23 of 255 in weight 68
      - 8
-     - 5.6e-03
-     - 0.05164
-     - 0.05050
-     - 0.1479
+     - 5.5e-04
+     - 0.00985
+     - 0.00807
+     - 0.0287
    * - ramp 0.2, 0.15, column 23 of 255 in weight 68
      - 32, limit 32
-     - 2.3e-05
-     - 0.01378
-     - 0.01378
-     - 0.0459
+     - 1.3e-06
+     - 0.00133
+     - 0.00133
+     - 0.0045
    * - bump of 6 turns, realistic weights, seed 1
      - 8
-     - 2.8e-04
-     - 0.00138
-     - 0.00262
-     - 0.0249
+     - 1.0e-04
+     - 0.00082
+     - 0.00193
+     - 0.0215
    * - bump of 6 turns, realistic weights, seed 2
      - 8
-     - 3.1e-04
-     - 0.00111
-     - 0.00232
+     - 2.1e-04
+     - 0.00082
+     - 0.00208
      - 0.0303
    * - bump of 6 turns, realistic weights, seed 3
      - 8
-     - 1.3e-03
-     - 0.00323
-     - 0.00400
-     - 0.0475
+     - 4.1e-04
+     - 0.00081
+     - 0.00221
+     - 0.0412
    * - ramp 0.2, 0.15, disc of 255 in weight 0
      - 8
-     - 4.8e-05
-     - 0.00077
-     - 0.00077
-     - 0.0030
+     - 1.4e-06
+     - 0.00071
+     - 0.00071
+     - 0.0023
    * - ramp 0.2, 0.15, disc of 255 in weight 100
      - 8
-     - 2.8e-03
-     - 0.00621
-     - 0.00621
-     - 0.0253
+     - 5.8e-05
+     - 0.00096
+     - 0.00096
+     - 0.0032
    * - ramp 0.2, 0.15, disc of 255 in weight 40
      - 8
-     - 2.8e-02
-     - 0.01643
-     - 0.01641
-     - 0.0807
+     - 1.0e-03
+     - 0.00480
+     - 0.00480
+     - 0.0202
+   * - bump of 6 turns, disc of 255 in weight 40
+     - 8
+     - 1.7e-04
+     - 0.00169
+     - 0.00169
+     - 0.0071
+   * - ramp 0.4, -0.01, weight 255
+     - 8
+     - 2.8e-06
+     - 0.00172
+     - 0.00172
+     - 0.0041
+   * - ramp 0.4, -0.01, weight 255
+     - 16, limit 16
+     - 1.8e-06
+     - 0.00172
+     - 0.00172
+     - 0.0041
+   * - ramp 0.4, -0.01, weight 255
+     - 32, limit 32
+     - 1.8e-06
+     - 0.00172
+     - 0.00172
+     - 0.0041
+   * - ramp 0.3635, -0.0089, weight 88
+     - 16, limit 16
+     - 2.2e-06
+     - 0.00136
+     - 0.00136
+     - 0.0036
+   * - 0.025 (cos(pi c / 63) + cos(pi r / 63)), weight 255
+     - 8
+     - 1.8e-06
+     - 0.00069
+     - 0.00069
+     - 0.0022
+   * - 0.0881 c + 0.0884 r + 0.0227 cos(pi c / 63), weight 255
+     - 8
+     - 3.7e-06
+     - 0.00058
+     - 0.00058
+     - 0.0017
+   * - ramp 0.15, 0.2, row 5 of 255 in weight 60
+     - 32, limit 32
+     - 1.3e-06
+     - 0.00469
+     - 0.00469
+     - 0.0135
+   * - ramp 0.45, 0, random weights 64 to 255, seed 110
+     - 16, limit 16
+     - 4.7e-06
+     - 0.00248
+     - 0.00249
+     - 0.0084
+   * - ramp 0.3, 0, column 10 of 255 in weight 40
+     - 8
+     - 2.2e-02
+     - 0.00747
+     - 0.08163
+     - 0.2517
+   * - ramp 0.3, 0, column 10 of 255 in weight 40
+     - 16, limit 16
+     - 5.5e-05
+     - 0.00517
+     - 0.00517
+     - 0.0168
+   * - ramp 0.2, 0.15, columns 11 and 12 of 255 in weight 40
+     - 16, limit 16
+     - 1.2e-05
+     - 0.00270
+     - 0.00270
+     - 0.0098
 
-On clean surfaces of one weight the error stays within one output LSB (2^-10 turn) at every weight level, because the
-normalized weights of such a region are 253 to 255 whatever its level, and the scale steps keep ``r`` near 13
-magnitude bits as it falls. Where the weights vary over a clean region without a full-weight line, the error is 1 to
-7 output LSBs: a region of one low weight with a single pixel of 255 comes back at 0.6, ramps at random weights 64
-to 255 at 4.0 to 4.8, the bump on the realistic weight maps at 2.4 to 4.1 and the disc of 255 in weight 100 at 6.4.
-``tests/model/test_accuracy.py`` holds ramps and a bump at uniform weights 128 to 255 at limits 8 and 32, and two
-cosine surfaces at weight 255, to three output LSBs, and to seven output LSBs the regions of one weight from 50 to 110
+On clean surfaces of one weight the error stays within two output LSBs (2^-10 turn) RMS at every weight level and
+every limit. The normalized weights of such a region are 253 to 255 whatever its level, so the weight level changes
+nothing, and the preconditioner is exact but for its rounding. Ramps of 0.3 to 0.45 turn a row come back at 0.4 to
+2.0 output LSBs, and smooth surfaces such as ``0.025 (cos(pi column / 63) + cos(pi row / 63))`` and
+``0.0881 column + 0.0884 row + 0.0227 cos(pi column / 63)`` at 0.7 and 0.6.
+
+Where the weights vary over a clean region, the error is 1 to 7 output LSBs wherever the double-precision PCG comes
+within one output LSB of the least-squares solution. A region of one low weight with a single pixel of 255 comes back
+at 0.4 to 0.8, ramps at random weights 64 to 255 at 0.9 to 2.6, the bump on the realistic weight maps at 2.0 to 2.3,
+the disc of 255 in weight 100 at 0.9 to 1.0 and in weight 40 at 1.7 (bump) and 4.9 (ramp). Full-weight lines across
+weights 50 to 100 come back at 0.9 to 3.5 output LSBs at limit 32 (row 5 of 255 in weight 60 at 1.8 on the ramp of
+0.15 and 0.2 turn a pixel), and a band of two columns of 255 in weight 40 at 2.7 and a single column at 5.3 at limit
+16.
+
+At limit 8 the double-precision PCG has not converged on some lines, and the plan gives both figures:
+
+.. list-table:: Regions where the double-precision PCG is more than one output LSB off (output LSBs RMS against least squares)
+   :header-rows: 1
+
+   * - Region
+     - Limit
+     - Fixed point
+     - Double-precision PCG
+   * - ramps of 0.2 and 0.15 turn a pixel, column or row 23 of 255 in weight 68
+     - 8
+     - 8.3 and 5.3
+     - 2.8
+   * - ramps of 0.05 to 0.2 turn a pixel, column or row 31 of 255 in weight 68
+     - 8
+     - 4.7 to 8.6
+     - 1.3 to 2.8
+   * - the same in weight 50
+     - 8
+     - 8.3 to 21.6
+     - 9.9 to 21.2
+   * - ramp 0.2, 0.15, columns 11 and 12 of 255 in weight 40
+     - 8
+     - 90.9
+     - 75.1
+   * - ramp 0.3, 0, column 10 of 255 in weight 40
+     - 8
+     - 83.6
+     - 80.5
+
+``tests/model/test_accuracy.py`` holds 199 clean regions to these figures: ramps, a bump and cosine surfaces at one
+weight from 1 to 255 at limits 8, 16 and 32 to two output LSBs, and to seven the regions of one weight from 50 to 110
 with a pixel of 255, ramps at random weights 180 to 255 and 64 to 255, ramps of 0.3 to 0.45 turn a pixel at random
-weights 64 to 255, a bump at random weights 128 to 255, the realistic weight maps of seeds 1 to 3, and a full-weight
-disc of radius 20 masked by zero weights or in weight 100.
+weights 64 to 255, a bump at random weights 128 to 255, the realistic weight maps of seeds 1 to 3, full-weight discs
+of radius 20 masked by zero weights or in weights 100 and 40, and columns and rows of 255 in weights 40 to 100. Twelve
+regions of the table above exceed seven output LSBs, and for them the test holds that the double-precision PCG is more
+than one output LSB off.
 
-A full-weight line across a region of lower weight is the exception. Column 23 of 255 in weight 68 under the ramp of
-0.2 and 0.15 turn a pixel comes back at 52 output LSBs at limit 8, where the double-precision PCG is at 2.8, and at 14
-at limit 32, where it has converged. ``r`` reaches its rails nowhere, but its largest values sit where the line meets
-the border, and the step keeps those within 13 bits. The rest of ``r``, and of ``q``, follows edge weights 14 times
-smaller and keeps about 4 bits fewer, which the 16-bit ``r`` cannot give back at one scale. Where ``r`` is stored
-finer, pass C's 16-bit output and the DCT-III's 5 fraction bits round away the rest of ``z`` in the same way. The model
-test keeps every such region that misses as a strict expected failure: 33 columns and rows of 255 in weights 50 to
-100 at 7.2 to 52 output LSBs, with the double-precision PCG within 2.8; six in weight 50 at limit 8 at 31 to 52, where
-the double-precision PCG is itself 10 to 21 off; and six regions whose edge weights lie 40 times apart, the disc of
-255 in weight 40 at 8.7 (bump) and 16.8 (ramp), a band of two columns at 164 and a single column at 122 at limit 8,
-where the double-precision PCG is itself 75 and 80 off, and the band and the column at 115 and 65 at limit 16, where
-it has converged. A copy of the model with ``r`` stored 7 bits finer under a
-per-pixel shift code, ``q`` 4 bits finer and a 24-bit DCT-III meets the figure on all of them but those eight and two
-lines at 7.7 and 7.9. Its transform engines alone synthesized 745 um2 larger, more than the area goal leaves, so the
-block keeps the arithmetic above (``runs/024_line_accuracy.rst``).
+The formats that these figures rest on are those of Arithmetic. A 16-bit ``r`` at one scale lost the bulk of a region
+below a full-weight line, since the line's ends set its largest value and the rest follows edge weights 14 times
+smaller. Pass C's 16-bit integer output and a DCT-III with 5 fraction bits rounded away the rest of ``z`` in the same
+way. A step from ``r`` alone lifted the rows of a steep ramp past the 16 bits of pass A's coefficient 0. The finer
+``r`` and ``q``, the finer transform and the bound on ``p`` remove each of these.
 
-On noisy and low-quality regions the error is set by the 16-bit transform workspace and, against least squares, by the
-eight iterations. The saddle saturates four values in pass A. The residual on clean full-weight regions settles near
-2e-5 to 3e-5 turn2, so a threshold of 1 (in units of 2^-16 turn2) never ends such a solve early.
+On noisy and low-quality regions the error is set by the 16-bit ``z`` and ``p`` and, against least squares, by the
+eight iterations. The residual on clean full-weight regions settles near 1e-6 to 7e-6 turn2, so a threshold of 1 (in
+units of 2^-16 turn2) never ends such a solve early.

@@ -105,8 +105,8 @@ loaded in it. The lane writes each DCT-III result into its natural field. The la
 Arithmetic
 ----------
 
-Internal values are 22-bit two's-complement integers. The DCT-II keeps 1 fraction bit and the DCT-III 5. Every stored
-result saturates to 22 bits, and the model saturates at the same points.
+Internal values are 24-bit two's-complement integers. The DCT-II keeps 1 fraction bit and the DCT-III 7. Every stored
+result saturates to 24 bits, and the model saturates at the same points.
 
 .. list-table:: Rounding and saturation points
    :header-rows: 1
@@ -116,26 +116,38 @@ result saturates to 22 bits, and the model saturates at the same points.
    * - DCT-II entry
      - ``x << 1`` (exact)
    * - DCT-III entry
-     - ``X << (5 - f)``, and ``X[0] << (4 - f)`` (exact), with f = 0 unless ``fine_on``
+     - ``X << (7 - f)``, and ``X[0] << (6 - f)`` (exact), with f the fine bits of the coefficient
    * - butterfly sum and difference
-     - ``sat22(a + b)``, ``sat22(a - b)``
+     - ``sat24(a + b)``, ``sat24(a - b)``
    * - multiplier output
-     - ``sat22(rnd(v m, s))``, with the mantissa m and shift s of the slot
+     - ``sat24(rnd(v m, s))``, with the mantissa m and shift s of the slot
    * - odd sum
-     - ``sat22(a + b)``
+     - ``sat24(a + b)``
    * - engine output
-     - ``sat16(rnd(v, f + shift))``, with f = 1 in DCT-II and 5 in DCT-III
+     - ``sat16(rnd(v, 1 + shift))`` in DCT-II, ``sat16(rnd(v, 7 + shift - g))`` in DCT-III, with g the fine bits
+       that a line of pass C keeps (0 in pass D)
 
 Here ``rnd(v, s)`` divides by 2^s and rounds to nearest with ties away from zero. It is formed as
 ``(v + 2^(s-1) - [v < 0]) >> s``.
 
-In pass C the coefficients come from the eigenvalue scaling with up to four more fraction bits (Phase unwrapper plan,
+In pass C the coefficients come from the eigenvalue scaling with up to five more fraction bits (Phase unwrapper plan,
 Arithmetic, Transform and eigenvalues), and the DCT-III entry takes them off. With ``fine_on`` high, coefficient k of
-the line of index l enters with f = max(F(k), F(l)), where F is 0, 0, 1, 2, 3 and 3 for indices 0 to 5 and 4 above.
-The shift is exact because f is at most 4 and the DCT-III keeps 5 fraction bits. The engine decodes F(k) from the slot
-at the entry (coefficients 0 to 5 sit in slots 0, 32, 1, 33, 2 and 34), and the lane gives F(l) on ``fine_line``. The
-lane moves ``fine_line`` on at the next line's ``in_first``, while the last 7 coefficients of the line still wait in
-the entry delay, so the engine takes it when the line's first coefficient reaches the entry and holds it for the line.
+column l enters with f = F(max(k, l)), where F is 1, 1, 2, 3, 4 and 4 for indices 0 to 5 and 5 above. Coefficient 1
+of column 0 and coefficient 0 of column 1 are the exception and enter with f = 0. The shift is exact because f is at
+most 5 and the DCT-III keeps 7 fraction bits. The result of column l keeps G(l) fraction bits, where G is 0, 0, 1, 2,
+3 and 3 for indices 0 to 5 and 4 above. Pass D takes them off. With ``fine_on`` low, coefficient k enters with
+f = G(k) and the result keeps none. F and G are ``FINE_BY_INDEX`` and ``COLUMN_FINE_BY_INDEX`` in ``model/eigen.py``,
+and ``fine_entry`` and ``column_fine_entry`` in ``rtl/unwrap_eigen_fine.svh``.
+
+The engine decodes F(k), or G(k) in pass D, from the slot at the entry, where coefficient k sits in slot
+``k / 2 + 32 (k mod 2)``. The lane gives G(l) on ``fine_line`` and the low bit of l on ``fine_odd``. F(l) is G(l) + 1
+at every index, and G(l) is 0 only in columns 0 and 1, where ``fine_odd`` selects the coefficient without fine bits.
+The engine checks at elaboration that this decoding gives ``fine_bits(k, l)`` of the same include for every k and l.
+The lane moves both ports on at the next line's ``in_first``, while the last 7 coefficients of the line still wait in
+the entry delay, so the engine takes them when the line's first coefficient reaches the entry and holds them for the
+line. Two lines are in flight at a time, so the output shift ``7 + shift - G(l)`` travels with its line. It is set
+aside 64 cycles after the line's first coefficient enters and taken up by the output rounding at the line's first
+result.
 
 Each secant is a mantissa m with its top bit set and a shift s, worth ``m / 2^s``, so that every secant of a level has
 the same relative precision. The even half of every block is multiplied by ``2^(b-1)`` at shift ``b-1``, which is exact.
@@ -179,11 +191,14 @@ smallest shift of its level. The second stage shifts by the rest and saturates. 
 cycle early, and the smaller levels decode it from a registered slot, so that synthesis folds their few constants into
 the product.
 
-Inputs to the passes are 16-bit, but nothing saturates for a DCT-II line within ±9,076 or a DCT-III line within
-±1,608. These bounds divide the 22-bit limit of 2^21 - 1 by the largest sum of the absolute coefficients of an
-intermediate value, which is 231.05 internal LSB for each input LSB in the DCT-II and 1,303.77 in the DCT-III.
-Random lines go much further. White DCT-II lines start to saturate above half of full scale and white DCT-III lines
-at about one eighth of full scale.
+Inputs to the passes are 16-bit. The bounds below divide the 24-bit limit of 2^23 - 1 by the largest sum of the
+absolute coefficients of an intermediate value, in internal LSB for each input LSB. In the DCT-II that sum is 231.05,
+so no intermediate value of a 16-bit line passes 0.903 of the limit, rounding included, and the DCT-II cannot
+saturate inside. In the DCT-III the entry shifts set the sum. It is 629.48 in pass D, so nothing saturates for a line
+within ±13,326. In pass C it is 442.66 in column 0 and 332.83 in column 1, which give ±18,950 and ±25,204, and at
+most 252.84 in the other columns, whose 16-bit lines never saturate. White lines go much further. Those of pass D
+start to saturate at about 0.7 of full scale and those of column 0 at about 0.9, and none of 1,000 full-scale white
+lines of column 1 saturates.
 
 Control
 -------
@@ -205,10 +220,13 @@ Control
      - transform and output shift, held for a pass
    * - ``fine_on``
      - 1
-     - DCT-III coefficients carry fine bits (pass C), held for a pass
+     - DCT-III lines of pass C (high) or pass D (low), held for a pass
    * - ``fine_line``
      - 3
-     - fine bits of the index of the line on ``in_data``, read 7 cycles after its ``in_first``
+     - G(l) of the column l on ``in_data``, read 7 cycles after its ``in_first``
+   * - ``fine_odd``
+     - 1
+     - low bit of l, read with ``fine_line``
    * - ``in_valid``, ``in_first``, ``in_data``
      - 1, 1, 16
      - one sample a cycle, ``in_first`` on slot 0 of each line
@@ -247,46 +265,25 @@ Cost
      - Width
    * - butterfly lines
      - 63
-     - 22
+     - 24
    * - odd-sum and swap lines
      - 31
-     - 22
+     - 24
    * - DCT-III entry delay
      - 7
      - 16
 
-The engine has six multipliers of 22 bits by 14 to 16 bits. Each spends half of every block on secants, which makes
-three secant products a sample. The figures below come from synthesis of ``unwrap_dct`` alone at the slow corner, with
-the block's cell restrictions and register policy at high effort, against an 889 ps clock with 27 ps of setup
-uncertainty, 400 ps input and 355 ps output delays and 5% derates, before scan insertion. Both engines meet the clock
-by the synthesis estimate, with 4 ps and 1 ps to spare.
-
-.. list-table:: Synthesis of one lane's engine
-   :header-rows: 1
-
-   * - Engine
-     - Cells
-     - Flip-flops
-     - Cell area (um2)
-   * - with the order converter (release 1.2)
-     - 11,516
-     - 3,463
-     - 1,943.0
-   * - samples in Gray-code order
-     - 10,653
-     - 2,910
-     - 1,750.6
-
-The converter's 31 words of 16 bits, its three output registers and its controls take 553 flip-flops and 192 um2 a
-lane. The multipliers take about 4,800 of the cells (930 to 950 each for levels 64 to 16, 840, 700 and 460 for levels
-8, 4 and 2, synthesized alone) and the butterflies about 2,900 with their lines. Four lanes come to about 7,000 um2.
+The engine has six multipliers of 24 bits by 14 to 16 bits. Each spends half of every block on secants, which makes
+three secant products a sample. Taking the samples in Gray-code order saves an order converter, whose 31 words of 16
+bits, three output registers and controls take 553 flip-flops and 192 um2 a lane.
 
 Accuracy
 --------
 
-We measure the error at the shifts of the passes (DCT-II at 3, DCT-III at 0) against the exact transform in double
+We measure the error at the shifts of the passes (DCT-II at 4, DCT-III at 0) against the exact transform in double
 precision, rounded, over outputs whose exact value fits 16 bits. Each line is the inverse transform of a random result
-within ±4096 at that shift, one eighth of full scale, rounded to integers (``python3 model/dct.py 3000``).
+within ±4096 at that shift, one eighth of full scale, rounded to integers, and the DCT-III coefficients carry no fine
+bits (``python3 model/dct.py 3000``).
 
 .. list-table:: Error at the pass shifts, 3,000 lines a mode
    :header-rows: 1
@@ -295,17 +292,17 @@ within ±4096 at that shift, one eighth of full scale, rounded to integers (``py
      - Largest error (LSB)
      - Outputs above 2 LSB
      - RMS error (LSB)
-   * - DCT-II at shift 3
+   * - DCT-II at shift 4
      - 1
      - 0 of 192,000
-     - 0.261
+     - 0.125
    * - DCT-III at shift 0
-     - 3
-     - 11 of 192,000
-     - 0.364
+     - 2
+     - 0 of 192,000
+     - 0.287
 
-The DCT-III sets the widths. Its largest secants act on values that are already rounded, and the 5 fraction bits keep
-that error near 2 LSB. One more bit in every word brings it to 2 LSB at most (RMS 0.307) for about 5% more cells.
+The DCT-III sets the widths. Its largest secants act on values that are already rounded, and the 7 fraction bits keep
+that error within 2 LSB.
 
 Verification
 ------------
@@ -314,10 +311,19 @@ Verification
 The vectors script first checks the width and fraction bits of ``unwrap_dct_pkg`` against the model. Its lines are
 drawn in natural order and enter the engine in the stream orders above. The bench checks
 ``out_valid`` and ``out_first`` on every cycle and ``out_data`` on every valid one, against ``model/dct.py``, and
-``out_valid`` against ``early_valid`` 7 cycles before, with ``EARLY_CYCLES`` at 7 as in the lanes. The vectors hold, in each mode, 160 random lines (120 over the full range and 40 within ±512), 60 lines whose result spans
-the 16-bit range at the pass shift, 60 at one eighth of it and 147 directed ones: impulses at every position, full scale
-of both signs, alternating and constant lines, the sign pattern of every cosine row and six cosine lines. They run at
-shifts 0 and 3, with 24 more lines a mode at another shift, in passes of 1 to 16 lines with flushes of exactly
-``DCT_LATENCY`` and longer. More than a quarter of the DCT-II lines and nearly half of the DCT-III lines saturate inside
-the engine. A reset in mid-pass is followed at once by a new pass. The script then changes one expected sample and
-requires the bench to fail.
+``out_valid`` against ``early_valid`` 7 cycles before, with ``EARLY_CYCLES`` at 7 as in the lanes.
+
+The vectors hold, in each mode, 160 random lines (120 over the full range and 40 within ±512), 60 lines whose result
+spans the 16-bit range at the pass shift, 60 at one eighth of it and 147 directed ones: impulses at every position, full
+scale of both signs, alternating and constant lines, the sign pattern of every cosine row and six cosine lines. The
+DCT-II lines run in thirds at shifts 4, 2 and 0, and the DCT-III lines two thirds at shift 0 and one third at 3, with
+24 more lines a mode at one of the shifts 1, 5, 6 and 7. They run in passes of 1 to 16 lines with flushes of exactly
+``DCT_LATENCY`` and longer.
+
+Most DCT-III passes run with ``fine_on`` high, on columns drawn so that every value of G has at least 20 lines, and at
+least 20 lines run with ``fine_on`` low. Two passes of 26 lines hold every ordered pair of G values on consecutive
+lines and drive the right ``fine_line`` and ``fine_odd`` only in the cycle they are read. The 16 lines of pass C of each
+lane follow. At least 10 lines of each of columns 0 and 1 must come out differently from f = F(max(k, l)) without the
+exception. No DCT-II line can saturate inside, and the script requires internal saturations on lines of pass C and of
+pass D and output saturations in all three. A reset in mid-pass is followed at once by a new pass. The script then
+changes one expected sample and requires the bench to fail.
