@@ -203,9 +203,10 @@ Status word:
      - region number
      - count of status beats transferred since the end of the last reset, modulo 8
 
-Here ``h`` (0 to 6) is the scale of the last pass R or F, which the block derives from the weights of the region and
-from the residual of each iteration (Phase unwrapper plan, Arithmetic, Scale), and ``rnd`` rounds to nearest with ties
-away from zero.
+Here ``h`` (0 to 6) is the scale of the last pass R or F, which the block derives from the weights of the region and,
+before each iteration, from the residual and the search direction of the last one (Phase unwrapper plan, Arithmetic,
+Scale). r.r sums the squares of ``r`` at 2^-(14 + h) turn as the block writes it, and ``rnd`` rounds to nearest with
+ties away from zero.
 
 A region whose residual is exactly zero after the residual pass (a region with no weight, or a flat phase) has nothing
 to solve: its first step scalar has a zero divisor, so it returns ``x`` = 0 with 0 iterations and bit 55 set.
