@@ -1471,7 +1471,7 @@ Where the weights vary over a clean region, the error is 1 to 7 output LSBs wher
 within one output LSB of the least-squares solution. A region of one low weight with a single pixel of 255 comes back
 at 0.4 to 0.8, ramps at random weights 64 to 255 at 0.9 to 2.6, the bump on the realistic weight maps at 2.0 to 2.3,
 the disc of 255 in weight 100 at 0.9 to 1.0 and in weight 40 at 1.7 (bump) and 4.9 (ramp). Full-weight lines across
-weights 50 to 100 come back at 0.9 to 3.5 output LSBs at limit 32 (row 5 of 255 in weight 60 at 1.8 on the ramp of
+weights 50 to 100 come back at 0.9 to 4.8 output LSBs at limit 32 (row 5 of 255 in weight 60 at 4.8 on the ramp of
 0.15 and 0.2 turn a pixel), and a band of two columns of 255 in weight 40 at 2.7 and a single column at 5.3 at limit
 16.
 
