@@ -8,105 +8,145 @@ stream leaves for segmentation on the east. These notes give what the top needs 
 test the instances. The ports and packets are defined in the interface note (Interface of the phase unwrapper), and the
 arithmetic, schedules and floorplan in the plan (Phase unwrapper plan).
 
-These notes describe release 2.1 as laid out in L4, the layout of commit ``c154dbc`` (scale steps, fine eigenvalue
-bits and rounded p.q). L4 stands in the outline frozen at RTL freeze and keeps the abstract and pin places of L1, the
-layout of the RTL freeze itself (commit ``86112ef``), and of L2, the layout of release 2.0. Every figure names its
-source:
+These notes describe release 2.2 as laid out in L5, the layout of commit ``f8f6eb4`` (finer ``r``, ``q`` and
+transform) with the flow of release 2.1. L5 stands in the outline frozen at RTL freeze and keeps the abstract and pin
+places of L1, the layout of the RTL freeze itself (commit ``86112ef``), and of L2 and L4, the layouts of releases 2.0
+and 2.1. Every figure names its source:
 
-- the flow's stage logs and reports of L4
-- ``make checks`` on L4 (scan chains, clock tree, design rules and timing models on its netlist, four-state simulation
+- the flow's stage logs and reports of L5
+- ``make checks`` on L5 (scan chains, clock tree, design rules and timing models on its netlist, four-state simulation
   and bank read latency on its RTL)
-- sign-off's record checks on L4 (bench, size, placement, routing, power, slack, constrained, exceptions), run R32,
+- the area survey (``flow/area_survey.py``) of L5's synthesized and final netlists
+- sign-off's record checks on L5 (bench, size, placement, routing, power, slack, constrained, exceptions), run R34,
   called the record run below, all of which passed
-- the release run R33, which rebuilt L4 bit for bit from a clean clone of commit ``da3f968`` and ran every check
-  (SIGNOFF PASS), called the release run below
 - the hand-off views themselves
 
-``make handoff`` writes the hand-off views under ``build/unwrap/handoff``: the abstract LEF, Liberty timing models at
-SS and FF, the routed netlist, SPEF at SS and FF, the SDC of the modes ``func`` and ``shift``, and the scan description
-(chains, flop order, inversions and test conditions). The abstract, the models, the SDC and the scan description are
-kept in ``views/`` (Hand-off views), where the copies of L4 are byte for byte those that ``make handoff`` wrote, and
-sign-off holds them to the ones it rebuilds.
+The release run R35 rebuilds L5 from a clean clone of commit ``cdae0f9`` and runs every check of sign-off. It alone
+gives the IR drop, the design rules and connectivity of the GDS, the electrical limits, the gate-level runs and the
+clock arrival at the port registers, and these notes leave those figures to its record
+(``runs/025_finer_arithmetic.rst``).
 
-Release 2.1
+``make handoff`` writes the hand-off views under ``build/unwrap/handoff``: the abstract LEF, Liberty timing models at
+SS and FF, the routed netlist, SPEF at SS and FF, the SDC of the modes ``func`` and ``shift``, and the scan
+description (chains, flop order, inversions and test conditions). The abstract, the models, the SDC and the scan
+description are kept in ``views/`` (Hand-off views), where the copies of L5 (commit ``79449d3``) are byte for byte
+those that ``make handoff`` wrote, and sign-off holds them to the ones it rebuilds.
+
+Release 2.2
 -----------
 
-Release 2.1 mends the arithmetic of release 2.0 for clean regions whose weights vary and is laid out again in the same
-outline. The ports, packets, pin places, abstract (``views/unwrap.lef`` is byte for byte that of release 2.0), supply
-grid and cycle counts do not change. A top that placed release 2.0 changes nothing in placement, pins, supply or
-clocking, and must change the following:
+Release 2.2 makes the arithmetic finer, so that clean regions with full-weight lines, steep ramps or widely spread
+weights come back within the plan's bounds wherever the double-precision PCG has converged, and is laid out again in
+the same outline with the flow unchanged. The ports, packets, pin places, abstract (``views/unwrap.lef`` is byte for
+byte that of releases 2.0 and 2.1), supply grid and cycle counts do not change. A top that placed release 2.1 changes
+nothing in placement, pins or supply, and must change the following:
 
 - **Views.** The timing models, the SDC of both modes, the scan description, the netlist and the SPEF are new. The
-  scan description now has 16 chains of 1,818 or 1,819 flops instead of 1,808 or 1,809, so scan patterns must be
-  generated again.
-- **Output values.** ``r`` and ``q`` are held up to six bits finer, at a scale ``h`` that the block takes from the
-  weights for the residual pass and then before every iteration from the magnitude bits of the stored ``r``. p.q sums
-  rounded products, and the eigenvalue scaling keeps up to four more fraction bits for the high frequencies (plan,
-  Arithmetic, Scale). A ramp at weight 50 with one pixel of 255, which release 2.0 returned 1.5 turns RMS off, now
-  comes back at 0.6 output LSB, regions of one weight within 1, and clean regions whose weights vary at 1 to 7 where
-  no full-weight line crosses lower weights. Such lines come back 7 to 52 output LSBs off (plan, Accuracy;
-  ``runs/023_scale_steps.rst``). The output pixels and the residual of the status word differ from release 2.0's on
-  nearly every region, including regions of one weight, and a solve that ends by convergence can end at another
-  iteration.
-- **Residual.** The residual field (bits 47:0) is ``rnd(r.r, 2h)``, rounded from the internal sum at 2^-(28 + 2h) with
-  the scale of the pass that wrote ``r``, so it keeps its unit of 2^-28 turns squared. The converged bit compares that
-  field with T x 2^12, so the bit and the field agree for every ``h`` (Interface of the phase unwrapper, status word).
-  T keeps its unit. A clean full-weight region now settles near 2e-5 turn2 (release 2.0: 2e-2), so a threshold that
-  ended such solves early in release 2.0 may not end them now.
+  SDC refers the port delays to another register near the mean clock arrival. The scan description has 16 chains of
+  1,892 or 1,893 flops instead of 1,818 or 1,819, so scan patterns must be generated again.
+- **Clock.** The block's clock tree is longer, by 16 to 17 ps at SS and 8 to 9 ps at FF in the models' clock tree
+  path (table below). A top that balances ``clk_core`` against the models must do so again with the new ones. The
+  insertion delay at SS now keeps the least margin of the block (Margins and open items).
+- **Output values.** ``r`` is held 7 bits finer, at 2^-(21 + h) in 23 bits, and stored in 16 bits as a 14-bit
+  mantissa and a 2-bit code. ``q`` has 27 bits. The transform engine is 24 bits wide with 7 DCT-III fraction bits,
+  passes A and B shift by 4 and 2, the eigenvalue scaling keeps more fine bits and pass C's output keeps fraction
+  bits. The scale step is also bounded by the last ``p``, and the first iteration never steps up (plan, Arithmetic,
+  Scale, Stencil results, Dot products, Vector updates, and Transform and eigenvalues). The output pixels and the
+  residual of the status word differ from release 2.1's on nearly every region, and a solve that ends by convergence
+  can end at another iteration. The packets, flags and the iteration count's meaning do not change.
+- **Accuracy.** Clean regions of one weight come back within 2 output LSBs RMS, and clean regions whose weights vary
+  at 1 to 7 wherever the double-precision PCG has converged. Full-weight lines across weights 50 to 100 come back at
+  0.9 to 4.8 output LSBs at limit 32, and a column of 255 in weight 40 at 5.3 at limit 16 (plan, Accuracy). A ramp of
+  0.4 and -0.01 turn a pixel at weight 255, which release 2.1 returned 66.8 output LSBs off at limit 16, now comes
+  back at 1.72 (``runs/025_finer_arithmetic.rst``). At limit 8, full-weight lines on which the double-precision PCG
+  itself is more than one output LSB off are given in the plan with both figures.
+- **Residual.** The residual field keeps its unit of 2^-28 turns squared and its rounding ``rnd(r.r, 2h)``
+  (Interface of the phase unwrapper, status word). A clean full-weight region now settles near 1e-6 to 7e-6 turn2
+  (plan, Accuracy), against about 2e-5 in release 2.1, so a threshold set for release 2.1 can end such a solve at
+  another iteration.
+- **Power.** The top must budget 91.22 mW an instance at TT on the workload, 3.28 mW more than for release 2.1
+  (Supply).
 
-Sign-off counts 19,835.1 um2 of standard cells in L4 with its tie cells, which the flow's figure of 19,825 um2
-leaves out. The spare stage lays the clusters of L2 at the same places, 2,147 cells with 79 flops and
-237.1 um2 of cell area (area survey of L4's final netlist), and no spare is in use.
+A top that placed release 2.0 must also take the residual field of release 2.1 (layout L4, commit ``c154dbc``). Since
+that release the field is rounded from the internal sum at 2^-(28 + 2h), with the scale ``h`` of the pass that wrote
+``r``, and the converged bit compares it with T x 2^12, so the bit and the field agree for every ``h``. T keeps its
+unit. The other changes of release 2.1 are superseded by those above.
 
-.. list-table:: Release 2.1 against release 2.0
+Sign-off counts 21,481.6 um2 of standard cells in L5 with its tie cells, which the flow's figure of 21,471 um2 leaves
+out. That misses release 2.0's area goal of 19,856 um2 by 1,626 um2 (Margins and open items). Synthesis grows by
+1,431 um2 over L4's, most of it in the transform engines (7,134.8 against 6,376.6 um2) and the vector unit (2,602.2
+against 2,210.5). The spare stage lays 79 grid and 15 channel clusters by the rule of release 2.0, 2,147 cells with 79
+flops and 237.1 um2 of cell area (area survey of L5's final netlist), and no spare is in use.
+
+.. list-table:: Release 2.2 against release 2.1
    :header-rows: 1
 
    * - Figure
-     - Release 2.0 (L2)
      - Release 2.1 (L4)
-     - Source for L4
+     - Release 2.2 (L5)
+     - Source for L5
+   * - synthesized netlist
+     - 111,965 cells, 16,469.6 um2
+     - 126,892 cells, 17,900.6 um2
+     - area survey of ``1_synth.v``
    * - standard cells, um2
-     - 19,718
      - 19,835
-     - record run, ``size``
+     - 21,482
+     - record run, ``placement``
    * - utilization of the core
-     - 47.7%
      - 47.9%
+     - 50.3%
      - ``make check-rules``
    * - scan flops
-     - 28,942 in 16 chains, 79 spare flops
      - 29,100 in 16 chains, 79 spare flops
+     - 30,277 in 16 chains, 79 spare flops
      - ``make check-scan``
    * - setup at SS, ``func``
-     - +20.4 ps
      - +10.8 ps
+     - +17.3 ps
      - record run, ``slack``
    * - hold at FF
-     - +8.2 ps
      - +8.0 ps
+     - +8.1 ps
      - record run, ``slack``
    * - clock insertion, SS and FF
-     - 332.5 and 225.5 ps
      - 326.9 and 229.8 ps
+     - 344.9 and 239.0 ps
      - ``make check-clock``
    * - clock skew, SS and FF
-     - 58.2 and 44.2 ps
      - 58.4 and 49.7 ps
+     - 60.6 and 51.5 ps
      - ``make check-clock``
+   * - clock tree path in the model at SS, min and max (rising, 20 ps at ``clk_core``)
+     - 238.4 and 303.5 ps
+     - 254.2 and 320.8 ps
+     - ``views/unwrap_ss.lib``
+   * - the same at FF
+     - 163.1 and 216.2 ps
+     - 170.6 and 224.8 ps
+     - ``views/unwrap_ff.lib``
+   * - signal wire
+     - 772.7 mm
+     - 840.4 mm
+     - record run, ``routing``
    * - power at TT on the workload
-     - 86.92 mW
      - 87.94 mW
+     - 91.22 mW
      - record run, ``power``
+   * - cycles of a four-iteration region
+     - 32,131
+     - 32,131
+     - record run, ``bench``
 
 Release 2.0
 -----------
 
 Release 2.0 is a derivative of release 1.2 with the same ports, clock, modes and port budgets, and 16% less
-standard-cell area. It is built from new RTL, which carries samples in Gray-code order through the
-crossbar, keeps write buffers only in the two ``t`` banks, drops the pin data register of the seven other banks and
-the lanes' word register, gates the clock of wide enabled registers, double-buffers the transpose tile and forms the
-eigenvalue indices ahead of their coefficient (plan, Area recovery). Synthesis now takes the small-drive cells. The
-outline was derived again at RTL freeze from 46% starting utilization of the new netlist (plan, Floorplan).
+standard-cell area. It is built from new RTL, which carries samples in Gray-code order through the crossbar, keeps
+write buffers only in the two ``t`` banks, drops the pin data register of the seven other banks and the lanes' word
+register, gates the clock of wide enabled registers, double-buffers the transpose tile and forms the eigenvalue
+indices ahead of their coefficient (plan, Area recovery). Synthesis takes the small-drive cells from this release on.
+The outline was derived again at RTL freeze from 46% starting utilization of the new netlist (plan, Floorplan).
 
 Release 2.0 is not a drop-in for release 1.x. A top that placed release 1.2 must change the following:
 
@@ -116,13 +156,12 @@ Release 2.0 is not a drop-in for release 1.x. A top that placed release 1.2 must
   keep their heights. The scan pairs stand along the new south edge, one pair in each sixteenth, and ``scan_en`` moves
   from x = 157.644 um to 147.996 um. ``clk_core`` stays at x = 3.18 um near the southwest corner.
 - **Supply.** VDD and VSS have 14 M9 straps each instead of 15, at the same x offsets and pitch, over the new height.
-- **Status word.** The region number in bits 63:61 (Interface of the phase unwrapper, status word) is now part of the
-  RTL and of every netlist. Release 1.2 carried it as a change in metal on its base layout.
-- **Arithmetic.** Every weight is normalized to full scale by a gain, and ``q`` is kept at 2^-14 turn (plan, Weight
-  normalization, Stencil results). Clean regions whose weights lie below 255 now come back near two output LSBs, where
-  release 1.2 was off by up to 90 (``runs/021_weight_levels.rst``). The output pixels and the residual of the status
-  word differ from release 1.2's on nearly every region. The packets, flags and the iteration count's meaning do not
-  change.
+- **Status word.** The region number in bits 63:61 (Interface of the phase unwrapper, status word) is part of the RTL
+  and of every netlist from this release on. Release 1.2 carried it as a change in metal on its base layout.
+- **Arithmetic.** Every weight is normalized to full scale by a gain (plan, Weight normalization), and ``q`` was kept
+  at 2^-14 turn. Clean regions whose weights lie below 255 came back near two output LSBs, where release 1.2 was off
+  by up to 90 (``runs/021_weight_levels.rst``). The output pixels and the residual of the status word differed from
+  release 1.2's on nearly every region. The packets, flags and the iteration count's meaning did not change.
 - **Cycles.** A region of four iterations takes 32,131 cycles at full rate against 32,647 in release 1.2 (Throughput).
   Its beats arrive earlier.
 - **Views.** Every view is new: abstract, timing models, SDC, scan description (16 chains of 1,808 or 1,809 flops
@@ -183,7 +222,7 @@ Release 2.0 is not a drop-in for release 1.x. A top that placed release 1.2 must
 Spare cells are laid by the same rule as in release 1.2, with gate clusters added in the macro channels (plan, Spare
 cells). L2 holds 79 grid clusters on a 24 um grid, each with 20 gates, one scan flop and two tie cells, and 15
 clusters in the five macro channels with the same gates and ties but no flop. That is 2,147 spare cells with 79 flops
-and 237.1 um2 of cell area (the flow's spare stage and the area survey of L2's final netlist). No spare is in use.
+and 237.1 um2 of cell area (the flow's spare stage and the area survey of L2's final netlist). No spare was in use.
 The spare flops hang on the nearest leaf of the clock tree and stay off the scan chains.
 
 .. list-table:: Spare clusters of L2 by area of the die (spare stage)
@@ -226,10 +265,10 @@ Pins
 ----
 
 Ingress and ``rst_core_n`` stand on the west edge on M4, egress on the east edge on M4 below the macro band, and
-``clk_core``, ``scan_en`` and the scan pairs on the south edge on M5. The pin placer was free within each edge's window
-in release 1.0, so the data buses are not in bit order. Release 2.0 places the west pins where release 1.0's abstract
-has them and the east pins at the same heights on its own east edge (``flow/pin_positions.txt``). The table below is
-written from L4's abstract by ``doc/gen_pin_table.py`` (``make pin-table`` after ``make handoff``).
+``clk_core``, ``scan_en`` and the scan pairs on the south edge on M5. The pin placer was free within each edge's
+window in release 1.0, so the data buses are not in bit order. Release 2.0 places the west pins where release 1.0's
+abstract has them and the east pins at the same heights on its own east edge (``flow/pin_positions.txt``). The table
+below is written from the abstract by ``doc/gen_pin_table.py`` (``make pin-table`` after ``make handoff``).
 
 .. include:: pins.rst
 
@@ -262,22 +301,21 @@ M9 and the threshold implants. The top can route nothing over an instance, not e
 the upstream block, the instances and segmentation go around them, and the top's M9 reaches the block only on its
 supply pins.
 
-Inside, the record run finds all 131,724 signal nets routed on M2 to M7 with no open, short or rule violation, in
-772.7 mm of wire. On the GDS the release run's design-rule check passes over 144 of the die's 720 windows, with no
-class beyond a stock block's, and its layout-versus-schematic check passes 7 of 7 items, tracing the metal and vias to the cells' pins (the kit has
-no LVS deck).
+Inside, the record run finds all 147,851 signal nets routed on M2 to M7 with no open, short or rule violation, in
+840.4 mm of wire. The design-rule and layout-versus-schematic checks of the GDS run in the release run R35 only. The
+kit has no LVS deck, so the latter traces the metal and vias to the cells' pins.
 
 Clock
 -----
 
 ``clk_core`` enters on M5 at x = 3.18 um on the south edge, about 1 um east of the core's southwest corner. The tree
-inside is built from SLVT buffers, 1,150 of them from the tree builder (L4's clock tree stage), 86 clock gates and a
+inside is built from SLVT buffers, 1,172 of them from the tree builder (L5's clock tree stage), 86 clock gates and a
 BUFx12 at the clock pin of each macro. The gates are the units' own and those of single registers, wide enabled
 registers, tile words and macros in the crossbar, its banks and the egress. Insertion delays count from the port with
 the port's driving cell (BUFx2_ASAP7_75t_L), over every flop and SRAM clock pin, on extracted routing with the 5% late
 derate.
 
-.. list-table:: Clock insertion delay (``make check-clock`` on L4)
+.. list-table:: Clock insertion delay (``make check-clock`` on L5)
    :header-rows: 1
 
    * - Corner
@@ -285,24 +323,23 @@ derate.
      - Latest
      - Skew
    * - SS
-     - 268.6 ps (SRAM of ``u_bank_t0``)
-     - 326.9 ps (``u_bank_x0.rd_data[91]``)
-     - 58.4 ps
+     - 284.3 ps (SRAM of ``u_bank_x0``)
+     - 344.9 ps (``u_ingress.cfg_limit[3]``)
+     - 60.6 ps
    * - FF
-     - 180.1 ps (the same SRAM)
-     - 229.8 ps (``u_bank_p0.rd_data[13]``)
-     - 49.7 ps
+     - 187.5 ps (the same SRAM)
+     - 239.0 ps (``g_lane[3].u_lane.coef_index[3]``)
+     - 51.5 ps
 
-The largest clock transition in the tree is 79.4 ps at SS and 74.0 ps at FF (the same check), where the constraints
+The largest clock transition in the tree is 77.8 ps at SS and 71.8 ps at FF (the same check), where the constraints
 set no limit.
 
 The port budgets count from the mean clock arrival at the registers on port paths, not from the pin. The top must
 therefore balance each instance's ``clk_core`` pin as a sink with an insertion delay equal to that mean. Sign-off's
-timer refers the budgets to a register near the mean. Sign-off's ``clocks`` check gives the mean arrival at the 155
-port registers as 286.6 ps at SS, 228.5 ps at TT and 197.9 ps at FF, against 284.8 ps at SS in release 2.0, with
-12.0 ps of skew among them at SS (release run). The Liberty models carry the block's clock tree path (``min_clock_tree_path`` and ``max_clock_tree_path`` on
-``clk_core``) for a tree builder that reads it. The hand-off SDC refers the port delays to one register near the mean
-(``-reference_pin``).
+timer refers the budgets to a register near the mean. Sign-off's ``clocks`` check gives that mean and the skew among
+the port registers, and on L5 it runs in the release run R35. The Liberty models carry the block's clock tree path
+(``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk_core``, Release 2.2) for a tree builder that reads it.
+The hand-off SDC refers the port delays to one register near the mean (``-reference_pin``).
 
 Port timing
 -----------
@@ -381,36 +418,34 @@ chained without combinational loops.
      - Setup at SS
      - Hold at FF
    * - ``in_data``
-     - 111.0 ps (into ``u_ingress.beat_data[4]``)
-     - 18.8 ps (into ``u_ingress.beat_data[17]``)
+     - 154.2 ps (into ``u_ingress.beat_data[1]``)
+     - 23.3 ps (into ``u_ingress.beat_data[25]``)
    * - ``in_valid``
-     - 123.9 ps (into ``u_ingress.ready``)
-     - not in the tables
+     - 166.5 ps (into ``u_ingress.ready``)
+     - 33.7 ps (into ``u_ingress.beat_valid``)
    * - ``in_last``
-     - 182.0 ps
-     - 50.4 ps
+     - 181.4 ps
+     - 37.0 ps
    * - ``rst_core_n``
-     - 249.2 ps (into ``rst_port_n``)
-     - 26.1 ps
+     - 209.2 ps (into ``rst_port_n``)
+     - 35.6 ps
    * - ``out_ready``
-     - 100.6 ps (into the enable of ``u_egress.u_cg_out``)
-     - 22.9 ps (into ``u_egress.out_last``)
+     - 122.3 ps (into ``u_egress.out_last``)
+     - 25.2 ps (into ``u_egress.status_sent``)
    * - ``out_data``
-     - 176.5 ps (``out_data[62]`` from ``u_egress.out_valid_reg``)
-     - 68.6 ps
+     - 160.3 ps (``out_data[61]`` from ``rst_port_n``)
+     - 63.8 ps
    * - ``out_valid``
-     - 166.4 ps (from ``rst_port_n``)
-     - 114.1 ps
+     - 180.6 ps (from ``rst_port_n``)
+     - 83.6 ps
    * - ``in_ready``, ``out_last``
-     - 122.9 and 206.2 ps
-     - 160.5 and 104.4 ps
+     - 244.7 and 277.9 ps
+     - 75.4 and 76.4 ps
 
-The least port slack at SS is on ``out_ready`` (100.6 ps). The endpoint tables keep only the worst path of each
-endpoint. At SS that path starts at ``u_ingress.state[0]`` for 15 of the 48 bits of ``u_ingress.beat_data`` (95.5 ps
-at least), so the ``in_data`` paths into those bits are not in the tables. The worst path into ``out_data[63]`` starts
-at ``u_egress.out_valid_reg`` with 192.1 ps, so the path from ``rst_port_n``, which release 1.2 held with 18.8 ps in
-the flow's timing of E1, keeps at least that. At FF no endpoint's worst hold path starts at ``in_valid``, whose hold
-slack the tables therefore do not give.
+The least port slack at SS is on ``out_ready`` (122.3 ps), whose path into the enable of ``u_egress.u_cg_out`` keeps
+139.0 ps. The endpoint tables keep only the worst path of each endpoint. At SS that path starts at ``in_data`` for each of
+the 48 bits of ``u_ingress.beat_data``, so no ``in_data`` path is hidden behind another, and at ``rst_port_n`` for
+``out_data[63:61]``, which carry the region number.
 
 Reset
 -----
@@ -430,24 +465,24 @@ its status beat. The region number returns to 0. After release, ``in_ready`` is 
 the threshold at 0. The memories are not cleared.
 
 The testbench checks this on every reset that it drives. Its runs ``reset`` and ``idle`` passed on the RTL of
-``1bf2403`` in the record run, with resets during ingress, solve and egress. On the synthesized and the final netlist
-the release run's gate-level runs give 24 of 24.
+``f8f6eb4`` in the record run, with resets during ingress, solve and egress. The gate-level runs on the synthesized
+and the final netlist belong to the release run R35.
 
 Scan
 ----
 
-The block has 16 scan chains of 1,818 or 1,819 flops, 29,100 scan flops in all (``make check-scan`` and the scan
-description of L4). The 79 spare flops are scan flops off the chains. Chain ``i`` runs from ``scan_in[i]`` to
+The block has 16 scan chains of 1,892 or 1,893 flops, 30,277 scan flops in all (``make check-scan`` and the scan
+description of L5). The 79 spare flops are scan flops off the chains. Chain ``i`` runs from ``scan_in[i]`` to
 ``scan_out[i]``, and the pairs stand in order from west to east, one in each sixteenth of the south edge. The chains
 keep each clock gate's flops together and, within that, the flops of one clock leaf. The kit's scan flop has an
 inverting output only, so each chain inverts the data once per flop and once per inverter along it. The scan
 description (``views/unwrap_scan.txt``) gives every flop in shift order with its inversion parity, and the test
 conditions.
 
-Shift runs at 10 ns (mode ``shift``). A full load or unload takes 1,819 cycles (18.2 us), and the shift simulation of
-all 16 chains on L4's final netlist passes in 1,966 cycles (``make check-scan``). ``scan_en`` high selects the scan
+Shift runs at 10 ns (mode ``shift``). A full load or unload takes 1,893 cycles (18.9 us), and the shift simulation of
+all 16 chains on L5's final netlist passes in 2,040 cycles (``make check-scan``). ``scan_en`` high selects the scan
 input of every flop and opens every clock gate, all 86 of them taking it as their test enable. It must be held low in
-functional operation, which the mode ``func`` assumes (case analysis 0). The shift setup slack is +5.06 ns at SS
+functional operation, which the mode ``func`` assumes (case analysis 0). The shift setup slack is +5.13 ns at SS
 (record run).
 
 Supply
@@ -468,46 +503,46 @@ above M7.
      - Value
      - Source
    * - total at TT on the workload, 889 ps
-     - 87.94 mW
+     - 91.22 mW
      - record run
    * - SRAMs, with 4 mW added to each
      - 41.58 mW
      - record run
    * - clock tree and gates
-     - 7.69 mW
+     - 8.21 mW
      - record run
    * - flip-flops
-     - 26.49 mW
+     - 27.96 mW
      - record run
    * - combinational cells and buffers
-     - 12.19 mW
+     - 13.47 mW
      - record run
    * - leakage at TT (25 C, 0.7 V), the SRAMs' included
-     - 1.46 mW
+     - 1.53 mW
      - record run
    * - leakage at SS and FF
-     - not measured on L4
+     - not measured on L5
      -
-   * - static IR drop on the workload, VDD and VSS
-     - 1.01% (7.10 mV) and 1.07% (7.46 mV), limit 3%
-     - release run, ``ir``
+   * - static IR drop on the workload, VDD and VSS, limit 3%
+     - not in the record run
+     - release run R35, ``ir``
 
 The SRAM's Liberty is the kit's placeholder, so the power analysis adds 4 mW to each of the nine macros, as the
-requirements assume, and 5.57 mW of the SRAMs' figure comes from their view. The IR drop holds only as far as that
+requirements assume, and 5.58 mW of the SRAMs' figure comes from their view. The IR drop holds only as far as that
 assumption does. The activity comes from the workload run without cell delays, so glitch power is left out. The
-leakage at SS and FF was read by ``make power-record`` in earlier releases, and that has not been run on L4. Four
-instances take about 352 mW at TT on this workload, against 348 mW for release 2.0.
+leakage at SS and FF was read by ``make power-record`` in earlier releases, and that has not been run on L5. Four
+instances take about 365 mW at TT on this workload, against 352 mW for release 2.1.
 
 SRAM timing view
 ----------------
 
 ``fakeram_256x128`` has a typical Liberty view only, and it stands in at SS and FF. Its own arcs therefore carry a
 derate of 10% early and late (constraints/derates.sdc), where every other cell and net carries 5%. Paths into and out
-of the macros are estimates for that reason. In the record run they keep at least 421.5 ps of setup slack at SS and
-20.1 ps of hold slack at FF, both on write data (``u_bank_p1`` at SS, ``u_bank_w`` at FF). The least hold slack into
-an address is 20.8 ps (``u_bank_r0``). In the seven banks without a write buffer the crossbar's write data register
-drives the macro's pins across the channel, which is where both figures lie. Each macro's clock comes from its own gate
-at the channel mouth, through a BUFx12 at the clock pin.
+of the macros are estimates for that reason. In the record run they keep at least 454.6 ps of setup slack at SS and
+16.0 ps of hold slack at FF, both on write data (``u_bank_p1`` at SS, ``u_bank_p0`` at FF). The least hold slack into
+an address is 21.5 ps (``u_bank_p0``). In the seven banks without a write buffer the crossbar's write data register
+drives the macro's pins across the channel, which is where both figures lie. Each macro's clock comes from its own
+gate at the channel mouth, through a BUFx12 at the clock pin.
 
 Throughput
 ----------
@@ -528,7 +563,7 @@ order. Passes B and D wait 7 cycles more for the second tile set, which pass B g
 indices, so an iteration is 129 cycles shorter. The first region after a reset takes one cycle more, because the
 egress's read credit (``can_issue``) starts cleared after a reset.
 
-.. list-table:: Cycles at full rate in the record run's bench (RTL of ``1bf2403``)
+.. list-table:: Cycles at full rate in the record run's bench (RTL of ``f8f6eb4``)
    :header-rows: 1
 
    * - Run and case
@@ -544,11 +579,11 @@ egress's read credit (``can_issue``) starts cleared after a reset.
      - 18,150
      - 18,143
 
-Only the workload run prints the region's own count. The case total in the table is 7 cycles above N(n),
-since a case total counts from the start of the case, whose configuration packet comes before the region's header.
-The other cases (limit32, early_stop, saturate, zero_weights and limit1) run with random stalls at one port or both
-in the bench, so their release 2.1 cycles at full rate were not measured. A solve that ends on a zero divisor stops
-early within an iteration, and a division with a zero numerator takes 2 cycles.
+Only the workload run prints the region's own count. The case total in the table is 7 cycles above N(n), since a case
+total counts from the start of the case, whose configuration packet comes before the region's header. The other cases
+(limit32, early_stop, saturate, zero_weights and limit1) run with random stalls at one port or both in the bench, so
+their release 2.2 cycles at full rate were not measured. A solve that ends on a zero divisor stops early within an
+iteration, and a division with a zero numerator takes 2 cycles.
 
 The bench's limit is 40,000 cycles for a four-iteration region, so up to 5 iterations (39,125 cycles) fit it. At
 889 ps a four-iteration region takes 28.6 us, and four instances solve about 140,000 such regions a second.
@@ -566,39 +601,39 @@ Margins and open items
      - Source
    * - setup, SS, ``func``
      - 0
-     - +10.8 ps
-     - 10.8 ps
+     - +17.3 ps
+     - 17.3 ps
      - record run
    * - setup, SS, ``shift``
      - 0
-     - +5.06 ns
-     - 5.06 ns
+     - +5.13 ns
+     - 5.13 ns
      - record run
    * - hold, FF
      - 0
-     - +8.0 ps
-     - 8.0 ps
+     - +8.1 ps
+     - 8.1 ps
      - record run
    * - clock insertion delay, SS
      - 350 ps
-     - 326.9 ps
-     - 23.1 ps
+     - 344.9 ps
+     - 5.1 ps
      - ``make check-clock``
    * - clock insertion delay, FF
      - 350 ps
-     - 229.8 ps
-     - 120.2 ps
+     - 239.0 ps
+     - 111.0 ps
      - ``make check-clock``
    * - clock skew, SS
      - 80 ps
-     - 58.4 ps
-     - 21.6 ps
+     - 60.6 ps
+     - 19.4 ps
      - ``make check-clock``
    * - static IR drop, worse rail
      - 3%
-     - 1.07% on VSS
-     - 1.93 points
-     - release run, ``ir``
+     - not in the record run
+     -
+     - release run R35, ``ir``
    * - cycles of a four-iteration region
      - 40,000
      - 32,131
@@ -606,36 +641,38 @@ Margins and open items
      - record run
    * - timing models against the netlist
      - 3 ps
-     - 0.87 ps at SS, 0.46 ps at FF
-     - 2.13 ps
+     - 0.79 ps at SS, 0.42 ps at FF
+     - 2.21 ps
      - ``make check-model``
    * - standard-cell area, spares included (goal)
      - 19,856 um2
-     - 19,835.1 um2
-     - 20.9 um2
-     - record run, ``size``
+     - 21,481.6 um2
+     - missed by 1,625.6 um2
+     - record run, ``placement``
    * - die area (goal)
      - 70,083.7 um2
      - 70,083.7 um2
      - met
      - record run, ``placement``
 
-Hold at FF keeps the least margin, 8.0 ps on a scan hop in a transform multiplier's table
-(``g_lane[2].u_lane.u_dct.g_level[4].u_multiplier``), and setup at SS keeps 10.8 ps in another of them
-(``g_lane[1]``, level 5, ``direction`` to ``kept[8]``). The insertion delay at SS keeps 23.1 ps. A top-level tree that reaches ``clk_core`` with a slower slew than the BUFx2
-drive assumed here adds to the block's insertion delay and eats into the SS figure first. The release run's
-electrical check gives 13 of 13 pass against the kit's slew and capacitance limits.
+The clock insertion delay at SS keeps the least margin, 5.1 ps, at ``u_ingress.cfg_limit[3]``. A top-level tree that
+reaches ``clk_core`` with a slower slew than the BUFx2 drive assumed here adds to the block's insertion delay and eats
+into that figure first. Hold at FF keeps 8.1 ps on a scan hop in a transform multiplier
+(``g_lane[1].u_lane.u_dct.g_level[1].u_multiplier``, ``mantissa[4]`` to ``mantissa[10]``), and setup at SS keeps
+17.3 ps from the sequencer's weight shift into the stencil's input weights (``u_seq.weight_shift[2]`` to
+``u_stencil.input_w[22]``). The kit's slew and capacitance limits are checked by the electrical check of the release
+run R35.
 
 Open:
 
-- A column or row of 255 across weights of 50 to 100 comes back at 7 to 52 output LSBs, above the bound of 7 for
-  varying weights, and a full-weight disc, band or column inside weight 40 at 8.7 to 164 (plan, Accuracy). The
-  arithmetic that would meet the bound on nearly all of them costs more area than the goal leaves
-  (``runs/024_line_accuracy.rst``), so the block is not signed off against the plan's accuracy figure.
-- The standard-cell area keeps 20.9 um2 under its goal, so a change that adds logic will miss it.
+- The clock tree was not built again for the insertion delay at SS.
+- The standard-cell area misses release 2.0's goal. Three attempts at synthesis did not win it back
+  (``runs/025_finer_arithmetic.rst``), and the block is not signed off against that goal. The frozen outline is met.
+- At limit 8, clean regions with full-weight columns or rows in weights 40 to 68 come back 4.7 to 90.9 output LSBs
+  RMS off, where the double-precision PCG itself is 1.3 to 80.5 off. The plan measures such lines within the bounds
+  at limits 16 and 32 (plan, Accuracy).
 - The spacing between instances and the top's channels on the west and east edges are not checked against a top
   route.
 - The SRAM timing and power are estimates from its typical view and the 4 mW assumption.
-- The IR drop was computed for the block alone, fed at its M9 pins. The drop of the top's grid comes on top
-  of it.
-- The cycles at full rate of the cases other than the workload and half_turn were not measured on release 2.1's RTL.
+- The IR drop is computed for the block alone, fed at its M9 pins. The drop of the top's grid comes on top of it.
+- The cycles at full rate of the cases other than the workload and half_turn were not measured on release 2.2's RTL.
