@@ -3,7 +3,7 @@ Design review
 
 The plan was worked through case by case against the requirements: ordinary operation, limits, errors and mode changes,
 and the budgets. Rows DR-12 and DR-13 come from a second reading of the plan, rows DR-14 to DR-16 from the first
-synthesis, layout and error study, rows DR-17 to DR-19 from the closure of the signed-off layout, rows DR-20 to DR-26 from a review of the power changes of release 1.1 (plan, Power) by a reviewer who had only the requirements and the plan, rows DR-27 to DR-39 from a review of the spare cells and ECO 1 (plan, Spare cells and ECO 1) by another reviewer who had only the requirements and the plan, rows DR-40 to DR-47 from a review of the area recovery of release 2.0 (plan, Area recovery) by a third reviewer with the same two documents, and rows DR-48 to DR-53 from a review of the scale steps (plan, Arithmetic, Scale) by a fourth reviewer with the same two documents. Each row gives a failing case that the plan had, its severity, what was done about it, and the test or run
+synthesis, layout and error study, rows DR-17 to DR-19 from the closure of the signed-off layout, rows DR-20 to DR-26 from a review of the power changes of release 1.1 (plan, Power) by a reviewer who had only the requirements and the plan, rows DR-27 to DR-39 from a review of the spare cells and ECO 1 (plan, Spare cells and ECO 1) by another reviewer who had only the requirements and the plan, rows DR-40 to DR-47 from a review of the area recovery of release 2.0 (plan, Area recovery) by a third reviewer with the same two documents, rows DR-48 to DR-53 from a review of the scale steps (plan, Arithmetic, Scale) by a fourth reviewer with the same two documents, and rows DR-54 to DR-61 from a review of the finer arithmetic of release 2.2 (plan, Arithmetic and Accuracy) by a fifth reviewer with the same two documents, made after L5 was laid out. Each row gives a failing case that the plan had, its severity, what was done about it, and the test or run
 that covers it. Bench runs are named as in ``tb/README.rst``; sign-off checks by their ``signoff`` item.
 
 .. list-table::
@@ -393,3 +393,56 @@ that covers it. Bench runs are named as in ``tb/README.rst``; sign-off checks by
      - minor
      - The Accuracy section is measured again on the model with the scale steps.
      - ``python3 model/measure_error.py``.
+   * - DR-54
+     - The code of ``r`` holds ``m`` at 8191 where ``rnd(v, 3c)`` carries out of the mantissa: 65,535 is stored as
+       65,528, where 65,536 (code 2) is nearest. The plan said every value keeps 13 significant bits, and values of 14
+       or 15 bits keep 11 or 12 (8,199 is stored as 8,200).
+     - minor
+     - Kept: the clamp touches only values within half a mantissa LSB of a code's top and keeps the code a function of
+       the magnitude bits alone. The plan now states the clamp, its error and the 11 to 13 bits as a departure from
+       round to nearest.
+     - the model's ``encode_r``; every bench run, in which the crossbar's code matches the model's beat for beat.
+   * - DR-55
+     - ``n`` is taken before the code, whose rounding can add a bit: 32,767 written at ``h`` = 0 gives ``j`` = 5, is
+       stored as 32,768 and is read by pass A as 8,192, 14 magnitude bits, where the plan said 13.
+     - minor
+     - The plan says 14. Every value still fits 16 bits.
+     - none beyond every bench run; the bound is argued from the code.
+   * - DR-56
+     - The plan said a threshold of 1 never ends a clean solve early, but 1 is 1.5e-5 turn2, above every clean
+       residual of the Accuracy table (2e-7 to 7e-6).
+     - minor
+     - The plan says that such a threshold ends those solves before the limit, and that the error at that point was
+       not measured.
+     - none; a listed weakness.
+   * - DR-57
+     - The Accuracy text gave "1 to 7 output LSBs" where its own figures start at 0.4, counted the realistic weight
+       maps among the converged regions where the double-precision PCG is 1.8 to 2.1 off, and rounded 2.76 to 2.7.
+     - minor
+     - The text says "at most 7", the maps move to the table of unconverged regions, and 2.8 is given.
+     - ``tests/model/test_accuracy.py`` (holds the maps to 7 all the same).
+   * - DR-58
+     - The bias of a truncated ``p q`` by 6 bits is up to 63/64 LSB, where the plan gave 3/4.
+     - minor
+     - Corrected.
+     - ``test_pq_rounds_each_product``.
+   * - DR-59
+     - The plan did not state the engine's 24-bit words and 7 DCT-III fraction bits, on which the exact removal of
+       ``f`` and ``g`` rests, nor the rounding of pass C's and D's outputs.
+     - minor
+     - The plan states both, and the pass table gives the rounding.
+     - unit bench ``tests/unit/dct``; ``test_dct3_fine_bits_are_exact``.
+   * - DR-60
+     - The 48-bit bound of p.q is tight: 4,096 products of 2^15 and 2^26 rounded by 6 give 2^47, and the plan gave no
+       argument.
+     - minor
+     - The plan gives it: the bound needs ``p`` = -32,768 and ``q`` = -2^26 everywhere, and a constant ``p`` gives
+       ``q`` = 0.
+     - ``test_q_fits_its_width`` (the full-scale checkerboard, saturated ``q`` at ``h`` = 3).
+   * - DR-61
+     - The divider's exponent can be negative (-24 for ``|N|`` = 2^47 - 1 and ``D`` = 1), and ``scale`` then shifts
+       left by up to 26; the plan named neither the exponent's sign nor what a shift of 0 or less does.
+     - minor
+     - The plan names ``k`` a signed 8-bit integer and says that a nonzero product at a shift of 0 or less saturates
+       the update.
+     - ``test_scale_array_keeps_saturated_results``; unit bench ``tests/unit/vector``.

@@ -145,7 +145,7 @@ All values are two's-complement integers with a fixed binary point. Two operatio
      - 2^-(24 + h), 2^-(22 + h), 2^-(28 + 2h)
      - sums of the products (p.q of products rounded by six bits), ``r`` read at 2^-(14 + h)
    * - alpha, beta
-     - 24-bit mantissa, 8-bit exponent, sign
+     - 24-bit mantissa, 8-bit signed exponent, sign
      - m x 2^-k
      - from the divider
 
@@ -174,8 +174,12 @@ Scale
   full-weight line set the largest ``r``, and the bulk of the region follows edge weights many times smaller, so a
   16-bit ``r`` at one scale cannot keep both. Each ``r`` is stored in 16 bits as a 14-bit mantissa ``m`` (bits 13
   to 0) and a code ``c`` (bits 15 and 14), worth ``m << 3c``. The code is the smallest whose mantissa holds the
-  magnitude bits of ``v``, so values of 13 magnitude bits or fewer are stored exactly and larger ones keep 13, and
-  ``m = rnd(v, 3c)``, held to [-8192, 8191] where the rounding carries out of the mantissa.
+  magnitude bits of ``v``, so values of 13 magnitude bits or fewer are stored exactly and larger ones keep 11 to 13
+  significant bits, and ``m = rnd(v, 3c)``. Where the rounding carries out of the mantissa, ``m`` is held to 8191
+  rather than moved to the next code, so the stored value then lies up to 2^(3c) - 1 below ``v`` instead of 2^(3c-1)
+  (65,535 is stored as 65,528, where 65,536 would be nearest). This one case is not rounded to nearest. It touches
+  only values within half a mantissa LSB of a code's top, and it keeps the code a function of ``v``'s magnitude bits
+  alone.
 
   In pass I the ingress takes the smaller raw weight of each input pair (pixels 2b and 2b + 1, horizontal
   neighbours) and accumulates over the 2,048 pairs their sum ``M``, the count ``C`` of pairs whose smaller weight is
@@ -199,8 +203,9 @@ Scale
   ``j = min(20 - n, 14 - n_p)``, held so that ``h + j`` stays within 0 to 6, and ``h`` becomes ``h + j``. The first
   iteration has no ``p`` and takes ``n_p`` = 14, so it never steps up. Pass F of the iteration reads every stored
   ``r`` as ``r << j``, or as ``rnd(r, -j)`` for a step below 0, which is at least -2 because ``n`` is at most 22.
-  Passes A and D read it once rounded at the transform's scale, ``rnd(r, 7 - j)``, which leaves at most 13
-  magnitude bits after a step up and at most 15 otherwise, and fits 16 bits. Two bits of ``r`` then stay free for the
+  Passes A and D read it once rounded at the transform's scale, ``rnd(r, 7 - j)``. ``n`` is taken before the code,
+  whose rounding can add one bit (32,767 is stored as 32,768), so this leaves at most 14 magnitude bits after a step
+  up and at most 15 otherwise, and fits 16 bits. Two bits of ``r`` then stay free for the
   updates of pass F, in which ``r`` can grow to about four times its largest value where a full-weight line ends at
   the border. Where the step is held at ``-h``, fewer bits stay free.
 
@@ -234,15 +239,18 @@ Dot products
   transform reads it, ``rnd(r, 7 - j)`` of the stored value. r.r takes the ``r`` that pass R or F writes, before its
   code, as ``sat16(rnd(v, 7))``. p.q sums ``rnd(p_a q_a, 6)``, at 2^-(22 + h), because the exact products could
   overflow 48 bits. The products are rounded rather than truncated, because a bias of
-  up to 3/4 LSB on each of 4,096 pixels would make alpha too large where p.q is small. Each sum fits 48 bits and never
-  overflows.
+  up to 63/64 LSB on each of 4,096 pixels would make alpha too large where p.q is small. Each sum fits 48 bits and
+  never overflows. For p.q the bound is tight: 4,096 products of 2^15 and 2^26 rounded by 6 give 2^47, one more than
+  the largest value, but that needs ``p`` = -32,768 and ``q`` = -2^26 at every pixel, and a constant ``p`` gives
+  ``q`` = 0. r.z and r.r sum products of two 16-bit values and stay below 2^42.
 
 Step scalars
   The divider returns, for a numerator ``N`` and a divisor ``D`` other than 0, a sign, a mantissa ``m`` and an exponent
   ``k``. For ``N`` = 0 it returns sign 0, ``m`` = 0 and ``k`` = 0. Otherwise ``k`` is the integer for which ``2^23 <= floor(|N| 2^k / |D|) < 2^24``,
   and ``m = floor((floor(|N| 2^(k+1) / |D|) + 1) / 2)``, the quotient rounded to nearest with ties away from zero; if that
-  gives 2^24, ``m`` becomes 2^23 and ``k`` falls by one. The value is ``sign x m x 2^-k``. ``scale(v, c, j)`` is
-  ``rnd(sign x v x m, k + j)``.
+  gives 2^24, ``m`` becomes 2^23 and ``k`` falls by one. The value is ``sign x m x 2^-k``, with ``k`` a signed 8-bit
+  integer (-24 to 70 for 48-bit sums). ``scale(v, c, j)`` is ``rnd(sign x v x m, k + j)``. Where ``k + j`` is 0 or
+  less, a nonzero product is at least 2^23 and lies far outside every result, so it only saturates the update.
 
 Vector updates
   ``p = sat16(z + scale(p, beta, j))`` with the step ``j`` of the iteration, ``x = sat16(x + scale(p, alpha, 2))`` and
@@ -256,7 +264,9 @@ Transform and eigenvalues
   eigenvalue of coefficient (k, l) is ``4 - 2 cos(pi k / 64) - 2 cos(pi l / 64)``. The preconditioned residual is
   ``z = DCT-III_2D(DCT-II_2D(r) / lambda) / 1024``, and in integer units (``r`` at 2^-14 for ``h`` = 0, ``z`` at 2^-10)
   the shifts of the four transform passes and of the eigenvalue scaling add up to 14. The transform engine is defined,
-  with every rounding and saturation point, in ``doc/transform.rst`` and bit-exactly by ``model/dct.py``. It is close
+  with every rounding and saturation point, in ``doc/transform.rst`` and bit-exactly by ``model/dct.py``. Its words
+  are 24 bits wide, with 1 fraction bit in the DCT-II and 7 in the DCT-III, and every pass output is rounded once from
+  them and saturated to 16 bits. It is close
   to the exact transform (1 LSB in DCT-II at shift 4, 2 LSB in DCT-III at shift 0) but not equal to it.
 
   Coefficient (k, l) leaves the eigenvalue scaling with ``f`` more fraction bits, which depend on ``m = max(k, l)``:
@@ -287,10 +297,10 @@ Transform and eigenvalues
      - ``sat16(rnd(X, 2))``, then ``sat16(rnd(X / lambda, 8 - f))``; coefficient (0, 0) is 0
    * - C
      - DCT-III of each column ``l``, coefficient (k, l) entering as ``X / 2^f``
-     - ``sat16(Y 2^g)``
+     - ``sat16(rnd(Y 2^g, 0))``, rounded from the engine's 7 fraction bits
    * - D
      - DCT-III of each row, coefficient ``l`` entering as ``X / 2^g``, giving ``z``
-     - ``sat16(Y)``
+     - ``sat16(rnd(Y, 0))``, rounded from the engine's 7 fraction bits
 
 Eigenvalue reciprocal
   The eigenvalue comes from one table, ``T[j] = round(2^20 (2 - 2 cos(pi j / 64)))``, read twice:
@@ -1467,15 +1477,15 @@ nothing, and the preconditioner is exact but for its rounding. Ramps of 0.3 to 0
 2.0 output LSBs, and smooth surfaces such as ``0.025 (cos(pi column / 63) + cos(pi row / 63))`` and
 ``0.0881 column + 0.0884 row + 0.0227 cos(pi column / 63)`` at 0.7 and 0.6.
 
-Where the weights vary over a clean region, the error is 1 to 7 output LSBs wherever the double-precision PCG comes
+Where the weights vary over a clean region, the error is at most 7 output LSBs wherever the double-precision PCG comes
 within one output LSB of the least-squares solution. A region of one low weight with a single pixel of 255 comes back
-at 0.4 to 0.8, ramps at random weights 64 to 255 at 0.9 to 2.6, the bump on the realistic weight maps at 2.0 to 2.3,
-the disc of 255 in weight 100 at 0.9 to 1.0 and in weight 40 at 1.7 (bump) and 4.9 (ramp). Full-weight lines across
-weights 50 to 100 come back at 0.9 to 4.8 output LSBs at limit 32 (row 5 of 255 in weight 60 at 4.8 on the ramp of
-0.15 and 0.2 turn a pixel), and a band of two columns of 255 in weight 40 at 2.7 and a single column at 5.3 at limit
-16.
+at 0.4 to 0.8, ramps at random weights 64 to 255 at 0.9 to 2.6, the disc of 255 in weight 100 at 0.9 to 1.0 and in
+weight 40 at 1.7 (bump) and 4.9 (ramp). Full-weight lines across weights 50 to 100 come back at 0.9 to 4.8 output LSBs
+at limit 32 (row 5 of 255 in weight 60 at 4.8 on the ramp of 0.15 and 0.2 turn a pixel), and a band of two columns of
+255 in weight 40 at 2.8 and a single column at 5.3 at limit 16.
 
-At limit 8 the double-precision PCG has not converged on some lines, and the plan gives both figures:
+At limit 8 the double-precision PCG has not converged on some lines and on the realistic weight maps, and the plan
+gives both figures:
 
 .. list-table:: Regions where the double-precision PCG is more than one output LSB off (output LSBs RMS against least squares)
    :header-rows: 1
@@ -1504,6 +1514,10 @@ At limit 8 the double-precision PCG has not converged on some lines, and the pla
      - 8
      - 83.6
      - 80.5
+   * - bump of 6 turns, realistic weight maps of seeds 1 to 3
+     - 8
+     - 1.9 to 2.3
+     - 1.8 to 2.1
 
 ``tests/model/test_accuracy.py`` holds 199 clean regions to these figures: ramps, a bump and cosine surfaces at one
 weight from 1 to 255 at limits 8, 16 and 32 to two output LSBs, and to seven the regions of one weight from 50 to 110
@@ -1520,5 +1534,6 @@ way. A step from ``r`` alone lifted the rows of a steep ramp past the 16 bits of
 ``r`` and ``q``, the finer transform and the bound on ``p`` remove each of these.
 
 On noisy and low-quality regions the error is set by the 16-bit ``z`` and ``p`` and, against least squares, by the
-eight iterations. The residual on clean full-weight regions settles near 1e-6 to 7e-6 turn2, so a threshold of 1 (in
-units of 2^-16 turn2) never ends such a solve early.
+eight iterations. The residual on clean regions of one weight falls to 2e-7 to 7e-6 turn2 within eight iterations, below a
+threshold of 1 (in units of 2^-16 turn2, 1.5e-5 turn2), so that threshold ends such a solve before its limit. The
+error at the iteration where it stops was not measured.
