@@ -225,7 +225,13 @@ judged by ``flow/area_survey.py`` on its netlist, did not win it back:
      - 119,178 cells, 17,489.6 um2, 411 um2 below L5's synthesis, the clock missed by 4 ps instead of 68 by the
        estimate
 
-The third saves a quarter of the gap in synthesis, and was not laid out. The levers that ``runs/023_scale_steps.rst``
+The third was taken to global route with the flow of L5 (``make BUILD=... THREADS=8 grt`` on its netlist)::
+
+    STAGE 7_grt cells 128366 area_um2 20874 utilization_pct 49.4 slvt_pct 20.9
+    STAGE 7_grt setup_slack_ps 9.9 tns_ps 0.0 hold_slack_ps 7.7
+
+That is 557 um2 below L5 at the same stage and still 1,018 um2 over the goal, with 9 tracks of overflow where L5 has
+none, so it was not routed. The levers that ``runs/023_scale_steps.rst``
 found give 139 um2 at most. ``signoff/pending`` lists the goal, so the release run ends open on it.
 
 Not done or not met
@@ -234,4 +240,4 @@ Not done or not met
 - Clock insertion at SS is 344.9 ps against the limit of 350, 5.1 ps of margin where release 1.2 had 14.0 and the
   plan aims at 330. The clock tree was not built again for it.
 - Survivor 24 has no better test.
-- The longest synthesis effort was not laid out.
+- The longest synthesis effort was taken to global route only.

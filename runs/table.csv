@@ -118,7 +118,8 @@ W1,97fdb23 with a width change,synthesis,122661,17456,,,,,,,"transform engines w
 C18,8137ac0,CI,,,,,,,,,.ci/run on a fresh clone with an empty HOME: every step passed in 18.9 minutes
 A1,f8f6eb4 with -goal area,synthesis,126892,17901,,,,,,,"area attempt 1: synthesis with the area goal; its builds at efforts 2 and 3 rated 3.6% and 4.6% worse by the estimate, so the balanced build of effort 2 stood, equal to L5's (runs/025)"
 A2,f8f6eb4 with -tries 3,synthesis,126892,17901,,,,,,,"area attempt 2: three seeds at effort 3; rated 9.1% to 19.1% worse, so the balanced build of effort 2 stood, equal to L5's (runs/025)"
-A3,f8f6eb4 with -effort max,synthesis,119178,17490,,,,,,,"area attempt 3: the longest effort; effort 4 stood, 411 um2 below L5's synthesis and the clock missed by 4 ps instead of 68 by the estimate; not laid out, since its saving is a quarter of the 1,626 um2 gap (runs/025)"
+A3,f8f6eb4 with -effort max,synthesis,119178,17490,,,,,,,"area attempt 3: the longest effort; effort 4 stood, 411 um2 below L5's synthesis and the clock missed by 4 ps instead of 68 by the estimate; taken to global route in the next row (runs/025)"
 L5,f8f6eb4,global route,136549,21431,50.3,+13.5,0,+7.7,0,,"layout of the finer arithmetic in the frozen outline, flow unchanged; synthesis 126,892 cells and 17,900.6 um2 (runs/025)"
 L5,f8f6eb4,routed,137236,21471,50.3,+17.2,0,+8.1,0,0,"routed, hold ECO and final; make checks all pass after the read latency check decodes the coded r (runs/025)"
 R34,79449d3,routed,137236,21482,50.3,+17.3,0,+8.1,,0,"record run of L5: the record checks alone with --record (bench size placement routing power slack exceptions constrained); 8 passed; power 91.22 mW (runs/025)"
+A3,f8f6eb4 with -effort max,global route,128366,20874,49.4,+9.9,0,+7.7,9,,"area attempt 3 laid out to global route at 8 threads with the flow of L5: 557 um2 below L5 at the same stage, still 1,018 um2 over the goal, with 9 tracks of overflow; not routed (runs/025)"
