@@ -234,10 +234,31 @@ That is 557 um2 below L5 at the same stage and still 1,018 um2 over the goal, wi
 none, so it was not routed. The levers that ``runs/023_scale_steps.rst``
 found give 139 um2 at most. ``signoff/pending`` lists the goal, so the release run ends open on it.
 
+Release run R35
+---------------
+
+``make signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=3`` on a clean clone of ``cdae0f9`` rebuilt L5 in 145 minutes. Its
+final netlist has the SHA-256 992deca3ad080aa4, the same as the working tree's, and the six views equal those in
+``views/``::
+
+    FAIL  goals        3 of 4 items passed, 0 s
+    PASS  faults       2 of 2 items passed, 405 s
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF FAIL unwrap (not signed off): 29 passed; failed: goals; not applicable: lock, frozen, antenna, levels
+
+The one failed item is the standard-cell area, 21,482 um2 against the goal of 19,856. ``signoff/pending`` lists it,
+which would make an ordinary run end open, but the release bars admit no open item. Every other check passed: IR drop
+0.93% on VSS and 0.87% on VDD, DRC and LVS (0 opens of 147,853 nets), 13 of 13 electrical items, 24 of 24 gate-level
+runs (the arithmetic run now takes 2.81 million cycles and 16 minutes a start at gate level), mutants 93.3% and control
+100%, lines 98.1% and branches 97.0%, and ``rtl`` with 27,780 of 30,286 registers' next states proved and the rest over
+64 random runs. The project checks inside it all passed, with the same figures as ``make checks`` on L5, and the
+timing models are within 0.42 ps of the netlist at FF.
+
 Not done or not met
 -------------------
 
 - Clock insertion at SS is 344.9 ps against the limit of 350, 5.1 ps of margin where release 1.2 had 14.0 and the
   plan aims at 330. The clock tree was not built again for it.
 - Survivor 24 has no better test.
+- The release run ends SIGNOFF FAIL on the area goal alone, so release 2.2 is not signed off.
 - The longest synthesis effort was taken to global route only.

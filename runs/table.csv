@@ -123,3 +123,6 @@ L5,f8f6eb4,global route,136549,21431,50.3,+13.5,0,+7.7,0,,"layout of the finer a
 L5,f8f6eb4,routed,137236,21471,50.3,+17.2,0,+8.1,0,0,"routed, hold ECO and final; make checks all pass after the read latency check decodes the coded r (runs/025)"
 R34,79449d3,routed,137236,21482,50.3,+17.3,0,+8.1,,0,"record run of L5: the record checks alone with --record (bench size placement routing power slack exceptions constrained); 8 passed; power 91.22 mW (runs/025)"
 A3,f8f6eb4 with -effort max,global route,128366,20874,49.4,+9.9,0,+7.7,9,,"area attempt 3 laid out to global route at 8 threads with the flow of L5: 557 um2 below L5 at the same stage, still 1,018 um2 over the goal, with 9 tracks of overflow; not routed (runs/025)"
+C19,d0aafba,CI,,,,,,,,,.ci/run on a fresh clone with an empty HOME: every step passed in 26.8 minutes beside the release run R35
+C20,a65e1d7,CI,,,,,,,,,.ci/run on a fresh clone with an empty HOME: every step passed in 27.0 minutes beside the release run R35
+R35,cdae0f9,routed,137236,21482,50.3,+17.3,0,+8.1,0,0,"release run (make signoff --release) on a clean clone: rebuilt L5 bit for bit (final netlist SHA-256 992deca3ad080aa4); SIGNOFF FAIL with 29 checks passed and goals failed on the listed area goal; every project check passed inside it; 145 minutes (runs/025)"

@@ -8,123 +8,113 @@ four unwrapped pixels a beat (Q6.10 turns), closed by a status word that carries
 
 [![Routed layout](doc/layout_small.png)](doc/layout_routed.png)
 
-*Routed layout of release 2.1 (layout L4 of commit `c154dbc`, rebuilt by the release run R33 from commit
-`da3f968`): SRAM band along the north edge in data-flow order, logic below, in a die of 295.974 x 236.79 um.
-The full-size pictures show the routing (`doc/layout_routed.png`), the cells by unit (`doc/layout_units.png`), the
-clock tree (`doc/clock_tree.png`), the global-route congestion (`doc/congestion.png`) and the spare clusters, with
-those in the macro channels (`doc/layout_spares.png`).*
+*Routed layout of release 2.2 (layout L5 of commit `f8f6eb4`): SRAM band along the north edge in data-flow order,
+logic below, in a die of 295.974 x 236.79 um. The full-size pictures show the routing (`doc/layout_routed.png`), the
+cells by unit (`doc/layout_units.png`), the clock tree (`doc/clock_tree.png`), the global-route congestion
+(`doc/congestion.png`) and the spare clusters, with those in the macro channels (`doc/layout_spares.png`).*
 
-**Sign-off: release 2.1 ended SIGNOFF PASS, but the block is not signed off against the plan's accuracy figure.** Its
-release run R33, `make signoff SIGNOFF_ARGS=--release` on a clean clone of commit `da3f968`, rebuilt layout L4 (final
-netlist SHA-256 c5f4f8c340752d83, the same as the working tree's, views equal) and ended SIGNOFF PASS with 31 checks
-passed and frozen, antenna and levels not applicable, every project check finished and passed inside it, in 146
-minutes (`runs/023_scale_steps.rst`). Clean regions with a full-weight line or area across lower weights still miss
-the plan's 1 to 7 output LSBs. Three arithmetic changes were tried for them: the scale steps that L4 is built with,
-and two on copies of the model, the better of which leaves ten regions over the bound, eight of them regions that the
-double-precision PCG misses too. Neither of the two fits under the area goal, so the misses stay listed in
-`signoff/pending` (`runs/024_line_accuracy.rst`).
-Releases 2.0 (commit `da89bcf`, R29), 1.2 (commits `1c5f4df` and `7f0794f`, runs R20 and R22), 1.1 (`18914a4`, R19)
-and 1.0 (`3671413`, R16) are signed off.
+**Sign-off: release 2.2 is not signed off, because it misses release 2.0's area goal.** Its release run R35, `make
+signoff SIGNOFF_ARGS=--release` on a clean clone of commit `cdae0f9`, rebuilt layout L5 (final netlist SHA-256
+992deca3ad080aa4, the same as the working tree's, views equal) and ended SIGNOFF FAIL with 29 checks passed, lock,
+frozen, antenna and levels not applicable, and one failed: `goals`, whose standard-cell area of 21,482 um2 exceeds the
+goal of 19,856. The goal is listed in `signoff/pending`, but a release run admits no open item. Every other check and
+every project check passed inside it (`runs/025_finer_arithmetic.rst`). The accuracy misses of release 2.1 are
+mended. The last signed-off layout is L4 of release 2.1, commit `da3f968` (R33).
+Releases 2.1 (commit `da3f968`, R33), 2.0 (commit `da89bcf`, R29), 1.2 (commits `1c5f4df` and `7f0794f`, runs R20
+and R22), 1.1 (`18914a4`, R19) and 1.0 (`3671413`, R16) are signed off.
 
 ## Targets
 
-Figures of release 2.1 are those of its record run R32 on layout L4 and of its release run R33 on a clean clone of
-commit `da3f968`; the project checks' figures are those of `make checks` on L4, which R33 repeated
-(`runs/023_scale_steps.rst`). Release 2.0's are those of its record run R27 and release run R29 on layout L2.
+Figures of release 2.2 are those of its record run R34 on layout L5 and of its release run R35 on a clean clone of
+commit `cdae0f9`; the project checks' figures are those of `make checks` on L5 (`runs/025_finer_arithmetic.rst`).
+Release 2.1's are those of its record run R32 and release run R33 on layout L4.
 
-| Target | Limit | Release 2.1 | Release 2.0 (R27, R29) | State |
+| Target | Limit | Release 2.2 | Release 2.1 (R32, R33) | State |
 |---|---|---|---|---|
-| Standard-cell area, spares included | at most 19,856 um2, 15% below release 1.2's base | 19,835.1 um2 (sign-off `size`, `goals`) | 19,717.8 um2 | met, 20.9 um2 to spare |
+| Standard-cell area, spares included | at most 19,856 um2, release 2.0's goal of 15% below release 1.2's base | 21,482 um2 (sign-off `size`, `goals`) | 19,835.1 um2 | missed by 1,626 um2 after three attempts; listed in `signoff/pending` |
 | Outline | frozen at RTL freeze from 46% starting utilization, 1.25:1; die at most 70,083.7 um2 (locked ceiling 79,500.3 um2) | 295.974 x 236.79 um, 70,083.7 um2 (sign-off `goals`) | the same | met |
-| Power at TT on the workload | total at most 111.4 mW; standard cells at most 55.48 mW | 87.94 mW, of which 41.58 mW is the SRAM placeholder's (4 mW a macro and its clock-pin energy) and 46.36 mW the standard cells' (sign-off `power`) | 86.92 mW, 45.35 mW | met |
-| Setup, SS, modes func and shift | met at 889 ps | +10.8 ps func, +5.06 ns shift (sign-off `slack`) | +20.4 ps, +5.10 ns | closed |
-| Hold, FF, both modes | met | +8.0 ps (sign-off `slack`) | +8.2 ps | closed |
-| Clock insertion delay | at most 350 ps at SS, with no less than release 1.2's 14.0 ps of margin | 326.9 ps SS, 229.8 ps FF, latest clock pin with 5% derate (`make check-clock`) | 332.5 ps, 225.5 ps | met, 23.1 ps to spare at SS; the aim of 330 ps is met |
-| Clock skew | at most 80 ps at SS and FF | 58.4 ps SS, 49.7 ps FF (`make check-clock`) | 58.2 ps, 44.2 ps | closed |
+| Power at TT on the workload | total at most 111.4 mW; standard cells at most 55.48 mW | 91.22 mW, of which 41.58 mW is the SRAM placeholder's (4 mW a macro and its clock-pin energy) and 49.64 mW the standard cells' (sign-off `power`) | 87.94 mW, 46.36 mW | met |
+| Setup, SS, modes func and shift | met at 889 ps | +17.3 ps func, +5.13 ns shift (sign-off `slack`) | +10.8 ps, +5.06 ns | closed |
+| Hold, FF, both modes | met | +8.1 ps (sign-off `slack`) | +8.0 ps | closed |
+| Clock insertion delay | at most 350 ps at SS | 344.9 ps SS, 239.0 ps FF, latest clock pin with 5% derate (`make check-clock`) | 326.9 ps, 229.8 ps | met with 5.1 ps to spare; release 1.2's margin of 14.0 ps and the aim of 330 ps are missed |
+| Clock skew | at most 80 ps at SS and FF | 60.6 ps SS, 51.5 ps FF (`make check-clock`) | 58.4 ps, 49.7 ps | closed |
 | Slew, capacitance, fanout | Liberty and SDC | 13 of 13 pass (sign-off `electrical`) | 13 of 13 | closed |
-| Static IR drop | 3% per rail at 4 mW a macro | 1.07% on VSS, 1.01% on VDD (sign-off `ir`) | 0.93% on VSS, 0.87% on VDD | closed |
-| DRC, LVS | no class beyond a stock block's | passes in 144 of 720 windows, no class beyond a stock block's (sign-off `drc`); LVS traced, 7 of 7 (sign-off `lvs`) | 0 violations in 144 of 720 windows; LVS traced, 7 of 7 | closed |
+| Static IR drop | 3% per rail at 4 mW a macro | 0.93% on VSS, 0.87% on VDD (sign-off `ir`) | 1.07% on VSS, 1.01% on VDD | closed |
+| DRC, LVS | no class beyond a stock block's | DRC 3 of 3 with no class beyond a stock block's (sign-off `drc`); LVS traced, 7 of 7, 0 opens of 147,853 nets (sign-off `lvs`) | passes in 144 of 720 windows; LVS traced, 7 of 7 | closed |
 | Region of four iterations | at most 40,000 cycles | 32,131 cycles (sign-off `goals`) | 32,131 cycles | closed |
-| Bit-exact to the model | every beat | bench 15 of 15, gate-level runs 24 of 24, mutants 96.7% (control 100%), coverage 98.1% lines and 97.5% branches (R33); four region runs of their own bench | the same on release 2.0's RTL, 97.3% branches | met; one mutant survivor has no better test yet |
-| Accuracy on clean surfaces | near two output LSBs for one weight, 1 to 7 where weights vary (plan, Accuracy) | one weight, any level 128 to 255: within 1 output LSB RMS; weights that vary: 0.6 to 6.4 where no full-weight line crosses lower weights; columns and rows of 255 across weights 50 to 100 7.2 to 52, full-weight areas inside weight 40 8.7 to 164 (`tests/model/test_accuracy.py` and `model/measure_error.py` on the model of `1bf2403`; plan, Accuracy) | one weight within 2.6; weights that vary: up to 1,521 (the same test on the model of `9252f57`) | met at every weight level and for most spreads; missed for full-weight lines and a wide weight ratio after three trials (`runs/024_line_accuracy.rst`) |
+| Bit-exact to the model | every beat | bench 15 of 15, gate-level runs 24 of 24, mutants 93.3% (control 100%), coverage 98.1% lines and 97.0% branches (R35); four region runs of their own bench | bench 15 of 15, gate-level runs 24 of 24, mutants 96.7%, lines 98.1%, branches 97.5% | met; two mutant survivors have no better test yet |
+| Accuracy on clean surfaces | within two output LSBs for one weight, 1 to 7 where weights vary, wherever the double-precision PCG has converged (plan, Accuracy) | one weight, any level 1 to 255 and limits 8 to 32: within 2.0 output LSBs RMS; weights that vary: 0.4 to 5.3, full-weight lines at limit 32 0.9 to 4.8; at limit 8, twelve line regions where the double-precision PCG itself is 1.3 to 80 off come back at 7.7 to 91 (`tests/model/test_accuracy.py`, 199 regions, and `model/measure_error.py` on the model of `defaeb8`) | one weight up to 72; lines 7.2 to 52; weight 40 up to 164 | met |
 | Bank read latency | at most 5 cycles | 5 cycles (`make check-latency`) | 5 cycles | closed |
-| SLVT share | at most 35% of cells | 19.3% (`make check-rules`) | 19.3% | closed |
-| Hand-off views | equal to the views rebuilt from the layout | 6 of 6 equal (sign-off `rebuilt`, R33) | 6 of 6 | closed |
-| Sign-off record | figures within 2% of `runs/signoff.csv` | 15 of 15 within 2% of the record run R32 (R33) | 15 of 15 | closed |
+| SLVT share | at most 35% of cells | 23.6% (`make check-rules`) | 19.3% | closed |
+| Hand-off views | equal to the views rebuilt from the layout | 6 of 6 equal (sign-off `rebuilt`, R35) | 6 of 6 | closed |
+| Sign-off record | figures within 2% of `runs/signoff.csv` | 15 of 15 within 2% of the record run R34 (R35) | 15 of 15 | closed |
 
 Size is a correction of the plan, not a target met. The plan counted about 50,000 cells for the block, and the locked
 limits hold a ceiling of 1.5 x 100,000 (review row DR-9). The first synthesis gave 182,708 cells, 96,744 of them in the
 four transform engines, which were rebuilt to 11,090 cells a lane (DR-14, `runs/001_full_size_synthesis.rst`).
-Release 1.2 synthesized to 128,198 cells, release 2.0 to 108,863 and release 2.1 to 111,965 (sign-off's count);
-the routed layout has 121,250 with its 2,147 spare and tie cells.
+Release 1.2 synthesized to 128,198 cells, release 2.0 to 108,863, release 2.1 to 111,965 and release 2.2 to 126,892
+(sign-off's count); the routed layout has 137,236 cells with its spare and tie cells.
 
 The clock tree uses SLVT buffers, where the plan named LVT: an LVT tree missed the insertion delay limit (DR-15,
 `runs/006_clock_tree.rst`). The DRC deck reads only the windows that sign-off draws. A flat block has no hierarchy, so
 flat timing across levels does not apply.
 
-## Release 2.1
+## Release 2.2
 
-Release 2.1 mends the arithmetic of release 2.0 for clean regions whose weights vary. It keeps the ports, packets,
-outline, pin places, abstract, supply grid and cycle counts of release 2.0; the output pixels, the residual of the
-status word and every view but the abstract change (`doc/integration.rst`, Release 2.1). The arithmetic is that of
-commits `a27b8ae` to `439651f` with the scale steps of `1bf2403`, laid out as L4 in the frozen outline with the flow
-of `c154dbc`. Release 2.0 stays buildable from its own commit.
+Release 2.2 mends the arithmetic of release 2.1 for clean regions that came back far off. It keeps the ports,
+packets, outline, pin places, abstract, supply grid and cycle counts; the output pixels, the residual of the status
+word and every view but the abstract change (`doc/integration.rst`, Release 2.2). Layout L5 is that of the RTL of
+`f8f6eb4` in the frozen outline with the flow of release 2.1.
 
 Closed for this release:
 
-- A clean region whose weights mostly lie below the largest came back far off in release 2.0: a ramp at weight 50 with
-  one pixel of 255 by 1,521 output LSBs RMS at limit 8 and 15,428 at limit 32, ramps at random weights 64 to 255 by
-  12 to 14, the bump on the realistic weight maps by 13 to 19. The gain normalized only the largest weight, so `r`,
-  `z`, `p` and `q` of the region's bulk kept few bits, and p.q summed floored products. p.q now sums products rounded
-  to nearest, `r` and `q` are held up to six bits finer at a scale that the block sets from the weights for pass R
-  and then before every iteration from the magnitude bits of the stored `r`, and the eigenvalue scaling keeps up to
-  four more fraction bits on the high-frequency coefficients, which pass C's transform takes off exactly (plan,
-  Scale, Stencil results, Dot products, Transform and eigenvalues). The same regions now come back at 0.6, 4.0 to 4.8
-  and 2.4 to 4.1 LSBs, and regions of one weight within 1 LSB (2.6 before). L3's fixed region scale ran `r` into its
-  rails where a full-weight line or a steep ramp met lower weights (up to 2 turns RMS); the scale steps keep `r` off
-  its rails there (`runs/023_scale_steps.rst`). The RTL is bit-exact to the model, and the region of four iterations
-  still takes 32,131 cycles.
-- `tests/model/test_accuracy.py` holds 154 regions against the direct least-squares solution: uniform weights and
-  cosine surfaces to three output LSBs; regions of one weight from 50 to 110 with a pixel of 255, random weights 64 to
-  255 and 180 to 255, steep ramps of 0.3 to 0.45 turn a pixel at random weights, the realistic weight maps, a
-  full-weight disc masked by zero or in weight 100, and columns and rows of 255 in weights 50 to 100 to seven. Model
-  tests cover the rounding of p.q, the region scale and its hold, the magnitude bits, the scale step and the shifted
-  read, the residual and stop test at any scale, and the eigenvalue ties and fine bits. The unit benches drive the new
-  inputs, the bench run `arithmetic` gains cases of both kinds, and `tests/cases` was written again from the model.
+- A ramp down the rows at one weight came back up to 72 output LSBs RMS off (0.4 turn a row, -0.01 a column, weight
+  255: 19.3, 66.8 and 71.7 at limits 8, 16 and 32), because the scale step lifted `r` until pass A's coefficient 0 of
+  its rows saturated. Full-weight lines across lower weights came back 7 to 52 off, areas of 255 in weight 40 up to
+  164, and steep ramps at random weights up to 25, because a 16-bit `r`, `q` and transform could not keep the bulk of
+  such a region. `r` is now held 7 bits finer in 23 bits and stored under a per-pixel code, `q` 4 bits finer, the
+  transform engine runs 24 bits wide with 7 DCT-III fraction bits, shifts 4 and 2 in passes A and B, more eigenvalue
+  fine bits and fraction bits on pass C's output, and the step is also bounded by the last `p`, with no step up in the
+  first iteration (plan, Arithmetic). No pass saturates on any region of the accuracy test. The ramp above comes back
+  at 1.72, the lines at limit 32 at 0.9 to 4.8, column 10 of 255 in weight 40 at limit 16 at 5.3, and the smooth
+  surfaces `0.025 (cos(pi column / 63) + cos(pi row / 63))` and `0.0881 column + 0.0884 row + 0.0227 cos(pi column /
+  63)` at weight 255 at 0.7 and 0.6, where release 2.1 gave 2.01 and 3.66 (`runs/025_finer_arithmetic.rst`).
+- `tests/model/test_accuracy.py` holds 199 regions, among them ramps of 0.3 to 0.45 turn a row with up to 0.02 a
+  column at one weight, levels 1 to 255 and limits 8, 16 and 32, the lines and discs above and steep ramps at random
+  weights. It fails 65 of them on the model of release 2.1 and passes all on this one. Twelve regions at limit 8,
+  where the double-precision PCG itself is more than one output LSB off, are held only to that; the plan gives them
+  with both figures. The bench run `arithmetic` gains five such regions, each checked against the direct solution
+  when the case is written, and `tests/cases` was written again from the model.
+- The RTL is bit-exact to the model on every bench run, and the region of four iterations still takes 32,131 cycles.
 - The plan's Accuracy table was measured again with these rows (`model/measure_error.py`).
-- The standard-cell area goal of release 2.0 is met: 19,835.1 um2 against at most 19,856 (R32, R33). Global placement
-  keeps none of its own repairs, and the arithmetic's synthesis took the effort-3 build.
-- The clock insertion aim of 330 ps is met: 326.9 ps at SS (`make check-clock`).
-- Views, pictures, integration notes and run record are those of L4; the abstract and pin table are unchanged.
+- Views, pictures, integration notes and run record are those of L5; the abstract and pin table are unchanged.
 
 Open:
 
-- Clean regions with a column or row of 255 across lower weights: 33 such regions in weights 50 to 100 come back 7.2
-  to 52 output LSBs RMS off, against 1 to 7, with the double-precision PCG within 2.8; six in weight 50 at limit 8 come
-  back 31 to 52, where the double-precision PCG is itself 10 to 21 off. The line's ends set the largest `r`, and the
-  rest of `r` and `q`, which follows edge weights 14 times smaller, keeps about 4 bits fewer than the 16-bit `r` gives
-  at that scale. The model test keeps them as strict expected failures, and `signoff/pending` lists the row
-  `accuracy_full_weight_lines`.
-- Full-weight areas inside weight 40 (edge weights 40 times apart): the disc of radius 20 comes back 8.7 and 16.8
-  output LSBs RMS off, a band of two columns 164 and a single column 122 at limit 8, where the double-precision PCG is
-  itself 75 and 80 off, and the band and the column 115 and 65 at limit 16, where it has converged. The model test
-  keeps the six as strict expected failures, and `signoff/pending` lists the row `accuracy_wide_weight_ratio`.
-- Two trials on copies of the model mend most of both (`runs/024_line_accuracy.rst`). Storing `r` 7 bits finer with a
-  per-pixel shift code and holding `q` 4 bits finer leaves 22 of the test's 152 regions of `97fdb23` over
-  their bound. Adding a 24-bit
-  DCT-III with 7 fraction bits and fraction bits on pass C's output leaves 10: the eight that the double-precision
-  PCG misses at limit 8, and two at 7.7 and 7.9. The wider transform engines alone synthesized 745 um2 larger (run
-  W1), against 20.9 um2 left under the area goal, so neither was built.
+- The standard-cell area goal of release 2.0, 19,856 um2: L5 has 21,482. The finer formats add 1,431 um2 in synthesis,
+  758 of them in the transform engines. Three attempts at synthesis did not win it back: the area goal and three more seeds left
+  the balanced build standing, and the longest effort gave 17,489.6 um2 of synthesis against L5's 17,900.6 and 20,874
+  um2 at global route, the best figure, still 1,018 um2 over; it was not routed. The goal is release 2.0's own, not a requirement of the block; `signoff/pending`
+  lists it, and the block is not signed off against it.
+- Clock insertion at SS is 344.9 ps, 5.1 ps under the limit, where release 1.2 kept 14.0 ps and the plan aims at 330.
+- Mutant 24 (bit 0 of one odd sum's saturation value in lane 2's engine) survives: at 24 bits no 16-bit row reaches
+  the DCT-II's bound, and no region is known that takes a DCT-III odd sum there. Mutant 22 (`read_pointer[0]` of the
+  egress FIFO stuck at 0 in its empty compare) survives as before.
+- The code of `r` holds its mantissa at the top of a code instead of moving to the next one, so those values are not
+  rounded to nearest (DR-54), and a convergence threshold of 1 ends clean solves before their limit at an error that
+  was not measured (DR-56, `doc/design_review.rst`).
 - The channel clusters hold no flop, so a new register for a bank controller at the top of a channel comes from a
   cluster at the channel's mouth, up to 95 um away.
 - A metal-only change still changes M6 and M7 where it reroutes a net that runs there; the router has no layer range
   for a single net.
-- The total power target rests on the macro's placeholder view (DR-23); mutant 21 (`read_pointer[0]` of the egress
-  FIFO stuck at 0 in its empty compare) survives without a better test yet; `rtl` rests 2,397 of 88,627 compare points on
-  random cycles, DRC reads only the windows that sign-off draws, and the SRAM is modelled at typical only.
+- The total power target rests on the macro's placeholder view (DR-23); `rtl` rests the next states of 2,506 of 30,286
+  registers on random cycles, DRC reads only the windows that sign-off draws, and the SRAM is modelled at typical only.
 
 ## Earlier releases
 
+- Release 2.1, commit `da3f968` (layout L4 of `c154dbc`, RTL of `1bf2403`): the scale steps and the fine eigenvalue
+  bits. Signed off by R33 (`runs/023_scale_steps.rst`), with its accuracy misses on full-weight lines listed
+  (`runs/024_line_accuracy.rst`).
 - Release 2.1's first layout L3 (commit `439651f`, release run R31 on `2f76e30`) missed the area goal and was not
   signed off; its fixed region scale ran `r` into its rails on full-weight lines (`runs/022_weight_spread.rst`).
 - Release 2.0, commit `da89bcf` (layout L2 of `66e0fe4`): 16% less standard-cell area than release 1.2 in an outline
@@ -145,13 +135,13 @@ The test command is `make ci`. It lints the RTL, writes the bench cases from the
 runs the model's tests and the unit benches, runs the sign-off command's bench, mutant and coverage checks and the
 region number bench (`make region-bench`), takes the layout through placement, and checks the placed floorplan, scan
 chains and spare clusters, the equivalence of the placed netlist with the RTL, and the constraints (`signoff run
---early`). CI run C15 took 20.6 minutes on a fresh clone of commit `acf3153` with an empty HOME.
+--early`). CI run C20 took 27.0 minutes on a fresh clone of commit `a65e1d7` with an empty HOME, beside the release run R35.
 
 `make signoff` rebuilds everything from this checkout to GDS with the hand-off views (LEF, Liberty at SS and FF,
 netlist, SPEF, SDC, scan description), runs the whole sign-off and then the project's own checks (`checks/README.rst`):
 a scan shift simulation through all 16 chains as the scan description gives them, a four-state simulation of the
 first region after reset, clock insertion delay and skew at SS and FF, the bank read latency, the timing models
-against the final netlist, and the SLVT, utilization and chain rules. At three sign-off jobs (`SIGNOFF_JOBS=3`) the release run R33 took 146 minutes, building and the project checks included. `make signoff
+against the final netlist, and the SLVT, utilization and chain rules. At three sign-off jobs (`SIGNOFF_JOBS=3`) the release run R35 took 145 minutes, building and the project checks included. `make signoff
 SIGNOFF_ARGS=--record` rewrites `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` adds the release bars and the planted
 faults of the timing models. After a change that moves the recorded figures the record run must come first, since a
 release run holds the figures to that file.
