@@ -254,6 +254,10 @@ runs (the arithmetic run now takes 2.81 million cycles and 16 minutes a start at
 64 random runs. The project checks inside it all passed, with the same figures as ``make checks`` on L5, and the
 timing models are within 0.42 ps of the netlist at FF.
 
+A first start of the release run on ``3102cdc`` was stopped after about two minutes, because its clone lacked the
+pending row of the area goal. Two runs of ``signoff run --only clocks`` on L5 were stopped by a 20-minute time-out
+before a result and not repeated; R35 passed ``clocks`` with 10 of 10 items.
+
 Not done or not met
 -------------------
 
