@@ -129,3 +129,4 @@ R35,cdae0f9,routed,137236,21482,50.3,+17.3,0,+8.1,0,0,"release run (make signoff
 B1,f8f6eb4,bench,,,,,,,,,"make bench BENCH_JOBS=4 on the RTL of L5: bench 15 of 15, mutants 28 of 30 (survivors 22 and 24) and control 20 of 20, lines 98.1% and branches 97.0% (runs/025)"
 K1,79449d3,routed,,,,,,,,,"signoff run --only clocks on L5 with its own --out, twice under a 20-minute time-out that stopped it before a result (it builds the parasitics and timing first); not repeated, since the release run R35 passed clocks 10 of 10"
 R35a,3102cdc,synthesis,,,,,,,,,"first start of the release run, stopped by hand in its layout after about two minutes: its clone lacked the pending row of the area goal; R35 started again on cdae0f9"
+C21,c2fa122,CI,,,,,,,,,.ci/run on a fresh clone with an empty HOME: every step passed in 18 minutes
