@@ -73,9 +73,10 @@ mutants: cases
 	signoff run $(SIGNOFF_CONFIG) --only mutants
 
 # REGION NUMBER BENCH
-# The runs of unwrap_region_tb reset the block in mid-region and while a status beat waits, which the
-# locked bench never does. region-release holds the runs of the region number to release 1.1's RTL,
-# where each must fail, and region-faults to faults planted in copies of the RTL.
+# The runs of unwrap_region_tb reset the block in the middle of a case of ten regions, while a status beat
+# waits and every 127 cycles through one region's solve, which the locked bench does not. region-release
+# holds the runs of the region number to release 1.1's RTL, where each must fail, and region-faults to
+# faults planted in copies of the RTL and the bench.
 region-bench: cases
 	bash tb/region_bench.sh run
 

@@ -19,6 +19,8 @@ for entry in json.load(open("design.json"))["bench"]["plusargs"]:
 region_runs="+test=status_hold +case=$cases/ten_regions
 +test=mid_reset +case=$cases/ten_regions
 +test=status_reset +case=$cases/ten_regions"
+# Resets through the whole solve of one region, which no run of the locked bench makes
+sweep_run="+test=solve_sweep +case=$cases/ten_regions"
 
 # Runs a bench with tb/run.sh and keeps its report in WORK/report.txt
 # $1 work folder, $2 top, $3 bench file, $4 RTL files (empty for those of design.json), $5 runs
@@ -63,7 +65,8 @@ case "${1:-}" in
   # THE DESIGN
   # Every run must pass.
   run)
-    run_bench build/tb_region unwrap_region_tb "$region_bench" "" "$region_runs" || failures=$((failures + 1))
+    run_bench build/tb_region unwrap_region_tb "$region_bench" "" "$region_runs"$'\n'"$sweep_run" ||
+      failures=$((failures + 1))
     ;;
 
   # RELEASE 1.1
@@ -209,6 +212,29 @@ print(" ".join(sys.argv[1] + "/" + path for path in json.load(open("design.json"
       failures=$((failures + 1))
     fi
 
+    # half of the p word to write not cleared by a reset, so that a reset in pass E after an odd number of beats
+    # leaves the next region's p words with their halves exchanged
+    if rtl=$(fault_rtl p_half unwrap_xbar.sv "s/^      asm_p_half <= 1'b0;\$/      ;/"); then
+      run_bench "$work/p_half-region" unwrap_region_tb "$region_bench" "$rtl" "$region_runs"$'\n'"$sweep_run"
+      while IFS= read -r plusargs; do
+        expect "$work/p_half-region" "$plusargs" pass
+      done <<< "$region_runs"
+      expect "$work/p_half-region" "$sweep_run" FAIL "output beat"
+    else
+      failures=$((failures + 1))
+    fi
+
+    # The solve sweep with a stride of 1,023 edges in a copy of the bench: too few reset points
+    mkdir -p "$work/sparse_sweep"
+    sed -e 's/SWEEP_STRIDE  = 127;/SWEEP_STRIDE  = 1023;/' "$region_bench" > "$work/sparse_sweep/unwrap_region_tb.sv"
+    if cmp -s "$region_bench" "$work/sparse_sweep/unwrap_region_tb.sv"; then
+      echo "sparse_sweep: edit did not apply, the text of $region_bench has changed"
+      failures=$((failures + 1))
+    else
+      run_bench "$work/sparse_sweep" unwrap_region_tb "$work/sparse_sweep/unwrap_region_tb.sv" "" "$sweep_run"
+      expect "$work/sparse_sweep" "$sweep_run" FAIL "fewer than 32"
+    fi
+
     # Faulty cases, read by the region bench on the design
     bad=$work/cases
     mkdir -p "$bad/no_end" "$bad/last_missing" "$bad/extra_beats" "$bad/bad_digit" "$bad/short_region"
@@ -229,7 +255,8 @@ print(" ".join(sys.argv[1] + "/" + path for path in json.load(open("design.json"
 +test=status_hold +case=$bad/last_missing
 +test=status_hold +case=$bad/extra_beats
 +test=status_hold +case=$bad/bad_digit
-+test=status_hold +case=$bad/short_region"
++test=status_hold +case=$bad/short_region
++test=solve_sweep +case=build/cases/cases/reset_a"
     run_bench "$work/bad_cases" unwrap_region_tb "$region_bench" "" "$runs"
     expect "$work/bad_cases" "$(sed -n 1p <<< "$runs")" FAIL "no reset in ingress of region 3"
     expect "$work/bad_cases" "$(sed -n 2p <<< "$runs")" FAIL "no reset on the status beat of region 2"
@@ -238,6 +265,7 @@ print(" ".join(sys.argv[1] + "/" + path for path in json.load(open("design.json"
     expect "$work/bad_cases" "$(sed -n 5p <<< "$runs")" FAIL "offered with none expected"
     expect "$work/bad_cases" "$(sed -n 6p <<< "$runs")" FAIL "not hexadecimal"
     expect "$work/bad_cases" "$(sed -n 7p <<< "$runs")" FAIL "follows 1023 pixel beats"
+    expect "$work/bad_cases" "$(sed -n 8p <<< "$runs")" FAIL "no reset in the solve of region 1"
     ;;
 
   *)

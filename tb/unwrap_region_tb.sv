@@ -11,6 +11,9 @@ module unwrap_region_tb;
   localparam int SOLVE_EDGES   = 500;      // in_ready low this long once a region is in
   localparam int INGRESS_BEATS = 200;      // beats of a region taken before a reset in ingress
   localparam int EGRESS_BEATS  = 300;      // pixel beats sent before a reset in egress
+  localparam int SWEEP_REGION  = 1;        // region whose solve the solve sweep cuts
+  localparam int SWEEP_STRIDE  = 127;      // edges between the reset points of the solve sweep, odd
+  localparam int SWEEP_CUTS    = 32;       // fewest reset points that the solve sweep must reach
   localparam logic [63:0] DIGEST_PRIME = 64'h0000_0100_0000_01b3;
 
   typedef enum int {PHASE_INGRESS, PHASE_SOLVE, PHASE_EGRESS} phase_t;
@@ -454,6 +457,36 @@ module unwrap_region_tb;
     reset_block(1'b0);
   endtask
 
+  // Resets the block in the solve of region `region`, once `region` status beats have gone out, at the
+  // `edges`th edge with in_ready low after the region's ingress, and sets `cut`. When the region's first output
+  // beat is offered first, it clears `cut` and returns without a reset, and the case runs on.
+  task automatic reset_in_solve(int region, int edges, output bit cut);
+    int first_out;
+    bit ingress_seen;
+    bit output_started;
+    start_case();
+    first_out = region == 0 ? 0 : -1;
+    cut = 1'b0;
+    ingress_seen = 1'b0;
+    output_started = 1'b0;
+    while (case_active && !case_done() && !cut && !output_started) begin
+      @(negedge clk_core);
+      if (status_count == region && first_out < 0)
+        first_out = out_index;
+      if (status_count == region && first_out >= 0) begin
+        // ready_low_edges counts from the fall of in_ready once in_ready has been high in this region
+        ingress_seen = ingress_seen || in_ready === 1'b1;
+        output_started = out_index != first_out || out_valid === 1'b1;
+        cut = ingress_seen && in_ready === 1'b0 && !output_started && ready_low_edges >= edges;
+      end
+    end
+    if (cut)
+      reset_block(1'b0);
+    else if (!output_started)
+      fail($sformatf("no reset in the solve of region %0d: the case ended after %0d status beats", region,
+                     status_count));
+  endtask
+
   // Holds the status beat of region `region` on out_ready, then resets the block. With `taken` the beat
   // is taken at the first edge in reset, where it is dropped.
   task automatic reset_on_status(int region, bit taken);
@@ -504,6 +537,29 @@ module unwrap_region_tb;
         reset_on_status(2, 1'b0);
         reset_on_status(5, 1'b1);
         start_case();
+        finish_case();
+      end
+      "solve_sweep": begin
+        // Resets at every SWEEP_STRIDE edges of the solve, until the region's output begins before the reset
+        // point. The stride is odd, so that every pass of 1,024 cycles or more is cut at both parities of its
+        // cycle count. The case starts again after each reset, and its region 0 is checked in full.
+        int edges;
+        int cuts;
+        bit cut;
+        edges = 1;
+        cuts = 0;
+        cut = 1'b1;
+        while (cut) begin
+          reset_in_solve(SWEEP_REGION, edges, cut);
+          if (cut) begin
+            cuts++;
+            edges += SWEEP_STRIDE;
+          end
+        end
+        $display("solve of region %0d cut at %0d points, %0d edges apart, the last %0d edges after in_ready fell",
+                 SWEEP_REGION, cuts, SWEEP_STRIDE, edges - SWEEP_STRIDE);
+        if (cuts < SWEEP_CUTS)
+          fail($sformatf("the solve sweep reached %0d reset points, fewer than %0d", cuts, SWEEP_CUTS));
         finish_case();
       end
       default: begin

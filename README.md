@@ -133,7 +133,7 @@ rebuilds it.
 
 The test command is `make ci`. It lints the RTL, writes the bench cases from the model (`make cases`, about 35 s),
 runs the model's tests and the unit benches, runs the sign-off command's bench, mutant and coverage checks and the
-region number bench (`make region-bench`), takes the layout through placement, and checks the placed floorplan, scan
+region bench (`make region-bench`: the region number, and resets in mid-region and through one region's solve), takes the layout through placement, and checks the placed floorplan, scan
 chains and spare clusters, the equivalence of the placed netlist with the RTL, and the constraints (`signoff run
 --early`). CI run C21 took 18 minutes on a fresh clone of commit `c2fa122` with an empty HOME.
 
