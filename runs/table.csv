@@ -130,3 +130,5 @@ B1,f8f6eb4,bench,,,,,,,,,"make bench BENCH_JOBS=4 on the RTL of L5: bench 15 of 
 K1,79449d3,routed,,,,,,,,,"signoff run --only clocks on L5 with its own --out, twice under a 20-minute time-out that stopped it before a result (it builds the parasitics and timing first); not repeated, since the release run R35 passed clocks 10 of 10"
 R35a,3102cdc,synthesis,,,,,,,,,"first start of the release run, stopped by hand in its layout after about two minutes: its clone lacked the pending row of the area goal; R35 started again on cdae0f9"
 C21,c2fa122,CI,,,,,,,,,.ci/run on a fresh clone with an empty HOME: every step passed in 18 minutes
+B2,2e0e277,bench,,,,,,,,,"make region-faults on the working tree of 2e0e277: region-bench 4 of 4 passed (solve_sweep cut region 1's solve at 64 points, the last 8,002 edges after in_ready fell; 43 s from a clean build); every planted fault caught by its named check, the unreset p half by solve_sweep alone; 4 min 31 s after region-bench"
+C22,2e0e277,CI,,,,,,,,,.ci/run on a fresh clone with an empty HOME: every step passed in 36 minutes (cases written in 252 s)
