@@ -130,5 +130,8 @@ B1,f8f6eb4,bench,,,,,,,,,"make bench BENCH_JOBS=4 on the RTL of L5: bench 15 of 
 K1,79449d3,routed,,,,,,,,,"signoff run --only clocks on L5 with its own --out, twice under a 20-minute time-out that stopped it before a result (it builds the parasitics and timing first); not repeated, since the release run R35 passed clocks 10 of 10"
 R35a,3102cdc,synthesis,,,,,,,,,"first start of the release run, stopped by hand in its layout after about two minutes: its clone lacked the pending row of the area goal; R35 started again on cdae0f9"
 C21,c2fa122,CI,,,,,,,,,.ci/run on a fresh clone with an empty HOME: every step passed in 18 minutes
-B2,2e0e277,bench,,,,,,,,,"make region-faults on the working tree of 2e0e277: region-bench 4 of 4 passed (solve_sweep cut region 1's solve at 64 points, the last 8,002 edges after in_ready fell; 43 s from a clean build); every planted fault caught by its named check, the unreset p half by solve_sweep alone; 4 min 31 s after region-bench"
+B3,b4edef7 with the new run,bench,,,,,,,,,"first runs of solve_sweep beside mid_reset on the design: both passed; 64 reset points, the last 8,002 edges after in_ready fell, 12 s; mid_reset's log showed its solve reset at 8,202 beats in, the end of region 3 (runs/026)"
+B4,b4edef7 with the new run and a planted fault,bench,,,,,,,,,"the four region bench runs on three RTL copies without the reset of the p, r or x half flag of the crossbar: status_hold, mid_reset and status_reset passed on all three; solve_sweep failed on all three, on wrong pixel beats for p and on the no_write_overflow assertion for r and x (runs/026)"
+B5,b4edef7 with the new run,bench,,,,,,,,,"first make region-faults with the p fault planted: every check passed in 4 min 46 s with region-bench; the bench copy with a sparse sweep and the one-region case were added after it and ran in B2 (runs/026)"
+B2,2e0e277,bench,,,,,,,,,"make region-faults on the working tree of 2e0e277: region-bench 4 of 4 passed (solve_sweep cut region 1's solve at 64 points, the last 8,002 edges after in_ready fell; 43 s from a clean build); every planted fault caught by its named check, the unreset p half by solve_sweep alone; 4 min 31 s after region-bench (runs/026)"
 C22,2e0e277,CI,,,,,,,,,.ci/run on a fresh clone with an empty HOME: every step passed in 36 minutes (cases written in 252 s)
