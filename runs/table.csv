@@ -135,3 +135,4 @@ B4,b4edef7 with the new run and a planted fault,bench,,,,,,,,,"the four region b
 B5,b4edef7 with the new run,bench,,,,,,,,,"first make region-faults with the p fault planted: every check passed in 4 min 46 s with region-bench; the bench copy with a sparse sweep and the one-region case were added after it and ran in B2 (runs/026)"
 B2,2e0e277,bench,,,,,,,,,"make region-faults on the working tree of 2e0e277: region-bench 4 of 4 passed (solve_sweep cut region 1's solve at 64 points, the last 8,002 edges after in_ready fell; 43 s from a clean build); every planted fault caught by its named check, the unreset p half by solve_sweep alone; 4 min 31 s after region-bench (runs/026)"
 C22,2e0e277,CI,,,,,,,,,.ci/run on a fresh clone with an empty HOME: every step passed in 36 minutes (cases written in 252 s)
+C23,3098b6f,CI,,,,,,,,,.ci/run on a fresh clone with an empty HOME: every step passed in 35 minutes

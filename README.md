@@ -135,7 +135,7 @@ The test command is `make ci`. It lints the RTL, writes the bench cases from the
 runs the model's tests and the unit benches, runs the sign-off command's bench, mutant and coverage checks and the
 region bench (`make region-bench`: the region number, and resets in mid-region and through one region's solve), takes the layout through placement, and checks the placed floorplan, scan
 chains and spare clusters, the equivalence of the placed netlist with the RTL, and the constraints (`signoff run
---early`). CI run C22 took 36 minutes on a fresh clone of commit `2e0e277` with an empty HOME.
+--early`). CI run C23 took 35 minutes on a fresh clone of commit `3098b6f` with an empty HOME.
 
 `make signoff` rebuilds everything from this checkout to GDS with the hand-off views (LEF, Liberty at SS and FF,
 netlist, SPEF, SDC, scan description), runs the whole sign-off and then the project's own checks (`checks/README.rst`):
