@@ -125,7 +125,7 @@ All values are two's-complement integers with a fixed binary point. Two operatio
      - 2^-16
      - formed on use, never stored
    * - ``r``
-     - 23, signed, stored in 16 as a 14-bit mantissa and a 2-bit code
+     - 27, signed, stored in 16 as a 13-bit mantissa and a 3-bit code
      - 2^-(21 + h) turn
      - saturating, see Scale
    * - ``t`` after A and B
@@ -137,13 +137,13 @@ All values are two's-complement integers with a fixed binary point. Two operatio
      - 2^-10 turn (Q6.10)
      - saturating
    * - ``q`` = Q p
-     - 27, signed
-     - 2^-(18 + h) turn
+     - 30, signed
+     - 2^-(21 + h) turn
      - saturating, never stored
    * - r.z, p.q, r.r
      - 48, signed
      - 2^-(24 + h), 2^-(22 + h), 2^-(28 + 2h)
-     - sums of the products (p.q of products rounded by six bits), ``r`` read at 2^-(14 + h)
+     - sums of the products (p.q of products rounded by nine bits), ``r`` read at 2^-(14 + h)
    * - alpha, beta
      - 24-bit mantissa, 8-bit signed exponent, sign
      - m x 2^-k
@@ -170,16 +170,15 @@ Scale
   also needs range, and where ``r`` reaches its rails it is no longer ``b - Q x``. The scale is therefore chosen
   twice: once from the weights for pass R, then before every iteration from the ``r`` and ``p`` that are stored.
 
-  ``r`` itself is held 7 bits finer than the transform reads it, at 2^-(21 + h), in 23 bits. The ends of a
+  ``r`` itself is held 7 bits finer than the transform reads it, at 2^-(21 + h), in 27 bits. The ends of a
   full-weight line set the largest ``r``, and the bulk of the region follows edge weights many times smaller, so a
-  16-bit ``r`` at one scale cannot keep both. Each ``r`` is stored in 16 bits as a 14-bit mantissa ``m`` (bits 13
-  to 0) and a code ``c`` (bits 15 and 14), worth ``m << 3c``. The code is the smallest whose mantissa holds the
-  magnitude bits of ``v``, so values of 13 magnitude bits or fewer are stored exactly and larger ones keep 11 to 13
-  significant bits, and ``m = rnd(v, 3c)``. Where the rounding carries out of the mantissa, ``m`` is held to 8191
-  rather than moved to the next code, so the stored value then lies up to 2^(3c) - 1 below ``v`` instead of 2^(3c-1)
-  (65,535 is stored as 65,528, where 65,536 would be nearest). This one case is not rounded to nearest. It touches
-  only values within half a mantissa LSB of a code's top, and it keeps the code a function of ``v``'s magnitude bits
-  alone.
+  16-bit ``r`` at one scale cannot keep both. Each ``r`` is stored in 16 bits as a 13-bit mantissa ``m`` (bits 12
+  to 0) and a code ``c`` (bits 15 to 13), worth ``m << 2c``. The code ``c0`` is the smallest whose mantissa holds
+  the magnitude bits of ``v``, and ``m = rnd(v, 2 c0)``, so values of 12 magnitude bits or fewer are stored exactly
+  and larger ones keep 11 or 12 significant bits. Where that rounding carries out of the mantissa (``v`` within half
+  an LSB of ``4096 << 2 c0``), the next code holds the same value as ``m`` = 1024 (65,535 is stored as 1024 << 6).
+  Every stored ``r`` is therefore ``v`` rounded to nearest, ties away from zero, at the scale of its code. Only at
+  code 7, which has no next code, does ``m`` saturate at 4095, within 2^13 of the 27-bit rail.
 
   In pass I the ingress takes the smaller raw weight of each input pair (pixels 2b and 2b + 1, horizontal
   neighbours) and accumulates over the 2,048 pairs their sum ``M``, the count ``C`` of pairs whose smaller weight is
@@ -193,21 +192,26 @@ Scale
   minimum lies below ``wmax``, so a region with full-weight edges inside its input pairs forms ``r`` at ``h0`` = 0.
   The pairs see no vertical edge and no edge between two pairs, so a full-weight line can run through a region at
   ``h0`` = 2. One edge of full weight then adds at most 65,025 x 32,768 / 2^9, about 2^22, to ``r``, whatever its
-  difference, and ``r`` reaches its rails in pass R only where the weighted differences at one pixel add up to more
-  than half a turn at full weight. Pairs with a zero minimum are left out, so that a region masked by zero weights
-  outside its valid area keeps ``h0`` = 0.
+  difference, and the four edges of a pixel at most about 2^24, so ``r`` keeps off its 27-bit rails in pass R on
+  every region. Pairs with a zero minimum are left out, so that a region masked by zero weights outside its valid
+  area keeps ``h0`` = 0.
 
   Passes R and F also OR together, over every ``r`` they write, ``v`` or ``~v`` for negative ``v``, before its code.
-  The bit length ``n`` of that OR is the magnitude bits of the largest ``r``, at most 22. Pass E does the same over
+  The bit length ``n`` of that OR is the magnitude bits of the largest ``r``, at most 26. Pass E does the same over
   every ``p`` it writes, giving ``n_p``, at most 15. Before the next iteration the sequencer sets the step
-  ``j = min(20 - n, 14 - n_p)``, held so that ``h + j`` stays within 0 to 6, and ``h`` becomes ``h + j``. The first
+  ``j = min(21 - n, 14 - n_p)``, held so that ``h + j`` stays within 0 to 6, and ``h`` becomes ``h + j``. The first
   iteration has no ``p`` and takes ``n_p`` = 14, so it never steps up. Pass F of the iteration reads every stored
-  ``r`` as ``r << j``, or as ``rnd(r, -j)`` for a step below 0, which is at least -2 because ``n`` is at most 22.
-  Passes A and D read it once rounded at the transform's scale, ``rnd(r, 7 - j)``. ``n`` is taken before the code,
-  whose rounding can add one bit (32,767 is stored as 32,768), so this leaves at most 14 magnitude bits after a step
-  up and at most 15 otherwise, and fits 16 bits. Two bits of ``r`` then stay free for the
-  updates of pass F, in which ``r`` can grow to about four times its largest value where a full-weight line ends at
-  the border. Where the step is held at ``-h``, fewer bits stay free.
+  ``r`` as ``r << j``, or as ``rnd(r, -j)`` for a step below 0, which is at least -6 because ``n`` is at most 26.
+  Passes A and D read it once rounded at the transform's scale, ``sat16(rnd(r, 7 - j))``. ``n`` is taken before the
+  code, whose rounding can add one bit (16,383 is stored as 1024 << 4), so a step leaves at most 22 magnitude bits,
+  which the transform reads as at most 15 and which fit 16 bits. Five bits of ``r`` then stay free for the updates
+  of pass F. Where a ramp crosses a full-weight line steeply, ``r`` grows in one update of pass F to
+  several times its largest value: column 32 of 255 in weight 50 under a ramp of 0.1 turn a row and 0.3 a column
+  takes the ``r`` of -832,239 at the column's top end to 6,230,492, 7.5 times its size, in the first iteration at
+  ``h0`` = 2, 23 magnitude bits, and the next step takes ``h`` to 0. Where the step is held at ``-h``, fewer bits
+  stay free, and where ``r`` then has more than 22 magnitude bits the transform's read saturates. That only bends the preconditioner for an
+  iteration: ``r`` itself stays ``b - Q x`` as long as it keeps off its own rails. No ``r`` reaches its rails and no
+  read of the transform saturates on any clean region of ``tests/model/test_accuracy.py``.
 
   The bound on ``p`` keeps the transform off its rails. Where ``r`` is smooth, ``z`` is many times larger than
   ``r``, because it carries the correction of ``x`` and not the residual. A step from ``r`` alone takes a smooth
@@ -228,21 +232,25 @@ Edge terms
 
 Stencil results
   ``S_a`` is the exact sum of the edge terms of pixel ``a`` (at most four). Pass R stores
-  ``r_a = rnd(S_a, 11 - h)``, saturated to 23 bits, under its code. Passes E and F use ``q_a = rnd(S_a, 8 - h)``,
-  saturated to 27 bits. ``|S_a|`` stays below 2^34, so ``q_a`` saturates only where ``h`` > 0. ``q`` is kept 8 + h
-  bits finer than ``p``, 3 bits coarser than ``r``. On a smooth
-  search direction most second differences of ``p`` are 0 or ±1 LSB, and a coarser ``q`` rounds them with an error that
-  follows ``p``, so that ``alpha`` and the update of ``r`` share one wrong ``Q p``.
+  ``r_a = rnd(S_a, 11 - h)``, saturated to 27 bits, under its code. Passes E and F use ``q_a = rnd(S_a, 5 - h)``,
+  saturated to 30 bits (for ``h`` of 5 and 6 a left shift). ``|S_a|`` stays below 2^34, so ``q_a`` saturates only
+  where ``h`` > 0. ``q`` is kept at the scale of ``r``, 11 + h bits finer than ``p``. Below a full-weight line the
+  bulk of the region follows edge weights many times smaller than the line's, and the step keeps ``h`` low for the
+  line's ends, so a coarser ``q`` rounds away the bulk's second differences of ``p`` and puts that error into ``r``
+  at every update of pass F. On a smooth search direction most second differences of ``p`` are 0 or ±1 LSB, and
+  ``alpha`` and the update of ``r`` share the one ``q``.
 
 Dot products
   r.z and r.r are exact sums of the exact products over the region, of ``r`` at 2^-(14 + h). r.z takes ``r`` as the
-  transform reads it, ``rnd(r, 7 - j)`` of the stored value. r.r takes the ``r`` that pass R or F writes, before its
-  code, as ``sat16(rnd(v, 7))``. p.q sums ``rnd(p_a q_a, 6)``, at 2^-(22 + h), because the exact products could
-  overflow 48 bits. The products are rounded rather than truncated, because a bias of
-  up to 63/64 LSB on each of 4,096 pixels would make alpha too large where p.q is small. Each sum fits 48 bits and
-  never overflows. For p.q the bound is tight: 4,096 products of 2^15 and 2^26 rounded by 6 give 2^47, one more than
-  the largest value, but that needs ``p`` = -32,768 and ``q`` = -2^26 at every pixel, and a constant ``p`` gives
-  ``q`` = 0. r.z and r.r sum products of two 16-bit values and stay below 2^42.
+  transform reads it, ``sat16(rnd(r, 7 - j))`` of the stored value. r.r takes the ``r`` that pass R or F writes,
+  before its code, as ``sat16(rnd(v, 7))``, so where ``r`` has more than 22 magnitude bits in the growth of pass F
+  r.r lies below its exact value, and the convergence test and the residual of the status word read low for that
+  iteration. p.q sums ``rnd(p_a q_a, 9)``, at 2^-(22 + h), because the exact products could overflow 48 bits. The
+  products are rounded rather than truncated, because a bias of up to 511/512 LSB on each of 4,096 pixels would
+  make alpha too large where p.q is small. Each sum fits 48 bits and never overflows. For p.q the bound is tight:
+  4,096 products of 2^15 and 2^29 rounded by 9 give 2^47, one more than the largest value, but that needs ``p`` =
+  -32,768 and ``q`` = -2^29 at every pixel, and a constant ``p`` gives ``q`` = 0. r.z and r.r sum products of two
+  16-bit values and stay below 2^42.
 
 Step scalars
   The divider returns, for a numerator ``N`` and a divisor ``D`` other than 0, a sign, a mantissa ``m`` and an exponent
@@ -254,9 +262,11 @@ Step scalars
 
 Vector updates
   ``p = sat16(z + scale(p, beta, j))`` with the step ``j`` of the iteration, ``x = sat16(x + scale(p, alpha, 2))`` and
-  ``r = r - scale(q, alpha, -1)``, saturated to 23 bits and then stored under its code.
-  Alpha as computed from r.z (2^-(24 + h)) and p.q (2^-(22 + h)) is 4 times the step along ``p``, so the update of
-  ``x`` takes the offset of 2. ``q`` is 3 bits coarser than ``r``, so the update of ``r`` takes 2 - 3 = -1.
+  ``r = r - scale(q, alpha, 2)``, saturated to 27 bits and then stored under its code.
+  Alpha as computed from r.z (2^-(24 + h)) and p.q (2^-(22 + h)) is 4 times the step along ``p``, so both updates
+  take the offset of 2, ``q`` being at the scale of ``r``. A nonzero product with alpha's mantissa is at least 2^23,
+  beyond ``p`` and ``x`` but not beyond ``r``, so ``scale(q, alpha, 2)`` is exact down to ``k + 2`` = -3; from -4 the
+  product lies beyond twice the range of ``r`` and only saturates the update.
 
 Transform and eigenvalues
   The 1-D transforms are the unnormalized DCT-II, ``X[k] = sum_n x[n] cos(pi (2n+1) k / 128)``, and the DCT-III,

@@ -211,7 +211,7 @@ def case_scale_steps(seed=101):
     case = Case(
         "half_turn",
         "a ramp of 0.2, 0.15 turn a pixel across a band of 255 in columns 11 and 12 in weight 40, limit 8, whose scale"
-        " starts at 2 and steps down by 2, and a ramp of 0.45 turn a row at random weights 64 to 255, limit 16, whose"
+        " starts at 2 and steps down and up by 1, and a ramp of 0.45 turn a row at random weights 64 to 255, limit 16, whose"
         " scale climbs from 0 to 6",
     )
     band = uniform_weights(40)
@@ -225,13 +225,14 @@ def case_scale_steps(seed=101):
     case.run()
     expect_regions(case, [(8, []), (16, [])])
 
-    # r never at its rails, steps of -2 and -1 on the band and up to SCALE_MAX on the steep ramp
+    # r never at its rails, steps of -1 and 1 on the band and up to SCALE_MAX on the steep ramp. The step of -2 comes
+    # in the case steep_lines of the cases.
     down, up = (solved.solution for solved in case.regions)
     for name, solution in (("band", down), ("steep ramp", up)):
         expect(solution.rails["r"] == 0, f"scale_steps: {solution.rails['r']} values of r at the rails on the {name}")
     expect(down.scale == 2, f"scale_steps: the band region starts at scale {down.scale}")
     steps = [after - before for before, after in zip([down.scale] + down.scales, down.scales)]
-    expect({-2, -1} <= set(steps), f"scale_steps: the band region steps {steps}")
+    expect({-1, 1} <= set(steps), f"scale_steps: the band region steps {steps}")
     expect(up.scale == 0 and up.scales[-1] == model.SCALE_MAX, f"scale_steps: steep ramp scales {up.scale}, {up.scales}")
     return "scale_steps", case
 

@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 import argparse
+import concurrent.futures
 import math
+import os
 import sys
 
 import numpy as np
@@ -49,6 +51,10 @@ def surfaces():
     column_40[:, 10] = 255
     band_40 = cases.uniform_weights(40)
     band_40[:, 11:13] = 255
+    column_50 = cases.uniform_weights(50)
+    column_50[:, 32] = 255
+    row_53 = cases.uniform_weights(53)
+    row_53[50, :] = 255
     return [
         ("ramp 0.05, 0.03", cases.ramp(0.05, 0.03), full, None),
         ("ramp 0.2, 0.15", ramp, full, None),
@@ -87,7 +93,80 @@ def surfaces():
         ("ramp 0.3, 0, column 10 of 255 in weight 40", cases.ramp(0.3, 0), column_40, None),
         ("ramp 0.3, 0, column 10 of 255 in weight 40, limit 16", cases.ramp(0.3, 0), column_40, 16),
         ("ramp 0.2, 0.15, columns 11 and 12 of 255 in weight 40, limit 16", ramp, band_40, 16),
+        ("ramp 0.43, 0, weight 255", cases.ramp(0.43, 0), full, None),
+        ("ramp 0.1, 0.3, column 32 of 255 in weight 50, limit 32", cases.ramp(0.1, 0.3), column_50, 32),
+        ("ramp 0.29, 0.11, row 50 of 255 in weight 53, limit 32", cases.ramp(0.29, 0.11), row_53, 32),
     ]
+
+
+# RANDOM DRAWS
+# Sets of clean regions drawn at random: (name, seed, count). Each draw is (label, row slope, column slope, weight
+# level, line, line index, limit), with line None for a region of one weight.
+DRAWS = (
+    ("one weight: ramps of 0.2 to 0.49 turn a pixel down the rows or across the columns, levels 1 to 255, limits 8 to 32",
+     46, 240),
+    ("columns of 255 in one weight of 50 to 70 under 0.1 to 0.25 turn a row and 0.2 to 0.4 turn a column, limit 32",
+     44, 180),
+    ("rows of 255 in one weight of 50 to 70 under 0.2 to 0.4 turn a row and 0.1 to 0.25 turn a column, limit 32",
+     45, 40),
+)
+
+
+def draws(index):
+    _, seed, count = DRAWS[index]
+    rng = np.random.default_rng(seed)
+    for _ in range(count):
+        if index == 0:
+            slope = rng.uniform(0.2, 0.49) * rng.choice([-1, 1])
+            level = int(rng.integers(1, 256))
+            limit = int(rng.choice([8, 16, 32]))
+            row_slope, column_slope = (slope, 0.0) if rng.integers(2) else (0.0, slope)
+            yield row_slope, column_slope, level, None, 0, limit
+        else:
+            level = int(rng.integers(50, 71))
+            line = int(rng.integers(1, 63))
+            along = rng.uniform(0.1, 0.25) * rng.choice([-1, 1])
+            across = rng.uniform(0.2, 0.4) * rng.choice([-1, 1])
+            if index == 1:
+                yield along, across, level, "column", line, 32
+            else:
+                yield across, along, level, "row", line, 32
+
+
+def draw_error(draw):
+    """RMS errors in output LSBs of the model and of the double-precision PCG against least squares."""
+    row_slope, column_slope, level, line, index, limit = draw
+    weight = cases.uniform_weights(level)
+    if line == "column":
+        weight[:, index] = 255
+    elif line == "row":
+        weight[index, :] = 255
+    phase = cases.quantize(cases.ramp(row_slope, column_slope))
+    solution = model.solve(phase, weight, limit=limit)
+    problem = float_solver.Problem(phase, weight)
+    direct, mask = float_solver.direct(problem)
+    pcg = float_solver.pcg(problem, limit).x
+    return (error(solution.x / 1024.0, direct, mask)[0] * 1024, error(pcg, direct, mask)[0] * 1024, solution.rails["r"],
+            solution.rails["read"])
+
+
+def measure_draws(workers):
+    # The direct solutions are dense solves, one thread each, so that the workers do not contend for the cores.
+    os.environ.setdefault("OMP_NUM_THREADS", "1")
+    os.environ.setdefault("OPENBLAS_NUM_THREADS", "1")
+    print()
+    print("Random draws of clean regions: RMS error in output LSBs against least squares, threshold 0")
+    with concurrent.futures.ProcessPoolExecutor(max_workers=workers) as pool:
+        for index, (name, seed, count) in enumerate(DRAWS):
+            found = list(pool.map(draw_error, draws(index)))
+            model_errors = np.array([row[0] for row in found])
+            pcg_errors = np.array([row[1] for row in found])
+            print(f"{name} (seed {seed}):")
+            print(f"  {count} regions, largest {model_errors.max():.2f}, mean {model_errors.mean():.2f},"
+                  f" over 2: {int(np.sum(model_errors > 2))}, over 7: {int(np.sum(model_errors > 7))},"
+                  f" r at its rails in {sum(1 for row in found if row[2])}, its read in"
+                  f" {sum(1 for row in found if row[3])}; double-precision PCG largest"
+                  f" {pcg_errors.max():.3f}")
 
 
 class FloatEigen(model.Preconditioner):
@@ -172,12 +251,49 @@ def compare_splits(limit):
         print(f"{str(split):16}" + "".join(f" {value:10.5f}" for value in row) + f"  {rail_summary(rails)}")
 
 
+def test_region_error(item):
+    """RMS errors in output LSBs against least squares of the model and of the double-precision PCG, and the rails."""
+    phase, weight, limit = item
+    solution = model.solve(phase, weight, limit=limit)
+    problem = float_solver.Problem(phase, weight)
+    direct, mask = float_solver.direct(problem)
+    pcg = float_solver.pcg(problem, limit).x
+    rails = {stage: count for stage, count in solution.rails.items() if count}
+    return error(solution.x / 1024.0, direct, mask)[0] * 1024, error(pcg, direct, mask)[0] * 1024, rails
+
+
+def measure_test_regions(workers):
+    """Every clean region of tests/model/test_accuracy.py, with its bound."""
+    os.environ.setdefault("OMP_NUM_THREADS", "1")
+    os.environ.setdefault("OPENBLAS_NUM_THREADS", "1")
+    sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "model"))
+    import test_accuracy
+
+    keys = list(test_accuracy.SURFACES)
+    items = [(test_accuracy.SURFACES[key][0], test_accuracy.SURFACES[key][1], key[2]) for key in keys]
+    print("Regions of tests/model/test_accuracy.py: RMS error in output LSBs against least squares, threshold 0")
+    print(f"{'region':90} {'limit':>5} {'bound':>5} {'fixed':>7} {'PCG':>7}  saturated values")
+    with concurrent.futures.ProcessPoolExecutor(max_workers=workers) as pool:
+        for key, (fixed, pcg, rails) in zip(keys, pool.map(test_region_error, items)):
+            bound = test_accuracy.SURFACES[key][2] * 1024
+            print(f"{key[0] + ', ' + key[1]:90} {key[2]:5d} {bound:5.0f} {fixed:7.2f} {pcg:7.2f}  {rails or 'none'}")
+
+
 def main(arguments):
     parser = argparse.ArgumentParser(description="Measure the fixed-point error of the model.")
     parser.add_argument("--limit", type=int, default=8, help="iteration limit, threshold 0")
     parser.add_argument("--splits", action="store_true", help="also compare other transform scalings")
     parser.add_argument("--exact-transform", action="store_true", help="the exact Poisson solve as the preconditioner")
+    parser.add_argument("--draws", action="store_true", help="only the random draws of clean regions")
+    parser.add_argument("--workers", type=int, default=4, help="processes for the random draws")
+    parser.add_argument("--test-regions", action="store_true", help="only the regions of the accuracy test")
     options = parser.parse_args(arguments)
+    if options.test_regions:
+        measure_test_regions(options.workers)
+        return 0
+    if options.draws:
+        measure_draws(options.workers)
+        return 0
     measure(options.limit, ExactTransform() if options.exact_transform else None)
     if options.splits:
         compare_splits(options.limit)

@@ -7,8 +7,8 @@ SIZE = 64
 PHASE = 0
 PLAIN = 1
 
-R_BITS = 23
-OUT_BITS = 27
+R_BITS = 27
+OUT_BITS = 30
 GAIN_SHIFT = 7
 
 
@@ -88,11 +88,11 @@ def stencil_sum(values, weights, shift, gain, mode):
 def stencil_out(values, weights, shift, gain, mode, scale=0):
     """The unit's output per pixel, h = scale bits finer.
 
-    Phase mode gives r = rnd(S, 11 - h) saturated to 23 bits. Plain mode gives q = rnd(S, 8 - h) saturated to 27 bits.
+    Phase mode gives r = rnd(S, 11 - h) saturated to 27 bits. Plain mode gives q = rnd(S, 5 - h) saturated to 30 bits.
     """
     if not 0 <= scale <= 6:
         raise ValueError("scale must be 0 to 6")
     total = stencil_sum(values, weights, shift, gain, mode)
     if mode == PHASE:
         return np.clip(round_shift(total, 11 - scale), -(1 << (R_BITS - 1)), (1 << (R_BITS - 1)) - 1)
-    return np.clip(round_shift(total, 8 - scale), -(1 << (OUT_BITS - 1)), (1 << (OUT_BITS - 1)) - 1)
+    return np.clip(round_shift(total, 5 - scale), -(1 << (OUT_BITS - 1)), (1 << (OUT_BITS - 1)) - 1)

@@ -25,28 +25,29 @@ SHIFT_D = 0
 TRANSFORM_SHIFTS = (SHIFT_A, SHIFT_B, SHIFT_EIGEN, SHIFT_C, SHIFT_D)
 
 # Formats of r and q
-# r is held at 2^-(21 + h) turn in 23 bits, 7 bits finer than the transform reads it, and stored in 16 bits as a
-# 14-bit mantissa m and a 2-bit code c worth m << 3c. q is held at 2^-(18 + h) turn in 27 bits.
+# r is held at 2^-(21 + h) turn in 27 bits, 7 bits finer than the transform reads it, and stored in 16 bits as a
+# 13-bit mantissa m and a 3-bit code c worth m << 2c. q is held at r's scale, 2^-(21 + h) turn, in 30 bits.
 R_FINE = 7
-R_BITS = 23
+R_BITS = 27
 R_MIN = -(1 << (R_BITS - 1))
 R_MAX = (1 << (R_BITS - 1)) - 1
-MANTISSA_BITS = 14
+MANTISSA_BITS = 13
 MANTISSA_MIN = -(1 << (MANTISSA_BITS - 1))
 MANTISSA_MAX = (1 << (MANTISSA_BITS - 1)) - 1
-CODE_STEP = 3  # bits of shift per code
-CODE_MAX = 3
-Q_FINE = 4
-Q_BITS = 27
+CODE_BITS = 3
+CODE_STEP = 2  # bits of shift per code
+CODE_MAX = (1 << CODE_BITS) - 1
+Q_FINE = 7
+Q_BITS = 30
 Q_MIN = -(1 << (Q_BITS - 1))
 Q_MAX = (1 << (Q_BITS - 1)) - 1
 
 # Stencil rounding, less the region scale h
 SHIFT_R = 18 - R_FINE  # S at 2^-32 turn to r at 2^-(21 + h)
-SHIFT_Q = 12 - Q_FINE  # S at 2^-26 turn to q at 2^-(18 + h)
-SHIFT_PQ = 2 + Q_FINE  # each product p q at 2^-28 is rounded to 2^-22 before the sum
+SHIFT_Q = 12 - Q_FINE  # S at 2^-26 turn to q at 2^-(21 + h)
+SHIFT_PQ = 2 + Q_FINE  # each product p q at 2^-31 is rounded to 2^-22 before the sum
 SHIFT_X = 2  # alpha is 4 times the true step
-SHIFT_QR = 2 + Q_FINE - R_FINE  # alpha q is at 2^-20 turn, r at 2^-21
+SHIFT_QR = 2 + Q_FINE - R_FINE  # alpha q is at 2^-19 turn, r at 2^-21
 
 # Weight normalization
 GAIN_SHIFT = 7  # the gain has 7 fraction bits
@@ -56,19 +57,19 @@ GAIN_NUMERATOR = 255 << GAIN_SHIFT  # the largest normalized weight is at most 2
 # h0 counts the limits 2^(j/2 - 1/4) (j = 1, 2) that wmax exceeds as a multiple of the mean nonzero smaller weight
 # of the input pairs, with each log2 taken from the leading one and the three bits after it. It is held to a quarter
 # of the distance in eighths from wmax down to the largest pair minimum, so that a region with edges of full weight
-# between its input pairs forms r at h0 = 0. At h0 = 2 one edge of full weight adds at most 32,513 to r, whatever
-# its difference, so r keeps to 16 bits where a full-weight line runs between the pairs (vertically) too.
+# between its input pairs forms r at h0 = 0. At h0 = 2 one edge of full weight adds at most 4,161,600 (about 2^22)
+# to r, whatever its difference, so r keeps within R_BITS where a full-weight line runs between the pairs too.
 SCALE_LIMITS = (2, 6)  # 8 (j / 2 - 1 / 4) for j = 1, 2, in eighths of a bit
 REGION_SCALE_MAX = len(SCALE_LIMITS)
 GUARD_STEP_EIGHTHS = 4  # one bit of h0 for each half bit of weight between wmax and the largest pair minimum
 
 # Scale steps
 # Before each iteration the scale h moves so that the largest r of the last pass R or F has SCALE_TARGET magnitude
-# bits, within 0 to SCALE_MAX. Two bits stay free for the growth of r in the updates of pass F. The step up is also
-# held to what leaves the largest p of the last pass E P_TARGET magnitude bits, because z and p follow the solution's
+# bits, within 0 to SCALE_MAX. Five bits of R_BITS stay free for the growth of r in the updates of pass F. The step up is
+# also held to what leaves the largest p of the last pass E P_TARGET magnitude bits, because z and p follow the solution's
 # correction and not r: a smooth residual is small while its correction is large. The first iteration has no p yet and
 # takes no step up.
-SCALE_TARGET = 13 + R_FINE
+SCALE_TARGET = 14 + R_FINE
 P_TARGET = 14
 SCALE_MAX = 6
 
@@ -93,7 +94,7 @@ FLAG_LONG_CONFIG = 1 << 60
 REGION_LSB = 61
 REGION_NUMBERS = 8  # the field counts status beats since reset, modulo 8
 
-STAGES = ("A", "B", "eigen", "C", "D", "p", "x", "r")
+STAGES = ("read", "A", "B", "eigen", "C", "D", "p", "x", "r")
 
 
 # ARITHMETIC PASSES
@@ -167,31 +168,35 @@ def scale_step(scale, bits, p_bits=P_TARGET):
 def shift_read(values, step):
     """r read at the new scale: shifted left by a step of 0 or more, rounded right otherwise.
 
-    The step leaves at most SCALE_TARGET magnitude bits, so a left shift never leaves R_BITS.
+    A step up leaves at most SCALE_TARGET magnitude bits, so a left shift never leaves R_BITS.
     """
     values = np.asarray(values, dtype=np.int64)
     return values << step if step >= 0 else rnd(values, -step)
 
 
 def transform_read(values, step):
-    """r as the transform and r.z read it, at 2^-(14 + h): one rounding of the stored r by R_FINE - step.
+    """r as the transform and r.z read it, at 2^-(14 + h): one rounding of the stored r by R_FINE - step, sat16.
 
-    The stored r is within 2^22 and a left step needs at most SCALE_TARGET magnitude bits, so it fits 16 bits.
+    A step leaves at most SCALE_TARGET magnitude bits, and this fits 16 bits, unless the step is held at -h.
     """
-    return rnd(np.asarray(values, dtype=np.int64), R_FINE - step)
+    return sat16(rnd(np.asarray(values, dtype=np.int64), R_FINE - step))
 
 
 def residual_read(values):
-    """r as r.r reads it, at 2^-(14 + h), from r before its code."""
+    """r as r.r reads it, at 2^-(14 + h), from r before its code, saturated to 16 bits."""
     return sat16(rnd(np.asarray(values, dtype=np.int64), R_FINE))
 
 
 def encode_r(values):
-    """Code and mantissa of each r: the smallest code whose mantissa holds its magnitude bits, then rounded.
+    """Code and mantissa of each r, rounded to nearest with ties away from zero.
 
-    A value rounded up out of its mantissa is held at the mantissa's largest value.
+    The code c0 is the smallest whose mantissa holds the magnitude bits of v, and m = rnd(v, 2 c0). Where that
+    carries out of the mantissa (v within half an LSB of 4096 << 2 c0), the next code holds it as 1024, the same
+    value. At the top code, which has no next, m saturates at MANTISSA_MAX.
     """
     values = np.asarray(values, dtype=np.int64)
+    if values.size and (values.min() < R_MIN or values.max() > R_MAX):
+        raise ValueError("r beyond R_BITS")
     bits = np.where(values < 0, ~values, values)
     code = np.zeros_like(values)
     for level in range(1, CODE_MAX + 1):
@@ -199,7 +204,13 @@ def encode_r(values):
     mantissa = np.empty_like(values)
     for level in range(CODE_MAX + 1):
         chosen = code == level
-        mantissa[chosen] = np.clip(rnd(values[chosen], CODE_STEP * level), MANTISSA_MIN, MANTISSA_MAX)
+        mantissa[chosen] = rnd(values[chosen], CODE_STEP * level)
+    carry = mantissa > MANTISSA_MAX
+    top = carry & (code == CODE_MAX)
+    mantissa[top] = MANTISSA_MAX
+    carry &= ~top
+    code[carry] += 1
+    mantissa[carry] = 1 << (MANTISSA_BITS - 1 - CODE_STEP)
     return code, mantissa
 
 
@@ -345,6 +356,7 @@ def solve(phase, weight, limit=LIMIT_RESET, threshold=THRESHOLD_RESET, precondit
 
         # scale step: r, and p through beta, move to the new h
         step = scale_step(scale_bits, magnitude_bits(r_written), P_TARGET if iteration == 1 else magnitude_bits(p))
+        rails["read"] += at_rails(rnd(r, R_FINE - step))
         r_transform = transform_read(r, step)
         r = shift_read(r, step)
         scale_bits += step

@@ -1,12 +1,12 @@
 from arith import rnd, sat16, scale
-from unwrap_model import Q_BITS, R_MAX, R_MIN, SHIFT_QR, decode_r, shift_read
+from unwrap_model import Q_BITS, R_MAX, R_MIN, SHIFT_PQ, SHIFT_QR, decode_r, shift_read
 
 DOT_RZ = 0
 DOT_PQ = 1
 DOT_RR = 2
 
-MANTISSA_MASK = (1 << 14) - 1
-CODE_LSB = 14
+MANTISSA_MASK = (1 << 13) - 1
+CODE_LSB = 13
 
 
 def signed(value, width):
@@ -27,20 +27,20 @@ def update_x(x, p, alpha):
 
 
 def update_r(word, step, q, alpha):
-    """r = r - alpha q in 23 bits, from the stored word of r and the scale step of the iteration."""
-    r = int(shift_read(decode_r(word >> CODE_LSB, signed(word & MANTISSA_MASK, 14)), step))
+    """r = r - alpha q in 27 bits, from the stored word of r and the scale step of the iteration."""
+    r = int(shift_read(decode_r(word >> CODE_LSB, signed(word & MANTISSA_MASK, 13)), step))
     return max(R_MIN, min(R_MAX, r - scale(q, *alpha, SHIFT_QR)))
 
 
 def dot_term(op, a, b, round_bit=0):
-    """Product of one pixel. b is the 27-bit port value, of which r.z reads the low 16 bits.
+    """Product of one pixel. b is the 30-bit port value, of which r.z reads the low 16 bits.
 
     r.r squares a + round_bit, the rounded r that the crossbar gives as its floor and the round bit.
     """
     if op == DOT_RZ:
         return a * signed(b, 16)
     if op == DOT_PQ:
-        return rnd(a * signed(b, Q_BITS), 6)
+        return rnd(a * signed(b, Q_BITS), SHIFT_PQ)
     if op == DOT_RR:
         return (a + round_bit) * (a + round_bit)
     raise ValueError(f"unknown dot product op {op}")

@@ -41,6 +41,9 @@ LINE_SLOPES = ((0.1, 0.05), (0.2, 0.05), (0.2, 0.15))
 STEEP_RAMPS = ((100, (0.35, 0.35)), (101, (0.45, 0)), (101, (0, 0.45)))
 STEEP_SEEDS = (102, 103, 104, 105, 106, 107)
 STEEP_ROW_SEEDS = (110, 111, 112, 113, 114, 115)
+STEEP_LINE_SEED = 44
+STEEP_LINE_COUNT = 8  # of each sign of the crossing, for columns and for rows
+STEEP_LINE_LIMITS = (16, 32)
 ONE_WEIGHT_RAMPS = (
     (0.4, -0.01, 255, 8), (0.4, -0.01, 255, 16), (0.4, -0.01, 255, 32), (0.35, 0.003, 255, 8),
     (0.3635, -0.0089, 88, 16), (-0.4058, 0.006, 193, 32), (0.35, 0, 203, 32), (0.3, 0.02, 1, 8), (-0.45, -0.02, 1, 32),
@@ -137,6 +140,7 @@ def varying_surfaces():
 
     # a full-weight column or row across one lower weight, and steep ramps at random weights
     yield from line_surfaces()
+    yield from steep_line_surfaces()
     yield from steep_surfaces()
 
 
@@ -170,6 +174,26 @@ def line_surfaces():
                 phase = gen_cases.quantize(gen_cases.ramp(*slopes))
                 for limit in LIMITS:
                     yield f"ramp {slopes[0]}, {slopes[1]}", f"{line} 31 of 255 in weight {level}", limit, phase, weight
+
+
+def steep_line_surfaces():
+    """Full-weight columns and rows in one weight of 50 to 100 under ramps that cross them at 0.2 to 0.45 turn a pixel."""
+    cases = [("column", 32, 50, 0.1, 0.3), ("row", 50, 53, 0.29, 0.11)]
+    rng = np.random.default_rng(STEEP_LINE_SEED)
+    for line in ("column", "row"):
+        for sign in (1, -1):
+            for _ in range(STEEP_LINE_COUNT):
+                index = int(rng.integers(1, SIZE - 1))
+                level = int(rng.integers(50, 101))
+                across = sign * rng.uniform(0.2, 0.45)
+                along = rng.uniform(0.05, 0.25) * rng.choice([-1, 1])
+                slopes = (along, across) if line == "column" else (across, along)
+                cases.append((line, index, level, *slopes))
+    for line, index, level, row_slope, column_slope in cases:
+        phase = gen_cases.quantize(gen_cases.ramp(row_slope, column_slope))
+        for limit in STEEP_LINE_LIMITS:
+            yield (f"ramp {row_slope:.4f}, {column_slope:.4f}", f"{line} {index} of 255 in weight {level}", limit, phase,
+                   line_weights(level, line, index))
 
 
 def steep_surfaces():
@@ -268,7 +292,8 @@ def errors():
                 limits = sorted(other[2] for other in SURFACES if other[:2] == key[:2])
                 references[key[:2]] = reference_errors(phase, weight, limits)
             pcg, direct, mask = references[key[:2]]
-            found[key] = (rms_error(solves[key].result().x / 1024.0, direct, mask), pcg[key[2]])
+            solution = solves[key].result()
+            found[key] = (rms_error(solution.x / 1024.0, direct, mask), pcg[key[2]], solution.rails)
     return found
 
 
@@ -279,7 +304,7 @@ def test_unconverged_regions_are_present():
 @pytest.mark.parametrize("surface, weights, limit", list(parameters()))
 def test_clean_surface_error(errors, surface, weights, limit):
     key = surface, weights, limit
-    rms, pcg = errors[key]
+    rms, pcg, _ = errors[key]
     if key in UNCONVERGED:
         assert pcg > CONVERGED, f"{surface}, {weights}, limit {limit}: the PCG is {pcg * 1024:.2f} output LSBs off"
         return
@@ -288,3 +313,14 @@ def test_clean_surface_error(errors, surface, weights, limit):
         f"{surface}, {weights}, limit {limit}: RMS {rms:.5f} turn ({rms * 1024:.2f} output LSBs),"
         f" bound {bound:.5f}, double-precision PCG {pcg * 1024:.2f} output LSBs"
     )
+
+
+# Rails that no clean region reaches: r, r as the transform reads it, and the passes of the transform
+KEPT_OFF = ("read", "A", "B", "eigen", "C", "D", "r")
+
+
+@pytest.mark.parametrize("surface, weights, limit", list(parameters()))
+def test_clean_surface_stays_off_the_rails(errors, surface, weights, limit):
+    rails = errors[surface, weights, limit][2]
+    reached = {stage: rails[stage] for stage in KEPT_OFF if rails[stage]}
+    assert not reached, f"{surface}, {weights}, limit {limit}: values at the rails {reached}"

@@ -383,32 +383,61 @@ def test_magnitude_bits(values, expected):
     assert model.magnitude_bits(np.array(values)) == expected
 
 
+def test_encode_r_rounds_to_nearest():
+    # Every value near each code's edges and near the rails, and random values: the stored r is the nearest value
+    # at the scale of its code, ties away from zero, and no smaller code would store another value. Above the top
+    # code's largest value the mantissa saturates.
+    rng = np.random.default_rng(5)
+    edges = [sign * (4096 << 2 * code) + offset for code in range(8) for sign in (-1, 1) for offset in range(-40, 41)]
+    values = np.concatenate([np.array(edges), np.arange(-20000, 20000),
+                             rng.integers(model.R_MIN, model.R_MAX + 1, 100000), model.R_MAX - np.arange(9000),
+                             model.R_MIN + np.arange(9000)])
+    values = np.clip(values, model.R_MIN, model.R_MAX)
+    code, mantissa = model.encode_r(values)
+    assert mantissa.min() >= model.MANTISSA_MIN and mantissa.max() <= model.MANTISSA_MAX
+    assert code.min() >= 0 and code.max() <= model.CODE_MAX
+    stored = model.decode_r(code, mantissa)
+    top = model.MANTISSA_MAX << model.CODE_STEP * model.CODE_MAX
+    for value, level, kept in zip(values.tolist(), code.tolist(), stored.tolist()):
+        if value > top:
+            assert kept == top
+            continue
+        assert kept == arith.rnd(value, model.CODE_STEP * level) << model.CODE_STEP * level
+        smaller = arith.rnd(value, model.CODE_STEP * (level - 1)) if level else None
+        assert (level == 0 or not model.MANTISSA_MIN <= smaller <= model.MANTISSA_MAX
+                or kept == smaller << model.CODE_STEP * (level - 1))
+    # the cases of the plan: a carry out of the mantissa moves to the next code
+    assert model.store_r(np.array([65535, 16383, -16385, 4095, -4096]))[:5].tolist() == [65536, 16384, -16384, 4095, -4096]
+
+
 @pytest.mark.parametrize(
     "scale, bits, expected",
     [
-        (0, 20, 0),
-        (0, 17, 3),
+        (0, 21, 0),
+        (0, 18, 3),
         (0, 9, 6),  # held to SCALE_MAX
         (0, 0, 6),
         (4, 9, 2),
         (6, 12, 0),
-        (6, 20, 0),
-        (5, 21, -1),
-        (3, 22, -2),
-        (1, 22, -1),  # held to 0
-        (0, 22, 0),
-        (6, 22, -2),
+        (6, 21, 0),
+        (5, 22, -1),
+        (3, 23, -2),
+        (1, 23, -1),  # held to 0
+        (0, 23, 0),
+        (6, 23, -2),
+        (6, 26, -5),
+        (4, 26, -4),  # held to 0
     ],
 )
 def test_scale_step(scale, bits, expected):
-    assert model.SCALE_TARGET == 20 and model.SCALE_MAX == 6
+    assert model.SCALE_TARGET == 21 and model.SCALE_MAX == 6
     assert model.scale_step(scale, bits, 0) == expected
     assert model.scale_step(scale, bits) == min(expected, 0)
 
 
 @pytest.mark.parametrize(
     "scale, bits, p_bits, expected",
-    [(0, 10, 10, 4), (0, 10, 14, 0), (2, 10, 15, -1), (2, 10, 16, -2), (4, 17, 12, 2), (6, 22, 0, -2)],
+    [(0, 10, 10, 4), (0, 10, 14, 0), (2, 10, 15, -1), (2, 10, 16, -2), (4, 17, 12, 2), (6, 23, 0, -2)],
 )
 def test_scale_step_keeps_p_in_range(scale, bits, p_bits, expected):
     assert model.P_TARGET == 14
@@ -441,6 +470,7 @@ def test_shift_read(values, step, expected):
 COLUMN_23 = np.full((64, 64), 68)
 COLUMN_23[:, 23] = 255
 RAMP = gen_cases.quantize(gen_cases.ramp(0.2, 0.15))
+STEEP_RAMP = gen_cases.quantize(gen_cases.ramp(0.3, 0.15))  # takes r of pass R across COLUMN_23 past the step's aim
 
 
 @pytest.mark.parametrize(
@@ -464,22 +494,23 @@ def test_column_of_full_weight_keeps_r_off_its_rails():
     assert solution.scale == 2
     assert solution.rails["r"] == 0
 
-    # r of pass R at h0 = 2 and after the first step down
+    # r of pass R at h0 = 2, and a step down after the growth of r in the first pass F
     r = arith.rnd(model.stencil_phase(RAMP, model.edge_weights(COLUMN_23)), model.SHIFT_R - 2)
     assert model.at_rails(r, model.R_MIN, model.R_MAX) == 0
-    assert solution.scales[0] < solution.scale
+    assert solution.scales[0] == solution.scale and solution.scales[1] < solution.scales[0]
 
 
 def test_full_weight_band_between_the_pairs_stays_off_the_rails_in_pass_r():
-    # columns 11 and 12 lie in different input pairs, so every pair minimum is 40 and h0 is 2. At h0 = 3 the ends
-    # of the band would leave r's 23 bits.
+    # columns 11 and 12 lie in different input pairs, so every pair minimum is 40 and h0 is 2. The ends of the band
+    # set the largest r, and at h0 = 2 they leave at least four bits of r free for the growth of pass F.
     weight = np.full((64, 64), 40)
     weight[:, 11:13] = 255
     assert model.pair_minimums(weight)[2] == 40
     assert model.region_scale(weight) == 2
     total = model.stencil_phase(RAMP, model.edge_weights(weight))
-    assert model.at_rails(arith.rnd(total, model.SHIFT_R - 2), model.R_MIN, model.R_MAX) == 0
-    assert np.abs(arith.rnd(total, model.SHIFT_R - 3)).max() > model.R_MAX
+    r = arith.rnd(total, model.SHIFT_R - 2)
+    assert model.at_rails(r, model.R_MIN, model.R_MAX) == 0
+    assert 20 <= model.magnitude_bits(r) <= model.R_BITS - 5
 
 
 def first_iteration(phase, weight):
@@ -501,8 +532,8 @@ def first_iteration(phase, weight):
 
 
 def test_residual_is_reported_at_2_to_the_minus_28():
-    solution = model.solve(RAMP, COLUMN_23, limit=2)
-    (r0, h0), (r1, h1) = first_iteration(RAMP, COLUMN_23)
+    solution = model.solve(STEEP_RAMP, COLUMN_23, limit=2)
+    (r0, h0), (r1, h1) = first_iteration(STEEP_RAMP, COLUMN_23)
     assert solution.scale == h0 == 2
     assert solution.scales[0] == h1 < h0
 
@@ -581,10 +612,10 @@ def test_unit_models_match_solver():
 
     alpha = divide(int(rng.integers(1, 1 << 40)), int(rng.integers(1, 1 << 44)))
     code, mantissa = model.encode_r(r)
-    words = (code << 14 | (mantissa & 0x3FFF)).ravel()
+    words = (code << model.MANTISSA_BITS | (mantissa & ((1 << model.MANTISSA_BITS) - 1))).ravel()
     stored = model.decode_r(code, mantissa).ravel()
     for index, (x_value, p_value, q_value) in enumerate(zip(p.ravel()[:200], p.ravel()[200:400], q.ravel()[:200])):
-        step = index % 9 - 2
+        step = index % 13 - 6
         r_value = int(model.shift_read(stored[index], step))
         x_new = arith.sat16(int(x_value) + arith.scale(int(p_value), *alpha, model.SHIFT_X))
         r_new = min(model.R_MAX, max(model.R_MIN, r_value - arith.scale(int(q_value), *alpha, model.SHIFT_QR)))
@@ -792,6 +823,7 @@ CASE_NAMES = [
     "saturate",
     "half_turn",
     "low_weights",
+    "steep_lines",
     "reset_a",
     "reset_b",
     "negative_step",
