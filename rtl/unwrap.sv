@@ -48,7 +48,7 @@ module unwrap
   logic [7:0]         weight_gain;
   logic [2:0]         scale;
   logic signed [3:0]  read_step;
-  logic [21:0]        r_magnitude;
+  logic [25:0]        r_magnitude;
   logic [14:0]        p_magnitude;
   logic               scalar_sign;
   logic [23:0]        scalar_m;
@@ -114,7 +114,8 @@ module unwrap
   logic [3:0][15:0]   st_in_v;
   logic [3:0][7:0]    st_in_w;
   logic               st_out_valid;
-  logic [3:0][26:0]   st_out_s;
+  logic [3:0][29:0]   st_out_s;
+  logic [3:0][16:0]   st_out_square;
   logic [3:0][15:0]   st_out_center;
 
   logic               upd_valid;
@@ -123,16 +124,17 @@ module unwrap
   logic [3:0][15:0]   upd_p;
   logic [3:0][15:0]   upd_x;
   logic [3:0][15:0]   upd_r;
-  logic [3:0][26:0]   upd_q;
+  logic [3:0][29:0]   upd_q;
   logic               upd_out_valid;
   logic [3:0][15:0]   upd_p_new;
   logic [3:0][15:0]   upd_x_new;
-  logic [3:0][22:0]   upd_r_new;
+  logic [3:0][26:0]   upd_r_new;
+  logic [3:0][16:0]   upd_r_square;
   logic               dot_valid;
   logic [1:0]         dot_op;
   logic [3:0][15:0]   dot_a;
   logic [3:0]         dot_round;
-  logic [3:0][26:0]   dot_b;
+  logic [3:0][29:0]   dot_b;
   logic               wr_overflow;
 
   // ---------------------------------------------------------------- CLOCK GATES
@@ -329,6 +331,7 @@ module unwrap
     .st_in_w         (st_in_w),
     .st_out_valid    (st_out_valid),
     .st_out_s        (st_out_s),
+    .st_out_square   (st_out_square),
     .st_out_center   (st_out_center),
     .upd_valid       (upd_valid),
     .upd_op          (upd_op),
@@ -341,6 +344,7 @@ module unwrap
     .upd_p_new       (upd_p_new),
     .upd_x_new       (upd_x_new),
     .upd_r_new       (upd_r_new),
+    .upd_r_square    (upd_r_square),
     .dot_valid       (dot_valid),
     .dot_op          (dot_op),
     .dot_a           (dot_a),
@@ -393,6 +397,7 @@ module unwrap
     .in_w       (st_in_w),
     .out_valid  (st_out_valid),
     .out_s      (st_out_s),
+    .out_square (st_out_square),
     .out_center (st_out_center)
   );
 
@@ -415,6 +420,7 @@ module unwrap
     .upd_p_new     (upd_p_new),
     .upd_x_new     (upd_x_new),
     .upd_r_new     (upd_r_new),
+    .upd_r_square  (upd_r_square),
     .dot_clear     (dot_clear),
     .dot_valid     (dot_valid),
     .dot_op        (dot_op),

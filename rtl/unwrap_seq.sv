@@ -33,7 +33,7 @@ module unwrap_seq
   output logic [7:0]         weight_gain,
   output logic [2:0]         scale,
   output logic signed [3:0]  read_step,
-  input  logic [21:0]        r_magnitude,
+  input  logic [25:0]        r_magnitude,
   input  logic [14:0]        p_magnitude,
   output logic               scalar_sign,
   output logic [23:0]        scalar_m,
@@ -197,7 +197,7 @@ module unwrap_seq
   assign region_scale = (scale_guard < scale_count) ? scale_guard : scale_count;
 
   // SCALE STEP
-  // Before each iteration h moves so that the largest r of the last pass R or F has 20 magnitude bits, within 0 to 6,
+  // Before each iteration h moves so that the largest r of the last pass R or F has 21 magnitude bits, within 0 to 6,
   // and a step up is held to what leaves the largest p of the last pass E 14 magnitude bits. r_magnitude and
   // p_magnitude are the OR of the magnitude bits of every value those passes wrote.
   logic [4:0]        magnitude_bits;
@@ -210,7 +210,7 @@ module unwrap_seq
 
   always_comb begin
     magnitude_bits = 5'd0;
-    for (int i = 0; i < 22; i++) begin
+    for (int i = 0; i < 26; i++) begin
       if (r_magnitude[i]) begin
         magnitude_bits = 5'(i + 1);
       end
@@ -244,7 +244,7 @@ module unwrap_seq
     end
   end
 
-  assign step_wanted = 6'sd20 - signed'({1'b0, magnitude_bits});
+  assign step_wanted = 6'sd21 - signed'({1'b0, magnitude_bits});
 
   always_comb begin
     if (step_wanted < -signed'({3'b0, scale})) begin

@@ -11,7 +11,8 @@ module unwrap_stencil (
   input  logic [3:0][15:0]    in_v,
   input  logic [3:0][7:0]     in_w,
   output logic                out_valid,
-  output logic [3:0][26:0]    out_s,
+  output logic [3:0][29:0]    out_s,
+  output logic [3:0][16:0]    out_square,  // r.r's operand of each r of phase mode
   output logic [3:0][15:0]    out_center
 );
 
@@ -319,7 +320,20 @@ module unwrap_stencil (
 
   localparam int SCALED_BITS = SUM_BITS + 6;
 
-  logic [3:0][26:0] out_s_next;
+  logic [3:0][29:0] out_s_next;
+  logic [3:0][16:0] out_square_next;
+
+  // The operand of r.r for one r: {round bit, sat16 of floor(v / 2^7)}, whose sum is sat16(rnd(v, 7)). The round
+  // bit is dropped where the sum would leave 16 bits.
+  function automatic logic [16:0] square_operand(input logic [26:0] value);
+    if ($signed(value[26:7]) > 20'sd32767) begin
+      return {1'b0, 16'h7fff};
+    end
+    if ($signed(value[26:7]) < -20'sd32768) begin
+      return {1'b0, 16'h8000};
+    end
+    return {value[6] & (!value[26] | (value[5:0] != 6'd0)) & (value[22:7] != 16'h7fff), value[22:7]};
+  endfunction
 
   for (genvar j = 0; j < 4; j++) begin : g_round
     logic signed [SCALED_BITS-1:0]  scaled;
@@ -327,38 +341,39 @@ module unwrap_stencil (
     logic                           up_phase;
     logic                           up_plain;
     logic signed [SCALED_BITS-12:0] quotient_phase;
-    logic signed [SCALED_BITS-9:0]  quotient_plain;
-    logic [22:0]                    clamped_phase;
-    logic [26:0]                    clamped_plain;
+    logic signed [SCALED_BITS-6:0]  quotient_plain;
+    logic [26:0]                    clamped_phase;
+    logic [29:0]                    clamped_plain;
 
     assign scaled = SCALED_BITS'(sum_total[j]) <<< scale;
     assign negative = scaled[SCALED_BITS-1];
     assign up_phase = scaled[10] & (!negative | (|scaled[9:0]));
-    assign up_plain = scaled[7] & (!negative | (|scaled[6:0]));
+    assign up_plain = scaled[4] & (!negative | (|scaled[3:0]));
     assign quotient_phase = scaled[SCALED_BITS-1:11] + (SCALED_BITS - 11)'(up_phase);
-    assign quotient_plain = scaled[SCALED_BITS-1:8] + (SCALED_BITS - 8)'(up_plain);
+    assign quotient_plain = scaled[SCALED_BITS-1:5] + (SCALED_BITS - 5)'(up_plain);
 
     always_comb begin
-      if (quotient_phase > 4194303) begin
-        clamped_phase = 23'h3fffff;
-      end else if (quotient_phase < -4194304) begin
-        clamped_phase = 23'h400000;
+      if (quotient_phase > 67108863) begin
+        clamped_phase = 27'h3ffffff;
+      end else if (quotient_phase < -67108864) begin
+        clamped_phase = 27'h4000000;
       end else begin
-        clamped_phase = quotient_phase[22:0];
+        clamped_phase = quotient_phase[26:0];
       end
     end
 
     always_comb begin
-      if (quotient_plain > 67108863) begin
-        clamped_plain = 27'h3ffffff;
-      end else if (quotient_plain < -67108864) begin
-        clamped_plain = 27'h4000000;
+      if (quotient_plain > 536870911) begin
+        clamped_plain = 30'h1fffffff;
+      end else if (quotient_plain < -536870912) begin
+        clamped_plain = 30'h20000000;
       end else begin
-        clamped_plain = quotient_plain[26:0];
+        clamped_plain = quotient_plain[29:0];
       end
     end
 
-    assign out_s_next[j] = sum_mode ? clamped_plain : {{4{clamped_phase[22]}}, clamped_phase};
+    assign out_s_next[j] = sum_mode ? clamped_plain : {{3{clamped_phase[26]}}, clamped_phase};
+    assign out_square_next[j] = square_operand(clamped_phase);
   end
 
   always_ff @(posedge clk) begin
@@ -371,6 +386,7 @@ module unwrap_stencil (
 
   always_ff @(posedge clk) begin
     out_s <= out_s_next;
+    out_square <= out_square_next;
     out_center <= sum_center;
   end
 

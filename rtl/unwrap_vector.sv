@@ -13,21 +13,22 @@ module unwrap_vector
   input  logic [VEC_PIXELS-1:0][15:0] upd_x,
   input  logic [VEC_PIXELS-1:0][15:0] upd_r,
   input  logic signed [3:0]           upd_step,
-  input  logic [VEC_PIXELS-1:0][26:0] upd_q,
+  input  logic [VEC_PIXELS-1:0][29:0] upd_q,
   input  logic                        upd_sign,
   input  logic [23:0]                 upd_m,
   input  logic signed [7:0]           upd_k,
   output logic                        upd_out_valid,
   output logic [VEC_PIXELS-1:0][15:0] upd_p_new,
   output logic [VEC_PIXELS-1:0][15:0] upd_x_new,
-  output logic [VEC_PIXELS-1:0][22:0] upd_r_new,
+  output logic [VEC_PIXELS-1:0][26:0] upd_r_new,
+  output logic [VEC_PIXELS-1:0][16:0] upd_r_square,
 
   input  logic                        dot_clear,
   input  logic                        dot_valid,
   input  logic [1:0]                  dot_op,
   input  logic [VEC_PIXELS-1:0][15:0] dot_a,
   input  logic [VEC_PIXELS-1:0]       dot_round,
-  input  logic [VEC_PIXELS-1:0][26:0] dot_b,
+  input  logic [VEC_PIXELS-1:0][29:0] dot_b,
   output logic [47:0]                 dot_sum,
   output logic                        dot_busy
 );
@@ -50,7 +51,8 @@ module unwrap_vector
     .upd_out_valid (upd_out_valid),
     .upd_p_new     (upd_p_new),
     .upd_x_new     (upd_x_new),
-    .upd_r_new     (upd_r_new)
+    .upd_r_new     (upd_r_new),
+    .upd_r_square  (upd_r_square)
   );
 
   unwrap_vector_dot u_dot (

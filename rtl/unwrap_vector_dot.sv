@@ -6,16 +6,17 @@ module unwrap_vector_dot
   input  logic                        rst,
   input  logic                        dot_clear,
   input  logic                        dot_valid,
-  input  logic [1:0]                  dot_op,     // 0: a b16, 1: rnd(a b27, 6), 2: (a + round)^2
+  input  logic [1:0]                  dot_op,     // 0: a b16, 1: rnd(a b30, 9), 2: (a + round)^2
   input  logic [VEC_PIXELS-1:0][15:0] dot_a,
   input  logic [VEC_PIXELS-1:0]       dot_round,  // r.r only, a + round stays within 16 bits
-  input  logic [VEC_PIXELS-1:0][26:0] dot_b,
+  input  logic [VEC_PIXELS-1:0][29:0] dot_b,
   output logic [47:0]                 dot_sum,
   output logic                        dot_busy    // a product has not reached dot_sum yet
 );
 
   localparam int TERMS = 2 * VEC_PIXELS;
   localparam int SPLIT = 13;
+  localparam int PQ_SHIFT = 9;  // p.q rounds each product by 9 bits
 
   // CONTROL PIPELINE
 
@@ -47,24 +48,24 @@ module unwrap_vector_dot
   // high part, which halves each multiplier for this stage. The addend of the
   // low part carries the rounding of p.q and of r.r.
   //
-  // For p.q the addend is the bias of rnd(p q, 6): 32, less 1 where the
-  // factors differ in sign. A negative product takes 31 instead of 32 and so
+  // For p.q the addend is the bias of rnd(p q, 9): 256, less 1 where the
+  // factors differ in sign. A negative product takes 255 instead of 256 and so
   // rounds a tie away from zero, and with any other remainder it rounds the
   // same either way. A zero product rounds to 0 with either bias.
   //
   // r.r squares a + round as a a + round (2 a + 1).
 
-  logic [26:0]        factor [VEC_PIXELS];
+  logic [29:0]        factor [VEC_PIXELS];
   logic signed [17:0] addend [VEC_PIXELS];
   logic signed [30:0] low_s1 [VEC_PIXELS];
-  logic signed [29:0] high_s1 [VEC_PIXELS];
+  logic signed [32:0] high_s1 [VEC_PIXELS];
 
   always_comb begin
     for (int i = 0; i < VEC_PIXELS; i++) begin
       case (dot_op)
-        2'd0: factor[i] = 27'($signed(dot_b[i][15:0]));
+        2'd0: factor[i] = 30'($signed(dot_b[i][15:0]));
         2'd1: factor[i] = dot_b[i];
-        default: factor[i] = 27'($signed(dot_a[i]));
+        default: factor[i] = 30'($signed(dot_a[i]));
       endcase
     end
   end
@@ -72,7 +73,7 @@ module unwrap_vector_dot
   always_comb begin
     for (int i = 0; i < VEC_PIXELS; i++) begin
       case (dot_op)
-        2'd1: addend[i] = (dot_a[i][15] ^ factor[i][26]) ? 18'sd31 : 18'sd32;
+        2'd1: addend[i] = (dot_a[i][15] ^ factor[i][29]) ? 18'sd255 : 18'sd256;
         2'd2: addend[i] = dot_round[i] ? 18'($signed({dot_a[i], 1'b1})) : 18'sd0;
         default: addend[i] = 18'sd0;
       endcase
@@ -82,7 +83,7 @@ module unwrap_vector_dot
   always_ff @(posedge clk) begin
     for (int i = 0; i < VEC_PIXELS; i++) begin
       low_s1[i] <= $signed(dot_a[i]) * $signed({1'b0, factor[i][SPLIT-1:0]}) + 31'(addend[i]);
-      high_s1[i] <= $signed(dot_a[i]) * $signed(factor[i][26:SPLIT]);
+      high_s1[i] <= $signed(dot_a[i]) * $signed(factor[i][29:SPLIT]);
     end
   end
 
@@ -99,16 +100,16 @@ module unwrap_vector_dot
   logic [23:0] sum_high;
   logic [3:0]  carry;
 
-  // p.q drops six bits of each biased product: floor((low + high 2^13) / 64)
-  // is floor(low / 64) + high 2^7, because the high part carries no low bits.
+  // p.q drops nine bits of each biased product: floor((low + high 2^13) / 512)
+  // is floor(low / 512) + high 2^4, because the high part carries no low bits.
   always_comb begin
     for (int i = 0; i < VEC_PIXELS; i++) begin
       if (!valid_s1) begin
         terms[2 * i] = '0;
         terms[2 * i + 1] = '0;
       end else if (rounded_s1) begin
-        terms[2 * i] = 48'(low_s1[i] >>> 6);
-        terms[2 * i + 1] = 48'(high_s1[i]) << (SPLIT - 6);
+        terms[2 * i] = 48'(low_s1[i] >>> PQ_SHIFT);
+        terms[2 * i + 1] = 48'(high_s1[i]) << (SPLIT - PQ_SHIFT);
       end else begin
         terms[2 * i] = 48'(low_s1[i]);
         terms[2 * i + 1] = 48'(high_s1[i]) << SPLIT;

@@ -10,8 +10,8 @@ module unwrap_xbar
   input  logic                  check_enable,
   input  logic [3:0]            pass,
   input  logic                  pass_start,
-  input  logic signed [3:0]     read_step,    // scale step of r reads, -2 to 6
-  output logic [21:0]           r_magnitude,  // OR of the magnitude bits of the r written in this pass
+  input  logic signed [3:0]     read_step,    // scale step of r reads, -6 to 6
+  output logic [25:0]           r_magnitude,  // OR of the magnitude bits of the r written in this pass
   output logic [14:0]           p_magnitude,  // OR of the magnitude bits of the p written in the last pass E
 
   // READ REQUESTS
@@ -54,7 +54,8 @@ module unwrap_xbar
   output logic [3:0][15:0]      st_in_v,
   output logic [3:0][7:0]       st_in_w,
   input  logic                  st_out_valid,
-  input  logic [3:0][26:0]      st_out_s,
+  input  logic [3:0][29:0]      st_out_s,
+  input  logic [3:0][16:0]      st_out_square, // r.r's operands of pass R
   input  logic [3:0][15:0]      st_out_center,
 
   // VECTOR UNIT
@@ -64,16 +65,17 @@ module unwrap_xbar
   output logic [3:0][15:0]      upd_p,
   output logic [3:0][15:0]      upd_x,
   output logic [3:0][15:0]      upd_r,        // stored words
-  output logic [3:0][26:0]      upd_q,
+  output logic [3:0][29:0]      upd_q,
   input  logic                  upd_out_valid,
   input  logic [3:0][15:0]      upd_p_new,
   input  logic [3:0][15:0]      upd_x_new,
-  input  logic [3:0][22:0]      upd_r_new,
+  input  logic [3:0][26:0]      upd_r_new,
+  input  logic [3:0][16:0]      upd_r_square,  // r.r's operands of pass F
   output logic                  dot_valid,
   output logic [1:0]            dot_op,
   output logic [3:0][15:0]      dot_a,
   output logic [3:0]            dot_round,
-  output logic [3:0][26:0]      dot_b,
+  output logic [3:0][29:0]      dot_b,
 
   // EGRESS
   output logic                  eg_word_valid,
@@ -274,20 +276,29 @@ module unwrap_xbar
     cross_x <= bank_rd_valid[8] ? bank_rd_data[8] : bank_rd_data[7];
   end
 
-  // r as the transform and r.z read it: the stored word {c, m} is worth m << 3c, taken to 2^-(14 + h) with one
-  // rounding by 7 - step - 3c, which is -8 to 9. The step leaves at most 20 magnitude bits, so the result fits.
+  // r as the transform and r.z read it: the stored word {c, m} is worth m << 2c, taken to 2^-(14 + h) with one
+  // rounding by 7 - step - 2c, which is -13 to 13, and saturated to 16 bits. A step leaves at most 21 magnitude
+  // bits, so the result fits unless the step was held at -h.
   function automatic logic [15:0] transform_pixel(input logic [15:0] word, input logic signed [3:0] step);
-    logic [4:0]         amount;     // 8 more than the right shift
-    logic signed [23:0] placed;     // m << 8, over a round bit
-    logic signed [23:0] shifted;
-    logic [23:0]        below;
+    logic [4:0]         amount;     // 13 more than the right shift
+    logic signed [26:0] placed;     // m << 13, over a round bit
+    logic signed [26:0] shifted;
+    logic [26:0]        below;
     logic               up;
-    amount = 5'd15 - 5'(step) - 5'({word[15:14], 1'b0}) - 5'(word[15:14]);
-    placed = 24'($signed(word[13:0])) <<< 9;
+    logic signed [25:0] floor;
+    amount = 5'd20 - 5'(step) - 5'({word[15:13], 1'b0});
+    placed = 27'($signed(word[12:0])) <<< 14;
     shifted = placed >>> amount;
-    below = placed & ~(24'hffffff << amount);
-    up = shifted[0] & (!word[13] | (below != 0));
-    return shifted[16:1] + 16'(up);
+    below = placed & ~(27'h7ffffff << amount);
+    up = shifted[0] & (!word[12] | (below != 0));
+    floor = shifted[26:1];
+    if (floor > 26'sd32767 || (floor == 26'sd32767 && up)) begin
+      return 16'h7fff;
+    end
+    if (floor < -26'sd32768) begin
+      return 16'h8000;
+    end
+    return floor[15:0] + 16'(up);
   endfunction
 
   logic [127:0] cross_r_transform;
@@ -667,44 +678,57 @@ module unwrap_xbar
   logic [63:0] dz_data;
   assign dz_data = dz_half ? wr_t_data[127:64] : wr_t_data[63:0];
 
-  // r written in passes R and F, before its code. r.r squares sat16(rnd(v, 7)), which the dot unit takes as the
-  // floor of v / 2^7 and a round bit, so that no adder stands ahead of its multipliers. The round bit is dropped
-  // where the sum would leave 16 bits.
-  logic [3:0][22:0] r_written;
-  logic [3:0]       r_square_round;
+  // r written in passes R and F, before its code. r.r squares sat16(rnd(v, 7)), which the stencil and the update
+  // give with each r as the floor of v / 2^7, saturated to 16 bits, and a round bit, so that neither an adder nor
+  // the saturation stands ahead of the dot unit's multipliers.
+  logic [3:0][26:0] r_written;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      r_written[i] = pass_f ? upd_r_new[i] : st_out_s[i][22:0];
-      r_square_round[i] = r_written[i][6] & (!r_written[i][22] | (r_written[i][5:0] != 6'd0))
-                        & (r_written[i][22:7] != 16'h7fff);
+      r_written[i] = pass_f ? upd_r_new[i] : st_out_s[i][26:0];
     end
+  end
+
+  // The operands of the dot unit are chosen by the pass of the cycle before, so that the decode of the pass does
+  // not stand ahead of the multipliers. Every source's valid is low in the first cycle of a pass (the stencil, the
+  // update and the lanes' z words each take more than one cycle), so the lag of one cycle selects no product that
+  // is summed.
+  logic dot_pass_d;
+  logic dot_pass_e;
+  logic dot_pass_f;
+
+  always_ff @(posedge clk) begin
+    dot_pass_d <= pass_d;
+    dot_pass_e <= pass_e;
+    dot_pass_f <= pass_f;
   end
 
   always_comb begin
     dot_valid = 1'b0;
-    dot_op = DOT_RR;
-    dot_round = r_square_round;
-    for (int i = 0; i < 4; i++) begin
-      dot_a[i] = upd_r_new[i][22:7];
-      dot_b[i] = {{11{dz_data[16 * i + 15]}}, dz_data[16 * i +: 16]};
-    end
-    if (pass_r) begin
+    if (pass_r || pass_e) begin
       dot_valid = st_out_valid;
-      for (int i = 0; i < 4; i++) begin
-        dot_a[i] = st_out_s[i][22:7];
-      end
     end else if (pass_d) begin
       dot_valid = dz_valid;
-      dot_op = DOT_RZ;
-      dot_a = half_r;
-    end else if (pass_e) begin
-      dot_valid = st_out_valid;
-      dot_op = DOT_PQ;
-      dot_a = st_out_center;
-      dot_b = st_out_s;
     end else if (pass_f) begin
       dot_valid = upd_out_valid;
+    end
+  end
+
+  always_comb begin
+    dot_op = DOT_RR;
+    for (int i = 0; i < 4; i++) begin
+      {dot_round[i], dot_a[i]} = dot_pass_f ? upd_r_square[i] : st_out_square[i];
+      dot_b[i] = {{14{dz_data[16 * i + 15]}}, dz_data[16 * i +: 16]};
+    end
+    if (dot_pass_d) begin
+      dot_op = DOT_RZ;
+      dot_a = half_r;
+      dot_round = '0;
+    end else if (dot_pass_e) begin
+      dot_op = DOT_PQ;
+      dot_a = st_out_center;
+      dot_round = '0;
+      dot_b = st_out_s;
     end
   end
 
@@ -721,49 +745,38 @@ module unwrap_xbar
 
   assign asm_r_valid = pass_f ? upd_out_valid : (pass_r && st_out_valid);
 
-  // Stored word {c, m} of r: the smallest code c whose 14-bit mantissa holds the magnitude bits, m = rnd(v, 3c),
-  // held at 8191 where it rounds up out of the mantissa.
-  function automatic logic [15:0] encode_r(input logic [22:0] value);
-    logic [21:0] magnitude;
-    logic [1:0]  code;
-    logic [13:0] kept;
+  // Stored word {c, m} of r: m = rnd(v, 2c) with the smallest code c for which it fits the 13-bit mantissa. The
+  // code c0 that holds the magnitude bits of v is that code unless the rounding carries out of the mantissa, at
+  // 4095.5 x 4^c0 and above, where the next code holds 1024. Above that at code 7, r's top, m is 4095.
+  function automatic logic [15:0] encode_r(input logic [26:0] value);
+    logic [25:0] magnitude;
+    logic [2:0]  code;
+    logic [12:0] kept;
     logic        round;
     logic        sticky;
     logic        up;
-    magnitude = value[21:0] ^ {22{value[22]}};
-    if (magnitude[21:19] != 3'd0) begin
-      code = 2'd3;
-    end else if (magnitude[18:16] != 3'd0) begin
-      code = 2'd2;
-    end else if (magnitude[15:13] != 3'd0) begin
-      code = 2'd1;
-    end else begin
-      code = 2'd0;
+    magnitude = value[25:0] ^ {26{value[26]}};
+    code = 3'd0;
+    for (int c = 1; c < 8; c++) begin
+      if ((magnitude >> (10 + 2 * c)) != '0) begin
+        code = 3'(c);
+      end
     end
-    case (code)
-      2'd0: begin
-        kept = value[13:0];
-        round = 1'b0;
-        sticky = 1'b0;
+    kept = '0;
+    round = 1'b0;
+    sticky = 1'b0;
+    for (int c = 0; c < 8; c++) begin
+      if (code == 3'(c)) begin
+        kept = value[2 * c +: 13];
+        round = (c == 0) ? 1'b0 : value[2 * c - 1];
+        sticky = (c == 0) ? 1'b0 : ((value & ~(27'h7ffffff << (2 * c - 1))) != '0);
       end
-      2'd1: begin
-        kept = value[16:3];
-        round = value[2];
-        sticky = value[1:0] != 2'd0;
-      end
-      2'd2: begin
-        kept = value[19:6];
-        round = value[5];
-        sticky = value[4:0] != 5'd0;
-      end
-      default: begin
-        kept = value[22:9];
-        round = value[8];
-        sticky = value[7:0] != 8'd0;
-      end
-    endcase
-    up = round & (!value[22] | sticky) & (kept != 14'h1fff);
-    return {code, kept + 14'(up)};
+    end
+    up = round & (!value[26] | sticky);
+    if (up && kept == 13'h0fff) begin
+      return (code == 3'd7) ? {code, 13'h0fff} : {code + 3'd1, 13'h0400};
+    end
+    return {code, kept + 13'(up)};
   endfunction
 
   always_comb begin
@@ -809,12 +822,12 @@ module unwrap_xbar
   end
 
   // Magnitude bits of the written r before its code, for the scale step of the next iteration
-  logic [21:0] r_magnitude_next;
+  logic [25:0] r_magnitude_next;
 
   always_comb begin
     r_magnitude_next = r_magnitude;
     for (int i = 0; i < 4; i++) begin
-      r_magnitude_next = r_magnitude_next | (r_written[i][21:0] ^ {22{r_written[i][22]}});
+      r_magnitude_next = r_magnitude_next | (r_written[i][25:0] ^ {26{r_written[i][26]}});
     end
   end
 
@@ -1109,5 +1122,9 @@ module unwrap_xbar
 
   update_alignment: assert property (@(posedge clk) disable iff (rst || !check_enable)
     (pass_f && st_out_valid) |-> (half_x_valid && half_r_valid));
+
+  // A product summed by the dot unit has its operands chosen by the pass of its own cycle.
+  dot_select_current: assert property (@(posedge clk) disable iff (rst || !check_enable)
+    dot_valid |-> ({dot_pass_d, dot_pass_e, dot_pass_f} == {pass_d, pass_e, pass_f}));
 
 endmodule

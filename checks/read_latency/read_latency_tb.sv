@@ -14,10 +14,11 @@ module read_latency_tb;
   localparam int  WORDS        = 256;
 
   // Every field of a deposited word of t reads {MARK, bank, address, field}. The lanes read r through its code, as
-  // rnd(m << 3c, 7 - step), so a field of r holds code 3 and the mantissa {R_MARK, bank, address, field}, which
-  // reaches the lane as m << (2 + step) for the steps of 0 or less of a first iteration.
+  // rnd(m << 2c, 7 - step), so a field of r holds code 5 and the 13-bit mantissa {R_MARK, bank, address, field},
+  // which reaches the lane as m << (3 + step) for the steps of 0 to -3. A first iteration steps by 0 to -2.
   localparam logic [2:0] MARK = 3'b101;
-  localparam logic [1:0] R_MARK = 2'b10;
+  localparam logic       R_MARK = 1'b1;
+  localparam logic [2:0] R_CODE = 3'd5;
 
   // PORTS
   logic        clk_core = 1'b0;
@@ -126,7 +127,7 @@ module read_latency_tb;
     logic [127:0] word;
     for (int field = 0; field < 8; field++)
       if (bank < 2)
-        word[16 * field +: 16] = {2'd3, R_MARK, 1'(bank), 8'(address), 3'(field)};
+        word[16 * field +: 16] = {R_CODE, R_MARK, 1'(bank), 8'(address), 3'(field)};
       else
         word[16 * field +: 16] = {MARK, 2'(bank), 8'(address), 3'(field)};
     return word;
@@ -204,12 +205,12 @@ module read_latency_tb;
       return;
     end
     if (!watch_t) begin
-      if ($isunknown(read_step) || read_step > 0 || read_step < -2) begin
+      if ($isunknown(read_step) || read_step > 0 || read_step < -3) begin
         fail($sformatf("lane %0d sample %h at a step of %0d, which the check does not decode", lane, value, read_step));
         return;
       end
-      mantissa = $signed(value) >>> (2 + read_step);
-      if ((mantissa <<< (2 + read_step)) != $signed(value) || mantissa[13:12] != R_MARK || mantissa[15:14] != 2'b11) begin
+      mantissa = $signed(value) >>> (3 + read_step);
+      if ((mantissa <<< (3 + read_step)) != $signed(value) || mantissa[12] != R_MARK || mantissa[15:13] != 3'b111) begin
         fail($sformatf("lane %0d sample %h is no deposited field of r", lane, value));
         return;
       end

@@ -12,7 +12,7 @@ module tb_unwrap_stencil;
   logic [3:0][15:0] in_v;
   logic [3:0][7:0]  in_w;
   logic             out_valid;
-  logic [3:0][26:0] out_s;
+  logic [3:0][29:0] out_s;
   logic [3:0][15:0] out_center;
 
   unwrap_stencil dut (.*);
@@ -30,7 +30,7 @@ module tb_unwrap_stencil;
     string        path;
     int           file;
     logic [113:0] stimulus;
-    logic [172:0] expected;
+    logic [184:0] expected;
     int           cycles;
     int           errors;
     int           checked;
@@ -51,19 +51,19 @@ module tb_unwrap_stencil;
       {rst, in_valid, in_first, mode, scale, wshift, wgain, in_v, in_w} = stimulus;
       @(posedge clk);
       #1;
-      if (out_valid !== expected[172]) begin
+      if (out_valid !== expected[184]) begin
         errors++;
         if (errors <= 20) begin
-          $display("cycle %0d: out_valid %b, expected %b", cycles, out_valid, expected[172]);
+          $display("cycle %0d: out_valid %b, expected %b", cycles, out_valid, expected[184]);
         end
-      end else if (out_valid && {out_s, out_center} !== expected[171:0]) begin
+      end else if (out_valid && {out_s, out_center} !== expected[183:0]) begin
         errors++;
         if (errors <= 20) begin
           $display("cycle %0d: out_s %h center %h, expected %h %h", cycles, out_s, out_center,
-                   expected[171:64], expected[63:0]);
+                   expected[183:64], expected[63:0]);
         end
       end
-      if (expected[172]) begin
+      if (expected[184]) begin
         checked++;
       end
       cycles++;

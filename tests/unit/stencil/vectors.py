@@ -196,7 +196,9 @@ def check_model(passes):
     """Properties of the model itself before it judges the RTL."""
     cross_checked = ("half turn", "column ramp mode 0", "plain border spikes", "phase region s=2",
                      "plain full weights s=3", "plain extremes s=6")
-    limits = {stencil.PHASE: (-(1 << 22), (1 << 22) - 1), stencil.PLAIN: (-(1 << 26), (1 << 26) - 1)}
+    limits = {mode: (-(1 << (bits - 1)), (1 << (bits - 1)) - 1)
+              for mode, bits in ((stencil.PHASE, stencil.R_BITS), (stencil.PLAIN, stencil.OUT_BITS))}
+    shifts = {stencil.PHASE: 11, stencil.PLAIN: 5}
     saturated = set()
     ties = set()
     for name, values, weights, shift, gain, mode, scale in passes:
@@ -218,36 +220,43 @@ def check_model(passes):
                 raise SystemExit("largest normalized weight of %s is %d, not 253 to 255" % (name, largest))
 
         # the output is the rounded sum, clipped at the limits of the mode
-        rounding = (11 if mode == stencil.PHASE else 8) - scale
+        rounding = shifts[mode] - scale
         low, high = limits[mode]
         result = stencil.stencil_out(values, weights, shift, gain, mode, scale)
-        exact = np.where(total < 0, -((-total + (1 << (rounding - 1))) >> rounding),
-                         (total + (1 << (rounding - 1))) >> rounding)
+        if rounding > 0:
+            exact = np.where(total < 0, -((-total + (1 << (rounding - 1))) >> rounding),
+                             (total + (1 << (rounding - 1))) >> rounding)
+        else:
+            exact = total << -rounding
         if not np.array_equal(result, np.clip(exact, low, high)):
             raise SystemExit("stencil_out of %s is not the sum rounded at 2^%d" % (name, rounding))
         if np.any(exact > high):
             saturated.add((mode, scale, 1))
         if np.any(exact < low):
             saturated.add((mode, scale, -1))
-        remainder = total & ((1 << rounding) - 1)
-        halfway = remainder == 1 << (rounding - 1)
+        remainder = total & ((1 << max(rounding, 0)) - 1)
+        halfway = (remainder == 1 << (rounding - 1)) if rounding > 0 else np.zeros_like(total, dtype=bool)
         if np.any(halfway & (total > 0)):
             ties.add((mode, scale, 1))
         if np.any(halfway & (total < 0)):
             ties.add((mode, scale, -1))
         if scale and np.array_equal(result, stencil.stencil_out(values, weights, shift, gain, mode)) and np.any(total):
             raise SystemExit("scale %d makes no difference to %s" % (scale, name))
-        if name.startswith("plain extremes") and scale == 0 and np.abs(result).max() < 1 << 25:
+        if name.startswith("plain extremes") and scale == 0 and np.abs(result).max() < 1 << (stencil.OUT_BITS - 2):
             raise SystemExit("%s leaves the top bits of out_s unused" % name)
 
     # coverage the passes must reach
     for mode in (stencil.PHASE, stencil.PLAIN):
         for sign in (1, -1):
+            # q at scales 5 and 6 is S shifted left, which has no ties
             for scale in range(7):
-                if (mode, scale, sign) not in ties:
+                if shifts[mode] - scale > 0 and (mode, scale, sign) not in ties:
                     raise SystemExit("no exact tie of sign %d in mode %d at scale %d" % (sign, mode, scale))
+            # |S| stays below 4 x 255^2 x 2^15 in phase mode and 4 x 255^2 x 2^16 in plain mode, so a result
+            # saturates only at the scales where that bound rounds past its limit
+            bound = 4 * 255**2 << (15 if mode == stencil.PHASE else 16)
             for scale in range(1, 7):
-                if (mode, scale, sign) not in saturated:
+                if (bound * 2**scale >> shifts[mode]) > limits[mode][1] and (mode, scale, sign) not in saturated:
                     raise SystemExit("no saturation of sign %d in mode %d at scale %d" % (sign, mode, scale))
 
 
@@ -261,7 +270,7 @@ def write_vectors(path, passes, latency, rng):
     """One line per cycle: stimulus word, then the expected outputs after the edge.
 
     Stimulus {rst, in_valid, in_first, mode, scale, wshift, wgain, in_v[3..0], in_w[3..0]}, 114 bits.
-    Expected {out_valid, out_s[3..0], out_center[3..0]}, 173 bits.
+    Expected {out_valid, out_s[3..0], out_center[3..0]}, 185 bits.
     """
     gaps = [FLUSH_CYCLES, FLUSH_CYCLES + 1] + list(rng.integers(FLUSH_CYCLES, 60, len(passes)))
     starts = []
@@ -330,11 +339,11 @@ def write_vectors(path, passes, latency, rng):
             for j in range(4):
                 stimulus |= int(values[n, j]) << (32 + 16 * j)
                 stimulus |= int(weights[n, j]) << (8 * j)
-            expected = int(out_valid[n]) << 172
+            expected = int(out_valid[n]) << 184
             for j in range(4):
-                expected |= (int(out_s[n, j]) & 0x7FFFFFF) << (64 + 27 * j)
+                expected |= (int(out_s[n, j]) & 0x3FFFFFFF) << (64 + 30 * j)
                 expected |= int(out_center[n, j]) << (16 * j)
-            handle.write("%s %s\n" % (to_hex(stimulus, 114), to_hex(expected, 173)))
+            handle.write("%s %s\n" % (to_hex(stimulus, 114), to_hex(expected, 185)))
     return total_cycles
 
 

@@ -16,7 +16,7 @@ module tb_unwrap_vector;
     logic [VEC_PIXELS-1:0][15:0] p;
     logic [VEC_PIXELS-1:0][15:0] x;
     logic [VEC_PIXELS-1:0][15:0] r;
-    logic [VEC_PIXELS-1:0][26:0] q;
+    logic [VEC_PIXELS-1:0][29:0] q;
   } update_stimulus_t;
 
   typedef struct packed {
@@ -25,7 +25,7 @@ module tb_unwrap_vector;
     logic                        check_xr;
     logic [VEC_PIXELS-1:0][15:0] p_new;
     logic [VEC_PIXELS-1:0][15:0] x_new;
-    logic [VEC_PIXELS-1:0][22:0] r_new;
+    logic [VEC_PIXELS-1:0][26:0] r_new;
   } update_expected_t;
 
   typedef struct packed {
@@ -34,7 +34,7 @@ module tb_unwrap_vector;
     logic [1:0]                  op;
     logic [VEC_PIXELS-1:0][15:0] a;
     logic [VEC_PIXELS-1:0]       round;
-    logic [VEC_PIXELS-1:0][26:0] b;
+    logic [VEC_PIXELS-1:0][29:0] b;
   } dot_stimulus_t;
 
   typedef struct packed {
@@ -53,24 +53,38 @@ module tb_unwrap_vector;
   logic [VEC_PIXELS-1:0][15:0] upd_x;
   logic [VEC_PIXELS-1:0][15:0] upd_r;
   logic signed [3:0] upd_step;
-  logic [VEC_PIXELS-1:0][26:0] upd_q;
+  logic [VEC_PIXELS-1:0][29:0] upd_q;
   logic upd_sign;
   logic [23:0] upd_m;
   logic signed [7:0] upd_k;
   logic upd_out_valid;
   logic [VEC_PIXELS-1:0][15:0] upd_p_new;
   logic [VEC_PIXELS-1:0][15:0] upd_x_new;
-  logic [VEC_PIXELS-1:0][22:0] upd_r_new;
+  logic [VEC_PIXELS-1:0][26:0] upd_r_new;
+  logic [VEC_PIXELS-1:0][16:0] upd_r_square;
   logic dot_clear;
   logic dot_valid;
   logic [1:0] dot_op;
   logic [VEC_PIXELS-1:0][15:0] dot_a;
   logic [VEC_PIXELS-1:0]       dot_round;
-  logic [VEC_PIXELS-1:0][26:0] dot_b;
+  logic [VEC_PIXELS-1:0][29:0] dot_b;
   logic [47:0] dot_sum;
   logic dot_busy;
 
   unwrap_vector dut (.*);
+
+  // r.r's operand of an expected r: the operand and its round bit must sum to sat16(rnd(r, 7)), ties away from
+  // zero, and the round bit must be clear where the operand alone is at a rail.
+  function automatic bit square_operand_wrong(logic [26:0] r, logic [16:0] operand);
+    longint value;
+    longint rounded;
+    value = longint'($signed(r));
+    rounded = value < 0 ? -((-value + 64) >>> 7) : (value + 64) >>> 7;
+    if (rounded > 32767) rounded = 32767;
+    if (rounded < -32768) rounded = -32768;
+    if (operand[16] && (operand[15:0] == 16'h7fff)) return 1'b1;
+    return longint'($signed(operand[15:0])) + longint'(operand[16]) != rounded;
+  endfunction
 
   initial begin
     clk = 1'b0;
@@ -144,6 +158,16 @@ module tb_unwrap_vector;
           $display("cycle %0d: p_new %h x_new %h r_new %h", cycles, upd_p_new, upd_x_new, upd_r_new);
           $display("cycle %0d: expected %h x_new %h r_new %h", cycles, update_expected.p_new, update_expected.x_new,
                    update_expected.r_new);
+        end
+      end
+      if (update_expected.check_xr) begin
+        for (int i = 0; i < VEC_PIXELS; i++) begin
+          if (square_operand_wrong(update_expected.r_new[i], upd_r_square[i])) begin
+            errors++;
+            if (errors <= 20) begin
+              $display("cycle %0d: r.r operand %h of r %h", cycles, upd_r_square[i], update_expected.r_new[i]);
+            end
+          end
         end
       end
       if (update_expected.valid) begin

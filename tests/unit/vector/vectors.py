@@ -12,7 +12,9 @@ import unwrap_model as um  # noqa: E402
 from arith import scale  # noqa: E402
 
 PIXELS = 4
-Q_BITS = 27
+Q_BITS = um.Q_BITS
+R_BITS = um.R_BITS
+PQ_HALF = 1 << (um.SHIFT_PQ - 1)
 UPDATE_LATENCY = 3
 DOT_LATENCY = 3
 
@@ -68,14 +70,14 @@ class UpdatePath:
         self.pipe = [None] * UPDATE_LATENCY if rst else [beat] + self.pipe[:-1]
         beat = self.pipe[-1]
         if beat is None:
-            return [(0, 1), (0, 1), (0, 1)] + [(0, 16 * PIXELS)] * 2 + [(0, 23 * PIXELS)]
+            return [(0, 1), (0, 1), (0, 1)] + [(0, 16 * PIXELS)] * 2 + [(0, R_BITS * PIXELS)]
         op, first, alpha, z, p, x, r, q, step = beat
         if op == 0:
             p_new = [vector.update_p(z[i], p[i], alpha, first) for i in range(PIXELS)]
-            return [(1, 1), (1, 1), (0, 1)] + pixels(p_new, 16) + [(0, 16 * PIXELS)] + [(0, 23 * PIXELS)]
+            return [(1, 1), (1, 1), (0, 1)] + pixels(p_new, 16) + [(0, 16 * PIXELS)] + [(0, R_BITS * PIXELS)]
         x_new = [vector.update_x(x[i], p[i], alpha) for i in range(PIXELS)]
         r_new = [vector.update_r(r[i], step, q[i], alpha) for i in range(PIXELS)]
-        return [(1, 1), (0, 1), (1, 1), (0, 16 * PIXELS)] + pixels(x_new, 16) + pixels(r_new, 23)
+        return [(1, 1), (0, 1), (1, 1), (0, 16 * PIXELS)] + pixels(x_new, 16) + pixels(r_new, R_BITS)
 
 
 class DotPath:
@@ -104,42 +106,43 @@ class DotPath:
 
 
 def update_beats(rng):
-    """Yield update inputs, pass by pass, with the scalar held for each pass."""
+    """Yield update inputs, pass by pass, with the scalar held for each pass and no beat in its first cycle."""
     while True:
         sign, m, k = scalar(rng)
         op = rng.randint(0, 1)
         first = rng.random() < 0.3
-        step = rng.randint(-2, 6)
-        for _ in range(rng.randint(5, 60)):
+        step = rng.randint(-6, 6)
+        for index in range(rng.randint(5, 60)):
             z = [operand(rng, 16) for _ in range(PIXELS)]
             p = [operand(rng, 16) for _ in range(PIXELS)]
             x = [operand(rng, 16) for _ in range(PIXELS)]
             r = [stored_word(rng, step) for _ in range(PIXELS)]
             q = [operand(rng, Q_BITS) for _ in range(PIXELS)]
-            yield rng.random() < 0.85, op, first, (sign, m, k), z, p, x, r, q, step
+            # the unit's contract: the scalar is written at least one cycle before the first beat that uses it
+            yield index > 0 and rng.random() < 0.85, op, first, (sign, m, k), z, p, x, r, q, step
 
 
 def stored_word(rng, step):
     """Word of an r whose magnitude bits allow the step."""
-    bits = 22 if step <= 0 else 20 - step
+    bits = R_BITS - 1 if step <= 0 else 20 - step
     value = operand(rng, bits + 1)
     code, mantissa = um.encode_r(np.array([value]))
-    return int(code[0]) << 14 | (int(mantissa[0]) & 0x3FFF)
+    return int(code[0]) << um.MANTISSA_BITS | (int(mantissa[0]) & ((1 << um.MANTISSA_BITS) - 1))
 
 
 def rounding_pair(rng):
-    """Factors of p.q whose product has a chosen remainder by 4, or is zero with one negative factor."""
+    """Factors of p.q whose product has a chosen remainder by 2^SHIFT_PQ, or is zero with one negative factor."""
     pick = rng.randint(0, 4)
-    a = operand(rng, 10) | 1
-    b = operand(rng, Q_BITS - 6) | 1
+    a = operand(rng, 16 - um.SHIFT_PQ) | 1
+    b = operand(rng, Q_BITS - um.SHIFT_PQ) | 1
     if pick == 0:
-        # remainder 32, an exact tie, with the even factor on either side
+        # remainder of half, an exact tie, with the even factor on either side
         if rng.random() < 0.5:
-            a *= 32
+            a *= PQ_HALF
         else:
-            b *= 32
+            b *= PQ_HALF
     elif pick == 1:
-        a *= 64
+        a *= 2 * PQ_HALF
     elif pick == 2:
         a, b = (0, b) if rng.random() < 0.5 else (a, 0)
         if rng.random() < 0.2:
@@ -218,17 +221,19 @@ def main():
 
         # stimulus coverage
         if valid and op == 1:
-            q_shift = k - 1
+            q_shift = k + um.SHIFT_QR
             if q_shift <= 1:
                 reached["q shift below 0" if q_shift < 0 else "q shift %d" % q_shift] += 1
-            reached["large q into r"] += sum(abs(value) >= 3 << 24 and 0 < abs(scale(value, sign, m, k, -1)) < 1 << 22
+            reached["large q into r"] += sum(abs(value) >= 3 << (Q_BITS - 3)
+                                             and 0 < abs(scale(value, sign, m, k, um.SHIFT_QR)) < 1 << (R_BITS - 1)
                                              for value in q)
         if dot_valid and dot_op == 1:
             for value_a, value_b in zip(a, b):
                 product = value_a * value_b
                 if product:
-                    remainder = abs(product) % 64
-                    name = "0" if remainder == 0 else "half" if remainder == 32 else "below half" if remainder < 32 else "above half"
+                    remainder = abs(product) % (2 * PQ_HALF)
+                    name = ("0" if remainder == 0 else "half" if remainder == PQ_HALF
+                            else "below half" if remainder < PQ_HALF else "above half")
                     reached[f"{'positive' if product > 0 else 'negative'} p.q remainder {name}"] += 1
                 elif value_a < 0:
                     reached["zero p.q, p negative"] += 1
