@@ -3,7 +3,7 @@ Design review
 
 The plan was worked through case by case against the requirements: ordinary operation, limits, errors and mode changes,
 and the budgets. Rows DR-12 and DR-13 come from a second reading of the plan, rows DR-14 to DR-16 from the first
-synthesis, layout and error study, rows DR-17 to DR-19 from the closure of the signed-off layout, rows DR-20 to DR-26 from a review of the power changes of release 1.1 (plan, Power) by a reviewer who had only the requirements and the plan, rows DR-27 to DR-39 from a review of the spare cells and ECO 1 (plan, Spare cells and ECO 1) by another reviewer who had only the requirements and the plan, rows DR-40 to DR-47 from a review of the area recovery of release 2.0 (plan, Area recovery) by a third reviewer with the same two documents, rows DR-48 to DR-53 from a review of the scale steps (plan, Arithmetic, Scale) by a fourth reviewer with the same two documents, and rows DR-54 to DR-61 from a review of the finer arithmetic of release 2.2 (plan, Arithmetic and Accuracy) by a fifth reviewer with the same two documents, made after L5 was laid out. Each row gives a failing case that the plan had, its severity, what was done about it, and the test or run
+synthesis, layout and error study, rows DR-17 to DR-19 from the closure of the signed-off layout, rows DR-20 to DR-26 from a review of the power changes of release 1.1 (plan, Power) by a reviewer who had only the requirements and the plan, rows DR-27 to DR-39 from a review of the spare cells and ECO 1 (plan, Spare cells and ECO 1) by another reviewer who had only the requirements and the plan, rows DR-40 to DR-47 from a review of the area recovery of release 2.0 (plan, Area recovery) by a third reviewer with the same two documents, rows DR-48 to DR-53 from a review of the scale steps (plan, Arithmetic, Scale) by a fourth reviewer with the same two documents, rows DR-54 to DR-61 from a review of the finer arithmetic of release 2.2 (plan, Arithmetic and Accuracy) by a fifth reviewer with the same two documents, made after L5 was laid out, and rows DR-62 to DR-66 from clean regions on which release 2.2 missed the plan's Accuracy figures. Each row gives a failing case that the plan had, its severity, what was done about it, and the test or run
 that covers it. Bench runs are named as in ``tb/README.rst``; sign-off checks by their ``signoff`` item.
 
 .. list-table::
@@ -366,7 +366,8 @@ that covers it. Bench runs are named as in ``tb/README.rst``; sign-off checks by
      - The pair minimums see no vertical edge and no edge between two pairs. A band of 255 in columns 11 and 12 in
        weight 40 takes ``h0`` = 3, and pass R's ``r`` then reaches 45,040 at the band's ends.
      - major
-     - ``h0`` is held to 2, where one full-weight edge adds at most 32,513 whatever its difference.
+     - ``h0`` is held to 2, where one full-weight edge adds at most about 2^22 whatever its difference, and the
+       band's ends leave at least four of ``r``'s 27 bits free.
      - ``test_full_weight_band_between_the_pairs_stays_off_the_rails_in_pass_r``; bench run ``half_turn`` on
        ``extra_cases/arithmetic`` (case ``scale_steps``, the band at ``h0`` = 2); the accuracy test's band and
        column in weight 40 (listed misses).
@@ -382,26 +383,28 @@ that covers it. Bench runs are named as in ``tb/README.rst``; sign-off checks by
      - The plan defines ``L(v) = 8 p + floor(v 2^(3 - p)) - 8``.
      - ``test_region_scale_limits`` (``L`` of 1, 2 and 3).
    * - DR-52
-     - Where the step is held at ``-h`` (``r`` of 15 magnitude bits at ``h`` = 0), fewer than two bits stay free for
-       the growth of ``r`` in pass F.
+     - Where the step is held at ``-h`` (``r`` of more than 21 magnitude bits at ``h`` = 0), fewer than five bits stay
+       free for the growth of ``r`` in pass F, and above 22 magnitude bits the transform's read of ``r`` saturates.
      - minor
-     - The plan says so. A scale below 0 would need a signed scale in the stencil and in the residual's rounding,
-       and it was not taken.
-     - none; a listed weakness.
+     - The plan says so. A saturated read bends only the preconditioner of one iteration; ``r`` keeps ``b - Q x``
+       while it stays off its own rails. A scale below 0 would need a signed scale in the stencil and in the
+       residual's rounding, and it was not taken.
+     - ``tests/model/test_accuracy.py`` (no clean region reaches the rails of ``r`` or of its read); otherwise a
+       listed weakness.
    * - DR-53
      - The Accuracy section still described the fixed region scale.
      - minor
      - The Accuracy section is measured again on the model with the scale steps.
      - ``python3 model/measure_error.py``.
    * - DR-54
-     - The code of ``r`` holds ``m`` at 8191 where ``rnd(v, 3c)`` carries out of the mantissa: 65,535 is stored as
-       65,528, where 65,536 (code 2) is nearest. The plan said every value keeps 13 significant bits, and values of 14
-       or 15 bits keep 11 or 12 (8,199 is stored as 8,200).
-     - minor
-     - Kept: the clamp touches only values within half a mantissa LSB of a code's top and keeps the code a function of
-       the magnitude bits alone. The plan now states the clamp, its error and the 11 to 13 bits as a departure from
-       round to nearest.
-     - the model's ``encode_r``; every bench run, in which the crossbar's code matches the model's beat for beat.
+     - The code of ``r`` held ``m`` at its largest value where the rounding carried out of the mantissa: 65,535 was
+       stored as 65,528, where 65,536 is nearest, against the requirements' round to nearest at every stored result.
+       On 4x4 squares of 0x8000 at weight 255 and limit 4 the status residual was 85,134,628 where the nearest code
+       gives 86,236,946, and 2,210 pixels differed by up to 3 output LSBs.
+     - major
+     - Changed: where the rounding carries out, the next code holds the value (``m`` = 1024), so every stored ``r``
+       is rounded to nearest with ties away from zero. Only the top code saturates, at the rail of ``r``.
+     - ``test_encode_r_rounds_to_nearest``; bench run ``weights`` (case ``steep_lines``, region 3, the squares).
    * - DR-55
      - ``n`` is taken before the code, whose rounding can add a bit: 32,767 written at ``h`` = 0 gives ``j`` = 5, is
        stored as 32,768 and is read by pass A as 8,192, 14 magnitude bits, where the plan said 13.
@@ -433,10 +436,10 @@ that covers it. Bench runs are named as in ``tb/README.rst``; sign-off checks by
      - The plan states both, and the pass table gives the rounding.
      - unit bench ``tests/unit/dct``; ``test_dct3_fine_bits_are_exact``.
    * - DR-60
-     - The 48-bit bound of p.q is tight: 4,096 products of 2^15 and 2^26 rounded by 6 give 2^47, and the plan gave no
+     - The 48-bit bound of p.q is tight: 4,096 products of 2^15 and 2^29 rounded by 9 give 2^47, and the plan gave no
        argument.
      - minor
-     - The plan gives it: the bound needs ``p`` = -32,768 and ``q`` = -2^26 everywhere, and a constant ``p`` gives
+     - The plan gives it: the bound needs ``p`` = -32,768 and ``q`` = -2^29 everywhere, and a constant ``p`` gives
        ``q`` = 0.
      - ``test_q_fits_its_width`` (the full-scale checkerboard, saturated ``q`` at ``h`` = 3).
    * - DR-61
@@ -444,5 +447,58 @@ that covers it. Bench runs are named as in ``tb/README.rst``; sign-off checks by
        left by up to 26; the plan named neither the exponent's sign nor what a shift of 0 or less does.
      - minor
      - The plan names ``k`` a signed 8-bit integer and says that a nonzero product at a shift of 0 or less saturates
-       the update.
-     - ``test_scale_array_keeps_saturated_results``; unit bench ``tests/unit/vector``.
+       the updates of ``p`` and ``x``, and the update of ``r`` from a shift of -4, where the product lies beyond twice
+       the range of ``r``; the update of ``r`` is exact for shifts of -3 to 0.
+     - ``test_scale_array_keeps_saturated_results``; unit bench ``tests/unit/vector`` (q shifts below 0).
+   * - DR-62
+     - Where a ramp crosses a full-weight line steeply, one update of pass F grows ``r`` to several times its largest
+       value, and the first iteration cannot step down ahead of it. Column 32 of 255 in weight 50 under 0.1 turn a
+       row and 0.3 a column took ``r`` at the column's top end from -832,239 at ``h0`` = 2 to beyond the 23-bit rail,
+       and the region came back 1,170 output LSBs RMS off, where the double-precision PCG is within 0.005. Of 180
+       such columns in weights 50 to 70, 75 came back 9 to 1,760 off, each with ``r`` at its rails.
+     - serious
+     - ``r`` is held in 27 bits, stored under a 3-bit code worth ``m << 2c``, so five bits stay free above the step's
+       aim of 21 magnitude bits and four above pass R's largest ``r``. The region comes back at 1.3 output LSBs, and
+       none of the 180 columns reaches the rails of ``r``.
+     - ``tests/model/test_accuracy.py`` (columns and rows of 255 in weights 50 to 100 crossed at 0.2 to 0.45 turn a
+       pixel, limits 16 and 32; no clean region at the rails of ``r``); bench run ``weights`` (case
+       ``steep_lines``, region 1); ``python3 model/measure_error.py --draws``.
+   * - DR-63
+     - Below a full-weight row, ``q`` 3 bits coarser than ``r`` rounded away the second differences of ``p`` in the
+       bulk of the region, whose edge weights are about 23 times smaller, and the error entered ``r`` at every update
+       of pass F. Row 50 of 255 in weight 53 under 0.29 turn a row and 0.11 a column came back 12.4 output LSBs RMS
+       off without ``r`` reaching its rails.
+     - serious
+     - ``q`` is held at the scale of ``r``, 2^-(21 + h), in 30 bits; p.q rounds each product by 9 bits and the
+       update of ``r`` takes ``scale(q, alpha, 2)``. The region comes back at 1.4.
+     - the accuracy test's rows of 255; bench run ``weights`` (case ``steep_lines``, region 2).
+   * - DR-64
+     - With 27 bits, ``r`` can exceed what ``sat16(rnd(v, 7))`` holds in the growth of pass F, so r.r reads it
+       saturated and lies below its exact value for that iteration.
+     - minor
+     - Kept: the residual and the convergence test read low only while ``r`` has more than 22 magnitude bits, which
+       only the first iterations of a steeply crossed line reach, and widening the squares would widen the dot
+       unit's multipliers. The plan states it.
+     - none; a listed weakness.
+   * - DR-65
+     - The saturation of r.r's operand and the wider ``q`` put the decode of the pass, the operand multiplexers and
+       the dot unit's multipliers on one path of 892 ps at global route, and the sequencer's mantissa of the step
+       scalar reached the 30-bit ``q`` multipliers across the block at 894 ps.
+     - minor
+     - The stencil and the update register r.r's operand with each ``r``; the dot unit's operands are chosen by the
+       pass of the cycle before, since every source's valid is low in the first cycle of a pass; and the update
+       takes the mantissa from a register of its own, since the sequencer writes the scalar at least one cycle
+       before the pass's first beat.
+     - assertions ``dot_select_current`` in the crossbar, seen to fail with the choice of pass F held low, and
+       ``scalar_settled`` in the update; unit bench ``tests/unit/vector`` (r.r's operand of every new ``r``, seen to
+       fail without its saturation); every bench run.
+   * - DR-66
+     - With ``q`` at the scale of ``r`` and the step's aim of 20 magnitude bits, column 10 of 255 in weight 40 (ramp
+       of 0.3 turn a row) and columns 11 and 12 of 255 in weight 40 (ramp of 0.2 and 0.15) came back 11.9 and 14.1
+       output LSBs RMS off at limit 16, where the double-precision PCG is within 0.01: the fixed-point solve lagged
+       the double-precision one by a few iterations while ``h`` stayed low for the lines' ends. At limit 32 they came
+       back at 2.3 and 3.4.
+     - serious
+     - The step aims at 21 magnitude bits, which the transform still reads within 16 bits, so ``h`` rises a step
+       sooner. The two regions come back at 4.3 and 3.0 at limit 16.
+     - ``tests/model/test_accuracy.py`` (the column and the band in weight 40 at limit 16).
