@@ -109,7 +109,9 @@ module unwrap_vector_update
   // The multipliers take the scalar's mantissa from a register of their own,
   // near them, rather than from the sequencer's. The sequencer writes the
   // scalar between passes, at least one cycle before the pass's first beat,
-  // so the copy holds the same value at every beat (assertion below).
+  // so the copy holds the same value at every beat that uses a scalar
+  // (assertion below). The p update of the first iteration takes p = z and
+  // uses none; the scalar is not yet written then.
 
   logic [23:0] m_local;
 
@@ -118,7 +120,7 @@ module unwrap_vector_update
   end
 
   scalar_settled: assert property (@(posedge clk) disable iff (rst)
-    upd_valid |-> (m_local == upd_m));
+    (upd_valid && !(upd_first && !upd_op)) |-> (m_local == upd_m));
 
   // S1 S2 SCALED TERMS
 

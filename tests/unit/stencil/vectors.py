@@ -270,7 +270,8 @@ def write_vectors(path, passes, latency, rng):
     """One line per cycle: stimulus word, then the expected outputs after the edge.
 
     Stimulus {rst, in_valid, in_first, mode, scale, wshift, wgain, in_v[3..0], in_w[3..0]}, 114 bits.
-    Expected {out_valid, out_s[3..0], out_center[3..0]}, 185 bits.
+    Expected {phase, out_valid, out_s[3..0], out_center[3..0]}, 186 bits; phase marks the outputs of a pass in phase
+    mode, whose r.r operands the bench checks.
     """
     gaps = [FLUSH_CYCLES, FLUSH_CYCLES + 1] + list(rng.integers(FLUSH_CYCLES, 60, len(passes)))
     starts = []
@@ -297,6 +298,7 @@ def write_vectors(path, passes, latency, rng):
     values = rng.integers(0, 1 << 16, (total_cycles, 4))
     weights = rng.integers(0, 256, (total_cycles, 4))
     out_valid = np.zeros(total_cycles, dtype=np.int64)
+    out_phase = np.zeros(total_cycles, dtype=np.int64)
     out_s = np.zeros((total_cycles, 4), dtype=np.int64)
     out_center = np.zeros((total_cycles, 4), dtype=np.int64)
 
@@ -325,6 +327,7 @@ def write_vectors(path, passes, latency, rng):
         # line n holds the outputs of cycle n + 1
         begin = start + latency - 1
         out_valid[begin:begin + PASS_CYCLES] = 1
+        out_phase[begin:begin + PASS_CYCLES] = 1 if region_mode == stencil.PHASE else 0
         out_s[begin:begin + PASS_CYCLES] = result
         out_center[begin:begin + PASS_CYCLES] = flat_v & 0xFFFF
         if start == cut_start:
@@ -339,11 +342,11 @@ def write_vectors(path, passes, latency, rng):
             for j in range(4):
                 stimulus |= int(values[n, j]) << (32 + 16 * j)
                 stimulus |= int(weights[n, j]) << (8 * j)
-            expected = int(out_valid[n]) << 184
+            expected = int(out_phase[n]) << 185 | int(out_valid[n]) << 184
             for j in range(4):
                 expected |= (int(out_s[n, j]) & 0x3FFFFFFF) << (64 + 30 * j)
                 expected |= int(out_center[n, j]) << (16 * j)
-            handle.write("%s %s\n" % (to_hex(stimulus, 114), to_hex(expected, 185)))
+            handle.write("%s %s\n" % (to_hex(stimulus, 114), to_hex(expected, 186)))
     return total_cycles
 
 
