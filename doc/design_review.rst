@@ -404,7 +404,8 @@ that covers it. Bench runs are named as in ``tb/README.rst``; sign-off checks by
      - major
      - Changed: where the rounding carries out, the next code holds the value (``m`` = 1024), so every stored ``r``
        is rounded to nearest with ties away from zero. Only the top code saturates, at the rail of ``r``.
-     - ``test_encode_r_rounds_to_nearest``; bench run ``weights`` (case ``steep_lines``, region 3, the squares).
+     - ``test_encode_r_rounds_to_nearest``; bench run ``arithmetic`` (part ``steep_lines``, its third region, the
+       squares).
    * - DR-55
      - ``n`` is taken before the code, whose rounding can add a bit: 32,767 written at ``h`` = 0 gives ``j`` = 5, is
        stored as 32,768 and is read by pass A as 8,192, 14 magnitude bits, where the plan said 13.
@@ -461,8 +462,8 @@ that covers it. Bench runs are named as in ``tb/README.rst``; sign-off checks by
        aim of 21 magnitude bits and four above pass R's largest ``r``. The region comes back at 1.3 output LSBs, and
        none of the 180 columns reaches the rails of ``r``.
      - ``tests/model/test_accuracy.py`` (columns and rows of 255 in weights 50 to 100 crossed at 0.2 to 0.45 turn a
-       pixel, limits 16 and 32; no clean region at the rails of ``r``); bench run ``weights`` (case
-       ``steep_lines``, region 1); ``python3 model/measure_error.py --draws``.
+       pixel, limits 16 and 32; no clean region at the rails of ``r``); bench run ``arithmetic`` (part
+       ``steep_lines``, its first region); ``python3 model/measure_error.py --draws``.
    * - DR-63
      - Below a full-weight row, ``q`` 3 bits coarser than ``r`` rounded away the second differences of ``p`` in the
        bulk of the region, whose edge weights are about 23 times smaller, and the error entered ``r`` at every update
@@ -470,8 +471,8 @@ that covers it. Bench runs are named as in ``tb/README.rst``; sign-off checks by
        off without ``r`` reaching its rails.
      - serious
      - ``q`` is held at the scale of ``r``, 2^-(21 + h), in 30 bits; p.q rounds each product by 9 bits and the
-       update of ``r`` takes ``scale(q, alpha, 2)``. The region comes back at 1.4.
-     - the accuracy test's rows of 255; bench run ``weights`` (case ``steep_lines``, region 2).
+       update of ``r`` takes ``scale(q, alpha, 2)``. The region comes back at 1.6.
+     - the accuracy test's rows of 255; bench run ``arithmetic`` (part ``steep_lines``, its second region).
    * - DR-64
      - With 27 bits, ``r`` can exceed what ``sat16(rnd(v, 7))`` holds in the growth of pass F, so r.r reads it
        saturated and lies below its exact value for that iteration.
@@ -491,7 +492,8 @@ that covers it. Bench runs are named as in ``tb/README.rst``; sign-off checks by
        before the pass's first beat.
      - assertions ``dot_select_current`` in the crossbar, seen to fail with the choice of pass F held low, and
        ``scalar_settled`` in the update; unit bench ``tests/unit/vector`` (r.r's operand of every new ``r``, seen to
-       fail without its saturation); every bench run.
+       fail without its saturation); unit bench ``tests/unit/stencil`` (r.r's operand of every ``r`` of pass R);
+       every bench run.
    * - DR-66
      - With ``q`` at the scale of ``r`` and the step's aim of 20 magnitude bits, column 10 of 255 in weight 40 (ramp
        of 0.3 turn a row) and columns 11 and 12 of 255 in weight 40 (ramp of 0.2 and 0.15) came back 11.9 and 14.1

@@ -330,34 +330,6 @@ def case_low_weights():
     return case
 
 
-def case_steep_lines():
-    case = Case(
-        "steep_lines",
-        "column 32 of 255 in weight 50 under 0.1 row + 0.3 column and row 50 of 255 in weight 53 under 0.29 row + 0.11"
-        " column, limit 32; 4x4 squares of 0x8000 at weight 255, limit 4",
-    )
-    case.add(config(32, 0))
-    weight = uniform_weights(50)
-    weight[:, 32] = 255
-    case.add(region(ramp(0.1, 0.3), weight))
-    weight = uniform_weights(53)
-    weight[50, :] = 255
-    case.add(region(ramp(0.29, 0.11), weight))
-    case.add(config(4, 0))
-    squares = (np.floor(COLUMN / 4) + np.floor(ROW / 4)) % 2 == 1
-    case.add(region_packet(np.where(squares, 0x8000, 0), uniform_weights(255)))
-    case.run()
-    expect_regions(case, [(32, []), (32, []), (4, [])])
-    # The steep crossings grow r in pass F to more than four times its largest value after pass R, and r holds it
-    # without reaching its rails.
-    for index in (0, 1):
-        expect(case.regions[index].solution.rails["r"] == 0, f"steep_lines: r of region {index} reaches its rails")
-    # the growth takes the column's r to 23 magnitude bits, and the scale steps down by 2, from 2 to 0
-    column = case.regions[0].solution
-    expect(column.scale == 2 and column.scales[:2] == [2, 0], f"steep_lines: the column's scales {column.scales[:2]}")
-    return case
-
-
 def step_scalars(phase, weight, limit):
     """Numerator and divisor of every step scalar of one solve, beta and alpha in order."""
     steps = []
@@ -421,7 +393,6 @@ def all_cases():
         case_saturate(),
         case_half_turn(),
         case_low_weights(),
-        case_steep_lines(),
         case_negative_step(),
         case_reset("reset_a", 110),
         case_reset("reset_b", 111),

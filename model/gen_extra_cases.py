@@ -226,7 +226,7 @@ def case_scale_steps(seed=101):
     expect_regions(case, [(8, []), (16, [])])
 
     # r never at its rails, steps of -1 and 1 on the band and up to SCALE_MAX on the steep ramp. The step of -2 comes
-    # in the case steep_lines of the cases.
+    # in the part steep_lines.
     down, up = (solved.solution for solved in case.regions)
     for name, solution in (("band", down), ("steep ramp", up)):
         expect(solution.rails["r"] == 0, f"scale_steps: {solution.rails['r']} values of r at the rails on the {name}")
@@ -272,6 +272,35 @@ def case_clean_regions(seed=110):
     return "clean_regions", case
 
 
+def case_steep_lines():
+    """Full-weight lines in a low weight crossed steeply by ramps, and squares of half a turn."""
+    case = Case(
+        "half_turn",
+        "column 32 of 255 in weight 50 under 0.1 row + 0.3 column and row 50 of 255 in weight 53 under 0.29 row + 0.11"
+        " column, limit 32; 4x4 squares of 0x8000 at weight 255, limit 4",
+    )
+    case.add(config(32, 0))
+    weight = uniform_weights(50)
+    weight[:, 32] = 255
+    case.add(region(ramp(0.1, 0.3), weight))
+    weight = uniform_weights(53)
+    weight[50, :] = 255
+    case.add(region(ramp(0.29, 0.11), weight))
+    case.add(config(4, 0))
+    squares = (np.floor(COLUMN / 4) + np.floor(ROW / 4)) % 2 == 1
+    case.add(region_packet(np.where(squares, 0x8000, 0), uniform_weights(255)))
+    case.run()
+    expect_regions(case, [(32, []), (32, []), (4, [])])
+    # The steep crossings grow r in pass F to more than four times its largest value after pass R, and r holds it
+    # without reaching its rails.
+    for index in (0, 1):
+        expect(case.regions[index].solution.rails["r"] == 0, f"steep_lines: r of region {index} reaches its rails")
+    # the growth takes the column's r to 23 magnitude bits, and the scale steps down by 2, from 2 to 0
+    column = case.regions[0].solution
+    expect(column.scale == 2 and column.scales[:2] == [2, 0], f"steep_lines: the column's scales {column.scales[:2]}")
+    return "steep_lines", case
+
+
 def merged(run, purpose, parts):
     """One case of the extra run from the packets of several cases, each with its own configuration."""
     case = Case("half_turn", purpose)
@@ -286,7 +315,7 @@ def merged(run, purpose, parts):
 
 def all_runs():
     parts = [case_transform_bound(), case_weight_levels(), case_gain_table(), case_weight_spread(), case_scale_steps(),
-             case_clean_regions()]
+             case_clean_regions(), case_steep_lines()]
     purpose = "; ".join(f"{name}: {part.purpose}" for name, part in parts)
     return [merged("arithmetic", purpose, parts)]
 

@@ -747,7 +747,6 @@ module unwrap_tb;
         set_flows(FLOW_RANDOM, 90, FLOW_BURST, 60);
         run_case("low_weights");
         run_case("saturate");
-        run_case("steep_lines");
       end
       "half_turn": begin
         run_case("half_turn");

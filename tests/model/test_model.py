@@ -823,7 +823,6 @@ CASE_NAMES = [
     "saturate",
     "half_turn",
     "low_weights",
-    "steep_lines",
     "reset_a",
     "reset_b",
     "negative_step",
