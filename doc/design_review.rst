@@ -3,7 +3,7 @@ Design review
 
 The plan was worked through case by case against the requirements: ordinary operation, limits, errors and mode changes,
 and the budgets. Rows DR-12 and DR-13 come from a second reading of the plan, rows DR-14 to DR-16 from the first
-synthesis, layout and error study, rows DR-17 to DR-19 from the closure of the signed-off layout, rows DR-20 to DR-26 from a review of the power changes of release 1.1 (plan, Power) by a reviewer who had only the requirements and the plan, rows DR-27 to DR-39 from a review of the spare cells and ECO 1 (plan, Spare cells and ECO 1) by another reviewer who had only the requirements and the plan, rows DR-40 to DR-47 from a review of the area recovery of release 2.0 (plan, Area recovery) by a third reviewer with the same two documents, rows DR-48 to DR-53 from a review of the scale steps (plan, Arithmetic, Scale) by a fourth reviewer with the same two documents, rows DR-54 to DR-61 from a review of the finer arithmetic of release 2.2 (plan, Arithmetic and Accuracy) by a fifth reviewer with the same two documents, made after L5 was laid out, and rows DR-62 to DR-66 from clean regions on which release 2.2 missed the plan's Accuracy figures. Each row gives a failing case that the plan had, its severity, what was done about it, and the test or run
+synthesis, layout and error study, rows DR-17 to DR-19 from the closure of the signed-off layout, rows DR-20 to DR-26 from a review of the power changes of release 1.1 (plan, Power) by a reviewer who had only the requirements and the plan, rows DR-27 to DR-39 from a review of the spare cells and ECO 1 (plan, Spare cells and ECO 1) by another reviewer who had only the requirements and the plan, rows DR-40 to DR-47 from a review of the area recovery of release 2.0 (plan, Area recovery) by a third reviewer with the same two documents, rows DR-48 to DR-53 from a review of the scale steps (plan, Arithmetic, Scale) by a fourth reviewer with the same two documents, rows DR-54 to DR-61 from a review of the finer arithmetic of release 2.2 (plan, Arithmetic and Accuracy) by a fifth reviewer with the same two documents, made after L5 was laid out, rows DR-62 to DR-66 from clean regions on which release 2.2 missed the plan's Accuracy figures, and row DR-67 from clean regions on which release 2.3 misses them. Each row gives a failing case that the plan had, its severity, what was done about it, and the test or run
 that covers it. Bench runs are named as in ``tb/README.rst``; sign-off checks by their ``signoff`` item.
 
 .. list-table::
@@ -504,3 +504,16 @@ that covers it. Bench runs are named as in ``tb/README.rst``; sign-off checks by
      - The step aims at 21 magnitude bits, which the transform still reads within 16 bits, so ``h`` rises a step
        sooner. The two regions come back at 4.3 and 3.0 at limit 16.
      - ``tests/model/test_accuracy.py`` (the column and the band in weight 40 at limit 16).
+   * - DR-67
+     - Full-weight columns and rows in a weight of 30 to 49 under ramps that cross them at 0.2 to 0.49 turn a pixel
+       come back far off where the double-precision PCG is within 0.013: row 15 of 255 in weight 31 under -0.39 turn
+       a row and 0.068 a column at 41.4 output LSBs RMS at limit 16, row 36 of 255 in weight 31 under -0.4337 and
+       -0.0054 at 9.5 at limit 32. The line's ends set ``h``, and the read of ``r``, every pass of the transform,
+       ``z`` and ``p`` are 16 bits at that scale, so the residual of the bulk keeps a few LSBs and the solve departs
+       from the double-precision one after about eight iterations. No ``r`` reaches its rails.
+     - serious
+     - Open. The mend needs more fraction bits through the transform path while every stored value keeps 16 bits
+       in the banks, and a new layout.
+     - ``tests/model/test_accuracy.py``: 36 such regions at limits 16 and 32, of which the 11 beyond 7 are listed
+       misses that must still exceed it; ``python3 model/measure_error.py`` (the two regions) and ``--draws``
+       (seed 48).

@@ -55,6 +55,10 @@ def surfaces():
     column_50[:, 32] = 255
     row_53 = cases.uniform_weights(53)
     row_53[50, :] = 255
+    row_15 = cases.uniform_weights(31)
+    row_15[15, :] = 255
+    row_36 = cases.uniform_weights(31)
+    row_36[36, :] = 255
     return [
         ("ramp 0.05, 0.03", cases.ramp(0.05, 0.03), full, None),
         ("ramp 0.2, 0.15", ramp, full, None),
@@ -96,27 +100,42 @@ def surfaces():
         ("ramp 0.43, 0, weight 255", cases.ramp(0.43, 0), full, None),
         ("ramp 0.1, 0.3, column 32 of 255 in weight 50, limit 32", cases.ramp(0.1, 0.3), column_50, 32),
         ("ramp 0.29, 0.11, row 50 of 255 in weight 53, limit 32", cases.ramp(0.29, 0.11), row_53, 32),
+        ("ramp -0.39, 0.068, row 15 of 255 in weight 31, limit 16", cases.ramp(-0.39, 0.068), row_15, 16),
+        ("ramp -0.4337, -0.0054, row 36 of 255 in weight 31, limit 32", cases.ramp(-0.4337, -0.0054), row_36, 32),
     ]
 
 
 # RANDOM DRAWS
-# Sets of clean regions drawn at random: (name, seed, count). Each draw is (label, row slope, column slope, weight
+# Sets of clean regions drawn at random: (name, kind, seed, count). Each draw is (row slope, column slope, weight
 # level, line, line index, limit), with line None for a region of one weight.
+ONE_WEIGHT = "one weight: ramps of 0.2 to 0.49 turn a pixel down the rows or across the columns, levels 1 to 255, limits 8 to 32"
+LOW_LINES = ("columns and rows of 255 at index 1 to 62 in one weight of 30 to 49 under 0.2 to 0.49 turn a pixel across"
+             " and 0 to 0.3 along, either sign")
 DRAWS = (
-    ("one weight: ramps of 0.2 to 0.49 turn a pixel down the rows or across the columns, levels 1 to 255, limits 8 to 32",
-     46, 240),
+    (ONE_WEIGHT, "one", 46, 240),
+    (ONE_WEIGHT, "one", 47, 960),
     ("columns of 255 in one weight of 50 to 70 under 0.1 to 0.25 turn a row and 0.2 to 0.4 turn a column, limit 32",
-     44, 180),
+     "column", 44, 180),
     ("rows of 255 in one weight of 50 to 70 under 0.2 to 0.4 turn a row and 0.1 to 0.25 turn a column, limit 32",
-     45, 40),
+     "row", 45, 40),
+    (LOW_LINES + ", limit 16", 16, 48, 84),
+    (LOW_LINES + ", limit 32", 32, 48, 84),
 )
 
 
 def draws(index):
-    _, seed, count = DRAWS[index]
+    _, kind, seed, count = DRAWS[index]
     rng = np.random.default_rng(seed)
     for _ in range(count):
-        if index == 0:
+        if kind in (16, 32):
+            line = str(rng.choice(["column", "row"]))
+            position = int(rng.integers(1, 63))
+            level = int(rng.integers(30, 50))
+            across = rng.uniform(0.2, 0.49) * rng.choice([-1, 1])
+            along = rng.uniform(0, 0.3) * rng.choice([-1, 1])
+            slopes = (along, across) if line == "column" else (across, along)
+            yield *slopes, level, line, position, kind
+        elif kind == "one":
             slope = rng.uniform(0.2, 0.49) * rng.choice([-1, 1])
             level = int(rng.integers(1, 256))
             limit = int(rng.choice([8, 16, 32]))
@@ -127,7 +146,7 @@ def draws(index):
             line = int(rng.integers(1, 63))
             along = rng.uniform(0.1, 0.25) * rng.choice([-1, 1])
             across = rng.uniform(0.2, 0.4) * rng.choice([-1, 1])
-            if index == 1:
+            if kind == "column":
                 yield along, across, level, "column", line, 32
             else:
                 yield across, along, level, "row", line, 32
@@ -157,7 +176,7 @@ def measure_draws(workers):
     print()
     print("Random draws of clean regions: RMS error in output LSBs against least squares, threshold 0")
     with concurrent.futures.ProcessPoolExecutor(max_workers=workers) as pool:
-        for index, (name, seed, count) in enumerate(DRAWS):
+        for index, (name, _, seed, count) in enumerate(DRAWS):
             found = list(pool.map(draw_error, draws(index)))
             model_errors = np.array([row[0] for row in found])
             pcg_errors = np.array([row[1] for row in found])

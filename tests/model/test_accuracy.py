@@ -14,10 +14,10 @@ import gen_cases  # noqa: E402
 import unwrap_model as model  # noqa: E402
 from unwrap_model import SIZE  # noqa: E402
 
-# Bounds in turns, from Phase unwrapper plan, Accuracy: within two output LSBs on clean surfaces of one weight, and
-# 1 to 7 output LSBs where the weights vary over a clean region. They hold where the double-precision PCG with the
+# Bounds in turns, from Phase unwrapper plan, Accuracy: within 1.6 output LSBs on clean surfaces of one weight, and
+# at most 7 output LSBs where the weights vary over a clean region. They hold where the double-precision PCG with the
 # same preconditioner comes within one output LSB of the least-squares solution at the region's limit.
-UNIFORM_BOUND = 2 * 2.0**-10
+UNIFORM_BOUND = 1.6 * 2.0**-10
 VARYING_BOUND = 7 * 2.0**-10
 CONVERGED = 2.0**-10
 LIMITS = (8, 32)
@@ -44,6 +44,8 @@ STEEP_ROW_SEEDS = (110, 111, 112, 113, 114, 115)
 STEEP_LINE_SEED = 44
 STEEP_LINE_COUNT = 8  # of each sign of the crossing, for columns and for rows
 STEEP_LINE_LIMITS = (16, 32)
+LOW_LINE_SEED = 49
+LOW_LINE_COUNT = 4  # of each sign of the crossing, for columns and for rows
 ONE_WEIGHT_RAMPS = (
     (0.4, -0.01, 255, 8), (0.4, -0.01, 255, 16), (0.4, -0.01, 255, 32), (0.35, 0.003, 255, 8),
     (0.3635, -0.0089, 88, 16), (-0.4058, 0.006, 193, 32), (0.35, 0, 203, 32), (0.3, 0.02, 1, 8), (-0.45, -0.02, 1, 32),
@@ -141,6 +143,7 @@ def varying_surfaces():
     # a full-weight column or row across one lower weight, and steep ramps at random weights
     yield from line_surfaces()
     yield from steep_line_surfaces()
+    yield from low_line_surfaces()
     yield from steep_surfaces()
 
 
@@ -187,6 +190,26 @@ def steep_line_surfaces():
                 level = int(rng.integers(50, 101))
                 across = sign * rng.uniform(0.2, 0.45)
                 along = rng.uniform(0.05, 0.25) * rng.choice([-1, 1])
+                slopes = (along, across) if line == "column" else (across, along)
+                cases.append((line, index, level, *slopes))
+    for line, index, level, row_slope, column_slope in cases:
+        phase = gen_cases.quantize(gen_cases.ramp(row_slope, column_slope))
+        for limit in STEEP_LINE_LIMITS:
+            yield (f"ramp {row_slope:.4f}, {column_slope:.4f}", f"{line} {index} of 255 in weight {level}", limit, phase,
+                   line_weights(level, line, index))
+
+
+def low_line_surfaces():
+    """Full-weight columns and rows in one weight of 30 to 49 under ramps that cross them at 0.2 to 0.49 turn a pixel."""
+    cases = [("row", 15, 31, -0.39, 0.068), ("row", 36, 31, -0.4337, -0.0054)]
+    rng = np.random.default_rng(LOW_LINE_SEED)
+    for line in ("column", "row"):
+        for sign in (1, -1):
+            for _ in range(LOW_LINE_COUNT):
+                index = int(rng.integers(1, SIZE - 1))
+                level = int(rng.integers(30, 50))
+                across = sign * rng.uniform(0.2, 0.49)
+                along = rng.uniform(0, 0.3) * rng.choice([-1, 1])
                 slopes = (along, across) if line == "column" else (across, along)
                 cases.append((line, index, level, *slopes))
     for line, index, level, row_slope, column_slope in cases:
@@ -254,6 +277,24 @@ UNCONVERGED = {
 }
 
 
+# Listed misses: full-weight lines in weights 30 to 49 under steep ramps, where the 16-bit read of r and the
+# 16-bit passes of the transform, z and p round away the residual of the bulk below the line (design review row
+# DR-67). Each must still miss its bound, so that a mend shows up as a failure until it leaves this list.
+LISTED_MISSES = {
+    ("ramp -0.3900, 0.0680", "row 15 of 255 in weight 31", 16),
+    ("ramp -0.4337, -0.0054", "row 36 of 255 in weight 31", 16),
+    ("ramp -0.4337, -0.0054", "row 36 of 255 in weight 31", 32),
+    ("ramp 0.2156, 0.3080", "column 56 of 255 in weight 31", 16),
+    ("ramp 0.2041, -0.4524", "column 53 of 255 in weight 37", 16),
+    ("ramp 0.2041, -0.4524", "column 53 of 255 in weight 37", 32),
+    ("ramp 0.2511, -0.2297", "row 36 of 255 in weight 39", 16),
+    ("ramp 0.4560, -0.1625", "row 7 of 255 in weight 40", 16),
+    ("ramp 0.3983, -0.0865", "row 39 of 255 in weight 39", 16),
+    ("ramp -0.4886, -0.0613", "row 12 of 255 in weight 37", 16),
+    ("ramp -0.4564, -0.0869", "row 2 of 255 in weight 32", 16),
+}
+
+
 def parameters():
     for key in SURFACES:
         yield pytest.param(*key, id=f"{key[0]}, {key[1]}, limit {key[2]}")
@@ -301,6 +342,11 @@ def test_unconverged_regions_are_present():
     assert UNCONVERGED <= set(SURFACES)
 
 
+def test_listed_misses_are_present():
+    assert LISTED_MISSES <= set(SURFACES)
+    assert not LISTED_MISSES & UNCONVERGED
+
+
 @pytest.mark.parametrize("surface, weights, limit", list(parameters()))
 def test_clean_surface_error(errors, surface, weights, limit):
     key = surface, weights, limit
@@ -309,10 +355,13 @@ def test_clean_surface_error(errors, surface, weights, limit):
         assert pcg > CONVERGED, f"{surface}, {weights}, limit {limit}: the PCG is {pcg * 1024:.2f} output LSBs off"
         return
     bound = SURFACES[key][2]
-    assert rms <= bound, (
-        f"{surface}, {weights}, limit {limit}: RMS {rms:.5f} turn ({rms * 1024:.2f} output LSBs),"
-        f" bound {bound:.5f}, double-precision PCG {pcg * 1024:.2f} output LSBs"
-    )
+    message = (f"{surface}, {weights}, limit {limit}: RMS {rms:.5f} turn ({rms * 1024:.2f} output LSBs),"
+               f" bound {bound:.5f}, double-precision PCG {pcg * 1024:.2f} output LSBs")
+    if key in LISTED_MISSES:
+        assert pcg <= CONVERGED, f"{message}: listed as a miss, but the PCG has not converged"
+        assert rms > bound, f"{message}: listed as a miss, but within the bound"
+        pytest.xfail(f"listed miss (DR-67): {message}")
+    assert rms <= bound, message
 
 
 # Rails that no clean region reaches: r, r as the transform reads it, and the passes of the transform
