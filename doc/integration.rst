@@ -8,130 +8,141 @@ stream leaves for segmentation on the east. These notes give what the top needs 
 test the instances. The ports and packets are defined in the interface note (Interface of the phase unwrapper), and the
 arithmetic, schedules and floorplan in the plan (Phase unwrapper plan).
 
-These notes describe release 2.2 as laid out in L5, the layout of commit ``f8f6eb4`` (finer ``r``, ``q`` and
-transform) with the flow of release 2.1. L5 stands in the outline frozen at RTL freeze and keeps the abstract and pin
-places of L1, the layout of the RTL freeze itself (commit ``86112ef``), and of L2 and L4, the layouts of releases 2.0
-and 2.1. Every figure names its source:
+These notes describe release 2.3 as laid out in L6, the layout of commit ``a7fb698`` (27-bit ``r`` under a code
+rounded to nearest, ``q`` at the scale of ``r`` and a step aim of 21 bits) with the flow of release 2.2 unchanged.
+Commit ``edc6513`` changes an assertion only and alters no gate. L6 stands in the outline frozen at RTL freeze and
+keeps the abstract and pin places of L1, the layout of the RTL freeze itself (commit ``86112ef``), and of L2, L4 and
+L5, the layouts of releases 2.0, 2.1 and 2.2. Every figure names its source:
 
-- the flow's stage logs and reports of L5
-- ``make checks`` on L5 (scan chains, clock tree, design rules and timing models on its netlist, four-state simulation
-  and bank read latency on its RTL)
-- the area survey (``flow/area_survey.py``) of L5's synthesized and final netlists
-- sign-off's record checks on L5 (bench, size, placement, routing, power, slack, constrained, exceptions), run R34,
+- the flow's stage logs and reports of L6
+- ``make checks`` on L6 (scan chains, clock tree and timing models on its netlist, four-state simulation and bank
+  read latency on its RTL)
+- the area survey (``flow/area_survey.py``) of L6's synthesized and final netlists
+- sign-off's record checks on L6 (bench, size, placement, routing, power, slack, constrained, exceptions), run R36,
   called the record run below, all of which passed
 - the hand-off views themselves
 
-The release run R35 rebuilds L5 from a clean clone of commit ``cdae0f9`` and runs every check of sign-off. It alone
-gives the IR drop, the design rules and connectivity of the GDS, the electrical limits, the gate-level runs and the
-clock arrival at the port registers, and these notes leave those figures to its record
-(``runs/025_finer_arithmetic.rst``).
+No release run (``make signoff`` with ``--release``, which rebuilds the layout from a clean clone and runs every
+check of sign-off) was made on L6. The IR drop, the design rules and connectivity of the GDS, the electrical limits,
+the gate-level runs and the clock arrival at the port registers come from that run alone, so these notes give none of
+them for L6.
 
 ``make handoff`` writes the hand-off views under ``build/unwrap/handoff``: the abstract LEF, Liberty timing models at
 SS and FF, the routed netlist, SPEF at SS and FF, the SDC of the modes ``func`` and ``shift``, and the scan
 description (chains, flop order, inversions and test conditions). The abstract, the models, the SDC and the scan
-description are kept in ``views/`` (Hand-off views), where the copies of L5 (commit ``79449d3``) are byte for byte
+description are kept in ``views/`` (Hand-off views), where the copies of L6 (commit ``c0bd5fe``) are byte for byte
 those that ``make handoff`` wrote, and sign-off holds them to the ones it rebuilds.
 
-Release 2.2
+Release 2.3
 -----------
 
-Release 2.2 makes the arithmetic finer, so that clean regions with full-weight lines, steep ramps or widely spread
-weights come back within the plan's bounds wherever the double-precision PCG has converged, and is laid out again in
-the same outline with the flow unchanged. The ports, packets, pin places, abstract (``views/unwrap.lef`` is byte for
-byte that of releases 2.0 and 2.1), supply grid and cycle counts do not change. A top that placed release 2.1 changes
-nothing in placement, pins or supply, and must change the following:
+Release 2.3 changes the formats of ``r`` and ``q`` and the aim of the scale step (plan, Arithmetic), and is laid out
+again in the same outline with the flow of release 2.2 unchanged. The ports, packets, pin places, abstract
+(``views/unwrap.lef`` is byte for byte that of releases 2.0 to 2.2), supply grid and cycle counts do not change. A top
+that placed release 2.2 changes nothing in placement, pins or supply, and must change the following:
 
 - **Views.** The timing models, the SDC of both modes, the scan description, the netlist and the SPEF are new. The
   SDC refers the port delays to another register near the mean clock arrival. The scan description has 16 chains of
-  1,892 or 1,893 flops instead of 1,818 or 1,819, so scan patterns must be generated again.
-- **Clock.** The block's clock tree is longer, by 16 to 17 ps at SS and 8 to 9 ps at FF in the models' clock tree
-  path (table below). A top that balances ``clk_core`` against the models must do so again with the new ones. The
-  insertion delay at SS now keeps the least margin of the block (Margins and open items).
-- **Output values.** ``r`` is held 7 bits finer, at 2^-(21 + h) in 23 bits, and stored in 16 bits as a 14-bit
-  mantissa and a 2-bit code. ``q`` has 27 bits. The transform engine is 24 bits wide with 7 DCT-III fraction bits,
-  passes A and B shift by 4 and 2, the eigenvalue scaling keeps more fine bits and pass C's output keeps fraction
-  bits. The scale step is also bounded by the last ``p``, and the first iteration never steps up (plan, Arithmetic,
-  Scale, Stencil results, Dot products, Vector updates, and Transform and eigenvalues). The output pixels and the
-  residual of the status word differ from release 2.1's on nearly every region, and a solve that ends by convergence
-  can end at another iteration. The packets, flags and the iteration count's meaning do not change.
-- **Accuracy.** Clean regions of one weight come back within 2 output LSBs RMS, and clean regions whose weights vary
-  at 1 to 7 wherever the double-precision PCG has converged. Full-weight lines across weights 50 to 100 come back at
-  0.9 to 4.8 output LSBs at limit 32, and a column of 255 in weight 40 at 5.3 at limit 16 (plan, Accuracy). A ramp of
-  0.4 and -0.01 turn a pixel at weight 255, which release 2.1 returned 66.8 output LSBs off at limit 16, now comes
-  back at 1.72 (``runs/025_finer_arithmetic.rst``). At limit 8, full-weight lines on which the double-precision PCG
-  itself is more than one output LSB off are given in the plan with both figures.
-- **Residual.** The residual field keeps its unit of 2^-28 turns squared and its rounding ``rnd(r.r, 2h)``
-  (Interface of the phase unwrapper, status word). A clean full-weight region now settles near 1e-6 to 7e-6 turn2
-  (plan, Accuracy), against about 2e-5 in release 2.1, so a threshold set for release 2.1 can end such a solve at
-  another iteration.
-- **Power.** The top must budget 91.22 mW an instance at TT on the workload, 3.28 mW more than for release 2.1
-  (Supply).
+  1,908 or 1,909 flops, 30,543 scan flops in all, where release 2.2 had 1,892 or 1,893, so scan patterns must be
+  generated again.
+- **Clock.** The block's clock tree is shorter, by 7.1 to 10.5 ps at SS and 3.6 to 4.9 ps at FF in the models' clock
+  tree path (table below). A top that balances ``clk_core`` against the models must do so again with the new ones.
+- **Output values.** ``r`` is held at 2^-(21 + h) in 27 bits and stored in 16 bits as a 13-bit mantissa ``m`` and a
+  3-bit code ``c`` worth ``m << 2c``, rounded to nearest. Where the rounding carries out of the mantissa, the next
+  code holds the value. The transform reads ``r`` saturated to 16 bits. ``q`` is held at the scale of ``r`` in 30
+  bits, p.q rounds each product by 9 bits, and the update of ``r`` takes ``scale(q, alpha, 2)``. The step aims ``r``
+  at 21 magnitude bits instead of 20 and can step down by up to 6 (plan, Arithmetic, Scale, Stencil results, Dot
+  products and Vector updates). The output pixels and the residual of the status word differ from release 2.2's, and
+  a solve that ends by convergence can end at another iteration. The packets, flags and the iteration count's meaning
+  do not change.
+- **Accuracy.** Clean regions of one weight come back within 1.6 output LSBs RMS at every weight level and limit, over
+  ramps of up to 0.49 turn a pixel down the rows or across the columns. Clean regions whose weights vary miss the
+  plan's bound of 7 output LSBs RMS on full-weight lines in weights 30 to 49 under steep ramps, up to 41.4 at limit 16
+  (Margins and open items). The 174 other such regions of the accuracy test come back at 0.4 to 4.3 wherever the
+  double-precision PCG has converged. Among them, full-weight columns and rows in weights 50 to 100 come back at 0.8 to 2.4 at limits 8 to 32, those crossed by
+  ramps of 0.2 to 0.45 turn a pixel included, and in weight 40 a band of two columns of 255 at 3.0 and a single
+  column at 4.3 at limit 16. Over 180 random columns of 255 in one weight of 50 to 70 under 0.1 to 0.25 turn a row
+  and 0.2 to 0.4 a column at limit 32, and 40 rows under the same ramps turned, the largest errors are 3.2 and 3.5
+  (plan, Accuracy). Full-weight lines on which the double-precision PCG has not converged at limit 8 are given under
+  Margins and open items.
+- **Residual.** The residual field keeps its unit of 2^-28 turns squared and its rounding ``rnd(r.r, 2h)`` (Interface
+  of the phase unwrapper, status word). r.r reads each ``r`` saturated to 16 bits at 2^-(14 + h), so where ``r``
+  grows past 22 magnitude bits in pass F, the field and the convergence test read low for that iteration (plan,
+  Arithmetic, Dot products). A clean region of one weight settles at 9e-8 to 8e-6 turn2 within eight iterations
+  (plan, Accuracy), so a threshold set for release 2.2 can end such a solve at another iteration.
+- **Power.** The top must budget 93.63 mW an instance at TT on the workload, 2.41 mW more than for release 2.2, all
+  of it in the standard cells (52.05 against 49.64 mW). The SRAMs' figure does not change (Supply).
 
-A top that placed release 2.0 must also take the residual field of release 2.1 (layout L4, commit ``c154dbc``). Since
-that release the field is rounded from the internal sum at 2^-(28 + 2h), with the scale ``h`` of the pass that wrote
-``r``, and the converged bit compares it with T x 2^12, so the bit and the field agree for every ``h``. T keeps its
-unit. The other changes of release 2.1 are superseded by those above.
+A top that placed release 2.1 or earlier must also take the changes of release 2.2 (layout L5, commit ``f8f6eb4``),
+whose formats of ``r`` and ``q`` release 2.3 supersedes: the transform engine is 24 bits wide with 7 DCT-III fraction
+bits, passes A and B shift by 4 and 2, the eigenvalue scaling keeps more fine bits, pass C's output keeps fraction
+bits, and the scale step is also bounded by the last ``p``, so the first iteration never steps up (plan, Arithmetic,
+Scale, and Transform and eigenvalues). A top that placed release 2.0 must also take the residual field of release 2.1
+(layout L4, commit ``c154dbc``): the field is rounded from the internal sum at 2^-(28 + 2h), with the scale ``h`` of
+the pass that wrote ``r``, and the converged bit compares it with T x 2^12, so the bit and the field agree for every
+``h``. T keeps its unit.
 
-Sign-off counts 21,481.6 um2 of standard cells in L5 with its tie cells, which the flow's figure of 21,471 um2 leaves
-out. That misses release 2.0's area goal of 19,856 um2 by 1,626 um2 (Margins and open items). Synthesis grows by
-1,431 um2 over L4's, most of it in the transform engines (7,134.8 against 6,376.6 um2) and the vector unit (2,602.2
-against 2,210.5). The spare stage lays 79 grid and 15 channel clusters by the rule of release 2.0, 2,147 cells with 79
-flops and 237.1 um2 of cell area (area survey of L5's final netlist), and no spare is in use.
+Sign-off counts 21,710.5 um2 of standard cells in L6 with its tie cells, which the flow's figure of 21,700 um2 leaves
+out. That is 228.9 um2 more than L5 and misses release 2.0's area goal of 19,856 um2 by 1,854.5 um2 (Margins and open
+items). Synthesis grows by 175 um2 over L5's, most of it in the vector unit (2,819.2 against 2,602.2 um2), while the
+transform engines shrink (7,054.2 against 7,134.8 um2). The spare stage lays 79 grid and 15 channel clusters by the
+rule of release 2.0, 2,147 cells with 79 flops and 237.1 um2 of cell area (area survey of L6's final netlist), and no
+spare is in use.
 
-.. list-table:: Release 2.2 against release 2.1
+.. list-table:: Release 2.3 against release 2.2
    :header-rows: 1
 
    * - Figure
-     - Release 2.1 (L4)
      - Release 2.2 (L5)
-     - Source for L5
+     - Release 2.3 (L6)
+     - Source for L6
    * - synthesized netlist
-     - 111,965 cells, 16,469.6 um2
      - 126,892 cells, 17,900.6 um2
+     - 127,891 cells, 18,075.5 um2
      - area survey of ``1_synth.v``
    * - standard cells, um2
-     - 19,835
      - 21,482
+     - 21,711
      - record run, ``placement``
    * - utilization of the core
-     - 47.9%
      - 50.3%
-     - ``make check-rules``
+     - 50.6%
+     - the flow's final stage (``9_final``)
    * - scan flops
-     - 29,100 in 16 chains, 79 spare flops
      - 30,277 in 16 chains, 79 spare flops
-     - ``make check-scan``
+     - 30,543 in 16 chains, 79 spare flops
+     - ``make check-scan``, area survey of ``9_final.v``
    * - setup at SS, ``func``
-     - +10.8 ps
      - +17.3 ps
+     - +5.8 ps
      - record run, ``slack``
    * - hold at FF
-     - +8.0 ps
      - +8.1 ps
+     - +8.2 ps
      - record run, ``slack``
    * - clock insertion, SS and FF
-     - 326.9 and 229.8 ps
      - 344.9 and 239.0 ps
+     - 338.9 and 235.6 ps
      - ``make check-clock``
    * - clock skew, SS and FF
-     - 58.4 and 49.7 ps
      - 60.6 and 51.5 ps
+     - 62.6 and 51.8 ps
      - ``make check-clock``
    * - clock tree path in the model at SS, min and max (rising, 20 ps at ``clk_core``)
-     - 238.4 and 303.5 ps
      - 254.2 and 320.8 ps
+     - 243.7 and 313.7 ps
      - ``views/unwrap_ss.lib``
    * - the same at FF
-     - 163.1 and 216.2 ps
      - 170.6 and 224.8 ps
+     - 165.7 and 221.2 ps
      - ``views/unwrap_ff.lib``
    * - signal wire
-     - 772.7 mm
      - 840.4 mm
+     - 989.5 mm
      - record run, ``routing``
    * - power at TT on the workload
-     - 87.94 mW
      - 91.22 mW
+     - 93.63 mW
      - record run, ``power``
    * - cycles of a four-iteration region
      - 32,131
@@ -301,21 +312,21 @@ M9 and the threshold implants. The top can route nothing over an instance, not e
 the upstream block, the instances and segmentation go around them, and the top's M9 reaches the block only on its
 supply pins.
 
-Inside, the record run finds all 147,851 signal nets routed on M2 to M7 with no open, short or rule violation, in
-840.4 mm of wire. The design-rule and layout-versus-schematic checks of the GDS run in the release run R35 only. The
-kit has no LVS deck, so the latter traces the metal and vias to the cells' pins.
+Inside, the record run finds all 149,480 signal nets routed on M2 to M7 with no open, short or rule violation, in
+989.5 mm of wire. The design-rule and layout-versus-schematic checks of the GDS run in a release run only, and none was
+made on L6. The kit has no LVS deck, so the latter traces the metal and vias to the cells' pins.
 
 Clock
 -----
 
 ``clk_core`` enters on M5 at x = 3.18 um on the south edge, about 1 um east of the core's southwest corner. The tree
-inside is built from SLVT buffers, 1,172 of them from the tree builder (L5's clock tree stage), 86 clock gates and a
+inside is built from SLVT buffers, 1,259 of them from the tree builder (L6's clock tree stage), 86 clock gates and a
 BUFx12 at the clock pin of each macro. The gates are the units' own and those of single registers, wide enabled
 registers, tile words and macros in the crossbar, its banks and the egress. Insertion delays count from the port with
 the port's driving cell (BUFx2_ASAP7_75t_L), over every flop and SRAM clock pin, on extracted routing with the 5% late
 derate.
 
-.. list-table:: Clock insertion delay (``make check-clock`` on L5)
+.. list-table:: Clock insertion delay (``make check-clock`` on L6)
    :header-rows: 1
 
    * - Corner
@@ -323,22 +334,23 @@ derate.
      - Latest
      - Skew
    * - SS
-     - 284.3 ps (SRAM of ``u_bank_x0``)
-     - 344.9 ps (``u_ingress.cfg_limit[3]``)
-     - 60.6 ps
+     - 276.3 ps (SRAM of ``u_bank_p1``)
+     - 338.9 ps (``u_xbar.u_bank_t0.rd_data[90]``)
+     - 62.6 ps
    * - FF
-     - 187.5 ps (the same SRAM)
-     - 239.0 ps (``g_lane[3].u_lane.coef_index[3]``)
-     - 51.5 ps
+     - 183.9 ps (the same SRAM)
+     - 235.6 ps (the same flop)
+     - 51.8 ps
 
-The largest clock transition in the tree is 77.8 ps at SS and 71.8 ps at FF (the same check), where the constraints
+The largest clock transition in the tree is 76.4 ps at SS and 65.9 ps at FF (the same check), where the constraints
 set no limit.
 
 The port budgets count from the mean clock arrival at the registers on port paths, not from the pin. The top must
 therefore balance each instance's ``clk_core`` pin as a sink with an insertion delay equal to that mean. Sign-off's
 timer refers the budgets to a register near the mean. Sign-off's ``clocks`` check gives that mean and the skew among
-the port registers, and on L5 it runs in the release run R35. The Liberty models carry the block's clock tree path
-(``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk_core``, Release 2.2) for a tree builder that reads it.
+the port registers, and it runs in a release run only, which L6 has not had. The Liberty models carry the
+block's clock tree path (``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk_core``, Release 2.3) for a tree
+builder that reads it.
 The hand-off SDC refers the port delays to one register near the mean (``-reference_pin``).
 
 Port timing
@@ -418,34 +430,35 @@ chained without combinational loops.
      - Setup at SS
      - Hold at FF
    * - ``in_data``
-     - 154.2 ps (into ``u_ingress.beat_data[1]``)
-     - 23.3 ps (into ``u_ingress.beat_data[25]``)
+     - 174.7 ps (into ``u_ingress.beat_data[0]``)
+     - 8.3 ps (into ``u_ingress.beat_data[41]``)
    * - ``in_valid``
-     - 166.5 ps (into ``u_ingress.ready``)
-     - 33.7 ps (into ``u_ingress.beat_valid``)
+     - 112.8 ps (into ``u_ingress.ready``)
+     - 29.8 ps (into ``u_ingress.beat_valid``)
    * - ``in_last``
-     - 181.4 ps
-     - 37.0 ps
+     - 231.0 ps
+     - 28.3 ps
    * - ``rst_core_n``
-     - 209.2 ps (into ``rst_port_n``)
-     - 35.6 ps
+     - 181.4 ps (into ``rst_port_n``)
+     - 36.8 ps
    * - ``out_ready``
-     - 122.3 ps (into ``u_egress.out_last``)
-     - 25.2 ps (into ``u_egress.status_sent``)
+     - 121.5 ps (into the enable of ``u_egress.u_cg_out``)
+     - 19.6 ps (into ``u_egress.out_last``)
    * - ``out_data``
-     - 160.3 ps (``out_data[61]`` from ``rst_port_n``)
-     - 63.8 ps
+     - 169.6 ps (``out_data[61]`` from ``rst_port_n``)
+     - 66.8 ps
    * - ``out_valid``
-     - 180.6 ps (from ``rst_port_n``)
-     - 83.6 ps
+     - 196.9 ps (from ``rst_port_n``)
+     - 98.0 ps
    * - ``in_ready``, ``out_last``
-     - 244.7 and 277.9 ps
-     - 75.4 and 76.4 ps
+     - 170.5 and 256.5 ps
+     - 131.6 and 92.0 ps
 
-The least port slack at SS is on ``out_ready`` (122.3 ps), whose path into the enable of ``u_egress.u_cg_out`` keeps
-139.0 ps. The endpoint tables keep only the worst path of each endpoint. At SS that path starts at ``in_data`` for each of
-the 48 bits of ``u_ingress.beat_data``, so no ``in_data`` path is hidden behind another, and at ``rst_port_n`` for
-``out_data[63:61]``, which carry the region number.
+The least port slacks at SS are on ``in_valid`` and ``out_ready``, the two inputs whose paths pass logic before a
+register or gate (Boundary registers). At FF the least is on ``in_data``, within 0.1 ps of the block's least hold
+slack (Margins and open items). The endpoint tables keep only the worst path of each endpoint. At SS that path starts
+at ``in_data`` for each of the 48 bits of ``u_ingress.beat_data``, so no ``in_data`` path is hidden behind another,
+and at ``rst_port_n`` for ``out_data[63:61]``, which carry the region number.
 
 Reset
 -----
@@ -459,30 +472,30 @@ must restart the upstream at a packet header and make segmentation drop the regi
 The reset must be held low for at least 8 cycles. ``in_ready`` and ``out_valid`` are ANDed with ``rst_port_n``, so
 both fall right after the first edge that samples ``rst_core_n`` low and stay low during the reset. The beats
 transferred at that edge are handled as the interface note (Reset) says, and a region in progress is abandoned without
-its status beat. The region number returns to 0. After release, ``in_ready`` is high from the third edge after the first edge that samples
-``rst_core_n`` high, so the first beat can be taken at the fourth. The interface note allows up to 6 cycles.
-``out_valid`` stays low until the next region's output. The block then waits for a header with the limit at 32 and
-the threshold at 0. The memories are not cleared.
+its status beat. The region number returns to 0. After release, ``in_ready`` is high from the third edge after the
+first edge that samples ``rst_core_n`` high, so the first beat can be taken at the fourth. The interface note allows
+up to 6 cycles. ``out_valid`` stays low until the next region's output. The block then waits for a header with the
+limit at 32 and the threshold at 0. The memories are not cleared.
 
 The testbench checks this on every reset that it drives. Its runs ``reset`` and ``idle`` passed on the RTL of
-``f8f6eb4`` in the record run, with resets during ingress, solve and egress. The gate-level runs on the synthesized
-and the final netlist belong to the release run R35.
+``a7fb698`` with the assertion of ``edc6513`` in the record run, with resets during ingress, solve and egress. The
+gate-level runs on the synthesized and the final netlist belong to a release run and were not run on L6.
 
 Scan
 ----
 
-The block has 16 scan chains of 1,892 or 1,893 flops, 30,277 scan flops in all (``make check-scan`` and the scan
-description of L5). The 79 spare flops are scan flops off the chains. Chain ``i`` runs from ``scan_in[i]`` to
+The block has 16 scan chains of 1,908 or 1,909 flops, 30,543 scan flops in all (``make check-scan`` and the scan
+description of L6). The 79 spare flops are scan flops off the chains. Chain ``i`` runs from ``scan_in[i]`` to
 ``scan_out[i]``, and the pairs stand in order from west to east, one in each sixteenth of the south edge. The chains
 keep each clock gate's flops together and, within that, the flops of one clock leaf. The kit's scan flop has an
 inverting output only, so each chain inverts the data once per flop and once per inverter along it. The scan
 description (``views/unwrap_scan.txt``) gives every flop in shift order with its inversion parity, and the test
 conditions.
 
-Shift runs at 10 ns (mode ``shift``). A full load or unload takes 1,893 cycles (18.9 us), and the shift simulation of
-all 16 chains on L5's final netlist passes in 2,040 cycles (``make check-scan``). ``scan_en`` high selects the scan
+Shift runs at 10 ns (mode ``shift``). A full load or unload takes 1,909 cycles (19.1 us), and the shift simulation of
+all 16 chains on L6's final netlist passes in 2,056 cycles (``make check-scan``). ``scan_en`` high selects the scan
 input of every flop and opens every clock gate, all 86 of them taking it as their test enable. It must be held low in
-functional operation, which the mode ``func`` assumes (case analysis 0). The shift setup slack is +5.13 ns at SS
+functional operation, which the mode ``func`` assumes (case analysis 0). The shift setup slack is +5.12 ns at SS
 (record run).
 
 Supply
@@ -503,46 +516,46 @@ above M7.
      - Value
      - Source
    * - total at TT on the workload, 889 ps
-     - 91.22 mW
+     - 93.63 mW
      - record run
    * - SRAMs, with 4 mW added to each
      - 41.58 mW
      - record run
    * - clock tree and gates
-     - 8.21 mW
+     - 8.59 mW
      - record run
    * - flip-flops
-     - 27.96 mW
+     - 28.96 mW
      - record run
    * - combinational cells and buffers
-     - 13.47 mW
+     - 14.50 mW
      - record run
    * - leakage at TT (25 C, 0.7 V), the SRAMs' included
-     - 1.53 mW
+     - 1.54 mW
      - record run
    * - leakage at SS and FF
-     - not measured on L5
-     -
+     - not measured on L6
+     - ``make power-record``, not run on L6
    * - static IR drop on the workload, VDD and VSS, limit 3%
      - not in the record run
-     - release run R35, ``ir``
+     - ``ir`` of a release run, not run on L6
 
 The SRAM's Liberty is the kit's placeholder, so the power analysis adds 4 mW to each of the nine macros, as the
 requirements assume, and 5.58 mW of the SRAMs' figure comes from their view. The IR drop holds only as far as that
 assumption does. The activity comes from the workload run without cell delays, so glitch power is left out. The
-leakage at SS and FF was read by ``make power-record`` in earlier releases, and that has not been run on L5. Four
-instances take about 365 mW at TT on this workload, against 352 mW for release 2.1.
+leakage at SS and FF was read by ``make power-record`` in earlier releases. Four instances take about 375 mW at TT
+on this workload, against 365 mW for release 2.2.
 
 SRAM timing view
 ----------------
 
 ``fakeram_256x128`` has a typical Liberty view only, and it stands in at SS and FF. Its own arcs therefore carry a
 derate of 10% early and late (constraints/derates.sdc), where every other cell and net carries 5%. Paths into and out
-of the macros are estimates for that reason. In the record run they keep at least 454.6 ps of setup slack at SS and
-16.0 ps of hold slack at FF, both on write data (``u_bank_p1`` at SS, ``u_bank_p0`` at FF). The least hold slack into
-an address is 21.5 ps (``u_bank_p0``). In the seven banks without a write buffer the crossbar's write data register
-drives the macro's pins across the channel, which is where both figures lie. Each macro's clock comes from its own
-gate at the channel mouth, through a BUFx12 at the clock pin.
+of the macros are estimates for that reason. In the record run they keep at least 456.9 ps of setup slack at SS, on
+write data (``u_bank_p0``), and 18.2 ps of hold slack at FF, on an address (``u_bank_x1``). The least hold slack into
+write data is 18.9 ps (``u_bank_w``). In the seven banks without a write buffer the crossbar's write data register
+drives the macro's pins across the channel, which is where the setup figure and the least write-data hold lie. Each
+macro's clock comes from its own gate at the channel mouth, through a BUFx12 at the clock pin.
 
 Throughput
 ----------
@@ -563,7 +576,7 @@ order. Passes B and D wait 7 cycles more for the second tile set, which pass B g
 indices, so an iteration is 129 cycles shorter. The first region after a reset takes one cycle more, because the
 egress's read credit (``can_issue``) starts cleared after a reset.
 
-.. list-table:: Cycles at full rate in the record run's bench (RTL of ``f8f6eb4``)
+.. list-table:: Cycles at full rate in the record run's bench (RTL of ``a7fb698`` with the assertion of ``edc6513``)
    :header-rows: 1
 
    * - Run and case
@@ -582,7 +595,7 @@ egress's read credit (``can_issue``) starts cleared after a reset.
 Only the workload run prints the region's own count. The case total in the table is 7 cycles above N(n), since a case
 total counts from the start of the case, whose configuration packet comes before the region's header. The other cases
 (limit32, early_stop, saturate, zero_weights and limit1) run with random stalls at one port or both in the bench, so
-their release 2.2 cycles at full rate were not measured. A solve that ends on a zero divisor stops early within an
+their release 2.3 cycles at full rate were not measured. A solve that ends on a zero divisor stops early within an
 iteration, and a division with a zero numerator takes 2 cycles.
 
 The bench's limit is 40,000 cycles for a four-iteration region, so up to 5 iterations (39,125 cycles) fit it. At
@@ -601,39 +614,39 @@ Margins and open items
      - Source
    * - setup, SS, ``func``
      - 0
-     - +17.3 ps
-     - 17.3 ps
+     - +5.8 ps
+     - 5.8 ps
      - record run
    * - setup, SS, ``shift``
      - 0
-     - +5.13 ns
-     - 5.13 ns
+     - +5.12 ns
+     - 5.12 ns
      - record run
    * - hold, FF
      - 0
-     - +8.1 ps
-     - 8.1 ps
+     - +8.2 ps
+     - 8.2 ps
      - record run
    * - clock insertion delay, SS
      - 350 ps
-     - 344.9 ps
-     - 5.1 ps
+     - 338.9 ps
+     - 11.1 ps
      - ``make check-clock``
    * - clock insertion delay, FF
      - 350 ps
-     - 239.0 ps
-     - 111.0 ps
+     - 235.6 ps
+     - 114.4 ps
      - ``make check-clock``
    * - clock skew, SS
      - 80 ps
-     - 60.6 ps
-     - 19.4 ps
+     - 62.6 ps
+     - 17.4 ps
      - ``make check-clock``
    * - static IR drop, worse rail
      - 3%
      - not in the record run
      -
-     - release run R35, ``ir``
+     - ``ir`` of a release run, not run on L6
    * - cycles of a four-iteration region
      - 40,000
      - 32,131
@@ -641,13 +654,13 @@ Margins and open items
      - record run
    * - timing models against the netlist
      - 3 ps
-     - 0.79 ps at SS, 0.42 ps at FF
-     - 2.21 ps
+     - 0.86 ps at SS, 0.46 ps at FF
+     - 2.14 ps
      - ``make check-model``
    * - standard-cell area, spares included (goal)
      - 19,856 um2
-     - 21,481.6 um2
-     - missed by 1,625.6 um2
+     - 21,710.5 um2
+     - missed by 1,854.5 um2
      - record run, ``placement``
    * - die area (goal)
      - 70,083.7 um2
@@ -655,24 +668,30 @@ Margins and open items
      - met
      - record run, ``placement``
 
-The clock insertion delay at SS keeps the least margin, 5.1 ps, at ``u_ingress.cfg_limit[3]``. A top-level tree that
-reaches ``clk_core`` with a slower slew than the BUFx2 drive assumed here adds to the block's insertion delay and eats
-into that figure first. Hold at FF keeps 8.1 ps on a scan hop in a transform multiplier
-(``g_lane[1].u_lane.u_dct.g_level[1].u_multiplier``, ``mantissa[4]`` to ``mantissa[10]``), and setup at SS keeps
-17.3 ps from the sequencer's weight shift into the stencil's input weights (``u_seq.weight_shift[2]`` to
-``u_stencil.input_w[22]``). The kit's slew and capacitance limits are checked by the electrical check of the release
-run R35.
+Setup at SS keeps the least margin, 5.8 ps, in the eigenvalue reciprocal of lane 3, from the seed into the Newton
+step's product of its high bits (``g_lane[3].u_lane.u_eigen.seed_s4[7]`` to ``step_high_s5[24]``). Hold at FF keeps
+8.2 ps on a scan hop in a transform engine, from a multiplier's decoded table into the equalizer
+(``g_lane[1].u_lane.u_dct.g_level[3].u_multiplier.g_table_decoded.slot[0]`` to
+``g_lane[1].u_lane.u_dct.u_equalize.stage[3][14]``). The clock insertion delay at SS keeps 11.1 ps, at
+``u_xbar.u_bank_t0.rd_data[90]``. A top-level tree that reaches ``clk_core`` with a slower slew than the BUFx2 drive
+assumed here adds to the block's insertion delay and eats into that figure. The kit's slew and capacitance limits
+are checked by sign-off's electrical check in a release run, which was not run on L6.
 
 Open:
 
-- The clock tree was not built again for the insertion delay at SS.
-- The standard-cell area misses release 2.0's goal. Three attempts at synthesis did not win it back
-  (``runs/025_finer_arithmetic.rst``), and the block is not signed off against that goal. The frozen outline is met.
-- At limit 8, clean regions with full-weight columns or rows in weights 40 to 68 come back 4.7 to 90.9 output LSBs
-  RMS off, where the double-precision PCG itself is 1.3 to 80.5 off. The plan measures such lines within the bounds
+- The standard-cell area misses release 2.0's goal. Release 2.2's three attempts at synthesis did not win it back
+  (``runs/025_finer_arithmetic.rst``), none was made on release 2.3's RTL, and the block is not signed off against
+  that goal. The frozen outline is met.
+- Full-weight columns and rows in a weight of 30 to 49 under ramps that cross them at 0.2 to 0.49 turn a pixel come
+  back up to 41.4 output LSBs RMS off at limit 16 and 9.5 at limit 32, where the double-precision PCG is within 0.013
+  and the plan's bound is 7. Over 84 random such lines, 33 miss it at limit 16 and one at limit 32. The 16-bit read
+  of ``r`` and the 16-bit passes of the transform, ``z`` and ``p`` round away the residual below the line (plan,
+  Accuracy). The output pixels of such a region are wrong, and the top must not rely on the bound there.
+- At limit 8, clean regions with full-weight columns or rows in weights 40 to 68 come back 1.8 to 96.1 output LSBs
+  RMS off, where the double-precision PCG itself is 1.3 to 80.5 off. The plan measures such lines within its bounds
   at limits 16 and 32 (plan, Accuracy).
 - The spacing between instances and the top's channels on the west and east edges are not checked against a top
   route.
 - The SRAM timing and power are estimates from its typical view and the 4 mW assumption.
 - The IR drop is computed for the block alone, fed at its M9 pins. The drop of the top's grid comes on top of it.
-- The cycles at full rate of the cases other than the workload and half_turn were not measured on release 2.2's RTL.
+- The cycles at full rate of the cases other than the workload and half_turn were not measured on release 2.3's RTL.

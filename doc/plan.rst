@@ -1253,7 +1253,7 @@ Accuracy
 The fixed-point solver was run against a double-precision PCG with the same preconditioner (exact transforms, exact
 division) and against a direct least-squares solution, on known surfaces, with an iteration limit of 8 where the row
 gives no other and a threshold of 0. Errors are of ``x`` in turns, after the mean is removed. Figures from
-``python3 model/measure_error.py`` at commit ``defaeb8``. No value saturates in any pass on any of these surfaces.
+``python3 model/measure_error.py`` on the model of ``aaee548``. No value saturates in any pass on any of these surfaces.
 
 .. list-table:: Fixed-point error
    :header-rows: 1
@@ -1266,233 +1266,282 @@ gives no other and a threshold of 0. Errors are of ``x`` in turns, after the mea
      - Largest against least squares
    * - ramp 0.05, 0.03 turn a pixel
      - 8
-     - 2.6e-06
-     - 0.00047
-     - 0.00047
+     - 2.3e-06
+     - 0.00046
+     - 0.00046
      - 0.0014
    * - ramp 0.2, 0.15
      - 8
-     - 5.8e-06
-     - 0.00060
-     - 0.00060
-     - 0.0020
+     - 6.2e-06
+     - 0.00091
+     - 0.00091
+     - 0.0027
    * - bump of 6 turns
      - 8
-     - 7.3e-06
-     - 0.00051
-     - 0.00051
+     - 7.9e-06
+     - 0.00049
+     - 0.00049
      - 0.0015
    * - saddle of 8 turns
      - 8
-     - 1.4e-06
+     - 1.7e-06
      - 0.00042
      - 0.00042
      - 0.0010
    * - noisy bump
      - 8
-     - 2.1e-03
-     - 0.00093
-     - 0.00380
-     - 0.0591
+     - 1.8e-03
+     - 0.00089
+     - 0.00367
+     - 0.0553
    * - low-quality disc
      - 8
-     - 3.2e-03
-     - 0.00147
-     - 0.05067
-     - 0.8378
+     - 2.9e-03
+     - 0.00122
+     - 0.05055
+     - 0.8318
    * - cosine rows, all weights 16
      - 5 (zero divisor)
-     - 2.2e-07
+     - 8.6e-08
      - 0.00042
      - 0.00042
      - 0.0009
    * - ramp 0.2 along rows, all weights 144
      - 8
-     - 2.9e-07
+     - 2.6e-07
      - 0.00055
      - 0.00055
      - 0.0012
    * - ramp 0.2, 0.15, all weights 160
      - 8
-     - 5.8e-06
-     - 0.00060
-     - 0.00060
-     - 0.0020
+     - 6.2e-06
+     - 0.00091
+     - 0.00091
+     - 0.0027
    * - bump of 6 turns, all weights 200
      - 8
-     - 7.3e-06
-     - 0.00051
-     - 0.00051
+     - 7.9e-06
+     - 0.00049
+     - 0.00049
      - 0.0015
    * - ramp 0.2, 0.15, random weights 180 to 255
      - 8
-     - 2.2e-06
-     - 0.00060
-     - 0.00060
+     - 2.0e-06
+     - 0.00062
+     - 0.00062
      - 0.0020
    * - ramp 0.2, 0.15, weight 50, one pixel 255
      - 8
      - 1.7e-06
-     - 0.00063
-     - 0.00063
-     - 0.0021
+     - 0.00071
+     - 0.00071
+     - 0.0024
    * - ramp 0.2, 0.15, weight 50, one pixel 255
      - 32, limit 32
-     - 1.7e-06
-     - 0.00063
-     - 0.00063
-     - 0.0021
+     - 1.5e-06
+     - 0.00071
+     - 0.00071
+     - 0.0024
    * - bump of 6 turns, weight 100, one pixel 255
      - 8
-     - 2.0e-06
-     - 0.00047
-     - 0.00047
+     - 2.3e-06
+     - 0.00050
+     - 0.00050
      - 0.0015
    * - ramp 0.2, 0.15, random weights 64 to 255
      - 16, limit 16
-     - 3.6e-06
-     - 0.00101
-     - 0.00101
-     - 0.0034
+     - 3.4e-06
+     - 0.00132
+     - 0.00132
+     - 0.0041
    * - ramp 0.45, 0, random weights 64 to 255, seed 101
      - 16, limit 16
-     - 3.9e-06
-     - 0.00136
-     - 0.00135
-     - 0.0047
+     - 3.6e-06
+     - 0.00188
+     - 0.00188
+     - 0.0056
    * - ramp 0.2, 0.15, column 23 of 255 in weight 68
      - 8
-     - 5.5e-04
-     - 0.00985
-     - 0.00807
-     - 0.0287
+     - 2.4e-04
+     - 0.00257
+     - 0.00218
+     - 0.0092
    * - ramp 0.2, 0.15, column 23 of 255 in weight 68
      - 32, limit 32
-     - 1.3e-06
-     - 0.00133
-     - 0.00133
-     - 0.0045
+     - 1.2e-06
+     - 0.00126
+     - 0.00126
+     - 0.0041
    * - bump of 6 turns, realistic weights, seed 1
      - 8
      - 1.0e-04
      - 0.00082
-     - 0.00193
-     - 0.0215
+     - 0.00196
+     - 0.0210
    * - bump of 6 turns, realistic weights, seed 2
      - 8
      - 2.1e-04
-     - 0.00082
-     - 0.00208
-     - 0.0303
+     - 0.00081
+     - 0.00209
+     - 0.0312
    * - bump of 6 turns, realistic weights, seed 3
      - 8
-     - 4.1e-04
-     - 0.00081
-     - 0.00221
-     - 0.0412
+     - 3.6e-04
+     - 0.00079
+     - 0.00216
+     - 0.0401
    * - ramp 0.2, 0.15, disc of 255 in weight 0
      - 8
      - 1.4e-06
-     - 0.00071
-     - 0.00071
-     - 0.0023
+     - 0.00069
+     - 0.00069
+     - 0.0021
    * - ramp 0.2, 0.15, disc of 255 in weight 100
      - 8
-     - 5.8e-05
-     - 0.00096
-     - 0.00096
-     - 0.0032
+     - 3.5e-05
+     - 0.00097
+     - 0.00097
+     - 0.0033
    * - ramp 0.2, 0.15, disc of 255 in weight 40
      - 8
-     - 1.0e-03
-     - 0.00480
-     - 0.00480
-     - 0.0202
+     - 2.1e-04
+     - 0.00295
+     - 0.00295
+     - 0.0140
    * - bump of 6 turns, disc of 255 in weight 40
      - 8
-     - 1.7e-04
-     - 0.00169
-     - 0.00169
-     - 0.0071
+     - 5.1e-05
+     - 0.00152
+     - 0.00152
+     - 0.0059
    * - ramp 0.4, -0.01, weight 255
      - 8
      - 2.8e-06
-     - 0.00172
-     - 0.00172
-     - 0.0041
+     - 0.00081
+     - 0.00081
+     - 0.0025
    * - ramp 0.4, -0.01, weight 255
      - 16, limit 16
-     - 1.8e-06
-     - 0.00172
-     - 0.00172
-     - 0.0041
+     - 1.9e-06
+     - 0.00081
+     - 0.00081
+     - 0.0025
    * - ramp 0.4, -0.01, weight 255
      - 32, limit 32
-     - 1.8e-06
-     - 0.00172
-     - 0.00172
-     - 0.0041
+     - 1.7e-06
+     - 0.00081
+     - 0.00081
+     - 0.0025
    * - ramp 0.3635, -0.0089, weight 88
      - 16, limit 16
-     - 2.2e-06
-     - 0.00136
-     - 0.00136
-     - 0.0036
+     - 1.9e-06
+     - 0.00058
+     - 0.00058
+     - 0.0018
    * - 0.025 (cos(pi c / 63) + cos(pi r / 63)), weight 255
      - 8
      - 1.8e-06
-     - 0.00069
-     - 0.00069
+     - 0.00070
+     - 0.00070
      - 0.0022
    * - 0.0881 c + 0.0884 r + 0.0227 cos(pi c / 63), weight 255
      - 8
-     - 3.7e-06
-     - 0.00058
-     - 0.00058
-     - 0.0017
+     - 3.5e-06
+     - 0.00060
+     - 0.00060
+     - 0.0019
    * - ramp 0.15, 0.2, row 5 of 255 in weight 60
      - 32, limit 32
-     - 1.3e-06
-     - 0.00469
-     - 0.00469
-     - 0.0135
+     - 1.1e-06
+     - 0.00111
+     - 0.00111
+     - 0.0040
    * - ramp 0.45, 0, random weights 64 to 255, seed 110
      - 16, limit 16
-     - 4.7e-06
-     - 0.00248
-     - 0.00249
-     - 0.0084
+     - 4.0e-06
+     - 0.00135
+     - 0.00134
+     - 0.0045
    * - ramp 0.3, 0, column 10 of 255 in weight 40
      - 8
-     - 2.2e-02
-     - 0.00747
-     - 0.08163
-     - 0.2517
+     - 1.8e-02
+     - 0.00826
+     - 0.07530
+     - 0.2436
    * - ramp 0.3, 0, column 10 of 255 in weight 40
      - 16, limit 16
-     - 5.5e-05
-     - 0.00517
-     - 0.00517
-     - 0.0168
+     - 2.7e-05
+     - 0.00422
+     - 0.00422
+     - 0.0139
    * - ramp 0.2, 0.15, columns 11 and 12 of 255 in weight 40
      - 16, limit 16
-     - 1.2e-05
-     - 0.00270
-     - 0.00270
-     - 0.0098
+     - 1.0e-05
+     - 0.00295
+     - 0.00295
+     - 0.0108
+   * - ramp 0.43, 0, weight 255
+     - 8
+     - 1.4e-07
+     - 0.00050
+     - 0.00050
+     - 0.0011
+   * - ramp 0.1, 0.3, column 32 of 255 in weight 50
+     - 32, limit 32
+     - 9.3e-07
+     - 0.00129
+     - 0.00129
+     - 0.0048
+   * - ramp 0.29, 0.11, row 50 of 255 in weight 53
+     - 32, limit 32
+     - 1.1e-06
+     - 0.00151
+     - 0.00151
+     - 0.0053
+   * - ramp -0.39, 0.068, row 15 of 255 in weight 31
+     - 16, limit 16
+     - 5.4e-05
+     - 0.04045
+     - 0.04045
+     - 0.0753
+   * - ramp -0.4337, -0.0054, row 36 of 255 in weight 31
+     - 32, limit 32
+     - 1.1e-06
+     - 0.00924
+     - 0.00924
+     - 0.0188
 
-On clean surfaces of one weight the error stays within two output LSBs (2^-10 turn) RMS at every weight level and
+On clean surfaces of one weight the error stays within 1.6 output LSBs (2^-10 turn) RMS at every weight level and
 every limit. The normalized weights of such a region are 253 to 255 whatever its level, so the weight level changes
-nothing, and the preconditioner is exact but for its rounding. Ramps of 0.3 to 0.45 turn a row come back at 0.4 to
-2.0 output LSBs, and smooth surfaces such as ``0.025 (cos(pi column / 63) + cos(pi row / 63))`` and
-``0.0881 column + 0.0884 row + 0.0227 cos(pi column / 63)`` at 0.7 and 0.6.
+nothing, and the preconditioner is exact but for its rounding. Over 1,200 ramps of 0.2 to 0.49 turn a pixel down
+the rows or across the columns, drawn at random at levels 1 to 255 and limits 8, 16 and 32 (seeds 46 and 47), the
+largest error is 1.58 and the mean 0.75 (``python3 model/measure_error.py --draws`` on the model of ``aaee548``); the ramp of 0.43 turn a row at
+weight 255 comes back at 0.5, and smooth surfaces such as ``0.025 (cos(pi column / 63) + cos(pi row / 63))`` and
+``0.0881 column + 0.0884 row + 0.0227 cos(pi column / 63)`` at 0.7 and 0.6. The one-weight regions of
+``tests/model/test_accuracy.py`` come back at 1.15 at most.
 
 Where the weights vary over a clean region, the error is at most 7 output LSBs wherever the double-precision PCG comes
-within one output LSB of the least-squares solution. A region of one low weight with a single pixel of 255 comes back
-at 0.4 to 0.8, ramps at random weights 64 to 255 at 0.9 to 2.6, the disc of 255 in weight 100 at 0.9 to 1.0 and in
-weight 40 at 1.7 (bump) and 4.9 (ramp). Full-weight lines across weights 50 to 100 come back at 0.9 to 4.8 output LSBs
-at limit 32 (row 5 of 255 in weight 60 at 4.8 on the ramp of 0.15 and 0.2 turn a pixel), and a band of two columns of
-255 in weight 40 at 2.8 and a single column at 5.3 at limit 16.
+within one output LSB of the least-squares solution, but for full-weight lines in weights below 50 under steep ramps
+(below). On 174 of the 210 such regions of ``tests/model/test_accuracy.py`` it is 0.4 to 4.3 (``python3
+model/measure_error.py --test-regions`` on the model of ``aaee548``): a region of one low weight with
+a single pixel of 255 at 0.4 to 1.4, ramps at random weights 64 to 255 at 0.9 to 2.3, the disc of 255 in weight 100
+at 0.9 to 1.0 and in weight 40 at 1.6 (bump) and 3.0 (ramp), full-weight columns and rows in weights 50 to 100 at 0.8
+to 2.4 at limits 8 to 32, among them the 68 crossed by ramps of 0.2 to 0.45 turn a pixel at 1.0 to 2.4, and in weight
+40 a band of two columns of 255 at 3.0 and a single column at 4.3 at limit 16. Over random draws at limit 32 of a
+column of 255 in one weight of 50 to 70 under 0.1 to 0.25 turn a row and 0.2 to 0.4 a column (180 regions), and of a
+row of 255 under the same ramps turned (40 regions), the largest errors are 3.2 and 3.5 and no ``r`` reaches its
+rails (``--draws``).
+
+Full-weight columns and rows in a weight of 30 to 49 under ramps that cross them at 0.2 to 0.49 turn a pixel miss the
+figure of 7 (design review, DR-67). The line's ends set the largest ``r`` and so ``h``, and the transform reads ``r``
+and hands ``z`` and ``p`` on in 16 bits at that scale. The bulk of the region follows edge weights up to 68 times
+smaller, so its residual keeps only a few LSBs of the read, and the solve departs from the double-precision PCG after
+about eight iterations. Row 15 of 255 in weight 31 under -0.39 turn a row and 0.068 a column comes back 41.4 output
+LSBs RMS off at limit 16 (77 at worst), and row 36 of 255 in weight 31 under -0.4337 and -0.0054 comes back 9.5 off at
+limit 32 (table above), where the double-precision PCG is within 0.01. Over 84 such lines drawn at random at index 1
+to 62 (seed 48), 33 come back more than 7 off at limit 16, up to 27.6, and one at limit 32, at 7.9, while the
+double-precision PCG is within 0.013 on each. The 36 such regions of ``tests/model/test_accuracy.py`` come back at
+1.1 to 41.4. No ``r`` reaches its rails and no read of the transform saturates on any of them.
 
 At limit 8 the double-precision PCG has not converged on some lines and on the realistic weight maps, and the plan
 gives both figures:
@@ -1506,44 +1555,51 @@ gives both figures:
      - Double-precision PCG
    * - ramps of 0.2 and 0.15 turn a pixel, column or row 23 of 255 in weight 68
      - 8
-     - 8.3 and 5.3
+     - 2.2 and 3.5
      - 2.8
    * - ramps of 0.05 to 0.2 turn a pixel, column or row 31 of 255 in weight 68
      - 8
-     - 4.7 to 8.6
+     - 1.8 to 4.2
      - 1.3 to 2.8
    * - the same in weight 50
      - 8
-     - 8.3 to 21.6
+     - 8.4 to 20.6
      - 9.9 to 21.2
    * - ramp 0.2, 0.15, columns 11 and 12 of 255 in weight 40
      - 8
-     - 90.9
+     - 96.1
      - 75.1
    * - ramp 0.3, 0, column 10 of 255 in weight 40
      - 8
-     - 83.6
+     - 77.1
      - 80.5
    * - bump of 6 turns, realistic weight maps of seeds 1 to 3
      - 8
-     - 1.9 to 2.3
+     - 2.0 to 2.2
      - 1.8 to 2.1
 
-``tests/model/test_accuracy.py`` holds 199 clean regions to these figures: ramps, a bump and cosine surfaces at one
-weight from 1 to 255 at limits 8, 16 and 32 to two output LSBs, and to seven the regions of one weight from 50 to 110
+``tests/model/test_accuracy.py`` holds 302 clean regions to these figures: ramps, a bump and cosine surfaces at one
+weight from 1 to 255 at limits 8, 16 and 32 to 1.6 output LSBs, and to seven the regions of one weight from 50 to 110
 with a pixel of 255, ramps at random weights 180 to 255 and 64 to 255, ramps of 0.3 to 0.45 turn a pixel at random
 weights 64 to 255, a bump at random weights 128 to 255, the realistic weight maps of seeds 1 to 3, full-weight discs
-of radius 20 masked by zero weights or in weights 100 and 40, and columns and rows of 255 in weights 40 to 100. Twelve
-regions of the table above exceed seven output LSBs, and for them the test holds that the double-precision PCG is more
-than one output LSB off.
+of radius 20 masked by zero weights or in weights 100 and 40, columns and rows of 255 in weights 40 to 100, and
+columns and rows of 255 in weights 50 to 100 crossed by ramps of 0.2 to 0.45 turn a pixel of both signs at limits 16
+and 32, and the same in weights 30 to 49 crossed by ramps of 0.2 to 0.49. Eleven of the last, 9 at limit 16 and 2 at
+limit 32, are listed misses, which the test holds beyond seven output LSBs so that a mend must remove them from the
+list. For twelve regions at limit 8 of the table above, eight of which exceed seven output LSBs, the test holds that
+the double-precision PCG is more than one output LSB off. It also holds that no clean region takes ``r``, its read by
+the transform or a pass of the transform to its rails.
 
 The formats that these figures rest on are those of Arithmetic. A 16-bit ``r`` at one scale lost the bulk of a region
 below a full-weight line, since the line's ends set its largest value and the rest follows edge weights 14 times
 smaller. Pass C's 16-bit integer output and a DCT-III with 5 fraction bits rounded away the rest of ``z`` in the same
-way. A step from ``r`` alone lifted the rows of a steep ramp past the 16 bits of pass A's coefficient 0. The finer
-``r`` and ``q``, the finer transform and the bound on ``p`` remove each of these.
+way. A step from ``r`` alone lifted the rows of a steep ramp past the 16 bits of pass A's coefficient 0. A 23-bit
+``r`` ran into its rails where a ramp crosses a full-weight line steeply, a ``q`` 3 bits coarser than ``r`` rounded
+away the bulk below a full-weight row, and a code that held its mantissa at the top of a code rounded some values
+away from nearest. The finer and wider ``r``, ``q`` at the scale of ``r``, the nearest code, the finer transform, the
+bound on ``p`` and the step's aim of 21 bits remove each of these.
 
 On noisy and low-quality regions the error is set by the 16-bit ``z`` and ``p`` and, against least squares, by the
-eight iterations. The residual on clean regions of one weight falls to 2e-7 to 7e-6 turn2 within eight iterations, below a
+eight iterations. The residual on clean regions of one weight falls to 9e-8 to 8e-6 turn2 within eight iterations, below a
 threshold of 1 (in units of 2^-16 turn2, 1.5e-5 turn2), so that threshold ends such a solve before its limit. The
 error at the iteration where it stops was not measured.

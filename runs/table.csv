@@ -136,3 +136,14 @@ B5,b4edef7 with the new run,bench,,,,,,,,,"first make region-faults with the p f
 B2,2e0e277,bench,,,,,,,,,"make region-faults on the working tree of 2e0e277: region-bench 4 of 4 passed (solve_sweep cut region 1's solve at 64 points, the last 8,002 edges after in_ready fell; 43 s from a clean build); every planted fault caught by its named check, the unreset p half by solve_sweep alone; 4 min 31 s after region-bench (runs/026)"
 C22,2e0e277,CI,,,,,,,,,.ci/run on a fresh clone with an empty HOME: every step passed in 36 minutes (cases written in 252 s)
 C23,3098b6f,CI,,,,,,,,,.ci/run on a fresh clone with an empty HOME: every step passed in 35 minutes
+L6a,before a7fb698,global route,,,,-3.5,-11.7,,,,"the 27-bit r, its nearest code, q at r's scale and the aim of 21 in RTL: worst path from the pass register through its decode and the dot unit's operand multiplexers into a partial product (runs/027)"
+L6b,before a7fb698,global route,,,,-4.7,-29.7,,,,"the dot unit's operands chosen by the pass of the cycle before: worst path from the sequencer's mantissa of the step scalar into a 30-bit q multiplier across the block (runs/027)"
+L6,a7fb698,global route,138297,21680,50.6,+11.1,0,+7.5,2,,"r.r's operand registered with each r in the stencil and the update, and the update's own copy of the mantissa; 2 tracks of overflow on one horizontal edge in the final congestion report (runs/027)"
+L6,a7fb698,routed,138638,21700,50.6,+5.7,0,+8.2,,0,"routed, scripted ECO and final; views and pictures in c0bd5fe (runs/027)"
+K2,8f44fc1 and edc6513,routed,,,,,,,,,"make checks on L6: every check passed but four-state, which failed on the assertion scalar_settled of a7fb698; it passed on edc6513, whose change alters no gate; scan 16 chains of 1,908 or 1,909 flops, clock insertion 338.9 ps SS and 235.6 ps FF, skew 62.6 and 51.8 ps, timing models within 0.86 and 0.46 ps (runs/027)"
+R36,8f44fc1 working tree,routed,138638,21711,50.6,+5.8,0,+8.2,,0,"record run of L6: the record checks alone with --record (bench size placement routing power slack exceptions constrained); 8 passed; power 93.63 mW; its bench held steep_lines in the run weights (runs/027)"
+C24,a7fb698 or later,CI,,,,,,,,,".ci/run failed after 30 minutes in make bench: sign-off's lock check found tb/unwrap_tb.sv changed (the line that ran steep_lines); lint, model tests, unit benches and sign-off's design, bench, coverage and mutant checks passed (runs/027)"
+B6,a2df720,bench,,,,,,,,,"tb/run.sh with the run arithmetic alone, steep_lines as its last part: passes on the RTL of a7fb698 in 36 s; fails on the RTL of b99e9c8 at its first status beat (runs/027)"
+C25,58458bc,CI,,,,,,,,,.ci/run on a clean checkout at the landing of 58458bc: every step passed in 44 minutes
+B7,58458bc with a case of two regions,bench,,,,,,,,,"tb/run.sh with row 15 of 255 in weight 31 (limit 16) and row 36 of 255 in weight 31 (limit 32) under steep ramps, beats written from the model: passes on the RTL of a7fb698 in 10 s, so the RTL shares the model's 41.4 and 9.5 output LSBs RMS of error there (runs/027)"
+C26,0e00e26,CI,,,,,,,,,".ci/run on a fresh clone with an empty HOME: every step passed in 43 minutes beside the model trials; model tests 770 passed and the 11 listed misses as expected failures; bench 15 of 15, mutants 28 of 30 (survivors 22 and 24), control 20 of 20, lines 98.1%, branches 97.0%"

@@ -8,110 +8,123 @@ four unwrapped pixels a beat (Q6.10 turns), closed by a status word that carries
 
 [![Routed layout](doc/layout_small.png)](doc/layout_routed.png)
 
-*Routed layout of release 2.2 (layout L5 of commit `f8f6eb4`): SRAM band along the north edge in data-flow order,
+*Routed layout of release 2.3 (layout L6 of commit `a7fb698`): SRAM band along the north edge in data-flow order,
 logic below, in a die of 295.974 x 236.79 um. The full-size pictures show the routing (`doc/layout_routed.png`), the
 cells by unit (`doc/layout_units.png`), the clock tree (`doc/clock_tree.png`), the global-route congestion
 (`doc/congestion.png`) and the spare clusters, with those in the macro channels (`doc/layout_spares.png`).*
 
-**Sign-off: release 2.2 is not signed off, because it misses release 2.0's area goal.** Its release run R35, `make
-signoff SIGNOFF_ARGS=--release` on a clean clone of commit `cdae0f9`, rebuilt layout L5 (final netlist SHA-256
-992deca3ad080aa4, the same as the working tree's, views equal) and ended SIGNOFF FAIL with 29 checks passed, lock,
-frozen, antenna and levels not applicable, and one failed: `goals`, whose standard-cell area of 21,482 um2 exceeds the
-goal of 19,856. The goal is listed in `signoff/pending`, but a release run admits no open item. Every other check and
-every project check passed inside it (`runs/025_finer_arithmetic.rst`). The accuracy misses of release 2.1 are
-mended. The last signed-off layout is L4 of release 2.1, commit `da3f968` (R33).
+**Sign-off: release 2.3 is not signed off.** Layout L6 has had the record run R36 (`signoff run` with `--record` and
+the record checks bench, size, placement, routing, power, slack, exceptions and constrained: 8 passed, written to
+`runs/signoff.csv`) and `make checks` (every project check passed), but no release run: sign-off's clock,
+electrical, IR-drop, DRC, LVS, gate-level, views and record checks have not run on it. It misses release 2.0's area
+goal, which `signoff/pending` lists and which a release run admits as no open item, and it misses the plan's
+accuracy figure on full-weight lines in a weight of 30 to 49 under steep ramps (Accuracy below, and Open). The last
+signed-off layout is L4 of release 2.1, commit `da3f968` (R33).
 Releases 2.1 (commit `da3f968`, R33), 2.0 (commit `da89bcf`, R29), 1.2 (commits `1c5f4df` and `7f0794f`, runs R20
-and R22), 1.1 (`18914a4`, R19) and 1.0 (`3671413`, R16) are signed off.
+and R22), 1.1 (`18914a4`, R19) and 1.0 (`3671413`, R16) are signed off; release 2.2 (L5) missed the area goal alone.
 
 ## Targets
 
-Figures of release 2.2 are those of its record run R34 on layout L5 and of its release run R35 on a clean clone of
-commit `cdae0f9`; the project checks' figures are those of `make checks` on L5 (`runs/025_finer_arithmetic.rst`).
-Release 2.1's are those of its record run R32 and release run R33 on layout L4.
+Figures of release 2.3 are those of its record run R36 on layout L6, of `make checks` on L6 (run K2) and of the
+model; "not run" marks a check of the release run, which L6 has not had. Release 2.2's are those of its record run R34
+and release run R35 on layout L5.
 
-| Target | Limit | Release 2.2 | Release 2.1 (R32, R33) | State |
+| Target | Limit | Release 2.3 | Release 2.2 (R34, R35) | State |
 |---|---|---|---|---|
-| Standard-cell area, spares included | at most 19,856 um2, release 2.0's goal of 15% below release 1.2's base | 21,482 um2 (sign-off `size`, `goals`) | 19,835.1 um2 | missed by 1,626 um2 after three attempts; listed in `signoff/pending` |
-| Outline | frozen at RTL freeze from 46% starting utilization, 1.25:1; die at most 70,083.7 um2 (locked ceiling 79,500.3 um2) | 295.974 x 236.79 um, 70,083.7 um2 (sign-off `goals`) | the same | met |
-| Power at TT on the workload | total at most 111.4 mW; standard cells at most 55.48 mW | 91.22 mW, of which 41.58 mW is the SRAM placeholder's (4 mW a macro and its clock-pin energy) and 49.64 mW the standard cells' (sign-off `power`) | 87.94 mW, 46.36 mW | met |
-| Setup, SS, modes func and shift | met at 889 ps | +17.3 ps func, +5.13 ns shift (sign-off `slack`) | +10.8 ps, +5.06 ns | closed |
-| Hold, FF, both modes | met | +8.1 ps (sign-off `slack`) | +8.0 ps | closed |
-| Clock insertion delay | at most 350 ps at SS | 344.9 ps SS, 239.0 ps FF, latest clock pin with 5% derate (`make check-clock`) | 326.9 ps, 229.8 ps | met with 5.1 ps to spare; release 1.2's margin of 14.0 ps and the aim of 330 ps are missed |
-| Clock skew | at most 80 ps at SS and FF | 60.6 ps SS, 51.5 ps FF (`make check-clock`) | 58.4 ps, 49.7 ps | closed |
-| Slew, capacitance, fanout | Liberty and SDC | 13 of 13 pass (sign-off `electrical`) | 13 of 13 | closed |
-| Static IR drop | 3% per rail at 4 mW a macro | 0.93% on VSS, 0.87% on VDD (sign-off `ir`) | 1.07% on VSS, 1.01% on VDD | closed |
-| DRC, LVS | no class beyond a stock block's | DRC 3 of 3 with no class beyond a stock block's (sign-off `drc`); LVS traced, 7 of 7, 0 opens of 147,853 nets (sign-off `lvs`) | passes in 144 of 720 windows; LVS traced, 7 of 7 | closed |
-| Region of four iterations | at most 40,000 cycles | 32,131 cycles (sign-off `goals`) | 32,131 cycles | closed |
-| Bit-exact to the model | every beat | bench 15 of 15, gate-level runs 24 of 24, mutants 93.3% (control 100%), coverage 98.1% lines and 97.0% branches (R35); four region runs of their own bench | bench 15 of 15, gate-level runs 24 of 24, mutants 96.7%, lines 98.1%, branches 97.5% | met; two mutant survivors have no better test yet |
-| Accuracy on clean surfaces | within two output LSBs for one weight, 1 to 7 where weights vary, wherever the double-precision PCG has converged (plan, Accuracy) | one weight, any level 1 to 255 and limits 8 to 32: within 2.0 output LSBs RMS; weights that vary: 0.4 to 5.3, full-weight lines at limit 32 0.9 to 4.8; at limit 8, twelve line regions where the double-precision PCG itself is 1.3 to 80 off come back at 7.7 to 91 (`tests/model/test_accuracy.py`, 199 regions, and `model/measure_error.py` on the model of `defaeb8`) | one weight up to 72; lines 7.2 to 52; weight 40 up to 164 | met |
+| Standard-cell area, spares included | at most 19,856 um2, release 2.0's goal of 15% below release 1.2's base | 21,711 um2 (sign-off `placement` in R36) | 21,482 um2 | missed by 1,855 um2; listed in `signoff/pending` |
+| Outline | frozen at RTL freeze from 46% starting utilization, 1.25:1; die at most 70,083.7 um2 (locked ceiling 79,500.3 um2) | 295.974 x 236.79 um, 70,083.7 um2 (sign-off `placement` in R36) | the same | met |
+| Power at TT on the workload | total at most 111.4 mW; standard cells at most 55.48 mW | 93.63 mW, of which 41.58 mW is the SRAM placeholder's (4 mW a macro and its clock-pin energy) and 52.05 mW the standard cells' (sign-off `power`) | 91.22 mW, 49.64 mW | met |
+| Setup, SS, modes func and shift | met at 889 ps | +5.8 ps func, +5.12 ns shift (sign-off `slack`) | +17.3 ps, +5.13 ns | closed |
+| Hold, FF, both modes | met | +8.2 ps (sign-off `slack`) | +8.1 ps | closed |
+| Clock insertion delay | at most 350 ps at SS | 338.9 ps SS, 235.6 ps FF (`make check-clock`); sign-off `clocks` not run | 344.9 ps, 239.0 ps | met by the project check |
+| Clock skew | at most 80 ps at SS and FF | 62.6 ps SS, 51.8 ps FF (`make check-clock`); sign-off `clocks` not run | 60.6 ps, 51.5 ps | met by the project check |
+| Slew, capacitance, fanout | Liberty and SDC | not run | 13 of 13 | open on L6 |
+| Static IR drop | 3% per rail at 4 mW a macro | not run | 0.93% on VSS, 0.87% on VDD | open on L6 |
+| DRC, LVS | no class beyond a stock block's | not run; detailed routing ended with no violation | DRC 3 of 3; LVS traced, 7 of 7 | open on L6 |
+| Region of four iterations | at most 40,000 cycles | 32,131 cycles (sign-off `bench` in R36) | 32,131 cycles | closed |
+| Bit-exact to the model | every beat | sign-off `bench` 12 of 12 in R36; in CI run C26 `bench` 15 of 15, mutants 93.3% (28 of 30) and control mutants 20 of 20, lines 98.1%, branches 97.0%; gate-level runs not run; four region runs of their own bench | bench 15 of 15, gate-level runs 24 of 24, mutants 93.3%, lines 98.1%, branches 97.0% | met; two mutant survivors have no better test yet |
+| Accuracy on clean surfaces | within 1.6 output LSBs RMS for one weight, at most 7 where weights vary, wherever the double-precision PCG has converged (plan, Accuracy) | one weight, levels 1 to 255, limits 8 to 32, ramps of up to 0.49 turn a pixel either way: at most 1.58 output LSBs RMS over 1,200 random draws, 1.15 on the test's regions; weights that vary: 0.4 to 4.3 on 174 of the test's 210 regions, full-weight columns and rows in weights 50 to 100 crossed by ramps of 0.2 to 0.45 turn a pixel among them at 1.0 to 2.4, and at most 3.5 over 220 random draws of such lines; full-weight columns and rows in weights 30 to 49 crossed by ramps of 0.2 to 0.49 turn a pixel up to 41.4 at limit 16 and 9.5 at limit 32, and over 84 random draws 33 beyond 7 at limit 16 (up to 27.6) and one at limit 32 (7.9); no region at the rails of `r` (`tests/model/test_accuracy.py`, 302 regions, 11 of them listed misses, and `model/measure_error.py` on the model of `aaee548`) | one weight up to 2.44; full-weight lines crossed steeply up to 1,760 | missed on full-weight lines in weights 30 to 49 under steep ramps (DR-67) |
 | Bank read latency | at most 5 cycles | 5 cycles (`make check-latency`) | 5 cycles | closed |
-| SLVT share | at most 35% of cells | 23.6% (`make check-rules`) | 19.3% | closed |
-| Hand-off views | equal to the views rebuilt from the layout | 6 of 6 equal (sign-off `rebuilt`, R35) | 6 of 6 | closed |
-| Sign-off record | figures within 2% of `runs/signoff.csv` | 15 of 15 within 2% of the record run R34 (R35) | 15 of 15 | closed |
+| SLVT share | at most 35% of cells | 24.1% at global route (the flow's stage report); `make check-rules` passed on L6 | 23.6% | closed |
+| Hand-off views | equal to the views rebuilt from the layout | written from L6 into `views/` by `make handoff`; sign-off `views` not run | 6 of 6 | open on L6 |
+| Sign-off record | figures within 2% of `runs/signoff.csv` | R36 wrote the record; no run has compared against it | 15 of 15 | open on L6 |
 
 Size is a correction of the plan, not a target met. The plan counted about 50,000 cells for the block, and the locked
 limits hold a ceiling of 1.5 x 100,000 (review row DR-9). The first synthesis gave 182,708 cells, 96,744 of them in the
 four transform engines, which were rebuilt to 11,090 cells a lane (DR-14, `runs/001_full_size_synthesis.rst`).
-Release 1.2 synthesized to 128,198 cells, release 2.0 to 108,863, release 2.1 to 111,965 and release 2.2 to 126,892
-(sign-off's count); the routed layout has 137,236 cells with its spare and tie cells.
+Release 1.2 synthesized to 128,198 cells, release 2.0 to 108,863, release 2.1 to 111,965, release 2.2 to 126,892 and
+release 2.3 to 127,891 (sign-off's count); the routed layout L6 has 138,638 cells with its spare and tie cells.
 
 The clock tree uses SLVT buffers, where the plan named LVT: an LVT tree missed the insertion delay limit (DR-15,
 `runs/006_clock_tree.rst`). The DRC deck reads only the windows that sign-off draws. A flat block has no hierarchy, so
 flat timing across levels does not apply.
 
-## Release 2.2
+## Release 2.3
 
-Release 2.2 mends the arithmetic of release 2.1 for clean regions that came back far off. It keeps the ports,
-packets, outline, pin places, abstract, supply grid and cycle counts; the output pixels, the residual of the status
-word and every view but the abstract change (`doc/integration.rst`, Release 2.2). Layout L5 is that of the RTL of
-`f8f6eb4` in the frozen outline with the flow of release 2.1.
+Release 2.3 mends the arithmetic of release 2.2 where a ramp crosses a full-weight line steeply, and rounds every
+stored `r` to nearest. It keeps the ports, packets, outline, pin places, abstract, supply grid and cycle counts; the
+output pixels, the residual of the status word and every view but the abstract change (`doc/integration.rst`,
+Release 2.3). Layout L6 is that of the RTL of `a7fb698` in the frozen outline with the flow of release 2.2.
 
 Closed for this release:
 
-- A ramp down the rows at one weight came back up to 72 output LSBs RMS off (0.4 turn a row, -0.01 a column, weight
-  255: 19.3, 66.8 and 71.7 at limits 8, 16 and 32), because the scale step lifted `r` until pass A's coefficient 0 of
-  its rows saturated. Full-weight lines across lower weights came back 7 to 52 off, areas of 255 in weight 40 up to
-  164, and steep ramps at random weights up to 25, because a 16-bit `r`, `q` and transform could not keep the bulk of
-  such a region. `r` is now held 7 bits finer in 23 bits and stored under a per-pixel code, `q` 4 bits finer, the
-  transform engine runs 24 bits wide with 7 DCT-III fraction bits, shifts 4 and 2 in passes A and B, more eigenvalue
-  fine bits and fraction bits on pass C's output, and the step is also bounded by the last `p`, with no step up in the
-  first iteration (plan, Arithmetic). No pass saturates on any region of the accuracy test. The ramp above comes back
-  at 1.72, the lines at limit 32 at 0.9 to 4.8, column 10 of 255 in weight 40 at limit 16 at 5.3, and the smooth
-  surfaces `0.025 (cos(pi column / 63) + cos(pi row / 63))` and `0.0881 column + 0.0884 row + 0.0227 cos(pi column /
-  63)` at weight 255 at 0.7 and 0.6, where release 2.1 gave 2.01 and 3.66 (`runs/025_finer_arithmetic.rst`).
-- `tests/model/test_accuracy.py` holds 199 regions, among them ramps of 0.3 to 0.45 turn a row with up to 0.02 a
-  column at one weight, levels 1 to 255 and limits 8, 16 and 32, the lines and discs above and steep ramps at random
-  weights. It fails 65 of them on the model of release 2.1 and passes all on this one. Twelve regions at limit 8,
-  where the double-precision PCG itself is more than one output LSB off, are held only to that; the plan gives them
-  with both figures. The bench run `arithmetic` gains five such regions, each checked against the direct solution
-  when the case is written, and `tests/cases` was written again from the model.
+- A column of 255 in a low weight under a ramp that crosses it steeply drove `r` past its rails in the first update
+  of pass F, and the solve settled on another right-hand side: column 32 of 255 in weight 50 under 0.1 turn a row and
+  0.3 a column came back 1,170 output LSBs RMS off. A row of 255 under such a ramp came back up to 13 off through the
+  rounding of `q`. The code of `r` held its mantissa at the top of a code where the rounding carried out of it, so
+  those values were not rounded to nearest. `r` is now held in 27 bits under a 3-bit code that rounds to nearest, `q`
+  at the scale of `r` in 30 bits, and the step aims at 21 magnitude bits (plan, Arithmetic). The column comes back at
+  1.3, the row at 1.6, and no region of the accuracy test or of the random draws reaches the rails of `r`
+  (`runs/027_steep_lines.rst`).
+- The plan's figure for clean surfaces of one weight was 2 output LSBs RMS, which steep ramps exceeded (up to 2.44
+  over random draws). On the arithmetic of this release such ramps come back within 1.6 (at most 1.58 over 1,200 random
+  draws of up to 0.49 turn a pixel either way), and the plan, the integration notes and the table above give that
+  figure.
+- `tests/model/test_accuracy.py` gains 68 columns and rows of 255 in weights 50 to 100 crossed by ramps of 0.2 to
+  0.45 turn a pixel, both signs, at limits 16 and 32, and checks that no clean region takes `r`, its read or a pass
+  of the transform to its rails. It fails 14 of these regions on the model of release 2.2 and passes all on this
+  one. The bench run `arithmetic` gains the part `steep_lines`: the column, the row and 4x4 squares of
+  half a turn at weight 255, whose `r` rounds where the rounding carries out of the mantissa, with the beats of this
+  release's model; the RTL of release 2.2 fails the run.
 - The RTL is bit-exact to the model on every bench run, and the region of four iterations still takes 32,131 cycles.
-- The plan's Accuracy table was measured again with these rows (`model/measure_error.py`).
-- Views, pictures, integration notes and run record are those of L5; the abstract and pin table are unchanged.
+  Two paths that the wider formats made too long are cut by registers whose one-cycle-old values two assertions check
+  (review row DR-65).
 
 Open:
 
-- The standard-cell area goal of release 2.0, 19,856 um2: L5 has 21,482. The finer formats add 1,431 um2 in synthesis,
-  758 of them in the transform engines. Three attempts at synthesis did not win it back: the area goal and three more seeds left
-  the balanced build standing, and the longest effort gave 17,489.6 um2 of synthesis against L5's 17,900.6 and 20,874
-  um2 at global route, the best figure, still 1,018 um2 over; it was not routed. The goal is release 2.0's own, not a requirement of the block; `signoff/pending`
-  lists it, and the block is not signed off against it.
-- Clock insertion at SS is 344.9 ps, 5.1 ps under the limit, where release 1.2 kept 14.0 ps and the plan aims at 330.
+- Full-weight columns and rows in a weight of 30 to 49 under ramps that cross them at 0.2 to 0.49 turn a pixel miss
+  the plan's figure of 7 output LSBs RMS where the weights vary, while the double-precision PCG is within 0.013: row
+  15 of 255 in weight 31 under -0.39 turn a row and 0.068 a column comes back 41.4 off at limit 16, row 36 of 255 in
+  weight 31 under -0.4337 and -0.0054 at 9.5 at limit 32. The read of `r`, the passes of the transform, `z` and `p`
+  are 16 bits at the scale of the line's ends and round away the residual of the bulk below the line (DR-67). The
+  model and the RTL share the fault. The accuracy test holds 11 such regions as listed misses, and no bench run
+  holds the two regions yet, since their beats must come from a mended model.
+- The standard-cell area goal of release 2.0, 19,856 um2: L6 has 21,711. Release 2.2's finer formats added 1,431 um2
+  in synthesis and release 2.3's 27-bit `r` and 30-bit `q` 175 more (the vector unit has 2,819 um2 against 2,602).
+  Release 2.2's three attempts at synthesis did not win it back, and none was made on this release's RTL. The goal is
+  release 2.0's own, not a requirement of the block; `signoff/pending` lists it, and the block is not signed off
+  against it.
+- Setup at SS keeps 5.8 ps after the scripted ECO (11.1 ps at global route), against 17.3 ps in L5. The global router's
+  final congestion report shows 2 tracks of overflow on one horizontal edge; detailed routing ended with no violation.
+- r.r reads `r` saturated to 16 bits after rounding by 7, so in the first iterations of a steeply crossed line, where
+  `r` has more than 22 magnitude bits, the residual and the convergence test read low (DR-64).
 - Mutant 24 (bit 0 of one odd sum's saturation value in lane 2's engine) survives: at 24 bits no 16-bit row reaches
   the DCT-II's bound, and no region is known that takes a DCT-III odd sum there. Mutant 22 (`read_pointer[0]` of the
   egress FIFO stuck at 0 in its empty compare) survives as before.
-- The code of `r` holds its mantissa at the top of a code instead of moving to the next one, so those values are not
-  rounded to nearest (DR-54), and a convergence threshold of 1 ends clean solves before their limit at an error that
-  was not measured (DR-56, `doc/design_review.rst`).
+- A convergence threshold of 1 ends clean solves before their limit at an error that was not measured (DR-56,
+  `doc/design_review.rst`).
 - The channel clusters hold no flop, so a new register for a bank controller at the top of a channel comes from a
   cluster at the channel's mouth, up to 95 um away.
 - A metal-only change still changes M6 and M7 where it reroutes a net that runs there; the router has no layer range
   for a single net.
-- The total power target rests on the macro's placeholder view (DR-23); `rtl` rests the next states of 2,506 of 30,286
+- The total power target rests on the macro's placeholder view (DR-23); `rtl` rests the next states of some
   registers on random cycles, DRC reads only the windows that sign-off draws, and the SRAM is modelled at typical only.
 
 ## Earlier releases
 
+- Release 2.2, commit `cdae0f9` (layout L5 of `f8f6eb4`): `r`, `q` and the transform made finer for full-weight lines,
+  steep ramps and widely spread weights. Release run R35 passed every check but the area goal, so it was not signed
+  off (`runs/025_finer_arithmetic.rst`).
 - Release 2.1, commit `da3f968` (layout L4 of `c154dbc`, RTL of `1bf2403`): the scale steps and the fine eigenvalue
   bits. Signed off by R33 (`runs/023_scale_steps.rst`), with its accuracy misses on full-weight lines listed
   (`runs/024_line_accuracy.rst`).
@@ -135,7 +148,7 @@ The test command is `make ci`. It lints the RTL, writes the bench cases from the
 runs the model's tests and the unit benches, runs the sign-off command's bench, mutant and coverage checks and the
 region bench (`make region-bench`: the region number, and resets in mid-region and through one region's solve), takes the layout through placement, and checks the placed floorplan, scan
 chains and spare clusters, the equivalence of the placed netlist with the RTL, and the constraints (`signoff run
---early`). CI run C23 took 35 minutes on a fresh clone of commit `3098b6f` with an empty HOME.
+--early`). CI run C26 took 43 minutes on a fresh clone of commit `0e00e26` with an empty HOME.
 
 `make signoff` rebuilds everything from this checkout to GDS with the hand-off views (LEF, Liberty at SS and FF,
 netlist, SPEF, SDC, scan description), runs the whole sign-off and then the project's own checks (`checks/README.rst`):
