@@ -512,8 +512,9 @@ that covers it. Bench runs are named as in ``tb/README.rst``; sign-off checks by
        ``z`` and ``p`` are 16 bits at that scale, so the residual of the bulk keeps a few LSBs and the solve departs
        from the double-precision one after about eight iterations. No ``r`` reaches its rails.
      - serious
-     - Open. The mend needs more fraction bits through the transform path while every stored value keeps 16 bits
-       in the banks, and a new layout.
+     - Open. The mend needs more fraction bits through the transform path, ``z``, ``p`` and ``q`` while every
+       stored value keeps 16 bits in the banks, and a new layout. Trials on a copy of the solver met the figure on
+       84 random such lines at 4 more bits under a 12-bit floating code (``runs/027_steep_lines.rst``).
      - ``tests/model/test_accuracy.py``: 36 such regions at limits 16 and 32, of which the 11 beyond 7 are listed
        misses that must still exceed it; ``python3 model/measure_error.py`` (the two regions) and ``--draws``
        (seed 48).

@@ -223,6 +223,60 @@ listed region given a figure within the bound and on one given a PCG that had no
 gains the two regions, the 84 draws at both limits and a second set of 960 one-weight draws (seed 47). No bench run
 holds the two regions, since their beats must come from a mended model.
 
+Trials toward a mend
+--------------------
+
+A parametrized copy of the solver (not committed), bit-exact to the model at today's formats and checked against a
+patched model on four regions, tried 150 sets of formats on the 84 draws of seed 48 at limits 16 and 32 and on the
+two regions. Every stored value kept 16 bits. Output LSBs RMS against least squares; "coded" is a 16-bit word of a
+sign, a 4-bit exponent and an 11-bit fraction with a hidden one (12 significant bits, values of 12 bits or fewer
+exact), F the extra fraction bits of the read of ``r``, the transform, ``z`` and ``p``:
+
+.. list-table:: Trials on the draws of seed 48
+   :header-rows: 1
+
+   * - Formats
+     - Over 7 at 16 and 32
+     - Largest at 16 and 32
+     - Row 15, row 36
+   * - release 2.3 (F = 0)
+     - 33, 1
+     - 27.6, 7.9
+     - 41.4, 9.5
+   * - exact transform, F = 2, ``r`` and ``t``, ``z``, ``p`` coded
+     - 0, 0
+     - 6.2, 6.1
+     - 2.8, 1.2
+   * - the same, with ``z`` and ``p`` at F = 0
+     - 14, 0
+     - 18.1, 5.0
+     - 21.2, 2.4
+   * - engine, F = 2, ``r`` coded, ``t``, ``z`` and ``p`` plain 16 bits
+     - 0, 0
+     - 4.8, 4.5
+     - 2.2, 1.3
+   * - engine, F = 4, 28-bit words, ``r``, ``t``, ``z``, ``p`` coded
+     - 0, 0
+     - 4.8, 4.8
+     - 1.8, 1.3
+   * - the same with today's code of ``r`` for all
+     - 0, 0
+     - 5.3, 5.3
+     - 2.0, 1.2
+
+The trials show that ``z`` and ``p`` need the finer scale as much as the read does, that ``q`` must move with ``p``
+(at the scale of ``r`` its rounding holds row 36 at 6.6 to 7.7), and that the 11 or 12 significant bits of the code of
+``r`` at the line's ends set most of what remains. Two guards were needed: p.q must round each product by 9 + F bits,
+since 9 + 2F let one draw diverge at limit 32, and a solve whose r.z or p.q comes out 0 or negative once the residual
+is rounding noise must stop, since three one-weight draws at F = 7 diverged otherwise. The plain 16-bit stores at F = 2
+saturate the transform on 87 of 153 other regions (steep ramps and smooth surfaces at ``h`` = 0).
+
+The best set, F = 4, meets the figure on every draw and keeps the 153 other regions sampled within their bounds,
+but it is a new arithmetic: the code above for six stored quantities, engine words of 28 bits, 20-bit samples,
+``z`` and ``p``, a 34-bit ``q``, products of 20 by 34 bits, dot sums whose 48-bit bound no longer holds, and a stop
+that changes the meaning of the zero-divisor flag. It was not written in the model or the RTL, and the test and the
+bench hold the regions as above until it is.
+
 CI run C26 on ``0e00e26``, a fresh clone with an empty HOME, passed every step in 43 minutes, with the model tests at
 770 passed and the 11 listed misses as expected failures, and sign-off's bench 15 of 15, mutants 28 of 30 (survivors
 22 and 24) and coverage of 98.1% of lines and 97.0% of branches.
