@@ -361,7 +361,7 @@ that covers it. Bench runs are named as in ``tb/README.rst``; sign-off checks by
        ``Q p`` of the ``p`` that the transform gave. A step also held by the magnitude bits of ``z`` was tried, and
        it made lines of 255 two to three times worse (row 31 in weight 50, limit 32: 21.7 to 43.4 LSBs), so it was
        not taken. The plan's Scale paragraph states the saturation.
-     - ``tests/model/test_accuracy.py``, cosine surfaces of 2 and 6 turns (bound 3 output LSBs).
+     - ``tests/model/test_accuracy.py``, cosine surfaces of 2 and 6 turns (held to the one-weight bound of 1.6 output LSBs).
    * - DR-49
      - The pair minimums see no vertical edge and no edge between two pairs. A band of 255 in columns 11 and 12 in
        weight 40 takes ``h0`` = 3, and pass R's ``r`` then reaches 45,040 at the band's ends.

@@ -22,10 +22,10 @@ L5, the layouts of releases 2.0, 2.1 and 2.2. Every figure names its source:
   called the record run below, all of which passed
 - the hand-off views themselves
 
-No release run (``make signoff`` with ``--release``, which rebuilds the layout from a clean clone and runs every
-check of sign-off) was made on L6. The IR drop, the design rules and connectivity of the GDS, the electrical limits,
-the gate-level runs and the clock arrival at the port registers come from that run alone, so these notes give none of
-them for L6.
+The release run R37 (``make signoff`` with ``--release`` on a clean clone of commit ``6fce0ef``) rebuilt L6 with the
+same views and gives the IR drop, the design rules and connectivity of the GDS, the electrical limits, the gate-level
+runs and the clock arrival at the port registers. It ended SIGNOFF FAIL on the area goal and on one gate-level run of
+the final netlist that found no verdict within the check's 20 minutes (Margins and open items).
 
 ``make handoff`` writes the hand-off views under ``build/unwrap/handoff``: the abstract LEF, Liberty timing models at
 SS and FF, the routed netlist, SPEF at SS and FF, the SDC of the modes ``func`` and ``shift``, and the scan
@@ -313,8 +313,8 @@ the upstream block, the instances and segmentation go around them, and the top's
 supply pins.
 
 Inside, the record run finds all 149,480 signal nets routed on M2 to M7 with no open, short or rule violation, in
-989.5 mm of wire. The design-rule and layout-versus-schematic checks of the GDS run in a release run only, and none was
-made on L6. The kit has no LVS deck, so the latter traces the metal and vias to the cells' pins.
+989.5 mm of wire. The release run's design-rule check passed 3 of 3 and its layout-versus-schematic check 7 of 7, with
+0 of 149,482 nets open and no short. The kit has no LVS deck, so the latter traces the metal and vias to the cells' pins.
 
 Clock
 -----
@@ -348,7 +348,8 @@ set no limit.
 The port budgets count from the mean clock arrival at the registers on port paths, not from the pin. The top must
 therefore balance each instance's ``clk_core`` pin as a sink with an insertion delay equal to that mean. Sign-off's
 timer refers the budgets to a register near the mean. Sign-off's ``clocks`` check gives that mean and the skew among
-the port registers, and it runs in a release run only, which L6 has not had. The Liberty models carry the
+the port registers. In R37 the mean is 284.7 ps at SS, 227.1 ps at TT and 196.7 ps at FF, and the port registers
+lie within 20.1 ps of it at SS (limit 44.5 ps) over 154 registers. The Liberty models carry the
 block's clock tree path (``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk_core``, Release 2.3) for a tree
 builder that reads it.
 The hand-off SDC refers the port delays to one register near the mean (``-reference_pin``).
@@ -479,7 +480,8 @@ limit at 32 and the threshold at 0. The memories are not cleared.
 
 The testbench checks this on every reset that it drives. Its runs ``reset`` and ``idle`` passed on the RTL of
 ``a7fb698`` with the assertion of ``edc6513`` in the record run, with resets during ingress, solve and egress. The
-gate-level runs on the synthesized and the final netlist belong to a release run and were not run on L6.
+gate-level runs in R37 passed on the synthesized netlist, and on the final netlist for every run but ``arithmetic``,
+which found no verdict within 20 minutes, and ``region_count``, which was therefore not started.
 
 Scan
 ----
@@ -537,8 +539,8 @@ above M7.
      - not measured on L6
      - ``make power-record``, not run on L6
    * - static IR drop on the workload, VDD and VSS, limit 3%
-     - not in the record run
-     - ``ir`` of a release run, not run on L6
+     - 0.96% (6.7 mV) on VDD and 1.05% (7.4 mV) on VSS
+     - release run R37, ``ir``
 
 The SRAM's Liberty is the kit's placeholder, so the power analysis adds 4 mW to each of the nine macros, as the
 requirements assume, and 5.58 mW of the SRAMs' figure comes from their view. The IR drop holds only as far as that
@@ -644,9 +646,9 @@ Margins and open items
      - ``make check-clock``
    * - static IR drop, worse rail
      - 3%
-     - not in the record run
-     -
-     - ``ir`` of a release run, not run on L6
+     - 1.05% on VSS
+     - 1.95%
+     - release run R37, ``ir``
    * - cycles of a four-iteration region
      - 40,000
      - 32,131
@@ -675,7 +677,7 @@ step's product of its high bits (``g_lane[3].u_lane.u_eigen.seed_s4[7]`` to ``st
 ``g_lane[1].u_lane.u_dct.u_equalize.stage[3][14]``). The clock insertion delay at SS keeps 11.1 ps, at
 ``u_xbar.u_bank_t0.rd_data[90]``. A top-level tree that reaches ``clk_core`` with a slower slew than the BUFx2 drive
 assumed here adds to the block's insertion delay and eats into that figure. The kit's slew and capacitance limits
-are checked by sign-off's electrical check in a release run, which was not run on L6.
+are checked by sign-off's electrical check, which passed 13 of 13 in R37.
 
 Open:
 

@@ -188,10 +188,24 @@ and constrained) on L6 from the working tree of ``8f44fc1``, whose bench then ra
     cell_area_um2 21710.5, power_mw 93.6331, setup_slack_ns 0.005842, hold_slack_ns 0.008232
     wire_length_um 989508, timed_endpoints 124890, synth_cells 127891, bench_region_cycles 32131
 
-``make checks`` on L6 (K2) passed every check once the assertion of ``edc6513`` was in. No release run was made on
-L6, so its clocks, electrical limits, IR drop, DRC, LVS, gate-level runs, views and record comparison were not
-checked by sign-off. L6 misses release 2.0's area goal by 1,855 um2, which ``signoff/pending`` lists, so a release
-run would end SIGNOFF FAIL on ``goals`` in any case.
+``make checks`` on L6 (K2) passed every check once the assertion of ``edc6513`` was in.
+
+The release run R37, ``make signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=3`` on a clean clone of ``6fce0ef``, rebuilt
+L6 stage for stage (``STAGE 9_final cells 138638 area_um2 21700 ... setup_slack_ps 5.7 tns_ps 0.0 hold_slack_ps
+8.2``), with views equal to those in ``views/``, in 190 minutes::
+
+    FAIL  gatesim      22 of 24 items passed, 6904 s
+            fail final/test=half_turn,cases=arithmetic: fails from seed1, seed2, seed3, ones: no verdict after 20 minutes
+            fail final/test=stalls,seed=1,cases=region_count: fails from seed1, seed2, seed3, ones: not run, since test=half_turn,cases=arithmetic.seed1 had timed out
+    FAIL  goals        3 of 4 items passed, 0 s
+            fail cell_area_um2: 21711 (at most 19856) [open: ...]
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF FAIL unwrap (not signed off): 28 passed; failed: gatesim, goals; not applicable: lock, frozen, antenna, levels
+
+IR drop 0.96% on VDD and 1.05% on VSS, DRC 3 of 3, LVS 7 of 7, electrical 13 of 13, clocks 10 of 10, and every
+project check passed inside it. The synthesized netlist passed ``arithmetic`` from each start state in 9.6 to 10.3
+minutes beside the other checks. The part ``steep_lines`` added two regions of limit 32 to that run, and the final
+netlist, which simulates more slowly, no longer finished it within the check's time-out. The run was not shortened.
 
 Lines in weights 30 to 49
 -------------------------

@@ -13,20 +13,21 @@ logic below, in a die of 295.974 x 236.79 um. The full-size pictures show the ro
 cells by unit (`doc/layout_units.png`), the clock tree (`doc/clock_tree.png`), the global-route congestion
 (`doc/congestion.png`) and the spare clusters, with those in the macro channels (`doc/layout_spares.png`).*
 
-**Sign-off: release 2.3 is not signed off.** Layout L6 has had the record run R36 (`signoff run` with `--record` and
-the record checks bench, size, placement, routing, power, slack, exceptions and constrained: 8 passed, written to
-`runs/signoff.csv`) and `make checks` (every project check passed), but no release run: sign-off's clock,
-electrical, IR-drop, DRC, LVS, gate-level, views and record checks have not run on it. It misses release 2.0's area
-goal, which `signoff/pending` lists and which a release run admits as no open item, and it misses the plan's
-accuracy figure on full-weight lines in a weight of 30 to 49 under steep ramps (Accuracy below, and Open). The last
+**Sign-off: release 2.3 is not signed off.** Its release run R37, `make signoff SIGNOFF_ARGS=--release` on a clean
+clone of commit `6fce0ef`, rebuilt layout L6 with views equal to those in `views/` and ended SIGNOFF FAIL with 28
+checks passed, lock, frozen, antenna and levels not applicable, and two failed. `goals` fails on the area goal of
+release 2.0 (21,711 um2 against 19,856), which `signoff/pending` lists but a release run admits as no open item.
+`gatesim` passed 22 of 24 items: the final netlist's run of the bench run `arithmetic` found no verdict within the
+check's 20 minutes, and the run after it was not started (Open). Every project check passed inside R37. The block
+also misses the plan's accuracy figure on full-weight lines in a weight of 30 to 49 under steep ramps (Open). The last
 signed-off layout is L4 of release 2.1, commit `da3f968` (R33).
 Releases 2.1 (commit `da3f968`, R33), 2.0 (commit `da89bcf`, R29), 1.2 (commits `1c5f4df` and `7f0794f`, runs R20
 and R22), 1.1 (`18914a4`, R19) and 1.0 (`3671413`, R16) are signed off; release 2.2 (L5) missed the area goal alone.
 
 ## Targets
 
-Figures of release 2.3 are those of its record run R36 on layout L6, of `make checks` on L6 (run K2) and of the
-model; "not run" marks a check of the release run, which L6 has not had. Release 2.2's are those of its record run R34
+Figures of release 2.3 are those of its record run R36 and its release run R37 on layout L6, of `make checks` inside
+R37 and of the model. Release 2.2's are those of its record run R34
 and release run R35 on layout L5.
 
 | Target | Limit | Release 2.3 | Release 2.2 (R34, R35) | State |
@@ -36,18 +37,18 @@ and release run R35 on layout L5.
 | Power at TT on the workload | total at most 111.4 mW; standard cells at most 55.48 mW | 93.63 mW, of which 41.58 mW is the SRAM placeholder's (4 mW a macro and its clock-pin energy) and 52.05 mW the standard cells' (sign-off `power`) | 91.22 mW, 49.64 mW | met |
 | Setup, SS, modes func and shift | met at 889 ps | +5.8 ps func, +5.12 ns shift (sign-off `slack`) | +17.3 ps, +5.13 ns | closed |
 | Hold, FF, both modes | met | +8.2 ps (sign-off `slack`) | +8.1 ps | closed |
-| Clock insertion delay | at most 350 ps at SS | 338.9 ps SS, 235.6 ps FF (`make check-clock`); sign-off `clocks` not run | 344.9 ps, 239.0 ps | met by the project check |
-| Clock skew | at most 80 ps at SS and FF | 62.6 ps SS, 51.8 ps FF (`make check-clock`); sign-off `clocks` not run | 60.6 ps, 51.5 ps | met by the project check |
-| Slew, capacitance, fanout | Liberty and SDC | not run | 13 of 13 | open on L6 |
-| Static IR drop | 3% per rail at 4 mW a macro | not run | 0.93% on VSS, 0.87% on VDD | open on L6 |
-| DRC, LVS | no class beyond a stock block's | not run; detailed routing ended with no violation | DRC 3 of 3; LVS traced, 7 of 7 | open on L6 |
+| Clock insertion delay | at most 350 ps at SS | 338.9 ps SS, 235.6 ps FF (`make check-clock`); sign-off `clocks` 10 of 10 | 344.9 ps, 239.0 ps | closed |
+| Clock skew | at most 80 ps at SS and FF | 62.6 ps SS, 51.8 ps FF (`make check-clock`) | 60.6 ps, 51.5 ps | closed |
+| Slew, capacitance, fanout | Liberty and SDC | 13 of 13 (sign-off `electrical`) | 13 of 13 | closed |
+| Static IR drop | 3% per rail at 4 mW a macro | 1.05% on VSS, 0.96% on VDD (sign-off `ir`) | 0.93% on VSS, 0.87% on VDD | closed |
+| DRC, LVS | no class beyond a stock block's | DRC 3 of 3; LVS traced, 7 of 7 | DRC 3 of 3; LVS traced, 7 of 7 | closed |
 | Region of four iterations | at most 40,000 cycles | 32,131 cycles (sign-off `bench` in R36) | 32,131 cycles | closed |
-| Bit-exact to the model | every beat | sign-off `bench` 12 of 12 in R36; in CI run C26 `bench` 15 of 15, mutants 93.3% (28 of 30) and control mutants 20 of 20, lines 98.1%, branches 97.0%; gate-level runs not run; four region runs of their own bench | bench 15 of 15, gate-level runs 24 of 24, mutants 93.3%, lines 98.1%, branches 97.0% | met; two mutant survivors have no better test yet |
+| Bit-exact to the model | every beat | sign-off `bench` 12 of 12 in R36; in CI run C26 `bench` 15 of 15, mutants 93.3% (28 of 30) and control mutants 20 of 20, lines 98.1%, branches 97.0%; gate-level runs 22 of 24 in R37 (the final netlist's `arithmetic` ran past 20 minutes); four region runs of their own bench | bench 15 of 15, gate-level runs 24 of 24, mutants 93.3%, lines 98.1%, branches 97.0% | missed at gate level on one run; two mutant survivors have no better test yet |
 | Accuracy on clean surfaces | within 1.6 output LSBs RMS for one weight, at most 7 where weights vary, wherever the double-precision PCG has converged (plan, Accuracy) | one weight, levels 1 to 255, limits 8 to 32, ramps of up to 0.49 turn a pixel either way: at most 1.58 output LSBs RMS over 1,200 random draws, 1.15 on the test's regions; weights that vary: 0.4 to 4.3 on 174 of the test's 210 regions, full-weight columns and rows in weights 50 to 100 crossed by ramps of 0.2 to 0.45 turn a pixel among them at 1.0 to 2.4, and at most 3.5 over 220 random draws of such lines; full-weight columns and rows in weights 30 to 49 crossed by ramps of 0.2 to 0.49 turn a pixel up to 41.4 at limit 16 and 9.5 at limit 32, and over 84 random draws 33 beyond 7 at limit 16 (up to 27.6) and one at limit 32 (7.9); no region at the rails of `r` (`tests/model/test_accuracy.py`, 302 regions, 11 of them listed misses, and `model/measure_error.py` on the model of `aaee548`) | one weight up to 2.44; full-weight lines crossed steeply up to 1,760 | missed on full-weight lines in weights 30 to 49 under steep ramps (DR-67) |
-| Bank read latency | at most 5 cycles | 5 cycles (`make check-latency`) | 5 cycles | closed |
-| SLVT share | at most 35% of cells | 24.1% at global route (the flow's stage report); `make check-rules` passed on L6 | 23.6% | closed |
-| Hand-off views | equal to the views rebuilt from the layout | written from L6 into `views/` by `make handoff`; sign-off `views` not run | 6 of 6 | open on L6 |
-| Sign-off record | figures within 2% of `runs/signoff.csv` | R36 wrote the record; no run has compared against it | 15 of 15 | open on L6 |
+| Bank read latency | at most 5 cycles | 5 cycles (`make check-latency` in R37) | 5 cycles | closed |
+| SLVT share | at most 35% of cells | 24.0% (`make check-rules` in R37) | 23.6% | closed |
+| Hand-off views | equal to the views rebuilt from the layout | 6 of 6 equal (sign-off `rebuilt`) | 6 of 6 | closed |
+| Sign-off record | figures within 2% of `runs/signoff.csv` | 15 of 15 within 2% of R36 (R37) | 15 of 15 | closed |
 
 Size is a correction of the plan, not a target met. The plan counted about 50,000 cells for the block, and the locked
 limits hold a ceiling of 1.5 x 100,000 (review row DR-9). The first synthesis gave 182,708 cells, 96,744 of them in the
@@ -92,6 +93,10 @@ Closed for this release:
 
 Open:
 
+- Sign-off's `gatesim` in R37 found no verdict within its 20 minutes on the final netlist's run of `arithmetic`, whose
+  part `steep_lines` adds two regions of limit 32, and so did not start the run `region_count` after it. The
+  synthesized netlist passed the same run from every start state in 9.6 to 10.3 minutes. The run must be made
+  shorter or split; that was not done, and the final netlist has not been simulated on those two runs.
 - Full-weight columns and rows in a weight of 30 to 49 under ramps that cross them at 0.2 to 0.49 turn a pixel miss
   the plan's figure of 7 output LSBs RMS where the weights vary, while the double-precision PCG is within 0.013: row
   15 of 255 in weight 31 under -0.39 turn a row and 0.068 a column comes back 41.4 off at limit 16, row 36 of 255 in
