@@ -97,6 +97,7 @@ Open:
   part `steep_lines` adds two regions of limit 32, and so did not start the run `region_count` after it. The
   synthesized netlist passed the same run from every start state in 9.6 to 10.3 minutes. The run must be made
   shorter or split; that was not done, and the final netlist has not been simulated on those two runs.
+  `signoff/pending` lists both items.
 - Full-weight columns and rows in a weight of 30 to 49 under ramps that cross them at 0.2 to 0.49 turn a pixel miss
   the plan's figure of 7 output LSBs RMS where the weights vary, while the double-precision PCG is within 0.013: row
   15 of 255 in weight 31 under -0.39 turn a row and 0.068 a column comes back 41.4 off at limit 16, row 36 of 255 in
