@@ -148,3 +148,4 @@ C25,58458bc,CI,,,,,,,,,.ci/run on a clean checkout at the landing of 58458bc: ev
 B7,58458bc with a case of two regions,bench,,,,,,,,,"tb/run.sh with row 15 of 255 in weight 31 (limit 16) and row 36 of 255 in weight 31 (limit 32) under steep ramps, beats written from the model: passes on the RTL of a7fb698 in 10 s, so the RTL shares the model's 41.4 and 9.5 output LSBs RMS of error there (runs/027)"
 C26,0e00e26,CI,,,,,,,,,".ci/run on a fresh clone with an empty HOME: every step passed in 43 minutes beside the model trials; model tests 770 passed and the 11 listed misses as expected failures; bench 15 of 15, mutants 28 of 30 (survivors 22 and 24), control 20 of 20, lines 98.1%, branches 97.0%"
 R37,6fce0ef,routed,138638,21711,50.6,+5.8,0,+8.2,,0,"release run (make signoff --release) on a clean clone: rebuilt L6 stage for stage, views equal; SIGNOFF FAIL with 28 checks passed, goals failed on the listed area goal and gatesim 22 of 24 (the final netlist's run arithmetic found no verdict within 20 minutes, region_count not started); IR 1.05% VSS, DRC 3 of 3, LVS 7 of 7; 190 minutes (runs/027)"
+C27,aa0d707,CI,,,,,,,,,.ci/run on a fresh clone with an empty HOME: every step passed in 40 minutes
